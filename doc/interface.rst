@@ -1,0 +1,620 @@
+=================================================
+canoas-uci Interface Specification
+=================================================
+
+This document fixes what is seen at the ports, links and registers of the
+canoas-uci image and of the UCI subsystem inside it. It is written so that a
+testbench can be built from it alone. Field rules (classification,
+descrambling, de-rate matching) are in the Specification, section 4. All
+multi-byte values are little-endian. LLRs are signed 8-bit two's complement,
+and a positive LLR favours bit 0.
+
+1. Subsystem Boundary
+=====================
+
+1.1 Ports
+---------
+
+The subsystem (``uci_subsystem``) has the following ports. All ports except
+the register bus are synchronous to ``clk`` (core, 50 MHz). The register bus
+is synchronous to the divided clock, whose phase is exported as
+``div_phase``.
+
+=====================  =====  =====  ==================================================
+Port                   Dir    Bits   Description
+=====================  =====  =====  ==================================================
+clk                    in     1      core clock
+rst_core_n             in     1      core reset, asynchronous assert, synchronous release
+rst_div_n              in     1      divided-domain reset, same rules
+scan_enable            in     1      test enable of every clock gate, 0 in function
+div_phase              out    1      high in the core cycle that ends on a divided edge
+in_valid               in     1      LLR input word valid
+in_ready               out    1      LLR input word accepted when valid and ready
+in_llr                 in     128    lane i in bits 8i+7:8i, lane 0 first in time
+in_count               in     5      valid lanes, 1 to 16, always lanes 0 to count-1
+in_sos                 in     1      first word of a slot
+in_slot                in     8      slot number, valid with in_sos
+in_eosym               in     1      last word of an OFDM symbol
+in_abort               in     1      abort the open slot (one-cycle pulse, no handshake)
+out_valid              out    1      record word valid
+out_ready              in     1      record word accepted when valid and ready
+out_llr                out    128    lanes as in_llr
+out_count              out    5      valid lanes, 1 to 16
+out_last               out    1      last word of a record
+out_type               out    3      record type (table in 1.4)
+out_slot               out    8      slot number of the record
+apb_psel               in     1      APB select (divided clock)
+apb_penable            in     1      APB enable
+apb_pwrite             in     1      APB write
+apb_paddr              in     16     byte address
+apb_pwdata             in     32     write data
+apb_prdata             out    32     read data
+apb_pready             out    1      transfer complete
+apb_pslverr            out    1      error response
+trace_valid            out    1      trace tap word valid (never backpressured)
+trace_data             out    64     trace record (Specification, section 7)
+irq                    out    1      level interrupt, ERR or DONE pending
+=====================  =====  =====  ==================================================
+
+In the FPGA view the register bus is sampled on the core cycles in which
+``div_phase`` is high, so the shell drives it from the core clock and changes
+it only after such a cycle. In the ASIC view it is sampled on the divided
+clock. ``apb_pready`` is low while ``rst_div_n`` or its synchronized release
+holds the divided domain in reset.
+
+1.2 LLR Input
+-------------
+
+A slot is open from the cycle its ``in_sos`` word is accepted through the
+cycle its last word is accepted. The subsystem knows the last word from the
+slot descriptor (section 3.4), which gives every symbol's RE count, Qm and
+layers. Each input word holds LLRs of one OFDM symbol only, so ``in_eosym``
+marks the last word of each symbol. LLRs arrive in codeword order, which is
+RE by RE in ascending subcarrier order within the symbol, and the Qm x layers
+LLRs of one RE in order.
+
+The following rules apply at the input.
+
+* ``in_ready`` is low while the core is in reset, while the LLR input refuses
+  new slots (tables not valid, section 3.2), and while the slot at the input
+  waits for a field buffer half or for room in the data ring.
+* An ``in_sos`` word whose slot number has no valid descriptor, or whose
+  descriptor fails the range check, opens a slot that is aborted at once with
+  cause NODESC or BADDESC. Its words are accepted and dropped until the next
+  ``in_sos``.
+* An ``in_eosym`` that does not fall on the descriptor's symbol end, a missing
+  ``in_eosym``, or an ``in_sos`` while a slot is open aborts the open slot with
+  cause LENGTH. In the last case the new slot starts normally.
+* ``in_abort`` aborts the open slot with cause LINK. An abort in the same cycle
+  as the accepted last word of a slot aborts that slot. An abort while no slot
+  is open is counted in ABORT_IDLE and has no other effect.
+* A word without ``in_sos`` while no slot is open is dropped and counted in
+  DROP_WORDS.
+
+1.3 Record Output
+-----------------
+
+Records leave on the record output as runs of words of one type and slot,
+each ending with ``out_last``. Every word of a record carries 16 LLRs except
+its last, which carries the remainder (1 to 16), so a record of L LLRs is
+ceil(L/16) words and has no padding. The valid count of a header or aborted
+record is 16. Each slot produces records in the following order.
+
+1. One HEADER record, before any other record of the slot.
+2. The data stream as DATA records of 1,024 LLRs, the last one shorter when
+   the data length is not a multiple of 1,024. A slot with no data has none.
+3. One record per present field (ACK, CSI1, CSI2), each of C x N LLRs, code
+   block 0 first.
+
+A DATA record of slot k+1 can come between records of slot k, and field
+records of a slot can come before its last DATA record. The order of the
+three field records of one slot is free. UCI records have strict priority
+over DATA at record boundaries.
+
+An aborted slot ends with one ABORT record, after every other record of that
+slot. Before it, the slot has either nothing or a HEADER and DATA records that
+carry an exact prefix of the slot's data stream, the last one possibly
+shorter than 1,024 LLRs. An aborted slot has no field records.
+
+1.4 Record Types and Layouts
+----------------------------
+
+The record types are listed in the following table.
+
+====  ======  ===============================================
+Code  Name    Contents
+====  ======  ===============================================
+0     HEADER  16 bytes, layout below
+1     DATA    descrambled UL-SCH LLRs, zero where HARQ-ACK punctures
+2     ACK     HARQ-ACK mother-code LLRs
+3     CSI1    CSI part 1 mother-code LLRs
+4     CSI2    CSI part 2 mother-code LLRs
+5     ABORT   byte 0 cause, bytes 1 to 15 zero
+6     spare   kept for the configured-grant field
+====  ======  ===============================================
+
+The header record carries the following bytes, lane i holding byte i.
+
+=====  =====================================================================
+Bytes  Contents
+=====  =====================================================================
+0-2    data length in LLRs (including zero LLRs at punctured positions)
+3      0
+4-5    ACK N, the LLRs per code block of the ACK record (0 if absent)
+6      ACK code, bits 2:0 code type, bits 4:3 code block count C
+7-8    CSI1 N
+9      CSI1 code
+10-11  CSI2 N
+12     CSI2 code
+13-15  0
+=====  =====================================================================
+
+The code types are 0 none, 1 one-bit, 2 two-bit, 3 Reed-Muller and 4 polar.
+N is the mother code length for polar and Reed-Muller (32), 1 for a one-bit
+field (c0) and 3 for a two-bit field (c0, c1, c2).
+
+The abort causes are listed in the following table.
+
+=====  =======  ==============================================================
+Code   Name     Event
+=====  =======  ==============================================================
+1      LINK     slot abort on the LLR input (link loss, rx reset)
+2      NODESC   no valid descriptor with the slot number
+3      BADDESC  descriptor outside the supported range
+4      LENGTH   symbol end or slot start out of place
+5      TABLES   divided-domain reset while the slot was in flight
+6      FLUSH    slot in flight at a core flush (CTRL.FLUSH)
+=====  =======  ==============================================================
+
+2. Internal Unit Interfaces
+===========================
+
+These interfaces are internal to the subsystem. They are fixed here so that
+units and their testbenches can be written separately.
+
+2.1 Position Engine to Crossbar
+-------------------------------
+
+The position engine (``uci_position_engine``) sends one word per cycle at
+most. The stream has no backpressure. The engine deasserts ``in_ready`` when
+``ring_room`` is low, and the data ring asserts ``ring_room`` only while it has
+room for at least 48 more words beyond those it has accepted, which covers
+the pipeline of the engine and the crossbar.
+
+=================  =====  =======================================================
+Signal             Bits   Description
+=================  =====  =======================================================
+pe_valid           1      word valid
+pe_count           5      lanes 0 to count-1 valid, 1 to 16
+pe_llr             128    descrambled LLRs
+pe_dest            32     lane i in bits 2i+1:2i, dest_t
+pe_punct           16     lane i also sends a zero LLR to CSI2 or DATA
+pe_punct_dest      32     lane i in bits 2i+1:2i, DEST_CSI2 or DEST_DATA
+pe_ph              32     lane i in bits 2i+1:2i, placeholder_t
+pe_sos             1      first word of a slot, with pe_params
+pe_eos             1      last word of a slot
+pe_abort           1      the slot ends here, aborted (may come without pe_valid)
+pe_abort_cause     8      abort_cause_t
+pe_params          n      slot_params_t, valid with pe_sos
+=================  =====  =======================================================
+
+A lane that HARQ-ACK takes from a reserved RE has ``pe_dest`` ACK and
+``pe_punct`` set with ``pe_punct_dest`` naming the CSI part 2 or data position
+that it punctures. That position receives a zero LLR in lane order. A slot
+aborted at its start (NODESC, BADDESC) has ``pe_sos`` and ``pe_abort`` in the
+same cycle and no ``pe_valid``. ``pe_sos`` and ``pe_abort`` of one slot never
+share a cycle with words of another slot.
+
+2.2 Crossbar to Field Paths
+---------------------------
+
+For each field f in ACK, CSI1, CSI2, the crossbar (``uci_crossbar``) sends the
+compacted stream below. The data destination has the same stream without
+``ph``. A polar field goes to its field buffer, and a one-bit, two-bit or
+Reed-Muller field goes to its small-block fold.
+
+=================  =====  =======================================================
+Signal             Bits   Description
+=================  =====  =======================================================
+xb_valid           1      at least one LLR or an event
+xb_count           5      0 to 16 LLRs in lanes 0 to count-1
+xb_llr             128    LLRs of this field in field order
+xb_ph              32     placeholder_t per lane
+xb_sos             1      slot start, with xb_params
+xb_eos             1      slot end
+xb_abort           1      slot aborted
+xb_params          n      slot_params_t
+=================  =====  =======================================================
+
+2.3 Field Outputs to the Record Multiplexer
+-------------------------------------------
+
+Each field path (polar field unit or small-block fold) delivers its record
+with a valid and ready handshake: ``fo_valid``, ``fo_ready``, ``fo_llr`` (128),
+``fo_count`` (5), ``fo_last``, ``fo_slot`` (8). The words follow the packing
+rule of section 1.3.
+
+2.4 Table Read Port
+-------------------
+
+The register block (``uci_registers``) gives the core a table read port with
+a latency of exactly two core cycles: ``tbl_rd_en``, ``tbl_rd_addr`` (12-bit
+word address within the table space of section 3.3, byte address divided by
+four), ``tbl_rd_data`` (32). It also drives ``desc_valid`` (16),
+``tables_valid``, ``core_enable``, ``subblock_pattern`` (32 x 5 bits, entry 0
+in bits 4:0), and takes ``desc_release`` with ``desc_release_entry`` from the
+engine, which clears an entry's valid bit when its slot ends or aborts.
+
+2.5 Wrappers
+------------
+
+Every SRAM, clock gate and the clock divider of the subsystem is instantiated
+through the wrappers below. The ASIC view and the FPGA view have the same
+ports and behave the same in simulation. The subsystem file set is identical
+in both builds.
+
+=====================  =============================================================
+Wrapper                Ports
+=====================  =============================================================
+uci_sram_1r1w          parameters DEPTH, WIDTH; wr_clk, wr_en, wr_addr, wr_data,
+                       rd_clk, rd_en, rd_addr, rd_data (registered, one cycle after
+                       rd_en; held while rd_en is low)
+uci_clock_gate         clk_in, enable, scan_enable, clk_out (enable sampled while
+                       clk_in is low, so clk_out has no glitch)
+uci_clock_divider      clk_in, rst_n, clk_out (clk_in / 2), phase (high in the
+                       clk_in cycle that ends on a rising edge of clk_out)
+=====================  =============================================================
+
+A read and a write of the same address in the same cycle is not allowed. Both
+views flag it with a simulation assertion, and the design never does it. The
+FPGA build maps every flop and RAM port behind a clock gate or the divider
+onto the source clock with the gate enable ANDed into its enable (the
+conversion of section 9 of the Specification).
+
+2.6 SECDED Code
+---------------
+
+Every buffer word is 64 data bits (8 LLRs, LLR j in bits 8j+7:8j) and 8 check
+bits of an extended Hamming (72,64) code in ``uci_secded`` (``uci_secded_encode``
+and ``uci_secded_decode``). The decoder corrects one bit error and flags two.
+A corrected error increments ECC_CORRECTED and an uncorrectable one
+increments ECC_FAILED. The word is then used as read.
+
+3. Registers and Tables
+=======================
+
+3.1 Register Bus
+----------------
+
+The register bus is APB with 32-bit data. Every access completes. A read of
+an unmapped address returns 0 with ``apb_pslverr`` set, and a write to it is
+ignored with ``apb_pslverr`` set. A write that a lock rule refuses completes
+without ``apb_pslverr``, is ignored and sets the matching ERR bit.
+
+3.2 Control and Status Registers
+--------------------------------
+
+The registers are listed in the following table. Access types are RW
+read-write, RO read-only, W1C write one to clear, and WO write-only (reads 0).
+
+======  ==============  ====  =====================================================
+Offset  Name            Type  Contents
+======  ==============  ====  =====================================================
+0x000   ID              RO    0x5543_0100
+0x004   CTRL            RW    bit 0 ENABLE, bit 1 TABLES_VALID, bit 2 FLUSH (self-clearing)
+0x008   STATUS          RO    bit 0 BUSY (slot in flight), bit 1 TABLES_VALID, bit 2 INPUT_OPEN
+0x00C   ERR             W1C   bit 0 DESC_BUSY, bit 1 TABLE_LOCKED, bit 2 DOORBELL_BUSY,
+                              bit 3 ECC_FAILED, bit 4 SLOT_ABORTED
+0x010   IRQ_ENABLE      RW    mask of ERR bits that raise irq, bit 31 DONE
+0x014   DOORBELL        WO    bits 3:0 entry, sets the entry valid
+0x018   DESC_VALID      RO    bits 15:0 valid bit of each descriptor entry
+0x020   SLOTS_DONE      RO    slots completed with all records, wraps
+0x024   SLOTS_ABORTED   RO    slots ended by an ABORT record, wraps
+0x028   ABORT_IDLE      RO    in_abort with no slot open
+0x02C   DROP_WORDS      RO    input words outside a slot
+0x030   ECC_CORRECTED   RO    corrected buffer words
+0x034   ECC_FAILED      RO    uncorrectable buffer words
+0x038   LAST_ABORT      RO    bits 7:0 slot, bits 15:8 cause of the last abort
+0x040   SHELL_CTRL      RW    decoded by the shell (section 6.2), not by the subsystem
+======  ==============  ====  =====================================================
+
+Counters are 32 bits, wrap, and clear only on a divided-domain reset. The
+shell registers at 0x040 to 0x07F are forwarded to the shell unchanged
+(section 6.2).
+
+3.3 Table Space
+---------------
+
+Tables are written over the register bus at the following byte offsets.
+
+=============  ===========================  =====================================
+Offset         Table                        Contents
+=============  ===========================  =====================================
+0x0100-0x017C  SUBBLOCK_PATTERN[0..31]      bits 4:0 P(i) of TS 38.212 clause 5.4.1.1
+0x0200-0x023C  SCRAMBLING_ID[0..15]         bits 30:0 c_init
+0x1000-0x1FFC  DESCRIPTOR[0..15]            64 words per entry, entry e at 0x1000 + 256e
+=============  ===========================  =====================================
+
+The table read port (section 2.4) uses the same offsets divided by four.
+
+The lock rules are as follows.
+
+* SUBBLOCK_PATTERN and SCRAMBLING_ID accept writes only while CTRL.TABLES_VALID
+  is 0 and STATUS.BUSY is 0. Otherwise the write is ignored and ERR.TABLE_LOCKED
+  is set. CTRL.TABLES_VALID itself is always writable.
+* A descriptor entry accepts writes only while its valid bit is 0. Otherwise
+  the write is ignored and ERR.DESC_BUSY is set.
+* A DOORBELL write to an entry that is already valid is ignored and sets
+  ERR.DOORBELL_BUSY.
+* While CTRL.TABLES_VALID is 0 the LLR input refuses new slots (``in_ready``
+  stays low with an ``in_sos`` word presented), and the open slot, if any,
+  carries on.
+
+3.4 Slot Descriptor
+-------------------
+
+The descriptor of slot s is written into entry s mod 16 and made valid with
+DOORBELL. The engine matches ``in_slot`` against the SLOT field of entry
+``in_slot`` mod 16 and clears the valid bit when the slot ends or aborts. The
+descriptor holds the following words. Unlisted bits and words are 0.
+
+======  ======  ===============================================================
+Word    Bits    Field
+======  ======  ===============================================================
+0       7:0     SLOT, slot number
+0       10:8    QM, 0 to 4 for Qm 1, 2, 4, 6, 8
+0       13:12   LAYERS, layers minus 1
+0       19:16   SYMBOLS, PUSCH symbol count including DMRS, 1 to 14
+0       20      HOPPING, intra-slot frequency hopping
+0       27:24   SCRAMBLING, index into SCRAMBLING_ID
+1       3:0     HOP2_START, first symbol of the second hop
+1       7:4     ACK_START1, l(1), first symbol after the first DMRS group, hop 1
+1       11:8    ACK_START2, l(2), the same in hop 2
+1       15:12   CSI_START1, first symbol without DMRS, hop 1
+1       19:16   CSI_START2, first symbol without DMRS, hop 2
+1       21:20   ACK_MODE, 0 none, 1 reserved REs (1 or 2 bits), 2 normal
+2-15    11:0    RE_COUNT of symbol l = word - 2, REs that carry LLRs
+2-15    12      DMRS, the symbol carries DMRS, so no UCI is placed in it
+16      20:0    G_RVD1, reserved LLRs in hop 1 (ACK_MODE 1)
+17      20:0    G_RVD2, reserved LLRs in hop 2
+18      20:0    G_ACK1
+19      20:0    G_ACK2
+20      20:0    G_CSI1_1
+21      20:0    G_CSI1_2
+22      20:0    G_CSI2_1
+23      20:0    G_CSI2_2
+24+4f   2:0     CODE of field f (0 ACK, 1 CSI1, 2 CSI2), code_t
+24+4f   3       TWO_BLOCKS, polar with C = 2
+24+4f   5:4     MODE, polar_mode_t
+24+4f   11:8    LOG2_N, 5 to 10 for polar
+25+4f   13:0    E_BLOCK, LLRs per polar code block, floor(E / C)
+======  ======  ===============================================================
+
+Without hopping, hop 1 covers every symbol, and the hop 2 words are 0. G
+values count LLRs (bits) as in TS 38.212 clause 6.2.7. The field length E of
+field f is the sum of its two G values. The data length is the slot's LLR
+count minus the G values of CSI part 1 and CSI part 2, minus those of
+HARQ-ACK when ACK_MODE is 2.
+
+The range check (cause BADDESC) fails when QM is above 4, SYMBOLS is 0 or
+above 14, a start symbol is not below SYMBOLS, a polar field has E_BLOCK above
+8192, C x E_BLOCK above E or LOG2_N outside 5 to 10, or a code is above 4.
+LLRs of a polar field beyond C x E_BLOCK are dropped.
+
+4. Link Formats
+===============
+
+4.1 Characters and Beats
+------------------------
+
+The ingress link has ten data lanes and the egress eleven, each at 600 Mb/s
+with a forwarded clock. Every lane carries 9-bit characters, most significant
+bit first: bit 8 is the lane's framing bit and bits 7:0 its payload byte. The
+characters sent in one character time on all lanes form a beat. The framing
+bits of a beat form the beat header H, lane i carrying H[i]. The header is
+listed in the following table. Egress lane 10 carries H[10].
+
+======  ==========  ===========================================================
+Bit     Name        Meaning
+======  ==========  ===========================================================
+0       TOGGLE      inverts every beat
+2:1     KIND        0 idle, 1 payload, 2 control, 3 training
+3       BOUNDARY    payload beat holds the end of a symbol (ingress) or record (egress)
+7:4     OFFSET      lane of the last byte before the boundary, 0 to 9 (10 on egress)
+8       SLOT_END    the boundary also ends the slot (ingress), 0 on egress
+9       PARITY      H[9:0] has odd parity (ingress), H[10:0] on egress
+10      PARITY      egress only, H[9] is 0 there
+======  ==========  ===========================================================
+
+On the egress, bit 9 is 0 and bit 10 carries the parity. Lanes after a
+boundary in the same beat carry the next symbol's bytes within a slot. After
+a slot end (ingress) or record end (egress) the rest of the beat is filler
+(0x00), and the next slot or record starts at lane 0 of a later beat. Idle
+beats carry 0x00 payload.
+
+4.2 Control Beats
+-----------------
+
+A control beat precedes every slot (ingress) and every record (egress). Its
+payload is the control word, lane i holding byte i, listed in the following
+table.
+
+======  ===========================================================
+Bytes   Contents
+======  ===========================================================
+0       0xC5 (ingress slot) or 0xC6 (egress record)
+1       slot number
+2-4     length in LLRs of the slot (ingress) or record (egress)
+5       symbol count of the slot (ingress) or record type (egress)
+6-7     0
+8-9     CRC-16/CCITT (polynomial 0x1021, initial 0xFFFF) of bytes 0 to 7
+======  ===========================================================
+
+On the egress, byte 10 is 0. A control word with a bad CRC, or a slot whose
+boundaries do not match its length, is a framing error.
+
+4.3 Training
+------------
+
+Training beats have KIND 3 and every lane's payload is the same 8-bit beat
+counter, which increments by one per beat. A receiver aligns each lane to the
+9-bit character boundary by finding the bit position at which the TOGGLE,
+KIND and PARITY of the beat header are consistent and the counter increments,
+trims each lane's input delay to the centre of its passing window, and
+deskews lanes on the counter. The sender keeps training until the receiver
+reports UP on its credit channel, then sends idle beats until it has data.
+
+4.4 Credit Channels
+-------------------
+
+Each receiver returns a credit message on its own single-ended or LVDS pair,
+an asynchronous serial line (start bit 0, eight data bits LSB first, stop bit
+1) at 6.25 Mb/s, which the far end oversamples eight times. A message is six
+bytes, sent back to back, listed in the following table.
+
+=====  ==============================================================
+Byte   Contents
+=====  ==============================================================
+0      0xA5
+1      bits 1:0 state (0 DOWN, 1 ALIGNING, 2 UP), bits 7:2 0
+2-4    CONSUMED, cumulative beats read from the receive FIFO, mod 2^24
+5      CRC-8 (polynomial 0x07, initial 0x00) of bytes 0 to 4
+=====  ==============================================================
+
+A message with a bad CRC is dropped, and the next one replaces it. The credit
+unit is one beat of payload. The sender may send payload beats while
+SENT - CONSUMED is below the receiver's window W (section 6 of the
+Specification). Control, idle and training beats need no credit. At link-up
+the sender sets SENT to 0, and the receiver's first UP message carries
+CONSUMED = -Q mod 2^24, where Q is the number of beats its FIFO still holds,
+so the sender's credit equals the actual free space. A receiver that loses
+framing or is reset sends DOWN, which asks the sender to retrain.
+
+5. Host Bridge
+==============
+
+The USB FIFO bridge is a 32-bit synchronous slave FIFO clocked by the
+image's 100 MHz PCLK. The host sends packets of 32-bit words. The first word
+of a packet is its header, listed in the following table.
+
+=====  =================================================================
+Bits   Contents
+=====  =================================================================
+31:28  opcode: 1 write, 2 read, 3 stimulus
+27:16  length, payload words (write, stimulus) or words to read (read)
+15:0   byte address of the first register (write, read), 0 for stimulus
+=====  =================================================================
+
+A write carries ``length`` data words for consecutive addresses. A read
+returns one response header (opcode 2, length, address) and ``length`` data
+words. A stimulus packet carries LLR input words while SHELL_CTRL.STIMULUS is
+1, each as five 32-bit words: a flag word (bit 0 sos, bit 1 eosym, bits 6:2
+count, bits 15:8 slot) and 16 bytes of LLRs, lane 0 in the low byte of the
+second word. An unknown opcode is answered with a response header of opcode
+15 and the packet's header in the next word, and the bridge drops words until
+the next packet header sent after a PKTEND.
+
+6. Shell Registers and Pins
+===========================
+
+6.1 Pins
+--------
+
+Every pin and its bank and I/O standard are listed in the Specification,
+section 8, and in ``constraints/canoas_top.lpf``.
+
+6.2 Shell Registers
+-------------------
+
+The shell registers are listed in the following table.
+
+======  ==============  ====  =====================================================
+Offset  Name            Type  Contents
+======  ==============  ====  =====================================================
+0x040   SHELL_CTRL      RW    bit 0 STIMULUS (input from the bridge), bit 1 RX_RETRAIN,
+                              bit 2 TX_RETRAIN (self-clearing)
+0x044   LINK_STATUS     RO    bits 1:0 rx state, bits 3:2 tx state, bit 4 rx clock active
+0x048   RX_LOSSES       RO    link losses seen by the ingress
+0x04C   RX_FRAME_ERR    RO    framing errors
+0x050   TX_RETRAINS     RO    egress retrains
+======  ==============  ====  =====================================================
+
+7. Resets and Collisions
+========================
+
+7.1 Resets
+----------
+
+Every domain has its own reset, asserted asynchronously and released through
+a two-flop synchronizer on its own clock. No port accepts a transfer while
+the logic behind it is in reset. The effect of a reset of one domain alone is
+listed in the following table.
+
+=========  ===================================================================
+Domain     Effect of its reset alone
+=========  ===================================================================
+rx         Behaves as a link loss. The open slot is aborted (LINK), complete
+           slots in the speed bridge are kept, and the link retrains.
+tx         The record in flight on the egress is cut and the link retrains.
+           Records not yet framed are kept and sent after retraining.
+core       Every slot in flight is flushed without records, and both links
+           retrain.
+divided    Registers, valid bits and tables clear. Every slot in flight is
+           aborted with cause TABLES, and new slots are refused until the host
+           reloads the tables and sets CTRL.TABLES_VALID.
+sdram      The trace write in flight is lost and counted. The core never waits.
+bridge     The packet in flight is lost. Registers keep their values.
+=========  ===================================================================
+
+7.2 Collisions
+--------------
+
+Where two requests meet on one address or resource, the outcome is listed in
+the following table.
+
+=====================================  ===================================================
+Case                                   Outcome
+=====================================  ===================================================
+Descriptor written while the engine    The write is refused (ERR.DESC_BUSY), because the
+reads it                               entry is valid from DOORBELL until its slot ends.
+DOORBELL and valid-bit release of the  The release takes effect first. The DOORBELL then
+same entry in the same cycle           finds the entry free and sets it.
+Sub-block pattern or scrambling        Refused (ERR.TABLE_LOCKED) unless TABLES_VALID is 0
+identity written with slots in flight  and no slot is in flight, so a slot never sees a
+                                       mixed table.
+TABLES_VALID cleared with a slot       The open slot and slots in flight complete with the
+open                                   tables they started with. New slots are refused.
+in_abort in the same cycle as the      The slot is aborted.
+accepted last word of a slot
+in_abort with no slot open             Ignored and counted in ABORT_IDLE.
+in_sos while a slot is open            The open slot is aborted (LENGTH) and the new slot
+                                       starts.
+Register read while trace writes the   Both proceed. The read returns the counter value
+drop counter                           before or after the increment. The order is free.
+Field record and DATA record ready in  The field record goes first.
+the same cycle
+Two field records ready at once        ACK, then CSI1, then CSI2.
+CTRL.FLUSH with a slot open            Every slot in flight ends with an ABORT record
+                                       (FLUSH). The input refuses new slots until the
+                                       flush completes.
+=====================================  ===================================================
+
+8. Test Vector Files
+====================
+
+The model writes test vectors as text files, one item per line, hexadecimal
+without prefix, fields separated by one space. Lines starting with ``#`` are
+comments. A reader must fail on any other line that it cannot parse.
+
+============  =======================================================================
+File          Line format
+============  =======================================================================
+apb.hex       ``W addr data`` (write) or ``R addr data mask`` (read and compare)
+llr_in.hex    ``flags slot count llr``: flags bit 0 sos, bit 1 eosym, bit 2 abort
+              after this word; llr is 32 hex digits, lane 15 first
+records.hex   ``type slot last count llr`` as on the record output
+pe_out.hex    ``flags count llr dest punct punct_dest ph cause``: one engine output
+              word or event, flags bit 0 sos, bit 1 eos, bit 2 abort, bit 3 valid;
+              dest, punct, punct_dest, ph and cause as 8, 4, 8, 8 and 2 hex digits
+              of the packed buses
+============  =======================================================================
