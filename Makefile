@@ -1,0 +1,26 @@
+# ============================================================================
+# Makefile : canoas-uci build, test and release targets
+# ============================================================================
+
+SHELL   := /bin/bash
+PYTHON  ?= python3
+BUILD   ?= build
+ROOT    := $(CURDIR)
+
+export PYTHON BUILD ROOT
+
+include $(sort $(wildcard mk/*.mk))
+
+# ----------------------------------------------------------------------------
+# CI and release
+# ----------------------------------------------------------------------------
+CI_TARGETS ?= model-test
+
+.PHONY: ci release clean
+ci: $(CI_TARGETS)
+	@echo "ci: all of $(CI_TARGETS) passed"
+
+release: ci model $(RELEASE_TARGETS)
+
+clean:
+	rm -rf $(BUILD)/*

@@ -1,0 +1,278 @@
+==============================================
+canoas-uci Specification
+==============================================
+
+1. Design
+=========
+
+canoas-uci is a pre-silicon prototype of the PUSCH UCI demultiplexer and
+polar de-rate matcher of a 5G NR baseband SoC, built on one LFE5U-85F, speed
+grade 8, CABGA554. LLRs of each OFDM symbol arrive from the demapper board on
+a ten-lane LVDS link. Every resource element (RE) is classified with the
+per-symbol distribution step of TS 38.212 clause 6.2.7, every LLR is
+descrambled in codeword order, and a crossbar steers the LLRs into the data
+stream and into the HARQ-ACK, CSI part 1 and CSI part 2 paths. Each field is
+deinterleaved and taken back through its rate matching. The data stream and
+the recovered fields leave for the decoder board on an eleven-lane LVDS link.
+A USB FIFO bridge carries registers, tables, stimulus and readback.
+
+The design has two parts. The subsystem is the RTL that goes to the ASIC. It
+instantiates every SRAM, clock gate and the clock divider through wrappers
+that have an ASIC view and an FPGA view, and its file set is the same in both
+builds. The prototype shell holds the links, PLLs, I/O cells, host bridge and
+the trace capture. A bit-exact Python model computes what the subsystem
+computes and writes the vectors of every testbench.
+
+The ports, registers, record formats and link characters are fixed in the
+canoas-uci Interface Specification. This document gives the function, the
+clocks and resets, the budgets and the build.
+
+2. Clocks and Resets
+====================
+
+2.1 Clocks
+----------
+
+Two PLLs are used. The 25 MHz oscillator enters on the ULC PLL input of
+bank 7 and also reaches the LLC PLL through the primary clock network. The
+ingress uses no PLL, because a PLL relock would not fit the relock limit of
+100 us. The clocks are listed in the following table.
+
+=============  ==========  ========================================  =============================================
+Clock          Frequency   Source                                    Domain
+=============  ==========  ========================================  =============================================
+core           50 MHz      ULC PLL, VCO 500 MHz                      subsystem, speed bridge read, egress write
+divided        25 MHz      uci_clock_divider from core               registers and table write ports
+sdram          125 MHz     ULC PLL                                   SDRAM controller (not built)
+bridge         100 MHz     ULC PLL, forwarded to the PCLK pin        USB bridge
+rx_eclk        300 MHz     RX_CLK pin, ECLKSYNCB                     ingress IDDRX2F
+rx_sclk        150 MHz     CLKDIVF from rx_eclk                      ingress deframer, speed bridge write
+tx_eclk        300 MHz     LLC PLL, VCO 600 MHz, ECLKSYNCB           egress ODDRX2F
+tx_sclk        150 MHz     CLKDIVF from tx_eclk                      egress framer, egress FIFO read
+tx_eclk90      300 MHz     LLC PLL, 90 degree output                 egress forwarded clock lane
+=============  ==========  ========================================  =============================================
+
+In the FPGA view the divided domain and every gated clock run on the core
+clock with a clock enable, so the core is one clock net in nextpnr. The link
+clocks are centre-aligned at the transmitter in both directions, and each
+receive lane has a DELAYF trimmed during training.
+
+2.2 Resets
+----------
+
+Every domain has its own reset, asserted asynchronously and released through
+a two-flop synchronizer on its own clock. The board reset pin and the lock of
+the PLL that feeds a domain assert its reset. The effect of a reset of one
+domain alone, and the rule that no port accepts a transfer while the logic
+behind it is in reset, are given in the Interface Specification, section 7.1.
+
+A link loss never resets the core. The shell asserts slot abort on the LLR
+input, the subsystem releases that slot's buffer half, row assembler and fold
+state and emits an ABORT record, and earlier slots carry on untouched.
+
+A divided-domain reset clears the registers and tables. Because the
+sub-block pattern and the scrambling identities would then read 0, every slot
+in flight is aborted with cause TABLES, and the LLR input refuses new slots
+until the host reloads the tables and sets CTRL.TABLES_VALID. A slot is never
+processed with a table that the host did not load.
+
+3. Units
+========
+
+3.1 Unit List
+-------------
+
+The units and their estimates are listed in the following table. The
+estimates are the specification's and are neither padded nor cut. Measured
+figures are in the README with the run that made them.
+
+==================================  ========  =============  ==========  ========
+Unit                                Part      Clock          LUTs        EBR
+==================================  ========  =============  ==========  ========
+Ingress deframer, speed bridge      shell     rx, core       2,600       8
+Egress framer, credits              shell     core, tx       2,000       8
+Position engine, 16 lanes           subsys    core           8,500       4
+LLR crossbar, compaction            subsys    core           5,500       0
+Field and data buffers, ECC, 4      subsys    core           4 x 1,000   4 x 16
+Field unit, 3                       subsys    core           3 x 6,500   3 x 6
+Trace capture, SDRAM controller     shell     core, sdram    4,500       32
+Host bridge, registers, wrappers    both      bridge, div    3,000       2
+Total                                                        49,600      136
+==================================  ========  =============  ==========  ========
+
+The total is 59% of the 83,640 LUTs and 65% of the 208 EBRs of the device.
+The trace FIFO adds 16 EBRs to the requirement's estimate of 120 (section
+6.4).
+
+3.2 Position Engine
+-------------------
+
+A planner computes, one slot ahead, the per-symbol step d and RE count of
+each class (reserved, HARQ-ACK, CSI part 1, CSI part 2, HARQ-ACK on reserved
+REs) for both frequency hops, from the G values and per-symbol RE counts of
+the slot descriptor. A step above one occurs only in the last symbol of each
+field in each hop, so a slot needs at most ten divisions, which one serial
+divider performs while the previous slot streams.
+
+The classifier handles up to 16 REs per cycle. Each field is one pipeline
+stage whose loop carries only two scalars across cycles, the candidate index
+of its next hit and its remaining hits. The loop needs the popcount of that
+cycle's candidate mask and a table for steps under 16. Expanding hits into a
+lane mask, and the next field's candidate mask, are feed-forward and
+pipelined outside the loop. An expander turns RE classes into per-LLR tags,
+because an RE spans Qm x layers LLRs and may straddle words.
+
+The descrambler generates 16 Gold sequence bits per cycle. It loads x2 at
+offset 1600 from c_init through a fixed 31 x 31 jump matrix while the
+previous slot streams, so c(0) is ready in the first cycle of the slot.
+
+3.3 Crossbar and Buffers
+------------------------
+
+Each of the four destinations has a compaction network of four shift stages
+by prefix count. Each buffer is 16 EBRs as eight banks of 512 x 72 bits, and
+each word holds 8 LLRs under SECDED (72,64), for 32,768 LLRs per buffer. A
+field buffer is double-buffered with 16,384 LLRs per half, which is two polar
+code blocks of E = 8192. Only polar fields use them. The data buffer is a
+ring toward the egress.
+
+3.4 Field Units
+---------------
+
+Polar fields are read from the buffer in bands of eight rows of the
+triangular interleaver, one column segment of eight LLRs per cycle, and
+folded into the mother-code positions at 8 LLRs per cycle. Fields under
+twelve bits have no interleaver and no bound on E, so they skip the buffer
+and are folded as they leave the crossbar, 16 LLRs per cycle, into at most 32
+accumulators. The rules are in section 4.
+
+3.5 Egress
+----------
+
+The egress merges the data ring and the three field outputs into records
+tagged with slot and type (Interface Specification, section 1.3). UCI has
+strict priority over data at record boundaries so that the deadline holds.
+Decoder credits stop the framer when the decoder board is full, and the
+backpressure reaches the demapper through the ingress credits.
+
+.. include:: spec/field_rules.rst
+
+.. include:: spec/link_protocol.rst
+
+6. Budgets
+==========
+
+6.1 Throughput and the Full-Rate Envelope
+-----------------------------------------
+
+Ten lanes at 600 Mb/s with one bit in nine for framing carry 5.333 Gb/s,
+which is 666.7 M LLR/s, 66.67 M beats/s of 10 LLRs, or 13.33 LLRs per core
+cycle. One beat lasts 0.75 core cycles. The core takes one word of up to 16
+LLRs per cycle, and a word never holds two symbols, so a symbol of s LLRs
+takes ceil(s/16) cycles. A slot of S LLRs occupies B_in = ceil(S/10) + 1
+beats on the ingress, the extra beat being its control beat.
+
+The egress carries 11 LLRs per beat, 733.3 M LLR/s. A slot's records occupy
+B_out = sum over its records of (1 + ceil(L/11)) beats, where L is the
+record's length in LLRs (16 for HEADER and ABORT).
+
+A slot runs at the full ingress rate when the following three conditions
+hold. Outside them, results stay exact and only the rate falls, because the
+credits hold the sender back.
+
+1. Core: sum over symbols of ceil(s/16) is at most 0.75 x B_in.
+2. Egress: B_out is at most B_in.
+3. Planner: the previous slot lasted at least the planner time of this slot
+   (reported with the position engine's timing runs).
+
+Condition 1 holds for every symbol of 81 LLRs or more, whatever its shape,
+and for every multiple of 12 from 48 upward. Symbols of 12, 24 and 36 LLRs run
+at 12 LLRs per cycle.
+
+Condition 2 bounds the UCI share. Data of D LLRs leave as records of 1,024
+and each field of length E leaves C x N LLRs, with C x N below 2E for polar
+fields. For a slot with UCI of U = S - D LLRs,
+B_out is at most 3 + (S - U)/11 + S/1024 + 2U/11 + 3 x 2 + 4. This is below
+B_in = S/10 + 1 when U is at most 0.0893 S - 134. At the requirement's share
+of a tenth with the largest polar expansion, the egress needs
+1.1 S/11 = S/10 plus record overhead, which exceeds the ingress by about 1%.
+The requirement's two figures (eleven egress lanes, a UCI share of a tenth)
+are kept as they are. Such a slot is held back by about 1%, which the
+twenty-slot run measures. Block-coded fields output 1, 3 or 32 LLRs, so a
+slot of a few hundred LLRs with Reed-Muller fields can exceed condition 2.
+
+6.2 Latency
+-----------
+
+The following table budgets the 6,000 core cycles from the slot's last LLR
+at the ingress pins to its last UCI LLR at the egress pins, with decoder
+credits assumed prompt.
+
+=====================================================  ======
+Stage                                                  Cycles
+=====================================================  ======
+Deserializer, deframer                                 20
+Speed bridge hold of 2 us (loss detection window)      100
+Speed bridge FIFO and repacking                        20
+Position engine, descrambler, crossbar, row assembly   40
+Field unit, 2 x 8192 LLRs at 8 per cycle               2,200
+Output of three fields, 6,144 LLRs at 14.67 per cycle  420
+Egress FIFO, framer, serializer                        40
+Total                                                  2,840
+=====================================================  ======
+
+The margin of 3,160 cycles absorbs the speed bridge backlog of a slot that
+arrives behind held-back data.
+
+6.3 Relock
+----------
+
+Loss is detected within 2 us by a clock-activity monitor and a framing-error
+count. Training with DELAYF trimming, character alignment and deskew is
+budgeted at 50 us from the first training beat, and a credit message takes
+7.7 us, so the link resumes within 100 us of the loss without the host.
+
+6.4 Trace
+---------
+
+A quarter second in 64 MB allows 2.15 Gb/s on average. At 666.7 M LLR/s with
+UCI at a tenth, field inputs take 533 Mb/s and field outputs at most
+1,067 Mb/s, which leaves 547 Mb/s for position records. A 64-bit record per
+symbol fits that for symbols of 78 LLRs or more, so records of consecutive
+smaller symbols are merged. SDR SDRAM at 125 MHz and 70% efficiency gives
+2.8 Gb/s. The FIFO is sized for a whole symbol of UCI at the link rate
+(273 PRBs, 64QAM, CSI in symbol 0: 157 kb in 29.5 us, of which 82.6 kb
+drain), so 16 EBRs are added. The trace capture and SDRAM controller are not
+built yet.
+
+6.5 Memories
+------------
+
+The EBRs are listed in the following table.
+
+==============================  ======  =============================================
+Memory                          EBR     Organisation
+==============================  ======  =============================================
+Speed bridge FIFO               8       beats of 10 LLRs and framing flags
+Egress FIFO                     8       record words
+Position engine                 4       descriptor cache and plan
+Data ring                       16      8 banks of 512 x 72, SECDED
+Field buffers, 3                48      8 banks of 512 x 72 each, two halves
+Field unit fold memory, 3       18      1,024 accumulators of 16 bits, pattern
+Trace FIFO and trigger buffer   32      not built
+Host tables                     2       descriptor ring, 16 x 64 words
+==============================  ======  =============================================
+
+.. include:: spec/pins.rst
+
+9. FPGA Build
+=============
+
+The subsystem is compiled from the same files in both builds. The FPGA view
+of the SRAM wrapper infers EBR or LUT RAM, and the FPGA views of the clock
+gate and the divider behave as in the ASIC view in simulation and carry the
+attribute ``uci_clock_gate``. Before ``synth_ecp5`` a netlist pass moves every
+flop and RAM port behind a marked gate to the gate's source clock and ANDs
+the gate enable into its enable. It stops with an error on a gated clock that
+reaches anything else, so the core stays one clock net and no gated clock is
+left in the netlist.
