@@ -174,7 +174,8 @@ def _assign(cfg, bits, res, rvd_res):
 
 def random_slot(rng, slot=0, c_init_table=None, max_prb=273, uci_share=None, **force):
     """Draw one slot. Keyword arguments fix single choices (qm, layers, prb,
-    symbols, hopping, ack_bits, csi1_bits, csi2_bits, ack_mode)."""
+    symbols, hopping, ack_bits, csi1_bits, csi2_bits, ack_mode, and the RE
+    counts ack_res, csi1_res, csi2_res, rvd_res)."""
     for _ in range(100):
         cfg = _try_slot(rng, slot, c_init_table, max_prb, uci_share, force)
         if cfg is not None:
@@ -245,6 +246,22 @@ def _try_slot(rng, slot, c_init_table, max_prb, uci_share, force):
     if cfg.ack_mode == ACK_RESERVED:
         rvd_res = res["ack"] * (2 if bits["ack"] == 1 else 1)
         rvd_res = max(rvd_res, res["ack"] + int(rng.integers(0, 3)))
+
+    # Fixed RE counts are tried once, without shrinking
+    fixed = [key for key in ("ack_res", "csi1_res", "csi2_res", "rvd_res") if key in force]
+    if fixed:
+        for key in fixed:
+            if key == "rvd_res":
+                rvd_res = force[key]
+            else:
+                res[key[:-4]] = force[key]
+        if _assign(cfg, bits, res, rvd_res):
+            try:
+                classify(cfg)
+                return cfg
+            except PlacementError:
+                pass
+        return None
 
     # Shrink until the fields fit their hops
     for _ in range(12):

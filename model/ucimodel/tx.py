@@ -147,11 +147,11 @@ def _negate_saturated(value):
     return np.minimum(-value.astype(np.int64), 127)
 
 
-def transmit(cfg, rng, amplitude=None, noise=0.0, bits=None):
+def transmit(cfg, rng, amplitude=None, noise=0.0, bits=None, magnitude_max=127):
     """LLRs of one slot and the outputs that the receiver must return.
 
-    amplitude None draws a magnitude from 0 to 127 for every LLR. bits
-    'zeros' or 'ones' fixes every coded bit, for full-scale cases."""
+    amplitude None draws a magnitude from 0 to magnitude_max for every LLR.
+    bits 'zeros' or 'ones' fixes every coded bit, for full-scale cases."""
     owner, counts = re_map(cfg)
     llrs_per_re = cfg.llrs_per_re
     total = cfg.total_llrs
@@ -216,7 +216,7 @@ def transmit(cfg, rng, amplitude=None, noise=0.0, bits=None):
 
     # Channel LLRs
     if amplitude is None:
-        magnitude = rng.integers(0, 128, total)
+        magnitude = rng.integers(0, magnitude_max + 1, total)
     else:
         magnitude = np.full(total, amplitude)
     value = np.where(sent == 0, magnitude, -magnitude).astype(np.float64)
@@ -233,6 +233,7 @@ def transmit(cfg, rng, amplitude=None, noise=0.0, bits=None):
     slot.data[index[is_data]] = contribution[is_data]
     slot.outputs = {}
     slot.mother = {}
+    slot.sums = {}
     for name, stream in streams.items():
         field = cfg.field(name)
         e_values = np.zeros(len(stream.bits), dtype=np.int64)
@@ -248,6 +249,7 @@ def transmit(cfg, rng, amplitude=None, noise=0.0, bits=None):
                         dtype=np.int64)
         hit = stream.position >= 0
         np.add.at(sums, stream.position[hit], e_values[hit])
+        slot.sums[name] = sums
         out = np.clip(sums, -128, 127)
         if field.code == CODE_POLAR and field.mode not in (MODE_REPEAT, MODE_PUNCT):
             for block in range(field.blocks):

@@ -1,0 +1,211 @@
+#!/usr/bin/env python3
+# ============================================================================
+# gen_vectors.py : test vector generator for the UCI subsystem
+# ============================================================================
+
+import argparse
+import os
+import shlex
+import sys
+
+import numpy as np
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+
+from ucimodel.descriptor import (REG_ID, ID_VALUE, descriptor_writes, enable_writes,
+                                 table_writes)
+from ucimodel.polar import SUBBLOCK_PATTERN
+from ucimodel.records import (ABORT_LINK, ABORT_NODESC, abort_record, aborted_records,
+                              slot_records)
+from ucimodel.rx import receive
+from ucimodel.slotgen import random_slot
+from ucimodel.tx import transmit
+from ucimodel.vectors import (ApbOp, engine_words, input_words, record_words,
+                              start_abort_word, write_apb, write_llr_in, write_pe_out,
+                              write_records)
+
+ENTRIES = 16
+
+
+# ----------------------------------------------------------------------------
+# Case presets: one dict of slotgen choices and transmit options per slot
+# ----------------------------------------------------------------------------
+def preset_slots(name):
+    if name == "pe_small":
+        return [
+            dict(qm=4, layers=1, prb=2, symbols=14, hopping=True, ack_bits=1, csi1_bits=20,
+                 csi2_bits=6),
+            dict(qm=2, layers=2, prb=1, symbols=12, hopping=False, ack_bits=2, csi1_bits=5,
+                 csi2_bits=40, ack_mode=1),
+            dict(qm=6, layers=1, prb=2, symbols=9, hopping=True, ack_bits=7, csi1_bits=2,
+                 csi2_bits=0),
+            dict(qm=1, layers=1, prb=3, symbols=14, hopping=False, ack_bits=2, csi1_bits=1,
+                 csi2_bits=0),
+            dict(qm=8, layers=1, prb=1, symbols=7, hopping=False, ack_bits=1, csi1_bits=30,
+                 csi2_bits=15),
+            dict(qm=2, layers=3, prb=2, symbols=14, hopping=True, ack_bits=30, csi1_bits=0,
+                 csi2_bits=0),
+        ]
+    if name == "pe_abort":
+        return [dict(qm=2, layers=1, prb=2, symbols=14, ack_bits=1, csi1_bits=9, csi2_bits=20)
+                for _ in range(4)]
+    if name == "small_fold_fullscale":
+        slots = []
+        for bits, amplitude in (("zeros", 127), ("ones", 128)):
+            common = dict(symbols=14, hopping=False, csi2_bits=0, tx_bits=bits,
+                          amplitude=amplitude, uci_share=1.0)
+            slots += [
+                dict(qm=2, layers=4, prb=20, ack_bits=1, csi1_bits=0, ack_mode=1,
+                     ack_res=2112, rvd_res=2112, **common),
+                dict(qm=4, layers=2, prb=20, ack_bits=2, csi1_bits=0, ack_mode=1,
+                     ack_res=2160, rvd_res=2160, **common),
+                dict(qm=2, layers=4, prb=20, ack_bits=0, csi1_bits=8, csi1_res=2580,
+                     **common),
+            ]
+        return slots
+    if name == "polar_cases":
+        return [
+            dict(qm=2, layers=1, prb=4, symbols=14, ack_bits=0, csi1_bits=14, csi2_bits=0,
+                 want=("csi1", 0, 1)),
+            dict(qm=2, layers=1, prb=4, symbols=14, ack_bits=0, csi1_bits=20, csi2_bits=0,
+                 want=("csi1", 1, 1)),
+            dict(qm=2, layers=1, prb=4, symbols=14, ack_bits=0, csi1_bits=40, csi2_bits=0,
+                 want=("csi1", 2, 1)),
+            dict(qm=4, layers=2, prb=8, symbols=14, ack_bits=0, csi1_bits=400, csi2_bits=0,
+                 want=("csi1", 0, 2), uci_share=1.0),
+            dict(qm=4, layers=2, prb=8, symbols=14, ack_bits=0, csi1_bits=12, csi2_bits=500,
+                 want=("csi2", 1, 2), uci_share=1.0),
+            dict(qm=4, layers=2, prb=8, symbols=14, ack_bits=0, csi1_bits=12, csi2_bits=700,
+                 want=("csi2", 2, 2), uci_share=1.0),
+        ]
+    raise SystemExit(f"gen_vectors: unknown preset '{name}'")
+
+
+def draw_slot(rng, slot, table, args, spec):
+    choices = {k: v for k, v in spec.items()
+               if k not in ("tx_bits", "amplitude", "uci_share", "want")}
+    share = spec.get("uci_share", args.uci_share)
+    want = spec.get("want")
+    for _ in range(200):
+        cfg = random_slot(rng, slot, table, args.max_prb, share, **choices)
+        if want is None:
+            return cfg
+        field = cfg.field(want[0])
+        if field.mode == want[1] and field.blocks == want[2]:
+            return cfg
+    raise SystemExit(f"gen_vectors: no slot drawn for {spec}")
+
+
+def parse_aborts(values):
+    aborts = {}
+    for value in values:
+        try:
+            slot_index, word = (int(part) for part in value.split(":"))
+        except ValueError:
+            raise SystemExit(f"gen_vectors: --abort wants SLOT:WORD, got '{value}'")
+        aborts[slot_index] = word
+    return aborts
+
+
+# ----------------------------------------------------------------------------
+# Main
+# ----------------------------------------------------------------------------
+def main(argv=None):
+    parser = argparse.ArgumentParser(description="Write APB, LLR, engine and record vectors.")
+    parser.add_argument("--seed", type=int, required=True)
+    parser.add_argument("--slots", type=int, default=None)
+    parser.add_argument("--out", required=True)
+    parser.add_argument("--max-prb", type=int, default=273)
+    parser.add_argument("--uci-share", type=float, default=None)
+    parser.add_argument("--first-slot", type=int, default=0)
+    parser.add_argument("--abort", action="append", default=[], metavar="SLOT:WORD",
+                        help="abort slot SLOT (index in this run) after its input word WORD")
+    parser.add_argument("--nodesc", action="append", type=int, default=[], metavar="SLOT",
+                        help="write no descriptor for slot SLOT (index in this run)")
+    parser.add_argument("--preset", default=None)
+    parser.add_argument("--noise", type=float, default=0.0)
+    args = parser.parse_args(argv)
+
+    specs = preset_slots(args.preset) if args.preset else [{}] * (args.slots or 1)
+    if args.slots is not None and args.preset:
+        specs = specs[:args.slots]
+    aborts = parse_aborts(args.abort)
+    rng = np.random.default_rng(args.seed)
+    table = [int(v) for v in rng.integers(0, 1 << 31, 16)]
+    command = "python3 model/gen_vectors.py " + " ".join(shlex.quote(a) for a in
+                                                          (argv if argv is not None
+                                                           else sys.argv[1:]))
+    stamp = [f"generated by model/gen_vectors.py: {command}"]
+
+    batches = [specs[i:i + ENTRIES] for i in range(0, len(specs), ENTRIES)]
+    os.makedirs(args.out, exist_ok=True)
+    for batch_number, batch in enumerate(batches):
+        folder = args.out if len(batches) == 1 else os.path.join(args.out, f"batch{batch_number:02d}")
+        os.makedirs(folder, exist_ok=True)
+        apb, llr_words, pe_words, rec_words, notes = [], [], [], [], []
+        if batch_number == 0:
+            apb.append(ApbOp("R", REG_ID, ID_VALUE))
+            apb += [ApbOp("W", a, d) for a, d in table_writes(table, SUBBLOCK_PATTERN)]
+            apb += [ApbOp("W", a, d) for a, d in enable_writes()]
+
+        for offset, spec in enumerate(batch):
+            index = batch_number * ENTRIES + offset
+            slot = (args.first_slot + index) % 256
+            cfg = draw_slot(rng, slot, table, args, spec)
+            tx = transmit(cfg, rng, amplitude=spec.get("amplitude"), noise=args.noise,
+                          bits=spec.get("tx_bits"))
+            rx = receive(cfg, tx.llr)
+            if not np.array_equal(rx.data, tx.data) or any(
+                    not np.array_equal(rx.outputs[n], tx.outputs[n]) for n in tx.outputs):
+                raise SystemExit(f"gen_vectors: slot {slot} fails its own round trip")
+
+            if index in args.nodesc:
+                words, _ = input_words(cfg, tx.llr)
+                llr_words += words
+                pe_words.append(start_abort_word(ABORT_NODESC))
+                rec_words += record_words([abort_record(slot, ABORT_NODESC)])
+                notes.append(f"slot {slot:02x}: no descriptor, aborted NODESC")
+                continue
+
+            apb += [ApbOp("W", a, d) for a, d in descriptor_writes(cfg)]
+            if index in aborts:
+                words, spans = input_words(cfg, tx.llr, abort_after=aborts[index])
+                llr_words += words
+                pe_words += engine_words(rx, spans, aborted=True, cause=ABORT_LINK)
+                accepted = spans[-1][1]
+                rec_words.append(f"# slot {slot:02x} aborted after {accepted} LLRs: the HEADER "
+                                 f"and DATA records before ABORT may stop at any exact prefix")
+                rec_words += record_words(aborted_records(cfg, rx, accepted, ABORT_LINK))
+                notes.append(f"slot {slot:02x}: LINK abort after input word {aborts[index]}")
+            else:
+                words, spans = input_words(cfg, tx.llr)
+                llr_words += words
+                pe_words += engine_words(rx, spans)
+                rec_words += record_words(slot_records(cfg, rx))
+            notes.append(describe(cfg))
+
+        header = stamp + notes
+        write_apb(os.path.join(folder, "apb.hex"), apb, header)
+        write_llr_in(os.path.join(folder, "llr_in.hex"), llr_words, header)
+        write_pe_out(os.path.join(folder, "pe_out.hex"), pe_words, header)
+        write_records(os.path.join(folder, "records.hex"), rec_words, header)
+    with open(os.path.join(args.out, "README"), "w") as handle:
+        handle.write(f"Generated by model/gen_vectors.py with: {command}\n")
+    return 0
+
+
+def describe(cfg):
+    fields = []
+    for name in ("ack", "csi1", "csi2"):
+        field = cfg.field(name)
+        if field.code:
+            fields.append(f"{name} code {field.code} E {cfg.field_length(name)}"
+                          + (f" N {field.n} C {field.blocks} mode {field.mode}"
+                             if field.code == 4 else ""))
+    return (f"slot {cfg.slot:02x}: Qm {cfg.qm} layers {cfg.layers} PRB {cfg.prb} symbols "
+            f"{cfg.symbols} hopping {int(cfg.hopping)} ack_mode {cfg.ack_mode} LLRs "
+            f"{cfg.total_llrs}; " + ", ".join(fields))
+
+
+if __name__ == "__main__":
+    sys.exit(main())
