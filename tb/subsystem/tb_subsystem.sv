@@ -1,0 +1,336 @@
+// ============================================================================
+// tb_subsystem.sv : subsystem testbench driven by model vectors
+// ============================================================================
+
+`timescale 1ns / 1ps
+
+module tb_subsystem;
+  import uci_pkg::*;
+
+  // ==========================================================================
+  // Settings
+  // ==========================================================================
+  string case_dir;
+  string out_file;
+  int    stall_in_percent  = 0;
+  int    stall_out_percent = 0;
+  int    seed              = 1;
+  int    drain_cycles      = 20000;
+  int    div_reset_at_slot = -1;
+  int    max_cycles        = 5_000_000;
+
+  // ==========================================================================
+  // Clock and resets
+  // ==========================================================================
+  logic clk = 1'b0;
+  logic rst_core_n = 1'b0;
+  logic rst_div_n  = 1'b0;
+  longint cycle = 0;
+
+  always #10 clk = ~clk;
+
+  always @(posedge clk) cycle <= cycle + 1;
+
+  // ==========================================================================
+  // Device under test
+  // ==========================================================================
+  logic                 div_phase;
+  logic                 in_valid = 1'b0;
+  logic                 in_ready;
+  logic [WORD_BITS-1:0] in_llr = '0;
+  logic [4:0]           in_count = '0;
+  logic                 in_sos = 1'b0;
+  logic [SLOT_BITS-1:0] in_slot = '0;
+  logic                 in_eosym = 1'b0;
+  logic                 in_abort = 1'b0;
+  logic                 out_valid;
+  logic                 out_ready = 1'b0;
+  logic [WORD_BITS-1:0] out_llr;
+  logic [4:0]           out_count;
+  logic                 out_last;
+  logic [2:0]           out_type;
+  logic [SLOT_BITS-1:0] out_slot;
+  logic                 apb_psel = 1'b0;
+  logic                 apb_penable = 1'b0;
+  logic                 apb_pwrite = 1'b0;
+  logic [15:0]          apb_paddr = '0;
+  logic [31:0]          apb_pwdata = '0;
+  logic [31:0]          apb_prdata;
+  logic                 apb_pready;
+  logic                 apb_pslverr;
+  logic                 trace_valid;
+  logic [63:0]          trace_data;
+  logic                 irq;
+
+  uci_subsystem dut (
+    .clk         (clk),
+    .rst_core_n  (rst_core_n),
+    .rst_div_n   (rst_div_n),
+    .scan_enable (1'b0),
+    .div_phase   (div_phase),
+    .in_valid    (in_valid),
+    .in_ready    (in_ready),
+    .in_llr      (in_llr),
+    .in_count    (in_count),
+    .in_sos      (in_sos),
+    .in_slot     (in_slot),
+    .in_eosym    (in_eosym),
+    .in_abort    (in_abort),
+    .out_valid   (out_valid),
+    .out_ready   (out_ready),
+    .out_llr     (out_llr),
+    .out_count   (out_count),
+    .out_last    (out_last),
+    .out_type    (out_type),
+    .out_slot    (out_slot),
+    .apb_psel    (apb_psel),
+    .apb_penable (apb_penable),
+    .apb_pwrite  (apb_pwrite),
+    .apb_paddr   (apb_paddr),
+    .apb_pwdata  (apb_pwdata),
+    .apb_prdata  (apb_prdata),
+    .apb_pready  (apb_pready),
+    .apb_pslverr (apb_pslverr),
+    .trace_valid (trace_valid),
+    .trace_data  (trace_data),
+    .irq         (irq)
+  );
+
+  // ==========================================================================
+  // Register bus
+  // ==========================================================================
+  // Signals change only after a core edge that closed a divided period, so
+  // both views sample them stable for a whole divided cycle.
+  task automatic wait_div_edge();
+    do @(posedge clk); while (!div_phase_seen);
+  endtask
+
+  logic div_phase_seen;
+  always @(posedge clk) div_phase_seen <= div_phase;
+
+  int apb_errors = 0;
+
+  task automatic apb_access(input bit write, input logic [15:0] address,
+                            input logic [31:0] data, output logic [31:0] read_data);
+    int guard;
+    wait_div_edge();
+    apb_psel    <= 1'b1;
+    apb_penable <= 1'b0;
+    apb_pwrite  <= write;
+    apb_paddr   <= address;
+    apb_pwdata  <= data;
+    wait_div_edge();
+    apb_penable <= 1'b1;
+    guard = 0;
+    do begin
+      wait_div_edge();
+      guard++;
+      if (guard > 1000) begin
+        $display("FAIL: APB access to %04h never completed", address);
+        $fatal(1);
+      end
+    end while (!apb_pready_seen);
+    read_data   = apb_prdata_seen;
+    apb_psel    <= 1'b0;
+    apb_penable <= 1'b0;
+  endtask
+
+  // Completion as sampled on the divided edge that ended the access
+  logic        apb_pready_seen;
+  logic [31:0] apb_prdata_seen;
+  always @(posedge clk) if (div_phase) begin
+    apb_pready_seen <= apb_pready;
+    apb_prdata_seen <= apb_prdata;
+  end
+
+  task automatic run_apb_file(input string path);
+    int    file;
+    string line;
+    string kind;
+    logic [31:0] address, data, mask, read_data;
+    int    fields;
+    file = $fopen(path, "r");
+    if (file == 0) begin
+      $display("FAIL: cannot open %s", path);
+      $fatal(1);
+    end
+    while (!$feof(file)) begin
+      if ($fgets(line, file) == 0) break;
+      if (line.len() == 0 || line.substr(0, 0) == "#" || line == "\n") continue;
+      fields = $sscanf(line, "%s %h %h %h", kind, address, data, mask);
+      if (kind == "W" && fields >= 3) begin
+        apb_access(1'b1, address[15:0], data, read_data);
+      end else if (kind == "R" && fields == 4) begin
+        apb_access(1'b0, address[15:0], 32'h0, read_data);
+        if ((read_data & mask) != (data & mask)) begin
+          $display("FAIL: APB read %04h gave %08h, expected %08h mask %08h",
+                   address[15:0], read_data, data, mask);
+          apb_errors++;
+        end
+      end else begin
+        $display("FAIL: unparsed line in %s: %s", path, line);
+        $fatal(1);
+      end
+    end
+    $fclose(file);
+  endtask
+
+  // ==========================================================================
+  // LLR input
+  // ==========================================================================
+  typedef struct {
+    logic [7:0]           flags;
+    logic [7:0]           slot;
+    logic [4:0]           count;
+    logic [WORD_BITS-1:0] llr;
+  } input_word_t;
+
+  input_word_t words[$];
+  longint      slot_last_cycle[int];
+  bit          input_done = 1'b0;
+
+  task automatic load_input(input string path);
+    int    file;
+    string line;
+    logic [7:0] flags, slot, count;
+    logic [WORD_BITS-1:0] llr;
+    input_word_t word;
+    file = $fopen(path, "r");
+    if (file == 0) begin
+      $display("FAIL: cannot open %s", path);
+      $fatal(1);
+    end
+    while (!$feof(file)) begin
+      if ($fgets(line, file) == 0) break;
+      if (line.len() == 0 || line.substr(0, 0) == "#" || line == "\n") continue;
+      if ($sscanf(line, "%h %h %h %h", flags, slot, count, llr) != 4) begin
+        $display("FAIL: unparsed line in %s: %s", path, line);
+        $fatal(1);
+      end
+      word.flags = flags;
+      word.slot  = slot;
+      word.count = count[4:0];
+      word.llr   = llr;
+      words.push_back(word);
+    end
+    $fclose(file);
+  endtask
+
+  int slot_index = 0;
+
+  task automatic drive_input();
+    input_word_t word;
+    int          last_slot;
+    while (words.size() > 0) begin
+      word = words.pop_front();
+      if (word.flags[0]) begin
+        if (slot_index == div_reset_at_slot) pulse_div_reset();
+        slot_index++;
+        last_slot = word.slot;
+      end
+      while ($urandom_range(99) < stall_in_percent) @(posedge clk);
+      in_valid <= 1'b1;
+      in_llr   <= word.llr;
+      in_count <= word.count;
+      in_sos   <= word.flags[0];
+      in_eosym <= word.flags[1];
+      in_slot  <= word.slot;
+      do @(posedge clk); while (!in_ready);
+      slot_last_cycle[last_slot] = cycle;
+      in_valid <= 1'b0;
+      in_sos   <= 1'b0;
+      // The abort follows the accepted word as a one-cycle pulse.
+      if (word.flags[2]) begin
+        in_abort <= 1'b1;
+        @(posedge clk);
+        in_abort <= 1'b0;
+      end
+    end
+    input_done = 1'b1;
+  endtask
+
+  task automatic pulse_div_reset();
+    logic [31:0] unused;
+    $display("tb: divided-domain reset before slot %0d", slot_index);
+    rst_div_n <= 1'b0;
+    repeat (8) @(posedge clk);
+    rst_div_n <= 1'b1;
+    repeat (8) @(posedge clk);
+    // The host reloads the tables after the reset.
+    run_apb_file({case_dir, "/apb.hex"});
+  endtask
+
+  // ==========================================================================
+  // Record output
+  // ==========================================================================
+  int      out_file_handle;
+  longint  last_output_cycle = 0;
+  longint  uci_last_cycle[int];
+  longint  words_out = 0;
+
+  always @(posedge clk) begin
+    out_ready <= ($urandom_range(99) >= stall_out_percent);
+    if (out_valid && out_ready) begin
+      $fdisplay(out_file_handle, "%0h %02h %0h %02h %032h",
+                out_type, out_slot, out_last, out_count, out_llr);
+      last_output_cycle = cycle;
+      words_out++;
+      if (out_type inside {REC_ACK, REC_CSI1, REC_CSI2} && out_last)
+        uci_last_cycle[out_slot] = cycle;
+    end
+  end
+
+  // Unknown values on control outputs after reset
+  always @(posedge clk) if (rst_core_n && cycle > 4) begin
+    if ($isunknown({in_ready, out_valid, irq, div_phase})) begin
+      $display("FAIL: unknown value on a control output at cycle %0d", cycle);
+      $fatal(1);
+    end
+  end
+
+  // ==========================================================================
+  // Sequence
+  // ==========================================================================
+  initial begin
+    logic [31:0] unused;
+    if (!$value$plusargs("case=%s", case_dir)) begin
+      $display("FAIL: +case=DIR is required");
+      $fatal(1);
+    end
+    if (!$value$plusargs("out=%s", out_file)) out_file = "records_out.hex";
+    void'($value$plusargs("stall_in=%d", stall_in_percent));
+    void'($value$plusargs("stall_out=%d", stall_out_percent));
+    void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("div_reset_at_slot=%d", div_reset_at_slot));
+    void'($urandom(seed));
+    out_file_handle = $fopen(out_file, "w");
+    load_input({case_dir, "/llr_in.hex"});
+
+    repeat (5) @(posedge clk);
+    rst_core_n <= 1'b1;
+    rst_div_n  <= 1'b1;
+    repeat (10) @(posedge clk);
+
+    run_apb_file({case_dir, "/apb.hex"});
+    drive_input();
+
+    while (cycle - last_output_cycle < drain_cycles && cycle < max_cycles) @(posedge clk);
+    $fclose(out_file_handle);
+
+    foreach (uci_last_cycle[slot])
+      if (slot_last_cycle.exists(slot))
+        $display("latency: slot %02h last UCI word %0d cycles after its last input word",
+                 slot, uci_last_cycle[slot] - slot_last_cycle[slot]);
+    $display("tb: %0d output words, %0d APB read mismatches, %0d cycles",
+             words_out, apb_errors, cycle);
+    if (apb_errors != 0) $fatal(1);
+    $finish;
+  end
+
+  initial begin
+    #(64'd20 * 64'd10_000_000);
+    $display("FAIL: simulation time limit reached");
+    $fatal(1);
+  end
+
+endmodule
