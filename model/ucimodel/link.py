@@ -125,7 +125,7 @@ class LinkEncoder:
             inside = ends[(ends >= start) & (ends < stop)]
             if len(inside) > 1:
                 raise LinkError("two boundaries in one beat")
-            payload = list(stream[start:stop]) + [0] * max(0, stop - len(stream))
+            payload = [int(b) for b in stream[start:stop]] + [0] * max(0, stop - len(stream))
             if len(inside):
                 last = bool(inside[0] == ends[-1])
                 self._emit(KIND_PAYLOAD, payload, 1, int(inside[0] - start),
