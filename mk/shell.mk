@@ -24,3 +24,35 @@ pins-check:
 	$(PINPLAN) doc --check doc/spec/pins.rst
 	$(PINPLAN) check --lpf constraints/canoas_top.lpf --ports $(SHELL_BUILD)/ports.json
 	$(PINPLAN) selftest --lpf constraints/canoas_top.lpf --ports $(SHELL_BUILD)/ports.json
+
+# ----------------------------------------------------------------------------
+# ECP5 simulation models
+# ----------------------------------------------------------------------------
+ECP5_MODELS := $(wildcard tb/ecp5/*.sv)
+ECP5_TB     := tb/ecp5/test/tb_ecp5_models.sv
+ECP5_BUILD  := $(SHELL_BUILD)/ecp5_models
+
+.PHONY: ecp5-models-lint ecp5-models-test
+
+ecp5-models-lint:
+	for model in $(ECP5_MODELS); do \
+	  verilator --lint-only -Wall --timing $$model --top-module $$(basename $$model .sv) || exit 1; \
+	done
+
+# Each simulator runs the bench once as it is and once with a wrong bit on
+# the line, which must fail.
+ecp5-models-test: ecp5-models-lint
+	mkdir -p $(ECP5_BUILD)
+	iverilog -g2012 -o $(ECP5_BUILD)/tb.vvp -s tb_ecp5_models $(ECP5_MODELS) $(ECP5_TB)
+	vvp -n $(ECP5_BUILD)/tb.vvp > $(ECP5_BUILD)/icarus.log
+	grep -q "^PASS tb_ecp5_models" $(ECP5_BUILD)/icarus.log
+	! vvp -n $(ECP5_BUILD)/tb.vvp +corrupt > $(ECP5_BUILD)/icarus_corrupt.log
+	grep -q "^FAIL serialized words" $(ECP5_BUILD)/icarus_corrupt.log
+	verilator --binary --timing -Wall -Wno-BLKSEQ -Wno-PROCASSINIT -Wno-DECLFILENAME -Wno-SYNCASYNCNET \
+	  --timescale 1ns/1ps -j 2 --Mdir $(ECP5_BUILD)/obj --top-module tb_ecp5_models \
+	  $(ECP5_MODELS) $(ECP5_TB) > $(ECP5_BUILD)/verilator_build.log
+	$(ECP5_BUILD)/obj/Vtb_ecp5_models > $(ECP5_BUILD)/verilator.log
+	grep -q "^PASS tb_ecp5_models" $(ECP5_BUILD)/verilator.log
+	! $(ECP5_BUILD)/obj/Vtb_ecp5_models +corrupt > $(ECP5_BUILD)/verilator_corrupt.log
+	grep -q "^FAIL serialized words" $(ECP5_BUILD)/verilator_corrupt.log
+	@echo "ecp5-models-test: PASS in Icarus and Verilator, corrupted line caught in both"
