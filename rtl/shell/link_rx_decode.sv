@@ -1,0 +1,222 @@
+// ============================================================================
+// link_rx_decode.sv : ingress beat decoder and framing checks
+// ============================================================================
+
+module link_rx_decode #(
+  parameter int TRAIN_BEATS = 64,    // consecutive good training beats for UP
+  parameter int RETRY_BEATS = 1024   // beats without success before a retry
+) (
+  input  logic        rx_sclk,
+  input  logic        rst_n,
+  input  logic        restart,
+  input  logic        run,            // decode traffic, else verify training
+  input  logic        beat_valid,
+  input  logic [89:0] beat_data,
+  output logic        trained,
+  output logic        retry,
+  output logic        frame_error,
+  output logic        out_valid,
+  output logic [79:0] out_llr,
+  output logic        out_first,
+  output logic [7:0]  out_slot,
+  output logic        out_boundary,
+  output logic [3:0]  out_offset,
+  output logic        out_slot_end
+);
+
+  import link_pkg::*;
+
+  localparam logic [7:0] CONTROL_INGRESS = 8'hC5;
+
+  // --------------------------------------------------------------------------
+  // Header and control word
+  // --------------------------------------------------------------------------
+  logic        valid_q;
+  logic [9:0]  header;
+  logic [79:0] bytes;
+  logic        crc_good;
+
+  always_ff @(posedge rx_sclk or negedge rst_n) begin
+    if (!rst_n) begin
+      valid_q  <= 1'b0;
+      header   <= '0;
+      bytes    <= '0;
+      crc_good <= 1'b0;
+    end else begin
+      valid_q <= beat_valid && !restart;
+      if (beat_valid) begin
+        for (int lane = 0; lane < 10; lane++) begin
+          header[lane]          <= beat_data[9*lane + 8];
+          bytes[8*lane +: 8]    <= beat_data[9*lane +: 8];
+        end
+        crc_good <= control_crc({beat_data[9*7 +: 8], beat_data[9*6 +: 8],
+                                 beat_data[9*5 +: 8], beat_data[9*4 +: 8],
+                                 beat_data[9*3 +: 8], beat_data[9*2 +: 8],
+                                 beat_data[9*1 +: 8], beat_data[9*0 +: 8]})
+                    == {beat_data[9*9 +: 8], beat_data[9*8 +: 8]};
+      end
+    end
+  end
+
+  logic       toggle;
+  logic [1:0] kind;
+  logic       boundary;
+  logic [3:0] offset;
+  logic       slot_end;
+  logic       parity_good;
+  logic       toggle_last;
+  logic       toggle_good;
+  logic       same_bytes;
+
+  assign toggle      = header[0];
+  assign kind        = header[2:1];
+  assign boundary    = header[3];
+  assign offset      = header[7:4];
+  assign slot_end    = header[8];
+  assign parity_good = ^header;
+  assign toggle_good = (toggle != toggle_last);
+  assign same_bytes  = (bytes == {10{bytes[7:0]}});
+
+  // --------------------------------------------------------------------------
+  // Training check
+  // --------------------------------------------------------------------------
+  logic [7:0]  last_count;
+  logic [6:0]  good_beats;
+  logic [10:0] tried_beats;
+  logic        training_good;
+
+  assign training_good = parity_good && toggle_good && (kind == KIND_TRAINING) &&
+                         same_bytes && (bytes[7:0] == last_count + 8'd1) &&
+                         (header[8:3] == '0);
+
+  // --------------------------------------------------------------------------
+  // Slot tracking
+  // --------------------------------------------------------------------------
+  logic        slot_open;
+  logic        first_pending;
+  logic [7:0]  slot;
+  logic [23:0] remaining;
+  logic [7:0]  symbols_left;
+  logic        seen_traffic;
+  logic        halted;
+  logic        error;
+  logic [4:0]  beat_llrs;
+
+  assign beat_llrs = slot_end ? ({1'b0, offset} + 5'd1) : 5'd10;
+
+  always_comb begin
+    error = 1'b0;
+    if (valid_q && run && !halted) begin
+      if (!parity_good || !toggle_good) error = 1'b1;
+      case (kind)
+        KIND_IDLE: ;
+        KIND_TRAINING: if (seen_traffic) error = 1'b1;
+        KIND_CONTROL:
+          if (!crc_good || bytes[7:0] != CONTROL_INGRESS || slot_open) error = 1'b1;
+        KIND_PAYLOAD: begin
+          if (!slot_open)                                error = 1'b1;
+          if (boundary && offset > 4'd9)                 error = 1'b1;
+          if (slot_end && !boundary)                     error = 1'b1;
+          if (slot_end && remaining != {19'd0, beat_llrs}) error = 1'b1;
+          if (!slot_end && remaining <= 24'd10)          error = 1'b1;
+          if (boundary && symbols_left == 8'd0)          error = 1'b1;
+        end
+        default: ;
+      endcase
+    end
+  end
+
+  always_ff @(posedge rx_sclk or negedge rst_n) begin
+    if (!rst_n) begin
+      toggle_last   <= 1'b0;
+      last_count    <= '0;
+      good_beats    <= '0;
+      tried_beats   <= '0;
+      trained       <= 1'b0;
+      retry         <= 1'b0;
+      frame_error   <= 1'b0;
+      slot_open     <= 1'b0;
+      first_pending <= 1'b0;
+      slot          <= '0;
+      remaining     <= '0;
+      symbols_left  <= '0;
+      seen_traffic  <= 1'b0;
+      halted        <= 1'b0;
+      out_valid     <= 1'b0;
+      out_llr       <= '0;
+      out_first     <= 1'b0;
+      out_slot      <= '0;
+      out_boundary  <= 1'b0;
+      out_offset    <= '0;
+      out_slot_end  <= 1'b0;
+    end else if (restart) begin
+      good_beats    <= '0;
+      tried_beats   <= '0;
+      trained       <= 1'b0;
+      retry         <= 1'b0;
+      frame_error   <= 1'b0;
+      slot_open     <= 1'b0;
+      first_pending <= 1'b0;
+      seen_traffic  <= 1'b0;
+      halted        <= 1'b0;
+      out_valid     <= 1'b0;
+    end else begin
+      retry       <= 1'b0;
+      frame_error <= 1'b0;
+      out_valid   <= 1'b0;
+
+      if (valid_q) begin
+        toggle_last <= toggle;
+        last_count  <= bytes[7:0];
+      end
+
+      // Training verification
+      if (valid_q && !run) begin
+        tried_beats <= tried_beats + 11'd1;
+        if (training_good) begin
+          if (good_beats == TRAIN_BEATS[6:0] - 7'd1) trained <= 1'b1;
+          else                                       good_beats <= good_beats + 7'd1;
+        end else begin
+          good_beats <= '0;
+          trained    <= 1'b0;
+        end
+        if (!trained && tried_beats == RETRY_BEATS[10:0] - 11'd1) begin
+          retry       <= 1'b1;
+          tried_beats <= '0;
+        end
+      end
+
+      // Traffic
+      if (valid_q && run && !halted) begin
+        if (error) begin
+          frame_error <= 1'b1;
+          halted      <= 1'b1;
+          slot_open   <= 1'b0;
+        end else begin
+          if (kind != KIND_TRAINING) seen_traffic <= 1'b1;
+          if (kind == KIND_CONTROL && bytes[39:16] != 24'd0) begin
+            slot_open     <= 1'b1;
+            first_pending <= 1'b1;
+            slot          <= bytes[15:8];
+            remaining     <= bytes[39:16];
+            symbols_left  <= bytes[47:40];
+          end
+          if (kind == KIND_PAYLOAD) begin
+            out_valid     <= 1'b1;
+            out_llr       <= bytes;
+            out_first     <= first_pending;
+            out_slot      <= slot;
+            out_boundary  <= boundary;
+            out_offset    <= offset;
+            out_slot_end  <= slot_end;
+            first_pending <= 1'b0;
+            remaining     <= remaining - {19'd0, beat_llrs};
+            if (boundary) symbols_left <= symbols_left - 8'd1;
+            if (slot_end) slot_open <= 1'b0;
+          end
+        end
+      end
+    end
+  end
+
+endmodule

@@ -1,0 +1,106 @@
+// ============================================================================
+// link_rx_deskew.sv : lane FIFOs and deskew on the training counter
+// ============================================================================
+
+module link_rx_deskew #(
+  parameter int LANES = 10
+) (
+  input  logic               rx_sclk,
+  input  logic               rst_n,
+  input  logic               restart,
+  input  logic               enable,
+  input  logic [LANES-1:0]   char_valid,
+  input  logic [9*LANES-1:0] char_data,
+  output logic               beat_valid,
+  output logic [9*LANES-1:0] beat_data,
+  output logic               aligned,
+  output logic               overflow
+);
+
+  // --------------------------------------------------------------------------
+  // Lane FIFOs, 16 characters each
+  // --------------------------------------------------------------------------
+  logic [LANES-1:0]   pop;
+  logic [LANES-1:0]   not_empty;
+  logic [LANES-1:0]   full;
+  logic [9*LANES-1:0] head;
+
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
+    logic [8:0] memory [16];
+    logic [4:0] write_ptr;
+    logic [4:0] read_ptr;
+
+    always_ff @(posedge rx_sclk) begin
+      if (enable && char_valid[lane] && !full[lane])
+        memory[write_ptr[3:0]] <= char_data[9*lane +: 9];
+    end
+
+    always_ff @(posedge rx_sclk or negedge rst_n) begin
+      if (!rst_n) begin
+        write_ptr <= '0;
+        read_ptr  <= '0;
+      end else if (restart || !enable) begin
+        write_ptr <= '0;
+        read_ptr  <= '0;
+      end else begin
+        if (char_valid[lane] && !full[lane]) write_ptr <= write_ptr + 5'd1;
+        if (pop[lane])                       read_ptr  <= read_ptr + 5'd1;
+      end
+    end
+
+    assign not_empty[lane]      = (write_ptr != read_ptr);
+    assign full[lane]           = (write_ptr[3:0] == read_ptr[3:0]) && (write_ptr[4] != read_ptr[4]);
+    assign head[9*lane +: 9]    = memory[read_ptr[3:0]];
+  end
+
+  // --------------------------------------------------------------------------
+  // Deskew
+  // --------------------------------------------------------------------------
+  // Lanes are compared with lane 0. If any lane leads lane 0, every lane that
+  // does not lead pops; otherwise the lanes that trail pop. Beats leave at
+  // most every other cycle, which the speed bridge relies on.
+  logic             all_ready;
+  logic             popped_last;
+  logic [LANES-1:0] ahead;
+  logic [LANES-1:0] behind;
+
+  assign all_ready = &not_empty;
+
+  always_comb begin
+    for (int lane = 0; lane < LANES; lane++) begin
+      logic [7:0] difference;
+      difference   = head[9*lane +: 8] - head[7:0];
+      ahead[lane]  = (difference != 8'd0) && !difference[7];
+      behind[lane] = difference[7];
+    end
+    pop = '0;
+    if (all_ready && !popped_last && enable && !restart) begin
+      if (aligned)     pop = '1;
+      else if (|ahead) pop = ~ahead;
+      else             pop = behind;
+    end
+  end
+
+  always_ff @(posedge rx_sclk or negedge rst_n) begin
+    if (!rst_n) begin
+      aligned     <= 1'b0;
+      overflow    <= 1'b0;
+      popped_last <= 1'b0;
+      beat_valid  <= 1'b0;
+      beat_data   <= '0;
+    end else if (restart || !enable) begin
+      aligned     <= 1'b0;
+      overflow    <= 1'b0;
+      popped_last <= 1'b0;
+      beat_valid  <= 1'b0;
+    end else begin
+      popped_last <= |pop;
+      beat_valid  <= aligned && (&pop);
+      if (aligned && (&pop)) beat_data <= head;
+      if (all_ready && !popped_last && !aligned && !(|ahead) && !(|behind))
+        aligned <= 1'b1;
+      if (|(char_valid & full)) overflow <= 1'b1;
+    end
+  end
+
+endmodule

@@ -1,0 +1,496 @@
+// ============================================================================
+// link_tx.sv : egress link, record FIFO, framer and decoder credits
+// ============================================================================
+
+module link_tx #(
+  parameter int LANES      = 11,
+  parameter int ADDR_BITS  = 10,
+  parameter int WINDOW     = 1280,   // decoder board window W in beats
+  parameter int CREDIT_BIT = 8
+) (
+  input  logic             clk,
+  input  logic             rst_core_n,
+  input  logic             tx_eclk,
+  input  logic             tx_sclk,
+  input  logic             tx_eclk90,
+  input  logic             rst_tx_n,
+
+  // Record output of the subsystem
+  input  logic             rec_valid,
+  output logic             rec_ready,
+  input  logic [127:0]     rec_llr,
+  input  logic [4:0]       rec_count,
+  input  logic             rec_last,
+  input  logic [2:0]       rec_type,
+  input  logic [7:0]       rec_slot,
+
+  // Pins
+  output logic [LANES-1:0] tx_data,
+  output logic             tx_clock,
+  input  logic             tx_credit,
+
+  // Shell registers
+  input  logic             retrain,
+  output logic [1:0]       link_state,
+  output logic [31:0]      retrains
+);
+
+  import link_pkg::*;
+
+  localparam logic [7:0] CONTROL_EGRESS = 8'hC6;
+
+  localparam int PTR_BITS = ADDR_BITS + 1;
+  localparam int DEPTH    = 1 << ADDR_BITS;
+
+  function automatic logic [PTR_BITS-1:0] to_gray(input logic [PTR_BITS-1:0] value);
+    return value ^ (value >> 1);
+  endfunction
+
+  function automatic logic [PTR_BITS-1:0] from_gray(input logic [PTR_BITS-1:0] value);
+    logic [PTR_BITS-1:0] result;
+    result[PTR_BITS-1] = value[PTR_BITS-1];
+    for (int i = PTR_BITS - 2; i >= 0; i--) result[i] = result[i+1] ^ value[i];
+    return result;
+  endfunction
+
+  function automatic logic [4:0] gray5(input logic [4:0] value);
+    return value ^ (value >> 1);
+  endfunction
+
+  function automatic logic [4:0] binary5(input logic [4:0] value);
+    logic [4:0] result;
+    result[4] = value[4];
+    for (int i = 3; i >= 0; i--) result[i] = result[i+1] ^ value[i];
+    return result;
+  endfunction
+
+  // ==========================================================================
+  // Resets
+  // ==========================================================================
+  // FIFO pointers and the cut-record count live on the core reset, taken
+  // into tx_sclk, so a tx reset alone keeps the records not yet framed.
+  logic rst_fifo_tx_n;
+  logic rst_frame_n;
+  logic tx_alive;
+  logic tx_alive_core;
+
+  link_reset_sync u_fifo_reset (.clk(tx_sclk), .rst_n(rst_core_n), .rst_sync_n(rst_fifo_tx_n));
+
+  assign rst_frame_n = rst_tx_n & rst_fifo_tx_n;
+
+  always_ff @(posedge tx_sclk or negedge rst_frame_n) begin
+    if (!rst_frame_n) tx_alive <= 1'b0;
+    else              tx_alive <= 1'b1;
+  end
+
+  link_sync u_tx_alive (.clk(clk), .rst_n(rst_core_n), .d(tx_alive), .q(tx_alive_core));
+
+  // ==========================================================================
+  // Record FIFO, 1,024 x 132, and record length queue
+  // ==========================================================================
+  logic [131:0]         memory [DEPTH];
+  logic [ADDR_BITS-1:0] read_address;
+  logic                 read_enable;
+  logic [131:0]         read_data;
+
+  logic [PTR_BITS-1:0]  write_ptr;
+  logic [PTR_BITS-1:0]  write_gray;
+  logic [PTR_BITS-1:0]  write_gray_tx;
+  logic [PTR_BITS-1:0]  read_ptr;
+  logic [PTR_BITS-1:0]  read_gray;
+  logic [PTR_BITS-1:0]  read_gray_core;
+
+  logic [22:0]          length_memory [16];
+  logic [4:0]           length_write;
+  logic [4:0]           length_read;
+  logic [4:0]           length_write_tx;
+  logic [4:0]           length_read_core;
+  logic [4:0]           length_write_gray;
+  logic [4:0]           length_read_gray;
+  logic [4:0]           length_write_gray_tx;
+  logic [4:0]           length_read_gray_core;
+
+  link_sync #(.WIDTH(PTR_BITS)) u_write_gray (
+    .clk(tx_sclk), .rst_n(rst_fifo_tx_n), .d(write_gray), .q(write_gray_tx));
+  link_sync #(.WIDTH(PTR_BITS)) u_read_gray (
+    .clk(clk), .rst_n(rst_core_n), .d(read_gray), .q(read_gray_core));
+  link_sync #(.WIDTH(5)) u_length_write (
+    .clk(tx_sclk), .rst_n(rst_fifo_tx_n), .d(length_write_gray), .q(length_write_gray_tx));
+  link_sync #(.WIDTH(5)) u_length_read (
+    .clk(clk), .rst_n(rst_core_n), .d(length_read_gray), .q(length_read_gray_core));
+
+  assign length_write_tx  = binary5(length_write_gray_tx);
+  assign length_read_core = binary5(length_read_gray_core);
+
+  // --------------------------------------------------------------------------
+  // Core side: word writes and record lengths
+  // --------------------------------------------------------------------------
+  logic [PTR_BITS-1:0] used_core;
+  logic [4:0]          lengths_core;
+  logic [11:0]         record_length;
+  logic                write_word;
+
+  assign used_core    = write_ptr - from_gray(read_gray_core);
+  assign lengths_core = length_write - length_read_core;
+  assign rec_ready    = tx_alive_core && (used_core < PTR_BITS'(DEPTH)) &&
+                        (lengths_core < 5'd16);
+  assign write_word   = rec_valid && rec_ready;
+
+  always_ff @(posedge clk) begin
+    if (write_word)
+      memory[write_ptr[ADDR_BITS-1:0]] <= {4'(rec_count - 5'd1), rec_llr};
+    if (write_word && rec_last)
+      length_memory[length_write[3:0]] <= {rec_slot, rec_type, record_length + {7'd0, rec_count}};
+  end
+
+  always_ff @(posedge clk or negedge rst_core_n) begin
+    if (!rst_core_n) begin
+      write_ptr         <= '0;
+      write_gray        <= '0;
+      length_write      <= '0;
+      length_write_gray <= '0;
+      record_length     <= '0;
+    end else if (write_word) begin
+      write_ptr     <= write_ptr + 1'b1;
+      write_gray    <= to_gray(write_ptr + 1'b1);
+      record_length <= rec_last ? 12'd0 : record_length + {7'd0, rec_count};
+      if (rec_last) begin
+        length_write      <= length_write + 5'd1;
+        length_write_gray <= gray5(length_write + 5'd1);
+      end
+    end
+  end
+
+  always_ff @(posedge tx_sclk) begin
+    if (read_enable) read_data <= memory[read_address];
+  end
+
+  // ==========================================================================
+  // Credits and link state
+  // ==========================================================================
+  logic        message_valid;
+  logic [1:0]  message_state;
+  logic [23:0] message_consumed;
+  logic        message_valid_tx;
+  logic [25:0] message_tx;
+  logic        retrain_tx;
+
+  credit_rx #(.BIT_CYCLES(CREDIT_BIT)) u_credit (
+    .clk              (clk),
+    .rst_n            (rst_core_n),
+    .line             (tx_credit),
+    .message_valid    (message_valid),
+    .message_state    (message_state),
+    .message_consumed (message_consumed)
+  );
+
+  link_handshake #(.WIDTH(26)) u_message (
+    .src_clk   (clk),
+    .src_rst_n (rst_core_n),
+    .src_valid (message_valid),
+    .src_data  ({message_state, message_consumed}),
+    .dst_clk   (tx_sclk),
+    .dst_rst_n (rst_frame_n),
+    .dst_valid (message_valid_tx),
+    .dst_data  (message_tx)
+  );
+
+  link_pulse_sync u_retrain (
+    .src_clk(clk), .src_rst_n(rst_core_n), .src_pulse(retrain),
+    .dst_clk(tx_sclk), .dst_rst_n(rst_frame_n), .dst_pulse(retrain_tx));
+
+  // --------------------------------------------------------------------------
+  // Sender state
+  // --------------------------------------------------------------------------
+  // After training starts, a far-end state other than UP must be seen before
+  // an UP counts, so a stale UP message never ends training early.
+  logic        link_up_tx;
+  logic        seen_not_up;
+  logic [23:0] sent;
+  logic [23:0] consumed;
+  logic        credit_ok;
+  logic        cut;
+  logic        retrain_event;
+
+  assign credit_ok = (sent - consumed) < 24'(WINDOW);
+  assign cut       = link_up_tx && ((message_valid_tx && message_tx[25:24] != STATE_UP) ||
+                                    retrain_tx);
+
+  // ==========================================================================
+  // Framer
+  // ==========================================================================
+  logic [3:0]   fill;
+  logic         take;
+  logic         toggle;
+  logic [7:0]   train_count;
+  logic         mid_record;
+  logic [11:0]  bytes_left;
+  logic [207:0] stage;
+  logic [4:0]   stage_count;
+  logic         word_valid;
+  logic [131:0] word;
+  logic         read_pending;
+  logic [7:0]   words_left;
+
+  // --------------------------------------------------------------------------
+  // Next record's control word
+  // --------------------------------------------------------------------------
+  logic         record_waiting;
+  logic [22:0]  length_head;
+  logic [87:0]  control_word;
+  logic [15:0]  control_crc_value;
+  logic         control_ready;
+
+  assign record_waiting = (length_write_tx != length_read);
+  assign length_head    = length_memory[length_read[3:0]];
+
+  always_ff @(posedge tx_sclk or negedge rst_frame_n) begin
+    if (!rst_frame_n) begin
+      control_crc_value <= '0;
+      control_ready     <= 1'b0;
+    end else begin
+      control_crc_value <= control_crc({16'd0, 5'd0, length_head[14:12], 12'd0,
+                                        length_head[11:0], length_head[22:15], CONTROL_EGRESS});
+      control_ready     <= record_waiting && !take;
+    end
+  end
+
+  assign control_word = {8'd0, control_crc_value, 16'd0, 5'd0, length_head[14:12], 12'd0,
+                         length_head[11:0], length_head[22:15], CONTROL_EGRESS};
+
+  // --------------------------------------------------------------------------
+  // Beat choice
+  // --------------------------------------------------------------------------
+  typedef enum logic [1:0] {
+    SEND_IDLE, SEND_TRAINING, SEND_CONTROL, SEND_PAYLOAD
+  } send_t;
+
+  send_t        send;
+  logic         tail_beat;
+  logic [10:0]  header;
+  logic [87:0]  payload;
+  logic [87:0]  tail_mask;
+  logic [3:0]   tail_offset;
+
+  assign tail_beat   = ({1'b0, bytes_left} <= 13'd11);
+  assign tail_offset = 4'(bytes_left - 12'd1);
+
+  always_comb begin
+    if (!link_up_tx)
+      send = SEND_TRAINING;
+    else if (!mid_record && words_left == 0 && record_waiting && control_ready)
+      send = SEND_CONTROL;
+    else if (mid_record && credit_ok &&
+             (stage_count >= 5'd11 || {7'd0, stage_count} == bytes_left))
+      send = SEND_PAYLOAD;
+    else
+      send = SEND_IDLE;
+
+    for (int lane = 0; lane < 11; lane++)
+      tail_mask[8*lane +: 8] = (lane < bytes_left) ? 8'hFF : 8'h00;
+
+    header  = '0;
+    payload = '0;
+    case (send)
+      SEND_TRAINING: begin
+        header[2:1] = KIND_TRAINING;
+        payload     = {11{train_count}};
+      end
+      SEND_CONTROL: begin
+        header[2:1] = KIND_CONTROL;
+        payload     = control_word;
+      end
+      SEND_PAYLOAD: begin
+        header[2:1] = KIND_PAYLOAD;
+        if (tail_beat) begin
+          header[3]   = 1'b1;
+          header[7:4] = tail_offset;
+          payload     = stage[87:0] & tail_mask;
+        end else begin
+          payload     = stage[87:0];
+        end
+      end
+      default: header[2:1] = KIND_IDLE;
+    endcase
+    header[0]  = toggle;
+    header[10] = ~(^header[9:0]);
+  end
+
+  // --------------------------------------------------------------------------
+  // Stage refill
+  // --------------------------------------------------------------------------
+  logic         consume;
+  logic [207:0] stage_base;
+  logic [4:0]   stage_base_count;
+  logic         insert;
+  logic [4:0]   word_count;
+
+  assign consume          = take && (send == SEND_PAYLOAD);
+  assign stage_base       = !consume ? stage : (tail_beat ? '0 : (stage >> 88));
+  assign stage_base_count = !consume ? stage_count : (tail_beat ? 5'd0 : stage_count - 5'd11);
+  assign word_count       = {1'b0, word[131:128]} + 5'd1;
+  assign insert           = word_valid && mid_record && (stage_base_count <= 5'd10);
+
+  // Words of a cut record are read and dropped one per cycle, so the read
+  // pointer still moves by one and its Gray code stays valid.
+  logic [PTR_BITS-1:0] available;
+  logic                word_free;
+
+  assign available    = from_gray(write_gray_tx) - read_ptr;
+  assign word_free    = !word_valid || insert || !mid_record;
+  assign read_enable  = (available != 0) && (words_left != 0) && !read_pending && word_free;
+  assign read_address = read_ptr[ADDR_BITS-1:0];
+  assign read_gray    = to_gray(read_ptr);
+
+  always_ff @(posedge tx_sclk or negedge rst_fifo_tx_n) begin
+    if (!rst_fifo_tx_n) begin
+      read_ptr         <= '0;
+      words_left       <= '0;
+      length_read      <= '0;
+      length_read_gray <= '0;
+    end else begin
+      if (read_enable) begin
+        read_ptr   <= read_ptr + 1'b1;
+        words_left <= words_left - 8'd1;
+      end
+      if (take && send == SEND_CONTROL) begin
+        words_left       <= 8'((length_head[11:0] + 12'd15) >> 4);
+        length_read      <= length_read + 5'd1;
+        length_read_gray <= gray5(length_read + 5'd1);
+      end
+    end
+  end
+
+  always_ff @(posedge tx_sclk or negedge rst_frame_n) begin
+    if (!rst_frame_n) begin
+      fill         <= '0;
+      toggle       <= 1'b0;
+      train_count  <= '0;
+      mid_record   <= 1'b0;
+      bytes_left   <= '0;
+      stage        <= '0;
+      stage_count  <= '0;
+      word_valid   <= 1'b0;
+      word         <= '0;
+      read_pending <= 1'b0;
+      link_up_tx   <= 1'b0;
+      seen_not_up  <= 1'b0;
+      sent         <= '0;
+      consumed     <= '0;
+      retrain_event <= 1'b0;
+    end else begin
+      retrain_event <= 1'b0;
+      fill          <= take ? fill + 4'd5 : fill - 4'd4;
+      read_pending  <= read_enable;
+
+      // Word register
+      if (read_pending && mid_record) begin
+        word       <= read_data;
+        word_valid <= 1'b1;
+      end else if (insert || !mid_record) begin
+        word_valid <= 1'b0;
+      end
+
+      // Stage
+      stage       <= insert ? (stage_base | ({80'd0, word[127:0]} << (8 * stage_base_count)))
+                            : stage_base;
+      stage_count <= insert ? stage_base_count + word_count : stage_base_count;
+
+      // Beat sent
+      if (take) begin
+        toggle <= ~toggle;
+        case (send)
+          SEND_TRAINING: train_count <= train_count + 8'd1;
+          SEND_CONTROL: begin
+            mid_record <= 1'b1;
+            bytes_left <= length_head[11:0];
+          end
+          SEND_PAYLOAD: begin
+            sent <= sent + 24'd1;
+            if (tail_beat) begin
+              mid_record <= 1'b0;
+              bytes_left <= '0;
+            end else begin
+              bytes_left <= bytes_left - 12'd11;
+            end
+          end
+          default: ;
+        endcase
+      end
+
+      // Far-end state
+      if (message_valid_tx) begin
+        if (!link_up_tx) begin
+          if (message_tx[25:24] != STATE_UP) begin
+            seen_not_up <= 1'b1;
+          end else if (seen_not_up) begin
+            link_up_tx <= 1'b1;
+            sent       <= '0;
+            consumed   <= message_tx[23:0];
+          end
+        end else begin
+          consumed <= message_tx[23:0];
+        end
+      end
+
+      // Cut the record in flight and retrain
+      if (cut) begin
+        link_up_tx    <= 1'b0;
+        seen_not_up   <= (message_valid_tx && message_tx[25:24] != STATE_UP);
+        mid_record    <= 1'b0;
+        bytes_left    <= '0;
+        stage         <= '0;
+        stage_count   <= '0;
+        word_valid    <= 1'b0;
+        retrain_event <= 1'b1;
+      end
+    end
+  end
+
+  assign take = (fill < 4'd4);
+
+  // ==========================================================================
+  // Lanes and forwarded clock
+  // ==========================================================================
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
+    link_tx_lane u_lane (
+      .tx_eclk   (tx_eclk),
+      .tx_sclk   (tx_sclk),
+      .rst_n     (rst_frame_n),
+      .take      (take),
+      .fill      (fill),
+      .char_data ({header[lane], payload[8*lane +: 8]}),
+      .pad       (tx_data[lane])
+    );
+  end
+
+  ODDRX2F u_clock (
+    .SCLK (tx_sclk),
+    .ECLK (tx_eclk90),
+    .RST  (~rst_frame_n),
+    .D0   (1'b1),
+    .D1   (1'b0),
+    .D2   (1'b1),
+    .D3   (1'b0),
+    .Q    (tx_clock)
+  );
+
+  // ==========================================================================
+  // Status into core
+  // ==========================================================================
+  logic retrain_core;
+
+  link_sync #(.WIDTH(2)) u_state (
+    .clk(clk), .rst_n(rst_core_n),
+    .d(link_up_tx ? STATE_UP : (tx_alive ? STATE_ALIGNING : STATE_DOWN)), .q(link_state));
+
+  link_pulse_sync u_retrain_count (
+    .src_clk(tx_sclk), .src_rst_n(rst_frame_n), .src_pulse(retrain_event),
+    .dst_clk(clk), .dst_rst_n(rst_core_n), .dst_pulse(retrain_core));
+
+  always_ff @(posedge clk or negedge rst_core_n) begin
+    if (!rst_core_n)       retrains <= '0;
+    else if (retrain_core) retrains <= retrains + 32'd1;
+  end
+
+endmodule

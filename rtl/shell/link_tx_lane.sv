@@ -1,0 +1,55 @@
+// ============================================================================
+// link_tx_lane.sv : egress lane, 9:4 gearbox and ODDRX2F
+// ============================================================================
+
+module link_tx_lane (
+  input  logic       tx_eclk,
+  input  logic       tx_sclk,
+  input  logic       rst_n,
+  input  logic       take,
+  input  logic [3:0] fill,
+  input  logic [8:0] char_data,
+  output logic       pad
+);
+
+  logic [11:0] shift;
+  logic [11:0] shift_next;
+  logic [3:0]  fill_loaded;
+  logic [3:0]  nibble;
+
+  assign shift_next  = take ? {shift[2:0], char_data} : shift;
+  assign fill_loaded = take ? fill + 4'd9 : fill;
+
+  // Most significant bit first, D0 leaves first
+  always_ff @(posedge tx_sclk or negedge rst_n) begin
+    if (!rst_n) begin
+      shift  <= '0;
+      nibble <= '0;
+    end else begin
+      shift <= shift_next;
+      case (fill_loaded)
+        4'd4:    nibble <= shift_next[3:0];
+        4'd5:    nibble <= shift_next[4:1];
+        4'd6:    nibble <= shift_next[5:2];
+        4'd7:    nibble <= shift_next[6:3];
+        4'd8:    nibble <= shift_next[7:4];
+        4'd9:    nibble <= shift_next[8:5];
+        4'd10:   nibble <= shift_next[9:6];
+        4'd11:   nibble <= shift_next[10:7];
+        default: nibble <= shift_next[11:8];
+      endcase
+    end
+  end
+
+  ODDRX2F u_oddr (
+    .SCLK (tx_sclk),
+    .ECLK (tx_eclk),
+    .RST  (~rst_n),
+    .D0   (nibble[3]),
+    .D1   (nibble[2]),
+    .D2   (nibble[1]),
+    .D3   (nibble[0]),
+    .Q    (pad)
+  );
+
+endmodule

@@ -1,0 +1,474 @@
+// ============================================================================
+// speed_bridge.sv : ingress FIFO from rx_sclk to core, 2 us release hold
+// ============================================================================
+
+module speed_bridge #(
+  parameter int ADDR_BITS   = 10,
+  parameter int HOLD_STEP   = 8,     // core cycles between hold samples
+  parameter int HOLD_STAGES = 13     // 13 x 8 = 104 core cycles of hold
+) (
+  // rx side
+  input  logic         rx_sclk,
+  input  logic         rst_rx_n,
+  input  logic         beat_valid,
+  input  logic [79:0]  beat_llr,
+  input  logic         beat_first,
+  input  logic [7:0]   beat_slot,
+  input  logic         beat_boundary,
+  input  logic [3:0]   beat_offset,
+  input  logic         beat_slot_end,
+  output logic         rx_flush,
+  output logic         rx_overflow,
+
+  // core side
+  input  logic         clk,
+  input  logic         rst_core_n,
+  input  logic         loss,
+  input  logic         link_up,
+  input  logic         rx_in_reset,
+  output logic         flush_busy,
+  output logic         in_valid,
+  input  logic         in_ready,
+  output logic [127:0] in_llr,
+  output logic [4:0]   in_count,
+  output logic         in_sos,
+  output logic [7:0]   in_slot,
+  output logic         in_eosym,
+  output logic         in_abort,
+  output logic [23:0]  consumed
+);
+
+  localparam int PTR_BITS = ADDR_BITS + 1;
+  localparam int DEPTH    = 1 << ADDR_BITS;
+
+  // Word layout: LLRs in 127:0, then count-1, sos, eosym, eos, resume, slot
+  localparam int META_COUNT  = 128;
+  localparam int META_SOS    = 132;
+  localparam int META_EOSYM  = 133;
+  localparam int META_EOS    = 134;
+  localparam int META_RESUME = 135;
+  localparam int META_SLOT   = 136;
+
+  function automatic logic [PTR_BITS-1:0] to_gray(input logic [PTR_BITS-1:0] value);
+    return value ^ (value >> 1);
+  endfunction
+
+  function automatic logic [PTR_BITS-1:0] from_gray(input logic [PTR_BITS-1:0] value);
+    logic [PTR_BITS-1:0] result;
+    result[PTR_BITS-1] = value[PTR_BITS-1];
+    for (int i = PTR_BITS - 2; i >= 0; i--) result[i] = result[i+1] ^ value[i];
+    return result;
+  endfunction
+
+  // ==========================================================================
+  // Shared memory, 1,024 x 144
+  // ==========================================================================
+  logic [143:0]        memory [DEPTH];
+  logic                write_enable;
+  logic [ADDR_BITS-1:0] write_address;
+  logic [143:0]        write_data;
+  logic                read_enable;
+  logic [ADDR_BITS-1:0] read_address;
+  logic [143:0]        read_data;
+
+  always_ff @(posedge rx_sclk) begin
+    if (write_enable) memory[write_address] <= write_data;
+  end
+
+  always_ff @(posedge clk) begin
+    if (read_enable) read_data <= memory[read_address];
+  end
+
+  // ==========================================================================
+  // rx side
+  // ==========================================================================
+
+  // --------------------------------------------------------------------------
+  // Crossings into rx_sclk
+  // --------------------------------------------------------------------------
+  logic                flush_request;
+  logic                flush_request_rx;
+  logic [PTR_BITS-1:0] cut_ptr;
+  logic [PTR_BITS-1:0] read_gray;
+  logic [PTR_BITS-1:0] read_gray_rx;
+  logic [PTR_BITS-1:0] read_ptr_rx;
+
+  link_sync u_flush_rx (.clk(rx_sclk), .rst_n(rst_rx_n), .d(flush_request), .q(flush_request_rx));
+  link_sync #(.WIDTH(PTR_BITS)) u_read_gray (
+    .clk(rx_sclk), .rst_n(rst_rx_n), .d(read_gray), .q(read_gray_rx));
+
+  assign read_ptr_rx = from_gray(read_gray_rx);
+  assign rx_flush    = flush_request_rx;
+
+  // --------------------------------------------------------------------------
+  // Repack beats into words of one symbol
+  // --------------------------------------------------------------------------
+  logic [127:0] pending;
+  logic [3:0]   pending_count;
+  logic         pending_sos;
+  logic [7:0]   slot_rx;
+  logic [207:0] joined;
+  logic [4:0]   symbol_last;
+  logic         sos_here;
+  logic [143:0] word_first;
+  logic [143:0] word_second;
+  logic         two_words;
+  logic [127:0] pending_next;
+  logic [3:0]   pending_count_next;
+  logic         pending_sos_next;
+  logic [7:0]   slot_next;
+
+  function automatic logic [143:0] make_word(input logic [127:0] llr, input logic [4:0] count,
+                                             input logic sos, input logic eosym,
+                                             input logic eos, input logic [7:0] slot);
+    logic [127:0] masked;
+    for (int lane = 0; lane < 16; lane++)
+      masked[8*lane +: 8] = (lane < count) ? llr[8*lane +: 8] : 8'h00;
+    return {slot, 1'b0, eos, eosym, sos, 4'(count - 5'd1), masked};
+  endfunction
+
+  always_comb begin
+    slot_next          = beat_first ? beat_slot : slot_rx;
+    sos_here           = (pending_count == 4'd0) ? beat_first : pending_sos;
+    joined             = {80'd0, pending} | ({128'd0, beat_llr} << (8 * pending_count));
+    symbol_last        = {1'b0, pending_count} + {1'b0, beat_offset};
+    word_first         = '0;
+    word_second        = '0;
+    two_words          = 1'b0;
+    pending_next       = pending;
+    pending_count_next = pending_count;
+    pending_sos_next   = pending_sos;
+
+    if (beat_boundary) begin
+      if (symbol_last >= 5'd16) begin
+        two_words   = 1'b1;
+        word_first  = make_word(joined[127:0], 5'd16, sos_here, 1'b0, 1'b0, slot_next);
+        word_second = make_word({48'd0, joined[207:128]}, symbol_last - 5'd15, 1'b0, 1'b1,
+                                beat_slot_end, slot_next);
+      end else begin
+        word_first  = make_word(joined[127:0], symbol_last + 5'd1, sos_here, 1'b1,
+                                beat_slot_end, slot_next);
+      end
+      pending_sos_next = 1'b0;
+      if (beat_slot_end) begin
+        pending_count_next = '0;
+        pending_next       = '0;
+      end else begin
+        pending_count_next = 4'd9 - beat_offset;
+        pending_next       = {48'd0, beat_llr >> (8 * (beat_offset + 4'd1))};
+      end
+    end else if ({1'b0, pending_count} + 5'd10 >= 5'd16) begin
+      word_first         = make_word(joined[127:0], 5'd16, sos_here, 1'b0, 1'b0, slot_next);
+      pending_count_next = pending_count - 4'd6;
+      pending_next       = {48'd0, joined[207:128]};
+      pending_sos_next   = 1'b0;
+    end else begin
+      pending_count_next = pending_count + 4'd10;
+      pending_next       = joined[127:0];
+      pending_sos_next   = sos_here;
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Write queue and pointer
+  // --------------------------------------------------------------------------
+  // A beat yields at most two words and beats come at most every other
+  // cycle, so two slots drain one word per cycle without a stall.
+  logic [PTR_BITS-1:0] write_ptr;
+  logic [PTR_BITS-1:0] write_gray;
+  logic                flush_ack;
+  logic                resume_next;
+  logic [143:0]        slot_a;
+  logic [143:0]        slot_b;
+  logic                slot_a_valid;
+  logic                slot_b_valid;
+  logic [PTR_BITS-1:0] used_rx;
+  logic                room;
+
+  assign used_rx = write_ptr - read_ptr_rx;
+  assign room    = (used_rx <= PTR_BITS'(DEPTH - 4));
+
+  assign write_enable  = slot_a_valid && !flush_request_rx;
+  assign write_address = write_ptr[ADDR_BITS-1:0];
+  assign write_data    = {slot_a[143:136], slot_a[135] | resume_next, slot_a[134:0]};
+
+  // The write pointer is set only by the flush handshake, never by a reset,
+  // so an rx reset keeps the complete slots behind it.
+  always_ff @(posedge rx_sclk) begin
+    if (flush_request_rx) begin
+      write_ptr  <= cut_ptr;
+      write_gray <= to_gray(cut_ptr);
+    end else if (write_enable) begin
+      write_ptr  <= write_ptr + 1'b1;
+      write_gray <= to_gray(write_ptr + 1'b1);
+    end
+  end
+
+  always_ff @(posedge rx_sclk or negedge rst_rx_n) begin
+    if (!rst_rx_n) begin
+      flush_ack     <= 1'b0;
+      resume_next   <= 1'b1;
+      pending       <= '0;
+      pending_count <= '0;
+      pending_sos   <= 1'b0;
+      slot_rx       <= '0;
+      slot_a        <= '0;
+      slot_b        <= '0;
+      slot_a_valid  <= 1'b0;
+      slot_b_valid  <= 1'b0;
+      rx_overflow   <= 1'b0;
+    end else if (flush_request_rx) begin
+      flush_ack     <= 1'b1;
+      resume_next   <= 1'b1;
+      pending       <= '0;
+      pending_count <= '0;
+      pending_sos   <= 1'b0;
+      slot_a_valid  <= 1'b0;
+      slot_b_valid  <= 1'b0;
+      rx_overflow   <= 1'b0;
+    end else begin
+      flush_ack   <= 1'b0;
+      rx_overflow <= 1'b0;
+      if (write_enable) resume_next <= 1'b0;
+
+      if (beat_valid && room) begin
+        slot_rx       <= slot_next;
+        pending       <= pending_next;
+        pending_count <= pending_count_next;
+        pending_sos   <= pending_sos_next;
+        slot_a        <= word_first;
+        slot_a_valid  <= beat_boundary || ({1'b0, pending_count} + 5'd10 >= 5'd16);
+        slot_b        <= word_second;
+        slot_b_valid  <= two_words;
+      end else begin
+        slot_a       <= slot_b;
+        slot_a_valid <= slot_b_valid;
+        slot_b_valid <= 1'b0;
+        if (beat_valid) rx_overflow <= 1'b1;
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Core side
+  // ==========================================================================
+
+  // --------------------------------------------------------------------------
+  // Crossings into core
+  // --------------------------------------------------------------------------
+  logic [PTR_BITS-1:0] write_gray_core;
+  logic [PTR_BITS-1:0] write_ptr_core;
+  logic                flush_ack_core;
+
+  link_sync #(.WIDTH(PTR_BITS)) u_write_gray (
+    .clk(clk), .rst_n(rst_core_n), .d(write_gray), .q(write_gray_core));
+  link_sync u_flush_ack (.clk(clk), .rst_n(rst_core_n), .d(flush_ack), .q(flush_ack_core));
+
+  assign write_ptr_core = from_gray(write_gray_core);
+
+  // --------------------------------------------------------------------------
+  // Release hold and flush handshake
+  // --------------------------------------------------------------------------
+  // A word becomes readable about 104 core cycles after its write pointer
+  // arrives. At a loss the hold line freezes, so words younger than the hold
+  // are never released and the rx side rewinds its write pointer to the
+  // last released word.
+  typedef enum logic [1:0] {
+    RUN, WAIT_ACK, SETTLE, WAIT_RELEASE
+  } flush_t;
+
+  flush_t              flush_state;
+  logic [PTR_BITS-1:0] hold [HOLD_STAGES];
+  logic [2:0]          hold_timer;
+  logic [1:0]          settle_timer;
+  logic [PTR_BITS-1:0] released;
+
+  assign released   = hold[HOLD_STAGES-1];
+  assign flush_busy = (flush_state != RUN);
+
+  always_ff @(posedge clk or negedge rst_core_n) begin
+    if (!rst_core_n) begin
+      flush_state   <= WAIT_ACK;
+      flush_request <= 1'b1;
+      cut_ptr       <= '0;
+      hold_timer    <= '0;
+      settle_timer  <= '0;
+      for (int i = 0; i < HOLD_STAGES; i++) hold[i] <= '0;
+    end else begin
+      case (flush_state)
+        RUN: begin
+          hold_timer <= hold_timer + 3'd1;
+          if (loss) begin
+            flush_state   <= WAIT_ACK;
+            flush_request <= 1'b1;
+            cut_ptr       <= released;
+          end else if (hold_timer == 3'(HOLD_STEP - 1)) begin
+            hold[0] <= write_ptr_core;
+            for (int i = 1; i < HOLD_STAGES; i++) hold[i] <= hold[i-1];
+          end
+        end
+        WAIT_ACK: begin
+          settle_timer <= '0;
+          if (flush_ack_core) flush_state <= SETTLE;
+        end
+        SETTLE: begin
+          settle_timer <= settle_timer + 2'd1;
+          if (settle_timer == 2'd3) begin
+            for (int i = 0; i < HOLD_STAGES; i++) hold[i] <= cut_ptr;
+            flush_request <= 1'b0;
+            flush_state   <= WAIT_RELEASE;
+          end
+        end
+        default: begin
+          hold_timer <= '0;
+          if (!flush_ack_core) flush_state <= RUN;
+        end
+      endcase
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Read queue
+  // --------------------------------------------------------------------------
+  logic [PTR_BITS-1:0] read_ptr;
+  logic [PTR_BITS-1:0] accept_ptr;
+  logic                read_pending;
+  logic [143:0]        queue [3];
+  logic [1:0]          queue_count;
+  logic                pop;
+  logic                push;
+  logic                read_allowed;
+
+  assign read_allowed = !rx_in_reset;
+  assign read_enable  = read_allowed && (read_ptr != released) &&
+                        ({1'b0, queue_count} + {2'd0, read_pending} < 3'd3);
+  assign read_address = read_ptr[ADDR_BITS-1:0];
+  assign read_gray    = to_gray(read_ptr);
+  assign push         = read_pending;
+
+  // --------------------------------------------------------------------------
+  // Slot state, aborts and the LLR input port
+  // --------------------------------------------------------------------------
+  logic                slot_open;
+  logic                loss_pending;
+  logic [PTR_BITS-1:0] loss_ptr;
+  logic [143:0]        head;
+  logic                resume_abort;
+  logic                cut_reached;
+
+  assign head         = queue[0];
+  assign resume_abort = (queue_count != 0) && head[META_RESUME] && slot_open;
+  assign cut_reached  = loss_pending && (read_ptr == loss_ptr) && (queue_count == 0) &&
+                        !read_pending;
+
+  assign in_valid = read_allowed && (queue_count != 0) && !resume_abort;
+  assign in_abort = read_allowed && slot_open && (resume_abort || cut_reached);
+  assign in_llr   = head[127:0];
+  assign in_count = {1'b0, head[META_COUNT +: 4]} + 5'd1;
+  assign in_sos   = head[META_SOS];
+  assign in_eosym = head[META_EOSYM];
+  assign in_slot  = head[META_SLOT +: 8];
+  assign pop      = in_valid && in_ready;
+
+  always_ff @(posedge clk or negedge rst_core_n) begin
+    if (!rst_core_n) begin
+      read_ptr     <= '0;
+      accept_ptr   <= '0;
+      read_pending <= 1'b0;
+      queue_count  <= '0;
+      for (int i = 0; i < 3; i++) queue[i] <= '0;
+      slot_open    <= 1'b0;
+      loss_pending <= 1'b0;
+      loss_ptr     <= '0;
+    end else begin
+      read_pending <= read_enable;
+      if (read_enable) read_ptr <= read_ptr + 1'b1;
+
+      // Queue of up to three words
+      case ({push, pop})
+        2'b10: begin
+          queue[queue_count] <= read_data;
+          queue_count        <= queue_count + 2'd1;
+        end
+        2'b01: begin
+          queue[0]    <= queue[1];
+          queue[1]    <= queue[2];
+          queue_count <= queue_count - 2'd1;
+        end
+        2'b11: begin
+          queue[0] <= queue[1];
+          queue[1] <= queue[2];
+          queue[queue_count - 2'd1] <= read_data;
+        end
+        default: ;
+      endcase
+
+      if (pop) begin
+        accept_ptr <= accept_ptr + 1'b1;
+        if (head[META_EOS])      slot_open <= 1'b0;
+        else if (head[META_SOS]) slot_open <= 1'b1;
+      end
+      if (in_abort) slot_open <= 1'b0;
+
+      if (loss && flush_state == RUN) begin
+        loss_pending <= 1'b1;
+        loss_ptr     <= released;
+      end else if (cut_reached && read_allowed) begin
+        loss_pending <= 1'b0;
+      end
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Consumed beats
+  // --------------------------------------------------------------------------
+  // Words held at link-up are announced as two beats each, the most that a
+  // 16-LLR word can complete, and are credited back at the same rate. Later
+  // words are credited by the beats of 10 LLRs that they complete.
+  logic [PTR_BITS-1:0] held_words;
+  logic [PTR_BITS-1:0] legacy_words;
+  logic [3:0]          beat_fill;
+  logic [4:0]          fill_sum;
+  logic [1:0]          beats_done;
+  logic [3:0]          fill_after;
+
+  assign held_words = write_ptr_core - accept_ptr;
+  assign fill_sum   = {1'b0, beat_fill} + in_count;
+
+  always_comb begin
+    if (fill_sum >= 5'd20) begin
+      beats_done = 2'd2;
+      fill_after = 4'(fill_sum - 5'd20);
+    end else if (fill_sum >= 5'd10) begin
+      beats_done = 2'd1;
+      fill_after = 4'(fill_sum - 5'd10);
+    end else begin
+      beats_done = 2'd0;
+      fill_after = fill_sum[3:0];
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_core_n) begin
+    if (!rst_core_n) begin
+      consumed     <= '0;
+      legacy_words <= '0;
+      beat_fill    <= '0;
+    end else if (link_up) begin
+      consumed     <= 24'd0 - {12'd0, held_words, 1'b0} + (pop ? 24'd2 : 24'd0);
+      legacy_words <= held_words - {{(PTR_BITS-1){1'b0}}, pop};
+      beat_fill    <= '0;
+    end else if (pop) begin
+      if (legacy_words != 0) begin
+        consumed     <= consumed + 24'd2;
+        legacy_words <= legacy_words - 1'b1;
+      end else if (head[META_EOS]) begin
+        consumed  <= consumed + {22'd0, beats_done} + ((fill_after != 0) ? 24'd1 : 24'd0);
+        beat_fill <= '0;
+      end else begin
+        consumed  <= consumed + {22'd0, beats_done};
+        beat_fill <= fill_after;
+      end
+    end
+  end
+
+endmodule
