@@ -10,6 +10,7 @@ module uci_clock_divider (
 );
 
   logic divided;
+  logic toggle;
 
   // Blocking update on purpose. The divided edge must reach its flops before
   // the nonblocking updates of the clk_in domain, as the balanced clock tree
@@ -23,7 +24,16 @@ module uci_clock_divider (
   end
   /* verilator lint_on BLKSEQ */
 
+  // Phase comes from a second flop with a nonblocking update, because clk_in
+  // logic that reads it must see the value before the edge.
+  always_ff @(posedge clk_in or negedge rst_n) begin
+    if (!rst_n)
+      toggle <= 1'b0;
+    else
+      toggle <= ~toggle;
+  end
+
   assign clk_out = divided;
-  assign phase   = rst_n & ~divided;
+  assign phase   = rst_n & ~toggle;
 
 endmodule
