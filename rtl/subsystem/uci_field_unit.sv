@@ -1,649 +1,120 @@
 // ============================================================================
-// uci_field_unit.sv : polar deinterleave, fold and sub-block reorder
+// uci_field_unit.sv : polar field path, buffer and core
 // ============================================================================
 
 module uci_field_unit
   import uci_pkg::*;
 #(
-  parameter int TAG_BITS = 6
+  parameter int FIELD = 0
 ) (
-  input  logic                  clk,
-  input  logic                  rst_n,
-  input  logic                  scan_enable,
-  input  logic                  flush,
-  input  logic [32*5-1:0]       subblock_pattern,
+  input  logic                 clk,
+  input  logic                 rst_n,
+  input  logic                 scan_enable,
+  input  logic                 flush,
 
-  // Job handoff
-  input  logic                  job_valid,
-  input  logic                  job_half,
-  input  logic [SLOT_BITS-1:0]  job_slot,
-  /* verilator lint_off UNUSEDSIGNAL */
-  input  field_params_t         job_params,
-  /* verilator lint_on UNUSEDSIGNAL */
-  output logic                  job_take,
-  output logic                  job_release,
+  // Crossbar stream
+  input  logic                 xb_valid,
+  input  logic [4:0]           xb_count,
+  input  logic [WORD_BITS-1:0] xb_llr,
+  input  logic                 xb_sos,
+  input  logic                 xb_eos,
+  input  logic                 xb_abort,
+  input  slot_params_t         xb_params,
+  output logic                 field_room,
 
-  // Segment read
-  output logic                  rd_en,
-  output logic                  rd_half,
-  output logic [13:0]           rd_addr,
-  output logic [3:0]            rd_count,
-  output logic [TAG_BITS-1:0]   rd_tag,
-  input  logic                  seg_valid,
-  input  logic [8*LLR_BITS-1:0] seg_llr,
-  input  logic [TAG_BITS-1:0]   seg_tag,
+  input  logic [32*5-1:0]      subblock_pattern,
 
   // Record output
-  output logic                  fo_valid,
-  input  logic                  fo_ready,
-  output logic [WORD_BITS-1:0]  fo_llr,
-  output logic [4:0]            fo_count,
-  output logic                  fo_last,
-  output logic [SLOT_BITS-1:0]  fo_slot
+  output logic                 fo_valid,
+  input  logic                 fo_ready,
+  output logic [WORD_BITS-1:0] fo_llr,
+  output logic [4:0]           fo_count,
+  output logic                 fo_last,
+  output logic [SLOT_BITS-1:0] fo_slot,
+
+  // ECC events, 0 to 2 per cycle
+  output logic [1:0]           ecc_corrected,
+  output logic [1:0]           ecc_failed
 );
 
-  localparam int ARRAYS     = 4;
-  localparam int FIFO_DEPTH = 4;
+  localparam int TAG_BITS = 6;
 
-  typedef enum logic [2:0] {
-    S_INIT,
-    S_IDLE,
-    S_SETUP,
-    S_FOLD,
-    S_DRAIN,
-    S_OUTPUT
-  } state_t;
+  logic                  job_valid;
+  logic                  job_half;
+  logic [SLOT_BITS-1:0]  job_slot;
+  field_params_t         job_params;
+  logic                  job_take;
+  logic                  job_release;
+  logic                  rd_en;
+  logic                  rd_half;
+  logic [13:0]           rd_addr;
+  logic [3:0]            rd_count;
+  logic [TAG_BITS-1:0]   rd_tag;
+  logic                  seg_valid;
+  logic [8*LLR_BITS-1:0] seg_llr;
+  logic [TAG_BITS-1:0]   seg_tag;
 
-  typedef enum logic [1:0] {
-    ARRAY_FREE,
-    ARRAY_FILL,
-    ARRAY_LOADED
-  } array_state_t;
-
-  state_t state;
-  logic   busy;
-
-  // --------------------------------------------------------------------------
-  // Clock gate
-  // --------------------------------------------------------------------------
-  logic gated_clk;
-
-  assign busy = state != S_IDLE;
-
-  uci_clock_gate clock_gate (
-    .clk_in      (clk),
-    .enable      (busy || flush || job_valid),
-    .scan_enable (scan_enable),
-    .clk_out     (gated_clk)
-  );
-
-  // --------------------------------------------------------------------------
-  // Job parameters
-  // --------------------------------------------------------------------------
-  logic                 half;
-  logic                 two_blocks;
-  polar_mode_t          mode;
-  logic [3:0]           log2_n;
-  logic [13:0]          e_block;
-  logic [SLOT_BITS-1:0] slot;
-
-  assign job_take = state == S_IDLE && job_valid && !flush;
-
-  always_ff @(posedge gated_clk) begin
-    if (job_take) begin
-      half       <= job_half;
-      slot       <= job_slot;
-      two_blocks <= job_params.two_blocks;
-      mode       <= job_params.mode;
-      log2_n     <= job_params.log2_n;
-      e_block    <= job_params.e_block;
-    end
-  end
-
-  // --------------------------------------------------------------------------
-  // Triangle geometry
-  // --------------------------------------------------------------------------
-  // T is the smallest size with T(T+1)/2 >= E. The z = T(T+1)/2 - E empty
-  // cells end the row-major fill, so rows below row_full are empty, row
-  // row_full holds column_split cells, and column j keeps
-  // min(T - j, row_full + (j < column_split)) cells.
-  logic [3:0]  setup_step;
-  logic [6:0]  size_search;
-  logic [3:0]  empty_search;
-  logic [7:0]  size;
-  logic [7:0]  empty_cells;
-  logic [7:0]  row_full;
-  logic [7:0]  column_split;
-  logic [7:0]  tri_argument;
-  logic [14:0] tri_value;
-  logic [6:0]  size_candidate;
-  logic [3:0]  empty_candidate;
-
-  assign size_candidate  = size_search | 7'(7'd64 >> setup_step);
-  assign empty_candidate = empty_search | 4'(4'd8 >> (setup_step - 4'd8));
-
-  always_comb begin
-    case (setup_step)
-      4'd7:    tri_argument = 8'(size_search) + 8'd1;
-      4'd8,
-      4'd9,
-      4'd10,
-      4'd11:   tri_argument = 8'(empty_candidate);
-      4'd12:   tri_argument = 8'(empty_search);
-      default: tri_argument = 8'(size_candidate);
-    endcase
-  end
-
-  assign tri_value = 15'((16'(tri_argument) * (16'(tri_argument) + 16'd1)) >> 1);
-
-  always_ff @(posedge gated_clk) begin
-    if (job_take) begin
-      setup_step   <= '0;
-      size_search  <= '0;
-      empty_search <= '0;
-    end else if (state == S_SETUP) begin
-      setup_step <= setup_step + 4'd1;
-      case (setup_step)
-        4'd7: begin
-          size        <= e_block == '0 ? 8'd0 : 8'(size_search) + 8'd1;
-          empty_cells <= e_block == '0 ? 8'd0 : 8'(tri_value - 15'(e_block));
-        end
-        4'd8, 4'd9, 4'd10, 4'd11: begin
-          if (tri_value < 15'(empty_cells))
-            empty_search <= empty_candidate;
-        end
-        4'd12: begin
-          if (empty_cells == '0) begin
-            row_full     <= size;
-            column_split <= '0;
-          end else begin
-            row_full     <= size - 8'(empty_search) - 8'd1;
-            column_split <= 8'(empty_search) + 8'd1 - empty_cells + 8'(tri_value);
-          end
-        end
-        default: begin
-          if (tri_value < 15'(e_block))
-            size_search <= size_candidate;
-        end
-      endcase
-    end
-  end
-
-  // --------------------------------------------------------------------------
-  // Sub-block pattern inverse
-  // --------------------------------------------------------------------------
-  logic [4:0] pattern_inverse [32];
-  logic [5:0] pattern_index;
-
-  always_ff @(posedge gated_clk or negedge rst_n) begin
-    if (!rst_n) begin
-      pattern_index <= 6'd32;
-    end else if (job_take) begin
-      pattern_index <= '0;
-    end else if (!pattern_index[5]) begin
-      pattern_index <= pattern_index + 6'd1;
-    end
-  end
-
-  always_ff @(posedge gated_clk)
-    if (!pattern_index[5])
-      pattern_inverse[subblock_pattern[5*pattern_index[4:0] +: 5]] <= pattern_index[4:0];
-
-  // --------------------------------------------------------------------------
-  // Column segment issue
-  // --------------------------------------------------------------------------
-  logic         issue_block;
-  logic [7:0]   band_row;
-  logic [7:0]   column;
-  logic [13:0]  column_start;
-  logic [13:0]  band_start;
-  logic         issue_done;
-  logic [1:0]   fill_array;
-
-  array_state_t array_state [ARRAYS];
-
-  function automatic logic [7:0] column_length(input logic [7:0] index, input logic [7:0] t,
-                                               input logic [7:0] full, input logic [7:0] split);
-    logic [7:0] limit;
-    if (index >= t)
-      return '0;
-    limit = full + 8'(index < split);
-    return (t - index < limit) ? t - index : limit;
-  endfunction
-
-  logic [7:0] length_here, length_next, length_first;
-  logic [7:0] rows_left;
-  logic [3:0] rows_here;
-  logic       next_active;
-  logic       group_start;
-  logic       group_end;
-  logic       can_issue;
-  logic       band_last;
-
-  assign length_here  = column_length(column, size, row_full, column_split);
-  assign length_next  = column_length(column + 8'd1, size, row_full, column_split);
-  assign length_first = column_length(8'd0, size, row_full, column_split);
-  assign rows_left    = length_here - band_row;
-  assign rows_here    = rows_left > 8'd8 ? 4'd8 : rows_left[3:0];
-  assign next_active  = length_next > band_row;
-  assign group_start  = column[2:0] == 3'd0;
-  assign group_end    = column[2:0] == 3'd7 || !next_active;
-  assign band_last    = band_row + 8'd8 >= length_first;
-  assign can_issue    = state == S_FOLD && !issue_done &&
-                        (!group_start || array_state[fill_array] == ARRAY_FREE);
-
-  assign rd_en    = can_issue;
-  assign rd_half  = half;
-  assign rd_addr  = (issue_block ? e_block : 14'd0) + column_start + 14'(band_row);
-  assign rd_count = rows_here;
-  assign rd_tag   = {group_end, column[2:0], fill_array};
-
-  // Group records, kept until the group is read out
-  logic [7:0]  group_band_row [ARRAYS];
-  logic [4:0]  group_index    [ARRAYS];
-  logic [13:0] group_start_k  [ARRAYS];
-  logic        group_block    [ARRAYS];
-  logic [3:0]  group_rows     [ARRAYS][8];
-
-  always_ff @(posedge gated_clk) begin
-    if (state == S_SETUP) begin
-      issue_block  <= 1'b0;
-      band_row     <= '0;
-      column       <= '0;
-      column_start <= '0;
-      band_start   <= '0;
-      issue_done   <= e_block == '0;
-      fill_array   <= '0;
-    end else if (can_issue) begin
-      if (group_start) begin
-        group_band_row[fill_array] <= band_row;
-        group_index[fill_array]    <= column[7:3];
-        group_start_k[fill_array]  <= band_start;
-        group_block[fill_array]    <= issue_block;
-        for (int entry = 0; entry < 8; entry++)
-          group_rows[fill_array][entry] <= '0;
-      end
-      group_rows[fill_array][column[2:0]] <= rows_here;
-
-      if (group_end)
-        fill_array <= fill_array + 2'd1;
-
-      if (next_active) begin
-        column       <= column + 8'd1;
-        column_start <= column_start + 14'(length_here);
-      end else begin
-        column       <= '0;
-        column_start <= '0;
-        if (!band_last) begin
-          band_row   <= band_row + 8'd8;
-          band_start <= band_start + (14'(size) << 3) - (14'(band_row) << 3) - 14'd28;
-        end else if (!issue_block && two_blocks) begin
-          issue_block <= 1'b1;
-          band_row    <= '0;
-          band_start  <= '0;
-        end else begin
-          issue_done <= 1'b1;
-        end
-      end
-    end
-  end
-
-  // --------------------------------------------------------------------------
-  // Transposer
-  // --------------------------------------------------------------------------
-  // Each array holds one group of up to eight columns of one band. Four
-  // arrays cover the read latency of the buffer.
-  logic [8*LLR_BITS-1:0] array_column [ARRAYS][8];
-  logic [1:0]            seg_array;
-  logic [2:0]            seg_column;
-  logic                  seg_last;
-  logic                  accept_seg;
-
-  assign {seg_last, seg_column, seg_array} = seg_tag;
-  assign accept_seg = seg_valid && (state == S_FOLD || state == S_DRAIN);
-
-  always_ff @(posedge gated_clk)
-    if (accept_seg)
-      array_column[seg_array][seg_column] <= seg_llr;
-
-  // Row readout
-  logic [1:0]            read_array;
-  logic [2:0]            read_row;
-  logic [13:0]           read_k;
-  logic [13:0]           row_k;
-  logic [3:0]            lanes_here;
-  logic [3:0]            lanes_next;
-  logic                  read_go;
-  logic                  read_finish;
-  logic [8*LLR_BITS-1:0] row_llr;
-
-  always_comb begin
-    lanes_here = '0;
-    lanes_next = '0;
-    for (int entry = 0; entry < 8; entry++) begin
-      lanes_here += 4'(group_rows[read_array][entry] > 4'(read_row));
-      lanes_next += 4'(group_rows[read_array][entry] > 4'(read_row) + 4'd1);
-      row_llr[entry*LLR_BITS +: LLR_BITS] =
-        array_column[read_array][entry][int'(read_row)*LLR_BITS +: LLR_BITS];
-    end
-  end
-
-  assign row_k       = (read_row == '0) ? group_start_k[read_array] : read_k;
-  assign read_go     = array_state[read_array] == ARRAY_LOADED && (state == S_FOLD || state == S_DRAIN);
-  assign read_finish = read_go && (read_row == 3'd7 || lanes_next == '0);
-
-  always_ff @(posedge gated_clk or negedge rst_n) begin
-    if (!rst_n) begin
-      for (int index = 0; index < ARRAYS; index++)
-        array_state[index] <= ARRAY_FREE;
-      read_array <= '0;
-      read_row   <= '0;
-    end else if (state == S_SETUP || state == S_INIT) begin
-      for (int index = 0; index < ARRAYS; index++)
-        array_state[index] <= ARRAY_FREE;
-      read_array <= '0;
-      read_row   <= '0;
-    end else begin
-      if (can_issue && group_start)
-        array_state[fill_array] <= ARRAY_FILL;
-      if (accept_seg && seg_last)
-        array_state[seg_array] <= ARRAY_LOADED;
-      if (read_finish) begin
-        array_state[read_array] <= ARRAY_FREE;
-        read_array <= read_array + 2'd1;
-        read_row   <= '0;
-      end else if (read_go) begin
-        read_row <= read_row + 3'd1;
-      end
-    end
-  end
-
-  always_ff @(posedge gated_clk)
-    if (read_go)
-      read_k <= row_k + 14'(size) - 14'(group_band_row[read_array]) - 14'(read_row);
-
-  // --------------------------------------------------------------------------
-  // Fold position
-  // --------------------------------------------------------------------------
-  logic                  fold_valid;
-  logic                  fold_set;
-  logic [13:0]           fold_k;
-  logic [3:0]            fold_count;
-  logic [8*LLR_BITS-1:0] fold_llr;
-  logic [9:0]            fold_position;
-  logic [10:0]           mother_size;
-
-  always_ff @(posedge gated_clk or negedge rst_n) begin
-    if (!rst_n)
-      fold_valid <= 1'b0;
-    else
-      fold_valid <= read_go && state != S_INIT;
-  end
-
-  always_ff @(posedge gated_clk) begin
-    fold_set   <= group_block[read_array];
-    fold_k     <= row_k + {6'd0, group_index[read_array], 3'd0};
-    fold_count <= lanes_here;
-    fold_llr   <= row_llr;
-  end
-
-  assign mother_size = 11'd1 << log2_n;
-
-  always_comb begin
-    case (mode)
-      RM_PUNCT: fold_position = 10'(fold_k + 14'(mother_size) - e_block);
-      RM_REPEAT: fold_position = 10'(fold_k & 14'(mother_size - 11'd1));
-      default:  fold_position = 10'(fold_k);
-    endcase
-  end
-
-  // --------------------------------------------------------------------------
-  // Accumulators
-  // --------------------------------------------------------------------------
-  logic                        out_read;
-  logic                        out_set;
-  logic [6:0]                  out_row;
-  logic [7:0]                  out_banks;
-  logic [8*POLAR_ACC_BITS-1:0] out_data;
-  logic                        clear;
-  logic [7:0]                  clear_row;
-  logic                        fold_busy;
-
-  uci_fu_fold fold (
-    .clk           (gated_clk),
+  uci_field_buffer #(
+    .FIELD    (FIELD),
+    .TAG_BITS (TAG_BITS)
+  ) buffer (
+    .clk           (clk),
     .rst_n         (rst_n),
-    .fold_valid    (fold_valid),
-    .fold_set      (fold_set),
-    .fold_position (fold_position),
-    .fold_count    (fold_count),
-    .fold_log2_n   (log2_n),
-    .fold_llr      (fold_llr),
-    .out_read      (out_read),
-    .out_set       (out_set),
-    .out_row       (out_row),
-    .out_banks     (out_banks),
-    .out_data      (out_data),
-    .clear         (clear),
-    .clear_row     (clear_row),
-    .busy          (fold_busy)
+    .flush         (flush),
+    .xb_valid      (xb_valid),
+    .xb_count      (xb_count),
+    .xb_llr        (xb_llr),
+    .xb_sos        (xb_sos),
+    .xb_eos        (xb_eos),
+    .xb_abort      (xb_abort),
+    .xb_params     (xb_params),
+    .field_room    (field_room),
+    .job_valid     (job_valid),
+    .job_half      (job_half),
+    .job_slot      (job_slot),
+    .job_params    (job_params),
+    .job_take      (job_take),
+    .job_release   (job_release),
+    .rd_en         (rd_en),
+    .rd_half       (rd_half),
+    .rd_addr       (rd_addr),
+    .rd_count      (rd_count),
+    .rd_tag        (rd_tag),
+    .seg_valid     (seg_valid),
+    .seg_llr       (seg_llr),
+    .seg_tag       (seg_tag),
+    .ecc_corrected (ecc_corrected),
+    .ecc_failed    (ecc_failed)
   );
 
-  // --------------------------------------------------------------------------
-  // Output order
-  // --------------------------------------------------------------------------
-  // Sub-block s of d comes from sub-block P^-1(s) of y. Sub-blocks under
-  // eight positions are read one per cycle, so no read crosses a row.
-  logic       out_block;
-  logic [4:0] out_subblock;
-  logic [4:0] out_offset;
-  logic       out_issued;
-  logic [3:0] chunk_log2;
-  logic [3:0] block_log2;
-  logic [9:0] chunk_position;
-  logic       chunk_last;
-  logic       out_go;
-
-  logic [2:0] fifo_count;
-
-  assign block_log2     = log2_n - 4'd5;
-  assign chunk_log2     = block_log2 > 4'd3 ? 4'd3 : block_log2;
-  assign chunk_position = 10'((10'(pattern_inverse[out_subblock]) << block_log2) + 10'(out_offset));
-  assign chunk_last     = out_subblock == 5'd31 && 6'(out_offset) + (6'd1 << chunk_log2) >= (6'd1 << block_log2) &&
-                          (out_block || !two_blocks);
-
-  logic       o1_valid;
-  logic [9:0] o1_position;
-  logic [3:0] o1_log2;
-  logic       o1_last;
-
-  assign out_go    = state == S_OUTPUT && !out_issued && pattern_index[5] &&
-                     3'(fifo_count) + 3'(o1_valid) < 3'd3;
-  assign out_read  = out_go;
-  assign out_set   = out_block;
-  assign out_row   = chunk_position[9:3];
-  assign out_banks = 8'(((9'd1 << (9'd1 << chunk_log2)) - 9'd1) << chunk_position[2:0]);
-
-  always_ff @(posedge gated_clk) begin
-    if (state == S_DRAIN) begin
-      out_block    <= 1'b0;
-      out_subblock <= '0;
-      out_offset   <= '0;
-      out_issued   <= 1'b0;
-    end else if (out_go) begin
-      if (chunk_last) begin
-        out_issued <= 1'b1;
-      end else if (6'(out_offset) + (6'd1 << chunk_log2) >= (6'd1 << block_log2)) begin
-        out_offset   <= '0;
-        out_subblock <= out_subblock + 5'd1;
-        if (out_subblock == 5'd31)
-          out_block <= 1'b1;
-      end else begin
-        out_offset <= out_offset + 5'(5'd1 << chunk_log2);
-      end
-    end
-  end
-
-  always_ff @(posedge gated_clk or negedge rst_n) begin
-    if (!rst_n)
-      o1_valid <= 1'b0;
-    else
-      o1_valid <= out_go;
-  end
-
-  always_ff @(posedge gated_clk) begin
-    o1_position <= chunk_position;
-    o1_log2     <= chunk_log2;
-    o1_last     <= chunk_last;
-  end
-
-  // Saturate, fill and pack
-  logic [LLR_BITS-1:0]  chunk_llr [8];
-  logic [WORD_BITS-1:0] pack_word;
-  logic [3:0]           pack_fill;
-  logic                 pack_done;
-
-  always_comb begin
-    for (int lane = 0; lane < 8; lane++) begin
-      logic [2:0]                 bank;
-      logic [9:0]                 position;
-      logic signed [POLAR_ACC_BITS-1:0] value;
-      bank     = 3'(int'(o1_position[2:0]) + lane);
-      position = o1_position + 10'(lane);
-      value    = out_data[int'(bank)*POLAR_ACC_BITS +: POLAR_ACC_BITS];
-      if (mode == RM_SHORTEN && 14'(position) >= e_block)
-        chunk_llr[lane] = 8'sd127;
-      else
-        chunk_llr[lane] = sat8(32'(value));
-    end
-  end
-
-  assign pack_done = state == S_OUTPUT && o1_valid && 5'(pack_fill) + (5'd1 << o1_log2) == 5'd16;
-
-  always_ff @(posedge gated_clk or negedge rst_n) begin
-    if (!rst_n) begin
-      pack_fill <= '0;
-    end else if (state != S_OUTPUT) begin
-      pack_fill <= '0;
-    end else if (o1_valid) begin
-      pack_fill <= pack_fill + 4'(5'd1 << o1_log2);
-    end
-  end
-
-  always_ff @(posedge gated_clk) begin
-    if (o1_valid) begin
-      for (int lane = 0; lane < LANES; lane++)
-        if (lane >= int'(pack_fill) && lane < int'(pack_fill) + (1 << o1_log2))
-          pack_word[lane*LLR_BITS +: LLR_BITS] <= chunk_llr[lane - int'(pack_fill)];
-    end
-  end
-
-  // Word assembled this cycle, as it enters the queue
-  logic [WORD_BITS-1:0] complete_word;
-
-  always_comb begin
-    complete_word = pack_word;
-    for (int lane = 0; lane < LANES; lane++)
-      if (lane >= int'(pack_fill) && lane < int'(pack_fill) + (1 << o1_log2))
-        complete_word[lane*LLR_BITS +: LLR_BITS] = chunk_llr[lane - int'(pack_fill)];
-  end
-
-  // --------------------------------------------------------------------------
-  // Record queue
-  // --------------------------------------------------------------------------
-  logic [WORD_BITS-1:0] fifo_word [FIFO_DEPTH];
-  logic                 fifo_last [FIFO_DEPTH];
-  logic [1:0]           fifo_head;
-  logic [1:0]           fifo_tail;
-  logic                 fifo_pop;
-  logic                 record_started;
-
-  assign fo_valid = fifo_count != '0;
-  assign fo_llr   = fifo_word[fifo_head];
-  assign fo_last  = fifo_last[fifo_head];
-  assign fo_count = 5'd16;
-  assign fo_slot  = slot;
-  assign fifo_pop = fo_valid && fo_ready;
-
-  always_ff @(posedge gated_clk or negedge rst_n) begin
-    if (!rst_n) begin
-      fifo_head  <= '0;
-      fifo_tail  <= '0;
-      fifo_count <= '0;
-    end else begin
-      if (pack_done)
-        fifo_tail <= fifo_tail + 2'd1;
-      if (fifo_pop)
-        fifo_head <= fifo_head + 2'd1;
-      fifo_count <= fifo_count + 3'(pack_done) - 3'(fifo_pop);
-    end
-  end
-
-  always_ff @(posedge gated_clk) begin
-    if (pack_done) begin
-      fifo_word[fifo_tail] <= complete_word;
-      fifo_last[fifo_tail] <= o1_last;
-    end
-  end
-
-  // --------------------------------------------------------------------------
-  // Sequence
-  // --------------------------------------------------------------------------
-  logic [8:0] init_row;
-  logic       drained;
-  logic       flush_now;
-
-  assign drained     = issue_done && !fold_busy && !fold_valid &&
-                       array_state[0] == ARRAY_FREE && array_state[1] == ARRAY_FREE &&
-                       array_state[2] == ARRAY_FREE && array_state[3] == ARRAY_FREE;
-  assign job_release = state == S_DRAIN && drained;
-  assign clear       = state == S_INIT && !fold_busy && !fold_valid && !init_row[8];
-  assign clear_row   = init_row[7:0];
-
-  // A record that has reached the output is finished, because the record
-  // multiplexer cannot cut a record short.
-  assign flush_now = flush && !(state == S_OUTPUT && record_started);
-
-  always_ff @(posedge gated_clk or negedge rst_n) begin
-    if (!rst_n) begin
-      state          <= S_INIT;
-      init_row       <= '0;
-      record_started <= 1'b0;
-    end else if (flush_now) begin
-      state    <= S_INIT;
-      init_row <= '0;
-    end else begin
-      case (state)
-        S_INIT: begin
-          if (clear)
-            init_row <= init_row + 9'd1;
-          else if (init_row[8])
-            state <= S_IDLE;
-        end
-        S_IDLE: begin
-          record_started <= 1'b0;
-          if (job_take)
-            state <= S_SETUP;
-        end
-        S_SETUP: begin
-          if (setup_step == 4'd12)
-            state <= S_FOLD;
-        end
-        S_FOLD: begin
-          if (issue_done)
-            state <= S_DRAIN;
-        end
-        S_DRAIN: begin
-          if (drained)
-            state <= S_OUTPUT;
-        end
-        default: begin
-          if (pack_done)
-            record_started <= 1'b1;
-          if (out_issued && !o1_valid && fifo_count == '0)
-            state <= S_IDLE;
-        end
-      endcase
-    end
-  end
+  uci_fu_core #(
+    .TAG_BITS (TAG_BITS)
+  ) core (
+    .clk              (clk),
+    .rst_n            (rst_n),
+    .scan_enable      (scan_enable),
+    .flush            (flush),
+    .subblock_pattern (subblock_pattern),
+    .job_valid        (job_valid),
+    .job_half         (job_half),
+    .job_slot         (job_slot),
+    .job_params       (job_params),
+    .job_take         (job_take),
+    .job_release      (job_release),
+    .rd_en            (rd_en),
+    .rd_half          (rd_half),
+    .rd_addr          (rd_addr),
+    .rd_count         (rd_count),
+    .rd_tag           (rd_tag),
+    .seg_valid        (seg_valid),
+    .seg_llr          (seg_llr),
+    .seg_tag          (seg_tag),
+    .fo_valid         (fo_valid),
+    .fo_ready         (fo_ready),
+    .fo_llr           (fo_llr),
+    .fo_count         (fo_count),
+    .fo_last          (fo_last),
+    .fo_slot          (fo_slot)
+  );
 
 endmodule

@@ -6,7 +6,6 @@ module tb_field;
   import uci_pkg::*;
 
   localparam int FIELD    = 1;
-  localparam int TAG_BITS = 6;
 
   logic clk = 1'b0;
   logic rst_n = 1'b0;
@@ -122,39 +121,26 @@ module tb_field;
   logic                  field_room;
   logic [159:0]          subblock_pattern = '0;
 
-  logic                  job_valid, job_half, job_take, job_release;
-  logic [SLOT_BITS-1:0]  job_slot;
-  field_params_t         job_params;
-  logic                  rd_en, rd_half, seg_valid;
-  logic [13:0]           rd_addr;
-  logic [3:0]            rd_count;
-  logic [TAG_BITS-1:0]   rd_tag, seg_tag;
-  logic [63:0]           seg_llr;
   logic [1:0]            ecc_corrected, ecc_failed;
-
   logic                  fo_valid, fo_last;
   logic                  fo_ready = 1'b1;
   logic [WORD_BITS-1:0]  fo_llr;
   logic [4:0]            fo_count;
   logic [SLOT_BITS-1:0]  fo_slot;
 
-  uci_field_buffer #(.FIELD(FIELD), .TAG_BITS(TAG_BITS)) buffer (
-    .clk, .rst_n, .flush,
+  uci_field_unit #(.FIELD(FIELD)) dut (
+    .clk, .rst_n, .scan_enable(1'b0), .flush,
     .xb_valid, .xb_count, .xb_llr, .xb_sos, .xb_eos, .xb_abort, .xb_params,
-    .field_room,
-    .job_valid, .job_half, .job_slot, .job_params, .job_take, .job_release,
-    .rd_en, .rd_half, .rd_addr, .rd_count, .rd_tag,
-    .seg_valid, .seg_llr, .seg_tag,
+    .field_room, .subblock_pattern,
+    .fo_valid, .fo_ready, .fo_llr, .fo_count, .fo_last, .fo_slot,
     .ecc_corrected, .ecc_failed
   );
 
-  uci_field_unit #(.TAG_BITS(TAG_BITS)) unit (
-    .clk, .rst_n, .scan_enable(1'b0), .flush, .subblock_pattern,
-    .job_valid, .job_half, .job_slot, .job_params, .job_take, .job_release,
-    .rd_en, .rd_half, .rd_addr, .rd_count, .rd_tag,
-    .seg_valid, .seg_llr, .seg_tag,
-    .fo_valid, .fo_ready, .fo_llr, .fo_count, .fo_last, .fo_slot
-  );
+  // Job handoff inside the unit
+  wire                   job_take   = dut.job_take;
+  wire                   job_half   = dut.job_half;
+  field_params_t         job_params;
+  assign job_params = dut.job_params;
 
   // --------------------------------------------------------------------------
   // Stimulus
@@ -245,11 +231,11 @@ module tb_field;
     if (job_take && job_params.e_block >= 14'd64) begin
       automatic int row = job_half ? 256 : 0;
       if (injected_single < 3) begin
-        buffer.g_bank[0].sram.array[row][9 * injected_single] <=
-          ~buffer.g_bank[0].sram.array[row][9 * injected_single];
+        dut.buffer.g_bank[0].sram.array[row][9 * injected_single] <=
+          ~dut.buffer.g_bank[0].sram.array[row][9 * injected_single];
         injected_single++;
       end else if (injected_double < 1) begin
-        buffer.g_bank[0].sram.array[row][65:64] <= ~buffer.g_bank[0].sram.array[row][65:64];
+        dut.buffer.g_bank[0].sram.array[row][65:64] <= ~dut.buffer.g_bank[0].sram.array[row][65:64];
         injected_double++;
       end
     end
