@@ -1,0 +1,54 @@
+# ============================================================================
+# pe.mk : position engine lint, smoke bench and out-of-context timing
+# ============================================================================
+
+PE_FILES = rtl/pkg/uci_pkg.sv \
+           rtl/subsystem/uci_pe_pkg.sv \
+           rtl/subsystem/uci_pe_divider.sv \
+           rtl/subsystem/uci_pe_planner.sv \
+           rtl/subsystem/uci_pe_field_stage.sv \
+           rtl/subsystem/uci_pe_descrambler.sv \
+           rtl/subsystem/uci_pe_expander.sv \
+           rtl/subsystem/uci_position_engine.sv
+PE_BUILD = $(BUILD)/pe
+
+# Seeds of the smoke run: plain slots, then slots with a LINK abort and a
+# slot without descriptor, at up to 273 PRBs
+PE_SMOKE_SEEDS ?= 1 2 3
+PE_ABORT_SEEDS ?= 11 12 13
+
+# ----------------------------------------------------------------------------
+# Lint
+# ----------------------------------------------------------------------------
+.PHONY: pe-lint
+pe-lint:
+	verilator --lint-only -Wall flow/ooc/position_engine/pe_lint.vlt $(PE_FILES) \
+	  --top-module uci_position_engine
+
+# ----------------------------------------------------------------------------
+# Smoke bench against model vectors
+# ----------------------------------------------------------------------------
+$(PE_BUILD)/obj/Vtb_pe_smoke: $(PE_FILES) tb/smoke/pe/tb_pe_smoke.sv
+	@mkdir -p $(PE_BUILD)
+	verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style \
+	  --top-module tb_pe_smoke -Mdir $(PE_BUILD)/obj $(PE_FILES) tb/smoke/pe/tb_pe_smoke.sv \
+	  > $(PE_BUILD)/build.log 2>&1 || { tail -40 $(PE_BUILD)/build.log; exit 1; }
+
+.PHONY: pe-smoke
+pe-smoke: $(PE_BUILD)/obj/Vtb_pe_smoke
+	@set -e; for seed in $(PE_SMOKE_SEEDS); do \
+	  $(PYTHON) tb/smoke/pe/pe_vectors.py --seed $$seed --max-prb 40 \
+	    --out $(PE_BUILD)/cases/plain$$seed; \
+	  $(PE_BUILD)/obj/Vtb_pe_smoke +vectors=$(PE_BUILD)/cases/plain$$seed +seed=$$seed \
+	    > $(PE_BUILD)/plain$$seed.log; \
+	  grep -q '^PASS' $(PE_BUILD)/plain$$seed.log || { grep FAIL $(PE_BUILD)/plain$$seed.log | head; exit 1; }; \
+	  echo "pe-smoke plain seed $$seed: $$(grep '^PASS' $(PE_BUILD)/plain$$seed.log)"; \
+	done
+	@set -e; for seed in $(PE_ABORT_SEEDS); do \
+	  $(PYTHON) tb/smoke/pe/pe_vectors.py --seed $$seed --aborts --slots 16 --max-prb 273 \
+	    --out $(PE_BUILD)/cases/abort$$seed; \
+	  $(PE_BUILD)/obj/Vtb_pe_smoke +vectors=$(PE_BUILD)/cases/abort$$seed +seed=$$seed +stall=30 \
+	    > $(PE_BUILD)/abort$$seed.log; \
+	  grep -q '^PASS' $(PE_BUILD)/abort$$seed.log || { grep FAIL $(PE_BUILD)/abort$$seed.log | head; exit 1; }; \
+	  echo "pe-smoke abort seed $$seed: $$(grep '^PASS' $(PE_BUILD)/abort$$seed.log)"; \
+	done

@@ -1,0 +1,163 @@
+// ============================================================================
+// uci_pe_field_stage.sv : one classifier stage, candidates to hits
+// ============================================================================
+
+module uci_pe_field_stage
+  import uci_pe_pkg::*;
+#(
+  parameter int PAYLOAD = 1
+) (
+  input  logic               clk,
+  input  logic               rst_n,
+
+  input  logic               in_valid,
+  input  logic               in_first,
+  input  logic [15:0]        in_cand,
+  input  symbol_rule_t       in_rule,
+  input  logic [PAYLOAD-1:0] in_payload,
+
+  output logic [15:0]        out_hit,
+  output logic [PAYLOAD-1:0] out_payload
+);
+
+  // --------------------------------------------------------------------------
+  // Candidate count and ranks
+  // --------------------------------------------------------------------------
+  logic [15:0][3:0] rank_now;
+  logic [4:0]       count_now;
+
+  always_comb begin
+    logic [4:0] running;
+    running = '0;
+    for (int position = 0; position < 16; position++) begin
+      rank_now[position] = running[3:0];
+      running            = running + {4'd0, in_cand[position]};
+    end
+    count_now = running;
+  end
+
+  logic               s1_valid, s1_first;
+  logic [15:0]        s1_cand;
+  logic [15:0][3:0]   s1_rank;
+  logic [4:0]         s1_count;
+  symbol_rule_t       s1_rule;
+  logic [PAYLOAD-1:0] s1_payload;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      s1_valid   <= 1'b0;
+      s1_first   <= 1'b0;
+      s1_cand    <= '0;
+      s1_rank    <= '0;
+      s1_count   <= '0;
+      s1_rule    <= '0;
+      s1_payload <= '0;
+    end else begin
+      s1_valid   <= in_valid;
+      s1_first   <= in_first;
+      s1_cand    <= in_cand;
+      s1_rank    <= rank_now;
+      s1_count   <= count_now;
+      s1_rule    <= in_rule;
+      s1_payload <= in_payload;
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Loop: gap to the next hit and hits left in the symbol
+  // --------------------------------------------------------------------------
+  logic [RE_BITS-1:0] gap, left;
+  logic [RE_BITS-1:0] gap_now, left_now, gap_next, left_next;
+  logic               small_step, any_hit;
+  logic [3:0]         span;
+  logic [8:0]         loop_entry;
+  logic [4:0]         word_hits;
+
+  always_comb begin
+    gap_now    = s1_first ? '0 : gap;
+    left_now   = s1_first ? s1_rule.hits : left;
+    small_step = s1_rule.step < 12'd16;
+    any_hit    = (left_now != '0) && (gap_now < RE_BITS'(s1_count));
+    span       = 4'(s1_count - 5'd1 - 5'(gap_now));
+    loop_entry = LOOP_TABLE[{s1_rule.step[3:0], span}];
+
+    if (!small_step)                                 word_hits = 5'd1;
+    else if (left_now < RE_BITS'(loop_entry[8:4]))   word_hits = 5'(left_now);
+    else                                             word_hits = loop_entry[8:4];
+
+    if (!any_hit) begin
+      gap_next  = gap_now - RE_BITS'(s1_count);
+      left_next = left_now;
+    end else begin
+      gap_next  = small_step ? RE_BITS'(loop_entry[3:0])
+                             : gap_now + s1_rule.step - RE_BITS'(s1_count);
+      left_next = left_now - RE_BITS'(word_hits);
+    end
+  end
+
+  logic               s2_valid;
+  logic [15:0]        s2_cand;
+  logic [15:0][3:0]   s2_rank;
+  logic [RE_BITS-1:0] s2_gap, s2_left, s2_step;
+  logic [PAYLOAD-1:0] s2_payload;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      gap        <= '0;
+      left       <= '0;
+      s2_valid   <= 1'b0;
+      s2_cand    <= '0;
+      s2_rank    <= '0;
+      s2_gap     <= '0;
+      s2_left    <= '0;
+      s2_step    <= '0;
+      s2_payload <= '0;
+    end else begin
+      if (s1_valid) begin
+        gap  <= gap_next;
+        left <= left_next;
+      end
+      s2_valid   <= s1_valid;
+      s2_cand    <= s1_cand;
+      s2_rank    <= s1_rank;
+      s2_gap     <= gap_now;
+      s2_left    <= left_now;
+      s2_step    <= s1_rule.step;
+      s2_payload <= s1_payload;
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Hits by rank, then by position
+  // --------------------------------------------------------------------------
+  logic [15:0] rank_hit;
+  logic [15:0] hit_now;
+
+  always_comb begin
+    logic [3:0] offset;
+    logic [4:0] hit_entry;
+    for (int rank = 0; rank < 16; rank++) begin
+      offset    = 4'(rank) - s2_gap[3:0];
+      hit_entry = HIT_TABLE[{s2_step[3:0], offset}];
+      if (s2_gap > RE_BITS'(rank) || s2_left == '0)
+        rank_hit[rank] = 1'b0;
+      else if (s2_step < 12'd16)
+        rank_hit[rank] = hit_entry[4] && (RE_BITS'(hit_entry[3:0]) < s2_left);
+      else
+        rank_hit[rank] = s2_gap == RE_BITS'(rank);
+    end
+    for (int position = 0; position < 16; position++)
+      hit_now[position] = s2_valid && s2_cand[position] && rank_hit[s2_rank[position]];
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      out_hit     <= '0;
+      out_payload <= '0;
+    end else begin
+      out_hit     <= hit_now;
+      out_payload <= s2_payload;
+    end
+  end
+
+endmodule

@@ -1,0 +1,201 @@
+// ============================================================================
+// uci_pe_pkg.sv : position engine plan types and constant tables
+// ============================================================================
+
+package uci_pe_pkg;
+
+  import uci_pkg::*;
+
+  // --------------------------------------------------------------------------
+  // Sizes
+  // --------------------------------------------------------------------------
+  localparam int STAGES        = 4;    // reserved or ACK, CSI1, CSI2, ACK on reserved
+  localparam int RE_BITS       = 12;
+  localparam int SYM_LLR_BITS  = 17;
+  localparam int G_BITS        = 21;
+
+  localparam int STAGE_FIRST   = 0;
+  localparam int STAGE_CSI1    = 1;
+  localparam int STAGE_CSI2    = 2;
+  localparam int STAGE_ACK_RVD = 3;
+
+  localparam logic [RE_BITS-1:0] HITS_ALL = '1;
+
+  // --------------------------------------------------------------------------
+  // Slot plan
+  // --------------------------------------------------------------------------
+  typedef struct packed {
+    logic               present;
+    logic [3:0]         last;      // symbol of the last hit, 15 when the hop runs out
+    logic [RE_BITS-1:0] hits;      // hits in that symbol
+    logic [RE_BITS-1:0] step;      // candidate step in that symbol
+  } stage_hop_t;
+
+  typedef struct packed {
+    logic [RE_BITS-1:0] hits;
+    logic [RE_BITS-1:0] step;
+  } symbol_rule_t;
+
+  typedef struct packed {
+    slot_params_t                        params;
+    logic                                bad;
+    logic [2:0]                          polar;
+    logic [2:0]                          re_shift;   // LLRs per RE = 3^re_triple << re_shift
+    logic [1:0]                          re_triple;
+    logic [2:0]                          qm_code;
+    logic [1:0]                          ack_mode;
+    logic                                hopping;
+    logic [3:0]                          hop2_start;
+    logic [1:0][3:0]                     ack_start;
+    logic [1:0][3:0]                     csi_start;
+    logic [MAX_SYMBOLS-1:0]              dmrs;
+    logic [MAX_SYMBOLS-1:0]              nonempty;
+    logic [MAX_SYMBOLS-1:0][SYM_LLR_BITS-1:0] sym_llrs;
+    logic [3:0]                          first_symbol;
+    logic [3:0]                          last_symbol;
+    stage_hop_t [STAGES-1:0][1:0]        stage;
+    logic [30:0]                         x2_start;
+  } slot_plan_t;
+
+  // Per-symbol rule of one classifier stage, which reads only the stage fields
+  /* verilator lint_off UNUSEDSIGNAL */
+  function automatic symbol_rule_t symbol_rule(input slot_plan_t plan, input int index,
+                                               input logic [3:0] symbol);
+    logic       hop;
+    logic [3:0] start;
+    stage_hop_t entry;
+    symbol_rule_t rule;
+
+    hop   = plan.hopping && (symbol >= plan.hop2_start);
+    start = (index == STAGE_CSI1 || index == STAGE_CSI2) ? plan.csi_start[hop]
+                                                         : plan.ack_start[hop];
+    entry = plan.stage[index][hop];
+    rule  = '{hits: '0, step: 12'd1};
+    if (entry.present && symbol >= start && symbol <= entry.last) begin
+      if (symbol < entry.last) rule.hits = HITS_ALL;
+      else                     rule = '{hits: entry.hits, step: entry.step};
+    end
+    return rule;
+  endfunction
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  // --------------------------------------------------------------------------
+  // RE phase arithmetic
+  // --------------------------------------------------------------------------
+  // Lane offsets are at most 47, so division by 3 or 9 stays a small table.
+  function automatic logic [5:0] re_div(input logic [5:0] position, input logic [2:0] shift,
+                                        input logic [1:0] triple);
+    logic [5:0] high;
+    high = position >> shift;
+    case (triple)
+      2'd0:    return high;
+      2'd1:    return high / 6'd3;
+      default: return high / 6'd9;
+    endcase
+  endfunction
+
+  function automatic logic [5:0] re_mod(input logic [5:0] position, input logic [2:0] shift,
+                                        input logic [1:0] triple);
+    logic [5:0] high, low, rest;
+    high = position >> shift;
+    low  = position & ((6'd1 << shift) - 6'd1);
+    case (triple)
+      2'd0:    rest = 6'd0;
+      2'd1:    rest = high % 6'd3;
+      default: rest = high % 6'd9;
+    endcase
+    return (rest << shift) | low;
+  endfunction
+
+  function automatic logic [2:0] qm_mod(input logic [5:0] position, input logic [2:0] qm_code);
+    case (qm_code)
+      3'd0:    return 3'd0;
+      3'd1:    return {2'd0, position[0]};
+      3'd2:    return {1'b0, position[1:0]};
+      3'd3:    return 3'(position % 6'd6);
+      default: return position[2:0];
+    endcase
+  endfunction
+
+  // --------------------------------------------------------------------------
+  // Step tables for steps under 16
+  // --------------------------------------------------------------------------
+  // Loop table, index {step, span}: span is the candidate count left in the
+  // word minus one. Entry {hits in the word (5), gap to the next hit (4)}.
+  function automatic logic [255:0][8:0] build_loop_table();
+    logic [255:0][8:0] table_out;
+    for (int step = 0; step < 16; step++) begin
+      for (int span = 0; span < 16; span++) begin
+        if (step == 0) table_out[step * 16 + span] = '0;
+        else table_out[step * 16 + span] = {5'(span / step + 1), 4'(step - 1 - span % step)};
+      end
+    end
+    return table_out;
+  endfunction
+
+  // Hit table, index {step, offset}: entry {on the step grid, grid index (4)}
+  function automatic logic [255:0][4:0] build_hit_table();
+    logic [255:0][4:0] table_out;
+    for (int step = 0; step < 16; step++) begin
+      for (int offset = 0; offset < 16; offset++) begin
+        if (step == 0) table_out[step * 16 + offset] = '0;
+        else table_out[step * 16 + offset] = {offset % step == 0, 4'(offset / step)};
+      end
+    end
+    return table_out;
+  endfunction
+
+  localparam logic [255:0][8:0] LOOP_TABLE = build_loop_table();
+  localparam logic [255:0][4:0] HIT_TABLE  = build_hit_table();
+
+  // --------------------------------------------------------------------------
+  // Gold sequence, TS 38.211 clause 5.2.1
+  // --------------------------------------------------------------------------
+  localparam int GOLD_OFFSET = 1600;
+
+  // Row k holds the c_init bits that sum to x2(1600 + k)
+  function automatic logic [30:0][30:0] build_x2_jump();
+    logic [30:0][30:0] rows;
+    logic [30:0]       feedback;
+    for (int k = 0; k < 31; k++) rows[k] = 31'd1 << k;
+    for (int n = 0; n < GOLD_OFFSET; n++) begin
+      feedback = rows[0] ^ rows[1] ^ rows[2] ^ rows[3];
+      for (int k = 0; k < 30; k++) rows[k] = rows[k + 1];
+      rows[30] = feedback;
+    end
+    return rows;
+  endfunction
+
+  function automatic logic [30:0] build_x1_start();
+    logic [30:0] state;
+    logic        feedback;
+    state = 31'd1;
+    for (int n = 0; n < GOLD_OFFSET; n++) begin
+      feedback = state[0] ^ state[3];
+      state    = {feedback, state[30:1]};
+    end
+    return state;
+  endfunction
+
+  localparam logic [30:0][30:0] X2_JUMP  = build_x2_jump();
+  localparam logic [30:0]       X1_START = build_x1_start();
+
+  function automatic logic [30:0] x2_jump(input logic [30:0] c_init);
+    logic [30:0] state;
+    for (int k = 0; k < 31; k++) state[k] = ^(X2_JUMP[k] & c_init);
+    return state;
+  endfunction
+
+  // Both registers advanced by 16 positions
+  function automatic logic [61:0] gold_advance16(input logic [30:0] x1, input logic [30:0] x2);
+    logic [30:0] state1, state2;
+    state1 = x1;
+    state2 = x2;
+    for (int n = 0; n < 16; n++) begin
+      state1 = {state1[0] ^ state1[3], state1[30:1]};
+      state2 = {state2[0] ^ state2[1] ^ state2[2] ^ state2[3], state2[30:1]};
+    end
+    return {state1, state2};
+  endfunction
+
+endpackage
