@@ -42,7 +42,10 @@ module clock_reset #(
   // ULC PLL, VCO 500 MHz
   // --------------------------------------------------------------------------
   // A CPHASE of DIV-1 is zero phase, and each further step is one VCO period.
+  // Both PLLs are placed by BEL, because nextpnr otherwise swaps them and the
+  // oscillator loses its dedicated path to the ULC PLL.
   /* verilator lint_off PINCONNECTEMPTY */
+  (* BEL = "X1/Y4/EHXPLL_UL" *)
   (* ICP_CURRENT = "12" *) (* LPF_RESISTOR = "8" *)
   (* MFG_ENABLE_FILTEROPAMP = "1" *) (* MFG_GMCREF_SEL = "2" *)
   EHXPLLL #(
@@ -97,6 +100,7 @@ module clock_reset #(
   // tx_eclk90 is half a VCO period late (FPHASE 4 of 8), which is 90 degrees
   // at 300 MHz.
   /* verilator lint_off PINCONNECTEMPTY */
+  (* BEL = "X2/Y94/EHXPLL_LL" *)
   (* ICP_CURRENT = "12" *) (* LPF_RESISTOR = "8" *)
   (* MFG_ENABLE_FILTEROPAMP = "1" *) (* MFG_GMCREF_SEL = "2" *)
   EHXPLLL #(
