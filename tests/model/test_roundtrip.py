@@ -111,12 +111,13 @@ def test_uci_share_is_kept():
 
 @pytest.mark.slow
 def test_full_size_slots_round_trip():
-    """Full-size slots up to 273 PRBs at a UCI share of a tenth. It takes about
-    a minute, so CI skips it and make model-test-full runs it."""
+    """One hundred slots of 200 to 273 PRBs, half of them at a UCI share of a
+    tenth. It takes close to a minute, so CI leaves it out and make
+    model-test-full runs it."""
     rng = np.random.default_rng(99)
-    for index in range(20):
-        cfg = random_slot(rng, index, max_prb=273, uci_share=0.1,
+    for index in range(100):
+        cfg = random_slot(rng, index, max_prb=273, uci_share=0.1 if index % 2 else None,
                           prb=int(rng.integers(200, 274)), symbols=14)
-        tx = transmit(cfg, rng)
+        tx = transmit(cfg, rng, magnitude_max=127 if index % 2 else 3)
         rx = receive(cfg, tx.llr)
         assert round_trip_errors(cfg, tx, rx) == [], index
