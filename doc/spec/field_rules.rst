@@ -233,6 +233,10 @@ choice.
   output, so a checker compares the records of each slot and type. For an
   aborted slot the file holds the longest allowed set, and the RTL may stop
   its DATA records at any exact prefix before the ABORT record.
+* A run of more than 16 slots is written in folders of 16 slots
+  (``batch00``, ``batch01`` and so on). Descriptor entries are reused from
+  one folder to the next, so the ``apb.hex`` of a folder is applied only after
+  every slot of the previous folder has ended.
 
 The model tests run with ``make model-test`` in CI and cover the cases listed
 in the following table. ``make model-test-full`` adds one hundred slots of

@@ -49,14 +49,6 @@ class FieldConfig:
         return {CODE_NONE: 0, CODE_ONE: 1, CODE_TWO: 3, CODE_RM: 32,
                 CODE_POLAR: 1 << self.log2_n}[self.code]
 
-    @property
-    def k(self):
-        """Polar bits per code block including CRC."""
-        if self.code != CODE_POLAR:
-            return self.payload_bits
-        per_block = -(-self.payload_bits // self.blocks)
-        return per_block + self.crc_bits
-
 
 @dataclass
 class SlotConfig:

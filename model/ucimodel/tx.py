@@ -6,7 +6,7 @@ import numpy as np
 
 from .config import (ACK_NORMAL, ACK_RESERVED, CODE_NONE, CODE_ONE, CODE_POLAR,
                      CODE_RM, CODE_TWO, FIELD_NAMES, MODE_PUNCT, MODE_REPEAT)
-from .mux import PH_NONE, PH_X, PH_Y, coded_bit_pattern, placeholder_pattern
+from .mux import PH_X, PH_Y, coded_bit_pattern, placeholder_pattern
 from .polar import subblock_indices, triangular_order
 from .scrambling import gold_sequence, scramble
 
