@@ -150,6 +150,7 @@ Bytes  Contents
 =====  =====================================================================
 
 The code types are 0 none, 1 one-bit, 2 two-bit, 3 Reed-Muller and 4 polar.
+An absent field has N and code byte 0.
 N is the mother code length for polar and Reed-Muller (32), 1 for a one-bit
 field (c0) and 3 for a two-bit field (c0, c1, c2).
 
@@ -397,9 +398,11 @@ count minus the G values of CSI part 1 and CSI part 2, minus those of
 HARQ-ACK when ACK_MODE is 2.
 
 The range check (cause BADDESC) fails when QM is above 4, SYMBOLS is 0 or
-above 14, a start symbol is not below SYMBOLS, a polar field has E_BLOCK above
-8192, C x E_BLOCK above E or LOG2_N outside 5 to 10, or a code is above 4.
-LLRs of a polar field beyond C x E_BLOCK are dropped.
+above 14, a start symbol is not below SYMBOLS, a G value is not a multiple of
+Qm x layers, a polar field has E_BLOCK above 8192, C x E_BLOCK above E or
+LOG2_N outside 5 to 10, a code is above 4, or the planner finds a field that
+does not fit in the REs left for it in its hop. LLRs of a polar field beyond
+C x E_BLOCK are dropped.
 
 4. Link Formats
 ===============
@@ -445,7 +448,7 @@ Bytes   Contents
 0       0xC5 (ingress slot) or 0xC6 (egress record)
 1       slot number
 2-4     length in LLRs of the slot (ingress) or record (egress)
-5       symbol count of the slot (ingress) or record type (egress)
+5       symbols of the slot that carry LLRs (ingress) or record type (egress)
 6-7     0
 8-9     CRC-16/CCITT (polynomial 0x1021, initial 0xFFFF) of bytes 0 to 7
 ======  ===========================================================
@@ -604,7 +607,15 @@ CTRL.FLUSH with a slot open            Every slot in flight ends with an ABORT r
 
 The model writes test vectors as text files, one item per line, hexadecimal
 without prefix, fields separated by one space. Lines starting with ``#`` are
-comments. A reader must fail on any other line that it cannot parse.
+comments. A reader must fail on any other line that it cannot parse. ``pe_out.hex``
+has one engine word per input word, and an abort that follows a word is a
+line of its own with only the abort flag. ``records.hex`` lists each slot's
+records in the order HEADER, DATA, ACK, CSI1, CSI2, and for an aborted slot
+the longest record set allowed, so a checker accepts any exact prefix of its
+DATA. Runs of more than 16 slots are split into batches (``batch00``,
+``batch01``), because descriptor entries are reused, and a batch's
+``apb.hex`` is applied only after the slots of the batch before it have
+ended.
 
 ============  =======================================================================
 File          Line format
