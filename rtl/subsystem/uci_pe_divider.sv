@@ -17,37 +17,62 @@ module uci_pe_divider #(
 
   localparam int COUNT_BITS = $clog2(WIDTH + 1);
 
-  logic [COUNT_BITS-1:0] remaining;
-  logic                  busy;
-  logic [WIDTH-1:0]      divisor_held;
-  logic [WIDTH:0]        trial;
+  // --------------------------------------------------------------------------
+  // Alignment
+  // --------------------------------------------------------------------------
+  // The divisor starts aligned to the dividend, so a quotient of q bits
+  // takes q cycles instead of WIDTH.
+  function automatic logic [COUNT_BITS-1:0] top_bit(input logic [WIDTH-1:0] value);
+    logic [COUNT_BITS-1:0] position;
+    position = '0;
+    for (int index = 0; index < WIDTH; index++) begin
+      if (value[index]) position = COUNT_BITS'(index);
+    end
+    return position;
+  endfunction
 
-  assign trial = {remainder, quotient[WIDTH-1]} - {1'b0, divisor_held};
+  logic [COUNT_BITS-1:0] dividend_top, divisor_top;
+  logic [COUNT_BITS-1:0] shift;
+
+  assign dividend_top = top_bit(dividend);
+  assign divisor_top  = top_bit(divisor);
+  assign shift        = dividend_top - divisor_top;
+
+  // --------------------------------------------------------------------------
+  // Shift and subtract
+  // --------------------------------------------------------------------------
+  logic [COUNT_BITS-1:0] remaining;
+  logic [WIDTH-1:0]      aligned;
+  logic                  busy;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      remaining    <= '0;
-      divisor_held <= '0;
-      quotient     <= '0;
-      remainder    <= '0;
-      busy         <= 1'b0;
-      done         <= 1'b0;
+      remaining <= '0;
+      aligned   <= '0;
+      quotient  <= '0;
+      remainder <= '0;
+      busy      <= 1'b0;
+      done      <= 1'b0;
     end else begin
       done <= 1'b0;
       if (start) begin
-        remaining    <= COUNT_BITS'(WIDTH);
-        divisor_held <= divisor;
-        quotient     <= dividend;
-        remainder    <= '0;
-        busy         <= 1'b1;
-      end else if (busy) begin
-        if (trial[WIDTH]) begin
-          remainder <= {remainder[WIDTH-2:0], quotient[WIDTH-1]};
-          quotient  <= {quotient[WIDTH-2:0], 1'b0};
+        quotient  <= '0;
+        remainder <= dividend;
+        if (dividend < divisor) begin
+          done <= 1'b1;
         end else begin
-          remainder <= trial[WIDTH-1:0];
-          quotient  <= {quotient[WIDTH-2:0], 1'b1};
+          aligned   <= divisor << shift;
+          remaining <= shift + 1'b1;
+          busy      <= 1'b1;
         end
+      end else if (busy) begin
+        if (remainder >= aligned) begin
+          remainder <= remainder - aligned;
+          quotient  <= {quotient[WIDTH-2:0], 1'b1};
+        end else begin
+          quotient  <= {quotient[WIDTH-2:0], 1'b0};
+        end
+        aligned   <= aligned >> 1;
         remaining <= remaining - 1'b1;
         if (remaining == COUNT_BITS'(1)) begin
           busy <= 1'b0;

@@ -189,6 +189,32 @@ module uci_pe_planner
     multiple_hits = (round_up >> re_shift) > G_BITS'(1);
   end
 
+  // Stages with nothing to place are skipped
+  logic [3:0] stage_used;
+  logic [1:0] first_stage, later_stage;
+  logic       later_found;
+
+  always_comb begin
+    stage_used[0] = (plan.ack_mode == ACK_RESERVED && g_value[0] != '0) ||
+                    (plan.ack_mode == ACK_NORMAL && g_value[1] != '0);
+    stage_used[1] = g_value[2] != '0;
+    stage_used[2] = g_value[3] != '0;
+    stage_used[3] = plan.ack_mode == ACK_RESERVED && g_value[1] != '0;
+
+    first_stage = '0;
+    for (int index = 3; index >= 0; index--) begin
+      if (stage_used[index]) first_stage = 2'(index);
+    end
+    later_found = 1'b0;
+    later_stage = '0;
+    for (int index = 3; index >= 0; index--) begin
+      if (stage_used[index] && 2'(index) > stage_index) begin
+        later_found = 1'b1;
+        later_stage = 2'(index);
+      end
+    end
+  end
+
   // --------------------------------------------------------------------------
   // Divider
   // --------------------------------------------------------------------------
@@ -390,10 +416,10 @@ module uci_pe_planner
               end
             end
             symbol      <= '0;
-            stage_index <= '0;
+            stage_index <= first_stage;
             taken       <= '0;
             taken_llrs  <= '0;
-            state       <= bad_descriptor ? JUMP : SCAN;
+            state       <= (bad_descriptor || stage_used == '0) ? JUMP : SCAN;
           end
 
           // ------------------------------------------------------------------
@@ -492,14 +518,14 @@ module uci_pe_planner
 
   // Next stage, then next symbol
   task automatic advance_scan();
-    if (stage_index == 2'd3) begin
-      stage_index <= '0;
+    if (later_found) begin
+      stage_index <= later_stage;
+    end else begin
+      stage_index <= first_stage;
       taken       <= '0;
       taken_llrs  <= '0;
       if ({1'b0, symbol} == symbols - 5'd1) state <= JUMP;
       else                                  symbol <= symbol + 1'b1;
-    end else begin
-      stage_index <= stage_index + 1'b1;
     end
   endtask
 

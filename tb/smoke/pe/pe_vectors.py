@@ -27,8 +27,19 @@ def main():
     parser.add_argument("--max-prb", type=int, default=24)
     parser.add_argument("--aborts", action="store_true",
                         help="add a LINK abort and a slot without descriptor")
+    parser.add_argument("--qm", type=int, help="fix the modulation order")
+    parser.add_argument("--prb", type=int, help="fix the PRB count")
+    parser.add_argument("--symbols", type=int, help="fix the symbol count")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
+
+    force = {}
+    if args.qm is not None:
+        force["qm"] = args.qm
+    if args.prb is not None:
+        force["prb"] = args.prb
+    if args.symbols is not None:
+        force["symbols"] = args.symbols
 
     rng = np.random.default_rng(args.seed)
     c_init_table = [int(value) for value in rng.integers(0, 1 << 31, 16)]
@@ -46,7 +57,8 @@ def main():
 
     for number in range(min(args.slots, 16)):
         slot = (first_slot + number) & 0xFF
-        cfg = random_slot(rng, slot=slot, c_init_table=c_init_table, max_prb=args.max_prb)
+        cfg = random_slot(rng, slot=slot, c_init_table=c_init_table, max_prb=args.max_prb,
+                          **force)
         llr = rng.integers(-128, 128, cfg.total_llrs).astype(np.int8)
         rx = receive(cfg, llr)
 

@@ -189,13 +189,23 @@ module tb_pe_smoke;
   // Input driver
   // --------------------------------------------------------------------------
   int    sent = 0;
+  int    first_accept = -1;
+  int    last_accept  = 0;
+  int    cycle_count  = 0;
+  int    held_cycles  = 0;
   logic  word_abort;
 
   always_comb in_abort = in_valid && in_ready && word_abort;
 
   always_ff @(posedge clk) begin
     if (rst_n) begin
-      if (in_valid && in_ready) sent <= sent + 1;
+      cycle_count <= cycle_count + 1;
+      if (in_valid && in_ready) begin
+        sent        <= sent + 1;
+        last_accept <= cycle_count;
+        if (first_accept < 0) first_accept <= cycle_count;
+      end
+      if (in_valid && !in_ready) held_cycles <= held_cycles + 1;
       ring_room  <= ($urandom_range(99) >= room_percent);
       field_room <= {($urandom_range(99) >= room_percent), ($urandom_range(99) >= room_percent),
                      ($urandom_range(99) >= room_percent)};
@@ -291,6 +301,8 @@ module tb_pe_smoke;
                sent, inputs.size(), checked, expected.size());
       errors++;
     end
+    $display("input: %0d words in %0d cycles, %0d cycles held by in_ready",
+             sent, last_accept - first_accept + 1, held_cycles);
     if (errors == 0) $display("PASS %0d outputs checked", checked);
     else             $display("FAIL %0d errors in %0d outputs", errors, checked);
     $finish;
