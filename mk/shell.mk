@@ -56,3 +56,19 @@ ecp5-models-test: ecp5-models-lint
 	! $(ECP5_BUILD)/obj/Vtb_ecp5_models +corrupt > $(ECP5_BUILD)/verilator_corrupt.log
 	grep -q "^FAIL serialized words" $(ECP5_BUILD)/verilator_corrupt.log
 	@echo "ecp5-models-test: PASS in Icarus and Verilator, corrupted line caught in both"
+
+# ----------------------------------------------------------------------------
+# Shell lint
+# ----------------------------------------------------------------------------
+# The ECP5 models stand in for the primitives. The last step needs every
+# module below the top level and fails while one is missing.
+SHELL_FILES := $(shell grep -v '^\s*\(#\|$$\)' rtl/shell/files.f)
+SHELL_LINT  := verilator --lint-only -Wall --timing --timescale 1ns/1ps -y tb/ecp5
+
+.PHONY: shell-lint
+
+shell-lint:
+	$(SHELL_LINT) rtl/shell/clock_reset.sv --top-module clock_reset
+	$(SHELL_LINT) rtl/shell/sdram_idle.sv --top-module sdram_idle
+	$(SHELL_LINT) -y rtl/subsystem -y rtl/wrappers/fpga rtl/pkg/uci_pkg.sv \
+	  $(shell grep -v '^\s*\(#\|$$\)' rtl/subsystem/files.f) $(SHELL_FILES) --top-module canoas_top

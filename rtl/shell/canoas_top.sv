@@ -55,10 +55,7 @@ module canoas_top (
   logic rst_bridge_n;
   logic rst_tx_n;
   logic rst_rx_n;
-  logic tx_ddr_reset;
-  logic rx_ddr_reset;
   logic plls_locked;
-  logic rx_clock_active;
 
   clock_reset u_clock_reset (
     .clk25           (CLK25),
@@ -79,10 +76,7 @@ module canoas_top (
     .rst_bridge_n    (rst_bridge_n),
     .rst_tx_n        (rst_tx_n),
     .rst_rx_n        (rst_rx_n),
-    .tx_ddr_reset    (tx_ddr_reset),
-    .rx_ddr_reset    (rx_ddr_reset),
-    .plls_locked     (plls_locked),
-    .rx_clock_active (rx_clock_active)
+    .plls_locked     (plls_locked)
   );
 
   // --------------------------------------------------------------------------
@@ -97,6 +91,7 @@ module canoas_top (
   logic         link_eosym;
   logic         link_abort;
   logic [1:0]   rx_state;
+  logic         rx_clock_active;
   logic [31:0]  rx_losses;
   logic [31:0]  rx_frame_errors;
   logic         rx_retrain;
@@ -105,21 +100,21 @@ module canoas_top (
     .rx_eclk         (rx_eclk),
     .rx_sclk         (rx_sclk),
     .rst_rx_n        (rst_rx_n),
-    .rx_ddr_reset    (rx_ddr_reset),
-    .rx_d            (RX_D),
-    .rx_crd          (RX_CRD),
-    .clk_core        (clk_core),
+    .clk             (clk_core),
     .rst_core_n      (rst_core_n),
-    .llr_valid       (link_valid),
-    .llr_ready       (link_ready),
-    .llr_data        (link_llr),
-    .llr_count       (link_count),
-    .llr_sos         (link_sos),
-    .llr_slot        (link_slot),
-    .llr_eosym       (link_eosym),
-    .llr_abort       (link_abort),
+    .rx_data         (RX_D),
+    .rx_credit       (RX_CRD),
+    .in_valid        (link_valid),
+    .in_ready        (link_ready),
+    .in_llr          (link_llr),
+    .in_count        (link_count),
+    .in_sos          (link_sos),
+    .in_slot         (link_slot),
+    .in_eosym        (link_eosym),
+    .in_abort        (link_abort),
     .retrain         (rx_retrain),
     .link_state      (rx_state),
+    .clock_active    (rx_clock_active),
     .losses          (rx_losses),
     .frame_errors    (rx_frame_errors)
   );
@@ -270,16 +265,12 @@ module canoas_top (
   // Egress link
   // --------------------------------------------------------------------------
   link_tx u_link_tx (
-    .tx_eclk         (tx_eclk),
-    .tx_eclk90       (tx_eclk90),
-    .tx_sclk         (tx_sclk),
-    .rst_tx_n        (rst_tx_n),
-    .tx_ddr_reset    (tx_ddr_reset),
-    .tx_d            (TX_D),
-    .tx_clk          (TX_CLK),
-    .tx_crd          (TX_CRD),
-    .clk_core        (clk_core),
+    .clk             (clk_core),
     .rst_core_n      (rst_core_n),
+    .tx_eclk         (tx_eclk),
+    .tx_sclk         (tx_sclk),
+    .tx_eclk90       (tx_eclk90),
+    .rst_tx_n        (rst_tx_n),
     .rec_valid       (out_valid),
     .rec_ready       (out_ready),
     .rec_llr         (out_llr),
@@ -287,6 +278,9 @@ module canoas_top (
     .rec_last        (out_last),
     .rec_type        (out_type),
     .rec_slot        (out_slot),
+    .tx_data         (TX_D),
+    .tx_clock        (TX_CLK),
+    .tx_credit       (TX_CRD),
     .retrain         (tx_retrain),
     .link_state      (tx_state),
     .retrains        (tx_retrains)

@@ -26,15 +26,14 @@ module clock_reset #(
   output logic rst_bridge_n,
   output logic rst_tx_n,
   output logic rst_rx_n,
-  output logic tx_ddr_reset,
-  output logic rx_ddr_reset,
 
-  output logic plls_locked,
-  output logic rx_clock_active
+  output logic plls_locked
 );
 
   logic ulc_lock;
   logic llc_lock;
+  logic tx_ddr_reset;
+  logic rx_ddr_reset;
   logic tx_eclk_pll;
   logic tx_eclk90_pll;
 
@@ -300,12 +299,6 @@ module clock_reset #(
     .clk       (rx_sclk),
     .arst_n    (rx_ready),
     .rst_n     (rst_rx_n)
-  );
-
-  shell_reset_sync u_sync_rx_active (
-    .clk       (clk_core),
-    .arst_n    (rx_ready),
-    .rst_n     (rx_clock_active)
   );
 
 endmodule
