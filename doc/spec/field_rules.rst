@@ -80,8 +80,8 @@ runs steps 1, 3, 4 and 6, and ACK_MODE 2 runs steps 2, 3 and 4, so a slot
 needs at most eight divisions, within the ten of the planner budget.
 
 The following descriptors are outside the supported range. The model refuses
-them and the generator never writes one. The range check of the Interface
-Specification does not detect them, so the RTL result for them is undefined.
+them, the generator never writes one, and the range check of the Interface
+Specification, section 3.4, ends their slot with cause BADDESC.
 
 * A G value per hop that is not a multiple of L. The standard always gives
   multiples of L for UCI, and a partial last RE would leave lanes without a
