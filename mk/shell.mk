@@ -72,3 +72,34 @@ shell-lint:
 	$(SHELL_LINT) rtl/shell/sdram_idle.sv --top-module sdram_idle
 	$(SHELL_LINT) -y rtl/subsystem -y rtl/wrappers/fpga rtl/pkg/uci_pkg.sv \
 	  $(shell grep -v '^\s*\(#\|$$\)' rtl/subsystem/files.f) $(SHELL_FILES) --top-module canoas_top
+
+# ----------------------------------------------------------------------------
+# Clocks and resets
+# ----------------------------------------------------------------------------
+# The second run uses a copy of clock_reset that never notices a lost
+# forwarded clock, and must fail.
+CLOCK_RESET_TB    := tb/ecp5/test/tb_clock_reset.sv
+CLOCK_RESET_BUILD := $(SHELL_BUILD)/clock_reset
+
+.PHONY: clock-reset-test
+
+clock-reset-test:
+	mkdir -p $(CLOCK_RESET_BUILD)
+	iverilog -g2012 -o $(CLOCK_RESET_BUILD)/tb.vvp -s tb_clock_reset \
+	  $(ECP5_MODELS) rtl/shell/clock_reset.sv $(CLOCK_RESET_TB)
+	vvp -n $(CLOCK_RESET_BUILD)/tb.vvp > $(CLOCK_RESET_BUILD)/icarus.log
+	grep -q "^PASS tb_clock_reset" $(CLOCK_RESET_BUILD)/icarus.log
+	sed 's/\.clock_seen (rx_seen)/.clock_seen (1'"'"'b1)/' rtl/shell/clock_reset.sv \
+	  > $(CLOCK_RESET_BUILD)/clock_reset_blind.sv
+	! cmp -s rtl/shell/clock_reset.sv $(CLOCK_RESET_BUILD)/clock_reset_blind.sv
+	iverilog -g2012 -o $(CLOCK_RESET_BUILD)/blind.vvp -s tb_clock_reset \
+	  $(ECP5_MODELS) $(CLOCK_RESET_BUILD)/clock_reset_blind.sv $(CLOCK_RESET_TB)
+	! vvp -n $(CLOCK_RESET_BUILD)/blind.vvp > $(CLOCK_RESET_BUILD)/icarus_blind.log
+	grep -q "^FAIL rx reset within 2 us" $(CLOCK_RESET_BUILD)/icarus_blind.log
+	verilator --binary --timing -Wall -Wno-BLKSEQ -Wno-PROCASSINIT -Wno-DECLFILENAME \
+	  -Wno-SYNCASYNCNET --timescale 1ns/1ps -j 2 --Mdir $(CLOCK_RESET_BUILD)/obj \
+	  --top-module tb_clock_reset $(ECP5_MODELS) rtl/shell/clock_reset.sv $(CLOCK_RESET_TB) \
+	  > $(CLOCK_RESET_BUILD)/verilator_build.log
+	$(CLOCK_RESET_BUILD)/obj/Vtb_clock_reset > $(CLOCK_RESET_BUILD)/verilator.log
+	grep -q "^PASS tb_clock_reset" $(CLOCK_RESET_BUILD)/verilator.log
+	@echo "clock-reset-test: PASS in Icarus and Verilator, blind copy caught"
