@@ -161,10 +161,14 @@ module uci_field_buffer
   // --------------------------------------------------------------------------
   // Row assembler
   // --------------------------------------------------------------------------
-  // Lanes below the word offset hold the pending partial word, the new LLRs
-  // follow it in a window of three words.
+  // The new LLRs are shifted up by the word offset into a window of three
+  // words, below them sits the pending partial word. Lanes past the last
+  // LLR keep whatever the shifter left there, because no complete word and
+  // no read ever covers them.
   logic [LLR_BITS-1:0] pending [WORD_LLRS];
+  logic [LLR_BITS-1:0] shifted [4][3*WORD_LLRS];
   logic [LLR_BITS-1:0] window  [3*WORD_LLRS];
+  logic [LLR_BITS-1:0] next_pending [WORD_LLRS];
   logic [2:0]          offset;
   logic [5:0]          filled;
 
@@ -172,16 +176,25 @@ module uci_field_buffer
   assign filled = 6'(offset) + 6'(s0_count);
 
   always_comb begin
-    for (int lane = 0; lane < 3 * WORD_LLRS; lane++) begin
-      int source;
-      source = (lane - int'(offset)) & (LANES - 1);
-      if (lane < int'(offset))
-        window[lane] = pending[lane % WORD_LLRS];
-      else if (lane - int'(offset) < int'(s0_count))
-        window[lane] = s0_llr[source*LLR_BITS +: LLR_BITS];
-      else
-        window[lane] = '0;
-    end
+    for (int lane = 0; lane < 3 * WORD_LLRS; lane++)
+      shifted[0][lane] = (lane < LANES) ? s0_llr[(lane % LANES)*LLR_BITS +: LLR_BITS] : '0;
+
+    for (int stage = 0; stage < 3; stage++)
+      for (int lane = 0; lane < 3 * WORD_LLRS; lane++)
+        if (offset[stage])
+          shifted[stage+1][lane] = (lane >= (1 << stage)) ? shifted[stage][(lane - (1 << stage)) % (3*WORD_LLRS)] : '0;
+        else
+          shifted[stage+1][lane] = shifted[stage][lane];
+
+    for (int lane = 0; lane < 3 * WORD_LLRS; lane++)
+      window[lane] = (lane < int'(offset)) ? pending[lane % WORD_LLRS] : shifted[3][lane];
+
+    for (int lane = 0; lane < WORD_LLRS; lane++)
+      case (filled[5:3])
+        3'd0:    next_pending[lane] = window[lane];
+        3'd1:    next_pending[lane] = window[WORD_LLRS + lane];
+        default: next_pending[lane] = window[2*WORD_LLRS + lane];
+      endcase
   end
 
   // Stage 1: complete words and the slot tail
@@ -220,17 +233,15 @@ module uci_field_buffer
       for (int lane = 0; lane < WORD_LLRS; lane++)
         s1_word[word][lane*LLR_BITS +: LLR_BITS] <= window[word*WORD_LLRS + lane];
 
-    if (s0_valid) begin
-      for (int lane = 0; lane < WORD_LLRS; lane++)
-        pending[lane] <= window[int'(filled[5:3])*WORD_LLRS + lane];
-    end
+    if (s0_valid)
+      pending <= next_pending;
 
     // The last partial word of a slot stays in a register, so the assembler
     // never writes more than two words in one cycle.
     if (s0_valid && s0_last) begin
       tail_index[s0_half] <= s0_pointer[13:3] + 11'(filled[5:3]);
       for (int lane = 0; lane < WORD_LLRS; lane++)
-        tail_word[s0_half][lane*LLR_BITS +: LLR_BITS] <= window[int'(filled[5:3])*WORD_LLRS + lane];
+        tail_word[s0_half][lane*LLR_BITS +: LLR_BITS] <= next_pending[lane];
     end
   end
 
@@ -393,12 +404,27 @@ module uci_field_buffer
   end
 
   // Stage R3: segment extraction
-  logic [2*DATA_BITS-1:0] pair;
-  data_word_t             even_word, odd_word;
+  data_word_t          even_word, odd_word, first_word, second_word;
+  logic [LLR_BITS-1:0] pair    [2*WORD_LLRS];
+  logic [LLR_BITS-1:0] shifted_out [4][2*WORD_LLRS];
 
   assign even_word = r2_tail[0] ? r2_tail_word : decoded[0];
-  assign odd_word  = r2_tail[1] ? r2_tail_word : decoded[1];
-  assign pair      = r2_odd_first ? {even_word, odd_word} : {odd_word, even_word};
+  assign odd_word    = r2_tail[1] ? r2_tail_word : decoded[1];
+  assign first_word  = r2_odd_first ? odd_word : even_word;
+  assign second_word = r2_odd_first ? even_word : odd_word;
+
+  always_comb begin
+    for (int lane = 0; lane < WORD_LLRS; lane++) begin
+      pair[lane]             = first_word[lane*LLR_BITS +: LLR_BITS];
+      pair[WORD_LLRS + lane] = second_word[lane*LLR_BITS +: LLR_BITS];
+    end
+    shifted_out[0] = pair;
+    for (int stage = 0; stage < 3; stage++)
+      for (int lane = 0; lane < 2 * WORD_LLRS; lane++)
+        shifted_out[stage+1][lane] = (r2_offset[stage] && lane + (1 << stage) < 2 * WORD_LLRS)
+                                     ? shifted_out[stage][(lane + (1 << stage)) % (2*WORD_LLRS)]
+                                     : shifted_out[stage][lane];
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -413,7 +439,8 @@ module uci_field_buffer
   end
 
   always_ff @(posedge clk) begin
-    seg_llr <= DATA_BITS'(pair >> (int'(r2_offset) * LLR_BITS));
+    for (int lane = 0; lane < WORD_LLRS; lane++)
+      seg_llr[lane*LLR_BITS +: LLR_BITS] <= shifted_out[3][lane];
     seg_tag <= r2_tag;
   end
 

@@ -134,7 +134,15 @@ module uci_fu_core
     endcase
   end
 
-  assign tri_value = 15'((16'(tri_argument) * (16'(tri_argument) + 16'd1)) >> 1);
+  // Shift-and-add product, so that no multiplier block is spent on setup
+  always_comb begin
+    logic [15:0] product;
+    product = '0;
+    for (int bit_index = 0; bit_index < 8; bit_index++)
+      if (tri_argument[bit_index])
+        product += (16'(tri_argument) + 16'd1) << bit_index;
+    tri_value = product[15:1];
+  end
 
   always_ff @(posedge gated_clk) begin
     if (job_take) begin
