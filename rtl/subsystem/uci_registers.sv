@@ -7,7 +7,7 @@ module uci_registers
 (
   input  logic                      clk,
   input  logic                      rst_core_n,
-  input  logic                      div_clk,
+  input  logic                      clk_div,
   input  logic                      div_phase,
   input  logic                      rst_div_n,
 
@@ -33,21 +33,20 @@ module uci_registers
   output logic                      tables_valid,
   output logic                      core_enable,
   output logic [32*5-1:0]           subblock_pattern,
-  output logic                      flush,
-  output abort_cause_t              flush_cause,
+  output logic                      ctrl_flush,
 
   // Status and events from the core
   input  logic                      status_busy,
   input  logic                      status_input_open,
-  input  logic                      count_slot_done,
-  input  logic                      count_slot_aborted,
-  input  logic                      count_abort_idle,
-  input  logic                      count_drop_word,
-  input  logic [3:0]                count_ecc_corrected,
-  input  logic [3:0]                count_ecc_failed,
-  input  logic                      last_abort_valid,
-  input  logic [SLOT_BITS-1:0]      last_abort_slot,
-  input  abort_cause_t              last_abort_cause,
+  input  logic                      slot_done,
+  input  logic                      slot_aborted,
+  input  logic                      abort_idle,
+  input  logic                      drop_word,
+  input  logic [3:0]                ecc_corrected,
+  input  logic [3:0]                ecc_failed,
+  input  logic                      abort_valid,
+  input  logic [SLOT_BITS-1:0]      abort_slot,
+  input  logic [7:0]                abort_cause,
   output logic                      irq
 );
 
@@ -86,7 +85,7 @@ module uci_registers
   logic [1:0] div_reset_sync;
   logic       div_running;
 
-  always_ff @(posedge div_clk or negedge rst_div_n) begin
+  always_ff @(posedge clk_div or negedge rst_div_n) begin
     if (!rst_div_n)
       div_reset_sync <= 2'b00;
     else
@@ -163,7 +162,7 @@ module uci_registers
   logic [4:0]   pattern      [32];
   logic [30:0]  scrambling_id[16];
 
-  always_ff @(posedge div_clk or negedge rst_div_n) begin
+  always_ff @(posedge clk_div or negedge rst_div_n) begin
     if (!rst_div_n) begin
       core_enable  <= 1'b0;
       tables_valid <= 1'b0;
@@ -178,7 +177,7 @@ module uci_registers
     end
   end
 
-  always_ff @(posedge div_clk or negedge rst_div_n) begin
+  always_ff @(posedge clk_div or negedge rst_div_n) begin
     if (!rst_div_n) begin
       for (int i = 0; i < 32; i++)
         pattern[i] <= '0;
@@ -209,7 +208,7 @@ module uci_registers
     .DEPTH (DESC_ENTRIES * DESC_WORDS),
     .WIDTH (32)
   ) descriptor_ram (
-    .wr_clk  (div_clk),
+    .wr_clk  (clk_div),
     .wr_en   (descriptor_write_ok),
     .wr_addr (apb_paddr[11:2]),
     .wr_data (apb_pwdata),
@@ -278,9 +277,9 @@ module uci_registers
     err_set[ERR_DESC_BUSY]     = core_write & hit_descriptor & valid_after_release[write_entry];
     err_set[ERR_TABLE_LOCKED]  = core_write & (hit_pattern | hit_scrambling) & ~tables_writable;
     err_set[ERR_DOORBELL_BUSY] = doorbell_refused;
-    err_set[ERR_ECC_FAILED]    = |count_ecc_failed;
-    err_set[ERR_SLOT_ABORTED]  = count_slot_aborted;
-    err_set[ERR_DONE]          = count_slot_done;
+    err_set[ERR_ECC_FAILED]    = |ecc_failed;
+    err_set[ERR_SLOT_ABORTED]  = slot_aborted;
+    err_set[ERR_DONE]          = slot_done;
   end
 
   assign err_clear = (core_write && hit_err) ? (apb_pwdata & ERR_MASK) : '0;
@@ -299,69 +298,47 @@ module uci_registers
   // ==========================================================================
   // Counters
   // ==========================================================================
-  logic [31:0]          slots_done;
-  logic [31:0]          slots_aborted;
-  logic [31:0]          abort_idle;
-  logic [31:0]          drop_words;
-  logic [31:0]          ecc_corrected;
-  logic [31:0]          ecc_failed;
-  logic [SLOT_BITS-1:0] abort_slot;
-  logic [7:0]           abort_cause;
-
-  function automatic logic [31:0] count_ones(input logic [3:0] bits);
-    return 32'(bits[0]) + 32'(bits[1]) + 32'(bits[2]) + 32'(bits[3]);
-  endfunction
+  logic [31:0]          slots_done_count;
+  logic [31:0]          slots_aborted_count;
+  logic [31:0]          abort_idle_count;
+  logic [31:0]          drop_words_count;
+  logic [31:0]          ecc_corrected_count;
+  logic [31:0]          ecc_failed_count;
+  logic [SLOT_BITS-1:0] last_abort_slot;
+  logic [7:0]           last_abort_cause;
 
   always_ff @(posedge clk or negedge rst_div_core_n) begin
     if (!rst_div_core_n) begin
-      slots_done    <= '0;
-      slots_aborted <= '0;
-      abort_idle    <= '0;
-      drop_words    <= '0;
-      ecc_corrected <= '0;
-      ecc_failed    <= '0;
-      abort_slot    <= '0;
-      abort_cause   <= '0;
+      slots_done_count    <= '0;
+      slots_aborted_count <= '0;
+      abort_idle_count    <= '0;
+      drop_words_count    <= '0;
+      ecc_corrected_count <= '0;
+      ecc_failed_count    <= '0;
+      last_abort_slot    <= '0;
+      last_abort_cause   <= '0;
     end else begin
-      slots_done    <= slots_done    + 32'(count_slot_done);
-      slots_aborted <= slots_aborted + 32'(count_slot_aborted);
-      abort_idle    <= abort_idle    + 32'(count_abort_idle);
-      drop_words    <= drop_words    + 32'(count_drop_word);
-      ecc_corrected <= ecc_corrected + count_ones(count_ecc_corrected);
-      ecc_failed    <= ecc_failed    + count_ones(count_ecc_failed);
-      if (last_abort_valid) begin
-        abort_slot  <= last_abort_slot;
-        abort_cause <= last_abort_cause;
+      slots_done_count    <= slots_done_count    + 32'(slot_done);
+      slots_aborted_count <= slots_aborted_count + 32'(slot_aborted);
+      abort_idle_count    <= abort_idle_count    + 32'(abort_idle);
+      drop_words_count    <= drop_words_count    + 32'(drop_word);
+      ecc_corrected_count <= ecc_corrected_count + 32'(ecc_corrected);
+      ecc_failed_count    <= ecc_failed_count    + 32'(ecc_failed);
+      if (abort_valid) begin
+        last_abort_slot  <= abort_slot;
+        last_abort_cause <= abort_cause;
       end
     end
   end
 
   // ==========================================================================
-  // Flush requests
+  // Flush request
   // ==========================================================================
-  // The divided reset is sampled as data here on purpose. It asserts
-  // asynchronously to the core, so it passes two more flops before its
-  // leading edge becomes the TABLES flush.
-  logic [2:0] div_reset_seen;
-
   always_ff @(posedge clk or negedge rst_core_n) begin
-    if (!rst_core_n) begin
-      div_reset_seen <= '0;
-      flush          <= 1'b0;
-      flush_cause    <= ABORT_FLUSH;
-    end else begin
-      /* verilator lint_off SYNCASYNCNET */
-      div_reset_seen <= {div_reset_seen[1:0], ~rst_div_core_n};
-      /* verilator lint_on SYNCASYNCNET */
-      flush          <= 1'b0;
-      if (div_reset_seen[1] && !div_reset_seen[2]) begin
-        flush       <= 1'b1;
-        flush_cause <= ABORT_TABLES;
-      end else if (core_write && hit_ctrl && apb_pwdata[2]) begin
-        flush       <= 1'b1;
-        flush_cause <= ABORT_FLUSH;
-      end
-    end
+    if (!rst_core_n)
+      ctrl_flush <= 1'b0;
+    else
+      ctrl_flush <= core_write & hit_ctrl & apb_pwdata[2];
   end
 
   // ==========================================================================
@@ -378,13 +355,13 @@ module uci_registers
       ADDR_IRQ_ENABLE:    read_value = irq_enable;
       ADDR_DOORBELL:      read_value = '0;
       ADDR_DESC_VALID:    read_value = {{(32 - DESC_ENTRIES){1'b0}}, desc_valid};
-      ADDR_SLOTS_DONE:    read_value = slots_done;
-      ADDR_SLOTS_ABORTED: read_value = slots_aborted;
-      ADDR_ABORT_IDLE:    read_value = abort_idle;
-      ADDR_DROP_WORDS:    read_value = drop_words;
-      ADDR_ECC_CORRECTED: read_value = ecc_corrected;
-      ADDR_ECC_FAILED:    read_value = ecc_failed;
-      ADDR_LAST_ABORT:    read_value = {16'd0, abort_cause, abort_slot};
+      ADDR_SLOTS_DONE:    read_value = slots_done_count;
+      ADDR_SLOTS_ABORTED: read_value = slots_aborted_count;
+      ADDR_ABORT_IDLE:    read_value = abort_idle_count;
+      ADDR_DROP_WORDS:    read_value = drop_words_count;
+      ADDR_ECC_CORRECTED: read_value = ecc_corrected_count;
+      ADDR_ECC_FAILED:    read_value = ecc_failed_count;
+      ADDR_LAST_ABORT:    read_value = {16'd0, last_abort_cause, last_abort_slot};
       default:            hit_register = 1'b0;
     endcase
   end
@@ -392,7 +369,7 @@ module uci_registers
   // Read data and the error flag are sampled on every divided edge of a
   // transfer that does not complete there, so an access held by reset still
   // returns current data once apb_pready rises.
-  always_ff @(posedge div_clk or negedge rst_div_n) begin
+  always_ff @(posedge clk_div or negedge rst_div_n) begin
     if (!rst_div_n) begin
       apb_pready  <= 1'b0;
       apb_prdata  <= '0;
