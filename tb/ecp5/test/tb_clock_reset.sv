@@ -139,6 +139,26 @@ module tb_clock_reset;
     @(posedge rst_rx_n);
     expect_true("rx released again within 10 us", $realtime - start < 10000.0);
 
+    // One domain alone, by holding its synchronizer
+    force u_dut.u_sync_div.stages = 2'b00;
+    #100;
+    expect_true("divided reset alone",
+                {rst_core_n, rst_div_n, rst_sdram_n, rst_bridge_n, rst_tx_n, rst_rx_n} === 6'b101111);
+    release u_dut.u_sync_div.stages;
+    force u_dut.u_sync_sdram.stages = 2'b00;
+    #100;
+    expect_true("sdram reset alone",
+                {rst_core_n, rst_div_n, rst_sdram_n, rst_bridge_n, rst_tx_n, rst_rx_n} === 6'b110111);
+    release u_dut.u_sync_sdram.stages;
+    force u_dut.u_sync_tx.stages = 2'b00;
+    #100;
+    expect_true("tx reset alone",
+                {rst_core_n, rst_div_n, rst_sdram_n, rst_bridge_n, rst_tx_n, rst_rx_n} === 6'b111101);
+    release u_dut.u_sync_tx.stages;
+    #100;
+    expect_true("every domain back after the single resets",
+                {rst_core_n, rst_div_n, rst_sdram_n, rst_bridge_n, rst_tx_n, rst_rx_n} === 6'b111111);
+
     // Reset pin asserts every domain at once, clocks running or not
     #1us;
     reset_pin_n = 1'b0;
