@@ -36,8 +36,11 @@ module tb_ecp5_models;
   // Reference clock
   // --------------------------------------------------------------------------
   logic clk25 = 1'b0;
+  real  clk25_half = 20.0;
 
-  always #20.0 clk25 = ~clk25;
+  /* verilator lint_off ZERODLY */
+  always #(clk25_half) clk25 = ~clk25;
+  /* verilator lint_on ZERODLY */
 
   // --------------------------------------------------------------------------
   // PLLs with the image settings
@@ -313,6 +316,13 @@ module tb_ecp5_models;
     repeat (4) @(posedge clk25);
     expect_near("edge clock after STOP", u_probe_eclk.period, 10.0 / 3.0, 0.002);
     expect_near("narrowest edge clock pulse", eclk_min_high, 10.0 / 6.0, 0.002);
+
+    // Reference 500 ppm slow, which the PLL outputs must follow
+    clk25_half = 20.01;
+    #20us;
+    expect_true("PLLs stay locked through the drift", ulc_lock && llc_lock);
+    expect_near("core period after drift", u_probe_core.period, 20.01, 0.002);
+    expect_near("tx_eclk period after drift", u_probe_eclk_pll.period, 10.005 / 3.0, 0.002);
 
     if (errors == 0) begin
       $display("PASS tb_ecp5_models");
