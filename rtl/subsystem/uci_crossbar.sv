@@ -27,6 +27,7 @@ module uci_crossbar
   output logic [3:0][4:0]       xb_count,
   output logic [3:0][WORD_BITS-1:0] xb_llr,
   output logic [3:0][2*LANES-1:0]   xb_ph,
+  output logic                  xb_word,
   output logic                  xb_sos,
   output logic                  xb_eos,
   output logic                  xb_abort,
@@ -198,6 +199,7 @@ module uci_crossbar
   logic any_event;
 
   assign any_event      = sos_pipe[LATENCY-1] || eos_pipe[LATENCY-1] || abort_pipe[LATENCY-1];
+  assign xb_word        = stage3_valid;
   assign xb_sos         = sos_pipe[LATENCY-1];
   assign xb_eos         = eos_pipe[LATENCY-1];
   assign xb_abort       = abort_pipe[LATENCY-1];

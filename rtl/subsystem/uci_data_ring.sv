@@ -102,7 +102,8 @@ module uci_data_ring
 
   always_comb begin
     window = '0;
-    window[7*LLR_BITS-1:0] = partial;
+    for (int lane = 0; lane < 7; lane++)
+      if (3'(lane) < partial_count) window[8*lane +: 8] = partial[8*lane +: 8];
     window = window | ({64'd0, in_llr} << (LLR_BITS * partial_count));
     window_count = 5'(partial_count) + in_count;
     for (int lane = 0; lane < 24; lane++)

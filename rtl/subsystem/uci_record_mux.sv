@@ -22,6 +22,7 @@ module uci_record_mux
   output logic [7:0]                 flush_cause,
 
   // Crossbar slot events. The header takes only some parameter fields.
+  input  logic                       xb_word,
   input  logic                       xb_sos,
   input  logic                       xb_abort,
   /* verilator lint_off UNUSEDSIGNAL */
@@ -150,7 +151,8 @@ module uci_record_mux
   logic                             header_loaded;
   logic                             header_take;
 
-  assign header_push = xb_sos && !xb_abort;
+  // A slot refused at its start carries no word and gets no header.
+  assign header_push = xb_sos && !(xb_abort && !xb_word);
 
   assign header_write_data = {xb_params.slot,
                               code_byte(xb_params.csi2.code, xb_params.csi2.two_blocks), mother_length(xb_params.csi2.code, xb_params.csi2.log2_n),

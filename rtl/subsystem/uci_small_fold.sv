@@ -166,6 +166,8 @@ module uci_small_fold
   logic                  operand_sos;
   logic                  operand_eos;
   logic                  operand_rm;
+  logic [1:0]            operand_code;
+  logic [SLOT_BITS-1:0]  operand_slot;
 
   assign start = in_sos ? 5'd0 : rm_position;
 
@@ -184,6 +186,8 @@ module uci_small_fold
   end
 
   always_ff @(posedge gated_clk) begin
+    operand_code <= slot_code;
+    operand_slot <= slot_number;
     for (int tree = 0; tree < 3; tree++)
       for (int lane = 0; lane < LANES; lane++)
         tree_operand[tree][lane] <= (slot_code != 2'd2 && kept[lane] && lane_class[lane] == 2'(tree))
@@ -205,6 +209,8 @@ module uci_small_fold
   logic                        quarter_eos;
   logic                        quarter_rm;
   logic signed [7:0]           quarter_rm_operand [ACCS];
+  logic [1:0]                  quarter_code;
+  logic [SLOT_BITS-1:0]        quarter_slot;
 
   always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -228,6 +234,8 @@ module uci_small_fold
                                   + TREE_BITS'(tree_operand[tree][4*group+2])
                                   + TREE_BITS'(tree_operand[tree][4*group+3]);
     quarter_rm_operand <= rm_operand;
+    quarter_code       <= operand_code;
+    quarter_slot       <= operand_slot;
   end
 
   // --------------------------------------------------------------------------
@@ -236,6 +244,8 @@ module uci_small_fold
   logic signed [ACC_BITS-1:0]  accumulator [ACCS];
   logic signed [TREE_BITS-1:0] tree_sum    [3];
   logic                        finish;
+  logic [1:0]                  finish_code;
+  logic [SLOT_BITS-1:0]        finish_slot;
 
   always_comb begin
     for (int tree = 0; tree < 3; tree++)
@@ -264,6 +274,13 @@ module uci_small_fold
     else        finish <= quarter_valid && quarter_eos && !flush;
   end
 
+  always_ff @(posedge gated_clk) begin
+    if (quarter_valid && quarter_eos) begin
+      finish_code <= quarter_code;
+      finish_slot <= quarter_slot;
+    end
+  end
+
   // --------------------------------------------------------------------------
   // Result queue
   // --------------------------------------------------------------------------
@@ -280,8 +297,8 @@ module uci_small_fold
 
   always_comb begin
     write_entry = '0;
-    write_entry[ENTRY_BITS-1 -: SLOT_BITS] = slot_number;
-    write_entry[ACCS*LLR_BITS +: 2]        = slot_code;
+    write_entry[ENTRY_BITS-1 -: SLOT_BITS] = finish_slot;
+    write_entry[ACCS*LLR_BITS +: 2]        = finish_code;
     for (int position = 0; position < ACCS; position++)
       write_entry[8*position +: 8] = sat8(32'(accumulator[position]));
   end

@@ -234,6 +234,7 @@ module uci_subsystem
   logic [3:0][4:0]           xb_count;
   logic [3:0][WORD_BITS-1:0] xb_llr;
   logic [3:0][2*LANES-1:0]   xb_ph;
+  logic                      xb_word;
   logic                      xb_sos;
   logic                      xb_eos;
   logic                      xb_abort;
@@ -259,6 +260,7 @@ module uci_subsystem
     .xb_count       (xb_count),
     .xb_llr         (xb_llr),
     .xb_ph          (xb_ph),
+    .xb_word        (xb_word),
     .xb_sos         (xb_sos),
     .xb_eos         (xb_eos),
     .xb_abort       (xb_abort),
@@ -400,6 +402,7 @@ module uci_subsystem
     .flush_request_cause (flush_request_cause),
     .flushing            (flushing),
     .flush_cause         (flush_cause),
+    .xb_word             (xb_word),
     .xb_sos              (xb_sos),
     .xb_abort            (xb_abort),
     .xb_params           (xb_params),

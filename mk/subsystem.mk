@@ -1,0 +1,86 @@
+# ============================================================================
+# subsystem.mk : subsystem lint, smoke bench and crossbar timing runs
+# ============================================================================
+
+XB_BUILD      := $(BUILD)/xb
+XB_VIEW       ?= asic
+XB_SEEDS      ?= 1 2 3 4
+XB_PNR_SEED   ?= 1
+XB_FREQ       ?= 66.67
+
+XB_SUBSYSTEM_FILES := $(shell grep -v '^\s*\(#\|$$\)' rtl/subsystem/files.f)
+XB_WRAPPERS      = $(wildcard rtl/wrappers/$(XB_VIEW)/*.sv)
+
+# Stand-ins cover the units that are not yet in the file list
+XB_STAND_IN_DEFINES := \
+  $(if $(filter %/uci_position_engine.sv,$(XB_SUBSYSTEM_FILES)),-DHAVE_UCI_POSITION_ENGINE) \
+  $(if $(filter %/uci_field_unit.sv,$(XB_SUBSYSTEM_FILES)),-DHAVE_UCI_FIELD_UNIT) \
+  $(if $(filter %/uci_registers.sv,$(XB_SUBSYSTEM_FILES)),-DHAVE_UCI_REGISTERS)
+
+XB_UNITS := uci_crossbar uci_data_ring uci_small_fold uci_record_mux
+
+XB_SMOKE_SOURCES := rtl/pkg/uci_pkg.sv $(XB_WRAPPERS) rtl/subsystem/uci_secded.sv \
+  rtl/subsystem/uci_crossbar.sv rtl/subsystem/uci_data_ring.sv \
+  rtl/subsystem/uci_small_fold.sv rtl/subsystem/uci_record_mux.sv \
+  tb/smoke/subsystem/tb_xb_smoke.sv
+
+.PHONY: subsystem-lint subsystem-smoke xb-ooc
+
+# ----------------------------------------------------------------------------
+# Lint
+# ----------------------------------------------------------------------------
+subsystem-lint:
+	@for unit in $(XB_UNITS); do \
+	  echo "lint $$unit"; \
+	  verilator --lint-only -Wall tb/smoke/subsystem/lint.vlt rtl/pkg/uci_pkg.sv \
+	    rtl/wrappers/asic/*.sv rtl/subsystem/uci_secded.sv rtl/subsystem/$$unit.sv \
+	    --top-module $$unit || exit 1; \
+	done
+	@for view in asic fpga; do \
+	  echo "lint uci_subsystem, $$view wrappers"; \
+	  verilator --lint-only -Wall $(XB_STAND_IN_DEFINES) tb/smoke/subsystem/lint.vlt \
+	    rtl/pkg/uci_pkg.sv rtl/wrappers/$$view/*.sv $(XB_SUBSYSTEM_FILES) \
+	    tb/smoke/subsystem/stand_in_units.sv --top-module uci_subsystem || exit 1; \
+	done
+
+# ----------------------------------------------------------------------------
+# Smoke bench
+# ----------------------------------------------------------------------------
+$(XB_BUILD)/smoke_$(XB_VIEW)/Vtb_xb_smoke: $(XB_SMOKE_SOURCES)
+	mkdir -p $(@D)
+	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+	  --top-module tb_xb_smoke -Mdir $(@D) -j 2 $(XB_SMOKE_SOURCES) > $(@D)/build.log
+
+subsystem-smoke: $(XB_BUILD)/smoke_$(XB_VIEW)/Vtb_xb_smoke
+	@for seed in $(XB_SEEDS); do \
+	  $< +seed=$$seed | grep -v '^-' > $(XB_BUILD)/smoke_$(XB_VIEW)/seed_$$seed.log; \
+	  tail -2 $(XB_BUILD)/smoke_$(XB_VIEW)/seed_$$seed.log; \
+	  grep -qx '1 passed, 0 failed' $(XB_BUILD)/smoke_$(XB_VIEW)/seed_$$seed.log || exit 1; \
+	done
+	$< +seed=9 +slots=40 +words=600 +stall=70 +abort=30 | grep -v '^-' > $(XB_BUILD)/smoke_$(XB_VIEW)/long.log
+	@tail -2 $(XB_BUILD)/smoke_$(XB_VIEW)/long.log
+	@grep -qx '1 passed, 0 failed' $(XB_BUILD)/smoke_$(XB_VIEW)/long.log
+
+# ----------------------------------------------------------------------------
+# Out-of-context timing
+# ----------------------------------------------------------------------------
+# The gate of the fold is replaced by a wire here until the gated-clock pass
+# can run on a single unit, so the enable logic of the converted flops is not
+# timed.
+$(XB_BUILD)/ooc/pass_gate.sv:
+	mkdir -p $(@D)
+	printf '%s\n' 'module uci_clock_gate (input logic clk_in, input logic enable,' \
+	  '  input logic scan_enable, output logic clk_out);' \
+	  '  assign clk_out = clk_in;' 'endmodule' > $@
+
+$(XB_BUILD)/ooc/%.json: rtl/subsystem/%.sv rtl/pkg/uci_pkg.sv $(XB_BUILD)/ooc/pass_gate.sv
+	yosys -q -l $(XB_BUILD)/ooc/$*_synth.log -p "read_slang $(ROOT)/rtl/pkg/uci_pkg.sv \
+	  $(ROOT)/rtl/wrappers/fpga/uci_sram_1r1w.sv $(ROOT)/$(XB_BUILD)/ooc/pass_gate.sv \
+	  $(ROOT)/$< --top $*; synth_ecp5 -nowidelut -top $* -json $(ROOT)/$@; tee -o $(ROOT)/$(XB_BUILD)/ooc/$*_stat.txt stat"
+
+$(XB_BUILD)/ooc/%_pnr.log: $(XB_BUILD)/ooc/%.json
+	nextpnr-ecp5 --85k --package CABGA554 --speed 8 --out-of-context --placer static \
+	  --freq $(XB_FREQ) --seed $(XB_PNR_SEED) --json $< --log $@ --report $(XB_BUILD)/ooc/$*_report.json
+
+xb-ooc: $(XB_BUILD)/ooc/uci_crossbar_pnr.log $(XB_BUILD)/ooc/uci_small_fold_pnr.log
+	@grep -h "Max frequency for clock" $^
