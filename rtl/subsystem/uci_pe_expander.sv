@@ -37,13 +37,64 @@ module uci_pe_expander
 );
 
   // --------------------------------------------------------------------------
+  // RE starts and position within Qm, as lane masks
+  // --------------------------------------------------------------------------
+  function automatic logic [15:0] period_mask(input int period);
+    logic [15:0] mask;
+    for (int lane = 0; lane < 16; lane++) mask[lane] = (lane % period) == 0;
+    return mask;
+  endfunction
+
+  logic [5:0]  re_llrs;
+  logic [5:0]  first_start;
+  logic [15:0] re_period;
+  logic [15:0] starts_now;
+  logic [3:0]  qm_value;
+  logic [2:0]  phase_in_qm;
+  logic [3:0]  first_zero;
+  logic [15:0] qm_period;
+  logic [15:0] zero_now, one_now;
+
+  always_comb begin
+    case (in_re_triple)
+      2'd0:    re_llrs = 6'd1 << in_re_shift;
+      2'd1:    re_llrs = 6'd3 << in_re_shift;
+      default: re_llrs = 6'd9 << in_re_shift;
+    endcase
+    case (re_llrs)
+      6'd1:    re_period = period_mask(1);
+      6'd2:    re_period = period_mask(2);
+      6'd3:    re_period = period_mask(3);
+      6'd4:    re_period = period_mask(4);
+      6'd6:    re_period = period_mask(6);
+      6'd8:    re_period = period_mask(8);
+      6'd12:   re_period = period_mask(12);
+      default: re_period = 16'h0001;
+    endcase
+    first_start = (in_phase == '0) ? 6'd0 : re_llrs - 6'(in_phase);
+    starts_now  = (first_start < 6'd16) ? re_period << first_start[3:0] : '0;
+
+    qm_value    = qm_bits(in_qm_code);
+    phase_in_qm = qm_mod(6'(in_phase), in_qm_code);
+    first_zero  = (phase_in_qm == '0) ? 4'd0 : qm_value - 4'(phase_in_qm);
+    case (qm_value)
+      4'd1:    qm_period = period_mask(1);
+      4'd2:    qm_period = period_mask(2);
+      4'd4:    qm_period = period_mask(4);
+      4'd6:    qm_period = period_mask(6);
+      default: qm_period = period_mask(8);
+    endcase
+    zero_now = qm_period << first_zero;
+    one_now  = (qm_value == 4'd1) ? '0 : {zero_now[14:0], phase_in_qm == 3'd1};
+  end
+
+  // --------------------------------------------------------------------------
   // Input register
+
   // --------------------------------------------------------------------------
   logic                  valid;
-  logic [4:0]            count, phase;
-  logic [2:0]            re_shift;
-  logic [1:0]            re_triple;
-  logic [2:0]            qm_code;
+  logic [4:0]            count;
+  logic [15:0]           starts, zero, one;
   logic [2:0][2:0]       codes;
   logic [15:0][3:0]      re_class;   // {punct_csi2, punct, dest}
   logic [WORD_BITS-1:0]  llr;
@@ -54,10 +105,9 @@ module uci_pe_expander
     if (!rst_n) begin
       valid       <= 1'b0;
       count       <= '0;
-      phase       <= '0;
-      re_shift    <= '0;
-      re_triple   <= '0;
-      qm_code     <= '0;
+      starts      <= '0;
+      zero        <= '0;
+      one         <= '0;
       codes       <= '0;
       re_class    <= '0;
       llr         <= '0;
@@ -67,10 +117,9 @@ module uci_pe_expander
     end else begin
       valid       <= in_valid;
       count       <= in_count;
-      phase       <= in_phase;
-      re_shift    <= in_re_shift;
-      re_triple   <= in_re_triple;
-      qm_code     <= in_qm_code;
+      starts      <= starts_now;
+      zero        <= zero_now;
+      one         <= one_now;
       codes       <= in_codes;
       for (int position = 0; position < 16; position++)
         re_class[position] <= {in_re_punct_csi2[position], in_re_punct[position],
@@ -83,45 +132,92 @@ module uci_pe_expander
   end
 
   // --------------------------------------------------------------------------
+  // RE of each lane
+  // --------------------------------------------------------------------------
+  // Lanes before the first RE start belong to the RE carried from the
+  // previous word.
+  logic [15:0][4:0]      start_count;
+
+  always_comb begin
+    logic [4:0] running;
+    running = '0;
+    for (int lane = 0; lane < 16; lane++) begin
+      running           = running + {4'd0, starts[lane]};
+      start_count[lane] = running;
+    end
+  end
+
+  logic                  m_valid;
+  logic [4:0]            m_count;
+  logic [15:0][4:0]      m_start_count;
+  logic [15:0]           m_zero, m_one;
+  logic [2:0][2:0]       m_codes;
+  logic [15:0][3:0]      m_re_class;
+  logic [WORD_BITS-1:0]  m_llr;
+  logic [15:0]           m_bits, m_bits_before;
+  logic [PAYLOAD-1:0]    m_payload;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      m_valid       <= 1'b0;
+      m_count       <= '0;
+      m_start_count <= '0;
+      m_zero        <= '0;
+      m_one         <= '0;
+      m_codes       <= '0;
+      m_re_class    <= '0;
+      m_llr         <= '0;
+      m_bits        <= '0;
+      m_bits_before <= '0;
+      m_payload     <= '0;
+    end else begin
+      m_valid       <= valid;
+      m_count       <= count;
+      m_start_count <= start_count;
+      m_zero        <= zero;
+      m_one         <= one;
+      m_codes       <= codes;
+      m_re_class    <= re_class;
+      m_llr         <= llr;
+      m_bits        <= bits;
+      m_bits_before <= bits_before;
+      m_payload     <= payload;
+    end
+  end
+
+  // --------------------------------------------------------------------------
   // Lane tags
   // --------------------------------------------------------------------------
-  // An RE that started in the previous word keeps its class in carry_class.
   logic [3:0]            carry_class;
   logic [15:0][3:0]      lane_class;
   logic [15:0][1:0]      lane_ph;
   logic [15:0][7:0]      lane_llr;
 
   always_comb begin
-    logic [5:0] position, re_index;
-    logic [2:0] within_qm;
     logic [2:0] code;
     logic       flip;
     for (int lane = 0; lane < 16; lane++) begin
-      position = 6'(phase) + 6'(lane);
-      re_index = re_div(position, re_shift, re_triple);
-      if (phase != '0 && re_index == '0) lane_class[lane] = carry_class;
-      else if (phase != '0)              lane_class[lane] = re_class[4'(re_index - 6'd1)];
-      else                               lane_class[lane] = re_class[4'(re_index)];
+      if (m_start_count[lane] == '0) lane_class[lane] = carry_class;
+      else                           lane_class[lane] = m_re_class[4'(m_start_count[lane] - 5'd1)];
 
       case (lane_class[lane][1:0])
-        DEST_ACK:  code = codes[0];
-        DEST_CSI1: code = codes[1];
-        DEST_CSI2: code = codes[2];
+        DEST_ACK:  code = m_codes[0];
+        DEST_CSI1: code = m_codes[1];
+        DEST_CSI2: code = m_codes[2];
         default:   code = CODE_NONE;
       endcase
-      within_qm = qm_mod(position, qm_code);
       if (code == CODE_ONE)
-        lane_ph[lane] = (within_qm == 3'd0) ? PH_NONE : (within_qm == 3'd1) ? PH_Y : PH_X;
+        lane_ph[lane] = m_zero[lane] ? PH_NONE : m_one[lane] ? PH_Y : PH_X;
       else if (code == CODE_TWO)
-        lane_ph[lane] = (within_qm < 3'd2) ? PH_NONE : PH_X;
+        lane_ph[lane] = (m_zero[lane] || m_one[lane]) ? PH_NONE : PH_X;
       else
         lane_ph[lane] = PH_NONE;
 
       // x placeholders are flipped like coded bits and dropped later by the fold
-      flip = (lane_ph[lane] == PH_Y) ? bits_before[lane] : bits[lane];
-      lane_llr[lane] = flip ? negate_sat(llr[lane * 8 +: 8]) : llr[lane * 8 +: 8];
+      flip = (lane_ph[lane] == PH_Y) ? m_bits_before[lane] : m_bits[lane];
+      lane_llr[lane] = flip ? negate_sat(m_llr[lane * 8 +: 8]) : m_llr[lane * 8 +: 8];
 
-      if (!valid || lane >= int'(count)) begin
+      if (!m_valid || lane >= int'(m_count)) begin
         lane_class[lane] = '0;
         lane_ph[lane]    = PH_NONE;
         lane_llr[lane]   = '0;
@@ -141,10 +237,10 @@ module uci_pe_expander
       out_ph         <= '0;
       out_payload    <= '0;
     end else begin
-      if (valid) carry_class <= lane_class[4'(count - 5'd1)];
-      out_valid   <= valid;
-      out_count   <= valid ? count : '0;
-      out_payload <= payload;
+      if (m_valid) carry_class <= lane_class[4'(m_count - 5'd1)];
+      out_valid   <= m_valid;
+      out_count   <= m_valid ? m_count : '0;
+      out_payload <= m_payload;
       for (int lane = 0; lane < 16; lane++) begin
         out_llr[lane * 8 +: 8]        <= lane_llr[lane];
         out_dest[lane * 2 +: 2]       <= lane_class[lane][1:0];

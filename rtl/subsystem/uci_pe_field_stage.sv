@@ -98,7 +98,10 @@ module uci_pe_field_stage
   logic               s2_valid;
   logic [15:0]        s2_cand;
   logic [15:0][3:0]   s2_rank;
-  logic [RE_BITS-1:0] s2_gap, s2_left, s2_step;
+  logic [3:0]         s2_gap;
+  logic [4:0]         s2_hits;
+  logic [3:0]         s2_step;
+  logic               s2_small;
   logic [PAYLOAD-1:0] s2_payload;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -109,8 +112,9 @@ module uci_pe_field_stage
       s2_cand    <= '0;
       s2_rank    <= '0;
       s2_gap     <= '0;
-      s2_left    <= '0;
+      s2_hits    <= '0;
       s2_step    <= '0;
+      s2_small   <= 1'b0;
       s2_payload <= '0;
     end else begin
       if (s1_valid) begin
@@ -120,9 +124,10 @@ module uci_pe_field_stage
       s2_valid   <= s1_valid;
       s2_cand    <= s1_cand;
       s2_rank    <= s1_rank;
-      s2_gap     <= gap_now;
-      s2_left    <= left_now;
-      s2_step    <= s1_rule.step;
+      s2_gap     <= gap_now[3:0];
+      s2_hits    <= any_hit ? word_hits : 5'd0;
+      s2_step    <= s1_rule.step[3:0];
+      s2_small   <= small_step;
       s2_payload <= s1_payload;
     end
   end
@@ -130,22 +135,28 @@ module uci_pe_field_stage
   // --------------------------------------------------------------------------
   // Hits by rank, then by position
   // --------------------------------------------------------------------------
+  // Ranks on the step grid from the gap, cut after the last hit of the word
+  logic [15:0] grid;
+  logic [7:0]  last_rank;
   logic [15:0] rank_hit;
   logic [15:0] hit_now;
 
   always_comb begin
-    logic [3:0] offset;
-    logic [4:0] hit_entry;
+    grid = '0;
     for (int rank = 0; rank < 16; rank++) begin
-      offset    = 4'(rank) - s2_gap[3:0];
-      hit_entry = HIT_TABLE[{s2_step[3:0], offset}];
-      if (s2_gap > RE_BITS'(rank) || s2_left == '0)
-        rank_hit[rank] = 1'b0;
-      else if (s2_step < 12'd16)
-        rank_hit[rank] = hit_entry[4] && (RE_BITS'(hit_entry[3:0]) < s2_left);
-      else
-        rank_hit[rank] = s2_gap == RE_BITS'(rank);
+      if (s2_step != '0 && rank % int'(s2_step) == 0) grid[rank] = 1'b1;
     end
+    last_rank = 8'(s2_gap) + 8'(s2_hits - 5'd1) * 8'(s2_step);
+
+    for (int rank = 0; rank < 16; rank++) begin
+      if (s2_hits == '0 || rank < int'(s2_gap))
+        rank_hit[rank] = 1'b0;
+      else if (s2_small)
+        rank_hit[rank] = grid[4'(rank) - s2_gap] && 8'(rank) <= last_rank;
+      else
+        rank_hit[rank] = 4'(rank) == s2_gap;
+    end
+
     for (int position = 0; position < 16; position++)
       hit_now[position] = s2_valid && s2_cand[position] && rank_hit[s2_rank[position]];
   end

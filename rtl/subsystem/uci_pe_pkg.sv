@@ -133,20 +133,7 @@ package uci_pe_pkg;
     return table_out;
   endfunction
 
-  // Hit table, index {step, offset}: entry {on the step grid, grid index (4)}
-  function automatic logic [255:0][4:0] build_hit_table();
-    logic [255:0][4:0] table_out;
-    for (int step = 0; step < 16; step++) begin
-      for (int offset = 0; offset < 16; offset++) begin
-        if (step == 0) table_out[step * 16 + offset] = '0;
-        else table_out[step * 16 + offset] = {offset % step == 0, 4'(offset / step)};
-      end
-    end
-    return table_out;
-  endfunction
-
   localparam logic [255:0][8:0] LOOP_TABLE = build_loop_table();
-  localparam logic [255:0][4:0] HIT_TABLE  = build_hit_table();
 
   // --------------------------------------------------------------------------
   // Gold sequence, TS 38.211 clause 5.2.1
