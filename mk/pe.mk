@@ -52,3 +52,26 @@ pe-smoke: $(PE_BUILD)/obj/Vtb_pe_smoke
 	  grep -q '^PASS' $(PE_BUILD)/abort$$seed.log || { grep FAIL $(PE_BUILD)/abort$$seed.log | head; exit 1; }; \
 	  echo "pe-smoke abort seed $$seed: $$(grep '^PASS' $(PE_BUILD)/abort$$seed.log)"; \
 	done
+
+# ----------------------------------------------------------------------------
+# Out-of-context timing at 66.7 MHz (50 MHz x 4/3)
+# ----------------------------------------------------------------------------
+# One netlist, then three placer seeds side by side. The committed seed is
+# the first of PE_OOC_SEEDS, and it must meet the target.
+PE_OOC_SEEDS        ?= 1 2 3
+PE_SYNTH_OPTIONS    ?=
+PE_OOC              = $(PE_BUILD)/ooc/run
+
+.PHONY: pe-ooc
+pe-ooc:
+	@mkdir -p $(PE_OOC)
+	PE_OOC=$(PE_OOC) PE_SYNTH_OPTIONS="$(PE_SYNTH_OPTIONS)" \
+	  yosys -c flow/ooc/position_engine/pe_synth.tcl > $(PE_OOC)/synth.log 2>&1 \
+	  || { tail -20 $(PE_OOC)/synth.log; exit 1; }
+	@for seed in $(PE_OOC_SEEDS); do \
+	  nextpnr-ecp5 --85k --package CABGA554 --speed 8 --out-of-context --placer static \
+	    --freq 66.7 --seed $$seed --json $(PE_OOC)/uci_position_engine.json \
+	    --report $(PE_OOC)/report$$seed.json --log $(PE_OOC)/pnr$$seed.log \
+	    > /dev/null 2>&1 & \
+	done; wait
+	@bash flow/ooc/position_engine/pe_timing.sh $(PE_OOC) $(PE_OOC_SEEDS)

@@ -113,6 +113,16 @@ module uci_pe_planner
                 : DESC_BASE + {2'd0, plan_entry, 6'd0} + {6'd0, issue_index};
   end
 
+  logic                    symbol_in_slot;
+  logic [RE_BITS-1:0]      symbol_res_read;
+  logic [SYM_LLR_BITS-1:0] symbol_llrs_read;
+
+  always_comb begin
+    symbol_in_slot   = {1'b0, capture_index[1][3:0] - 4'd2} < symbols;
+    symbol_res_read  = symbol_in_slot ? tbl_rd_data[11:0] : '0;
+    symbol_llrs_read = times_re(symbol_res_read, re_shift, re_triple);
+  end
+
   // --------------------------------------------------------------------------
   // Scan state
   // --------------------------------------------------------------------------
@@ -325,9 +335,7 @@ module uci_pe_planner
               state       <= READ;
               plan_entry  <= target_entry;
               issue_index <= '0;
-              plan        <= '0;
               total_llrs  <= '0;
-              re_count    <= '0;
             end
           end
 
@@ -364,17 +372,13 @@ module uci_pe_planner
                   state  <= CHECK;
                 end
                 default: begin
+                  // Symbols past SYMBOLS are kept out of every count
                   if (capture_index[1] >= 6'd2 && capture_index[1] < 6'd16) begin
-                    // Symbols past SYMBOLS are kept out of every count
-                    if ({1'b0, capture_index[1][3:0] - 4'd2} < symbols) begin
-                      re_count[capture_index[1][3:0] - 4'd2] <= tbl_rd_data[11:0];
-                      plan.dmrs[capture_index[1][3:0] - 4'd2] <= tbl_rd_data[12];
-                      plan.sym_llrs[capture_index[1][3:0] - 4'd2] <=
-                        times_re(tbl_rd_data[11:0], re_shift, re_triple);
-                      plan.nonempty[capture_index[1][3:0] - 4'd2] <= tbl_rd_data[11:0] != '0;
-                      total_llrs <= total_llrs + (G_BITS+4)'(times_re(tbl_rd_data[11:0],
-                                                                     re_shift, re_triple));
-                    end
+                    re_count[capture_index[1][3:0] - 4'd2]      <= symbol_res_read;
+                    plan.dmrs[capture_index[1][3:0] - 4'd2]     <= tbl_rd_data[12] && symbol_in_slot;
+                    plan.sym_llrs[capture_index[1][3:0] - 4'd2] <= symbol_llrs_read;
+                    plan.nonempty[capture_index[1][3:0] - 4'd2] <= symbol_res_read != '0;
+                    total_llrs <= total_llrs + (G_BITS+4)'(symbol_llrs_read);
                   end
                 end
               endcase
@@ -389,6 +393,8 @@ module uci_pe_planner
             plan.qm_code   <= qm_code;
             for (int field = 0; field < 3; field++)
               plan.polar[field] <= code_word[field][2:0] == CODE_POLAR;
+            plan.first_symbol <= '0;
+            plan.last_symbol  <= '0;
             for (int index = MAX_SYMBOLS - 1; index >= 0; index--) begin
               if (plan.nonempty[index]) plan.first_symbol <= 4'(index);
             end
