@@ -60,9 +60,12 @@ module uci_subsystem
     .phase   (div_phase)
   );
 
-  // Divided reset release, retimed to divided edges
+  // Divided reset release, retimed to divided edges. The core also samples
+  // this reset through its own synchronizer below.
   logic [1:0] div_reset_sync;
+  /* verilator lint_off SYNCASYNCNET */
   logic       rst_div_sync_n;
+  /* verilator lint_on SYNCASYNCNET */
 
   always_ff @(posedge clk_div or negedge rst_div_n) begin
     if (!rst_div_n) div_reset_sync <= '0;
@@ -113,6 +116,7 @@ module uci_subsystem
     .clk                (clk),
     .rst_core_n         (rst_core_n),
     .clk_div            (clk_div),
+    .div_phase          (div_phase),
     .rst_div_n          (rst_div_sync_n),
     .apb_psel           (apb_psel),
     .apb_penable        (apb_penable),
@@ -188,6 +192,14 @@ module uci_subsystem
   logic                 ring_room;
   logic [2:0]           field_room;
 
+  // LAST_ABORT follows the ABORT records, which also cover flushed slots, so
+  // the abort report of the engine is left unused.
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [SLOT_BITS-1:0] engine_abort_slot;
+  abort_cause_t         engine_abort_cause;
+  logic                 engine_abort_valid;
+  /* verilator lint_on UNUSEDSIGNAL */
+
   uci_position_engine position_engine (
     .clk                (clk),
     .rst_n              (rst_core_n),
@@ -215,16 +227,20 @@ module uci_subsystem
     .tbl_rd_addr        (tbl_rd_addr),
     .tbl_rd_data        (tbl_rd_data),
     .desc_valid         (desc_valid),
-    .tables_valid       (tables_valid && core_enable),
+    .tables_valid       (tables_valid),
+    .core_enable        (core_enable),
     .desc_release       (desc_release),
     .desc_release_entry (desc_release_entry),
     .ring_room          (ring_room),
     .field_room         (field_room),
     .flush              (flushing),
-    .flush_cause        (flush_cause),
+    .flush_cause        (abort_cause_t'(flush_cause)),
     .input_open         (input_open),
     .count_abort_idle   (count_abort_idle),
-    .count_drop_word    (count_drop_word)
+    .count_drop_word    (count_drop_word),
+    .last_abort_slot    (engine_abort_slot),
+    .last_abort_cause   (engine_abort_cause),
+    .last_abort_valid   (engine_abort_valid)
   );
 
   // ==========================================================================
