@@ -134,23 +134,30 @@ module uci_fu_core
     endcase
   end
 
-  // Shift-and-add product, so that no multiplier block is spent on setup
-  always_comb begin
+  // Shift-and-add product, so that no multiplier block is spent on setup. It
+  // is registered and every search step takes two cycles.
+  logic setup_phase;
+
+  always_ff @(posedge gated_clk) begin
     logic [15:0] product;
     product = '0;
     for (int bit_index = 0; bit_index < 8; bit_index++)
       if (tri_argument[bit_index])
         product += (16'(tri_argument) + 16'd1) << bit_index;
-    tri_value = product[15:1];
+    tri_value <= product[15:1];
   end
 
   always_ff @(posedge gated_clk) begin
     if (job_take) begin
       setup_step   <= '0;
+      setup_phase  <= 1'b0;
       size_search  <= '0;
       empty_search <= '0;
+    end else if (state == S_SETUP && !setup_phase) begin
+      setup_phase <= 1'b1;
     end else if (state == S_SETUP) begin
-      setup_step <= setup_step + 4'd1;
+      setup_phase <= 1'b0;
+      setup_step  <= setup_step + 4'd1;
       case (setup_step)
         4'd7: begin
           size        <= e_block == '0 ? 8'd0 : 8'(size_search) + 8'd1;
@@ -633,7 +640,7 @@ module uci_fu_core
             state <= S_SETUP;
         end
         S_SETUP: begin
-          if (setup_step == 4'd12)
+          if (setup_step == 4'd12 && setup_phase)
             state <= S_FOLD;
         end
         S_FOLD: begin
