@@ -52,6 +52,10 @@ tx_sclk        150 MHz     CLKDIVF from tx_eclk                      egress fram
 tx_eclk90      300 MHz     LLC PLL, 90 degree output                 egress forwarded clock lane
 =============  ==========  ========================================  =============================================
 
+Both PLLs are placed by BEL, because nextpnr otherwise swaps them and the
+oscillator loses its dedicated input path. The SDRAM clock pin is driven at
+180 degrees to the controller clock (assumed board timing, section 6.6).
+
 In the FPGA view the divided domain and every gated clock run on the core
 clock with a clock enable, so the core is one clock net in nextpnr. The link
 clocks are centre-aligned at the transmitter in both directions, and each
