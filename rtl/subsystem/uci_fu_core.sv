@@ -103,83 +103,67 @@ module uci_fu_core
   // --------------------------------------------------------------------------
   // Triangle geometry
   // --------------------------------------------------------------------------
-  // T is the smallest size with T(T+1)/2 >= E. The z = T(T+1)/2 - E empty
-  // cells end the row-major fill, so rows below row_full are empty, row
-  // row_full holds column_split cells, and column j keeps
+  // T is the smallest size with T(T+1)/2 >= E, found in steps of sixteen and
+  // then of one. The z = T(T+1)/2 - E empty cells end the row-major fill.
+  // With u the smallest integer of u(u+1)/2 >= z, rows from T - u + 1 on are
+  // empty, row T - u holds column_split cells, and column j keeps
   // min(T - j, row_full + (j < column_split)) cells.
-  logic [3:0]  setup_step;
-  logic [6:0]  size_search;
-  logic [3:0]  empty_search;
+  typedef enum logic [1:0] {
+    SETUP_COARSE,
+    SETUP_FINE,
+    SETUP_EMPTY,
+    SETUP_DONE
+  } setup_t;
+
+  setup_t      setup_step;
   logic [7:0]  size;
+  logic [14:0] size_tri;
   logic [7:0]  empty_cells;
+  logic [4:0]  empty_rows;
+  logic [7:0]  empty_tri;
   logic [7:0]  row_full;
   logic [7:0]  column_split;
-  logic [7:0]  tri_argument;
-  logic [14:0] tri_value;
-  logic [6:0]  size_candidate;
-  logic [3:0]  empty_candidate;
+  logic [14:0] coarse_tri;
 
-  assign size_candidate  = size_search | 7'(7'd64 >> setup_step);
-  assign empty_candidate = empty_search | 4'(4'd8 >> (setup_step - 4'd8));
-
-  always_comb begin
-    case (setup_step)
-      4'd7:    tri_argument = 8'(size_search) + 8'd1;
-      4'd8,
-      4'd9,
-      4'd10,
-      4'd11:   tri_argument = 8'(empty_candidate);
-      4'd12:   tri_argument = 8'(empty_search);
-      default: tri_argument = 8'(size_candidate);
-    endcase
-  end
-
-  // Shift-and-add product, so that no multiplier block is spent on setup. It
-  // is registered and every search step takes two cycles.
-  logic setup_phase;
-
-  always_ff @(posedge gated_clk) begin
-    logic [15:0] product;
-    product = '0;
-    for (int bit_index = 0; bit_index < 8; bit_index++)
-      if (tri_argument[bit_index])
-        product += (16'(tri_argument) + 16'd1) << bit_index;
-    tri_value <= product[15:1];
-  end
+  assign coarse_tri = size_tri + (15'(size) << 4) + 15'd136;
 
   always_ff @(posedge gated_clk) begin
     if (job_take) begin
-      setup_step   <= '0;
-      setup_phase  <= 1'b0;
-      size_search  <= '0;
-      empty_search <= '0;
-    end else if (state == S_SETUP && !setup_phase) begin
-      setup_phase <= 1'b1;
+      setup_step <= SETUP_COARSE;
+      size       <= '0;
+      size_tri   <= '0;
+      empty_rows <= '0;
+      empty_tri  <= '0;
     end else if (state == S_SETUP) begin
-      setup_phase <= 1'b0;
-      setup_step  <= setup_step + 4'd1;
       case (setup_step)
-        4'd7: begin
-          size        <= e_block == '0 ? 8'd0 : 8'(size_search) + 8'd1;
-          empty_cells <= e_block == '0 ? 8'd0 : 8'(tri_value - 15'(e_block));
-        end
-        4'd8, 4'd9, 4'd10, 4'd11: begin
-          if (tri_value < 15'(empty_cells))
-            empty_search <= empty_candidate;
-        end
-        4'd12: begin
-          if (empty_cells == '0) begin
-            row_full     <= size;
-            column_split <= '0;
+        SETUP_COARSE: begin
+          if (size < 8'd128 && coarse_tri < 15'(e_block)) begin
+            size     <= size + 8'd16;
+            size_tri <= coarse_tri;
           end else begin
-            row_full     <= size - 8'(empty_search) - 8'd1;
-            column_split <= 8'(empty_search) + 8'd1 - empty_cells + 8'(tri_value);
+            setup_step <= SETUP_FINE;
           end
         end
-        default: begin
-          if (tri_value < 15'(e_block))
-            size_search <= size_candidate;
+        SETUP_FINE: begin
+          if (size_tri < 15'(e_block)) begin
+            size     <= size + 8'd1;
+            size_tri <= size_tri + 15'(size) + 15'd1;
+          end else begin
+            empty_cells <= 8'(size_tri - 15'(e_block));
+            setup_step  <= SETUP_EMPTY;
+          end
         end
+        SETUP_EMPTY: begin
+          if (empty_tri < empty_cells) begin
+            empty_rows <= empty_rows + 5'd1;
+            empty_tri  <= empty_tri + 8'(empty_rows) + 8'd1;
+          end else begin
+            row_full     <= size - 8'(empty_rows);
+            column_split <= empty_tri - empty_cells;
+            setup_step   <= SETUP_DONE;
+          end
+        end
+        default: ;
       endcase
     end
   end
@@ -415,13 +399,13 @@ module uci_fu_core
   // --------------------------------------------------------------------------
   // Accumulators
   // --------------------------------------------------------------------------
-  logic                        out_read;
-  logic                        out_set;
-  logic [6:0]                  out_row;
-  logic [7:0]                  out_banks;
-  logic [8*POLAR_ACC_BITS-1:0] out_data;
-  logic                        clear;
-  logic [7:0]                  clear_row;
+  logic                         out_read;
+  logic                         out_set;
+  logic [5:0]                   out_row;
+  logic [7:0]                   out_banks;
+  logic [16*POLAR_ACC_BITS-1:0] out_data;
+  logic                         clear;
+  logic [6:0]                   clear_row;
   logic                        fold_busy;
 
   uci_fu_fold fold (
@@ -446,8 +430,9 @@ module uci_fu_core
   // --------------------------------------------------------------------------
   // Output order
   // --------------------------------------------------------------------------
-  // Sub-block s of d comes from sub-block P^-1(s) of y. Sub-blocks under
-  // eight positions are read one per cycle, so no read crosses a row.
+  // Sub-block s of d comes from sub-block P^-1(s) of y. A read covers one
+  // sub-block or sixteen positions of it, whichever is smaller, so it never
+  // leaves a row.
   logic       out_block;
   logic [4:0] out_subblock;
   logic [4:0] out_offset;
@@ -455,16 +440,17 @@ module uci_fu_core
   logic [3:0] chunk_log2;
   logic [3:0] block_log2;
   logic [9:0] chunk_position;
+  logic       chunk_end;
   logic       chunk_last;
   logic       out_go;
 
   logic [2:0] fifo_count;
 
   assign block_log2     = log2_n - 4'd5;
-  assign chunk_log2     = block_log2 > 4'd3 ? 4'd3 : block_log2;
+  assign chunk_log2     = block_log2 > 4'd4 ? 4'd4 : block_log2;
   assign chunk_position = 10'((10'(pattern_inverse[out_subblock]) << block_log2) + 10'(out_offset));
-  assign chunk_last     = out_subblock == 5'd31 && 6'(out_offset) + (6'd1 << chunk_log2) >= (6'd1 << block_log2) &&
-                          (out_block || !two_blocks);
+  assign chunk_end      = 6'(out_offset) + (6'd1 << chunk_log2) >= (6'd1 << block_log2);
+  assign chunk_last     = out_subblock == 5'd31 && chunk_end && (out_block || !two_blocks);
 
   logic       o1_valid;
   logic [9:0] o1_position;
@@ -475,8 +461,9 @@ module uci_fu_core
                      3'(fifo_count) + 3'(o1_valid) < 3'd3;
   assign out_read  = out_go;
   assign out_set   = out_block;
-  assign out_row   = chunk_position[9:3];
-  assign out_banks = 8'(((9'd1 << (9'd1 << chunk_log2)) - 9'd1) << chunk_position[2:0]);
+  assign out_row   = chunk_position[9:4];
+  assign out_banks = chunk_log2 >= 4'd3 ? 8'hFF
+                                        : 8'(((9'd1 << (9'd1 << chunk_log2)) - 9'd1) << chunk_position[2:0]);
 
   always_ff @(posedge gated_clk) begin
     if (state == S_DRAIN) begin
@@ -487,7 +474,7 @@ module uci_fu_core
     end else if (out_go) begin
       if (chunk_last) begin
         out_issued <= 1'b1;
-      end else if (6'(out_offset) + (6'd1 << chunk_log2) >= (6'd1 << block_log2)) begin
+      end else if (chunk_end) begin
         out_offset   <= '0;
         out_subblock <= out_subblock + 5'd1;
         if (out_subblock == 5'd31)
@@ -512,19 +499,19 @@ module uci_fu_core
   end
 
   // Saturate, fill and pack
-  logic [LLR_BITS-1:0]  chunk_llr [8];
+  logic [LLR_BITS-1:0]  chunk_llr [LANES];
   logic [WORD_BITS-1:0] pack_word;
   logic [3:0]           pack_fill;
   logic                 pack_done;
 
   always_comb begin
-    for (int lane = 0; lane < 8; lane++) begin
-      logic [2:0]                 bank;
-      logic [9:0]                 position;
+    for (int lane = 0; lane < LANES; lane++) begin
+      logic [3:0]                       slot_index;
+      logic [9:0]                       position;
       logic signed [POLAR_ACC_BITS-1:0] value;
-      bank     = 3'(int'(o1_position[2:0]) + lane);
-      position = o1_position + 10'(lane);
-      value    = out_data[int'(bank)*POLAR_ACC_BITS +: POLAR_ACC_BITS];
+      position   = o1_position + 10'(lane);
+      slot_index = {position[3], position[2:0]};
+      value      = out_data[int'(slot_index)*POLAR_ACC_BITS +: POLAR_ACC_BITS];
       if (mode == RM_SHORTEN && 14'(position) >= e_block)
         chunk_llr[lane] = 8'sd127;
       else
@@ -544,14 +531,6 @@ module uci_fu_core
     end
   end
 
-  always_ff @(posedge gated_clk) begin
-    if (o1_valid) begin
-      for (int lane = 0; lane < LANES; lane++)
-        if (lane >= int'(pack_fill) && lane < int'(pack_fill) + (1 << o1_log2))
-          pack_word[lane*LLR_BITS +: LLR_BITS] <= chunk_llr[lane - int'(pack_fill)];
-    end
-  end
-
   // Word assembled this cycle, as it enters the queue
   logic [WORD_BITS-1:0] complete_word;
 
@@ -559,8 +538,12 @@ module uci_fu_core
     complete_word = pack_word;
     for (int lane = 0; lane < LANES; lane++)
       if (lane >= int'(pack_fill) && lane < int'(pack_fill) + (1 << o1_log2))
-        complete_word[lane*LLR_BITS +: LLR_BITS] = chunk_llr[lane - int'(pack_fill)];
+        complete_word[lane*LLR_BITS +: LLR_BITS] = chunk_llr[(lane - int'(pack_fill)) % LANES];
   end
+
+  always_ff @(posedge gated_clk)
+    if (o1_valid)
+      pack_word <= complete_word;
 
   // --------------------------------------------------------------------------
   // Record queue
@@ -603,7 +586,11 @@ module uci_fu_core
   // --------------------------------------------------------------------------
   // Sequence
   // --------------------------------------------------------------------------
-  logic [8:0] init_row;
+  // The accumulators are cleared after reset and flush, and behind every
+  // job once its last output read is issued, so each fold starts from zero.
+  logic [7:0] clear_index;
+  logic [6:0] sweep_rows;
+  logic       sweep_done;
   logic       drained;
   logic       flush_now;
 
@@ -611,8 +598,11 @@ module uci_fu_core
                        array_state[0] == ARRAY_FREE && array_state[1] == ARRAY_FREE &&
                        array_state[2] == ARRAY_FREE && array_state[3] == ARRAY_FREE;
   assign job_release = state == S_DRAIN && drained;
-  assign clear       = state == S_INIT && !fold_busy && !fold_valid && !init_row[8];
-  assign clear_row   = init_row[7:0];
+  assign sweep_rows  = (log2_n > 4'd4) ? 7'(7'd1 << (log2_n - 4'd4)) : 7'd1;
+  assign sweep_done  = clear_index[7] || (clear_index[6] && !two_blocks);
+  assign clear       = (state == S_INIT && !fold_busy && !fold_valid && !clear_index[7]) ||
+                       (state == S_OUTPUT && out_issued && !sweep_done);
+  assign clear_row   = clear_index[6:0];
 
   // A record that has reached the output is finished, because the record
   // multiplexer cannot cut a record short.
@@ -621,26 +611,27 @@ module uci_fu_core
   always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
       state          <= S_INIT;
-      init_row       <= '0;
+      clear_index    <= '0;
       record_started <= 1'b0;
     end else if (flush_now) begin
-      state    <= S_INIT;
-      init_row <= '0;
+      state       <= S_INIT;
+      clear_index <= '0;
     end else begin
       case (state)
         S_INIT: begin
           if (clear)
-            init_row <= init_row + 9'd1;
-          else if (init_row[8])
+            clear_index <= clear_index + 8'd1;
+          else if (clear_index[7])
             state <= S_IDLE;
         end
         S_IDLE: begin
           record_started <= 1'b0;
+          clear_index    <= '0;
           if (job_take)
             state <= S_SETUP;
         end
         S_SETUP: begin
-          if (setup_step == 4'd12 && setup_phase)
+          if (setup_step == SETUP_DONE)
             state <= S_FOLD;
         end
         S_FOLD: begin
@@ -654,7 +645,13 @@ module uci_fu_core
         default: begin
           if (pack_done)
             record_started <= 1'b1;
-          if (out_issued && !o1_valid && fifo_count == '0)
+          if (clear) begin
+            if (7'(clear_index[5:0]) + 7'd1 >= sweep_rows)
+              clear_index <= {clear_index[7:6] + 2'd1, 6'd0};
+            else
+              clear_index <= clear_index + 8'd1;
+          end
+          if (out_issued && sweep_done && !o1_valid && fifo_count == '0)
             state <= S_IDLE;
         end
       endcase

@@ -5,29 +5,29 @@
 module uci_fu_fold
   import uci_pkg::*;
 (
-  input  logic                      clk,
-  input  logic                      rst_n,
+  input  logic                         clk,
+  input  logic                         rst_n,
 
   // Fold of one row segment
-  input  logic                      fold_valid,
-  input  logic                      fold_set,
-  input  logic [9:0]                fold_position,
-  input  logic [3:0]                fold_count,
-  input  logic [3:0]                fold_log2_n,
-  input  logic [8*LLR_BITS-1:0]     fold_llr,
+  input  logic                         fold_valid,
+  input  logic                         fold_set,
+  input  logic [9:0]                   fold_position,
+  input  logic [3:0]                   fold_count,
+  input  logic [3:0]                   fold_log2_n,
+  input  logic [8*LLR_BITS-1:0]        fold_llr,
 
-  // Output read, cleared behind the read
-  input  logic                      out_read,
-  input  logic                      out_set,
-  input  logic [6:0]                out_row,
-  input  logic [7:0]                out_banks,
-  output logic [8*POLAR_ACC_BITS-1:0] out_data,
+  // Output read of one row, sixteen positions
+  input  logic                         out_read,
+  input  logic                         out_set,
+  input  logic [5:0]                   out_row,
+  input  logic [7:0]                   out_banks,
+  output logic [16*POLAR_ACC_BITS-1:0] out_data,
 
   // Clear of one row in every bank
-  input  logic                      clear,
-  input  logic [7:0]                clear_row,
+  input  logic                         clear,
+  input  logic [6:0]                   clear_row,
 
-  output logic                      busy
+  output logic                         busy
 );
 
   localparam int BANKS    = 8;
@@ -38,22 +38,29 @@ module uci_fu_fold
   // --------------------------------------------------------------------------
   // Lane to bank rotation
   // --------------------------------------------------------------------------
-  logic [6:0] row_mask;
-  logic [6:0] base_row;
+  // A bank word holds positions p and p + 8 of a run of sixteen, so that one
+  // output read gives sixteen positions.
+  logic [6:0] octet_mask;
+  logic [6:0] base_octet;
   logic [2:0] base_bank;
 
-  assign row_mask  = 7'(((11'd1 << fold_log2_n) - 11'd1) >> 3);
-  assign base_row  = fold_position[9:3];
-  assign base_bank = fold_position[2:0];
+  assign octet_mask = 7'(((11'd1 << fold_log2_n) - 11'd1) >> 3);
+  assign base_octet = fold_position[9:3];
+  assign base_bank  = fold_position[2:0];
 
   logic [BANKS-1:0]    a_valid;
-  logic [7:0]          a_row  [BANKS];
+  logic [6:0]          a_row  [BANKS];
+  logic [BANKS-1:0]    a_high;
   logic [LLR_BITS-1:0] a_llr  [BANKS];
   logic [2:0]          lane   [BANKS];
+  logic [6:0]          octet  [BANKS];
 
-  always_comb
-    for (int bank = 0; bank < BANKS; bank++)
-      lane[bank] = 3'(bank) - base_bank;
+  always_comb begin
+    for (int bank = 0; bank < BANKS; bank++) begin
+      lane[bank]  = 3'(bank) - base_bank;
+      octet[bank] = (base_octet + 7'(3'(bank) < base_bank)) & octet_mask;
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -66,8 +73,9 @@ module uci_fu_fold
 
   always_ff @(posedge clk) begin
     for (int bank = 0; bank < BANKS; bank++) begin
-      a_row[bank] <= {fold_set, (base_row + 7'(3'(bank) < base_bank)) & row_mask};
-      a_llr[bank] <= fold_llr[lane[bank]*LLR_BITS +: LLR_BITS];
+      a_row[bank]  <= {fold_set, octet[bank][6:1]};
+      a_high[bank] <= octet[bank][0];
+      a_llr[bank]  <= fold_llr[lane[bank]*LLR_BITS +: LLR_BITS];
     end
   end
 
@@ -75,80 +83,64 @@ module uci_fu_fold
   // Read-modify-write per bank
   // --------------------------------------------------------------------------
   // Stage B writes its sum in the cycle that stage A would read the same row,
-  // so A skips that read and takes the sum from the forward register.
-  logic [BANKS-1:0]    b_valid;
-  logic [BANKS-1:0]    b_forward;
-  logic [7:0]          b_row     [BANKS];
-  logic [LLR_BITS-1:0] b_llr     [BANKS];
-  acc_t                forward   [BANKS];
-  acc_t                sum       [BANKS];
-  logic [ACC_BITS-1:0] read_data [BANKS];
-  logic [BANKS-1:0]    hazard;
-
-  logic                clear_after;
-  logic [7:0]          clear_after_row;
-  logic [BANKS-1:0]    clear_after_banks;
+  // so A skips that read and takes the word from the forward register.
+  logic [BANKS-1:0]      b_valid;
+  logic [BANKS-1:0]      b_forward;
+  logic [BANKS-1:0]      b_high;
+  logic [6:0]            b_row     [BANKS];
+  logic [LLR_BITS-1:0]   b_llr     [BANKS];
+  logic [2*ACC_BITS-1:0] forward   [BANKS];
+  logic [2*ACC_BITS-1:0] updated   [BANKS];
+  logic [2*ACC_BITS-1:0] read_data [BANKS];
+  logic [BANKS-1:0]      hazard;
 
   always_comb begin
     for (int bank = 0; bank < BANKS; bank++) begin
+      logic [2*ACC_BITS-1:0] word;
+      acc_t                  sum;
       hazard[bank] = a_valid[bank] && b_valid[bank] && a_row[bank] == b_row[bank];
-      sum[bank]    = (b_forward[bank] ? forward[bank] : acc_t'(read_data[bank])) +
+      word         = b_forward[bank] ? forward[bank] : read_data[bank];
+      sum          = acc_t'(b_high[bank] ? word[ACC_BITS +: ACC_BITS] : word[0 +: ACC_BITS]) +
                      acc_t'(signed'(b_llr[bank]));
+      updated[bank] = b_high[bank] ? {sum, word[0 +: ACC_BITS]} : {word[ACC_BITS +: ACC_BITS], sum};
     end
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      b_valid     <= '0;
-      b_forward   <= '0;
-      clear_after <= 1'b0;
+      b_valid   <= '0;
+      b_forward <= '0;
     end else begin
-      b_valid     <= a_valid;
-      b_forward   <= hazard;
-      clear_after <= out_read;
+      b_valid   <= a_valid;
+      b_forward <= hazard;
     end
   end
 
   always_ff @(posedge clk) begin
     for (int bank = 0; bank < BANKS; bank++) begin
       b_row[bank]   <= a_row[bank];
+      b_high[bank]  <= a_high[bank];
       b_llr[bank]   <= a_llr[bank];
-      forward[bank] <= sum[bank];
+      forward[bank] <= updated[bank];
     end
-    clear_after_row   <= {out_set, out_row};
-    clear_after_banks <= out_banks;
   end
 
   for (genvar bank = 0; bank < BANKS; bank++) begin : g_bank
-    logic                write_enable;
-    logic [7:0]          write_row;
-    logic [ACC_BITS-1:0] write_data;
-    logic                read_enable;
-    logic [7:0]          read_row;
+    logic                  write_enable;
+    logic [6:0]            write_row;
+    logic [2*ACC_BITS-1:0] write_data;
+    logic                  read_enable;
+    logic [6:0]            read_row;
 
-    always_comb begin
-      write_enable = 1'b1;
-      write_row    = b_row[bank];
-      write_data   = sum[bank];
-      if (b_valid[bank]) begin
-        write_enable = 1'b1;
-      end else if (clear) begin
-        write_row  = clear_row;
-        write_data = '0;
-      end else if (clear_after && clear_after_banks[bank]) begin
-        write_row  = clear_after_row;
-        write_data = '0;
-      end else begin
-        write_enable = 1'b0;
-      end
-
-      read_enable = (a_valid[bank] && !hazard[bank]) || (out_read && out_banks[bank]);
-      read_row    = out_read ? {out_set, out_row} : a_row[bank];
-    end
+    assign write_enable = b_valid[bank] || clear;
+    assign write_row    = b_valid[bank] ? b_row[bank] : clear_row;
+    assign write_data   = b_valid[bank] ? updated[bank] : '0;
+    assign read_enable  = (a_valid[bank] && !hazard[bank]) || (out_read && out_banks[bank]);
+    assign read_row     = out_read ? {out_set, out_row} : a_row[bank];
 
     uci_sram_1r1w #(
-      .DEPTH (256),
-      .WIDTH (ACC_BITS)
+      .DEPTH (128),
+      .WIDTH (2 * ACC_BITS)
     ) sram (
       .wr_clk  (clk),
       .wr_en   (write_enable),
@@ -160,9 +152,10 @@ module uci_fu_fold
       .rd_data (read_data[bank])
     );
 
-    assign out_data[bank*ACC_BITS +: ACC_BITS] = read_data[bank];
+    assign out_data[bank*ACC_BITS +: ACC_BITS]           = read_data[bank][0 +: ACC_BITS];
+    assign out_data[(bank+8)*ACC_BITS +: ACC_BITS]       = read_data[bank][ACC_BITS +: ACC_BITS];
   end
 
-  assign busy = |a_valid || |b_valid || clear_after;
+  assign busy = |a_valid || |b_valid;
 
 endmodule
