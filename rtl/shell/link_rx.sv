@@ -112,6 +112,9 @@ module link_rx #(
     .out_llr      (out_llr),
     .out_first    (out_first),
     .out_slot     (out_slot),
+    /* verilator lint_off PINCONNECTEMPTY */
+    .out_type     (),
+    /* verilator lint_on PINCONNECTEMPTY */
     .out_boundary (out_boundary),
     .out_offset   (out_offset),
     .out_slot_end (out_slot_end)

@@ -3,6 +3,7 @@
 // ============================================================================
 
 module link_rx_decode #(
+  parameter int LANES       = 10,    // 11 decodes the egress format
   parameter int TRAIN_BEATS = 64,    // consecutive good training beats for UP
   parameter int RETRY_BEATS = 1024   // beats without success before a retry
 ) (
@@ -11,14 +12,15 @@ module link_rx_decode #(
   input  logic        restart,
   input  logic        run,            // decode traffic, else verify training
   input  logic        beat_valid,
-  input  logic [89:0] beat_data,
+  input  logic [9*LANES-1:0] beat_data,
   output logic        trained,
   output logic        retry,
   output logic        frame_error,
   output logic        out_valid,
-  output logic [79:0] out_llr,
+  output logic [8*LANES-1:0] out_llr,
   output logic        out_first,
   output logic [7:0]  out_slot,
+  output logic [7:0]  out_type,
   output logic        out_boundary,
   output logic [3:0]  out_offset,
   output logic        out_slot_end
@@ -26,14 +28,16 @@ module link_rx_decode #(
 
   import link_pkg::*;
 
-  localparam logic [7:0] CONTROL_INGRESS = 8'hC5;
+  localparam bit         EGRESS       = (LANES == 11);
+  localparam logic [7:0] CONTROL_BYTE = EGRESS ? 8'hC6 : 8'hC5;
+  localparam int         PAYLOAD_BITS = 8 * LANES;
 
   // --------------------------------------------------------------------------
   // Header and control word
   // --------------------------------------------------------------------------
   logic        valid_q;
-  logic [9:0]  header;
-  logic [79:0] bytes;
+  logic [LANES-1:0]        header;
+  logic [PAYLOAD_BITS-1:0] bytes;
   logic        crc_good;
 
   always_ff @(posedge rx_sclk or negedge rst_n) begin
@@ -45,7 +49,7 @@ module link_rx_decode #(
     end else begin
       valid_q <= beat_valid && !restart;
       if (beat_valid) begin
-        for (int lane = 0; lane < 10; lane++) begin
+        for (int lane = 0; lane < LANES; lane++) begin
           header[lane]          <= beat_data[9*lane + 8];
           bytes[8*lane +: 8]    <= beat_data[9*lane +: 8];
         end
@@ -63,6 +67,8 @@ module link_rx_decode #(
   logic       boundary;
   logic [3:0] offset;
   logic       slot_end;
+  logic       record_end;
+  logic       reserved_zero;
   logic       parity_good;
   logic       toggle_last;
   logic       toggle_good;
@@ -75,7 +81,11 @@ module link_rx_decode #(
   assign slot_end    = header[8];
   assign parity_good = ^header;
   assign toggle_good = (toggle != toggle_last);
-  assign same_bytes  = (bytes == {10{bytes[7:0]}});
+  assign same_bytes  = (bytes == {LANES{bytes[7:0]}});
+
+  // Every egress boundary ends a record, and H[9:8] are 0 there
+  assign record_end    = EGRESS ? boundary : slot_end;
+  assign reserved_zero = EGRESS ? (header[9:8] == 2'b00) : 1'b1;
 
   // --------------------------------------------------------------------------
   // Training check
@@ -87,7 +97,7 @@ module link_rx_decode #(
 
   assign training_good = parity_good && toggle_good && (kind == KIND_TRAINING) &&
                          same_bytes && (bytes[7:0] == last_count + 8'd1) &&
-                         (header[8:3] == '0);
+                         (header[8:3] == '0) && reserved_zero;
 
   // --------------------------------------------------------------------------
   // Slot tracking
@@ -95,31 +105,34 @@ module link_rx_decode #(
   logic        slot_open;
   logic        first_pending;
   logic [7:0]  slot;
+  logic [7:0]  record_type;
   logic [23:0] remaining;
   logic [7:0]  symbols_left;
   logic        seen_traffic;
   logic        halted;
   logic        error;
   logic [4:0]  beat_llrs;
+  logic [3:0]  last_lane;
 
-  assign beat_llrs = slot_end ? ({1'b0, offset} + 5'd1) : 5'd10;
+  assign last_lane = 4'(LANES - 1);
+  assign beat_llrs = record_end ? ({1'b0, offset} + 5'd1) : 5'(LANES);
 
   always_comb begin
     error = 1'b0;
     if (valid_q && run && !halted) begin
-      if (!parity_good || !toggle_good) error = 1'b1;
+      if (!parity_good || !toggle_good || !reserved_zero) error = 1'b1;
       case (kind)
         KIND_IDLE: ;
         KIND_TRAINING: if (seen_traffic) error = 1'b1;
         KIND_CONTROL:
-          if (!crc_good || bytes[7:0] != CONTROL_INGRESS || slot_open) error = 1'b1;
+          if (!crc_good || bytes[7:0] != CONTROL_BYTE || slot_open) error = 1'b1;
         KIND_PAYLOAD: begin
           if (!slot_open)                                error = 1'b1;
-          if (boundary && offset > 4'd9)                 error = 1'b1;
-          if (slot_end && !boundary)                     error = 1'b1;
-          if (slot_end && remaining != {19'd0, beat_llrs}) error = 1'b1;
-          if (!slot_end && remaining <= 24'd10)          error = 1'b1;
-          if (boundary && symbols_left == 8'd0)          error = 1'b1;
+          if (boundary && offset > last_lane)                error = 1'b1;
+          if (slot_end && !boundary)                         error = 1'b1;
+          if (record_end && remaining != {19'd0, beat_llrs}) error = 1'b1;
+          if (!record_end && remaining <= 24'(LANES))        error = 1'b1;
+          if (!EGRESS && boundary && symbols_left == 8'd0)   error = 1'b1;
         end
         default: ;
       endcase
@@ -138,6 +151,7 @@ module link_rx_decode #(
       slot_open     <= 1'b0;
       first_pending <= 1'b0;
       slot          <= '0;
+      record_type   <= '0;
       remaining     <= '0;
       symbols_left  <= '0;
       seen_traffic  <= 1'b0;
@@ -146,6 +160,7 @@ module link_rx_decode #(
       out_llr       <= '0;
       out_first     <= 1'b0;
       out_slot      <= '0;
+      out_type      <= '0;
       out_boundary  <= 1'b0;
       out_offset    <= '0;
       out_slot_end  <= 1'b0;
@@ -198,6 +213,7 @@ module link_rx_decode #(
             slot_open     <= 1'b1;
             first_pending <= 1'b1;
             slot          <= bytes[15:8];
+            record_type   <= bytes[47:40];
             remaining     <= bytes[39:16];
             symbols_left  <= bytes[47:40];
           end
@@ -206,13 +222,14 @@ module link_rx_decode #(
             out_llr       <= bytes;
             out_first     <= first_pending;
             out_slot      <= slot;
+            out_type      <= record_type;
             out_boundary  <= boundary;
             out_offset    <= offset;
-            out_slot_end  <= slot_end;
+            out_slot_end  <= record_end;
             first_pending <= 1'b0;
             remaining     <= remaining - {19'd0, beat_llrs};
             if (boundary) symbols_left <= symbols_left - 8'd1;
-            if (slot_end) slot_open <= 1'b0;
+            if (record_end) slot_open <= 1'b0;
           end
         end
       end

@@ -26,9 +26,9 @@ module link_rx_lane #(
   logic       delay_move;
   logic       delay_direction;
   logic       delayed;
+  logic       delay_limit;
   logic [3:0] nibble;
 
-  /* verilator lint_off PINCONNECTEMPTY */
   DELAYF #(
     .DEL_MODE  ("USER_DEFINED"),
     .DEL_VALUE (TAP_START)
@@ -38,9 +38,8 @@ module link_rx_lane #(
     .MOVE      (delay_move),
     .DIRECTION (delay_direction),
     .Z         (delayed),
-    .CFLAG     ()
+    .CFLAG     (delay_limit)
   );
-  /* verilator lint_on PINCONNECTEMPTY */
 
   IDDRX2F u_iddr (
     .D       (delayed),
@@ -119,11 +118,12 @@ module link_rx_lane #(
   // --------------------------------------------------------------------------
   // Trim sequencer
   // --------------------------------------------------------------------------
-  // The eye is scanned up and then down from the tap where the lane aligned,
-  // and the lane is parked in the middle. A scan never leaves the eye by more
-  // than one failing tap, so the bit alignment holds through it.
+  // The eye is swept up from the tap where the lane aligned until a tap
+  // fails, then down while the passing taps are counted, and the lane is
+  // parked in the middle. A sweep never passes more than one failing tap, so
+  // the bit alignment holds through it. CFLAG stops a sweep at either end.
   typedef enum logic [2:0] {
-    LOAD, ALIGN, MOVE, JUDGE, PARK, LOCKED
+    LOAD, ALIGN, SHIFT, JUDGE, LOCKED
   } step_t;
 
   typedef enum logic [1:0] {
@@ -134,158 +134,134 @@ module link_rx_lane #(
 
   step_t      step;
   phase_t     phase;
-  logic [6:0] tap;
-  logic [6:0] target;
-  logic [6:0] origin;
-  logic [6:0] low_edge;
-  logic [6:0] high_edge;
-  logic [4:0] good_count;
-  logic [4:0] slip_count;
-  logic [4:0] judged;
-  logic       judge_failed;
+  logic [6:0] taps_to_move;
+  logic [6:0] width;
+  logic [4:0] chars;
+  logic [4:0] slips;
+  logic       failed;
+  logic       align_down;
   logic [3:0] wait_count;
-  logic [6:0] centre;
+  logic       passed;
 
-  assign centre = 7'(({1'b0, low_edge} + {1'b0, high_edge}) >> 1);
-  assign slip   = (step == ALIGN) && char_valid && !char_good && (wait_count == 0);
-  assign locked = (step == LOCKED);
+  assign slip            = (step == ALIGN) && char_valid && !char_good && (wait_count == 0);
+  assign locked          = (step == LOCKED);
+  assign delay_direction = (phase == PHASE_DOWN) || (phase == PHASE_ALIGN && align_down);
+  assign passed          = !failed && char_good;
 
   always_ff @(posedge rx_sclk or negedge rst_n) begin
     if (!rst_n) begin
-      step            <= LOAD;
-      phase           <= PHASE_ALIGN;
-      tap             <= TAP_START[6:0];
-      target          <= TAP_START[6:0];
-      origin          <= TAP_START[6:0];
-      low_edge        <= TAP_START[6:0];
-      high_edge       <= TAP_START[6:0];
-      good_count      <= '0;
-      slip_count      <= '0;
-      judged          <= '0;
-      judge_failed    <= 1'b0;
-      wait_count      <= '0;
-      delay_loadn     <= 1'b0;
-      delay_move      <= 1'b0;
-      delay_direction <= 1'b0;
+      step         <= LOAD;
+      phase        <= PHASE_ALIGN;
+      taps_to_move <= '0;
+      width        <= '0;
+      chars        <= '0;
+      slips        <= '0;
+      failed       <= 1'b0;
+      align_down   <= 1'b0;
+      wait_count   <= '0;
+      delay_loadn  <= 1'b0;
+      delay_move   <= 1'b0;
     end else if (restart) begin
       step        <= LOAD;
       phase       <= PHASE_ALIGN;
+      align_down  <= 1'b0;
       wait_count  <= '0;
       delay_loadn <= 1'b0;
       delay_move  <= 1'b0;
     end else begin
       delay_move <= 1'b0;
+      if (wait_count != 0) wait_count <= wait_count - 4'd1;
+
       case (step)
 
         // Reload the start tap
         LOAD: begin
           delay_loadn <= 1'b0;
-          tap         <= TAP_START[6:0];
-          wait_count  <= wait_count + 4'd1;
-          if (wait_count == 4'd3) begin
+          if (wait_count == 0) wait_count <= 4'd4;
+          if (wait_count == 4'd1) begin
             delay_loadn <= 1'b1;
-            wait_count  <= SETTLE[3:0];
-            good_count  <= '0;
-            slip_count  <= '0;
-            phase       <= PHASE_ALIGN;
+            wait_count  <= 4'd6;
+            chars       <= '0;
+            slips       <= '0;
             step        <= ALIGN;
           end
         end
 
         // Slip one bit per bad character until the counter runs
         ALIGN: begin
-          if (wait_count != 0) begin
-            wait_count <= wait_count - 4'd1;
-          end else if (char_valid) begin
+          if (wait_count == 0 && char_valid) begin
             if (char_good) begin
-              good_count <= good_count + 5'd1;
-              if (good_count == ALIGN_CHARS[4:0] - 5'd1) begin
-                origin    <= tap;
-                low_edge  <= tap;
-                high_edge <= tap;
-                phase     <= PHASE_UP;
-                if (tap == 7'd127) begin
-                  phase  <= PHASE_DOWN;
-                  target <= tap - 7'd1;
-                end else begin
-                  target <= tap + 7'd1;
-                end
-                step <= MOVE;
+              chars <= chars + 5'd1;
+              if (chars == 5'(ALIGN_CHARS - 1)) begin
+                phase        <= PHASE_UP;
+                taps_to_move <= 7'd1;
+                wait_count   <= 4'd1;
+                step         <= SHIFT;
               end
             end else begin
-              good_count <= '0;
+              chars      <= '0;
               wait_count <= 4'd6;
-              slip_count <= slip_count + 5'd1;
-              if (slip_count == SLIPS_PER_TAP[4:0] - 5'd1) begin
-                // No alignment at this tap: it sits on a transition, so
-                // try half a bit time further on.
-                slip_count <= '0;
-                target     <= tap + 7'd32;
-                step       <= MOVE;
+              slips      <= slips + 5'd1;
+              if (slips == 5'(SLIPS_PER_TAP - 1)) begin
+                // This tap sits on a transition, so try half a bit away
+                slips        <= '0;
+                phase        <= PHASE_ALIGN;
+                taps_to_move <= 7'd32;
+                wait_count   <= 4'd1;
+                step         <= SHIFT;
               end
             end
           end
         end
 
-        // One tap per two cycles towards the target
-        MOVE: begin
-          if (wait_count != 0) begin
-            wait_count <= wait_count - 4'd1;
-          end else if (tap != target) begin
-            delay_move      <= 1'b1;
-            delay_direction <= (target < tap);
-            tap             <= (target < tap) ? tap - 7'd1 : tap + 7'd1;
-            wait_count      <= 4'd1;
-          end else begin
-            wait_count   <= SETTLE[3:0];
-            judged       <= '0;
-            judge_failed <= 1'b0;
-            case (phase)
-              PHASE_ALIGN:  step <= ALIGN;
-              PHASE_CENTRE: step <= LOCKED;
-              default:      step <= JUDGE;
-            endcase
+        // One tap per two cycles
+        SHIFT: begin
+          if (wait_count == 0) begin
+            if (taps_to_move != 0) begin
+              delay_move   <= 1'b1;
+              taps_to_move <= taps_to_move - 7'd1;
+              wait_count   <= 4'd1;
+            end else begin
+              wait_count <= SETTLE[3:0];
+              chars      <= '0;
+              failed     <= 1'b0;
+              case (phase)
+                PHASE_ALIGN: begin
+                  align_down <= !align_down;
+                  step       <= ALIGN;
+                end
+                PHASE_CENTRE: step <= LOCKED;
+                default:      step <= JUDGE;
+              endcase
+            end
           end
         end
 
-        // Count failures over a fixed number of characters
+        // Judge a tap over a fixed number of characters
         JUDGE: begin
-          if (wait_count != 0) begin
-            wait_count <= wait_count - 4'd1;
-          end else if (char_valid) begin
-            judged <= judged + 5'd1;
-            if (!char_good) judge_failed <= 1'b1;
-            if (judged == CHECK_CHARS[4:0] - 5'd1) begin
+          if (wait_count == 0 && char_valid) begin
+            chars <= chars + 5'd1;
+            if (!char_good) failed <= 1'b1;
+            if (chars == 5'(CHECK_CHARS - 1)) begin
+              wait_count <= 4'd1;
+              step       <= SHIFT;
               if (phase == PHASE_UP) begin
-                if (!judge_failed && char_good) high_edge <= tap;
-                if (!judge_failed && char_good && tap != 7'd127) begin
-                  target <= tap + 7'd1;
-                  step   <= MOVE;
-                end else if (origin == 7'd0) begin
-                  step <= PARK;
+                if (passed && !delay_limit) begin
+                  taps_to_move <= 7'd1;
                 end else begin
-                  phase  <= PHASE_DOWN;
-                  target <= origin - 7'd1;
-                  step   <= MOVE;
+                  phase        <= PHASE_DOWN;
+                  width        <= passed ? 7'd1 : 7'd0;
+                  taps_to_move <= 7'd1;
                 end
+              end else if (passed && !delay_limit) begin
+                width        <= width + 7'd1;
+                taps_to_move <= 7'd1;
               end else begin
-                if (!judge_failed && char_good) low_edge <= tap;
-                if (!judge_failed && char_good && tap != 7'd0) begin
-                  target <= tap - 7'd1;
-                  step   <= MOVE;
-                end else begin
-                  step <= PARK;
-                end
+                phase        <= PHASE_CENTRE;
+                taps_to_move <= passed ? 7'((width) >> 1) : 7'((width + 7'd1) >> 1);
               end
             end
           end
-        end
-
-        // Park in the middle of the passing window
-        PARK: begin
-          phase  <= PHASE_CENTRE;
-          target <= centre;
-          step   <= MOVE;
         end
 
         default: ;
