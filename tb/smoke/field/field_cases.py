@@ -4,13 +4,20 @@
 # ============================================================================
 """Writes field smoke cases for tb_field.sv.
 
-The expected records come from a direct reading of TS 38.212 clauses 5.4.1.1
-to 5.4.1.3, written here apart from the project model.
+The expected records are those of the project model (ucimodel.rx), and every
+block is also checked against a direct reading of TS 38.212 clauses 5.4.1.1
+to 5.4.1.3 written here apart from the model.
 """
 
 import argparse
+import os
 import random
 import sys
+
+sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "..", "..", "model"))
+
+from ucimodel.config import CODE_POLAR, FieldConfig  # noqa: E402
+from ucimodel.rx import fold_polar  # noqa: E402
 
 MODE_REPEAT, MODE_PUNCT, MODE_SHORTEN = 0, 1, 2
 STANDARD_PATTERN = (0, 1, 2, 4, 3, 5, 6, 7, 8, 16, 9, 17, 10, 18, 11, 19,
@@ -132,10 +139,15 @@ def write_case(out, rng, slot, case, burst):
         out.write("E\n")
         return
 
-    record = []
+    field = FieldConfig(code=CODE_POLAR, two_blocks=case["two_blocks"], mode=case["mode"],
+                        log2_n=case["log2_n"], e_block=e_block)
+    record = [int(value) for value in fold_polar(field, case["llrs"], case["pattern"])]
+    reference = []
     for block in range(blocks):
         sent = case["llrs"][block * e_block:(block + 1) * e_block]
-        record += expected_block(sent, case["log2_n"], case["mode"], case["pattern"])
+        reference += expected_block(sent, case["log2_n"], case["mode"], case["pattern"])
+    if record != reference:
+        raise SystemExit(f"field_cases: model and clause reading differ for slot {slot}")
     for start in range(0, len(record), 16):
         out.write(f"O {hex_llrs(record[start:start + 16])}\n")
     out.write("E\n")
