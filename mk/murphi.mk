@@ -28,13 +28,32 @@ bridge_pipe  3        credits in flight match the words held
 endef
 export MURPHI_BROKEN_LIST
 
-.PHONY: model model-broken model-tool
+.PHONY: model model-broken model-tool model-cases
+
+# ----------------------------------------------------------------------------
+# Counterexample cases, syntax only
+# ----------------------------------------------------------------------------
+MURPHI_CASES := $(wildcard tests/cases/link/*.txt)
+
+model-cases:
+	@test -n "$(MURPHI_CASES)" || { echo "FAIL: no cases in tests/cases/link"; exit 1; }
+	@awk 'FNR == 1 { steps[FILENAME] = 0; expects[FILENAME] = 0; models[FILENAME] = 0 } \
+	  /^#/ || /^[[:space:]]*$$/ { next } \
+	  $$1 == "model" && ($$2 == "link_msg" || $$2 == "bridge_pipe") && NF == 2 { models[FILENAME]++; next } \
+	  $$1 == "variant" && NF >= 2 { next } \
+	  $$1 == "step" && NF >= 3 { steps[FILENAME]++; next } \
+	  $$1 == "expect" && NF >= 3 { expects[FILENAME]++; next } \
+	  { printf "FAIL: %s:%d: cannot parse: %s\n", FILENAME, FNR, $$0; bad = 1 } \
+	  END { for (f in steps) if (models[f] != 1 || !steps[f] || !expects[f]) { \
+	          printf "FAIL: %s: needs one model line, steps and expects\n", f; bad = 1 } \
+	        exit bad }' $(MURPHI_CASES)
+	@echo "$(words $(MURPHI_CASES)) link cases parsed"
 
 model-tool:
 	@command -v rumur >/dev/null || { echo "FAIL: rumur not found, install it with apt-get install rumur"; exit 2; }
 	@command -v cc >/dev/null || { echo "FAIL: cc not found"; exit 2; }
 
-model: model-tool
+model: model-tool model-cases
 	@failed=0; \
 	for name in $(MURPHI_MODELS); do \
 	  $(MURPHI_CHECK) $(MURPHI_DIR)/$$name.m $(MURPHI_BUILD) || failed=$$((failed + 1)); \

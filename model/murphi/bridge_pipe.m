@@ -448,5 +448,5 @@ liveness "every slot sent can be delivered and the link can go idle"
   & wr_ptr = rd_ptr & !pending.valid & !rd_open & rd_expected = tx_slot
   & outstanding() = 0;
 
-cover "word released in the declaration cycle window"
+cover "loss declared in the last allowed cycle"
   loss_pending & loss_age = DETECT;

@@ -49,7 +49,7 @@ status=$?
 elapsed=$(( $(date +%s) - start ))
 states=$(grep -Eo '^[[:space:]]*[0-9]+ states, [0-9]+ rules fired' "$log" | tail -1 | sed 's/^[[:space:]]*//')
 message=$(grep -A2 'error trace for the error' "$log" | sed -n 3p | sed 's/^[[:space:]]*//')
-[ -z "$message" ] && message=$(grep -m1 'violated' "$log" | sed 's/^[[:space:]]*//')
+[ -z "$message" ] && message=$(grep -m1 -E 'violated|not hit' "$log" | sed 's/^[[:space:]]*//')
 
 if [ $status -eq 124 ]; then
   echo "FAIL: $tag timed out after ${limit} s"
