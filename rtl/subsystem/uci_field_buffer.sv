@@ -499,8 +499,16 @@ module uci_field_buffer
   end
 
 `ifndef SYNTHESIS
+  // The check waits for the end of reset, because the inputs are unknown
+  // until then.
+  logic checking;
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) checking <= 1'b0;
+    else        checking <= 1'b1;
+
   always_ff @(posedge clk) begin
-    if (!flush && xb_sos && !xb_abort && polar_in && !free_found)
+    if (checking && !flush && xb_sos && !xb_abort && polar_in && !free_found)
       $error("%m: polar slot %0d started with no free half", xb_params.slot);
   end
 `endif

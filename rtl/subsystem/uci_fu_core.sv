@@ -43,7 +43,7 @@ module uci_fu_core
 );
 
   localparam int ARRAYS     = 4;
-  localparam int FIFO_DEPTH = 4;
+  localparam int FIFO_DEPTH = 8;
 
   typedef enum logic [2:0] {
     S_INIT,
@@ -444,7 +444,7 @@ module uci_fu_core
   logic       chunk_last;
   logic       out_go;
 
-  logic [2:0] fifo_count;
+  logic [3:0] fifo_count;
 
   assign block_log2     = log2_n - 4'd5;
   assign chunk_log2     = block_log2 > 4'd4 ? 4'd4 : block_log2;
@@ -457,8 +457,13 @@ module uci_fu_core
   logic [3:0] o1_log2;
   logic       o1_last;
 
+  // Every read in flight may still complete a word, so a read is issued
+  // only while the queue has room for all of them.
+  logic o2_valid;
+  logic o3_valid;
+
   assign out_go    = state == S_OUTPUT && !out_issued && pattern_index[5] &&
-                     3'(fifo_count) + 3'(o1_valid) < 3'd3;
+                     fifo_count + 4'(o1_valid) + 4'(o2_valid) + 4'(o3_valid) < 4'(FIFO_DEPTH);
   assign out_read  = out_go;
   assign out_set   = out_block;
   assign out_row   = chunk_position[9:4];
@@ -485,64 +490,83 @@ module uci_fu_core
     end
   end
 
+  // Stage 1 holds the bank data, stage 2 selects and saturates, stage 3 packs
+  logic [9:0]                   o2_position;
+  logic [3:0]                   o2_log2;
+  logic                         o2_last;
+  logic [16*POLAR_ACC_BITS-1:0] o2_data;
+  logic [LLR_BITS-1:0]          o3_chunk [LANES];
+  logic [3:0]                   o3_log2;
+  logic                         o3_last;
+
   always_ff @(posedge gated_clk or negedge rst_n) begin
-    if (!rst_n)
+    if (!rst_n) begin
       o1_valid <= 1'b0;
-    else
+      o2_valid <= 1'b0;
+      o3_valid <= 1'b0;
+    end else begin
       o1_valid <= out_go;
+      o2_valid <= o1_valid && state == S_OUTPUT;
+      o3_valid <= o2_valid && state == S_OUTPUT;
+    end
   end
 
   always_ff @(posedge gated_clk) begin
     o1_position <= chunk_position;
     o1_log2     <= chunk_log2;
     o1_last     <= chunk_last;
+    o2_position <= o1_position;
+    o2_log2     <= o1_log2;
+    o2_last     <= o1_last;
+    o2_data     <= out_data;
+    o3_log2     <= o2_log2;
+    o3_last     <= o2_last;
   end
 
-  // Saturate, fill and pack
-  logic [LLR_BITS-1:0]  chunk_llr [LANES];
-  logic [WORD_BITS-1:0] pack_word;
-  logic [3:0]           pack_fill;
-  logic                 pack_done;
-
-  always_comb begin
+  // Select, fill and saturate
+  always_ff @(posedge gated_clk) begin
     for (int lane = 0; lane < LANES; lane++) begin
-      logic [3:0]                       slot_index;
       logic [9:0]                       position;
       logic signed [POLAR_ACC_BITS-1:0] value;
-      position   = o1_position + 10'(lane);
-      slot_index = {position[3], position[2:0]};
-      value      = out_data[int'(slot_index)*POLAR_ACC_BITS +: POLAR_ACC_BITS];
+      position = o2_position + 10'(lane);
+      value    = o2_data[int'(position[3:0])*POLAR_ACC_BITS +: POLAR_ACC_BITS];
       if (mode == RM_SHORTEN && 14'(position) >= e_block)
-        chunk_llr[lane] = 8'sd127;
+        o3_chunk[lane] <= 8'sd127;
       else
-        chunk_llr[lane] = sat8(32'(value));
+        o3_chunk[lane] <= sat8(32'(value));
     end
   end
 
-  assign pack_done = state == S_OUTPUT && o1_valid && 5'(pack_fill) + (5'd1 << o1_log2) == 5'd16;
+  // Pack by shifting the word down by one chunk
+  logic [WORD_BITS-1:0] pack_word;
+  logic [WORD_BITS-1:0] complete_word;
+  logic [3:0]           pack_fill;
+  logic                 pack_done;
+  int                   chunk_lanes;
+
+  assign chunk_lanes = 1 << o3_log2;
+  assign pack_done   = state == S_OUTPUT && o3_valid && 5'(pack_fill) + 5'(chunk_lanes) == 5'd16;
+
+  always_comb begin
+    for (int lane = 0; lane < LANES; lane++)
+      if (lane < LANES - chunk_lanes)
+        complete_word[lane*LLR_BITS +: LLR_BITS] = pack_word[((lane + chunk_lanes) % LANES)*LLR_BITS +: LLR_BITS];
+      else
+        complete_word[lane*LLR_BITS +: LLR_BITS] = o3_chunk[(lane + chunk_lanes) % LANES];
+  end
 
   always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
       pack_fill <= '0;
     end else if (state != S_OUTPUT) begin
       pack_fill <= '0;
-    end else if (o1_valid) begin
-      pack_fill <= pack_fill + 4'(5'd1 << o1_log2);
+    end else if (o3_valid) begin
+      pack_fill <= pack_fill + 4'(chunk_lanes);
     end
   end
 
-  // Word assembled this cycle, as it enters the queue
-  logic [WORD_BITS-1:0] complete_word;
-
-  always_comb begin
-    complete_word = pack_word;
-    for (int lane = 0; lane < LANES; lane++)
-      if (lane >= int'(pack_fill) && lane < int'(pack_fill) + (1 << o1_log2))
-        complete_word[lane*LLR_BITS +: LLR_BITS] = chunk_llr[(lane - int'(pack_fill)) % LANES];
-  end
-
   always_ff @(posedge gated_clk)
-    if (o1_valid)
+    if (o3_valid)
       pack_word <= complete_word;
 
   // --------------------------------------------------------------------------
@@ -550,8 +574,8 @@ module uci_fu_core
   // --------------------------------------------------------------------------
   logic [WORD_BITS-1:0] fifo_word [FIFO_DEPTH];
   logic                 fifo_last [FIFO_DEPTH];
-  logic [1:0]           fifo_head;
-  logic [1:0]           fifo_tail;
+  logic [2:0]           fifo_head;
+  logic [2:0]           fifo_tail;
   logic                 fifo_pop;
   logic                 record_started;
 
@@ -569,17 +593,17 @@ module uci_fu_core
       fifo_count <= '0;
     end else begin
       if (pack_done)
-        fifo_tail <= fifo_tail + 2'd1;
+        fifo_tail <= fifo_tail + 3'd1;
       if (fifo_pop)
-        fifo_head <= fifo_head + 2'd1;
-      fifo_count <= fifo_count + 3'(pack_done) - 3'(fifo_pop);
+        fifo_head <= fifo_head + 3'd1;
+      fifo_count <= fifo_count + 4'(pack_done) - 4'(fifo_pop);
     end
   end
 
   always_ff @(posedge gated_clk) begin
     if (pack_done) begin
       fifo_word[fifo_tail] <= complete_word;
-      fifo_last[fifo_tail] <= o1_last;
+      fifo_last[fifo_tail] <= o3_last;
     end
   end
 
@@ -651,7 +675,7 @@ module uci_fu_core
             else
               clear_index <= clear_index + 8'd1;
           end
-          if (out_issued && sweep_done && !o1_valid && fifo_count == '0)
+          if (out_issued && sweep_done && !o1_valid && !o2_valid && !o3_valid && fifo_count == '0)
             state <= S_IDLE;
         end
       endcase
