@@ -137,7 +137,6 @@ module uci_pe_planner
   // Step inputs
   logic                     hop;
   logic                     hop_entry;
-  logic [3:0]               start_symbol;
   logic                     enabled;
   logic [G_BITS-1:0]        hop_g;
   logic [G_BITS-1:0]        left_now;
@@ -150,12 +149,36 @@ module uci_pe_planner
   logic [G_BITS-1:0]        round_up;
   logic                     multiple_hits;
 
-  always_comb begin
-    hop          = plan.hopping && (symbol >= plan.hop2_start);
-    hop_entry    = (symbol == 4'd0) || (plan.hopping && symbol == plan.hop2_start);
-    start_symbol = (stage_index == 2'(STAGE_CSI1) || stage_index == 2'(STAGE_CSI2))
-                 ? plan.csi_start[hop] : plan.ack_start[hop];
+  // Symbol values, registered when the scan moves to a symbol so that the
+  // symbol select stays out of the step logic
+  logic                    next_hop, next_hop_entry, next_ack_open, next_csi_open;
+  logic [RE_BITS-1:0]      next_res;
+  logic [SYM_LLR_BITS-1:0] next_llrs;
+  logic                    ack_open, csi_open;
 
+  logic [3:0] next_symbol;
+  logic       step_done;
+  logic       symbol_advance;
+
+  always_comb begin
+    next_symbol = (state == CHECK) ? 4'd0 : symbol + 1'b1;
+    next_hop       = plan.hopping && (next_symbol >= plan.hop2_start);
+    next_hop_entry = (next_symbol == 4'd0) || (plan.hopping && next_symbol == plan.hop2_start);
+    next_ack_open  = next_symbol >= plan.ack_start[next_hop];
+    next_csi_open  = next_symbol >= plan.csi_start[next_hop];
+    next_res    = plan.dmrs[next_symbol] ? '0 : re_count[next_symbol];
+    next_llrs   = plan.dmrs[next_symbol] ? '0 : plan.sym_llrs[next_symbol];
+  end
+
+  // Same conditions as the calls of advance_scan below
+  always_comb begin
+    step_done = ((state == SCAN) && (!active || fits || (re_triple == 2'd0 && !multiple_hits)))
+             || ((state == DIVIDE_HITS) && divide_done && divide_quotient <= 18'd1)
+             || ((state == DIVIDE_STEP) && divide_done);
+    symbol_advance = step_done && !stale && !later_found && ({1'b0, symbol} != symbols - 5'd1);
+  end
+
+  always_comb begin
     case (stage_index)
       2'd0:    enabled = (plan.ack_mode == ACK_RESERVED) || (plan.ack_mode == ACK_NORMAL);
       2'd3:    enabled = (plan.ack_mode == ACK_RESERVED);
@@ -170,8 +193,6 @@ module uci_pe_planner
     endcase
     left_now = hop_entry ? hop_g : left[stage_index];
 
-    symbol_res  = plan.dmrs[symbol] ? '0 : re_count[symbol];
-    symbol_llrs = plan.dmrs[symbol] ? '0 : plan.sym_llrs[symbol];
     case (stage_index)
       2'd0: begin
         avail      = symbol_res;
@@ -193,7 +214,8 @@ module uci_pe_planner
       end
     endcase
 
-    active   = enabled && (symbol >= start_symbol) && (left_now != '0);
+    active   = enabled && ((stage_index == 2'(STAGE_CSI1) || stage_index == 2'(STAGE_CSI2))
+                           ? csi_open : ack_open) && (left_now != '0);
     fits     = left_now >= G_BITS'(avail_llrs);
     round_up = left_now + G_BITS'(re_llrs) - 1'b1;
     multiple_hits = (round_up >> re_shift) > G_BITS'(1);
@@ -287,6 +309,24 @@ module uci_pe_planner
     params.qm_code    = qm;
     return params;
   endfunction
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      hop         <= 1'b0;
+      hop_entry   <= 1'b0;
+      ack_open    <= 1'b0;
+      csi_open    <= 1'b0;
+      symbol_res  <= '0;
+      symbol_llrs <= '0;
+    end else if (state == CHECK || symbol_advance) begin
+      hop         <= next_hop;
+      hop_entry   <= next_hop_entry;
+      ack_open    <= next_ack_open;
+      csi_open    <= next_csi_open;
+      symbol_res  <= next_res;
+      symbol_llrs <= next_llrs;
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -531,7 +571,7 @@ module uci_pe_planner
       taken       <= '0;
       taken_llrs  <= '0;
       if ({1'b0, symbol} == symbols - 5'd1) state <= JUMP;
-      else                                  symbol <= symbol + 1'b1;
+      else                                  symbol <= next_symbol;
     end
   endtask
 
