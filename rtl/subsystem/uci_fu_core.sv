@@ -103,65 +103,80 @@ module uci_fu_core
   // --------------------------------------------------------------------------
   // Triangle geometry
   // --------------------------------------------------------------------------
-  // T is the smallest size with T(T+1)/2 >= E, found in steps of sixteen and
-  // then of one. The z = T(T+1)/2 - E empty cells end the row-major fill.
-  // With u the smallest integer of u(u+1)/2 >= z, rows from T - u + 1 on are
-  // empty, row T - u holds column_split cells, and column j keeps
-  // min(T - j, row_full + (j < column_split)) cells.
-  typedef enum logic [1:0] {
-    SETUP_COARSE,
-    SETUP_FINE,
+  // T is the smallest size with T(T+1)/2 >= E. The z = T(T+1)/2 - E empty
+  // cells end the row-major fill. With u the smallest integer of
+  // u(u+1)/2 >= z, rows from T - u + 1 on are empty, row T - u holds
+  // column_split cells, and column j keeps
+  // min(T - j, row_full + (j < column_split)) cells. Both searches are binary
+  // and use tri(a + k) = tri(a) + k a + tri(k) with k a power of two, so no
+  // product is formed.
+  typedef enum logic [2:0] {
+    SETUP_SIZE,
+    SETUP_TAIL,
     SETUP_EMPTY,
+    SETUP_FINAL,
     SETUP_DONE
   } setup_t;
 
   setup_t      setup_step;
+  logic [2:0]  search_bit;
+  logic [7:0]  below;
+  logic [14:0] below_tri;
   logic [7:0]  size;
-  logic [14:0] size_tri;
   logic [7:0]  empty_cells;
-  logic [4:0]  empty_rows;
-  logic [7:0]  empty_tri;
   logic [7:0]  row_full;
   logic [7:0]  column_split;
-  logic [14:0] coarse_tri;
+  logic [14:0] candidate_tri;
+  logic [11:0] power_tri;
 
-  assign coarse_tri = size_tri + (15'(size) << 4) + 15'd136;
+  always_comb begin
+    case (search_bit)
+      3'd6:    power_tri = 12'd2080;
+      3'd5:    power_tri = 12'd528;
+      3'd4:    power_tri = 12'd136;
+      3'd3:    power_tri = 12'd36;
+      3'd2:    power_tri = 12'd10;
+      3'd1:    power_tri = 12'd3;
+      default: power_tri = 12'd1;
+    endcase
+  end
+
+  assign candidate_tri = below_tri + (15'(below) << search_bit) + 15'(power_tri);
 
   always_ff @(posedge gated_clk) begin
     if (job_take) begin
-      setup_step <= SETUP_COARSE;
-      size       <= '0;
-      size_tri   <= '0;
-      empty_rows <= '0;
-      empty_tri  <= '0;
+      setup_step <= SETUP_SIZE;
+      search_bit <= 3'd6;
+      below      <= '0;
+      below_tri  <= '0;
     end else if (state == S_SETUP) begin
       case (setup_step)
-        SETUP_COARSE: begin
-          if (size < 8'd128 && coarse_tri < 15'(e_block)) begin
-            size     <= size + 8'd16;
-            size_tri <= coarse_tri;
-          end else begin
-            setup_step <= SETUP_FINE;
+        SETUP_SIZE, SETUP_EMPTY: begin
+          if (candidate_tri < (setup_step == SETUP_SIZE ? 15'(e_block) : 15'(empty_cells))) begin
+            below     <= below + (8'd1 << search_bit);
+            below_tri <= candidate_tri;
           end
+          search_bit <= search_bit - 3'd1;
+          if (search_bit == '0)
+            setup_step <= (setup_step == SETUP_SIZE) ? SETUP_TAIL : SETUP_FINAL;
         end
-        SETUP_FINE: begin
-          if (size_tri < 15'(e_block)) begin
-            size     <= size + 8'd1;
-            size_tri <= size_tri + 15'(size) + 15'd1;
-          end else begin
-            empty_cells <= 8'(size_tri - 15'(e_block));
-            setup_step  <= SETUP_EMPTY;
-          end
+        SETUP_TAIL: begin
+          size        <= e_block == '0 ? 8'd0 : below + 8'd1;
+          empty_cells <= e_block == '0 ? 8'd0 : 8'(below_tri + 15'(below) + 15'd1 - 15'(e_block));
+          below       <= '0;
+          below_tri   <= '0;
+          search_bit  <= 3'd3;
+          setup_step  <= SETUP_EMPTY;
         end
-        SETUP_EMPTY: begin
-          if (empty_tri < empty_cells) begin
-            empty_rows <= empty_rows + 5'd1;
-            empty_tri  <= empty_tri + 8'(empty_rows) + 8'd1;
+        SETUP_FINAL: begin
+          if (empty_cells == '0) begin
+            row_full     <= size;
+            column_split <= '0;
           end else begin
-            row_full     <= size - 8'(empty_rows);
-            column_split <= empty_tri - empty_cells;
-            setup_step   <= SETUP_DONE;
+            row_full     <= size - below - 8'd1;
+            column_split <= 8'(below_tri) + below + 8'd1 - empty_cells;
           end
+          setup_step <= SETUP_DONE;
         end
         default: ;
       endcase

@@ -253,7 +253,13 @@ module tb_field;
     failed_total    += int'(ecc_failed);
   end
 
-  always @(posedge clk) fo_ready <= (cycle < 3000) ? 1'b1 : ($urandom_range(3) != 0);
+  // The first record leaves without stalls, so its latency can be read off
+  int records_seen = 0;
+
+  always @(posedge clk) begin
+    if (fo_valid && fo_ready && fo_last) records_seen++;
+    fo_ready <= (records_seen == 0) ? 1'b1 : ($urandom_range(3) != 0);
+  end
 
   initial begin : check
     int case_index = 0;
