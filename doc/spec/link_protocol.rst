@@ -36,8 +36,9 @@ sent in byte 1 of every credit message.
 ========  ================================================================
 State     Receiver behaviour
 ========  ================================================================
-DOWN      Loss declared or reset. Every beat is dropped. For the hold-down
-          time after a declaration, training beats are dropped as well.
+DOWN      Loss declared or reset. Payload and control beats are dropped.
+          Training beats are also dropped during the hold-down after a
+          declaration.
 ALIGNING  Training beats seen, lanes being aligned and deskewed. A payload
           or control beat here is a protocol error.
 UP        Aligned. Control and payload beats are accepted. Training beats
@@ -179,7 +180,7 @@ collide, and they are listed in the following table.
 ===========  ====================================================  ============  =======
 Model        Scope and size                                        States        Time
 ===========  ====================================================  ============  =======
-link_msg     Messages. FIFO of 3 beats, W = 3, slots of 1 or 2     10,141,468    197 s
+link_msg     Messages. FIFO of 3 beats, W = 3, slots of 1 or 2     10,141,468    204 s
              beats numbered modulo 8, counters modulo 8, 2 beats
              on the wire, 1 credit message in flight, 2 losses or
              retrains per run
@@ -210,8 +211,9 @@ The models leave out the following.
 * Beat contents, lane alignment, training length and CRC computation. A
   corrupted payload beat is modelled as one that passes framing. A corrupted
   control beat is assumed to fail its CRC.
-* Time, except as ordering in the message model. The hold stage, the
-  detection time and the hold-down are encoded as the guards they imply.
+* Time in the message model, where only the order of events is kept. The
+  hold stage, the detection time and the hold-down appear there as the
+  guards they imply. The pipeline model counts them in cycles.
 * The side queue limit of section 5.4. The models attach a range to any beat.
 * Faults beyond two per run, and more than one credit message in flight in
   the message model. With two messages in flight the message model did not
