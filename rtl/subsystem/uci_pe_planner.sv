@@ -170,13 +170,6 @@ module uci_pe_planner
     next_llrs   = plan.dmrs[next_symbol] ? '0 : plan.sym_llrs[next_symbol];
   end
 
-  // Same conditions as the calls of advance_scan below
-  always_comb begin
-    step_done = ((state == SCAN) && (!active || fits || (re_triple == 2'd0 && !multiple_hits)))
-             || ((state == DIVIDE_HITS) && divide_done && divide_quotient <= 18'd1)
-             || ((state == DIVIDE_STEP) && divide_done);
-    symbol_advance = step_done && !stale && !later_found && ({1'b0, symbol} != symbols - 5'd1);
-  end
 
   always_comb begin
     case (stage_index)
@@ -288,6 +281,14 @@ module uci_pe_planner
           bad_descriptor = 1'b1;
       end
     end
+  end
+
+  // Same conditions as the calls of advance_scan below
+  always_comb begin
+    step_done = ((state == SCAN) && (!active || fits || (re_triple == 2'd0 && !multiple_hits)))
+             || ((state == DIVIDE_HITS) && divide_done && divide_quotient <= 18'd1)
+             || ((state == DIVIDE_STEP) && divide_done);
+    symbol_advance = step_done && !stale && !later_found && ({1'b0, symbol} != symbols - 5'd1);
   end
 
   // --------------------------------------------------------------------------
