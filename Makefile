@@ -14,7 +14,7 @@ include $(sort $(wildcard mk/*.mk))
 # ----------------------------------------------------------------------------
 # CI and release
 # ----------------------------------------------------------------------------
-CI_TARGETS ?= model-test pins-check ecp5-models-test clock-reset-test
+CI_TARGETS ?= model-test pins-check ecp5-models-test clock-reset-test subsystem-test
 
 .PHONY: ci release clean
 ci: $(CI_TARGETS)

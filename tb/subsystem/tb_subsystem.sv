@@ -157,10 +157,14 @@ module tb_subsystem;
     while (!$feof(file)) begin
       if ($fgets(line, file) == 0) break;
       if (line.len() == 0 || line.substr(0, 0) == "#" || line == "\n") continue;
-      fields = $sscanf(line, "%s %h %h %h", kind, address, data, mask);
-      if (kind == "W" && fields >= 3) begin
+      // The simulator's $sscanf returns -1 when a pattern outlasts the line, so
+      // each kind is scanned with exactly its own field count.
+      kind = line.substr(0, 0);
+      if (kind == "W") fields = $sscanf(line.substr(1, line.len() - 1), "%h %h", address, data);
+      else             fields = $sscanf(line.substr(1, line.len() - 1), "%h %h %h", address, data, mask);
+      if (kind == "W" && fields == 2) begin
         apb_access(1'b1, address[15:0], data, read_data);
-      end else if (kind == "R" && fields == 4) begin
+      end else if (kind == "R" && fields == 3) begin
         apb_access(1'b0, address[15:0], 32'h0, read_data);
         if ((read_data & mask) != (data & mask)) begin
           $display("FAIL: APB read %04h gave %08h, expected %08h mask %08h",
@@ -229,21 +233,31 @@ module tb_subsystem;
         last_slot = word.slot;
       end
       while ($urandom_range(99) < stall_in_percent) @(posedge clk);
-      in_valid <= 1'b1;
-      in_llr   <= word.llr;
-      in_count <= word.count;
-      in_sos   <= word.flags[0];
-      in_eosym <= word.flags[1];
-      in_slot  <= word.slot;
-      do @(posedge clk); while (!in_ready);
+      // Inputs change just after a rising edge and ready is sampled at the
+      // falling edge, so the handshake never races the design's flops.
+      #1;
+      in_valid = 1'b1;
+      in_llr   = word.llr;
+      in_count = word.count;
+      in_sos   = word.flags[0];
+      in_eosym = word.flags[1];
+      in_slot  = word.slot;
+      forever begin
+        @(negedge clk);
+        if (in_ready) break;
+      end
+      @(posedge clk);
       slot_last_cycle[last_slot] = cycle;
-      in_valid <= 1'b0;
-      in_sos   <= 1'b0;
+      #1;
+      in_valid = 1'b0;
+      in_sos   = 1'b0;
+      in_eosym = 1'b0;
       // The abort follows the accepted word as a one-cycle pulse.
       if (word.flags[2]) begin
-        in_abort <= 1'b1;
+        in_abort = 1'b1;
         @(posedge clk);
-        in_abort <= 1'b0;
+        #1;
+        in_abort = 1'b0;
       end
     end
     input_done = 1'b1;
