@@ -484,14 +484,24 @@ Byte   Contents
 5      CRC-8 (polynomial 0x07, initial 0x00) of bytes 0 to 4
 =====  ==============================================================
 
-A message with a bad CRC is dropped, and the next one replaces it. The credit
-unit is one beat of payload. The sender may send payload beats while
-SENT - CONSUMED is below the receiver's window W (section 6 of the
-Specification). Control, idle and training beats need no credit. At link-up
-the sender sets SENT to 0, and the receiver's first UP message carries
-CONSUMED = -Q mod 2^24, where Q is the number of beats its FIFO still holds,
-so the sender's credit equals the actual free space. A receiver that loses
-framing or is reset sends DOWN, which asks the sender to retrain.
+Credit messages are sent back to back in every state, whether or not their
+contents changed. A message with a bad CRC is dropped, and the next one
+replaces it. The credit unit is one beat of payload. The sender may send
+payload beats while SENT - CONSUMED is below the receiver's window W
+(Specification, section 5.5). Control, idle and training beats need no
+credit. At link-up the sender sets SENT to 0, and the receiver's first UP
+message carries CONSUMED = -Q mod 2^24, where Q is the number of beats its
+FIFO still holds after that cycle's read, so the sender's credit equals the
+actual free space.
+
+A receiver that loses framing or is reset sends DOWN, which asks the sender
+to retrain. After declaring a loss, the receiver stays DOWN and ignores
+training for at least 20 us (two credit messages and the link delay), so an
+UP message already on the line cannot end the new training early. A receiver
+in UP ignores training beats, so a retrain that the receiver side starts
+first holds the link silent for longer than the 2 us detection time. The
+sender numbers slots consecutively modulo 256, and a slot whose control beat
+was lost is aborted (LINK) at the next control beat.
 
 5. Host Bridge
 ==============

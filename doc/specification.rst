@@ -233,8 +233,9 @@ arrives behind held-back data.
 
 Loss is detected within 2 us by a clock-activity monitor and a framing-error
 count. Training with DELAYF trimming, character alignment and deskew is
-budgeted at 50 us from the first training beat, and a credit message takes
-7.7 us, so the link resumes within 100 us of the loss without the host.
+budgeted at 40 us from the first training beat. With the hold-down of 20 us
+and credit messages of 9.6 us, the link resumes within 90.8 us of the loss
+without the host, one dropped credit message included (section 5.5).
 
 6.4 Trace
 ---------

@@ -153,22 +153,23 @@ back while the core keeps up. A window of 1,024 beats would hold the link to
 458 M LLR/s, which is below the link rate of 666.7 M LLR/s.
 
 The relock time from a loss to the sender's first payload beat is derived in
-the following table. The training term is the budget of the architecture.
+the following table. Training is budgeted at 40 us, below the 50 us of the
+architecture, so that one CRC-dropped UP message still fits.
 
 =============================================  ========
 Term                                           Time
 =============================================  ========
 loss detection                                 2.0 us
 hold-down, covering the DOWN message delivery  20.0 us
-training from the first accepted beat          50.0 us
+training from the first accepted beat          40.0 us
 UP message delivery, two messages at worst     19.2 us
-Total                                          91.2 us
+one UP message dropped by its CRC              9.6 us
+Total                                          90.8 us
 =============================================  ========
 
-This leaves 8.8 us of the specification's 100 us, and a single CRC-dropped
-UP message adds 9.6 us, so a relock with one dropped UP message misses the
-limit by 0.8 us. The training budget must therefore be held to 49 us, or the
-credit line made faster.
+This leaves 9.2 us of the specification's 100 us. A second dropped UP
+message would exceed the limit, and the relock then completes later without
+the host.
 
 5.6 Model Checking
 ------------------
