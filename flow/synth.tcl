@@ -1,0 +1,49 @@
+# ============================================================================
+# synth.tcl : full-image synthesis for the LFE5U-85F
+# ============================================================================
+#
+# Run from the repository root through mk/fpga.mk, which loads the pass:
+#   yosys -y flow/gated_clock_to_enable.py -p "tcl flow/synth.tcl"
+
+yosys -import
+
+set build [expr {[info exists ::env(FPGA_BUILD)] ? $::env(FPGA_BUILD) : "build/fpga"}]
+file mkdir $build
+
+# ----------------------------------------------------------------------------
+# Front end
+# ----------------------------------------------------------------------------
+# The FPGA clock gate comes in as a marked black box so that its instances
+# survive elaboration for the conversion below.
+read_verilog -sv -lib rtl/wrappers/fpga/uci_clock_gate.sv
+
+# The ECP5 primitives go through read_slang as empty modules, because a
+# yosys black box would lose their parameters.
+set ecp5_cells [file join [exec yosys-config --datdir] ecp5 cells_bb.v]
+
+read_slang --top canoas_top --empty-blackboxes \
+  $ecp5_cells \
+  rtl/pkg/uci_pkg.sv \
+  -f rtl/subsystem/files.f \
+  rtl/wrappers/fpga/uci_sram_1r1w.sv \
+  rtl/wrappers/fpga/uci_clock_divider.sv \
+  -f rtl/shell/files.f
+
+hierarchy -check -top canoas_top
+yosys proc
+flatten
+opt_clean
+
+# ----------------------------------------------------------------------------
+# Gated clocks to enables
+# ----------------------------------------------------------------------------
+gated_clock_to_enable
+select -assert-none t:uci_clock_gate
+hierarchy -top canoas_top
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+synth_ecp5 -nowidelut -top canoas_top
+tee -o $build/utilization.txt stat
+write_json $build/canoas_top.json
