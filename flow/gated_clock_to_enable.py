@@ -287,6 +287,7 @@ class GatedClockToEnable(ys.Pass):
         if not gates:
             return 0
         self.serial = 0
+        self.drivers = None
 
         # Effective enable and source clock of each gate
         enables = {}
@@ -358,10 +359,38 @@ class GatedClockToEnable(ys.Pass):
         cell.setParam(ident("\\EN_POLARITY"), ys.Const(1, 1))
         cell.setPort(ident("\\CLK"), source)
 
+    def enable_source(self, module, bits, index):
+        """The select of a constant 0/1 mux that drives this enable bit, else
+        the bit itself. proc writes a one-bit enable as such a mux."""
+        if self.drivers is None:
+            self.drivers = {}
+            for cell in module.cells_.values():
+                if cell.type.str() != "$mux":
+                    continue
+                low = cell.getPort(ident("\\A"))
+                high = cell.getPort(ident("\\B"))
+                if low.is_fully_zero() and high.is_fully_ones() and cell.getPort(ident("\\S")).size() == 1:
+                    for bit in cell.getPort(ident("\\Y")).bits():
+                        self.drivers[bit_key(bit)] = cell.getPort(ident("\\S"))
+        bit = bits.bits()[index]
+        select = self.drivers.get(bit_key(bit))
+        return select if select is not None else bits.extract(index, 1)
+
+    def gate_bits(self, module, bits, enable):
+        """AND enable into every bit with one gate per distinct source, so
+        that memory mapping still sees a shared write enable."""
+        gated = {}
+        result = ys.SigSpec()
+        for index in range(bits.size()):
+            source = self.enable_source(module, bits, index)
+            key = bit_key(source.bits()[0])
+            if key not in gated:
+                gated[key] = self.logic_and(module, source, enable)
+            result.append(gated[key])
+        return result
+
     def move_memory_port(self, module, cell, source, enable):
-        width = cell.getPort(ident("\\EN")).size()
-        gated = self.logic_and(module, cell.getPort(ident("\\EN")), enable.repeat(width))
-        cell.setPort(ident("\\EN"), gated)
+        cell.setPort(ident("\\EN"), self.gate_bits(module, cell.getPort(ident("\\EN")), enable))
         if cell.type.str() == "$memrd_v2" and param_int(cell, "\\CE_OVER_SRST") == 0:
             reset = cell.getPort(ident("\\SRST"))
             if not reset.is_fully_zero():
@@ -375,7 +404,7 @@ class GatedClockToEnable(ys.Pass):
         width = enables.size() // clocks.size()
 
         slice_enable = enables.extract(index * width, width)
-        gated = self.logic_and(module, slice_enable, enable.repeat(width))
+        gated = self.gate_bits(module, slice_enable, enable)
         enables.replace(index * width, gated)
         clocks.replace(index, source)
         cell.setPort(ident("\\%s_EN" % side), enables)

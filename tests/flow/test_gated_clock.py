@@ -22,6 +22,7 @@ TIMEOUT   = 120
 
 CONVERT_CASES = sorted((CASES / "convert").glob("*.sv"))
 REFUSE_CASES  = sorted((CASES / "refuse").glob("*.sv"))
+MEMORY_CASES  = sorted((CASES / "memory").glob("*.sv"))
 
 # Run each case straight after proc, and again after opt has folded
 # enables and synchronous resets into the flops.
@@ -206,6 +207,30 @@ def test_refused_with_clear_error(case):
     assert "cannot be mapped" in output, "no summary error line:\n" + output[-2000:]
     assert expected_error(case) in output, "wrong error:\n" + output[-2000:]
     assert not (work / "converted.v").exists()
+
+
+# ============================================================================
+# Memories keep one write enable
+# ============================================================================
+@pytest.mark.parametrize("case", MEMORY_CASES, ids=lambda p: p.stem)
+def test_memory_maps_to_expected_blocks(case):
+    require_tools()
+    work = BUILD / ("%s_memory" % case.stem)
+    shutil.rmtree(work, ignore_errors=True)
+    work.mkdir(parents=True)
+
+    match = re.search(r"^// expect: (\d+) DP16KD$", case.read_text(), re.MULTILINE)
+    if not match:
+        pytest.fail("%s has no '// expect: N DP16KD' line" % case.name)
+
+    script = (frontend(case, WRAPPERS / "fpga" / "uci_clock_gate.sv")
+              + "flatten; opt_clean; gated_clock_to_enable; "
+              + "synth_ecp5 -nowidelut -top case_top; tee -o stat.txt stat")
+    result = run(["yosys", "-q", "-y", str(PASS), "-p", script], work, "yosys.log")
+    assert result.returncode == 0, "synthesis failed:\n" + result.stderr[-2000:]
+    blocks = re.search(r"(\d+)\s+DP16KD", (work / "stat.txt").read_text())
+    found = int(blocks.group(1)) if blocks else 0
+    assert found == int(match.group(1)), "%d DP16KD, expected %s" % (found, match.group(1))
 
 
 if __name__ == "__main__":
