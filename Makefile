@@ -18,7 +18,8 @@ CI_TARGETS ?= model-test pins-check ecp5-models-test clock-reset-test subsystem-
 
 .PHONY: ci release clean
 ci: $(CI_TARGETS)
-	@echo "ci: all of $(CI_TARGETS) passed"
+	@echo "ci targets: $(CI_TARGETS)"
+	@echo "ci: $(words $(CI_TARGETS)) passed, 0 failed"
 
 release: ci model $(RELEASE_TARGETS)
 
