@@ -268,6 +268,89 @@ Trace FIFO and trigger buffer   32      not built
 Host tables                     2       descriptor ring, 16 x 64 words
 ==============================  ======  =============================================
 
+6.6 I/O Timing Budgets
+----------------------
+
+Each external interface has the budget below. Figures marked (a) are
+assumed, because no datasheet of the board parts or of the ECP5 I/O timing
+at this rate was read. They must be replaced by measured or datasheet
+figures before the board is built.
+
+The ingress link is captured by IDDRX2F with a per-lane DELAYF trimmed to the
+centre of its passing window, so lane-to-lane board skew is removed by
+training. The budget of one lane is listed in the following table.
+
+==============================================  ==========
+Term                                            ps
+==============================================  ==========
+Unit interval at 600 Mb/s                       1,667
+Transmitter data-to-clock skew (a)              -200
+Jitter, peak to peak (a)                        -250
+DELAYF step after centring                      -25
+IDDRX2F setup and hold window (a)               -400
+Drift between trims, temperature and supply (a) -100
+Margin                                          692
+==============================================  ==========
+
+The egress link sends data with ODDRX2F on tx_eclk and its clock from the
+90 degree output, so the clock edge falls in the centre of the data eye at
+the pins. The budget is listed in the following table.
+
+==============================================  ==========
+Term                                            ps
+==============================================  ==========
+Unit interval at 600 Mb/s                       1,667
+ODDRX2F output skew, data to clock (a)          -150
+PLL output jitter (a)                           -100
+Board skew, data to clock (a)                   -100
+Decoder receiver setup and hold (a)             -400
+Margin                                          917
+==============================================  ==========
+
+The SDRAM runs at 125 MHz (8 ns) with its clock pin at 180 degrees to the
+controller clock and every output and input registered in the I/O cell. The
+budget is listed in the following table.
+
+==============================================  ==========
+Term                                            ns
+==============================================  ==========
+Write setup: half period less output skew (a)   4.0 - 0.5
+SDRAM input setup tIS (a)                       1.5
+Write setup margin                              2.0
+Write hold: half period less output skew (a)    4.0 - 0.5
+SDRAM input hold tIH (a)                        0.8
+Write hold margin                               2.7
+Read: SDRAM access tAC at CL 3 (a)              5.4
+Board flight, both ways (a)                     1.0
+FPGA input setup in the I/O register (a)        0.5
+Read margin to the next controller edge         8 + 4 - 4 - 5.4 - 1.0 - 0.5 = 1.1
+==============================================  ==========
+
+The USB bridge budget is given with the host bridge in section 9.2.
+
+6.7 Clock Crossings
+-------------------
+
+Every crossing between clock domains is synchronized and bounded. The
+crossings are listed in the following table. Because nextpnr does not apply
+false-path constraints, every crossing path is timed by nextpnr as a normal
+path between related or unrelated clocks, and the bounds below are checked
+in the routed delays of the full-size run.
+
+===============================  ================  ===============================  ============
+Signal                           From, to          Method                           Bound
+===============================  ================  ===============================  ============
+Speed bridge FIFO pointers       rx_sclk, core     Gray code, two-flop synchronizer 3 cycles
+Speed bridge abort range         rx_sclk, core     held with the FIFO pointer       3 cycles
+Credit CONSUMED count            core, rx_sclk     toggle handshake                 4 cycles
+Egress FIFO pointers             core, tx_sclk     Gray code, two-flop synchronizer 3 cycles
+Link state, retrain requests     each, each        two-flop synchronizer            3 cycles
+Bridge to APB request            bridge, core      toggle handshake                 4 cycles
+Stimulus words                   bridge, core      asynchronous FIFO, Gray pointers 3 cycles
+Resets, release                  board, each       two-flop synchronizer            2 cycles
+Divided domain                   core, divided     same clock with enable (FPGA)    0
+===============================  ================  ===============================  ============
+
 .. include:: spec/pins.rst
 
 9. FPGA Build
