@@ -58,3 +58,34 @@ pnr: $(FPGA_JSON)
 # ----------------------------------------------------------------------------
 gated-clock-test:
 	BUILD=$(BUILD) $(PYTHON) -m pytest -q tests/flow
+
+# ----------------------------------------------------------------------------
+# Registers and bridge alone, out of context
+# ----------------------------------------------------------------------------
+HB_OOC_BUILD = $(BUILD)/hb/ooc
+HB_OOC_SEED ?= 1
+HB_LINT      = verilator --lint-only -Wall
+
+.PHONY: hb-lint hb-ooc
+
+hb-lint:
+	$(HB_LINT) rtl/pkg/uci_pkg.sv rtl/wrappers/fpga/uci_sram_1r1w.sv rtl/subsystem/uci_registers.sv \
+	  -Wno-UNUSEDPARAM --top-module uci_registers
+	$(HB_LINT) tb/ecp5/ODDRX1F.sv rtl/shell/usb_bridge.sv --top-module usb_bridge
+	for view in asic fpga; do \
+	  for wrapper in uci_sram_1r1w uci_clock_gate uci_clock_divider; do \
+	    $(HB_LINT) -y rtl/wrappers/$$view rtl/wrappers/$$view/$$wrapper.sv --top-module $$wrapper || exit 1; \
+	  done; \
+	done
+
+hb-ooc:
+	@set -e; for unit in registers bridge; do \
+	  top=$$([ $$unit = registers ] && echo hb_registers_ooc || echo usb_bridge); \
+	  out=$(HB_OOC_BUILD)/$$unit; mkdir -p $$out; \
+	  HB_UNIT=$$unit HB_OOC=$$out yosys -y flow/gated_clock_to_enable.py -p "tcl flow/ooc/hb/hb_ooc.tcl" \
+	    > $$out/synth.log 2>&1 || { grep -m5 "ERROR\|error:" $$out/synth.log; exit 1; }; \
+	  HB_UNIT=$$unit nextpnr-ecp5 $(FPGA_DEVICE) --out-of-context --placer static --seed $(HB_OOC_SEED) \
+	    --pre-pack flow/ooc/hb/hb_clocks.py --json $$out/$$top.json --report $$out/report.json \
+	    --log $$out/pnr.log > /dev/null 2>&1 || { grep "ERROR\|FAIL" $$out/pnr.log; exit 1; }; \
+	  echo "$$unit:"; grep "Max frequency" $$out/pnr.log | tail -2; \
+	done

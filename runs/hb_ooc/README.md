@@ -1,0 +1,38 @@
+# Register Block and Host Bridge, Out of Context
+
+## 1. Runs
+
+The register block (`uci_registers` with its FPGA-view clock divider, so the divided domain becomes the core clock with an enable) and the host bridge (`usb_bridge`) were each synthesized with `synth_ecp5 -nowidelut` after the gated-clock conversion, then placed and routed alone with `nextpnr-ecp5 --85k --package CABGA554 --speed 8 --out-of-context --placer static --seed 1`. The targets are a third above the design clocks: 66.7 MHz for the core clock and 133.3 MHz for the bridge clock. The commands are `make hb-ooc`, with the scripts in `flow/ooc/hb/`.
+
+The results of the final runs are listed in the following table.
+
+| Unit           | Clock      | Target (MHz) | Achieved (MHz) | LUT4 (comb) | FF    | EBR | LUT RAM |
+|----------------|------------|--------------|----------------|-------------|-------|-----|---------|
+| uci_registers  | clk        | 66.7         | 168.5          | 1,287       | 1,076 | 2   | 0       |
+| usb_bridge     | clk_bridge | 133.3        | 177.8          | 650         | 516   | 0   | 18      |
+| usb_bridge     | clk_core   | 66.7         | 137.0          |             |       |     |         |
+
+Both units fit the 3,000 LUT and 2 EBR estimate of the host bridge, registers and wrappers together (1,937 LUTs and 2 EBRs).
+
+```
+registers  Info: Max frequency for clock 'clk': 168.52 MHz (PASS at 66.70 MHz)
+bridge     Info: Max frequency for clock 'clk_bridge': 177.78 MHz (PASS at 133.32 MHz)
+bridge     Info: Max frequency for clock   'clk_core': 137.02 MHz (PASS at 66.70 MHz)
+bridge     Info: Max delay posedge clk_bridge -> posedge clk_core  : 1.12 ns
+bridge     Info: Max delay posedge clk_core   -> posedge clk_bridge: 1.02 ns
+```
+
+## 2. Descriptor RAM Split into 16 Blocks
+
+The first register run used 16 DP16KD for the 1024 x 32 descriptor RAM, which needs two. The conversion pass had ANDed the divider enable into each of the 32 write-enable bits separately. proc writes a one-bit enable as a 32-bit constant mux, so each bit got its own AND gate, and `memory_libmap` saw 32 different enables and split the RAM by bit. The pass now traces each enable bit back through such a mux to its select and builds one AND gate per distinct source. The test `test_memory_maps_to_expected_blocks` covers it and was seen to fail with the old pass.
+
+| Run                  | DP16KD | LUT4  | FF    | Max (MHz) |
+|----------------------|--------|-------|-------|-----------|
+| Enable gated per bit | 16     | 1,144 | 1,076 | 165.3     |
+| One shared enable    | 2      | 1,069 | 1,076 | 168.5     |
+
+The same fault affected every RAM behind a clock gate in the full image.
+
+## 3. Not Checked
+
+Only seed 1 was run. The bridge runs with a fabric flop in place of the ODDRX1F that forwards PCLK and with the DQ tristate turned into logic (`tribuf -formal`), because an out-of-context run has no I/O cells, so the I/O timing of the slave FIFO pins is not covered here. The cross-domain paths of the bridge are the Gray-coded FIFO pointers and are reported but not constrained. The core-to-divided paths of the register block are timed as single-cycle core paths, which is pessimistic.
