@@ -6,6 +6,7 @@ module link_rx #(
   parameter int LANES           = 10,
   parameter int CLOCK_TIMEOUT   = 64,     // core cycles without a forwarded clock edge
   parameter int TRAIN_TIMEOUT   = 5000,   // core cycles in ALIGNING before a retry
+  parameter int HOLD_DOWN       = 1000,   // core cycles in DOWN after a loss (20 us)
   parameter int CREDIT_BIT      = 8,
   parameter int TRAIN_BEATS     = 64,
   parameter int DESKEW_TIMEOUT  = 1023
@@ -128,6 +129,7 @@ module link_rx #(
   } rx_state_t;
 
   rx_state_t   rx_state;
+  logic        rx_enable;
   logic        rx_flush;
   logic        rx_overflow;
   logic        rx_error;
@@ -160,7 +162,7 @@ module link_rx #(
         end
         RX_FLUSH: begin
           lane_restart <= 1'b1;
-          if (!rx_flush) rx_state <= RX_TRAIN;
+          if (!rx_flush && rx_enable) rx_state <= RX_TRAIN;
         end
         RX_TRAIN: begin
           if (rx_flush) begin
@@ -211,6 +213,7 @@ module link_rx #(
   // ==========================================================================
   logic        loss;
   logic        link_up;
+  logic        aligning;
   logic        rx_in_reset;
   logic        flush_busy;
   logic [23:0] consumed;
@@ -260,6 +263,7 @@ module link_rx #(
   link_sync u_rx_alive (.clk(clk), .rst_n(rst_core_n), .d(rx_alive), .q(rx_alive_core));
   link_sync u_rx_up    (.clk(clk), .rst_n(rst_core_n), .d(rx_state == RX_UP), .q(rx_up_core));
   link_sync u_beat     (.clk(clk), .rst_n(rst_core_n), .d(heartbeat[3]), .q(heartbeat_core));
+  link_sync u_enable   (.clk(rx_sclk), .rst_n(rst_rx_n), .d(aligning), .q(rx_enable));
 
   link_pulse_sync u_rx_error (
     .src_clk(rx_sclk), .src_rst_n(rst_rx_n), .src_pulse(rx_error),
@@ -306,53 +310,53 @@ module link_rx #(
 
   core_state_t core_state;
   logic        loss_event;
-  logic        down_sent;
-  logic [12:0] train_timer;
-  logic        message_done;
-  logic [1:0]  message_state;
+  logic [12:0] state_timer;
 
   always_comb begin
     loss_event = 1'b0;
     if (core_state != CORE_DOWN) begin
       if (!clock_active || rx_in_reset || rx_error_core || retrain) loss_event = 1'b1;
       if (core_state == CORE_UP && !rx_up_core)                     loss_event = 1'b1;
-      if (core_state == CORE_ALIGN && train_timer == TRAIN_TIMEOUT[12:0]) loss_event = 1'b1;
+      if (core_state == CORE_ALIGN && state_timer == TRAIN_TIMEOUT[12:0]) loss_event = 1'b1;
     end
   end
 
-  assign loss    = loss_event;
-  assign link_up = (core_state == CORE_ALIGN) && !loss_event && rx_up_core;
+  assign loss     = loss_event;
+  assign link_up  = (core_state == CORE_ALIGN) && !loss_event && rx_up_core;
+  assign aligning = (core_state != CORE_DOWN);
 
   always_ff @(posedge clk or negedge rst_core_n) begin
     if (!rst_core_n) begin
       core_state   <= CORE_DOWN;
-      down_sent    <= 1'b0;
-      train_timer  <= '0;
+      state_timer  <= '0;
       losses       <= '0;
       frame_errors <= '0;
     end else begin
       if (frame_error_core) frame_errors <= frame_errors + 32'd1;
+      if (state_timer != '1) state_timer <= state_timer + 13'd1;
 
+      // The hold-down outlasts two credit messages, so an UP message sent
+      // before the loss finds this receiver still DOWN.
       case (core_state)
         CORE_DOWN: begin
-          train_timer <= '0;
-          if (message_done && message_state == STATE_DOWN) down_sent <= 1'b1;
-          if (down_sent && !flush_busy && !rx_in_reset) core_state <= CORE_ALIGN;
+          if (state_timer >= HOLD_DOWN[12:0] && !flush_busy && !rx_in_reset) begin
+            core_state  <= CORE_ALIGN;
+            state_timer <= '0;
+          end
         end
         CORE_ALIGN: begin
-          train_timer <= train_timer + 13'd1;
           if (loss_event) begin
-            core_state <= CORE_DOWN;
-            down_sent  <= 1'b0;
+            core_state  <= CORE_DOWN;
+            state_timer <= '0;
           end else if (link_up) begin
             core_state <= CORE_UP;
           end
         end
         default: begin
           if (loss_event) begin
-            core_state <= CORE_DOWN;
-            down_sent  <= 1'b0;
-            losses     <= losses + 32'd1;
+            core_state  <= CORE_DOWN;
+            state_timer <= '0;
+            losses      <= losses + 32'd1;
           end
         end
       endcase
@@ -370,14 +374,16 @@ module link_rx #(
   // --------------------------------------------------------------------------
   // Credit sender
   // --------------------------------------------------------------------------
+  /* verilator lint_off PINCONNECTEMPTY */
   credit_tx #(.BIT_CYCLES(CREDIT_BIT)) u_credit (
     .clk           (clk),
     .rst_n         (rst_core_n),
     .state         (link_state),
     .consumed      (consumed),
     .line          (rx_credit),
-    .message_done  (message_done),
-    .message_state (message_state)
+    .message_done  (),
+    .message_state ()
   );
+  /* verilator lint_on PINCONNECTEMPTY */
 
 endmodule

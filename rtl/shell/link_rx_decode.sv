@@ -33,32 +33,52 @@ module link_rx_decode #(
   localparam int         PAYLOAD_BITS = 8 * LANES;
 
   // --------------------------------------------------------------------------
-  // Header and control word
+  // Header and control word, three register stages
   // --------------------------------------------------------------------------
-  logic        valid_q;
+  // The CRC takes a stage of its own and its compare another. Beats come at
+  // most every other cycle, so the depth costs only latency.
+  logic                    valid_a;
+  logic [LANES-1:0]        header_a;
+  logic [PAYLOAD_BITS-1:0] bytes_a;
+  logic                    valid_b;
+  logic [LANES-1:0]        header_b;
+  logic [PAYLOAD_BITS-1:0] bytes_b;
+  logic [15:0]             crc_b;
+  logic                    valid_q;
   logic [LANES-1:0]        header;
   logic [PAYLOAD_BITS-1:0] bytes;
-  logic        crc_good;
+  logic                    crc_good;
+  logic                    same_bytes;
 
   always_ff @(posedge rx_sclk or negedge rst_n) begin
     if (!rst_n) begin
-      valid_q  <= 1'b0;
-      header   <= '0;
-      bytes    <= '0;
-      crc_good <= 1'b0;
+      valid_a    <= 1'b0;
+      header_a   <= '0;
+      bytes_a    <= '0;
+      valid_b    <= 1'b0;
+      header_b   <= '0;
+      bytes_b    <= '0;
+      crc_b      <= '0;
+      valid_q    <= 1'b0;
+      header     <= '0;
+      bytes      <= '0;
+      crc_good   <= 1'b0;
+      same_bytes <= 1'b0;
     end else begin
-      valid_q <= beat_valid && !restart;
-      if (beat_valid) begin
-        for (int lane = 0; lane < LANES; lane++) begin
-          header[lane]          <= beat_data[9*lane + 8];
-          bytes[8*lane +: 8]    <= beat_data[9*lane +: 8];
-        end
-        crc_good <= control_crc({beat_data[9*7 +: 8], beat_data[9*6 +: 8],
-                                 beat_data[9*5 +: 8], beat_data[9*4 +: 8],
-                                 beat_data[9*3 +: 8], beat_data[9*2 +: 8],
-                                 beat_data[9*1 +: 8], beat_data[9*0 +: 8]})
-                    == {beat_data[9*9 +: 8], beat_data[9*8 +: 8]};
+      valid_a <= beat_valid && !restart;
+      for (int lane = 0; lane < LANES; lane++) begin
+        header_a[lane]       <= beat_data[9*lane + 8];
+        bytes_a[8*lane +: 8] <= beat_data[9*lane +: 8];
       end
+      valid_b    <= valid_a && !restart;
+      header_b   <= header_a;
+      bytes_b    <= bytes_a;
+      crc_b      <= control_crc(bytes_a[63:0]);
+      valid_q    <= valid_b && !restart;
+      header     <= header_b;
+      bytes      <= bytes_b;
+      crc_good   <= (crc_b == bytes_b[79:64]);
+      same_bytes <= (bytes_b == {LANES{bytes_b[7:0]}});
     end
   end
 
@@ -72,7 +92,6 @@ module link_rx_decode #(
   logic       parity_good;
   logic       toggle_last;
   logic       toggle_good;
-  logic       same_bytes;
 
   assign toggle      = header[0];
   assign kind        = header[2:1];
@@ -81,7 +100,6 @@ module link_rx_decode #(
   assign slot_end    = header[8];
   assign parity_good = ^header;
   assign toggle_good = (toggle != toggle_last);
-  assign same_bytes  = (bytes == {LANES{bytes[7:0]}});
 
   // Every egress boundary ends a record, and H[9:8] are 0 there
   assign record_end    = EGRESS ? boundary : slot_end;
@@ -108,11 +126,12 @@ module link_rx_decode #(
   logic [7:0]  record_type;
   logic [23:0] remaining;
   logic [7:0]  symbols_left;
-  logic        seen_traffic;
   logic        halted;
   logic        error;
   logic [4:0]  beat_llrs;
   logic [3:0]  last_lane;
+  logic        remaining_short;
+  logic        remaining_fits;
 
   assign last_lane = 4'(LANES - 1);
   assign beat_llrs = record_end ? ({1'b0, offset} + 5'd1) : 5'(LANES);
@@ -123,19 +142,30 @@ module link_rx_decode #(
       if (!parity_good || !toggle_good || !reserved_zero) error = 1'b1;
       case (kind)
         KIND_IDLE: ;
-        KIND_TRAINING: if (seen_traffic) error = 1'b1;
+        KIND_TRAINING: ;
         KIND_CONTROL:
           if (!crc_good || bytes[7:0] != CONTROL_BYTE || slot_open) error = 1'b1;
         KIND_PAYLOAD: begin
           if (!slot_open)                                error = 1'b1;
           if (boundary && offset > last_lane)                error = 1'b1;
           if (slot_end && !boundary)                         error = 1'b1;
-          if (record_end && remaining != {19'd0, beat_llrs}) error = 1'b1;
-          if (!record_end && remaining <= 24'(LANES))        error = 1'b1;
+          if (record_end && !(remaining_short && remaining[4:0] == beat_llrs)) error = 1'b1;
+          if (!record_end && remaining_fits)                  error = 1'b1;
           if (!EGRESS && boundary && symbols_left == 8'd0)   error = 1'b1;
         end
         default: ;
       endcase
+    end
+  end
+
+  // Length flags settle in the cycle after each update, before the next beat
+  always_ff @(posedge rx_sclk or negedge rst_n) begin
+    if (!rst_n) begin
+      remaining_short <= 1'b0;
+      remaining_fits  <= 1'b0;
+    end else begin
+      remaining_short <= (remaining[23:5] == '0);
+      remaining_fits  <= (remaining <= 24'(LANES));
     end
   end
 
@@ -154,7 +184,6 @@ module link_rx_decode #(
       record_type   <= '0;
       remaining     <= '0;
       symbols_left  <= '0;
-      seen_traffic  <= 1'b0;
       halted        <= 1'b0;
       out_valid     <= 1'b0;
       out_llr       <= '0;
@@ -172,7 +201,6 @@ module link_rx_decode #(
       frame_error   <= 1'b0;
       slot_open     <= 1'b0;
       first_pending <= 1'b0;
-      seen_traffic  <= 1'b0;
       halted        <= 1'b0;
       out_valid     <= 1'b0;
     end else begin
@@ -208,7 +236,6 @@ module link_rx_decode #(
           halted      <= 1'b1;
           slot_open   <= 1'b0;
         end else begin
-          if (kind != KIND_TRAINING) seen_traffic <= 1'b1;
           if (kind == KIND_CONTROL && bytes[39:16] != 24'd0) begin
             slot_open     <= 1'b1;
             first_pending <= 1'b1;

@@ -57,12 +57,18 @@ module link_rx_deskew #(
   // Deskew
   // --------------------------------------------------------------------------
   // Lanes are compared with lane 0. If any lane leads lane 0, every lane that
-  // does not lead pops; otherwise the lanes that trail pop. Beats leave at
-  // most every other cycle, which the speed bridge relies on.
+  // does not lead pops; otherwise the lanes that trail pop. The search
+  // compares in one cycle and pops in the next, so the heads hold still
+  // between the two. Beats leave at most every other cycle, which the speed
+  // bridge relies on.
   logic             all_ready;
   logic             popped_last;
+  logic             search_pop;
+  logic             ready_q;
   logic [LANES-1:0] ahead;
   logic [LANES-1:0] behind;
+  logic [LANES-1:0] ahead_q;
+  logic [LANES-1:0] behind_q;
 
   assign all_ready = &not_empty;
 
@@ -74,10 +80,12 @@ module link_rx_deskew #(
       behind[lane] = difference[7];
     end
     pop = '0;
-    if (all_ready && !popped_last && enable && !restart) begin
-      if (aligned)     pop = '1;
-      else if (|ahead) pop = ~ahead;
-      else             pop = behind;
+    if (enable && !restart) begin
+      if (aligned) begin
+        if (all_ready && !popped_last) pop = '1;
+      end else if (search_pop && ready_q) begin
+        pop = (|ahead_q) ? ~ahead_q : behind_q;
+      end
     end
   end
 
@@ -86,19 +94,30 @@ module link_rx_deskew #(
       aligned     <= 1'b0;
       overflow    <= 1'b0;
       popped_last <= 1'b0;
+      search_pop  <= 1'b0;
+      ready_q     <= 1'b0;
+      ahead_q     <= '0;
+      behind_q    <= '0;
       beat_valid  <= 1'b0;
       beat_data   <= '0;
     end else if (restart || !enable) begin
       aligned     <= 1'b0;
       overflow    <= 1'b0;
       popped_last <= 1'b0;
+      search_pop  <= 1'b0;
+      ready_q     <= 1'b0;
       beat_valid  <= 1'b0;
     end else begin
       popped_last <= |pop;
-      beat_valid  <= aligned && (&pop);
+      search_pop  <= !search_pop;
+      if (!search_pop) begin
+        ready_q  <= all_ready;
+        ahead_q  <= ahead;
+        behind_q <= behind;
+      end
+      beat_valid <= aligned && (&pop);
       if (aligned && (&pop)) beat_data <= head;
-      if (all_ready && !popped_last && !aligned && !(|ahead) && !(|behind))
-        aligned <= 1'b1;
+      if (search_pop && ready_q && !(|ahead_q) && !(|behind_q)) aligned <= 1'b1;
       if (|(char_valid & full)) overflow <= 1'b1;
     end
   end

@@ -5,7 +5,9 @@
 module link_tx #(
   parameter int LANES      = 11,
   parameter int ADDR_BITS  = 10,
-  parameter int WINDOW     = 1280,   // decoder board window W in beats
+  parameter int WINDOW     = 1636,   // decoder board window W in beats
+  parameter int SILENCE    = 450,    // tx_sclk cycles of silence before training (3 us)
+  parameter int UP_GUARD   = 3300,   // tx_sclk cycles an UP is ignored after a retrain (22 us)
   parameter int CREDIT_BIT = 8
 ) (
   input  logic             clk,
@@ -46,10 +48,10 @@ module link_tx #(
     return value ^ (value >> 1);
   endfunction
 
+  // Each bit is its own XOR reduction, so no bit waits on a chain
   function automatic logic [PTR_BITS-1:0] from_gray(input logic [PTR_BITS-1:0] value);
     logic [PTR_BITS-1:0] result;
-    result[PTR_BITS-1] = value[PTR_BITS-1];
-    for (int i = PTR_BITS - 2; i >= 0; i--) result[i] = result[i+1] ^ value[i];
+    for (int i = 0; i < PTR_BITS; i++) result[i] = ^(value >> i);
     return result;
   endfunction
 
@@ -202,25 +204,33 @@ module link_tx #(
   // --------------------------------------------------------------------------
   // Sender state
   // --------------------------------------------------------------------------
-  // After training starts, a far-end state other than UP must be seen before
-  // an UP counts, so a stale UP message never ends training early.
+  // A far end in UP drops training beats, so a retrain of our own starts
+  // with the link silent for longer than the far end's 2 us loss detection.
   logic        link_up_tx;
-  logic        seen_not_up;
+  logic [8:0]  silence;
+  logic        silent;
+  logic [11:0] up_guard;
   logic [23:0] sent;
   logic [23:0] consumed;
-  logic        credit_ok;
   logic        cut;
   logic        retrain_event;
 
-  assign credit_ok = (sent - consumed) < 24'(WINDOW);
-  assign cut       = link_up_tx && ((message_valid_tx && message_tx[25:24] != STATE_UP) ||
-                                    retrain_tx);
+  assign silent = (silence != 0);
+  assign cut    = (link_up_tx && message_valid_tx && message_tx[25:24] != STATE_UP) ||
+                  retrain_tx;
 
   // ==========================================================================
   // Framer
   // ==========================================================================
+  // The next beat is built into a register in the cycle after the gearbox
+  // takes one. Takes come every two or three cycles, so the beat is always
+  // ready and the gearbox never waits on the framing logic.
   logic [3:0]   fill;
   logic         take;
+  logic         beat_ready;
+  logic         build;
+  logic [10:0]  beat_header;
+  logic [87:0]  beat_payload;
   logic         toggle;
   logic [7:0]   train_count;
   logic         mid_record;
@@ -232,13 +242,23 @@ module link_tx #(
   logic         read_pending;
   logic [7:0]   words_left;
 
+  assign take  = (fill < 4'd4);
+  assign build = !beat_ready;
+
+  typedef enum logic [1:0] {
+    SEND_IDLE, SEND_TRAINING, SEND_CONTROL, SEND_PAYLOAD
+  } send_t;
+
+  send_t        send;
+
   // --------------------------------------------------------------------------
   // Next record's control word
   // --------------------------------------------------------------------------
   logic         record_waiting;
   logic [22:0]  length_head;
   logic [87:0]  control_word;
-  logic [15:0]  control_crc_value;
+  logic [11:0]  control_length;
+  logic [7:0]   control_words;
   logic         control_ready;
 
   assign record_waiting = (length_write_tx != length_read);
@@ -246,26 +266,28 @@ module link_tx #(
 
   always_ff @(posedge tx_sclk or negedge rst_frame_n) begin
     if (!rst_frame_n) begin
-      control_crc_value <= '0;
-      control_ready     <= 1'b0;
+      control_word   <= '0;
+      control_length <= '0;
+      control_words  <= '0;
+      control_ready  <= 1'b0;
     end else begin
-      control_crc_value <= control_crc({16'd0, 5'd0, length_head[14:12], 12'd0,
-                                        length_head[11:0], length_head[22:15], CONTROL_EGRESS});
-      control_ready     <= record_waiting && !take;
+      control_word   <= {8'd0,
+                         control_crc({16'd0, 5'd0, length_head[14:12], 12'd0, length_head[11:0],
+                                      length_head[22:15], CONTROL_EGRESS}),
+                         16'd0, 5'd0, length_head[14:12], 12'd0, length_head[11:0],
+                         length_head[22:15], CONTROL_EGRESS};
+      control_length <= length_head[11:0];
+      control_words  <= 8'((length_head[11:0] + 12'd15) >> 4);
+      control_ready  <= record_waiting && !(build && send == SEND_CONTROL);
     end
   end
-
-  assign control_word = {8'd0, control_crc_value, 16'd0, 5'd0, length_head[14:12], 12'd0,
-                         length_head[11:0], length_head[22:15], CONTROL_EGRESS};
 
   // --------------------------------------------------------------------------
   // Beat choice
   // --------------------------------------------------------------------------
-  typedef enum logic [1:0] {
-    SEND_IDLE, SEND_TRAINING, SEND_CONTROL, SEND_PAYLOAD
-  } send_t;
-
-  send_t        send;
+  logic         credit_ready;
+  logic         stage_full;
+  logic         stage_tail;
   logic         tail_beat;
   logic [10:0]  header;
   logic [87:0]  payload;
@@ -274,14 +296,15 @@ module link_tx #(
 
   assign tail_beat   = ({1'b0, bytes_left} <= 13'd11);
   assign tail_offset = 4'(bytes_left - 12'd1);
+  assign stage_full  = (stage_count >= 5'd11);
+  assign stage_tail  = ({7'd0, stage_count} == bytes_left);
 
   always_comb begin
     if (!link_up_tx)
       send = SEND_TRAINING;
-    else if (!mid_record && words_left == 0 && record_waiting && control_ready)
+    else if (!mid_record && words_left == 0 && control_ready)
       send = SEND_CONTROL;
-    else if (mid_record && credit_ok &&
-             (stage_count >= 5'd11 || {7'd0, stage_count} == bytes_left))
+    else if (mid_record && credit_ready && (stage_full || stage_tail))
       send = SEND_PAYLOAD;
     else
       send = SEND_IDLE;
@@ -319,42 +342,40 @@ module link_tx #(
   // --------------------------------------------------------------------------
   // Stage refill
   // --------------------------------------------------------------------------
-  logic         consume;
-  logic [207:0] stage_base;
-  logic [4:0]   stage_base_count;
+  // A word enters the stage only in cycles that build no beat, so the
+  // insert never waits on the beat choice.
   logic         insert;
   logic [4:0]   word_count;
 
-  assign consume          = take && (send == SEND_PAYLOAD);
-  assign stage_base       = !consume ? stage : (tail_beat ? '0 : (stage >> 88));
-  assign stage_base_count = !consume ? stage_count : (tail_beat ? 5'd0 : stage_count - 5'd11);
-  assign word_count       = {1'b0, word[131:128]} + 5'd1;
-  assign insert           = word_valid && mid_record && (stage_base_count <= 5'd10);
+  assign word_count = {1'b0, word[131:128]} + 5'd1;
+  assign insert     = word_valid && mid_record && !build && (stage_count <= 5'd10);
 
   // Words of a cut record are read and dropped one per cycle, so the read
   // pointer still moves by one and its Gray code stays valid.
-  logic [PTR_BITS-1:0] available;
+  logic [PTR_BITS-1:0] write_ptr_tx;
   logic                word_free;
 
-  assign available    = from_gray(write_gray_tx) - read_ptr;
   assign word_free    = !word_valid || insert || !mid_record;
-  assign read_enable  = (available != 0) && (words_left != 0) && !read_pending && word_free;
+  assign read_enable  = (write_ptr_tx != read_ptr) && (words_left != 0) && !read_pending &&
+                        word_free;
   assign read_address = read_ptr[ADDR_BITS-1:0];
   assign read_gray    = to_gray(read_ptr);
 
   always_ff @(posedge tx_sclk or negedge rst_fifo_tx_n) begin
     if (!rst_fifo_tx_n) begin
+      write_ptr_tx     <= '0;
       read_ptr         <= '0;
       words_left       <= '0;
       length_read      <= '0;
       length_read_gray <= '0;
     end else begin
+      write_ptr_tx <= from_gray(write_gray_tx);
       if (read_enable) begin
         read_ptr   <= read_ptr + 1'b1;
         words_left <= words_left - 8'd1;
       end
-      if (take && send == SEND_CONTROL) begin
-        words_left       <= 8'((length_head[11:0] + 12'd15) >> 4);
+      if (build && send == SEND_CONTROL) begin
+        words_left       <= control_words;
         length_read      <= length_read + 5'd1;
         length_read_gray <= gray5(length_read + 5'd1);
       end
@@ -363,25 +384,32 @@ module link_tx #(
 
   always_ff @(posedge tx_sclk or negedge rst_frame_n) begin
     if (!rst_frame_n) begin
-      fill         <= '0;
-      toggle       <= 1'b0;
-      train_count  <= '0;
-      mid_record   <= 1'b0;
-      bytes_left   <= '0;
-      stage        <= '0;
-      stage_count  <= '0;
-      word_valid   <= 1'b0;
-      word         <= '0;
-      read_pending <= 1'b0;
-      link_up_tx   <= 1'b0;
-      seen_not_up  <= 1'b0;
-      sent         <= '0;
-      consumed     <= '0;
+      fill          <= '0;
+      beat_ready    <= 1'b0;
+      beat_header   <= '0;
+      beat_payload  <= '0;
+      toggle        <= 1'b0;
+      train_count   <= '0;
+      mid_record    <= 1'b0;
+      bytes_left    <= '0;
+      stage         <= '0;
+      stage_count   <= '0;
+      word_valid    <= 1'b0;
+      word          <= '0;
+      read_pending  <= 1'b0;
+      link_up_tx    <= 1'b0;
+      silence       <= 9'(SILENCE);
+      up_guard      <= 12'(UP_GUARD);
+      sent          <= '0;
+      consumed      <= '0;
+      credit_ready  <= 1'b0;
       retrain_event <= 1'b0;
     end else begin
       retrain_event <= 1'b0;
       fill          <= take ? fill + 4'd5 : fill - 4'd4;
       read_pending  <= read_enable;
+      credit_ready  <= (sent - consumed) < 24'(WINDOW);
+      if (take) beat_ready <= 1'b0;
 
       // Word register
       if (read_pending && mid_record) begin
@@ -392,26 +420,34 @@ module link_tx #(
       end
 
       // Stage
-      stage       <= insert ? (stage_base | ({80'd0, word[127:0]} << (8 * stage_base_count)))
-                            : stage_base;
-      stage_count <= insert ? stage_base_count + word_count : stage_base_count;
+      if (insert) begin
+        stage       <= stage | ({80'd0, word[127:0]} << (8 * stage_count));
+        stage_count <= stage_count + word_count;
+      end
 
-      // Beat sent
-      if (take) begin
-        toggle <= ~toggle;
+      // Beat built
+      if (build) begin
+        beat_ready   <= 1'b1;
+        beat_header  <= header;
+        beat_payload <= payload;
+        toggle       <= ~toggle;
         case (send)
           SEND_TRAINING: train_count <= train_count + 8'd1;
           SEND_CONTROL: begin
             mid_record <= 1'b1;
-            bytes_left <= length_head[11:0];
+            bytes_left <= control_length;
           end
           SEND_PAYLOAD: begin
             sent <= sent + 24'd1;
             if (tail_beat) begin
-              mid_record <= 1'b0;
-              bytes_left <= '0;
+              mid_record  <= 1'b0;
+              bytes_left  <= '0;
+              stage       <= '0;
+              stage_count <= '0;
             end else begin
-              bytes_left <= bytes_left - 12'd11;
+              bytes_left  <= bytes_left - 12'd11;
+              stage       <= stage >> 88;
+              stage_count <= stage_count - 5'd11;
             end
           end
           default: ;
@@ -419,24 +455,25 @@ module link_tx #(
       end
 
       // Far-end state
-      if (message_valid_tx) begin
-        if (!link_up_tx) begin
-          if (message_tx[25:24] != STATE_UP) begin
-            seen_not_up <= 1'b1;
-          end else if (seen_not_up) begin
-            link_up_tx <= 1'b1;
-            sent       <= '0;
-            consumed   <= message_tx[23:0];
-          end
-        end else begin
-          consumed <= message_tx[23:0];
+      // An UP sent before the far end saw our silence can still arrive for
+      // two message times after it, so UP is ignored until then.
+      if (silent) silence <= silence - 9'd1;
+      if (up_guard != 0) up_guard <= up_guard - 12'd1;
+      if (message_valid_tx && message_tx[25:24] == STATE_UP) begin
+        if (!link_up_tx && !silent && up_guard == 0) begin
+          link_up_tx <= 1'b1;
+          sent       <= '0;
         end
+        consumed <= message_tx[23:0];
       end
 
       // Cut the record in flight and retrain
       if (cut) begin
         link_up_tx    <= 1'b0;
-        seen_not_up   <= (message_valid_tx && message_tx[25:24] != STATE_UP);
+        if (retrain_tx) begin
+          silence  <= 9'(SILENCE);
+          up_guard <= 12'(UP_GUARD);
+        end
         mid_record    <= 1'b0;
         bytes_left    <= '0;
         stage         <= '0;
@@ -446,8 +483,6 @@ module link_tx #(
       end
     end
   end
-
-  assign take = (fill < 4'd4);
 
   // ==========================================================================
   // Lanes and forwarded clock
@@ -459,7 +494,7 @@ module link_tx #(
       .rst_n     (rst_frame_n),
       .take      (take),
       .fill      (fill),
-      .char_data ({header[lane], payload[8*lane +: 8]}),
+      .char_data (silent ? 9'd0 : {beat_header[lane], beat_payload[8*lane +: 8]}),
       .pad       (tx_data[lane])
     );
   end
@@ -468,9 +503,9 @@ module link_tx #(
     .SCLK (tx_sclk),
     .ECLK (tx_eclk90),
     .RST  (~rst_frame_n),
-    .D0   (1'b1),
+    .D0   (!silent),
     .D1   (1'b0),
-    .D2   (1'b1),
+    .D2   (!silent),
     .D3   (1'b0),
     .Q    (tx_clock)
   );
@@ -488,9 +523,17 @@ module link_tx #(
     .src_clk(tx_sclk), .src_rst_n(rst_frame_n), .src_pulse(retrain_event),
     .dst_clk(clk), .dst_rst_n(rst_core_n), .dst_pulse(retrain_core));
 
+  // A retrain is a cut of a live link or a tx reset
+  logic tx_alive_last;
+
   always_ff @(posedge clk or negedge rst_core_n) begin
-    if (!rst_core_n)       retrains <= '0;
-    else if (retrain_core) retrains <= retrains + 32'd1;
+    if (!rst_core_n) begin
+      retrains      <= '0;
+      tx_alive_last <= 1'b0;
+    end else begin
+      tx_alive_last <= tx_alive_core;
+      if (retrain_core || (tx_alive_last && !tx_alive_core)) retrains <= retrains + 32'd1;
+    end
   end
 
 endmodule

@@ -53,10 +53,10 @@ module speed_bridge #(
     return value ^ (value >> 1);
   endfunction
 
+  // Each bit is its own XOR reduction, so no bit waits on a chain
   function automatic logic [PTR_BITS-1:0] from_gray(input logic [PTR_BITS-1:0] value);
     logic [PTR_BITS-1:0] result;
-    result[PTR_BITS-1] = value[PTR_BITS-1];
-    for (int i = PTR_BITS - 2; i >= 0; i--) result[i] = result[i+1] ^ value[i];
+    for (int i = 0; i < PTR_BITS; i++) result[i] = ^(value >> i);
     return result;
   endfunction
 
@@ -103,71 +103,82 @@ module speed_bridge #(
   // --------------------------------------------------------------------------
   // Repack beats into words of one symbol
   // --------------------------------------------------------------------------
+  // Two stages: the beat is joined to the pending LLRs, then cut into words.
+  // Beats come at most every other cycle, so the pending LLRs are updated
+  // before the next beat needs them.
   logic [127:0] pending;
   logic [3:0]   pending_count;
   logic         pending_sos;
   logic [7:0]   slot_rx;
+  logic         room;
+
+  logic         join_valid;
   logic [207:0] joined;
-  logic [4:0]   symbol_last;
+  logic [4:0]   joined_count;
   logic         sos_here;
-  logic [143:0] word_first;
-  logic [143:0] word_second;
-  logic         two_words;
-  logic [127:0] pending_next;
-  logic [3:0]   pending_count_next;
-  logic         pending_sos_next;
-  logic [7:0]   slot_next;
+  logic         join_boundary;
+  logic         join_slot_end;
+  logic [79:0]  remainder;
+  logic [3:0]   remainder_count;
+  logic         first_valid;
+  logic [4:0]   symbol_last;
 
-  function automatic logic [143:0] make_word(input logic [127:0] llr, input logic [4:0] count,
-                                             input logic sos, input logic eosym,
-                                             input logic eos, input logic [7:0] slot);
-    logic [127:0] masked;
-    for (int lane = 0; lane < 16; lane++)
-      masked[8*lane +: 8] = (lane < count) ? llr[8*lane +: 8] : 8'h00;
-    return {slot, 1'b0, eos, eosym, sos, 4'(count - 5'd1), masked};
-  endfunction
-
-  always_comb begin
-    slot_next          = beat_first ? beat_slot : slot_rx;
-    sos_here           = (pending_count == 4'd0) ? beat_first : pending_sos;
-    joined             = {80'd0, pending} | ({128'd0, beat_llr} << (8 * pending_count));
-    symbol_last        = {1'b0, pending_count} + {1'b0, beat_offset};
-    word_first         = '0;
-    word_second        = '0;
-    two_words          = 1'b0;
-    pending_next       = pending;
-    pending_count_next = pending_count;
-    pending_sos_next   = pending_sos;
-
-    if (beat_boundary) begin
-      if (symbol_last >= 5'd16) begin
-        two_words   = 1'b1;
-        word_first  = make_word(joined[127:0], 5'd16, sos_here, 1'b0, 1'b0, slot_next);
-        word_second = make_word({48'd0, joined[207:128]}, symbol_last - 5'd15, 1'b0, 1'b1,
-                                beat_slot_end, slot_next);
-      end else begin
-        word_first  = make_word(joined[127:0], symbol_last + 5'd1, sos_here, 1'b1,
-                                beat_slot_end, slot_next);
-      end
-      pending_sos_next = 1'b0;
-      if (beat_slot_end) begin
-        pending_count_next = '0;
-        pending_next       = '0;
-      end else begin
-        pending_count_next = 4'd9 - beat_offset;
-        pending_next       = {48'd0, beat_llr >> (8 * (beat_offset + 4'd1))};
-      end
-    end else if ({1'b0, pending_count} + 5'd10 >= 5'd16) begin
-      word_first         = make_word(joined[127:0], 5'd16, sos_here, 1'b0, 1'b0, slot_next);
-      pending_count_next = pending_count - 4'd6;
-      pending_next       = {48'd0, joined[207:128]};
-      pending_sos_next   = 1'b0;
+  always_ff @(posedge rx_sclk or negedge rst_rx_n) begin
+    if (!rst_rx_n) begin
+      join_valid      <= 1'b0;
+      joined          <= '0;
+      joined_count    <= '0;
+      symbol_last     <= '0;
+      sos_here        <= 1'b0;
+      join_boundary   <= 1'b0;
+      join_slot_end   <= 1'b0;
+      remainder       <= '0;
+      remainder_count <= '0;
+      slot_rx         <= '0;
+      first_valid     <= 1'b0;
     end else begin
-      pending_count_next = pending_count + 4'd10;
-      pending_next       = joined[127:0];
-      pending_sos_next   = sos_here;
+      join_valid <= beat_valid && room && !flush_request_rx;
+      if (beat_valid) begin
+        joined          <= {80'd0, pending} | ({128'd0, beat_llr} << (8 * pending_count));
+        joined_count    <= {1'b0, pending_count} + 5'd10;
+        symbol_last     <= {1'b0, pending_count} + {1'b0, beat_offset};
+        sos_here        <= (pending_count == 4'd0) ? beat_first : pending_sos;
+        join_boundary   <= beat_boundary;
+        join_slot_end   <= beat_slot_end;
+        remainder       <= beat_llr >> (8 * (beat_offset + 4'd1));
+        remainder_count <= 4'd9 - beat_offset;
+        first_valid     <= beat_boundary || (pending_count >= 4'd6);
+        if (beat_first) slot_rx <= beat_slot;
+      end
     end
   end
+
+  // Lane masks come straight from the index of the symbol's last LLR
+  logic         two_words;
+  logic [3:0]   first_count_m1;
+  logic [3:0]   second_count_m1;
+  logic [127:0] first_mask;
+  logic [127:0] second_mask;
+  logic [143:0] word_first;
+  logic [143:0] word_second;
+
+  assign two_words       = join_boundary && symbol_last[4];
+  assign first_count_m1  = (join_boundary && !symbol_last[4]) ? symbol_last[3:0] : 4'd15;
+  assign second_count_m1 = symbol_last[3:0];
+
+  always_comb begin
+    for (int lane = 0; lane < 16; lane++) begin
+      first_mask[8*lane +: 8]  = {8{!join_boundary || symbol_last[4] ||
+                                    (symbol_last[3:0] >= 4'(lane))}};
+      second_mask[8*lane +: 8] = {8{symbol_last[3:0] >= 4'(lane)}};
+    end
+  end
+
+  assign word_first  = {slot_rx, 1'b0, join_slot_end && !two_words && join_boundary,
+                        join_boundary && !two_words, sos_here, first_count_m1,
+                        joined[127:0] & first_mask};
+  assign word_second = {slot_rx, 1'b0, join_slot_end, 1'b1, 1'b0, second_count_m1,
+                        {48'd0, joined[207:128]} & second_mask};
 
   // --------------------------------------------------------------------------
   // Write queue and pointer
@@ -182,11 +193,7 @@ module speed_bridge #(
   logic [143:0]        slot_b;
   logic                slot_a_valid;
   logic                slot_b_valid;
-  logic [PTR_BITS-1:0] used_rx;
-  logic                room;
-
-  assign used_rx = write_ptr - read_ptr_rx;
-  assign room    = (used_rx <= PTR_BITS'(DEPTH - 4));
+  logic [PTR_BITS-1:0] read_ptr_rx_q;
 
   assign write_enable  = slot_a_valid && !flush_request_rx;
   assign write_address = write_ptr[ADDR_BITS-1:0];
@@ -204,6 +211,17 @@ module speed_bridge #(
     end
   end
 
+  // Room is judged two cycles late, so it keeps eight words in hand
+  always_ff @(posedge rx_sclk or negedge rst_rx_n) begin
+    if (!rst_rx_n) begin
+      read_ptr_rx_q <= '0;
+      room          <= 1'b0;
+    end else begin
+      read_ptr_rx_q <= read_ptr_rx;
+      room          <= (write_ptr - read_ptr_rx_q) <= PTR_BITS'(DEPTH - 8);
+    end
+  end
+
   always_ff @(posedge rx_sclk or negedge rst_rx_n) begin
     if (!rst_rx_n) begin
       flush_ack     <= 1'b0;
@@ -211,7 +229,6 @@ module speed_bridge #(
       pending       <= '0;
       pending_count <= '0;
       pending_sos   <= 1'b0;
-      slot_rx       <= '0;
       slot_a        <= '0;
       slot_b        <= '0;
       slot_a_valid  <= 1'b0;
@@ -228,23 +245,36 @@ module speed_bridge #(
       rx_overflow   <= 1'b0;
     end else begin
       flush_ack   <= 1'b0;
-      rx_overflow <= 1'b0;
+      rx_overflow <= beat_valid && !room;
       if (write_enable) resume_next <= 1'b0;
 
-      if (beat_valid && room) begin
-        slot_rx       <= slot_next;
-        pending       <= pending_next;
-        pending_count <= pending_count_next;
-        pending_sos   <= pending_sos_next;
-        slot_a        <= word_first;
-        slot_a_valid  <= beat_boundary || ({1'b0, pending_count} + 5'd10 >= 5'd16);
-        slot_b        <= word_second;
-        slot_b_valid  <= two_words;
+      if (join_valid) begin
+        slot_a       <= word_first;
+        slot_a_valid <= first_valid;
+        slot_b       <= word_second;
+        slot_b_valid <= two_words;
+        if (join_boundary) begin
+          pending_sos <= 1'b0;
+          if (join_slot_end) begin
+            pending       <= '0;
+            pending_count <= '0;
+          end else begin
+            pending       <= {48'd0, remainder};
+            pending_count <= remainder_count;
+          end
+        end else if (joined_count >= 5'd16) begin
+          pending       <= {48'd0, joined[207:128]};
+          pending_count <= 4'(joined_count - 5'd16);
+          pending_sos   <= 1'b0;
+        end else begin
+          pending       <= joined[127:0];
+          pending_count <= joined_count[3:0];
+          pending_sos   <= sos_here;
+        end
       end else begin
         slot_a       <= slot_b;
         slot_a_valid <= slot_b_valid;
         slot_b_valid <= 1'b0;
-        if (beat_valid) rx_overflow <= 1'b1;
       end
     end
   end

@@ -35,7 +35,6 @@ module link_sender_model #(
   );
 
   bit          up;
-  bit          seen_not_up;
   logic [23:0] sent;
   logic [23:0] consumed;
   int          messages;
@@ -57,7 +56,6 @@ module link_sender_model #(
 
   initial begin
     up          = 1'b0;
-    seen_not_up = 1'b0;
     sent        = '0;
     consumed    = '0;
     messages    = 0;
@@ -68,9 +66,7 @@ module link_sender_model #(
     if (message_valid) begin
       messages++;
       if (!up) begin
-        if (message_state != STATE_UP) begin
-          seen_not_up = 1'b1;
-        end else if (seen_not_up) begin
+        if (message_state == STATE_UP) begin
           up       = 1'b1;
           sent     = '0;
           consumed = message_consumed;
@@ -78,7 +74,6 @@ module link_sender_model #(
         end
       end else if (message_state != STATE_UP) begin
         up          = 1'b0;
-        seen_not_up = 1'b1;
         if (current != null) begin
           current.dropped = 1'b1;
           current         = null;

@@ -295,7 +295,7 @@ module tb_link_ingress;
     loss_time = $realtime;
     victim.tail_corrupted = 1'b1;
     u_sender.corrupt_lane = 3;
-    u_sender.corrupt_bits = 5;
+    u_sender.corrupt_bits = 12;
     check_loss(loss_time, "framing error");
     check_relock(loss_time, "framing error");
     loss_times.push_back(loss_time);
