@@ -237,28 +237,22 @@ module tb_field_unit;
   endfunction
 
   // A line holds a letter and then exactly the given number of hexadecimal
-  // fields, each separated by one space
+  // fields, each after one space
   function automatic bit well_formed(string text, int fields);
     int count = 0;
-    bit in_field = 0;
-    if (text.len() < 1 || text[0] < "A" || text[0] > "Z")
+    if (text.len() < 3 || text[0] < "A" || text[0] > "Z" || text[1] != " ")
       return 0;
     for (int i = 1; i < text.len(); i++) begin
       byte ch = text[i];
       if (ch == " ") begin
         if (i == text.len() - 1 || text[i+1] == " ")
           return 0;
-        in_field = 0;
-      end else if ((ch >= "0" && ch <= "9") || (ch >= "a" && ch <= "f") ||
-                   (ch >= "A" && ch <= "F")) begin
-        if (text[i-1] == " " && !in_field) count++;
-        in_field = 1;
-      end else begin
+        count++;
+      end else if (!((ch >= "0" && ch <= "9") || (ch >= "a" && ch <= "f") ||
+                     (ch >= "A" && ch <= "F"))) begin
         return 0;
       end
     end
-    if (text.len() > 1 && text[1] != " ")
-      return 0;
     return count == fields;
   endfunction
 
