@@ -383,22 +383,73 @@ module speed_bridge #(
   logic                loss_pending;
   logic [PTR_BITS-1:0] loss_ptr;
   logic [143:0]        head;
+  logic                head_valid;
   logic                resume_abort;
   logic                cut_reached;
 
   assign head         = queue[0];
-  assign resume_abort = (queue_count != 0) && head[META_RESUME] && slot_open;
+  assign head_valid   = (queue_count != 0);
+  assign resume_abort = head_valid && head[META_RESUME] && slot_open;
   assign cut_reached  = loss_pending && (read_ptr == loss_ptr) && (queue_count == 0) &&
                         !read_pending;
 
-  assign in_valid = read_allowed && (queue_count != 0) && !resume_abort;
-  assign in_abort = read_allowed && slot_open && (resume_abort || cut_reached);
-  assign in_llr   = head[127:0];
-  assign in_count = {1'b0, head[META_COUNT +: 4]} + 5'd1;
-  assign in_sos   = head[META_SOS];
-  assign in_eosym = head[META_EOSYM];
-  assign in_slot  = head[META_SLOT +: 8];
-  assign pop      = in_valid && in_ready;
+  // Slots that never reached the core (their words were held at a loss, or
+  // their control beat was lost) show as a gap in slot numbers at the next
+  // slot start. Each is flagged by a one-LLR start word and an abort in the
+  // next cycle, so the subsystem emits its ABORT record. At most 16 slots
+  // are flagged per gap, the depth of the descriptor ring.
+  logic       seen_valid;
+  logic [7:0] last_slot;
+  logic [7:0] head_slot;
+  logic [7:0] gap;
+  logic       flag_needed;
+  logic [7:0] flag_slot;
+  logic       flag_open;
+
+  assign head_slot   = head[META_SLOT +: 8];
+  assign gap         = head_slot - last_slot - 8'd1;
+  assign flag_needed = head_valid && head[META_SOS] && seen_valid && (gap != 0) &&
+                       !slot_open && !flag_open;
+  assign flag_slot   = (gap > 8'd16) ? head_slot - 8'd16 : last_slot + 8'd1;
+
+  always_comb begin
+    in_valid = 1'b0;
+    in_llr   = head[127:0];
+    in_count = {1'b0, head[META_COUNT +: 4]} + 5'd1;
+    in_sos   = head[META_SOS];
+    in_eosym = head[META_EOSYM];
+    in_slot  = head_slot;
+    if (read_allowed && !flag_open) begin
+      if (flag_needed) begin
+        in_valid = 1'b1;
+        in_llr   = '0;
+        in_count = 5'd1;
+        in_sos   = 1'b1;
+        in_eosym = 1'b0;
+        in_slot  = flag_slot;
+      end else begin
+        in_valid = head_valid && !resume_abort;
+      end
+    end
+  end
+
+  assign in_abort = read_allowed && ((slot_open && (resume_abort || cut_reached)) || flag_open);
+  assign pop      = in_valid && in_ready && !flag_needed;
+
+  always_ff @(posedge clk or negedge rst_core_n) begin
+    if (!rst_core_n) begin
+      seen_valid <= 1'b0;
+      last_slot  <= '0;
+      flag_open  <= 1'b0;
+    end else begin
+      if (in_abort) flag_open <= 1'b0;
+      if (in_valid && in_ready && in_sos) begin
+        seen_valid <= 1'b1;
+        last_slot  <= in_slot;
+        if (flag_needed) flag_open <= 1'b1;
+      end
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_core_n) begin
     if (!rst_core_n) begin

@@ -16,6 +16,7 @@ class link_slot;
   bit          slip_tail;
   bit          delivered;
   bit          aborted;
+  bit          flagged;
   int          words_seen;
 
   function new(int number, int sizes[$], int record_type = 0);

@@ -120,8 +120,14 @@ module tb_link_ingress;
     errors++;
   endtask
 
+  // A one-LLR start word of zero followed by an abort flags a slot that
+  // never reached the core.
+  bit flag_expected = 1'b0;
+
   always @(posedge clk) begin
     if (rst_core_n) begin
+      if (flag_expected && !in_abort) fail("flag word without an abort");
+      flag_expected = 1'b0;
       if (in_abort) begin
         if (open_slot == null) begin
           fail("in_abort with no slot open");
@@ -149,7 +155,10 @@ module tb_link_ingress;
         end else if (open_slot == null) begin
           fail("word outside a slot");
         end
-        if (open_slot != null) begin
+        if (open_slot != null && in_sos && in_count == 5'd1 && in_llr == '0 && !in_eosym) begin
+          open_slot.flagged = 1'b1;
+          flag_expected     = 1'b1;
+        end else if (open_slot != null) begin
           open_slot.word(open_slot.words_seen, llr, count, sos, eosym);
           if (llr !== in_llr || count != in_count || sos != in_sos || eosym != in_eosym)
             fail($sformatf("slot %0d word %0d: got %h/%0d/%b%b want %h/%0d/%b%b",
@@ -346,12 +355,24 @@ module tb_link_ingress;
       if (!slots[i].completed && !slots[i].dropped) at_risk = 1'b1;
       if (!at_risk && (!slots[i].delivered || slots[i].aborted))
         fail($sformatf("slot %0d not delivered whole", slots[i].number));
+      if (at_risk && !slots[i].delivered && !slots[i].aborted && i != slots.size() - 1)
+        fail($sformatf("slot %0d neither delivered nor flagged", slots[i].number));
       if (slots[i].tail_corrupted && slots[i].delivered)
         fail($sformatf("slot %0d with a corrupted tail delivered whole", slots[i].number));
     end
 
-    $display("slots %0d, losses %0d, framing errors %0d, payload beats %0d",
-             slots.size(), losses, frame_errors, u_sender.payload_beats);
+    begin
+      int aborted_count, flagged_count;
+      aborted_count = 0;
+      flagged_count = 0;
+      foreach (slots[i]) begin
+        if (slots[i].aborted) aborted_count++;
+        if (slots[i].flagged) flagged_count++;
+      end
+      $display("slots %0d (aborted %0d, of which flagged without data %0d), losses %0d, framing errors %0d, payload beats %0d",
+               slots.size(), aborted_count, flagged_count, losses, frame_errors,
+               u_sender.payload_beats);
+    end
     if (losses != 4) fail($sformatf("RX_LOSSES %0d, expected 4", losses));
     if (errors == 0) $display("PASS tb_link_ingress");
     else             $display("FAIL tb_link_ingress: %0d errors", errors);
