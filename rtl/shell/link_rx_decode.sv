@@ -45,10 +45,14 @@ module link_rx_decode #(
   logic [PAYLOAD_BITS-1:0] bytes_b;
   logic [15:0]             crc_b;
   logic                    valid_q;
-  logic [LANES-1:0]        header;
+  logic [8:0]              header;
   logic [PAYLOAD_BITS-1:0] bytes;
   logic                    crc_good;
-  logic                    same_bytes;
+  logic                    frame_good;
+  logic                    shape_good;
+  logic                    training_good;
+  logic [7:0]              last_count;
+  logic                    toggle_last;
 
   always_ff @(posedge rx_sclk or negedge rst_n) begin
     if (!rst_n) begin
@@ -63,7 +67,9 @@ module link_rx_decode #(
       header     <= '0;
       bytes      <= '0;
       crc_good   <= 1'b0;
-      same_bytes <= 1'b0;
+      frame_good    <= 1'b0;
+      shape_good    <= 1'b0;
+      training_good <= 1'b0;
     end else begin
       valid_a <= beat_valid && !restart;
       for (int lane = 0; lane < LANES; lane++) begin
@@ -75,10 +81,20 @@ module link_rx_decode #(
       bytes_b    <= bytes_a;
       crc_b      <= control_crc(bytes_a[63:0]);
       valid_q    <= valid_b && !restart;
-      header     <= header_b;
+      header     <= header_b[8:0];
       bytes      <= bytes_b;
       crc_good   <= (crc_b == bytes_b[79:64]);
-      same_bytes <= (bytes_b == {LANES{bytes_b[7:0]}});
+
+      // Header checks are settled here. The previous beat left the decode
+      // stage at least one cycle ago, so its toggle and count are in place.
+      frame_good    <= (^header_b) && (header_b[0] != toggle_last) &&
+                       (!EGRESS || header_b[9:8] == 2'b00);
+      shape_good    <= !(header_b[3] && header_b[7:4] > 4'(LANES - 1)) &&
+                       !(header_b[8] && !header_b[3]);
+      training_good <= (^header_b) && (header_b[0] != toggle_last) &&
+                       (header_b[2:1] == KIND_TRAINING) && (header_b[9:3] == '0 || !EGRESS) &&
+                       (header_b[8:3] == '0) &&
+                       (bytes_b == {LANES{bytes_b[7:0]}}) && (bytes_b[7:0] == last_count + 8'd1);
     end
   end
 
@@ -88,34 +104,21 @@ module link_rx_decode #(
   logic [3:0] offset;
   logic       slot_end;
   logic       record_end;
-  logic       reserved_zero;
-  logic       parity_good;
-  logic       toggle_last;
-  logic       toggle_good;
 
-  assign toggle      = header[0];
-  assign kind        = header[2:1];
-  assign boundary    = header[3];
-  assign offset      = header[7:4];
-  assign slot_end    = header[8];
-  assign parity_good = ^header;
-  assign toggle_good = (toggle != toggle_last);
+  assign toggle   = header[0];
+  assign kind     = header[2:1];
+  assign boundary = header[3];
+  assign offset   = header[7:4];
+  assign slot_end = header[8];
 
-  // Every egress boundary ends a record, and H[9:8] are 0 there
-  assign record_end    = EGRESS ? boundary : slot_end;
-  assign reserved_zero = EGRESS ? (header[9:8] == 2'b00) : 1'b1;
+  // Every egress boundary ends a record
+  assign record_end = EGRESS ? boundary : slot_end;
 
   // --------------------------------------------------------------------------
   // Training check
   // --------------------------------------------------------------------------
-  logic [7:0]  last_count;
   logic [6:0]  good_beats;
   logic [10:0] tried_beats;
-  logic        training_good;
-
-  assign training_good = parity_good && toggle_good && (kind == KIND_TRAINING) &&
-                         same_bytes && (bytes[7:0] == last_count + 8'd1) &&
-                         (header[8:3] == '0) && reserved_zero;
 
   // --------------------------------------------------------------------------
   // Slot tracking
@@ -129,17 +132,15 @@ module link_rx_decode #(
   logic        halted;
   logic        error;
   logic [4:0]  beat_llrs;
-  logic [3:0]  last_lane;
   logic        remaining_short;
   logic        remaining_fits;
 
-  assign last_lane = 4'(LANES - 1);
   assign beat_llrs = record_end ? ({1'b0, offset} + 5'd1) : 5'(LANES);
 
   always_comb begin
     error = 1'b0;
     if (valid_q && run && !halted) begin
-      if (!parity_good || !toggle_good || !reserved_zero) error = 1'b1;
+      if (!frame_good) error = 1'b1;
       case (kind)
         KIND_IDLE: ;
         KIND_TRAINING: ;
@@ -147,8 +148,7 @@ module link_rx_decode #(
           if (!crc_good || bytes[7:0] != CONTROL_BYTE || slot_open) error = 1'b1;
         KIND_PAYLOAD: begin
           if (!slot_open)                                error = 1'b1;
-          if (boundary && offset > last_lane)                error = 1'b1;
-          if (slot_end && !boundary)                         error = 1'b1;
+          if (!shape_good)                                   error = 1'b1;
           if (record_end && !(remaining_short && remaining[4:0] == beat_llrs)) error = 1'b1;
           if (!record_end && remaining_fits)                  error = 1'b1;
           if (!EGRESS && boundary && symbols_left == 8'd0)   error = 1'b1;

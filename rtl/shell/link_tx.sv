@@ -255,7 +255,9 @@ module link_tx #(
   // Next record's control word
   // --------------------------------------------------------------------------
   logic         record_waiting;
+  logic         record_waiting_q;
   logic [22:0]  length_head;
+  logic [22:0]  head_q;
   logic [87:0]  control_word;
   logic [11:0]  control_length;
   logic [7:0]   control_words;
@@ -266,19 +268,26 @@ module link_tx #(
 
   always_ff @(posedge tx_sclk or negedge rst_frame_n) begin
     if (!rst_frame_n) begin
-      control_word   <= '0;
-      control_length <= '0;
-      control_words  <= '0;
-      control_ready  <= 1'b0;
+      head_q           <= '0;
+      record_waiting_q <= 1'b0;
+      control_word     <= '0;
+      control_length   <= '0;
+      control_words    <= '0;
+      control_ready    <= 1'b0;
     end else begin
-      control_word   <= {8'd0,
-                         control_crc({16'd0, 5'd0, length_head[14:12], 12'd0, length_head[11:0],
-                                      length_head[22:15], CONTROL_EGRESS}),
-                         16'd0, 5'd0, length_head[14:12], 12'd0, length_head[11:0],
-                         length_head[22:15], CONTROL_EGRESS};
-      control_length <= length_head[11:0];
-      control_words  <= 8'((length_head[11:0] + 12'd15) >> 4);
-      control_ready  <= record_waiting && !(build && send == SEND_CONTROL);
+      // The length queue is read into a register first, and the CRC is
+      // taken from that register, so a control word is ready two cycles
+      // after its length arrives.
+      head_q           <= length_head;
+      record_waiting_q <= record_waiting && !(build && send == SEND_CONTROL);
+      control_word     <= {8'd0,
+                           control_crc({16'd0, 5'd0, head_q[14:12], 12'd0, head_q[11:0],
+                                        head_q[22:15], CONTROL_EGRESS}),
+                           16'd0, 5'd0, head_q[14:12], 12'd0, head_q[11:0],
+                           head_q[22:15], CONTROL_EGRESS};
+      control_length   <= head_q[11:0];
+      control_words    <= 8'((head_q[11:0] + 12'd15) >> 4);
+      control_ready    <= record_waiting_q && !(build && send == SEND_CONTROL);
     end
   end
 

@@ -15,8 +15,12 @@ for unit in "$@"; do
     continue
   fi
 
-  cells=$(grep -E "^\s+[0-9]+\s+(LUT4|CCU2C|TRELLIS_FF|DP16KD|TRELLIS_DPR16X4)$" \
-            "$run/synth_$unit.log" | awk '{printf "%s %s  ", $1, $2}')
+  # The last statistics block of the synthesis log is the whole unit
+  cells=""
+  for cell in LUT4 CCU2C TRELLIS_DPR16X4 TRELLIS_FF DP16KD; do
+    count=$(grep -E "^\s+[0-9]+\s+$cell$" "$run/synth_$unit.log" | tail -n 1 | awk '{print $1}')
+    cells+="${count:-0} $cell  "
+  done
   echo "$unit: $cells"
 
   # nextpnr prints the placed figures first and the routed figures last
