@@ -3,7 +3,7 @@
 // ============================================================================
 
 module decoder_board #(
-  parameter int  WINDOW    = 1280,
+  parameter int  WINDOW    = 1636,
   parameter real BEAT_PS   = 15000.0,
   parameter real CREDIT_PS = 160000.0,
   parameter real CREDIT_PPM = -80.0
@@ -26,6 +26,8 @@ module decoder_board #(
   real stall_max_ps   = 8.0e6;
   bit  hold_credits   = 1'b0;    // withhold until the bench clears it
   int  good_beats     = 16;      // training beats checked before UP
+  real hold_down_ps   = 20.0e6;
+  real silence_ps     = 1.0e6;   // no forwarded clock edge for this long is a loss
   string out_path     = "";
   bit    debug        = 1'b0;
 
@@ -61,8 +63,9 @@ module decoder_board #(
   bit          locked [11];
   bit          aligned;
   int          training_seen;
-  int          messages_not_up;
-  int          not_up_at_align;
+  int          losses;
+  real         loss_time;
+  real         last_edge_time;
   int          frame_errors;
   int          link_ups;
   real         first_up_time;
@@ -130,7 +133,6 @@ module decoder_board #(
       message[3] = consumed[15:8];
       message[4] = consumed[23:16];
       message[5] = crc8_07(message, 5);
-      if (state != STATE_UP) messages_not_up++;
       for (int i = 0; i < 6; i++) begin
         credit_line = 1'b0;
         #(bit_ps);
@@ -229,7 +231,6 @@ module decoder_board #(
     end
     aligned         = 1'b1;
     training_seen   = 0;
-    not_up_at_align = messages_not_up;
     have_toggle     = 1'b0;
     have_counter    = 1'b0;
   endtask
@@ -277,13 +278,20 @@ module decoder_board #(
     if (record_type == REC_ABORT) slot_aborted[record_slot] = 1'b1;
   endtask
 
-  task automatic framing_error(input string reason);
-    frame_errors++;
-    fail($sformatf("decoder: framing error, %s", reason));
+  task automatic declare_loss(input string reason);
+    losses++;
+    loss_time = $realtime;
+    note($sformatf("decoder: loss declared, %s", reason));
     if (in_record) records_cut++;
     in_record = 1'b0;
     state     = STATE_DOWN;
     restart_alignment();
+  endtask
+
+  task automatic framing_error(input string reason);
+    frame_errors++;
+    fail($sformatf("decoder: framing error, %s", reason));
+    declare_loss(reason);
   endtask
 
   task automatic take_beat(input logic [10:0] header, input logic [87:0] payload);
@@ -332,17 +340,16 @@ module decoder_board #(
           in_record = 1'b0;
         end
         training_seen++;
-        if (state != STATE_UP && training_seen >= good_beats
-            && messages_not_up > not_up_at_align) begin
-          // First UP announces the beats still held, so credit equals free space
+        if (state != STATE_UP && training_seen >= good_beats) begin
+          // First UP announces the beats still held, so credit equals free space.
+          // A board told to withhold credits announces a full FIFO.
+          if (hold_credits) fifo_beats = WINDOW;
           consumed = 24'(0 - fifo_beats);
           state    = STATE_UP;
           last_up_time = $realtime;
           if (link_ups == 0) first_up_time = $realtime;
           link_ups++;
           note($sformatf("decoder: egress UP (%0d), %0d beats held", link_ups, fifo_beats));
-        end else if (state == STATE_DOWN) begin
-          state = STATE_ALIGNING;
         end
       end
 
@@ -418,8 +425,9 @@ module decoder_board #(
   // --------------------------------------------------------------------------
   initial begin
     state           = STATE_DOWN;
-    messages_not_up = 0;
-    not_up_at_align = 0;
+    losses          = 0;
+    loss_time       = -1.0e30;
+    last_edge_time  = 0.0;
     frame_errors    = 0;
     link_ups        = 0;
     overflows       = 0;
@@ -446,7 +454,10 @@ module decoder_board #(
       if (lane_size(lane) > RING - 16) drop_bits(lane, 1);
     end
     if (!aligned) begin
-      align_step();
+      if ($realtime - loss_time > hold_down_ps) begin
+        if (state == STATE_DOWN) state = STATE_ALIGNING;
+        align_step();
+      end
       return;
     end
     for (int lane = 0; lane < 11; lane++)
@@ -461,6 +472,18 @@ module decoder_board #(
     take_beat(header, payload);
   endtask
 
-  always @(tx_clock) sample_edge();
+  always @(tx_clock) begin
+    last_edge_time = $realtime;
+    sample_edge();
+  end
+
+  // Silence on the forwarded clock, which the sender uses to retrain
+  initial begin
+    forever begin
+      #(silence_ps / 4);
+      if (aligned && $realtime - last_edge_time > silence_ps)
+        declare_loss("forwarded clock silent");
+    end
+  end
 
 endmodule

@@ -3,7 +3,7 @@
 // ============================================================================
 
 module demapper_board #(
-  parameter int  WINDOW    = 1280,
+  parameter int  WINDOW    = 1636,
   parameter real UI_PS     = 1666.667,
   parameter real CREDIT_PS = 160000.0
 ) (
@@ -146,7 +146,6 @@ module demapper_board #(
   // Credit channel
   // --------------------------------------------------------------------------
   bit          up;
-  bit          seen_not_up;
   logic [23:0] sent;
   logic [23:0] consumed;
   int          messages;
@@ -162,13 +161,11 @@ module demapper_board #(
   task automatic take_message(input logic [7:0] state, input logic [23:0] value);
     messages++;
     if (!up) begin
-      if (state != STATE_UP) begin
-        seen_not_up = 1'b1;
-      end else if (seen_not_up) begin
-        up            = 1'b1;
-        sent          = '0;
-        consumed      = value;
-        last_up_time  = $realtime;
+      if (state == STATE_UP) begin
+        up           = 1'b1;
+        sent         = '0;
+        consumed     = value;
+        last_up_time = $realtime;
         if (link_ups == 0) first_up_time = $realtime;
         link_ups++;
         if (24'(0 - value) > 24'(WINDOW))
@@ -177,18 +174,19 @@ module demapper_board #(
         note($sformatf("demapper: ingress UP (%0d), %0d beats queued", link_ups,
                        24'(0 - value)));
       end
-    end else if (state != STATE_UP) begin
+    end else if (state == STATE_DOWN) begin
       up             = 1'b0;
-      seen_not_up    = 1'b1;
       last_down_time = $realtime;
       if (current >= 0) begin
         slot_cut[slot_number[current]] = 1'b1;
-        note($sformatf("demapper: receiver reports %0d, slot %02x cut", state,
+        note($sformatf("demapper: receiver reports DOWN, slot %02x abandoned",
                        slot_number[current]));
         current = -1;
       end else begin
-        note($sformatf("demapper: receiver reports %0d between slots", state));
+        note("demapper: receiver reports DOWN between slots");
       end
+    end else if (state == STATE_ALIGNING) begin
+      fail("demapper: ALIGNING message while the sender is UP");
     end else begin
       consumed = value;
       if ((sent - consumed) > 24'(WINDOW))
@@ -389,7 +387,6 @@ module demapper_board #(
     logic [79:0] payload;
     real         ui;
     up            = 1'b0;
-    seen_not_up   = 1'b0;
     sent          = '0;
     consumed      = '0;
     link_ups      = 0;

@@ -1,0 +1,76 @@
+# ============================================================================
+# tb_top.mk : top-level bench at the pins
+# ============================================================================
+
+TOP_BUILD  := $(BUILD)/tb_top
+TOP_CASES  := tests/cases/top
+TOP_CHECK  := $(PYTHON) tools/check_records.py
+
+TOP_BENCH  := tb/top/tb_top_pkg.sv tb/top/demapper_board.sv tb/top/decoder_board.sv \
+              tb/top/usb_host.sv tb/top/tb_top.sv
+TOP_SUB    := rtl/pkg/uci_pkg.sv $(shell grep -v '^\s*\(#\|$$\)' rtl/subsystem/files.f)
+TOP_SHELL  := $(shell grep -v '^\s*\(#\|$$\)' rtl/shell/files.f)
+TOP_SHELL  += $(filter-out $(TOP_SHELL),rtl/shell/usb_bridge.sv)
+TOP_ECP5   := $(wildcard tb/ecp5/*.sv)
+
+TOP_VERILATOR := verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style \
+                 --timescale 1ns/1ps -j 2 --top-module tb_top
+
+.PHONY: top-build top-build-asic top-test top-test-full top-link-loss top-late-slip \
+        top-retrain-nonempty top-fourstate
+
+# ----------------------------------------------------------------------------
+# Builds, one per wrapper view
+# ----------------------------------------------------------------------------
+$(TOP_BUILD)/fpga/Vtb_top: $(TOP_BENCH) $(TOP_SUB) $(TOP_SHELL) $(TOP_ECP5) $(wildcard rtl/wrappers/fpga/*.sv)
+	mkdir -p $(TOP_BUILD)/fpga
+	$(TOP_VERILATOR) --Mdir $(TOP_BUILD)/fpga $(TOP_ECP5) $(TOP_SUB) \
+	  $(wildcard rtl/wrappers/fpga/*.sv) $(TOP_SHELL) $(TOP_BENCH) > $(TOP_BUILD)/fpga/build.log 2>&1 \
+	  || { tail -40 $(TOP_BUILD)/fpga/build.log; exit 1; }
+
+$(TOP_BUILD)/asic/Vtb_top: $(TOP_BENCH) $(TOP_SUB) $(TOP_SHELL) $(TOP_ECP5) $(wildcard rtl/wrappers/asic/*.sv)
+	mkdir -p $(TOP_BUILD)/asic
+	$(TOP_VERILATOR) --Mdir $(TOP_BUILD)/asic $(TOP_ECP5) $(TOP_SUB) \
+	  $(wildcard rtl/wrappers/asic/*.sv) $(TOP_SHELL) $(TOP_BENCH) > $(TOP_BUILD)/asic/build.log 2>&1 \
+	  || { tail -40 $(TOP_BUILD)/asic/build.log; exit 1; }
+
+top-build: $(TOP_BUILD)/fpga/Vtb_top
+top-build-asic: $(TOP_BUILD)/asic/Vtb_top
+
+# One run: bench verdict from the log, then the records against the model.
+# $(1) view, $(2) case, $(3) run name, $(4) plusargs
+define top_run
+	mkdir -p $(TOP_BUILD)/runs
+	$(TOP_BUILD)/$(1)/Vtb_top +case=$(TOP_CASES)/$(2) +out=$(TOP_BUILD)/runs/$(3).hex $(4) \
+	  > $(TOP_BUILD)/runs/$(3).log 2>&1 || true
+	grep -E "^(ERROR|NOTE)" $(TOP_BUILD)/runs/$(3).log | head -40
+	sed -n '/^Link figures/,/^- /p' $(TOP_BUILD)/runs/$(3).log
+	grep -q "^PASS tb_top" $(TOP_BUILD)/runs/$(3).log
+	$(TOP_CHECK) $(TOP_CASES)/$(2)/records.hex $(TOP_BUILD)/runs/$(3).hex
+endef
+
+RELEASE_TARGETS += top-test-full
+
+# ----------------------------------------------------------------------------
+# CI: short slots with stalls on both links
+# ----------------------------------------------------------------------------
+top-test: top-build
+	$(call top_run,fpga,short,short_stalls,+seed=3 +stall_rx=40 +stall_tx=20)
+	@echo "top-test: PASS"
+
+top-test-full: top-build top-build-asic
+	$(call top_run,fpga,short,short_clean,+seed=1)
+	$(call top_run,asic,short,short_asic,+seed=5 +stall_rx=40 +stall_tx=20)
+	@echo "top-test-full: PASS"
+
+# ----------------------------------------------------------------------------
+# Directed cases of the design review
+# ----------------------------------------------------------------------------
+top-link-loss: top-build
+	$(call top_run,fpga,link_loss,link_loss,+seed=7 +scenario=link_loss)
+
+top-late-slip: top-build
+	$(call top_run,fpga,late_slip,late_slip,+seed=8 +scenario=late_slip)
+
+top-retrain-nonempty: top-build
+	$(call top_run,fpga,retrain_nonempty,retrain_nonempty,+seed=9 +scenario=retrain_nonempty)

@@ -1,0 +1,383 @@
+// ============================================================================
+// tb_top.sv : self-checking bench of canoas_top at its pins
+// ============================================================================
+
+module tb_top;
+
+  timeunit 1ps;
+  timeprecision 1ps;
+
+  import tb_top_pkg::*;
+
+  localparam int  INGRESS_WINDOW = 1636;
+  localparam int  EGRESS_WINDOW  = 1636;
+  localparam real OSC_PPM        = 30.0;
+  localparam real LATENCY_LIMIT  = 6000.0;     // core cycles
+  localparam real RELOCK_LIMIT   = 100.0e6;    // ps
+
+  // --------------------------------------------------------------------------
+  // Oscillator and reset
+  // --------------------------------------------------------------------------
+  logic CLK25 = 1'b0;
+  logic RESET_N = 1'b0;
+
+  always #(20000.0 * (1.0 + OSC_PPM * 1.0e-6)) CLK25 = ~CLK25;
+
+  // --------------------------------------------------------------------------
+  // Device under test
+  // --------------------------------------------------------------------------
+  wire         STATUS;
+  wire         RX_CLK;
+  wire  [9:0]  RX_D;
+  wire         RX_CRD;
+  wire         TX_CLK;
+  wire  [10:0] TX_D;
+  wire         TX_CRD;
+  wire  [31:0] USB_DQ;
+  wire         USB_PCLK;
+  wire         USB_SLWR_N;
+  wire         USB_SLRD_N;
+  wire         USB_SLOE_N;
+  wire         USB_PKTEND_N;
+  wire         USB_A0;
+  wire         USB_FLAGA;
+  wire         USB_FLAGB;
+  wire  [31:0] SDRAM_DQ;
+  wire  [12:0] SDRAM_A;
+  wire  [1:0]  SDRAM_BA;
+  wire         SDRAM_CLK;
+  wire         SDRAM_CKE;
+  wire         SDRAM_CS_N;
+  wire         SDRAM_RAS_N;
+  wire         SDRAM_CAS_N;
+  wire         SDRAM_WE_N;
+
+  canoas_top dut (
+    .CLK25        (CLK25),
+    .RESET_N      (RESET_N),
+    .STATUS       (STATUS),
+    .RX_CLK       (RX_CLK),
+    .RX_D         (RX_D),
+    .RX_CRD       (RX_CRD),
+    .TX_CLK       (TX_CLK),
+    .TX_D         (TX_D),
+    .TX_CRD       (TX_CRD),
+    .USB_DQ       (USB_DQ),
+    .USB_PCLK     (USB_PCLK),
+    .USB_SLWR_N   (USB_SLWR_N),
+    .USB_SLRD_N   (USB_SLRD_N),
+    .USB_SLOE_N   (USB_SLOE_N),
+    .USB_PKTEND_N (USB_PKTEND_N),
+    .USB_A0       (USB_A0),
+    .USB_FLAGA    (USB_FLAGA),
+    .USB_FLAGB    (USB_FLAGB),
+    .SDRAM_DQ     (SDRAM_DQ),
+    .SDRAM_A      (SDRAM_A),
+    .SDRAM_BA     (SDRAM_BA),
+    .SDRAM_CLK    (SDRAM_CLK),
+    .SDRAM_CKE    (SDRAM_CKE),
+    .SDRAM_CS_N   (SDRAM_CS_N),
+    .SDRAM_RAS_N  (SDRAM_RAS_N),
+    .SDRAM_CAS_N  (SDRAM_CAS_N),
+    .SDRAM_WE_N   (SDRAM_WE_N)
+  );
+
+  // --------------------------------------------------------------------------
+  // Boards
+  // --------------------------------------------------------------------------
+  demapper_board #(.WINDOW(INGRESS_WINDOW)) u_demapper (
+    .credit_line (RX_CRD),
+    .rx_data     (RX_D),
+    .rx_clock    (RX_CLK)
+  );
+
+  decoder_board #(.WINDOW(EGRESS_WINDOW)) u_decoder (
+    .tx_clock    (TX_CLK),
+    .tx_data     (TX_D),
+    .credit_line (TX_CRD)
+  );
+
+  usb_host u_host (
+    .usb_dq       (USB_DQ),
+    .usb_pclk     (USB_PCLK),
+    .usb_slwr_n   (USB_SLWR_N),
+    .usb_slrd_n   (USB_SLRD_N),
+    .usb_sloe_n   (USB_SLOE_N),
+    .usb_pktend_n (USB_PKTEND_N),
+    .usb_a0       (USB_A0),
+    .usb_flaga    (USB_FLAGA),
+    .usb_flagb    (USB_FLAGB)
+  );
+
+  // --------------------------------------------------------------------------
+  // Probe of the subsystem input, used only to confirm that a directed
+  // case reached its starting condition
+  // --------------------------------------------------------------------------
+  bit slot_started [SLOTS];
+
+  always @(posedge dut.clk_core) begin
+    if (dut.in_valid && dut.in_ready && dut.in_sos) slot_started[dut.in_slot] <= 1'b1;
+  end
+
+  // --------------------------------------------------------------------------
+  // Pin activity, printed with +debug
+  // --------------------------------------------------------------------------
+  int tx_clock_edges = 0;
+
+  always @(TX_CLK) tx_clock_edges++;
+
+  initial begin
+    if ($test$plusargs("debug"))
+      forever begin
+        #(10.0e6);
+        note($sformatf("debug: TX_CLK edges %0d, TX_D %b, decoder bits %0d, aligned %0d",
+                       tx_clock_edges, TX_D, u_decoder.lane_size(0), u_decoder.aligned));
+      end
+  end
+
+  // --------------------------------------------------------------------------
+  // Helpers
+  // --------------------------------------------------------------------------
+  string case_path;
+  string scenario;
+  real   reset_release;
+  int    marked;
+
+  function automatic int marked_index();
+    for (int i = 0; i < u_demapper.slot_number.size(); i++)
+      if (u_demapper.slot_marked[i] != 0) return i;
+    return -1;
+  endfunction
+
+  function automatic bit slot_complete(input int slot);
+    if (slot_aborted[slot]) return 1'b1;
+    return slot_header[slot] && slot_uci_seen[slot] >= slot_fields[slot]
+           && slot_data_seen[slot] >= slot_data_length[slot];
+  endfunction
+
+  // Every slot the board started has all its records, or has ended with ABORT
+  function automatic bit all_complete();
+    for (int i = 0; i < u_demapper.slot_number.size(); i++) begin
+      int slot;
+      slot = u_demapper.slot_number[i];
+      if (i >= u_demapper.next_slot) return 1'b0;
+      if (!slot_complete(slot)) return 1'b0;
+    end
+    return 1'b1;
+  endfunction
+
+  // --------------------------------------------------------------------------
+  // Directed cases
+  // --------------------------------------------------------------------------
+  // link_loss: the forwarded clock stops inside the marked slot while the
+  // slot before it still has UCI to send.
+  task automatic setup_link_loss();
+    int previous;
+    marked = marked_index();
+    if (marked < 1) begin
+      fail("link_loss: the case needs a marked slot after another slot");
+      return;
+    end
+    u_demapper.disrupt_mode    = 1;
+    u_demapper.hold_after_mark = 1'b1;
+    if (!$value$plusargs("stop_beat=%d", u_demapper.stop_beat)) u_demapper.stop_beat = 150;
+    previous = u_demapper.slot_number[marked - 1];
+    fork
+      begin
+        wait (u_demapper.disruptions != 0);
+        if (slot_header[previous] && slot_uci_seen[previous] >= slot_fields[previous])
+          fail($sformatf("link_loss: slot %02x had sent all its UCI before the clock stopped",
+                         previous));
+        else
+          note($sformatf("link_loss: slot %02x has %0d UCI records out at the clock stop",
+                         previous, slot_uci_seen[previous]));
+      end
+    join_none
+  endtask
+
+  // late_slip: one lane slips 600 LLRs before the end of the marked slot
+  task automatic setup_late_slip();
+    marked = marked_index();
+    if (marked < 0) begin
+      fail("late_slip: the case needs a marked slot");
+      return;
+    end
+    u_demapper.disrupt_mode    = 2;
+    u_demapper.hold_after_mark = 1'b1;
+  endtask
+
+  // retrain_nonempty: the decoder board withholds credits until a complete
+  // slot waits in the speed bridge behind the head of the marked slot, then
+  // the forwarded clock stops long enough to reset the rx domain.
+  task automatic setup_retrain_nonempty();
+    int waiting;
+    marked = marked_index();
+    if (marked < 1) begin
+      fail("retrain_nonempty: the case needs a marked slot after another slot");
+      return;
+    end
+    u_demapper.disrupt_mode    = 3;
+    u_demapper.hold_after_mark = 1'b1;
+    u_decoder.hold_credits     = 1'b1;
+    waiting = u_demapper.slot_number[marked - 1];
+    fork
+      begin
+        real start;
+        start = $realtime;
+        while (!(u_demapper.current == marked
+                 && (u_demapper.sent - u_demapper.consumed) >= 24'(INGRESS_WINDOW))
+               && $realtime - start < 1.0e9)
+          #(100000);
+        #(2.0e6);
+        if (u_demapper.current != marked || slot_started[waiting]) begin
+          fail($sformatf("retrain_nonempty: slot %02x is not waiting whole in the speed bridge",
+                         waiting));
+        end else begin
+          note($sformatf("retrain_nonempty: slot %02x waits whole, slot %02x is at beat %0d",
+                         waiting, u_demapper.slot_number[marked], u_demapper.slot_beat));
+        end
+        u_demapper.stop_clock();
+        while (u_demapper.link_ups < 2 && $realtime - start < 2.0e9) #(100000);
+        #(5.0e6);
+        u_decoder.hold_credits = 1'b0;
+      end
+    join_none
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Report
+  // --------------------------------------------------------------------------
+  task automatic report();
+    int  latency_slots;
+    real worst;
+    $display("");
+    $display("Link figures");
+    $display("  ingress first UP    %8.2f us after reset release", (u_demapper.first_up_time
+             - reset_release) / 1.0e6);
+    $display("  egress first UP     %8.2f us after reset release", (u_decoder.first_up_time
+             - reset_release) / 1.0e6);
+    $display("  ingress link-ups    %8d", u_demapper.link_ups);
+    $display("  egress link-ups     %8d", u_decoder.link_ups);
+    $display("  ingress beats       %8d payload, %0d idle", u_demapper.payload_beats,
+             u_demapper.idle_beats);
+    $display("  egress beats        %8d payload, peak %0d held", u_decoder.payload_beats,
+             u_decoder.fifo_peak);
+    $display("  credit messages     %8d taken, %0d bad bytes", u_demapper.messages,
+             u_demapper.bad_messages);
+    if (u_demapper.disruptions != 0) begin
+      real relock;
+      relock = u_demapper.last_up_time - u_demapper.disrupt_time;
+      $display("  relock              %8.2f us after the disruption", relock / 1.0e6);
+      if (u_demapper.link_ups < 2 || u_demapper.last_up_time < u_demapper.disrupt_time)
+        fail("ingress did not relock after the disruption");
+      else if (relock > RELOCK_LIMIT)
+        fail($sformatf("relock took %0.2f us, limit 100 us", relock / 1.0e6));
+    end
+
+    $display("");
+    $display("Slot  LLRs at pins (us)  last UCI (us)  latency  decoder stall  net cycles");
+    latency_slots = 0;
+    worst = 0.0;
+    for (int i = 0; i < u_demapper.slot_number.size(); i++) begin
+      int  slot;
+      real raw;
+      real stall;
+      real net;
+      slot = u_demapper.slot_number[i];
+      if (!slot_sent[slot]) begin
+        $display("  %02x  not sent", slot);
+        continue;
+      end
+      if (slot_aborted[slot] || !slot_header[slot] || slot_fields[slot] == 0
+          || slot_uci_seen[slot] < slot_fields[slot]) begin
+        $display("  %02x  %17.3f  %s", slot, slot_last_llr[slot] / 1.0e6,
+                 slot_aborted[slot] ? "aborted" : (slot_fields[slot] == 0 && slot_header[slot])
+                 ? "no UCI" : "UCI incomplete");
+        continue;
+      end
+      raw   = (slot_last_uci[slot] - slot_last_llr[slot]) / CORE_PS;
+      stall = stalled_within(slot_last_llr[slot], slot_last_uci[slot]) / CORE_PS;
+      net   = raw - stall;
+      $display("  %02x  %17.3f  %13.3f  %7.0f  %13.0f  %10.0f", slot,
+               slot_last_llr[slot] / 1.0e6, slot_last_uci[slot] / 1.0e6, raw, stall, net);
+      latency_slots++;
+      if (net > worst) worst = net;
+      if (net > LATENCY_LIMIT)
+        fail($sformatf("slot %02x: last UCI LLR %0.0f core cycles after its last LLR", slot,
+                       net));
+    end
+    $display("  worst net latency %0.0f core cycles over %0d slots (limit 6,000)", worst,
+             latency_slots);
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Sequence
+  // --------------------------------------------------------------------------
+  initial begin
+    string out_path;
+    int    seed;
+    real   timeout_ps;
+    real   timeout_us;
+    real   done_time;
+
+    if (!$value$plusargs("case=%s", case_path)) case_path = "";
+    if (!$value$plusargs("out=%s", out_path)) out_path = "records_out.hex";
+    if (!$value$plusargs("scenario=%s", scenario)) scenario = "normal";
+    if (!$value$plusargs("seed=%d", seed)) seed = 1;
+    if (!$value$plusargs("stall_rx=%d", u_demapper.stall_permille)) u_demapper.stall_permille = 0;
+    if (!$value$plusargs("stall_tx=%d", u_decoder.stall_permille)) u_decoder.stall_permille = 0;
+    if (!$value$plusargs("timeout_us=%f", timeout_us)) timeout_us = 1000.0;
+    timeout_ps = timeout_us * 1.0e6;
+    void'($urandom(seed));
+    u_decoder.out_path = out_path;
+    u_decoder.debug    = $test$plusargs("debug");
+    marked = -1;
+    $display("tb_top: case %s, scenario %s, seed %0d, stalls %0d and %0d per mille", case_path,
+             scenario, seed, u_demapper.stall_permille, u_decoder.stall_permille);
+    if (case_path.len() == 0) fail("no +case given");
+
+    u_demapper.load_case({case_path, "/llr_in.hex"});
+    case (scenario)
+      "normal":           if (marked_index() >= 0) fail("normal run with a marked slot");
+      "link_loss":        setup_link_loss();
+      "late_slip":        setup_late_slip();
+      "retrain_nonempty": setup_retrain_nonempty();
+      default:            fail($sformatf("unknown scenario %s", scenario));
+    endcase
+
+    // Reset, then tables and descriptors through the host bridge
+    #(1.0e6);
+    RESET_N       = 1'b1;
+    reset_release = $realtime;
+    #(3.0e6);
+    u_host.apply_apb_file({case_path, "/apb.hex"});
+    u_host.read_compare(16'h0000, 32'h5543_0100, 32'hFFFF_FFFF, "ID after the vectors");
+    u_host.wait_idle(200.0e6, "register load");
+    note("tables and descriptors loaded");
+    u_demapper.release_slots = 1'b1;
+
+    // Run until every started slot is complete, then a little longer for
+    // records that should not be there
+    while (!all_complete() && $realtime < timeout_ps) #(1.0e6);
+    if (!all_complete()) fail("time-out with slots incomplete");
+    done_time = $realtime;
+    #(20.0e6);
+    if (!STATUS) fail("STATUS is low at the end");
+
+    // Counters through the host bridge
+    u_host.read_compare(16'h0044, 32'h0000_001A, 32'h0000_001F, "LINK_STATUS");
+    u_host.wait_idle(50.0e6, "final reads");
+
+    report();
+    for (int slot = 0; slot < SLOTS; slot++)
+      if (slot_cut[slot] && !slot_aborted[slot])
+        fail($sformatf("slot %02x was cut at the board but has no ABORT record", slot));
+    if (u_decoder.overflows != 0) fail("decoder board FIFO overflowed");
+    $display("");
+    $display("%0d records received, run ended at %0.2f us", records_received, $realtime / 1.0e6);
+    if (errors == 0) $display("PASS tb_top %s", scenario);
+    else             $display("FAIL tb_top %s: %0d errors", scenario, errors);
+    $finish;
+  end
+
+endmodule
