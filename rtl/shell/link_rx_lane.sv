@@ -65,18 +65,24 @@ module link_rx_lane #(
   logic [11:0] shift_next;
   logic [3:0]  fill_added;
 
+  // A slip takes effect one cycle after the bad character, well inside the
+  // wait that follows it
+  logic slip_q;
+
   assign shift_next = {shift[7:0], nibble_q};
-  assign fill_added = fill + 4'd4 - {3'd0, slip};
+  assign fill_added = fill + 4'd4 - {3'd0, slip_q};
 
   always_ff @(posedge rx_sclk or negedge rst_n) begin
     if (!rst_n) begin
       nibble_q   <= '0;
+      slip_q     <= 1'b0;
       shift      <= '0;
       fill       <= '0;
       char_valid <= 1'b0;
       char_data  <= '0;
     end else begin
       nibble_q   <= nibble;
+      slip_q     <= slip;
       shift      <= shift_next[7:0];
       char_valid <= 1'b0;
       if (fill_added >= 4'd9) begin

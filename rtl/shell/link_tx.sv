@@ -303,10 +303,25 @@ module link_tx #(
   logic [87:0]  tail_mask;
   logic [3:0]   tail_offset;
 
-  assign tail_beat   = ({1'b0, bytes_left} <= 13'd11);
-  assign tail_offset = 4'(bytes_left - 12'd1);
-  assign stage_full  = (stage_count >= 5'd11);
-  assign stage_tail  = ({7'd0, stage_count} == bytes_left);
+  // Record and stage flags are registered. Builds come at least two
+  // cycles apart, and the stage only grows between them, so a flag is at
+  // worst one insert late, which costs an idle beat and never a wrong one.
+  always_ff @(posedge tx_sclk or negedge rst_frame_n) begin
+    if (!rst_frame_n) begin
+      tail_beat   <= 1'b0;
+      tail_offset <= '0;
+      tail_mask   <= '0;
+      stage_full  <= 1'b0;
+      stage_tail  <= 1'b0;
+    end else begin
+      tail_beat   <= ({1'b0, bytes_left} <= 13'd11);
+      tail_offset <= 4'(bytes_left - 12'd1);
+      for (int lane = 0; lane < 11; lane++)
+        tail_mask[8*lane +: 8] <= (lane < bytes_left) ? 8'hFF : 8'h00;
+      stage_full  <= (stage_count >= 5'd11);
+      stage_tail  <= ({7'd0, stage_count} == bytes_left) && (bytes_left != 0);
+    end
+  end
 
   always_comb begin
     if (!link_up_tx)
@@ -317,9 +332,6 @@ module link_tx #(
       send = SEND_PAYLOAD;
     else
       send = SEND_IDLE;
-
-    for (int lane = 0; lane < 11; lane++)
-      tail_mask[8*lane +: 8] = (lane < bytes_left) ? 8'hFF : 8'h00;
 
     header  = '0;
     payload = '0;

@@ -17,6 +17,7 @@ class link_slot;
   bit          delivered;
   bit          aborted;
   bit          flagged;
+  bit          flushed;
   int          words_seen;
 
   function new(int number, int sizes[$], int record_type = 0);

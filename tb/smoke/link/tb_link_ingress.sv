@@ -125,7 +125,10 @@ module tb_link_ingress;
   bit flag_expected = 1'b0;
 
   always @(posedge clk) begin
-    if (rst_core_n) begin
+    if (!rst_core_n) begin
+      open_slot     = null;
+      flag_expected = 1'b0;
+    end else begin
       if (flag_expected && !in_abort) fail("flag word without an abort");
       flag_expected = 1'b0;
       if (in_abort) begin
@@ -343,6 +346,24 @@ module tb_link_ingress;
     repeat (2000) @(posedge clk);
     if (u_sender.sent != u_sender.consumed)
       fail($sformatf("credit leak: sent %0d consumed %0d", u_sender.sent, u_sender.consumed));
+    if (losses != 4) fail($sformatf("RX_LOSSES %0d, expected 4", losses));
+
+    // Core reset in the middle of a slot: everything in flight is flushed
+    // without records, the port refuses while in reset and is empty in the
+    // first cycle after it, and the link retrains.
+    victim = new_slot(14, 400, 500);
+    repeat (200) @(posedge clk);
+    loss_time  = $realtime;
+    rst_core_n = 1'b0;
+    repeat (3) @(posedge clk);
+    if (in_valid || in_abort) fail("LLR input active during core reset");
+    rst_core_n = 1'b1;
+    @(posedge clk);
+    if (in_valid || in_abort) fail("LLR input active in the first cycle after core reset");
+    foreach (slots[i]) if (slots[i].started) slots[i].flushed = 1'b1;
+    check_relock(loss_time, "core reset");
+    repeat (3) void'(new_slot($urandom_range(14, 4), 10, 200));
+    drain();
 
     // Every slot away from a loss is exact and whole
     foreach (slots[i]) begin
@@ -353,6 +374,7 @@ module tb_link_ingress;
             slots[i].first_time < loss_times[j] + 1_000_000.0)
           at_risk = 1'b1;
       if (!slots[i].completed && !slots[i].dropped) at_risk = 1'b1;
+      if (slots[i].flushed && !slots[i].delivered) continue;
       if (!at_risk && (!slots[i].delivered || slots[i].aborted))
         fail($sformatf("slot %0d not delivered whole", slots[i].number));
       if (at_risk && !slots[i].delivered && !slots[i].aborted && i != slots.size() - 1)
@@ -373,7 +395,6 @@ module tb_link_ingress;
                slots.size(), aborted_count, flagged_count, losses, frame_errors,
                u_sender.payload_beats);
     end
-    if (losses != 4) fail($sformatf("RX_LOSSES %0d, expected 4", losses));
     if (errors == 0) $display("PASS tb_link_ingress");
     else             $display("FAIL tb_link_ingress: %0d errors", errors);
     $finish;
