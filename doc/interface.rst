@@ -81,7 +81,7 @@ The following rules apply at the input.
 * An ``in_sos`` word whose slot number has no valid descriptor, or whose
   descriptor fails the range check, opens a slot that is aborted at once with
   cause NODESC or BADDESC. Its words are accepted and dropped until the next
-  ``in_sos``.
+  ``in_sos``, and every word after its ``in_sos`` word counts in DROP_WORDS.
 * An ``in_eosym`` that does not fall on the descriptor's symbol end, a missing
   ``in_eosym``, or an ``in_sos`` while a slot is open aborts the open slot with
   cause LENGTH. In the last case the new slot starts normally.

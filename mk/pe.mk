@@ -12,10 +12,13 @@ PE_FILES = rtl/pkg/uci_pkg.sv \
            rtl/subsystem/uci_position_engine.sv
 PE_BUILD = $(BUILD)/pe
 
-# Seeds of the smoke run: plain slots, then slots with a LINK abort and a
-# slot without descriptor, at up to 273 PRBs
+# Seeds of the smoke run: plain slots, slots with a LINK abort and a slot
+# without descriptor at up to 273 PRBs, slot rule cases, and back-to-back
+# 20-PRB slots that must stream without a held cycle
 PE_SMOKE_SEEDS ?= 1 2 3
 PE_ABORT_SEEDS ?= 11 12 13
+PE_RULE_SEEDS  ?= 21 22
+PE_RATE_QM     ?= 1 2
 
 # ----------------------------------------------------------------------------
 # Lint
@@ -36,21 +39,32 @@ $(PE_BUILD)/obj/Vtb_pe_smoke: $(PE_FILES) tb/smoke/pe/tb_pe_smoke.sv
 
 .PHONY: pe-smoke
 pe-smoke: $(PE_BUILD)/obj/Vtb_pe_smoke
-	@set -e; for seed in $(PE_SMOKE_SEEDS); do \
+	@set -e; run() { \
+	  $(PE_BUILD)/obj/Vtb_pe_smoke +vectors=$$1 $${@:3} > $$1.log; \
+	  grep -q '^PASS' $$1.log || { grep -E 'FAIL|Fatal|Error' $$1.log | head; exit 1; }; \
+	  echo "pe-smoke $$2: $$(grep '^PASS' $$1.log), $$(grep '^planner' $$1.log)"; \
+	}; \
+	for seed in $(PE_SMOKE_SEEDS); do \
 	  $(PYTHON) tb/smoke/pe/pe_vectors.py --seed $$seed --max-prb 40 \
 	    --out $(PE_BUILD)/cases/plain$$seed; \
-	  $(PE_BUILD)/obj/Vtb_pe_smoke +vectors=$(PE_BUILD)/cases/plain$$seed +seed=$$seed \
-	    > $(PE_BUILD)/plain$$seed.log; \
-	  grep -q '^PASS' $(PE_BUILD)/plain$$seed.log || { grep FAIL $(PE_BUILD)/plain$$seed.log | head; exit 1; }; \
-	  echo "pe-smoke plain seed $$seed: $$(grep '^PASS' $(PE_BUILD)/plain$$seed.log)"; \
-	done
-	@set -e; for seed in $(PE_ABORT_SEEDS); do \
+	  run $(PE_BUILD)/cases/plain$$seed "plain seed $$seed" +seed=$$seed; \
+	done; \
+	for seed in $(PE_ABORT_SEEDS); do \
 	  $(PYTHON) tb/smoke/pe/pe_vectors.py --seed $$seed --aborts --slots 16 --max-prb 273 \
 	    --out $(PE_BUILD)/cases/abort$$seed; \
-	  $(PE_BUILD)/obj/Vtb_pe_smoke +vectors=$(PE_BUILD)/cases/abort$$seed +seed=$$seed +stall=30 \
-	    > $(PE_BUILD)/abort$$seed.log; \
-	  grep -q '^PASS' $(PE_BUILD)/abort$$seed.log || { grep FAIL $(PE_BUILD)/abort$$seed.log | head; exit 1; }; \
-	  echo "pe-smoke abort seed $$seed: $$(grep '^PASS' $(PE_BUILD)/abort$$seed.log)"; \
+	  run $(PE_BUILD)/cases/abort$$seed "abort seed $$seed" +seed=$$seed +stall=30; \
+	done; \
+	for seed in $(PE_RULE_SEEDS); do \
+	  rm -rf $(PE_BUILD)/cases/rules$$seed; \
+	  $(PYTHON) tb/smoke/pe/pe_rule_vectors.py --seed $$seed --out $(PE_BUILD)/cases/rules$$seed; \
+	  for batch in $(PE_BUILD)/cases/rules$$seed/batch*; do \
+	    run $$batch "rules seed $$seed $${batch##*/}" +seed=$$seed; \
+	  done; \
+	done; \
+	for qm in $(PE_RATE_QM); do \
+	  $(PYTHON) tb/smoke/pe/pe_vectors.py --seed 5 --qm $$qm --prb 20 --symbols 12 --slots 16 \
+	    --out $(PE_BUILD)/cases/rate$$qm; \
+	  run $(PE_BUILD)/cases/rate$$qm "rate qm $$qm" +stall=0 +room=0 +hold_limit=0; \
 	done
 
 # ----------------------------------------------------------------------------

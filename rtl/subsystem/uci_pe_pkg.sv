@@ -52,6 +52,7 @@ package uci_pe_pkg;
     logic [MAX_SYMBOLS-1:0]              nonempty;
     logic [MAX_SYMBOLS-1:0][SYM_LLR_BITS-1:0] sym_llrs;
     logic [3:0]                          first_symbol;
+    logic [SYM_LLR_BITS-1:0]             first_llrs;
     logic [3:0]                          last_symbol;
     stage_hop_t [STAGES-1:0][1:0]        stage;
     logic [30:0]                         x2_start;

@@ -16,23 +16,24 @@ module uci_pe_planner
 
   output logic                    tbl_rd_en,
   output logic [11:0]             tbl_rd_addr,
+  /* verilator lint_off UNUSEDSIGNAL */
   input  logic [31:0]             tbl_rd_data,
+  /* verilator lint_on UNUSEDSIGNAL */
 
+  // Plan store, one plan per slot generation
+  input  logic                    build_gen,
+  input  logic                    build_free,
   output logic                    plan_ready,
   output logic [3:0]              plan_entry,
-  output slot_plan_t              plan
+  output slot_plan_t [1:0]        plans
 );
 
-  typedef enum logic [2:0] {
-    IDLE, READ, CHECK, SCAN, DIVIDE_HITS, DIVIDE_STEP, JUMP, DONE
+  typedef enum logic [3:0] {
+    IDLE, READ, SCAN_START, SCAN, DECIDE, DIVIDE_HITS, DIVIDE_STEP, FINISH, VERIFY, DONE
   } state_t;
 
-  localparam int READS          = 35;
-  localparam int WORD_SCRAMBLE  = 34;
-  localparam logic [11:0] DESC_BASE     = 12'h400;
-  localparam logic [11:0] SCRAMBLE_BASE = 12'h080;
-
   state_t state;
+  logic   gen;
 
   // --------------------------------------------------------------------------
   // Restart on any change of target or tables
@@ -48,17 +49,24 @@ module uci_pe_planner
   // --------------------------------------------------------------------------
   // Descriptor fields
   // --------------------------------------------------------------------------
-  logic [7:0]                        slot_number;
-  logic [2:0]                        qm_code;
-  logic [1:0]                        layers_code;
-  logic [4:0]                        symbols;
-  logic [3:0]                        scramble_index;
+  logic [7:0]                          slot_number;
+  logic [2:0]                          qm_code;
+  logic [1:0]                          layers_code;
+  logic [4:0]                          symbols;
+  logic [3:0]                          scramble_index;
+  logic                                hopping;
+  logic [3:0]                          hop2_start;
+  logic [1:0][3:0]                     ack_start;
+  logic [1:0][3:0]                     csi_start;
+  logic [1:0]                          ack_mode;
   logic [MAX_SYMBOLS-1:0][RE_BITS-1:0] re_count;
-  logic [3:0][1:0][G_BITS-1:0]       g_value;     // reserved, ACK, CSI1, CSI2 per hop
-  logic [2:0][31:0]                  code_word;
-  logic [2:0][13:0]                  block_word;
-  logic [30:0]                       c_init;
-  logic [G_BITS+3:0]                 total_llrs;
+  logic [MAX_SYMBOLS-1:0]              dmrs;
+  logic [3:0][1:0][G_BITS-1:0]         g_value;     // reserved, ACK, CSI1, CSI2 per hop
+  logic [2:0][11:0]                    code_word;
+  logic [2:0][13:0]                    block_word;
+  logic [30:0]                         c_init;
+  logic [G_BITS+3:0]                   total_llrs;
+  logic [G_BITS+3:0]                   uci_llrs;    // G values that leave the data stream
 
   // LLRs per RE for each modulation and layer count
   logic [2:0] re_shift;
@@ -102,88 +110,127 @@ module uci_pe_planner
   // --------------------------------------------------------------------------
   // Table reads
   // --------------------------------------------------------------------------
-  logic [5:0] issue_index;
-  logic [1:0] capture_valid;
-  logic [1:0][5:0] capture_index;
+  // Words 0 and 1 and the G values come first so that the scan can start
+  // as soon as the symbol words are in. The symbol words are the first to
+  // write the plan store, so they wait until the plan of this generation
+  // has left the pipeline.
+  localparam int READS        = 31;
+  localparam int READ_G       = 2;
+  localparam int READ_SYMBOL  = 10;
+  localparam int READ_CODE    = 24;
+  localparam int READ_SCRAMBLE = 30;
+  localparam logic [11:0] DESC_BASE     = 12'h400;
+  localparam logic [11:0] SCRAMBLE_BASE = 12'h080;
+
+  logic [4:0]      issue_index;
+  logic [1:0]      capture_valid;
+  logic [1:0][4:0] capture_index;
+  logic [5:0]      issue_word;
+  logic            read_wait;
+  logic            reads_done;
 
   always_comb begin
-    tbl_rd_en   = (state == READ) && (issue_index < 6'(READS)) && !stale;
-    tbl_rd_addr = (issue_index == 6'(WORD_SCRAMBLE))
+    if (issue_index < 5'(READ_G))           issue_word = 6'(issue_index);
+    else if (issue_index < 5'(READ_SYMBOL)) issue_word = 6'(issue_index) + 6'd14;
+    else if (issue_index < 5'(READ_CODE))   issue_word = 6'(issue_index) - 6'd8;
+    else begin
+      // Words 24, 25, 28, 29, 32 and 33
+      case (issue_index - 5'(READ_CODE))
+        5'd0:    issue_word = 6'd24;
+        5'd1:    issue_word = 6'd25;
+        5'd2:    issue_word = 6'd28;
+        5'd3:    issue_word = 6'd29;
+        5'd4:    issue_word = 6'd32;
+        default: issue_word = 6'd33;
+      endcase
+    end
+
+    read_wait   = issue_index >= 5'(READ_SYMBOL) && !build_free;
+    tbl_rd_en   = (state != IDLE) && (issue_index < 5'(READS)) && !read_wait && !stale;
+    tbl_rd_addr = (issue_index == 5'(READ_SCRAMBLE))
                 ? SCRAMBLE_BASE + {8'd0, scramble_index}
-                : DESC_BASE + {2'd0, plan_entry, 6'd0} + {6'd0, issue_index};
+                : DESC_BASE + {2'd0, plan_entry, 6'd0} + {6'd0, issue_word};
   end
 
+  logic [4:0]              captured;
+  logic [4:0]              capture_item;
+  logic [3:0]              read_symbol;
   logic                    symbol_in_slot;
   logic [RE_BITS-1:0]      symbol_res_read;
   logic [SYM_LLR_BITS-1:0] symbol_llrs_read;
 
   always_comb begin
-    symbol_in_slot   = {1'b0, capture_index[1][3:0] - 4'd2} < symbols;
+    capture_item     = capture_index[1];
+    read_symbol      = 4'(capture_item - 5'(READ_SYMBOL));
+    symbol_in_slot   = {1'b0, read_symbol} < symbols;
     symbol_res_read  = symbol_in_slot ? tbl_rd_data[11:0] : '0;
     symbol_llrs_read = times_re(symbol_res_read, re_shift, re_triple);
+  end
+
+  assign reads_done = captured == 5'(READS);
+
+  // --------------------------------------------------------------------------
+  // G granularity
+  // --------------------------------------------------------------------------
+  // A G value must be a multiple of L = 2^re_shift x 3^re_triple. The part
+  // above the shift is reduced mod 9 through 2^6 = 1 (mod 9), in two stages.
+  logic                check_valid, check_low;
+  logic [G_BITS-1:0]   check_high;
+  logic                fold_valid, fold_low;
+  logic [7:0]          fold_sum;
+  logic                g_bad;
+
+  function automatic logic [3:0] mod9(input logic [6:0] value);
+    return 4'(value % 7'd9);
+  endfunction
+
+  logic [6:0] fold_reduced;
+  logic [3:0] residue;
+  logic       residue_bad;
+
+  always_comb begin
+    fold_reduced = 7'(fold_sum[7:6]) + 7'(fold_sum[5:0]);
+    residue      = mod9(fold_reduced);
+    case (re_triple)
+      2'd0:    residue_bad = 1'b0;
+      2'd1:    residue_bad = residue != 4'd0 && residue != 4'd3 && residue != 4'd6;
+      default: residue_bad = residue != 4'd0;
+    endcase
   end
 
   // --------------------------------------------------------------------------
   // Scan state
   // --------------------------------------------------------------------------
-  logic [3:0]               symbol;
-  logic [1:0]               stage_index;
-  logic [3:0][G_BITS-1:0]   left;          // LLRs still to place per stage
-  logic [1:0][RE_BITS-1:0]  taken;          // REs taken in this symbol by stages 0 and 1
+  logic [3:0]                   symbol;
+  logic [1:0]                   stage_index;
+  logic [3:0][1:0][G_BITS-1:0]  g_stage;      // G per stage and hop, 0 when the stage is off
+  logic [3:0]                   stage_used;
+  logic [3:0][G_BITS-1:0]       left;          // LLRs still to place per stage
+  logic [1:0][RE_BITS-1:0]      taken;         // REs taken in this symbol by stages 0 and 1
   logic [1:0][SYM_LLR_BITS-1:0] taken_llrs;
-  logic [SYM_LLR_BITS-1:0]  divide_avail;
-  logic [G_BITS-1:0]        divide_left;
+  logic                         fit_bad;
+
+  // Values of the current symbol, loaded when the scan moves to it
+  logic                    hop, hop_entry, hop_last, slot_last;
+  logic                    ack_open, csi_open;
+  logic [RE_BITS-1:0]      symbol_res;
+  logic [SYM_LLR_BITS-1:0] symbol_llrs;
+
+  logic                    next_hop;
+  logic [3:0]              next_symbol;
+
+  assign next_symbol = (state == SCAN_START) ? 4'd0 : symbol + 1'b1;
+  assign next_hop    = hopping && (next_symbol >= hop2_start);
 
   // Step inputs
-  logic                     hop;
-  logic                     hop_entry;
-  logic                     enabled;
-  logic [G_BITS-1:0]        hop_g;
-  logic [G_BITS-1:0]        left_now;
-  logic [RE_BITS-1:0]       avail;
-  logic [SYM_LLR_BITS-1:0]  avail_llrs;
-  logic [RE_BITS-1:0]       symbol_res;
-  logic [SYM_LLR_BITS-1:0]  symbol_llrs;
-  logic                     active;
-  logic                     fits;
-  logic [G_BITS-1:0]        round_up;
-  logic                     multiple_hits;
-
-  // Symbol values, registered when the scan moves to a symbol so that the
-  // symbol select stays out of the step logic
-  logic                    next_hop, next_hop_entry, next_ack_open, next_csi_open;
-  logic [RE_BITS-1:0]      next_res;
-  logic [SYM_LLR_BITS-1:0] next_llrs;
-  logic                    ack_open, csi_open;
-
-  logic [3:0] next_symbol;
-  logic       step_done;
-  logic       symbol_advance;
+  logic [G_BITS-1:0]       hop_g;
+  logic [G_BITS-1:0]       left_now;
+  logic [RE_BITS-1:0]      avail;
+  logic [SYM_LLR_BITS-1:0] avail_llrs;
+  logic                    active;
 
   always_comb begin
-    next_symbol = (state == CHECK) ? 4'd0 : symbol + 1'b1;
-    next_hop       = plan.hopping && (next_symbol >= plan.hop2_start);
-    next_hop_entry = (next_symbol == 4'd0) || (plan.hopping && next_symbol == plan.hop2_start);
-    next_ack_open  = next_symbol >= plan.ack_start[next_hop];
-    next_csi_open  = next_symbol >= plan.csi_start[next_hop];
-    next_res    = plan.dmrs[next_symbol] ? '0 : re_count[next_symbol];
-    next_llrs   = plan.dmrs[next_symbol] ? '0 : plan.sym_llrs[next_symbol];
-  end
-
-
-  always_comb begin
-    case (stage_index)
-      2'd0:    enabled = (plan.ack_mode == ACK_RESERVED) || (plan.ack_mode == ACK_NORMAL);
-      2'd3:    enabled = (plan.ack_mode == ACK_RESERVED);
-      default: enabled = 1'b1;
-    endcase
-
-    case (stage_index)
-      2'd0:    hop_g = (plan.ack_mode == ACK_RESERVED) ? g_value[0][hop] : g_value[1][hop];
-      2'd1:    hop_g = g_value[2][hop];
-      2'd2:    hop_g = g_value[3][hop];
-      default: hop_g = g_value[1][hop];
-    endcase
+    hop_g    = g_stage[stage_index][hop];
     left_now = hop_entry ? hop_g : left[stage_index];
 
     case (stage_index)
@@ -197,9 +244,9 @@ module uci_pe_planner
       end
       2'd2: begin
         avail      = symbol_res - taken[1]
-                   - ((plan.ack_mode == ACK_NORMAL) ? taken[0] : '0);
+                   - ((ack_mode == ACK_NORMAL) ? taken[0] : '0);
         avail_llrs = symbol_llrs - taken_llrs[1]
-                   - ((plan.ack_mode == ACK_NORMAL) ? taken_llrs[0] : '0);
+                   - ((ack_mode == ACK_NORMAL) ? taken_llrs[0] : '0);
       end
       default: begin
         avail      = taken[0];
@@ -207,25 +254,33 @@ module uci_pe_planner
       end
     endcase
 
-    active   = enabled && ((stage_index == 2'(STAGE_CSI1) || stage_index == 2'(STAGE_CSI2))
-                           ? csi_open : ack_open) && (left_now != '0);
-    fits     = left_now >= G_BITS'(avail_llrs);
-    round_up = left_now + G_BITS'(re_llrs) - 1'b1;
-    multiple_hits = (round_up >> re_shift) > G_BITS'(1);
+    active = ((stage_index == 2'(STAGE_CSI1) || stage_index == 2'(STAGE_CSI2))
+              ? csi_open : ack_open) && (left_now != '0);
+  end
+
+  // Decision inputs, registered by the scan step
+  logic [G_BITS-1:0]       step_left;
+  logic [G_BITS-1:0]       step_round_up;
+  logic [RE_BITS-1:0]      step_avail;
+  logic [SYM_LLR_BITS-1:0] step_avail_llrs;
+  logic [G_BITS:0]         step_rest;
+  logic                    fits, exact;
+  logic [G_BITS-1:0]       step_hits;
+  logic                    multiple_hits;
+
+  always_comb begin
+    step_rest     = {1'b0, step_left} - (G_BITS+1)'(step_avail_llrs);
+    fits          = !step_rest[G_BITS];
+    exact         = step_rest == '0;
+    step_hits     = step_round_up >> re_shift;
+    multiple_hits = step_hits > G_BITS'(1);
   end
 
   // Stages with nothing to place are skipped
-  logic [3:0] stage_used;
   logic [1:0] first_stage, later_stage;
   logic       later_found;
 
   always_comb begin
-    stage_used[0] = (plan.ack_mode == ACK_RESERVED && g_value[0] != '0) ||
-                    (plan.ack_mode == ACK_NORMAL && g_value[1] != '0);
-    stage_used[1] = g_value[2] != '0;
-    stage_used[2] = g_value[3] != '0;
-    stage_used[3] = plan.ack_mode == ACK_RESERVED && g_value[1] != '0;
-
     first_stage = '0;
     for (int index = 3; index >= 0; index--) begin
       if (stage_used[index]) first_stage = 2'(index);
@@ -262,34 +317,40 @@ module uci_pe_planner
   // --------------------------------------------------------------------------
   // Range check
   // --------------------------------------------------------------------------
-  logic bad_descriptor;
+  // The layout words are in before the scan, the code words only after it
+  logic layout_bad;
+  logic code_bad;
+  logic field_bad;
 
   always_comb begin
-    bad_descriptor = (qm_code > 3'd4) || (symbols == 5'd0) || (symbols > 5'd14);
-    if ({1'b0, plan.hop2_start} >= symbols || {1'b0, plan.ack_start[0]} >= symbols ||
-        {1'b0, plan.ack_start[1]} >= symbols || {1'b0, plan.csi_start[0]} >= symbols ||
-        {1'b0, plan.csi_start[1]} >= symbols)
-      bad_descriptor = 1'b1;
+    layout_bad = (qm_code > 3'd4) || (symbols == 5'd0) || (symbols > 5'd14) ||
+                 {1'b0, hop2_start} >= symbols || {1'b0, ack_start[0]} >= symbols ||
+                 {1'b0, ack_start[1]} >= symbols || {1'b0, csi_start[0]} >= symbols ||
+                 {1'b0, csi_start[1]} >= symbols;
+    code_bad = 1'b0;
     for (int field = 0; field < 3; field++) begin
-      if (code_word[field][2:0] > 3'd4) bad_descriptor = 1'b1;
+      if (code_word[field][2:0] > 3'd4) code_bad = 1'b1;
       if (code_word[field][2:0] == CODE_POLAR) begin
-        if (block_word[field] > 14'(POLAR_MAX_E)) bad_descriptor = 1'b1;
+        if (block_word[field] > 14'(POLAR_MAX_E)) code_bad = 1'b1;
         if (code_word[field][11:8] < 4'd5 || code_word[field][11:8] > 4'd10)
-          bad_descriptor = 1'b1;
-        if (({8'd0, block_word[field]} << code_word[field][3]) >
-            {1'b0, g_value[field + 1][0]} + {1'b0, g_value[field + 1][1]})
-          bad_descriptor = 1'b1;
+          code_bad = 1'b1;
       end
     end
   end
 
-  // Same conditions as the calls of advance_scan below
-  always_comb begin
-    step_done = ((state == SCAN) && (!active || fits || (re_triple == 2'd0 && !multiple_hits)))
-             || ((state == DIVIDE_HITS) && divide_done && divide_quotient <= 18'd1)
-             || ((state == DIVIDE_STEP) && divide_done);
-    symbol_advance = step_done && !stale && !later_found && ({1'b0, symbol} != symbols - 5'd1);
-  end
+  // Polar blocks against the field length, from the stored parameters
+  /* verilator lint_off UNUSEDSIGNAL */
+  function automatic logic blocks_exceed(input field_params_t field);
+    return field.code == CODE_POLAR &&
+           ({8'd0, field.e_block} << field.two_blocks) > {1'b0, field.e_total};
+  endfunction
+
+  slot_plan_t built;
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  assign built     = plans[gen];
+  assign field_bad = blocks_exceed(built.params.ack) || blocks_exceed(built.params.csi1) ||
+                     blocks_exceed(built.params.csi2);
 
   // --------------------------------------------------------------------------
   // Main sequence
@@ -313,58 +374,119 @@ module uci_pe_planner
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      hop         <= 1'b0;
-      hop_entry   <= 1'b0;
-      ack_open    <= 1'b0;
-      csi_open    <= 1'b0;
-      symbol_res  <= '0;
-      symbol_llrs <= '0;
-    end else if (state == CHECK || symbol_advance) begin
-      hop         <= next_hop;
-      hop_entry   <= next_hop_entry;
-      ack_open    <= next_ack_open;
-      csi_open    <= next_csi_open;
-      symbol_res  <= next_res;
-      symbol_llrs <= next_llrs;
-    end
-  end
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      state          <= IDLE;
-      plan_entry     <= '0;
-      plan           <= '0;
-      issue_index    <= '0;
-      capture_valid  <= '0;
-      capture_index  <= '0;
-      slot_number    <= '0;
-      qm_code        <= '0;
-      layers_code    <= '0;
-      symbols        <= '0;
-      scramble_index <= '0;
-      re_count       <= '0;
-      g_value        <= '0;
-      code_word      <= '0;
-      block_word     <= '0;
-      c_init         <= '0;
-      total_llrs     <= '0;
-      symbol         <= '0;
-      stage_index    <= '0;
-      left           <= '0;
-      taken          <= '0;
-      taken_llrs     <= '0;
-      divide_avail   <= '0;
-      divide_left    <= '0;
-      divide_start   <= 1'b0;
+      state           <= IDLE;
+      gen             <= 1'b0;
+      plan_entry      <= '0;
+      plans           <= '0;
+      issue_index     <= '0;
+      captured        <= '0;
+      capture_valid   <= '0;
+      capture_index   <= '0;
+      slot_number     <= '0;
+      qm_code         <= '0;
+      layers_code     <= '0;
+      symbols         <= '0;
+      scramble_index  <= '0;
+      hopping         <= 1'b0;
+      hop2_start      <= '0;
+      ack_start       <= '0;
+      csi_start       <= '0;
+      ack_mode        <= '0;
+      re_count        <= '0;
+      dmrs            <= '0;
+      g_value         <= '0;
+      code_word       <= '0;
+      block_word      <= '0;
+      c_init          <= '0;
+      total_llrs      <= '0;
+      uci_llrs        <= '0;
+      check_valid     <= 1'b0;
+      check_low       <= 1'b0;
+      check_high      <= '0;
+      fold_valid      <= 1'b0;
+      fold_low        <= 1'b0;
+      fold_sum        <= '0;
+      g_bad           <= 1'b0;
+      symbol          <= '0;
+      stage_index     <= '0;
+      g_stage         <= '0;
+      stage_used      <= '0;
+      left            <= '0;
+      taken           <= '0;
+      taken_llrs      <= '0;
+      fit_bad         <= 1'b0;
+      hop             <= 1'b0;
+      hop_entry       <= 1'b0;
+      hop_last        <= 1'b0;
+      slot_last       <= 1'b0;
+      ack_open        <= 1'b0;
+      csi_open        <= 1'b0;
+      symbol_res      <= '0;
+      symbol_llrs     <= '0;
+      step_left       <= '0;
+      step_round_up   <= '0;
+      step_avail      <= '0;
+      step_avail_llrs <= '0;
+      divide_start    <= 1'b0;
       divide_dividend <= '0;
-      divide_divisor <= '0;
+      divide_divisor  <= '0;
     end else begin
       divide_start <= 1'b0;
 
-      // Read pipeline tags
+      // ----------------------------------------------------------------------
+      // Reads and captures
+      // ----------------------------------------------------------------------
       capture_valid <= {capture_valid[0], tbl_rd_en};
       capture_index <= {capture_index[0], issue_index};
       if (tbl_rd_en) issue_index <= issue_index + 1'b1;
+
+      if (capture_valid[1] && state != IDLE) begin
+        captured <= captured + 1'b1;
+        if (capture_item == 5'd0) begin
+          slot_number    <= tbl_rd_data[7:0];
+          qm_code        <= tbl_rd_data[10:8];
+          layers_code    <= tbl_rd_data[13:12];
+          symbols        <= {1'b0, tbl_rd_data[19:16]};
+          hopping        <= tbl_rd_data[20];
+          scramble_index <= tbl_rd_data[27:24];
+        end else if (capture_item == 5'd1) begin
+          hop2_start   <= tbl_rd_data[3:0];
+          ack_start[0] <= tbl_rd_data[7:4];
+          ack_start[1] <= tbl_rd_data[11:8];
+          csi_start[0] <= tbl_rd_data[15:12];
+          csi_start[1] <= tbl_rd_data[19:16];
+          ack_mode     <= tbl_rd_data[21:20];
+        end else if (capture_item < 5'(READ_SYMBOL)) begin
+          g_value[capture_item[2:1] - 2'd1][capture_item[0]] <= tbl_rd_data[G_BITS-1:0];
+          // CSI always, HARQ-ACK only when it takes data REs
+          if (capture_item >= 5'd6 || (capture_item >= 5'd4 && ack_mode == ACK_NORMAL))
+            uci_llrs <= uci_llrs + (G_BITS+4)'(tbl_rd_data[G_BITS-1:0]);
+        end else if (capture_item < 5'(READ_CODE)) begin
+          // Symbols past SYMBOLS are kept out of every count
+          re_count[read_symbol]               <= symbol_res_read;
+          dmrs[read_symbol]                   <= tbl_rd_data[12] && symbol_in_slot;
+          plans[gen].dmrs[read_symbol]        <= tbl_rd_data[12] && symbol_in_slot;
+          plans[gen].sym_llrs[read_symbol]    <= symbol_llrs_read;
+          plans[gen].nonempty[read_symbol]    <= symbol_res_read != '0;
+          total_llrs <= total_llrs + (G_BITS+4)'(symbol_llrs_read);
+        end else if (capture_item < 5'(READ_SCRAMBLE)) begin
+          if (capture_item[0]) block_word[capture_item[2:1]] <= tbl_rd_data[13:0];
+          else                 code_word[capture_item[2:1]]  <= tbl_rd_data[11:0];
+        end else begin
+          c_init <= tbl_rd_data[30:0];
+        end
+      end
+
+      // G granularity, two stages behind the capture
+      check_valid <= capture_valid[1] && state != IDLE && !stale &&
+                     capture_item >= 5'(READ_G) && capture_item < 5'(READ_SYMBOL);
+      check_low   <= (tbl_rd_data[G_BITS-1:0] & ((G_BITS'(1) << re_shift) - 1'b1)) != '0;
+      check_high  <= tbl_rd_data[G_BITS-1:0] >> re_shift;
+      fold_valid  <= check_valid && !stale;
+      fold_low    <= check_low;
+      fold_sum    <= 8'(check_high[5:0]) + 8'(check_high[11:6]) + 8'(check_high[17:12])
+                   + 8'(check_high[20:18]);
+      if (fold_valid && (fold_low || residue_bad)) g_bad <= 1'b1;
 
       if (stale) begin
         state <= IDLE;
@@ -374,104 +496,56 @@ module uci_pe_planner
           IDLE: begin
             if (target_valid && desc_valid[target_entry] && tables_valid) begin
               state       <= READ;
+              gen         <= build_gen;
               plan_entry  <= target_entry;
               issue_index <= '0;
+              captured    <= '0;
               total_llrs  <= '0;
+              uci_llrs    <= '0;
+              g_bad       <= 1'b0;
+              fit_bad     <= 1'b0;
             end
           end
 
           // ------------------------------------------------------------------
+          // The scan waits for every symbol word
           READ: begin
-            if (capture_valid[1]) begin
-              case (capture_index[1])
-                6'd0: begin
-                  slot_number     <= tbl_rd_data[7:0];
-                  qm_code         <= tbl_rd_data[10:8];
-                  layers_code     <= tbl_rd_data[13:12];
-                  symbols         <= {1'b0, tbl_rd_data[19:16]};
-                  plan.hopping    <= tbl_rd_data[20];
-                  scramble_index  <= tbl_rd_data[27:24];
-                end
-                6'd1: begin
-                  plan.hop2_start   <= tbl_rd_data[3:0];
-                  plan.ack_start[0] <= tbl_rd_data[7:4];
-                  plan.ack_start[1] <= tbl_rd_data[11:8];
-                  plan.csi_start[0] <= tbl_rd_data[15:12];
-                  plan.csi_start[1] <= tbl_rd_data[19:16];
-                  plan.ack_mode     <= tbl_rd_data[21:20];
-                end
-                6'd16, 6'd17, 6'd18, 6'd19, 6'd20, 6'd21, 6'd22, 6'd23:
-                  g_value[capture_index[1][2:1]][capture_index[1][0]] <= tbl_rd_data[G_BITS-1:0];
-                6'd24: code_word[0]  <= tbl_rd_data;
-                6'd25: block_word[0] <= tbl_rd_data[13:0];
-                6'd28: code_word[1]  <= tbl_rd_data;
-                6'd29: block_word[1] <= tbl_rd_data[13:0];
-                6'd32: code_word[2]  <= tbl_rd_data;
-                6'd33: block_word[2] <= tbl_rd_data[13:0];
-                6'd34: begin
-                  c_init <= tbl_rd_data[30:0];
-                  state  <= CHECK;
-                end
-                default: begin
-                  // Symbols past SYMBOLS are kept out of every count
-                  if (capture_index[1] >= 6'd2 && capture_index[1] < 6'd16) begin
-                    re_count[capture_index[1][3:0] - 4'd2]      <= symbol_res_read;
-                    plan.dmrs[capture_index[1][3:0] - 4'd2]     <= tbl_rd_data[12] && symbol_in_slot;
-                    plan.sym_llrs[capture_index[1][3:0] - 4'd2] <= symbol_llrs_read;
-                    plan.nonempty[capture_index[1][3:0] - 4'd2] <= symbol_res_read != '0;
-                    total_llrs <= total_llrs + (G_BITS+4)'(symbol_llrs_read);
-                  end
-                end
-              endcase
+            if (captured >= 5'(READ_CODE)) begin
+              g_stage[0] <= (ack_mode == ACK_RESERVED) ? g_value[0]
+                          : (ack_mode == ACK_NORMAL)   ? g_value[1] : '0;
+              g_stage[1] <= g_value[2];
+              g_stage[2] <= g_value[3];
+              g_stage[3] <= (ack_mode == ACK_RESERVED) ? g_value[1] : '0;
+              stage_used[0] <= (ack_mode == ACK_RESERVED && g_value[0] != '0) ||
+                               (ack_mode == ACK_NORMAL && g_value[1] != '0);
+              stage_used[1] <= g_value[2] != '0;
+              stage_used[2] <= g_value[3] != '0;
+              stage_used[3] <= ack_mode == ACK_RESERVED && g_value[1] != '0;
+              state <= SCAN_START;
             end
           end
 
           // ------------------------------------------------------------------
-          CHECK: begin
-            plan.bad       <= bad_descriptor;
-            plan.re_shift  <= re_shift;
-            plan.re_triple <= re_triple;
-            plan.qm_code   <= qm_code;
-            for (int field = 0; field < 3; field++)
-              plan.polar[field] <= code_word[field][2:0] == CODE_POLAR;
-            plan.first_symbol <= '0;
-            plan.last_symbol  <= '0;
-            for (int index = MAX_SYMBOLS - 1; index >= 0; index--) begin
-              if (plan.nonempty[index]) plan.first_symbol <= 4'(index);
-            end
-            for (int index = 0; index < MAX_SYMBOLS; index++) begin
-              if (plan.nonempty[index]) plan.last_symbol <= 4'(index);
-            end
-
-            plan.params.slot       <= slot_number;
-            plan.params.entry      <= plan_entry;
-            plan.params.data_count <= 24'(total_llrs)
-              - 24'(g_value[2][0]) - 24'(g_value[2][1])
-              - 24'(g_value[3][0]) - 24'(g_value[3][1])
-              - ((plan.ack_mode == ACK_NORMAL) ? 24'(g_value[1][0]) + 24'(g_value[1][1]) : 24'd0);
-            plan.params.ack  <= field_params(code_word[0][5:0], code_word[0][11:8], block_word[0],
-                                             g_value[1][0], g_value[1][1], qm_code);
-            plan.params.csi1 <= field_params(code_word[1][5:0], code_word[1][11:8], block_word[1],
-                                             g_value[2][0], g_value[2][1], qm_code);
-            plan.params.csi2 <= field_params(code_word[2][5:0], code_word[2][11:8], block_word[2],
-                                             g_value[3][0], g_value[3][1], qm_code);
-
+          SCAN_START: begin
             for (int index = 0; index < STAGES; index++) begin
               for (int hop_index = 0; hop_index < 2; hop_index++) begin
-                plan.stage[index][hop_index] <= '{present: 1'b0, last: 4'hF,
-                                                  hits: HITS_ALL, step: 12'd1};
+                plans[gen].stage[index][hop_index] <= '{present: 1'b0, last: 4'hF,
+                                                        hits: HITS_ALL, step: 12'd1};
               end
             end
             symbol      <= '0;
             stage_index <= first_stage;
             taken       <= '0;
             taken_llrs  <= '0;
-            state       <= (bad_descriptor || stage_used == '0) ? JUMP : SCAN;
+            load_symbol();
+            state <= (layout_bad || stage_used == '0) ? FINISH : SCAN;
           end
 
           // ------------------------------------------------------------------
+          // One stage of one symbol: a stage with nothing to place in this
+          // symbol is done here, any other goes on to the decision
           SCAN: begin
-            if (hop_entry) plan.stage[stage_index][hop].present <= enabled && (hop_g != '0);
+            if (hop_entry) plans[gen].stage[stage_index][hop].present <= hop_g != '0;
 
             if (!active) begin
               if (!stage_index[1]) begin
@@ -479,41 +553,55 @@ module uci_pe_planner
                 taken_llrs[stage_index[0]] <= '0;
               end
               left[stage_index] <= left_now;
+              if (hop_last && left_now != '0) fit_bad <= 1'b1;
               advance_scan();
-            end else if (fits) begin
+            end else begin
+              step_left       <= left_now;
+              step_round_up   <= left_now + G_BITS'(re_llrs) - 1'b1;
+              step_avail      <= avail;
+              step_avail_llrs <= avail_llrs;
+              state           <= DECIDE;
+            end
+          end
+
+          // ------------------------------------------------------------------
+          DECIDE: begin
+            if (fits) begin
               if (!stage_index[1]) begin
-                taken[stage_index[0]]      <= avail;
-                taken_llrs[stage_index[0]] <= avail_llrs;
+                taken[stage_index[0]]      <= step_avail;
+                taken_llrs[stage_index[0]] <= step_avail_llrs;
               end
-              left[stage_index] <= left_now - G_BITS'(avail_llrs);
-              if (left_now == G_BITS'(avail_llrs))
-                plan.stage[stage_index][hop] <= '{present: 1'b1, last: symbol,
-                                                  hits: avail, step: 12'd1};
+              left[stage_index] <= step_rest[G_BITS-1:0];
+              if (exact)
+                plans[gen].stage[stage_index][hop] <= '{present: 1'b1, last: symbol,
+                                                        hits: step_avail, step: 12'd1};
+              else if (hop_last)
+                fit_bad <= 1'b1;
+              state <= SCAN;
               advance_scan();
             end else begin
               // Last symbol of this stage in this hop
               left[stage_index] <= '0;
-              divide_avail      <= avail_llrs;
-              divide_left       <= left_now;
-              plan.stage[stage_index][hop].last <= symbol;
-              plan.stage[stage_index][hop].step <= 12'd1;
+              plans[gen].stage[stage_index][hop].last <= symbol;
+              plans[gen].stage[stage_index][hop].step <= 12'd1;
               if (re_triple != 2'd0) begin
                 divide_start    <= 1'b1;
-                divide_dividend <= 18'(round_up);
+                divide_dividend <= 18'(step_round_up);
                 divide_divisor  <= 18'(re_llrs);
                 state           <= DIVIDE_HITS;
               end else begin
-                plan.stage[stage_index][hop].hits <= RE_BITS'(round_up >> re_shift);
+                plans[gen].stage[stage_index][hop].hits <= RE_BITS'(step_hits);
                 if (!stage_index[1]) begin
-                  taken[stage_index[0]]      <= RE_BITS'(round_up >> re_shift);
-                  taken_llrs[stage_index[0]] <= SYM_LLR_BITS'((round_up >> re_shift) << re_shift);
+                  taken[stage_index[0]]      <= RE_BITS'(step_hits);
+                  taken_llrs[stage_index[0]] <= SYM_LLR_BITS'(step_hits << re_shift);
                 end
                 if (multiple_hits) begin
                   divide_start    <= 1'b1;
-                  divide_dividend <= 18'(avail_llrs);
-                  divide_divisor  <= 18'(left_now);
+                  divide_dividend <= 18'(step_avail_llrs);
+                  divide_divisor  <= 18'(step_left);
                   state           <= DIVIDE_STEP;
                 end else begin
+                  state <= SCAN;
                   advance_scan();
                 end
               end
@@ -523,16 +611,16 @@ module uci_pe_planner
           // ------------------------------------------------------------------
           DIVIDE_HITS: begin
             if (divide_done) begin
-              plan.stage[stage_index][hop].hits <= RE_BITS'(divide_quotient);
+              plans[gen].stage[stage_index][hop].hits <= RE_BITS'(divide_quotient);
               if (!stage_index[1]) begin
                 taken[stage_index[0]]      <= RE_BITS'(divide_quotient);
-                taken_llrs[stage_index[0]] <= SYM_LLR_BITS'(divide_left + G_BITS'(re_llrs) - 1'b1
-                                                         - G_BITS'(divide_remainder));
+                taken_llrs[stage_index[0]] <= SYM_LLR_BITS'(step_round_up
+                                                           - G_BITS'(divide_remainder));
               end
               if (divide_quotient > 18'd1) begin
                 divide_start    <= 1'b1;
-                divide_dividend <= 18'(divide_avail);
-                divide_divisor  <= 18'(divide_left);
+                divide_dividend <= 18'(step_avail_llrs);
+                divide_divisor  <= 18'(step_left);
                 state           <= DIVIDE_STEP;
               end else begin
                 state <= SCAN;
@@ -544,7 +632,7 @@ module uci_pe_planner
           // ------------------------------------------------------------------
           DIVIDE_STEP: begin
             if (divide_done) begin
-              plan.stage[stage_index][hop].step <=
+              plans[gen].stage[stage_index][hop].step <=
                 (divide_quotient > 18'(HITS_ALL)) ? HITS_ALL : RE_BITS'(divide_quotient);
               state <= SCAN;
               advance_scan();
@@ -552,9 +640,52 @@ module uci_pe_planner
           end
 
           // ------------------------------------------------------------------
-          JUMP: begin
-            plan.x2_start <= x2_jump(c_init);
-            state         <= DONE;
+          FINISH: begin
+            if (reads_done && !fold_valid && !check_valid) begin
+              plans[gen].params.slot       <= slot_number;
+              plans[gen].params.entry      <= plan_entry;
+              plans[gen].params.data_count <= 24'(total_llrs - uci_llrs);
+              plans[gen].params.ack  <= field_params(code_word[0][5:0], code_word[0][11:8],
+                                                     block_word[0],
+                                                     g_value[1][0], g_value[1][1], qm_code);
+              plans[gen].params.csi1 <= field_params(code_word[1][5:0], code_word[1][11:8],
+                                                     block_word[1],
+                                                     g_value[2][0], g_value[2][1], qm_code);
+              plans[gen].params.csi2 <= field_params(code_word[2][5:0], code_word[2][11:8],
+                                                     block_word[2],
+                                                     g_value[3][0], g_value[3][1], qm_code);
+              plans[gen].bad        <= layout_bad || code_bad || g_bad || fit_bad;
+              plans[gen].re_shift   <= re_shift;
+              plans[gen].re_triple  <= re_triple;
+              plans[gen].qm_code    <= qm_code;
+              plans[gen].ack_mode   <= ack_mode;
+              plans[gen].hopping    <= hopping;
+              plans[gen].hop2_start <= hop2_start;
+              plans[gen].ack_start  <= ack_start;
+              plans[gen].csi_start  <= csi_start;
+              for (int field = 0; field < 3; field++)
+                plans[gen].polar[field] <= code_word[field][2:0] == CODE_POLAR;
+              plans[gen].first_symbol <= '0;
+              plans[gen].last_symbol  <= '0;
+              plans[gen].first_llrs   <= '0;
+              for (int index = MAX_SYMBOLS - 1; index >= 0; index--) begin
+                if (plans[gen].nonempty[index]) begin
+                  plans[gen].first_symbol <= 4'(index);
+                  plans[gen].first_llrs   <= plans[gen].sym_llrs[index];
+                end
+              end
+              for (int index = 0; index < MAX_SYMBOLS; index++) begin
+                if (plans[gen].nonempty[index]) plans[gen].last_symbol <= 4'(index);
+              end
+              plans[gen].x2_start <= x2_jump(c_init);
+              state <= VERIFY;
+            end
+          end
+
+          // ------------------------------------------------------------------
+          VERIFY: begin
+            if (field_bad) plans[gen].bad <= 1'b1;
+            state <= DONE;
           end
 
           default: ;
@@ -562,6 +693,19 @@ module uci_pe_planner
       end
     end
   end
+
+  // Values of the next symbol
+  task automatic load_symbol();
+    symbol_res  <= dmrs[next_symbol] ? '0 : re_count[next_symbol];
+    symbol_llrs <= dmrs[next_symbol] ? '0 : times_re(re_count[next_symbol], re_shift, re_triple);
+    hop         <= next_hop;
+    hop_entry   <= (next_symbol == 4'd0) || (hopping && next_symbol == hop2_start);
+    hop_last    <= ({1'b0, next_symbol} == symbols - 5'd1) ||
+                   (hopping && next_symbol == hop2_start - 4'd1);
+    slot_last   <= {1'b0, next_symbol} == symbols - 5'd1;
+    ack_open    <= next_symbol >= ack_start[next_hop];
+    csi_open    <= next_symbol >= csi_start[next_hop];
+  endtask
 
   // Next stage, then next symbol
   task automatic advance_scan();
@@ -571,8 +715,12 @@ module uci_pe_planner
       stage_index <= first_stage;
       taken       <= '0;
       taken_llrs  <= '0;
-      if ({1'b0, symbol} == symbols - 5'd1) state <= JUMP;
-      else                                  symbol <= next_symbol;
+      if (slot_last) begin
+        state <= FINISH;
+      end else begin
+        symbol <= next_symbol;
+        load_symbol();
+      end
     end
   endtask
 

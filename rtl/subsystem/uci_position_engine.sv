@@ -85,11 +85,20 @@ module uci_position_engine
   // ==========================================================================
   // Planner and plan store
   // ==========================================================================
-  logic        target_valid;
-  logic [3:0]  target_entry;
-  logic        plan_ready;
-  logic [3:0]  plan_entry;
-  slot_plan_t  plan;
+  logic             target_valid;
+  logic [3:0]       target_entry;
+  logic             plan_ready;
+  logic [3:0]       plan_entry;
+  slot_plan_t [1:0] store;
+  /* verilator lint_off UNUSEDSIGNAL */
+  slot_plan_t       plan;
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  // Two plans, one per slot generation. A plan is held from its slot start
+  // until the end of the slot leaves the pipeline, and the planner builds
+  // the next slot's plan in the other one.
+  logic [1:0] store_busy;
+  logic       alloc_gen;
 
   uci_pe_planner u_planner (
     .clk          (clk),
@@ -101,16 +110,14 @@ module uci_position_engine
     .tbl_rd_en    (tbl_rd_en),
     .tbl_rd_addr  (tbl_rd_addr),
     .tbl_rd_data  (tbl_rd_data),
+    .build_gen    (alloc_gen),
+    .build_free   (!store_busy[alloc_gen]),
     .plan_ready   (plan_ready),
     .plan_entry   (plan_entry),
-    .plan         (plan)
+    .plans        (store)
   );
 
-  // Two plans, one per slot generation. A plan is held from its slot start
-  // until the end of the slot leaves the pipeline.
-  slot_plan_t store [2];
-  logic [1:0] store_busy;
-  logic       alloc_gen;
+  assign plan = store[alloc_gen];
 
   // ==========================================================================
   // Input state
@@ -121,7 +128,8 @@ module uci_position_engine
   logic [3:0]              cur_entry;
   logic [SLOT_BITS-1:0]    cur_slot;
   logic [3:0]              cur_symbol;
-  logic [SYM_LLR_BITS-1:0] cur_offset;
+  logic [SYM_LLR_BITS-1:0] cur_remaining;
+  logic                    cur_first;
   logic [4:0]              cur_phase;
   logic [3:0]              base_entry;
 
@@ -193,55 +201,51 @@ module uci_position_engine
   // --------------------------------------------------------------------------
   // Length check of the presented word
   // --------------------------------------------------------------------------
+  // Only an in_sos word can be taken while no slot is open, so the plan and
+  // symbol of the check come from registers alone.
   logic                    accept;
   logic                    start_slot;
+  /* verilator lint_off UNUSEDSIGNAL */
+  slot_plan_t              check_plan;
+  /* verilator lint_on UNUSEDSIGNAL */
   logic [3:0]              check_symbol;
-  logic [SYM_LLR_BITS-1:0] check_offset;
-  logic [SYM_LLR_BITS-1:0] symbol_llrs;
-  logic [SYM_LLR_BITS-1:0] word_end;
-  logic [MAX_SYMBOLS-1:0]  check_nonempty;
-  logic [3:0]              check_last;
+  logic [SYM_LLR_BITS-1:0] check_remaining;
+  logic                    check_first;
+  logic [4:0]              word_phase;
   logic [3:0]              next_symbol;
+  logic [SYM_LLR_BITS-1:0] next_llrs;
   logic                    length_error;
   logic                    symbol_end;
   logic                    slot_end;
-  logic [2:0]              check_shift;
-  logic [1:0]              check_triple;
-  logic [4:0]              word_phase;
 
   assign accept     = in_valid && in_ready;
   assign start_slot = accept && in_sos && start_kind == START_SLOT;
 
   always_comb begin
-    if (in_sos) begin
-      check_symbol   = plan.first_symbol;
-      check_offset   = '0;
-      symbol_llrs    = plan.sym_llrs[plan.first_symbol];
-      check_nonempty = plan.nonempty;
-      check_last     = plan.last_symbol;
-      check_shift    = plan.re_shift;
-      check_triple   = plan.re_triple;
-      word_phase     = '0;
+    check_plan = store[open ? cur_gen : alloc_gen];
+    if (open) begin
+      check_symbol    = cur_symbol;
+      check_remaining = cur_remaining;
+      check_first     = cur_first;
+      word_phase      = cur_phase;
     end else begin
-      check_symbol   = cur_symbol;
-      check_offset   = cur_offset;
-      symbol_llrs    = store[cur_gen].sym_llrs[cur_symbol];
-      check_nonempty = store[cur_gen].nonempty;
-      check_last     = store[cur_gen].last_symbol;
-      check_shift    = store[cur_gen].re_shift;
-      check_triple   = store[cur_gen].re_triple;
-      word_phase     = cur_phase;
+      check_symbol    = check_plan.first_symbol;
+      check_remaining = check_plan.first_llrs;
+      check_first     = 1'b1;
+      word_phase      = '0;
     end
-
-    word_end     = check_offset + SYM_LLR_BITS'(in_count);
-    symbol_end   = word_end == symbol_llrs;
-    length_error = (word_end > symbol_llrs) || (symbol_end != in_eosym);
-    slot_end     = symbol_end && check_symbol == check_last;
 
     next_symbol = check_symbol;
     for (int index = MAX_SYMBOLS - 1; index >= 0; index--) begin
-      if (check_nonempty[index] && 4'(index) > check_symbol) next_symbol = 4'(index);
+      if (check_plan.nonempty[index] && 4'(index) > check_symbol) next_symbol = 4'(index);
     end
+    next_llrs = check_plan.sym_llrs[next_symbol];
+  end
+
+  always_comb begin
+    symbol_end   = check_remaining == SYM_LLR_BITS'(in_count);
+    length_error = (check_remaining < SYM_LLR_BITS'(in_count)) || (symbol_end != in_eosym);
+    slot_end     = symbol_end && check_symbol == check_plan.last_symbol;
   end
 
   // --------------------------------------------------------------------------
@@ -277,7 +281,7 @@ module uci_position_engine
     event_word.slot  = open ? cur_slot : in_slot;
     event_word.entry = open ? cur_entry : sos_entry;
     event_word.symbol      = check_symbol;
-    event_word.first       = check_offset == '0;
+    event_word.first       = check_first;
     event_word.count       = in_count;
     event_word.phase       = word_phase;
     event_word.llr         = in_llr;
@@ -374,7 +378,8 @@ module uci_position_engine
       cur_entry          <= '0;
       cur_slot           <= '0;
       cur_symbol         <= '0;
-      cur_offset         <= '0;
+      cur_remaining      <= '0;
+      cur_first          <= 1'b0;
       cur_phase          <= '0;
       base_entry         <= 4'hF;
       alloc_gen          <= 1'b0;
@@ -421,13 +426,16 @@ module uci_position_engine
       end
 
       if (word_emitted) begin
-        cur_phase <= 5'(re_mod(6'(word_phase) + 6'(in_count), check_shift, check_triple));
+        cur_phase <= 5'(re_mod(6'(word_phase) + 6'(in_count), check_plan.re_shift,
+                               check_plan.re_triple));
         if (symbol_end) begin
-          cur_symbol <= next_symbol;
-          cur_offset <= '0;
+          cur_symbol    <= next_symbol;
+          cur_remaining <= next_llrs;
+          cur_first     <= 1'b1;
         end else begin
-          cur_symbol <= check_symbol;
-          cur_offset <= word_end;
+          cur_symbol    <= check_symbol;
+          cur_remaining <= check_remaining - SYM_LLR_BITS'(in_count);
+          cur_first     <= 1'b0;
         end
       end
     end
@@ -440,12 +448,7 @@ module uci_position_engine
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       store_busy <= '0;
-      store[0]   <= '0;
-      store[1]   <= '0;
     end else begin
-      if (start_slot) begin
-        store[alloc_gen] <= plan;
-      end
       for (int index = 0; index < 2; index++) begin
         if (start_slot && alloc_gen == 1'(index))
           store_busy[index] <= 1'b1;

@@ -44,6 +44,8 @@ module tb_pe_smoke;
   logic                 ring_room;
   logic [2:0]           field_room;
   logic                 input_open;
+  logic                 flush;
+  abort_cause_t         flush_cause;
   logic                 count_abort_idle, count_drop_word, last_abort_valid;
   logic [7:0]           last_abort_slot;
   abort_cause_t         last_abort_cause;
@@ -81,8 +83,8 @@ module tb_pe_smoke;
     .desc_release_entry (desc_release_entry),
     .ring_room          (ring_room),
     .field_room         (field_room),
-    .flush              (1'b0),
-    .flush_cause        (ABORT_FLUSH),
+    .flush              (flush),
+    .flush_cause        (flush_cause),
     .input_open         (input_open),
     .count_abort_idle   (count_abort_idle),
     .count_drop_word    (count_drop_word),
@@ -185,6 +187,64 @@ module tb_pe_smoke;
     $fclose(handle);
   endtask
 
+  // Expected counter pulses, last abort and flush points
+  typedef struct {
+    int           ordinal;    // slot, counted by accepted in_sos words from 0
+    int           words;      // words of that slot accepted before the flush
+    abort_cause_t cause;
+  } flush_t;
+
+  int     expect_drop_words, expect_abort_idle, expect_aborts;
+  int     expect_last_slot, expect_last_cause;
+  flush_t flushes [$];
+
+  task automatic load_expect();
+    int     handle = open_file("expect.txt");
+    string  line, name;
+    int     number = 0, first, second, third, fields;
+    bit     ok;
+    bit     [3:0] seen = '0;
+    while ($fgets(line, handle)) begin
+      number++;
+      if (line.len() > 0 && line[line.len() - 1] == "\n") line = line.substr(0, line.len() - 2);
+      if (line.len() > 0 && line[0] == "#") continue;
+      void'($sscanf(line, "%s", name));
+      fields = (name == "last_abort") ? 3 : (name == "flush") ? 4 : 2;
+      case (fields)
+        2:       ok = $sscanf(line, "%s %h", name, first) == 2 &&
+                      $sformatf("%s %0h", name, first) == line;
+        3:       ok = $sscanf(line, "%s %h %h", name, first, second) == 3 &&
+                      $sformatf("%s %0h %0h", name, first, second) == line;
+        default: ok = $sscanf(line, "%s %h %h %h", name, first, second, third) == 4 &&
+                      $sformatf("%s %0h %0h %0h", name, first, second, third) == line;
+      endcase
+      if (!ok) $fatal(1, "expect.txt:%0d: cannot parse '%s'", number, line);
+      case (name)
+        "drop_words": begin
+          expect_drop_words = first;
+          seen[0] = 1'b1;
+        end
+        "abort_idle": begin
+          expect_abort_idle = first;
+          seen[1] = 1'b1;
+        end
+        "aborts": begin
+          expect_aborts = first;
+          seen[2] = 1'b1;
+        end
+        "last_abort": begin
+          expect_last_slot  = first;
+          expect_last_cause = second;
+          seen[3] = 1'b1;
+        end
+        "flush":   flushes.push_back('{ordinal: first, words: second, cause: abort_cause_t'(third)});
+        default:   $fatal(1, "expect.txt:%0d: cannot parse '%s'", number, line);
+      endcase
+    end
+    $fclose(handle);
+    if (seen != '1) $fatal(1, "expect.txt: a count line is missing");
+  endtask
+
   // --------------------------------------------------------------------------
   // Input driver
   // --------------------------------------------------------------------------
@@ -193,6 +253,8 @@ module tb_pe_smoke;
   int    last_accept  = 0;
   int    cycle_count  = 0;
   int    held_cycles  = 0;
+  int    held_running = 0;
+  int    hold_limit   = -1;
   logic  word_abort;
 
   always_comb in_abort = in_valid && in_ready && word_abort;
@@ -206,6 +268,7 @@ module tb_pe_smoke;
         if (first_accept < 0) first_accept <= cycle_count;
       end
       if (in_valid && !in_ready) held_cycles <= held_cycles + 1;
+      if (in_valid && !in_ready && first_accept >= 0) held_running <= held_running + 1;
       ring_room  <= ($urandom_range(99) >= room_percent);
       field_room <= {($urandom_range(99) >= room_percent), ($urandom_range(99) >= room_percent),
                      ($urandom_range(99) >= room_percent)};
@@ -226,6 +289,56 @@ module tb_pe_smoke;
       in_eosym   <= inputs[next].flags[1];
       word_abort <= inputs[next].flags[2];
       in_slot    <= inputs[next].slot;
+    end
+  end
+
+  // Flush for three cycles after the given word of the given slot
+  int sos_count = 0;
+  int slot_accepts = 0;
+  int flush_cycles = 0;
+  int next_flush = 0;
+
+  assign flush = flush_cycles != 0;
+
+  always_ff @(posedge clk) begin
+    int ordinal, words;
+    ordinal = sos_count;
+    words   = slot_accepts;
+    if (rst_n && in_valid && in_ready) begin
+      if (in_sos) begin
+        ordinal = sos_count + 1;
+        words   = 1;
+      end else begin
+        words   = slot_accepts + 1;
+      end
+    end
+    sos_count    <= ordinal;
+    slot_accepts <= words;
+    if (flush_cycles != 0) flush_cycles <= flush_cycles - 1;
+    if (rst_n && in_valid && in_ready && next_flush < flushes.size() &&
+        flushes[next_flush].ordinal == ordinal - 1 && flushes[next_flush].words == words) begin
+      flush_cycles <= 3;
+      flush_cause  <= flushes[next_flush].cause;
+      next_flush   <= next_flush + 1;
+    end
+  end
+
+  // Counter pulses
+  int drop_words = 0;
+  int abort_idle = 0;
+  int aborts = 0;
+  int last_slot = -1;
+  int last_cause = -1;
+
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      if (count_drop_word)  drop_words <= drop_words + 1;
+      if (count_abort_idle) abort_idle <= abort_idle + 1;
+      if (last_abort_valid) begin
+        aborts     <= aborts + 1;
+        last_slot  <= int'(last_abort_slot);
+        last_cause <= int'(last_abort_cause);
+      end
     end
   end
 
@@ -264,6 +377,24 @@ module tb_pe_smoke;
   end
 
   // --------------------------------------------------------------------------
+  // Planner time
+  // --------------------------------------------------------------------------
+  // Cycles from the planner leaving idle to a ready plan, longest of the run
+  int plan_cycles = 0;
+  int plan_longest = 0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || dut.u_planner.state == dut.u_planner.IDLE) begin
+      plan_cycles <= 0;
+    end else if (!dut.plan_ready) begin
+      plan_cycles <= plan_cycles + 1;
+    end else if (plan_cycles != 0) begin
+      if (plan_cycles > plan_longest) plan_longest <= plan_cycles;
+      plan_cycles <= 0;
+    end
+  end
+
+  // --------------------------------------------------------------------------
   // Sequence
   // --------------------------------------------------------------------------
   initial begin
@@ -271,6 +402,7 @@ module tb_pe_smoke;
     void'($value$plusargs("stall=%d", stall_percent));
     void'($value$plusargs("room=%d", room_percent));
     void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("hold_limit=%d", hold_limit));
     void'($urandom(seed));
 
     desc_valid   = '0;
@@ -283,6 +415,8 @@ module tb_pe_smoke;
     load_apb();
     load_llr_in();
     load_pe_out();
+    load_expect();
+    flush_cause = ABORT_FLUSH;
     if (expected.size() == 0 || inputs.size() == 0) $fatal(1, "empty vector files");
 
     repeat (4) @(posedge clk);
@@ -303,6 +437,28 @@ module tb_pe_smoke;
     end
     $display("input: %0d words in %0d cycles, %0d cycles held by in_ready",
              sent, last_accept - first_accept + 1, held_cycles);
+    $display("planner: longest plan %0d cycles", plan_longest);
+    if (next_flush != flushes.size()) begin
+      $display("FAIL %0d of %0d flushes applied", next_flush, flushes.size());
+      errors++;
+    end
+    if (drop_words != expect_drop_words || abort_idle != expect_abort_idle ||
+        aborts != expect_aborts) begin
+      $display("FAIL counter pulses: DROP_WORDS %0d want %0d, ABORT_IDLE %0d want %0d, aborts %0d want %0d",
+               drop_words, expect_drop_words, abort_idle, expect_abort_idle, aborts,
+               expect_aborts);
+      errors++;
+    end
+    if (expect_aborts != 0 && (last_slot != expect_last_slot || last_cause != expect_last_cause)) begin
+      $display("FAIL LAST_ABORT slot %02h cause %0d, want slot %02h cause %0d",
+               last_slot, last_cause, expect_last_slot, expect_last_cause);
+      errors++;
+    end
+    if (hold_limit >= 0 && held_running > hold_limit) begin
+      $display("FAIL input held %0d cycles after the first word, limit %0d",
+               held_running, hold_limit);
+      errors++;
+    end
     if (errors == 0) $display("PASS %0d outputs checked", checked);
     else             $display("FAIL %0d errors in %0d outputs", errors, checked);
     $finish;
