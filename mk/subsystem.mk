@@ -25,6 +25,7 @@ XB_SMOKE_SOURCES := rtl/pkg/uci_pkg.sv $(XB_WRAPPERS) rtl/subsystem/uci_secded.s
   tb/smoke/subsystem/tb_xb_smoke.sv
 
 .PHONY: subsystem-lint subsystem-smoke xb-ooc
+.SECONDARY:
 
 # ----------------------------------------------------------------------------
 # Lint
@@ -60,6 +61,9 @@ subsystem-smoke: $(XB_BUILD)/smoke_$(XB_VIEW)/Vtb_xb_smoke
 	$< +seed=9 +slots=40 +words=600 +stall=70 +abort=30 | grep -v '^-' > $(XB_BUILD)/smoke_$(XB_VIEW)/long.log
 	@tail -2 $(XB_BUILD)/smoke_$(XB_VIEW)/long.log
 	@grep -qx '1 passed, 0 failed' $(XB_BUILD)/smoke_$(XB_VIEW)/long.log
+	$< +seed=11 +flush=20 | grep -v '^-' > $(XB_BUILD)/smoke_$(XB_VIEW)/flush.log
+	@tail -2 $(XB_BUILD)/smoke_$(XB_VIEW)/flush.log
+	@grep -qx '1 passed, 0 failed' $(XB_BUILD)/smoke_$(XB_VIEW)/flush.log
 
 # ----------------------------------------------------------------------------
 # Out-of-context timing

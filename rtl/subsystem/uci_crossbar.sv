@@ -36,7 +36,7 @@ module uci_crossbar
 );
 
   localparam int DESTS   = 4;
-  localparam int LATENCY = 4;
+  localparam int LATENCY = 5;
 
   typedef struct packed {
     logic       valid;
@@ -78,32 +78,77 @@ module uci_crossbar
   end
 
   // --------------------------------------------------------------------------
-  // Lane selection and shift amounts
+  // Lane selection
   // --------------------------------------------------------------------------
   // A punctured lane sends a zero LLR to the position that it punctures, in
   // lane order with the LLRs of that destination.
-  row_t [DESTS-1:0] sel_row;
-  logic [DESTS-1:0][4:0] sel_count;
+  row_t [DESTS-1:0]       sel_row;
+  logic [DESTS-1:0][LANES-1:0] sel_mask;
 
   always_comb begin
     for (int dest = 0; dest < DESTS; dest++) begin
-      logic [4:0] skipped;
-      logic [4:0] taken;
-      skipped = '0;
-      taken   = '0;
       for (int lane = 0; lane < LANES; lane++) begin
         logic own;
         logic punct;
         own   = in_lane_on[lane] && (in_dest[2*lane +: 2] == 2'(dest));
         punct = in_lane_on[lane] && in_punct[lane] && (in_punct_dest[2*lane +: 2] == 2'(dest));
+        sel_mask[dest][lane]      = own || punct;
         sel_row[dest][lane].valid = own || punct;
-        sel_row[dest][lane].shift = skipped[3:0];
+        sel_row[dest][lane].shift = '0;
         sel_row[dest][lane].ph    = own ? in_ph[2*lane +: 2] : 2'(PH_NONE);
         sel_row[dest][lane].llr   = own ? in_llr[8*lane +: 8] : 8'd0;
-        if (own || punct) taken   = taken + 5'd1;
-        else              skipped = skipped + 5'd1;
       end
-      sel_count[dest] = taken;
+    end
+  end
+
+  row_t [DESTS-1:0]            mask_row;
+  logic [DESTS-1:0][LANES-1:0] mask_sel;
+  logic                        mask_valid;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) mask_valid <= 1'b0;
+    else        mask_valid <= in_valid;
+  end
+
+  always_ff @(posedge clk) begin
+    mask_row <= sel_row;
+    mask_sel <= sel_mask;
+  end
+
+  // --------------------------------------------------------------------------
+  // Shift amounts
+  // --------------------------------------------------------------------------
+  // Unselected lanes are counted in groups of four and the group counts are
+  // summed ahead of each group, so no count ripples across all 16 lanes.
+  function automatic logic [2:0] count4(input logic [3:0] bits);
+    return 3'(bits[0]) + 3'(bits[1]) + 3'(bits[2]) + 3'(bits[3]);
+  endfunction
+
+  row_t [DESTS-1:0]      shift_row;
+  logic [DESTS-1:0][4:0] shift_count;
+
+  always_comb begin
+    for (int dest = 0; dest < DESTS; dest++) begin
+      logic [LANES-1:0] skip;
+      logic [2:0]       group_skip [4];
+      logic [3:0]       ahead      [4];
+      skip = ~mask_sel[dest];
+      for (int group = 0; group < 4; group++)
+        group_skip[group] = count4(skip[4*group +: 4]);
+      ahead[0] = 4'd0;
+      ahead[1] = 4'(group_skip[0]);
+      ahead[2] = 4'(group_skip[0]) + 4'(group_skip[1]);
+      ahead[3] = 4'(group_skip[0]) + 4'(group_skip[1]) + 4'(group_skip[2]);
+      for (int lane = 0; lane < LANES; lane++) begin
+        logic [3:0] in_group;
+        in_group = '0;
+        for (int below = 4 * (lane / 4); below < lane; below++)
+          in_group = in_group + 4'(skip[below]);
+        shift_row[dest][lane]       = mask_row[dest][lane];
+        shift_row[dest][lane].shift = ahead[lane / 4] + in_group;
+      end
+      shift_count[dest] = 5'd16 - 5'(group_skip[0]) - 5'(group_skip[1])
+                                - 5'(group_skip[2]) - 5'(group_skip[3]);
     end
   end
 
@@ -144,7 +189,7 @@ module uci_crossbar
       stage2_valid <= 1'b0;
       stage3_valid <= 1'b0;
     end else begin
-      stage1_valid <= in_valid;
+      stage1_valid <= mask_valid;
       stage2_valid <= stage1_valid;
       stage3_valid <= stage2_valid;
     end
@@ -152,8 +197,8 @@ module uci_crossbar
 
   always_ff @(posedge clk) begin
     for (int dest = 0; dest < DESTS; dest++) begin
-      stage1_row[dest]   <= sel_row[dest];
-      stage1_count[dest] <= sel_count[dest];
+      stage1_row[dest]   <= shift_row[dest];
+      stage1_count[dest] <= shift_count[dest];
       stage2_row[dest]   <= shift_stage(shift_stage(stage1_row[dest], 0), 1);
       stage2_count[dest] <= stage1_count[dest];
       stage3_row[dest]   <= shift_stage(shift_stage(stage2_row[dest], 2), 3);

@@ -185,6 +185,24 @@ module uci_small_fold
     end
   end
 
+  // Reed-Muller lanes are rotated by the start position modulo 16, so lane j
+  // holds the position that is j modulo 16. Bit 4 of that position picks
+  // accumulator j or j + 16.
+  logic [LANES-1:0][8:0] rotated;
+
+  always_comb begin
+    logic [LANES-1:0][8:0] stage;
+    logic [LANES-1:0][8:0] moved;
+    for (int lane = 0; lane < LANES; lane++)
+      stage[lane] = {in_lane_on[lane], in_llr[8*lane +: 8]};
+    for (int bit_index = 0; bit_index < 4; bit_index++) begin
+      for (int lane = 0; lane < LANES; lane++)
+        moved[lane] = start[bit_index] ? stage[(lane - (1 << bit_index)) & (LANES - 1)] : stage[lane];
+      stage = moved;
+    end
+    rotated = stage;
+  end
+
   always_ff @(posedge gated_clk) begin
     operand_code <= slot_code;
     operand_slot <= slot_number;
@@ -192,11 +210,13 @@ module uci_small_fold
       for (int lane = 0; lane < LANES; lane++)
         tree_operand[tree][lane] <= (slot_code != 2'd2 && kept[lane] && lane_class[lane] == 2'(tree))
                                     ? in_llr[8*lane +: 8] : 8'sd0;
-    for (int position = 0; position < ACCS; position++) begin
-      logic [4:0] lane;
-      lane = 5'(position) - start;
-      rm_operand[position] <= (slot_code == 2'd2 && lane < 5'd16 && in_lane_on[lane[3:0]])
-                              ? in_llr[8*lane[3:0] +: 8] : 8'sd0;
+    for (int lane = 0; lane < LANES; lane++) begin
+      logic high;
+      logic use_lane;
+      high     = start[4] ^ (4'(lane) < start[3:0]);
+      use_lane = slot_code == 2'd2 && rotated[lane][8];
+      rm_operand[lane]      <= (use_lane && !high) ? rotated[lane][7:0] : 8'sd0;
+      rm_operand[lane + 16] <= (use_lane && high)  ? rotated[lane][7:0] : 8'sd0;
     end
   end
 
@@ -281,6 +301,17 @@ module uci_small_fold
     end
   end
 
+  // Saturation checks the bits above bit 7 instead of comparing, which keeps
+  // 32 carry chains out of the result path.
+  function automatic logic [7:0] saturate(input logic signed [ACC_BITS-1:0] value);
+    logic upper_ones;
+    logic upper_zeros;
+    upper_ones  = &value[ACC_BITS-1:7];
+    upper_zeros = ~|value[ACC_BITS-1:7];
+    if (upper_ones || upper_zeros) return value[7:0];
+    return value[ACC_BITS-1] ? 8'h80 : 8'h7f;
+  endfunction
+
   // --------------------------------------------------------------------------
   // Result queue
   // --------------------------------------------------------------------------
@@ -300,7 +331,7 @@ module uci_small_fold
     write_entry[ENTRY_BITS-1 -: SLOT_BITS] = finish_slot;
     write_entry[ACCS*LLR_BITS +: 2]        = finish_code;
     for (int position = 0; position < ACCS; position++)
-      write_entry[8*position +: 8] = sat8(32'(accumulator[position]));
+      write_entry[8*position +: 8] = saturate(accumulator[position]);
   end
 
   uci_sram_1r1w #(
@@ -356,7 +387,7 @@ module uci_small_fold
         loaded <= 1'b1;
       else if (word_done && fo_last)
         loaded <= 1'b0;
-      else if (flush && !second_word)
+      else if (flush && !second_word && !word_done)
         loaded <= 1'b0;
 
       if (word_done)

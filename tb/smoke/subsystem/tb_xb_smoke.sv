@@ -14,9 +14,10 @@ module tb_xb_smoke
   int          max_words  = 160;
   int          abort_pct  = 10;
   int          stall_pct  = 20;
-  int          flush_pct  = 0;
+  int          flush_rate = 0;
   int          errors     = 0;
   int          checks     = 0;
+  int          flushes    = 0;
 
   // ==========================================================================
   // Clock and reset
@@ -207,6 +208,8 @@ module tb_xb_smoke
   logic         expect_abort    [256];
   logic [7:0]   expect_cause    [256];
   logic         slot_open       [256];
+  logic         flush_marked    [256];
+  logic [7:0]   in_flight_queue [$];
 
   int           seen_data       [256];
   logic         seen_header     [256];
@@ -282,6 +285,7 @@ module tb_xb_smoke
     logic [LANES-1:0]     punct;
     logic [2*LANES-1:0]   punct_dest;
     logic [2*LANES-1:0]   ph;
+    int                   data_after;
   } word_t;
 
   byte signed    streams [int][$];
@@ -348,6 +352,7 @@ module tb_xb_smoke
           end
         end
       end
+      w.data_after = data.size();
       plan.push_back(w);
       if (word + 1 == abort_at) prefix = data.size();
     end
@@ -390,7 +395,9 @@ module tb_xb_smoke
 
     // Wait for a tracker entry, as the subsystem input does
     while (!slot_room) idle_cycle();
-    slot_open[slot] = 1'b1;
+    slot_open[slot]    = 1'b1;
+    flush_marked[slot] = 1'b0;
+    in_flight_queue.push_back(slot);
     slots_started++;
 
     // Start aborted, as NODESC or BADDESC
@@ -413,6 +420,22 @@ module tb_xb_smoke
 
       // Stalls, and the engine reacting to ring room 40 words late
       while ($urandom_range(0, 99) < stall_pct || !room_history[40]) idle_cycle();
+
+      // The engine ends the open slot at a flush
+      if (flushing && word > 0) begin
+        expect_abort[slot]  = 1'b1;
+        expect_cause[slot]  = 8'(ABORT_FLUSH);
+        expect_fields[slot] = '0;
+        while (expect_data[slot].size() > plan[word-1].data_after)
+          void'(expect_data[slot].pop_back());
+        pe_valid       = 1'b0;
+        pe_sos         = 1'b0;
+        pe_eos         = 1'b0;
+        pe_abort       = 1'b1;
+        pe_abort_cause = 8'(ABORT_FLUSH);
+        @(negedge clk);
+        break;
+      end
 
       last       = (word == words - 1);
       abort_here = (abort_at == word + 1);
@@ -453,10 +476,41 @@ module tb_xb_smoke
     if (errors <= 20) $display("ERROR %0t: %s", $time, message);
   endtask
 
-  task automatic finish_slot(input logic [7:0] slot);
-    seen_end[slot]  = 1'b1;
+  // Slots retire in the order they started, one per done or aborted pulse.
+  // The pulse can come while the last word of the slot still waits in the
+  // output register, so the check waits until that word has left.
+  typedef struct {
+    logic [7:0] slot;
+    logic       aborted;
+  } retire_t;
+
+  retire_t retire_pending [$];
+
+  task automatic check_retire(input retire_t retire);
+    logic [7:0] slot;
+    slot = retire.slot;
+    if (retire.aborted && !seen_end[slot])
+      fail($sformatf("slot %0d retired as aborted without an ABORT record", slot));
+    if (!retire.aborted && (seen_end[slot] || !seen_header[slot] ||
+                            seen_data[slot] != expect_data[slot].size() ||
+                            seen_fields[slot] != expect_fields[slot]))
+      fail($sformatf("slot %0d retired as done with records missing", slot));
     slot_open[slot] = 1'b0;
     slots_finished++;
+  endtask
+
+  task automatic track_retire();
+    if (flushing)
+      foreach (in_flight_queue[i]) flush_marked[in_flight_queue[i]] = 1'b1;
+    if (slot_done || slot_aborted) begin
+      if (in_flight_queue.size() == 0)
+        fail("retire pulse with no slot in flight");
+      else
+        retire_pending.push_back('{slot: in_flight_queue.pop_front(), aborted: slot_aborted});
+    end
+    while (retire_pending.size() != 0 &&
+           !(out_valid && !(out_ready && out_last) && out_slot == retire_pending[0].slot))
+      check_retire(retire_pending.pop_front());
   endtask
 
   task automatic check_record(input logic [2:0] kind, input logic [7:0] slot);
@@ -473,7 +527,7 @@ module tb_xb_smoke
     end
     checks++;
 
-    if (!slot_open[slot]) begin
+    if (!slot_open[slot] || seen_end[slot]) begin
       fail($sformatf("record type %0d for slot %0d that is not open", kind, slot));
       return;
     end
@@ -504,28 +558,27 @@ module tb_xb_smoke
       REC_ACK, REC_CSI1, REC_CSI2: begin
         int f;
         f = int'(kind) - int'(REC_ACK);
-        if (!expect_fields[slot][f] || seen_fields[slot][f])
+        if (!expect_fields[slot][f] && !(flush_marked[slot] && !expect_abort[slot]) || seen_fields[slot][f])
           fail($sformatf("slot %0d: unexpected field record %0d", slot, f));
         else if (!same_llrs(llrs, expect_field[4*slot + f]))
           fail($sformatf("slot %0d: field %0d has %p, expected %p", slot, f, llrs, expect_field[4*slot + f]));
         seen_fields[slot][f] = 1'b1;
       end
       REC_ABORT: begin
-        if (!expect_abort[slot])
+        logic [7:0] cause;
+        cause = expect_abort[slot] ? expect_cause[slot] : 8'(ABORT_FLUSH);
+        if (!expect_abort[slot] && !flush_marked[slot])
           fail($sformatf("slot %0d: unexpected abort", slot));
-        else if (words != 1 || record_counts[0] != 16 || record_words[0] != 128'(expect_cause[slot]))
-          fail($sformatf("slot %0d: abort word %h, expected cause %0d", slot, record_words[0], expect_cause[slot]));
+        else if (words != 1 || record_counts[0] != 16 || record_words[0] != 128'(cause))
+          fail($sformatf("slot %0d: abort word %h, expected cause %0d", slot, record_words[0], cause));
         if (seen_data[slot] != expect_data[slot].size())
           fail($sformatf("slot %0d: abort after %0d of %0d data LLRs", slot, seen_data[slot], expect_data[slot].size()));
         slots_aborted_seen++;
-        finish_slot(slot);
+        seen_end[slot] = 1'b1;
       end
       default: fail($sformatf("slot %0d: record type %0d", slot, kind));
     endcase
 
-    if (kind != REC_ABORT && !expect_abort[slot] && seen_header[slot] &&
-        seen_data[slot] == expect_data[slot].size() && seen_fields[slot] == expect_fields[slot])
-      finish_slot(slot);
   endtask
 
   logic [2:0] record_type;
@@ -545,7 +598,38 @@ module tb_xb_smoke
         record_counts.delete();
       end
     end
+    if (rst_n) track_retire();
     out_ready <= $urandom_range(0, 99) >= stall_pct;
+  end
+
+  // ==========================================================================
+  // Watchdog
+  // ==========================================================================
+  int cycle_limit = 2000000;
+
+  initial begin
+    void'($value$plusargs("cycles=%d", cycle_limit));
+    repeat (cycle_limit) @(posedge clk);
+    fail($sformatf("no end after %0d cycles, %0d of %0d slots retired, flushing %b",
+                   cycle_limit, slots_finished, slots_started, flushing));
+    $display("0 passed, 1 failed (%0d errors)", errors);
+    $finish;
+  end
+
+  // ==========================================================================
+  // Flush requests
+  // ==========================================================================
+  // A request lasts two cycles, as CTRL.FLUSH does on the divided clock.
+  initial begin
+    forever begin
+      @(negedge clk);
+      if (rst_n && !flushing && flush_rate > 0 && $urandom_range(0, 9999) < flush_rate) begin
+        flush_request = 1'b1;
+        flushes++;
+        repeat (2) @(negedge clk);
+        flush_request = 1'b0;
+      end
+    end
   end
 
   // ==========================================================================
@@ -557,6 +641,7 @@ module tb_xb_smoke
     void'($value$plusargs("words=%d", max_words));
     void'($value$plusargs("abort=%d", abort_pct));
     void'($value$plusargs("stall=%d", stall_pct));
+    void'($value$plusargs("flush=%d", flush_rate));
     void'($urandom(seed));
     $display("tb_xb_smoke: seed %0d, %0d slots, up to %0d words", seed, slots, max_words);
 
@@ -574,8 +659,8 @@ module tb_xb_smoke
     if (busy)
       fail("tracker still busy at the end");
 
-    $display("tb_xb_smoke: %0d records checked, %0d slots, %0d aborted", checks, slots_finished,
-             slots_aborted_seen);
+    $display("tb_xb_smoke: %0d records checked, %0d slots, %0d aborted, %0d flushes", checks,
+             slots_finished, slots_aborted_seen, flushes);
     if (errors == 0) $display("1 passed, 0 failed");
     else             $display("0 passed, 1 failed (%0d errors)", errors);
     $finish;
