@@ -195,16 +195,20 @@ module link_rx #(
   // --------------------------------------------------------------------------
   // Heartbeat for the clock-activity monitor
   // --------------------------------------------------------------------------
+  // Every level that crosses to the core leaves a register of its own
   logic [3:0] heartbeat;
   logic       rx_alive;
+  logic       rx_up;
 
   always_ff @(posedge rx_sclk or negedge rst_rx_n) begin
     if (!rst_rx_n) begin
       heartbeat <= '0;
       rx_alive  <= 1'b0;
+      rx_up     <= 1'b0;
     end else begin
       heartbeat <= heartbeat + 4'd1;
       rx_alive  <= 1'b1;
+      rx_up     <= (rx_state == RX_UP);
     end
   end
 
@@ -261,7 +265,7 @@ module link_rx #(
   logic heartbeat_core;
 
   link_sync u_rx_alive (.clk(clk), .rst_n(rst_core_n), .d(rx_alive), .q(rx_alive_core));
-  link_sync u_rx_up    (.clk(clk), .rst_n(rst_core_n), .d(rx_state == RX_UP), .q(rx_up_core));
+  link_sync u_rx_up    (.clk(clk), .rst_n(rst_core_n), .d(rx_up), .q(rx_up_core));
   link_sync u_beat     (.clk(clk), .rst_n(rst_core_n), .d(heartbeat[3]), .q(heartbeat_core));
   link_sync u_enable   (.clk(rx_sclk), .rst_n(rst_rx_n), .d(aligning), .q(rx_enable));
 
@@ -323,7 +327,11 @@ module link_rx #(
 
   assign loss     = loss_event;
   assign link_up  = (core_state == CORE_ALIGN) && !loss_event && rx_up_core;
-  assign aligning = (core_state != CORE_DOWN);
+
+  always_ff @(posedge clk or negedge rst_core_n) begin
+    if (!rst_core_n) aligning <= 1'b0;
+    else             aligning <= (core_state != CORE_DOWN);
+  end
 
   always_ff @(posedge clk or negedge rst_core_n) begin
     if (!rst_core_n) begin

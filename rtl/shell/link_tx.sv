@@ -380,12 +380,12 @@ module link_tx #(
   assign read_enable  = (write_ptr_tx != read_ptr) && (words_left != 0) && !read_pending &&
                         word_free;
   assign read_address = read_ptr[ADDR_BITS-1:0];
-  assign read_gray    = to_gray(read_ptr);
 
   always_ff @(posedge tx_sclk or negedge rst_fifo_tx_n) begin
     if (!rst_fifo_tx_n) begin
       write_ptr_tx     <= '0;
       read_ptr         <= '0;
+      read_gray        <= '0;
       words_left       <= '0;
       length_read      <= '0;
       length_read_gray <= '0;
@@ -393,6 +393,7 @@ module link_tx #(
       write_ptr_tx <= from_gray(write_gray_tx);
       if (read_enable) begin
         read_ptr   <= read_ptr + 1'b1;
+        read_gray  <= to_gray(read_ptr + 1'b1);
         words_left <= words_left - 8'd1;
       end
       if (build && send == SEND_CONTROL) begin
@@ -534,11 +535,15 @@ module link_tx #(
   // ==========================================================================
   // Status into core
   // ==========================================================================
-  logic retrain_core;
+  logic       retrain_core;
+  logic [1:0] state_tx;
 
-  link_sync #(.WIDTH(2)) u_state (
-    .clk(clk), .rst_n(rst_core_n),
-    .d(link_up_tx ? STATE_UP : (tx_alive ? STATE_ALIGNING : STATE_DOWN)), .q(link_state));
+  always_ff @(posedge tx_sclk or negedge rst_frame_n) begin
+    if (!rst_frame_n) state_tx <= STATE_DOWN;
+    else              state_tx <= link_up_tx ? STATE_UP : STATE_ALIGNING;
+  end
+
+  link_sync #(.WIDTH(2)) u_state (.clk(clk), .rst_n(rst_core_n), .d(state_tx), .q(link_state));
 
   link_pulse_sync u_retrain_count (
     .src_clk(tx_sclk), .src_rst_n(rst_frame_n), .src_pulse(retrain_event),

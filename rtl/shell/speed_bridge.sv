@@ -373,7 +373,6 @@ module speed_bridge #(
   assign read_enable  = read_allowed && (read_ptr != released) &&
                         ({1'b0, queue_count} + {2'd0, read_pending} < 3'd3);
   assign read_address = read_ptr[ADDR_BITS-1:0];
-  assign read_gray    = to_gray(read_ptr);
   assign push         = read_pending;
 
   // --------------------------------------------------------------------------
@@ -454,6 +453,7 @@ module speed_bridge #(
   always_ff @(posedge clk or negedge rst_core_n) begin
     if (!rst_core_n) begin
       read_ptr     <= '0;
+      read_gray    <= '0;
       accept_ptr   <= '0;
       read_pending <= 1'b0;
       queue_count  <= '0;
@@ -463,7 +463,10 @@ module speed_bridge #(
       loss_ptr     <= '0;
     end else begin
       read_pending <= read_enable;
-      if (read_enable) read_ptr <= read_ptr + 1'b1;
+      if (read_enable) begin
+        read_ptr  <= read_ptr + 1'b1;
+        read_gray <= to_gray(read_ptr + 1'b1);
+      end
 
       // Queue of up to three words
       case ({push, pop})
