@@ -14,4 +14,5 @@ rtl/shell/link_tx_lane.sv
 rtl/shell/link_tx.sv
 rtl/shell/clock_reset.sv
 rtl/shell/sdram_idle.sv
+rtl/shell/usb_bridge.sv
 rtl/shell/canoas_top.sv
