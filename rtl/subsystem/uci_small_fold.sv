@@ -66,6 +66,7 @@ module uci_small_fold
   logic                 in_valid;
   logic                 in_sos;
   logic                 in_eos;
+  logic                 in_end;
   logic [LANES-1:0]     in_lane_on;
   logic [4:0]           in_count;
   logic [WORD_BITS-1:0] in_llr;
@@ -79,12 +80,14 @@ module uci_small_fold
       in_valid   <= 1'b0;
       in_sos     <= 1'b0;
       in_eos     <= 1'b0;
+      in_end     <= 1'b0;
       in_lane_on <= '0;
       in_count   <= '0;
     end else begin
       in_valid   <= take;
       in_sos     <= take && xb_sos;
       in_eos     <= take && xb_eos && !xb_abort;
+      in_end     <= take && (xb_eos || xb_abort);
       in_count   <= take ? xb_count : 5'd0;
       for (int lane = 0; lane < LANES; lane++)
         in_lane_on[lane] <= take && (5'(lane) < xb_count);
@@ -163,8 +166,8 @@ module uci_small_fold
   logic signed [7:0]     rm_operand   [ACCS];
   logic [4:0]            start;
   logic                  operand_valid;
-  logic                  operand_sos;
   logic                  operand_eos;
+  logic                  operand_end;
   logic                  operand_rm;
   logic [1:0]            operand_code;
   logic [SLOT_BITS-1:0]  operand_slot;
@@ -174,13 +177,13 @@ module uci_small_fold
   always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
       operand_valid <= 1'b0;
-      operand_sos   <= 1'b0;
       operand_eos   <= 1'b0;
+      operand_end   <= 1'b0;
       operand_rm    <= 1'b0;
     end else begin
       operand_valid <= in_valid && !flush;
-      operand_sos   <= in_sos && !flush;
       operand_eos   <= in_eos && !flush;
+      operand_end   <= in_end && !flush;
       operand_rm    <= slot_code == 2'd2;
     end
   end
@@ -225,8 +228,8 @@ module uci_small_fold
   // --------------------------------------------------------------------------
   logic signed [TREE_BITS-1:0] quarter_sum [3][4];
   logic                        quarter_valid;
-  logic                        quarter_sos;
   logic                        quarter_eos;
+  logic                        quarter_end;
   logic                        quarter_rm;
   logic signed [7:0]           quarter_rm_operand [ACCS];
   logic [1:0]                  quarter_code;
@@ -235,13 +238,13 @@ module uci_small_fold
   always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
       quarter_valid <= 1'b0;
-      quarter_sos   <= 1'b0;
       quarter_eos   <= 1'b0;
+      quarter_end   <= 1'b0;
       quarter_rm    <= 1'b0;
     end else begin
       quarter_valid <= operand_valid && !flush;
-      quarter_sos   <= operand_sos && !flush;
       quarter_eos   <= operand_eos && !flush;
+      quarter_end   <= operand_end && !flush;
       quarter_rm    <= operand_rm;
     end
   end
@@ -262,42 +265,41 @@ module uci_small_fold
   // Accumulators
   // --------------------------------------------------------------------------
   logic signed [ACC_BITS-1:0]  accumulator [ACCS];
+  logic signed [ACC_BITS-1:0]  total       [ACCS];
   logic signed [TREE_BITS-1:0] tree_sum    [3];
+  logic                        initialized;
+  logic                        clear;
   logic                        finish;
-  logic [1:0]                  finish_code;
-  logic [SLOT_BITS-1:0]        finish_slot;
 
   always_comb begin
     for (int tree = 0; tree < 3; tree++)
       tree_sum[tree] = quarter_sum[tree][0] + quarter_sum[tree][1]
                      + quarter_sum[tree][2] + quarter_sum[tree][3];
-  end
-
-  // A slot start loads instead of adding, so the next slot can follow an end
-  // in the very next cycle while the finished sums are still being stored.
-  always_ff @(posedge gated_clk) begin
     for (int position = 0; position < ACCS; position++) begin
       logic signed [ACC_BITS-1:0] addend;
       addend = quarter_rm ? ACC_BITS'(quarter_rm_operand[position])
              : (position < 3) ? ACC_BITS'(tree_sum[position]) : '0;
-      if (!quarter_valid)
-        accumulator[position] <= accumulator[position];
-      else if (quarter_sos)
-        accumulator[position] <= addend;
-      else
-        accumulator[position] <= accumulator[position] + addend;
+      total[position] = accumulator[position] + addend;
     end
   end
 
+  // The last word of a slot is stored from the adder outputs while the
+  // accumulators clear, so a slot start finds them at zero in the next cycle
+  // and the clear maps onto the synchronous reset of the flops.
+  assign finish = quarter_valid && quarter_eos && !flush;
+  assign clear  = !initialized || flush || (quarter_valid && quarter_end);
+
   always_ff @(posedge gated_clk or negedge rst_n) begin
-    if (!rst_n) finish <= 1'b0;
-    else        finish <= quarter_valid && quarter_eos && !flush;
+    if (!rst_n) initialized <= 1'b0;
+    else        initialized <= 1'b1;
   end
 
   always_ff @(posedge gated_clk) begin
-    if (quarter_valid && quarter_eos) begin
-      finish_code <= quarter_code;
-      finish_slot <= quarter_slot;
+    for (int position = 0; position < ACCS; position++) begin
+      if (clear)
+        accumulator[position] <= '0;
+      else if (quarter_valid)
+        accumulator[position] <= total[position];
     end
   end
 
@@ -328,10 +330,10 @@ module uci_small_fold
 
   always_comb begin
     write_entry = '0;
-    write_entry[ENTRY_BITS-1 -: SLOT_BITS] = finish_slot;
-    write_entry[ACCS*LLR_BITS +: 2]        = finish_code;
+    write_entry[ENTRY_BITS-1 -: SLOT_BITS] = quarter_slot;
+    write_entry[ACCS*LLR_BITS +: 2]        = quarter_code;
     for (int position = 0; position < ACCS; position++)
-      write_entry[8*position +: 8] = saturate(accumulator[position]);
+      write_entry[8*position +: 8] = saturate(total[position]);
   end
 
   uci_sram_1r1w #(
@@ -398,7 +400,7 @@ module uci_small_fold
   // --------------------------------------------------------------------------
   // Gate enable
   // --------------------------------------------------------------------------
-  assign busy = active || in_valid || operand_valid || quarter_valid || finish ||
+  assign busy = !initialized || active || in_valid || operand_valid || quarter_valid ||
                 !queue_empty || loaded;
 
 `ifndef SYNTHESIS
