@@ -31,7 +31,14 @@ The first register run used 16 DP16KD for the 1024 x 32 descriptor RAM, which ne
 | Enable gated per bit | 16     | 1,144 | 1,076 | 165.3     |
 | One shared enable    | 2      | 1,069 | 1,076 | 168.5     |
 
-The same fault affected every RAM behind a clock gate in the full image.
+The same fault affected every RAM behind a clock gate in the full image. The full image was synthesized from the committed tree with `flow/synth.tcl` before and after the fix, with `usb_bridge.sv` added to the shell list by hand because the list did not carry it yet, and packed with `nextpnr-ecp5 --pack-only`. The packed figures are listed in the following table.
+
+| Full image           | DP16KD    | LUT RAM (RAMW) | TRELLIS_COMB     | TRELLIS_FF |
+|----------------------|-----------|----------------|------------------|------------|
+| Enable gated per bit | 192 / 208 | 1,042          | 88,086 / 83,640  | 42,221     |
+| One shared enable    | 106 / 208 | 565            | 87,141 / 83,640  | 42,519     |
+
+The two runs are of different commits of the other units, so only the RAM columns compare. The image does not fit either way (104% of the logic cells), so `make pack` fails on its capacity check and place and route was not run. Synthesis of the full image took 21 minutes of one core.
 
 ## 3. Not Checked
 
