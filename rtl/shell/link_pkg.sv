@@ -40,6 +40,15 @@ package link_pkg;
     return value;
   endfunction
 
+  // CRC-16 continued over four bytes, byte 0 in bits 7:0
+  function automatic logic [15:0] crc16_word(input logic [15:0] crc, input logic [31:0] bytes);
+    logic [15:0] value;
+    value = crc;
+    for (int i = 0; i < 4; i++)
+      value = crc16_byte(value, bytes[8*i +: 8]);
+    return value;
+  endfunction
+
   // CRC-16 of control word bytes 0 to 7, initial 0xFFFF
   function automatic logic [15:0] control_crc(input logic [63:0] bytes);
     logic [15:0] crc;

@@ -35,11 +35,15 @@ module link_rx_decode #(
   // --------------------------------------------------------------------------
   // Header and control word, three register stages
   // --------------------------------------------------------------------------
-  // The CRC takes a stage of its own and its compare another. Beats come at
-  // most every other cycle, so the depth costs only latency.
+  // The CRC takes two stages, four bytes each, and its compare a third.
+  // Beats come at most every other cycle, so the depth costs only latency.
   logic                    valid_a;
   logic [LANES-1:0]        header_a;
   logic [PAYLOAD_BITS-1:0] bytes_a;
+  logic                    valid_h;
+  logic [LANES-1:0]        header_h;
+  logic [PAYLOAD_BITS-1:0] bytes_h;
+  logic [15:0]             crc_h;
   logic                    valid_b;
   logic [LANES-1:0]        header_b;
   logic [PAYLOAD_BITS-1:0] bytes_b;
@@ -59,6 +63,10 @@ module link_rx_decode #(
       valid_a    <= 1'b0;
       header_a   <= '0;
       bytes_a    <= '0;
+      valid_h    <= 1'b0;
+      header_h   <= '0;
+      bytes_h    <= '0;
+      crc_h      <= '0;
       valid_b    <= 1'b0;
       header_b   <= '0;
       bytes_b    <= '0;
@@ -76,10 +84,14 @@ module link_rx_decode #(
         header_a[lane]       <= beat_data[9*lane + 8];
         bytes_a[8*lane +: 8] <= beat_data[9*lane +: 8];
       end
-      valid_b    <= valid_a && !restart;
-      header_b   <= header_a;
-      bytes_b    <= bytes_a;
-      crc_b      <= control_crc(bytes_a[63:0]);
+      valid_h    <= valid_a && !restart;
+      header_h   <= header_a;
+      bytes_h    <= bytes_a;
+      crc_h      <= crc16_word(16'hFFFF, bytes_a[31:0]);
+      valid_b    <= valid_h && !restart;
+      header_b   <= header_h;
+      bytes_b    <= bytes_h;
+      crc_b      <= crc16_word(crc_h, bytes_h[63:32]);
       valid_q    <= valid_b && !restart;
       header     <= header_b[8:0];
       bytes      <= bytes_b;

@@ -208,6 +208,7 @@ module link_tx #(
   // with the link silent for longer than the far end's 2 us loss detection.
   logic        link_up_tx;
   logic [8:0]  silence;
+  logic [8:0]  silence_next;
   logic        silent;
   logic [11:0] up_guard;
   logic [23:0] sent;
@@ -215,9 +216,9 @@ module link_tx #(
   logic        cut;
   logic        retrain_event;
 
-  assign silent = (silence != 0);
-  assign cut    = (link_up_tx && message_valid_tx && message_tx[25:24] != STATE_UP) ||
-                  retrain_tx;
+  assign cut          = (link_up_tx && message_valid_tx && message_tx[25:24] != STATE_UP) ||
+                        retrain_tx;
+  assign silence_next = retrain_tx ? 9'(SILENCE) : (silence != 0) ? silence - 9'd1 : 9'd0;
 
   // ==========================================================================
   // Framer
@@ -421,6 +422,7 @@ module link_tx #(
       read_pending  <= 1'b0;
       link_up_tx    <= 1'b0;
       silence       <= 9'(SILENCE);
+      silent        <= 1'b1;
       up_guard      <= 12'(UP_GUARD);
       sent          <= '0;
       consumed      <= '0;
@@ -479,7 +481,8 @@ module link_tx #(
       // Far-end state
       // An UP sent before the far end saw our silence can still arrive for
       // two message times after it, so UP is ignored until then.
-      if (silent) silence <= silence - 9'd1;
+      silence <= silence_next;
+      silent  <= (silence_next != 0);
       if (up_guard != 0) up_guard <= up_guard - 12'd1;
       if (message_valid_tx && message_tx[25:24] == STATE_UP) begin
         if (!link_up_tx && !silent && up_guard == 0) begin
@@ -492,10 +495,7 @@ module link_tx #(
       // Cut the record in flight and retrain
       if (cut) begin
         link_up_tx    <= 1'b0;
-        if (retrain_tx) begin
-          silence  <= 9'(SILENCE);
-          up_guard <= 12'(UP_GUARD);
-        end
+        if (retrain_tx) up_guard <= 12'(UP_GUARD);
         mid_record    <= 1'b0;
         bytes_left    <= '0;
         stage         <= '0;
