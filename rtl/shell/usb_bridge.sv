@@ -13,10 +13,15 @@ module usb_bridge #(
   // USB slave FIFO pins
   inout  wire  [31:0]  usb_dq,
   output logic         usb_pclk,
+  (* syn_useioff *)
   output logic         usb_slwr_n,
+  (* syn_useioff *)
   output logic         usb_slrd_n,
+  (* syn_useioff *)
   output logic         usb_sloe_n,
+  (* syn_useioff *)
   output logic         usb_pktend_n,
+  (* syn_useioff *)
   output logic         usb_a0,
   input  logic         usb_flaga,
   input  logic         usb_flagb,
@@ -167,35 +172,69 @@ module usb_bridge #(
     BUS_SETTLE
   } bus_state_t;
 
+  localparam int SETTLE  = FLAG_LATENCY + 1;
+  localparam int CAPTURE = READ_LATENCY + 2;
+
   bus_state_t  bus_state;
   logic [2:0]  settle_count;
-  logic        flaga_q;
-  logic        flagb_q;
-  logic [31:0] dq_in_q;
-  logic [31:0] dq_out_q;
-  logic        dq_drive_q;
+  logic        bus_a0;
+  logic        bus_sloe_n;
+  logic        bus_slrd_n;
+  logic        bus_slwr_n;
+  logic        bus_pktend_n;
+  logic [31:0] bus_dq_out;
+  logic        bus_dq_drive;
   logic        ran_empty;
-  logic [READ_LATENCY:0] read_pipe;
+  logic [CAPTURE-1:0] read_pipe;
 
-  assign usb_dq = dq_drive_q ? dq_out_q : 'z;
+  // Pin registers
+  // Every pin goes through a register of its own that the placer can put in
+  // the I/O cell (syn_useioff), so the outputs leave one cycle after the
+  // engine decides them. The read capture and the flag settling count that
+  // cycle.
+  (* syn_useioff *) logic        flaga_q;
+  (* syn_useioff *) logic        flagb_q;
+  (* syn_useioff *) logic [31:0] dq_in_q;
+  (* syn_useioff *) logic [31:0] dq_out_q;
+  logic                          dq_drive_q;
 
-  // Input registers
   always_ff @(posedge clk_bridge) begin
     flaga_q <= usb_flaga;
     flagb_q <= usb_flagb;
     dq_in_q <= usb_dq;
   end
 
-  // The capture lags the read strobe by the chip latency plus our own input
-  // register.
+  always_ff @(posedge clk_bridge or negedge rst_link_bridge_n) begin
+    if (!rst_link_bridge_n) begin
+      usb_a0       <= 1'b0;
+      usb_sloe_n   <= 1'b1;
+      usb_slrd_n   <= 1'b1;
+      usb_slwr_n   <= 1'b1;
+      usb_pktend_n <= 1'b1;
+      dq_out_q     <= '0;
+      dq_drive_q   <= 1'b0;
+    end else begin
+      usb_a0       <= bus_a0;
+      usb_sloe_n   <= bus_sloe_n;
+      usb_slrd_n   <= bus_slrd_n;
+      usb_slwr_n   <= bus_slwr_n;
+      usb_pktend_n <= bus_pktend_n;
+      dq_out_q     <= bus_dq_out;
+      dq_drive_q   <= bus_dq_drive;
+    end
+  end
+
+  assign usb_dq = dq_drive_q ? dq_out_q : 'z;
+
+  // Read capture
   always_ff @(posedge clk_bridge or negedge rst_link_bridge_n) begin
     if (!rst_link_bridge_n)
       read_pipe <= '0;
     else
-      read_pipe <= {read_pipe[READ_LATENCY-1:0], !usb_slrd_n};
+      read_pipe <= {read_pipe[CAPTURE-2:0], !bus_slrd_n};
   end
 
-  assign rx_push      = read_pipe[READ_LATENCY];
+  assign rx_push      = read_pipe[CAPTURE-1];
   assign rx_push_data = {ran_empty, dq_in_q};
   assign tx_pop       = bus_state == BUS_WRITE;
 
@@ -203,68 +242,68 @@ module usb_bridge #(
     if (!rst_link_bridge_n) begin
       bus_state    <= BUS_IDLE;
       settle_count <= '0;
-      usb_a0       <= 1'b0;
-      usb_sloe_n   <= 1'b1;
-      usb_slrd_n   <= 1'b1;
-      usb_slwr_n   <= 1'b1;
-      usb_pktend_n <= 1'b1;
-      dq_drive_q   <= 1'b0;
-      dq_out_q     <= '0;
+      bus_a0       <= 1'b0;
+      bus_sloe_n   <= 1'b1;
+      bus_slrd_n   <= 1'b1;
+      bus_slwr_n   <= 1'b1;
+      bus_pktend_n <= 1'b1;
+      bus_dq_drive   <= 1'b0;
+      bus_dq_out     <= '0;
       ran_empty    <= 1'b1;
     end else begin
-      usb_slrd_n   <= 1'b1;
-      usb_slwr_n   <= 1'b1;
-      usb_pktend_n <= 1'b1;
+      bus_slrd_n   <= 1'b1;
+      bus_slwr_n   <= 1'b1;
+      bus_pktend_n <= 1'b1;
 
       if (rx_push)
         ran_empty <= 1'b0;
-      if (bus_state == BUS_IDLE && usb_a0 == 1'b0 && !flaga_q)
+      if (bus_state == BUS_IDLE && bus_a0 == 1'b0 && !flaga_q)
         ran_empty <= 1'b1;
 
       unique case (bus_state)
         // Replies first, then host words. A flag is trusted only once the
         // last transfer has had FLAG_LATENCY cycles to reach it.
         BUS_IDLE: begin
-          if (tx_valid && flagb_q && usb_a0) begin
-            usb_sloe_n <= 1'b1;
+          if (tx_valid && flagb_q && bus_a0) begin
+            bus_sloe_n <= 1'b1;
             bus_state  <= BUS_WRITE_SETUP;
           end else if (tx_valid) begin
-            usb_a0       <= 1'b1;
-            usb_sloe_n   <= 1'b1;
-            settle_count <= 3'(FLAG_LATENCY);
+            bus_a0       <= 1'b1;
+            bus_sloe_n   <= 1'b1;
+            settle_count <= 3'(SETTLE);
             bus_state    <= BUS_SETTLE;
-          end else if (flaga_q && !usb_a0 && rx_space) begin
-            usb_sloe_n <= 1'b0;
+          end else if (flaga_q && !bus_a0 && rx_space) begin
+            bus_sloe_n <= 1'b0;
             bus_state  <= BUS_READ_SETUP;
-          end else if (usb_a0) begin
-            dq_drive_q   <= 1'b0;
-            usb_a0       <= 1'b0;
-            settle_count <= 3'(FLAG_LATENCY);
+          end else if (bus_a0) begin
+            bus_dq_drive   <= 1'b0;
+            bus_a0       <= 1'b0;
+            settle_count <= 3'(SETTLE);
             bus_state    <= BUS_SETTLE;
           end
         end
 
         BUS_READ_SETUP: begin
-          usb_slrd_n <= 1'b0;
+          bus_slrd_n <= 1'b0;
           bus_state  <= BUS_READ;
         end
 
         BUS_READ: begin
-          settle_count <= 3'(FLAG_LATENCY);
+          settle_count <= 3'(SETTLE);
           bus_state    <= BUS_SETTLE;
         end
 
         BUS_WRITE_SETUP: begin
-          dq_drive_q <= 1'b1;
+          bus_dq_drive <= 1'b1;
           bus_state  <= BUS_WRITE;
         end
 
         // One word per visit, with PKTEND on the last word of a reply
         BUS_WRITE: begin
-          dq_out_q     <= tx_data[31:0];
-          usb_slwr_n   <= 1'b0;
-          usb_pktend_n <= !tx_data[32];
-          settle_count <= 3'(FLAG_LATENCY);
+          bus_dq_out     <= tx_data[31:0];
+          bus_slwr_n   <= 1'b0;
+          bus_pktend_n <= !tx_data[32];
+          settle_count <= 3'(SETTLE);
           bus_state    <= BUS_SETTLE;
         end
 
