@@ -34,13 +34,14 @@ module decoder_board #(
   // --------------------------------------------------------------------------
   // Board traces, a fixed skew per lane, well inside half a bit
   // --------------------------------------------------------------------------
-  localparam int SKEW_PS [11] = '{120, 0, 250, 60, 190, 280, 30, 210, 140, 90, 170};
+  localparam logic [109:0] SKEW_PS = {10'd170, 10'd90, 10'd140, 10'd210, 10'd30, 10'd280,
+                                      10'd190, 10'd60, 10'd250, 10'd0, 10'd120};
 
   logic [10:0] lane_pin;
 
   for (genvar lane = 0; lane < 11; lane++) begin : g_skew
     logic pin = 1'b0;
-    always @(tx_data[lane]) pin <= #(SKEW_PS[lane]) tx_data[lane];
+    always @(tx_data[lane]) pin <= #(SKEW_PS[10*lane +: 10]) tx_data[lane];
     assign lane_pin[lane] = pin;
   end
 

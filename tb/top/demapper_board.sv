@@ -430,11 +430,13 @@ module demapper_board #(
   // --------------------------------------------------------------------------
   // Board traces, a fixed skew per lane
   // --------------------------------------------------------------------------
-  localparam int SKEW_PS [10] = '{0, 310, 620, 150, 430, 90, 520, 240, 380, 470};
+  // Lane 0 in the low bits
+  localparam logic [99:0] SKEW_PS = {10'd470, 10'd380, 10'd240, 10'd520, 10'd90,
+                                     10'd430, 10'd150, 10'd620, 10'd310, 10'd0};
 
   for (genvar lane = 0; lane < 10; lane++) begin : g_skew
     logic pin = 1'b0;
-    always @(serial[lane]) pin <= #(SKEW_PS[lane]) serial[lane];
+    always @(serial[lane]) pin <= #(SKEW_PS[10*lane +: 10]) serial[lane];
     assign rx_data[lane] = pin;
   end
 

@@ -114,10 +114,27 @@ module tb_top;
   // case reached its starting condition
   // --------------------------------------------------------------------------
   bit slot_started [SLOTS];
+  int slot_symbols_read [SLOTS];
+  int input_slot = 0;
 
   always @(posedge dut.clk_core) begin
-    if (dut.in_valid && dut.in_ready && dut.in_sos) slot_started[dut.in_slot] <= 1'b1;
+    if (dut.in_valid && dut.in_ready) begin
+      int slot;
+      slot = dut.in_sos ? int'(dut.in_slot) : input_slot;
+      if (dut.in_sos) begin
+        slot_started[slot] <= 1'b1;
+        input_slot         <= slot;
+      end
+      if (dut.in_eosym) slot_symbols_read[slot] <= slot_symbols_read[slot] + 1;
+    end
   end
+
+  // Symbols of a slot number in the case, 0 when absent
+  function automatic int case_symbols(input int slot);
+    for (int i = 0; i < u_demapper.slot_number.size(); i++)
+      if (u_demapper.slot_number[i] == slot) return u_demapper.slot_symbols[i];
+    return 0;
+  endfunction
 
   // --------------------------------------------------------------------------
   // Pin activity, printed with +debug
@@ -207,8 +224,9 @@ module tb_top;
   endtask
 
   // retrain_nonempty: the decoder board withholds credits until a complete
-  // slot waits in the speed bridge behind the head of the marked slot, then
-  // the forwarded clock stops long enough to reset the rx domain.
+  // slot, not yet read in full, waits in the speed bridge behind the head of
+  // the marked slot. The forwarded clock then stops long enough to reset the
+  // rx domain.
   task automatic setup_retrain_nonempty();
     int waiting;
     marked = marked_index();
@@ -224,12 +242,15 @@ module tb_top;
       begin
         real start;
         start = $realtime;
-        while (!(u_demapper.current == marked
+        while (!(u_demapper.current >= 0
                  && (u_demapper.sent - u_demapper.consumed) >= 24'(INGRESS_WINDOW))
                && $realtime - start < 1.0e9)
           #(100000);
         #(2.0e6);
-        if (u_demapper.current != marked || slot_started[waiting]) begin
+        note($sformatf("retrain_nonempty: window used up in slot %02x, slot %02x has %0d of %0d symbols read",
+                       u_demapper.slot_number[u_demapper.current], waiting,
+                       slot_symbols_read[waiting], case_symbols(waiting)));
+        if (u_demapper.current != marked || slot_symbols_read[waiting] >= case_symbols(waiting)) begin
           fail($sformatf("retrain_nonempty: slot %02x is not waiting whole in the speed bridge",
                          waiting));
         end else begin
