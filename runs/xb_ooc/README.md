@@ -1,0 +1,85 @@
+# Crossbar and Small-Block Fold Timing Runs
+
+## 1. Setup
+
+Each unit is synthesized alone with `read_slang` and `synth_ecp5 -nowidelut`,
+then placed and routed out of context with `nextpnr-ecp5 --85k --package
+CABGA554 --speed 8 --out-of-context --placer static --freq 66.67 --seed 1`.
+The target of 66.67 MHz (15 ns) is a third above the 50 MHz core clock, so
+the full device can lose that much to routing. The runs are repeated with
+`make xb-ooc`, and the logs are written to `build/xb/ooc/`.
+
+The clock gate of the fold is replaced by a wire in these runs, because the
+gated-clock conversion pass is not run on a single unit. The gate enable,
+which reaches the clock enable of every fold flop after conversion, is
+therefore not timed here.
+
+## 2. Crossbar
+
+The first run failed at 39.67 MHz. Its critical path ran through the count of
+unselected lanes, which was built as a running sum from lane 0 to lane 15 of
+each destination, so every lane waited for the one below it.
+
+```
+Info: Max frequency for clock 'clk': 39.67 MHz (FAIL at 66.67 MHz)
+Info:   clk-to-q  0.40  0.40 Source sel_row_LUT4_Z_67_D_LUT4_Z_B_TRELLIS_FF_Q.Q
+Info:                               rtl/subsystem/uci_crossbar.sv:103.37-103.49
+```
+
+The selection masks are now registered, and the shift amount of each lane is
+the count of unselected lanes in its group of four plus the totals of the
+groups below it. This adds one pipeline stage, so the crossbar latency is
+five cycles. The second run passed with the path from the mask register
+through the group counts.
+
+```
+Info: 1.80 ns logic, 3.78 ns routing
+Info: Max frequency for clock 'clk': 179.40 MHz (PASS at 66.67 MHz)
+```
+
+The two runs are compared in the following table.
+
+| Run | Change | Fmax (MHz) | LUT4 | CCU2C | FF |
+|---|---|---|---|---|---|
+| 1 | serial skip count | 39.67 | 3,421 | 116 | 3,376 |
+| 2 | registered masks, group counts | 179.40 | 3,438 | 28 | 4,232 |
+
+## 3. Small-Block Fold
+
+The first run met timing at 112.50 MHz but used 2,893 LUT4 and 1,279 CCU2C
+for one fold, which is too large for three instances. Two causes were found
+in the synthesis statistics. The saturation of the 32 results compared a
+32-bit value against both limits, so each result had two carry chains. A slot
+start loaded the accumulators instead of adding, which put a multiplexer in
+front of all 864 accumulator bits.
+
+Saturation now tests whether the bits above bit 7 are all equal. The slot
+result is stored from the adder outputs in the cycle of the last word, and
+the accumulators clear through the synchronous reset of their flops, so the
+next slot can start in the following cycle without a load path. The
+Reed-Muller rotator was also cut to a rotation of 16 lanes by the start
+position modulo 16, with bit 4 of the position choosing accumulator j or
+j + 16. The last run passed with the path from the adder tree through the
+accumulator adder and the saturation into the write data of the result queue.
+
+```
+Info:      setup  0.00  10.43 Source result_queue.array.0.5$DPRAM_COMB1.WD
+Info: 3.67 ns logic, 6.76 ns routing
+Info: Max frequency for clock 'clk': 95.86 MHz (PASS at 66.67 MHz)
+```
+
+The runs are compared in the following table. The routing result of the
+middle version was not kept, so only its synthesis figures are given.
+
+| Run | Change | Fmax (MHz) | LUT4 | CCU2C | FF | DPR16X4 |
+|---|---|---|---|---|---|---|
+| 1 | first version | 112.50 | 2,893 | 1,279 | 2,411 | 67 |
+| 2 | bit-check saturation, rotation modulo 16 | not routed | 3,317 | 551 | 2,411 | 67 |
+| 3 | result from adder outputs, synchronous clear | 95.86 | 2,416 | 551 | 2,402 | 67 |
+
+## 4. Open Points
+
+Only seed 1 was run for each unit. The fold still takes about 3,500 LUT4
+equivalents when each CCU2C is counted as two, so the three folds need about
+10,500, and the unit table of the architecture has no line for them. The
+crossbar and the folds have not yet been timed in context on the full image.
