@@ -29,5 +29,8 @@ gated_clock_to_enable
 if {$unit ne "registers"} { tribuf -formal }
 
 synth_ecp5 -nowidelut -top $top
+
+# The pin registers cannot go into I/O cells without I/O cells
+if {$unit ne "registers"} { setattr -unset syn_useioff }
 tee -o $out/utilization.txt stat
 write_json $out/$top.json

@@ -9,17 +9,17 @@ The results of the final runs are listed in the following table.
 | Unit           | Clock      | Target (MHz) | Achieved (MHz) | LUT4 (comb) | FF    | EBR | LUT RAM |
 |----------------|------------|--------------|----------------|-------------|-------|-----|---------|
 | uci_registers  | clk        | 66.7         | 168.5          | 1,287       | 1,076 | 2   | 0       |
-| usb_bridge     | clk_bridge | 133.3        | 177.8          | 650         | 516   | 0   | 18      |
-| usb_bridge     | clk_core   | 66.7         | 137.0          |             |       |     |         |
+| usb_bridge     | clk_bridge | 133.3        | 174.9          | 676         | 554   | 0   | 18      |
+| usb_bridge     | clk_core   | 66.7         | 138.3          |             |       |     |         |
 
-Both units fit the 3,000 LUT and 2 EBR estimate of the host bridge, registers and wrappers together (1,937 LUTs and 2 EBRs).
+Both units fit the 3,000 LUT and 2 EBR estimate of the host bridge, registers and wrappers together (1,963 LUTs and 2 EBRs).
 
 ```
 registers  Info: Max frequency for clock 'clk': 168.52 MHz (PASS at 66.70 MHz)
-bridge     Info: Max frequency for clock 'clk_bridge': 177.78 MHz (PASS at 133.32 MHz)
-bridge     Info: Max frequency for clock   'clk_core': 137.02 MHz (PASS at 66.70 MHz)
-bridge     Info: Max delay posedge clk_bridge -> posedge clk_core  : 1.12 ns
-bridge     Info: Max delay posedge clk_core   -> posedge clk_bridge: 1.02 ns
+bridge     Info: Max frequency for clock 'clk_bridge': 174.92 MHz (PASS at 133.32 MHz)
+bridge     Info: Max frequency for clock   'clk_core': 138.27 MHz (PASS at 66.70 MHz)
+bridge     Info: Max delay posedge clk_bridge -> posedge clk_core  : 1.18 ns
+bridge     Info: Max delay posedge clk_core   -> posedge clk_bridge: 1.13 ns
 ```
 
 ## 2. Descriptor RAM Split into 16 Blocks
@@ -42,4 +42,4 @@ The two runs are of different commits of the other units, so only the RAM column
 
 ## 3. Not Checked
 
-Only seed 1 was run. The bridge runs with a fabric flop in place of the ODDRX1F that forwards PCLK and with the DQ tristate turned into logic (`tribuf -formal`), because an out-of-context run has no I/O cells, so the I/O timing of the slave FIFO pins is not covered here. The cross-domain paths of the bridge are the Gray-coded FIFO pointers and are reported but not constrained. The core-to-divided paths of the register block are timed as single-cycle core paths, which is pessimistic.
+Only seed 1 was run. The bridge runs with a fabric flop in place of the ODDRX1F that forwards PCLK, with the DQ tristate turned into logic (`tribuf -formal`) and with the `syn_useioff` marks removed, because an out-of-context run has no I/O cells, so the I/O timing of the slave FIFO pins is not covered here. A separate placement of the bridge on its real pins put PCLK, the five strobes, the 32 DQ output flops and both flags into I/O cells. The 32 DQ input flops stayed in the fabric, because nextpnr does not pack an input and an output register on one pin. The cross-domain paths of the bridge are the Gray-coded FIFO pointers and are reported but not constrained. The core-to-divided paths of the register block are timed as single-cycle core paths, which is pessimistic.
