@@ -414,6 +414,7 @@ module usb_bridge #(
   logic [31:0]   header;
   logic [2:0]    stim_words;
   logic          apb_busy;
+  logic          apb_idle;
   logic          is_shell;
   logic [31:0]   word;
   logic          word_resync;
@@ -430,6 +431,9 @@ module usb_bridge #(
     endcase
   endfunction
 
+  // A bridge reset leaves the APB master to finish its transfer, so a new
+  // request waits until psel has dropped.
+  assign apb_idle    = !apb_busy && !apb_psel;
   assign word        = rx_data[31:0];
   assign word_resync = rx_data[32];
   assign is_shell    = address[15:6] == 10'h001;
@@ -471,7 +475,7 @@ module usb_bridge #(
 
         // Shell addresses never reach the APB
         PACKET_WRITE: begin
-          if (!apb_busy && rx_valid) begin
+          if (apb_idle && rx_valid) begin
             if (!is_shell) begin
               apb_request       <= 1'b1;
               apb_request_write <= 1'b1;
@@ -494,7 +498,7 @@ module usb_bridge #(
         end
 
         PACKET_READ: begin
-          if (!apb_busy && tx_space) begin
+          if (apb_idle && tx_space) begin
             if (!is_shell) begin
               apb_request       <= 1'b1;
               apb_request_write <= 1'b0;
@@ -603,10 +607,10 @@ module usb_bridge #(
       end
 
       PACKET_WRITE:
-        rx_pop = (!apb_busy && rx_valid && is_shell) || (apb_busy && apb_done);
+        rx_pop = (apb_idle && rx_valid && is_shell) || (apb_busy && apb_done);
 
       PACKET_READ: begin
-        if (!apb_busy && tx_space && is_shell) begin
+        if (apb_idle && tx_space && is_shell) begin
           tx_push      = 1'b1;
           tx_push_data = {remaining == 1, shell_read_data};
         end else if (apb_busy && apb_done) begin
@@ -628,7 +632,7 @@ module usb_bridge #(
   end
 
   // The write into a shell register happens as its word is taken
-  assign shell_write = packet_state == PACKET_WRITE && !apb_busy && rx_valid && is_shell;
+  assign shell_write = packet_state == PACKET_WRITE && apb_idle && rx_valid && is_shell;
 
   // Not carried by any packet
   logic unused;
