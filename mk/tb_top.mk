@@ -17,7 +17,7 @@ TOP_VERILATOR := verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style \
                  --timescale 1ns/1ps -j 2 --top-module tb_top
 
 .PHONY: top-build top-build-asic top-test top-test-full top-link-loss top-late-slip \
-        top-retrain-nonempty top-fourstate
+        top-retrain-nonempty top-selftest top-fourstate
 
 # ----------------------------------------------------------------------------
 # Builds, one per wrapper view
@@ -74,3 +74,29 @@ top-late-slip: top-build
 
 top-retrain-nonempty: top-build
 	$(call top_run,fpga,retrain_nonempty,retrain_nonempty,+seed=9 +scenario=retrain_nonempty)
+
+# ----------------------------------------------------------------------------
+# Self-test: every check must fail once on a bad input
+# ----------------------------------------------------------------------------
+# $(1) run name, $(2) case, $(3) plusargs, $(4) line the log must hold
+define top_must_fail
+	$(TOP_BUILD)/fpga/Vtb_top +case=$(TOP_CASES)/$(2) +out=$(TOP_BUILD)/runs/$(1).hex $(3) \
+	  > $(TOP_BUILD)/runs/$(1).log 2>&1 || true
+	! grep -q "^PASS tb_top" $(TOP_BUILD)/runs/$(1).log
+	grep -q "$(4)" $(TOP_BUILD)/runs/$(1).log
+	@echo "top-selftest: $(1) caught"
+endef
+
+top-selftest: top-build
+	mkdir -p $(TOP_BUILD)/runs
+	$(call top_must_fail,bad_latency,short,+seed=1 +latency_limit=50,core cycles after its last LLR)
+	$(call top_must_fail,bad_relock,late_slip,+seed=8 +scenario=late_slip +relock_limit_us=10,relock took)
+	$(call top_must_fail,bad_id,short,+seed=1 +expect_id=55430101,ID after the vectors read)
+	$(call top_must_fail,bad_scenario,short,+seed=1 +scenario=late_slip,needs a marked slot)
+	$(TOP_BUILD)/fpga/Vtb_top +case=$(TOP_CASES)/short +out=$(TOP_BUILD)/runs/bad_record.hex \
+	  +seed=1 +corrupt_record=3 > $(TOP_BUILD)/runs/bad_record.log 2>&1
+	! $(TOP_CHECK) $(TOP_CASES)/short/records.hex $(TOP_BUILD)/runs/bad_record.hex \
+	  > $(TOP_BUILD)/runs/bad_record_check.log
+	grep -q "differ" $(TOP_BUILD)/runs/bad_record_check.log
+	@echo "top-selftest: bad_record caught"
+	@echo "top-selftest: PASS, every planted fault caught"

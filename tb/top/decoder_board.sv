@@ -30,6 +30,7 @@ module decoder_board #(
   real silence_ps     = 1.0e6;   // no forwarded clock edge for this long is a loss
   string out_path     = "";
   bit    debug        = 1'b0;
+  int    corrupt_record = -1;    // flips one LLR bit of this record in the file
 
   // --------------------------------------------------------------------------
   // Board traces, a fixed skew per lane, well inside half a bit
@@ -248,6 +249,7 @@ module decoder_board #(
       count = (word == words - 1) ? record_length - 16 * word : 16;
       lanes = '0;
       for (int lane = 0; lane < count; lane++) lanes[8*lane +: 8] = record_bytes[16*word + lane];
+      if (records_received == corrupt_record + 1 && word == 0) lanes[0] = ~lanes[0];
       $fdisplay(out_file, "%0x %02x %0x %02x %032x", record_type, record_slot,
                 word == words - 1, count, lanes);
     end

@@ -12,8 +12,11 @@ module tb_top;
   localparam int  INGRESS_WINDOW = 1636;
   localparam int  EGRESS_WINDOW  = 1636;
   localparam real OSC_PPM        = 30.0;
-  localparam real LATENCY_LIMIT  = 6000.0;     // core cycles
-  localparam real RELOCK_LIMIT   = 100.0e6;    // ps
+
+  // Limits, which the self-test lowers to see each check fail
+  real latency_limit = 6000.0;     // core cycles
+  real relock_limit  = 100.0e6;    // ps
+  int  expect_id     = 32'h5543_0100;
 
   // --------------------------------------------------------------------------
   // Oscillator and reset
@@ -291,8 +294,9 @@ module tb_top;
       $display("  relock              %8.2f us after the disruption", relock / 1.0e6);
       if (u_demapper.link_ups < 2 || u_demapper.last_up_time < u_demapper.disrupt_time)
         fail("ingress did not relock after the disruption");
-      else if (relock > RELOCK_LIMIT)
-        fail($sformatf("relock took %0.2f us, limit 100 us", relock / 1.0e6));
+      else if (relock > relock_limit)
+        fail($sformatf("relock took %0.2f us, limit %0.0f us", relock / 1.0e6,
+                       relock_limit / 1.0e6));
     end
 
     $display("");
@@ -323,12 +327,12 @@ module tb_top;
                slot_last_llr[slot] / 1.0e6, slot_last_uci[slot] / 1.0e6, raw, stall, net);
       latency_slots++;
       if (net > worst) worst = net;
-      if (net > LATENCY_LIMIT)
+      if (net > latency_limit)
         fail($sformatf("slot %02x: last UCI LLR %0.0f core cycles after its last LLR", slot,
                        net));
     end
-    $display("  worst net latency %0.0f core cycles over %0d slots (limit 6,000)", worst,
-             latency_slots);
+    $display("  worst net latency %0.0f core cycles over %0d slots (limit %0.0f)", worst,
+             latency_slots, latency_limit);
   endtask
 
   // --------------------------------------------------------------------------
@@ -348,6 +352,16 @@ module tb_top;
     if (!$value$plusargs("stall_rx=%d", u_demapper.stall_permille)) u_demapper.stall_permille = 0;
     if (!$value$plusargs("stall_tx=%d", u_decoder.stall_permille)) u_decoder.stall_permille = 0;
     if (!$value$plusargs("timeout_us=%f", timeout_us)) timeout_us = 1000.0;
+    if ($value$plusargs("latency_limit=%f", latency_limit))
+      note($sformatf("latency limit set to %0.0f core cycles", latency_limit));
+    if ($value$plusargs("relock_limit_us=%f", relock_limit)) begin
+      note($sformatf("relock limit set to %0.0f us", relock_limit));
+      relock_limit = relock_limit * 1.0e6;
+    end
+    if ($value$plusargs("expect_id=%h", expect_id))
+      note($sformatf("ID expected as %08x", expect_id));
+    if ($value$plusargs("corrupt_record=%d", u_decoder.corrupt_record))
+      note($sformatf("record %0d is corrupted as it is written", u_decoder.corrupt_record));
     timeout_ps = timeout_us * 1.0e6;
     void'($urandom(seed));
     u_decoder.out_path = out_path;
@@ -372,7 +386,7 @@ module tb_top;
     reset_release = $realtime;
     #(3.0e6);
     u_host.apply_apb_file({case_path, "/apb.hex"});
-    u_host.read_compare(16'h0000, 32'h5543_0100, 32'hFFFF_FFFF, "ID after the vectors");
+    u_host.read_compare(16'h0000, expect_id, 32'hFFFF_FFFF, "ID after the vectors");
     u_host.wait_idle(200.0e6, "register load");
     note("tables and descriptors loaded");
     u_demapper.release_slots = 1'b1;
