@@ -116,9 +116,21 @@ module link_rx_lane #(
     char_good = frame_good && (char_data[7:0] == last_char[7:0] + 8'd1);
   end
 
+  // The sequencer sees each judged character one cycle late, which keeps
+  // the character compare off its decision logic
+  logic judge_valid;
+  logic judge_good;
+
   always_ff @(posedge rx_sclk or negedge rst_n) begin
-    if (!rst_n)          last_char <= '0;
-    else if (char_valid) last_char <= char_data;
+    if (!rst_n) begin
+      last_char   <= '0;
+      judge_valid <= 1'b0;
+      judge_good  <= 1'b0;
+    end else begin
+      if (char_valid) last_char <= char_data;
+      judge_valid <= char_valid;
+      judge_good  <= char_good;
+    end
   end
 
   // --------------------------------------------------------------------------
@@ -149,10 +161,10 @@ module link_rx_lane #(
   logic [3:0] wait_count;
   logic       passed;
 
-  assign slip            = (step == ALIGN) && char_valid && !char_good && (wait_count == 0);
+  assign slip            = (step == ALIGN) && judge_valid && !judge_good && (wait_count == 0);
   assign locked          = (step == LOCKED);
   assign delay_direction = (phase == PHASE_DOWN) || (phase == PHASE_ALIGN && align_down);
-  assign passed          = !failed && char_good;
+  assign passed          = !failed && judge_good;
 
   always_ff @(posedge rx_sclk or negedge rst_n) begin
     if (!rst_n) begin
@@ -195,8 +207,8 @@ module link_rx_lane #(
 
         // Slip one bit per bad character until the counter runs
         ALIGN: begin
-          if (wait_count == 0 && char_valid) begin
-            if (char_good) begin
+          if (wait_count == 0 && judge_valid) begin
+            if (judge_good) begin
               chars <= chars + 5'd1;
               if (chars == 5'(ALIGN_CHARS - 1)) begin
                 phase        <= PHASE_UP;
@@ -245,9 +257,9 @@ module link_rx_lane #(
 
         // Judge a tap over a fixed number of characters
         JUDGE: begin
-          if (wait_count == 0 && char_valid) begin
+          if (wait_count == 0 && judge_valid) begin
             chars <= chars + 5'd1;
-            if (!char_good) failed <= 1'b1;
+            if (!judge_good) failed <= 1'b1;
             if (chars == 5'(CHECK_CHARS - 1)) begin
               wait_count <= 4'd1;
               step       <= SHIFT;

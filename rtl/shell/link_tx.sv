@@ -259,6 +259,9 @@ module link_tx #(
   logic         record_waiting_q;
   logic [22:0]  length_head;
   logic [22:0]  head_q;
+  logic [22:0]  head_q2;
+  logic [15:0]  crc_half;
+  logic         record_waiting_q2;
   logic [87:0]  control_word;
   logic [11:0]  control_length;
   logic [7:0]   control_words;
@@ -269,26 +272,32 @@ module link_tx #(
 
   always_ff @(posedge tx_sclk or negedge rst_frame_n) begin
     if (!rst_frame_n) begin
-      head_q           <= '0;
-      record_waiting_q <= 1'b0;
+      head_q            <= '0;
+      head_q2           <= '0;
+      crc_half          <= '0;
+      record_waiting_q  <= 1'b0;
+      record_waiting_q2 <= 1'b0;
       control_word     <= '0;
       control_length   <= '0;
       control_words    <= '0;
       control_ready    <= 1'b0;
     end else begin
       // The length queue is read into a register first, and the CRC is
-      // taken from that register, so a control word is ready two cycles
-      // after its length arrives.
-      head_q           <= length_head;
-      record_waiting_q <= record_waiting && !(build && send == SEND_CONTROL);
-      control_word     <= {8'd0,
-                           control_crc({16'd0, 5'd0, head_q[14:12], 12'd0, head_q[11:0],
-                                        head_q[22:15], CONTROL_EGRESS}),
-                           16'd0, 5'd0, head_q[14:12], 12'd0, head_q[11:0],
-                           head_q[22:15], CONTROL_EGRESS};
-      control_length   <= head_q[11:0];
-      control_words    <= 8'((head_q[11:0] + 12'd15) >> 4);
-      control_ready    <= record_waiting_q && !(build && send == SEND_CONTROL);
+      // taken over two stages of four bytes, so a control word is ready
+      // three cycles after its length arrives.
+      head_q            <= length_head;
+      record_waiting_q  <= record_waiting && !(build && send == SEND_CONTROL);
+      head_q2           <= head_q;
+      crc_half          <= crc16_word(16'hFFFF, {4'd0, head_q[11:0], head_q[22:15],
+                                                     CONTROL_EGRESS});
+      record_waiting_q2 <= record_waiting_q && !(build && send == SEND_CONTROL);
+      control_word      <= {8'd0,
+                            crc16_word(crc_half, {16'd0, 5'd0, head_q2[14:12], 8'd0}),
+                            16'd0, 5'd0, head_q2[14:12], 12'd0, head_q2[11:0],
+                            head_q2[22:15], CONTROL_EGRESS};
+      control_length    <= head_q2[11:0];
+      control_words     <= 8'((head_q2[11:0] + 12'd15) >> 4);
+      control_ready     <= record_waiting_q2 && !(build && send == SEND_CONTROL);
     end
   end
 
