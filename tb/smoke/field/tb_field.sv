@@ -23,6 +23,7 @@ module tb_field;
     int            e_block;
     int            llrs;
     int            abort_word;
+    int            flush_delay;
     logic [159:0]  pattern;
     int            first_word;
     int            words;
@@ -60,9 +61,9 @@ module tb_field;
         continue;
       case (line[0])
         "C": begin
-          fields = $sscanf(line, "C %h %h %h %h %h %h %h", entry.slot, entry.two_blocks, entry.mode,
-                           entry.log2_n, entry.e_block, entry.llrs, entry.abort_word);
-          if (fields != 7) fail($sformatf("bad case line: %s", line));
+          fields = $sscanf(line, "C %h %h %h %h %h %h %h %h", entry.slot, entry.two_blocks, entry.mode,
+                           entry.log2_n, entry.e_block, entry.llrs, entry.abort_word, entry.flush_delay);
+          if (fields != 8) fail($sformatf("bad case line: %s", line));
           entry.first_word = word_count.size();
           entry.first_out  = expected.size();
           entry.words      = 0;
@@ -153,7 +154,12 @@ module tb_field;
   always @(posedge clk) cycle <= cycle + 1;
 
   task automatic drive_case(input case_t entry);
-    while (!field_room) @(posedge clk);
+    int waited = 0;
+    while (!field_room && waited < 100000) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (!field_room) fail($sformatf("no field room for slot %0d", entry.slot));
     for (int word = 0; word < entry.words; word++) begin
       int  count;
       logic last, abort;
@@ -244,6 +250,7 @@ module tb_field;
   // --------------------------------------------------------------------------
   // Checker
   // --------------------------------------------------------------------------
+  int flushes = 0;
   int corrected_total = 0;
   int failed_total = 0;
   int checked_words = 0;
@@ -308,6 +315,23 @@ module tb_field;
     repeat (300) @(posedge clk);
 
     foreach (cases[index]) begin
+      if (cases[index].flush_delay != 0) begin
+        automatic int previous_words = 0;
+        automatic int waited = 0;
+        for (int earlier = 0; earlier < index; earlier++) previous_words += cases[earlier].outs;
+        while ((checked_words != previous_words || dut.core.state != dut.core.S_IDLE) && waited < 100000) begin
+          @(posedge clk);
+          waited++;
+        end
+        if (waited == 100000) fail($sformatf("unit not idle before flush slot %0d", cases[index].slot));
+        drive_case(cases[index]);
+        repeat (cases[index].flush_delay) @(posedge clk);
+        flush <= 1'b1;
+        @(posedge clk);
+        flush <= 1'b0;
+        flushes++;
+        continue;
+      end
       drive_case(cases[index]);
       if (index == 3) drive_other_slot();
       repeat ($urandom_range(3)) @(posedge clk);
@@ -332,8 +356,8 @@ module tb_field;
                  cases[index].slot, cases[index].e_block, cases[index].two_blocks + 1,
                  1 << cases[index].log2_n,
                  last_cycle[cases[index].slot] - end_cycle[cases[index].slot]);
-    $display("%0d cases, %0d record words, ECC corrected %0d failed %0d",
-             cases.size(), checked_words, corrected_total, failed_total);
+    $display("%0d cases, %0d flushed, %0d record words, ECC corrected %0d failed %0d",
+             cases.size(), flushes, checked_words, corrected_total, failed_total);
     if (errors == 0) $display("PASS tb_field");
     else             $display("FAIL tb_field: %0d errors", errors);
     $finish;
