@@ -64,23 +64,23 @@ subsystem-smoke: $(XB_BUILD)/smoke_$(XB_VIEW)/Vtb_xb_smoke
 	$< +seed=11 +flush=20 | grep -v '^-' > $(XB_BUILD)/smoke_$(XB_VIEW)/flush.log
 	@tail -2 $(XB_BUILD)/smoke_$(XB_VIEW)/flush.log
 	@grep -qx '1 passed, 0 failed' $(XB_BUILD)/smoke_$(XB_VIEW)/flush.log
+	$< +seed=12 +ecc=50 | grep -v '^-' > $(XB_BUILD)/smoke_$(XB_VIEW)/ecc.log
+	@tail -3 $(XB_BUILD)/smoke_$(XB_VIEW)/ecc.log
+	@grep -qx '1 passed, 0 failed' $(XB_BUILD)/smoke_$(XB_VIEW)/ecc.log
 
 # ----------------------------------------------------------------------------
 # Out-of-context timing
 # ----------------------------------------------------------------------------
-# The gate of the fold is replaced by a wire here until the gated-clock pass
-# can run on a single unit, so the enable logic of the converted flops is not
-# timed.
-$(XB_BUILD)/ooc/pass_gate.sv:
+# The gated-clock pass runs as in the image build, so the gate enable of the
+# fold is timed as the clock enable of its flops.
+$(XB_BUILD)/ooc/%.json: rtl/subsystem/%.sv rtl/pkg/uci_pkg.sv flow/gated_clock_to_enable.py
 	mkdir -p $(@D)
-	printf '%s\n' 'module uci_clock_gate (input logic clk_in, input logic enable,' \
-	  '  input logic scan_enable, output logic clk_out);' \
-	  '  assign clk_out = clk_in;' 'endmodule' > $@
-
-$(XB_BUILD)/ooc/%.json: rtl/subsystem/%.sv rtl/pkg/uci_pkg.sv $(XB_BUILD)/ooc/pass_gate.sv
-	yosys -q -l $(XB_BUILD)/ooc/$*_synth.log -p "read_slang $(ROOT)/rtl/pkg/uci_pkg.sv \
-	  $(ROOT)/rtl/wrappers/fpga/uci_sram_1r1w.sv $(ROOT)/$(XB_BUILD)/ooc/pass_gate.sv \
-	  $(ROOT)/$< --top $*; synth_ecp5 -nowidelut -top $* -json $(ROOT)/$@; tee -o $(ROOT)/$(XB_BUILD)/ooc/$*_stat.txt stat"
+	yosys -q -l $(XB_BUILD)/ooc/$*_synth.log -y flow/gated_clock_to_enable.py -p " \
+	  read_verilog -sv -lib rtl/wrappers/fpga/uci_clock_gate.sv; \
+	  read_slang --top $* rtl/pkg/uci_pkg.sv rtl/wrappers/fpga/uci_sram_1r1w.sv $<; \
+	  hierarchy -check -top $*; proc; flatten; opt_clean; \
+	  gated_clock_to_enable; select -assert-none t:uci_clock_gate; \
+	  synth_ecp5 -nowidelut -top $* -json $@; tee -o $(XB_BUILD)/ooc/$*_stat.txt stat"
 
 $(XB_BUILD)/ooc/%_pnr.log: $(XB_BUILD)/ooc/%.json
 	nextpnr-ecp5 --85k --package CABGA554 --speed 8 --out-of-context --placer static \

@@ -603,6 +603,44 @@ module tb_xb_smoke
   end
 
   // ==========================================================================
+  // Bit errors in the data ring
+  // ==========================================================================
+  // One bit of a stored word is flipped at most once between two writes of
+  // that word, so every error is correctable and the records stay exact.
+  // Rows just ahead of the read pointer are picked, so most flips are read.
+  int ecc_rate      = 0;
+  int ecc_injected  = 0;
+  int ecc_seen      = 0;
+  int ecc_failures  = 0;
+  logic flipped [8][512];
+
+  initial foreach (flipped[bank, row]) flipped[bank][row] = 1'b0;
+
+  always @(posedge clk) begin
+    ecc_seen     += int'(ecc_corrected);
+    ecc_failures += int'(ecc_failed);
+  end
+
+  for (genvar bank = 0; bank < 8; bank++) begin : g_flip
+    always @(posedge clk)
+      if (data_ring.bank_write[bank]) flipped[bank][data_ring.bank_write_row[bank]] = 1'b0;
+
+    always @(negedge clk) begin
+      if (rst_n && ecc_rate > 0 && $urandom_range(0, 9999) < ecc_rate) begin
+        int row;
+        int position;
+        row      = (int'(data_ring.read_pointer[11:3]) + $urandom_range(0, 3)) % 512;
+        position = $urandom_range(0, 71);
+        if (!flipped[bank][row]) begin
+          flipped[bank][row] = 1'b1;
+          data_ring.g_bank[bank].ram.array[row][position] = ~data_ring.g_bank[bank].ram.array[row][position];
+          ecc_injected++;
+        end
+      end
+    end
+  end
+
+  // ==========================================================================
   // Watchdog
   // ==========================================================================
   int cycle_limit = 2000000;
@@ -642,6 +680,7 @@ module tb_xb_smoke
     void'($value$plusargs("abort=%d", abort_pct));
     void'($value$plusargs("stall=%d", stall_pct));
     void'($value$plusargs("flush=%d", flush_rate));
+    void'($value$plusargs("ecc=%d", ecc_rate));
     void'($urandom(seed));
     $display("tb_xb_smoke: seed %0d, %0d slots, up to %0d words", seed, slots, max_words);
 
@@ -658,6 +697,12 @@ module tb_xb_smoke
       fail($sformatf("%0d of %0d slots finished", slots_finished, slots_started));
     if (busy)
       fail("tracker still busy at the end");
+    if (ecc_failures != 0)
+      fail($sformatf("%0d uncorrectable words from single flips", ecc_failures));
+    if (ecc_rate > 0 && ecc_seen == 0)
+      fail("bit flips injected but no corrected word counted");
+    if (ecc_rate > 0)
+      $display("tb_xb_smoke: %0d bits flipped, %0d words corrected", ecc_injected, ecc_seen);
 
     $display("tb_xb_smoke: %0d records checked, %0d slots, %0d aborted, %0d flushes", checks,
              slots_finished, slots_aborted_seen, flushes);

@@ -9,10 +9,10 @@ The target of 66.67 MHz (15 ns) is a third above the 50 MHz core clock, so
 the full device can lose that much to routing. The runs are repeated with
 `make xb-ooc`, and the logs are written to `build/xb/ooc/`.
 
-The clock gate of the fold is replaced by a wire in these runs, because the
-gated-clock conversion pass is not run on a single unit. The gate enable,
-which reaches the clock enable of every fold flop after conversion, is
-therefore not timed here.
+The gated-clock pass of the image build runs before `synth_ecp5`, so the
+gate enable of the fold reaches the clock enable of its flops and is timed.
+Fold runs 1 to 3 below were made before the pass was available, with the
+gate replaced by a wire.
 
 ## 2. Crossbar
 
@@ -76,6 +76,11 @@ middle version was not kept, so only its synthesis figures are given.
 | 1 | first version | 112.50 | 2,893 | 1,279 | 2,411 | 67 |
 | 2 | bit-check saturation, rotation modulo 16 | not routed | 3,317 | 551 | 2,411 | 67 |
 | 3 | result from adder outputs, synchronous clear | 95.86 | 2,416 | 551 | 2,402 | 67 |
+| 4 | run 3 with the gated-clock pass | 93.82 | 2,440 | 551 | 2,402 | 67 |
+
+In run 4 the worst path starts at the Reed-Muller operand flags, which fan out
+to all 32 accumulators, and again ends at the result queue (10.66 ns, of
+which 7.94 ns is routing). The crossbar gave 178.64 MHz in the same run.
 
 ## 4. Open Points
 
