@@ -538,18 +538,26 @@ module uci_fu_core
     o3_last     <= o2_last;
   end
 
-  // Select, fill and saturate
-  always_ff @(posedge gated_clk) begin
-    for (int lane = 0; lane < LANES; lane++) begin
-      logic [9:0]                       position;
-      logic signed [POLAR_ACC_BITS-1:0] value;
-      position = o2_position + 10'(lane);
-      value    = o2_data[int'(position[3:0])*POLAR_ACC_BITS +: POLAR_ACC_BITS];
+  // Saturate and fill the whole row, then rotate the chunk down to lane 0. A
+  // chunk of sixteen starts at the row start, so lanes 8 to 15 never rotate.
+  logic [LLR_BITS-1:0] output_llr [LANES];
+
+  always_comb begin
+    for (int slot_index = 0; slot_index < LANES; slot_index++) begin
+      logic [9:0] position;
+      position = {o2_position[9:4], 4'(slot_index)};
       if (mode == RM_SHORTEN && 14'(position) >= e_block)
-        o3_chunk[lane] <= 8'sd127;
+        output_llr[slot_index] = 8'sd127;
       else
-        o3_chunk[lane] <= sat8(32'(value));
+        output_llr[slot_index] = sat8(32'(signed'(o2_data[slot_index*POLAR_ACC_BITS +: POLAR_ACC_BITS])));
     end
+  end
+
+  always_ff @(posedge gated_clk) begin
+    for (int lane = 0; lane < LANES / 2; lane++)
+      o3_chunk[lane] <= output_llr[(int'(o2_position[3:0]) + lane) % LANES];
+    for (int lane = LANES / 2; lane < LANES; lane++)
+      o3_chunk[lane] <= output_llr[lane];
   end
 
   // Pack by shifting the word down by one chunk
