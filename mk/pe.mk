@@ -74,7 +74,7 @@ pe-smoke: $(PE_BUILD)/obj/Vtb_pe_smoke
 # the first of PE_OOC_SEEDS, and it must meet the target.
 PE_OOC_SEEDS        ?= 1 2 3
 PE_SYNTH_OPTIONS    ?=
-PE_OOC              = $(PE_BUILD)/ooc/run
+PE_OOC             ?= $(PE_BUILD)/ooc/run
 
 .PHONY: pe-ooc
 pe-ooc:

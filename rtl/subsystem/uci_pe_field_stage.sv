@@ -137,7 +137,7 @@ module uci_pe_field_stage
   // --------------------------------------------------------------------------
   // Ranks on the step grid from the gap, cut after the last hit of the word
   logic [15:0] grid;
-  logic [7:0]  last_rank;
+  logic [5:0]  last_rank;
   logic [15:0] rank_hit;
   logic [15:0] hit_now;
 
@@ -146,13 +146,13 @@ module uci_pe_field_stage
     for (int rank = 0; rank < 16; rank++) begin
       if (s2_step != '0 && rank % int'(s2_step) == 0) grid[rank] = 1'b1;
     end
-    last_rank = 8'(s2_gap) + 8'(s2_hits - 5'd1) * 8'(s2_step);
+    last_rank = 6'(s2_gap) + 6'(SPAN_TABLE[{s2_step, 4'(s2_hits - 5'd1)}]);
 
     for (int rank = 0; rank < 16; rank++) begin
       if (s2_hits == '0 || rank < int'(s2_gap))
         rank_hit[rank] = 1'b0;
       else if (s2_small)
-        rank_hit[rank] = grid[4'(rank) - s2_gap] && 8'(rank) <= last_rank;
+        rank_hit[rank] = grid[4'(rank) - s2_gap] && 6'(rank) <= last_rank;
       else
         rank_hit[rank] = 4'(rank) == s2_gap;
     end

@@ -83,15 +83,34 @@ package uci_pe_pkg;
   // --------------------------------------------------------------------------
   // RE phase arithmetic
   // --------------------------------------------------------------------------
-  // Lane offsets are at most 47, so division by 3 or 9 stays a small table.
+  // Lane offsets are at most 47, so division by 3, 6 or 9 is a 64-entry
+  // table. A divide operator here would be built as carry chains.
+  function automatic logic [63:0][5:0] build_quotient(input int divisor);
+    logic [63:0][5:0] table_out;
+    for (int value = 0; value < 64; value++) table_out[value] = 6'(value / divisor);
+    return table_out;
+  endfunction
+
+  function automatic logic [63:0][3:0] build_remainder(input int divisor);
+    logic [63:0][3:0] table_out;
+    for (int value = 0; value < 64; value++) table_out[value] = 4'(value % divisor);
+    return table_out;
+  endfunction
+
+  localparam logic [63:0][5:0] QUOTIENT_3  = build_quotient(3);
+  localparam logic [63:0][5:0] QUOTIENT_9  = build_quotient(9);
+  localparam logic [63:0][3:0] REMAINDER_3 = build_remainder(3);
+  localparam logic [63:0][3:0] REMAINDER_6 = build_remainder(6);
+  localparam logic [63:0][3:0] REMAINDER_9 = build_remainder(9);
+
   function automatic logic [5:0] re_div(input logic [5:0] position, input logic [2:0] shift,
                                         input logic [1:0] triple);
     logic [5:0] high;
     high = position >> shift;
     case (triple)
       2'd0:    return high;
-      2'd1:    return high / 6'd3;
-      default: return high / 6'd9;
+      2'd1:    return QUOTIENT_3[high];
+      default: return QUOTIENT_9[high];
     endcase
   endfunction
 
@@ -102,8 +121,8 @@ package uci_pe_pkg;
     low  = position & ((6'd1 << shift) - 6'd1);
     case (triple)
       2'd0:    rest = 6'd0;
-      2'd1:    rest = high % 6'd3;
-      default: rest = high % 6'd9;
+      2'd1:    rest = 6'(REMAINDER_3[high]);
+      default: rest = 6'(REMAINDER_9[high]);
     endcase
     return (rest << shift) | low;
   endfunction
@@ -113,7 +132,7 @@ package uci_pe_pkg;
       3'd0:    return 3'd0;
       3'd1:    return {2'd0, position[0]};
       3'd2:    return {1'b0, position[1:0]};
-      3'd3:    return 3'(position % 6'd6);
+      3'd3:    return 3'(REMAINDER_6[position]);
       default: return position[2:0];
     endcase
   endfunction
@@ -135,6 +154,19 @@ package uci_pe_pkg;
   endfunction
 
   localparam logic [255:0][8:0] LOOP_TABLE = build_loop_table();
+
+  // Span table, index {step, hits - 1}: rank of the last hit after the
+  // first, (hits - 1) x step, with 16 standing for any span past the word
+  function automatic logic [255:0][4:0] build_span_table();
+    logic [255:0][4:0] table_out;
+    for (int step = 0; step < 16; step++) begin
+      for (int hits = 0; hits < 16; hits++)
+        table_out[step * 16 + hits] = (hits * step > 16) ? 5'd16 : 5'(hits * step);
+    end
+    return table_out;
+  endfunction
+
+  localparam logic [255:0][4:0] SPAN_TABLE = build_span_table();
 
   // --------------------------------------------------------------------------
   // Gold sequence, TS 38.211 clause 5.2.1

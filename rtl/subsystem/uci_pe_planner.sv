@@ -338,23 +338,82 @@ module uci_pe_planner
     end
   end
 
-  // Polar blocks against the field length, from the stored parameters
-  /* verilator lint_off UNUSEDSIGNAL */
-  function automatic logic blocks_exceed(input field_params_t field);
-    return field.code == CODE_POLAR &&
-           ({8'd0, field.e_block} << field.two_blocks) > {1'b0, field.e_total};
-  endfunction
+  // Polar blocks against the field length, registered in FINISH
+  logic [2:0][G_BITS-1:0] field_length;
 
-  slot_plan_t built;
-  /* verilator lint_on UNUSEDSIGNAL */
+  always_comb begin
+    field_bad = 1'b0;
+    for (int field = 0; field < 3; field++) begin
+      if (code_word[field][2:0] == CODE_POLAR &&
+          (G_BITS'(block_word[field]) << code_word[field][3]) > field_length[field])
+        field_bad = 1'b1;
+    end
+  end
 
-  assign built     = plans[gen];
-  assign field_bad = blocks_exceed(built.params.ack) || blocks_exceed(built.params.csi1) ||
-                     blocks_exceed(built.params.csi2);
+  // First and last symbol that carry LLRs
+  logic [MAX_SYMBOLS-1:0] nonempty;
+  logic [3:0]             first_symbol, last_symbol;
+
+  always_comb begin
+    first_symbol = '0;
+    last_symbol  = '0;
+    for (int index = MAX_SYMBOLS - 1; index >= 0; index--) begin
+      if (nonempty[index]) first_symbol = 4'(index);
+    end
+    for (int index = 0; index < MAX_SYMBOLS; index++) begin
+      if (nonempty[index]) last_symbol = 4'(index);
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Stage table write port
+  // --------------------------------------------------------------------------
+  // Every write to a stage entry goes through one read-modify-write port, so
+  // the sixteen entries share their input logic.
+  stage_hop_t entry_now, entry_next;
+  logic       entry_write;
+
+  assign entry_now = plans[gen].stage[stage_index][hop];
+
+  always_comb begin
+    entry_next  = entry_now;
+    entry_write = 1'b0;
+    case (state)
+      SCAN: begin
+        entry_next.present = hop_g != '0;
+        entry_write        = hop_entry;
+      end
+      DECIDE: begin
+        entry_write = !fits || exact;
+        if (fits) begin
+          entry_next = '{present: 1'b1, last: symbol, hits: step_avail, step: 12'd1};
+        end else begin
+          entry_next.last = symbol;
+          entry_next.step = 12'd1;
+          if (re_triple == 2'd0) entry_next.hits = RE_BITS'(step_hits);
+        end
+      end
+      DIVIDE_HITS: begin
+        entry_next.hits = RE_BITS'(divide_quotient);
+        entry_write     = divide_done;
+      end
+      DIVIDE_STEP: begin
+        entry_next.step = (divide_quotient > 18'(HITS_ALL)) ? HITS_ALL : RE_BITS'(divide_quotient);
+        entry_write     = divide_done;
+      end
+      default: ;
+    endcase
+    if (stale) entry_write = 1'b0;
+  end
 
   // --------------------------------------------------------------------------
   // Main sequence
   // --------------------------------------------------------------------------
+  // Plan writes name their generation through a constant index, so that
+  // synthesis sees a clock enable per plan and not a select across both.
+`define PLAN_WRITE(FIELD, VALUE) \
+  for (int g = 0; g < 2; g++) begin if (gen == 1'(g)) plans[g].FIELD <= VALUE; end
+
   function automatic field_params_t field_params(input logic [5:0] code,
                                                  input logic [3:0] log2_n,
                                                  input logic [13:0] block,
@@ -377,7 +436,26 @@ module uci_pe_planner
       state           <= IDLE;
       gen             <= 1'b0;
       plan_entry      <= '0;
-      plans           <= '0;
+      for (int g = 0; g < 2; g++) begin
+        plans[g].params       <= '0;
+        plans[g].bad          <= 1'b0;
+        plans[g].polar        <= '0;
+        plans[g].re_shift     <= '0;
+        plans[g].re_triple    <= '0;
+        plans[g].qm_code      <= '0;
+        plans[g].ack_mode     <= '0;
+        plans[g].hopping      <= 1'b0;
+        plans[g].hop2_start   <= '0;
+        plans[g].ack_start    <= '0;
+        plans[g].csi_start    <= '0;
+        plans[g].dmrs         <= '0;
+        plans[g].nonempty     <= '0;
+        plans[g].sym_llrs     <= '0;
+        plans[g].first_symbol <= '0;
+        plans[g].first_llrs   <= '0;
+        plans[g].last_symbol  <= '0;
+        plans[g].x2_start     <= '0;
+      end
       issue_index     <= '0;
       captured        <= '0;
       capture_valid   <= '0;
@@ -394,6 +472,8 @@ module uci_pe_planner
       ack_mode        <= '0;
       re_count        <= '0;
       dmrs            <= '0;
+      nonempty        <= '0;
+      field_length    <= '0;
       g_value         <= '0;
       code_word       <= '0;
       block_word      <= '0;
@@ -465,9 +545,10 @@ module uci_pe_planner
           // Symbols past SYMBOLS are kept out of every count
           re_count[read_symbol]               <= symbol_res_read;
           dmrs[read_symbol]                   <= tbl_rd_data[12] && symbol_in_slot;
-          plans[gen].dmrs[read_symbol]        <= tbl_rd_data[12] && symbol_in_slot;
-          plans[gen].sym_llrs[read_symbol]    <= symbol_llrs_read;
-          plans[gen].nonempty[read_symbol]    <= symbol_res_read != '0;
+          nonempty[read_symbol]               <= symbol_res_read != '0;
+          `PLAN_WRITE(dmrs[read_symbol], tbl_rd_data[12] && symbol_in_slot)
+          `PLAN_WRITE(sym_llrs[read_symbol], symbol_llrs_read)
+          `PLAN_WRITE(nonempty[read_symbol], symbol_res_read != '0)
           total_llrs <= total_llrs + (G_BITS+4)'(symbol_llrs_read);
         end else if (capture_item < 5'(READ_SCRAMBLE)) begin
           if (capture_item[0]) block_word[capture_item[2:1]] <= tbl_rd_data[13:0];
@@ -527,12 +608,6 @@ module uci_pe_planner
 
           // ------------------------------------------------------------------
           SCAN_START: begin
-            for (int index = 0; index < STAGES; index++) begin
-              for (int hop_index = 0; hop_index < 2; hop_index++) begin
-                plans[gen].stage[index][hop_index] <= '{present: 1'b0, last: 4'hF,
-                                                        hits: HITS_ALL, step: 12'd1};
-              end
-            end
             symbol      <= '0;
             stage_index <= first_stage;
             taken       <= '0;
@@ -545,8 +620,6 @@ module uci_pe_planner
           // One stage of one symbol: a stage with nothing to place in this
           // symbol is done here, any other goes on to the decision
           SCAN: begin
-            if (hop_entry) plans[gen].stage[stage_index][hop].present <= hop_g != '0;
-
             if (!active) begin
               if (!stage_index[1]) begin
                 taken[stage_index[0]]      <= '0;
@@ -572,25 +645,18 @@ module uci_pe_planner
                 taken_llrs[stage_index[0]] <= step_avail_llrs;
               end
               left[stage_index] <= step_rest[G_BITS-1:0];
-              if (exact)
-                plans[gen].stage[stage_index][hop] <= '{present: 1'b1, last: symbol,
-                                                        hits: step_avail, step: 12'd1};
-              else if (hop_last)
-                fit_bad <= 1'b1;
+              if (!exact && hop_last) fit_bad <= 1'b1;
               state <= SCAN;
               advance_scan();
             end else begin
               // Last symbol of this stage in this hop
               left[stage_index] <= '0;
-              plans[gen].stage[stage_index][hop].last <= symbol;
-              plans[gen].stage[stage_index][hop].step <= 12'd1;
               if (re_triple != 2'd0) begin
                 divide_start    <= 1'b1;
                 divide_dividend <= 18'(step_round_up);
                 divide_divisor  <= 18'(re_llrs);
                 state           <= DIVIDE_HITS;
               end else begin
-                plans[gen].stage[stage_index][hop].hits <= RE_BITS'(step_hits);
                 if (!stage_index[1]) begin
                   taken[stage_index[0]]      <= RE_BITS'(step_hits);
                   taken_llrs[stage_index[0]] <= SYM_LLR_BITS'(step_hits << re_shift);
@@ -611,7 +677,6 @@ module uci_pe_planner
           // ------------------------------------------------------------------
           DIVIDE_HITS: begin
             if (divide_done) begin
-              plans[gen].stage[stage_index][hop].hits <= RE_BITS'(divide_quotient);
               if (!stage_index[1]) begin
                 taken[stage_index[0]]      <= RE_BITS'(divide_quotient);
                 taken_llrs[stage_index[0]] <= SYM_LLR_BITS'(step_round_up
@@ -632,8 +697,6 @@ module uci_pe_planner
           // ------------------------------------------------------------------
           DIVIDE_STEP: begin
             if (divide_done) begin
-              plans[gen].stage[stage_index][hop].step <=
-                (divide_quotient > 18'(HITS_ALL)) ? HITS_ALL : RE_BITS'(divide_quotient);
               state <= SCAN;
               advance_scan();
             end
@@ -642,54 +705,63 @@ module uci_pe_planner
           // ------------------------------------------------------------------
           FINISH: begin
             if (reads_done && !fold_valid && !check_valid) begin
-              plans[gen].params.slot       <= slot_number;
-              plans[gen].params.entry      <= plan_entry;
-              plans[gen].params.data_count <= 24'(total_llrs - uci_llrs);
-              plans[gen].params.ack  <= field_params(code_word[0][5:0], code_word[0][11:8],
-                                                     block_word[0],
-                                                     g_value[1][0], g_value[1][1], qm_code);
-              plans[gen].params.csi1 <= field_params(code_word[1][5:0], code_word[1][11:8],
-                                                     block_word[1],
-                                                     g_value[2][0], g_value[2][1], qm_code);
-              plans[gen].params.csi2 <= field_params(code_word[2][5:0], code_word[2][11:8],
-                                                     block_word[2],
-                                                     g_value[3][0], g_value[3][1], qm_code);
-              plans[gen].bad        <= layout_bad || code_bad || g_bad || fit_bad;
-              plans[gen].re_shift   <= re_shift;
-              plans[gen].re_triple  <= re_triple;
-              plans[gen].qm_code    <= qm_code;
-              plans[gen].ack_mode   <= ack_mode;
-              plans[gen].hopping    <= hopping;
-              plans[gen].hop2_start <= hop2_start;
-              plans[gen].ack_start  <= ack_start;
-              plans[gen].csi_start  <= csi_start;
+              `PLAN_WRITE(params.slot, slot_number)
+              `PLAN_WRITE(params.entry, plan_entry)
+              `PLAN_WRITE(params.data_count, 24'(total_llrs - uci_llrs))
+              `PLAN_WRITE(params.ack,
+                          field_params(code_word[0][5:0], code_word[0][11:8], block_word[0], g_value[1][0], g_value[1][1], qm_code))
+              `PLAN_WRITE(params.csi1,
+                          field_params(code_word[1][5:0], code_word[1][11:8], block_word[1], g_value[2][0], g_value[2][1], qm_code))
+              `PLAN_WRITE(params.csi2,
+                          field_params(code_word[2][5:0], code_word[2][11:8], block_word[2], g_value[3][0], g_value[3][1], qm_code))
+              `PLAN_WRITE(bad, layout_bad || code_bad || g_bad || fit_bad)
+              `PLAN_WRITE(re_shift, re_shift)
+              `PLAN_WRITE(re_triple, re_triple)
+              `PLAN_WRITE(qm_code, qm_code)
+              `PLAN_WRITE(ack_mode, ack_mode)
+              `PLAN_WRITE(hopping, hopping)
+              `PLAN_WRITE(hop2_start, hop2_start)
+              `PLAN_WRITE(ack_start, ack_start)
+              `PLAN_WRITE(csi_start, csi_start)
               for (int field = 0; field < 3; field++)
-                plans[gen].polar[field] <= code_word[field][2:0] == CODE_POLAR;
-              plans[gen].first_symbol <= '0;
-              plans[gen].last_symbol  <= '0;
-              plans[gen].first_llrs   <= '0;
-              for (int index = MAX_SYMBOLS - 1; index >= 0; index--) begin
-                if (plans[gen].nonempty[index]) begin
-                  plans[gen].first_symbol <= 4'(index);
-                  plans[gen].first_llrs   <= plans[gen].sym_llrs[index];
-                end
-              end
-              for (int index = 0; index < MAX_SYMBOLS; index++) begin
-                if (plans[gen].nonempty[index]) plans[gen].last_symbol <= 4'(index);
-              end
-              plans[gen].x2_start <= x2_jump(c_init);
+                `PLAN_WRITE(polar[field], code_word[field][2:0] == CODE_POLAR)
+              `PLAN_WRITE(first_symbol, first_symbol)
+              `PLAN_WRITE(last_symbol, last_symbol)
+              `PLAN_WRITE(x2_start, x2_jump(c_init))
+              for (int field = 0; field < 3; field++)
+                field_length[field] <= g_value[field + 1][0] + g_value[field + 1][1];
               state <= VERIFY;
             end
           end
 
           // ------------------------------------------------------------------
           VERIFY: begin
-            if (field_bad) plans[gen].bad <= 1'b1;
+            if (field_bad) `PLAN_WRITE(bad, 1'b1)
+            `PLAN_WRITE(first_llrs, times_re(re_count[first_symbol], re_shift, re_triple))
             state <= DONE;
           end
 
           default: ;
         endcase
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int g = 0; g < 2; g++) plans[g].stage <= '0;
+    end else begin
+      for (int g = 0; g < 2; g++) begin
+        for (int index = 0; index < STAGES; index++) begin
+          for (int hop_index = 0; hop_index < 2; hop_index++) begin
+            if (gen == 1'(g) && state == SCAN_START && !stale)
+              plans[g].stage[index][hop_index] <= '{present: 1'b0, last: 4'hF,
+                                                    hits: HITS_ALL, step: 12'd1};
+            else if (gen == 1'(g) && entry_write && stage_index == 2'(index) &&
+                     hop == 1'(hop_index))
+              plans[g].stage[index][hop_index] <= entry_next;
+          end
+        end
       end
     end
   end
@@ -725,3 +797,5 @@ module uci_pe_planner
   endtask
 
 endmodule
+
+`undef PLAN_WRITE

@@ -463,14 +463,20 @@ module uci_position_engine
   // ==========================================================================
   word_t       p2;
   logic [15:0] p2_cand;
-  logic [5:0]  new_res;
+  // A word holds new_res = q + (phase == 0) RE starts, q the RE index of its
+  // last lane, so the window is a thermometer code of q moved up by one lane
+  // when the word starts on an RE.
+  logic [5:0]  last_re;
+  logic [15:0] below_last;
   logic [15:0] window_now;
 
   always_comb begin
-    new_res    = re_div(6'(p1.phase) + 6'(p1.count) - 6'd1,
-                        store[p1.gen].re_shift, store[p1.gen].re_triple)
-               + ((p1.phase == '0) ? 6'd1 : 6'd0);
-    window_now = p1.valid ? 16'((17'd1 << new_res) - 17'd1) : '0;
+    last_re = re_div(6'(p1.phase) + 6'(p1.count) - 6'd1,
+                     store[p1.gen].re_shift, store[p1.gen].re_triple);
+    for (int index = 0; index < 16; index++) below_last[index] = 6'(index) < last_re;
+    if (!p1.valid)           window_now = '0;
+    else if (p1.phase == '0) window_now = {below_last[14:0], 1'b1};
+    else                     window_now = below_last;
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
