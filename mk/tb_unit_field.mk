@@ -10,7 +10,7 @@ UFIELD_SEED    ?= 1
 UFIELD_READY   ?= 70
 
 UFIELD_VERILATOR = verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style \
-                   --x-assign unique --x-initial unique --timescale 1ns/1ps
+                   --x-assign unique --x-initial unique --timescale 1ns/1ps -CFLAGS -O1
 
 UFIELD_FIELD_RTL = rtl/pkg/uci_pkg.sv rtl/subsystem/uci_secded.sv \
                    rtl/subsystem/uci_field_buffer.sv rtl/subsystem/uci_fu_fold.sv \

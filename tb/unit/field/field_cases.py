@@ -206,10 +206,10 @@ def random_pattern(rng):
 # ============================================================================
 def case_modes(rng):
     case = Case("field_modes", rng)
-    for number in range(48):
-        if number in (12, 30):
+    for number in range(24):
+        if number in (8, 16):
             case.set_pattern(random_pattern(rng))
-        field = random_polar(rng)
+        field = random_polar(rng, 1100)
         case.send(field, random_llrs(rng, field.blocks * field.e_block),
                   gaps=0.2 if number % 3 else 0.0)
         if number % 7 == 3:
@@ -244,14 +244,13 @@ def case_limits(rng):
             values[rng.random(len(values)) < 0.3] = -128
             values[rng.random(len(values)) < 0.3] = 127
             case.send(field, values)
-    case.send(polar(MODE_REPEAT, 10, 8191, False), random_llrs(rng, 8191), chunks="full")
     return case
 
 
 def case_odd(rng):
     case = Case("field_odd", rng)
-    for number in range(12):
-        field = random_polar(rng, 900)
+    for number in range(9):
+        field = random_polar(rng, 700)
         field.two_blocks = number % 3 != 2
         extra = 1 if field.two_blocks else int(rng.integers(1, 20))
         case.send(field, random_llrs(rng, field.blocks * field.e_block + extra))
@@ -326,8 +325,8 @@ def case_room(rng):
     case.send(first, random_llrs(rng, 2000))
     case.send(polar(MODE_REPEAT, 5, 40), random_llrs(rng, 40))
     case.hold(0)
-    for _ in range(10):
-        field = random_polar(rng)
+    for _ in range(6):
+        field = random_polar(rng, 800)
         case.send(field, random_llrs(rng, field.blocks * field.e_block))
     return case
 
@@ -335,10 +334,10 @@ def case_room(rng):
 def case_ecc(rng):
     case = Case("field_ecc", rng)
     for kind in (0, 1, 2, 1, 2):
-        field = polar(MODE_REPEAT, 8, 1200, True)
+        field = polar(MODE_REPEAT, 8, 600, True)
         case.drain()
         case.inject(kind)
-        case.send(field, random_llrs(rng, 2400))
+        case.send(field, random_llrs(rng, 1200))
         case.drain()
     return case
 

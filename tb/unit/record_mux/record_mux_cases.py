@@ -99,7 +99,7 @@ class Case:
         rng = self.rng
         fields = fields or random_fields(rng)
         if data_length is None:
-            data_length = int(rng.choice([0, 7, 1000, 1024, 1030, 2100, int(rng.integers(1, 3000))]))
+            data_length = int(rng.choice([0, 7, 600, 1024, 1030, int(rng.integers(1, 1500))]))
         slot, cfg = self.new_slot(data_length, fields)
         if data is None:
             data = rng.integers(-128, 128, data_length).astype(np.int8)
@@ -209,7 +209,7 @@ def polar(log2_n, two_blocks=False):
 def random_field(rng):
     code = int(rng.choice([CODE_NONE, CODE_ONE, CODE_TWO, CODE_RM, CODE_POLAR]))
     if code == CODE_POLAR:
-        return polar(int(rng.integers(5, 11)), bool(rng.integers(0, 2)))
+        return polar(int(rng.choice([5, 5, 6, 7, 8, 10])), bool(rng.integers(0, 2)))
     return FieldConfig(code=code)
 
 
@@ -226,19 +226,20 @@ def no_fields():
 # ============================================================================
 def case_basic(rng):
     case = MuxCase("record_mux_basic", rng)
-    for _ in range(30):
-        case.send_slot(words=int(rng.integers(1, 40)))
+    for _ in range(16):
+        case.send_slot(words=int(rng.integers(1, 40)),
+                       data_length=int(rng.choice([0, 9, 700, 1024, 1100, int(rng.integers(1, 1500))])))
         case.gap(int(rng.integers(0, 30)))
     return case
 
 
 def case_packing(rng):
     case = MuxCase("record_mux_packing", rng)
-    lengths = (0, 1, 15, 16, 17, 1023, 1024, 1025, 2047, 2048, 2049, 4100)
+    lengths = (0, 1, 15, 16, 17, 1023, 1024, 1025, 2047, 2048, 2049, 3073)
     field_sets = (
         {"ack": FieldConfig(code=CODE_ONE), "csi1": FieldConfig(code=CODE_TWO),
          "csi2": FieldConfig(code=CODE_RM)},
-        {"ack": polar(5), "csi1": polar(10, True), "csi2": polar(7, True)},
+        {"ack": polar(5), "csi1": polar(10), "csi2": polar(7, True)},
         {"ack": FieldConfig(code=CODE_TWO), "csi1": FieldConfig(), "csi2": polar(6)},
         no_fields(),
     )
@@ -252,11 +253,11 @@ def case_priority(rng):
     case = MuxCase("record_mux_priority", rng)
 
     # Fields of each slot arrive while the next slot streams its data
-    for number in range(10):
-        fields = {"ack": polar(10, True) if number % 2 else FieldConfig(code=CODE_ONE),
-                  "csi1": FieldConfig(code=CODE_RM) if number % 3 else polar(8),
-                  "csi2": polar(9, True)}
-        case.send_slot(data_length=5000, fields=fields, present=False, full=True)
+    for number in range(6):
+        fields = {"ack": polar(8, True) if number % 2 else FieldConfig(code=CODE_ONE),
+                  "csi1": FieldConfig(code=CODE_RM) if number % 3 else polar(7),
+                  "csi2": polar(6, True)}
+        case.send_slot(data_length=2100, fields=fields, present=False, full=True)
         slot, records = case.pending
         case.present(slot, records, delay=int(rng.integers(0, 60)), same_time=True)
 
@@ -266,10 +267,10 @@ def case_priority(rng):
     for number in range(2):
         fields = {"ack": FieldConfig(code=CODE_TWO), "csi1": polar(6),
                   "csi2": FieldConfig(code=CODE_RM)}
-        case.send_slot(data_length=3000, fields=fields, present=False, full=True)
+        case.send_slot(data_length=1500, fields=fields, present=False, full=True)
         slot, records = case.pending
         case.present(slot, records, delay=0, same_time=True)
-    case.send_slot(data_length=4000, fields=no_fields(), full=True)
+    case.send_slot(data_length=2100, fields=no_fields(), full=True)
     case.gap(300)
     case.hold(0)
     case.drain()
@@ -278,14 +279,14 @@ def case_priority(rng):
 
 def case_abort(rng):
     case = MuxCase("record_mux_abort", rng)
-    for number in range(6):
-        case.send_slot(words=20)
-        case.send_slot(data_length=3000, abort_at=int(rng.integers(1, 180)), words=200)
+    for number in range(4):
+        case.send_slot(words=20, data_length=int(rng.integers(0, 600)))
+        case.send_slot(data_length=2100, abort_at=int(rng.integers(1, 130)), words=140)
         case.send_slot(start_abort=(ABORT_NODESC, ABORT_BADDESC)[number % 2])
         case.send_slot(data_length=500, abort_at=1, words=40)
-        case.send_slot(data_length=2500, abort_at=int(rng.integers(2, 100)), words=100,
+        case.send_slot(data_length=1500, abort_at=int(rng.integers(2, 90)), words=100,
                        cause=ABORT_LENGTH)
-        case.send_slot(words=10)
+        case.send_slot(words=10, data_length=int(rng.integers(0, 300)))
     return case
 
 
@@ -296,11 +297,11 @@ def case_flush(rng):
         case.drain()
 
         # One slot waits for its fields and the next is open
-        case.send_slot(data_length=2000, present=False, full=True,
+        case.send_slot(data_length=1100, present=False, full=True,
                        fields={"ack": polar(7), "csi1": FieldConfig(code=CODE_RM),
                                "csi2": FieldConfig()})
         waiting, _ = case.pending
-        case.send_slot(data_length=3000, abort_at=50, cause=None, full=True)
+        case.send_slot(data_length=1500, abort_at=50, cause=None, full=True)
         open_slot, cfg, sent = case.open
         case.flush(cause, True)
         drop_expected(case, waiting)

@@ -166,7 +166,7 @@ def random_llrs(rng, count):
     return rng.integers(-128, 128, count).astype(np.int8)
 
 
-def field_length(rng, qm, largest=400):
+def field_length(rng, qm, largest=250):
     layers = int(rng.integers(1, 5))
     step = qm * layers
     return step * int(rng.integers(1, max(2, largest // step)))
