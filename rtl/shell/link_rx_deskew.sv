@@ -60,11 +60,14 @@ module link_rx_deskew #(
   // does not lead pops; otherwise the lanes that trail pop. The search
   // compares in one cycle and pops in the next, so the heads hold still
   // between the two. Beats leave at most every other cycle, which the speed
-  // bridge relies on.
+  // bridge relies on. Once aligned, the readiness of all lanes is taken
+  // from a register: the cycle after a pop never pops, and writes only make
+  // a lane more ready, so the registered value is never wrong when used.
   logic             all_ready;
   logic             popped_last;
   logic             search_pop;
   logic             ready_q;
+  logic             all_ready_q;
   logic [LANES-1:0] ahead;
   logic [LANES-1:0] behind;
   logic [LANES-1:0] ahead_q;
@@ -82,7 +85,7 @@ module link_rx_deskew #(
     pop = '0;
     if (enable && !restart) begin
       if (aligned) begin
-        if (all_ready && !popped_last) pop = '1;
+        if (all_ready_q && !popped_last) pop = '1;
       end else if (search_pop && ready_q) begin
         pop = (|ahead_q) ? ~ahead_q : behind_q;
       end
@@ -96,6 +99,7 @@ module link_rx_deskew #(
       popped_last <= 1'b0;
       search_pop  <= 1'b0;
       ready_q     <= 1'b0;
+      all_ready_q <= 1'b0;
       ahead_q     <= '0;
       behind_q    <= '0;
       beat_valid  <= 1'b0;
@@ -106,8 +110,10 @@ module link_rx_deskew #(
       popped_last <= 1'b0;
       search_pop  <= 1'b0;
       ready_q     <= 1'b0;
+      all_ready_q <= 1'b0;
       beat_valid  <= 1'b0;
     end else begin
+      all_ready_q <= all_ready;
       popped_last <= |pop;
       search_pop  <= !search_pop;
       if (!search_pop) begin
