@@ -170,6 +170,19 @@ module uci_data_ring
   logic [BANKS-1:0][8:0]    bank_write_row;
   logic [BANKS-1:0][71:0]   bank_write_data;
 
+  // Words 0 to 2 land in consecutive banks, so an even bank takes the first
+  // even-addressed word or word 2, and an odd bank the first odd-addressed
+  // word or word 2. The parity choice is made once for all banks.
+  logic [71:0] word_even;
+  logic [71:0] word_odd;
+  logic [71:0] word_third;
+
+  assign word_even  = assembled_pointer[0] ? {check[1], assembled_data[127:64]}
+                                           : {check[0], assembled_data[63:0]};
+  assign word_odd   = assembled_pointer[0] ? {check[0], assembled_data[63:0]}
+                                           : {check[1], assembled_data[127:64]};
+  assign word_third = {check[2], assembled_data[191:128]};
+
   for (genvar word = 0; word < 3; word++) begin : g_encode
     uci_secded_encode encoder (
       .data  (assembled_data[64*word +: 64]),
@@ -191,12 +204,11 @@ module uci_data_ring
 
   always_ff @(posedge clk) begin
     for (int bank = 0; bank < BANKS; bank++) begin
-      logic [2:0] offset;
-      offset = 3'(bank) - assembled_pointer[2:0];
+      logic [1:0] offset;
+      offset = 2'(bank) - assembled_pointer[1:0];
       bank_write_row[bank]  <= assembled_pointer[PTR_BITS-1:3] + 9'(3'(bank) < assembled_pointer[2:0]);
-      bank_write_data[bank] <= (offset == 3'd0) ? {check[0], assembled_data[63:0]} :
-                               (offset == 3'd1) ? {check[1], assembled_data[127:64]} :
-                                                  {check[2], assembled_data[191:128]};
+      bank_write_data[bank] <= (offset[0] == 1'b0 && offset[1]) ? word_third :
+                               (bank % 2 == 0) ? word_even : word_odd;
     end
   end
 
@@ -417,6 +429,18 @@ module uci_data_ring
     end
   end
 
+  // The two words of a fetch are consecutive, so one comes from an even bank
+  // and one from an odd bank.
+  logic [71:0] even_word;
+  logic [71:0] odd_word;
+
+  always_comb begin
+    logic [1:0] even_pair;
+    even_pair = fetch_bank[2:1] + 2'(fetch_bank[0]);
+    even_word = bank_read_data[{even_pair, 1'b0}];
+    odd_word  = bank_read_data[{fetch_bank[2:1], 1'b1}];
+  end
+
   always_ff @(posedge clk) begin
     fetch_kind  <= issue_data ? KIND_DATA : (marker_abort[head_index] ? KIND_ABORT : KIND_END);
     fetch_count <= issue_data ? issue_count : 5'd16;
@@ -430,8 +454,8 @@ module uci_data_ring
     select_last    <= fetch_last;
     select_slot    <= fetch_slot;
     select_cause   <= fetch_cause;
-    select_word[0] <= bank_read_data[fetch_bank];
-    select_word[1] <= bank_read_data[fetch_bank + 3'd1];
+    select_word[0] <= fetch_bank[0] ? odd_word : even_word;
+    select_word[1] <= fetch_bank[0] ? even_word : odd_word;
   end
 
   // --------------------------------------------------------------------------

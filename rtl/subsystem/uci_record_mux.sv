@@ -106,18 +106,28 @@ module uci_record_mux
   logic [SOURCES-1:0]                  source_expected;
   logic [SOURCES-1:0][INDEX_BITS-1:0]  source_entry;
 
+  // Entries from head upwards are older than the wrapped ones below head, so
+  // the oldest waiting entry is the lowest set bit at or above head, or else
+  // the lowest set bit overall.
+  function automatic logic [INDEX_BITS:0] lowest_set(input logic [SLOTS-1:0] mask);
+    for (int index = 0; index < SLOTS; index++)
+      if (mask[index]) return {1'b1, INDEX_BITS'(index)};
+    return '0;
+  endfunction
+
   always_comb begin
+    logic [SLOTS-1:0] at_or_above_head;
+    at_or_above_head = ~((SLOTS'(1) << head) - SLOTS'(1));
     for (int source = 0; source < SOURCES; source++) begin
-      source_expected[source] = 1'b0;
-      source_entry[source]    = '0;
-      for (int age = SLOTS - 1; age >= 0; age--) begin
-        logic [INDEX_BITS-1:0] index;
-        index = head + INDEX_BITS'(age);
-        if (entry_valid[index] && entry_pending[index][source]) begin
-          source_expected[source] = 1'b1;
-          source_entry[source]    = index;
-        end
-      end
+      logic [SLOTS-1:0]      waiting;
+      logic [INDEX_BITS:0]   upper;
+      logic [INDEX_BITS:0]   any;
+      for (int index = 0; index < SLOTS; index++)
+        waiting[index] = entry_valid[index] && entry_pending[index][source];
+      upper = lowest_set(waiting & at_or_above_head);
+      any   = lowest_set(waiting);
+      source_expected[source] = any[INDEX_BITS];
+      source_entry[source]    = upper[INDEX_BITS] ? upper[INDEX_BITS-1:0] : any[INDEX_BITS-1:0];
     end
   end
 
