@@ -10,8 +10,8 @@ UNIT_REG_TESTS   = reset_values access_types unmapped err_w1c irq table_lock des
 UNIT_REG_SEED   ?= 1
 UNIT_TIMEOUT    ?= 120
 
-UNIT_VERILATOR = verilator --binary --timing -j 2 -MAKEFLAGS OPT_FAST=-O1 -Wno-fatal -Wno-lint -Wno-style \
-                 --x-assign unique --x-initial unique --timescale 1ns/1ps
+UNIT_VERILATOR ?= verilator --binary --timing -j 2 -MAKEFLAGS OPT_FAST=-O1 -Wno-fatal -Wno-lint \
+                  -Wno-style --x-assign unique --x-initial unique --timescale 1ns/1ps
 
 # ----------------------------------------------------------------------------
 # Build, one binary per view
@@ -36,7 +36,7 @@ unit-registers: $(UNIT_REG_BUILD)/asic/Vtb_registers $(UNIT_REG_BUILD)/fpga/Vtb_
 	for view in asic fpga; do \
 	  log=$(UNIT_REG_BUILD)/$$view.log; \
 	  timeout $(UNIT_TIMEOUT) $(UNIT_REG_BUILD)/$$view/Vtb_registers +seed=$(UNIT_REG_SEED) \
-	    > $$log 2>&1; status=$$?; \
+	    +verilator+coverage+file+$$log.dat > $$log 2>&1; status=$$?; \
 	  summary=$$(grep -E '^registers: [0-9]+ passed, [0-9]+ failed$$' $$log | tail -1); \
 	  grep -E '^(PASS|FAIL)' $$log | sed "s/^/$$view: /"; \
 	  if [ -z "$$summary" ] || [ $$status -ne 0 ]; then \
