@@ -305,31 +305,51 @@ module uci_fu_core
   // --------------------------------------------------------------------------
   // Transposer
   // --------------------------------------------------------------------------
-  // Each array holds one group of up to eight columns of one band. Four
-  // arrays cover the read latency of the buffer.
-  logic [8*LLR_BITS-1:0] array_column [ARRAYS][8];
-  logic [1:0]            seg_array;
-  logic [2:0]            seg_column;
-  logic                  seg_last;
-  logic                  accept_seg;
+  // Each array holds one group of up to eight columns of one band, and four
+  // arrays cover the read latency of the buffer. The arrays are skewed over
+  // eight small memories: row r of column c sits in memory (r + c) mod 8 at
+  // address {array, c}, so a column is one write and a row one read in every
+  // memory.
+  logic [1:0]          seg_array;
+  logic [2:0]          seg_column;
+  logic                seg_last;
+  logic                accept_seg;
+  logic [1:0]          read_array;
+  logic [2:0]          read_row;
+  logic                read_go;
+  logic [LLR_BITS-1:0] diagonal_data [8];
 
   assign {seg_last, seg_column, seg_array} = seg_tag;
   assign accept_seg = seg_valid && (state == S_FOLD || state == S_DRAIN);
 
-  always_ff @(posedge gated_clk)
-    if (accept_seg)
-      array_column[seg_array][seg_column] <= seg_llr;
+  for (genvar memory = 0; memory < 8; memory++) begin : g_diagonal
+    logic [2:0] write_row;
+    logic [2:0] read_column;
+
+    assign write_row   = 3'(memory) - seg_column;
+    assign read_column = 3'(memory) - read_row;
+
+    uci_sram_1r1w #(
+      .DEPTH (32),
+      .WIDTH (LLR_BITS)
+    ) sram (
+      .wr_clk  (gated_clk),
+      .wr_en   (accept_seg),
+      .wr_addr ({seg_array, seg_column}),
+      .wr_data (seg_llr[write_row*LLR_BITS +: LLR_BITS]),
+      .rd_clk  (gated_clk),
+      .rd_en   (read_go),
+      .rd_addr ({read_array, read_column}),
+      .rd_data (diagonal_data[memory])
+    );
+  end
 
   // Row readout
-  logic [1:0]            read_array;
-  logic [2:0]            read_row;
-  logic [13:0]           read_k;
-  logic [13:0]           row_k;
-  logic [3:0]            lanes_here;
-  logic [3:0]            lanes_next;
-  logic                  read_go;
-  logic                  read_finish;
-  logic [8*LLR_BITS-1:0] row_llr;
+  logic [13:0] read_k;
+  logic [13:0] row_k;
+  logic [3:0]  lanes_here;
+  logic [3:0]  lanes_next;
+  logic        read_finish;
 
   always_comb begin
     lanes_here = '0;
@@ -337,8 +357,6 @@ module uci_fu_core
     for (int entry = 0; entry < 8; entry++) begin
       lanes_here += 4'(group_rows[read_array][entry] > 4'(read_row));
       lanes_next += 4'(group_rows[read_array][entry] > 4'(read_row) + 4'd1);
-      row_llr[entry*LLR_BITS +: LLR_BITS] =
-        array_column[read_array][entry][int'(read_row)*LLR_BITS +: LLR_BITS];
     end
   end
 
@@ -394,12 +412,19 @@ module uci_fu_core
       fold_valid <= read_go && state != S_INIT;
   end
 
+  logic [2:0] fold_row;
+
   always_ff @(posedge gated_clk) begin
     fold_set   <= group_block[read_array];
     fold_k     <= row_k + {6'd0, group_index[read_array], 3'd0};
     fold_count <= lanes_here;
-    fold_llr   <= row_llr;
+    fold_row   <= read_row;
   end
+
+  // Lane c of the row comes from memory (r + c) mod 8
+  always_comb
+    for (int lane = 0; lane < 8; lane++)
+      fold_llr[lane*LLR_BITS +: LLR_BITS] = diagonal_data[3'(lane) + fold_row];
 
   assign mother_size = 11'd1 << log2_n;
 
