@@ -16,7 +16,7 @@ TOP_ECP5   := $(wildcard tb/ecp5/*.sv)
 TOP_VERILATOR := verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style \
                  --timescale 1ns/1ps -j 2 --top-module tb_top
 
-.PHONY: top-build top-build-asic top-test top-test-full top-link-loss top-late-slip \
+.PHONY: top-build top-build-asic top-test top-test-full top-long top-link-loss top-late-slip \
         top-retrain-nonempty top-selftest top-fourstate
 
 # ----------------------------------------------------------------------------
@@ -58,16 +58,28 @@ top-test: top-build
 	$(call top_run,fpga,short,short_stalls,+seed=3 +stall_rx=40 +stall_tx=20)
 	@echo "top-test: PASS"
 
+# The long case is generated into the build folder, because its vectors are
+# too large to keep in the repository.
+TOP_LONG := $(TOP_BUILD)/cases/long
+
 top-test-full: top-build top-build-asic
 	$(call top_run,fpga,short,short_clean,+seed=1)
 	$(call top_run,asic,short,short_asic,+seed=5 +stall_rx=40 +stall_tx=20)
+	$(call top_run,asic,link_loss,link_loss_asic,+seed=7 +scenario=link_loss)
+	PYTHONDONTWRITEBYTECODE=1 $(PYTHON) model/gen_vectors.py --seed 31 --slots 16 --max-prb 16 \
+	  --uci-share 0.1 --out $(TOP_LONG)
+	$(MAKE) --no-print-directory top-long TOP_CASES=$(TOP_BUILD)/cases
 	@echo "top-test-full: PASS"
+
+top-long: top-build
+	$(call top_run,fpga,long,long_stalls,+seed=11 +stall_rx=20 +stall_tx=10 +timeout_us=4000)
 
 # ----------------------------------------------------------------------------
 # Directed cases of the design review
 # ----------------------------------------------------------------------------
 top-link-loss: top-build
 	$(call top_run,fpga,link_loss,link_loss,+seed=7 +scenario=link_loss)
+	$(call top_run,fpga,link_loss,frame_error,+seed=7 +scenario=frame_error)
 
 top-late-slip: top-build
 	$(call top_run,fpga,late_slip,late_slip,+seed=8 +scenario=late_slip)
@@ -100,3 +112,34 @@ top-selftest: top-build
 	grep -q "differ" $(TOP_BUILD)/runs/bad_record_check.log
 	@echo "top-selftest: bad_record caught"
 	@echo "top-selftest: PASS, every planted fault caught"
+
+# ----------------------------------------------------------------------------
+# Four-state run in Icarus
+# ----------------------------------------------------------------------------
+# Icarus cannot parse the subsystem sources, so the design is elaborated by
+# read_slang and written back after proc, with no optimization that could
+# change how unknown values propagate. The planner uses signals before their
+# declaration, which slang accepts only with --allow-use-before-declare.
+TOP_FOURSTATE := $(TOP_BUILD)/fourstate
+TOP_ECP5_BB   := $(shell yosys-config --datdir)/ecp5/cells_bb.v
+
+$(TOP_FOURSTATE)/canoas_top_rtl.v: $(TOP_SUB) $(TOP_SHELL) $(wildcard rtl/wrappers/fpga/*.sv)
+	mkdir -p $(TOP_FOURSTATE)
+	yosys -q -l $(TOP_FOURSTATE)/yosys.log -p "read_slang --allow-use-before-declare \
+	  --top canoas_top --empty-blackboxes $(TOP_ECP5_BB) $(TOP_SUB) \
+	  $(wildcard rtl/wrappers/fpga/*.sv) $(TOP_SHELL); hierarchy -check -top canoas_top; \
+	  proc; opt_clean; bwmuxmap; write_verilog -noattr $@"
+
+$(TOP_FOURSTATE)/tb.vvp: $(TOP_FOURSTATE)/canoas_top_rtl.v tb/top/tb_top_fourstate.sv $(TOP_ECP5)
+	iverilog -g2012 -o $@ -s tb_top_fourstate $(TOP_ECP5) $(TOP_FOURSTATE)/canoas_top_rtl.v \
+	  tb/top/tb_top_fourstate.sv
+
+# The second run drives RESET_N unknown and must be caught.
+top-fourstate: $(TOP_FOURSTATE)/tb.vvp
+	vvp -n $(TOP_FOURSTATE)/tb.vvp +case=$(TOP_CASES)/fourstate > $(TOP_FOURSTATE)/run.log
+	tail -n 3 $(TOP_FOURSTATE)/run.log
+	grep -q "^PASS tb_top_fourstate" $(TOP_FOURSTATE)/run.log
+	vvp -n $(TOP_FOURSTATE)/tb.vvp +case=$(TOP_CASES)/fourstate +reset_x > $(TOP_FOURSTATE)/reset_x.log
+	! grep -q "^PASS" $(TOP_FOURSTATE)/reset_x.log
+	grep -q "unknown control output" $(TOP_FOURSTATE)/reset_x.log
+	@echo "top-fourstate: PASS, unknown reset caught"

@@ -26,7 +26,8 @@ module demapper_board #(
   real drift_period_ps  = 160.0e6;
   bit  release_slots    = 1'b0;
 
-  // Marked slot: 0 nothing, 1 clock stop, 2 lane slip, 3 clock stop by the bench
+  // Marked slot: 0 nothing, 1 clock stop, 2 lane slip, 3 clock stop by the
+  // bench, 4 one framing bit flipped
   int  disrupt_mode     = 0;
   int  stop_beat        = 0;      // payload beat of the marked slot that stops the clock
   real stop_ps          = 4.0e6;
@@ -250,6 +251,7 @@ module demapper_board #(
   int         ups_at_mark;
   real        disrupt_time;
   int         disruptions;
+  bit         corrupt;
 
   function automatic bit may_start();
     if (!release_slots || next_slot >= slot_number.size()) return 1'b0;
@@ -328,6 +330,7 @@ module demapper_board #(
         end
 
         header[2:1] = KIND_PAYLOAD;
+        corrupt = slot_marked[current] != 0 && disrupt_mode == 4 && slot_beat == stop_beat;
         for (int lane = 0; lane < 10; lane++) begin
           payload[8*lane +: 8] = stream[slot_first[current] + position];
           position++;
@@ -365,6 +368,14 @@ module demapper_board #(
     header[0] = toggle;
     toggle    = ~toggle;
     header[9] = ~(^header[8:0]);
+    if (corrupt) begin
+      header[3]    = ~header[3];
+      corrupt      = 1'b0;
+      disruptions++;
+      disrupt_time = $realtime;
+      note($sformatf("demapper: BOUNDARY flipped in beat %0d of slot %02x", slot_beat,
+                     slot_number[current >= 0 ? current : next_slot - 1]));
+    end
   endtask
 
   // --------------------------------------------------------------------------
@@ -400,6 +411,7 @@ module demapper_board #(
     clock_enable  = 1'b1;
     mark_done     = 0;
     disruptions   = 0;
+    corrupt       = 1'b0;
     serial        = '0;
     rx_clock      = 1'b0;
     for (int lane = 0; lane < 10; lane++) begin

@@ -190,7 +190,8 @@ module tb_top;
   // Directed cases
   // --------------------------------------------------------------------------
   // link_loss: the forwarded clock stops inside the marked slot while the
-  // slot before it still has UCI to send.
+  // slot before it still has UCI to send. frame_error flips one framing bit
+  // there instead.
   task automatic setup_link_loss();
     int previous;
     marked = marked_index();
@@ -198,7 +199,7 @@ module tb_top;
       fail("link_loss: the case needs a marked slot after another slot");
       return;
     end
-    u_demapper.disrupt_mode    = 1;
+    u_demapper.disrupt_mode    = (scenario == "frame_error") ? 4 : 1;
     u_demapper.hold_after_mark = 1'b1;
     if (!$value$plusargs("stop_beat=%d", u_demapper.stop_beat)) u_demapper.stop_beat = 150;
     previous = u_demapper.slot_number[marked - 1];
@@ -206,10 +207,10 @@ module tb_top;
       begin
         wait (u_demapper.disruptions != 0);
         if (slot_header[previous] && slot_uci_seen[previous] >= slot_fields[previous])
-          fail($sformatf("link_loss: slot %02x had sent all its UCI before the clock stopped",
+          fail($sformatf("link_loss: slot %02x had sent all its UCI before the disruption",
                          previous));
         else
-          note($sformatf("link_loss: slot %02x has %0d UCI records out at the clock stop",
+          note($sformatf("link_loss: slot %02x has %0d UCI records out at the disruption",
                          previous, slot_uci_seen[previous]));
       end
     join_none
@@ -375,6 +376,7 @@ module tb_top;
     case (scenario)
       "normal":           if (marked_index() >= 0) fail("normal run with a marked slot");
       "link_loss":        setup_link_loss();
+      "frame_error":      setup_link_loss();
       "late_slip":        setup_late_slip();
       "retrain_nonempty": setup_retrain_nonempty();
       default:            fail($sformatf("unknown scenario %s", scenario));
