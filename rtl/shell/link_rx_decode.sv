@@ -147,7 +147,9 @@ module link_rx_decode #(
   logic        remaining_short;
   logic        remaining_fits;
 
-  assign beat_llrs = record_end ? ({1'b0, offset} + 5'd1) : 5'(LANES);
+  assign beat_llrs       = record_end ? ({1'b0, offset} + 5'd1) : 5'(LANES);
+  assign remaining_short = (remaining[23:5] == '0);
+  assign remaining_fits  = (remaining[23:4] == '0) && (remaining[3:0] <= 4'(LANES));
 
   always_comb begin
     error = 1'b0;
@@ -170,14 +172,36 @@ module link_rx_decode #(
     end
   end
 
-  // Length flags settle in the cycle after each update, before the next beat
+  // A beat is judged in one cycle and acted on in the next. Beats come at
+  // most every other cycle, so the slot state is current at each judgement.
+  logic                    act;
+  logic                    act_error;
+  logic [1:0]              act_kind;
+  logic                    act_boundary;
+  logic [3:0]              act_offset;
+  logic                    act_end;
+  logic [4:0]              act_llrs;
+  logic [PAYLOAD_BITS-1:0] act_bytes;
+
   always_ff @(posedge rx_sclk or negedge rst_n) begin
     if (!rst_n) begin
-      remaining_short <= 1'b0;
-      remaining_fits  <= 1'b0;
+      act          <= 1'b0;
+      act_error    <= 1'b0;
+      act_kind     <= '0;
+      act_boundary <= 1'b0;
+      act_offset   <= '0;
+      act_end      <= 1'b0;
+      act_llrs     <= '0;
+      act_bytes    <= '0;
     end else begin
-      remaining_short <= (remaining[23:5] == '0);
-      remaining_fits  <= (remaining <= 24'(LANES));
+      act          <= valid_q && run && !halted && !restart;
+      act_error    <= error;
+      act_kind     <= kind;
+      act_boundary <= boundary;
+      act_offset   <= offset;
+      act_end      <= record_end;
+      act_llrs     <= beat_llrs;
+      act_bytes    <= bytes;
     end
   end
 
@@ -242,33 +266,33 @@ module link_rx_decode #(
       end
 
       // Traffic
-      if (valid_q && run && !halted) begin
-        if (error) begin
+      if (act) begin
+        if (act_error) begin
           frame_error <= 1'b1;
           halted      <= 1'b1;
           slot_open   <= 1'b0;
         end else begin
-          if (kind == KIND_CONTROL && bytes[39:16] != 24'd0) begin
+          if (act_kind == KIND_CONTROL && act_bytes[39:16] != 24'd0) begin
             slot_open     <= 1'b1;
             first_pending <= 1'b1;
-            slot          <= bytes[15:8];
-            record_type   <= bytes[47:40];
-            remaining     <= bytes[39:16];
-            symbols_left  <= bytes[47:40];
+            slot          <= act_bytes[15:8];
+            record_type   <= act_bytes[47:40];
+            remaining     <= act_bytes[39:16];
+            symbols_left  <= act_bytes[47:40];
           end
-          if (kind == KIND_PAYLOAD) begin
+          if (act_kind == KIND_PAYLOAD) begin
             out_valid     <= 1'b1;
-            out_llr       <= bytes;
+            out_llr       <= act_bytes;
             out_first     <= first_pending;
             out_slot      <= slot;
             out_type      <= record_type;
-            out_boundary  <= boundary;
-            out_offset    <= offset;
-            out_slot_end  <= record_end;
+            out_boundary  <= act_boundary;
+            out_offset    <= act_offset;
+            out_slot_end  <= act_end;
             first_pending <= 1'b0;
-            remaining     <= remaining - {19'd0, beat_llrs};
-            if (boundary) symbols_left <= symbols_left - 8'd1;
-            if (record_end) slot_open <= 1'b0;
+            remaining     <= remaining - {19'd0, act_llrs};
+            if (act_boundary) symbols_left <= symbols_left - 8'd1;
+            if (act_end) slot_open <= 1'b0;
           end
         end
       end
