@@ -139,12 +139,9 @@ module uci_pe_expander
   logic [15:0][4:0]      start_count;
 
   always_comb begin
-    logic [4:0] running;
-    running = '0;
-    for (int lane = 0; lane < 16; lane++) begin
-      running           = running + {4'd0, starts[lane]};
-      start_count[lane] = running;
-    end
+    logic [16:0][4:0] prefix;
+    prefix = prefix_count(starts);
+    for (int lane = 0; lane < 16; lane++) start_count[lane] = prefix[lane + 1];
   end
 
   logic                  m_valid;

@@ -27,13 +27,10 @@ module uci_pe_field_stage
   logic [4:0]       count_now;
 
   always_comb begin
-    logic [4:0] running;
-    running = '0;
-    for (int position = 0; position < 16; position++) begin
-      rank_now[position] = running[3:0];
-      running            = running + {4'd0, in_cand[position]};
-    end
-    count_now = running;
+    logic [16:0][4:0] prefix;
+    prefix = prefix_count(in_cand);
+    for (int position = 0; position < 16; position++) rank_now[position] = prefix[position][3:0];
+    count_now = prefix[16];
   end
 
   logic               s1_valid, s1_first;

@@ -138,6 +138,35 @@ package uci_pe_pkg;
   endfunction
 
   // --------------------------------------------------------------------------
+  // Prefix count of a 16-bit mask
+  // --------------------------------------------------------------------------
+  // Entry p counts the set bits below bit p, entry 16 all of them. Counts
+  // within groups of four and the group bases are added once, because a
+  // running sum becomes sixteen carry chains in series.
+  function automatic logic [16:0][4:0] prefix_count(input logic [15:0] mask);
+    logic [3:0][2:0]  total;
+    logic [3:0][4:0]  base;
+    logic [16:0][4:0] count;
+    logic [2:0]       in_group;
+    for (int group = 0; group < 4; group++) begin
+      total[group] = 3'(mask[4 * group]) + 3'(mask[4 * group + 1]) +
+                     3'(mask[4 * group + 2]) + 3'(mask[4 * group + 3]);
+    end
+    base[0] = '0;
+    base[1] = 5'(total[0]);
+    base[2] = 5'(total[0]) + 5'(total[1]);
+    base[3] = 5'(total[0]) + 5'(total[1]) + 5'(total[2]);
+    for (int position = 0; position < 16; position++) begin
+      in_group = '0;
+      for (int bit_index = 4 * (position / 4); bit_index < position; bit_index++)
+        in_group = in_group + 3'(mask[bit_index]);
+      count[position] = base[position / 4] + 5'(in_group);
+    end
+    count[16] = base[3] + 5'(total[3]);
+    return count;
+  endfunction
+
+  // --------------------------------------------------------------------------
   // Step tables for steps under 16
   // --------------------------------------------------------------------------
   // Loop table, index {step, span}: span is the candidate count left in the
