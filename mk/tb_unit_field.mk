@@ -67,3 +67,11 @@ endef
 $(eval $(call UFIELD_RUN_TARGET,unit-field,field,tb_field_unit,field_))
 $(eval $(call UFIELD_RUN_TARGET,unit-small-fold,small_fold,tb_small_fold,small_fold_))
 $(eval $(call UFIELD_RUN_TARGET,unit-record-mux,record_mux,tb_record_mux,record_mux_))
+
+# ----------------------------------------------------------------------------
+# Broken inputs, each of which must fail
+# ----------------------------------------------------------------------------
+unit-field-negative: $(UFIELD_BUILD)/field/asic/Vtb_field_unit \
+                     $(UFIELD_BUILD)/small_fold/asic/Vtb_small_fold \
+                     $(UFIELD_BUILD)/record_mux/asic/Vtb_record_mux
+	@tb/unit/field/negative.sh $(UFIELD_BUILD) $(UFIELD_CASES)

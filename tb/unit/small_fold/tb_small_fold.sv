@@ -257,11 +257,11 @@ module tb_small_fold;
       line = chomp(line);
       if (line.len() > 0 && line[0] == "#")
         continue;
-      if (line == "E") begin
+      if (line == "E" && block_size == 0) begin
         ended = 1;
         continue;
       end
-      if (line.len() == 0) begin
+      if (line.len() == 0 || (block_size > 0 && line[0] != "W")) begin
         bad = 1;
       end else begin
         case (line[0])
