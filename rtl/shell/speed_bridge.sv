@@ -506,18 +506,28 @@ module speed_bridge #(
   // --------------------------------------------------------------------------
   // Consumed beats
   // --------------------------------------------------------------------------
-  // Words held at link-up are announced as two beats each, the most that a
-  // 16-LLR word can complete, and are credited back at the same rate. Later
-  // words are credited by the beats of 10 LLRs that they complete.
+  // Words held at link-up are announced as 13 beats per 8 words, a little
+  // above the 1.6 beats of a full 16-LLR word, and are credited back in the
+  // same pattern (two beats for five words of eight, one for the other
+  // three), so the announcement and the credits cancel exactly. Later words
+  // are credited by the beats of 10 LLRs that they complete. Q is taken
+  // after the read of the same cycle.
   logic [PTR_BITS-1:0] held_words;
+  logic [PTR_BITS-1:0] after_words;
+  logic [23:0]         announced;
   logic [PTR_BITS-1:0] legacy_words;
+  logic [2:0]          legacy_phase;
+  logic [3:0]          legacy_next;
   logic [3:0]          beat_fill;
   logic [4:0]          fill_sum;
   logic [1:0]          beats_done;
   logic [3:0]          fill_after;
 
-  assign held_words = write_ptr_core - accept_ptr;
-  assign fill_sum   = {1'b0, beat_fill} + in_count;
+  assign held_words  = write_ptr_core - accept_ptr;
+  assign after_words = held_words - {{(PTR_BITS-1){1'b0}}, pop};
+  assign announced   = 24'(after_words) + 24'(({2'd0, after_words} * 5) >> 3);
+  assign legacy_next = {1'b0, legacy_phase} + 4'd5;
+  assign fill_sum    = {1'b0, beat_fill} + in_count;
 
   always_comb begin
     if (fill_sum >= 5'd20) begin
@@ -536,14 +546,17 @@ module speed_bridge #(
     if (!rst_core_n) begin
       consumed     <= '0;
       legacy_words <= '0;
+      legacy_phase <= '0;
       beat_fill    <= '0;
     end else if (link_up) begin
-      consumed     <= 24'd0 - {12'd0, held_words, 1'b0} + (pop ? 24'd2 : 24'd0);
-      legacy_words <= held_words - {{(PTR_BITS-1){1'b0}}, pop};
+      consumed     <= 24'd0 - announced;
+      legacy_words <= after_words;
+      legacy_phase <= '0;
       beat_fill    <= '0;
     end else if (pop) begin
       if (legacy_words != 0) begin
-        consumed     <= consumed + 24'd2;
+        consumed     <= consumed + (legacy_next[3] ? 24'd2 : 24'd1);
+        legacy_phase <= legacy_next[2:0];
         legacy_words <= legacy_words - 1'b1;
       end else if (head[META_EOS]) begin
         consumed  <= consumed + {22'd0, beats_done} + ((fill_after != 0) ? 24'd1 : 24'd0);

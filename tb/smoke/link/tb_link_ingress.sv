@@ -293,13 +293,16 @@ module tb_link_ingress;
     check_loss(loss_time, "clock loss");
     repeat (100) @(posedge clk);
     u_sender.clock_enable = 1'b1;
-    repeat (400) @(posedge clk);
-    stall = 1'b0;
+
+    // The sink stays stalled through the relock, so the link comes up with
+    // words held and announces them in CONSUMED
     check_relock(loss_time, "clock loss");
+    if (u_dut.u_bridge.legacy_words == 0) fail("no words held at link-up");
+    stall = 1'b0;
     loss_times.push_back(loss_time);
-    if (!held.delivered) fail("complete slot ahead of a clock loss was not kept");
     repeat (3) void'(new_slot($urandom_range(14, 4), 10, 200));
     drain();
+    if (!held.delivered) fail("complete slot ahead of a clock loss was not kept");
 
     // Framing error in the middle of a slot
     victim = new_slot(14, 400, 500);
