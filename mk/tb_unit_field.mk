@@ -75,3 +75,31 @@ unit-field-negative: $(UFIELD_BUILD)/field/asic/Vtb_field_unit \
                      $(UFIELD_BUILD)/small_fold/asic/Vtb_small_fold \
                      $(UFIELD_BUILD)/record_mux/asic/Vtb_record_mux
 	@tb/unit/field/negative.sh $(UFIELD_BUILD) $(UFIELD_CASES)
+
+# ----------------------------------------------------------------------------
+# Line coverage of the three benches, asic view
+# ----------------------------------------------------------------------------
+UFIELD_COV_DIR = $(BUILD)/coverage/unit_field
+
+unit-field-coverage:
+	rm -rf $(UFIELD_COV_DIR)
+	mkdir -p $(UFIELD_COV_DIR)/data
+	$(MAKE) --no-print-directory UFIELD_BUILD=$(UFIELD_COV_DIR)/build \
+	  UFIELD_COVERAGE=--coverage-line $(UFIELD_COV_DIR)/build/field/asic/Vtb_field_unit \
+	  $(UFIELD_COV_DIR)/build/small_fold/asic/Vtb_small_fold \
+	  $(UFIELD_COV_DIR)/build/record_mux/asic/Vtb_record_mux
+	COVERAGE_DIR=$(UFIELD_COV_DIR)/data $(UFIELD_RUN) coverage-field 300 $(UFIELD_COV_DIR)/logs \
+	  asic=$(UFIELD_COV_DIR)/build/field/asic/Vtb_field_unit $(wildcard $(UFIELD_CASES)/field_*) \
+	  $(UFIELD_ARGS)
+	COVERAGE_DIR=$(UFIELD_COV_DIR)/data $(UFIELD_RUN) coverage-small-fold 300 $(UFIELD_COV_DIR)/logs \
+	  asic=$(UFIELD_COV_DIR)/build/small_fold/asic/Vtb_small_fold \
+	  $(wildcard $(UFIELD_CASES)/small_fold_*) $(UFIELD_ARGS)
+	COVERAGE_DIR=$(UFIELD_COV_DIR)/data $(UFIELD_RUN) coverage-record-mux 300 $(UFIELD_COV_DIR)/logs \
+	  asic=$(UFIELD_COV_DIR)/build/record_mux/asic/Vtb_record_mux \
+	  $(wildcard $(UFIELD_CASES)/record_mux_*) $(UFIELD_ARGS)
+	verilator_coverage --write $(UFIELD_COV_DIR)/merged.dat $(UFIELD_COV_DIR)/data/*.dat
+	set -o pipefail; verilator_coverage --annotate-min 1 --annotate-all \
+	  --annotate $(UFIELD_COV_DIR)/annotated $(UFIELD_COV_DIR)/merged.dat \
+	  | tee $(UFIELD_COV_DIR)/total.txt
+	set -o pipefail; tb/unit/field/coverage_summary.sh $(UFIELD_COV_DIR)/annotated \
+	  | tee $(UFIELD_COV_DIR)/summary.txt

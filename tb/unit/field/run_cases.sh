@@ -3,6 +3,7 @@
 # run_cases.sh : run unit bench cases in each view and count
 # ============================================================================
 # usage: run_cases.sh LABEL TIMEOUT LOGDIR VIEW=BINARY[,VIEW=BINARY] CASE_DIR... [-- PLUSARG...]
+# With COVERAGE_DIR set, each run writes its coverage file there.
 
 label=$1
 limit=$2
@@ -43,8 +44,10 @@ for pair in ${views//,/ }; do
       failed=$((failed + 1))
       continue
     fi
+    coverage=()
+    [ -n "${COVERAGE_DIR:-}" ] && coverage=(+verilator+coverage+file+"$COVERAGE_DIR/${view}_$name.dat")
     timeout "$limit" "$binary" +case="$name" +stim="$folder/stim.txt" \
-      +expect="$folder/expect.txt" "${extra[@]}" > "$log" 2>&1
+      +expect="$folder/expect.txt" "${extra[@]}" "${coverage[@]}" > "$log" 2>&1
     status=$?
     verdict=$(grep -E "^(PASS|FAIL) $name( |$)" "$log" | tail -1)
     grep -E "^(LATENCY|NOTE|ECC|SUM)" "$log" | sed "s/^/  $view: /"
