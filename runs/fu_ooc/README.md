@@ -1,0 +1,73 @@
+# Field Path Out-of-Context Timing
+
+## 1. Runs
+
+The polar field buffer (`uci_field_buffer`) and the polar core (`uci_fu_core`,
+with `uci_fu_fold`) were timed alone at 66.7 MHz, a third above the 50 MHz
+core clock. Each top was read with `read_slang`, synthesized with
+`synth_ecp5 -nowidelut` and placed and routed with
+`nextpnr-ecp5 --85k --package CABGA554 --speed 8 --out-of-context --placer static --freq 66.7 --seed 1`.
+The runs are repeated with `make field-ooc`.
+
+The clock gate of the core is replaced by `ooc_clock_gate.sv`, a pass-through,
+because the gated-clock conversion of the FPGA build is not part of an
+out-of-context run. The enable that the conversion ANDs into every clock
+enable of the core is therefore missing from these runs.
+
+## 2. Results
+
+The final runs (RTL at commit 8897dd5) gave the figures below. LUT4, CCU2C,
+DPR16X4 and FF are the `synth_ecp5` counts, COMB is the nextpnr count of
+logic cells.
+
+| Top              | Fmax (MHz) | LUT4  | CCU2C | DPR16X4 | FF    | COMB  | DP16KD |
+|------------------|-----------:|------:|------:|--------:|------:|------:|-------:|
+| uci_field_buffer |      88.28 | 2,899 |    52 |      33 | 1,522 | 3,243 |     16 |
+| uci_fu_core      |      84.15 | 4,149 |   561 |      76 | 2,072 | 6,153 |      8 |
+
+Both tops pass at 66.7 MHz. The buffer's critical path runs from the second
+read stage (`r2_raw`) through the SECDED decoder and the segment shifter to
+`seg_llr` (11.33 ns, 8.58 ns of it routing). The core's runs from the column
+counter through the column-length compare to `group_rows` (11.88 ns).
+
+```
+Info: Max frequency for clock 'clk': 88.28 MHz (PASS at 66.70 MHz)    uci_field_buffer
+Info: Max frequency for clock 'clk': 84.15 MHz (PASS at 66.70 MHz)    uci_fu_core
+```
+
+## 3. Failing Runs and Fixes
+
+The core failed twice before it passed. The table below lists the core runs
+in order with the change made before each.
+
+| Run | Change before the run                                   | Fmax (MHz) | Critical path                                        |
+|-----|---------------------------------------------------------|-----------:|------------------------------------------------------|
+| 1   | setup product as a shift-and-add chain (no MULT18X18D)  |      46.19 | setup search through the product and compare         |
+| 2   | product registered, two cycles per search step          |      55.83 | the same product, eight adders in series (17.9 ns)   |
+| 3   | product-free search, output pipelined in three stages   |      83.93 | column length to `group_rows`                        |
+| 4   | output rotated after saturation                         |      82.32 | column length to `group_rows` (12.15 ns)             |
+| 5   | skewed transposer in eight small memories               |      84.15 | column length to `group_rows` (11.88 ns)             |
+
+Between runs 2 and 3 a second failure was seen and fixed in the same change.
+With the accumulator words widened to two positions, the output path ran from
+the EBR data output through the position select, saturation and packing into
+the output queue in one cycle (50.50 MHz, 19.8 ns). It now takes three
+registered stages. The triangle size T is now found by a binary search on
+tri(a + k) = tri(a) + k a + tri(k) with k a power of two, so no product is
+formed.
+
+The buffer passed from its first run at 88.28 MHz and was not changed for
+timing.
+
+## 4. Not Checked
+
+Only seed 1 was run. Hold is not reported by these runs. The gate enable
+missing from the core (section 1) adds one AND to every clock enable and was
+not timed. No I/O timing applies out of context.
+
+The logic counts exceed the estimates of the specification. The buffer
+estimate is 1,000 LUTs against 3,243 cells. Synthesis with one part removed
+at a time puts the two SECDED decoders at about 550 LUT4, the segment shifter
+at about 420 and the row assembler's shifter at about 480. The field unit estimate is 6,500 LUTs and 6 EBRs for the polar
+core and the small-block fold together, against 6,153 cells and 8 EBRs for the
+polar core alone.
