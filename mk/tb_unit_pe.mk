@@ -76,14 +76,25 @@ unit-coverage:
 	@rm -rf $(COVERAGE_BUILD) && mkdir -p $(COVERAGE_BUILD)
 	$(MAKE) --no-print-directory unit-pe unit-registers BUILD=$(COVERAGE_BUILD)/run \
 	  UNIT_COVERAGE_FLAGS="--coverage-line"
-	verilator_coverage --write $(COVERAGE_BUILD)/merged.dat $$(find $(COVERAGE_BUILD) -name '*.dat' ! -name merged.dat)
-	verilator_coverage --annotate $(COVERAGE_BUILD)/annotated --annotate-min 1 $(COVERAGE_BUILD)/merged.dat \
-	  > $(COVERAGE_BUILD)/annotate.log
-	@{ printf "%-34s %8s %8s %7s\n" "File" "Points" "Missed" "Lines"; \
-	  for file in $(COVERAGE_BUILD)/annotated/*.sv; do \
+	@# Each bench and view is annotated apart, because verilator_coverage
+	@# writes no annotation for a source whose points come from two top
+	@# levels or two wrapper views.
+	@for group in pe registers.asic registers.fpga; do \
+	  case $$group in \
+	    pe)  files=$$(find $(COVERAGE_BUILD)/run/unit/pe -name '*.dat');; \
+	    *)   files=$(COVERAGE_BUILD)/run/unit/registers/$${group#registers.}.log.dat;; \
+	  esac; \
+	  verilator_coverage --annotate $(COVERAGE_BUILD)/annotated/$$group --annotate-min 1 $$files \
+	    > $(COVERAGE_BUILD)/$$group.annotate.log || exit 1; \
+	  test -n "$$(ls $(COVERAGE_BUILD)/annotated/$$group | grep -v '^tb_')" || \
+	    { echo "unit-coverage: no RTL annotated for $$group"; exit 1; }; \
+	done
+	@{ printf "%-34s %8s %8s %7s\n" "File" "Lines" "Missed" "Covered"; \
+	  for file in $(COVERAGE_BUILD)/annotated/*/*.sv; do \
 	    case $$(basename $$file) in tb_*) continue;; esac; \
 	    total=$$(grep -c -E '^[ %][0-9]{6}' $$file); missed=$$(grep -c -E '^%0{6}' $$file); \
-	    printf "%-34s %8d %8d %6.1f%%\n" $$(basename $$file) $$total $$missed \
+	    printf "%-34s %8d %8d %6.1f%%\n" $$(basename $$(dirname $$file))/$$(basename $$file) \
+	      $$total $$missed \
 	      $$(echo "$$total $$missed" | awk '{print $$1 ? 100 * ($$1 - $$2) / $$1 : 0}'); \
 	  done; } | tee $(COVERAGE_BUILD)/summary.txt
 	@echo "unit-coverage: annotated sources in $(COVERAGE_BUILD)/annotated, summary in $(COVERAGE_BUILD)/summary.txt"

@@ -158,7 +158,6 @@ module tb_position_engine;
     int          outputs;
     bit          has_descriptor;
     bit          polar;
-    bit          hopping;
     bit          aborted;
   } slot_t;
 
@@ -173,7 +172,6 @@ module tb_position_engine;
   slot_t        slots [$];
   apb_write_t   apb_writes [$];
   logic [31:0]  descriptors [MAX_BATCHES][16][64];
-  int           batch_count = 0;
 
   function automatic string strip(input string line);
     if (line.len() > 0 && line[line.len() - 1] == "\n") return line.substr(0, line.len() - 2);
@@ -370,6 +368,7 @@ module tb_position_engine;
   int           expect_drop_words = 0;
   bit           check_drop_words  = 1'b0;
   bit           check_gaps        = 1'b0;
+  logic [15:0]  expect_left_valid = '0;
 
   function automatic void add_step(input step_kind_t kind, input int value = 0,
                                    input int extra = 0);
@@ -474,6 +473,7 @@ module tb_position_engine;
       if (descriptors[slot.batch][entry][24 + 4 * f][2:0] == 3'd4) field = f;
     case (kind)
       "none":            add_step(STEP_PATCH, base, word0);
+      "slot_mismatch":   add_step(STEP_PATCH, base, {word0[31:8], word0[7:0] ^ 8'h10});
       "qm_5":            add_step(STEP_PATCH, base, {word0[31:11], 3'd5, word0[7:0]});
       "qm_7":            add_step(STEP_PATCH, base, {word0[31:11], 3'd7, word0[7:0]});
       "symbols_0":       add_step(STEP_PATCH, base, {word0[31:20], 4'd0, word0[15:0]});
@@ -645,8 +645,31 @@ module tb_position_engine;
             continue;
           end
           add_slot_words(i, 0, slots[i].inputs);
-          expect_abort(i, ABORT_BADDESC, 1'b1);
+          expect_abort(i, baddesc_kind == "slot_mismatch" ? ABORT_NODESC : ABORT_BADDESC, 1'b1);
+
+          // The entry holds the descriptor of another slot number, which
+          // must stay valid for that slot
+          if (baddesc_kind == "slot_mismatch") expect_left_valid[slots[i].slot[3:0]] = 1'b1;
           $display("note: slot %02h gets descriptor fault %s", slots[i].slot, baddesc_kind);
+        end
+      end
+
+      "abort_between": begin
+        add_step(STEP_APB, 0);
+        target = plain_slot(1);
+        foreach (slots[i]) begin
+          if (i != target) begin
+            add_slot(i);
+            continue;
+          end
+          word_index = slots[i].inputs / 2;
+          add_slot_words(i, 0, word_index);
+          expect_outputs(i, 0, word_index);
+          add_step(STEP_IDLE, 2);
+          add_step(STEP_ABORT);
+          expect_abort(i, ABORT_LINK);
+          add_step(STEP_IDLE, 2);
+          add_slot_words(i, word_index, slots[i].inputs - word_index);
         end
       end
 
@@ -931,6 +954,30 @@ module tb_position_engine;
   // ==========================================================================
   int checked = 0;
   int errors  = 0;
+  int abort_events = 0;
+
+  // Every abort on the engine output is reported once on last_abort_*,
+  // in the same order
+  always @(posedge clk) begin
+    int found;
+    int seen;
+    if (rst_n && last_abort_valid) begin
+      found = -1;
+      seen  = 0;
+      foreach (expected[i])
+        if (expected[i].flags[2] && found < 0) begin
+          if (seen == abort_events) found = i;
+          seen++;
+        end
+      if (found < 0) fail("last_abort_valid without an expected abort");
+      else if (last_abort_slot != slots[expected[found].slot_index].slot ||
+               last_abort_cause != expected[found].cause)
+        fail($sformatf("last abort slot %02h cause %0d, want slot %02h cause %0d",
+                       last_abort_slot, last_abort_cause,
+                       slots[expected[found].slot_index].slot, expected[found].cause));
+      abort_events++;
+    end
+  end
   int skipped_optional = 0;
   int seen_abort_idle = 0;
   int seen_drop_words = 0;
@@ -1007,14 +1054,12 @@ module tb_position_engine;
         load_inputs(folder, batch);
         load_outputs(folder, first);
       end
-      batch_count++;
       if (folder == case_dir) break;
     end
     foreach (slots[i]) begin
       int entry = int'(slots[i].slot[3:0]);
       slots[i].has_descriptor = descriptors[slots[i].batch][entry][0][7:0] == slots[i].slot &&
                                 descriptors[slots[i].batch][entry][0] != '0;
-      slots[i].hopping = descriptors[slots[i].batch][entry][0][20];
       for (int f = 0; f < 3; f++)
         if (descriptors[slots[i].batch][entry][24 + 4 * f][2:0] == 3'd4) slots[i].polar = 1'b1;
     end
@@ -1106,7 +1151,15 @@ module tb_position_engine;
     if (step_at < steps.size() || !checked_all())
       fail($sformatf("timeout: step %0d of %0d, %0d of %0d outputs seen", step_at, steps.size(),
                      checked, expected.size()));
-    if (desc_valid != 0) fail($sformatf("descriptor entries %04h never released", desc_valid));
+    if (desc_valid != expect_left_valid)
+      fail($sformatf("descriptor entries %04h valid at the end, want %04h", desc_valid,
+                     expect_left_valid));
+    begin
+      int aborts = 0;
+      foreach (expected[i]) if (expected[i].flags[2]) aborts++;
+      if (abort_events != aborts)
+        fail($sformatf("last_abort_valid pulsed %0d times for %0d aborts", abort_events, aborts));
+    end
     if (refused_taken > 0) fail($sformatf("%0d refused words were taken", refused_taken));
     if (seen_abort_idle != expect_abort_idle)
       fail($sformatf("count_abort_idle pulsed %0d times, want %0d", seen_abort_idle,

@@ -854,16 +854,20 @@ module tb_registers;
     expect_read(REG_LAST_ABORT,    32'd0);
   endtask
 
-  // Holds drop_word high for 2^32 + 3 core cycles. Only run with +wrap,
-  // because it takes minutes.
+  // ECC_CORRECTED takes 15 per cycle for 286,331,154 cycles, which is
+  // 2^32 + 14. Only run with +wrap, because it takes minutes.
   task automatic test_counter_wrap();
-    longint total = 64'h1_0000_0003;
-    drop_word = 1'b1;
-    for (longint i = 0; i < total; i += 1_000_000)
-      core_cycles(i + 1_000_000 <= total ? 1_000_000 : int'(total - i));
-    drop_word = 1'b0;
+    longint total = 64'd286_331_154;
+    longint done  = 0;
+    void'($value$plusargs("wrap_cycles=%d", total));
+    ecc_corrected = 4'hF;
+    while (done < total) begin
+      core_cycles(total - done > 1_000_000 ? 1_000_000 : int'(total - done));
+      done += (total - done > 1_000_000) ? 1_000_000 : total - done;
+    end
+    ecc_corrected = 4'h0;
     core_cycles(2);
-    expect_read(REG_DROP_WORDS, 32'd3);
+    expect_read(REG_ECC_CORRECTED, 32'(total * 15));
   endtask
 
   // Keeps state that a core reset must not touch, then checks the port and
