@@ -82,9 +82,30 @@ In run 4 the worst path starts at the Reed-Muller operand flags, which fan out
 to all 32 accumulators, and again ends at the result queue (10.66 ns, of
 which 7.94 ns is routing). The crossbar gave 178.64 MHz in the same run.
 
-## 4. Open Points
+## 4. Data Ring and Record Multiplexer
+
+These two units were synthesized alone but not placed. The data ring steered
+each of three assembled words to any of eight banks and picked each of two
+read words from any of eight banks. Because the words of one cycle are
+consecutive, the ring now makes the even and odd choice once and each bank
+picks between two words. The record multiplexer searched the slot tracker
+from the head with an indexed read per entry and source, which became two
+priority encoders per source. The synthesis figures are listed in the
+following table.
+
+| Unit | Version | LUT4 | CCU2C | FF | DPR16X4 | DP16KD |
+|---|---|---|---|---|---|---|
+| uci_data_ring | any-bank steering | 4,403 | 177 | 2,730 | 47 | 16 |
+| uci_data_ring | parity steering | 3,066 | 175 | 2,154 | 47 | 16 |
+| uci_record_mux | indexed search | 2,793 | 9 | 465 | 26 | 0 |
+| uci_record_mux | priority encoders | 2,068 | 16 | 465 | 26 | 0 |
+
+## 5. Open Points
 
 Only seed 1 was run for each unit. The fold still takes about 3,500 LUT4
 equivalents when each CCU2C is counted as two, so the three folds need about
 10,500, and the unit table of the architecture has no line for them. The
-crossbar and the folds have not yet been timed in context on the full image.
+saturation of the 32 results alone takes about 700 LUT4 of each fold. The
+data ring is three times the 1,000 LUTs that the unit table gives a buffer,
+mostly in the row assembler (about 750 LUT4) and the bank steering. None of
+these units has been timed in context on the full image.
