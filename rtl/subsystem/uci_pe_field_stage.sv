@@ -37,6 +37,8 @@ module uci_pe_field_stage
   logic [15:0]        s1_cand;
   logic [15:0][3:0]   s1_rank;
   logic [4:0]         s1_count;
+  logic               s1_small;
+  logic [RE_BITS-1:0] s1_stride;      // step minus count, used for steps of 16 and up
   symbol_rule_t       s1_rule;
   logic [PAYLOAD-1:0] s1_payload;
 
@@ -47,6 +49,8 @@ module uci_pe_field_stage
       s1_cand    <= '0;
       s1_rank    <= '0;
       s1_count   <= '0;
+      s1_small   <= 1'b0;
+      s1_stride  <= '0;
       s1_rule    <= '0;
       s1_payload <= '0;
     end else begin
@@ -55,6 +59,8 @@ module uci_pe_field_stage
       s1_cand    <= in_cand;
       s1_rank    <= rank_now;
       s1_count   <= count_now;
+      s1_small   <= in_rule.step < 12'd16;
+      s1_stride  <= in_rule.step - RE_BITS'(count_now);
       s1_rule    <= in_rule;
       s1_payload <= in_payload;
     end
@@ -68,27 +74,28 @@ module uci_pe_field_stage
   logic               small_step, any_hit;
   logic [3:0]         span;
   logic [8:0]         loop_entry;
-  logic [4:0]         word_hits;
+  logic [4:0]         table_hits, word_hits;
+  logic [RE_BITS:0]   rest;
 
+  // One subtraction gives both the hits left after the word and whether
+  // fewer hits are left than the word offers.
   always_comb begin
     gap_now    = s1_first ? '0 : gap;
     left_now   = s1_first ? s1_rule.hits : left;
-    small_step = s1_rule.step < 12'd16;
+    small_step = s1_small;
     any_hit    = (left_now != '0) && (gap_now < RE_BITS'(s1_count));
     span       = 4'(s1_count - 5'd1 - 5'(gap_now));
     loop_entry = LOOP_TABLE[{s1_rule.step[3:0], span}];
-
-    if (!small_step)                                 word_hits = 5'd1;
-    else if (left_now < RE_BITS'(loop_entry[8:4]))   word_hits = 5'(left_now);
-    else                                             word_hits = loop_entry[8:4];
+    table_hits = small_step ? loop_entry[8:4] : 5'd1;
+    rest       = {1'b0, left_now} - (RE_BITS+1)'(table_hits);
+    word_hits  = rest[RE_BITS] ? 5'(left_now) : table_hits;
 
     if (!any_hit) begin
       gap_next  = gap_now - RE_BITS'(s1_count);
       left_next = left_now;
     end else begin
-      gap_next  = small_step ? RE_BITS'(loop_entry[3:0])
-                             : gap_now + s1_rule.step - RE_BITS'(s1_count);
-      left_next = left_now - RE_BITS'(word_hits);
+      gap_next  = small_step ? RE_BITS'(loop_entry[3:0]) : gap_now + s1_stride;
+      left_next = rest[RE_BITS] ? '0 : rest[RE_BITS-1:0];
     end
   end
 
