@@ -136,8 +136,13 @@ module link_rx #(
   logic        rx_restarted;
   logic [9:0]  deskew_timer;
 
-  assign deskew_enable = (rx_state == RX_TRAIN || rx_state == RX_UP) && (&lane_locked);
-  assign decode_run    = (rx_state == RX_UP);
+  assign decode_run = (rx_state == RX_UP);
+
+  // The deskew enable reaches every lane FIFO, so it leaves a register
+  always_ff @(posedge rx_sclk or negedge rst_rx_n) begin
+    if (!rst_rx_n) deskew_enable <= 1'b0;
+    else           deskew_enable <= (rx_state == RX_TRAIN || rx_state == RX_UP) && (&lane_locked);
+  end
 
   // A restart request follows every rx reset, so the core sees the reset even
   // when it is shorter than a core cycle.
