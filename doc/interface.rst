@@ -114,7 +114,9 @@ over DATA at record boundaries.
 An aborted slot ends with one ABORT record, after every other record of that
 slot. Before it, the slot has either nothing or a HEADER and DATA records that
 carry an exact prefix of the slot's data stream, the last one possibly
-shorter than 1,024 LLRs. An aborted slot has no field records.
+shorter than 1,024 LLRs. A slot aborted at the input (LINK, NODESC, BADDESC,
+LENGTH) has no field records. A slot ended by a flush (FLUSH, TABLES) keeps
+the field records that had already left, and sends no others.
 
 1.4 Record Types and Layouts
 ----------------------------
@@ -212,7 +214,13 @@ share a cycle with words of another slot.
 For each field f in ACK, CSI1, CSI2, the crossbar (``uci_crossbar``) sends the
 compacted stream below. The data destination has the same stream without
 ``ph``. A polar field goes to its field buffer, and a one-bit, two-bit or
-Reed-Muller field goes to its small-block fold.
+Reed-Muller field goes to its small-block fold. ``xb_params`` is valid in the
+cycle of ``xb_sos`` and receivers latch it there.
+
+A field buffer drives ``field_room`` high while it has a free half. The
+engine starts a slot with a polar field f only while ``field_room[f]`` is high
+and no earlier polar slot of that field is still on its way to the buffer, so
+the latency of the crossbar never lets two slots claim one half.
 
 =================  =====  =======================================================
 Signal             Bits   Description
@@ -278,8 +286,9 @@ conversion of section 9 of the Specification).
 Every buffer word is 64 data bits (8 LLRs, LLR j in bits 8j+7:8j) and 8 check
 bits of an extended Hamming (72,64) code in ``uci_secded`` (``uci_secded_encode``
 and ``uci_secded_decode``). The decoder corrects one bit error and flags two.
-A corrected error increments ECC_CORRECTED and an uncorrectable one
-increments ECC_FAILED. The word is then used as read.
+Each buffer word read with a corrected error increments ECC_CORRECTED once,
+and each read with an uncorrectable one increments ECC_FAILED once. The word
+is then used as read.
 
 3. Registers and Tables
 =======================
@@ -606,7 +615,8 @@ Register read while trace writes the   Both proceed. The read returns the counte
 drop counter                           before or after the increment. The order is free.
 Field record and DATA record ready in  The field record goes first.
 the same cycle
-Two field records ready at once        ACK, then CSI1, then CSI2.
+Two field records ready at once        ACK, then CSI1, then CSI2, by type alone, whatever
+                                       their slots.
 CTRL.FLUSH with a slot open            Every slot in flight ends with an ABORT record
                                        (FLUSH). The input refuses new slots until the
                                        flush completes.
