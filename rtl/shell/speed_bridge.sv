@@ -379,6 +379,7 @@ module speed_bridge #(
   // Slot state, aborts and the LLR input port
   // --------------------------------------------------------------------------
   logic                slot_open;
+  logic [1:0]          announce_step;
   logic                loss_pending;
   logic [PTR_BITS-1:0] loss_ptr;
   logic [143:0]        head;
@@ -418,7 +419,7 @@ module speed_bridge #(
     in_sos   = head[META_SOS];
     in_eosym = head[META_EOSYM];
     in_slot  = head_slot;
-    if (read_allowed && !flag_open) begin
+    if (read_allowed && !flag_open && announce_step == 2'd0) begin
       if (flag_needed) begin
         in_valid = 1'b1;
         in_llr   = '0;
@@ -432,7 +433,8 @@ module speed_bridge #(
     end
   end
 
-  assign in_abort = read_allowed && ((slot_open && (resume_abort || cut_reached)) || flag_open);
+  assign in_abort = read_allowed && ((slot_open && (resume_abort || cut_reached)) || flag_open) &&
+                    (announce_step == 2'd0);
   assign pop      = in_valid && in_ready && !flag_needed;
 
   always_ff @(posedge clk or negedge rst_core_n) begin
@@ -511,10 +513,11 @@ module speed_bridge #(
   // same pattern (two beats for five words of eight, one for the other
   // three), so the announcement and the credits cancel exactly. Later words
   // are credited by the beats of 10 LLRs that they complete. Q is taken
-  // after the read of the same cycle.
+  // after the read of the link-up cycle, with the port held for the two
+  // cycles that the sum takes. CONSUMED is sent at least 80 cycles after
+  // the state that announces UP, so the delay is never seen.
   logic [PTR_BITS-1:0] held_words;
-  logic [PTR_BITS-1:0] after_words;
-  logic [23:0]         announced;
+  logic [PTR_BITS-1:0] held_q;
   logic [PTR_BITS-1:0] legacy_words;
   logic [2:0]          legacy_phase;
   logic [3:0]          legacy_next;
@@ -524,8 +527,6 @@ module speed_bridge #(
   logic [3:0]          fill_after;
 
   assign held_words  = write_ptr_core - accept_ptr;
-  assign after_words = held_words - {{(PTR_BITS-1){1'b0}}, pop};
-  assign announced   = 24'(after_words) + 24'(({2'd0, after_words} * 5) >> 3);
   assign legacy_next = {1'b0, legacy_phase} + 4'd5;
   assign fill_sum    = {1'b0, beat_fill} + in_count;
 
@@ -544,15 +545,23 @@ module speed_bridge #(
 
   always_ff @(posedge clk or negedge rst_core_n) begin
     if (!rst_core_n) begin
-      consumed     <= '0;
-      legacy_words <= '0;
-      legacy_phase <= '0;
-      beat_fill    <= '0;
+      consumed      <= '0;
+      legacy_words  <= '0;
+      legacy_phase  <= '0;
+      beat_fill     <= '0;
+      held_q        <= '0;
+      announce_step <= '0;
     end else if (link_up) begin
-      consumed     <= 24'd0 - announced;
-      legacy_words <= after_words;
-      legacy_phase <= '0;
-      beat_fill    <= '0;
+      announce_step <= 2'd1;
+    end else if (announce_step == 2'd1) begin
+      held_q        <= held_words;
+      announce_step <= 2'd2;
+    end else if (announce_step == 2'd2) begin
+      consumed      <= 24'd0 - 24'(held_q) - 24'(({2'd0, held_q} * 5) >> 3);
+      legacy_words  <= held_q;
+      legacy_phase  <= '0;
+      beat_fill     <= '0;
+      announce_step <= '0;
     end else if (pop) begin
       if (legacy_words != 0) begin
         consumed     <= consumed + (legacy_next[3] ? 24'd2 : 24'd1);
