@@ -25,7 +25,8 @@ logic cells.
 | uci_field_buffer |      88.28 | 2,899 |    52 |      33 | 1,522 | 3,243 |     16 |
 | uci_fu_core      |      84.15 | 4,149 |   561 |      76 | 2,072 | 6,153 |      8 |
 
-Both tops pass at 66.7 MHz. The buffer's critical path runs from the second
+Both tops pass at 66.7 MHz. A second run with `--seed 2` gave 93.68 MHz for
+the buffer and 83.36 MHz for the core. The buffer's critical path runs from the second
 read stage (`r2_raw`) through the SECDED decoder and the segment shifter to
 `seg_llr` (11.33 ns, 8.58 ns of it routing). The core's runs from the column
 counter through the column-length compare to `group_rows` (11.88 ns).
@@ -61,7 +62,7 @@ timing.
 
 ## 4. Not Checked
 
-Only seed 1 was run. Hold is not reported by these runs. The gate enable
+Only seeds 1 and 2 were run. Hold is not reported by these runs. The gate enable
 missing from the core (section 1) adds one AND to every clock enable and was
 not timed. No I/O timing applies out of context.
 
