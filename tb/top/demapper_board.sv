@@ -178,6 +178,7 @@ module demapper_board #(
     end else if (state == STATE_DOWN) begin
       up             = 1'b0;
       last_down_time = $realtime;
+      if (disruptions == 0) fail("demapper: the receiver declared a loss with no disruption made");
       if (current >= 0) begin
         slot_cut[slot_number[current]] = 1'b1;
         note($sformatf("demapper: receiver reports DOWN, slot %02x abandoned",

@@ -146,6 +146,15 @@ module tb_top;
 
   always @(TX_CLK) tx_clock_edges++;
 
+  // Receiver events behind an ingress loss, printed with +debug
+  always @(posedge dut.u_link_rx.rx_overflow or posedge dut.u_link_rx.frame_error_rx
+           or posedge dut.u_link_rx.deskew_overflow) begin
+    if ($test$plusargs("debug"))
+      note($sformatf("debug: ingress overflow %b, frame error %b, deskew overflow %b",
+                     dut.u_link_rx.rx_overflow, dut.u_link_rx.frame_error_rx,
+                     dut.u_link_rx.deskew_overflow));
+  end
+
   initial begin
     if ($test$plusargs("debug"))
       forever begin
@@ -403,6 +412,15 @@ module tb_top;
 
     // Counters through the host bridge
     u_host.read_compare(16'h0044, 32'h0000_001A, 32'h0000_001F, "LINK_STATUS");
+
+    // An overflow of the speed bridge counts as a framing error. Losses and
+    // framing errors are expected only where the case makes them.
+    if (scenario == "normal") begin
+      u_host.read_compare(16'h0048, 32'h0000_0000, 32'hFFFF_FFFF, "RX_LOSSES");
+      u_host.read_compare(16'h004C, 32'h0000_0000, 32'hFFFF_FFFF, "RX_FRAME_ERR");
+    end else if (scenario == "retrain_nonempty" || scenario == "link_loss") begin
+      u_host.read_compare(16'h004C, 32'h0000_0000, 32'hFFFF_FFFF, "RX_FRAME_ERR");
+    end
     u_host.wait_idle(50.0e6, "final reads");
 
     report();
