@@ -86,7 +86,7 @@ The estimates are 2,600 LUTs for the ingress and 2,000 for the egress, so
 link_rx is 2.4 times and link_tx 1.3 times its estimate. In link_rx the ten
 lane sequencers and the repacker's barrel shifter and read queue take most of
 it. For an earlier version of one lane, synth_ecp5 with `-nowidelut` mapped
-190 LUT4s where the default mapped 322 LUT4s and 263 wide multiplexers. The
+190 LUT4s where the default mapped 322 LUT4s, 113 PFUMX and 63 L6MUX21. The
 image flow does not use that option.
 
 ## 5. Not Met and Not Checked
