@@ -421,10 +421,9 @@ module uci_fu_core
     fold_row   <= read_row;
   end
 
-  // Lane c of the row comes from memory (r + c) mod 8
   always_comb
-    for (int lane = 0; lane < 8; lane++)
-      fold_llr[lane*LLR_BITS +: LLR_BITS] = diagonal_data[3'(lane) + fold_row];
+    for (int memory = 0; memory < 8; memory++)
+      fold_llr[memory*LLR_BITS +: LLR_BITS] = diagonal_data[memory];
 
   assign mother_size = 11'd1 << log2_n;
 
@@ -457,6 +456,7 @@ module uci_fu_core
     .fold_count    (fold_count),
     .fold_log2_n   (log2_n),
     .fold_llr      (fold_llr),
+    .fold_skew     (fold_row),
     .out_read      (out_read),
     .out_set       (out_set),
     .out_row       (out_row),

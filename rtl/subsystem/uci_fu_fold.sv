@@ -15,6 +15,7 @@ module uci_fu_fold
   input  logic [3:0]                   fold_count,
   input  logic [3:0]                   fold_log2_n,
   input  logic [8*LLR_BITS-1:0]        fold_llr,
+  input  logic [2:0]                   fold_skew,
 
   // Output read of one row, sixteen positions
   input  logic                         out_read,
@@ -39,7 +40,9 @@ module uci_fu_fold
   // Lane to bank rotation
   // --------------------------------------------------------------------------
   // A bank word holds positions p and p + 8 of a run of sixteen, so that one
-  // output read gives sixteen positions.
+  // output read gives sixteen positions. The LLRs arrive as the transposer
+  // memories hold them, lane c of the row in memory (c + fold_skew) mod 8, so
+  // one rotation takes them straight to their banks.
   logic [6:0] octet_mask;
   logic [6:0] base_octet;
   logic [2:0] base_bank;
@@ -73,9 +76,11 @@ module uci_fu_fold
 
   always_ff @(posedge clk) begin
     for (int bank = 0; bank < BANKS; bank++) begin
+      logic [2:0] memory;
+      memory       = lane[bank] + fold_skew;
       a_row[bank]  <= {fold_set, octet[bank][6:1]};
       a_high[bank] <= octet[bank][0];
-      a_llr[bank]  <= fold_llr[lane[bank]*LLR_BITS +: LLR_BITS];
+      a_llr[bank]  <= fold_llr[memory*LLR_BITS +: LLR_BITS];
     end
   end
 
