@@ -198,10 +198,14 @@ module usb_bridge #(
   (* syn_useioff *) logic [31:0] dq_out_q;
   logic                          dq_drive_q;
 
+  // The DQ output flop has no reset, because it shares the I/O cell and its
+  // set/reset line with the DQ input flop. It is not driven until
+  // dq_drive_q, which does reset, turns the pin around.
   always_ff @(posedge clk_bridge) begin
-    flaga_q <= usb_flaga;
-    flagb_q <= usb_flagb;
-    dq_in_q <= usb_dq;
+    flaga_q  <= usb_flaga;
+    flagb_q  <= usb_flagb;
+    dq_in_q  <= usb_dq;
+    dq_out_q <= bus_dq_out;
   end
 
   always_ff @(posedge clk_bridge or negedge rst_link_bridge_n) begin
@@ -211,7 +215,6 @@ module usb_bridge #(
       usb_slrd_n   <= 1'b1;
       usb_slwr_n   <= 1'b1;
       usb_pktend_n <= 1'b1;
-      dq_out_q     <= '0;
       dq_drive_q   <= 1'b0;
     end else begin
       usb_a0       <= bus_a0;
@@ -219,7 +222,6 @@ module usb_bridge #(
       usb_slrd_n   <= bus_slrd_n;
       usb_slwr_n   <= bus_slwr_n;
       usb_pktend_n <= bus_pktend_n;
-      dq_out_q     <= bus_dq_out;
       dq_drive_q   <= bus_dq_drive;
     end
   end

@@ -40,6 +40,15 @@ The same fault affected every RAM behind a clock gate in the full image. The ful
 
 The two runs are of different commits of the other units, so only the RAM columns compare. The image does not fit either way (104% of the logic cells), so `make pack` fails on its capacity check and place and route was not run. Synthesis of the full image took 21 minutes of one core.
 
-## 3. Not Checked
+## 3. DQ Pin Registers with Two Resets
 
-Only seed 1 was run. The bridge runs with a fabric flop in place of the ODDRX1F that forwards PCLK, with the DQ tristate turned into logic (`tribuf -formal`) and with the `syn_useioff` marks removed, because an out-of-context run has no I/O cells, so the I/O timing of the slave FIFO pins is not covered here. A separate placement of the bridge on its real pins put PCLK, the five strobes, the 32 DQ output flops and both flags into I/O cells. The 32 DQ input flops stayed in the fabric, because nextpnr does not pack an input and an output register on one pin. The cross-domain paths of the bridge are the Gray-coded FIFO pointers and are reported but not constrained. The core-to-divided paths of the register block are timed as single-cycle core paths, which is pessimistic.
+The first full-image pack with I/O-cell pin registers stopped with the error below. The DQ output flop had the bridge reset and the DQ input flop had none, and the two share one set/reset line in the I/O cell. The output flop lost its reset, because its value is not seen until the reset tristate control turns the pin around. The bridge alone on its pins reproduces the error with the old code and packs with the new.
+
+```
+ERROR: IOLOGIC 'USB_DQ[9]$tr_io$IOL' has conflicting LSR signals 'u_usb_bridge.bridge_reset_sync_TRELLIS_FF_DI_Q_LUT4_D_Z' and 'u_usb_bridge.dq_in_q_TRELLIS_FF_Q_9.LSR$const'
+ERROR: Packing design failed.
+```
+
+## 4. Not Checked
+
+Only seed 1 was run. The bridge runs with a fabric flop in place of the ODDRX1F that forwards PCLK, with the DQ tristate turned into logic (`tribuf -formal`) and with the `syn_useioff` marks removed, because an out-of-context run has no I/O cells, so the I/O timing of the slave FIFO pins is not covered here. A separate placement of the bridge alone on its real pins (`--lpf-allow-unconstrained` for the other pins) puts PCLK, the five strobes, both flags and the input and output flops of all 32 DQ pins into I/O cells. The cross-domain paths of the bridge are the Gray-coded FIFO pointers and are reported but not constrained. The core-to-divided paths of the register block are timed as single-cycle core paths, which is pessimistic.
