@@ -5,7 +5,7 @@
 module speed_bridge #(
   parameter int ADDR_BITS   = 10,
   parameter int HOLD_STEP   = 8,     // core cycles between hold samples
-  parameter int HOLD_STAGES = 13     // 13 x 8 = 104 core cycles of hold
+  parameter int HOLD_STAGES = 14     // released 106 to 114 core cycles after the write
 ) (
   // rx side
   input  logic         rx_sclk,
@@ -299,10 +299,12 @@ module speed_bridge #(
   // --------------------------------------------------------------------------
   // Release hold and flush handshake
   // --------------------------------------------------------------------------
-  // A word becomes readable about 104 core cycles after its write pointer
-  // arrives. At a loss the hold line freezes, so words younger than the hold
-  // are never released and the rx side rewinds its write pointer to the
-  // last released word.
+  // A write pointer enters the hold line up to 7 cycles after it arrives
+  // and leaves it 13 samples later, so a word becomes readable 104 to 111
+  // core cycles after its pointer arrives, at least 106 after its write. At
+  // a loss the hold line freezes, so words younger than the hold are never
+  // released and the rx side rewinds its write pointer to the last released
+  // word.
   typedef enum logic [1:0] {
     RUN, WAIT_ACK, SETTLE, WAIT_RELEASE
   } flush_t;
