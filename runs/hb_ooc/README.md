@@ -9,17 +9,17 @@ The results of the final runs are listed in the following table.
 | Unit           | Clock      | Target (MHz) | Achieved (MHz) | LUT4 (comb) | FF    | EBR | LUT RAM |
 |----------------|------------|--------------|----------------|-------------|-------|-----|---------|
 | uci_registers  | clk        | 66.7         | 168.5          | 1,287       | 1,076 | 2   | 0       |
-| usb_bridge     | clk_bridge | 133.3        | 174.9          | 676         | 554   | 0   | 18      |
-| usb_bridge     | clk_core   | 66.7         | 138.3          |             |       |     |         |
+| usb_bridge     | clk_bridge | 133.3        | 168.6          | 653         | 554   | 0   | 18      |
+| usb_bridge     | clk_core   | 66.7         | 138.4          |             |       |     |         |
 
-Both units fit the 3,000 LUT and 2 EBR estimate of the host bridge, registers and wrappers together (1,963 LUTs and 2 EBRs).
+Both units fit the 3,000 LUT and 2 EBR estimate of the host bridge, registers and wrappers together (1,940 LUTs and 2 EBRs).
 
 ```
 registers  Info: Max frequency for clock 'clk': 168.52 MHz (PASS at 66.70 MHz)
-bridge     Info: Max frequency for clock 'clk_bridge': 174.92 MHz (PASS at 133.32 MHz)
-bridge     Info: Max frequency for clock   'clk_core': 138.27 MHz (PASS at 66.70 MHz)
-bridge     Info: Max delay posedge clk_bridge -> posedge clk_core  : 1.18 ns
-bridge     Info: Max delay posedge clk_core   -> posedge clk_bridge: 1.13 ns
+bridge     Info: Max frequency for clock 'clk_bridge': 168.58 MHz (PASS at 133.32 MHz)
+bridge     Info: Max frequency for clock   'clk_core': 138.39 MHz (PASS at 66.70 MHz)
+bridge     Info: Max delay posedge clk_bridge -> posedge clk_core  : 0.97 ns
+bridge     Info: Max delay posedge clk_core   -> posedge clk_bridge: 0.97 ns
 ```
 
 ## 2. Descriptor RAM Split into 16 Blocks
