@@ -16,24 +16,26 @@ enable of the core is therefore missing from these runs.
 
 ## 2. Results
 
-The final runs (RTL at commit 8897dd5) gave the figures below. LUT4, CCU2C,
+The final runs gave the figures below (buffer RTL at commit 8897dd5, core
+RTL at commit 1c079d1). LUT4, CCU2C,
 DPR16X4 and FF are the `synth_ecp5` counts, COMB is the nextpnr count of
 logic cells.
 
 | Top              | Fmax (MHz) | LUT4  | CCU2C | DPR16X4 | FF    | COMB  | DP16KD |
 |------------------|-----------:|------:|------:|--------:|------:|------:|-------:|
 | uci_field_buffer |      88.28 | 2,899 |    52 |      33 | 1,522 | 3,243 |     16 |
-| uci_fu_core      |      84.15 | 4,149 |   561 |      76 | 2,072 | 6,153 |      8 |
+| uci_fu_core      |      83.46 | 3,938 |   557 |      76 | 2,072 | 5,934 |      8 |
 
-Both tops pass at 66.7 MHz. A second run with `--seed 2` gave 93.68 MHz for
-the buffer and 83.36 MHz for the core. The buffer's critical path runs from the second
+Both tops pass at 66.7 MHz. A second run with `--seed 2`, on the core RTL of
+commit 8897dd5, gave 93.68 MHz for the buffer and 83.36 MHz for the core. The buffer's critical path runs from the second
 read stage (`r2_raw`) through the SECDED decoder and the segment shifter to
 `seg_llr` (11.33 ns, 8.58 ns of it routing). The core's runs from the column
-counter through the column-length compare to `group_rows` (11.88 ns).
+split register through the column-length compare to `group_rows`
+(11.98 ns).
 
 ```
 Info: Max frequency for clock 'clk': 88.28 MHz (PASS at 66.70 MHz)    uci_field_buffer
-Info: Max frequency for clock 'clk': 84.15 MHz (PASS at 66.70 MHz)    uci_fu_core
+Info: Max frequency for clock 'clk': 83.46 MHz (PASS at 66.70 MHz)    uci_fu_core
 ```
 
 ## 3. Failing Runs and Fixes
@@ -48,6 +50,7 @@ in order with the change made before each.
 | 3   | product-free search, output pipelined in three stages   |      83.93 | column length to `group_rows`                        |
 | 4   | output rotated after saturation                         |      82.32 | column length to `group_rows` (12.15 ns)             |
 | 5   | skewed transposer in eight small memories               |      84.15 | column length to `group_rows` (11.88 ns)             |
+| 6   | transposer rotation merged into the bank rotation       |      83.46 | column length to `group_rows` (11.98 ns)             |
 
 Between runs 2 and 3 a second failure was seen and fixed in the same change.
 With the accumulator words widened to two positions, the output path ran from
@@ -70,5 +73,5 @@ The logic counts exceed the estimates of the specification. The buffer
 estimate is 1,000 LUTs against 3,243 cells. Synthesis with one part removed
 at a time puts the two SECDED decoders at about 550 LUT4, the segment shifter
 at about 420 and the row assembler's shifter at about 480. The field unit estimate is 6,500 LUTs and 6 EBRs for the polar
-core and the small-block fold together, against 6,153 cells and 8 EBRs for the
+core and the small-block fold together, against 5,934 cells and 8 EBRs for the
 polar core alone.
