@@ -19,8 +19,8 @@ lanes are timed and the cells themselves are not.
 
 ## 2. Results
 
-The routed maximum frequencies of the ten runs are listed in the following
-table, in MHz. Every run is the previous one plus the change in its row.
+The routed maximum frequencies of the eleven runs are listed in the
+following table, in MHz. Every run is the previous one plus the change in its row.
 
 | Run | Change before the run | speed_bridge rx_sclk | link_rx rx_sclk | link_tx tx_sclk | Worst core clock |
 |---|---|---|---|---|---|
@@ -34,9 +34,10 @@ table, in MHz. Every run is the previous one plus the change in its row.
 | 8 | decoder judges a beat and acts a cycle later | 209.7 | 144.8 | 160.6 | 85.7 |
 | 9 | deskew enable registered, new link-up announcement | 207.0 | 156.6 | 160.6 | 62.7 (FAIL) |
 | 10 | announcement summed over two held cycles | 214.3 | 159.5 | 160.6 | 78.0 |
+| 11 | hold line of 14 samples instead of 13 | 221.0 | 158.7 | 160.6 | 74.7 |
 
 The core clock passes 66.7 MHz in every run except 9. The speed bridge meets
-200 MHz from run 2 on. link_rx and link_tx still miss 200 MHz in run 10,
+200 MHz from run 2 on. link_rx and link_tx still miss 200 MHz in run 11,
 although both pass the 150 MHz of the image.
 
 ## 3. Causes and Fixes
@@ -67,19 +68,20 @@ take, and the control word and its CRC come from a registered copy of the
 length queue head.
 
 Run 3 also added the slot-gap flagging on the core side, which cost the core
-clock 25 MHz. Run 9 moved the link-up announcement to 13 beats per 8 held
+clock 25 MHz. Run 11 lengthened the hold line, because 13 samples could
+release a word 98 core cycles after its write, short of 2 us. Run 9 moved the link-up announcement to 13 beats per 8 held
 words, and the multiply and add on the read port took the core clock to
 62.7 MHz. Run 10 sums it from a registered count over two cycles in which the
 port is held.
 
 ## 4. Resources
 
-nextpnr reports the following use in run 10.
+nextpnr reports the following use in run 11.
 
 | Unit | TRELLIS_COMB | TRELLIS_FF | DP16KD | TRELLIS_RAMW |
 |---|---|---|---|---|
-| speed_bridge | 2,571 | 1,444 | 8 | 0 |
-| link_rx (with speed_bridge) | 6,187 | 3,323 | 8 | 30 |
+| speed_bridge | 2,583 | 1,455 | 8 | 0 |
+| link_rx (with speed_bridge) | 6,193 | 3,334 | 8 | 30 |
 | link_tx | 2,621 | 1,264 | 8 | 6 |
 
 The estimates are 2,600 LUTs for the ingress and 2,000 for the egress, so
@@ -91,15 +93,15 @@ image flow does not use that option.
 
 ## 5. Not Met and Not Checked
 
-* link_rx at 159.5 MHz and link_tx at 160.6 MHz miss the 200 MHz target. The
+* link_rx at 158.7 MHz and link_tx at 160.6 MHz miss the 200 MHz target. The
   remaining paths are the lane sequencer decision in link_rx and the stage
   insert shift in the framer of link_tx.
 * Only seed 1 was run.
 * The I/O cells and the 400 MHz edge clocks are not timed, because of the
   stand-ins of section 1.
 * Hold time is not reported by nextpnr-ecp5 and was not checked.
-* Cross-domain paths are reported but not constrained. In run 10 the worst
-  crossing is 2.01 ns from the core to rx_sclk, the cut pointer loaded into
+* Cross-domain paths are reported but not constrained. In run 11 the worst
+  crossing is 2.10 ns from the core to rx_sclk, the cut pointer loaded into
   the write pointer during the flush handshake, which holds it for at least
   three rx_sclk cycles. The Gray pointers cross in at most 1.12 ns. Only the
   worst crossing of each direction is printed, so the others were not read.
