@@ -16,10 +16,9 @@ enable of the core is therefore missing from these runs.
 
 ## 2. Results
 
-The final runs gave the figures below (buffer RTL at commit 8897dd5, core
-RTL at commit 1c079d1). LUT4, CCU2C,
-DPR16X4 and FF are the `synth_ecp5` counts, COMB is the nextpnr count of
-logic cells.
+The final runs gave the figures below (buffer RTL at commit 8897dd5, core RTL
+at commit 1c079d1). LUT4, CCU2C, DPR16X4 and FF are the `synth_ecp5` counts,
+and COMB is the nextpnr count of logic cells.
 
 | Top              | Fmax (MHz) | LUT4  | CCU2C | DPR16X4 | FF    | COMB  | DP16KD |
 |------------------|-----------:|------:|------:|--------:|------:|------:|-------:|
@@ -27,11 +26,11 @@ logic cells.
 | uci_fu_core      |      83.46 | 3,938 |   557 |      76 | 2,072 | 5,934 |      8 |
 
 Both tops pass at 66.7 MHz. A second run with `--seed 2`, on the core RTL of
-commit 8897dd5, gave 93.68 MHz for the buffer and 83.36 MHz for the core. The buffer's critical path runs from the second
-read stage (`r2_raw`) through the SECDED decoder and the segment shifter to
-`seg_llr` (11.33 ns, 8.58 ns of it routing). The core's runs from the column
-split register through the column-length compare to `group_rows`
-(11.98 ns).
+commit 8897dd5, gave 93.68 MHz for the buffer and 83.36 MHz for the core. The
+buffer's critical path runs from the second read stage (`r2_raw`) through the
+SECDED decoder and the segment shifter to `seg_llr` (11.33 ns, 8.58 ns of it
+routing). The core's runs from the column split register through the
+column-length compare to `group_rows` (11.98 ns).
 
 ```
 Info: Max frequency for clock 'clk': 88.28 MHz (PASS at 66.70 MHz)    uci_field_buffer
@@ -40,38 +39,40 @@ Info: Max frequency for clock 'clk': 83.46 MHz (PASS at 66.70 MHz)    uci_fu_cor
 
 ## 3. Failing Runs and Fixes
 
-The core failed twice before it passed. The table below lists the core runs
-in order with the change made before each.
+The core failed three times before it passed. The table below lists the core
+runs in order with the change made before each.
 
-| Run | Change before the run                                   | Fmax (MHz) | Critical path                                        |
-|-----|---------------------------------------------------------|-----------:|------------------------------------------------------|
-| 1   | setup product as a shift-and-add chain (no MULT18X18D)  |      46.19 | setup search through the product and compare         |
-| 2   | product registered, two cycles per search step          |      55.83 | the same product, eight adders in series (17.9 ns)   |
-| 3   | product-free search, output pipelined in three stages   |      83.93 | column length to `group_rows`                        |
-| 4   | output rotated after saturation                         |      82.32 | column length to `group_rows` (12.15 ns)             |
-| 5   | skewed transposer in eight small memories               |      84.15 | column length to `group_rows` (11.88 ns)             |
-| 6   | transposer rotation merged into the bank rotation       |      83.46 | column length to `group_rows` (11.98 ns)             |
+| Run | Change before the run                                  | Fmax (MHz) | Critical path                                          |
+|-----|--------------------------------------------------------|-----------:|--------------------------------------------------------|
+| 1   | setup product as a shift-and-add chain                 |      46.19 | setup search through the product and compare           |
+| 2   | product registered, two cycles per search step         |      55.83 | the product alone, eight adders in series (17.9 ns)    |
+| 3   | size search in steps of 16 and 1, two positions a word |      50.50 | EBR output, select, saturate, pack, queue (19.8 ns)    |
+| 4   | binary search without product, output in three stages  |      83.93 | column length to `group_rows`                          |
+| 5   | output rotated after saturation                        |      82.32 | column length to `group_rows` (12.15 ns)               |
+| 6   | skewed transposer in eight small memories              |      84.15 | column length to `group_rows` (11.88 ns)               |
+| 7   | transposer rotation merged into the bank rotation      |      83.46 | column length to `group_rows` (11.98 ns)               |
 
-Between runs 2 and 3 a second failure was seen and fixed in the same change.
-With the accumulator words widened to two positions, the output path ran from
+The setup first formed T(T+1)/2 with a product, and registering the product
+did not help because the shift-and-add chain alone took 17.9 ns. The size T
+is now found by a binary search on tri(a + k) = tri(a) + k a + tri(k) with k
+a power of two, so no product is formed. The output path of run 3 went from
 the EBR data output through the position select, saturation and packing into
-the output queue in one cycle (50.50 MHz, 19.8 ns). It now takes three
-registered stages. The triangle size T is now found by a binary search on
-tri(a + k) = tri(a) + k a + tri(k) with k a power of two, so no product is
-formed.
+the output queue in one cycle. It now takes three registered stages, and the
+queue was deepened to eight words so that the extra stages cost no
+throughput.
 
 The buffer passed from its first run at 88.28 MHz and was not changed for
 timing.
 
 ## 4. Not Checked
 
-Only seeds 1 and 2 were run. Hold is not reported by these runs. The gate enable
-missing from the core (section 1) adds one AND to every clock enable and was
-not timed. No I/O timing applies out of context.
+Only seeds 1 and 2 were run. Hold is not reported by these runs. The gate
+enable missing from the core (section 1) adds one AND to every clock enable
+and was not timed. No I/O timing applies out of context.
 
 The logic counts exceed the estimates of the specification. The buffer
 estimate is 1,000 LUTs against 3,243 cells. Synthesis with one part removed
 at a time puts the two SECDED decoders at about 550 LUT4, the segment shifter
-at about 420 and the row assembler's shifter at about 480. The field unit estimate is 6,500 LUTs and 6 EBRs for the polar
-core and the small-block fold together, against 5,934 cells and 8 EBRs for the
-polar core alone.
+at about 420 and the row assembler's shifter at about 480. The field unit
+estimate is 6,500 LUTs and 6 EBRs for the polar core and the small-block fold
+together, against 5,934 cells and 8 EBRs for the polar core alone.
