@@ -9,7 +9,7 @@ module uci_pe_descrambler
   input  logic        rst_n,
 
   input  logic        load,        // first word of a slot
-  input  logic [30:0] x2_start,    // x2 at offset 1600
+  input  logic [30:0] x2_start,    // x2 at offset 1600, steady for a cycle before load
   input  logic        take,        // word consumed
   input  logic [4:0]  count,
 
@@ -23,6 +23,24 @@ module uci_pe_descrambler
   logic        last_bit;
 
   // --------------------------------------------------------------------------
+  // Start state of the next slot
+  // --------------------------------------------------------------------------
+  // Registered ahead of the load, because load arrives late through in_ready.
+  logic [15:0] start_window;
+  logic [30:0] start_x1, start_x2;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      start_window <= '0;
+      start_x1     <= '0;
+      start_x2     <= '0;
+    end else begin
+      start_window         <= X1_START[15:0] ^ x2_start[15:0];
+      {start_x1, start_x2} <= gold_advance16(X1_START, x2_start);
+    end
+  end
+
+  // --------------------------------------------------------------------------
   // Window seen by this word
   // --------------------------------------------------------------------------
   logic [30:0] window_now;
@@ -31,9 +49,10 @@ module uci_pe_descrambler
 
   always_comb begin
     if (load) begin
-      window_now = {15'd0, X1_START[15:0] ^ x2_start[15:0]};
+      window_now = {15'd0, start_window};
       held_now   = 5'd16;
-      {x1_now, x2_now} = gold_advance16(X1_START, x2_start);
+      x1_now     = start_x1;
+      x2_now     = start_x2;
     end else begin
       window_now = window;
       held_now   = held;

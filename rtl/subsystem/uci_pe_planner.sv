@@ -11,6 +11,7 @@ module uci_pe_planner
 
   input  logic                    target_valid,
   input  logic [3:0]              target_entry,
+  input  logic                    plan_taken,
   input  logic [DESC_ENTRIES-1:0] desc_valid,
   input  logic                    tables_valid,
 
@@ -38,11 +39,17 @@ module uci_pe_planner
   // --------------------------------------------------------------------------
   // Restart on any change of target or tables
   // --------------------------------------------------------------------------
+  // A taken plan is dropped at once, and the target of the next cycle still
+  // names the taken entry, so the planner waits that cycle out in IDLE.
+  // plan_taken stays out of plan_ready, which in_ready reads.
   logic stale;
+  logic restart;
+  logic just_taken;
 
-  assign stale = (state != IDLE) &&
-                 (!target_valid || target_entry != plan_entry ||
-                  !desc_valid[plan_entry] || !tables_valid);
+  assign stale   = (state != IDLE) &&
+                   (!target_valid || target_entry != plan_entry ||
+                    !desc_valid[plan_entry] || !tables_valid);
+  assign restart = stale || (plan_taken && state != IDLE);
 
   assign plan_ready = (state == DONE) && !stale;
 
@@ -403,7 +410,7 @@ module uci_pe_planner
       end
       default: ;
     endcase
-    if (stale) entry_write = 1'b0;
+    if (restart) entry_write = 1'b0;
   end
 
   // --------------------------------------------------------------------------
@@ -434,6 +441,7 @@ module uci_pe_planner
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       state           <= IDLE;
+      just_taken      <= 1'b0;
       gen             <= 1'b0;
       plan_entry      <= '0;
       for (int g = 0; g < 2; g++) begin
@@ -512,6 +520,7 @@ module uci_pe_planner
       divide_divisor  <= '0;
     end else begin
       divide_start <= 1'b0;
+      just_taken   <= plan_taken;
 
       // ----------------------------------------------------------------------
       // Reads and captures
@@ -559,23 +568,23 @@ module uci_pe_planner
       end
 
       // G granularity, two stages behind the capture
-      check_valid <= capture_valid[1] && state != IDLE && !stale &&
+      check_valid <= capture_valid[1] && state != IDLE && !restart &&
                      capture_item >= 5'(READ_G) && capture_item < 5'(READ_SYMBOL);
       check_low   <= (tbl_rd_data[G_BITS-1:0] & ((G_BITS'(1) << re_shift) - 1'b1)) != '0;
       check_high  <= tbl_rd_data[G_BITS-1:0] >> re_shift;
-      fold_valid  <= check_valid && !stale;
+      fold_valid  <= check_valid && !restart;
       fold_low    <= check_low;
       fold_sum    <= 8'(check_high[5:0]) + 8'(check_high[11:6]) + 8'(check_high[17:12])
                    + 8'(check_high[20:18]);
       if (fold_valid && (fold_low || residue_bad)) g_bad <= 1'b1;
 
-      if (stale) begin
+      if (restart) begin
         state <= IDLE;
       end else begin
         case (state)
           // ------------------------------------------------------------------
           IDLE: begin
-            if (target_valid && desc_valid[target_entry] && tables_valid) begin
+            if (target_valid && desc_valid[target_entry] && tables_valid && !just_taken) begin
               state       <= READ;
               gen         <= build_gen;
               plan_entry  <= target_entry;
@@ -754,7 +763,7 @@ module uci_pe_planner
       for (int g = 0; g < 2; g++) begin
         for (int index = 0; index < STAGES; index++) begin
           for (int hop_index = 0; hop_index < 2; hop_index++) begin
-            if (gen == 1'(g) && state == SCAN_START && !stale)
+            if (gen == 1'(g) && state == SCAN_START && !restart)
               plans[g].stage[index][hop_index] <= '{present: 1'b0, last: 4'hF,
                                                     hits: HITS_ALL, step: 12'd1};
             else if (gen == 1'(g) && entry_write && stage_index == 2'(index) &&

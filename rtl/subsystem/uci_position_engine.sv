@@ -87,6 +87,7 @@ module uci_position_engine
   // ==========================================================================
   logic             target_valid;
   logic [3:0]       target_entry;
+  logic             accept;
   logic             plan_ready;
   logic [3:0]       plan_entry;
   slot_plan_t [1:0] store;
@@ -105,6 +106,7 @@ module uci_position_engine
     .rst_n        (rst_n),
     .target_valid (target_valid),
     .target_entry (target_entry),
+    .plan_taken   (accept && in_sos),
     .desc_valid   (desc_valid),
     .tables_valid (tables_valid),
     .tbl_rd_en    (tbl_rd_en),
@@ -162,12 +164,20 @@ module uci_position_engine
         ring_entry = candidate;
       end
     end
-    if (sos_presented) begin
-      target_valid = desc_valid[sos_entry];
-      target_entry = sos_entry;
+  end
+
+  // The target reaches the planner a cycle late, which keeps the ring search
+  // out of the in_ready path. The planner leaves a taken plan by itself.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      target_valid <= 1'b0;
+      target_entry <= '0;
+    end else if (sos_presented) begin
+      target_valid <= desc_valid[sos_entry];
+      target_entry <= sos_entry;
     end else begin
-      target_valid = ring_found;
-      target_entry = ring_entry;
+      target_valid <= ring_found;
+      target_entry <= ring_entry;
     end
   end
 
@@ -203,7 +213,6 @@ module uci_position_engine
   // --------------------------------------------------------------------------
   // Only an in_sos word can be taken while no slot is open, so the plan and
   // symbol of the check come from registers alone.
-  logic                    accept;
   logic                    start_slot;
   /* verilator lint_off UNUSEDSIGNAL */
   slot_plan_t              check_plan;
