@@ -86,6 +86,7 @@ top-late-slip: top-build
 
 top-retrain-nonempty: top-build
 	$(call top_run,fpga,retrain_nonempty,retrain_nonempty,+seed=9 +scenario=retrain_nonempty)
+	$(call top_run,fpga,retrain_egress,retrain_egress,+seed=10 +scenario=retrain_egress)
 
 # ----------------------------------------------------------------------------
 # Self-test: every check must fail once on a bad input
@@ -134,12 +135,12 @@ $(TOP_FOURSTATE)/tb.vvp: $(TOP_FOURSTATE)/canoas_top_rtl.v tb/top/tb_top_foursta
 	iverilog -g2012 -o $@ -s tb_top_fourstate $(TOP_ECP5) $(TOP_FOURSTATE)/canoas_top_rtl.v \
 	  tb/top/tb_top_fourstate.sv
 
-# The second run drives RESET_N unknown and must be caught.
+# The second run forces the status flop unknown and must be caught.
 top-fourstate: $(TOP_FOURSTATE)/tb.vvp
 	vvp -n $(TOP_FOURSTATE)/tb.vvp +case=$(TOP_CASES)/fourstate > $(TOP_FOURSTATE)/run.log
 	tail -n 3 $(TOP_FOURSTATE)/run.log
 	grep -q "^PASS tb_top_fourstate" $(TOP_FOURSTATE)/run.log
-	vvp -n $(TOP_FOURSTATE)/tb.vvp +case=$(TOP_CASES)/fourstate +reset_x > $(TOP_FOURSTATE)/reset_x.log
-	! grep -q "^PASS" $(TOP_FOURSTATE)/reset_x.log
-	grep -q "unknown control output" $(TOP_FOURSTATE)/reset_x.log
-	@echo "top-fourstate: PASS, unknown reset caught"
+	vvp -n $(TOP_FOURSTATE)/tb.vvp +case=$(TOP_CASES)/fourstate +plant_x > $(TOP_FOURSTATE)/plant_x.log
+	! grep -q "^PASS" $(TOP_FOURSTATE)/plant_x.log
+	grep -q "unknown control output" $(TOP_FOURSTATE)/plant_x.log
+	@echo "top-fourstate: PASS, planted unknown caught"

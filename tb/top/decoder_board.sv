@@ -25,6 +25,7 @@ module decoder_board #(
   real stall_min_ps   = 1.0e6;
   real stall_max_ps   = 8.0e6;
   bit  hold_credits   = 1'b0;    // withhold until the bench clears it
+  bit  full_at_up     = 1'b0;    // announce a full FIFO at the next UP
   int  good_beats     = 16;      // training beats checked before UP
   real hold_down_ps   = 20.0e6;
   real silence_ps     = 1.0e6;   // no forwarded clock edge for this long is a loss
@@ -291,7 +292,19 @@ module decoder_board #(
     restart_alignment();
   endtask
 
+  // Receiver reset by the bench. The FIFO keeps what it holds.
+  task automatic receiver_reset();
+    note($sformatf("decoder: receiver reset with %0d beats held", fifo_beats));
+    declare_loss("receiver reset");
+  endtask
+
+  // Before UP a bad beat only means that alignment has to start again
   task automatic framing_error(input string reason);
+    if (state != STATE_UP) begin
+      note($sformatf("decoder: alignment restarted, %s", reason));
+      restart_alignment();
+      return;
+    end
     frame_errors++;
     fail($sformatf("decoder: framing error, %s", reason));
     declare_loss(reason);
@@ -345,8 +358,9 @@ module decoder_board #(
         training_seen++;
         if (state != STATE_UP && training_seen >= good_beats) begin
           // First UP announces the beats still held, so credit equals free space.
-          // A board told to withhold credits announces a full FIFO.
-          if (hold_credits) fifo_beats = WINDOW;
+          // A board told to start full announces a full FIFO.
+          if (full_at_up) fifo_beats = WINDOW;
+          full_at_up = 1'b0;
           consumed = 24'(0 - fifo_beats);
           state    = STATE_UP;
           last_up_time = $realtime;
@@ -460,6 +474,8 @@ module decoder_board #(
       if ($realtime - loss_time > hold_down_ps) begin
         if (state == STATE_DOWN) state = STATE_ALIGNING;
         align_step();
+      end else begin
+        for (int lane = 0; lane < 11; lane++) drop_bits(lane, lane_size(lane));
       end
       return;
     end

@@ -25,6 +25,7 @@ module demapper_board #(
   real drift_ppm        = 200.0;  // peak of the forwarded clock drift
   real drift_period_ps  = 160.0e6;
   bit  release_slots    = 1'b0;
+  int  slot_limit       = 256;    // slots that may start
 
   // Marked slot: 0 nothing, 1 clock stop, 2 lane slip, 3 clock stop by the
   // bench, 4 one framing bit flipped
@@ -255,7 +256,8 @@ module demapper_board #(
   bit         corrupt;
 
   function automatic bit may_start();
-    if (!release_slots || next_slot >= slot_number.size()) return 1'b0;
+    if (!release_slots || next_slot >= slot_number.size() || next_slot >= slot_limit)
+      return 1'b0;
     if (hold_after_mark && mark_done && link_ups == ups_at_mark
         && $realtime - mark_done_time < hold_timeout_ps) return 1'b0;
     return 1'b1;

@@ -250,6 +250,7 @@ module tb_top;
     u_demapper.disrupt_mode    = 3;
     u_demapper.hold_after_mark = 1'b1;
     u_decoder.hold_credits     = 1'b1;
+    u_decoder.full_at_up       = 1'b1;
     waiting = u_demapper.slot_number[marked - 1];
     fork
       begin
@@ -273,6 +274,47 @@ module tb_top;
         u_demapper.stop_clock();
         while (u_demapper.link_ups < 2 && $realtime - start < 2.0e9) #(100000);
         #(5.0e6);
+        u_decoder.hold_credits = 1'b0;
+      end
+    join_none
+  endtask
+
+  real egress_reset_time;
+
+  // retrain_egress: the decoder board withholds credits while the first two
+  // slots arrive, then resets its receiver with those beats still held. The
+  // rest of the case must fit the credit that its first UP announces.
+  task automatic setup_retrain_egress();
+    if (u_demapper.slot_number.size() < 3) begin
+      fail("retrain_egress: the case needs three slots");
+      return;
+    end
+    u_demapper.slot_limit = 2;
+    fork
+      begin
+        int first;
+        int second;
+        real start;
+        first  = u_demapper.slot_number[0];
+        second = u_demapper.slot_number[1];
+        wait (u_decoder.link_ups >= 1);
+        u_decoder.hold_credits = 1'b1;
+        start = $realtime;
+        while (!(slot_complete(first) && slot_complete(second)) && $realtime - start < 1.0e9)
+          #(100000);
+        #(3.0e6);
+        if (u_decoder.in_record || u_decoder.fifo_beats == 0)
+          fail($sformatf("retrain_egress: %0d beats held, record open %b at the reset",
+                         u_decoder.fifo_beats, u_decoder.in_record));
+        egress_reset_time = $realtime;
+        u_decoder.receiver_reset();
+        while (u_decoder.link_ups < 2 && $realtime - start < 2.0e9) #(100000);
+        note($sformatf("retrain_egress: egress UP again %0.2f us after the receiver reset",
+                       ($realtime - egress_reset_time) / 1.0e6));
+        if ($realtime - egress_reset_time > relock_limit)
+          fail("retrain_egress: egress relock above the limit");
+        u_demapper.slot_limit = 256;
+        #(40.0e6);
         u_decoder.hold_credits = 1'b0;
       end
     join_none
@@ -388,6 +430,7 @@ module tb_top;
       "frame_error":      setup_link_loss();
       "late_slip":        setup_late_slip();
       "retrain_nonempty": setup_retrain_nonempty();
+      "retrain_egress":   setup_retrain_egress();
       default:            fail($sformatf("unknown scenario %s", scenario));
     endcase
 
@@ -415,7 +458,7 @@ module tb_top;
 
     // An overflow of the speed bridge counts as a framing error. Losses and
     // framing errors are expected only where the case makes them.
-    if (scenario == "normal") begin
+    if (scenario == "normal" || scenario == "retrain_egress") begin
       u_host.read_compare(16'h0048, 32'h0000_0000, 32'hFFFF_FFFF, "RX_LOSSES");
       u_host.read_compare(16'h004C, 32'h0000_0000, 32'hFFFF_FFFF, "RX_FRAME_ERR");
     end else if (scenario == "retrain_nonempty" || scenario == "link_loss") begin

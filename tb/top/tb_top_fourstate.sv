@@ -10,8 +10,10 @@ module tb_top_fourstate;
   // --------------------------------------------------------------------------
   // Clocks, reset and idle link pins
   // --------------------------------------------------------------------------
+  // RESET_N starts unknown and falls at 10 ns, because a flop with an
+  // asynchronous reset sees no edge from a level held since time 0
   reg CLK25   = 1'b0;
-  reg RESET_N = 1'b0;
+  reg RESET_N = 1'bx;
   reg RX_CLK  = 1'b0;
 
   always #20000 CLK25 = ~CLK25;
@@ -264,12 +266,15 @@ module tb_top_fourstate;
 
   initial begin
     if (!$value$plusargs("case=%s", case_path)) case_path = "tests/cases/top/fourstate";
-    #1000000;
-    if ($test$plusargs("reset_x")) begin
-      $display("NOTE  RESET_N driven unknown");
-      RESET_N = 1'bx;
-    end else begin
-      RESET_N = 1'b1;
+    #10000;
+    RESET_N = 1'b0;
+    #990000;
+    RESET_N = 1'b1;
+
+    // Planted fault for the self-check: the status flop made unknown
+    if ($test$plusargs("plant_x")) begin
+      $display("NOTE  status flop forced unknown");
+      force dut.status_q = 1'bx;
     end
 
     // Checking starts once the PLLs have locked and every reset is released
@@ -285,7 +290,7 @@ module tb_top_fourstate;
     wait_idle;
     apply_stimulus({case_path, "/llr_in.hex"});
     wait_idle;
-    #20000000;
+    #5000000;
     read_compare(16'h0020, 32'h0000_0001, 32'h0000_0000);
     wait_idle;
 
