@@ -626,6 +626,7 @@ module uci_fu_core
   logic [2:0]           fifo_tail;
   logic                 fifo_pop;
   logic                 record_started;
+  logic                 flush_now;
 
   assign fo_valid = fifo_count != '0;
   assign fo_llr   = fifo_word[fifo_head];
@@ -636,6 +637,10 @@ module uci_fu_core
 
   always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
+      fifo_head  <= '0;
+      fifo_tail  <= '0;
+      fifo_count <= '0;
+    end else if (flush_now) begin
       fifo_head  <= '0;
       fifo_tail  <= '0;
       fifo_count <= '0;
@@ -664,7 +669,6 @@ module uci_fu_core
   logic [6:0] sweep_rows;
   logic       sweep_done;
   logic       drained;
-  logic       flush_now;
 
   assign drained     = issue_done && !fold_busy && !fold_valid &&
                        array_state[0] == ARRAY_FREE && array_state[1] == ARRAY_FREE &&
@@ -676,8 +680,8 @@ module uci_fu_core
                        (state == S_OUTPUT && out_issued && !sweep_done);
   assign clear_row   = clear_index[6:0];
 
-  // A record that has reached the output is finished, because the record
-  // multiplexer cannot cut a record short.
+  // A record whose first word has been taken is finished, because the record
+  // multiplexer cannot cut a record short. One not yet taken is dropped.
   assign flush_now = flush && !(state == S_OUTPUT && record_started);
 
   always_ff @(posedge gated_clk or negedge rst_n) begin
@@ -715,7 +719,7 @@ module uci_fu_core
             state <= S_OUTPUT;
         end
         default: begin
-          if (pack_done)
+          if (fifo_pop)
             record_started <= 1'b1;
           if (clear) begin
             if (7'(clear_index[5:0]) + 7'd1 >= sweep_rows)
