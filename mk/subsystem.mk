@@ -11,12 +11,6 @@ XB_FREQ       ?= 66.67
 XB_SUBSYSTEM_FILES := $(shell grep -v '^\s*\(#\|$$\)' rtl/subsystem/files.f)
 XB_WRAPPERS      = $(wildcard rtl/wrappers/$(XB_VIEW)/*.sv)
 
-# Stand-ins cover the units that are not yet in the file list
-XB_STAND_IN_DEFINES := \
-  $(if $(filter %/uci_position_engine.sv,$(XB_SUBSYSTEM_FILES)),-DHAVE_UCI_POSITION_ENGINE) \
-  $(if $(filter %/uci_field_unit.sv,$(XB_SUBSYSTEM_FILES)),-DHAVE_UCI_FIELD_UNIT) \
-  $(if $(filter %/uci_registers.sv,$(XB_SUBSYSTEM_FILES)),-DHAVE_UCI_REGISTERS)
-
 XB_UNITS := uci_crossbar uci_data_ring uci_small_fold uci_record_mux
 
 XB_SMOKE_SOURCES := rtl/pkg/uci_pkg.sv $(XB_WRAPPERS) rtl/subsystem/uci_secded.sv \
@@ -39,9 +33,9 @@ subsystem-lint:
 	done
 	@for view in asic fpga; do \
 	  echo "lint uci_subsystem, $$view wrappers"; \
-	  verilator --lint-only -Wall $(XB_STAND_IN_DEFINES) tb/smoke/subsystem/lint.vlt \
+	  verilator --lint-only -Wall tb/smoke/subsystem/lint.vlt \
 	    rtl/pkg/uci_pkg.sv rtl/wrappers/$$view/*.sv $(XB_SUBSYSTEM_FILES) \
-	    tb/smoke/subsystem/stand_in_units.sv --top-module uci_subsystem || exit 1; \
+	    --top-module uci_subsystem || exit 1; \
 	done
 
 # ----------------------------------------------------------------------------
