@@ -76,15 +76,22 @@ unit-coverage:
 	@rm -rf $(COVERAGE_BUILD) && mkdir -p $(COVERAGE_BUILD)
 	$(MAKE) --no-print-directory unit-pe unit-registers BUILD=$(COVERAGE_BUILD)/run \
 	  UNIT_COVERAGE_FLAGS="--coverage-line"
-	@# Each bench and view is annotated apart, because verilator_coverage
-	@# writes no annotation for a source whose points come from two top
-	@# levels or two wrapper views.
+	$(MAKE) --no-print-directory unit-coverage-report
+
+# Annotation and summary of the last unit-coverage run
+.PHONY: unit-coverage-report
+unit-coverage-report:
+	@rm -rf $(COVERAGE_BUILD)/annotated && mkdir -p $(COVERAGE_BUILD)/annotated
+	@# Each bench and view is annotated apart, so the summary shows both
+	@# wrapper views. Without --annotate-all a fully covered source is not
+	@# written at all.
 	@for group in pe registers.asic registers.fpga; do \
 	  case $$group in \
 	    pe)  files=$$(find $(COVERAGE_BUILD)/run/unit/pe -name '*.dat');; \
 	    *)   files=$(COVERAGE_BUILD)/run/unit/registers/$${group#registers.}.log.dat;; \
 	  esac; \
-	  verilator_coverage --annotate $(COVERAGE_BUILD)/annotated/$$group --annotate-min 1 $$files \
+	  verilator_coverage --annotate $(COVERAGE_BUILD)/annotated/$$group --annotate-all \
+	    --annotate-min 1 $$files \
 	    > $(COVERAGE_BUILD)/$$group.annotate.log || exit 1; \
 	  test -n "$$(ls $(COVERAGE_BUILD)/annotated/$$group | grep -v '^tb_')" || \
 	    { echo "unit-coverage: no RTL annotated for $$group"; exit 1; }; \

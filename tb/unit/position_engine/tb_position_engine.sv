@@ -632,6 +632,30 @@ module tb_position_engine;
         end
       end
 
+      "length_last": begin
+        add_step(STEP_APB, 0);
+        target = plain_slot(1);
+        foreach (slots[i]) begin
+          if (i != target) begin
+            add_slot(i);
+            continue;
+          end
+
+          // The last word loses its in_eosym. If the engine still sends it,
+          // it must not carry pe_eos.
+          add_slot_words(i, 0, slots[i].inputs - 1);
+          begin
+            input_word_t word = file_inputs[slots[i].first_in + slots[i].inputs - 1];
+            word.flags[1] = 1'b0;
+            add_word(word, i);
+          end
+          expect_outputs(i, 0, slots[i].outputs, 1'b1);
+          expected[expected.size() - 1].flags[1] = 1'b0;
+          expect_abort(i, ABORT_LENGTH);
+          $display("note: the last word of slot %02h loses its in_eosym", slots[i].slot);
+        end
+      end
+
       "baddesc": begin
         add_step(STEP_APB, 0);
         for (int i = 0; i < slots.size() && target < 0; i++)
@@ -1135,7 +1159,7 @@ module tb_position_engine;
     build_scenario();
     if (steps.size() == 0) $fatal(1, "empty scenario");
 
-    // With +corrupt=N the N-th expected word, or the idle abort count, is wrong
+    // With +corrupt=N the N-th expected word, or else an event count, is wrong
     if (corrupt > 0 && expected.size() >= corrupt) begin
       expected[corrupt - 1].llr[0]   ^= 1'b1;
       expected[corrupt - 1].cause[0] ^= 1'b1;
