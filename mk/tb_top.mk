@@ -17,7 +17,7 @@ TOP_VERILATOR := verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style \
                  --timescale 1ns/1ps -j 2 --top-module tb_top
 
 .PHONY: top-build top-build-asic top-test top-test-full top-long top-link-loss top-late-slip \
-        top-retrain-nonempty top-selftest top-fourstate
+        top-retrain-nonempty top-retrain-egress top-selftest top-fourstate
 
 # ----------------------------------------------------------------------------
 # Builds, one per wrapper view
@@ -86,6 +86,8 @@ top-late-slip: top-build
 
 top-retrain-nonempty: top-build
 	$(call top_run,fpga,retrain_nonempty,retrain_nonempty,+seed=9 +scenario=retrain_nonempty)
+
+top-retrain-egress: top-build
 	$(call top_run,fpga,retrain_egress,retrain_egress,+seed=10 +scenario=retrain_egress)
 
 # ----------------------------------------------------------------------------
