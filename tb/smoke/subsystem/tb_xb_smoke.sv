@@ -15,6 +15,7 @@ module tb_xb_smoke
   int          abort_pct  = 10;
   int          stall_pct  = 20;
   int          flush_rate = 0;
+  int          data_only  = 0;
   int          errors     = 0;
   int          checks     = 0;
   int          flushes    = 0;
@@ -320,13 +321,13 @@ module tb_xb_smoke
     prefix = 0;
     for (int word = 0; word < words; word++) begin
       word_t w;
-      w.count = 5'($urandom_range(1, 16));
+      w.count = data_only ? 5'd16 : 5'($urandom_range(1, 16));
       w.llr = '0; w.dest = '0; w.punct = '0; w.punct_dest = '0; w.ph = '0;
       for (int lane = 0; lane < int'(w.count); lane++) begin
         int d;
         logic signed [7:0] value;
         value = random_llr(style);
-        d = $urandom_range(0, 3);
+        d = data_only ? 0 : $urandom_range(0, 3);
         w.llr[8*lane +: 8]  = value;
         w.dest[2*lane +: 2] = 2'(d);
         if (d == 0) begin
@@ -583,6 +584,23 @@ module tb_xb_smoke
 
   logic [2:0] record_type;
   logic [7:0] record_slot;
+  longint     words_in  = 0;
+  longint     words_out = 0;
+  longint     first_in  = -1;
+  longint     last_out  = 0;
+  longint     cycle     = 0;
+
+  always @(posedge clk) begin
+    cycle++;
+    if (rst_n && pe_valid) begin
+      words_in++;
+      if (first_in < 0) first_in = cycle;
+    end
+    if (rst_n && out_valid && out_ready) begin
+      words_out++;
+      last_out = cycle;
+    end
+  end
 
   always @(posedge clk) begin
     if (rst_n && out_valid && out_ready) begin
@@ -681,6 +699,7 @@ module tb_xb_smoke
     void'($value$plusargs("stall=%d", stall_pct));
     void'($value$plusargs("flush=%d", flush_rate));
     void'($value$plusargs("ecc=%d", ecc_rate));
+    void'($value$plusargs("data_only=%d", data_only));
     void'($urandom(seed));
     $display("tb_xb_smoke: seed %0d, %0d slots, up to %0d words", seed, slots, max_words);
 
@@ -706,6 +725,8 @@ module tb_xb_smoke
 
     $display("tb_xb_smoke: %0d records checked, %0d slots, %0d aborted, %0d flushes", checks,
              slots_finished, slots_aborted_seen, flushes);
+    $display("tb_xb_smoke: %0d input words, %0d output words in %0d cycles", words_in, words_out,
+             last_out - first_in + 1);
     if (errors == 0) $display("1 passed, 0 failed");
     else             $display("0 passed, 1 failed (%0d errors)", errors);
     $finish;
