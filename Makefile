@@ -15,7 +15,7 @@ include $(sort $(wildcard mk/*.mk))
 # CI and release
 # ----------------------------------------------------------------------------
 CI_TARGETS ?= model-test pins-check ecp5-models-test clock-reset-test subsystem-test \
-              unit-field unit-small-fold unit-record-mux pack
+              unit-field unit-small-fold unit-record-mux pack mutants
 
 .PHONY: ci release clean
 ci: $(CI_TARGETS)

@@ -134,6 +134,28 @@ def locate(lines, row):
     return matches[0] if len(matches) == 1 else None
 
 
+def copy_tree(tracked, work):
+    shutil.rmtree(work, ignore_errors=True)
+    for name in filter(None, tracked):
+        source = ROOT / name
+        if source.is_file():
+            target = work / name
+            target.parent.mkdir(parents=True, exist_ok=True)
+            shutil.copy2(source, target)
+
+
+def make(work, check, timeout):
+    environment = dict(os.environ, BUILD=str(work / "build"))
+    with open(work / "mutant.log", "w") as stream:
+        try:
+            result = subprocess.run(["make", "-C", str(work), check], env=environment,
+                                    stdout=stream, stderr=subprocess.STDOUT, timeout=timeout)
+        except subprocess.TimeoutExpired:
+            stream.write(f"mutants: {check} timed out after {timeout} s\n")
+            return 124
+    return result.returncode
+
+
 def run(arguments):
     rows = read_table()
     if not rows:
@@ -143,18 +165,27 @@ def run(arguments):
                              capture_output=True).stdout.decode().split("\0")
     build = Path(os.environ.get("BUILD", ROOT / "build")).resolve() / "mutants"
     failures = 0
+
+    # Baseline: each check must pass on the unchanged tree, or a caught
+    # mutant would prove nothing.
+    for check in sorted({row["check"] for row in selected if row["status"] != "equivalent"}):
+        work = build / f"baseline-{check}"
+        copy_tree(tracked, work)
+        if make(work, check, arguments.timeout) != 0:
+            print(f"baseline {check}: FAIL on the unchanged tree, see {work / 'mutant.log'}")
+            failures += 1
+        else:
+            print(f"baseline {check}: passes on the unchanged tree")
+    if failures:
+        print(f"0 passed, {len(selected)} failed")
+        return 1
+
     for row in selected:
         if row["status"] == "equivalent":
             print(f"mutant {row['id']}: listed as equivalent, not run")
             continue
         work = build / row["id"]
-        shutil.rmtree(work, ignore_errors=True)
-        for name in filter(None, tracked):
-            source = ROOT / name
-            if source.is_file():
-                target = work / name
-                target.parent.mkdir(parents=True, exist_ok=True)
-                shutil.copy2(source, target)
+        copy_tree(tracked, work)
         target = work / row["file"]
         lines = target.read_text().splitlines()
         index = locate(lines, row)
@@ -170,13 +201,7 @@ def run(arguments):
             continue
         lines[index] = mutated + lines[index][len(code):]
         target.write_text("\n".join(lines) + "\n")
-        log = work / "mutant.log"
-        environment = dict(os.environ, BUILD=str(work / "build"))
-        with open(log, "w") as stream:
-            result = subprocess.run(["make", "-C", str(work), row["check"]], env=environment,
-                                    stdout=stream, stderr=subprocess.STDOUT,
-                                    timeout=arguments.timeout)
-        if result.returncode == 0:
+        if make(work, row["check"], arguments.timeout) == 0:
             print(f"mutant {row['id']}: MISSED by {row['check']} "
                   f"({row['file']}:{index + 1} {row['operator']})")
             failures += 1
