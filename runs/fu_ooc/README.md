@@ -17,24 +17,24 @@ enable of the core is therefore missing from these runs.
 ## 2. Results
 
 The final runs gave the figures below (buffer RTL at commit 8897dd5, core RTL
-at commit 1c079d1). LUT4, CCU2C, DPR16X4 and FF are the `synth_ecp5` counts,
+at commit 9abff01). LUT4, CCU2C, DPR16X4 and FF are the `synth_ecp5` counts,
 and COMB is the nextpnr count of logic cells.
 
 | Top              | Fmax (MHz) | LUT4  | CCU2C | DPR16X4 | FF    | COMB  | DP16KD |
 |------------------|-----------:|------:|------:|--------:|------:|------:|-------:|
 | uci_field_buffer |      88.28 | 2,899 |    52 |      33 | 1,522 | 3,243 |     16 |
-| uci_fu_core      |      83.46 | 3,938 |   557 |      76 | 2,072 | 5,934 |      8 |
+| uci_fu_core      |      81.78 | 3,960 |   561 |      76 | 2,072 | 5,964 |      8 |
 
 Both tops pass at 66.7 MHz. A second run with `--seed 2`, on the core RTL of
 commit 8897dd5, gave 93.68 MHz for the buffer and 83.36 MHz for the core. The
 buffer's critical path runs from the second read stage (`r2_raw`) through the
 SECDED decoder and the segment shifter to `seg_llr` (11.33 ns, 8.58 ns of it
-routing). The core's runs from the column split register through the
-column-length compare to `group_rows` (11.98 ns).
+routing). The core's runs from the column counter through the column-length
+compare to `group_rows` (12.23 ns).
 
 ```
 Info: Max frequency for clock 'clk': 88.28 MHz (PASS at 66.70 MHz)    uci_field_buffer
-Info: Max frequency for clock 'clk': 83.46 MHz (PASS at 66.70 MHz)    uci_fu_core
+Info: Max frequency for clock 'clk': 81.78 MHz (PASS at 66.70 MHz)    uci_fu_core
 ```
 
 ## 3. Failing Runs and Fixes
@@ -51,6 +51,7 @@ runs in order with the change made before each.
 | 5   | output rotated after saturation                        |      82.32 | column length to `group_rows` (12.15 ns)               |
 | 6   | skewed transposer in eight small memories              |      84.15 | column length to `group_rows` (11.88 ns)               |
 | 7   | transposer rotation merged into the bank rotation      |      83.46 | column length to `group_rows` (11.98 ns)               |
+| 8   | output queue emptied by a flush before the first word  |      81.78 | column length to `group_rows` (12.23 ns)               |
 
 The setup first formed T(T+1)/2 with a product, and registering the product
 did not help because the shift-and-add chain alone took 17.9 ns. The size T
@@ -75,4 +76,4 @@ estimate is 1,000 LUTs against 3,243 cells. Synthesis with one part removed
 at a time puts the two SECDED decoders at about 550 LUT4, the segment shifter
 at about 420 and the row assembler's shifter at about 480. The field unit
 estimate is 6,500 LUTs and 6 EBRs for the polar core and the small-block fold
-together, against 5,934 cells and 8 EBRs for the polar core alone.
+together, against 5,964 cells and 8 EBRs for the polar core alone.
