@@ -659,6 +659,27 @@ module tb_xb_smoke
   end
 
   // ==========================================================================
+  // Record priority
+  // ==========================================================================
+  // A DATA or ABORT record from the ring must not start while a field record
+  // is waiting, and two waiting field records go out ACK, CSI1, CSI2.
+  int priority_checks = 0;
+
+  always @(posedge clk) begin
+    if (rst_n && record_mux.word_move && !record_mux.in_record && record_mux.advance) begin
+      priority_checks++;
+      if (record_mux.active_source == 3'd6 && |fo_valid)
+        fail($sformatf("ring record started with field records waiting (%b)", fo_valid));
+      if (record_mux.active_source != 3'd6)
+        for (int field = 0; field < 3; field++)
+          if ((fo_valid[field] || fo_valid[field + 3]) &&
+              field < (int'(record_mux.active_source) % 3))
+            fail($sformatf("field %0d record waited behind field %0d", field,
+                           int'(record_mux.active_source) % 3));
+    end
+  end
+
+  // ==========================================================================
   // Watchdog
   // ==========================================================================
   int cycle_limit = 2000000;
@@ -716,6 +737,8 @@ module tb_xb_smoke
       fail($sformatf("%0d of %0d slots finished", slots_finished, slots_started));
     if (busy)
       fail("tracker still busy at the end");
+    if (priority_checks == 0)
+      fail("no record start was seen by the priority check");
     if (ecc_failures != 0)
       fail($sformatf("%0d uncorrectable words from single flips", ecc_failures));
     if (ecc_rate > 0 && ecc_seen == 0)
