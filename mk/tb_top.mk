@@ -121,14 +121,13 @@ top-selftest: top-build
 # ----------------------------------------------------------------------------
 # Icarus cannot parse the subsystem sources, so the design is elaborated by
 # read_slang and written back after proc, with no optimization that could
-# change how unknown values propagate. The planner uses signals before their
-# declaration, which slang accepts only with --allow-use-before-declare.
+# change how unknown values propagate.
 TOP_FOURSTATE := $(TOP_BUILD)/fourstate
 TOP_ECP5_BB   := $(shell yosys-config --datdir)/ecp5/cells_bb.v
 
 $(TOP_FOURSTATE)/canoas_top_rtl.v: $(TOP_SUB) $(TOP_SHELL) $(wildcard rtl/wrappers/fpga/*.sv)
 	mkdir -p $(TOP_FOURSTATE)
-	yosys -q -l $(TOP_FOURSTATE)/yosys.log -p "read_slang --allow-use-before-declare \
+	yosys -q -l $(TOP_FOURSTATE)/yosys.log -p "read_slang \
 	  --top canoas_top --empty-blackboxes $(TOP_ECP5_BB) $(TOP_SUB) \
 	  $(wildcard rtl/wrappers/fpga/*.sv) $(TOP_SHELL); hierarchy -check -top canoas_top; \
 	  proc; opt_clean; bwmuxmap; write_verilog -noattr $@"
