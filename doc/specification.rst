@@ -263,7 +263,7 @@ Egress FIFO                     8       record words
 Position engine                 4       descriptor cache and plan
 Data ring                       16      8 banks of 512 x 72, SECDED
 Field buffers, 3                48      8 banks of 512 x 72 each, two halves
-Field unit fold memory, 3       18      1,024 accumulators of 16 bits, pattern
+Field unit fold memory, 3       24      8 banks of 128 x 32 (positions p and p+8 per word)
 Trace FIFO and trigger buffer   32      not built
 Host tables                     2       descriptor ring, 16 x 64 words
 ==============================  ======  =============================================
