@@ -330,7 +330,10 @@ module link_rx #(
     end
   end
 
-  assign loss     = loss_event;
+  // An rx reset or restart during DOWN still needs a flush, because the rx
+  // side waits for one before it trains again
+  assign loss     = loss_event || (core_state == CORE_DOWN && (rx_error_core || rx_in_reset) &&
+                                   !flush_busy);
   assign link_up  = (core_state == CORE_ALIGN) && !loss_event && rx_up_core;
 
   always_ff @(posedge clk or negedge rst_core_n) begin

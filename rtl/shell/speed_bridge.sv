@@ -3,7 +3,7 @@
 // ============================================================================
 
 module speed_bridge #(
-  parameter int ADDR_BITS   = 10,
+  parameter int ADDR_BITS   = 11,    // 2,048 words in 16 EBRs
   parameter int HOLD_STEP   = 8,     // core cycles between hold samples
   parameter int HOLD_STAGES = 14     // released 106 to 114 core cycles after the write
 ) (
@@ -61,8 +61,11 @@ module speed_bridge #(
   endfunction
 
   // ==========================================================================
-  // Shared memory, 1,024 x 144
+  // Shared memory, 2,048 x 144
   // ==========================================================================
+  // Words never straddle a symbol, so a beat of 10 LLRs can take up to 1.18
+  // words (17-LLR symbols). 2,048 words hold the window of 1,636 beats for
+  // every symbol of 10 LLRs or more, the shortest the beat header can frame.
   logic [143:0]        memory [DEPTH];
   logic                write_enable;
   logic [ADDR_BITS-1:0] write_address;
