@@ -5,7 +5,8 @@
 module speed_bridge #(
   parameter int ADDR_BITS   = 11,    // 2,048 words in 16 EBRs
   parameter int HOLD_STEP   = 8,     // core cycles between hold samples
-  parameter int HOLD_STAGES = 14     // released 106 to 114 core cycles after the write
+  parameter int HOLD_STAGES = 14,    // released 106 to 114 core cycles after the write
+  parameter int WINDOW      = 1636   // sender window W in beats
 ) (
   // rx side
   input  logic         rx_sclk,
@@ -521,8 +522,14 @@ module speed_bridge #(
   // after the read of the link-up cycle, with the port held for the two
   // cycles that the sum takes. CONSUMED is sent at least 80 cycles after
   // the state that announces UP, so the delay is never seen.
+  // The announcement never exceeds W, because the sender cannot have more
+  // than W beats outstanding, and the credits back stop at the announcement.
   logic [PTR_BITS-1:0] held_words;
   logic [PTR_BITS-1:0] held_q;
+  logic [12:0]         estimate;
+  logic [12:0]         legacy_left;
+  logic [1:0]          legacy_credit;
+  logic [1:0]          legacy_pay;
   logic [PTR_BITS-1:0] legacy_words;
   logic [2:0]          legacy_phase;
   logic [3:0]          legacy_next;
@@ -531,8 +538,11 @@ module speed_bridge #(
   logic [1:0]          beats_done;
   logic [3:0]          fill_after;
 
-  assign held_words  = write_ptr_core - accept_ptr;
-  assign legacy_next = {1'b0, legacy_phase} + 4'd5;
+  assign held_words    = write_ptr_core - accept_ptr;
+  assign legacy_next   = {1'b0, legacy_phase} + 4'd5;
+  assign estimate      = 13'(held_q) + 13'(({2'd0, held_q} * 5) >> 3);
+  assign legacy_credit = legacy_next[3] ? 2'd2 : 2'd1;
+  assign legacy_pay    = (legacy_left < 13'(legacy_credit)) ? legacy_left[1:0] : legacy_credit;
   assign fill_sum    = {1'b0, beat_fill} + in_count;
 
   always_comb begin
@@ -555,6 +565,7 @@ module speed_bridge #(
       legacy_phase  <= '0;
       beat_fill     <= '0;
       held_q        <= '0;
+      legacy_left   <= '0;
       announce_step <= '0;
     end else if (link_up) begin
       announce_step <= 2'd1;
@@ -562,14 +573,16 @@ module speed_bridge #(
       held_q        <= held_words;
       announce_step <= 2'd2;
     end else if (announce_step == 2'd2) begin
-      consumed      <= 24'd0 - 24'(held_q) - 24'(({2'd0, held_q} * 5) >> 3);
+      legacy_left   <= (estimate > 13'(WINDOW)) ? 13'(WINDOW) : estimate;
+      consumed      <= 24'd0 - ((estimate > 13'(WINDOW)) ? 24'(WINDOW) : 24'(estimate));
       legacy_words  <= held_q;
       legacy_phase  <= '0;
       beat_fill     <= '0;
       announce_step <= '0;
     end else if (pop) begin
       if (legacy_words != 0) begin
-        consumed     <= consumed + (legacy_next[3] ? 24'd2 : 24'd1);
+        consumed     <= consumed + 24'(legacy_pay);
+        legacy_left  <= legacy_left - 13'(legacy_pay);
         legacy_phase <= legacy_next[2:0];
         legacy_words <= legacy_words - 1'b1;
       end else if (head[META_EOS]) begin
