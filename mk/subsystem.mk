@@ -61,6 +61,10 @@ subsystem-smoke: $(XB_BUILD)/smoke_$(XB_VIEW)/Vtb_xb_smoke
 	$< +seed=12 +ecc=50 | grep -v '^-' > $(XB_BUILD)/smoke_$(XB_VIEW)/ecc.log
 	@tail -3 $(XB_BUILD)/smoke_$(XB_VIEW)/ecc.log
 	@grep -qx '1 passed, 0 failed' $(XB_BUILD)/smoke_$(XB_VIEW)/ecc.log
+	$< +seed=13 +data_only=1 +stall=0 +out_stall=90 +slots=40 +words=600 | grep -v '^-' \
+	  > $(XB_BUILD)/smoke_$(XB_VIEW)/full.log
+	@tail -2 $(XB_BUILD)/smoke_$(XB_VIEW)/full.log
+	@grep -qx '1 passed, 0 failed' $(XB_BUILD)/smoke_$(XB_VIEW)/full.log
 
 # ----------------------------------------------------------------------------
 # Out-of-context timing

@@ -558,4 +558,11 @@ module uci_data_ring
     else        ring_room <= (PTR_BITS+1)'(WORDS) - used_words >= (PTR_BITS+1)'(ROOM_WORDS);
   end
 
+`ifndef SYNTHESIS
+  always_ff @(posedge clk) begin
+    if (used_words > (PTR_BITS+1)'(WORDS))
+      $error("%m: ring overrun, more than 48 words arrived after ring_room fell");
+  end
+`endif
+
 endmodule

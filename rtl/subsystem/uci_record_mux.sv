@@ -446,6 +446,13 @@ module uci_record_mux
     if (xb_sos) entry_slot[tail] <= xb_params.slot;
   end
 
+`ifndef SYNTHESIS
+  always_ff @(posedge clk) begin
+    if (xb_sos && entry_valid[tail] && !(retire && head == tail))
+      $error("%m: slot tracker overrun, a slot started without admission");
+  end
+`endif
+
   assign slot_room = !flushing && !flush_request && in_flight < (INDEX_BITS+1)'(SLOTS);
   assign busy      = in_flight != '0;
 

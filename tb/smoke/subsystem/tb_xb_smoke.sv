@@ -14,6 +14,7 @@ module tb_xb_smoke
   int          max_words  = 160;
   int          abort_pct  = 10;
   int          stall_pct  = 20;
+  int          out_stall  = -1;
   int          flush_rate = 0;
   int          data_only  = 0;
   int          errors     = 0;
@@ -617,7 +618,7 @@ module tb_xb_smoke
       end
     end
     if (rst_n) track_retire();
-    out_ready <= $urandom_range(0, 99) >= stall_pct;
+    out_ready <= $urandom_range(0, 99) >= ((out_stall < 0) ? stall_pct : out_stall);
   end
 
   // ==========================================================================
@@ -718,6 +719,7 @@ module tb_xb_smoke
     void'($value$plusargs("words=%d", max_words));
     void'($value$plusargs("abort=%d", abort_pct));
     void'($value$plusargs("stall=%d", stall_pct));
+    void'($value$plusargs("out_stall=%d", out_stall));
     void'($value$plusargs("flush=%d", flush_rate));
     void'($value$plusargs("ecc=%d", ecc_rate));
     void'($value$plusargs("data_only=%d", data_only));
