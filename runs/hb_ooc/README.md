@@ -37,8 +37,9 @@ The same fault affected every RAM behind a clock gate in the full image. The ful
 |----------------------|-----------|----------------|------------------|------------|
 | Enable gated per bit | 192 / 208 | 1,042          | 88,086 / 83,640  | 42,221     |
 | One shared enable    | 106 / 208 | 565            | 87,141 / 83,640  | 42,519     |
+| Later tree           | 106 / 208 | 661            | 71,860 / 83,640  | 37,421     |
 
-The two runs are of different commits of the other units, so only the RAM columns compare. The image does not fit either way (104% of the logic cells), so `make pack` fails on its capacity check and place and route was not run. Synthesis of the full image took 21 minutes of one core.
+The runs are of different commits of the other units, so only the RAM columns compare. The first two did not fit (104% of the logic cells) and `make pack` failed on its capacity check. The later tree ran `make synth pack` unchanged from a clean export, moved 1,217 clock loads and packed at 85% of the logic cells. Synthesis of the full image takes 21 minutes of one core.
 
 ## 3. DQ Pin Registers with Two Resets
 
