@@ -89,7 +89,8 @@ The following rules apply at the input.
   as the accepted last word of a slot aborts that slot. An abort while no slot
   is open is counted in ABORT_IDLE and has no other effect.
 * A word without ``in_sos`` while no slot is open is dropped and counted in
-  DROP_WORDS.
+  DROP_WORDS. This includes the words after a NODESC, BADDESC or LENGTH abort
+  and the word that carries a misplaced ``in_eosym``.
 
 1.3 Record Output
 -----------------
@@ -200,6 +201,23 @@ pe_abort           1      the slot ends here, aborted (may come without pe_valid
 pe_abort_cause     8      abort_cause_t
 pe_params          n      slot_params_t, valid with pe_sos
 =================  =====  =======================================================
+
+The engine's other ports are listed in the following table.
+
+==================  =====  ===============================================================
+Signal              Dir    Description
+==================  =====  ===============================================================
+ring_room           in     the data ring has room for 48 more words (level)
+field_room          in     bit f (0 ACK, 1 CSI1, 2 CSI2): field buffer f has a free half
+flush               in     level, high while a flush is in progress
+flush_cause         in     abort cause of the flush, FLUSH or TABLES
+tables_valid        in     CTRL.TABLES_VALID
+core_enable         in     CTRL.ENABLE, low holds new slots at the input
+input_open          out    a slot is open at the input (STATUS.INPUT_OPEN)
+count_abort_idle    out    one-cycle pulse per in_abort with no slot open
+count_drop_word     out    one-cycle pulse per dropped input word
+last_abort_*        out    slot and cause of each abort, with a valid pulse
+==================  =====  ===============================================================
 
 A lane that HARQ-ACK takes from a reserved RE has ``pe_dest`` ACK and
 ``pe_punct`` set with ``pe_punct_dest`` naming the CSI part 2 or data position
@@ -314,7 +332,8 @@ Offset  Name            Type  Contents
 0x004   CTRL            RW    bit 0 ENABLE, bit 1 TABLES_VALID, bit 2 FLUSH (self-clearing)
 0x008   STATUS          RO    bit 0 BUSY (slot in flight), bit 1 TABLES_VALID, bit 2 INPUT_OPEN
 0x00C   ERR             W1C   bit 0 DESC_BUSY, bit 1 TABLE_LOCKED, bit 2 DOORBELL_BUSY,
-                              bit 3 ECC_FAILED, bit 4 SLOT_ABORTED
+                              bit 3 ECC_FAILED, bit 4 SLOT_ABORTED, bit 31 DONE (a slot
+                              completed)
 0x010   IRQ_ENABLE      RW    mask of ERR bits that raise irq, bit 31 DONE
 0x014   DOORBELL        WO    bits 3:0 entry, sets the entry valid
 0x018   DESC_VALID      RO    bits 15:0 valid bit of each descriptor entry
@@ -328,7 +347,9 @@ Offset  Name            Type  Contents
 0x040   SHELL_CTRL      RW    decoded by the shell (section 6.2), not by the subsystem
 ======  ==============  ====  =====================================================
 
-Counters are 32 bits, wrap, and clear only on a divided-domain reset. The
+Counters are 32 bits, wrap, and clear only on a divided-domain reset. A
+counter can rise by more than one in a cycle (ECC events of several buffers).
+Writes to RO registers are ignored without ``apb_pslverr``. The
 shell registers at 0x040 to 0x07F are forwarded to the shell unchanged
 (section 6.2).
 
@@ -366,7 +387,9 @@ The lock rules are as follows.
 The descriptor of slot s is written into entry s mod 16 and made valid with
 DOORBELL. The engine matches ``in_slot`` against the SLOT field of entry
 ``in_slot`` mod 16 and clears the valid bit when the slot ends or aborts. The
-descriptor holds the following words. Unlisted bits and words are 0.
+descriptor holds the following words. Unlisted bits and words are 0. A slot
+number that does not match the SLOT field of its entry ends that slot with
+NODESC and leaves the entry valid for its own slot.
 
 ======  ======  ===============================================================
 Word    Bits    Field
@@ -409,7 +432,8 @@ HARQ-ACK when ACK_MODE is 2.
 The range check (cause BADDESC) fails when QM is above 4, SYMBOLS is 0 or
 above 14, a start symbol is not below SYMBOLS, a G value is not a multiple of
 Qm x layers, a polar field has E_BLOCK above 8192, C x E_BLOCK above E or
-LOG2_N outside 5 to 10, a code is above 4, or the planner finds a field that
+LOG2_N outside 5 to 10, a code is above 4, HOP2_START is not below SYMBOLS
+with hopping, or the planner finds a field that
 does not fit in the REs left for it in its hop. LLRs of a polar field beyond
 C x E_BLOCK are dropped.
 
@@ -501,7 +525,9 @@ payload beats while SENT - CONSUMED is below the receiver's window W
 credit. At link-up the sender sets SENT to 0, and the receiver's first UP
 message carries CONSUMED = -Q mod 2^24, where Q is the number of beats its
 FIFO still holds after that cycle's read, so the sender's credit equals the
-actual free space.
+actual free space. The egress window toward the decoder board is also
+1,636 beats (a parameter of ``link_tx``), which the decoder board must
+provide.
 
 A receiver that loses framing or is reset sends DOWN, which asks the sender
 to retrain. After declaring a loss, the receiver stays DOWN and ignores
@@ -516,8 +542,24 @@ was lost is aborted (LINK) at the next control beat.
 ==============
 
 The USB FIFO bridge is a 32-bit synchronous slave FIFO clocked by the
-image's 100 MHz PCLK. The host sends packets of 32-bit words. The first word
-of a packet is its header, listed in the following table.
+image's 100 MHz PCLK. The pin protocol is listed in the following table. The
+latencies are assumed figures of the USB chip and are parameters of
+``usb_bridge`` (FLAG_LATENCY, READ_LATENCY).
+
+============  ======================================================================
+Pin           Use
+============  ======================================================================
+A0            0 selects the host-to-FPGA FIFO, 1 the FPGA-to-host FIFO
+FLAGA         host-to-FPGA FIFO not empty (A0 = 0), valid 3 PCLK cycles after A0
+FLAGB         FPGA-to-host FIFO not full (A0 = 1), valid 3 PCLK cycles after A0
+SLRD_N        read strobe, data on DQ 2 PCLK cycles later
+SLOE_N        the USB chip drives DQ while low
+SLWR_N        write strobe, DQ driven by the FPGA in the same cycle
+PKTEND_N      ends a short packet toward the host
+============  ======================================================================
+
+The host sends packets of 32-bit words. The first word of a packet is its
+header, listed in the following table.
 
 =====  =================================================================
 Bits   Contents
@@ -583,7 +625,10 @@ core       Every slot in flight is flushed without records, and both links
            retrain.
 divided    Registers, valid bits and tables clear. Every slot in flight is
            aborted with cause TABLES, and new slots are refused until the host
-           reloads the tables and sets CTRL.TABLES_VALID.
+           reloads the tables and sets CTRL.TABLES_VALID. The host waits for
+           STATUS.BUSY to clear, writes the tables and descriptors, and sets
+           CTRL last, because table writes are refused while a slot is in
+           flight.
 sdram      The trace write in flight is lost and counted. The core never waits.
 bridge     The packet in flight is lost. Registers keep their values.
 =========  ===================================================================
@@ -600,7 +645,9 @@ Case                                   Outcome
 Descriptor written while the engine    The write is refused (ERR.DESC_BUSY), because the
 reads it                               entry is valid from DOORBELL until its slot ends.
 DOORBELL and valid-bit release of the  The release takes effect first. The DOORBELL then
-same entry in the same cycle           finds the entry free and sets it.
+same entry in the same cycle (the      finds the entry free and sets it.
+core cycle that completes the APB
+access)
 Sub-block pattern or scrambling        Refused (ERR.TABLE_LOCKED) unless TABLES_VALID is 0
 identity written with slots in flight  and no slot is in flight, so a slot never sees a
                                        mixed table.

@@ -42,3 +42,24 @@ subsystem-test:
 	  cmp -s $(TB_SUBSYSTEM)/$$case.asic.hex $(TB_SUBSYSTEM)/$$case.fpga.hex \
 	    || { echo "$$case: ASIC and FPGA views differ"; status=1; }; \
 	done; exit $$status
+
+# ----------------------------------------------------------------------------
+# Divided-domain reset while a polar field waits for output
+# ----------------------------------------------------------------------------
+# The slot in flight must end with ABORT (cause 5, TABLES) and the slots after
+# it must be exact once the host has reloaded the tables.
+.PHONY: subsystem-div-reset
+subsystem-div-reset:
+	@mkdir -p $(TB_SUBSYSTEM)
+	$(MAKE) $(TB_SUBSYSTEM)/asic/Vtb_subsystem $(TB_SUBSYSTEM)/fpga/Vtb_subsystem
+	@status=0; \
+	for view in asic fpga; do \
+	  out=$(TB_SUBSYSTEM)/div_reset.$$view.hex; \
+	  $(TB_SUBSYSTEM)/$$view/Vtb_subsystem +case=tests/cases/model/polar_cases +out=$$out \
+	    +stall_in=0 +stall_out=90 +seed=3 +div_reset_at_slot=2 +verilator+rand+reset+2 \
+	    > $(TB_SUBSYSTEM)/div_reset.$$view.log 2>&1 || { echo "div_reset $$view: simulation failed"; \
+	    tail -5 $(TB_SUBSYSTEM)/div_reset.$$view.log; status=1; continue; }; \
+	  $(PYTHON) tools/check_records.py tests/cases/model/polar_cases/records.hex $$out \
+	    --allow-abort 5 --require-abort 1 > $(TB_SUBSYSTEM)/div_reset.$$view.check || status=1; \
+	  echo "div_reset $$view: `tail -2 $(TB_SUBSYSTEM)/div_reset.$$view.check | tr '\n' ' '`"; \
+	done; exit $$status

@@ -78,11 +78,43 @@ def group(records):
     return slots
 
 
-def check_slot(slot, expected, got):
+def flushed_slot_errors(expect, seen, cause):
+    """A slot that the model completes but a flush ended: HEADER, a DATA prefix,
+    exact copies of the field records that had left, then ABORT with cause."""
+    errors = []
+    abort = seen[-1]
+    if abort.words[0][1][0] != cause or any(abort.words[0][1][1:]):
+        errors.append(f"ABORT with cause {abort.words[0][1][0]}, allowed {cause}")
+    for record in seen[:-1]:
+        if record.kind in FIELDS:
+            want = [other for other in expect if other.kind == record.kind]
+            if not want or want[0].words != record.words:
+                errors.append(f"{NAMES[record.kind]} record of a flushed slot differs")
+        elif record.kind == HEADER:
+            want = [other for other in expect if other.kind == HEADER]
+            if not want or want[0].words != record.words:
+                errors.append("HEADER of a flushed slot differs")
+    data_want = sum((record.llrs() for record in expect if record.kind == DATA), [])
+    data_have = sum((record.llrs() for record in seen if record.kind == DATA), [])
+    if data_have != data_want[:len(data_have)]:
+        errors.append("DATA of a flushed slot is not a prefix of the model's")
+    return errors
+
+
+def check_slot(slot, expected, got, allow_abort=None):
     errors = []
     expect = expected["order"]
     seen = got["order"]
     aborted = any(record.kind == ABORT for record in expect)
+
+    if (allow_abort is not None and not aborted and seen and seen[-1].kind == ABORT):
+        errors += [error for record in seen for error in packing_errors(record)]
+        kinds = [record.kind for record in seen]
+        if HEADER in kinds and kinds[0] != HEADER:
+            errors.append("HEADER is not the first record of the slot")
+        if kinds.count(ABORT) > 1:
+            errors.append("more than one ABORT")
+        return errors + flushed_slot_errors(expect, seen, allow_abort)
 
     for record in seen:
         errors += packing_errors(record)
@@ -147,23 +179,37 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("expected")
     parser.add_argument("got")
+    parser.add_argument("--allow-abort", type=int, metavar="CAUSE",
+                        help="accept a slot ended by a flush with this abort cause")
+    parser.add_argument("--require-abort", type=int, default=0, metavar="COUNT",
+                        help="fail unless at least COUNT slots were ended that way")
     arguments = parser.parse_args()
     expected = group(read_records(arguments.expected))
     got = group(read_records(arguments.got))
-    passed = failed = 0
+    passed = failed = flushed = 0
     for slot in sorted(set(expected) | set(got)):
         if slot not in got:
             errors = ["no records"]
         elif slot not in expected:
             errors = ["records for a slot the model did not send"]
         else:
-            errors = check_slot(slot, expected[slot], got[slot])
+            errors = check_slot(slot, expected[slot], got[slot], arguments.allow_abort)
+            order = got[slot]["order"]
+            if (arguments.allow_abort is not None and order and order[-1].kind == ABORT
+                    and order[-1].words[0][1][0] == arguments.allow_abort
+                    and not any(r.kind == ABORT for r in expected[slot]["order"])):
+                flushed += 1
         if errors:
             failed += 1
             for error in errors:
                 print(f"slot {slot:02x}: {error}")
         else:
             passed += 1
+    if flushed < arguments.require_abort:
+        print(f"only {flushed} slots ended by a flush, {arguments.require_abort} required")
+        failed += 1
+    elif arguments.allow_abort is not None:
+        print(f"{flushed} slots ended by a flush with cause {arguments.allow_abort}")
     print(f"{passed} passed, {failed} failed")
     return 1 if failed or not passed else 0
 

@@ -23,8 +23,8 @@ module tb_subsystem;
   // Clock and resets
   // ==========================================================================
   logic clk = 1'b0;
-  logic rst_core_n = 1'b0;
-  logic rst_div_n  = 1'b0;
+  logic rst_core_n = 1'b1;
+  logic rst_div_n  = 1'b1;
   longint cycle = 0;
 
   always #10 clk = ~clk;
@@ -143,11 +143,14 @@ module tb_subsystem;
     apb_prdata_seen <= apb_prdata;
   end
 
+  bit defer_ctrl = 1'b0;
+
   task automatic run_apb_file(input string path);
     int    file;
     string line;
     string kind;
     logic [31:0] address, data, mask, read_data;
+    logic [31:0] deferred_ctrl = 32'h0;
     int    fields;
     file = $fopen(path, "r");
     if (file == 0) begin
@@ -162,7 +165,9 @@ module tb_subsystem;
       kind = line.substr(0, 0);
       if (kind == "W") fields = $sscanf(line.substr(1, line.len() - 1), "%h %h", address, data);
       else             fields = $sscanf(line.substr(1, line.len() - 1), "%h %h %h", address, data, mask);
-      if (kind == "W" && fields == 2) begin
+      if (kind == "W" && fields == 2 && defer_ctrl && address[15:0] == 16'h0004) begin
+        deferred_ctrl = data;
+      end else if (kind == "W" && fields == 2) begin
         apb_access(1'b1, address[15:0], data, read_data);
       end else if (kind == "R" && fields == 3) begin
         apb_access(1'b0, address[15:0], 32'h0, read_data);
@@ -177,6 +182,7 @@ module tb_subsystem;
       end
     end
     $fclose(file);
+    if (defer_ctrl) apb_access(1'b1, 16'h0004, deferred_ctrl, read_data);
   endtask
 
   // ==========================================================================
@@ -263,6 +269,30 @@ module tb_subsystem;
     input_done = 1'b1;
   endtask
 
+  // Tables accept writes only with no slot in flight, so the host waits for
+  // STATUS.BUSY to clear after the flush that the reset starts.
+  task automatic wait_not_busy();
+    logic [31:0] status;
+    int guard = 0;
+    do begin
+      apb_access(1'b0, 16'h0008, 32'h0, status);
+      guard++;
+      if (guard > 100000) begin
+        $display("FAIL: STATUS.BUSY never cleared after the divided reset");
+        $fatal(1);
+      end
+    end while (status[0]);
+  endtask
+
+  task automatic check_no_table_error();
+    logic [31:0] error;
+    apb_access(1'b0, 16'h000C, 32'h0, error);
+    if (error[1]) begin
+      $display("FAIL: table writes were refused after the divided reset (ERR %08h)", error);
+      apb_errors++;
+    end
+  endtask
+
   task automatic pulse_div_reset();
     logic [31:0] unused;
     $display("tb: divided-domain reset before slot %0d", slot_index);
@@ -270,8 +300,17 @@ module tb_subsystem;
     repeat (8) @(posedge clk);
     rst_div_n <= 1'b1;
     repeat (8) @(posedge clk);
-    // The host reloads the tables after the reset.
-    run_apb_file({case_dir, "/apb.hex"});
+    // The host reloads the tables while the next slot is already offered, so
+    // the input must hold it back until TABLES_VALID is set again. CTRL is
+    // written last, after the descriptors are valid.
+    defer_ctrl = 1'b1;
+    fork
+      begin
+        wait_not_busy();
+        run_apb_file({case_dir, "/apb.hex"});
+        check_no_table_error();
+      end
+    join_none
   endtask
 
   // ==========================================================================
@@ -319,6 +358,12 @@ module tb_subsystem;
     void'($urandom(seed));
     out_file_handle = $fopen(out_file, "w");
     load_input({case_dir, "/llr_in.hex"});
+
+    // Both resets fall before the first clock edge, so every asynchronous
+    // reset sees an edge whatever its random initial value.
+    #1;
+    rst_core_n <= 1'b0;
+    rst_div_n  <= 1'b0;
 
     repeat (5) @(posedge clk);
     rst_core_n <= 1'b1;
