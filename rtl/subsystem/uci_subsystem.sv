@@ -339,6 +339,36 @@ module uci_subsystem
   assign field_code[1] = xb_params.csi1.code;
   assign field_code[2] = xb_params.csi2.code;
 
+  // Field room claims
+  // A polar slot claims its half when its start reaches the buffer, some
+  // cycles after the engine admitted it. The engine therefore sees no room
+  // while a claim of the same field is still in the crossbar, so two quick
+  // slots can never be admitted against one free half.
+  logic [2:0]      buffer_room;
+  logic [2:0][2:0] claims_in_flight;
+  logic [2:0]      claim_sent;
+  logic [2:0]      claim_arrived;
+
+  assign claim_sent[0]    = pe_sos && pe_params.ack.code  == CODE_POLAR;
+  assign claim_sent[1]    = pe_sos && pe_params.csi1.code == CODE_POLAR;
+  assign claim_sent[2]    = pe_sos && pe_params.csi2.code == CODE_POLAR;
+  assign claim_arrived[0] = xb_sos && field_code[0] == CODE_POLAR;
+  assign claim_arrived[1] = xb_sos && field_code[1] == CODE_POLAR;
+  assign claim_arrived[2] = xb_sos && field_code[2] == CODE_POLAR;
+
+  always_ff @(posedge clk or negedge rst_core_n) begin
+    if (!rst_core_n) claims_in_flight <= '0;
+    else
+      for (int field = 0; field < 3; field++)
+        claims_in_flight[field] <= claims_in_flight[field]
+                                   + 3'(claim_sent[field]) - 3'(claim_arrived[field]);
+  end
+
+  for (genvar field = 0; field < 3; field++) begin : g_room
+    assign field_room[field] = buffer_room[field] && claims_in_flight[field] == '0
+                               && !claim_sent[field];
+  end
+
   for (genvar field = 0; field < 3; field++) begin : g_field
     localparam int DEST = field + 1;
 
@@ -356,7 +386,7 @@ module uci_subsystem
       .xb_eos           (xb_eos),
       .xb_abort         (xb_abort),
       .xb_params        (xb_params),
-      .field_room       (field_room[field]),
+      .field_room       (buffer_room[field]),
       .subblock_pattern (subblock_pattern),
       .fo_valid         (fo_valid[field]),
       .fo_ready         (fo_ready[field]),
