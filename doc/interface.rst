@@ -77,7 +77,9 @@ The following rules apply at the input.
 
 * ``in_ready`` is low while the core is in reset, while the LLR input refuses
   new slots (tables not valid, section 3.2), and while the slot at the input
-  waits for a field buffer half or for room in the data ring.
+  waits for a field buffer half or for room in the data ring. It is also low
+  for an ``in_sos`` word while 16 slots are in flight or a flush is still
+  completing, which bounds the slot tracker and the fold result queues.
 * An ``in_sos`` word whose slot number has no valid descriptor, or whose
   descriptor fails the range check, opens a slot that is aborted at once with
   cause NODESC or BADDESC. Its words are accepted and dropped until the next
@@ -183,7 +185,9 @@ The position engine (``uci_position_engine``) sends one word per cycle at
 most. The stream has no backpressure. The engine deasserts ``in_ready`` when
 ``ring_room`` is low, and the data ring asserts ``ring_room`` only while it has
 room for at least 48 more words beyond those it has accepted, which covers
-the pipeline of the engine and the crossbar.
+the pipeline of the engine and the crossbar. The crossbar and the ring input
+take 7 of the 48 words, so at most 41 words may follow from the engine after
+``ring_room`` falls (the unit bench measured 14).
 
 =================  =====  =======================================================
 Signal             Bits   Description
@@ -250,6 +254,9 @@ xb_ph              32     placeholder_t per lane
 xb_sos             1      slot start, with xb_params
 xb_eos             1      slot end
 xb_abort           1      slot aborted
+xb_abort_cause     8      abort_cause_t, with xb_abort
+xb_word            1      the slot has passed at least one word (tells a slot refused at
+                          its start from one aborted on its first word)
 xb_params          n      slot_params_t
 =================  =====  =======================================================
 
@@ -337,13 +344,13 @@ Offset  Name            Type  Contents
 0x010   IRQ_ENABLE      RW    mask of ERR bits that raise irq, bit 31 DONE
 0x014   DOORBELL        WO    bits 3:0 entry, sets the entry valid
 0x018   DESC_VALID      RO    bits 15:0 valid bit of each descriptor entry
-0x020   SLOTS_DONE      RO    slots completed with all records, wraps
-0x024   SLOTS_ABORTED   RO    slots ended by an ABORT record, wraps
+0x020   SLOTS_DONE      RO    slots whose last record entered the output register, wraps
+0x024   SLOTS_ABORTED   RO    slots whose ABORT record entered the output register, wraps
 0x028   ABORT_IDLE      RO    in_abort with no slot open
 0x02C   DROP_WORDS      RO    input words outside a slot
 0x030   ECC_CORRECTED   RO    corrected buffer words
 0x034   ECC_FAILED      RO    uncorrectable buffer words
-0x038   LAST_ABORT      RO    bits 7:0 slot, bits 15:8 cause of the last abort
+0x038   LAST_ABORT      RO    bits 7:0 slot, bits 15:8 cause of the last ABORT record
 0x040   SHELL_CTRL      RW    decoded by the shell (section 6.2), not by the subsystem
 ======  ==============  ====  =====================================================
 
