@@ -622,6 +622,10 @@ module uci_pe_planner
             taken       <= '0;
             taken_llrs  <= '0;
             load_symbol();
+            // With HOP2_START at 0 the scan never enters hop 1
+            if (hopping && hop2_start == '0 &&
+                (g_stage[0][0] | g_stage[1][0] | g_stage[2][0] | g_stage[3][0]) != '0)
+              fit_bad <= 1'b1;
             state <= (layout_bad || stage_used == '0) ? FINISH : SCAN;
           end
 

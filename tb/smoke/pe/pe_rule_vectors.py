@@ -102,6 +102,12 @@ def fault_no_fit(words, cfg, rng):
     words[index] = (cfg.total_llrs // step + 1) * step
 
 
+def fault_empty_hop(words, cfg, rng):
+    # Hopping with the second hop from symbol 0 leaves hop 1 without symbols
+    _set(words, 0, 20, 1, 1)
+    _set(words, 1, 0, 4, 0)
+
+
 FAULTS = {
     "qm": fault_qm,
     "symbols_zero": fault_symbols_zero,
@@ -113,6 +119,7 @@ FAULTS = {
     "blocks_over_e": fault_blocks_over_e,
     "g_granularity": fault_g_granularity,
     "no_fit": fault_no_fit,
+    "empty_hop": fault_empty_hop,
 }
 POLAR_FAULTS = ("log2_n", "e_block", "blocks_over_e")
 
@@ -194,16 +201,24 @@ def main():
                 state["slot"] = (state["slot"] + 1) & 0xFF
                 return cfg, llr, words, spans
 
-    batches = []
+    # Descriptor entries are slot mod 16, so a batch holds 16 slots at most
+    batches = [Batch(c_init_table)]
+
+    def room(slots):
+        if batches[-1].started + slots > 16:
+            batches.append(Batch(c_init_table))
+        return batches[-1]
 
     # Every range fault once, each followed by a correct slot
-    batch = Batch(c_init_table)
     for name, fault in FAULTS.items():
+        batch = room(2)
         def usable(cfg, words, name=name):
             if name in POLAR_FAULTS:
                 return any(cfg.field(f).code == CODE_POLAR for f in ("ack", "csi1", "csi2"))
             if name == "g_granularity":
                 return cfg.llrs_per_re > 1
+            if name == "empty_hop":
+                return not cfg.hopping and sum(cfg.g_ack + cfg.g_csi1 + cfg.g_csi2) > 0
             return True
         cfg, llr, words, _ = new_slot(usable)
         descriptor = descriptor_words(cfg)
@@ -218,12 +233,11 @@ def main():
 
         cfg, llr, _, _ = new_slot()
         batch.plain(cfg, llr)
-        if batch.started >= 12:
-            batches.append(batch)
-            batch = Batch(c_init_table)
 
     # Symbol end out of place: early, missing, and a slot cut by the next in_sos
     for kind in ("early", "missing", "cut"):
+        batch = room(2)
+
         def usable(cfg, words, kind=kind):
             return len(words) >= 3 and (kind != "early" or
                                         any(b > a for a, b in symbol_spans(words)))
@@ -244,8 +258,12 @@ def main():
         else:
             batch.llr_in += words
             batch.counts["drop_words"] += len(words) - error - 1
-        batch.pe_out += engine_words(receive(cfg, llr), spans[:error], aborted=True,
-                                     cause=ABORT_LENGTH)
+        if error == 0:
+            # The in_sos word itself is out of place, so the slot ends at its start
+            batch.pe_out.append(start_abort_word(ABORT_LENGTH))
+        else:
+            batch.pe_out += engine_words(receive(cfg, llr), spans[:error], aborted=True,
+                                         cause=ABORT_LENGTH)
         batch.notes.append(f"slot {cfg.slot:#04x} LENGTH {kind} at word {error} of {len(words)}")
         batch.aborted(cfg.slot, ABORT_LENGTH)
         batch.started += 1
@@ -254,6 +272,7 @@ def main():
         batch.plain(cfg, llr)
 
     # LINK abort with the last word of a slot
+    batch = room(1)
     cfg, llr, _, _ = new_slot()
     batch.describe(cfg.slot, descriptor_words(cfg))
     words, spans = input_words(cfg, llr, abort_after=len(input_words(cfg, llr)[0]) - 1)
@@ -262,11 +281,10 @@ def main():
     batch.notes.append(f"slot {cfg.slot:#04x} LINK with its last word")
     batch.aborted(cfg.slot, ABORT_LINK)
     batch.started += 1
-    batches.append(batch)
-    batch = Batch(c_init_table)
 
     # A slot number whose entry holds another slot, with in_abort on a word
     # after its start, which then finds no slot open
+    batch = room(2)
     cfg, llr, words, spans = new_slot(lambda cfg, words: len(words) >= 2)
     batch.describe(cfg.slot, descriptor_words(cfg))
     stranger = (cfg.slot + 16) & 0xFF
@@ -296,6 +314,7 @@ def main():
 
     # Flushes in the middle of a slot, cause FLUSH and then TABLES
     for cause in (ABORT_FLUSH, ABORT_TABLES):
+        batch = room(2)
         cfg, llr, words, spans = new_slot(lambda cfg, words: len(words) >= 3)
         batch.describe(cfg.slot, descriptor_words(cfg))
         taken = int(rng.integers(1, len(words) - 1))
@@ -311,6 +330,7 @@ def main():
         batch.plain(cfg, llr)
 
     # Slots presented out of ring order, so the planned entry is replaced
+    batch = room(4)
     shuffled = [new_slot() for _ in range(4)]
     for cfg, llr, _, _ in shuffled:
         batch.describe(cfg.slot, descriptor_words(cfg))
@@ -320,7 +340,6 @@ def main():
         batch.pe_out += engine_words(receive(cfg, llr), spans)
         batch.notes.append(f"slot {cfg.slot:#04x} out of ring order")
         batch.started += 1
-    batches.append(batch)
 
     for number, batch in enumerate(batches):
         batch.write(os.path.join(args.out, f"batch{number:02d}"), args.seed)
