@@ -19,7 +19,7 @@ lanes are timed and the cells themselves are not.
 
 ## 2. Results
 
-The routed maximum frequencies of the eleven runs are listed in the
+The routed maximum frequencies of the twelve runs are listed in the
 following table, in MHz. Every run is the previous one plus the change in its row.
 
 | Run | Change before the run | speed_bridge rx_sclk | link_rx rx_sclk | link_tx tx_sclk | Worst core clock |
@@ -35,9 +35,10 @@ following table, in MHz. Every run is the previous one plus the change in its ro
 | 9 | deskew enable registered, new link-up announcement | 207.0 | 156.6 | 160.6 | 62.7 (FAIL) |
 | 10 | announcement summed over two held cycles | 214.3 | 159.5 | 160.6 | 78.0 |
 | 11 | hold line of 14 samples instead of 13 | 221.0 | 158.7 | 160.6 | 74.7 |
+| 12 | 2,048-word FIFO in 16 EBRs, lane counter flags registered | 212.1 | 155.9 | 160.6 | 76.5 |
 
 The core clock passes 66.7 MHz in every run except 9. The speed bridge meets
-200 MHz from run 2 on. link_rx and link_tx still miss 200 MHz in run 11,
+200 MHz from run 2 on. link_rx and link_tx still miss 200 MHz in run 12,
 although both pass the 150 MHz of the image.
 
 ## 3. Causes and Fixes
@@ -69,23 +70,26 @@ length queue head.
 
 Run 3 also added the slot-gap flagging on the core side, which cost the core
 clock 25 MHz. Run 11 lengthened the hold line, because 13 samples could
-release a word 98 core cycles after its write, short of 2 us. Run 9 moved the link-up announcement to 13 beats per 8 held
+release a word 98 core cycles after its write, short of 2 us. Run 12 doubled
+the FIFO after a top-level case overflowed 1,024 words with a window of
+1,636 beats of symbols that do not fill whole words. Run 9 moved the link-up announcement to 13 beats per 8 held
 words, and the multiply and add on the read port took the core clock to
 62.7 MHz. Run 10 sums it from a registered count over two cycles in which the
 port is held.
 
 ## 4. Resources
 
-nextpnr reports the following use in run 11.
+nextpnr reports the following use in run 12.
 
 | Unit | TRELLIS_COMB | TRELLIS_FF | DP16KD | TRELLIS_RAMW |
 |---|---|---|---|---|
-| speed_bridge | 2,583 | 1,455 | 8 | 0 |
-| link_rx (with speed_bridge) | 6,193 | 3,334 | 8 | 30 |
+| speed_bridge | 2,683 | 1,495 | 16 | 0 |
+| link_rx (with speed_bridge) | 6,310 | 3,394 | 16 | 30 |
 | link_tx | 2,621 | 1,264 | 8 | 6 |
 
-The estimates are 2,600 LUTs for the ingress and 2,000 for the egress, so
-link_rx is 2.4 times and link_tx 1.3 times its estimate. In link_rx the ten
+The estimates are 2,600 LUTs and 8 EBRs for the ingress and 2,000 LUTs and
+8 EBRs for the egress, so link_rx is 2.4 times and link_tx 1.3 times its LUT
+estimate, and the ingress uses twice its EBRs. In link_rx the ten
 lane sequencers and the repacker's barrel shifter and read queue take most of
 it. For an earlier version of one lane, synth_ecp5 with `-nowidelut` mapped
 190 LUT4s where the default mapped 322 LUT4s, 113 PFUMX and 63 L6MUX21. The
@@ -93,15 +97,15 @@ image flow does not use that option.
 
 ## 5. Not Met and Not Checked
 
-* link_rx at 158.7 MHz and link_tx at 160.6 MHz miss the 200 MHz target. The
+* link_rx at 155.9 MHz and link_tx at 160.6 MHz miss the 200 MHz target. The
   remaining paths are the lane sequencer decision in link_rx and the stage
   insert shift in the framer of link_tx.
 * Only seed 1 was run.
 * The I/O cells and the 400 MHz edge clocks are not timed, because of the
   stand-ins of section 1.
 * Hold time is not reported by nextpnr-ecp5 and was not checked.
-* Cross-domain paths are reported but not constrained. In run 11 the worst
-  crossing is 2.10 ns from the core to rx_sclk, the cut pointer loaded into
+* Cross-domain paths are reported but not constrained. In run 12 the worst
+  crossing is 2.12 ns from the core to rx_sclk, the cut pointer loaded into
   the write pointer during the flush handshake, which holds it for at least
   three rx_sclk cycles. The Gray pointers cross in at most 1.12 ns. Only the
   worst crossing of each direction is printed, so the others were not read.
