@@ -160,6 +160,23 @@ module link_rx_lane #(
   logic       align_down;
   logic [3:0] wait_count;
   logic       passed;
+  logic       align_last;
+  logic       judge_last;
+  logic       slips_last;
+
+  // Counter ends are registered. Characters come at least two cycles apart,
+  // so each flag is current when the next one is judged.
+  always_ff @(posedge rx_sclk or negedge rst_n) begin
+    if (!rst_n) begin
+      align_last <= 1'b0;
+      judge_last <= 1'b0;
+      slips_last <= 1'b0;
+    end else begin
+      align_last <= (chars == 5'(ALIGN_CHARS - 1));
+      judge_last <= (chars == 5'(CHECK_CHARS - 1));
+      slips_last <= (slips == 5'(SLIPS_PER_TAP - 1));
+    end
+  end
 
   assign slip            = (step == ALIGN) && judge_valid && !judge_good && (wait_count == 0);
   assign locked          = (step == LOCKED);
@@ -210,7 +227,7 @@ module link_rx_lane #(
           if (wait_count == 0 && judge_valid) begin
             if (judge_good) begin
               chars <= chars + 5'd1;
-              if (chars == 5'(ALIGN_CHARS - 1)) begin
+              if (align_last) begin
                 phase        <= PHASE_UP;
                 taps_to_move <= 7'd1;
                 wait_count   <= 4'd1;
@@ -220,7 +237,7 @@ module link_rx_lane #(
               chars      <= '0;
               wait_count <= 4'd6;
               slips      <= slips + 5'd1;
-              if (slips == 5'(SLIPS_PER_TAP - 1)) begin
+              if (slips_last) begin
                 // This tap sits on a transition, so try half a bit away
                 slips        <= '0;
                 phase        <= PHASE_ALIGN;
@@ -260,7 +277,7 @@ module link_rx_lane #(
           if (wait_count == 0 && judge_valid) begin
             chars <= chars + 5'd1;
             if (!judge_good) failed <= 1'b1;
-            if (chars == 5'(CHECK_CHARS - 1)) begin
+            if (judge_last) begin
               wait_count <= 4'd1;
               step       <= SHIFT;
               if (phase == PHASE_UP) begin
