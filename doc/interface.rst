@@ -469,7 +469,9 @@ Bit     Name        Meaning
 10      PARITY      egress only, H[9] is 0 there
 ======  ==========  ===========================================================
 
-On the egress, bit 9 is 0 and bit 10 carries the parity. Lanes after a
+On the egress, bit 9 is 0 and bit 10 carries the parity. A beat carries one
+boundary, so every symbol that carries LLRs has at least 10 of them, which
+every PUSCH symbol of one PRB or more satisfies. Lanes after a
 boundary in the same beat carry the next symbol's bytes within a slot. After
 a slot end (ingress) or record end (egress) the rest of the beat is filler
 (0x00), and the next slot or record starts at lane 0 of a later beat. Idle

@@ -159,6 +159,110 @@ strict priority over data at record boundaries so that the deadline holds.
 Decoder credits stop the framer when the decoder board is full, and the
 backpressure reaches the demapper through the ingress credits.
 
+3.6 Link Implementation
+-----------------------
+
+The ingress (``link_rx``) takes each of the ten lanes through a DELAYF and
+an IDDRX2F on rx_eclk and rx_sclk. A 4:9 gearbox per lane finds the
+character boundary by slipping one bit per bad training character, and a
+trim sequencer sweeps the DELAYF up from tap 64 until a tap fails, then down
+while it counts the passing taps, and parks the lane in the middle. A sweep
+never passes more than one failing tap, so the bit alignment holds through
+it. Lane FIFOs of 16 characters deskew the lanes on the training counter, and
+the decoder checks toggle, parity, the control word CRC and every slot's
+length against its boundaries. Payload beats go to the speed bridge, and a
+credit sender on the core clock returns the state and CONSUMED.
+
+The egress (``link_tx``) writes record words into a FIFO of 1,024 x 132 bits
+on the core clock and each record's length, type and slot into a queue of 16
+entries. A record is framed only when all its words are in the FIFO, so its
+control beat carries its length. The framer builds the next beat into a
+register in the cycle after the gearbox takes one, and the gearbox feeds an
+ODDRX2F per lane and the forwarded clock from tx_eclk90. A credit receiver
+oversamples the decoder board's credit line eight times on the core clock.
+
+The speed bridge is one FIFO of 2,048 words of 144 bits in 16 EBRs. A word
+holds up to 16 LLRs of one symbol and 16 bits of flags (count, slot start,
+symbol end, slot end, resume, slot number). Words are released to the core
+106 to 114 core cycles after they are written, through a line of 14
+write-pointer samples taken every 8 cycles. A loss declaration freezes the
+line, so words younger than 2 us are never released, and the rx side rewinds
+its write pointer to the last released word in a request and acknowledge
+handshake. The core reads on to the cut, asserts ``in_abort`` if the slot
+there is open, and marks the first word written after the rewind, so that a
+later cut is found the same way. A slot that never reached the core shows as
+a gap in slot numbers at the next slot start and is flagged by a start word
+of one zero LLR followed by ``in_abort``, at most 16 slots per gap.
+
+CONSUMED counts the beats of 10 LLRs that each read word completes, with one
+more at each slot end for its partial beat. At link-up the H words still held
+are announced as Q = H + floor(5H/8) beats, 1.625 per word, and are credited
+back in the same pattern, so Q and the later credits cancel exactly. A full
+word holds 1.6 beats, so Q is at least the beats that the held words free.
+Q is capped at W, because the sender never has more than W beats
+outstanding, and the credits back stop at the cap.
+
+The window follows from the FIFO size and the credit round trip, listed in
+the following table.
+
+=========================================================  =======  =======
+Term                                                       Time     Beats
+=========================================================  =======  =======
+release hold, at most 114 core cycles                      2.28 us  152
+age of CONSUMED at the sender (sampled as byte 2 starts,   16.0 us  1,067
+40 bits before the message ends, plus one message period)
+deframer, repacker and pointer crossing                    0.3 us   20
+start-bit recovery at the sender                           0.16 us  11
+Total                                                      18.7 us  1,249
+=========================================================  =======  =======
+
+A symbol of s LLRs fills ceil(s/16) words for s/10 beats, so a beat can
+take up to 10 x ceil(s/16) / s words, 1.18 for 17-LLR symbols. The beat header
+carries one symbol end per beat, so a framed symbol has at least 10 LLRs, and
+over every s from 10 up the largest ratio is 1.18. The window W = 1,636 of
+section 5.5 then needs at most 1,930 words, which the 2,048 words hold. With
+1,024 words (8 EBRs) W = 1,636 fits only symbols whose sizes are multiples of
+16 LLRs, and 81-LLR symbols already need 1,212 words. W exceeds the round
+trip of 1,249 beats by 387 beats. A write that finds fewer than 8 free words
+is refused and treated as a framing error, so the slot is aborted and the
+link retrains, and data is never overwritten.
+
+The clock crossings of both links are listed in the following table. Bounds
+are in destination cycles.
+
+===========================  ===========  ===========  ======================  =====
+Signal                       Source       Destination  Method                  Bound
+===========================  ===========  ===========  ======================  =====
+ingress write pointer        rx_sclk      core         Gray, two flops         3
+ingress read pointer         core         rx_sclk      Gray, two flops, reg.   4
+flush request, cut pointer   core         rx_sclk      level, bundled data     3
+flush acknowledge            rx_sclk      core         level, two flops        3
+rx alive, rx up              rx_sclk      core         level, two flops        3
+aligning (rx enable)         core         rx_sclk      level, two flops        3
+rx error, framing error      rx_sclk      core         toggle pulse            3
+forwarded clock heartbeat    rx_sclk      core         level, two flops        3
+egress write pointer         core         tx_sclk      Gray, two flops, reg.   4
+egress read pointer          tx_sclk      core         Gray, two flops         3
+length queue pointers        both ways    both ways    Gray, two flops         3
+credit message (26 bits)     core         tx_sclk      toggle handshake        6
+TX_RETRAIN, retrain count    both ways    both ways    toggle pulse            3
+tx alive, tx state           tx_sclk      core         level, two flops        3
+core reset into tx_sclk      core         tx_sclk      reset synchronizer      2
+credit lines                 far board    core         two flops, 8x sample    3
+===========================  ===========  ===========  ======================  =====
+
+Pulses closer than three destination cycles merge into one, which only the
+framing-error counter can see. The tx state is a 2-bit status level and can
+read as a mixed code for one cycle.
+
+The links follow section 5 with these additions. A retrain of our own
+keeps the egress silent for 3 us, longer than the 2 us loss detection of the
+far end, and ignores UP messages for 22 us after it starts, because an UP
+sent before the far end saw the silence can arrive up to two message times
+later. Training beats reaching an UP receiver are dropped. Each receiver
+stays DOWN for a hold-down of 1,000 core cycles (20 us) after a loss and
+trains only after it.
+
 .. include:: spec/field_rules.rst
 
 .. include:: spec/link_protocol.rst
@@ -216,16 +320,17 @@ credits assumed prompt.
 Stage                                                  Cycles
 =====================================================  ======
 Deserializer, deframer                                 20
-Speed bridge hold of 2 us (loss detection window)      100
+Speed bridge hold of 2 us (loss detection window)      114
 Speed bridge FIFO and repacking                        20
 Position engine, descrambler, crossbar, row assembly   40
-Field unit, 2 x 8192 LLRs at 8 per cycle               2,200
+Field unit, 2 x 8192 LLRs, measured in the unit bench  2,321
 Output of three fields, 6,144 LLRs at 14.67 per cycle  420
+Egress framing of a complete record of 2,048 LLRs      128
 Egress FIFO, framer, serializer                        40
-Total                                                  2,840
+Total                                                  3,103
 =====================================================  ======
 
-The margin of 3,160 cycles absorbs the speed bridge backlog of a slot that
+The margin of 2,897 cycles absorbs the speed bridge backlog of a slot that
 arrives behind held-back data.
 
 6.3 Relock
@@ -258,8 +363,8 @@ The EBRs are listed in the following table.
 ==============================  ======  =============================================
 Memory                          EBR     Organisation
 ==============================  ======  =============================================
-Speed bridge FIFO               8       beats of 10 LLRs and framing flags
-Egress FIFO                     8       record words
+Speed bridge FIFO               16      2,048 words of 16 LLRs and 16 flag bits
+Egress FIFO                     8       1,024 record words of 132 bits
 Position engine                 4       descriptor cache and plan
 Data ring                       16      8 banks of 512 x 72, SECDED
 Field buffers, 3                48      8 banks of 512 x 72 each, two halves
@@ -332,20 +437,16 @@ The USB bridge budget is given with the host bridge in section 9.2.
 -------------------
 
 Every crossing between clock domains is synchronized and bounded. The
-crossings are listed in the following table. Because nextpnr does not apply
-false-path constraints, every crossing path is timed by nextpnr as a normal
-path between related or unrelated clocks, and the bounds below are checked
-in the routed delays of the full-size run.
+crossings of the links are listed in section 3.6, and the others in the
+following table. nextpnr does not apply false-path constraints, so every
+crossing path is timed as a normal path, and the full-size run reports the
+routed delays.
 
 ===============================  ================  ===============================  ============
 Signal                           From, to          Method                           Bound
 ===============================  ================  ===============================  ============
-Speed bridge FIFO pointers       rx_sclk, core     Gray code, two-flop synchronizer 3 cycles
-Speed bridge abort range         rx_sclk, core     held with the FIFO pointer       3 cycles
-Credit CONSUMED count            core, rx_sclk     toggle handshake                 4 cycles
-Egress FIFO pointers             core, tx_sclk     Gray code, two-flop synchronizer 3 cycles
-Link state, retrain requests     each, each        two-flop synchronizer            3 cycles
 Bridge to APB request            bridge, core      toggle handshake                 4 cycles
+APB completion and read data     core, bridge      toggle handshake, held data      4 cycles
 Stimulus words                   bridge, core      asynchronous FIFO, Gray pointers 3 cycles
 Resets, release                  board, each       two-flop synchronizer            2 cycles
 Divided domain                   core, divided     same clock with enable (FPGA)    0

@@ -16,7 +16,6 @@ package uci_pkg;
   localparam int MAX_SYMBOLS    = 14;
   localparam int DATA_SEGMENT   = 1024;   // LLRs per data record at most
   localparam int POLAR_MAX_E    = 8192;   // per code block
-  localparam int POLAR_MAX_N    = 1024;
   localparam int SMALL_ACC_BITS = 27;
   localparam int POLAR_ACC_BITS = 16;
 
