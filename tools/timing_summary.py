@@ -29,8 +29,11 @@ def final_block(lines):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("logs", nargs="+")
+    parser.add_argument("--release", action="store_true",
+                        help="pass when the first log and at least one other pass")
     arguments = parser.parse_args()
     failed = 0
+    verdicts = []
     for path in arguments.logs:
         bad = False
         lines = open(path, errors="replace").read().splitlines()
@@ -38,6 +41,7 @@ def main():
         if not clocks:
             print(f"{path}: no routed clock report")
             failed += 1
+            verdicts.append(False)
             continue
         print(f"{path}:")
         print(f"  {'clock':<28} {'Fmax MHz':>9} {'target':>9}  result")
@@ -53,7 +57,12 @@ def main():
         else:
             print("  hold: no hold violation reported")
         failed += bad
+        verdicts.append(not bad)
     print(f"{len(arguments.logs) - failed} passed, {failed} failed")
+    if arguments.release:
+        met = verdicts[0] and any(verdicts[1:])
+        print(f"release timing: {'met' if met else 'not met'} (committed seed and one other)")
+        return 0 if met else 1
     return 1 if failed else 0
 
 

@@ -1,0 +1,24 @@
+# ============================================================================
+# release.mk : full-size runs outside CI
+# ============================================================================
+
+PNR_SEEDS ?= 1 2 3 4
+RELEASE_TARGETS = pnr-seeds top-fourstate unit-coverage unit-field-coverage \
+                  twenty-slot back-to-back netlist-smoke
+
+# ----------------------------------------------------------------------------
+# Place and route on four seeds side by side
+# ----------------------------------------------------------------------------
+# Seed 1 is the committed seed. Every clock must meet its FREQUENCY
+# constraint on seed 1 and on at least one of the other three.
+.PHONY: pnr-seeds
+pnr-seeds: $(FPGA_JSON)
+	@mkdir -p $(PNR_BUILD)
+	@for seed in $(PNR_SEEDS); do \
+	  ( $(MAKE) --no-print-directory pnr PNR_SEED=$$seed > $(PNR_BUILD)/make_seed$$seed.log 2>&1; \
+	    echo $$? > $(PNR_BUILD)/make_seed$$seed.rc ) & \
+	done; wait
+	$(PYTHON) tools/placement_png.py $(PNR_BUILD)/routed_seed1.json $(PNR_BUILD)/placement_seed1.png
+	$(PYTHON) tools/timing_summary.py --release \
+	  $(foreach seed,$(PNR_SEEDS),$(PNR_BUILD)/pnr_seed$(seed).log) | tee $(PNR_BUILD)/timing_summary.txt; \
+	  exit $${PIPESTATUS[0]}
