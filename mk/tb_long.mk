@@ -1,0 +1,70 @@
+# ============================================================================
+# tb_long.mk : twenty-slot rate run and back-to-back 1-PRB run
+# ============================================================================
+
+LONG_BUILD := $(BUILD)/long
+LONG_GEN   := PYTHONDONTWRITEBYTECODE=1 $(PYTHON) tb/long/gen_long.py
+LONG_CHECK := $(PYTHON) tools/check_records.py
+
+LONG_BENCH := tb/top/tb_top_pkg.sv tb/top/demapper_board.sv tb/top/decoder_board.sv \
+              tb/top/usb_host.sv tb/top/tb_top.sv tb/long/tb_long.sv
+LONG_SUB   := rtl/pkg/uci_pkg.sv $(shell grep -v '^\s*\(#\|$$\)' rtl/subsystem/files.f)
+LONG_SHELL := $(shell grep -v '^\s*\(#\|$$\)' rtl/shell/files.f)
+LONG_SHELL += $(filter-out $(LONG_SHELL),rtl/shell/usb_bridge.sv)
+LONG_ECP5  := $(wildcard tb/ecp5/*.sv)
+LONG_WRAP  := $(wildcard rtl/wrappers/fpga/*.sv)
+
+LONG_VERILATOR := verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style \
+                  --timescale 1ns/1ps -j 2 --top-module tb_long
+
+.PHONY: long-build twenty-slot back-to-back long-selftest
+
+RELEASE_TARGETS += twenty-slot back-to-back
+
+# ----------------------------------------------------------------------------
+# Build, FPGA wrapper view
+# ----------------------------------------------------------------------------
+$(LONG_BUILD)/fpga/Vtb_long: $(LONG_BENCH) $(LONG_SUB) $(LONG_SHELL) $(LONG_ECP5) $(LONG_WRAP)
+	mkdir -p $(LONG_BUILD)/fpga
+	$(LONG_VERILATOR) --Mdir $(LONG_BUILD)/fpga $(LONG_ECP5) $(LONG_SUB) $(LONG_WRAP) \
+	  $(LONG_SHELL) $(LONG_BENCH) > $(LONG_BUILD)/fpga/build.log 2>&1 \
+	  || { tail -40 $(LONG_BUILD)/fpga/build.log; exit 1; }
+
+long-build: $(LONG_BUILD)/fpga/Vtb_long
+
+# One run: both verdicts from the log, then the records against the model.
+# $(1) case folder, $(2) run name, $(3) plusargs
+define long_run
+	mkdir -p $(LONG_BUILD)/runs
+	start=$$(date +%s); \
+	$(LONG_BUILD)/fpga/Vtb_long +case=$(1) +out=$(LONG_BUILD)/runs/$(2).hex $(3) \
+	  > $(LONG_BUILD)/runs/$(2).log 2>&1; \
+	echo "wall time $$(( $$(date +%s) - start )) s" | tee $(LONG_BUILD)/runs/$(2).wall
+	grep -E "^(ERROR|NOTE)" $(LONG_BUILD)/runs/$(2).log | head -60
+	sed -n '/^Link figures/,/^Slot /p;/worst net latency/p' $(LONG_BUILD)/runs/$(2).log
+	sed -n '/^Ingress per slot/,/^  output blocked/p' $(LONG_BUILD)/runs/$(2).log
+	grep -h "walltime" $(LONG_BUILD)/runs/$(2).log
+	grep -q "^PASS tb_top" $(LONG_BUILD)/runs/$(2).log
+	grep -q "^PASS tb_long" $(LONG_BUILD)/runs/$(2).log
+	$(LONG_CHECK) $(1)/records.hex $(LONG_BUILD)/runs/$(2).hex
+endef
+
+# ----------------------------------------------------------------------------
+# Twenty slots of 20 to 100 PRBs at the link rate, decoder credits prompt
+# ----------------------------------------------------------------------------
+LONG_TWENTY := $(LONG_BUILD)/cases/twenty
+
+twenty-slot: long-build
+	$(LONG_GEN) --preset twenty --seed 41 --uci-share 0.1 --out $(LONG_TWENTY)
+	$(call long_run,$(LONG_TWENTY),twenty,+seed=21 +long_mode=rate +batches=2 +timeout_us=20000)
+	@echo "twenty-slot: PASS"
+
+# ----------------------------------------------------------------------------
+# 32 back-to-back 1-PRB slots, sender held back by credits
+# ----------------------------------------------------------------------------
+LONG_B2B := $(LONG_BUILD)/cases/back_to_back
+
+back-to-back: long-build
+	$(LONG_GEN) --preset back_to_back --seed 43 --out $(LONG_B2B)
+	$(call long_run,$(LONG_B2B),back_to_back,+seed=23 +long_mode=held +batches=2 +timeout_us=20000)
+	@echo "back-to-back: PASS"
