@@ -6,26 +6,36 @@ The position engine (`uci_position_engine` and its `uci_pe_*` submodules) is
 built alone with `make pe-ooc`. Yosys 0.69 reads the sources with
 `read_slang` and runs `synth_ecp5 -nowidelut`. nextpnr-ecp5 then places
 and routes the netlist for an LFE5U-85F, CABGA554, speed grade 8, with
-`--out-of-context --placer static --freq 66.7`. The target is 66.7 MHz
-(50 MHz x 4/3, a 15 ns period), so the unit leaves a third of margin to the
-full image. The budget of the unit is 8,500 LUTs and 4 EBRs.
+`--out-of-context --placer static --freq 66.7` on seeds 1, 2 and 3 side by
+side. Seed 1 is the committed seed. The target is 66.7 MHz (50 MHz x 4/3,
+a 15 ns period), so the unit leaves a third of margin to the full image.
+The budget of the unit is 8,500 LUTs and 4 EBRs.
 
 Note that `synth_ecp5` in this Yosys already maps with ABC9 by default. The
-runs marked "abc" and "abc9" below therefore produced the same netlist, and
-the plain ABC mapper needs `-noabc9`.
+runs marked ABC9 and "abc" below therefore produced the same netlist, and
+the plain ABC mapper needs `-noabc9`. Out of context, the ports carry no
+timing, so only paths between flip-flops of the unit are reported.
 
 ## 2. Results
 
-Every run that decided something is listed in the following table. LUT4
-and CCU2C are synthesis counts, COMB is the packed LUT count that nextpnr
-reports, and Fmax is the routed figure of seed 1.
+Every run that decided something is listed in the following table. LUT4,
+CCU2C and MULT are synthesis counts (a CCU2C holds two LUTs), COMB is the
+packed LUT count that nextpnr reports, and Fmax is the routed figure of
+seeds 1, 2 and 3. A seed marked "stopped" was ended once an earlier seed
+had shown the next fix.
 
-| Run | Commit  | Mapper  | LUT4   | CCU2C | FF    | COMB   | Fmax (MHz) | Result |
-|-----|---------|---------|--------|-------|-------|--------|------------|--------|
-| 1   | 8fb719c | ABC9    | 13,028 | 1,537 | 6,899 | 17,460 | 42.47      | fail   |
-| 2   | c0c97bc | ABC9    | 10,075 | 1,080 | 7,197 | 13,285 | 45.31      | fail   |
-| 3   | 9ea1f39 | -noabc9 | 9,742  | 1,080 | 7,197 | not placed | not run | size only |
-| 4   | a3e1dd2 | ABC9    | none   | none  | none  | none   | none       | elaboration error |
+| Run | Source  | LUT4   | CCU2C | MULT | FF    | COMB   | Fmax (MHz)           | Result |
+|-----|---------|--------|-------|------|-------|--------|----------------------|--------|
+| 1   | 8fb719c | 13,028 | 1,537 | 0    | 6,899 | 17,460 | 42.47, -, -          | fail   |
+| 2   | c0c97bc | 10,075 | 1,080 | 0    | 7,197 | 13,285 | 45.31, -, -          | fail   |
+| 3   | 9ea1f39 | 9,742  | 1,080 | 0    | 7,197 | not placed | not run          | size only, -noabc9 |
+| 4   | a3e1dd2 | none   | none  | none | none  | none   | none                 | elaboration error |
+| 5   | 7450e02 | 9,664  | 1,076 | 4    | 7,230 | 12,870 | 46.42, 49.19, 48.82  | fail   |
+| 6   | b2250a1, first form | 12,553 | 1,004 | 0 | 6,930 | 15,585 | 54.66, stopped, stopped | fail |
+| 7   | b2250a1 | 9,250  | 1,002 | 0    | 6,987 | 12,266 | stopped              | size only |
+| 8   | ac1c795 | 9,549  | 912   | 0    | 6,974 | 12,205 | 57.18, 55.35, stopped | fail  |
+| 9   | 9f2f431 | 9,615  | 912   | 0    | 7,047 | 12,271 | 73.01, 73.20, 72.07  | pass   |
+| 10  | a294b48 | 9,573  | 914   | 0    | 7,047 | 12,233 | 73.09, 69.73, 70.11  | pass   |
 
 ## 3. Run 1, expander lane mapping
 
@@ -52,14 +62,12 @@ rank. One pipeline stage was added to the expander.
 
 ## 4. Run 2, planner scan step
 
-The expander left the top of the report. The critical path moved into the
-planner, whose scan step evaluates one classifier stage of one symbol per
-cycle.
+The critical path moved into the planner, whose scan step evaluates one
+classifier stage of one symbol per cycle.
 
 ```
 Info: Max frequency for clock 'clk': 45.31 MHz (FAIL at 66.70 MHz)
 Info: 5.63 ns logic, 16.44 ns routing
-clk-to-q 0.40 0.40 u_planner.tbl_rd_en_LUT4_Z_D_...
 Sink u_planner.left_now_LUT4_Z_16.D
 setup 0.00 22.07 u_planner.plan_TRELLIS_FF_Q_332_DI_..._CCU2C_COUT_C
 ```
@@ -67,35 +75,171 @@ setup 0.00 22.07 u_planner.plan_TRELLIS_FF_Q_332_DI_..._CCU2C_COUT_C
 Cause: the scan selected the RE and LLR counts of the current symbol from
 14 entries and compared the symbol with the hop and start symbols, all in
 series with the available-LLR subtraction, the 21-bit fit compare and the
-write of the stage plan. Most of the 22 ns was routing across the wide
-plan register.
+write of the stage plan.
 
-Fix: the symbol values (RE count, LLR count, hop, hop entry and the two
-start flags) are registered when the scan moves to a symbol, computed from
-the next symbol index in parallel with the current step.
+Fix: the symbol values are registered when the scan moves to a symbol. Run
+4 stopped in `read_slang` on identifiers used above their declarations,
+which Verilator had accepted. Every change is now elaborated with
+`read_slang` before it is committed.
 
-## 5. Run 4
+## 5. Run 5, candidate window
 
-Run 4 stopped in `read_slang`, because the new scan-step logic read
-`divide_done`, `divide_quotient` and `later_found` above their
-declarations. Verilator had accepted the file, so the smoke bench passed.
+Run 5 placed the planner fix for the first time. All three seeds failed on
+the same path, from the first pipeline register of the engine (p1) to the
+candidate mask of the first classifier stage.
 
 ```
-rtl/subsystem/uci_pe_planner.sv:176:44: error: identifier 'divide_done' used before its declaration
-Build failed: 4 errors, 0 warnings
+Info:   clk-to-q  0.40  0.40 Source p1_TRELLIS_FF_Q_149.Q
+Info:      setup  0.00  21.54 Source p2_cand_TRELLIS_FF_Q_9.DI
+Info: 8.60 ns logic, 12.95 ns routing
+ERROR: Max frequency for clock 'clk': 46.42 MHz (FAIL at 66.70 MHz)
 ```
 
-Fix: the block was moved below the declarations, and every source change
-is now also elaborated with `read_slang` before it is committed. The timing
-of the fixed planner was not measured before this record was written.
+Cause: the RE count of a word, (phase + count - 1) / (Qm x layers), used
+the `/` and `%` operators on 6-bit values. Yosys builds them as divider
+carry chains, not as the small table that the package comment assumed, and
+the window (1 << n) - 1 added a 17-bit carry chain. The netlist also held
+four MULT18X18D, one per classifier stage, for the rank of the last hit.
 
-## 6. Open Items
+Fix: quotients and remainders by 3, 6 and 9 are 64-entry tables, the
+window is a thermometer code moved up by one lane when the word starts on
+an RE, and the rank of the last hit comes from a 256-entry span table.
+
+## 6. Runs 6 and 7, planner scan in two cycles and the plan store
+
+Run 6 split each scan step into a prepare cycle (stage select, available
+REs and LLRs) and a decide cycle (fit compare and writes), and let the
+planner build straight into the free one of the two stored plans. The plan
+of 752 bits was held three times before (the plan being built and two
+stored plans), and now twice.
+
+```
+Info:   clk-to-q  0.40  0.40 Source u_stage_ack_rvd.in_cand_..._TRELLIS_FF_Q.Q
+Sink u_stage_csi2.rank_now_CCU2C_S1_14$CCU2_COMB0.F
+Info:      setup  0.00  18.30 Source u_stage_csi2.count_now_TRELLIS_FF_DI.DI
+Info: 5.11 ns logic, 13.19 ns routing
+ERROR: Max frequency for clock 'clk': 54.66 MHz (FAIL at 66.70 MHz)
+```
+
+Cause of the path: the candidate ranks of a stage were a running sum over
+16 lanes, twelve carry chains in series. Cause of the 15,585 COMB: every
+plan write named its generation by a variable index, so each write became a
+select across both plans.
+
+Fix: ranks and RE starts come from a prefix network (counts within groups
+of four plus group bases). Plan writes name their generation by a constant
+index, and the stage table has one read-modify-write port shared by its
+sixteen entries. Run 7 synthesized that form and was stopped after
+placement started, at 12,266 COMB against 12,870 in run 5. The planner
+alone went from 3,409 LUT4 and 202 CCU2C holding one plan to 3,112 LUT4 and
+278 CCU2C holding both.
+
+## 7. Run 8, in_ready
+
+```
+Info:   clk-to-q  0.40  0.40 Source tables_valid_..._TRELLIS_FF_Q_1.Q
+Sink u_planner.target_entry_LUT4_Z_1.F
+Sink start_slot_LUT4_Z.F
+Info:      setup  0.00  17.49 Source u_descrambler.window_now_..._LUT4_C_D_L
+ERROR: Max frequency for clock 'clk': 57.18 MHz (FAIL at 66.70 MHz)
+```
+
+Seed 2 ended on the clock enable of the open flag at 18.07 ns over the same
+start. Cause: the planner target came from the ring search over the valid
+descriptors, and the planner compared it combinationally, so the search,
+the plan-ready flag, in_ready, the slot start and the descrambler load were
+one path.
+
+Fix: the target is registered, a taken plan is dropped through its own
+input (so in_ready never waits on the target), and the descrambler's start
+state is registered from the next plan's x2 before the load.
+
+## 8. Run 9, target met
+
+Run 9 met 66.7 MHz on all three seeds. Seeds 1 and 2 end in the output
+stage of a classifier stage, where the span table, the step grid and the
+rank of each lane select the hits. Seed 3 ends in the prepare cycle of the
+planner scan.
+
+```
+Info:   clk-to-q  0.40  0.40 Source u_stage_csi2.left_next_..._TRELLIS_FF_Q.Q
+Info:      setup  0.00  13.70 Source u_stage_csi2.out_hit_TRELLIS_FF_Q_13.DI
+Info: 4.52 ns logic, 9.17 ns routing
+Info: Max frequency for clock 'clk': 73.01 MHz (PASS at 66.70 MHz)
+Info:   clk-to-q  0.40  0.40 Source u_planner.re_shift_LUT4_Z_C_TRELLIS_FF_Q.Q
+Info:      setup  0.00  13.88 Source u_planner.avail_llrs_..._CCU2C_COU
+```
+
+Routing is about two thirds of each of these paths.
+
+## 9. Run 10, slot rules
+
+Run 10 added the empty-hop check of the slot rules to the planner and
+still met the target on all three seeds. Seeds 1 and 2 end in the prepare
+cycle of the planner scan, where the LLRs left for CSI part 2 take two
+subtractions in series. Seed 3 ends in the descrambler, through the plan
+ready flag, in_ready and the slot start.
+
+```
+Info:      setup  0.00  13.68 Source u_planner.avail_llrs_..._CCU2C_COUT_
+Info: 3.28 ns logic, 10.41 ns routing
+Info: Max frequency for clock 'clk': 73.09 MHz (PASS at 66.70 MHz)
+Info:   clk-to-q  0.40  0.40 Source target_entry_TRELLIS_FF_Q_3.Q
+Info:      setup  0.00  14.26 Source u_descrambler.window_now_..._LUT4_C_Z_
+Info: Max frequency for clock 'clk': 70.11 MHz (PASS at 66.70 MHz)
+```
+
+## 10. Before and After
+
+The following table compares the run that started this work (run 5) with
+the last run (run 10).
+
+| Figure                 | Run 5               | Run 10       |
+|------------------------|---------------------|--------------|
+| LUT4 (synthesis)       | 9,664               | 9,573   |
+| CCU2C (synthesis)      | 1,076               | 914  |
+| MULT18X18D             | 4                   | 0            |
+| TRELLIS_FF             | 7,230               | 7,047     |
+| COMB (packed)          | 12,870              | 12,233   |
+| Plan copies of 752 bits | 3                  | 2            |
+| Fmax seeds 1, 2, 3     | 46.42, 49.19, 48.82 | 73.09, 69.73, 70.11   |
+
+## 11. Planner Time
+
+The planner reads 31 descriptor words. Words 0 and 1 and the G values come
+first, and the scan starts when the 14 symbol words are in, about 26 cycles
+after the start. The symbol words are held back while the plan that the
+new plan replaces still has words in the pipeline, which can add up to the
+pipeline depth of about 17 cycles. In the scan, every used stage takes one
+cycle in a symbol where it places nothing and two where it places LLRs. The
+last symbol of a stage in a hop adds up to two serial divisions of 2 to 19
+cycles each, and two cycles finish the plan.
+
+The following table lists the longest planner time that the benches saw,
+from the planner leaving idle to a ready plan.
+
+| Bench run                                      | Longest plan (cycles) |
+|------------------------------------------------|-----------------------|
+| pe-smoke plain slots up to 40 PRBs             | 165                   |
+| pe-smoke slots up to 273 PRBs with aborts      | 178                   |
+| pe-smoke slot rule cases                       | 178                   |
+| pe-smoke 20-PRB pi/2-BPSK, 12 symbols          | 114                   |
+| pe-smoke 20-PRB QPSK, 12 symbols               | 123                   |
+
+Sixteen back-to-back 20-PRB slots of 12 symbols, pi/2-BPSK and QPSK, ran
+without a cycle held by `in_ready` after the first word (2,160 words in
+2,160 cycles and 9,107 in 9,107). The unit bench reports 37 to 148 cycles
+from DOORBELL to the accepted `in_sos`, and for its short random slots 9 of
+15 slot boundaries idle, at most 113 cycles, which is the planner condition
+of the full-rate envelope (Specification, section 6.1) at work.
+
+## 12. Open Items
 
 The following items are not met or were not checked.
 
 | Item | State |
 |------|-------|
-| 66.7 MHz | not met in runs 1 and 2, fixed planner not yet placed |
-| 8,500 LUTs | not met, 13,285 packed LUTs in run 2 |
-| Seeds 2 and 3 | not run for runs 1 and 2 |
-| -noabc9 timing | run 3 was synthesized but not placed |
+| 8,500 LUTs | not met, 12,233 packed LUTs in run 10 (the estimate is neither padded nor cut) |
+| 4 EBRs | none used, the plans are held in flip-flops |
+| Worst planner time | not measured for the slot shape that maximizes it (every stage active in every symbol and two divisions per stage and hop) |
+| Full image | the unit was timed out of context only, with no port timing |
