@@ -20,7 +20,7 @@ lint: pe-lint field-lint subsystem-lint link-lint hb-lint shell-lint
 # ----------------------------------------------------------------------------
 # CI and release
 # ----------------------------------------------------------------------------
-CI_SIM_TARGETS ?= lint model-test pins-check ecp5-models-test clock-reset-test \
+CI_SIM_TARGETS ?= lint model-test gated-clock-test pins-check ecp5-models-test clock-reset-test \
               unit-registers unit-pe unit-field unit-small-fold unit-record-mux \
               subsystem-smoke subsystem-test subsystem-div-reset link-smoke \
               top-test top-link-loss top-late-slip top-retrain-nonempty top-retrain-egress \
