@@ -68,3 +68,29 @@ back-to-back: long-build
 	$(LONG_GEN) --preset back_to_back --seed 43 --out $(LONG_B2B)
 	$(call long_run,$(LONG_B2B),back_to_back,+seed=23 +long_mode=held +batches=2 +timeout_us=20000)
 	@echo "back-to-back: PASS"
+
+# ----------------------------------------------------------------------------
+# Self-test: each check of tb_long fails once on a bad input
+# ----------------------------------------------------------------------------
+LONG_SMALL := $(LONG_BUILD)/cases/small
+
+# $(1) run name, $(2) case folder, $(3) plusargs, $(4) line the log must hold
+define long_must_fail
+	$(LONG_BUILD)/fpga/Vtb_long +case=$(2) +out=$(LONG_BUILD)/runs/$(1).hex $(3) \
+	  > $(LONG_BUILD)/runs/$(1).log 2>&1 || true
+	! grep -q "^PASS tb_long" $(LONG_BUILD)/runs/$(1).log
+	grep -q "$(4)" $(LONG_BUILD)/runs/$(1).log
+	@echo "long-selftest: $(1) caught"
+endef
+
+long-selftest: long-build
+	mkdir -p $(LONG_BUILD)/runs
+	$(LONG_GEN) --preset twenty --slots 4 --seed 41 --uci-share 0.1 --out $(LONG_SMALL)
+	$(call long_run,$(LONG_SMALL),small_clean,+seed=21 +long_mode=rate)
+	$(call long_must_fail,bad_rate,$(LONG_SMALL),+seed=21 +long_mode=rate +rate_min=700,below the bound)
+	$(call long_must_fail,held_in_rate,$(LONG_SMALL),+seed=21 +long_mode=rate +hold_first_us=200,held back [0-9]* beats in slots inside)
+	$(call long_must_fail,never_held,$(LONG_SMALL),+seed=21 +long_mode=held +hold_timeout_us=100,never held back)
+	rm -rf $(LONG_SMALL)_bad && cp -r $(LONG_SMALL) $(LONG_SMALL)_bad
+	sed -i '$$s/$$/ 0/' $(LONG_SMALL)_bad/envelope.txt
+	$(call long_must_fail,bad_envelope,$(LONG_SMALL)_bad,+seed=21 +long_mode=rate,cannot parse)
+	@echo "long-selftest: PASS, every planted fault caught"

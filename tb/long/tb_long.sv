@@ -26,6 +26,8 @@ module tb_long;
   real   rate_min;              // M LLR/s, 0 takes the line-rate ceiling of the case
   real   drift_margin = 250.0e-6;
   real   held_release_ps;
+  real   hold_timeout_ps;
+  real   hold_first_ps;         // rate mode: decoder credits withheld after the first LLR
   int    failures = 0;
 
   function automatic void long_fail(input string message);
@@ -262,7 +264,8 @@ module tb_long;
   // held: the decoder board starts full and withholds credits, so the
   // slots back up into the speed bridge until the sender runs out of
   // ingress credit. Credits come back once the sender has waited a while.
-  bit released = 1'b0;
+  bit released        = 1'b0;
+  int held_at_release = 0;
 
   task automatic hold_egress();
     real start;
@@ -271,7 +274,7 @@ module tb_long;
     u_top.u_decoder.hold_credits = 1'b1;
     start         = $realtime;
     blocked_since = -1.0;
-    while ($realtime - start < 20.0e9) begin
+    while ($realtime - start < hold_timeout_ps) begin
       #(100000);
       if (held_run >= 4) begin
         if (blocked_since < 0.0) blocked_since = $realtime;
@@ -283,7 +286,8 @@ module tb_long;
     note($sformatf("long: sender held %0d beats in a row, %0d in all, egress credits released",
                    held_run_peak, held_total));
     u_top.u_decoder.hold_credits = 1'b0;
-    released = 1'b1;
+    released        = 1'b1;
+    held_at_release = held_run_peak;
   endtask
 
   // --------------------------------------------------------------------------
@@ -301,6 +305,10 @@ module tb_long;
     if (!$value$plusargs("rate_min=%f", rate_min)) rate_min = 0.0;
     if (!$value$plusargs("held_release_us=%f", held_release_ps)) held_release_ps = 20.0;
     held_release_ps = held_release_ps * 1.0e6;
+    if (!$value$plusargs("hold_timeout_us=%f", hold_timeout_ps)) hold_timeout_ps = 5000.0;
+    hold_timeout_ps = hold_timeout_ps * 1.0e6;
+    if (!$value$plusargs("hold_first_us=%f", hold_first_ps)) hold_first_ps = 0.0;
+    hold_first_ps = hold_first_ps * 1.0e6;
     if (mode != "rate" && mode != "held") long_fail($sformatf("unknown mode %s", mode));
     load_envelope({case_path, "/envelope.txt"});
     $display("tb_long: mode %s, %0d batches of %0d slots, %0d slots in the envelope table",
@@ -315,6 +323,16 @@ module tb_long;
     wait (first_llr_time >= 0.0);
     counting       = 1'b1;
     run_start_time = $realtime;
+    if (mode == "rate" && hold_first_ps > 0.0) begin
+      note($sformatf("long: decoder credits withheld for %0.1f us", hold_first_ps / 1.0e6));
+      fork
+        begin
+          u_top.u_decoder.hold_credits = 1'b1;
+          #(hold_first_ps);
+          u_top.u_decoder.hold_credits = 1'b0;
+        end
+      join_none
+    end
     last_index     = u_top.u_demapper.slot_number.size() - 1;
     wait (last_index >= 0 && slot_last_llr[u_top.u_demapper.slot_number[last_index]] > 0.0);
     last_llr_time = slot_last_llr[u_top.u_demapper.slot_number[last_index]];
@@ -412,7 +430,8 @@ module tb_long;
         long_fail("the decoder board withheld credits in a rate run");
     end else begin
       if (!released) long_fail("egress credits were never released");
-      if (held_run_peak < 4) long_fail("the sender was never held back by credit");
+      if (held_at_release < 4)
+        long_fail("the sender was never held back by credit while the egress was held");
     end
     $display("");
     if (failures == 0 && errors == 0) $display("PASS tb_long %s", mode);
