@@ -5,7 +5,8 @@
 NETLIST_BUILD  := $(BUILD)/netlist
 NETLIST_VLOG   := $(NETLIST_BUILD)/canoas_top_netlist.v
 NETLIST_CELLS  := $(shell yosys-config --datdir)/ecp5
-NETLIST_GLUE   := tb/netlist/ecp5_cells.sv tb/netlist/DP16KD.sv tb/netlist/canoas_top.sv
+NETLIST_GLUE   := tb/netlist/ecp5_cells.sv tb/netlist/DP16KD.sv tb/netlist/MULT18X18D.sv \
+                  tb/netlist/canoas_top.sv
 
 .PHONY: netlist-verilog netlist-build netlist-smoke netlist-selftest dp16kd-test
 
@@ -15,11 +16,14 @@ RELEASE_TARGETS += netlist-smoke
 # Simulation netlist from the synthesized image
 # ----------------------------------------------------------------------------
 # The image keeps its port list under a new module name, and the glue in
-# tb/netlist/canoas_top.sv stands in for canoas_top around it.
+# tb/netlist/canoas_top.sv stands in for canoas_top around it. The tristate
+# drivers of USB_DQ and SDRAM_DQ come back from JSON as instances of $$_TBUF_,
+# so they are mapped to plain assignments first.
 $(NETLIST_VLOG): $(FPGA_JSON)
 	@mkdir -p $(NETLIST_BUILD)
 	yosys -q -l $(NETLIST_BUILD)/write_verilog.log -p "read_json $(FPGA_JSON); \
 	  rename canoas_top canoas_top_netlist; hierarchy -top canoas_top_netlist; \
+	  techmap -map +/simcells.v t:\$$_TBUF_; opt_clean; select -assert-none t:\$$_TBUF_; \
 	  tee -o $(NETLIST_BUILD)/cells.txt stat; write_verilog -noattr $@"
 
 netlist-verilog: $(NETLIST_VLOG)
@@ -98,3 +102,52 @@ dp16kd-test:
 	! grep -q "^PASS" $(NETLIST_BUILD)/dp16kd/plant.log
 	grep -q "^FAIL tb_dp16kd" $(NETLIST_BUILD)/dp16kd/plant.log
 	@echo "dp16kd-test: PASS, planted write fault caught"
+
+# ----------------------------------------------------------------------------
+# Cell models against RTL
+# ----------------------------------------------------------------------------
+# Small synth_ecp5 runs put the DP16KD and MULT18X18D models under the same
+# mapping as the image. The shapes give DP16KD widths 36, 18 and 9.
+NETLIST_MODELS     := $(NETLIST_BUILD)/models
+NETLIST_RAM_SHAPES := 512x72 1024x32 2048x64
+NETLIST_MODEL_SIM  := verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style \
+                      --timescale 1ns/1ps -j 2 +incdir+$(NETLIST_CELLS)
+
+.PHONY: netlist-models-test netlist-models-selftest
+
+netlist-models-test:
+	@set -e; for shape in $(NETLIST_RAM_SHAPES); do \
+	  depth=$${shape%x*}; width=$${shape#*x}; out=$(NETLIST_MODELS)/ram_$$shape; mkdir -p $$out; \
+	  yosys -q -l $$out/synth.log -p "read_slang rtl/wrappers/fpga/uci_sram_1r1w.sv \
+	    -G DEPTH=$$depth -G WIDTH=$$width --top uci_sram_1r1w; synth_ecp5 -nowidelut -top uci_sram_1r1w; \
+	    select -assert-min 1 t:DP16KD; rename uci_sram_1r1w ram_net; write_verilog -noattr $$out/ram_net.v"; \
+	  $(NETLIST_MODEL_SIM) --top-module tb_ram_equivalence -GDEPTH=$$depth -GWIDTH=$$width --Mdir $$out/obj \
+	    tb/netlist/ecp5_cells.sv tb/netlist/DP16KD.sv $$out/ram_net.v rtl/wrappers/fpga/uci_sram_1r1w.sv \
+	    tb/netlist/tb_cell_equivalence.sv > $$out/build.log 2>&1 || { tail -20 $$out/build.log; exit 1; }; \
+	  $$out/obj/Vtb_ram_equivalence > $$out/run.log; grep "^ram" $$out/run.log; \
+	  grep -q "^PASS tb_ram_equivalence" $$out/run.log; \
+	done
+	@mkdir -p $(NETLIST_MODELS)/multiply
+	yosys -q -l $(NETLIST_MODELS)/multiply/synth.log -p "read_slang tb/netlist/tb_cell_equivalence.sv \
+	  --top multiply_rtl; synth_ecp5 -top multiply_rtl; select -assert-count 2 t:MULT18X18D; \
+	  rename multiply_rtl multiply_net; write_verilog -noattr $(NETLIST_MODELS)/multiply/multiply_net.v"
+	$(NETLIST_MODEL_SIM) --top-module tb_multiply_equivalence --Mdir $(NETLIST_MODELS)/multiply/obj \
+	  tb/netlist/ecp5_cells.sv tb/netlist/MULT18X18D.sv $(NETLIST_MODELS)/multiply/multiply_net.v \
+	  tb/netlist/tb_cell_equivalence.sv > $(NETLIST_MODELS)/multiply/build.log 2>&1 \
+	  || { tail -20 $(NETLIST_MODELS)/multiply/build.log; exit 1; }
+	$(NETLIST_MODELS)/multiply/obj/Vtb_multiply_equivalence > $(NETLIST_MODELS)/multiply/run.log
+	grep "^multiply" $(NETLIST_MODELS)/multiply/run.log
+	grep -q "^PASS tb_multiply_equivalence" $(NETLIST_MODELS)/multiply/run.log
+	@echo "netlist-models-test: PASS"
+
+# The empty DP16KD of cells_sim.v in place of the model must fail.
+netlist-models-selftest: netlist-models-test
+	@mkdir -p $(NETLIST_MODELS)/stub
+	$(NETLIST_MODEL_SIM) --top-module tb_ram_equivalence --Mdir $(NETLIST_MODELS)/stub/obj \
+	  $(NETLIST_CELLS)/cells_sim.v $(NETLIST_MODELS)/ram_512x72/ram_net.v \
+	  rtl/wrappers/fpga/uci_sram_1r1w.sv tb/netlist/tb_cell_equivalence.sv \
+	  > $(NETLIST_MODELS)/stub.build.log 2>&1 || { tail -20 $(NETLIST_MODELS)/stub.build.log; exit 1; }
+	$(NETLIST_MODELS)/stub/obj/Vtb_ram_equivalence > $(NETLIST_MODELS)/stub.log
+	grep "^ram" $(NETLIST_MODELS)/stub.log
+	! grep -q "^PASS" $(NETLIST_MODELS)/stub.log
+	@echo "netlist-models-selftest: empty DP16KD caught"

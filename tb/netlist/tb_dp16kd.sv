@@ -236,9 +236,11 @@ module tb_dp16kd;
     .clock(clock), .plant(plant), .errors(errors[0]), .done(done[0]));
   dp16kd_case #(.WIDTH_A(36), .WIDTH_B(18), .RESET("ASYNC")) pdp_36_18 (
     .clock(clock), .plant(plant), .errors(errors[1]), .done(done[1]));
-  dp16kd_case #(.WIDTH_A(18), .WIDTH_B(18)) tdp_18 (
+  dp16kd_case #(.WIDTH_A(18), .WIDTH_B(18), .MODE_A("READBEFOREWRITE"), .MODE_B("READBEFOREWRITE"))
+    tdp_18 (
     .clock(clock), .plant(plant), .errors(errors[2]), .done(done[2]));
-  dp16kd_case #(.WIDTH_A(9), .WIDTH_B(18), .MODE_A("READBEFOREWRITE"), .MODE_B("WRITETHROUGH")) tdp_9_18 (
+  dp16kd_case #(.WIDTH_A(9), .WIDTH_B(18), .MODE_A("READBEFOREWRITE"), .MODE_B("WRITETHROUGH"))
+    tdp_9_18 (
     .clock(clock), .plant(plant), .errors(errors[3]), .done(done[3]));
   dp16kd_case #(.WIDTH_A(4), .WIDTH_B(4), .MODE_A("WRITETHROUGH")) tdp_4 (
     .clock(clock), .plant(plant), .errors(errors[4]), .done(done[4]));
