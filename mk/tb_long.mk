@@ -32,7 +32,9 @@ $(LONG_BUILD)/fpga/Vtb_long: $(LONG_BENCH) $(LONG_SUB) $(LONG_SHELL) $(LONG_ECP5
 
 long-build: $(LONG_BUILD)/fpga/Vtb_long
 
-# One run: both verdicts from the log, then the records against the model.
+# One run: the records against the model, then both verdicts from the log.
+# The record check runs even when a verdict fails, so a rate miss still
+# reports whether the records were exact.
 # $(1) case folder, $(2) run name, $(3) plusargs
 define long_run
 	mkdir -p $(LONG_BUILD)/runs
@@ -41,12 +43,13 @@ define long_run
 	  > $(LONG_BUILD)/runs/$(2).log 2>&1; \
 	echo "wall time $$(( $$(date +%s) - start )) s" | tee $(LONG_BUILD)/runs/$(2).wall
 	grep -E "^(ERROR|NOTE)" $(LONG_BUILD)/runs/$(2).log | head -60
-	sed -n '/^Link figures/,/^Slot /p;/worst net latency/p' $(LONG_BUILD)/runs/$(2).log
-	sed -n '/^Ingress per slot/,/^  output blocked/p' $(LONG_BUILD)/runs/$(2).log
+	sed -n '/^Link figures/,/worst net latency/p' $(LONG_BUILD)/runs/$(2).log
+	sed -n '/^Ingress per slot/,/^  idle, nothing queued/p' $(LONG_BUILD)/runs/$(2).log
 	grep -h "walltime" $(LONG_BUILD)/runs/$(2).log
-	grep -q "^PASS tb_top" $(LONG_BUILD)/runs/$(2).log
-	grep -q "^PASS tb_long" $(LONG_BUILD)/runs/$(2).log
-	$(LONG_CHECK) $(1)/records.hex $(LONG_BUILD)/runs/$(2).hex
+	$(LONG_CHECK) $(1)/records.hex $(LONG_BUILD)/runs/$(2).hex > $(LONG_BUILD)/runs/$(2).check; \
+	  records=$$?; tail -20 $(LONG_BUILD)/runs/$(2).check; \
+	  grep -q "^PASS tb_top" $(LONG_BUILD)/runs/$(2).log && \
+	  grep -q "^PASS tb_long" $(LONG_BUILD)/runs/$(2).log && test $$records -eq 0
 endef
 
 # ----------------------------------------------------------------------------
