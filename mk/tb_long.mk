@@ -19,7 +19,7 @@ LONG_VERILATOR := verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style \
 
 .PHONY: long-build twenty-slot back-to-back long-selftest
 
-RELEASE_TARGETS += twenty-slot back-to-back
+RELEASE_TARGETS += long-selftest twenty-slot back-to-back
 
 # ----------------------------------------------------------------------------
 # Build, FPGA wrapper view

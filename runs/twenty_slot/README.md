@@ -54,7 +54,10 @@ idle beat the case would take its 120,856 B_in beats and reach 666.5 M LLR/s.
 The rate target is missed. Every record of the twenty slots matched the
 model (`20 passed, 0 failed`), and the worst latency was 2,923 core cycles
 against the limit of 6,000. The simulation took 124 s of wall time on one
-core after a 91 s build.
+core after a 91 s build. `make long-selftest` shows each check of the run
+failing once on a bad input (a rate bound of 700 M LLR/s, decoder credits
+withheld in a rate run, an egress hold released before any slot, and a
+damaged envelope table).
 
 ```
   held by credit               19767 beats, longest run 442
@@ -143,7 +146,7 @@ The following items were not run or not covered by this case.
 | Item | State |
 |------|-------|
 | Envelope condition 3 (planner time) | not computed, the envelope column covers conditions 1 and 2 |
-| Full 10% share with the largest polar expansion | not in the case (largest share 9.7%, largest polar field E = 4,304 into N = 1,024), so the 1% egress shortfall of the Specification, section 6.1, was not measured |
+| Full 10% share with the largest polar expansion | not in the case (largest share 9.7%, largest polar field E = 4,304 into N = 1,024). A shortfall of 1 to 2% on the egress is absorbed by the data ring and the egress FIFO (about 48,000 LLRs), so it reaches the ingress only after some 3 M LLRs of such slots, which twenty slots cannot show |
 | ASIC wrapper view, other seeds | not run |
 | Batch rule | the second batch is written after slots 00 to 03 released their entries, not after every slot of the first batch ended as the Interface Specification, section 8, states |
 | Trial fix | run on a copy only, not timed and not in the tree |
