@@ -146,7 +146,7 @@ The following items were not run or not covered by this case.
 | Item | State |
 |------|-------|
 | Envelope condition 3 (planner time) | not computed, the envelope column covers conditions 1 and 2 |
-| Full 10% share with the largest polar expansion | not in the case (largest share 9.7%, largest polar field E = 4,304 into N = 1,024). A shortfall of 1 to 2% on the egress is absorbed by the data ring and the egress FIFO (about 48,000 LLRs), so it reaches the ingress only after some 3 M LLRs of such slots, which twenty slots cannot show |
+| Full 10% share with the largest polar expansion | not in the case (largest share 9.7%, largest polar field E = 4,304 into N = 1,024). A shortfall of 2% on the egress is absorbed by the data ring, the egress FIFO and the speed bridge (about 65,000 LLRs), so it reaches the sender only after some 3 M LLRs of such slots, which twenty slots cannot show |
 | ASIC wrapper view, other seeds | not run |
 | Batch rule | the second batch is written after slots 00 to 03 released their entries, not after every slot of the first batch ended as the Interface Specification, section 8, states |
 | Trial fix | run on a copy only, not timed and not in the tree |
