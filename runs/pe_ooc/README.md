@@ -36,6 +36,7 @@ had shown the next fix.
 | 8   | ac1c795 | 9,549  | 912   | 0    | 6,974 | 12,205 | 57.18, 55.35, stopped | fail  |
 | 9   | 9f2f431 | 9,615  | 912   | 0    | 7,047 | 12,271 | 73.01, 73.20, 72.07  | pass   |
 | 10  | a294b48 | 9,573  | 914   | 0    | 7,047 | 12,233 | 73.09, 69.73, 70.11  | pass   |
+| 11  | a294b48 with two changes | 9,709 | 971 | 0 | 7,076 | not read | 61.33, 62.64, 60.78 | fail, reverted |
 
 ## 3. Run 1, expander lane mapping
 
@@ -189,7 +190,29 @@ Info:      setup  0.00  14.26 Source u_descrambler.window_now_..._LUT4_C_Z_
 Info: Max frequency for clock 'clk': 70.11 MHz (PASS at 66.70 MHz)
 ```
 
-## 10. Before and After
+## 10. Run 11, reverted
+
+Run 11 tried to widen the margin of run 10 with two changes. The
+descrambler formed its next state from the running state and from the
+start state side by side, so that load and take only picked the result,
+and the planner kept the REs and LLRs taken by stages 0 and 1 together, so
+that the CSI part 2 step had one subtraction instead of two. Every seed
+failed, each on a path through the planner prepare cycle.
+
+```
+Info:   clk-to-q  0.40  0.40 Source u_planner.qm_code_TRELLIS_FF_Q_1.Q
+Info:      setup  0.00  16.45 Source u_planner.tbl_rd_en_..._TRELLIS_FF_Q_CE_LUT4_Z_D_
+Info: 5.24 ns logic, 11.21 ns routing
+ERROR: Max frequency for clock 'clk': 60.78 MHz (FAIL at 66.70 MHz)
+```
+
+The sum of the taken counts added an adder to every write of the taken
+registers and a select in front of the prepare subtraction. The failing
+paths were 2.0 to 2.6 ns longer than the worst paths of run 10, and which
+part of the prepare cycle grew was not isolated. Both changes were
+reverted, so the committed source is that of run 10.
+
+## 11. Before and After
 
 The following table compares the run that started this work (run 5) with
 the last run (run 10).
@@ -204,7 +227,7 @@ the last run (run 10).
 | Plan copies of 752 bits | 3                  | 2            |
 | Fmax seeds 1, 2, 3     | 46.42, 49.19, 48.82 | 73.09, 69.73, 70.11   |
 
-## 11. Planner Time
+## 12. Planner Time
 
 The planner reads 31 descriptor words. Words 0 and 1 and the G values come
 first, and the scan starts when the 14 symbol words are in, about 26 cycles
@@ -233,7 +256,7 @@ from DOORBELL to the accepted `in_sos`, and for its short random slots 9 of
 15 slot boundaries idle, at most 113 cycles, which is the planner condition
 of the full-rate envelope (Specification, section 6.1) at work.
 
-## 12. Open Items
+## 13. Open Items
 
 The following items are not met or were not checked.
 
