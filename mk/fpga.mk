@@ -44,8 +44,9 @@ pack: $(FPGA_JSON)
 # ----------------------------------------------------------------------------
 pnr: $(FPGA_JSON)
 	@mkdir -p $(PNR_BUILD)
+	PLACEMENT_DUMP=$(PNR_BUILD)/placement_seed$(PNR_SEED).json \
 	nextpnr-ecp5 $(FPGA_DEVICE) --lpf $(FPGA_LPF) --json $(FPGA_JSON) \
-	  --placer static --seed $(PNR_SEED) \
+	  --placer static --seed $(PNR_SEED) --pre-route flow/dump_placement.py \
 	  --report $(PNR_BUILD)/report_seed$(PNR_SEED).json \
 	  --write $(PNR_BUILD)/routed_seed$(PNR_SEED).json \
 	  --textcfg $(PNR_BUILD)/canoas_top_seed$(PNR_SEED).config \

@@ -18,7 +18,7 @@ pnr-seeds: $(FPGA_JSON)
 	  ( $(MAKE) --no-print-directory pnr PNR_SEED=$$seed > $(PNR_BUILD)/make_seed$$seed.log 2>&1; \
 	    echo $$? > $(PNR_BUILD)/make_seed$$seed.rc ) & \
 	done; wait
-	$(PYTHON) tools/placement_png.py $(PNR_BUILD)/routed_seed1.json $(PNR_BUILD)/placement_seed1.png
+	$(PYTHON) tools/placement_png.py $(PNR_BUILD)/placement_seed1.json $(PNR_BUILD)/placement_seed1.png
 	$(PYTHON) tools/timing_summary.py --release \
 	  $(foreach seed,$(PNR_SEEDS),$(PNR_BUILD)/pnr_seed$(seed).log) | tee $(PNR_BUILD)/timing_summary.txt; \
 	  exit $${PIPESTATUS[0]}

@@ -55,14 +55,18 @@ def main():
     parser.add_argument("png")
     arguments = parser.parse_args()
     design = json.load(open(arguments.routed_json))
-    top = next((module for module in design["modules"].values()
-                if module.get("attributes", {}).get("top")), None)
-    if top is None:
-        sys.exit("placement_png: no top module in the routed netlist")
+    if "modules" in design:
+        top = next((module for module in design["modules"].values()
+                    if module.get("attributes", {}).get("top")), None)
+        if top is None:
+            sys.exit("placement_png: no top module in the routed netlist")
+        placement = {name: cell.get("attributes", {}).get("NEXTPNR_BEL")
+                     for name, cell in top["cells"].items()}
+    else:
+        placement = design
 
     tiles = {}
-    for name, cell in top["cells"].items():
-        bel = cell.get("attributes", {}).get("NEXTPNR_BEL")
+    for name, bel in placement.items():
         if not bel:
             continue
         match = re.match(r"X(\d+)/Y(\d+)/", bel)
