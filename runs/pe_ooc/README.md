@@ -217,15 +217,15 @@ reverted, so the committed source is that of run 10.
 The following table compares the run that started this work (run 5) with
 the last run (run 10).
 
-| Figure                 | Run 5               | Run 10       |
-|------------------------|---------------------|--------------|
-| LUT4 (synthesis)       | 9,664               | 9,573   |
-| CCU2C (synthesis)      | 1,076               | 914  |
-| MULT18X18D             | 4                   | 0            |
-| TRELLIS_FF             | 7,230               | 7,047     |
-| COMB (packed)          | 12,870              | 12,233   |
-| Plan copies of 752 bits | 3                  | 2            |
-| Fmax seeds 1, 2, 3     | 46.42, 49.19, 48.82 | 73.09, 69.73, 70.11   |
+| Figure                  | Run 5               | Run 10              |
+|-------------------------|---------------------|---------------------|
+| LUT4 (synthesis)        | 9,664               | 9,573               |
+| CCU2C (synthesis)       | 1,076               | 914                 |
+| MULT18X18D              | 4                   | 0                   |
+| TRELLIS_FF              | 7,230               | 7,047               |
+| COMB (packed)           | 12,870              | 12,233              |
+| Plan copies of 752 bits | 3                   | 2                   |
+| Fmax seeds 1, 2, 3      | 46.42, 49.19, 48.82 | 73.09, 69.73, 70.11 |
 
 ## 12. Planner Time
 
@@ -233,7 +233,7 @@ The planner reads 31 descriptor words. Words 0 and 1 and the G values come
 first, and the scan starts when the 14 symbol words are in, about 26 cycles
 after the start. The symbol words are held back while the plan that the
 new plan replaces still has words in the pipeline, which can add up to the
-pipeline depth of about 17 cycles. In the scan, every used stage takes one
+pipeline depth of about 15 cycles. In the scan, every used stage takes one
 cycle in a symbol where it places nothing and two where it places LLRs. The
 last symbol of a stage in a hop adds up to two serial divisions of 2 to 19
 cycles each, and two cycles finish the plan.
