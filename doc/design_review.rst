@@ -23,7 +23,7 @@ A1   Forwarded clock stops 300 cycles into a     high      Slot abort on the LLR
      are still folding. The engine takes the               state and emits an ABORT record. Descriptors    the previous slot's fields fold. Previous UCI
      next slot as the rest of the lost one.                are matched by slot number. A link loss never   within 6,000 cycles, lost slot flagged, next
                                                            resets the core.                                slot exact after relock within 100 us.
-A2   1-bit HARQ-ACK on QPSK, E = 576, folds      high      Fields under twelve bits skip the buffer and    Model tests ``test_small_fullscale`` at +127 and
+A2   1-bit HARQ-ACK on QPSK, E = 576, folds      high      Fields under twelve bits skip the buffer and    Model tests in ``test_fullscale.py`` at +127 and
      every LLR into c0 and wraps a 16-bit                  fold into at most 32 accumulators. Polar        -128, E above 16,384. Unit test of the small
      accumulator. A 2-bit field of E = 17,280              fields keep 16-bit accumulators and reject      fold with the same cases.
      overflows the buffer half.                            E_BLOCK above 8192.
@@ -57,7 +57,7 @@ B1   A lane slips 600 LLRs before the end of     high      The speed bridge rele
      after slot k has passed the 40-cycle                  declared meanwhile. The FIFO window leaves      test ``late_slip``: lane slip 600 LLRs before a
      speed bridge whole, so slot k+1 takes the             room for the 1,333 LLRs held.                   slot end, that slot must end with ABORT.
      abort and slot k leaves misaligned.
-B2   1-bit HARQ-ACK on three symbols of 273      high      Small-block accumulators are 27 bits, which     Model test ``test_one_bit_long`` (E = 78,624
+B2   1-bit HARQ-ACK on three symbols of 273      high      Small-block accumulators are 27 bits, which     Model test ``test_one_bit_on_three_full_symbols`` (E = 78,624
      PRBs, four layers, QPSK: 78,624 additions             holds a whole slot of such symbols (43.6        at +127 gives +127). Unit test of the small
      of +127 reach 9,985,248 and wrap a 24-bit             million at most).                               fold with the same case.
      accumulator, so an ACK leaves as a NACK.
@@ -70,6 +70,24 @@ B3   A divided-domain reset alone clears the     medium    A divided-domain rese
 2. Test State
 =============
 
-The state of each covering test is kept in the README, section Known Issues,
-with the commit that last ran it. A row whose test is not yet written is
-listed there as open.
+The state of each covering test is listed in the following table. CI runs
+every test marked CI on each landing.
+
+===  ==================================================  ==========================================
+No.  Test or run                                         State
+===  ==================================================  ==========================================
+A1   ``top-link-loss`` (clock stop and flipped           passes in CI, relock 59 us
+     BOUNDARY bit mid-slot)
+A2   model ``test_fullscale.py``, ``unit-small-fold``,      passes in CI
+     ``unit-field`` full-scale cases
+A3   Murphi message model, ``top-retrain-nonempty``,     model clean (``make model``), both
+     ``top-retrain-egress``                              benches pass in CI
+A4   ``twenty-slot`` and ``back-to-back``                written, outside CI, see the README
+A5   trace tests                                         open, trace capture not built
+A6   ``unit-record-mux`` and the decoder board checks    passes in CI
+     of ``top-test`` (no padding, lengths)
+B1   Murphi models (corrupted tail never delivered),     model clean, bench passes in CI
+     ``top-late-slip``
+B2   ``test_one_bit_on_three_full_symbols``, ``unit-small-fold``    passes in CI
+B3   ``subsystem-div-reset`` in both wrapper views       passes in CI
+===  ==================================================  ==========================================
