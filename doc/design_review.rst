@@ -78,8 +78,8 @@ No.  Test or run                                         State
 ===  ==================================================  ==========================================
 A1   ``top-link-loss`` (clock stop and flipped           passes in CI, relock 59 us
      BOUNDARY bit mid-slot)
-A2   model ``test_fullscale.py``, ``unit-small-fold``,      passes in CI
-     ``unit-field`` full-scale cases
+A2   model tests in ``test_fullscale.py``,               passes in CI
+     ``unit-small-fold``, ``unit-field``
 A3   Murphi message model, ``top-retrain-nonempty``,     model clean (``make model``), both
      ``top-retrain-egress``                              benches pass in CI
 A4   ``twenty-slot`` and ``back-to-back``                written, outside CI, see the README
@@ -88,6 +88,7 @@ A6   ``unit-record-mux`` and the decoder board checks    passes in CI
      of ``top-test`` (no padding, lengths)
 B1   Murphi models (corrupted tail never delivered),     model clean, bench passes in CI
      ``top-late-slip``
-B2   ``test_one_bit_on_three_full_symbols``, ``unit-small-fold``    passes in CI
+B2   model test of three full symbols,                  passes in CI
+     ``unit-small-fold``
 B3   ``subsystem-div-reset`` in both wrapper views       passes in CI
 ===  ==================================================  ==========================================
