@@ -24,7 +24,6 @@ module tb_long;
   int    batches;
   int    batch_size;
   real   rate_min;              // M LLR/s, 0 takes the line-rate ceiling of the case
-  real   drift_margin = 250.0e-6;
   real   held_release_ps;
   real   hold_timeout_ps;
   real   hold_first_ps;         // rate mode: decoder credits withheld after the first LLR
@@ -294,7 +293,6 @@ module tb_long;
   // Sequence
   // --------------------------------------------------------------------------
   real last_llr_time;
-  real run_start_time;
   int  last_index;
 
   initial begin
@@ -322,7 +320,6 @@ module tb_long;
 
     wait (first_llr_time >= 0.0);
     counting       = 1'b1;
-    run_start_time = $realtime;
     if (mode == "rate" && hold_first_ps > 0.0) begin
       note($sformatf("long: decoder credits withheld for %0.1f us", hold_first_ps / 1.0e6));
       fork
@@ -385,14 +382,17 @@ module tb_long;
     span    = last_llr_time - first_llr_time;
     rate    = (span > 0.0) ? llrs / span * 1.0e6 : 0.0;
     ceiling = LINE_RATE * real'(llrs) / (10.0 * real'(b_in));
-    bound   = (rate_min > 0.0) ? rate_min : ceiling * (1.0 - drift_margin);
+
+    // The demapper board drifts its forwarded clock by up to 200 ppm, so the
+    // default bound sits 250 ppm under the ceiling.
+    bound   = (rate_min > 0.0) ? rate_min : ceiling * (1.0 - 250.0e-6);
     $display("");
     $display("Ingress over the run");
     $display("  LLRs                  %12d", llrs);
     $display("  first to last LLR     %12.3f us", span / 1.0e6);
     $display("  beats in the span     %12d (B_in sum %0d)", int'(span / BEAT_PS + 0.5), b_in);
     $display("  held by credit        %12d beats, longest run %0d", held_total, held_run_peak);
-    $display("  idle between slots   %12d beats", gap_total);
+    $display("  idle between slots    %12d beats", gap_total);
     $display("  measured rate         %12.1f M LLR/s", rate);
     $display("  ceiling of the case   %12.1f M LLR/s (B_in beats, no idle beat)", ceiling);
     $display("  line rate             %12.1f M LLR/s", LINE_RATE);
