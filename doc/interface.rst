@@ -689,9 +689,9 @@ line of its own with only the abort flag. ``records.hex`` lists each slot's
 records in the order HEADER, DATA, ACK, CSI1, CSI2, and for an aborted slot
 the longest record set allowed, so a checker accepts any exact prefix of its
 DATA. Runs of more than 16 slots are split into batches (``batch00``,
-``batch01``), because descriptor entries are reused, and a batch's
-``apb.hex`` is applied only after the slots of the batch before it have
-ended.
+``batch01``), because descriptor entries are reused. A descriptor of a later
+batch is written only after the slot that used its entry before has released
+it (DESC_VALID bit clear), so a long run has no gap at the ingress.
 
 ============  =======================================================================
 File          Line format
