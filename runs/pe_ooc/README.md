@@ -37,6 +37,7 @@ had shown the next fix.
 | 9   | 9f2f431 | 9,615  | 912   | 0    | 7,047 | 12,271 | 73.01, 73.20, 72.07  | pass   |
 | 10  | a294b48 | 9,573  | 914   | 0    | 7,047 | 12,233 | 73.09, 69.73, 70.11  | pass   |
 | 11  | a294b48 with two changes | 9,709 | 971 | 0 | 7,076 | not read | 61.33, 62.64, 60.78 | fail, reverted |
+| 12  | a294b48 with the descrambler change | 9,714 | 923 | 0 | 7,047 | 12,396 | 69.55, 72.04, 70.22 | pass, not kept |
 
 ## 3. Run 1, expander lane mapping
 
@@ -190,7 +191,7 @@ Info:      setup  0.00  14.26 Source u_descrambler.window_now_..._LUT4_C_Z_
 Info: Max frequency for clock 'clk': 70.11 MHz (PASS at 66.70 MHz)
 ```
 
-## 10. Run 11, reverted
+## 10. Runs 11 and 12, not kept
 
 Run 11 tried to widen the margin of run 10 with two changes. The
 descrambler formed its next state from the running state and from the
@@ -208,9 +209,13 @@ ERROR: Max frequency for clock 'clk': 60.78 MHz (FAIL at 66.70 MHz)
 
 The sum of the taken counts added an adder to every write of the taken
 registers and a select in front of the prepare subtraction. The failing
-paths were 2.0 to 2.6 ns longer than the worst paths of run 10, and which
-part of the prepare cycle grew was not isolated. Both changes were
-reverted, so the committed source is that of run 10.
+paths were 2.0 to 2.6 ns longer than the worst paths of run 10.
+
+Run 12 kept only the descrambler change. It passed on all seeds, but the
+committed seed fell from 73.09 to 69.55 MHz, the worst seed from 69.73 to
+69.55 MHz, and COMB rose by 163, so it was not kept either. Seed 3 of run
+12 again ended in the planner prepare cycle (14.24 ns). The committed
+source is that of run 10.
 
 ## 11. Before and After
 
