@@ -220,7 +220,7 @@ source is that of run 10.
 ## 11. Before and After
 
 The following table compares the run that started this work (run 5) with
-the last run (run 10).
+the run whose source is committed (run 10).
 
 | Figure                  | Run 5               | Run 10              |
 |-------------------------|---------------------|---------------------|
