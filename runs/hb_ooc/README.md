@@ -50,6 +50,17 @@ ERROR: IOLOGIC 'USB_DQ[9]$tr_io$IOL' has conflicting LSR signals 'u_usb_bridge.b
 ERROR: Packing design failed.
 ```
 
-## 4. Not Checked
+## 4. Full Image, Place and Route on Seed 1
+
+The later tree was placed and routed once with `make pnr` (seed 1, static placer), which took 53 minutes of one core and wrote its report, routed netlist and text configuration under `build/pnr/`. Routing completed, and three clocks miss their targets, so the target exits with an error. The failing paths start in the field units and the links, outside the register block and the bridge. Hold was not checked, and no other seed was run.
+
+```
+ERROR: Max frequency for clock            '$glbnet$clk_core': 49.93 MHz (FAIL at 50.00 MHz)
+ERROR: Max frequency for clock             '$glbnet$rx_sclk': 132.77 MHz (FAIL at 150.01 MHz)
+ERROR: Max frequency for clock             '$glbnet$tx_sclk': 146.50 MHz (FAIL at 150.01 MHz)
+Info: Max frequency for clock          '$glbnet$clk_bridge': 150.53 MHz (PASS at 100.00 MHz)
+```
+
+## 5. Not Checked
 
 Only seed 1 was run. The bridge runs with a fabric flop in place of the ODDRX1F that forwards PCLK, with the DQ tristate turned into logic (`tribuf -formal`) and with the `syn_useioff` marks removed, because an out-of-context run has no I/O cells, so the I/O timing of the slave FIFO pins is not covered here. A separate placement of the bridge alone on its real pins (`--lpf-allow-unconstrained` for the other pins) puts PCLK, the five strobes, both flags and the input and output flops of all 32 DQ pins into I/O cells. The cross-domain paths of the bridge are the Gray-coded FIFO pointers and are reported but not constrained. The core-to-divided paths of the register block are timed as single-cycle core paths, which is pessimistic.
