@@ -238,6 +238,8 @@ module link_tx #(
   logic [11:0]  bytes_left;
   logic [207:0] stage;
   logic [4:0]   stage_count;
+  logic         insert;
+  logic [4:0]   word_count;
   logic         word_valid;
   logic [131:0] word;
   logic         read_pending;
@@ -313,9 +315,20 @@ module link_tx #(
   logic [87:0]  tail_mask;
   logic [3:0]   tail_offset;
 
-  // Record and stage flags are registered. Builds come at least two
-  // cycles apart, and the stage only grows between them, so a flag is at
-  // worst one insert late, which costs an idle beat and never a wrong one.
+  // Record and stage flags are registered. The full flag is taken from the
+  // stage count after this cycle's insert or beat, because a flag one insert
+  // late sent an idle beat with 11 bytes staged and held the egress to 72%
+  // payload beats.
+  logic [4:0] stage_next;
+
+  always_comb begin
+    stage_next = stage_count;
+    if (insert)
+      stage_next = stage_count + word_count;
+    if (build && send == SEND_PAYLOAD)
+      stage_next = tail_beat ? 5'd0 : stage_count - 5'd11;
+  end
+
   always_ff @(posedge tx_sclk or negedge rst_frame_n) begin
     if (!rst_frame_n) begin
       tail_beat   <= 1'b0;
@@ -328,7 +341,7 @@ module link_tx #(
       tail_offset <= 4'(bytes_left - 12'd1);
       for (int lane = 0; lane < 11; lane++)
         tail_mask[8*lane +: 8] <= (lane < bytes_left) ? 8'hFF : 8'h00;
-      stage_full  <= (stage_count >= 5'd11);
+      stage_full  <= (stage_next >= 5'd11) && !cut;
       stage_tail  <= ({7'd0, stage_count} == bytes_left) && (bytes_left != 0);
     end
   end
@@ -375,9 +388,6 @@ module link_tx #(
   // --------------------------------------------------------------------------
   // A word enters the stage only in cycles that build no beat, so the
   // insert never waits on the beat choice.
-  logic         insert;
-  logic [4:0]   word_count;
-
   assign word_count = {1'b0, word[131:128]} + 5'd1;
   assign insert     = word_valid && mid_record && !build && (stage_count <= 5'd10);
 

@@ -150,3 +150,29 @@ The following items were not run or not covered by this case.
 | ASIC wrapper view, other seeds | not run |
 | Batch rule | the second batch is written after slots 00 to 03 released their entries, not after every slot of the first batch ended as the Interface Specification, section 8, states |
 | Trial fix | run on a copy only, not timed and not in the tree |
+
+## 3. Framer Fix and Rerun
+
+The egress framer chose its beat from a stage-full flag registered from the
+previous cycle's stage count. A word enters the stage only in cycles that
+build no beat, so it often arrived just before a build, and that build sent
+an idle beat with 11 or more bytes staged. The egress carried about 72%
+payload beats, the record output was blocked, the data ring held `in_ready`
+and the ingress credits stopped the demapper board.
+
+The flag is now registered from the stage count after that cycle's insert or
+beat. The rerun of the same case (seed 41) gave the figures below.
+
+| Figure | Before | After |
+|---|---|---|
+| Measured ingress rate | 572.9 M LLR/s | 666.6 M LLR/s |
+| Ceiling of the case (B_in beats, no idle beat) | 666.5 M LLR/s | 666.5 M LLR/s |
+| Beats held at the demapper board | 19,767 | 0 |
+| Egress idle beats with the stage short | 39,279 | 1,182 |
+| Worst UCI latency, core cycles | 2,923 | 897 |
+| Records matching the model | 20 of 20 | 20 of 20 |
+
+The rerun took 123 s of simulation after the build. `link_tx` alone out of
+context reaches 167.2 MHz on tx_sclk with the fix (160.6 MHz before), below
+the 200 MHz unit target and above the 150 MHz of the image. `link-smoke` and
+`top-test` pass with it.
