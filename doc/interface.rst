@@ -89,7 +89,8 @@ The following rules apply at the input.
   cause LENGTH. In the last case the new slot starts normally.
 * ``in_abort`` aborts the open slot with cause LINK. An abort in the same cycle
   as the accepted last word of a slot aborts that slot. An abort while no slot
-  is open is counted in ABORT_IDLE and has no other effect.
+  is open, or in the same cycle as an ``in_sos`` word that ends at once with
+  NODESC or BADDESC, is counted in ABORT_IDLE and has no other effect.
 * A word without ``in_sos`` while no slot is open is dropped and counted in
   DROP_WORDS. This includes the words after a NODESC, BADDESC or LENGTH abort
   and the word that carries a misplaced ``in_eosym``.
@@ -226,8 +227,9 @@ last_abort_*        out    slot and cause of each abort, with a valid pulse
 A lane that HARQ-ACK takes from a reserved RE has ``pe_dest`` ACK and
 ``pe_punct`` set with ``pe_punct_dest`` naming the CSI part 2 or data position
 that it punctures. That position receives a zero LLR in lane order. A slot
-aborted at its start (NODESC, BADDESC) has ``pe_sos`` and ``pe_abort`` in the
-same cycle and no ``pe_valid``. ``pe_sos`` and ``pe_abort`` of one slot never
+aborted at its start (NODESC, BADDESC, or LENGTH for an ``in_sos`` word that is
+itself out of place) has ``pe_sos`` and ``pe_abort`` in the same cycle and no
+``pe_valid``. ``pe_sos`` and ``pe_abort`` of one slot never
 share a cycle with words of another slot.
 
 2.2 Crossbar to Field Paths
@@ -437,11 +439,12 @@ count minus the G values of CSI part 1 and CSI part 2, minus those of
 HARQ-ACK when ACK_MODE is 2.
 
 The range check (cause BADDESC) fails when QM is above 4, SYMBOLS is 0 or
-above 14, a start symbol is not below SYMBOLS, a G value is not a multiple of
-Qm x layers, a polar field has E_BLOCK above 8192, C x E_BLOCK above E or
+above 14, a start symbol is not below SYMBOLS, any of the eight G values is
+not a multiple of Qm x layers, a polar field has E_BLOCK above 8192, C x E_BLOCK above E or
 LOG2_N outside 5 to 10, a code is above 4, HOP2_START is not below SYMBOLS
 with hopping, or the planner finds a field that
-does not fit in the REs left for it in its hop. LLRs of a polar field beyond
+does not fit in the REs left for it in its hop (which includes hopping with
+HOP2_START = 0 and hop 1 G values above 0). LLRs of a polar field beyond
 C x E_BLOCK are dropped.
 
 4. Link Formats
