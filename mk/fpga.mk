@@ -8,6 +8,7 @@ FPGA_JSON    = $(FPGA_BUILD)/canoas_top.json
 FPGA_LPF     = constraints/canoas_top.lpf
 FPGA_DEVICE  = --85k --package CABGA554 --speed 8
 PNR_SEED    ?= 1
+PNR_OPTIONS ?= --placer static
 
 FPGA_SOURCES = rtl/pkg/uci_pkg.sv rtl/subsystem/files.f rtl/shell/files.f \
                $(shell cat rtl/subsystem/files.f rtl/shell/files.f) \
@@ -46,7 +47,7 @@ pnr: $(FPGA_JSON)
 	@mkdir -p $(PNR_BUILD)
 	PLACEMENT_DUMP=$(PNR_BUILD)/placement_seed$(PNR_SEED).json \
 	nextpnr-ecp5 $(FPGA_DEVICE) --lpf $(FPGA_LPF) --json $(FPGA_JSON) \
-	  --placer static --seed $(PNR_SEED) --pre-route flow/dump_placement.py \
+	  $(PNR_OPTIONS) --seed $(PNR_SEED) --pre-route flow/dump_placement.py \
 	  --report $(PNR_BUILD)/report_seed$(PNR_SEED).json \
 	  --write $(PNR_BUILD)/routed_seed$(PNR_SEED).json \
 	  --textcfg $(PNR_BUILD)/canoas_top_seed$(PNR_SEED).config \
