@@ -8,7 +8,7 @@ NETLIST_CELLS  := $(shell yosys-config --datdir)/ecp5
 NETLIST_GLUE   := tb/netlist/ecp5_cells.sv tb/netlist/DP16KD.sv tb/netlist/MULT18X18D.sv \
                   tb/netlist/canoas_top.sv
 
-.PHONY: netlist-verilog netlist-build netlist-smoke netlist-selftest dp16kd-test
+.PHONY: netlist-verilog netlist-build netlist-smoke netlist-directed netlist-selftest dp16kd-test
 
 RELEASE_TARGETS += netlist-smoke
 
@@ -64,24 +64,46 @@ $(NETLIST_BUILD)/obj/Vtb_top: $(NETLIST_VLOG) $(NETLIST_GLUE) $(wildcard tb/top/
 netlist-build: $(NETLIST_BUILD)/obj/Vtb_top
 
 # ----------------------------------------------------------------------------
-# Smoke run, the CI case of top-test on the netlist
+# Runs
 # ----------------------------------------------------------------------------
-netlist-smoke: $(NETLIST_BUILD)/obj/Vtb_top
+# Same verdict as top-test: bench PASS line, then the records against the
+# model. $(1) case, $(2) run name, $(3) plusargs
+define netlist_run
 	mkdir -p $(NETLIST_BUILD)/runs
-	$(NETLIST_BUILD)/obj/Vtb_top +case=$(TOP_CASES)/short +out=$(NETLIST_BUILD)/runs/short_stalls.hex \
-	  +seed=3 +stall_rx=40 +stall_tx=20 > $(NETLIST_BUILD)/runs/short_stalls.log 2>&1 || true
-	grep -E "^(ERROR|NOTE)" $(NETLIST_BUILD)/runs/short_stalls.log | head -40
-	sed -n '/^Link figures/,/^- /p' $(NETLIST_BUILD)/runs/short_stalls.log
-	grep -q "^PASS tb_top" $(NETLIST_BUILD)/runs/short_stalls.log
-	$(TOP_CHECK) $(TOP_CASES)/short/records.hex $(NETLIST_BUILD)/runs/short_stalls.hex
+	$(NETLIST_BUILD)/obj/Vtb_top +case=$(TOP_CASES)/$(1) +out=$(NETLIST_BUILD)/runs/$(2).hex $(3) \
+	  > $(NETLIST_BUILD)/runs/$(2).log 2>&1 || true
+	grep -E "^(ERROR|NOTE)" $(NETLIST_BUILD)/runs/$(2).log | head -40
+	sed -n '/^Link figures/,/^- /p' $(NETLIST_BUILD)/runs/$(2).log
+	grep -q "^PASS tb_top" $(NETLIST_BUILD)/runs/$(2).log
+	$(TOP_CHECK) $(TOP_CASES)/$(1)/records.hex $(NETLIST_BUILD)/runs/$(2).hex
+endef
+
+# The CI case of top-test
+netlist-smoke: $(NETLIST_BUILD)/obj/Vtb_top
+	$(call netlist_run,short,short_stalls,+seed=3 +stall_rx=40 +stall_tx=20)
 	@echo "netlist-smoke: PASS"
+
+# Directed cases of the design review. retrain_nonempty is left out, because
+# its starting condition reads in_valid and in_eosym, which the netlist lacks.
+netlist-directed: $(NETLIST_BUILD)/obj/Vtb_top
+	$(call netlist_run,link_loss,link_loss,+seed=7 +scenario=link_loss)
+	$(call netlist_run,link_loss,frame_error,+seed=7 +scenario=frame_error)
+	$(call netlist_run,late_slip,late_slip,+seed=8 +scenario=late_slip)
+	$(call netlist_run,retrain_egress,retrain_egress,+seed=10 +scenario=retrain_egress)
+	@echo "netlist-directed: PASS"
 
 # ----------------------------------------------------------------------------
 # Checks of the checks
 # ----------------------------------------------------------------------------
-# A corrupted record from the netlist run must fail the record check.
+# A wrong ID read must fail the bench verdict, and a corrupted record from
+# the netlist run must fail the record check.
 netlist-selftest: $(NETLIST_BUILD)/obj/Vtb_top
 	mkdir -p $(NETLIST_BUILD)/runs
+	$(NETLIST_BUILD)/obj/Vtb_top +case=$(TOP_CASES)/short +out=$(NETLIST_BUILD)/runs/bad_id.hex \
+	  +seed=3 +expect_id=55430101 > $(NETLIST_BUILD)/runs/bad_id.log 2>&1 || true
+	! grep -q "^PASS tb_top" $(NETLIST_BUILD)/runs/bad_id.log
+	grep -q "ID after the vectors" $(NETLIST_BUILD)/runs/bad_id.log
+	@echo "netlist-selftest: bad_id caught"
 	$(NETLIST_BUILD)/obj/Vtb_top +case=$(TOP_CASES)/short +out=$(NETLIST_BUILD)/runs/bad_record.hex \
 	  +seed=3 +stall_rx=40 +stall_tx=20 +corrupt_record=3 > $(NETLIST_BUILD)/runs/bad_record.log 2>&1 || true
 	! $(TOP_CHECK) $(TOP_CASES)/short/records.hex $(NETLIST_BUILD)/runs/bad_record.hex \
@@ -151,3 +173,21 @@ netlist-models-selftest: netlist-models-test
 	grep "^ram" $(NETLIST_MODELS)/stub.log
 	! grep -q "^PASS" $(NETLIST_MODELS)/stub.log
 	@echo "netlist-models-selftest: empty DP16KD caught"
+
+# The image with the empty DP16KD of cells_sim.v must fail the smoke run.
+# This is a second build of about 25 minutes.
+NETLIST_STUB := $(NETLIST_BUILD)/stub
+
+.PHONY: netlist-stub-selftest
+
+netlist-stub-selftest: $(NETLIST_VLOG)
+	@mkdir -p $(NETLIST_STUB)/runs
+	$(NETLIST_VERILATOR) --Mdir $(NETLIST_STUB)/obj $(TOP_ECP5) $(NETLIST_CELLS)/cells_sim.v \
+	  tb/netlist/MULT18X18D.sv tb/netlist/canoas_top.sv $(NETLIST_VLOG) $(TOP_BENCH) \
+	  > $(NETLIST_STUB)/build.log 2>&1 || { tail -40 $(NETLIST_STUB)/build.log; exit 1; }
+	$(NETLIST_STUB)/obj/Vtb_top +case=$(TOP_CASES)/short +out=$(NETLIST_STUB)/runs/short_stalls.hex \
+	  +seed=3 +stall_rx=40 +stall_tx=20 > $(NETLIST_STUB)/runs/short_stalls.log 2>&1 || true
+	tail -n 4 $(NETLIST_STUB)/runs/short_stalls.log
+	! { grep -q "^PASS tb_top" $(NETLIST_STUB)/runs/short_stalls.log && \
+	    $(TOP_CHECK) $(TOP_CASES)/short/records.hex $(NETLIST_STUB)/runs/short_stalls.hex; }
+	@echo "netlist-stub-selftest: empty DP16KD caught"
