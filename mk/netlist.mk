@@ -17,8 +17,8 @@ RELEASE_TARGETS += netlist-smoke
 # ----------------------------------------------------------------------------
 # The image keeps its port list under a new module name, and the glue in
 # tb/netlist/canoas_top.sv stands in for canoas_top around it. The tristate
-# drivers of USB_DQ and SDRAM_DQ come back from JSON as instances of $$_TBUF_,
-# so they are mapped to plain assignments first.
+# drivers of USB_DQ come back from JSON as instances of $$_TBUF_, which no
+# simulation library defines, so they are mapped to plain assignments first.
 $(NETLIST_VLOG): $(FPGA_JSON)
 	@mkdir -p $(NETLIST_BUILD)
 	yosys -q -l $(NETLIST_BUILD)/write_verilog.log -p "read_json $(FPGA_JSON); \
@@ -48,8 +48,8 @@ netlist-cells-check:
 # ----------------------------------------------------------------------------
 # Verilator build
 # ----------------------------------------------------------------------------
-# -O1 for the C++ compiler keeps the build of about 100,000 cell instances
-# within an hour on this machine.
+# The C++ compiler runs at -O1 because the model of about 100,000 cell
+# instances is 357 MB of C++. It builds in about 25 minutes with four jobs.
 NETLIST_VERILATOR := verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style \
                      --timescale 1ns/1ps -j 4 --top-module tb_top +incdir+$(NETLIST_CELLS) \
                      -MAKEFLAGS "OPT_FAST=-O1 OPT_SLOW=-O1 OPT_GLOBAL=-O1"
