@@ -672,9 +672,10 @@ in_sos while a slot is open            The open slot is aborted (LENGTH) and the
                                        starts.
 Register read while trace writes the   Both proceed. The read returns the counter value
 drop counter                           before or after the increment. The order is free.
-Field record and DATA record ready in  The field record goes first.
-the same cycle
-Two field records ready at once        ACK, then CSI1, then CSI2, by type alone, whatever
+Field record and DATA record both      The field record goes first. A record waits when its
+waiting between records                first word was valid in the cycle before the start,
+                                       because the multiplexer chooses from those flags.
+Two field records waiting at once      ACK, then CSI1, then CSI2, by type alone, whatever
                                        their slots.
 CTRL.FLUSH with a slot open            Every slot in flight ends with an ABORT record
                                        (FLUSH). The input refuses new slots until the

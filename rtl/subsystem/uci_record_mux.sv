@@ -214,7 +214,6 @@ module uci_record_mux
   logic                 dropping;
   logic [2:0]           current;
   logic [2:0]           chosen;
-  logic                 chosen_valid;
   logic [2:0]           active_source;
   logic                 active_valid;
   logic                 word_move;
@@ -234,23 +233,28 @@ module uci_record_mux
   assign advance = !out_valid || out_ready;
 
   always_comb begin
-    chosen       = SOURCE_RING;
-    chosen_valid = ring_valid;
+    chosen = SOURCE_RING;
     for (int field = 2; field >= 0; field--) begin
-      if (fo_valid[field + 3]) begin
-        chosen       = 3'(field + 3);
-        chosen_valid = 1'b1;
-      end
-      if (fo_valid[field]) begin
-        chosen       = 3'(field);
-        chosen_valid = 1'b1;
-      end
+      if (fo_valid[field + 3]) chosen = 3'(field + 3);
+      if (fo_valid[field])     chosen = 3'(field);
     end
   end
 
-  assign active_source = in_record ? current : chosen;
-  assign active_valid  = in_record ? ((current == SOURCE_RING) ? ring_valid : fo_valid[current])
-                                   : chosen_valid;
+  // The source of the next record is chosen from the valid flags of the
+  // cycle before, because a choice from this cycle's flags chained the
+  // output FIFOs of every field unit, the ring and the arbiter into one path
+  // across the device (20 ns in the first full-image run). A source that
+  // turns valid is seen one cycle later, and a chosen source that lost its
+  // valid (a flush) starts nothing.
+  logic [2:0] chosen_held;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) chosen_held <= SOURCE_RING;
+    else        chosen_held <= chosen;
+  end
+
+  assign active_source = in_record ? current : chosen_held;
+  assign active_valid  = (active_source == SOURCE_RING) ? ring_valid : fo_valid[active_source];
 
   logic drop;
 

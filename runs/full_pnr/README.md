@@ -1,0 +1,94 @@
+# Whole Image Place and Route
+
+## 1. Run 1, seed 1
+
+The whole image was synthesized with `make synth` (flow/synth.tcl: read_slang,
+gated-clock conversion, `synth_ecp5 -nowidelut`) and placed and routed with
+`make pnr` (nextpnr-ecp5 0.11.1, `--85k --package CABGA554 --speed 8
+--placer static --seed 1`, router1, no allow-fail option) from a clean
+export whose RTL, flow and constraints are those of commit f7a19d4.
+Synthesis took 21 minutes and place and route 53 minutes (placement 17,
+routing 28). It routed completely and missed timing on three clocks.
+
+The packed utilization is listed in the following table.
+
+| Resource | Used | Device | Share |
+|---|---|---|---|
+| TRELLIS_COMB (LUT4 and carry halves) | 71,860 | 83,640 | 85% |
+| TRELLIS_FF | 37,421 | 83,640 | 44% |
+| TRELLIS_RAMW (LUT RAM) | 661 | 10,455 | 6% |
+| DP16KD | 106 | 208 | 50% |
+| TRELLIS_IO | 121 | 365 | 33% |
+| EHXPLLL | 2 | 4 | 50% |
+
+The routed figure of every clock is listed in the following table. Hold is
+reported by nextpnr only as violations, and none was reported.
+
+| Clock | Fmax (MHz) | Constraint (MHz) | Result |
+|---|---|---|---|
+| clk_core | 49.93 | 50.00 | fail |
+| rx_sclk | 132.77 | 150.01 | fail |
+| tx_sclk | 146.50 | 150.01 | fail |
+| clk_bridge | 150.53 | 100.00 | pass |
+| clk_sdram | 1,416.43 | 125.00 | pass (idle pins only) |
+| CLK25 (reset synchronizers) | 259.13 | 25.00 | pass |
+
+```
+Info: Max frequency for clock '$glbnet$clk_core': 49.93 MHz (FAIL at 50.00 MHz)
+Info: 3.99 ns logic, 16.03 ns routing
+Info: Max frequency for clock '$glbnet$rx_sclk': 132.77 MHz (FAIL at 150.01 MHz)
+Info:   clk-to-q  0.40  0.40 Source u_link_rx.u_decode.header_TRELLIS_FF_Q_3.Q
+Info:      setup  0.00  7.53 Source u_link_rx.u_decode.error_TRELLIS_FF_DI.DI
+Info: Max frequency for clock '$glbnet$tx_sclk': 146.50 MHz (FAIL at 150.01 MHz)
+Info: Max delay posedge $glbnet$clk_core -> posedge $glbnet$tx_sclk : 12.15 ns
+```
+
+The placement is shown in `placement_f7a19d4_seed1.png` (tools/placement_png.py,
+one pixel block per tile, coloured by the unit with the most cells in it):
+position engine red, crossbar orange, data ring yellow, small-block folds
+purple, field units blue, record multiplexer teal, registers grey, ingress
+and speed bridge green (right edge, bank 3), egress pink (left edge,
+bank 6), host bridge brown (top right).
+
+## 2. Causes
+
+The core path runs 20 ns, 16 ns of it routing. It starts in the output
+queue of one field unit, passes the record multiplexer's choice of the next
+source, the output queues of the other field paths and of the data ring,
+and returns into the multiplexer's record state. The choice between records
+was made from the valid flags of all seven sources in the same cycle, so the
+seven output queues, spread over the device by the placement above, formed
+one path.
+
+The rx_sclk path lies in the beat decoder of the ingress, from the
+registered beat header to its error flag (2.5 ns logic, 5.1 ns routing). The
+unit alone reached 155.9 MHz, so the image took 15% back, about half of the
+third that the out-of-context target allows.
+
+The tx_sclk path lies in the framer's payload shifter, which builds an
+11-byte beat from the staged record bytes through a carry chain.
+
+The core to tx_sclk delay of 12.15 ns is the credit message, which crosses
+in a toggle handshake with its 26 bits held stable. Its bound is six
+tx_sclk cycles (40 ns) in the crossing table of the Specification,
+section 3.6.
+
+## 3. Fixes and Next Runs
+
+The record multiplexer now chooses the source of the next record from the
+valid flags of the cycle before, so the path from the sources into its
+record state is one level of logic. The unit, subsystem and top-level
+benches pass with the change. Its full-image run is listed in section 4.
+
+The rx_sclk and tx_sclk paths are not fixed. The decoder's error flag and
+the framer's shifter each need one more register stage, which the
+out-of-context runs of the links (runs/link_ooc) had already reached twelve
+times without meeting 200 MHz.
+
+## 4. Later Runs
+
+The runs after the fix are listed in the following table.
+
+| Run | Commit | Router | Result |
+|---|---|---|---|
+| 1 | f7a19d4 | router1 | core 49.93, rx_sclk 132.77, tx_sclk 146.50 MHz |
