@@ -104,7 +104,7 @@ following table.
 
 Only seed 1 was run for each unit. The fold still takes about 3,500 LUT4
 equivalents when each CCU2C is counted as two, so the three folds need about
-10,500, and the unit table of the architecture has no line for them. The
+10,500, and the unit table of the Specification (section 3.1) has no line for them. The
 saturation of the 32 results alone takes about 700 LUT4 of each fold. The
 data ring is three times the 1,000 LUTs that the unit table gives a buffer,
 mostly in the row assembler (about 750 LUT4) and the bank steering. None of
