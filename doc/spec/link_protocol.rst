@@ -153,8 +153,9 @@ back while the core keeps up. A window of 1,024 beats would hold the link to
 458 M LLR/s, which is below the link rate of 666.7 M LLR/s.
 
 The relock time from a loss to the sender's first payload beat is derived in
-the following table. Training is budgeted at 40 us, below the 50 us of the UCI Demultiplexer Prototype
-architecture, so that one CRC-dropped UP message still fits.
+the following table. Training is budgeted at 40 us, below the 50 us of the
+UCI Demultiplexer Prototype Architecture (section 6), so that one
+CRC-dropped UP message still fits.
 
 =============================================  ========
 Term                                           Time
