@@ -39,7 +39,7 @@ The cells of the netlist and their simulation models are listed in the following
 | ODDRX1F          | 2      | tb/ecp5/ODDRX1F.sv                             |
 | DELAYF           | 10     | tb/ecp5/DELAYF.sv                              |
 
-The cells_sim.v of yosys 0.69 includes common_sim.vh and ccu2c_sim.vh and adds only an empty DP16KD. The I/O and clock primitives exist there only as black boxes in cells_bb.v, so every one of them is simulated with its tb/ecp5 model, exactly as in the RTL run. tb/netlist/ecp5_cells.sv includes the two files directly to leave the empty DP16KD out, and `netlist-cells-check` fails the build if a later cells_sim.v declares anything else. MULT18X18D is not in cells_sim.v at all. The image has one, unregistered and unsigned, which multiplies the held word count of the speed bridge by five.
+The cells_sim.v of yosys 0.69 includes common_sim.vh and ccu2c_sim.vh and adds only an empty DP16KD. The I/O and clock primitives exist there only as black boxes in cells_bb.v, so all of them are simulated with their tb/ecp5 models, as in the RTL run. tb/netlist/ecp5_cells.sv includes the two files directly to leave the empty DP16KD out, and `netlist-cells-check` fails the build if a later cells_sim.v declares anything else. MULT18X18D is not in cells_sim.v at all. The image has one, unregistered and unsigned, which multiplies the held word count of the speed bridge by five.
 
 The DP16KD modes that the image uses are listed in the following table. Every instance has RSTA and RSTB tied low, chip selects at zero and all INITVAL words zero.
 
@@ -77,15 +77,15 @@ The other checks of this run are listed in the following table.
 | netlist-selftest          | wrong ID expected, one record corrupted                        | both caught               |
 | dp16kd-test, planted      | write data bit 0 inverted in the second half                   | 33,734 mismatches         |
 | netlist-models-selftest   | empty DP16KD of cells_sim.v under the 512x72 RAM               | 18,984 mismatches in 20,000 cycles |
-| netlist-stub-selftest     | whole image with the empty DP16KD                              | see section 4             |
+| netlist-stub-selftest     | whole image with the empty DP16KD                              | no record, time-out at 1,000 us |
 
 A multiplier model that ignores SIGNEDA was also tried by hand against the multiplier netlist and gave 50,261 mismatches in 100,000 operand sets.
 
 ## 4. Findings
 
-The netlist run matches the model exactly. Three points came out of building it.
+The records of the netlist run equal those of the model. Three points came out of building the run.
 
-The first is the empty DP16KD. With cells_sim.v as shipped, every EBR reads zero, and the 512x72 RAM test shows it at once. A netlist run with that library would not be a check of the image.
+The first is the empty DP16KD. With cells_sim.v as shipped, all EBRs read zero, and the 512x72 RAM test shows it at once. The whole image built with that library (`netlist-stub-selftest`, a second build of 18 min 45 s) loads its tables and brings both links up, but sends no record before the bench times out at 1,000 us.
 
 The second is the probes of tb_top. The bench reads `clk_core`, `in_valid`, `in_ready`, `in_sos`, `in_slot`, `in_eosym` and three flags of `u_link_rx` inside the DUT. Synthesis keeps `clk_core` and `in_slot` as nets, and merges the others into LUTs. The stand-in drives them low. They serve only the starting condition of retrain_nonempty and the `+debug` messages, so retrain_nonempty is not run on the netlist, and no file of tb/top was changed.
 
