@@ -92,3 +92,32 @@ The runs after the fix are listed in the following table.
 | Run | Commit | Router | Result |
 |---|---|---|---|
 | 1 | f7a19d4 | router1 | core 49.93, rx_sclk 132.77, tx_sclk 146.50 MHz |
+| 2 | 4afa751 | router1 | core 53.16 (pass), rx_sclk 127.63, tx_sclk 143.29 MHz |
+
+Run 2 is the design of commit 4afa751, before the multiplexer fix, with the
+position engine's later planner and the 2,048-word speed bridge. It used 86%
+of the logic cells (72,054) and 106 DP16KD, and took 83 minutes on a loaded
+machine (placement 16, routing 38). Its placement is in
+`placement_4afa751_seed1.png`.
+
+```
+Info: Max frequency for clock '$glbnet$clk_core': 53.16 MHz (PASS at 50.00 MHz)
+Info:   clk-to-q  0.40  0.40 Source u_subsystem.g_field[1].field_unit.core.fold.out_read_..._Q
+Info:      setup  0.00 18.81 Source u_subsystem.g_field[0].small_fold.read_pointer_TRELLIS_FF_Q_CE_TRELLIS_FF_CE.CE
+Info: 3.28 ns logic, 15.54 ns routing
+Info: Max frequency for clock '$glbnet$rx_sclk': 127.63 MHz (FAIL at 150.01 MHz)
+Info:   clk-to-q  0.40  0.40 Source u_link_rx.g_lane[1].u_lane.slip_..._Q
+Info:      setup  0.00  7.84 Source u_link_rx.u_enable.meta_..._TRELLIS_FF_DI.DI
+Info: Max frequency for clock '$glbnet$tx_sclk': 143.29 MHz (FAIL at 150.01 MHz)
+Info:   clk-to-q  0.40  0.40 Source u_clock_reset.u_sync_tx.stages_TRELLIS_FF_DI.Q
+Info:      setup  0.10  6.98 Source TX_D[10]$tr_io$IOL.LSR
+Info: Max delay posedge $glbnet$clk_core -> posedge $glbnet$tx_sclk : 6.22 ns
+```
+
+The core passes with 6% to spare, on the same kind of path as run 1, which
+the multiplexer fix shortens. The rx_sclk path moved into the lane slip
+logic, and the tx_sclk path is the tx reset fanning out to the set/reset
+lines of the eleven output DDR cells, 6.3 ns of routing. The link clocks
+therefore miss by 10 to 15% on paths that change from run to run, which
+points at the placement of the link logic away from its pins as much as at
+any one path.
