@@ -66,18 +66,21 @@ Figures name the run and commit that made them.
 | Retrain with a non-empty FIFO (review A3) | complete slot kept, relock 54.8 us, egress peak exactly W | `make top-retrain-nonempty top-retrain-egress`, CI |
 | Field unit latency | 2,321 cycles for 2 x 8,192 LLRs, against 2,620 budgeted | `make unit-field`, CI |
 | Every port has its pin and I/O standard | 121 port bits on banks 0, 1, 3, 4, 6, 7, 8 | `make pins-check`, CI |
+| Whole image placed and routed | 72,054 logic cells (86%), 37,474 flip-flops, 106 DP16KD, routed completely in 83 minutes; core clock 53.16 MHz | `make pnr`, seed 1, commit 4afa751 (runs/full_pnr) |
 | Four-state run | no unknown control output after reset, 30,700 samples | `make top-fourstate` (Icarus), outside CI |
+| Twenty-slot run at the link rate (review A4) | 666.6 M LLR/s over 1,208,344 LLRs in 20 slots of 20 to 100 PRBs, UCI up to 9.7%, worst UCI latency 897 core cycles, all records exact | `make twenty-slot`, commit 3c5f0f5 (runs/twenty_slot) |
+| Back-to-back 1-PRB slots (review A4) | 32 slots exact with the sender held back | `make back-to-back`, outside CI |
+| Position engine OOC | 73.09 MHz on the committed seed, 69.73 and 70.11 on seeds 2 and 3, against 66.7 | `make pe-ooc` run 10 (runs/pe_ooc) |
+| Other units OOC at a third above their clock | crossbar 178.6, small fold 93.8, field core 81.8, field buffer 88.3, registers 168.5 MHz against 66.7; bridge 168.6 against 133.3; speed bridge 212.1 against 200 | runs/*_ooc |
 
 ### Known issues
 
 | Item | State | Reason and best figure |
 | --- | --- | --- |
-| Whole image place and route | open | see runs/full_pnr |
-| Position engine OOC at 66.7 MHz | open | see runs/pe_ooc |
+| Whole image timing | not met | seed 1 of commit 4afa751: core 53.16 MHz (passes 50), rx_sclk 127.63 and tx_sclk 143.29 MHz against 150; the first run (f7a19d4) had the core at 49.93 MHz. Only seed 1 has been routed, so the release rule (committed seed and one of three others) is not yet checked (runs/full_pnr) |
 | LUT estimates | not met | position engine about 12,300 against 8,500; field buffer 3,243 against 1,000; small-block folds about 3,500 each with no line of their own; ingress 6,310 against 2,600 (runs/*_ooc) |
-| link_rx and link_tx OOC at 200 MHz | not met | 155.9 and 160.6 MHz after twelve runs; both above the 150 MHz of the image (runs/link_ooc) |
+| link_rx and link_tx OOC at 200 MHz | not met | 155.9 and 167.2 MHz (runs/link_ooc, runs/twenty_slot); both above the 150 MHz of the image |
 | Trace capture and SDRAM controller | not built | the SDRAM pins are driven idle and the trace tap is tied off |
-| Twenty-slot run at 667 M LLR/s | open | target `twenty-slot` |
 | Netlist smoke test | open | target `netlist-smoke` |
 | Hold timing | weak check | nextpnr reports hold only as violations and models no skew on ECP5 global clocks |
 | I/O timing of the link pins | assumed | budgets in Specification 6.6 carry assumed figures |
