@@ -89,7 +89,7 @@ The first is the empty DP16KD. With cells_sim.v as shipped, all EBRs read zero, 
 
 The second is the probes of tb_top. The bench reads `clk_core`, `in_valid`, `in_ready`, `in_sos`, `in_slot`, `in_eosym` and three flags of `u_link_rx` inside the DUT. Synthesis keeps `clk_core` and `in_slot` as nets, and merges the others into LUTs. The stand-in drives them low. They serve only the starting condition of retrain_nonempty and the `+debug` messages, so retrain_nonempty is not run on the netlist, and no file of tb/top was changed.
 
-The third is a start-up offset of one oscillator period on the egress. With both stall settings at zero, the ingress figures of the two runs are identical and the record files are byte for byte the same, but TX_CLK starts 40 ns later in the netlist (24 fewer TX_CLK edges at 10 us, egress first UP at 6.56 us against 6.52 us). The EHXPLLL model raises LOCK with a blocking assignment on the CLKI edge, and the LLC lock is ANDed into the asynchronous reset of the clk25 reset synchronizer of the egress (`u_sync_tx_osc`). The release therefore falls on the same time step as the clock edge that samples it. In the netlist the reset passes through a LUT4 and the LSR input of TRELLIS_FF, so it arrives some delta cycles later and the synchronizer releases one clk25 cycle later than in the RTL. This is the probable cause. It was read from the sources and the edge counts and was not confirmed on a waveform. In hardware the synchronizer absorbs an asynchronous release, so the offset has no bearing on the design.
+The third is a start-up offset of one oscillator period on the egress. With both stall settings at zero, the ingress figures of the two runs are identical and the record files are byte for byte the same, but TX_CLK starts 40 ns later in the netlist (24 fewer TX_CLK edges at 10 us, egress first UP at 6.56 us against 6.52 us). The EHXPLLL model raises LOCK with a blocking assignment on the CLKI edge, and the LLC lock is ANDed into the asynchronous reset of the clk25 reset synchronizer of the egress (`u_sync_tx_osc`). The release therefore falls on the same time step as the clock edge that samples it, and the order of evaluation decides the cycle. In the netlist the reset passes through a LUT4 and the LSR input of TRELLIS_FF, so it is seen some delta cycles later. An RTL build of the same commit with the LOCK output of the model delayed by 1 ps (a scratch copy, not committed) moves the RTL egress first UP from 6.52 us to the 6.56 us of the netlist, which confirms the race. In hardware the synchronizer absorbs an asynchronous release, so the offset has no bearing on the design. Raising LOCK off the CLKI edge in tb/ecp5/EHXPLLL.sv would remove the race from both runs.
 
 The worst latency differs between the runs with stalls (181 against 151 core cycles), probably because the random stall draws of the two boards fall at other times once the egress starts 40 ns later. Without stalls the three slot latencies differ by one core cycle at most.
 
