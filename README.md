@@ -70,6 +70,7 @@ Figures name the run and commit that made them.
 | Four-state run | no unknown control output after reset, 30,700 samples | `make top-fourstate` (Icarus), outside CI |
 | Twenty-slot run at the link rate (review A4) | 666.6 M LLR/s over 1,208,344 LLRs in 20 slots of 20 to 100 PRBs, UCI up to 9.7%, worst UCI latency 897 core cycles, all records exact | `make twenty-slot`, commit 3c5f0f5 (runs/twenty_slot) |
 | Back-to-back 1-PRB slots (review A4) | 32 slots exact with the sender held back | `make back-to-back`, outside CI |
+| Smoke test on the synthesized netlist | `top-test` case exact (3 passed, 0 failed), and link_loss, frame_error, late_slip and retrain_egress exact | `make netlist-smoke netlist-directed`, commit 16f9464 (runs/netlist_smoke) |
 | Position engine OOC | 73.09 MHz on the committed seed, 69.73 and 70.11 on seeds 2 and 3, against 66.7 | `make pe-ooc` run 10 (runs/pe_ooc) |
 | Other units OOC at a third above their clock | crossbar 178.6, small fold 93.8, field core 81.8, field buffer 88.3, registers 168.5 MHz against 66.7; bridge 168.6 against 133.3; speed bridge 212.1 against 200 | runs/*_ooc |
 
@@ -81,7 +82,8 @@ Figures name the run and commit that made them.
 | LUT estimates | not met | position engine about 12,300 against 8,500; field buffer 3,243 against 1,000; small-block folds about 3,500 each with no line of their own; ingress 6,310 against 2,600 (runs/*_ooc) |
 | link_rx and link_tx OOC at 200 MHz | not met | 155.9 and 167.2 MHz (runs/link_ooc, runs/twenty_slot); both above the 150 MHz of the image |
 | Trace capture and SDRAM controller | not built | the SDRAM pins are driven idle and the trace tap is tied off |
-| Netlist smoke test | open | target `netlist-smoke` |
 | Hold timing | weak check | nextpnr reports hold only as violations and models no skew on ECP5 global clocks |
 | I/O timing of the link pins | assumed | budgets in Specification 6.6 carry assumed figures |
 | Configured-grant field | not built | the class and record encodings keep a spare code |
+| PLL simulation model | weakness | LOCK rises in the same time step as the oscillator edge, so the egress start-up can move by one oscillator period between RTL and netlist runs (records unaffected) |
+| Netlist simulation | partial | zero-delay cell models, two-state simulation; `retrain_nonempty` not run on the netlist because its start condition probes signals that synthesis merged |
