@@ -58,7 +58,7 @@ Figures name the run and commit that made them.
 | --- | --- | --- |
 | Model round trip | 1,000 random slots, every rate-matching case, hopping, both puncture classes | `make model-test`, CI |
 | Small-block fold at full scale (review A2, B2) | E = 78,624 at +127 gives +127; 27-bit accumulators hold 43.6 million | model and unit benches, CI |
-| Credit and relock protocol | message model 10.1 M states in 204 s, pipeline model 0.35 M states in 15 s, clean; 10 broken variants fail | `make model` |
+| Credit and relock protocol | message model 10.1 M states in 181 s, pipeline model 0.35 M states in 13 s, clean; 10 broken variants fail (`make model-broken`) | `make model`, rerun on commit 1b8d24b |
 | Both wrapper views identical | four model cases, identical record files | `make subsystem-test`, CI |
 | Divided-domain reset alone (review B3) | slots in flight end with ABORT (TABLES), next slots exact | `make subsystem-div-reset`, CI |
 | Link loss mid-slot (review A1) | previous UCI intact, lost slot flagged, relock 59 us | `make top-link-loss`, CI |
