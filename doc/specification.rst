@@ -431,7 +431,26 @@ FPGA input setup in the I/O register (a)        0.5
 Read margin to the next controller edge         8 + 4 - 4 - 5.4 - 1.0 - 0.5 = 1.1
 ==============================================  ==========
 
-The USB bridge budget is given with the host bridge in section 9.2.
+The USB bridge drives PCLK at 100 MHz (10 ns) through an ODDRX1F, inverted,
+so the USB chip samples the FPGA's outputs half a cycle after they change,
+and captures the chip's outputs in I/O-cell registers two edges after the
+chip launches them. The assumed figures and the slack they leave are listed
+in the following table. ``READ_LATENCY`` and ``FLAG_LATENCY`` of
+``usb_bridge`` must be set from the real chip.
+
+================================================  ==========  ==========
+Term                                              Setup (ns)  Hold (ns)
+================================================  ==========  ==========
+USB chip input setup and hold (a)                 2.0         0.5
+USB chip clock to output (a)                      2.0 to 8.0
+ECP5 clock to pad, 0.5 ns between pins (a)        4.0 to 5.5
+ECP5 input register setup and hold (a)            0.0         1.5
+Board flight each way (a)                         0.5
+Slack, FPGA outputs                               +2.5        +4.0
+Slack, flags and DQ into the FPGA                 +0.5        +0.5
+================================================  ==========  ==========
+
+The input slack is thin and rests entirely on assumed figures.
 
 6.7 Clock Crossings
 -------------------
