@@ -84,6 +84,7 @@ Figures name the run and commit that made them.
 | Trace capture and SDRAM controller | not built | the SDRAM pins are driven idle and the trace tap is tied off |
 | Hold timing | weak check | nextpnr reports hold only as violations and models no skew on ECP5 global clocks |
 | I/O timing of the pins | assumed | the budgets of Specification 6.6 (links, SDRAM, USB bridge) carry assumed figures; the USB input slack is 0.5 ns |
+| Murphi counterexample cases | partial | the twelve scenario files in tests/cases/link are checked for syntax by `make model`; no bench replays them one by one, although the top-level benches cover loss mid-slot, a late lane slip and retrains with data held |
 | Line coverage of the top-level bench | not measured | the unit benches reach 97.1 to 100% of the lines of each unit they test (`make unit-coverage unit-field-coverage`); the 90% release figure for the whole RTL under the top-level bench was not measured |
 | Configured-grant field | not built | the class and record encodings keep a spare code |
 | PLL simulation model | weakness | LOCK rises in the same time step as the oscillator edge, so the egress start-up can move by one oscillator period between RTL and netlist runs (records unaffected) |
