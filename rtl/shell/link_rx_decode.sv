@@ -51,10 +51,15 @@ module link_rx_decode #(
   logic                    valid_q;
   logic [8:0]              header;
   logic [PAYLOAD_BITS-1:0] bytes;
-  logic                    crc_good;
+  logic                    control_good;
   logic                    frame_good;
   logic                    shape_good;
   logic                    training_good;
+  logic                    control_q;
+  logic                    payload_q;
+  logic                    record_end_q;
+  logic                    symbol_check_q;
+  logic [4:0]              beat_llrs_q;
   logic [7:0]              last_count;
   logic                    toggle_last;
 
@@ -71,13 +76,18 @@ module link_rx_decode #(
       header_b   <= '0;
       bytes_b    <= '0;
       crc_b      <= '0;
-      valid_q    <= 1'b0;
-      header     <= '0;
-      bytes      <= '0;
-      crc_good   <= 1'b0;
-      frame_good    <= 1'b0;
-      shape_good    <= 1'b0;
-      training_good <= 1'b0;
+      valid_q        <= 1'b0;
+      header         <= '0;
+      bytes          <= '0;
+      control_good   <= 1'b0;
+      frame_good     <= 1'b0;
+      shape_good     <= 1'b0;
+      training_good  <= 1'b0;
+      control_q      <= 1'b0;
+      payload_q      <= 1'b0;
+      record_end_q   <= 1'b0;
+      symbol_check_q <= 1'b0;
+      beat_llrs_q    <= '0;
     end else begin
       valid_a <= beat_valid && !restart;
       for (int lane = 0; lane < LANES; lane++) begin
@@ -92,10 +102,10 @@ module link_rx_decode #(
       header_b   <= header_h;
       bytes_b    <= bytes_h;
       crc_b      <= crc16_word(crc_h, bytes_h[63:32]);
-      valid_q    <= valid_b && !restart;
-      header     <= header_b[8:0];
-      bytes      <= bytes_b;
-      crc_good   <= (crc_b == bytes_b[79:64]);
+      valid_q      <= valid_b && !restart;
+      header       <= header_b[8:0];
+      bytes        <= bytes_b;
+      control_good <= (crc_b == bytes_b[79:64]) && (bytes_b[7:0] == CONTROL_BYTE);
 
       // Header checks are settled here. The previous beat left the decode
       // stage at least one cycle ago, so its toggle and count are in place.
@@ -107,6 +117,14 @@ module link_rx_decode #(
                        (header_b[2:1] == KIND_TRAINING) && (header_b[9:3] == '0 || !EGRESS) &&
                        (header_b[8:3] == '0) &&
                        (bytes_b == {LANES{bytes_b[7:0]}}) && (bytes_b[7:0] == last_count + 8'd1);
+
+      // Beat kind and length decoded ahead of the judgement
+      control_q      <= (header_b[2:1] == KIND_CONTROL);
+      payload_q      <= (header_b[2:1] == KIND_PAYLOAD);
+      record_end_q   <= EGRESS ? header_b[3] : header_b[8];
+      symbol_check_q <= !EGRESS && header_b[3];
+      beat_llrs_q    <= (EGRESS ? header_b[3] : header_b[8]) ? ({1'b0, header_b[7:4]} + 5'd1)
+                                                              : 5'(LANES);
     end
   end
 
@@ -143,32 +161,23 @@ module link_rx_decode #(
   logic [7:0]  symbols_left;
   logic        halted;
   logic        error;
-  logic [4:0]  beat_llrs;
   logic        remaining_short;
   logic        remaining_fits;
+  logic        symbols_done;
+  logic        length_error;
 
-  assign beat_llrs       = record_end ? ({1'b0, offset} + 5'd1) : 5'(LANES);
-  assign remaining_short = (remaining[23:5] == '0);
-  assign remaining_fits  = (remaining[23:4] == '0) && (remaining[3:0] <= 4'(LANES));
+  // The slot counters keep registered flags beside them, so the judgement
+  // below reads no wide compare of a counter the previous beat just moved.
+  assign length_error = record_end_q ? !(remaining_short && remaining[4:0] == beat_llrs_q)
+                                     : remaining_fits;
 
   always_comb begin
     error = 1'b0;
     if (valid_q && run && !halted) begin
-      if (!frame_good) error = 1'b1;
-      case (kind)
-        KIND_IDLE: ;
-        KIND_TRAINING: ;
-        KIND_CONTROL:
-          if (!crc_good || bytes[7:0] != CONTROL_BYTE || slot_open) error = 1'b1;
-        KIND_PAYLOAD: begin
-          if (!slot_open)                                error = 1'b1;
-          if (!shape_good)                                   error = 1'b1;
-          if (record_end && !(remaining_short && remaining[4:0] == beat_llrs)) error = 1'b1;
-          if (!record_end && remaining_fits)                  error = 1'b1;
-          if (!EGRESS && boundary && symbols_left == 8'd0)   error = 1'b1;
-        end
-        default: ;
-      endcase
+      if (!frame_good)                                error = 1'b1;
+      if (control_q && (!control_good || slot_open)) error = 1'b1;
+      if (payload_q && (!slot_open || !shape_good || length_error ||
+                        (symbol_check_q && symbols_done))) error = 1'b1;
     end
   end
 
@@ -176,59 +185,70 @@ module link_rx_decode #(
   // most every other cycle, so the slot state is current at each judgement.
   logic                    act;
   logic                    act_error;
+  logic                    act_open;
+  logic [23:0]             act_remaining;
+  logic [7:0]              act_symbols;
   logic [1:0]              act_kind;
   logic                    act_boundary;
   logic [3:0]              act_offset;
   logic                    act_end;
-  logic [4:0]              act_llrs;
   logic [PAYLOAD_BITS-1:0] act_bytes;
 
   always_ff @(posedge rx_sclk or negedge rst_n) begin
     if (!rst_n) begin
-      act          <= 1'b0;
-      act_error    <= 1'b0;
-      act_kind     <= '0;
-      act_boundary <= 1'b0;
-      act_offset   <= '0;
-      act_end      <= 1'b0;
-      act_llrs     <= '0;
-      act_bytes    <= '0;
+      act           <= 1'b0;
+      act_error     <= 1'b0;
+      act_open      <= 1'b0;
+      act_remaining <= '0;
+      act_symbols   <= '0;
+      act_kind      <= '0;
+      act_boundary  <= 1'b0;
+      act_offset    <= '0;
+      act_end       <= 1'b0;
+      act_bytes     <= '0;
     end else begin
       act          <= valid_q && run && !halted && !restart;
       act_error    <= error;
+      act_open     <= control_q && (bytes[39:16] != 24'd0);
       act_kind     <= kind;
       act_boundary <= boundary;
       act_offset   <= offset;
       act_end      <= record_end;
-      act_llrs     <= beat_llrs;
       act_bytes    <= bytes;
+
+      // Counter values after this beat
+      act_remaining <= control_q ? bytes[39:16] : remaining - {19'd0, beat_llrs_q};
+      act_symbols   <= control_q ? bytes[47:40] : symbols_left - 8'd1;
     end
   end
 
   always_ff @(posedge rx_sclk or negedge rst_n) begin
     if (!rst_n) begin
-      toggle_last   <= 1'b0;
-      last_count    <= '0;
-      good_beats    <= '0;
-      tried_beats   <= '0;
-      trained       <= 1'b0;
-      retry         <= 1'b0;
-      frame_error   <= 1'b0;
-      slot_open     <= 1'b0;
-      first_pending <= 1'b0;
-      slot          <= '0;
-      record_type   <= '0;
-      remaining     <= '0;
-      symbols_left  <= '0;
-      halted        <= 1'b0;
-      out_valid     <= 1'b0;
-      out_llr       <= '0;
-      out_first     <= 1'b0;
-      out_slot      <= '0;
-      out_type      <= '0;
-      out_boundary  <= 1'b0;
-      out_offset    <= '0;
-      out_slot_end  <= 1'b0;
+      toggle_last     <= 1'b0;
+      last_count      <= '0;
+      good_beats      <= '0;
+      tried_beats     <= '0;
+      trained         <= 1'b0;
+      retry           <= 1'b0;
+      frame_error     <= 1'b0;
+      slot_open       <= 1'b0;
+      first_pending   <= 1'b0;
+      slot            <= '0;
+      record_type     <= '0;
+      remaining       <= '0;
+      remaining_short <= 1'b1;
+      remaining_fits  <= 1'b1;
+      symbols_left    <= '0;
+      symbols_done    <= 1'b1;
+      halted          <= 1'b0;
+      out_valid       <= 1'b0;
+      out_llr         <= '0;
+      out_first       <= 1'b0;
+      out_slot        <= '0;
+      out_type        <= '0;
+      out_boundary    <= 1'b0;
+      out_offset      <= '0;
+      out_slot_end    <= 1'b0;
     end else if (restart) begin
       good_beats    <= '0;
       tried_beats   <= '0;
@@ -272,13 +292,20 @@ module link_rx_decode #(
           halted      <= 1'b1;
           slot_open   <= 1'b0;
         end else begin
-          if (act_kind == KIND_CONTROL && act_bytes[39:16] != 24'd0) begin
+          if (act_open) begin
             slot_open     <= 1'b1;
             first_pending <= 1'b1;
             slot          <= act_bytes[15:8];
             record_type   <= act_bytes[47:40];
-            remaining     <= act_bytes[39:16];
-            symbols_left  <= act_bytes[47:40];
+          end
+          if (act_open || act_kind == KIND_PAYLOAD) begin
+            remaining       <= act_remaining;
+            remaining_short <= (act_remaining[23:5] == '0);
+            remaining_fits  <= (act_remaining[23:4] == '0) && (act_remaining[3:0] <= 4'(LANES));
+          end
+          if (act_open || (act_kind == KIND_PAYLOAD && act_boundary)) begin
+            symbols_left <= act_symbols;
+            symbols_done <= (act_symbols == 8'd0);
           end
           if (act_kind == KIND_PAYLOAD) begin
             out_valid     <= 1'b1;
@@ -290,8 +317,6 @@ module link_rx_decode #(
             out_offset    <= act_offset;
             out_slot_end  <= act_end;
             first_pending <= 1'b0;
-            remaining     <= remaining - {19'd0, act_llrs};
-            if (act_boundary) symbols_left <= symbols_left - 8'd1;
             if (act_end) slot_open <= 1'b0;
           end
         end

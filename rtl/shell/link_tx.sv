@@ -244,6 +244,7 @@ module link_tx #(
   logic [131:0] word;
   logic         read_pending;
   logic [7:0]   words_left;
+  logic         words_done;
 
   assign take  = (fill < 4'd4);
   assign build = !beat_ready;
@@ -267,6 +268,7 @@ module link_tx #(
   logic [87:0]  control_word;
   logic [11:0]  control_length;
   logic [7:0]   control_words;
+  logic         control_empty;
   logic         control_ready;
 
   assign record_waiting = (length_write_tx != length_read);
@@ -282,6 +284,7 @@ module link_tx #(
       control_word     <= '0;
       control_length   <= '0;
       control_words    <= '0;
+      control_empty    <= 1'b1;
       control_ready    <= 1'b0;
     end else begin
       // The length queue is read into a register first, and the CRC is
@@ -299,6 +302,7 @@ module link_tx #(
                             head_q2[22:15], CONTROL_EGRESS};
       control_length    <= head_q2[11:0];
       control_words     <= 8'((head_q2[11:0] + 12'd15) >> 4);
+      control_empty     <= (8'((head_q2[11:0] + 12'd15) >> 4) == 8'd0);
       control_ready     <= record_waiting_q2 && !(build && send == SEND_CONTROL);
     end
   end
@@ -318,16 +322,17 @@ module link_tx #(
   // Record and stage flags are registered. The full flag is taken from the
   // stage count after this cycle's insert or beat, because a flag one insert
   // late sent an idle beat with 11 bytes staged and held the egress to 72%
-  // payload beats.
-  logic [4:0] stage_next;
+  // payload beats. Each outcome is compared from registers and only the
+  // result is chosen by the beat, so no compare waits on the beat choice.
+  logic payload_beat;
+  logic full_after_insert;
+  logic full_after_beat;
+  logic full_held;
 
-  always_comb begin
-    stage_next = stage_count;
-    if (insert)
-      stage_next = stage_count + word_count;
-    if (build && send == SEND_PAYLOAD)
-      stage_next = tail_beat ? 5'd0 : stage_count - 5'd11;
-  end
+  assign payload_beat      = build && (send == SEND_PAYLOAD);
+  assign full_after_insert = ({1'b0, stage_count} + {1'b0, word_count}) >= 6'd11;
+  assign full_after_beat   = !tail_beat && (stage_count >= 5'd22);
+  assign full_held         = (stage_count >= 5'd11);
 
   always_ff @(posedge tx_sclk or negedge rst_frame_n) begin
     if (!rst_frame_n) begin
@@ -341,20 +346,25 @@ module link_tx #(
       tail_offset <= 4'(bytes_left - 12'd1);
       for (int lane = 0; lane < 11; lane++)
         tail_mask[8*lane +: 8] <= (lane < bytes_left) ? 8'hFF : 8'h00;
-      stage_full  <= (stage_next >= 5'd11) && !cut;
+      stage_full  <= !cut && (payload_beat ? full_after_beat :
+                              insert       ? full_after_insert : full_held);
       stage_tail  <= ({7'd0, stage_count} == bytes_left) && (bytes_left != 0);
     end
   end
 
+  // A control word needs the link idle between records and a payload beat
+  // needs a record open, so the two choices never overlap.
+  logic send_control;
+  logic send_payload;
+
+  assign send_control = !mid_record && words_done && control_ready;
+  assign send_payload = mid_record && credit_ready && (stage_full || stage_tail);
+
   always_comb begin
-    if (!link_up_tx)
-      send = SEND_TRAINING;
-    else if (!mid_record && words_left == 0 && control_ready)
-      send = SEND_CONTROL;
-    else if (mid_record && credit_ready && (stage_full || stage_tail))
-      send = SEND_PAYLOAD;
-    else
-      send = SEND_IDLE;
+    if (!link_up_tx)        send = SEND_TRAINING;
+    else if (send_control)  send = SEND_CONTROL;
+    else if (send_payload)  send = SEND_PAYLOAD;
+    else                    send = SEND_IDLE;
 
     header  = '0;
     payload = '0;
@@ -397,7 +407,7 @@ module link_tx #(
   logic                word_free;
 
   assign word_free    = !word_valid || insert || !mid_record;
-  assign read_enable  = (write_ptr_tx != read_ptr) && (words_left != 0) && !read_pending &&
+  assign read_enable  = (write_ptr_tx != read_ptr) && !words_done && !read_pending &&
                         word_free;
   assign read_address = read_ptr[ADDR_BITS-1:0];
 
@@ -407,6 +417,7 @@ module link_tx #(
       read_ptr         <= '0;
       read_gray        <= '0;
       words_left       <= '0;
+      words_done       <= 1'b1;
       length_read      <= '0;
       length_read_gray <= '0;
     end else begin
@@ -415,9 +426,11 @@ module link_tx #(
         read_ptr   <= read_ptr + 1'b1;
         read_gray  <= to_gray(read_ptr + 1'b1);
         words_left <= words_left - 8'd1;
+        words_done <= (words_left == 8'd1);
       end
       if (build && send == SEND_CONTROL) begin
         words_left       <= control_words;
+        words_done       <= control_empty;
         length_read      <= length_read + 5'd1;
         length_read_gray <= gray5(length_read + 5'd1);
       end

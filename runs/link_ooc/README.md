@@ -19,7 +19,7 @@ lanes are timed and the cells themselves are not.
 
 ## 2. Results
 
-The routed maximum frequencies of the twelve runs are listed in the
+The routed maximum frequencies of the fourteen runs are listed in the
 following table, in MHz. Every run is the previous one plus the change in its row.
 
 | Run | Change before the run | speed_bridge rx_sclk | link_rx rx_sclk | link_tx tx_sclk | Worst core clock |
@@ -36,10 +36,31 @@ following table, in MHz. Every run is the previous one plus the change in its ro
 | 10 | announcement summed over two held cycles | 214.3 | 159.5 | 160.6 | 78.0 |
 | 11 | hold line of 14 samples instead of 13 | 221.0 | 158.7 | 160.6 | 74.7 |
 | 12 | 2,048-word FIFO in 16 EBRs, lane counter flags registered | 212.1 | 155.9 | 160.6 | 76.5 |
+| 13 | framer stage-full flag from the count after the cycle's insert or beat | 207.0 | 155.9 | 167.2 | 76.6 |
+| 14 | decoder judgement from registered flags, framer flags compared ahead of the beat choice | 207.0 | 152.1 | 152.0 | 74.7 |
 
 The core clock passes 66.7 MHz in every run except 9. The speed bridge meets
-200 MHz from run 2 on. link_rx and link_tx still miss 200 MHz in run 12,
-although both pass the 150 MHz of the image.
+200 MHz from run 2 on. link_rx and link_tx still miss 200 MHz in run 14,
+although both pass the 150 MHz of the image. speed_bridge was not rerun for
+run 13, and its RTL is the same in runs 13 and 14.
+
+Runs 13 and 14 were also placed with seeds 2 and 3 from the same netlists,
+because the seed 1 figures moved in the opposite direction to the logic
+depth. The following table lists the rx_sclk and tx_sclk figures, in MHz.
+
+| Unit | Run | Seed 1 | Seed 2 | Seed 3 | Worst |
+|---|---|---|---|---|---|
+| link_rx | 13 | 155.9 | 142.4 | 138.3 | 138.3 |
+| link_rx | 14 | 152.1 | 153.9 | 151.9 | 151.9 |
+| link_tx | 13 | 167.2 | 155.3 | 138.9 | 138.9 |
+| link_tx | 14 | 152.0 | 156.1 | 159.2 | 152.0 |
+
+The spread between seeds is larger than the change of any one run. In run
+13 two seeds of link_rx and one of link_tx fall below the 150 MHz of the
+image, and the worst rx_sclk path of link_rx on seed 3 is the decoder error
+flag that failed in the image. In run 14 every seed of both units passes
+150 MHz, and the worst rx_sclk path on all three seeds is the lane slip
+decision.
 
 ## 3. Causes and Fixes
 
@@ -68,6 +89,61 @@ took it. The next beat is now built into a register in the cycle after a
 take, and the control word and its CRC come from a registered copy of the
 length queue head.
 
+The first whole-image place and route missed rx_sclk and tx_sclk on the two
+paths below, although both units had passed 150 MHz alone.
+
+```
+Info: Max frequency for clock '$glbnet$rx_sclk': 132.77 MHz (FAIL at 150.01 MHz)
+Info:   clk-to-q  0.40  0.40 Source u_link_rx.u_decode.header_TRELLIS_FF_Q_3.Q
+Info:      setup  0.00  7.53 Source u_link_rx.u_decode.error_TRELLIS_FF_DI.DI   (2.48 ns logic, 5.05 ns routing)
+Info: Max frequency for clock '$glbnet$tx_sclk': 146.50 MHz (FAIL at 150.01 MHz)
+Info:      setup  0.00  6.83 Source u_link_tx.payload_LUT4_Z_60_..._CCU2C_S1_COUT_CCU2C_CIN_COUT... (1.65 ns logic, 5.17 ns routing)
+```
+
+The decoder judged a beat by decoding its kind, record end and length from
+the header register, then comparing the slot counters (a 19-bit zero test
+of `remaining`, an equality with the beat length and a zero test of
+`symbols_left`) in the same cycle. Run 14 decodes the kind, record end,
+symbol check and beat length in the stage that already settles the header
+checks, and merges the CRC and control byte checks into one flag. The
+counters keep `remaining_short`, `remaining_fits` and `symbols_done` as
+registers beside them. The values after a beat are computed in the judging
+cycle into `act_remaining` and `act_symbols`, so the acting cycle loads the
+counter and its flags from registers. The judgement now reads only
+registered single-bit flags and a 5-bit compare.
+
+In the framer of run 13 the stage-full flag was compared after a multiplexer
+that chose the stage count after an insert or a payload beat, and the beat
+choice drove that multiplexer. Run 14 compares the three outcomes (held,
+after an insert, after a non-tail beat) from registers and uses the beat
+choice only to select the result. The control-word choice tested
+`words_left` against zero, which is now the registered flag `words_done`,
+and the beat choice is written as two flat terms instead of a priority
+chain. The remaining link_tx path passes six LUTs whose cell names point to
+the beat choice and the enables of the framer registers, with 5.11 ns of
+its 6.58 ns in routing. Its cells were not traced back to RTL signals.
+
+```
+run 14, link_tx: Max frequency for clock 'tx_sclk': 151.95 MHz (FAIL at 200.00 MHz)
+  1.48 ns logic, 5.11 ns routing
+run 14, link_rx: Max frequency for clock 'rx_sclk': 152.07 MHz (FAIL at 200.00 MHz)
+  g_lane[1].u_lane.slip ... 2.02 ns logic, 4.56 ns routing
+```
+
+In run 14 the worst rx_sclk path is again the lane slip decision, whose
+logic did not change since run 12, so its move from 155.9 to 152.1 MHz is
+placement. Two alternatives were placed with seed 1 and dropped. The
+stage-full change alone gave 150.4 MHz for link_tx, and a registered stage
+room flag in place of the `stage_count <= 10` compare gave 136.0 MHz with
+48 more LUT4s.
+
+With run 14 the link lint, both link loopback benches, the top-level cases
+normal, link_loss, frame_error, late_slip, retrain_nonempty and
+retrain_egress, and the twenty-slot run pass. The twenty-slot run holds
+666.6 M LLR/s with 104,504 payload beats and 1,182 idle beats for a short
+stage, the same counts as with run 13, so the framer still sends a payload
+beat whenever 11 bytes are staged.
+
 Run 3 also added the slot-gap flagging on the core side, which cost the core
 clock 25 MHz. Run 11 lengthened the hold line, because 13 samples could
 release a word 98 core cycles after its write, short of 2 us. Run 12 doubled
@@ -79,13 +155,13 @@ port is held.
 
 ## 4. Resources
 
-nextpnr reports the following use in run 12.
+nextpnr reports the following use in run 14.
 
 | Unit | TRELLIS_COMB | TRELLIS_FF | DP16KD | TRELLIS_RAMW |
 |---|---|---|---|---|
 | speed_bridge | 2,683 | 1,495 | 16 | 0 |
-| link_rx (with speed_bridge) | 6,310 | 3,394 | 16 | 30 |
-| link_tx | 2,621 | 1,264 | 8 | 6 |
+| link_rx (with speed_bridge) | 6,289 | 3,432 | 16 | 30 |
+| link_tx | 2,651 | 1,266 | 8 | 6 |
 
 The estimates are 2,600 LUTs and 8 EBRs for the ingress and 2,000 LUTs and
 8 EBRs for the egress, so link_rx is 2.4 times and link_tx 1.3 times its LUT
@@ -93,19 +169,22 @@ estimate, and the ingress uses twice its EBRs. In link_rx the ten
 lane sequencers and the repacker's barrel shifter and read queue take most of
 it. For an earlier version of one lane, synth_ecp5 with `-nowidelut` mapped
 190 LUT4s where the default mapped 322 LUT4s, 113 PFUMX and 63 L6MUX21. The
-image flow does not use that option.
+image flow uses that option and the out-of-context runs do not.
 
 ## 5. Not Met and Not Checked
 
-* link_rx at 155.9 MHz and link_tx at 160.6 MHz miss the 200 MHz target. The
-  remaining paths are the lane sequencer decision in link_rx and the stage
-  insert shift in the framer of link_tx.
-* Only seed 1 was run.
+* link_rx at 152.1 MHz and link_tx at 152.0 MHz miss the 200 MHz target. The
+  remaining paths are the lane sequencer decision in link_rx and the beat
+  choice into the framer enables of link_tx.
+* The whole image was not placed and routed again after run 14, so the
+  image figures of rx_sclk and tx_sclk are still those of the failing run.
+* Runs 1 to 12 were placed with seed 1 only.
 * The I/O cells and the 400 MHz edge clocks are not timed, because of the
   stand-ins of section 1.
 * Hold time is not reported by nextpnr-ecp5 and was not checked.
-* Cross-domain paths are reported but not constrained. In run 12 the worst
-  crossing is 2.12 ns from the core to rx_sclk, the cut pointer loaded into
+* Cross-domain paths are reported but not constrained. In run 14 the worst
+  crossing is 2.01 ns from the core to rx_sclk, the cut pointer loaded into
   the write pointer during the flush handshake, which holds it for at least
-  three rx_sclk cycles. The Gray pointers cross in at most 1.12 ns. Only the
-  worst crossing of each direction is printed, so the others were not read.
+  three rx_sclk cycles. The other printed crossings take at most 1.15 ns.
+  Only the worst crossing of each direction is printed, so the others were
+  not read.
