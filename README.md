@@ -78,9 +78,9 @@ Figures name the run and commit that made them.
 
 | Item | State | Reason and best figure |
 | --- | --- | --- |
-| Whole image timing | not met | seed 1 of commit 4afa751: core 53.16 MHz (passes 50), rx_sclk 127.63 and tx_sclk 143.29 MHz against 150; the first run (f7a19d4) had the core at 49.93 MHz. Only seed 1 has been routed, so the release rule (committed seed and one of three others) is not yet checked (runs/full_pnr) |
+| Whole image timing | not met | seed 1 of commit 4afa751: core 53.16 MHz (passes 50), rx_sclk 127.63 and tx_sclk 143.29 MHz against 150; the first run (f7a19d4) had the core at 49.93 MHz. The link fix of fccaadd has not been placed and routed in the whole image yet, and the release rule (committed seed and one of three others) is not yet checked (runs/full_pnr) |
 | LUT estimates | not met | position engine about 12,300 against 8,500; field buffer 3,243 against 1,000; small-block folds about 3,500 each with no line of their own; ingress 6,310 against 2,600 (runs/*_ooc) |
-| link_rx and link_tx OOC at 200 MHz | not met | 155.9 and 167.2 MHz (runs/link_ooc, runs/twenty_slot); both above the 150 MHz of the image |
+| link_rx and link_tx OOC at 200 MHz | not met | after the decoder and framer fix of commit fccaadd, the worst of seeds 1 to 3 is 151.9 MHz (link_rx) and 152.0 MHz (link_tx), above the 150 MHz of the image; the next link_rx path is the lane slip decision (runs/link_ooc) |
 | Trace capture and SDRAM controller | not built | the SDRAM pins are driven idle and the trace tap is tied off |
 | Hold timing | weak check | nextpnr reports hold only as violations and models no skew on ECP5 global clocks |
 | I/O timing of the pins | assumed | the budgets of Specification 6.6 (links, SDRAM, USB bridge) carry assumed figures; the USB input slack is 0.5 ns |
