@@ -43,8 +43,9 @@ Info: Max frequency for clock '$glbnet$tx_sclk': 146.50 MHz (FAIL at 150.01 MHz)
 Info: Max delay posedge $glbnet$clk_core -> posedge $glbnet$tx_sclk : 12.15 ns
 ```
 
-The placement is shown in `placement_f7a19d4_seed1.png` (tools/placement_png.py,
-one pixel block per tile, coloured by the unit with the most cells in it):
+The placement of run 3 is shown in `placement_6898b4c_seed2.png`
+(tools/placement_png.py, one pixel block per tile, coloured by the unit with
+the most cells in it; the placements of runs 1 and 2 look alike):
 position engine red, crossbar orange, data ring yellow, small-block folds
 purple, field units blue, record multiplexer teal, registers grey, ingress
 and speed bridge green (right edge, bank 3), egress pink (left edge,
@@ -93,12 +94,13 @@ The runs after the fix are listed in the following table.
 |---|---|---|---|
 | 1 | f7a19d4 | router1 | core 49.93, rx_sclk 132.77, tx_sclk 146.50 MHz |
 | 2 | 4afa751 | router1 | core 53.16 (pass), rx_sclk 127.63, tx_sclk 143.29 MHz |
+| 3 | 6898b4c, seed 2 | router1 | core 50.60 (pass), rx_sclk 131.42, tx_sclk 149.90 MHz |
+| 4 | 6898b4c, seed 1 | router2 | stopped unrouted, overuse rising again after iteration 26 |
 
 Run 2 is the design of commit 4afa751, before the multiplexer fix, with the
 position engine's later planner and the 2,048-word speed bridge. It used 86%
 of the logic cells (72,054) and 106 DP16KD, and took 83 minutes on a loaded
-machine (placement 16, routing 38). Its placement is in
-`placement_4afa751_seed1.png`.
+machine (placement 16, routing 38).
 
 ```
 Info: Max frequency for clock '$glbnet$clk_core': 53.16 MHz (PASS at 50.00 MHz)
@@ -121,3 +123,39 @@ lines of the eleven output DDR cells, 6.3 ns of routing. The link clocks
 therefore miss by 10 to 15% on paths that change from run to run, which
 points at the placement of the link logic away from its pins as much as at
 any one path.
+
+Run 3 is the first with the multiplexer fix (commit 6898b4c), on seed 2.
+It used 72,307 logic cells (86%) and 114 DP16KD, and routed in 21 minutes
+after 17 minutes of placement. The link fix of commit fccaadd came later and
+is not in it.
+
+```
+Info: Max frequency for clock '$glbnet$clk_core': 50.60 MHz (PASS at 50.00 MHz)
+Info:   clk-to-q  0.40  0.40 Source u_subsystem.record_mux.active_source_..._TRELLIS_FF_Q.Q
+Info:      setup  0.00 19.76 Source u_subsystem.g_field[2].small_fold.read_pointer_TRELLIS_FF_Q_1.CE
+Info: 2.91 ns logic, 16.85 ns routing
+Info: Max frequency for clock '$glbnet$rx_sclk': 131.42 MHz (FAIL at 150.01 MHz)
+Info:   clk-to-q  0.40  0.40 Source u_link_rx.g_lane[0].u_lane.slip_..._Q
+Info: 2.19 ns logic, 5.41 ns routing
+Info: Max frequency for clock '$glbnet$tx_sclk': 149.90 MHz (FAIL at 150.01 MHz)
+Info:   clk-to-q  0.40  0.40 Source u_link_tx.read_enable_..._Q
+Info:      setup  0.00  6.67 Source u_link_tx.read_enable_..._TRELLIS_FF_Q.CE
+Info: Max delay posedge $glbnet$clk_core -> posedge $glbnet$tx_sclk : 7.08 ns
+```
+
+The core path now starts at the registered choice, but it still crosses the
+device to the read pointer of a small-block fold, 16.9 ns of routing for
+2.9 ns of logic. The remaining fix is to register the ready of each source,
+with a skid register at the source so that no path runs from the
+multiplexer to a distant queue in one cycle. The rx_sclk path is the lane
+slip decision that the out-of-context runs also show after the decoder fix.
+tx_sclk misses by 0.1 MHz on the egress FIFO read enable.
+
+Run 4 tried router2 on seed 1 of the same netlist. Its overuse fell from
+10,394 wires at iteration 6 to 2,311 at iteration 26 and then rose to 5,684
+at iteration 46, so it was stopped after 45 minutes of routing. Router1
+completed every run.
+
+Hold was never reported as violated, and the clock domain crossings were
+reported between 0.9 and 12.2 ns, each below its bound in the crossing
+tables of the Specification, sections 3.6 and 6.7.
