@@ -67,6 +67,42 @@ B3   A divided-domain reset alone clears the     medium    A divided-domain rese
      valid with sub-block 0 repeated.                      tables and sets CTRL.TABLES_VALID.              slot waits for TABLES_VALID.
 ===  ==========================================  ========  ==============================================  ================================================
 
+1.3 Findings During Design
+--------------------------
+
+Work on the units and their tests found the following faults in the plan,
+each shown by a failing case.
+
+===  ==========================================  ========  ==============================================  ================================================
+No.  Failing case                                Severity  Fix                                             Test or run
+===  ==========================================  ========  ==============================================  ================================================
+C1   An UP message already on the credit line    high      The receiver stays DOWN for a 20 us hold-down   Murphi message and pipeline models (case
+     when a loss is declared ends the new                  after a loss, and a receiver in UP ignores      stale_up_after_loss), ``top-link-loss``.
+     training early.                                       training beats.
+C2   A relock with one CRC-dropped UP message    medium    Training is budgeted at 40 us, so the relock    Specification, section 5.5. ``top-link-loss``
+     takes 100.8 us with the 50 us training                takes at most 90.8 us.                          measures 59 us.
+     budget.
+C3   Words never straddle a symbol, so 1,636     medium    The speed bridge holds 2,048 words in 16 EBRs,  ``top-retrain-nonempty``, which overflowed the
+     beats of 17-LLR symbols need 1,930                    enough for every symbol of 10 LLRs or more.     FIFO before the fix.
+     words and overflow a FIFO of 1,024.
+C4   Two polar slots admitted within the         medium    The engine sees no room while a claim of the    Free-half assertion of the field buffer in every
+     crossbar latency both find the one free               same field is still in the crossbar.            subsystem run.
+     half of a field buffer.
+C5   After a divided reset the host reloads      medium    The host waits for STATUS.BUSY to clear, loads  ``subsystem-div-reset``, which failed with the
+     the tables while slots still flush, the               the tables and descriptors, and sets CTRL       early reload.
+     lock rule refuses the writes, and later               last.
+     slots run with tables of zeros.
+C6   The framer sends an idle beat with 11       high      The flag is registered from the stage count     ``twenty-slot``: 572.9 M LLR/s before,
+     bytes staged, because its stage-full                  after that cycle's insert or beat.              666.6 M LLR/s after.
+     flag lags one insert, so the egress
+     carries 72% payload beats and holds the
+     ingress back.
+C7   The record multiplexer chooses the next     medium    The choice is made from the previous cycle's    Whole-image runs 1 and 3 (49.93 and
+     source from every queue's same-cycle                  valid flags.                                    50.60 MHz); the queue-to-multiplexer wire is
+     valid flag, a 20 ns path across the                                                                   still the core's critical path.
+     device.
+===  ==========================================  ========  ==============================================  ================================================
+
 2. Test State
 =============
 
@@ -91,4 +127,11 @@ B1   Murphi models (corrupted tail never delivered),     model clean, bench pass
 B2   model test of three full symbols,                  passes in CI
      ``unit-small-fold``
 B3   ``subsystem-div-reset`` in both wrapper views       passes in CI
+C1   Murphi models, ``top-link-loss``                    model clean, bench passes in CI
+C2   ``top-link-loss``                                   passes in CI, relock 59 us
+C3   ``top-retrain-nonempty``                            passes in CI
+C4   free-half assertion                                 never fired in CI runs; no directed case
+C5   ``subsystem-div-reset``                             passes in CI
+C6   ``twenty-slot``                                     passes, outside CI
+C7   whole-image place and route                         core passes on runs 2 and 3, outside CI
 ===  ==================================================  ==========================================
