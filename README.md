@@ -40,7 +40,7 @@ machine image are present, and runs `make ci`: lint of every unit, the model
 tests, the conversion-pass tests, the pin check, the unit benches, the
 subsystem bench in both wrapper views, the link and top-level benches at the
 pins, synthesis of the whole image and packing for the device, and the
-planted-bug table. It takes about 35 minutes, most of it synthesis.
+planted-bug table. It takes about 26 minutes, most of it synthesis.
 
 The full-size runs are outside CI: `make model` (Murphi models, needs the
 Debian package rumur), `make pnr` (the whole image on the committed seed),
@@ -68,7 +68,7 @@ Figures name the run and commit that made them.
 | Every port has its pin and I/O standard | 121 port bits on banks 0, 1, 3, 4, 6, 7, 8 | `make pins-check`, CI |
 | Whole image placed and routed | routed completely on every router1 run; 72,307 logic cells (86%), 37,546 flip-flops, 114 DP16KD; core clock 50.60 MHz | `make pnr`, seed 2, commit 6898b4c (runs/full_pnr, run 3); core 53.16 MHz on seed 1 of 4afa751 (run 2) |
 | Four-state run | no unknown control output after reset, 30,700 samples | `make top-fourstate` (Icarus), outside CI |
-| Twenty-slot run at the link rate (review A4) | 666.6 M LLR/s over 1,208,344 LLRs in 20 slots of 20 to 100 PRBs, UCI up to 9.7%, worst UCI latency 897 core cycles, all records exact | `make twenty-slot`, commit 3c5f0f5 (runs/twenty_slot) |
+| Twenty-slot run at the link rate (review A4) | 666.6 M LLR/s over 1,208,344 LLRs in 20 slots of 20 to 100 PRBs, UCI up to 9.7%, worst UCI latency 897 core cycles, all records exact | `make twenty-slot`, commit 82c4843 (runs/twenty_slot); 666.6 M LLR/s again on fccaadd |
 | Back-to-back 1-PRB slots (review A4) | 32 slots exact with the sender held back | `make back-to-back`, outside CI |
 | Smoke test on the synthesized netlist | `top-test` case exact (3 passed, 0 failed), and link_loss, frame_error, late_slip and retrain_egress exact | `make netlist-smoke netlist-directed`, commit 16f9464 (runs/netlist_smoke) |
 | Position engine OOC | 73.09 MHz on the committed seed, 69.73 and 70.11 on seeds 2 and 3, against 66.7 | `make pe-ooc` run 10 (runs/pe_ooc) |
@@ -86,6 +86,8 @@ Figures name the run and commit that made them.
 | I/O timing of the pins | assumed | the budgets of Specification 6.6 (links, SDRAM, USB bridge) carry assumed figures; the USB input slack is 0.5 ns |
 | Murphi counterexample cases | partial | the twelve scenario files in tests/cases/link are checked for syntax by `make model`; no bench replays them one by one, although the top-level benches cover loss mid-slot, a late lane slip and retrains with data held |
 | Line coverage of the top-level bench | not measured | the unit benches reach 97.1 to 100% of the lines of each unit they test (`make unit-coverage unit-field-coverage`); the 90% release figure for the whole RTL under the top-level bench was not measured |
+| CI time | over the aim | a clean run takes about 26 minutes against the 20-minute aim, because synthesis of the whole image alone takes 21 |
+| Field-room claim rule | no directed case | the rule that keeps two quick polar slots off one buffer half (review C4) is guarded by an assertion in every run, but no bench forces the race |
 | Configured-grant field | not built | the class and record encodings keep a spare code |
 | PLL simulation model | weakness | LOCK rises in the same time step as the oscillator edge, so the egress start-up can move by one oscillator period between RTL and netlist runs (records unaffected) |
 | Netlist simulation | partial | zero-delay cell models, two-state simulation; `retrain_nonempty` not run on the netlist because its start condition probes signals that synthesis merged |
