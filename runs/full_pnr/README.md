@@ -96,6 +96,7 @@ The runs after the fix are listed in the following table.
 | 2 | 4afa751 | router1 | core 53.16 (pass), rx_sclk 127.63, tx_sclk 143.29 MHz |
 | 3 | 6898b4c, seed 2 | router1 | core 50.60 (pass), rx_sclk 131.42, tx_sclk 149.90 MHz |
 | 4 | 6898b4c, seed 1 | router2 | stopped unrouted, overuse rising again after iteration 26 |
+| 5 | 6898b4c, seed 1 | router1 | stopped unrouted after 60 minutes of routing, about 18,000 arcs still overused and no longer falling |
 
 Run 2 is the design of commit 4afa751, before the multiplexer fix, with the
 position engine's later planner and the 2,048-word speed bridge. It used 86%
@@ -150,6 +151,13 @@ with a skid register at the source so that no path runs from the
 multiplexer to a distant queue in one cycle. The rx_sclk path is the lane
 slip decision that the out-of-context runs also show after the decoder fix.
 tx_sclk misses by 0.1 MHz on the egress FIFO read enable.
+
+Run 5, seed 1 of the same netlist with router1, ran beside runs 3 and 4 on a
+loaded machine. Its overuse fell to about 17,600 arcs within 50 minutes of
+routing and then stopped falling, so it was stopped unrouted. Seed 1 of this
+netlist is therefore not a usable committed seed, and the next full-size run
+should route all four seeds of the netlist with the link fix before one is
+chosen.
 
 Run 4 tried router2 on seed 1 of the same netlist. Its overuse fell from
 10,394 wires at iteration 6 to 2,311 at iteration 26 and then rose to 5,684
