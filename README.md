@@ -66,7 +66,7 @@ Figures name the run and commit that made them.
 | Retrain with a non-empty FIFO (review A3) | complete slot kept, relock 54.8 us, egress peak exactly W | `make top-retrain-nonempty top-retrain-egress`, CI |
 | Field unit latency | 2,321 cycles for 2 x 8,192 LLRs, against 2,620 budgeted | `make unit-field`, CI |
 | Every port has its pin and I/O standard | 121 port bits on banks 0, 1, 3, 4, 6, 7, 8 | `make pins-check`, CI |
-| Whole image placed and routed | routed completely on every router1 run; 72,307 logic cells (86%), 37,546 flip-flops, 114 DP16KD; core clock 50.60 MHz | `make pnr`, seed 2, commit 6898b4c (runs/full_pnr, run 3); core 53.16 MHz on seed 1 of 4afa751 (run 2) |
+| Whole image placed and routed | routed completely in runs 1 to 3; 72,307 logic cells (86%), 37,546 flip-flops, 114 DP16KD; core clock 50.60 MHz | `make pnr`, seed 2, commit 6898b4c (runs/full_pnr, run 3); core 53.16 MHz on seed 1 of 4afa751 (run 2) |
 | Four-state run | no unknown control output after reset, 30,700 samples | `make top-fourstate` (Icarus), outside CI |
 | Twenty-slot run at the link rate (review A4) | 666.6 M LLR/s over 1,208,344 LLRs in 20 slots of 20 to 100 PRBs, UCI up to 9.7%, worst UCI latency 897 core cycles, all records exact | `make twenty-slot`, commit 82c4843 (runs/twenty_slot); 666.6 M LLR/s again on fccaadd |
 | Back-to-back 1-PRB slots (review A4) | 32 slots exact with the sender held back | `make back-to-back`, outside CI |
@@ -78,7 +78,7 @@ Figures name the run and commit that made them.
 
 | Item | State | Reason and best figure |
 | --- | --- | --- |
-| Whole image timing | not met | best runs: core 53.16 MHz (seed 1, 4afa751) and 50.60 MHz (seed 2, 6898b4c), both passing 50; rx_sclk 131.42 and tx_sclk 149.90 MHz against 150 (seed 2, 6898b4c). The core path still crosses the device from the record multiplexer to a source queue (16.9 ns of routing). The link fix of fccaadd has not been routed in the whole image, and the release rule (committed seed and one of three others) is not yet checked (runs/full_pnr) |
+| Whole image timing | not met | best runs: core 53.16 MHz (seed 1, 4afa751) and 50.60 MHz (seed 2, 6898b4c), both passing 50; rx_sclk 131.42 and tx_sclk 149.90 MHz against 150 (seed 2, 6898b4c). The core path still crosses the device from the record multiplexer to a source queue (16.9 ns of routing). Seed 1 of the 6898b4c netlist stalled in routing at about 18,000 overused arcs and was stopped. The link fix of fccaadd has not been routed in the whole image, and the release rule (committed seed and one of three others) is not yet checked (runs/full_pnr) |
 | LUT estimates | not met | position engine about 12,300 against 8,500; field buffer 3,243 against 1,000; small-block folds about 3,500 each with no line of their own; ingress 6,310 against 2,600 (runs/*_ooc) |
 | link_rx and link_tx OOC at 200 MHz | not met | after the decoder and framer fix of commit fccaadd, the worst of seeds 1 to 3 is 151.9 MHz (link_rx) and 152.0 MHz (link_tx), above the 150 MHz of the image; the next link_rx path is the lane slip decision (runs/link_ooc) |
 | Trace capture and SDRAM controller | not built | the SDRAM pins are driven idle and the trace tap is tied off |
