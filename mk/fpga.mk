@@ -91,3 +91,13 @@ hb-ooc:
 	    --log $$out/pnr.log > /dev/null 2>&1 || { grep "ERROR\|FAIL" $$out/pnr.log; exit 1; }; \
 	  echo "$$unit:"; grep "Max frequency" $$out/pnr.log | tail -2; \
 	done
+
+# ----------------------------------------------------------------------------
+# Per-unit cell counts, hierarchy kept, outside CI
+# ----------------------------------------------------------------------------
+.PHONY: unit-stat
+unit-stat: $(FPGA_SOURCES) flow/unit_stat.tcl
+	@mkdir -p $(FPGA_BUILD)
+	FPGA_BUILD=$(FPGA_BUILD) yosys -p "tcl flow/unit_stat.tcl" > $(FPGA_BUILD)/unit_stat.log 2>&1 \
+	  || { grep -m5 "ERROR\|error:" $(FPGA_BUILD)/unit_stat.log; exit 1; }
+	$(PYTHON) tools/unit_stat.py $(FPGA_BUILD)/unit_stat.txt
