@@ -51,8 +51,16 @@ apb_pwdata             in     32     write data
 apb_prdata             out    32     read data
 apb_pready             out    1      transfer complete
 apb_pslverr            out    1      error response
-trace_valid            out    1      trace tap word valid (never backpressured)
-trace_data             out    64     trace record (Specification, section 7)
+trace_pos_valid        out    1      position record valid (section 1.5)
+trace_pos              out    128    position record
+trace_in_count         out    15     field f input LLRs this cycle in bits 5f+4:5f, 0 to 16
+trace_in_llr           out    384    field f input LLRs in bits 128f+127:128f, lane order
+trace_in_sos           out    1      field input streams start a slot, with trace_in_quota
+trace_in_eos           out    1      field input streams end the slot
+trace_in_abort         out    1      field input streams end the slot, aborted
+trace_in_slot          out    8      slot of the field input words and events
+trace_in_quota         out    21     trace quota of the slot in LLRs, valid with trace_in_sos
+trace_ecc_failed       out    1      one-cycle pulse per uncorrectable buffer read
 irq                    out    1      level interrupt, ERR or DONE pending
 =====================  =====  =====  ==================================================
 
@@ -172,6 +180,53 @@ Code   Name     Event
 5      TABLES   divided-domain reset while the slot was in flight
 6      FLUSH    slot in flight at a core flush (CTRL.FLUSH)
 =====  =======  ==============================================================
+
+1.5 Trace Tap
+-------------
+
+The trace tap is never backpressured, so the core never waits for the
+trace. It carries three kinds of information: position records, the input
+stream of each field, and slot events. Field f is 0 (ACK), 1 (CSI1) or
+2 (CSI2). The field outputs are not on the tap, because they are the field
+records of the record output.
+
+The input stream of field f is the crossbar's compacted stream of that field
+(section 2.2): the field's LLRs in field order, including the zero LLRs that
+HARQ-ACK on reserved REs puts at CSI part 2 positions. ``trace_in_sos``,
+``trace_in_eos`` and ``trace_in_abort`` come in the same cycles as the
+crossbar's slot events, with ``trace_in_slot``. A slot aborted at its start
+has ``trace_in_sos`` and ``trace_in_abort`` in one cycle.
+
+The quota of a slot is a tenth of its LLRs, floor(L / 10), where L is the
+sum of the RE counts of the descriptor times Qm times layers. It is the
+stated UCI share, and the trace capture keeps at most that many field input
+LLRs of the slot (section 6.3).
+
+A position record covers one or more consecutive symbols of one slot and
+counts the engine's output lanes by destination. A record closes at the end
+of a symbol once it holds 512 lanes or more, and at the end or abort of the
+slot, so a slot of small symbols gives about one record per 512 LLRs. Its
+layout is listed in the following table.
+
+=======  ==============================================================
+Bits     Contents
+=======  ==============================================================
+7:0      slot
+11:8     first symbol of the record
+15:12    last symbol of the record
+35:16    DATA lanes
+55:36    ACK lanes, those on reserved REs included
+75:56    CSI1 lanes
+95:76    CSI2 lanes
+115:96   ACK lanes on reserved REs (each also sends a zero to CSI2 or DATA)
+116      last record of the slot
+117      the slot was aborted
+127:118  0
+=======  ==============================================================
+
+A slot aborted before its first word has one record with every count 0,
+both symbols 0, and bits 116 and 117 set. An aborted slot's last record
+counts the words that the engine passed before the abort.
 
 2. Internal Unit Interfaces
 ===========================
@@ -359,8 +414,8 @@ Offset  Name            Type  Contents
 Counters are 32 bits, wrap, and clear only on a divided-domain reset. A
 counter can rise by more than one in a cycle (ECC events of several buffers).
 Writes to RO registers are ignored without ``apb_pslverr``. The
-shell registers at 0x040 to 0x07F are forwarded to the shell unchanged
-(section 6.2).
+addresses from 0x040 to 0x0FF belong to the shell, whose bridge decodes them
+and never forwards them to the subsystem (section 6.2).
 
 3.3 Table Space
 ---------------
@@ -576,9 +631,10 @@ header, listed in the following table.
 =====  =================================================================
 Bits   Contents
 =====  =================================================================
-31:28  opcode: 1 write, 2 read, 3 stimulus
-27:16  length, payload words (write, stimulus) or words to read (read)
-15:0   byte address of the first register (write, read), 0 for stimulus
+31:28  opcode: 1 write, 2 read, 3 stimulus, 4 memory read
+27:16  length, payload words (write, stimulus) or words to read (read, memory read)
+15:0   byte address of the first register (write, read), 0 for stimulus,
+       memory space for memory read (0 SDRAM, 1 trigger buffer)
 =====  =================================================================
 
 A write carries ``length`` data words for consecutive addresses. A read
@@ -586,7 +642,20 @@ returns one response header (opcode 2, length, address) and ``length`` data
 words. A stimulus packet carries LLR input words while SHELL_CTRL.STIMULUS is
 1, each as five 32-bit words: a flag word (bit 0 sos, bit 1 eosym, bits 6:2
 count, bits 15:8 slot) and 16 bytes of LLRs, lane 0 in the low byte of the
-second word. An unknown opcode is answered with a response header of opcode
+second word.
+
+A memory read has one more word after its header, the word address of the
+first word in its space, and returns one response header (opcode 4, length,
+space) and ``length`` words of consecutive addresses. In the SDRAM space the
+address is a 32-bit word address (bits 23:0, 16 M words) and wraps at the
+end of the trace ring. In the trigger buffer space, word w of entry e is at
+address 8e + w (section 6.4), words 5 to 7 of an entry read 0, and the
+address wraps at the end of the buffer. A memory read of a space that is not
+ready (SDRAM not initialized, space above 1) returns its response header with
+opcode 14 and no data. The bridge takes the next packet only after the last
+word of a response has entered its output FIFO.
+
+An unknown opcode is answered with a response header of opcode
 15 and the packet's header in the next word, and the bridge drops words until
 the next packet header sent after a PKTEND.
 
@@ -602,18 +671,180 @@ section 8, and in ``constraints/canoas_top.lpf``.
 6.2 Shell Registers
 -------------------
 
-The shell registers are listed in the following table.
+The shell registers are listed in the following table. The USB bridge
+decodes every address from 0x040 to 0x0FF itself, in the core clock domain,
+and forwards no access there to the subsystem. Unlisted addresses in that
+window read 0 and ignore writes.
 
-======  ==============  ====  =====================================================
-Offset  Name            Type  Contents
-======  ==============  ====  =====================================================
-0x040   SHELL_CTRL      RW    bit 0 STIMULUS (input from the bridge), bit 1 RX_RETRAIN,
-                              bit 2 TX_RETRAIN (self-clearing)
-0x044   LINK_STATUS     RO    bits 1:0 rx state, bits 3:2 tx state, bit 4 rx clock active
-0x048   RX_LOSSES       RO    link losses seen by the ingress
-0x04C   RX_FRAME_ERR    RO    framing errors
-0x050   TX_RETRAINS     RO    egress retrains
-======  ==============  ====  =====================================================
+======  ===============  ====  ====================================================
+Offset  Name             Type  Contents
+======  ===============  ====  ====================================================
+0x040   SHELL_CTRL       RW    bit 0 STIMULUS (input from the bridge), bit 1 RX_RETRAIN,
+                               bit 2 TX_RETRAIN (self-clearing)
+0x044   LINK_STATUS      RO    bits 1:0 rx state, bits 3:2 tx state, bit 4 rx clock active
+0x048   RX_LOSSES        RO    link losses seen by the ingress
+0x04C   RX_FRAME_ERR     RO    framing errors
+0x050   TX_RETRAINS      RO    egress retrains
+0x054   TRACE_CTRL       RW    bit 0 ENABLE, bit 1 RESTART (self-clearing)
+0x058   TRACE_STATUS     RO    bit 0 SDRAM_READY, bit 1 WRAPPED, bit 2 IDLE (both trace
+                               FIFOs empty and no group being written)
+0x05C   TRACE_POINTER    RO    bits 23:0 next SDRAM word address of the trace writer
+0x060   TRACE_DROP_LAST  RO    bits 7:0 slot of the last loss, bits 14:8 streams that
+                               lost words in that slot, bit 15 that slot lost words to
+                               a full FIFO, bit 31 a loss happened since reset
+0x064   TRACE_OVERFLOW   RO    LLRs lost to a full trace FIFO or an SDRAM reset
+0x068   TRIG_CTRL        RW    bit 0 ARM, bit 1 FORCE (self-clearing), bit 2 ON_SLOT,
+                               bit 3 ON_ABORT, bit 4 ON_ECC, bits 15:8 SLOT,
+                               bits 23:16 CAUSE (0 any cause)
+0x06C   TRIG_PRE         RW    bits 10:0 entries kept before the trigger, 0 to 1,535
+0x070   TRIG_STATUS      RO    bit 0 ARMED, bit 1 TRIGGERED, bit 2 DONE, bits 6:4
+                               source (1 slot, 2 abort, 3 ECC, 4 host), bits 26:16
+                               entry index of the trigger
+0x074   TRIG_WINDOW      RO    bits 10:0 entry index of the oldest entry of the
+                               window, bits 26:16 entries in the window
+0x080   TRACE_DROPPED    RO    8 words, word s: LLRs of stream s lost for any reason
+                               (a position record counts 16)
+======  ===============  ====  ====================================================
+
+The trace counters clear only on a core reset. TRACE_POINTER, TRACE_STATUS
+and TRACE_OVERFLOW come from the SDRAM clock domain through synchronizers, so
+a read can return a value up to eight core cycles old.
+
+6.3 Trace Capture
+-----------------
+
+The trace capture writes continuously into a ring in the SDRAM. It holds
+eight streams, listed in the following table.
+
+======  ========  ============================================================
+Stream  Name      Contents
+======  ========  ============================================================
+0       POS       position records of the trace tap, one entry each
+1       ACK_IN    field input stream of HARQ-ACK, 16 LLRs per entry
+2       CSI1_IN   field input stream of CSI part 1
+3       CSI2_IN   field input stream of CSI part 2
+4       ACK_OUT   ACK records of the record output, one entry per record word
+5       CSI1_OUT  CSI1 records
+6       CSI2_OUT  CSI2 records
+7       MARK      loss markers
+======  ========  ============================================================
+
+Every stream is cut into entries of a 16-bit tag and 16 LLRs (128 bits,
+lane j in bits 8j+7:8j, lanes at and above the count 0). The tag is listed
+in the following table.
+
+=====  ========================================================
+Bits   Contents
+=====  ========================================================
+15     1, the entry is present
+14:12  stream
+11:8   count minus 1, the valid lanes of the entry
+7:0    slot
+=====  ========================================================
+
+The input LLRs of one field and slot are packed 16 to an entry in stream
+order, and the last entry of the slot holds the remainder. It is written at
+the slot's end or abort. A field without input LLRs in a slot has no entry.
+A position record is one entry of count 16. An output entry is one accepted
+record word of type ACK, CSI1 or CSI2, with its count and slot.
+
+The quota of a slot (section 1.5) limits its field input LLRs. They are
+counted in tap cycle order, and within a cycle ACK first, then CSI1, then
+CSI2. The LLRs up to the quota are kept, and the rest of the slot's field
+input is cut, both the rest of the word that passes the quota and every
+later word. Position records and field outputs have no quota. A slot within
+the stated UCI share is therefore never cut, and a slot beyond it loses
+exactly its LLRs above the quota.
+
+A trace FIFO that is full loses the entry that does not fit, and the loss
+is counted as an overflow. The core never waits for the trace. There are
+two FIFOs: one for position records, field inputs and markers, and one for
+field outputs, so that a field output burst does not compete with an input
+burst for one write port.
+
+At the end or abort of a slot that lost field input LLRs to its quota, one
+MARK entry per stream that lost LLRs is written, ACK first. Entries lost to
+a full FIFO or to an SDRAM reset give one MARK entry per stream and slot as
+soon as the FIFO has room again. A MARK entry has count 16 and the layout
+below.
+
+=======  ============================================================
+Bits     Contents
+=======  ============================================================
+31:0     LLRs lost (16 for each lost position record)
+34:32    stream that lost them
+35       cause: 0 quota, 1 full FIFO or SDRAM reset
+47:40    slot
+127:48   0
+=======  ============================================================
+
+TRACE_CTRL.ENABLE is sampled at slot starts on the trace tap and at the
+first word of each field record, so a slot is traced whole or not at all
+on each side. RESTART sets the write pointer to 0 and clears WRAPPED. It
+acts only while ENABLE is 0 and TRACE_STATUS.IDLE is 1, and is otherwise
+ignored.
+
+The SDRAM holds a ring of 32-bit words, 16 M words (64 MB) in the image,
+written in pages of 512 words. The trace is a sequence of groups. A group is
+a header word, whose bits 15:0 are the tag of entry A and bits 31:16 the tag
+of entry B, followed by the four payload words of A and, when B is present,
+the four of B. Payload word k of an entry holds lanes 4k to 4k+3, lane 4k in
+bits 7:0. The writer pairs A with B only when B is already waiting. A group
+never crosses a page. When the next group does not fit in the rest of the
+page, the rest of the page is filled with words of 0, which read as headers
+without entries. A reader can therefore start at any page boundary. Entries
+of one stream appear in stream order, and the order between streams
+depends on timing. WRAPPED is set when the writer first passes the end of
+the ring.
+
+6.4 Trigger Buffer
+------------------
+
+The trigger buffer keeps the full LLR input of the subsystem around a
+trigger, 1,536 entries in on-chip memory. Each accepted input word is one
+entry of five words in the stimulus layout of section 5: a flag word (bit 0
+sos, bit 1 eosym, bits 6:2 count, bits 15:8 slot, bit 16 an ``in_abort``
+came after the previous entry) and four words of 16 LLRs.
+
+ARM starts capture into a circular buffer. The first trigger after ARM is
+kept, from any enabled source: ON_SLOT an accepted ``in_sos`` word of slot
+SLOT, ON_ABORT an ABORT record with cause CAUSE (any cause for 0) accepted
+on the record output, ON_ECC an uncorrectable buffer read, and FORCE from
+the host. The trigger entry is the entry written in the trigger cycle, or
+the next entry written after it. Capture goes on until 1,535 minus TRIG_PRE
+entries follow the trigger entry, or stops at once if fewer than TRIG_PRE
+entries preceded the trigger, so the window holds up to TRIG_PRE entries
+before the trigger entry, the trigger entry and the rest after it. DONE is
+then set, ARMED clears, and the buffer holds until the next ARM. TRIG_WINDOW
+gives the oldest entry of the window and its length, and the window runs in
+ascending entry index from there, wrapping at 1,536.
+
+6.5 SDRAM Controller
+--------------------
+
+The SDRAM controller (``sdram_ctrl``, 125 MHz) serves 32-bit word requests
+in order. The trace writer and the bridge's memory reads share it, the
+writer first while its FIFO is more than half full and the two alternating
+by request otherwise. Its request port is listed in the following table.
+
+============  =====  ========================================================
+Signal        Bits   Description
+============  =====  ========================================================
+req_valid     1      request valid
+req_ready     1      request accepted when valid and ready
+req_write     1      1 write, 0 read
+req_addr      24     word address: bits 8:0 column, 10:9 bank, 23:11 row
+req_wdata     32     write data
+rsp_valid     1      read data valid, one per read, in request order
+rsp_rdata     32     read data
+ready         1      power-up sequence done
+============  =====  ========================================================
+
+A request to the open row of its bank is accepted in the cycle it arrives,
+so consecutive words of one page are written at one per cycle. A row change
+costs a precharge and an activate, and an auto refresh is issued every
+960 cycles (7.68 us), with the banks precharged first. The part geometry and
+timing figures are assumed and listed in the Specification, section 6.6.
 
 7. Resets and Collisions
 ========================
@@ -641,9 +872,16 @@ divided    Registers, valid bits and tables clear. Every slot in flight is
            STATUS.BUSY to clear, writes the tables and descriptors, and sets
            CTRL last, because table writes are refused while a slot is in
            flight.
-sdram      The trace write in flight is lost and counted. The core never waits.
+sdram      The SDRAM controller repeats its power-up sequence and the trace
+           writer restarts at word 0. Trace entries waiting in the FIFOs and
+           those produced until SDRAM_READY returns are lost and counted as
+           overflow. The core never waits. A memory read in flight returns
+           its response header with opcode 14 and no further data.
 bridge     The packet in flight is lost. Registers keep their values.
 =========  ===================================================================
+
+A core reset also clears the trace capture's core side, the trigger buffer
+state and the shell registers, and empties both trace FIFOs.
 
 7.2 Collisions
 --------------
@@ -680,6 +918,17 @@ Two field records waiting at once      ACK, then CSI1, then CSI2, by type alone,
 CTRL.FLUSH with a slot open            Every slot in flight ends with an ABORT record
                                        (FLUSH). The input refuses new slots until the
                                        flush completes.
+Memory read of SDRAM words that the   Each word returns either its old or its new
+trace writer writes during the read    content. The order is free. The host reads
+                                       TRACE_POINTER before and after the read to know
+                                       which pages were stable.
+Memory read of the trigger buffer      Each entry returns either its old or its new
+while it captures                      content. After DONE the buffer is stable.
+ARM while a window is being captured   The capture restarts with an empty window.
+Trigger sources in the same cycle      One trigger, source reported in the order host,
+                                       slot, abort, ECC.
+RESTART with ENABLE set or the FIFOs   Ignored.
+not empty
 =====================================  ===================================================
 
 8. Test Vector Files
@@ -704,6 +953,10 @@ apb.hex       ``W addr data`` (write) or ``R addr data mask`` (read and compare)
 llr_in.hex    ``flags slot count llr``: flags bit 0 sos, bit 1 eosym, bit 2 abort
               after this word; llr is 32 hex digits, lane 15 first
 records.hex   ``type slot last count llr`` as on the record output
+trace.hex     ``stream slot count llr``: one trace entry (section 6.3), llr as in
+              llr_in.hex; the entries of each stream in stream order, streams
+              in ascending order, as the trace of the case with TRACE_CTRL.ENABLE
+              set before its first slot
 pe_out.hex    ``flags count llr dest punct punct_dest ph cause``: one engine output
               word or event, flags bit 0 sos, bit 1 eos, bit 2 abort, bit 3 valid;
               dest, punct, punct_dest, ph and cause as 8, 4, 8, 8 and 2 hex digits
