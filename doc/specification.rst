@@ -417,21 +417,21 @@ The SDRAM part is assumed to be a 512 Mb SDR SDRAM of 16 M x 32 bits in
 assumed (a), are listed in the following table with the cycles that the
 controller uses at 125 MHz.
 
-==========================================  ==========  ======
-Parameter                                   Figure      Cycles
-==========================================  ==========  ======
-CAS latency CL (a)                          3           3
-ACTIVE to READ or WRITE, tRCD (a)           18 ns       3
-PRECHARGE to ACTIVE, tRP (a)                18 ns       3
-ACTIVE to PRECHARGE, tRAS min, max (a)      42 ns, 100 us  6
-ACTIVE to ACTIVE, same bank, tRC (a)        60 ns       8
-ACTIVE to ACTIVE, other bank, tRRD (a)      12 ns       2
-AUTO REFRESH period, tRFC (a)               70 ns       9
-Write recovery, tWR (a)                     2 clocks    2
-LOAD MODE REGISTER to command, tMRD (a)     2 clocks    2
-Refresh, 8,192 rows in (a)                  64 ms       960 per refresh
-Power-up wait with CKE high (a)             200 us      25,000
-==========================================  ==========  ======
+==========================================  ==============  ===============
+Parameter                                   Figure          Cycles
+==========================================  ==============  ===============
+CAS latency CL (a)                          3               3
+ACTIVE to READ or WRITE, tRCD (a)           18 ns           3
+PRECHARGE to ACTIVE, tRP (a)                18 ns           3
+ACTIVE to PRECHARGE, tRAS min, max (a)      42 ns, 100 us   6
+ACTIVE to ACTIVE, same bank, tRC (a)        60 ns           8
+ACTIVE to ACTIVE, other bank, tRRD (a)      12 ns           2
+AUTO REFRESH period, tRFC (a)               70 ns           9
+Write recovery, tWR (a)                     2 clocks        2
+LOAD MODE REGISTER to command, tMRD (a)     2 clocks        2
+Refresh, 8,192 rows in (a)                  64 ms           960 per refresh
+Power-up wait with CKE high (a)             200 us          25,000
+==========================================  ==============  ===============
 
 After the power-up wait the controller issues PRECHARGE ALL, eight AUTO
 REFRESH commands and LOAD MODE REGISTER with burst length 1, sequential, and
