@@ -243,15 +243,16 @@ rx error, framing error      rx_sclk      core         toggle pulse            3
 forwarded clock heartbeat    rx_sclk      core         level, two flops        3
 egress write pointer         core         tx_sclk      Gray, two flops, reg.   4
 egress read pointer          tx_sclk      core         Gray, two flops         3
-length queue pointers        both ways    both ways    Gray, two flops         3
+length queue pointers        core, tx     tx, core     Gray, two flops         3
 credit message (26 bits)     core         tx_sclk      toggle handshake        6
-TX_RETRAIN, retrain count    both ways    both ways    toggle pulse            3
+TX_RETRAIN, retrain count    core, tx     tx, core     toggle pulse            3
 tx alive, tx state           tx_sclk      core         level, two flops        3
 core reset into tx_sclk      core         tx_sclk      reset synchronizer      2
 credit lines                 far board    core         two flops, 8x sample    3
 ===========================  ===========  ===========  ======================  =====
 
-Pulses closer than three destination cycles merge into one, which only the
+A source and destination of "core, tx" and "tx, core" are the two
+directions of one crossing, tx standing for tx_sclk. Pulses closer than three destination cycles merge into one, which only the
 framing-error counter can see. The tx state is a 2-bit status level and can
 read as a mixed code for one cycle.
 
@@ -493,7 +494,12 @@ Signal                           From, to          Method                       
 Bridge to APB request            bridge, core      toggle handshake                 4 cycles
 APB completion and read data     core, bridge      toggle handshake, held data      4 cycles
 Stimulus words                   bridge, core      asynchronous FIFO, Gray pointers 3 cycles
-Resets, release                  board, each       two-flop synchronizer            2 cycles
+Reset release, core domain       board, core       two-flop synchronizer            2 cycles
+Reset release, bridge domain     board, bridge     two-flop synchronizer            2 cycles
+Reset release, sdram domain      board, sdram      two-flop synchronizer            2 cycles
+Reset release, oscillator        board, osc        two-flop synchronizer            2 cycles
+rx ready into the rx reset       osc, rx_sclk      two-flop synchronizer            2 cycles
+tx ready into the tx reset       osc, tx_sclk      two-flop synchronizer            2 cycles
 Divided domain                   core, divided     same clock with enable (FPGA)    0
 ===============================  ================  ===============================  ============
 

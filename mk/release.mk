@@ -21,4 +21,14 @@ pnr-seeds: $(FPGA_JSON)
 	$(PYTHON) tools/placement_png.py $(PNR_BUILD)/placement_seed1.json $(PNR_BUILD)/placement_seed1.png
 	$(PYTHON) tools/timing_summary.py --release \
 	  $(foreach seed,$(PNR_SEEDS),$(PNR_BUILD)/pnr_seed$(seed).log) | tee $(PNR_BUILD)/timing_summary.txt; \
-	  exit $${PIPESTATUS[0]}
+	  status=$${PIPESTATUS[0]}; \
+	  $(PYTHON) tools/crossings.py doc/specification.rst $(PNR_BUILD)/pnr_seed$(firstword $(PNR_SEEDS)).log \
+	    | tee $(PNR_BUILD)/crossings.txt; \
+	  exit $$(( status | $${PIPESTATUS[0]} ))
+
+# ----------------------------------------------------------------------------
+# Clock crossings of one routed run against the specification's bounds
+# ----------------------------------------------------------------------------
+.PHONY: crossings
+crossings:
+	$(PYTHON) tools/crossings.py doc/specification.rst $(PNR_BUILD)/pnr_seed$(PNR_SEED).log
