@@ -789,7 +789,8 @@ written in pages of 512 words. The trace is a sequence of groups. A group is
 a header word, whose bits 15:0 are the tag of entry A and bits 31:16 the tag
 of entry B, followed by the four payload words of A and, when B is present,
 the four of B. Payload word k of an entry holds lanes 4k to 4k+3, lane 4k in
-bits 7:0. The writer pairs A with B only when B is already waiting. A group
+bits 7:0. The writer pairs A with B when B is waiting or arrives within 64 SDRAM clock
+cycles, so that under load almost every group holds two entries. A group
 never crosses a page. When the next group does not fit in the rest of the
 page, the rest of the page is filled with words of 0, which read as headers
 without entries. A reader can therefore start at any page boundary. Entries

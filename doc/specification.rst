@@ -105,8 +105,10 @@ Total                                                        49,600      136
 ==================================  ========  =============  ==========  ========
 
 The total is 59% of the 83,640 LUTs and 65% of the 208 EBRs of the device.
-The trace FIFO adds 16 EBRs to the requirement's estimate of 120 (section
-6.4).
+The trace FIFOs and the trigger buffer take 48 EBRs, 32 more than the
+requirement's estimate for the trace, because the input FIFO is sized for
+the densest burst inside the UCI share (section 6.4). With them the image
+needs 166 of the 208 EBRs (section 6.5).
 
 3.2 Position Engine
 -------------------
@@ -346,15 +348,45 @@ without the host, one dropped credit message included (section 5.5).
 6.4 Trace
 ---------
 
-A quarter second in 64 MB allows 2.15 Gb/s on average. At 666.7 M LLR/s with
-UCI at a tenth, field inputs take 533 Mb/s and field outputs at most
-1,067 Mb/s, which leaves 547 Mb/s for position records. A 64-bit record per
-symbol fits that for symbols of 78 LLRs or more, so records of consecutive
-smaller symbols are merged. SDR SDRAM at 125 MHz and 70% efficiency gives
-2.8 Gb/s. The FIFO is sized for a whole symbol of UCI at the link rate
-(273 PRBs, 64QAM, CSI in symbol 0: 157 kb in 29.5 us, of which 82.6 kb
-drain), so 16 EBRs are added. The trace capture and SDRAM controller are not
-built yet.
+A quarter second in 64 MB allows 2.15 Gb/s on average. The trace format of
+the Interface Specification, section 6.3, spends 4.5 SDRAM words on an entry
+of 16 LLRs when groups hold two entries, and at most 8 filler words per page
+of 512. At 666.7 M LLR/s with UCI at a tenth and field outputs at twice
+their inputs, the streams take the SDRAM words listed in the following table.
+
+==========================================  ==============  =============
+Stream                                      Entries per s   Words per s
+==========================================  ==============  =============
+Field inputs, 66.7 M LLR/s                  4.17 M          18.8 M
+Field outputs, 133.3 M LLR/s                8.33 M          37.5 M
+Position records, one per 512 lanes         1.30 M          5.9 M
+Page filler, 8 in 512                                       1.0 M
+Total                                       13.8 M          63.1 M
+==========================================  ==============  =============
+
+63.1 M words per second is 2.02 Gb/s, so the 16 M words of the ring hold
+0.266 s. Each slot also adds up to seven partial entries (three input
+remainders, three last record words and its last position record), which
+matters only for short slots. At 20 PRBs (2,880 LLRs, 231,000 slots per
+second at the link rate) they add 1.6 M entries per second, and the depth
+falls to 0.24 s.
+
+The writer sends one word per cycle to an open row. A page costs 512 cycles
+and a row change of 8 (tWR, tRP and tRCD), and a refresh every 960 cycles
+costs 15 more, so the controller writes at 96.9% of 125 MHz x 32 bits, or
+3.88 Gb/s, above the 2.8 Gb/s (70%) that the requirements ask. Of that,
+3.45 Gb/s is payload at 4.5 words per entry.
+
+The input FIFO is sized for the densest burst inside the UCI share. A tenth
+of a slot of 273 PRBs, 256QAM, four layers and twelve data symbols is 1.2
+symbols of 104,832 LLRs. A symbol and a half of UCI at the link rate is
+9,173 entries in 220 us, of which the writer drains 5,926 while the output
+FIFO takes at most 384 entries of the writer's time, so 3,631 entries must
+be held. The input FIFO holds 4,096 entries of 144 bits in 32 EBRs. At
+273 PRBs, 64QAM and one layer (157 kb in 29.5 us) it fills to 590 entries.
+The output FIFO holds 512 entries in 4 EBRs, one whole slot of polar outputs
+(3 x 2 x 1,024 LLRs, 384 entries). The quota of a tenth of each slot's LLRs
+keeps a slot beyond the share from filling the input FIFO beyond this.
 
 6.5 Memories
 ------------
@@ -370,7 +402,9 @@ Position engine                 4       descriptor cache and plan
 Data ring                       16      8 banks of 512 x 72, SECDED
 Field buffers, 3                48      8 banks of 512 x 72 each, two halves
 Field unit fold memory, 3       24      8 banks of 128 x 32 (positions p and p+8 per word)
-Trace FIFO and trigger buffer   32      not built
+Trace input FIFO                32      4,096 entries of a 16-bit tag and 16 LLRs
+Trace output FIFO               4       512 entries of the same width
+Trigger buffer                  12      1,536 input words of 144 bits
 Host tables                     2       descriptor ring, 16 x 64 words
 ==============================  ======  =============================================
 
