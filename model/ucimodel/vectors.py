@@ -50,6 +50,14 @@ class RecordWord:
 
 
 @dataclass
+class TraceEntry:
+    stream: int
+    slot: int
+    count: int
+    lanes: np.ndarray
+
+
+@dataclass
 class EngineWord:
     flags: int
     count: int
@@ -191,6 +199,16 @@ def write_pe_out(path, words, header=()):
                           for w in words))
 
 
+def write_trace(path, streams, header=()):
+    """streams holds the entries of each stream in stream order."""
+    _write(path, header, (f"{e.stream:x} {e.slot:02x} {e.count:02x} {_lanes_hex(e.lanes)}"
+                          for entries in streams for e in entries))
+
+
+def write_trace_dropped(path, dropped, header=()):
+    _write(path, header, (f"{stream:x} {value:08x}" for stream, value in enumerate(dropped)))
+
+
 # ----------------------------------------------------------------------------
 # Readers, which refuse any line they cannot parse
 # ----------------------------------------------------------------------------
@@ -266,3 +284,29 @@ def read_pe_out(path):
                           _number(parts[6], 0xFFFFFFFF, "ph"),
                           _number(parts[7], 0xFF, "cause"))
     return _read(path, (8,), parse)
+
+
+def read_trace(path):
+    def parse(parts):
+        if len(parts[0]) != 1 or len(parts[1]) != 2 or len(parts[2]) != 2:
+            raise ValueError("field width")
+        count = _number(parts[2], LANES, "count")
+        if count == 0:
+            raise ValueError("count 0")
+        lanes = _hex_lanes(parts[3])
+        if lanes[count:].any():
+            raise ValueError("lanes at and above the count are not 0")
+        return TraceEntry(_number(parts[0], 7, "stream"), _number(parts[1], 0xFF, "slot"),
+                          count, lanes)
+    return _read(path, (4,), parse)
+
+
+def read_trace_dropped(path):
+    def parse(parts):
+        if len(parts[0]) != 1 or len(parts[1]) != 8:
+            raise ValueError("field width")
+        return _number(parts[0], 7, "stream"), _number(parts[1], 0xFFFFFFFF, "dropped")
+    items = _read(path, (2,), parse)
+    if [stream for stream, _ in items] != list(range(8)):
+        raise VectorFormatError(f"{path}: streams {[s for s, _ in items]}, want 0 to 7 in order")
+    return [value for _, value in items]
