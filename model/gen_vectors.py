@@ -14,15 +14,18 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 from ucimodel.descriptor import (REG_ID, ID_VALUE, descriptor_writes, enable_writes,
                                  table_writes)
+from ucimodel.mux import RE_ACK_ON_CSI2, classify
 from ucimodel.polar import SUBBLOCK_PATTERN
-from ucimodel.records import (ABORT_LINK, ABORT_NODESC, abort_record, aborted_records,
-                              slot_records)
+from ucimodel.records import (ABORT_LENGTH, ABORT_LINK, ABORT_NODESC, abort_record,
+                              aborted_records, slot_records)
 from ucimodel.rx import receive
 from ucimodel.slotgen import random_slot
+from ucimodel.trace import (REG_TRACE_CTRL, STREAM_NAMES, case_streams, slot_trace,
+                            start_abort_trace)
 from ucimodel.tx import transmit
-from ucimodel.vectors import (ApbOp, engine_words, input_words, record_words,
+from ucimodel.vectors import (FLAG_EOSYM, ApbOp, engine_words, input_words, record_words,
                               start_abort_word, write_apb, write_llr_in, write_pe_out,
-                              write_records)
+                              write_records, write_trace, write_trace_dropped)
 
 ENTRIES = 16
 
@@ -78,16 +81,49 @@ def preset_slots(name):
             dict(qm=4, layers=2, prb=8, symbols=14, ack_bits=0, csi1_bits=12, csi2_bits=700,
                  want=("csi2", 2, 2), uci_share=1.0),
         ]
+    if name == "trace_content":
+        return [
+            dict(qm=4, layers=1, prb=3, symbols=14, hopping=False, ack_bits=1, ack_mode=1,
+                 csi1_bits=20, csi2_bits=30, uci_share=0.1,
+                 accept=[ack_punctures_csi2, share_between(0.07, 0.1)]),
+            dict(qm=2, layers=2, prb=4, symbols=14, hopping=True, ack_bits=2, ack_mode=1,
+                 csi1_bits=9, csi2_bits=14, uci_share=0.1, accept=[share_between(0.07, 0.1)]),
+            dict(qm=8, layers=1, prb=6, symbols=12, hopping=False, ack_bits=5, csi1_bits=40,
+                 csi2_bits=25, uci_share=0.1, accept=[share_between(0.07, 0.1)]),
+            dict(qm=2, layers=1, prb=2, symbols=14, ack_bits=1, csi1_bits=0, uci_share=0.1),
+        ]
+    if name == "trace_overflow":
+        return [
+            dict(qm=4, layers=2, prb=2, symbols=14, hopping=False, ack_bits=6, ack_mode=2,
+                 csi1_bits=30, csi2_bits=40, uci_share=0.13,
+                 accept=[share_between(0.115, 0.125)]),
+            dict(qm=4, layers=2, prb=2, symbols=14, hopping=False, ack_bits=6, ack_mode=2,
+                 csi1_bits=30, csi2_bits=40, uci_share=0.1, accept=[share_between(0.06, 0.1)]),
+        ]
     raise SystemExit(f"gen_vectors: unknown preset '{name}'")
+
+
+def ack_punctures_csi2(cfg):
+    return any((symbol.re_class == RE_ACK_ON_CSI2).any() for symbol in classify(cfg).symbols)
+
+
+def share_between(low, high):
+    def accept(cfg):
+        uci = sum(cfg.field_length(name) for name in ("ack", "csi1", "csi2"))
+        return low * cfg.total_llrs <= uci <= high * cfg.total_llrs
+    return accept
 
 
 def draw_slot(rng, slot, table, args, spec):
     choices = {k: v for k, v in spec.items()
-               if k not in ("tx_bits", "amplitude", "uci_share", "want")}
+               if k not in ("tx_bits", "amplitude", "uci_share", "want", "accept")}
     share = spec.get("uci_share", args.uci_share)
     want = spec.get("want")
-    for _ in range(200):
+    accept = spec.get("accept", [])
+    for _ in range(400):
         cfg = random_slot(rng, slot, table, args.max_prb, share, **choices)
+        if not all(test(cfg) for test in accept):
+            continue
         if want is None:
             return cfg
         field = cfg.field(want[0])
@@ -107,6 +143,18 @@ def parse_aborts(values):
     return aborts
 
 
+def cut_symbol(cfg, words, spans, word):
+    """Input words of a slot that ends early at input word word, whose
+    in_eosym falls inside its symbol. The engine drops that word (LENGTH)."""
+    if not 0 < word < len(words) - 1 or words[word].flags & FLAG_EOSYM \
+            or words[word - 1].flags & FLAG_EOSYM:
+        raise SystemExit(f"gen_vectors: slot {cfg.slot:02x}: --length word {word} is not "
+                         f"inside a symbol of at least three words")
+    sent = words[:word + 1]
+    sent[-1].flags |= FLAG_EOSYM
+    return sent, spans[:word]
+
+
 # ----------------------------------------------------------------------------
 # Main
 # ----------------------------------------------------------------------------
@@ -122,6 +170,12 @@ def main(argv=None):
                         help="abort slot SLOT (index in this run) after its input word WORD")
     parser.add_argument("--nodesc", action="append", type=int, default=[], metavar="SLOT",
                         help="write no descriptor for slot SLOT (index in this run)")
+    parser.add_argument("--length", action="append", default=[], metavar="SLOT:WORD",
+                        help="end slot SLOT (index in this run) at its input word WORD with "
+                             "an in_eosym inside the symbol, a LENGTH abort")
+    parser.add_argument("--trace", choices=("on", "off"), default=None,
+                        help="write TRACE_CTRL.ENABLE into apb.hex; off also leaves trace.hex "
+                             "without entries")
     parser.add_argument("--preset", default=None)
     parser.add_argument("--noise", type=float, default=0.0)
     args = parser.parse_args(argv)
@@ -130,6 +184,9 @@ def main(argv=None):
     if args.slots is not None and args.preset:
         specs = specs[:args.slots]
     aborts = parse_aborts(args.abort)
+    lengths = parse_aborts(args.length)
+    if set(lengths) & (set(aborts) | set(args.nodesc)) or set(aborts) & set(args.nodesc):
+        raise SystemExit("gen_vectors: a slot takes one of --abort, --length and --nodesc")
     rng = np.random.default_rng(args.seed)
     table = [int(v) for v in rng.integers(0, 1 << 31, 16)]
     command = "python3 model/gen_vectors.py " + " ".join(shlex.quote(a) for a in
@@ -143,10 +200,13 @@ def main(argv=None):
         folder = args.out if len(batches) == 1 else os.path.join(args.out, f"batch{batch_number:02d}")
         os.makedirs(folder, exist_ok=True)
         apb, llr_words, pe_words, rec_words, notes = [], [], [], [], []
+        traces, trace_notes = [], []
         if batch_number == 0:
             apb.append(ApbOp("R", REG_ID, ID_VALUE))
             apb += [ApbOp("W", a, d) for a, d in table_writes(table, SUBBLOCK_PATTERN)]
             apb += [ApbOp("W", a, d) for a, d in enable_writes()]
+            if args.trace is not None:
+                apb.append(ApbOp("W", REG_TRACE_CTRL, int(args.trace == "on")))
 
         for offset, spec in enumerate(batch):
             index = batch_number * ENTRIES + offset
@@ -164,31 +224,59 @@ def main(argv=None):
                 llr_words += words
                 pe_words.append(start_abort_word(ABORT_NODESC))
                 rec_words += record_words([abort_record(slot, ABORT_NODESC)])
+                traces.append(start_abort_trace(slot))
                 notes.append(f"slot {slot:02x}: no descriptor, aborted NODESC")
+                trace_notes.append(traces[-1].note())
                 continue
 
             apb += [ApbOp("W", a, d) for a, d in descriptor_writes(cfg)]
-            if index in aborts:
-                words, spans = input_words(cfg, tx.llr, abort_after=aborts[index])
+            if index in aborts or index in lengths:
+                if index in aborts:
+                    words, spans = input_words(cfg, tx.llr, abort_after=aborts[index])
+                    cause = ABORT_LINK
+                    notes.append(f"slot {slot:02x}: LINK abort after input word {aborts[index]}")
+                    trace_notes.append(f"slot {slot:02x}: its trace holds for an abort after "
+                                       f"input word {aborts[index]} exactly, which a link "
+                                       f"loss at the pins does not fix")
+                else:
+                    words, spans = cut_symbol(cfg, *input_words(cfg, tx.llr), lengths[index])
+                    cause = ABORT_LENGTH
+                    notes.append(f"slot {slot:02x}: in_eosym inside symbol at input word "
+                                 f"{lengths[index]}, LENGTH abort, {len(spans)} words passed")
                 llr_words += words
-                pe_words += engine_words(rx, spans, aborted=True, cause=ABORT_LINK)
+                pe_words += engine_words(rx, spans, aborted=True, cause=cause)
                 accepted = spans[-1][1]
                 rec_words.append(f"# slot {slot:02x} aborted after {accepted} LLRs: the HEADER "
                                  f"and DATA records before ABORT may stop at any exact prefix")
-                rec_words += record_words(aborted_records(cfg, rx, accepted, ABORT_LINK))
-                notes.append(f"slot {slot:02x}: LINK abort after input word {aborts[index]}")
+                rec_words += record_words(aborted_records(cfg, rx, accepted, cause))
+                traces.append(slot_trace(cfg, rx, spans, aborted=True))
             else:
                 words, spans = input_words(cfg, tx.llr)
                 llr_words += words
                 pe_words += engine_words(rx, spans)
-                rec_words += record_words(slot_records(cfg, rx))
+                records = slot_records(cfg, rx)
+                rec_words += record_words(records)
+                traces.append(slot_trace(cfg, rx, spans, records=records))
             notes.append(describe(cfg))
+            trace_notes.append(traces[-1].note())
 
         header = stamp + notes
         write_apb(os.path.join(folder, "apb.hex"), apb, header)
         write_llr_in(os.path.join(folder, "llr_in.hex"), llr_words, header)
         write_pe_out(os.path.join(folder, "pe_out.hex"), pe_words, header)
         write_records(os.path.join(folder, "records.hex"), rec_words, header)
+
+        # Trace and drop counts of the slots of this folder
+        streams, dropped = case_streams(traces if args.trace != "off" else [])
+        if args.trace == "off":
+            trace_notes = ["TRACE_CTRL.ENABLE is 0, so the trace holds no entry"]
+        entry_counts = ", ".join(f"{name} {len(entries)}"
+                                 for name, entries in zip(STREAM_NAMES, streams))
+        trace_header = header + trace_notes + [f"entries: {entry_counts}"]
+        write_trace(os.path.join(folder, "trace.hex"), streams, trace_header)
+        write_trace_dropped(os.path.join(folder, "trace_dropped.hex"), dropped,
+                            stamp + ["TRACE_DROPPED of each stream after the slots of this "
+                                     "folder, from a core reset"])
     with open(os.path.join(args.out, "README"), "w") as handle:
         handle.write(f"Generated by model/gen_vectors.py with: {command}\n")
     return 0
