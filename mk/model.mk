@@ -6,7 +6,9 @@ MODEL_PYTEST := PYTHONDONTWRITEBYTECODE=1 $(PYTHON) -m pytest -p no:cacheprovide
 MODEL_CASES  := tests/cases/model
 GEN_VECTORS  := PYTHONDONTWRITEBYTECODE=1 $(PYTHON) model/gen_vectors.py
 
-.PHONY: model-test model-test-full vectors vectors-full
+TRACE_CASES  := tests/cases/top
+
+.PHONY: model-test model-test-full vectors vectors-full trace-cases trace-test
 
 # ----------------------------------------------------------------------------
 # Tests
@@ -28,3 +30,16 @@ vectors:
 
 vectors-full:
 	$(GEN_VECTORS) --seed 20 --slots 20 --max-prb 273 --uci-share 0.1 --out $(BUILD)/model/slots20
+
+# ----------------------------------------------------------------------------
+# Trace cases of the top-level bench and the trace checker
+# ----------------------------------------------------------------------------
+trace-cases:
+	$(GEN_VECTORS) --seed 61 --preset trace_content --length 1:83 --nodesc 3 --trace on \
+	  --out $(TRACE_CASES)/trace_content
+	$(GEN_VECTORS) --seed 65 --preset trace_overflow --trace on --out $(TRACE_CASES)/trace_overflow
+	$(GEN_VECTORS) --seed 65 --preset trace_overflow --trace off \
+	  --out $(TRACE_CASES)/trace_overflow_off
+
+trace-test:
+	$(MODEL_PYTEST) -q tests/model/test_trace.py tests/model/test_check_trace.py
