@@ -946,19 +946,33 @@ DATA. Runs of more than 16 slots are split into batches (``batch00``,
 batch is written only after the slot that used its entry before has released
 it (DESC_VALID bit clear), so a long run has no gap at the ingress.
 
-============  =======================================================================
-File          Line format
-============  =======================================================================
-apb.hex       ``W addr data`` (write) or ``R addr data mask`` (read and compare)
-llr_in.hex    ``flags slot count llr``: flags bit 0 sos, bit 1 eosym, bit 2 abort
-              after this word; llr is 32 hex digits, lane 15 first
-records.hex   ``type slot last count llr`` as on the record output
-trace.hex     ``stream slot count llr``: one trace entry (section 6.3), llr as in
-              llr_in.hex; the entries of each stream in stream order, streams
-              in ascending order, as the trace of the case with TRACE_CTRL.ENABLE
-              set before its first slot
-pe_out.hex    ``flags count llr dest punct punct_dest ph cause``: one engine output
-              word or event, flags bit 0 sos, bit 1 eos, bit 2 abort, bit 3 valid;
-              dest, punct, punct_dest, ph and cause as 8, 4, 8, 8 and 2 hex digits
-              of the packed buses
-============  =======================================================================
+=================  =======================================================================
+File               Line format
+=================  =======================================================================
+apb.hex            ``W addr data`` (write) or ``R addr data mask`` (read and compare)
+llr_in.hex         ``flags slot count llr``: flags bit 0 sos, bit 1 eosym, bit 2 abort
+                   after this word; llr is 32 hex digits, lane 15 first
+records.hex        ``type slot last count llr`` as on the record output
+trace.hex          ``stream slot count llr``: one trace entry (section 6.3), llr as in
+                   llr_in.hex; the entries of each stream in stream order, streams
+                   in ascending order, as the trace of the case with TRACE_CTRL.ENABLE
+                   set before its first slot, and no entry when apb.hex writes it 0
+trace_dropped.hex  ``stream dropped``: TRACE_DROPPED of each stream, 0 to 7 in order,
+                   8 hex digits, after the slots of the folder from a core reset
+pe_out.hex         ``flags count llr dest punct punct_dest ph cause``: one engine output
+                   word or event, flags bit 0 sos, bit 1 eos, bit 2 abort, bit 3 valid;
+                   dest, punct, punct_dest, ph and cause as 8, 4, 8, 8 and 2 hex digits
+                   of the packed buses
+SDRAM dump         ``address word``: one SDRAM word read back by a bench, 6 and 8 hex
+                   digits, at consecutive word addresses that wrap at the end of the ring
+=================  =======================================================================
+
+The SDRAM dump is written by a bench, not by the model. It holds the trace
+ring from the first word written after the core reset up to TRACE_POINTER,
+read once TRACE_STATUS.IDLE is set, so that the MARK entries of the dump add
+up to TRACE_DROPPED. ``tools/check_trace.py`` walks the dump from its first
+page boundary, parses every group and filler, checks each tag and padding
+lane, and compares the entries of each stream and the TRACE_DROPPED values
+read by the bench with trace.hex and trace_dropped.hex. A line it cannot
+parse, a gap in the addresses, a broken group and any difference fail the
+check.
