@@ -958,7 +958,8 @@ trace.hex          ``stream slot count llr``: one trace entry (section 6.3), llr
                    in ascending order, as the trace of the case with TRACE_CTRL.ENABLE
                    set before its first slot, and no entry when apb.hex writes it 0
 trace_dropped.hex  ``stream dropped``: TRACE_DROPPED of each stream, 0 to 7 in order,
-                   8 hex digits, after the slots of the folder from a core reset
+                   8 hex digits, from the core reset up to the last slot of the folder
+                   (a later batch adds the drops of the earlier ones)
 pe_out.hex         ``flags count llr dest punct punct_dest ph cause``: one engine output
                    word or event, flags bit 0 sos, bit 1 eos, bit 2 abort, bit 3 valid;
                    dest, punct, punct_dest, ph and cause as 8, 4, 8, 8 and 2 hex digits

@@ -243,3 +243,17 @@ def test_trace_cases_hold_what_they_are_for():
     for name in ("llr_in.hex", "records.hex"):
         assert open(os.path.join(CASES, "trace_overflow", name)).read().splitlines()[1:] == \
             open(os.path.join(CASES, "trace_overflow_off", name)).read().splitlines()[1:]
+
+
+def test_drop_counts_run_on_across_batches(tmp_path):
+    assert generate(["--seed", "5", "--slots", "18", "--max-prb", "2", "--out",
+                     str(tmp_path)]) == 0
+    first = read_trace_dropped(tmp_path / "batch00" / "trace_dropped.hex")
+    second = read_trace_dropped(tmp_path / "batch01" / "trace_dropped.hex")
+    marks = [int.from_bytes(bytes(e.lanes), "little")
+             for e in read_trace(tmp_path / "batch01" / "trace.hex") if e.stream == STREAM_MARK]
+    added = [0] * 8
+    for mark in marks:
+        added[(mark >> 32) & 7] += mark & 0xFFFFFFFF
+    assert sum(first) > 0
+    assert second == [a + b for a, b in zip(first, added)]
