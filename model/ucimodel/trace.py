@@ -33,7 +33,6 @@ LANES = 16
 POS_CLOSE = 512
 QUOTA_DIVISOR = 10
 MARK_QUOTA = 0
-MARK_FULL = 1
 
 PAGE_WORDS = 512
 RING_WORDS = 1 << 24
@@ -56,9 +55,6 @@ class Entry:
     @property
     def tag(self):
         return TAG_PRESENT | self.stream << 12 | (self.count - 1) << 8 | self.slot
-
-    def key(self):
-        return (self.stream, self.slot, self.count, self.value)
 
 
 def value_entry(stream, slot, value, count=LANES):
