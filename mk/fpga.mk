@@ -93,11 +93,11 @@ hb-ooc:
 	done
 
 # ----------------------------------------------------------------------------
-# Per-unit cell counts, hierarchy kept, outside CI
+# Packed cells of each unit, outside CI
 # ----------------------------------------------------------------------------
-.PHONY: unit-stat
-unit-stat: $(FPGA_SOURCES) flow/unit_stat.tcl
-	@mkdir -p $(FPGA_BUILD)
-	FPGA_BUILD=$(FPGA_BUILD) yosys -p "tcl flow/unit_stat.tcl" > $(FPGA_BUILD)/unit_stat.log 2>&1 \
-	  || { grep -m5 "ERROR\|error:" $(FPGA_BUILD)/unit_stat.log; exit 1; }
-	$(PYTHON) tools/unit_stat.py $(FPGA_BUILD)/unit_stat.txt
+.PHONY: unit-cells
+unit-cells: $(FPGA_JSON)
+	UNIT_CELLS=$(FPGA_BUILD)/unit_cells.txt nextpnr-ecp5 $(FPGA_DEVICE) --lpf $(FPGA_LPF) \
+	  --json $(FPGA_JSON) --pre-place flow/unit_cells.py --log $(FPGA_BUILD)/unit_cells.log > /dev/null 2>&1; \
+	  test -s $(FPGA_BUILD)/unit_cells.txt || { tail -20 $(FPGA_BUILD)/unit_cells.log; exit 1; }
+	cat $(FPGA_BUILD)/unit_cells.txt
