@@ -97,6 +97,7 @@ hb-ooc:
 # ----------------------------------------------------------------------------
 .PHONY: unit-cells
 unit-cells: $(FPGA_JSON)
+	rm -f $(FPGA_BUILD)/unit_cells.txt
 	UNIT_CELLS=$(FPGA_BUILD)/unit_cells.txt nextpnr-ecp5 $(FPGA_DEVICE) --lpf $(FPGA_LPF) \
 	  --json $(FPGA_JSON) --pre-place flow/unit_cells.py --log $(FPGA_BUILD)/unit_cells.log > /dev/null 2>&1; \
 	  test -s $(FPGA_BUILD)/unit_cells.txt || { tail -20 $(FPGA_BUILD)/unit_cells.log; exit 1; }
