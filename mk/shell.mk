@@ -103,3 +103,32 @@ clock-reset-test:
 	$(CLOCK_RESET_BUILD)/obj/Vtb_clock_reset > $(CLOCK_RESET_BUILD)/verilator.log
 	grep -q "^PASS tb_clock_reset" $(CLOCK_RESET_BUILD)/verilator.log
 	@echo "clock-reset-test: PASS in Icarus and Verilator, blind copy caught"
+
+# ----------------------------------------------------------------------------
+# Trace writer against a request-port model
+# ----------------------------------------------------------------------------
+# The second and third runs corrupt one written word and one read word, and
+# must fail.
+WRITER_BUILD := $(SHELL_BUILD)/writer
+WRITER_FILES := rtl/shell/link_sync.sv rtl/shell/link_reset_sync.sv rtl/shell/link_pulse_sync.sv \
+                rtl/shell/link_handshake.sv rtl/shell/trace_writer.sv tb/smoke/writer/tb_trace_writer.sv
+
+.PHONY: writer-smoke
+
+$(WRITER_BUILD)/obj/Vtb_trace_writer: $(WRITER_FILES)
+	mkdir -p $(WRITER_BUILD)
+	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps -j 2 \
+	  --Mdir $(WRITER_BUILD)/obj --top-module tb_trace_writer $(WRITER_FILES) \
+	  > $(WRITER_BUILD)/build.log 2>&1 || { tail -30 $(WRITER_BUILD)/build.log; exit 1; }
+
+writer-smoke: $(WRITER_BUILD)/obj/Vtb_trace_writer
+	$(WRITER_BUILD)/obj/Vtb_trace_writer +verilator+seed+1 > $(WRITER_BUILD)/run.log 2>&1 || true
+	grep -E "^(ERROR|NOTE|entries|read words)" $(WRITER_BUILD)/run.log | head -40
+	grep -q "^PASS tb_trace_writer" $(WRITER_BUILD)/run.log
+	$(WRITER_BUILD)/obj/Vtb_trace_writer +corrupt_write=100 > $(WRITER_BUILD)/bad_write.log 2>&1 || true
+	! grep -q "^PASS" $(WRITER_BUILD)/bad_write.log
+	grep -q "payload word" $(WRITER_BUILD)/bad_write.log
+	$(WRITER_BUILD)/obj/Vtb_trace_writer +corrupt_read=5 > $(WRITER_BUILD)/bad_read.log 2>&1 || true
+	! grep -q "^PASS" $(WRITER_BUILD)/bad_read.log
+	grep -q "^ERROR.*read word 5 " $(WRITER_BUILD)/bad_read.log
+	@echo "writer-smoke: PASS, corrupted write and read caught"

@@ -58,19 +58,66 @@ module usb_bridge #(
   input  logic [4:0]   link_status,
   input  logic [31:0]  rx_losses,
   input  logic [31:0]  rx_frame_errors,
-  input  logic [31:0]  tx_retrains
+  input  logic [31:0]  tx_retrains,
+
+  // Trace registers
+  output logic         trace_enable,
+  output logic         trace_restart,
+  input  logic         trace_ready,
+  input  logic         trace_wrapped,
+  input  logic         trace_idle,
+  input  logic [23:0]  trace_pointer,
+  input  logic [31:0]  trace_drop_last,
+  input  logic [31:0]  trace_overflow,
+  input  logic [255:0] trace_dropped,
+
+  // Trigger registers
+  output logic         trig_ctrl_write,
+  output logic         trig_pre_write,
+  output logic [31:0]  trig_write_data,
+  input  logic [31:0]  trig_ctrl,
+  input  logic [31:0]  trig_pre,
+  input  logic [31:0]  trig_status,
+  input  logic [31:0]  trig_window,
+
+  // Memory read, SDRAM space
+  output logic         mem_read_start,
+  output logic [23:0]  mem_read_address,
+  output logic [11:0]  mem_read_length,
+  input  logic         mem_read_valid,
+  output logic         mem_read_ready,
+  input  logic [31:0]  mem_read_data,
+
+  // Memory read, trigger buffer space
+  output logic         trig_rd_en,
+  output logic [13:0]  trig_rd_addr,
+  input  logic [31:0]  trig_rd_data
 );
 
   localparam logic [3:0] OP_WRITE    = 4'd1;
   localparam logic [3:0] OP_READ     = 4'd2;
   localparam logic [3:0] OP_STIMULUS = 4'd3;
+  localparam logic [3:0] OP_MEMREAD  = 4'd4;
+  localparam logic [3:0] OP_NOTREADY = 4'd14;
   localparam logic [3:0] OP_UNKNOWN  = 4'd15;
+
+  localparam int TRIGGER_WORDS = 1536 * 8;
 
   localparam logic [15:0] ADDR_SHELL_CTRL  = 16'h0040;
   localparam logic [15:0] ADDR_LINK_STATUS = 16'h0044;
   localparam logic [15:0] ADDR_RX_LOSSES   = 16'h0048;
   localparam logic [15:0] ADDR_RX_FRAME    = 16'h004C;
   localparam logic [15:0] ADDR_TX_RETRAINS = 16'h0050;
+  localparam logic [15:0] ADDR_TRACE_CTRL  = 16'h0054;
+  localparam logic [15:0] ADDR_TRACE_STAT  = 16'h0058;
+  localparam logic [15:0] ADDR_TRACE_PTR   = 16'h005C;
+  localparam logic [15:0] ADDR_TRACE_DROP  = 16'h0060;
+  localparam logic [15:0] ADDR_TRACE_OVER  = 16'h0064;
+  localparam logic [15:0] ADDR_TRIG_CTRL   = 16'h0068;
+  localparam logic [15:0] ADDR_TRIG_PRE    = 16'h006C;
+  localparam logic [15:0] ADDR_TRIG_STATUS = 16'h0070;
+  localparam logic [15:0] ADDR_TRIG_WINDOW = 16'h0074;
+  localparam logic [15:0] ADDR_DROPPED     = 16'h0080;
 
   // ==========================================================================
   // Resets
@@ -372,40 +419,68 @@ module usb_bridge #(
 
   always_ff @(posedge clk_core or negedge rst_core_n) begin
     if (!rst_core_n) begin
-      stimulus   <= 1'b0;
-      rx_retrain <= 1'b0;
-      tx_retrain <= 1'b0;
+      stimulus      <= 1'b0;
+      rx_retrain    <= 1'b0;
+      tx_retrain    <= 1'b0;
+      trace_enable  <= 1'b0;
+      trace_restart <= 1'b0;
     end else begin
-      rx_retrain <= 1'b0;
-      tx_retrain <= 1'b0;
+      rx_retrain    <= 1'b0;
+      tx_retrain    <= 1'b0;
+      trace_restart <= 1'b0;
       if (shell_write && shell_addr == ADDR_SHELL_CTRL) begin
         stimulus   <= shell_data[0];
         rx_retrain <= shell_data[1];
         tx_retrain <= shell_data[2];
       end
+
+      // RESTART counts only when the same write leaves ENABLE at 0
+      if (shell_write && shell_addr == ADDR_TRACE_CTRL) begin
+        trace_enable  <= shell_data[0];
+        trace_restart <= shell_data[1] && !shell_data[0];
+      end
     end
   end
 
+  assign trig_ctrl_write = shell_write && shell_addr == ADDR_TRIG_CTRL;
+  assign trig_pre_write  = shell_write && shell_addr == ADDR_TRIG_PRE;
+  assign trig_write_data = shell_data;
+
   always_comb begin
-    case (shell_addr)
+    shell_read_data = '0;
+    unique case (shell_addr)
       ADDR_SHELL_CTRL:  shell_read_data = {31'd0, stimulus};
       ADDR_LINK_STATUS: shell_read_data = {27'd0, link_status};
       ADDR_RX_LOSSES:   shell_read_data = rx_losses;
       ADDR_RX_FRAME:    shell_read_data = rx_frame_errors;
       ADDR_TX_RETRAINS: shell_read_data = tx_retrains;
-      default:          shell_read_data = '0;
+      ADDR_TRACE_CTRL:  shell_read_data = {31'd0, trace_enable};
+      ADDR_TRACE_STAT:  shell_read_data = {29'd0, trace_idle, trace_wrapped, trace_ready};
+      ADDR_TRACE_PTR:   shell_read_data = {8'd0, trace_pointer};
+      ADDR_TRACE_DROP:  shell_read_data = trace_drop_last;
+      ADDR_TRACE_OVER:  shell_read_data = trace_overflow;
+      ADDR_TRIG_CTRL:   shell_read_data = trig_ctrl;
+      ADDR_TRIG_PRE:    shell_read_data = trig_pre;
+      ADDR_TRIG_STATUS: shell_read_data = trig_status;
+      ADDR_TRIG_WINDOW: shell_read_data = trig_window;
+      default:
+        if (shell_addr[15:5] == ADDR_DROPPED[15:5] && shell_addr[1:0] == 2'd0)
+          shell_read_data = trace_dropped[32 * shell_addr[4:2] +: 32];
     endcase
   end
 
   // ==========================================================================
   // Packet decoder, core clock
   // ==========================================================================
-  typedef enum logic [2:0] {
+  typedef enum logic [3:0] {
     PACKET_HEADER,
     PACKET_WRITE,
     PACKET_READ,
     PACKET_STIMULUS,
     PACKET_STIMULUS_SEND,
+    PACKET_MEM_ADDRESS,
+    PACKET_MEM_SDRAM,
+    PACKET_MEM_TRIGGER,
     PACKET_UNKNOWN,
     PACKET_DROP
   } packet_state_t;
@@ -422,7 +497,9 @@ module usb_bridge #(
   logic          word_resync;
 
   function automatic packet_state_t first_state(input logic [3:0] opcode, input logic [11:0] length);
-    if (opcode == OP_UNKNOWN || (opcode != OP_WRITE && opcode != OP_READ && opcode != OP_STIMULUS))
+    if (opcode == OP_MEMREAD)
+      return PACKET_MEM_ADDRESS;
+    if (opcode != OP_WRITE && opcode != OP_READ && opcode != OP_STIMULUS)
       return PACKET_UNKNOWN;
     if (length == 12'd0)
       return PACKET_HEADER;
@@ -438,9 +515,60 @@ module usb_bridge #(
   assign apb_idle    = !apb_busy && !apb_psel;
   assign word        = rx_data[31:0];
   assign word_resync = rx_data[32];
-  assign is_shell    = address[15:6] == 10'h001;
+  assign is_shell    = address[15:8] == 8'h00 && address[7:6] != 2'b00;
   assign shell_addr  = address;
   assign shell_data  = word;
+
+  // --------------------------------------------------------------------------
+  // Memory read
+  // --------------------------------------------------------------------------
+  // The SDRAM response header waits for the first word, so a read that an
+  // SDRAM reset ends before any data answers with opcode 14 alone. A reset
+  // after the first word ends the response with an opcode 14 header that
+  // carries the words still due.
+  logic        mem_space_sdram;
+  logic        mem_space_trigger;
+  logic        mem_header_sent;
+  logic [11:0] mem_issue_left;
+  logic [13:0] mem_trigger_address;
+  logic [13:0] mem_trigger_start;
+  logic [1:0]  trig_pipe;
+  logic [1:0]  trig_zero;
+  logic        trig_issue;
+  logic [4:0]  digit_sum;
+  logic [1:0]  page_mod3;
+  logic [23:0] mem_read_start_address;
+
+  assign mem_space_sdram   = header[15:0] == 16'd0;
+  assign mem_space_trigger = header[15:0] == 16'd1;
+
+  // Start word modulo 12,288 = 3 x 4,096: 4 is 1 modulo 3, so bits 31:12
+  // reduce through the sum of their base-4 digits.
+  always_comb begin
+    digit_sum = '0;
+    for (int d = 0; d < 10; d++)
+      digit_sum = digit_sum + 5'(word[12 + 2 * d +: 2]);
+    page_mod3 = 2'(digit_sum % 5'd3);
+  end
+
+  assign mem_trigger_start = {page_mod3, word[11:0]};
+  assign trig_issue = packet_state == PACKET_MEM_TRIGGER && mem_issue_left != 0 && tx_space
+                    && !trig_pipe[0];
+  assign trig_rd_en   = trig_issue;
+  assign trig_rd_addr = mem_trigger_address;
+
+  assign mem_read_address = mem_read_start_address;
+  assign mem_read_length  = header[27:16];
+
+  always_ff @(posedge clk_core or negedge rst_link_core_n) begin
+    if (!rst_link_core_n) begin
+      trig_pipe <= '0;
+      trig_zero <= '0;
+    end else begin
+      trig_pipe <= {trig_pipe[0], trig_issue};
+      trig_zero <= {trig_zero[0], mem_trigger_address[2:0] > 3'd4};
+    end
+  end
 
   always_ff @(posedge clk_core or negedge rst_link_core_n) begin
     if (!rst_link_core_n) begin
@@ -460,7 +588,13 @@ module usb_bridge #(
       stim_sos          <= 1'b0;
       stim_slot         <= '0;
       stim_eosym        <= 1'b0;
+      mem_read_start    <= 1'b0;
+      mem_read_start_address <= '0;
+      mem_header_sent   <= 1'b0;
+      mem_issue_left    <= '0;
+      mem_trigger_address <= '0;
     end else begin
+      mem_read_start <= 1'b0;
       if (apb_done)
         apb_request <= 1'b0;
 
@@ -562,6 +696,51 @@ module usb_bridge #(
           end
         end
 
+        // Start word, then the space decides the path
+        PACKET_MEM_ADDRESS: begin
+          if (rx_valid && tx_space) begin
+            mem_header_sent        <= 1'b0;
+            mem_issue_left         <= remaining;
+            mem_read_start_address <= word[23:0];
+            mem_trigger_address    <= mem_trigger_start;
+            if (mem_space_sdram && trace_ready && remaining != 0) begin
+              mem_read_start <= 1'b1;
+              packet_state   <= PACKET_MEM_SDRAM;
+            end else if (mem_space_trigger && remaining != 0) begin
+              packet_state <= PACKET_MEM_TRIGGER;
+            end else begin
+              packet_state <= PACKET_HEADER;
+            end
+          end
+        end
+
+        PACKET_MEM_SDRAM: begin
+          if (tx_space) begin
+            if (!trace_ready) begin
+              packet_state <= PACKET_HEADER;
+            end else if (mem_read_valid && !mem_header_sent) begin
+              mem_header_sent <= 1'b1;
+            end else if (mem_read_valid) begin
+              remaining <= remaining - 12'd1;
+              if (remaining == 1)
+                packet_state <= PACKET_HEADER;
+            end
+          end
+        end
+
+        PACKET_MEM_TRIGGER: begin
+          if (trig_issue) begin
+            mem_issue_left      <= mem_issue_left - 12'd1;
+            mem_trigger_address <= (mem_trigger_address == 14'(TRIGGER_WORDS - 1))
+                                 ? 14'd0 : mem_trigger_address + 14'd1;
+          end
+          if (trig_pipe[1]) begin
+            remaining <= remaining - 12'd1;
+            if (remaining == 1)
+              packet_state <= PACKET_HEADER;
+          end
+        end
+
         PACKET_UNKNOWN: begin
           if (tx_space)
             packet_state <= PACKET_DROP;
@@ -587,14 +766,18 @@ module usb_bridge #(
   // Host word consumption and replies
   // ==========================================================================
   logic header_taken;
+  logic header_known;
 
   assign header_taken = rx_valid && tx_space
                       && (packet_state == PACKET_HEADER || (packet_state == PACKET_DROP && word_resync));
+  assign header_known = word[31:28] == OP_WRITE || word[31:28] == OP_STIMULUS
+                      || word[31:28] == OP_MEMREAD;
 
   always_comb begin
-    rx_pop       = 1'b0;
-    tx_push      = 1'b0;
-    tx_push_data = '0;
+    rx_pop         = 1'b0;
+    tx_push        = 1'b0;
+    tx_push_data   = '0;
+    mem_read_ready = 1'b0;
 
     unique case (packet_state)
       PACKET_HEADER, PACKET_DROP: begin
@@ -602,7 +785,7 @@ module usb_bridge #(
         if (header_taken && word[31:28] == OP_READ) begin
           tx_push      = 1'b1;
           tx_push_data = {word[27:16] == 0, word};
-        end else if (header_taken && word[31:28] != OP_WRITE && word[31:28] != OP_STIMULUS) begin
+        end else if (header_taken && !header_known) begin
           tx_push      = 1'b1;
           tx_push_data = {1'b0, OP_UNKNOWN, 12'd1, word[15:0]};
         end
@@ -624,6 +807,36 @@ module usb_bridge #(
       PACKET_STIMULUS:
         rx_pop = rx_valid;
 
+      PACKET_MEM_ADDRESS: begin
+        rx_pop = rx_valid && tx_space;
+        if (rx_valid && tx_space) begin
+          tx_push = !(mem_space_sdram && trace_ready && remaining != 0);
+          if ((mem_space_sdram && trace_ready) || mem_space_trigger)
+            tx_push_data = {remaining == 0, OP_MEMREAD, header[27:0]};
+          else
+            tx_push_data = {1'b1, OP_NOTREADY, header[27:0]};
+        end
+      end
+
+      PACKET_MEM_SDRAM: begin
+        if (tx_space && !trace_ready) begin
+          tx_push      = 1'b1;
+          tx_push_data = {1'b1, OP_NOTREADY, remaining, header[15:0]};
+        end else if (tx_space && mem_read_valid && !mem_header_sent) begin
+          tx_push      = 1'b1;
+          tx_push_data = {1'b0, OP_MEMREAD, header[27:0]};
+        end else if (tx_space && mem_read_valid) begin
+          tx_push        = 1'b1;
+          tx_push_data   = {remaining == 1, mem_read_data};
+          mem_read_ready = 1'b1;
+        end
+      end
+
+      PACKET_MEM_TRIGGER: begin
+        tx_push      = trig_pipe[1];
+        tx_push_data = {remaining == 1, trig_zero[1] ? 32'd0 : trig_rd_data};
+      end
+
       PACKET_UNKNOWN: begin
         tx_push      = tx_space;
         tx_push_data = {1'b1, header};
@@ -638,7 +851,8 @@ module usb_bridge #(
 
   // Not carried by any packet
   logic unused;
-  assign unused = &{1'b0, apb_pslverr, irq, shell_data[31:3]};
+  assign unused = &{1'b0, apb_pslverr, irq};
+
 
 endmodule
 

@@ -1,0 +1,432 @@
+// ============================================================================
+// trace_writer.sv : trace groups into the SDRAM ring, memory reads
+// ============================================================================
+
+module trace_writer #(
+  parameter int RING_WORDS     = 1 << 24,
+  parameter int READ_FIFO_BITS = 5
+) (
+  input  logic         clk_sdram,
+  input  logic         rst_sdram_n,
+
+  // Trace capture read port, show-ahead
+  input  logic         ent_valid,
+  output logic         ent_ready,
+  input  logic [15:0]  ent_tag,
+  input  logic [127:0] ent_data,
+  input  logic         fifo_idle,
+  input  logic         fifo_urgent,
+
+  // SDRAM controller request port
+  output logic         req_valid,
+  input  logic         req_ready,
+  output logic         req_write,
+  output logic [23:0]  req_addr,
+  output logic [31:0]  req_wdata,
+  input  logic         rsp_valid,
+  input  logic [31:0]  rsp_rdata,
+  input  logic         ctrl_ready,
+  output logic         sdram_ready,
+
+  // Core side
+  input  logic         clk_core,
+  input  logic         rst_core_n,
+  input  logic         restart,
+  output logic         status_ready,
+  output logic         status_wrapped,
+  output logic         status_idle,
+  output logic [23:0]  status_pointer,
+
+  // Memory read, core side
+  input  logic         read_start,
+  input  logic [23:0]  read_address,
+  input  logic [11:0]  read_length,
+  output logic         read_valid,
+  input  logic         read_ready,
+  output logic [31:0]  read_data
+);
+
+  localparam int RING_BITS  = $clog2(RING_WORDS);
+  localparam int PAGE_WORDS = 512;
+  localparam int READ_DEPTH = 1 << READ_FIFO_BITS;
+
+  initial begin
+    if (RING_WORDS != (1 << RING_BITS) || RING_WORDS < PAGE_WORDS || RING_BITS > 24)
+      $fatal(1, "trace_writer: RING_WORDS %0d is not a power of two from 512 to 2^24", RING_WORDS);
+  end
+
+  // ==========================================================================
+  // Resets of the crossing logic
+  // ==========================================================================
+  // The read path and the status crossing restart with either domain, so no
+  // toggle or pointer is left behind on one side.
+  logic rst_both_n;
+  logic rst_link_sdram_n;
+  logic rst_link_core_n;
+  logic core_up_async;
+  logic core_up;
+
+  assign rst_both_n = rst_sdram_n & rst_core_n;
+
+  link_reset_sync u_link_reset_sdram (.clk(clk_sdram), .rst_n(rst_both_n), .rst_sync_n(rst_link_sdram_n));
+  link_reset_sync u_link_reset_core  (.clk(clk_core),  .rst_n(rst_both_n), .rst_sync_n(rst_link_core_n));
+
+  // A core reset ends the read in flight. The second stage makes the level
+  // synchronous to clk_sdram in both directions.
+  link_reset_sync u_core_up_async (.clk(clk_sdram), .rst_n(rst_both_n), .rst_sync_n(core_up_async));
+  link_sync       u_core_up (.clk(clk_sdram), .rst_n(rst_sdram_n), .d(core_up_async), .q(core_up));
+
+  // ==========================================================================
+  // Group assembly
+  // ==========================================================================
+  typedef enum logic [1:0] {
+    WRITE_IDLE,
+    WRITE_HEADER,
+    WRITE_PAYLOAD,
+    WRITE_FILL
+  } write_state_t;
+
+  write_state_t            write_state;
+  logic [RING_BITS-1:0]    pointer;
+  logic                    wrapped;
+  logic [15:0]             tag_a;
+  logic [255:0]            payload;
+  logic [3:0]              payload_left;
+  logic [9:0]              page_left;
+  logic                    write_offer;
+  logic [31:0]             write_word;
+  logic                    write_grant;
+  logic                    pair_b;
+  logic                    restart_sdram;
+  logic                    writer_idle;
+
+  assign page_left = 10'(PAGE_WORDS) - {1'b0, pointer[8:0]};
+
+  // B joins the group only if it waits as the header is issued and both
+  // entries fit in the page
+  assign pair_b = ent_valid && page_left >= 10'd9;
+
+  always_comb begin
+    write_offer = 1'b0;
+    write_word  = '0;
+    ent_ready   = 1'b0;
+    unique case (write_state)
+      WRITE_IDLE:
+        ent_ready = ent_valid && ctrl_ready && page_left >= 10'd5;
+      WRITE_HEADER: begin
+        write_offer = 1'b1;
+        write_word  = {pair_b ? ent_tag : 16'd0, tag_a};
+        ent_ready   = write_grant && pair_b;
+      end
+      WRITE_PAYLOAD: begin
+        write_offer = 1'b1;
+        write_word  = payload[31:0];
+      end
+      WRITE_FILL:
+        write_offer = 1'b1;
+      default: ;
+    endcase
+  end
+
+  assign writer_idle = write_state == WRITE_IDLE && !(req_valid && req_write);
+
+  link_pulse_sync u_restart (
+    .src_clk   (clk_core),
+    .src_rst_n (rst_link_core_n),
+    .src_pulse (restart),
+    .dst_clk   (clk_sdram),
+    .dst_rst_n (rst_link_sdram_n),
+    .dst_pulse (restart_sdram)
+  );
+
+  always_ff @(posedge clk_sdram or negedge rst_sdram_n) begin
+    if (!rst_sdram_n) begin
+      write_state  <= WRITE_IDLE;
+      pointer      <= '0;
+      wrapped      <= 1'b0;
+      tag_a        <= '0;
+      payload      <= '0;
+      payload_left <= '0;
+    end else begin
+      unique case (write_state)
+        WRITE_IDLE: begin
+          if (ent_valid && ctrl_ready) begin
+            if (page_left >= 10'd5) begin
+              tag_a         <= ent_tag;
+              payload[127:0] <= ent_data;
+              write_state   <= WRITE_HEADER;
+            end else begin
+              write_state <= WRITE_FILL;
+            end
+          end
+        end
+
+        WRITE_HEADER: begin
+          if (write_grant) begin
+            if (pair_b) payload[255:128] <= ent_data;
+            payload_left <= pair_b ? 4'd8 : 4'd4;
+            write_state  <= WRITE_PAYLOAD;
+          end
+        end
+
+        WRITE_PAYLOAD: begin
+          if (write_grant) begin
+            payload      <= {32'd0, payload[255:32]};
+            payload_left <= payload_left - 4'd1;
+            if (payload_left == 4'd1) write_state <= WRITE_IDLE;
+          end
+        end
+
+        WRITE_FILL: begin
+          if (write_grant && pointer[8:0] == 9'h1FF) write_state <= WRITE_IDLE;
+        end
+
+        default: write_state <= WRITE_IDLE;
+      endcase
+
+      // Ring pointer
+      if (write_grant) begin
+        pointer <= pointer + 1'b1;
+        if (&pointer) wrapped <= 1'b1;
+      end
+
+      // RESTART is checked for ENABLE 0 on the core side and for an idle
+      // writer here, and is otherwise dropped
+      if (restart_sdram && fifo_idle && writer_idle && !write_grant) begin
+        pointer <= '0;
+        wrapped <= 1'b0;
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Memory read issue
+  // ==========================================================================
+  logic                    read_request;
+  logic [35:0]             read_request_data;
+  logic                    read_active;
+  logic [RING_BITS-1:0]    read_pointer;
+  logic [11:0]             read_left;
+  logic                    read_offer;
+  logic                    read_grant;
+  logic [READ_FIFO_BITS:0] outstanding;
+  logic [READ_FIFO_BITS:0] stale;
+  logic [READ_FIFO_BITS:0] fifo_used;
+  logic                    fifo_push;
+
+  link_handshake #(.WIDTH(36)) u_read_request (
+    .src_clk   (clk_core),
+    .src_rst_n (rst_link_core_n),
+    .src_valid (read_start),
+    .src_data  ({read_length, read_address}),
+    .dst_clk   (clk_sdram),
+    .dst_rst_n (rst_link_sdram_n),
+    .dst_valid (read_request),
+    .dst_data  (read_request_data)
+  );
+
+  // A read is issued only while its word is sure of a place in the FIFO,
+  // counting words in the request register, in the controller and in the
+  // FIFO as its write side last saw it.
+  assign read_offer = read_active && core_up
+                    && (outstanding + fifo_used) < (READ_FIFO_BITS + 1)'(READ_DEPTH - 1);
+
+  always_ff @(posedge clk_sdram or negedge rst_sdram_n) begin
+    if (!rst_sdram_n) begin
+      read_active  <= 1'b0;
+      read_pointer <= '0;
+      read_left    <= '0;
+    end else begin
+      if (read_request && core_up) begin
+        read_active  <= read_request_data[35:24] != 12'd0;
+        read_pointer <= read_request_data[RING_BITS-1:0];
+        read_left    <= read_request_data[35:24];
+      end else if (!core_up) begin
+        read_active <= 1'b0;
+      end else if (read_grant) begin
+        read_pointer <= read_pointer + 1'b1;
+        read_left    <= read_left - 12'd1;
+        if (read_left == 12'd1) read_active <= 1'b0;
+      end
+    end
+  end
+
+  // Responses of reads issued before a core reset are dropped
+  always_ff @(posedge clk_sdram or negedge rst_sdram_n) begin
+    if (!rst_sdram_n) begin
+      outstanding <= '0;
+      stale       <= '0;
+    end else begin
+      outstanding <= outstanding + (READ_FIFO_BITS + 1)'(read_grant)
+                                 - (READ_FIFO_BITS + 1)'(rsp_valid);
+      if (!core_up)
+        stale <= outstanding + (READ_FIFO_BITS + 1)'(read_grant)
+                             - (READ_FIFO_BITS + 1)'(rsp_valid);
+      else if (rsp_valid && stale != 0)
+        stale <= stale - 1'b1;
+    end
+  end
+
+  assign fifo_push = rsp_valid && core_up && stale == 0;
+
+  // ==========================================================================
+  // Request arbitration
+  // ==========================================================================
+  // The writer goes first while the input FIFO of the trace capture is more
+  // than half full, and the two alternate by request otherwise.
+  logic slot_free;
+  logic last_read;
+
+  assign slot_free   = !req_valid || req_ready;
+  assign write_grant = slot_free && ctrl_ready && write_offer
+                     && (fifo_urgent || !read_offer || last_read);
+  assign read_grant  = slot_free && ctrl_ready && read_offer && !write_grant;
+
+  always_ff @(posedge clk_sdram or negedge rst_sdram_n) begin
+    if (!rst_sdram_n) begin
+      req_valid <= 1'b0;
+      req_write <= 1'b0;
+      req_addr  <= '0;
+      req_wdata <= '0;
+      last_read <= 1'b0;
+    end else if (slot_free) begin
+      req_valid <= write_grant || read_grant;
+      if (write_grant) begin
+        req_write <= 1'b1;
+        req_addr  <= 24'(pointer);
+        req_wdata <= write_word;
+        last_read <= 1'b0;
+      end else if (read_grant) begin
+        req_write <= 1'b0;
+        req_addr  <= 24'(read_pointer);
+        last_read <= 1'b1;
+      end
+    end
+  end
+
+  assign sdram_ready = ctrl_ready;
+
+  // ==========================================================================
+  // Read data toward the core
+  // ==========================================================================
+  trace_read_fifo #(.WIDTH(32), .ADDR_BITS(READ_FIFO_BITS)) u_read_fifo (
+    .wr_clk   (clk_sdram),
+    .wr_rst_n (rst_link_sdram_n),
+    .wr_en    (fifo_push),
+    .wr_data  (rsp_rdata),
+    .wr_used  (fifo_used),
+    .rd_clk   (clk_core),
+    .rd_rst_n (rst_link_core_n),
+    .rd_en    (read_ready),
+    .rd_valid (read_valid),
+    .rd_data  (read_data)
+  );
+
+  // ==========================================================================
+  // Status toward the core
+  // ==========================================================================
+  logic [26:0] status_sdram;
+  logic [26:0] status_core;
+  logic        status_update;
+
+  assign status_sdram = {fifo_idle && writer_idle, wrapped, ctrl_ready, 24'(pointer)};
+
+  link_handshake #(.WIDTH(27)) u_status (
+    .src_clk   (clk_sdram),
+    .src_rst_n (rst_link_sdram_n),
+    .src_valid (1'b1),
+    .src_data  (status_sdram),
+    .dst_clk   (clk_core),
+    .dst_rst_n (rst_link_core_n),
+    .dst_valid (status_update),
+    .dst_data  (status_core)
+  );
+
+  assign status_pointer = status_core[23:0];
+  assign status_ready   = status_core[24];
+  assign status_wrapped = status_core[25];
+  assign status_idle    = status_core[26];
+
+  // Only the held value is used
+  logic unused;
+  assign unused = &{1'b0, status_update};
+
+endmodule
+
+// ============================================================================
+// trace_read_fifo : read data FIFO, Gray pointers
+// ============================================================================
+
+/* verilator lint_off DECLFILENAME */
+module trace_read_fifo #(
+  parameter int WIDTH     = 32,
+  parameter int ADDR_BITS = 5
+) (
+  input  logic             wr_clk,
+  input  logic             wr_rst_n,
+  input  logic             wr_en,
+  input  logic [WIDTH-1:0] wr_data,
+  output logic [ADDR_BITS:0] wr_used,
+  input  logic             rd_clk,
+  input  logic             rd_rst_n,
+  input  logic             rd_en,
+  output logic             rd_valid,
+  output logic [WIDTH-1:0] rd_data
+);
+/* verilator lint_on DECLFILENAME */
+
+  localparam int DEPTH = 1 << ADDR_BITS;
+
+  logic [WIDTH-1:0]   storage [DEPTH];
+  logic [ADDR_BITS:0] wr_ptr, wr_gray, rd_ptr, rd_gray;
+  logic [ADDR_BITS:0] rd_gray_at_wr, wr_gray_at_rd;
+
+  function automatic logic [ADDR_BITS:0] to_gray(input logic [ADDR_BITS:0] value);
+    return value ^ (value >> 1);
+  endfunction
+
+  function automatic logic [ADDR_BITS:0] from_gray(input logic [ADDR_BITS:0] value);
+    logic [ADDR_BITS:0] binary;
+    binary[ADDR_BITS] = value[ADDR_BITS];
+    for (int i = ADDR_BITS - 1; i >= 0; i--)
+      binary[i] = binary[i + 1] ^ value[i];
+    return binary;
+  endfunction
+
+  // Write side
+  assign wr_used = wr_ptr - from_gray(rd_gray_at_wr);
+
+  always_ff @(posedge wr_clk) begin
+    if (wr_en)
+      storage[wr_ptr[ADDR_BITS-1:0]] <= wr_data;
+  end
+
+  always_ff @(posedge wr_clk or negedge wr_rst_n) begin
+    if (!wr_rst_n) begin
+      wr_ptr  <= '0;
+      wr_gray <= '0;
+    end else if (wr_en) begin
+      wr_ptr  <= wr_ptr + 1'b1;
+      wr_gray <= to_gray(wr_ptr + 1'b1);
+    end
+  end
+
+  link_sync #(.WIDTH(ADDR_BITS + 1)) u_rd_gray (.clk(wr_clk), .rst_n(wr_rst_n), .d(rd_gray), .q(rd_gray_at_wr));
+
+  // Read side
+  assign rd_valid = rd_gray != wr_gray_at_rd;
+  assign rd_data  = storage[rd_ptr[ADDR_BITS-1:0]];
+
+  always_ff @(posedge rd_clk or negedge rd_rst_n) begin
+    if (!rd_rst_n) begin
+      rd_ptr  <= '0;
+      rd_gray <= '0;
+    end else if (rd_en && rd_valid) begin
+      rd_ptr  <= rd_ptr + 1'b1;
+      rd_gray <= to_gray(rd_ptr + 1'b1);
+    end
+  end
+
+  link_sync #(.WIDTH(ADDR_BITS + 1)) u_wr_gray (.clk(rd_clk), .rst_n(rd_rst_n), .d(wr_gray), .q(wr_gray_at_rd));
+
+endmodule
