@@ -17,6 +17,9 @@ file mkdir $build
 # survive elaboration for the conversion below.
 read_verilog -sv -lib rtl/wrappers/fpga/uci_clock_gate.sv
 
+# The SDRAM data pins instantiate BB, which cells_bb.v does not declare
+read_verilog -lib +/ecp5/cells_io.vh
+
 # The ECP5 primitives go through read_slang as empty modules, because a
 # yosys black box would lose their parameters.
 set ecp5_cells [file join [exec yosys-config --datdir] ecp5 cells_bb.v]

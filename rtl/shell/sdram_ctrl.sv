@@ -1,0 +1,481 @@
+// ============================================================================
+// sdram_ctrl.sv : SDR SDRAM controller with open-row policy
+// ============================================================================
+
+module sdram_ctrl #(
+  parameter int INIT_CYCLES   = 25_000,
+  // Controller edges from the edge that puts a READ on the pins to the edge
+  // that samples its data in the I/O cell. CL + 1 follows the read budget,
+  // where clock-to-pad, access time and flight add up to more than CL cycles.
+  parameter int CAPTURE_EDGES = 4
+) (
+  input  logic        clk_sdram,
+  input  logic        clk_sdram_ext,
+  input  logic        rst_sdram_n,
+
+  // Request port
+  input  logic        req_valid,
+  output logic        req_ready,
+  input  logic        req_write,
+  input  logic [23:0] req_addr,
+  input  logic [31:0] req_wdata,
+  output logic        rsp_valid,
+  output logic [31:0] rsp_rdata,
+  output logic        ready,
+
+  // SDRAM pins
+  inout  wire  [31:0] sdram_dq,
+  (* syn_useioff *)
+  output logic [12:0] sdram_a,
+  (* syn_useioff *)
+  output logic [1:0]  sdram_ba,
+  (* syn_useioff *)
+  output logic        sdram_cs_n,
+  (* syn_useioff *)
+  output logic        sdram_ras_n,
+  (* syn_useioff *)
+  output logic        sdram_cas_n,
+  (* syn_useioff *)
+  output logic        sdram_we_n,
+  (* syn_useioff *)
+  output logic        sdram_cke,
+  output logic        sdram_clk
+);
+
+  // --------------------------------------------------------------------------
+  // Timing in 8 ns cycles
+  // --------------------------------------------------------------------------
+  localparam int CL             = 3;
+  localparam int T_RCD          = 3;
+  localparam int T_RP           = 3;
+  localparam int T_RAS          = 6;
+  localparam int T_RC           = 8;
+  localparam int T_RRD          = 2;
+  localparam int T_RFC          = 9;
+  localparam int T_WR           = 2;
+  localparam int T_MRD          = 2;
+  localparam int T_REFI         = 960;
+  localparam int INIT_REFRESHES = 8;
+
+  // DQM is tied low, so the data of a READ always reaches the bus. The
+  // SDRAM drives DQ until tHZ (5.4 ns) after the edge CL cycles after the
+  // READ, and that edge lies half a cycle into a controller cycle, so a
+  // WRITE must wait CL + 2 cycles. A READ may follow a WRITE at once,
+  // because the controller releases DQ a cycle and a half before the SDRAM
+  // can drive it.
+  localparam int READ_TO_WRITE  = CL + 2;
+
+  // burst length 1, sequential, CL 3, programmed burst write
+  localparam logic [12:0] MODE_WORD = 13'(CL << 4);
+
+  // {cs_n, ras_n, cas_n, we_n}
+  localparam logic [3:0] CMD_NOP       = 4'b0111;
+  localparam logic [3:0] CMD_ACTIVE    = 4'b0011;
+  localparam logic [3:0] CMD_READ      = 4'b0101;
+  localparam logic [3:0] CMD_WRITE     = 4'b0100;
+  localparam logic [3:0] CMD_PRECHARGE = 4'b0010;
+  localparam logic [3:0] CMD_REFRESH   = 4'b0001;
+  localparam logic [3:0] CMD_MODE      = 4'b0000;
+
+  typedef enum logic [2:0] {
+    ST_POWER_UP,
+    ST_PRECHARGE,
+    ST_REFRESH,
+    ST_MODE,
+    ST_RUN
+  } state_t;
+
+  // --------------------------------------------------------------------------
+  // Request queue
+  // --------------------------------------------------------------------------
+  // Two fixed slots. Each slot keeps its own row-hit flag, recomputed every
+  // cycle from registers, so the decision reads a flag rather than a row
+  // compare. A flag is stale in the cycle after the bank table changes, and
+  // nothing is issued from the queue in that cycle.
+  logic [1:0]        slot_write;
+  logic [1:0][23:0]  slot_addr;
+  logic [1:0][31:0]  slot_wdata;
+  logic [1:0]  slot_hit;
+  logic [1:0]  slot_open;
+  logic        read_ptr;
+  logic        write_ptr;
+  logic [1:0]  queue_count;
+  logic        push;
+  logic        pop;
+
+  assign push = req_valid && req_ready;
+
+  // Bank table
+  logic [3:0]  bank_open;
+  logic [12:0] open_row [4];
+  logic        table_stale;
+
+  // Decision
+  state_t      state;
+  logic [14:0] wait_count;
+  logic [2:0]  refreshes_left;
+  logic [9:0]  refresh_count;
+  logic        refresh_pending;
+
+  logic [3:0]  cmd;
+  logic [1:0]  cmd_bank;
+  logic [12:0] cmd_addr;
+  logic        cmd_all_banks;
+
+  logic        head_write;
+  logic [1:0]  head_bank;
+  logic [12:0] head_row;
+  logic [8:0]  head_column;
+
+  assign head_write  = slot_write[read_ptr];
+  assign head_bank   = slot_addr[read_ptr][10:9];
+  assign head_row    = slot_addr[read_ptr][23:11];
+  assign head_column = slot_addr[read_ptr][8:0];
+
+  // --------------------------------------------------------------------------
+  // Command timers
+  // --------------------------------------------------------------------------
+  logic [3:0] rcd_done;
+  logic [3:0] ras_done;
+  logic [3:0] rc_done;
+  logic [3:0] rp_done;
+  logic [3:0] wr_done;
+  logic [3:0] activate_bank;
+  logic [3:0] precharge_bank;
+  logic [3:0] write_bank;
+  logic       rrd_done;
+  logic       rfc_done;
+  logic       read_to_write_done;
+  logic       issue_activate;
+  logic       issue_precharge;
+  logic       issue_read;
+  logic       issue_write;
+  logic       issue_refresh;
+
+  for (genvar b = 0; b < 4; b++) begin : g_bank_timer
+    assign activate_bank[b]  = issue_activate && cmd_bank == 2'(b);
+    assign precharge_bank[b] = issue_precharge && (cmd_all_banks || cmd_bank == 2'(b));
+    assign write_bank[b]     = issue_write && cmd_bank == 2'(b);
+
+    sdram_timer #(.CYCLES(T_RCD)) u_rcd (
+      .clk (clk_sdram), .rst_n (rst_sdram_n), .start (activate_bank[b]), .done (rcd_done[b]));
+    sdram_timer #(.CYCLES(T_RAS)) u_ras (
+      .clk (clk_sdram), .rst_n (rst_sdram_n), .start (activate_bank[b]), .done (ras_done[b]));
+    sdram_timer #(.CYCLES(T_RC)) u_rc (
+      .clk (clk_sdram), .rst_n (rst_sdram_n), .start (activate_bank[b]), .done (rc_done[b]));
+    sdram_timer #(.CYCLES(T_RP)) u_rp (
+      .clk (clk_sdram), .rst_n (rst_sdram_n), .start (precharge_bank[b]), .done (rp_done[b]));
+    sdram_timer #(.CYCLES(T_WR)) u_wr (
+      .clk (clk_sdram), .rst_n (rst_sdram_n), .start (write_bank[b]), .done (wr_done[b]));
+  end
+
+  sdram_timer #(.CYCLES(T_RRD)) u_rrd (
+    .clk (clk_sdram), .rst_n (rst_sdram_n), .start (issue_activate), .done (rrd_done));
+  sdram_timer #(.CYCLES(T_RFC)) u_rfc (
+    .clk (clk_sdram), .rst_n (rst_sdram_n), .start (issue_refresh), .done (rfc_done));
+  sdram_timer #(.CYCLES(READ_TO_WRITE)) u_read_to_write (
+    .clk (clk_sdram), .rst_n (rst_sdram_n), .start (issue_read), .done (read_to_write_done));
+
+  // --------------------------------------------------------------------------
+  // Command decision
+  // --------------------------------------------------------------------------
+  logic [3:0] precharge_ok;
+  logic       all_precharge_ok;
+  logic       all_rp_done;
+  logic       head_precharge_ok;
+  logic       head_activate_ok;
+  logic       head_access_ok;
+  logic       head_valid;
+
+  assign precharge_ok      = ras_done & wr_done;
+  assign all_precharge_ok  = &(precharge_ok | ~bank_open);
+  assign all_rp_done       = &rp_done;
+  assign head_valid        = queue_count != 2'd0 && !table_stale;
+  assign head_precharge_ok = precharge_ok[head_bank];
+  assign head_activate_ok  = rp_done[head_bank] && rc_done[head_bank] && rrd_done && rfc_done;
+  assign head_access_ok    = rcd_done[head_bank] && (!head_write || read_to_write_done);
+
+  always_comb begin
+    cmd           = CMD_NOP;
+    cmd_bank      = head_bank;
+    cmd_addr      = head_row;
+    cmd_all_banks = 1'b0;
+    pop           = 1'b0;
+
+    unique case (state)
+      ST_POWER_UP, ST_PRECHARGE, ST_REFRESH, ST_MODE: begin
+        cmd_bank = 2'd0;
+        cmd_addr = MODE_WORD;
+        if (wait_count == '0) begin
+          unique case (state)
+            ST_POWER_UP:  cmd = CMD_PRECHARGE;
+            ST_PRECHARGE: cmd = CMD_REFRESH;
+            ST_REFRESH:   cmd = refreshes_left != '0 ? CMD_REFRESH : CMD_MODE;
+            default:      cmd = CMD_NOP;
+          endcase
+          cmd_all_banks = state == ST_POWER_UP;
+        end
+      end
+
+      default: begin
+        // Refresh first, with every bank closed
+        if (refresh_pending) begin
+          cmd_bank      = 2'd0;
+          cmd_all_banks = 1'b1;
+          if (bank_open != '0) begin
+            if (all_precharge_ok)
+              cmd = CMD_PRECHARGE;
+          end else if (all_rp_done && rfc_done) begin
+            cmd = CMD_REFRESH;
+          end
+
+        // Access to the open row
+        end else if (head_valid && slot_hit[read_ptr]) begin
+          cmd_addr = {4'b0000, head_column};
+          if (head_access_ok) begin
+            cmd = head_write ? CMD_WRITE : CMD_READ;
+            pop = 1'b1;
+          end
+
+        // Row change
+        end else if (head_valid && slot_open[read_ptr]) begin
+          if (head_precharge_ok)
+            cmd = CMD_PRECHARGE;
+        end else if (head_valid) begin
+          if (head_activate_ok)
+            cmd = CMD_ACTIVE;
+        end
+      end
+    endcase
+
+    if (cmd_all_banks)
+      cmd_addr[10] = 1'b1;
+  end
+
+  // The init sequence uses its own counter, so these see run commands only
+  assign issue_activate  = cmd == CMD_ACTIVE;
+  assign issue_precharge = cmd == CMD_PRECHARGE && state == ST_RUN;
+  assign issue_read      = cmd == CMD_READ;
+  assign issue_write     = cmd == CMD_WRITE;
+  assign issue_refresh   = cmd == CMD_REFRESH && state == ST_RUN;
+
+  // --------------------------------------------------------------------------
+  // Power-up sequence and refresh interval
+  // --------------------------------------------------------------------------
+  always_ff @(posedge clk_sdram or negedge rst_sdram_n) begin
+    if (!rst_sdram_n) begin
+      state           <= ST_POWER_UP;
+      wait_count      <= 15'(INIT_CYCLES - 1);
+      refreshes_left  <= '0;
+      refresh_count   <= '0;
+      refresh_pending <= 1'b0;
+      ready           <= 1'b0;
+    end else begin
+      if (wait_count != '0)
+        wait_count <= wait_count - 1'b1;
+
+      unique case (state)
+        ST_POWER_UP:
+          if (wait_count == '0) begin
+            state      <= ST_PRECHARGE;
+            wait_count <= 15'(T_RP - 1);
+          end
+        ST_PRECHARGE:
+          if (wait_count == '0) begin
+            state          <= ST_REFRESH;
+            wait_count     <= 15'(T_RFC - 1);
+            refreshes_left <= 3'(INIT_REFRESHES - 1);
+          end
+        ST_REFRESH:
+          if (wait_count == '0) begin
+            if (refreshes_left != '0) begin
+              wait_count     <= 15'(T_RFC - 1);
+              refreshes_left <= refreshes_left - 1'b1;
+            end else begin
+              state      <= ST_MODE;
+              wait_count <= 15'(T_MRD - 1);
+            end
+          end
+        ST_MODE:
+          if (wait_count == '0) begin
+            state <= ST_RUN;
+            ready <= 1'b1;
+          end
+        default: ;
+      endcase
+
+      // One refresh falls due every T_REFI cycles, whenever the last one
+      // went out. Every row is then closed at least once per interval, far
+      // inside the tRAS maximum of 100 us.
+      if (state == ST_RUN) begin
+        if (refresh_count == 10'(T_REFI - 1)) begin
+          refresh_count   <= '0;
+          refresh_pending <= 1'b1;
+        end else begin
+          refresh_count <= refresh_count + 1'b1;
+        end
+        if (issue_refresh)
+          refresh_pending <= 1'b0;
+      end
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Bank table and queue
+  // --------------------------------------------------------------------------
+  logic [1:0] queue_next;
+
+  assign queue_next = queue_count + 2'(push) - 2'(pop);
+
+  always_ff @(posedge clk_sdram or negedge rst_sdram_n) begin
+    if (!rst_sdram_n) begin
+      bank_open   <= '0;
+      table_stale <= 1'b0;
+      read_ptr    <= 1'b0;
+      write_ptr   <= 1'b0;
+      queue_count <= '0;
+      req_ready   <= 1'b0;
+    end else begin
+      for (int b = 0; b < 4; b++) begin
+        if (activate_bank[b])
+          bank_open[b] <= 1'b1;
+        if (precharge_bank[b])
+          bank_open[b] <= 1'b0;
+      end
+      table_stale <= issue_activate || issue_precharge;
+
+      if (push)
+        write_ptr <= !write_ptr;
+      if (pop)
+        read_ptr <= !read_ptr;
+      queue_count <= queue_next;
+      req_ready   <= (state == ST_RUN) && queue_next != 2'd2;
+    end
+  end
+
+  always_ff @(posedge clk_sdram) begin
+    for (int b = 0; b < 4; b++)
+      if (activate_bank[b])
+        open_row[b] <= cmd_addr;
+  end
+
+  // Slot contents and hit flags
+  always_ff @(posedge clk_sdram or negedge rst_sdram_n) begin
+    if (!rst_sdram_n) begin
+      slot_hit  <= '0;
+      slot_open <= '0;
+    end else begin
+      for (int s = 0; s < 2; s++) begin
+        logic [23:9] page;
+        page         = (push && write_ptr == 1'(s)) ? req_addr[23:9] : slot_addr[s][23:9];
+        slot_hit[s]  <= bank_open[page[10:9]] && open_row[page[10:9]] == page[23:11];
+        slot_open[s] <= bank_open[page[10:9]];
+      end
+    end
+  end
+
+  always_ff @(posedge clk_sdram) begin
+    if (push) begin
+      slot_write[write_ptr] <= req_write;
+      slot_addr[write_ptr]  <= req_addr;
+      slot_wdata[write_ptr] <= req_wdata;
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Command stage in the fabric
+  // --------------------------------------------------------------------------
+  // One fabric register in front of the pin registers, so the route to the
+  // I/O cell starts at a flop and not at the decision logic.
+  logic [3:0]  stage_cmd;
+  logic [1:0]  stage_bank;
+  logic [12:0] stage_addr;
+  logic [31:0] stage_wdata;
+  logic        stage_write;
+  logic        stage_read;
+  logic        stage_cke;
+
+  always_ff @(posedge clk_sdram or negedge rst_sdram_n) begin
+    if (!rst_sdram_n) begin
+      stage_cmd   <= CMD_NOP;
+      stage_bank  <= '0;
+      stage_addr  <= '0;
+      stage_write <= 1'b0;
+      stage_read  <= 1'b0;
+      stage_cke   <= 1'b0;
+    end else begin
+      stage_cmd   <= cmd;
+      stage_bank  <= cmd_bank;
+      stage_addr  <= cmd_addr;
+      stage_write <= issue_write;
+      stage_read  <= issue_read;
+      stage_cke   <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk_sdram)
+    stage_wdata <= slot_wdata[read_ptr];
+
+  // --------------------------------------------------------------------------
+  // Pin registers
+  // --------------------------------------------------------------------------
+  // Every pin register sits in its I/O cell with nothing between it and the
+  // pad. The DQ registers are in sdram_dq_pin.
+  logic [31:0] dq_in;
+
+  always_ff @(posedge clk_sdram or negedge rst_sdram_n) begin
+    if (!rst_sdram_n) begin
+      {sdram_cs_n, sdram_ras_n, sdram_cas_n, sdram_we_n} <= CMD_NOP | 4'b1000;
+      sdram_ba  <= '0;
+      sdram_a   <= '0;
+      sdram_cke <= 1'b0;
+    end else begin
+      {sdram_cs_n, sdram_ras_n, sdram_cas_n, sdram_we_n} <= stage_cmd;
+      sdram_ba  <= stage_bank;
+      sdram_a   <= stage_addr;
+      sdram_cke <= stage_cke;
+    end
+  end
+
+  for (genvar i = 0; i < 32; i++) begin : g_dq
+    sdram_dq_pin u_pin (
+      .clk          (clk_sdram),
+      .rst_n        (rst_sdram_n),
+      .release_next (!stage_write),
+      .out_next     (stage_wdata[i]),
+      .in_data      (dq_in[i]),
+      .pad          (sdram_dq[i])
+    );
+  end
+
+  // Clock pin, 180 degrees from clk_sdram by way of clk_sdram_ext. It runs
+  // through reset, so the SDRAM always sees a stable clock while CKE is low.
+  ODDRX1F u_clock_out (
+    .SCLK (clk_sdram_ext),
+    .RST  (1'b0),
+    .D0   (1'b1),
+    .D1   (1'b0),
+    .Q    (sdram_clk)
+  );
+
+  // --------------------------------------------------------------------------
+  // Read return
+  // --------------------------------------------------------------------------
+  // read_pipe[k] is high in the cycle k edges after a READ reached the pins
+  logic [CAPTURE_EDGES:0] read_pipe;
+
+  always_ff @(posedge clk_sdram or negedge rst_sdram_n) begin
+    if (!rst_sdram_n) begin
+      read_pipe <= '0;
+      rsp_valid <= 1'b0;
+    end else begin
+      read_pipe <= {read_pipe[CAPTURE_EDGES-1:0], stage_read};
+      rsp_valid <= read_pipe[CAPTURE_EDGES];
+    end
+  end
+
+  always_ff @(posedge clk_sdram)
+    if (read_pipe[CAPTURE_EDGES])
+      rsp_rdata <= dq_in;
+
+endmodule
