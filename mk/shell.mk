@@ -72,6 +72,7 @@ shell-lint:
 	$(SHELL_LINT) rtl/shell/sdram_idle.sv --top-module sdram_idle
 	$(SHELL_LINT) rtl/shell/sdram_timer.sv rtl/shell/sdram_dq_pin.sv rtl/shell/sdram_ctrl.sv \
 	  --top-module sdram_ctrl
+	$(SHELL_LINT) rtl/shell/trigger_buffer.sv --top-module trigger_buffer
 	$(SHELL_LINT) -y rtl/subsystem -y rtl/wrappers/fpga rtl/pkg/uci_pkg.sv \
 	  $(shell grep -v '^\s*\(#\|$$\)' rtl/subsystem/files.f) $(SHELL_FILES) --top-module canoas_top
 
