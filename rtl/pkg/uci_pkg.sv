@@ -99,6 +99,8 @@ package uci_pkg;
     logic [SLOT_BITS-1:0] slot;
     logic [3:0]           entry;
     logic [23:0]          data_count;
+    logic [23:0]          total_llrs;   // RE counts x Qm x layers
+    logic [20:0]          trace_quota;  // floor(total_llrs / 10)
     field_params_t        ack;
     field_params_t        csi1;
     field_params_t        csi2;

@@ -221,10 +221,18 @@ module canoas_top (
   logic [2:0]   out_type;
   logic [7:0]   out_slot;
 
-  // Trace capture is not built yet, so the tap is left open.
+  // The trace capture is not wired yet, so the tap is left open.
   /* verilator lint_off UNUSEDSIGNAL */
-  logic         trace_valid;
-  logic [63:0]  trace_data;
+  logic         trace_pos_valid;
+  logic [127:0] trace_pos;
+  logic [14:0]  trace_in_count;
+  logic [383:0] trace_in_llr;
+  logic         trace_in_sos;
+  logic         trace_in_eos;
+  logic         trace_in_abort;
+  logic [7:0]   trace_in_slot;
+  logic [20:0]  trace_in_quota;
+  logic         trace_ecc_failed;
   /* verilator lint_on UNUSEDSIGNAL */
 
   uci_subsystem u_subsystem (
@@ -256,8 +264,16 @@ module canoas_top (
     .apb_prdata      (apb_prdata),
     .apb_pready      (apb_pready),
     .apb_pslverr     (apb_pslverr),
-    .trace_valid     (trace_valid),
-    .trace_data      (trace_data),
+    .trace_pos_valid (trace_pos_valid),
+    .trace_pos       (trace_pos),
+    .trace_in_count  (trace_in_count),
+    .trace_in_llr    (trace_in_llr),
+    .trace_in_sos    (trace_in_sos),
+    .trace_in_eos    (trace_in_eos),
+    .trace_in_abort  (trace_in_abort),
+    .trace_in_slot   (trace_in_slot),
+    .trace_in_quota  (trace_in_quota),
+    .trace_ecc_failed(trace_ecc_failed),
     .irq             (irq)
   );
 

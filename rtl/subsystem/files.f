@@ -15,4 +15,5 @@ rtl/subsystem/uci_field_unit.sv
 rtl/subsystem/uci_small_fold.sv
 rtl/subsystem/uci_record_mux.sv
 rtl/subsystem/uci_registers.sv
+rtl/subsystem/uci_trace_tap.sv
 rtl/subsystem/uci_subsystem.sv

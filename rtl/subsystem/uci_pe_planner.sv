@@ -418,6 +418,57 @@ module uci_pe_planner
   // --------------------------------------------------------------------------
   // Plan writes name their generation through a constant index, so that
   // synthesis sees a clock enable per plan and not a select across both.
+  // --------------------------------------------------------------------------
+  // Trace quota
+  // --------------------------------------------------------------------------
+  // floor(total / 10) by shifts and adds in three steps. The first two are
+  // registered, and FINISH comes at least seven cycles after the last symbol
+  // word, so both have settled on the final total by then.
+  logic [23:0] tenth_a, tenth_b;
+  logic [23:0] total_word;
+
+  assign total_word = 24'(total_llrs);
+
+  function automatic logic [23:0] tenth_first(input logic [23:0] value);
+    logic [23:0] part;
+    part = (value >> 1) + (value >> 2);
+    return part + (part >> 4);
+  endfunction
+
+  function automatic logic [23:0] tenth_second(input logic [23:0] part);
+    logic [23:0] sum;
+    sum = part + (part >> 8);
+    return sum + (sum >> 16);
+  endfunction
+
+  function automatic logic [20:0] tenth_last(input logic [23:0] part, input logic [4:0] value);
+    logic [20:0] quotient;
+    logic [4:0]  remainder;
+    quotient  = 21'(part >> 3);
+    remainder = value - 5'(quotient << 3) - 5'(quotient << 1);
+    return quotient + 21'(remainder > 5'd9);
+  endfunction
+
+  always_ff @(posedge clk) begin
+    tenth_a <= tenth_first(total_word);
+    tenth_b <= tenth_second(tenth_a);
+  end
+
+`ifndef SYNTHESIS
+  logic [23:0] total_seen_a, total_seen_b;
+
+  always_ff @(posedge clk) begin
+    total_seen_a <= total_word;
+    total_seen_b <= total_seen_a;
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (rst_n && state == FINISH && reads_done && !fold_valid && !check_valid && !restart &&
+        (total_seen_a != total_word || total_seen_b != total_word))
+      $error("%m: trace quota written before its pipeline settled");
+  end
+`endif
+
 `define PLAN_WRITE(FIELD, VALUE) \
   for (int g = 0; g < 2; g++) begin if (gen == 1'(g)) plans[g].FIELD <= VALUE; end
 
@@ -721,6 +772,8 @@ module uci_pe_planner
               `PLAN_WRITE(params.slot, slot_number)
               `PLAN_WRITE(params.entry, plan_entry)
               `PLAN_WRITE(params.data_count, 24'(total_llrs - uci_llrs))
+              `PLAN_WRITE(params.total_llrs, total_word)
+              `PLAN_WRITE(params.trace_quota, tenth_last(tenth_b, total_word[4:0]))
               `PLAN_WRITE(params.ack,
                           field_params(code_word[0][5:0], code_word[0][11:8], block_word[0], g_value[1][0], g_value[1][1], qm_code))
               `PLAN_WRITE(params.csi1,

@@ -32,6 +32,8 @@ module uci_position_engine
   output logic                    pe_abort,
   output abort_cause_t            pe_abort_cause,
   output slot_params_t            pe_params,
+  output logic [3:0]              pe_symbol,
+  output logic                    pe_eosym,
 
   // Tables
   output logic                    tbl_rd_en,
@@ -72,6 +74,7 @@ module uci_position_engine
     logic [SLOT_BITS-1:0] slot;
     logic [3:0]           entry;
     logic [3:0]           symbol;
+    logic                 eosym;
     logic                 first;
     logic [4:0]           count;
     logic [4:0]           phase;
@@ -290,6 +293,7 @@ module uci_position_engine
     event_word.slot  = open ? cur_slot : in_slot;
     event_word.entry = open ? cur_entry : sos_entry;
     event_word.symbol      = check_symbol;
+    event_word.eosym       = symbol_end;
     event_word.first       = check_first;
     event_word.count       = in_count;
     event_word.phase       = word_phase;
@@ -644,6 +648,8 @@ module uci_position_engine
   assign pe_eos         = out_word.eos;
   assign pe_abort       = out_word.aborted;
   assign pe_abort_cause = abort_cause_t'(out_word.cause);
+  assign pe_symbol      = out_word.symbol;
+  assign pe_eosym       = out_word.eosym;
 
   always_comb begin
     if (out_word.sos && out_word.uses_plan) begin

@@ -40,9 +40,18 @@ module uci_subsystem
   output logic                 apb_pready,
   output logic                 apb_pslverr,
 
-  // Trace tap and interrupt
-  output logic                 trace_valid,
-  output logic [63:0]          trace_data,
+  // Trace tap
+  output logic                 trace_pos_valid,
+  output logic [127:0]         trace_pos,
+  output logic [14:0]          trace_in_count,
+  output logic [383:0]         trace_in_llr,
+  output logic                 trace_in_sos,
+  output logic                 trace_in_eos,
+  output logic                 trace_in_abort,
+  output logic [SLOT_BITS-1:0] trace_in_slot,
+  output logic [20:0]          trace_in_quota,
+  output logic                 trace_ecc_failed,
+
   output logic                 irq
 );
 
@@ -189,6 +198,8 @@ module uci_subsystem
   logic                 pe_abort;
   logic [7:0]           pe_abort_cause;
   slot_params_t         pe_params;
+  logic [3:0]           pe_symbol;
+  logic                 pe_eosym;
   logic                 ring_room;
   logic [2:0]           field_room;
 
@@ -223,6 +234,8 @@ module uci_subsystem
     .pe_abort           (pe_abort),
     .pe_abort_cause     (pe_abort_cause),
     .pe_params          (pe_params),
+    .pe_symbol          (pe_symbol),
+    .pe_eosym           (pe_eosym),
     .tbl_rd_en          (tbl_rd_en),
     .tbl_rd_addr        (tbl_rd_addr),
     .tbl_rd_data        (tbl_rd_data),
@@ -482,8 +495,37 @@ module uci_subsystem
   // ==========================================================================
   // Trace tap
   // ==========================================================================
-  // The trace record of the Specification, section 7, is not built yet.
-  assign trace_valid = 1'b0;
-  assign trace_data  = '0;
+  uci_trace_tap trace_tap (
+    .clk              (clk),
+    .rst_n            (rst_core_n),
+    .pe_valid         (pe_valid),
+    .pe_count         (pe_count),
+    .pe_dest          (pe_dest),
+    .pe_punct         (pe_punct),
+    .pe_symbol        (pe_symbol),
+    .pe_eosym         (pe_eosym),
+    .pe_sos           (pe_sos),
+    .pe_eos           (pe_eos),
+    .pe_abort         (pe_abort),
+    .pe_slot          (pe_params.slot),
+    .xb_count         (xb_count[3:1]),
+    .xb_llr           (xb_llr[3:1]),
+    .xb_sos           (xb_sos),
+    .xb_eos           (xb_eos),
+    .xb_abort         (xb_abort),
+    .xb_slot          (xb_params.slot),
+    .xb_quota         (xb_params.trace_quota),
+    .ecc_failed       (ecc_failed_events != '0),
+    .trace_pos_valid  (trace_pos_valid),
+    .trace_pos        (trace_pos),
+    .trace_in_count   (trace_in_count),
+    .trace_in_llr     (trace_in_llr),
+    .trace_in_sos     (trace_in_sos),
+    .trace_in_eos     (trace_in_eos),
+    .trace_in_abort   (trace_in_abort),
+    .trace_in_slot    (trace_in_slot),
+    .trace_in_quota   (trace_in_quota),
+    .trace_ecc_failed (trace_ecc_failed)
+  );
 
 endmodule

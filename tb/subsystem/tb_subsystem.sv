@@ -58,8 +58,16 @@ module tb_subsystem;
   logic [31:0]          apb_prdata;
   logic                 apb_pready;
   logic                 apb_pslverr;
-  logic                 trace_valid;
-  logic [63:0]          trace_data;
+  logic                 trace_pos_valid;
+  logic [127:0]         trace_pos;
+  logic [14:0]          trace_in_count;
+  logic [383:0]         trace_in_llr;
+  logic                 trace_in_sos;
+  logic                 trace_in_eos;
+  logic                 trace_in_abort;
+  logic [SLOT_BITS-1:0] trace_in_slot;
+  logic [20:0]          trace_in_quota;
+  logic                 trace_ecc_failed;
   logic                 irq;
 
   uci_subsystem dut (
@@ -91,8 +99,16 @@ module tb_subsystem;
     .apb_prdata  (apb_prdata),
     .apb_pready  (apb_pready),
     .apb_pslverr (apb_pslverr),
-    .trace_valid (trace_valid),
-    .trace_data  (trace_data),
+    .trace_pos_valid  (trace_pos_valid),
+    .trace_pos        (trace_pos),
+    .trace_in_count   (trace_in_count),
+    .trace_in_llr     (trace_in_llr),
+    .trace_in_sos     (trace_in_sos),
+    .trace_in_eos     (trace_in_eos),
+    .trace_in_abort   (trace_in_abort),
+    .trace_in_slot    (trace_in_slot),
+    .trace_in_quota   (trace_in_quota),
+    .trace_ecc_failed (trace_ecc_failed),
     .irq         (irq)
   );
 

@@ -285,6 +285,8 @@ module tb_position_engine;
     field_params_t field;
     for (int symbol = 0; symbol < int'(word0[19:16]) && symbol < 14; symbol++)
       total += longint'(descriptors[batch][entry][2 + symbol][11:0]) * per_re;
+    params.total_llrs  = 24'(total);
+    params.trace_quota = 21'(total / 10);
     total -= g_value(batch, entry, 2, 0) + g_value(batch, entry, 2, 1);
     total -= g_value(batch, entry, 3, 0) + g_value(batch, entry, 3, 1);
     if (descriptors[batch][entry][1][21:20] == 2'd2)
@@ -330,6 +332,9 @@ module tb_position_engine;
     if (got.entry != want.entry) return $sformatf("entry %0d, want %0d", got.entry, want.entry);
     if (got.data_count != want.data_count)
       return $sformatf("data_count %0d, want %0d", got.data_count, want.data_count);
+    if (got.total_llrs != want.total_llrs || got.trace_quota != want.trace_quota)
+      return $sformatf("total/quota %0d/%0d, want %0d/%0d", got.total_llrs, got.trace_quota,
+                       want.total_llrs, want.trace_quota);
     text = field_mismatch("ack", got.ack, want.ack);
     if (text == "") text = field_mismatch("csi1", got.csi1, want.csi1);
     if (text == "") text = field_mismatch("csi2", got.csi2, want.csi2);
