@@ -70,6 +70,7 @@ SHELL_LINT  := verilator --lint-only -Wall --timing --timescale 1ns/1ps -y tb/ec
 shell-lint:
 	$(SHELL_LINT) rtl/shell/clock_reset.sv --top-module clock_reset
 	$(SHELL_LINT) rtl/shell/sdram_idle.sv --top-module sdram_idle
+	$(SHELL_LINT) rtl/shell/trace_capture.sv --top-module trace_capture
 	$(SHELL_LINT) -y rtl/subsystem -y rtl/wrappers/fpga rtl/pkg/uci_pkg.sv \
 	  $(shell grep -v '^\s*\(#\|$$\)' rtl/subsystem/files.f) $(SHELL_FILES) --top-module canoas_top
 

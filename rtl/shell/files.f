@@ -15,4 +15,5 @@ rtl/shell/link_tx.sv
 rtl/shell/clock_reset.sv
 rtl/shell/sdram_idle.sv
 rtl/shell/usb_bridge.sv
+rtl/shell/trace_capture.sv
 rtl/shell/canoas_top.sv

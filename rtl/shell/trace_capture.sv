@@ -1,0 +1,984 @@
+// ============================================================================
+// trace_capture.sv : trace entries from the tap into two SDRAM FIFOs
+// ============================================================================
+
+module trace_capture #(
+  parameter int INPUT_ADDR_BITS  = 11,   // 2,048 entries in 16 EBRs
+  parameter int OUTPUT_ADDR_BITS = 9,    // 512 entries in 4 EBRs
+  parameter int STAGE_DEPTH      = 4     // staging entries per source
+) (
+  // Core side
+  input  logic           clk_core,
+  input  logic           rst_core_n,
+
+  input  logic           trace_pos_valid,
+  input  logic [127:0]   trace_pos,
+  input  logic [14:0]    trace_in_count,
+  input  logic [383:0]   trace_in_llr,
+  input  logic           trace_in_sos,
+  input  logic           trace_in_eos,
+  input  logic           trace_in_abort,
+  input  logic [7:0]     trace_in_slot,
+  input  logic [20:0]    trace_in_quota,
+
+  input  logic           out_valid,
+  input  logic           out_ready,
+  input  logic [2:0]     out_type,
+  input  logic [7:0]     out_slot,
+  input  logic [4:0]     out_count,
+  input  logic           out_last,
+  input  logic [127:0]   out_llr,
+
+  input  logic           enable,
+  output logic [31:0]    drop_last,
+  output logic [7:0][31:0] dropped,
+  output logic [31:0]    overflow,
+
+  // SDRAM side
+  input  logic           clk_sdram,
+  input  logic           rst_sdram_n,
+  input  logic           sdram_ready,
+  output logic           ent_valid,
+  input  logic           ent_ready,
+  output logic [15:0]    ent_tag,
+  output logic [127:0]   ent_data,
+  output logic           fifo_idle
+);
+
+  localparam logic [2:0] STREAM_POS  = 3'd0;
+  localparam logic [2:0] STREAM_MARK = 3'd7;
+  localparam int         FIELDS      = 3;
+  localparam int         SOURCES     = 5;      // POS, three field inputs, MARK
+  localparam int         ENTRY_BITS  = 144;
+
+  typedef struct packed {
+    logic       present;
+    logic [2:0] stream;
+    logic [3:0] count_m1;
+    logic [7:0] slot;
+  } tag_t;
+
+  typedef struct packed {
+    tag_t         tag;
+    logic [127:0] llr;
+  } entry_t;
+
+  typedef struct packed {
+    logic       valid;
+    logic [2:0] stream;
+    logic       full;       // 0 quota, 1 full FIFO or SDRAM reset
+    logic [7:0] slot;
+    logic [5:0] count;
+  } loss_t;
+
+  typedef struct packed {
+    logic        valid;
+    logic [7:0]  slot;
+    logic [31:0] count;
+  } mark_t;
+
+  function automatic tag_t make_tag(input logic [2:0] stream, input logic [4:0] count,
+                                    input logic [7:0] slot);
+    return '{present: 1'b1, stream: stream, count_m1: 4'(count - 5'd1), slot: slot};
+  endfunction
+
+  function automatic logic [127:0] lane_mask(input logic [4:0] count);
+    logic [127:0] mask;
+    for (int lane = 0; lane < 16; lane++)
+      mask[8*lane +: 8] = (5'(lane) < count) ? 8'hFF : 8'h00;
+    return mask;
+  endfunction
+
+  // ==========================================================================
+  // Input registers
+  // ==========================================================================
+  logic                     pos_valid_q;
+  logic [127:0]             pos_q;
+  logic [FIELDS-1:0][4:0]   in_count_q;
+  logic [FIELDS-1:0][127:0] in_llr_q;
+  logic                     in_sos_q;
+  logic                     in_end_q;
+  logic [7:0]               in_slot_q;
+  logic [20:0]              in_quota_q;
+  logic                     rec_fire_q;
+  logic [2:0]               rec_type_q;
+  logic [7:0]               rec_slot_q;
+  logic [4:0]               rec_count_q;
+  logic                     rec_last_q;
+  logic [127:0]             rec_llr_q;
+  logic                     enable_q;
+
+  always_ff @(posedge clk_core or negedge rst_core_n) begin
+    if (!rst_core_n) begin
+      pos_valid_q <= 1'b0;
+      in_count_q  <= '0;
+      in_sos_q    <= 1'b0;
+      in_end_q    <= 1'b0;
+      rec_fire_q  <= 1'b0;
+      enable_q    <= 1'b0;
+    end else begin
+      pos_valid_q <= trace_pos_valid;
+      in_count_q  <= trace_in_count;
+      in_sos_q    <= trace_in_sos;
+      in_end_q    <= trace_in_eos || trace_in_abort;
+      rec_fire_q  <= out_valid && out_ready;
+      enable_q    <= enable;
+    end
+  end
+
+  always_ff @(posedge clk_core) begin
+    pos_q       <= trace_pos;
+    in_llr_q    <= trace_in_llr;
+    in_slot_q   <= trace_in_slot;
+    in_quota_q  <= trace_in_quota;
+    rec_type_q  <= out_type;
+    rec_slot_q  <= out_slot;
+    rec_count_q <= out_count;
+    rec_last_q  <= out_last;
+    rec_llr_q   <= out_llr;
+  end
+
+  // SDRAM readiness as the core sees it
+  logic       sdram_ready_q;
+  logic [1:0] ready_sync;
+  logic       ready_core;
+
+  always_ff @(posedge clk_core or negedge rst_core_n) begin
+    if (!rst_core_n) ready_sync <= '0;
+    else             ready_sync <= {ready_sync[0], sdram_ready_q};
+  end
+
+  assign ready_core = ready_sync[1];
+
+  // ==========================================================================
+  // Quota cut
+  // ==========================================================================
+  // Counted in tap order, ACK first, on a saturated copy of the LLRs left so
+  // that the three cuts of one cycle chain through six-bit arithmetic.
+  logic                     field_on;
+  logic [7:0]               field_slot;
+  logic [20:0]              quota_left;
+  logic [FIELDS-1:0][20:0]  quota_lost;
+
+  logic                     cut_on;
+  logic [7:0]               cut_slot;
+  logic [20:0]              cut_left;
+  logic [5:0]               cut_room;
+  logic [FIELDS-1:0][4:0]   kept;
+  logic [FIELDS-1:0][4:0]   lost;
+  logic [FIELDS-1:0][20:0]  lost_in_slot;
+
+  always_comb begin
+    logic [5:0] room;
+    cut_on   = in_sos_q ? enable_q : field_on;
+    cut_slot = in_sos_q ? in_slot_q : field_slot;
+    cut_left = in_sos_q ? in_quota_q : quota_left;
+    cut_room = (cut_left > 21'd48) ? 6'd48 : 6'(cut_left);
+    room     = cut_room;
+    for (int field = 0; field < FIELDS; field++) begin
+      if (!cut_on)                            kept[field] = 5'd0;
+      else if (6'(in_count_q[field]) <= room) kept[field] = in_count_q[field];
+      else                                    kept[field] = 5'(room);
+      lost[field] = cut_on ? in_count_q[field] - kept[field] : 5'd0;
+      room        = room - 6'(kept[field]);
+      lost_in_slot[field] = (in_sos_q ? 21'd0 : quota_lost[field]) + 21'(lost[field]);
+    end
+  end
+
+  always_ff @(posedge clk_core or negedge rst_core_n) begin
+    if (!rst_core_n) begin
+      field_on   <= 1'b0;
+      field_slot <= '0;
+      quota_left <= '0;
+      quota_lost <= '0;
+    end else begin
+      field_on   <= cut_on;
+      field_slot <= cut_slot;
+      quota_left <= cut_left - 21'(kept[0]) - 21'(kept[1]) - 21'(kept[2]);
+      for (int field = 0; field < FIELDS; field++)
+        quota_lost[field] <= in_end_q ? 21'd0 : lost_in_slot[field];
+    end
+  end
+
+  // Packer inputs
+  logic                     pack_end;
+  logic [7:0]               pack_slot;
+  logic [FIELDS-1:0][4:0]   pack_count;
+  logic [FIELDS-1:0][127:0] pack_llr;
+
+  always_ff @(posedge clk_core or negedge rst_core_n) begin
+    if (!rst_core_n) begin
+      pack_end   <= 1'b0;
+      pack_count <= '0;
+    end else begin
+      pack_end   <= in_end_q;
+      pack_count <= kept;
+    end
+  end
+
+  always_ff @(posedge clk_core) begin
+    pack_slot <= cut_slot;
+    pack_llr  <= in_llr_q;
+  end
+
+  // ==========================================================================
+  // Field input packers
+  // ==========================================================================
+  // New LLRs are rotated up by the fill, so lanes at and above the fill
+  // complete the open entry and the lanes that wrap start the next one.
+  logic [FIELDS-1:0]        full_push;
+  entry_t [FIELDS-1:0]      full_entry;
+  logic [FIELDS-1:0]        tail_push;
+  entry_t [FIELDS-1:0]      tail_entry;
+
+  for (genvar field = 0; field < FIELDS; field++) begin : g_pack
+    logic [15:0][7:0] open_llr;
+    logic [3:0]       fill;
+    logic [15:0][7:0] rotated;
+    logic [15:0][7:0] merged;
+    logic [5:0]       total;
+    logic [4:0]       rest;
+    logic [15:0][7:0] next_llr;
+
+    always_comb begin
+      logic [3:0] source;
+      for (int lane = 0; lane < 16; lane++) begin
+        source        = 4'(lane) - fill;
+        rotated[lane] = pack_llr[field][8*source +: 8];
+        merged[lane]  = (4'(lane) < fill) ? open_llr[lane] : rotated[lane];
+      end
+      total = 6'(fill) + 6'(pack_count[field]);
+      if (total >= 6'd16) begin
+        rest     = 5'(total - 6'd16);
+        next_llr = rotated;
+      end else begin
+        rest     = 5'(total);
+        next_llr = merged;
+      end
+
+      full_push[field]           = total >= 6'd16;
+      full_entry[field].tag      = make_tag(3'(field + 1), 5'd16, pack_slot);
+      full_entry[field].llr      = merged;
+      tail_push[field]           = pack_end && rest != 5'd0;
+      tail_entry[field].tag      = make_tag(3'(field + 1), rest, pack_slot);
+      tail_entry[field].llr      = next_llr & lane_mask(rest);
+    end
+
+    always_ff @(posedge clk_core or negedge rst_core_n) begin
+      if (!rst_core_n) fill <= '0;
+      else             fill <= pack_end ? 4'd0 : 4'(rest);
+    end
+
+    always_ff @(posedge clk_core) begin
+      open_llr <= next_llr;
+    end
+  end
+
+  // ==========================================================================
+  // Staging
+  // ==========================================================================
+  logic [SOURCES-1:0]       head_valid;
+  entry_t [SOURCES-1:0]     head_entry;
+  logic [SOURCES-1:0]       head_pop;
+  logic [FIELDS-1:0]        field_valid;
+  entry_t [FIELDS-1:0]      field_head;
+  logic                     pos_request;
+  entry_t                   pos_entry;
+  logic                     mark_request;
+  entry_t                   mark_entry;
+
+  assign head_valid = {mark_request, field_valid, pos_request};
+  assign head_entry = {mark_entry, field_head, pos_entry};
+
+  // Field inputs, two pushes a cycle
+  logic [FIELDS-1:0]        stage_lost_first;
+  logic [FIELDS-1:0]        stage_lost_tail;
+  logic [FIELDS-1:0][5:0]   tail_count;
+  logic [FIELDS-1:0][5:0]   first_count;
+
+  // A tail that comes alone takes the first push
+  for (genvar field = 0; field < FIELDS; field++) begin : g_count
+    assign tail_count[field]  = 6'(tail_entry[field].tag.count_m1) + 6'd1;
+    assign first_count[field] = full_push[field] ? 6'd16 : tail_count[field];
+  end
+
+  for (genvar field = 0; field < FIELDS; field++) begin : g_stage
+    trace_stage #(
+      .WIDTH (ENTRY_BITS),
+      .DEPTH (STAGE_DEPTH)
+    ) stage (
+      .clk        (clk_core),
+      .rst_n      (rst_core_n),
+      .push_a     (full_push[field] || tail_push[field]),
+      .data_a     (full_push[field] ? full_entry[field] : tail_entry[field]),
+      .push_b     (full_push[field] && tail_push[field]),
+      .data_b     (tail_entry[field]),
+      .lost_a     (stage_lost_first[field]),
+      .lost_b     (stage_lost_tail[field]),
+      .pop        (head_pop[field + 1]),
+      .head_valid (field_valid[field]),
+      .head_data  (field_head[field])
+    );
+  end
+
+  // ==========================================================================
+  // Position records
+  // ==========================================================================
+  // ENABLE is sampled at trace_in_sos, which can come a few cycles after the
+  // first position records of its slot. Each record therefore carries the
+  // sequence number of its slot and waits at the head of its staging until
+  // the decision of that slot is known.
+  logic [3:0]  sos_seq;
+  logic [15:0] decision;
+  logic [3:0]  arrive_seq;
+
+  always_ff @(posedge clk_core or negedge rst_core_n) begin
+    if (!rst_core_n) begin
+      sos_seq    <= '0;
+      decision   <= '0;
+      arrive_seq <= '0;
+    end else begin
+      if (in_sos_q) begin
+        sos_seq            <= sos_seq + 4'd1;
+        decision[sos_seq]  <= enable_q;
+      end
+      if (pos_valid_q && pos_q[116]) arrive_seq <= arrive_seq + 4'd1;
+    end
+  end
+
+  logic         pos_head_valid;
+  logic [131:0] pos_head;
+  logic         pos_pop;
+  logic         pos_lost;
+  logic [3:0]   pos_wait;
+  logic         pos_known;
+  logic         pos_on;
+
+  trace_stage #(
+    .WIDTH (132),
+    .DEPTH (STAGE_DEPTH)
+  ) pos_stage (
+    .clk        (clk_core),
+    .rst_n      (rst_core_n),
+    .push_a     (pos_valid_q),
+    .data_a     ({arrive_seq, pos_q}),
+    .push_b     (1'b0),
+    .data_b     ('0),
+    .lost_a     (pos_lost),
+    /* verilator lint_off PINCONNECTEMPTY */
+    .lost_b     (),
+    /* verilator lint_on PINCONNECTEMPTY */
+    .pop        (pos_pop),
+    .head_valid (pos_head_valid),
+    .head_data  (pos_head)
+  );
+
+  // Known while the slot's start is one to twelve starts behind sos_seq
+  assign pos_wait  = sos_seq - pos_head[131:128];
+  assign pos_known = pos_wait != 4'd0 && pos_wait <= 4'd12;
+  assign pos_on    = decision[pos_head[131:128]];
+
+  assign pos_request   = pos_head_valid && pos_known && pos_on;
+  assign pos_entry.tag = make_tag(STREAM_POS, 5'd16, pos_head[7:0]);
+  assign pos_entry.llr = pos_head[127:0];
+  assign pos_pop           = head_pop[0] || (pos_head_valid && pos_known && !pos_on);
+
+  // ==========================================================================
+  // Marks
+  // ==========================================================================
+  // One pending mark per field for the quota and one per stream for losses
+  // to a full FIFO. A second loss of another slot that finds its pending
+  // mark still waiting is added to the open count of its stream.
+  localparam int MARKS = FIELDS + 7;
+
+  mark_t [MARKS-1:0] mark_pending;
+  logic  [MARKS-1:0] mark_set;
+  mark_t [MARKS-1:0] mark_new;
+  logic  [FIELDS-1:0] quota_set;
+  mark_t [FIELDS-1:0] quota_new;
+  logic  [6:0]        loss_set;
+  mark_t [6:0]        loss_new;
+
+  assign mark_set = {loss_set, quota_set};
+  assign mark_new = {loss_new, quota_new};
+  logic  [MARKS-1:0] mark_pop;
+  logic  [3:0]       mark_index;
+  logic              mark_any;
+
+  always_comb begin
+    mark_any   = 1'b0;
+    mark_index = '0;
+    for (int index = MARKS - 1; index >= 0; index--) begin
+      if (mark_pending[index].valid) begin
+        mark_any   = 1'b1;
+        mark_index = 4'(index);
+      end
+    end
+  end
+
+  always_comb begin
+    logic [2:0] stream;
+    logic       full;
+    if (mark_index < 4'(FIELDS)) begin
+      stream = 3'(mark_index) + 3'd1;
+      full   = 1'b0;
+    end else begin
+      stream = 3'(mark_index - 4'(FIELDS));
+      full   = 1'b1;
+    end
+    mark_request   = mark_any && ready_core;
+    mark_entry.tag = make_tag(STREAM_MARK, 5'd16, mark_pending[mark_index].slot);
+    mark_entry.llr = {80'd0, mark_pending[mark_index].slot, 4'd0, full, stream,
+                         mark_pending[mark_index].count};
+    for (int index = 0; index < MARKS; index++)
+      mark_pop[index] = head_pop[4] && mark_index == 4'(index);
+  end
+
+  always_ff @(posedge clk_core or negedge rst_core_n) begin
+    if (!rst_core_n) begin
+      mark_pending <= '0;
+    end else begin
+      for (int index = 0; index < MARKS; index++) begin
+        if (mark_set[index] && mark_pending[index].valid && !mark_pop[index])
+          mark_pending[index].count <= mark_pending[index].count + mark_new[index].count;
+        else if (mark_set[index])
+          mark_pending[index] <= mark_new[index];
+        else if (mark_pop[index])
+          mark_pending[index].valid <= 1'b0;
+      end
+    end
+  end
+
+  // Quota marks at the slot end
+  for (genvar field = 0; field < FIELDS; field++) begin : g_quota_mark
+    assign quota_set[field]       = in_end_q && lost_in_slot[field] != '0;
+    assign quota_new[field].valid = 1'b1;
+    assign quota_new[field].slot  = cut_slot;
+    assign quota_new[field].count = 32'(lost_in_slot[field]);
+  end
+
+  // ==========================================================================
+  // Input FIFO arbiter
+  // ==========================================================================
+  // Round robin over the five sources. While the SDRAM is not ready, the
+  // granted entry is dropped and counted, and marks wait.
+  logic                        in_space;
+  logic                        grant_any;
+  logic [2:0]                  grant;
+  logic [2:0]                  last_grant;
+  logic                        in_write;
+  entry_t                      in_write_entry;
+
+  always_comb begin
+    grant_any = 1'b0;
+    grant     = '0;
+    for (int step = SOURCES; step >= 1; step--) begin
+      logic [2:0] source;
+      source = (last_grant + 3'(step) >= 3'(SOURCES)) ? last_grant + 3'(step) - 3'(SOURCES)
+                                                      : last_grant + 3'(step);
+      if (head_valid[source]) begin
+        grant_any = 1'b1;
+        grant     = source;
+      end
+    end
+    if (ready_core && !in_space) grant_any = 1'b0;
+    for (int source = 0; source < SOURCES; source++)
+      head_pop[source] = grant_any && grant == 3'(source);
+  end
+
+  always_ff @(posedge clk_core or negedge rst_core_n) begin
+    if (!rst_core_n) begin
+      last_grant <= 3'(SOURCES - 1);
+      in_write   <= 1'b0;
+    end else begin
+      if (grant_any) last_grant <= grant;
+      in_write <= grant_any && ready_core;
+    end
+  end
+
+  always_ff @(posedge clk_core) begin
+    in_write_entry <= head_entry[grant];
+  end
+
+  // ==========================================================================
+  // Field outputs
+  // ==========================================================================
+  logic   rec_first;
+  logic   rec_on;
+  logic   rec_on_now;
+  logic   rec_field;
+  logic   out_space;
+  logic   out_write;
+  entry_t out_write_entry;
+  logic   out_lost;
+
+  assign rec_on_now = rec_first ? enable_q : rec_on;
+  assign rec_field  = rec_type_q >= 3'd2 && rec_type_q <= 3'd4;
+  assign out_write  = rec_fire_q && rec_field && rec_on_now && ready_core && out_space;
+  assign out_lost   = rec_fire_q && rec_field && rec_on_now && !(ready_core && out_space);
+
+  assign out_write_entry.tag = make_tag(rec_type_q + 3'd2, rec_count_q, rec_slot_q);
+  assign out_write_entry.llr = rec_llr_q & lane_mask(rec_count_q);
+
+  always_ff @(posedge clk_core or negedge rst_core_n) begin
+    if (!rst_core_n) begin
+      rec_first <= 1'b1;
+      rec_on    <= 1'b0;
+    end else if (rec_fire_q) begin
+      rec_first <= rec_last_q;
+      rec_on    <= rec_on_now;
+    end
+  end
+
+  // ==========================================================================
+  // FIFOs
+  // ==========================================================================
+  logic         fifo_rst_n;
+  logic [1:0]   fifo_reset_sync;
+
+  // The read sides follow the core reset, so the SDRAM reset never moves a
+  // pointer and the lost entries are drained instead.
+  always_ff @(posedge clk_sdram or negedge rst_core_n) begin
+    if (!rst_core_n) fifo_reset_sync <= '0;
+    else             fifo_reset_sync <= {fifo_reset_sync[0], 1'b1};
+  end
+
+  assign fifo_rst_n = fifo_reset_sync[1];
+
+  logic         in_head_valid, out_head_valid;
+  entry_t       in_head, out_head;
+  logic         in_pop, out_pop;
+  logic         in_busy;
+  logic         in_stored, out_stored;
+
+  trace_fifo #(
+    .WIDTH     (ENTRY_BITS),
+    .ADDR_BITS (INPUT_ADDR_BITS)
+  ) input_fifo (
+    .wr_clk         (clk_core),
+    .wr_rst_n       (rst_core_n),
+    .wr_en          (in_write),
+    .wr_data        (in_write_entry),
+    .wr_space       (in_space),
+    .rd_clk         (clk_sdram),
+    .rd_rst_n       (fifo_rst_n),
+    .rd_pop         (in_pop),
+    .rd_valid       (in_head_valid),
+    .rd_data        (in_head),
+    .rd_half        (in_busy),
+    .rd_stored      (in_stored)
+  );
+
+  /* verilator lint_off PINCONNECTEMPTY */
+  trace_fifo #(
+    .WIDTH     (ENTRY_BITS),
+    .ADDR_BITS (OUTPUT_ADDR_BITS)
+  ) output_fifo (
+    .wr_clk         (clk_core),
+    .wr_rst_n       (rst_core_n),
+    .wr_en          (out_write),
+    .wr_data        (out_write_entry),
+    .wr_space       (out_space),
+    .rd_clk         (clk_sdram),
+    .rd_rst_n       (fifo_rst_n),
+    .rd_pop         (out_pop),
+    .rd_valid       (out_head_valid),
+    .rd_data        (out_head),
+    .rd_half        (),
+    .rd_stored      (out_stored)
+  );
+  /* verilator lint_on PINCONNECTEMPTY */
+
+  // ==========================================================================
+  // Read port
+  // ==========================================================================
+  // The input FIFO goes first while it is more than half full, and the two
+  // alternate otherwise. While the SDRAM is not ready the held entry is
+  // dropped and its tag is sent back to the core to be counted.
+  logic   hold_valid;
+  entry_t hold;
+  logic   hold_take;
+  logic   hold_load;
+  logic   last_output;
+  logic   pick_output;
+  logic   return_space;
+  logic   return_push;
+
+  always_ff @(posedge clk_sdram or negedge rst_sdram_n) begin
+    if (!rst_sdram_n) sdram_ready_q <= 1'b0;
+    else              sdram_ready_q <= sdram_ready;
+  end
+
+  assign return_push = hold_valid && !sdram_ready_q && return_space;
+  assign hold_take   = sdram_ready_q ? ent_valid && ent_ready : return_push;
+  assign hold_load   = !hold_valid || hold_take;
+
+  always_comb begin
+    if (in_head_valid && out_head_valid) pick_output = !in_busy && !last_output;
+    else                                 pick_output = out_head_valid;
+  end
+
+  assign in_pop  = hold_load && in_head_valid && !pick_output;
+  assign out_pop = hold_load && out_head_valid && pick_output;
+
+  always_ff @(posedge clk_sdram or negedge fifo_rst_n) begin
+    if (!fifo_rst_n) begin
+      hold_valid  <= 1'b0;
+      last_output <= 1'b0;
+    end else if (hold_load) begin
+      hold_valid <= in_head_valid || out_head_valid;
+      if (in_head_valid || out_head_valid) last_output <= pick_output;
+    end
+  end
+
+  always_ff @(posedge clk_sdram) begin
+    if (hold_load) hold <= pick_output ? out_head : in_head;
+  end
+
+  assign ent_valid = hold_valid && sdram_ready_q;
+  assign ent_tag   = hold.tag;
+  assign ent_data  = hold.llr;
+  assign fifo_idle = !hold_valid && !in_stored && !out_stored;
+
+  // Tags of dropped entries, back to the core
+  logic   return_valid;
+  /* verilator lint_off UNUSEDSIGNAL */
+  tag_t   return_tag;
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  /* verilator lint_off PINCONNECTEMPTY */
+  trace_fifo #(
+    .WIDTH       (16),
+    .ADDR_BITS   (4),
+    .DISTRIBUTED (1)
+  ) return_fifo (
+    .wr_clk         (clk_sdram),
+    .wr_rst_n       (fifo_rst_n),
+    .wr_en          (return_push),
+    .wr_data        (hold.tag),
+    .wr_space       (return_space),
+    .rd_clk         (clk_core),
+    .rd_rst_n       (rst_core_n),
+    .rd_pop         (1'b1),
+    .rd_valid       (return_valid),
+    .rd_data        (return_tag),
+    .rd_half        (),
+    .rd_stored      ()
+  );
+  /* verilator lint_on PINCONNECTEMPTY */
+
+  // ==========================================================================
+  // Losses
+  // ==========================================================================
+  // Ports in the order that picks the slot of TRACE_DROP_LAST when several
+  // slots lose words in one cycle.
+  localparam int PORTS = 10;
+
+  loss_t [PORTS-1:0] loss;
+  loss_t [PORTS-1:0] loss_q;
+
+  always_comb begin
+    for (int field = 0; field < FIELDS; field++) begin
+      loss[field] = '{valid: lost[field] != '0, stream: 3'(field + 1), full: 1'b0,
+                      slot: cut_slot, count: 6'(lost[field])};
+      loss[field + 3] = '{valid: stage_lost_first[field] || stage_lost_tail[field],
+                          stream: 3'(field + 1), full: 1'b1, slot: pack_slot,
+                          count: (stage_lost_first[field] ? first_count[field] : 6'd0) +
+                                 (stage_lost_tail[field] ? tail_count[field] : 6'd0)};
+    end
+    loss[6] = '{valid: pos_lost, stream: STREAM_POS, full: 1'b1, slot: pos_q[7:0],
+                count: 6'd16};
+    loss[7] = '{valid: grant_any && !ready_core, stream: head_entry[grant].tag.stream,
+                full: 1'b1, slot: head_entry[grant].tag.slot,
+                count: 6'(head_entry[grant].tag.count_m1) + 6'd1};
+    loss[8] = '{valid: out_lost, stream: rec_type_q + 3'd2, full: 1'b1, slot: rec_slot_q,
+                count: 6'(rec_count_q)};
+    loss[9] = '{valid: return_valid, stream: return_tag.stream, full: 1'b1,
+                slot: return_tag.slot, count: 6'(return_tag.count_m1) + 6'd1};
+  end
+
+  always_ff @(posedge clk_core or negedge rst_core_n) begin
+    if (!rst_core_n) loss_q <= '0;
+    else             loss_q <= loss;
+  end
+
+  // Counters
+  always_ff @(posedge clk_core or negedge rst_core_n) begin
+    if (!rst_core_n) begin
+      dropped  <= '0;
+      overflow <= '0;
+    end else begin
+      logic [31:0] overflow_add;
+      overflow_add = '0;
+      for (int stream = 0; stream < 8; stream++) begin
+        logic [31:0] add;
+        add = '0;
+        for (int port = 0; port < PORTS; port++)
+          if (loss_q[port].valid && loss_q[port].stream == 3'(stream))
+            add = add + 32'(loss_q[port].count);
+        dropped[stream] <= dropped[stream] + add;
+      end
+      for (int port = 0; port < PORTS; port++)
+        if (loss_q[port].valid && loss_q[port].full)
+          overflow_add = overflow_add + 32'(loss_q[port].count);
+      overflow <= overflow + overflow_add;
+    end
+  end
+
+  // Last loss
+  always_ff @(posedge clk_core or negedge rst_core_n) begin
+    if (!rst_core_n) begin
+      drop_last <= '0;
+    end else begin
+      logic       any;
+      logic [7:0] slot;
+      logic [6:0] streams;
+      logic       full;
+      any  = 1'b0;
+      slot = '0;
+      for (int port = PORTS - 1; port >= 0; port--)
+        if (loss_q[port].valid) begin
+          any  = 1'b1;
+          slot = loss_q[port].slot;
+        end
+      streams = '0;
+      full    = 1'b0;
+      for (int port = 0; port < PORTS; port++)
+        if (loss_q[port].valid && loss_q[port].slot == slot) begin
+          if (loss_q[port].stream != STREAM_MARK) streams[loss_q[port].stream] = 1'b1;
+          full = full || loss_q[port].full;
+        end
+      if (any) begin
+        if (drop_last[31] && drop_last[7:0] == slot) begin
+          drop_last[14:8] <= drop_last[14:8] | streams;
+          drop_last[15]   <= drop_last[15] | full;
+        end else begin
+          drop_last <= {1'b1, 15'd0, full, streams, slot};
+        end
+      end
+    end
+  end
+
+  // Open loss counts per stream, closed into a pending mark once the FIFO
+  // of the stream has room again or the next slot loses words
+  mark_t [6:0]       open_loss;
+  logic  [6:0]       loss_seen;
+  logic  [6:0][7:0]  loss_slot;
+  logic  [6:0][31:0] loss_count;
+
+  always_comb begin
+    for (int stream = 0; stream < 7; stream++) begin
+      logic room;
+      loss_seen[stream]  = 1'b0;
+      loss_slot[stream]  = '0;
+      loss_count[stream] = '0;
+      for (int port = PORTS - 1; port >= 0; port--)
+        if (loss_q[port].valid && loss_q[port].full && loss_q[port].stream == 3'(stream)) begin
+          loss_seen[stream] = 1'b1;
+          loss_slot[stream] = loss_q[port].slot;
+        end
+      for (int port = 0; port < PORTS; port++)
+        if (loss_q[port].valid && loss_q[port].full && loss_q[port].stream == 3'(stream))
+          loss_count[stream] = loss_count[stream] + 32'(loss_q[port].count);
+      room = ready_core && (stream < 4 ? in_space : out_space);
+
+      loss_new[stream] = open_loss[stream];
+      loss_set[stream] = open_loss[stream].valid && !mark_pending[FIELDS + stream].valid &&
+                         (loss_seen[stream] ? loss_slot[stream] != open_loss[stream].slot : room);
+    end
+  end
+
+  always_ff @(posedge clk_core or negedge rst_core_n) begin
+    if (!rst_core_n) begin
+      open_loss <= '0;
+    end else begin
+      for (int stream = 0; stream < 7; stream++) begin
+        if (loss_set[stream] && !loss_seen[stream])
+          open_loss[stream] <= '0;
+        else if (loss_seen[stream] && (loss_set[stream] || !open_loss[stream].valid))
+          open_loss[stream] <= '{valid: 1'b1, slot: loss_slot[stream], count: loss_count[stream]};
+        else if (loss_seen[stream])
+          open_loss[stream].count <= open_loss[stream].count + loss_count[stream];
+      end
+    end
+  end
+
+endmodule
+
+// ============================================================================
+// Staging queue with two pushes a cycle
+// ============================================================================
+/* verilator lint_off DECLFILENAME */
+module trace_stage #(
+  parameter int WIDTH = 144,
+  parameter int DEPTH = 4
+) (
+/* verilator lint_on DECLFILENAME */
+  input  logic             clk,
+  input  logic             rst_n,
+  input  logic             push_a,
+  input  logic [WIDTH-1:0] data_a,
+  input  logic             push_b,
+  input  logic [WIDTH-1:0] data_b,
+  output logic             lost_a,
+  output logic             lost_b,
+  input  logic             pop,
+  output logic             head_valid,
+  output logic [WIDTH-1:0] head_data
+);
+
+  localparam int INDEX_BITS = $clog2(DEPTH);
+
+  logic [WIDTH-1:0]      storage [DEPTH];
+  logic [INDEX_BITS-1:0] head;
+  logic [INDEX_BITS:0]   used;
+  logic [INDEX_BITS:0]   free;
+  logic                  take_a, take_b;
+  logic [INDEX_BITS-1:0] slot_a, slot_b;
+
+  assign head_valid = used != '0;
+  assign head_data  = storage[head];
+
+  // A pop frees its place for a push of the same cycle
+  assign free   = (INDEX_BITS+1)'(DEPTH) - used + (INDEX_BITS+1)'(pop && head_valid);
+  assign take_a = push_a && free != '0;
+  assign take_b = push_b && take_a && free >= (INDEX_BITS+1)'(2);
+  assign lost_a = push_a && !take_a;
+  assign lost_b = push_b && !take_b;
+  assign slot_a = head + INDEX_BITS'(used);
+  assign slot_b = slot_a + 1'b1;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      head <= '0;
+      used <= '0;
+    end else begin
+      if (pop && head_valid) head <= head + 1'b1;
+      used <= used + (INDEX_BITS+1)'(take_a) + (INDEX_BITS+1)'(take_b)
+                   - (INDEX_BITS+1)'(pop && head_valid);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int index = 0; index < DEPTH; index++) begin
+      if (take_a && slot_a == INDEX_BITS'(index))      storage[index] <= data_a;
+      else if (take_b && slot_b == INDEX_BITS'(index)) storage[index] <= data_b;
+    end
+  end
+
+endmodule
+
+// ============================================================================
+// Asynchronous FIFO, Gray pointers, show-ahead read
+// ============================================================================
+/* verilator lint_off DECLFILENAME */
+module trace_fifo #(
+  parameter int WIDTH       = 144,
+  parameter int ADDR_BITS   = 11,
+  parameter bit DISTRIBUTED = 0
+) (
+/* verilator lint_on DECLFILENAME */
+  input  logic             wr_clk,
+  input  logic             wr_rst_n,
+  input  logic             wr_en,
+  input  logic [WIDTH-1:0] wr_data,
+  output logic             wr_space,
+  input  logic             rd_clk,
+  input  logic             rd_rst_n,
+  input  logic             rd_pop,
+  output logic             rd_valid,
+  output logic [WIDTH-1:0] rd_data,
+  output logic             rd_half,
+  output logic             rd_stored
+);
+
+  localparam int DEPTH = 1 << ADDR_BITS;
+
+  function automatic logic [ADDR_BITS:0] to_gray(input logic [ADDR_BITS:0] value);
+    return value ^ (value >> 1);
+  endfunction
+
+  function automatic logic [ADDR_BITS:0] from_gray(input logic [ADDR_BITS:0] value);
+    logic [ADDR_BITS:0] binary;
+    binary[ADDR_BITS] = value[ADDR_BITS];
+    for (int i = ADDR_BITS - 1; i >= 0; i--)
+      binary[i] = binary[i + 1] ^ value[i];
+    return binary;
+  endfunction
+
+  logic [ADDR_BITS:0] wr_ptr, wr_gray, rd_ptr, rd_gray;
+  logic [ADDR_BITS:0] rd_gray_meta, rd_gray_at_wr, wr_gray_meta, wr_gray_at_rd;
+  logic [ADDR_BITS:0] wr_used, rd_used;
+  logic               fetch;
+  logic [ADDR_BITS-1:0] rd_addr;
+
+  // Write side. The space flag keeps two places for writes already on their
+  // way from a registered arbiter.
+  assign wr_used  = wr_ptr - from_gray(rd_gray_at_wr);
+  assign wr_space = wr_used < (ADDR_BITS + 1)'(DEPTH - 2);
+
+  always_ff @(posedge wr_clk or negedge wr_rst_n) begin
+    if (!wr_rst_n) begin
+      wr_ptr        <= '0;
+      wr_gray       <= '0;
+      rd_gray_meta  <= '0;
+      rd_gray_at_wr <= '0;
+    end else begin
+      if (wr_en) begin
+        wr_ptr  <= wr_ptr + 1'b1;
+        wr_gray <= to_gray(wr_ptr + 1'b1);
+      end
+      rd_gray_meta  <= rd_gray;
+      rd_gray_at_wr <= rd_gray_meta;
+    end
+  end
+
+  // Read side
+  assign rd_used   = from_gray(wr_gray_at_rd) - rd_ptr;
+  assign rd_half   = rd_used > (ADDR_BITS + 1)'(DEPTH / 2);
+  assign rd_stored = rd_valid || rd_used != '0;
+  assign fetch     = rd_used != '0 && (!rd_valid || rd_pop);
+  assign rd_addr   = rd_ptr[ADDR_BITS-1:0];
+
+  always_ff @(posedge rd_clk or negedge rd_rst_n) begin
+    if (!rd_rst_n) begin
+      rd_ptr        <= '0;
+      rd_gray       <= '0;
+      rd_valid      <= 1'b0;
+      wr_gray_meta  <= '0;
+      wr_gray_at_rd <= '0;
+    end else begin
+      if (fetch) begin
+        rd_ptr  <= rd_ptr + 1'b1;
+        rd_gray <= to_gray(rd_ptr + 1'b1);
+      end
+      if (fetch)       rd_valid <= 1'b1;
+      else if (rd_pop) rd_valid <= 1'b0;
+      wr_gray_meta  <= wr_gray;
+      wr_gray_at_rd <= wr_gray_meta;
+    end
+  end
+
+  if (DISTRIBUTED) begin : g_lut
+    (* ram_style = "distributed" *) logic [WIDTH-1:0] storage [DEPTH];
+
+    always_ff @(posedge wr_clk) begin
+      if (wr_en) storage[wr_ptr[ADDR_BITS-1:0]] <= wr_data;
+    end
+
+    always_ff @(posedge rd_clk) begin
+      if (fetch) rd_data <= storage[rd_addr];
+    end
+  end else begin : g_block
+    (* ram_style = "block" *) logic [WIDTH-1:0] storage [DEPTH];
+
+    always_ff @(posedge wr_clk) begin
+      if (wr_en) storage[wr_ptr[ADDR_BITS-1:0]] <= wr_data;
+    end
+
+    always_ff @(posedge rd_clk) begin
+      if (fetch) rd_data <= storage[rd_addr];
+    end
+  end
+
+endmodule
