@@ -69,11 +69,12 @@ SHELL_LINT  := verilator --lint-only -Wall --timing --timescale 1ns/1ps -y tb/ec
 
 shell-lint:
 	$(SHELL_LINT) rtl/shell/clock_reset.sv --top-module clock_reset
-	$(SHELL_LINT) rtl/shell/sdram_idle.sv --top-module sdram_idle
 	$(SHELL_LINT) rtl/shell/sdram_timer.sv rtl/shell/sdram_dq_pin.sv rtl/shell/sdram_ctrl.sv \
 	  --top-module sdram_ctrl
 	$(SHELL_LINT) rtl/shell/trigger_buffer.sv --top-module trigger_buffer
 	$(SHELL_LINT) rtl/shell/trace_capture.sv --top-module trace_capture
+	$(SHELL_LINT) rtl/shell/link_sync.sv rtl/shell/link_reset_sync.sv rtl/shell/link_pulse_sync.sv \
+	  rtl/shell/link_handshake.sv rtl/shell/trace_writer.sv --top-module trace_writer
 	$(SHELL_LINT) -y rtl/subsystem -y rtl/wrappers/fpga rtl/pkg/uci_pkg.sv \
 	  $(shell grep -v '^\s*\(#\|$$\)' rtl/subsystem/files.f) $(SHELL_FILES) --top-module canoas_top
 

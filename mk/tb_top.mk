@@ -6,8 +6,9 @@ TOP_BUILD  := $(BUILD)/tb_top
 TOP_CASES  := tests/cases/top
 TOP_CHECK  := $(PYTHON) tools/check_records.py
 
+TOP_SDRAM  := tb/sdram/sdram_model_pkg.sv tb/sdram/sdram_model.sv
 TOP_BENCH  := tb/top/tb_top_pkg.sv tb/top/demapper_board.sv tb/top/decoder_board.sv \
-              tb/top/usb_host.sv tb/top/tb_top.sv
+              tb/top/usb_host.sv $(TOP_SDRAM) tb/top/tb_top.sv
 TOP_SUB    := rtl/pkg/uci_pkg.sv $(shell grep -v '^\s*\(#\|$$\)' rtl/subsystem/files.f)
 TOP_SHELL  := $(shell grep -v '^\s*\(#\|$$\)' rtl/shell/files.f)
 TOP_SHELL  += $(filter-out $(TOP_SHELL),rtl/shell/usb_bridge.sv)
@@ -17,7 +18,7 @@ TOP_VERILATOR := verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style \
                  --timescale 1ns/1ps -j 2 --top-module tb_top
 
 .PHONY: top-build top-build-asic top-test top-test-full top-long top-link-loss top-late-slip \
-        top-retrain-nonempty top-retrain-egress top-selftest top-fourstate
+        top-retrain-nonempty top-retrain-egress top-selftest top-fourstate top-trace-smoke
 
 # ----------------------------------------------------------------------------
 # Builds, one per wrapper view
@@ -91,6 +92,21 @@ top-retrain-egress: top-build
 	$(call top_run,fpga,retrain_egress,retrain_egress,+seed=10 +scenario=retrain_egress)
 
 # ----------------------------------------------------------------------------
+# Trace smoke test
+# ----------------------------------------------------------------------------
+# The short case with the trace enabled, read back over the bridge. The
+# second run flips the presence bit of the first header before parsing and
+# must fail.
+top-trace-smoke: top-build
+	$(call top_run,fpga,short,trace_smoke,+seed=4 +stall_rx=40 +stall_tx=20 +trace_smoke +timeout_us=2000)
+	sed -n '/^Trace read back/,/MARK/p' $(TOP_BUILD)/runs/trace_smoke.log
+	$(TOP_BUILD)/fpga/Vtb_top +case=$(TOP_CASES)/short +out=$(TOP_BUILD)/runs/trace_bad.hex +seed=4 \
+	  +trace_smoke +trace_corrupt=0 +timeout_us=2000 > $(TOP_BUILD)/runs/trace_bad.log 2>&1 || true
+	! grep -q "^PASS tb_top" $(TOP_BUILD)/runs/trace_bad.log
+	grep -q "names an absent entry" $(TOP_BUILD)/runs/trace_bad.log
+	@echo "top-trace-smoke: PASS, corrupted header caught"
+
+# ----------------------------------------------------------------------------
 # Self-test: every check must fail once on a bad input
 # ----------------------------------------------------------------------------
 # $(1) run name, $(2) case, $(3) plusargs, $(4) line the log must hold
@@ -132,8 +148,8 @@ $(TOP_FOURSTATE)/canoas_top_rtl.v: $(TOP_SUB) $(TOP_SHELL) $(wildcard rtl/wrappe
 	  $(wildcard rtl/wrappers/fpga/*.sv) $(TOP_SHELL); hierarchy -check -top canoas_top; \
 	  proc; opt_clean; bwmuxmap; write_verilog -noattr $@"
 
-$(TOP_FOURSTATE)/tb.vvp: $(TOP_FOURSTATE)/canoas_top_rtl.v tb/top/tb_top_fourstate.sv $(TOP_ECP5)
-	iverilog -g2012 -o $@ -s tb_top_fourstate $(TOP_ECP5) $(TOP_FOURSTATE)/canoas_top_rtl.v \
+$(TOP_FOURSTATE)/tb.vvp: $(TOP_FOURSTATE)/canoas_top_rtl.v tb/top/tb_top_fourstate.sv $(TOP_ECP5) $(TOP_SDRAM)
+	iverilog -g2012 -o $@ -s tb_top_fourstate $(TOP_ECP5) $(TOP_SDRAM) $(TOP_FOURSTATE)/canoas_top_rtl.v \
 	  tb/top/tb_top_fourstate.sv
 
 # The second run forces the status flop unknown and must be caught.

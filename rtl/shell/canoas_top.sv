@@ -2,7 +2,9 @@
 // canoas_top.sv : image top level of the UCI prototype
 // ============================================================================
 
-module canoas_top (
+module canoas_top #(
+  parameter int RING_WORDS = 1 << 24
+) (
   input  logic        CLK25,
   input  logic        RESET_N,
   output logic        STATUS,
@@ -146,6 +148,34 @@ module canoas_top (
   logic [31:0]  tx_retrains;
   logic         tx_retrain;
 
+  logic         trace_enable;
+  logic         trace_restart;
+  logic         trace_ready;
+  logic         trace_wrapped;
+  logic         trace_idle;
+  logic [23:0]  trace_pointer;
+  logic [31:0]  trace_drop_last;
+  logic [31:0]  trace_overflow;
+  logic [255:0] trace_dropped;
+
+  logic         trig_ctrl_write;
+  logic         trig_pre_write;
+  logic [23:0]  trig_write_data;
+  logic [31:0]  trig_ctrl;
+  logic [31:0]  trig_pre;
+  logic [31:0]  trig_status;
+  logic [31:0]  trig_window;
+  logic         trig_rd_en;
+  logic [13:0]  trig_rd_addr;
+  logic [31:0]  trig_rd_data;
+
+  logic         mem_read_start;
+  logic [23:0]  mem_read_address;
+  logic [11:0]  mem_read_length;
+  logic         mem_read_valid;
+  logic         mem_read_ready;
+  logic [31:0]  mem_read_data;
+
   usb_bridge u_usb_bridge (
     .clk_bridge      (clk_bridge),
     .rst_bridge_n    (rst_bridge_n),
@@ -183,7 +213,32 @@ module canoas_top (
     .link_status     ({rx_clock_active, tx_state, rx_state}),
     .rx_losses       (rx_losses),
     .rx_frame_errors (rx_frame_errors),
-    .tx_retrains     (tx_retrains)
+    .tx_retrains     (tx_retrains),
+    .trace_enable    (trace_enable),
+    .trace_restart   (trace_restart),
+    .trace_ready     (trace_ready),
+    .trace_wrapped   (trace_wrapped),
+    .trace_idle      (trace_idle),
+    .trace_pointer   (trace_pointer),
+    .trace_drop_last (trace_drop_last),
+    .trace_overflow  (trace_overflow),
+    .trace_dropped   (trace_dropped),
+    .trig_ctrl_write (trig_ctrl_write),
+    .trig_pre_write  (trig_pre_write),
+    .trig_write_data (trig_write_data),
+    .trig_ctrl       (trig_ctrl),
+    .trig_pre        (trig_pre),
+    .trig_status     (trig_status),
+    .trig_window     (trig_window),
+    .mem_read_start  (mem_read_start),
+    .mem_read_address(mem_read_address),
+    .mem_read_length (mem_read_length),
+    .mem_read_valid  (mem_read_valid),
+    .mem_read_ready  (mem_read_ready),
+    .mem_read_data   (mem_read_data),
+    .trig_rd_en      (trig_rd_en),
+    .trig_rd_addr    (trig_rd_addr),
+    .trig_rd_data    (trig_rd_data)
   );
 
   // --------------------------------------------------------------------------
@@ -221,8 +276,6 @@ module canoas_top (
   logic [2:0]   out_type;
   logic [7:0]   out_slot;
 
-  // The trace capture is not wired yet, so the tap is left open.
-  /* verilator lint_off UNUSEDSIGNAL */
   logic         trace_pos_valid;
   logic [127:0] trace_pos;
   logic [14:0]  trace_in_count;
@@ -233,7 +286,6 @@ module canoas_top (
   logic [7:0]   trace_in_slot;
   logic [20:0]  trace_in_quota;
   logic         trace_ecc_failed;
-  /* verilator lint_on UNUSEDSIGNAL */
 
   uci_subsystem u_subsystem (
     .clk             (clk_core),
@@ -303,27 +355,150 @@ module canoas_top (
   );
 
   // --------------------------------------------------------------------------
-  // SDRAM
+  // Trace capture
   // --------------------------------------------------------------------------
-  // clk_sdram has no load until the trace capture is built.
-  /* verilator lint_off UNUSEDSIGNAL */
-  logic clk_sdram_unused;
-  /* verilator lint_on UNUSEDSIGNAL */
+  logic         ent_valid;
+  logic         ent_ready;
+  logic [15:0]  ent_tag;
+  logic [127:0] ent_data;
+  logic         fifo_idle;
+  logic         sdram_ready;
 
-  assign clk_sdram_unused = clk_sdram;
+  trace_capture u_trace_capture (
+    .clk_core        (clk_core),
+    .rst_core_n      (rst_core_n),
+    .trace_pos_valid (trace_pos_valid),
+    .trace_pos       (trace_pos),
+    .trace_in_count  (trace_in_count),
+    .trace_in_llr    (trace_in_llr),
+    .trace_in_sos    (trace_in_sos),
+    .trace_in_eos    (trace_in_eos),
+    .trace_in_abort  (trace_in_abort),
+    .trace_in_slot   (trace_in_slot),
+    .trace_in_quota  (trace_in_quota),
+    .out_valid       (out_valid),
+    .out_ready       (out_ready),
+    .out_type        (out_type),
+    .out_slot        (out_slot),
+    .out_count       (out_count),
+    .out_last        (out_last),
+    .out_llr         (out_llr),
+    .enable          (trace_enable),
+    .drop_last       (trace_drop_last),
+    .dropped         (trace_dropped),
+    .overflow        (trace_overflow),
+    .clk_sdram       (clk_sdram),
+    .rst_sdram_n     (rst_sdram_n),
+    .sdram_ready     (sdram_ready),
+    .ent_valid       (ent_valid),
+    .ent_ready       (ent_ready),
+    .ent_tag         (ent_tag),
+    .ent_data        (ent_data),
+    .fifo_idle       (fifo_idle)
+  );
 
-  sdram_idle u_sdram_idle (
+  // --------------------------------------------------------------------------
+  // Trace writer and SDRAM controller
+  // --------------------------------------------------------------------------
+  // The read path of the writer restarts with the bridge as well, so a
+  // memory read cut by a bridge reset leaves no words behind.
+  logic         rst_host_n;
+  logic         req_valid;
+  logic         req_ready;
+  logic         req_write;
+  logic [23:0]  req_addr;
+  logic [31:0]  req_wdata;
+  logic         rsp_valid;
+  logic [31:0]  rsp_rdata;
+  logic         ctrl_ready;
+
+  assign rst_host_n = rst_core_n & rst_bridge_n;
+
+  trace_writer #(.RING_WORDS(RING_WORDS)) u_trace_writer (
+    .clk_sdram       (clk_sdram),
+    .rst_sdram_n     (rst_sdram_n),
+    .ent_valid       (ent_valid),
+    .ent_ready       (ent_ready),
+    .ent_tag         (ent_tag),
+    .ent_data        (ent_data),
+    .fifo_idle       (fifo_idle),
+    .fifo_urgent     (1'b0),
+    .req_valid       (req_valid),
+    .req_ready       (req_ready),
+    .req_write       (req_write),
+    .req_addr        (req_addr),
+    .req_wdata       (req_wdata),
+    .rsp_valid       (rsp_valid),
+    .rsp_rdata       (rsp_rdata),
+    .ctrl_ready      (ctrl_ready),
+    .sdram_ready     (sdram_ready),
+    .clk_core        (clk_core),
+    .rst_core_n      (rst_host_n),
+    .restart         (trace_restart),
+    .status_ready    (trace_ready),
+    .status_wrapped  (trace_wrapped),
+    .status_idle     (trace_idle),
+    .status_pointer  (trace_pointer),
+    .read_start      (mem_read_start),
+    .read_address    (mem_read_address),
+    .read_length     (mem_read_length),
+    .read_valid      (mem_read_valid),
+    .read_ready      (mem_read_ready),
+    .read_data       (mem_read_data)
+  );
+
+  sdram_ctrl u_sdram_ctrl (
+    .clk_sdram       (clk_sdram),
     .clk_sdram_ext   (clk_sdram_ext),
     .rst_sdram_n     (rst_sdram_n),
+    .req_valid       (req_valid),
+    .req_ready       (req_ready),
+    .req_write       (req_write),
+    .req_addr        (req_addr),
+    .req_wdata       (req_wdata),
+    .rsp_valid       (rsp_valid),
+    .rsp_rdata       (rsp_rdata),
+    .ready           (ctrl_ready),
     .sdram_dq        (SDRAM_DQ),
     .sdram_a         (SDRAM_A),
     .sdram_ba        (SDRAM_BA),
-    .sdram_clk       (SDRAM_CLK),
-    .sdram_cke       (SDRAM_CKE),
     .sdram_cs_n      (SDRAM_CS_N),
     .sdram_ras_n     (SDRAM_RAS_N),
     .sdram_cas_n     (SDRAM_CAS_N),
-    .sdram_we_n      (SDRAM_WE_N)
+    .sdram_we_n      (SDRAM_WE_N),
+    .sdram_cke       (SDRAM_CKE),
+    .sdram_clk       (SDRAM_CLK)
+  );
+
+  // --------------------------------------------------------------------------
+  // Trigger buffer
+  // --------------------------------------------------------------------------
+  trigger_buffer u_trigger_buffer (
+    .clk_core        (clk_core),
+    .rst_core_n      (rst_core_n),
+    .in_valid        (in_valid),
+    .in_ready        (in_ready),
+    .in_llr          (in_llr),
+    .in_count        (in_count),
+    .in_sos          (in_sos),
+    .in_eosym        (in_eosym),
+    .in_slot         (in_slot),
+    .in_abort        (in_abort),
+    .out_valid       (out_valid),
+    .out_ready       (out_ready),
+    .out_type        (out_type),
+    .out_llr_byte0   (out_llr[7:0]),
+    .trace_ecc_failed(trace_ecc_failed),
+    .trig_ctrl_write (trig_ctrl_write),
+    .trig_pre_write  (trig_pre_write),
+    .reg_wdata       (trig_write_data),
+    .trig_ctrl       (trig_ctrl),
+    .trig_pre        (trig_pre),
+    .trig_status     (trig_status),
+    .trig_window     (trig_window),
+    .rd_en           (trig_rd_en),
+    .rd_addr         (trig_rd_addr),
+    .rd_data         (trig_rd_data)
   );
 
   // --------------------------------------------------------------------------

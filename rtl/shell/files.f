@@ -13,7 +13,11 @@ rtl/shell/link_rx.sv
 rtl/shell/link_tx_lane.sv
 rtl/shell/link_tx.sv
 rtl/shell/clock_reset.sv
-rtl/shell/sdram_idle.sv
+rtl/shell/sdram_timer.sv
+rtl/shell/sdram_dq_pin.sv
+rtl/shell/sdram_ctrl.sv
+rtl/shell/trigger_buffer.sv
 rtl/shell/usb_bridge.sv
 rtl/shell/trace_capture.sv
+rtl/shell/trace_writer.sv
 rtl/shell/canoas_top.sv

@@ -74,7 +74,7 @@ module usb_bridge #(
   // Trigger registers
   output logic         trig_ctrl_write,
   output logic         trig_pre_write,
-  output logic [31:0]  trig_write_data,
+  output logic [23:0]  trig_write_data,
   input  logic [31:0]  trig_ctrl,
   input  logic [31:0]  trig_pre,
   input  logic [31:0]  trig_status,
@@ -444,7 +444,7 @@ module usb_bridge #(
 
   assign trig_ctrl_write = shell_write && shell_addr == ADDR_TRIG_CTRL;
   assign trig_pre_write  = shell_write && shell_addr == ADDR_TRIG_PRE;
-  assign trig_write_data = shell_data;
+  assign trig_write_data = shell_data[23:0];
 
   always_comb begin
     shell_read_data = '0;
@@ -851,7 +851,7 @@ module usb_bridge #(
 
   // Not carried by any packet
   logic unused;
-  assign unused = &{1'b0, apb_pslverr, irq};
+  assign unused = &{1'b0, apb_pslverr, irq, shell_data[31:24]};
 
 
 endmodule

@@ -100,6 +100,20 @@ module tb_top;
     .credit_line (TX_CRD)
   );
 
+  // Assumed part of the Specification, section 6.6, with its own timing
+  // checks
+  sdram_model u_sdram (
+    .clk   (SDRAM_CLK),
+    .cke   (SDRAM_CKE),
+    .cs_n  (SDRAM_CS_N),
+    .ras_n (SDRAM_RAS_N),
+    .cas_n (SDRAM_CAS_N),
+    .we_n  (SDRAM_WE_N),
+    .ba    (SDRAM_BA),
+    .a     (SDRAM_A),
+    .dq    (SDRAM_DQ)
+  );
+
   usb_host u_host (
     .usb_dq       (USB_DQ),
     .usb_pclk     (USB_PCLK),
@@ -320,6 +334,184 @@ module tb_top;
     join_none
   endtask
 
+
+  // --------------------------------------------------------------------------
+  // Trace smoke test
+  // --------------------------------------------------------------------------
+  // The trace is enabled before the first slot and read back over the
+  // bridge at the end. Every word up to the write pointer must parse as
+  // groups of present entries of the case's slots, with zero lanes above the
+  // count and filler only where a group of five no longer fits in the page.
+  localparam int TRACE_PAGE       = 512;
+  localparam int TRACE_READ_LIMIT = 4 * TRACE_PAGE;
+  localparam int TRACE_CHUNK      = 1024;
+
+  bit trace_smoke;
+  int trace_corrupt = -1;
+
+  task automatic trace_enable();
+    logic [31:0] value;
+    logic [31:0] one [$];
+    real         start;
+    start = $realtime;
+    value = 0;
+    while (!value[0] && $realtime - start < 400.0e6) begin
+      u_host.read_value(16'h0058, value);
+      if (!value[0]) #(5.0e6);
+    end
+    if (!value[0]) begin
+      fail("trace: TRACE_STATUS.SDRAM_READY still 0 after 400 us");
+      return;
+    end
+    note($sformatf("trace: SDRAM ready, TRACE_STATUS %08x", value));
+    one = {32'd1};
+    u_host.write_packet(16'h0054, one);
+    u_host.read_compare(16'h0054, 32'd1, 32'hFFFF_FFFF, "TRACE_CTRL after enable");
+    u_host.wait_idle(50.0e6, "trace enable");
+  endtask
+
+  function automatic bit case_has_slot(input int slot);
+    for (int i = 0; i < u_demapper.slot_number.size(); i++)
+      if (u_demapper.slot_number[i] == slot) return 1'b1;
+    return 1'b0;
+  endfunction
+
+  task automatic trace_check();
+    logic [31:0] status;
+    logic [31:0] pointer;
+    logic [31:0] words [$];
+    logic [31:0] chunk [$];
+    bit          not_ready;
+    int          length;
+    int          index;
+    int          groups;
+    int          paired;
+    int          filler;
+    int          per_stream [8];
+    real         start;
+
+    // Idle writer, then the pointer
+    start = $realtime;
+    status = 0;
+    while (!status[2] && $realtime - start < 100.0e6) begin
+      u_host.read_value(16'h0058, status);
+      if (!status[2]) #(2.0e6);
+    end
+    if (status[2:0] != 3'b101)
+      fail($sformatf("trace: TRACE_STATUS %08x at the end, expected ready, idle and not wrapped",
+                     status));
+    u_host.read_value(16'h005C, pointer);
+    note($sformatf("trace: TRACE_STATUS %08x, TRACE_POINTER %08x", status, pointer));
+    if (pointer == 0) begin
+      fail("trace: nothing was written");
+      return;
+    end
+
+    // Memory reads over the bridge
+    length = (int'(pointer) < TRACE_READ_LIMIT) ? int'(pointer) : TRACE_READ_LIMIT;
+    for (int at = 0; at < length; at += TRACE_CHUNK) begin
+      int part;
+      part = (length - at < TRACE_CHUNK) ? length - at : TRACE_CHUNK;
+      u_host.memory_read(16'd0, 32'(at), part, chunk, not_ready);
+      if (not_ready) fail($sformatf("trace: SDRAM read at %0d answered not ready", at));
+      foreach (chunk[i]) words.push_back(chunk[i]);
+    end
+    if (words.size() != length) begin
+      fail($sformatf("trace: %0d of %0d words read back", words.size(), length));
+      return;
+    end
+    if (trace_corrupt >= 0 && trace_corrupt < length) begin
+      note($sformatf("trace: word %0d corrupted before parsing", trace_corrupt));
+      words[trace_corrupt] = words[trace_corrupt] ^ 32'h0000_8000;
+    end
+
+    // Groups
+    index  = 0;
+    groups = 0;
+    paired = 0;
+    filler = 0;
+    foreach (per_stream[s]) per_stream[s] = 0;
+    while (index < length) begin
+      logic [31:0] header;
+      int          offset;
+      int          entries;
+      offset = index % TRACE_PAGE;
+      header = words[index];
+      if (header == 0) begin
+        if (TRACE_PAGE - offset >= 5)
+          fail($sformatf("trace: filler at word %0d, where a group of five still fits", index));
+        do begin
+          if (words[index] != 0)
+            fail($sformatf("trace: word %0d is %08x inside the filler", index, words[index]));
+          filler++;
+          index++;
+        end while (index < length && index % TRACE_PAGE != 0);
+        continue;
+      end
+      if (!header[15] || (header[31:16] != 0 && !header[31])) begin
+        fail($sformatf("trace: word %0d header %08x names an absent entry", index, header));
+        return;
+      end
+      entries = header[31] ? 2 : 1;
+      if (offset + 1 + 4 * entries > TRACE_PAGE)
+        fail($sformatf("trace: group at word %0d crosses the page", index));
+      if (index + 1 + 4 * entries > length) begin
+        fail($sformatf("trace: group at word %0d runs past the pointer", index));
+        return;
+      end
+      for (int e = 0; e < entries; e++) begin
+        logic [15:0]  tag;
+        logic [127:0] lanes;
+        int           stream;
+        int           count;
+        tag    = header[16 * e +: 16];
+        stream = int'(tag[14:12]);
+        count  = int'(tag[11:8]) + 1;
+        for (int k = 0; k < 4; k++) lanes[32 * k +: 32] = words[index + 1 + 4 * e + k];
+        per_stream[stream]++;
+        if (!case_has_slot(int'(tag[7:0])))
+          fail($sformatf("trace: word %0d entry of slot %02x, which the case does not have",
+                         index, tag[7:0]));
+        if ((stream == 0 || stream == 7) && count != 16)
+          fail($sformatf("trace: word %0d stream %0d entry with count %0d", index, stream, count));
+        if (stream == 0 && lanes[7:0] != tag[7:0])
+          fail($sformatf("trace: word %0d position record of slot %02x under tag slot %02x",
+                         index, lanes[7:0], tag[7:0]));
+        for (int lane = count; lane < 16; lane++)
+          if (lanes[8 * lane +: 8] != 0)
+            fail($sformatf("trace: word %0d stream %0d lane %0d above count %0d is %02x", index,
+                           stream, lane, count, lanes[8 * lane +: 8]));
+      end
+      groups++;
+      if (entries == 2) paired++;
+      index += 1 + 4 * entries;
+    end
+
+    $display("");
+    $display("Trace read back");
+    $display("  words read          %8d of %0d written", length, pointer);
+    $display("  groups              %8d, %0d with two entries", groups, paired);
+    $display("  filler words        %8d", filler);
+    $display("  entries by stream   POS %0d, ACK_IN %0d, CSI1_IN %0d, CSI2_IN %0d,",
+             per_stream[0], per_stream[1], per_stream[2], per_stream[3]);
+    $display("                      ACK_OUT %0d, CSI1_OUT %0d, CSI2_OUT %0d, MARK %0d",
+             per_stream[4], per_stream[5], per_stream[6], per_stream[7]);
+    if (per_stream[0] == 0) fail("trace: no position record");
+    if (per_stream[1] + per_stream[2] + per_stream[3] == 0) fail("trace: no field input entry");
+    if (per_stream[4] + per_stream[5] + per_stream[6] == 0) fail("trace: no field output entry");
+
+    // Trigger buffer space and a space that does not exist
+    u_host.memory_read(16'd1, 32'd0, 16, chunk, not_ready);
+    if (not_ready || chunk.size() != 16)
+      fail("trace: trigger buffer read failed");
+    else
+      for (int i = 0; i < 16; i++)
+        if (i % 8 >= 5 && chunk[i] != 0)
+          fail($sformatf("trace: trigger buffer word %0d is %08x, expected 0", i, chunk[i]));
+    u_host.memory_read(16'd2, 32'd0, 4, chunk, not_ready);
+    if (!not_ready) fail("trace: read of space 2 was not answered with opcode 14");
+  endtask
+
   // --------------------------------------------------------------------------
   // Report
   // --------------------------------------------------------------------------
@@ -414,6 +606,9 @@ module tb_top;
       note($sformatf("ID expected as %08x", expect_id));
     if ($value$plusargs("corrupt_record=%d", u_decoder.corrupt_record))
       note($sformatf("record %0d is corrupted as it is written", u_decoder.corrupt_record));
+    trace_smoke = $test$plusargs("trace_smoke");
+    if ($value$plusargs("trace_corrupt=%d", trace_corrupt))
+      note($sformatf("trace word %0d is corrupted before parsing", trace_corrupt));
     timeout_ps = timeout_us * 1.0e6;
     void'($urandom(seed));
     u_decoder.out_path = out_path;
@@ -443,6 +638,7 @@ module tb_top;
     u_host.read_compare(16'h0000, expect_id, 32'hFFFF_FFFF, "ID after the vectors");
     u_host.wait_idle(200.0e6, "register load");
     note("tables and descriptors loaded");
+    if (trace_smoke) trace_enable();
     u_demapper.release_slots = 1'b1;
 
     // Run until every started slot is complete, then a little longer for
@@ -465,6 +661,10 @@ module tb_top;
       u_host.read_compare(16'h004C, 32'h0000_0000, 32'hFFFF_FFFF, "RX_FRAME_ERR");
     end
     u_host.wait_idle(50.0e6, "final reads");
+    if (trace_smoke) trace_check();
+    u_sdram.print_summary();
+    if (u_sdram.error_count != 0)
+      fail($sformatf("SDRAM model reported %0d errors", u_sdram.error_count));
 
     report();
     for (int slot = 0; slot < SLOTS; slot++)

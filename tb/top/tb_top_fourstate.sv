@@ -72,6 +72,18 @@ module tb_top_fourstate;
     .SDRAM_WE_N   (SDRAM_WE_N)
   );
 
+  sdram_model u_sdram (
+    .clk   (SDRAM_CLK),
+    .cke   (SDRAM_CKE),
+    .cs_n  (SDRAM_CS_N),
+    .ras_n (SDRAM_RAS_N),
+    .cas_n (SDRAM_CAS_N),
+    .we_n  (SDRAM_WE_N),
+    .ba    (SDRAM_BA),
+    .a     (SDRAM_A),
+    .dq    (SDRAM_DQ)
+  );
+
   integer errors = 0;
 
   // --------------------------------------------------------------------------

@@ -24,8 +24,10 @@ module usb_host #(
 
   import tb_top_pkg::*;
 
-  localparam logic [3:0] OP_WRITE = 4'd1;
-  localparam logic [3:0] OP_READ  = 4'd2;
+  localparam logic [3:0] OP_WRITE    = 4'd1;
+  localparam logic [3:0] OP_READ     = 4'd2;
+  localparam logic [3:0] OP_MEMREAD  = 4'd4;
+  localparam logic [3:0] OP_NOTREADY = 4'd14;
 
   // --------------------------------------------------------------------------
   // Chip FIFOs
@@ -37,6 +39,11 @@ module usb_host #(
   logic [31:0] expect_data [$];
   logic [31:0] expect_mask [$];
   string       expect_what [$];
+
+  // Words of a memory read are kept rather than compared
+  bit          capture;
+  logic [31:0] captured    [$];
+  bit          captured_end [$];
 
   int          words_sent;
   int          words_received;
@@ -62,6 +69,7 @@ module usb_host #(
     words_received   = 0;
     reads_checked    = 0;
     packets_ended    = 0;
+    capture          = 1'b0;
   end
 
   always @(posedge usb_pclk) begin
@@ -122,7 +130,10 @@ module usb_host #(
       bit          ended;
       word  = from_device.pop_front();
       ended = from_end.pop_front();
-      if (expect_data.size() == 0) begin
+      if (capture && expect_data.size() == 0) begin
+        captured.push_back(word);
+        captured_end.push_back(ended);
+      end else if (expect_data.size() == 0) begin
         fail($sformatf("usb: unexpected word %08x from the bridge", word));
       end else begin
         logic [31:0] want;
@@ -156,6 +167,73 @@ module usb_host #(
     expect_data.push_back(want);
     expect_mask.push_back(mask);
     expect_what.push_back(what);
+  endtask
+
+  // Memory read of one space. Returns the data words, or sets not_ready
+  // when the bridge answers with opcode 14. Every word of the response must
+  // arrive, and PKTEND must mark exactly its last word.
+  task automatic memory_read(input logic [15:0] space, input logic [31:0] address,
+                             input int length, output logic [31:0] data [$],
+                             output bit not_ready, input real timeout_ps = 2.0e9);
+    real         start;
+    logic [31:0] header;
+    int          want;
+    data      = {};
+    not_ready = 1'b0;
+    wait_idle(timeout_ps, "traffic before a memory read");
+    captured.delete();
+    captured_end.delete();
+    capture = 1'b1;
+    to_device.push_back({OP_MEMREAD, 12'(length), space});
+    to_device.push_back(address);
+    start = $realtime;
+    while (captured.size() == 0 && $realtime - start < timeout_ps) #(100000);
+    if (captured.size() == 0) begin
+      fail($sformatf("usb: no response to a memory read of space %0d at %08x", space, address));
+      capture = 1'b0;
+      return;
+    end
+    header = captured[0];
+    if (header == {OP_NOTREADY, 12'(length), space}) begin
+      not_ready = 1'b1;
+      want      = 1;
+    end else if (header == {OP_MEMREAD, 12'(length), space}) begin
+      want = 1 + length;
+    end else begin
+      fail($sformatf("usb: memory read response header %08x", header));
+      want = 1;
+    end
+    while (captured.size() < want && $realtime - start < timeout_ps) #(100000);
+    #(1.0e6);
+    if (captured.size() != want)
+      fail($sformatf("usb: memory read of %0d words at %08x gave %0d words, expected %0d",
+                     length, address, captured.size(), want));
+    for (int i = 0; i < captured.size(); i++) begin
+      if (captured_end[i] != (i == want - 1))
+        fail($sformatf("usb: memory read word %0d has PKTEND %b", i, captured_end[i]));
+      if (i > 0) data.push_back(captured[i]);
+    end
+    capture = 1'b0;
+  endtask
+
+  // Register read that returns the value
+  task automatic read_value(input logic [15:0] address, output logic [31:0] value,
+                            input real timeout_ps = 50.0e6);
+    real start;
+    wait_idle(timeout_ps, "traffic before a register read");
+    captured.delete();
+    captured_end.delete();
+    capture = 1'b1;
+    to_device.push_back({OP_READ, 12'd1, address});
+    start = $realtime;
+    while (captured.size() < 2 && $realtime - start < timeout_ps) #(100000);
+    capture = 1'b0;
+    if (captured.size() != 2 || captured[0] != {OP_READ, 12'd1, address}) begin
+      fail($sformatf("usb: read of %04x gave %0d words", address, captured.size()));
+      value = 'x;
+    end else begin
+      value = captured[1];
+    end
   endtask
 
   // Returns once every word was taken and every response compared
