@@ -265,7 +265,7 @@ module sdram_ctrl #(
   always_ff @(posedge clk_sdram or negedge rst_sdram_n) begin
     if (!rst_sdram_n) begin
       state           <= ST_POWER_UP;
-      wait_count      <= 15'(INIT_CYCLES - 1);
+      wait_count      <= 15'(INIT_CYCLES);
       refreshes_left  <= '0;
       refresh_count   <= '0;
       refresh_pending <= 1'b0;
