@@ -43,7 +43,7 @@ Clock          Frequency   Source                                    Domain
 =============  ==========  ========================================  =============================================
 core           50 MHz      ULC PLL, VCO 500 MHz                      subsystem, speed bridge read, egress write
 divided        25 MHz      uci_clock_divider from core               registers and table write ports
-sdram          125 MHz     ULC PLL                                   SDRAM controller (not built)
+sdram          125 MHz     ULC PLL                                   SDRAM controller, trace writer, FIFO reads
 bridge         100 MHz     ULC PLL, forwarded to the PCLK pin        USB bridge
 rx_eclk        300 MHz     RX_CLK pin, ECLKSYNCB                     ingress IDDRX2F
 rx_sclk        150 MHz     CLKDIVF from rx_eclk                      ingress deframer, speed bridge write
@@ -483,19 +483,46 @@ The input slack is thin and rests entirely on assumed figures.
 
 Every crossing between clock domains is synchronized and bounded. The
 crossings of the links are listed in section 3.6, and the others in the
-following table. nextpnr does not apply false-path constraints, so every
-crossing path is timed as a normal path, and the full-size run reports the
-routed delays.
+following table. Bounds are in destination cycles. nextpnr does not apply
+false-path constraints, so every crossing path is timed as a normal path,
+and the full-size run reports the routed delays.
 
-===============================  ================  ===============================  ============
-Signal                           From, to          Method                           Bound
-===============================  ================  ===============================  ============
-Bridge to APB request            bridge, core      toggle handshake                 4 cycles
-APB completion and read data     core, bridge      toggle handshake, held data      4 cycles
-Stimulus words                   bridge, core      asynchronous FIFO, Gray pointers 3 cycles
-Resets, release                  board, each       two-flop synchronizer            2 cycles
-Divided domain                   core, divided     same clock with enable (FPGA)    0
-===============================  ================  ===============================  ============
+================================  ============  ==================================  =========
+Signal                            From, to      Method                              Bound
+================================  ============  ==================================  =========
+Bridge to APB request             bridge, core  toggle handshake                    4
+APB completion and read data      core, bridge  toggle handshake, held data         4
+Stimulus words                    bridge, core  asynchronous FIFO, Gray pointers    3
+Resets, release                   board, each   two-flop synchronizer               2
+Divided domain                    core, div.    same clock with enable (FPGA)       0
+Trace entries, two FIFOs          core, sdram   asynchronous FIFO, Gray pointers    3
+Trace FIFO read pointers          sdram, core   Gray, two flops                     3
+Tags of dropped entries           sdram, core   asynchronous FIFO, Gray pointers    3
+SDRAM ready to the trace capture  sdram, core   level, two flops                    3
+TRACE_CTRL.RESTART                core, sdram   toggle pulse                        3
+Memory read request               core, sdram   toggle handshake, held data         3
+Memory read data                  sdram, core   asynchronous FIFO, Gray pointers    3
+Memory read FIFO read pointer     core, sdram   Gray, two flops                     3
+Core or bridge reset, read path   core, sdram   reset synchronizer and two flops    4
+Trace status and write pointer    sdram, core   toggle handshake, held data         8
+================================  ============  ==================================  =========
+
+The trace writer sends TRACE_STATUS and TRACE_POINTER as one 27-bit value.
+A new value is taken only after the core side has acknowledged the last
+one, which is a round trip of at most 3 core cycles and 3 SDRAM cycles plus
+the cycle that takes it, 92 ns. A value reaches the register 60 ns after it
+is taken, so a register read returns a value at most 152 ns old, which is
+within the eight core cycles of the Interface Specification, section 6.2.
+The 24-bit pointer is not Gray-coded, because RESTART and an SDRAM reset
+move it by more than one.
+
+Memory read data returns through a FIFO of 32 words in LUT RAM. The writer
+issues a read request only while the words in its request register, in the
+controller and in the FIFO, as its write side last saw the read pointer,
+are fewer than 31, so a slow bridge holds the reads back and the FIFO never
+overflows. The read path and its FIFO restart with the SDRAM, core and
+bridge resets, and responses of reads issued before a core or bridge reset
+are counted and dropped, so no word of a cut read reaches the next one.
 
 .. include:: spec/pins.rst
 

@@ -66,6 +66,7 @@ gated-clock-test:
 # ----------------------------------------------------------------------------
 HB_OOC_BUILD = $(BUILD)/hb/ooc
 HB_OOC_SEED ?= 1
+HB_OOC_UNITS ?= registers bridge writer
 HB_LINT      = verilator --lint-only -Wall
 
 .PHONY: hb-lint hb-ooc
@@ -81,8 +82,8 @@ hb-lint:
 	done
 
 hb-ooc:
-	@set -e; for unit in registers bridge; do \
-	  top=$$([ $$unit = registers ] && echo hb_registers_ooc || echo usb_bridge); \
+	@set -e; for unit in $(HB_OOC_UNITS); do \
+	  case $$unit in registers) top=hb_registers_ooc;; writer) top=trace_writer;; *) top=usb_bridge;; esac; \
 	  out=$(HB_OOC_BUILD)/$$unit; mkdir -p $$out; \
 	  HB_UNIT=$$unit HB_OOC=$$out yosys -y flow/gated_clock_to_enable.py -p "tcl flow/ooc/hb/hb_ooc.tcl" \
 	    > $$out/synth.log 2>&1 || { grep -m5 "ERROR\|error:" $$out/synth.log; exit 1; }; \

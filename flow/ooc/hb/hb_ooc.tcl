@@ -1,5 +1,5 @@
 # ============================================================================
-# hb_ooc.tcl : out-of-context synthesis of the registers or the bridge
+# hb_ooc.tcl : out-of-context synthesis of a host-side unit
 # ============================================================================
 
 yosys -import
@@ -14,6 +14,10 @@ if {$unit eq "registers"} {
   read_slang --top $top rtl/pkg/uci_pkg.sv \
     rtl/wrappers/fpga/uci_sram_1r1w.sv rtl/wrappers/fpga/uci_clock_divider.sv \
     rtl/subsystem/uci_registers.sv flow/ooc/hb/hb_registers_ooc.sv
+} elseif {$unit eq "writer"} {
+  set top trace_writer
+  read_slang --top $top rtl/shell/link_sync.sv rtl/shell/link_reset_sync.sv \
+    rtl/shell/link_pulse_sync.sv rtl/shell/link_handshake.sv rtl/shell/trace_writer.sv
 } else {
   set top usb_bridge
   read_slang --top $top rtl/shell/usb_bridge.sv flow/ooc/hb/oddrx1f_ooc.sv
@@ -26,11 +30,11 @@ opt_clean
 gated_clock_to_enable
 
 # Out of context there is no I/O cell, so the DQ tristate becomes plain logic
-if {$unit ne "registers"} { tribuf -formal }
+if {$unit eq "bridge"} { tribuf -formal }
 
 synth_ecp5 -nowidelut -top $top
 
 # The pin registers cannot go into I/O cells without I/O cells
-if {$unit ne "registers"} { setattr -unset syn_useioff }
+if {$unit eq "bridge"} { setattr -unset syn_useioff }
 tee -o $out/utilization.txt stat
 write_json $out/$top.json
