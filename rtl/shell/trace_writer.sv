@@ -92,7 +92,8 @@ module trace_writer #(
   logic [15:0]             tag_a;
   logic [255:0]            payload;
   logic [3:0]              payload_left;
-  logic [9:0]              page_left;
+  logic                    fits_one;
+  logic                    fits_two;
   logic                    write_offer;
   logic [31:0]             write_word;
   logic                    write_grant;
@@ -100,11 +101,13 @@ module trace_writer #(
   logic                    restart_sdram;
   logic                    writer_idle;
 
-  assign page_left = 10'(PAGE_WORDS) - {1'b0, pointer[8:0]};
+  // Room left in the page for a group of one or two entries
+  assign fits_one = pointer[8:0] <= 9'(PAGE_WORDS - 5);
+  assign fits_two = pointer[8:0] <= 9'(PAGE_WORDS - 9);
 
   // B joins the group only if it waits as the header is issued and both
   // entries fit in the page
-  assign pair_b = ent_valid && page_left >= 10'd9;
+  assign pair_b = ent_valid && fits_two;
 
   always_comb begin
     write_offer = 1'b0;
@@ -112,7 +115,7 @@ module trace_writer #(
     ent_ready   = 1'b0;
     unique case (write_state)
       WRITE_IDLE:
-        ent_ready = ent_valid && ctrl_ready && page_left >= 10'd5;
+        ent_ready = ent_valid && ctrl_ready && fits_one;
       WRITE_HEADER: begin
         write_offer = 1'b1;
         write_word  = {pair_b ? ent_tag : 16'd0, tag_a};
@@ -151,7 +154,7 @@ module trace_writer #(
       unique case (write_state)
         WRITE_IDLE: begin
           if (ent_valid && ctrl_ready) begin
-            if (page_left >= 10'd5) begin
+            if (fits_one) begin
               tag_a         <= ent_tag;
               payload[127:0] <= ent_data;
               write_state   <= WRITE_HEADER;
@@ -227,9 +230,16 @@ module trace_writer #(
 
   // A read is issued only while its word is sure of a place in the FIFO,
   // counting words in the request register, in the controller and in the
-  // FIFO as its write side last saw it.
-  assign read_offer = read_active && core_up
-                    && (outstanding + fifo_used) < (READ_FIFO_BITS + 1)'(READ_DEPTH - 1);
+  // FIFO as its write side last saw it. The count is registered, so the
+  // limit leaves room for the grants of the two cycles it lags.
+  logic read_room;
+
+  always_ff @(posedge clk_sdram or negedge rst_sdram_n) begin
+    if (!rst_sdram_n) read_room <= 1'b0;
+    else              read_room <= (outstanding + fifo_used) < (READ_FIFO_BITS + 1)'(READ_DEPTH - 3);
+  end
+
+  assign read_offer = read_active && core_up && read_room;
 
   always_ff @(posedge clk_sdram or negedge rst_sdram_n) begin
     if (!rst_sdram_n) begin
@@ -379,7 +389,7 @@ module trace_read_fifo #(
 
   logic [WIDTH-1:0]   storage [DEPTH];
   logic [ADDR_BITS:0] wr_ptr, wr_gray, rd_ptr, rd_gray;
-  logic [ADDR_BITS:0] rd_gray_at_wr, wr_gray_at_rd;
+  logic [ADDR_BITS:0] rd_gray_at_wr, wr_gray_at_rd, rd_ptr_at_wr;
 
   function automatic logic [ADDR_BITS:0] to_gray(input logic [ADDR_BITS:0] value);
     return value ^ (value >> 1);
@@ -393,8 +403,9 @@ module trace_read_fifo #(
     return binary;
   endfunction
 
-  // Write side
-  assign wr_used = wr_ptr - from_gray(rd_gray_at_wr);
+  // Write side. The read pointer is decoded into a register, which makes
+  // the count one cycle older and never smaller than the truth.
+  assign wr_used = wr_ptr - rd_ptr_at_wr;
 
   always_ff @(posedge wr_clk) begin
     if (wr_en)
@@ -403,11 +414,15 @@ module trace_read_fifo #(
 
   always_ff @(posedge wr_clk or negedge wr_rst_n) begin
     if (!wr_rst_n) begin
-      wr_ptr  <= '0;
-      wr_gray <= '0;
-    end else if (wr_en) begin
-      wr_ptr  <= wr_ptr + 1'b1;
-      wr_gray <= to_gray(wr_ptr + 1'b1);
+      wr_ptr       <= '0;
+      wr_gray      <= '0;
+      rd_ptr_at_wr <= '0;
+    end else begin
+      if (wr_en) begin
+        wr_ptr  <= wr_ptr + 1'b1;
+        wr_gray <= to_gray(wr_ptr + 1'b1);
+      end
+      rd_ptr_at_wr <= from_gray(rd_gray_at_wr);
     end
   end
 
