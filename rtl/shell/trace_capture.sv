@@ -378,6 +378,50 @@ module trace_capture #(
   assign pos_known = pos_wait != 4'd0 && pos_wait <= 4'd12;
   assign pos_on    = decision[pos_head[131:128]];
 
+  // A record lost at the staging counts only if its slot is traced. When its
+  // slot start has not been seen yet, the loss waits for the decision. A
+  // second such loss of another slot counts the waiting one at once.
+  logic [3:0] arrive_wait;
+  logic       arrive_known;
+  logic       pos_lost_now;
+  logic       lost_wait;
+  logic [3:0] lost_wait_seq;
+  logic [7:0] lost_wait_slot;
+  logic [5:0] lost_wait_count;
+  logic [3:0] lost_wait_gap;
+  logic       lost_wait_known;
+  logic       lost_wait_done;
+  logic       lost_wait_count_it;
+
+  assign arrive_wait     = sos_seq - arrive_seq;
+  assign arrive_known    = arrive_wait != 4'd0 && arrive_wait <= 4'd12;
+  assign pos_lost_now    = pos_lost && arrive_known && decision[arrive_seq];
+  assign lost_wait_gap   = sos_seq - lost_wait_seq;
+  assign lost_wait_known = lost_wait_gap != 4'd0 && lost_wait_gap <= 4'd12;
+  assign lost_wait_done  = lost_wait && (lost_wait_known ||
+                                         (pos_lost && !arrive_known && arrive_seq != lost_wait_seq));
+  assign lost_wait_count_it = lost_wait_done && (!lost_wait_known || decision[lost_wait_seq]);
+
+  always_ff @(posedge clk_core or negedge rst_core_n) begin
+    if (!rst_core_n) begin
+      lost_wait       <= 1'b0;
+      lost_wait_seq   <= '0;
+      lost_wait_slot  <= '0;
+      lost_wait_count <= '0;
+    end else if (pos_lost && !arrive_known) begin
+      if (lost_wait && !lost_wait_done) begin
+        lost_wait_count <= lost_wait_count + 6'd16;
+      end else begin
+        lost_wait       <= 1'b1;
+        lost_wait_seq   <= arrive_seq;
+        lost_wait_slot  <= pos_q[7:0];
+        lost_wait_count <= 6'd16;
+      end
+    end else if (lost_wait_done) begin
+      lost_wait <= 1'b0;
+    end
+  end
+
   assign pos_request   = pos_head_valid && pos_known && pos_on;
   assign pos_entry.tag = make_tag(STREAM_POS, 5'd16, pos_head[7:0]);
   assign pos_entry.llr = pos_head[127:0];
@@ -386,86 +430,105 @@ module trace_capture #(
   // ==========================================================================
   // Marks
   // ==========================================================================
-  // One pending mark per field for the quota and one per stream for losses
-  // to a full FIFO. A second loss of another slot that finds its pending
-  // mark still waiting is added to the open count of its stream.
-  localparam int MARKS = FIELDS + 7;
+  // The quota marks of a slot wait as one group in a short queue and leave
+  // ACK first. Losses to a full FIFO keep one pending mark per stream.
+  logic               group_push;
+  logic               group_lost;
+  logic               group_valid;
+  logic [70:0]        group;
+  logic               group_pop;
+  logic [FIELDS-1:0]  group_sent;
+  logic [FIELDS-1:0]  group_left;
+  logic               quota_any;
+  logic [1:0]         quota_field;
 
-  mark_t [MARKS-1:0] mark_pending;
-  logic  [MARKS-1:0] mark_set;
-  mark_t [MARKS-1:0] mark_new;
-  logic  [FIELDS-1:0] quota_set;
-  mark_t [FIELDS-1:0] quota_new;
-  logic  [6:0]        loss_set;
-  mark_t [6:0]        loss_new;
+  assign group_push = in_end_q && (lost_in_slot[0] != '0 || lost_in_slot[1] != '0 ||
+                                   lost_in_slot[2] != '0);
 
-  assign mark_set = {loss_set, quota_set};
-  assign mark_new = {loss_new, quota_new};
-  logic  [MARKS-1:0] mark_pop;
-  logic  [3:0]       mark_index;
+  trace_stage #(
+    .WIDTH (71),
+    .DEPTH (STAGE_DEPTH)
+  ) quota_marks (
+    .clk        (clk_core),
+    .rst_n      (rst_core_n),
+    .push_a     (group_push),
+    .data_a     ({cut_slot, lost_in_slot[2], lost_in_slot[1], lost_in_slot[0]}),
+    .push_b     (1'b0),
+    .data_b     ('0),
+    .lost_a     (group_lost),
+    /* verilator lint_off PINCONNECTEMPTY */
+    .lost_b     (),
+    /* verilator lint_on PINCONNECTEMPTY */
+    .pop        (group_pop),
+    .head_valid (group_valid),
+    .head_data  (group)
+  );
+
+  always_comb begin
+    for (int field = 0; field < FIELDS; field++)
+      group_left[field] = group_valid && group[21*field +: 21] != '0 && !group_sent[field];
+    quota_any   = group_left != '0;
+    quota_field = group_left[0] ? 2'd0 : group_left[1] ? 2'd1 : 2'd2;
+  end
+
+  // Losses to a full FIFO
+  mark_t [6:0]       mark_pending;
+  logic  [6:0]       loss_set;
+  mark_t [6:0]       loss_new;
+  logic  [6:0]       mark_pop;
+  logic  [2:0]       mark_index;
   logic              mark_any;
 
   always_comb begin
     mark_any   = 1'b0;
     mark_index = '0;
-    for (int index = MARKS - 1; index >= 0; index--) begin
+    for (int index = 6; index >= 0; index--) begin
       if (mark_pending[index].valid) begin
         mark_any   = 1'b1;
-        mark_index = 4'(index);
+        mark_index = 3'(index);
       end
     end
   end
 
   always_comb begin
-    logic [2:0] stream;
-    logic       full;
-    if (mark_index < 4'(FIELDS)) begin
-      stream = 3'(mark_index) + 3'd1;
-      full   = 1'b0;
+    mark_request = (quota_any || mark_any) && ready_core;
+    if (quota_any) begin
+      mark_entry.tag = make_tag(STREAM_MARK, 5'd16, group[70:63]);
+      mark_entry.llr = {80'd0, group[70:63], 4'd0, 1'b0, 3'(quota_field) + 3'd1,
+                        32'(group[21*quota_field +: 21])};
     end else begin
-      stream = 3'(mark_index - 4'(FIELDS));
-      full   = 1'b1;
+      mark_entry.tag = make_tag(STREAM_MARK, 5'd16, mark_pending[mark_index].slot);
+      mark_entry.llr = {80'd0, mark_pending[mark_index].slot, 4'd0, 1'b1, mark_index,
+                        mark_pending[mark_index].count};
     end
-    mark_request   = mark_any && ready_core;
-    mark_entry.tag = make_tag(STREAM_MARK, 5'd16, mark_pending[mark_index].slot);
-    mark_entry.llr = {80'd0, mark_pending[mark_index].slot, 4'd0, full, stream,
-                         mark_pending[mark_index].count};
-    for (int index = 0; index < MARKS; index++)
-      mark_pop[index] = head_pop[4] && mark_index == 4'(index);
+    group_pop = head_pop[4] && quota_any && (group_left & ~(3'd1 << quota_field)) == '0;
+    for (int index = 0; index < 7; index++)
+      mark_pop[index] = head_pop[4] && !quota_any && mark_index == 3'(index);
   end
 
   always_ff @(posedge clk_core or negedge rst_core_n) begin
     if (!rst_core_n) begin
+      group_sent   <= '0;
       mark_pending <= '0;
     end else begin
-      for (int index = 0; index < MARKS; index++) begin
-        if (mark_set[index] && mark_pending[index].valid && !mark_pop[index])
-          mark_pending[index].count <= mark_pending[index].count + mark_new[index].count;
-        else if (mark_set[index])
-          mark_pending[index] <= mark_new[index];
-        else if (mark_pop[index])
-          mark_pending[index].valid <= 1'b0;
+      if (group_pop)                     group_sent <= '0;
+      else if (head_pop[4] && quota_any) group_sent[quota_field] <= 1'b1;
+      for (int index = 0; index < 7; index++) begin
+        if (loss_set[index])      mark_pending[index] <= loss_new[index];
+        else if (mark_pop[index]) mark_pending[index].valid <= 1'b0;
       end
     end
-  end
-
-  // Quota marks at the slot end
-  for (genvar field = 0; field < FIELDS; field++) begin : g_quota_mark
-    assign quota_set[field]       = in_end_q && lost_in_slot[field] != '0;
-    assign quota_new[field].valid = 1'b1;
-    assign quota_new[field].slot  = cut_slot;
-    assign quota_new[field].count = 32'(lost_in_slot[field]);
   end
 
   // ==========================================================================
   // Input FIFO arbiter
   // ==========================================================================
-  // Round robin over the five sources. While the SDRAM is not ready, the
-  // granted entry is dropped and counted, and marks wait.
+  // Marks go first, and the other four sources take turns. While the SDRAM
+  // is not ready, the granted entry is dropped and counted, and marks wait.
   logic                        in_space;
   logic                        grant_any;
   logic [2:0]                  grant;
-  logic [2:0]                  last_grant;
+  logic [2:0]                  last_grant;   // never the MARK source
   logic                        in_write;
   entry_t                      in_write_entry;
 
@@ -473,13 +536,18 @@ module trace_capture #(
     grant_any = 1'b0;
     grant     = '0;
     for (int step = SOURCES; step >= 1; step--) begin
+      logic [3:0] sum;
       logic [2:0] source;
-      source = (last_grant + 3'(step) >= 3'(SOURCES)) ? last_grant + 3'(step) - 3'(SOURCES)
-                                                      : last_grant + 3'(step);
+      sum    = 4'(last_grant) + 4'(step);
+      source = 3'((sum >= 4'(SOURCES)) ? sum - 4'(SOURCES) : sum);
       if (head_valid[source]) begin
         grant_any = 1'b1;
         grant     = source;
       end
+    end
+    if (mark_request) begin
+      grant_any = 1'b1;
+      grant     = 3'd4;
     end
     if (ready_core && !in_space) grant_any = 1'b0;
     for (int source = 0; source < SOURCES; source++)
@@ -488,10 +556,10 @@ module trace_capture #(
 
   always_ff @(posedge clk_core or negedge rst_core_n) begin
     if (!rst_core_n) begin
-      last_grant <= 3'(SOURCES - 1);
+      last_grant <= 3'(SOURCES - 2);
       in_write   <= 1'b0;
     end else begin
-      if (grant_any) last_grant <= grant;
+      if (grant_any && grant != 3'd4) last_grant <= grant;
       in_write <= grant_any && ready_core;
     end
   end
@@ -672,7 +740,7 @@ module trace_capture #(
   // ==========================================================================
   // Ports in the order that picks the slot of TRACE_DROP_LAST when several
   // slots lose words in one cycle.
-  localparam int PORTS = 10;
+  localparam int PORTS = 12;
 
   loss_t [PORTS-1:0] loss;
   loss_t [PORTS-1:0] loss_q;
@@ -686,7 +754,9 @@ module trace_capture #(
                           count: (stage_lost_first[field] ? first_count[field] : 6'd0) +
                                  (stage_lost_tail[field] ? tail_count[field] : 6'd0)};
     end
-    loss[6] = '{valid: pos_lost, stream: STREAM_POS, full: 1'b1, slot: pos_q[7:0],
+    loss[11] = '{valid: lost_wait_count_it, stream: STREAM_POS, full: 1'b1,
+                 slot: lost_wait_slot, count: lost_wait_count};
+    loss[6] = '{valid: pos_lost_now, stream: STREAM_POS, full: 1'b1, slot: pos_q[7:0],
                 count: 6'd16};
     loss[7] = '{valid: grant_any && !ready_core, stream: head_entry[grant].tag.stream,
                 full: 1'b1, slot: head_entry[grant].tag.slot,
@@ -695,6 +765,9 @@ module trace_capture #(
                 count: 6'(rec_count_q)};
     loss[9] = '{valid: return_valid, stream: return_tag.stream, full: 1'b1,
                 slot: return_tag.slot, count: 6'(return_tag.count_m1) + 6'd1};
+    loss[10] = '{valid: group_lost, stream: STREAM_MARK, full: 1'b1, slot: cut_slot,
+                 count: 6'(16 * (32'(lost_in_slot[0] != '0) + 32'(lost_in_slot[1] != '0) +
+                                 32'(lost_in_slot[2] != '0)))};
   end
 
   always_ff @(posedge clk_core or negedge rst_core_n) begin
@@ -783,7 +856,7 @@ module trace_capture #(
       room = ready_core && (stream < 4 ? in_space : out_space);
 
       loss_new[stream] = open_loss[stream];
-      loss_set[stream] = open_loss[stream].valid && !mark_pending[FIELDS + stream].valid &&
+      loss_set[stream] = open_loss[stream].valid && !mark_pending[stream].valid &&
                          (loss_seen[stream] ? loss_slot[stream] != open_loss[stream].slot : room);
     end
   end

@@ -1,0 +1,59 @@
+# ============================================================================
+# trace.mk : trace capture bench, quota check and out-of-context timing
+# ============================================================================
+
+TRACE_BUILD     = $(BUILD)/trace
+TRACE_OOC       = $(TRACE_BUILD)/ooc
+TRACE_OOC_SEEDS ?= 1 2 3
+
+# ----------------------------------------------------------------------------
+# Out-of-context timing
+# ----------------------------------------------------------------------------
+.PHONY: trace-ooc
+trace-ooc:
+	@mkdir -p $(TRACE_OOC)
+	TRACE_OOC=$(TRACE_OOC) yosys -c flow/ooc/trace/trace_synth.tcl > $(TRACE_OOC)/synth.log 2>&1 \
+	  || { tail -20 $(TRACE_OOC)/synth.log; exit 1; }
+	@for seed in $(TRACE_OOC_SEEDS); do \
+	  nextpnr-ecp5 --85k --package CABGA554 --speed 8 --out-of-context --placer static \
+	    --pre-pack flow/ooc/trace/trace_clocks.py --seed $$seed \
+	    --json $(TRACE_OOC)/trace_capture.json --report $(TRACE_OOC)/report$$seed.json \
+	    --log $(TRACE_OOC)/pnr$$seed.log > /dev/null 2>&1 & \
+	done; wait
+	@bash flow/ooc/trace/trace_timing.sh $(TRACE_OOC) $(TRACE_OOC_SEEDS)
+
+# ----------------------------------------------------------------------------
+# Quota divider and unit bench
+# ----------------------------------------------------------------------------
+# Each check also runs once on a wrong input, which must fail: the divider
+# without its remainder step, and the bench with its model's quota one LLR
+# too high.
+TRACE_SOURCES = rtl/shell/trace_capture.sv tb/smoke/trace/tb_trace_capture.sv
+
+.PHONY: trace-quota trace-smoke
+
+trace-quota:
+	$(PYTHON) tb/smoke/trace/quota_check.py
+	! $(PYTHON) tb/smoke/trace/quota_check.py --broken > /dev/null
+	@echo "trace-quota: PASS, broken divider caught"
+
+$(TRACE_BUILD)/obj/Vtb_trace_capture: $(TRACE_SOURCES)
+	@mkdir -p $(TRACE_BUILD)
+	verilator --binary --timing -j 3 -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps \
+	  --top-module tb_trace_capture -Mdir $(TRACE_BUILD)/obj $(TRACE_SOURCES) \
+	  > $(TRACE_BUILD)/build.log 2>&1 || { tail -40 $(TRACE_BUILD)/build.log; exit 1; }
+
+trace-smoke: $(TRACE_BUILD)/obj/Vtb_trace_capture
+	@set -e; run() { \
+	  name=$$1; shift; \
+	  $(TRACE_BUILD)/obj/Vtb_trace_capture "$$@" > $(TRACE_BUILD)/$$name.log; \
+	  grep -q '^PASS' $(TRACE_BUILD)/$$name.log || { grep -E 'ERROR|FAIL' $(TRACE_BUILD)/$$name.log | head; exit 1; }; \
+	  echo "trace-smoke $$name: $$(grep '^entries' $(TRACE_BUILD)/$$name.log)"; \
+	}; \
+	for seed in 1 2 3 4; do run plain$$seed +seed=$$seed; done; \
+	run slow +seed=5 +read=3 +heavy=1 +slots=200; \
+	run outage +seed=6 +outage=300 +outage_len=3000 +slots=100; \
+	if $(TRACE_BUILD)/obj/Vtb_trace_capture +seed=1 +quota_skew=1 > $(TRACE_BUILD)/skew.log; \
+	  then :; fi; \
+	grep -q '^FAIL' $(TRACE_BUILD)/skew.log || { echo "trace-smoke: skewed quota not caught"; exit 1; }; \
+	echo "trace-smoke: PASS, skewed quota caught"
