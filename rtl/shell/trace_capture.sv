@@ -100,6 +100,7 @@ module trace_capture #(
   logic                     in_end_q;
   logic [7:0]               in_slot_q;
   logic [20:0]              in_quota_q;
+  logic [5:0]               in_room_q;
   logic                     rec_fire_q;
   logic [2:0]               rec_type_q;
   logic [7:0]               rec_slot_q;
@@ -131,6 +132,7 @@ module trace_capture #(
     in_llr_q    <= trace_in_llr;
     in_slot_q   <= trace_in_slot;
     in_quota_q  <= trace_in_quota;
+    in_room_q   <= (trace_in_quota > 21'd48) ? 6'd48 : 6'(trace_in_quota);
     rec_type_q  <= out_type;
     rec_slot_q  <= out_slot;
     rec_count_q <= out_count;
@@ -154,10 +156,13 @@ module trace_capture #(
   // Quota cut
   // ==========================================================================
   // Counted in tap order, ACK first, on a saturated copy of the LLRs left so
-  // that the three cuts of one cycle chain through six-bit arithmetic.
+  // that the three cuts of one cycle chain through six-bit arithmetic. At
+  // most 48 LLRs are kept a cycle, so the copy stays at 48 while 96 or more
+  // are left.
   logic                     field_on;
   logic [7:0]               field_slot;
   logic [20:0]              quota_left;
+  logic [5:0]               quota_room;
   logic [FIELDS-1:0][20:0]  quota_lost;
 
   logic                     cut_on;
@@ -173,7 +178,7 @@ module trace_capture #(
     cut_on   = in_sos_q ? enable_q : field_on;
     cut_slot = in_sos_q ? in_slot_q : field_slot;
     cut_left = in_sos_q ? in_quota_q : quota_left;
-    cut_room = (cut_left > 21'd48) ? 6'd48 : 6'(cut_left);
+    cut_room = in_sos_q ? in_room_q : quota_room;
     room     = cut_room;
     for (int field = 0; field < FIELDS; field++) begin
       if (!cut_on)                            kept[field] = 5'd0;
@@ -190,8 +195,13 @@ module trace_capture #(
       field_on   <= 1'b0;
       field_slot <= '0;
       quota_left <= '0;
+      quota_room <= '0;
       quota_lost <= '0;
     end else begin
+      logic [6:0] room_after;
+      room_after = 7'(cut_left) - 7'(kept[0]) - 7'(kept[1]) - 7'(kept[2]);
+      if (cut_left >= 21'd96) quota_room <= 6'd48;
+      else                    quota_room <= (room_after > 7'd48) ? 6'd48 : 6'(room_after);
       field_on   <= cut_on;
       field_slot <= cut_slot;
       quota_left <= cut_left - 21'(kept[0]) - 21'(kept[1]) - 21'(kept[2]);
@@ -973,21 +983,23 @@ module trace_fifo #(
 
   function automatic logic [ADDR_BITS:0] from_gray(input logic [ADDR_BITS:0] value);
     logic [ADDR_BITS:0] binary;
-    binary[ADDR_BITS] = value[ADDR_BITS];
-    for (int i = ADDR_BITS - 1; i >= 0; i--)
-      binary[i] = binary[i + 1] ^ value[i];
+    for (int i = 0; i <= ADDR_BITS; i++)
+      binary[i] = ^(value >> i);
     return binary;
   endfunction
 
   logic [ADDR_BITS:0] wr_ptr, wr_gray, rd_ptr, rd_gray;
   logic [ADDR_BITS:0] rd_gray_meta, rd_gray_at_wr, wr_gray_meta, wr_gray_at_rd;
+  logic [ADDR_BITS:0] rd_ptr_at_wr, wr_ptr_at_rd;
   logic [ADDR_BITS:0] wr_used, rd_used;
   logic               fetch;
   logic [ADDR_BITS-1:0] rd_addr;
 
   // Write side. The space flag keeps two places for writes already on their
-  // way from a registered arbiter.
-  assign wr_used  = wr_ptr - from_gray(rd_gray_at_wr);
+  // way from a registered arbiter. Each synchronized pointer is converted to
+  // binary in a register of its own, which only delays what the other side
+  // sees.
+  assign wr_used  = wr_ptr - rd_ptr_at_wr;
   assign wr_space = wr_used < (ADDR_BITS + 1)'(DEPTH - 2);
 
   always_ff @(posedge wr_clk or negedge wr_rst_n) begin
@@ -996,7 +1008,9 @@ module trace_fifo #(
       wr_gray       <= '0;
       rd_gray_meta  <= '0;
       rd_gray_at_wr <= '0;
+      rd_ptr_at_wr  <= '0;
     end else begin
+      rd_ptr_at_wr  <= from_gray(rd_gray_at_wr);
       if (wr_en) begin
         wr_ptr  <= wr_ptr + 1'b1;
         wr_gray <= to_gray(wr_ptr + 1'b1);
@@ -1007,10 +1021,9 @@ module trace_fifo #(
   end
 
   // Read side
-  assign rd_used   = from_gray(wr_gray_at_rd) - rd_ptr;
-  assign rd_half   = rd_used > (ADDR_BITS + 1)'(DEPTH / 2);
-  assign rd_stored = rd_valid || rd_used != '0;
-  assign fetch     = rd_used != '0 && (!rd_valid || rd_pop);
+  assign rd_used   = wr_ptr_at_rd - rd_ptr;
+  assign rd_stored = rd_valid || rd_ptr != wr_ptr_at_rd;
+  assign fetch     = rd_ptr != wr_ptr_at_rd && (!rd_valid || rd_pop);
   assign rd_addr   = rd_ptr[ADDR_BITS-1:0];
 
   always_ff @(posedge rd_clk or negedge rd_rst_n) begin
@@ -1018,9 +1031,13 @@ module trace_fifo #(
       rd_ptr        <= '0;
       rd_gray       <= '0;
       rd_valid      <= 1'b0;
+      rd_half       <= 1'b0;
       wr_gray_meta  <= '0;
       wr_gray_at_rd <= '0;
+      wr_ptr_at_rd  <= '0;
     end else begin
+      wr_ptr_at_rd  <= from_gray(wr_gray_at_rd);
+      rd_half       <= rd_used > (ADDR_BITS + 1)'(DEPTH / 2);
       if (fetch) begin
         rd_ptr  <= rd_ptr + 1'b1;
         rd_gray <= to_gray(rd_ptr + 1'b1);
