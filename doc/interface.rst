@@ -260,6 +260,8 @@ pe_eos             1      last word of a slot
 pe_abort           1      the slot ends here, aborted (may come without pe_valid)
 pe_abort_cause     8      abort_cause_t
 pe_params          n      slot_params_t, valid with pe_sos
+pe_symbol          4      symbol l of the word, numbered as in the descriptor
+pe_eosym           1      last word of its symbol
 =================  =====  =======================================================
 
 The engine's other ports are listed in the following table.
