@@ -748,12 +748,18 @@ module trace_capture #(
   // ==========================================================================
   // Losses
   // ==========================================================================
-  // Ports in the order that picks the slot of TRACE_DROP_LAST when several
-  // slots lose words in one cycle.
+  // Every loss is a port of stream, slot, LLR count and cause. The ports are
+  // registered, summed per stream in the next stage, and counted in the
+  // stage after, so the counters lag the loss by three cycles. The port
+  // order picks the slot of TRACE_DROP_LAST when several slots lose words
+  // in one cycle.
   localparam int PORTS = 12;
 
   loss_t [PORTS-1:0] loss;
+  logic  [PORTS-1:0] loss_valid_q;
+  /* verilator lint_off UNUSEDSIGNAL */
   loss_t [PORTS-1:0] loss_q;
+  /* verilator lint_on UNUSEDSIGNAL */
 
   always_comb begin
     for (int field = 0; field < FIELDS; field++) begin
@@ -764,8 +770,6 @@ module trace_capture #(
                           count: (stage_lost_first[field] ? first_count[field] : 6'd0) +
                                  (stage_lost_tail[field] ? tail_count[field] : 6'd0)};
     end
-    loss[11] = '{valid: lost_wait_count_it, stream: STREAM_POS, full: 1'b1,
-                 slot: lost_wait_slot, count: lost_wait_count};
     loss[6] = '{valid: pos_lost_now, stream: STREAM_POS, full: 1'b1, slot: pos_q[7:0],
                 count: 6'd16};
     loss[7] = '{valid: grant_any && !ready_core, stream: head_entry[grant].tag.stream,
@@ -778,96 +782,138 @@ module trace_capture #(
     loss[10] = '{valid: group_lost, stream: STREAM_MARK, full: 1'b1, slot: cut_slot,
                  count: 6'(16 * (32'(lost_in_slot[0] != '0) + 32'(lost_in_slot[1] != '0) +
                                  32'(lost_in_slot[2] != '0)))};
+    loss[11] = '{valid: lost_wait_count_it, stream: STREAM_POS, full: 1'b1,
+                 slot: lost_wait_slot, count: lost_wait_count};
   end
 
   always_ff @(posedge clk_core or negedge rst_core_n) begin
-    if (!rst_core_n) loss_q <= '0;
-    else             loss_q <= loss;
+    if (!rst_core_n) begin
+      loss_valid_q <= '0;
+    end else begin
+      for (int port = 0; port < PORTS; port++) loss_valid_q[port] <= loss[port].valid;
+    end
+  end
+
+  always_ff @(posedge clk_core) begin
+    for (int port = 0; port < PORTS; port++) begin
+      loss_q[port]       <= loss[port];
+      loss_q[port].count <= loss[port].valid ? loss[port].count : 6'd0;
+    end
+  end
+
+  // Sums per stream
+  logic [7:0][7:0] stream_add;
+  logic [7:0]      full_seen;
+  logic [7:0][7:0] full_slot;
+  logic [7:0][7:0] full_add;
+  logic [9:0]      overflow_add;
+  logic            last_any;
+  logic [7:0]      last_slot;
+  logic [6:0]      last_streams;
+  logic            last_full;
+
+  always_ff @(posedge clk_core or negedge rst_core_n) begin
+    if (!rst_core_n) begin
+      stream_add   <= '0;
+      full_seen    <= '0;
+      full_slot    <= '0;
+      full_add     <= '0;
+      overflow_add <= '0;
+      last_any     <= 1'b0;
+      last_slot    <= '0;
+      last_streams <= '0;
+      last_full    <= 1'b0;
+    end else begin
+      logic [7:0] slot;
+      logic       any;
+      logic [9:0] total_full;
+      for (int stream = 0; stream < 8; stream++) begin
+        logic [7:0] add, add_full;
+        logic       seen;
+        logic [7:0] seen_slot;
+        add       = '0;
+        add_full  = '0;
+        seen      = 1'b0;
+        seen_slot = '0;
+        for (int port = PORTS - 1; port >= 0; port--) begin
+          if (loss_q[port].stream == 3'(stream)) begin
+            add = add + 8'(loss_q[port].count);
+            if (loss_q[port].full) add_full = add_full + 8'(loss_q[port].count);
+            if (loss_valid_q[port] && loss_q[port].full) begin
+              seen      = 1'b1;
+              seen_slot = loss_q[port].slot;
+            end
+          end
+        end
+        stream_add[stream] <= add;
+        full_add[stream]   <= add_full;
+        full_seen[stream]  <= seen;
+        full_slot[stream]  <= seen_slot;
+      end
+      total_full = '0;
+      for (int port = 0; port < PORTS; port++)
+        if (loss_q[port].full) total_full = total_full + 10'(loss_q[port].count);
+      overflow_add <= total_full;
+
+      any  = 1'b0;
+      slot = '0;
+      for (int port = PORTS - 1; port >= 0; port--)
+        if (loss_valid_q[port]) begin
+          any  = 1'b1;
+          slot = loss_q[port].slot;
+        end
+      last_any  <= any;
+      last_slot <= slot;
+      for (int stream = 0; stream < 7; stream++) begin
+        logic hit;
+        hit = 1'b0;
+        for (int port = 0; port < PORTS; port++)
+          if (loss_valid_q[port] && loss_q[port].slot == slot &&
+              loss_q[port].stream == 3'(stream))
+            hit = 1'b1;
+        last_streams[stream] <= hit;
+      end
+      last_full <= 1'b0;
+      for (int port = 0; port < PORTS; port++)
+        if (loss_valid_q[port] && loss_q[port].slot == slot && loss_q[port].full)
+          last_full <= 1'b1;
+    end
   end
 
   // Counters
   always_ff @(posedge clk_core or negedge rst_core_n) begin
     if (!rst_core_n) begin
-      dropped  <= '0;
-      overflow <= '0;
-    end else begin
-      logic [31:0] overflow_add;
-      overflow_add = '0;
-      for (int stream = 0; stream < 8; stream++) begin
-        logic [31:0] add;
-        add = '0;
-        for (int port = 0; port < PORTS; port++)
-          if (loss_q[port].valid && loss_q[port].stream == 3'(stream))
-            add = add + 32'(loss_q[port].count);
-        dropped[stream] <= dropped[stream] + add;
-      end
-      for (int port = 0; port < PORTS; port++)
-        if (loss_q[port].valid && loss_q[port].full)
-          overflow_add = overflow_add + 32'(loss_q[port].count);
-      overflow <= overflow + overflow_add;
-    end
-  end
-
-  // Last loss
-  always_ff @(posedge clk_core or negedge rst_core_n) begin
-    if (!rst_core_n) begin
+      dropped   <= '0;
+      overflow  <= '0;
       drop_last <= '0;
     end else begin
-      logic       any;
-      logic [7:0] slot;
-      logic [6:0] streams;
-      logic       full;
-      any  = 1'b0;
-      slot = '0;
-      for (int port = PORTS - 1; port >= 0; port--)
-        if (loss_q[port].valid) begin
-          any  = 1'b1;
-          slot = loss_q[port].slot;
-        end
-      streams = '0;
-      full    = 1'b0;
-      for (int port = 0; port < PORTS; port++)
-        if (loss_q[port].valid && loss_q[port].slot == slot) begin
-          if (loss_q[port].stream != STREAM_MARK) streams[loss_q[port].stream] = 1'b1;
-          full = full || loss_q[port].full;
-        end
-      if (any) begin
-        if (drop_last[31] && drop_last[7:0] == slot) begin
-          drop_last[14:8] <= drop_last[14:8] | streams;
-          drop_last[15]   <= drop_last[15] | full;
+      for (int stream = 0; stream < 8; stream++)
+        dropped[stream] <= dropped[stream] + 32'(stream_add[stream]);
+      overflow <= overflow + 32'(overflow_add);
+      if (last_any) begin
+        if (drop_last[31] && drop_last[7:0] == last_slot) begin
+          drop_last[14:8] <= drop_last[14:8] | last_streams;
+          drop_last[15]   <= drop_last[15] | last_full;
         end else begin
-          drop_last <= {1'b1, 15'd0, full, streams, slot};
+          drop_last <= {1'b1, 15'd0, last_full, last_streams, last_slot};
         end
       end
     end
   end
 
   // Open loss counts per stream, closed into a pending mark once the FIFO
-  // of the stream has room again or the next slot loses words
-  mark_t [6:0]       open_loss;
-  logic  [6:0]       loss_seen;
-  logic  [6:0][7:0]  loss_slot;
-  logic  [6:0][31:0] loss_count;
+  // of the stream has room again or another slot of the stream loses words.
+  // A loss of a third slot while the mark of the first still waits is added
+  // to the open count of the second.
+  mark_t [6:0] open_loss;
 
   always_comb begin
     for (int stream = 0; stream < 7; stream++) begin
       logic room;
-      loss_seen[stream]  = 1'b0;
-      loss_slot[stream]  = '0;
-      loss_count[stream] = '0;
-      for (int port = PORTS - 1; port >= 0; port--)
-        if (loss_q[port].valid && loss_q[port].full && loss_q[port].stream == 3'(stream)) begin
-          loss_seen[stream] = 1'b1;
-          loss_slot[stream] = loss_q[port].slot;
-        end
-      for (int port = 0; port < PORTS; port++)
-        if (loss_q[port].valid && loss_q[port].full && loss_q[port].stream == 3'(stream))
-          loss_count[stream] = loss_count[stream] + 32'(loss_q[port].count);
       room = ready_core && (stream < 4 ? in_space : out_space);
-
       loss_new[stream] = open_loss[stream];
       loss_set[stream] = open_loss[stream].valid && !mark_pending[stream].valid &&
-                         (loss_seen[stream] ? loss_slot[stream] != open_loss[stream].slot : room);
+                         (full_seen[stream] ? full_slot[stream] != open_loss[stream].slot : room);
     end
   end
 
@@ -876,12 +922,13 @@ module trace_capture #(
       open_loss <= '0;
     end else begin
       for (int stream = 0; stream < 7; stream++) begin
-        if (loss_set[stream] && !loss_seen[stream])
+        if (loss_set[stream] && !full_seen[stream])
           open_loss[stream] <= '0;
-        else if (loss_seen[stream] && (loss_set[stream] || !open_loss[stream].valid))
-          open_loss[stream] <= '{valid: 1'b1, slot: loss_slot[stream], count: loss_count[stream]};
-        else if (loss_seen[stream])
-          open_loss[stream].count <= open_loss[stream].count + loss_count[stream];
+        else if (full_seen[stream] && (loss_set[stream] || !open_loss[stream].valid))
+          open_loss[stream] <= '{valid: 1'b1, slot: full_slot[stream],
+                                 count: 32'(full_add[stream])};
+        else if (full_seen[stream])
+          open_loss[stream].count <= open_loss[stream].count + 32'(full_add[stream]);
       end
     end
   end
@@ -995,12 +1042,12 @@ module trace_fifo #(
   logic               fetch;
   logic [ADDR_BITS-1:0] rd_addr;
 
-  // Write side. The space flag keeps two places for writes already on their
-  // way from a registered arbiter. Each synchronized pointer is converted to
-  // binary in a register of its own, which only delays what the other side
-  // sees.
+  // Write side. The space flag is registered and keeps three places free,
+  // one for the write of the cycle it was computed in and one for a write
+  // already on its way from a registered arbiter. Each synchronized pointer
+  // is converted to binary in a register of its own, which only delays what
+  // the other side sees.
   assign wr_used  = wr_ptr - rd_ptr_at_wr;
-  assign wr_space = wr_used < (ADDR_BITS + 1)'(DEPTH - 2);
 
   always_ff @(posedge wr_clk or negedge wr_rst_n) begin
     if (!wr_rst_n) begin
@@ -1009,8 +1056,10 @@ module trace_fifo #(
       rd_gray_meta  <= '0;
       rd_gray_at_wr <= '0;
       rd_ptr_at_wr  <= '0;
+      wr_space      <= 1'b0;
     end else begin
       rd_ptr_at_wr  <= from_gray(rd_gray_at_wr);
+      wr_space      <= wr_used < (ADDR_BITS + 1)'(DEPTH - 3);
       if (wr_en) begin
         wr_ptr  <= wr_ptr + 1'b1;
         wr_gray <= to_gray(wr_ptr + 1'b1);
