@@ -100,6 +100,7 @@ module trace_capture #(
   logic                     in_end_q;
   logic [7:0]               in_slot_q;
   logic [20:0]              in_quota_q;
+  logic [5:0]               in_room_q;
   logic                     rec_fire_q;
   logic [2:0]               rec_type_q;
   logic [7:0]               rec_slot_q;
@@ -131,6 +132,7 @@ module trace_capture #(
     in_llr_q    <= trace_in_llr;
     in_slot_q   <= trace_in_slot;
     in_quota_q  <= trace_in_quota;
+    in_room_q   <= (trace_in_quota > 21'd48) ? 6'd48 : 6'(trace_in_quota);
     rec_type_q  <= out_type;
     rec_slot_q  <= out_slot;
     rec_count_q <= out_count;
@@ -154,10 +156,13 @@ module trace_capture #(
   // Quota cut
   // ==========================================================================
   // Counted in tap order, ACK first, on a saturated copy of the LLRs left so
-  // that the three cuts of one cycle chain through six-bit arithmetic.
+  // that the three cuts of one cycle chain through six-bit arithmetic. At
+  // most 48 LLRs are kept a cycle, so the copy stays at 48 while 96 or more
+  // are left.
   logic                     field_on;
   logic [7:0]               field_slot;
   logic [20:0]              quota_left;
+  logic [5:0]               quota_room;
   logic [FIELDS-1:0][20:0]  quota_lost;
 
   logic                     cut_on;
@@ -173,7 +178,7 @@ module trace_capture #(
     cut_on   = in_sos_q ? enable_q : field_on;
     cut_slot = in_sos_q ? in_slot_q : field_slot;
     cut_left = in_sos_q ? in_quota_q : quota_left;
-    cut_room = (cut_left > 21'd48) ? 6'd48 : 6'(cut_left);
+    cut_room = in_sos_q ? in_room_q : quota_room;
     room     = cut_room;
     for (int field = 0; field < FIELDS; field++) begin
       if (!cut_on)                            kept[field] = 5'd0;
@@ -190,8 +195,13 @@ module trace_capture #(
       field_on   <= 1'b0;
       field_slot <= '0;
       quota_left <= '0;
+      quota_room <= '0;
       quota_lost <= '0;
     end else begin
+      logic [6:0] room_after;
+      room_after = 7'(cut_left) - 7'(kept[0]) - 7'(kept[1]) - 7'(kept[2]);
+      if (cut_left >= 21'd96) quota_room <= 6'd48;
+      else                    quota_room <= (room_after > 7'd48) ? 6'd48 : 6'(room_after);
       field_on   <= cut_on;
       field_slot <= cut_slot;
       quota_left <= cut_left - 21'(kept[0]) - 21'(kept[1]) - 21'(kept[2]);
@@ -378,6 +388,50 @@ module trace_capture #(
   assign pos_known = pos_wait != 4'd0 && pos_wait <= 4'd12;
   assign pos_on    = decision[pos_head[131:128]];
 
+  // A record lost at the staging counts only if its slot is traced. When its
+  // slot start has not been seen yet, the loss waits for the decision. A
+  // second such loss of another slot counts the waiting one at once.
+  logic [3:0] arrive_wait;
+  logic       arrive_known;
+  logic       pos_lost_now;
+  logic       lost_wait;
+  logic [3:0] lost_wait_seq;
+  logic [7:0] lost_wait_slot;
+  logic [5:0] lost_wait_count;
+  logic [3:0] lost_wait_gap;
+  logic       lost_wait_known;
+  logic       lost_wait_done;
+  logic       lost_wait_count_it;
+
+  assign arrive_wait     = sos_seq - arrive_seq;
+  assign arrive_known    = arrive_wait != 4'd0 && arrive_wait <= 4'd12;
+  assign pos_lost_now    = pos_lost && arrive_known && decision[arrive_seq];
+  assign lost_wait_gap   = sos_seq - lost_wait_seq;
+  assign lost_wait_known = lost_wait_gap != 4'd0 && lost_wait_gap <= 4'd12;
+  assign lost_wait_done  = lost_wait && (lost_wait_known ||
+                                         (pos_lost && !arrive_known && arrive_seq != lost_wait_seq));
+  assign lost_wait_count_it = lost_wait_done && (!lost_wait_known || decision[lost_wait_seq]);
+
+  always_ff @(posedge clk_core or negedge rst_core_n) begin
+    if (!rst_core_n) begin
+      lost_wait       <= 1'b0;
+      lost_wait_seq   <= '0;
+      lost_wait_slot  <= '0;
+      lost_wait_count <= '0;
+    end else if (pos_lost && !arrive_known) begin
+      if (lost_wait && !lost_wait_done) begin
+        lost_wait_count <= lost_wait_count + 6'd16;
+      end else begin
+        lost_wait       <= 1'b1;
+        lost_wait_seq   <= arrive_seq;
+        lost_wait_slot  <= pos_q[7:0];
+        lost_wait_count <= 6'd16;
+      end
+    end else if (lost_wait_done) begin
+      lost_wait <= 1'b0;
+    end
+  end
+
   assign pos_request   = pos_head_valid && pos_known && pos_on;
   assign pos_entry.tag = make_tag(STREAM_POS, 5'd16, pos_head[7:0]);
   assign pos_entry.llr = pos_head[127:0];
@@ -386,86 +440,105 @@ module trace_capture #(
   // ==========================================================================
   // Marks
   // ==========================================================================
-  // One pending mark per field for the quota and one per stream for losses
-  // to a full FIFO. A second loss of another slot that finds its pending
-  // mark still waiting is added to the open count of its stream.
-  localparam int MARKS = FIELDS + 7;
+  // The quota marks of a slot wait as one group in a short queue and leave
+  // ACK first. Losses to a full FIFO keep one pending mark per stream.
+  logic               group_push;
+  logic               group_lost;
+  logic               group_valid;
+  logic [70:0]        group;
+  logic               group_pop;
+  logic [FIELDS-1:0]  group_sent;
+  logic [FIELDS-1:0]  group_left;
+  logic               quota_any;
+  logic [1:0]         quota_field;
 
-  mark_t [MARKS-1:0] mark_pending;
-  logic  [MARKS-1:0] mark_set;
-  mark_t [MARKS-1:0] mark_new;
-  logic  [FIELDS-1:0] quota_set;
-  mark_t [FIELDS-1:0] quota_new;
-  logic  [6:0]        loss_set;
-  mark_t [6:0]        loss_new;
+  assign group_push = in_end_q && (lost_in_slot[0] != '0 || lost_in_slot[1] != '0 ||
+                                   lost_in_slot[2] != '0);
 
-  assign mark_set = {loss_set, quota_set};
-  assign mark_new = {loss_new, quota_new};
-  logic  [MARKS-1:0] mark_pop;
-  logic  [3:0]       mark_index;
+  trace_stage #(
+    .WIDTH (71),
+    .DEPTH (STAGE_DEPTH)
+  ) quota_marks (
+    .clk        (clk_core),
+    .rst_n      (rst_core_n),
+    .push_a     (group_push),
+    .data_a     ({cut_slot, lost_in_slot[2], lost_in_slot[1], lost_in_slot[0]}),
+    .push_b     (1'b0),
+    .data_b     ('0),
+    .lost_a     (group_lost),
+    /* verilator lint_off PINCONNECTEMPTY */
+    .lost_b     (),
+    /* verilator lint_on PINCONNECTEMPTY */
+    .pop        (group_pop),
+    .head_valid (group_valid),
+    .head_data  (group)
+  );
+
+  always_comb begin
+    for (int field = 0; field < FIELDS; field++)
+      group_left[field] = group_valid && group[21*field +: 21] != '0 && !group_sent[field];
+    quota_any   = group_left != '0;
+    quota_field = group_left[0] ? 2'd0 : group_left[1] ? 2'd1 : 2'd2;
+  end
+
+  // Losses to a full FIFO
+  mark_t [6:0]       mark_pending;
+  logic  [6:0]       loss_set;
+  mark_t [6:0]       loss_new;
+  logic  [6:0]       mark_pop;
+  logic  [2:0]       mark_index;
   logic              mark_any;
 
   always_comb begin
     mark_any   = 1'b0;
     mark_index = '0;
-    for (int index = MARKS - 1; index >= 0; index--) begin
+    for (int index = 6; index >= 0; index--) begin
       if (mark_pending[index].valid) begin
         mark_any   = 1'b1;
-        mark_index = 4'(index);
+        mark_index = 3'(index);
       end
     end
   end
 
   always_comb begin
-    logic [2:0] stream;
-    logic       full;
-    if (mark_index < 4'(FIELDS)) begin
-      stream = 3'(mark_index) + 3'd1;
-      full   = 1'b0;
+    mark_request = (quota_any || mark_any) && ready_core;
+    if (quota_any) begin
+      mark_entry.tag = make_tag(STREAM_MARK, 5'd16, group[70:63]);
+      mark_entry.llr = {80'd0, group[70:63], 4'd0, 1'b0, 3'(quota_field) + 3'd1,
+                        32'(group[21*quota_field +: 21])};
     end else begin
-      stream = 3'(mark_index - 4'(FIELDS));
-      full   = 1'b1;
+      mark_entry.tag = make_tag(STREAM_MARK, 5'd16, mark_pending[mark_index].slot);
+      mark_entry.llr = {80'd0, mark_pending[mark_index].slot, 4'd0, 1'b1, mark_index,
+                        mark_pending[mark_index].count};
     end
-    mark_request   = mark_any && ready_core;
-    mark_entry.tag = make_tag(STREAM_MARK, 5'd16, mark_pending[mark_index].slot);
-    mark_entry.llr = {80'd0, mark_pending[mark_index].slot, 4'd0, full, stream,
-                         mark_pending[mark_index].count};
-    for (int index = 0; index < MARKS; index++)
-      mark_pop[index] = head_pop[4] && mark_index == 4'(index);
+    group_pop = head_pop[4] && quota_any && (group_left & ~(3'd1 << quota_field)) == '0;
+    for (int index = 0; index < 7; index++)
+      mark_pop[index] = head_pop[4] && !quota_any && mark_index == 3'(index);
   end
 
   always_ff @(posedge clk_core or negedge rst_core_n) begin
     if (!rst_core_n) begin
+      group_sent   <= '0;
       mark_pending <= '0;
     end else begin
-      for (int index = 0; index < MARKS; index++) begin
-        if (mark_set[index] && mark_pending[index].valid && !mark_pop[index])
-          mark_pending[index].count <= mark_pending[index].count + mark_new[index].count;
-        else if (mark_set[index])
-          mark_pending[index] <= mark_new[index];
-        else if (mark_pop[index])
-          mark_pending[index].valid <= 1'b0;
+      if (group_pop)                     group_sent <= '0;
+      else if (head_pop[4] && quota_any) group_sent[quota_field] <= 1'b1;
+      for (int index = 0; index < 7; index++) begin
+        if (loss_set[index])      mark_pending[index] <= loss_new[index];
+        else if (mark_pop[index]) mark_pending[index].valid <= 1'b0;
       end
     end
-  end
-
-  // Quota marks at the slot end
-  for (genvar field = 0; field < FIELDS; field++) begin : g_quota_mark
-    assign quota_set[field]       = in_end_q && lost_in_slot[field] != '0;
-    assign quota_new[field].valid = 1'b1;
-    assign quota_new[field].slot  = cut_slot;
-    assign quota_new[field].count = 32'(lost_in_slot[field]);
   end
 
   // ==========================================================================
   // Input FIFO arbiter
   // ==========================================================================
-  // Round robin over the five sources. While the SDRAM is not ready, the
-  // granted entry is dropped and counted, and marks wait.
+  // Marks go first, and the other four sources take turns. While the SDRAM
+  // is not ready, the granted entry is dropped and counted, and marks wait.
   logic                        in_space;
   logic                        grant_any;
   logic [2:0]                  grant;
-  logic [2:0]                  last_grant;
+  logic [2:0]                  last_grant;   // never the MARK source
   logic                        in_write;
   entry_t                      in_write_entry;
 
@@ -473,13 +546,18 @@ module trace_capture #(
     grant_any = 1'b0;
     grant     = '0;
     for (int step = SOURCES; step >= 1; step--) begin
+      logic [3:0] sum;
       logic [2:0] source;
-      source = (last_grant + 3'(step) >= 3'(SOURCES)) ? last_grant + 3'(step) - 3'(SOURCES)
-                                                      : last_grant + 3'(step);
+      sum    = 4'(last_grant) + 4'(step);
+      source = 3'((sum >= 4'(SOURCES)) ? sum - 4'(SOURCES) : sum);
       if (head_valid[source]) begin
         grant_any = 1'b1;
         grant     = source;
       end
+    end
+    if (mark_request) begin
+      grant_any = 1'b1;
+      grant     = 3'd4;
     end
     if (ready_core && !in_space) grant_any = 1'b0;
     for (int source = 0; source < SOURCES; source++)
@@ -488,10 +566,10 @@ module trace_capture #(
 
   always_ff @(posedge clk_core or negedge rst_core_n) begin
     if (!rst_core_n) begin
-      last_grant <= 3'(SOURCES - 1);
+      last_grant <= 3'(SOURCES - 2);
       in_write   <= 1'b0;
     end else begin
-      if (grant_any) last_grant <= grant;
+      if (grant_any && grant != 3'd4) last_grant <= grant;
       in_write <= grant_any && ready_core;
     end
   end
@@ -670,12 +748,18 @@ module trace_capture #(
   // ==========================================================================
   // Losses
   // ==========================================================================
-  // Ports in the order that picks the slot of TRACE_DROP_LAST when several
-  // slots lose words in one cycle.
-  localparam int PORTS = 10;
+  // Every loss is a port of stream, slot, LLR count and cause. The ports are
+  // registered, summed per stream in the next stage, and counted in the
+  // stage after, so the counters lag the loss by three cycles. The port
+  // order picks the slot of TRACE_DROP_LAST when several slots lose words
+  // in one cycle.
+  localparam int PORTS = 12;
 
   loss_t [PORTS-1:0] loss;
+  logic  [PORTS-1:0] loss_valid_q;
+  /* verilator lint_off UNUSEDSIGNAL */
   loss_t [PORTS-1:0] loss_q;
+  /* verilator lint_on UNUSEDSIGNAL */
 
   always_comb begin
     for (int field = 0; field < FIELDS; field++) begin
@@ -686,7 +770,7 @@ module trace_capture #(
                           count: (stage_lost_first[field] ? first_count[field] : 6'd0) +
                                  (stage_lost_tail[field] ? tail_count[field] : 6'd0)};
     end
-    loss[6] = '{valid: pos_lost, stream: STREAM_POS, full: 1'b1, slot: pos_q[7:0],
+    loss[6] = '{valid: pos_lost_now, stream: STREAM_POS, full: 1'b1, slot: pos_q[7:0],
                 count: 6'd16};
     loss[7] = '{valid: grant_any && !ready_core, stream: head_entry[grant].tag.stream,
                 full: 1'b1, slot: head_entry[grant].tag.slot,
@@ -695,96 +779,141 @@ module trace_capture #(
                 count: 6'(rec_count_q)};
     loss[9] = '{valid: return_valid, stream: return_tag.stream, full: 1'b1,
                 slot: return_tag.slot, count: 6'(return_tag.count_m1) + 6'd1};
+    loss[10] = '{valid: group_lost, stream: STREAM_MARK, full: 1'b1, slot: cut_slot,
+                 count: 6'(16 * (32'(lost_in_slot[0] != '0) + 32'(lost_in_slot[1] != '0) +
+                                 32'(lost_in_slot[2] != '0)))};
+    loss[11] = '{valid: lost_wait_count_it, stream: STREAM_POS, full: 1'b1,
+                 slot: lost_wait_slot, count: lost_wait_count};
   end
 
   always_ff @(posedge clk_core or negedge rst_core_n) begin
-    if (!rst_core_n) loss_q <= '0;
-    else             loss_q <= loss;
+    if (!rst_core_n) begin
+      loss_valid_q <= '0;
+    end else begin
+      for (int port = 0; port < PORTS; port++) loss_valid_q[port] <= loss[port].valid;
+    end
+  end
+
+  always_ff @(posedge clk_core) begin
+    for (int port = 0; port < PORTS; port++) begin
+      loss_q[port]       <= loss[port];
+      loss_q[port].count <= loss[port].valid ? loss[port].count : 6'd0;
+    end
+  end
+
+  // Sums per stream
+  logic [7:0][7:0] stream_add;
+  logic [7:0]      full_seen;
+  logic [7:0][7:0] full_slot;
+  logic [7:0][7:0] full_add;
+  logic [9:0]      overflow_add;
+  logic            last_any;
+  logic [7:0]      last_slot;
+  logic [6:0]      last_streams;
+  logic            last_full;
+
+  always_ff @(posedge clk_core or negedge rst_core_n) begin
+    if (!rst_core_n) begin
+      stream_add   <= '0;
+      full_seen    <= '0;
+      full_slot    <= '0;
+      full_add     <= '0;
+      overflow_add <= '0;
+      last_any     <= 1'b0;
+      last_slot    <= '0;
+      last_streams <= '0;
+      last_full    <= 1'b0;
+    end else begin
+      logic [7:0] slot;
+      logic       any;
+      logic [9:0] total_full;
+      for (int stream = 0; stream < 8; stream++) begin
+        logic [7:0] add, add_full;
+        logic       seen;
+        logic [7:0] seen_slot;
+        add       = '0;
+        add_full  = '0;
+        seen      = 1'b0;
+        seen_slot = '0;
+        for (int port = PORTS - 1; port >= 0; port--) begin
+          if (loss_q[port].stream == 3'(stream)) begin
+            add = add + 8'(loss_q[port].count);
+            if (loss_q[port].full) add_full = add_full + 8'(loss_q[port].count);
+            if (loss_valid_q[port] && loss_q[port].full) begin
+              seen      = 1'b1;
+              seen_slot = loss_q[port].slot;
+            end
+          end
+        end
+        stream_add[stream] <= add;
+        full_add[stream]   <= add_full;
+        full_seen[stream]  <= seen;
+        full_slot[stream]  <= seen_slot;
+      end
+      total_full = '0;
+      for (int port = 0; port < PORTS; port++)
+        if (loss_q[port].full) total_full = total_full + 10'(loss_q[port].count);
+      overflow_add <= total_full;
+
+      any  = 1'b0;
+      slot = '0;
+      for (int port = PORTS - 1; port >= 0; port--)
+        if (loss_valid_q[port]) begin
+          any  = 1'b1;
+          slot = loss_q[port].slot;
+        end
+      last_any  <= any;
+      last_slot <= slot;
+      for (int stream = 0; stream < 7; stream++) begin
+        logic hit;
+        hit = 1'b0;
+        for (int port = 0; port < PORTS; port++)
+          if (loss_valid_q[port] && loss_q[port].slot == slot &&
+              loss_q[port].stream == 3'(stream))
+            hit = 1'b1;
+        last_streams[stream] <= hit;
+      end
+      last_full <= 1'b0;
+      for (int port = 0; port < PORTS; port++)
+        if (loss_valid_q[port] && loss_q[port].slot == slot && loss_q[port].full)
+          last_full <= 1'b1;
+    end
   end
 
   // Counters
   always_ff @(posedge clk_core or negedge rst_core_n) begin
     if (!rst_core_n) begin
-      dropped  <= '0;
-      overflow <= '0;
-    end else begin
-      logic [31:0] overflow_add;
-      overflow_add = '0;
-      for (int stream = 0; stream < 8; stream++) begin
-        logic [31:0] add;
-        add = '0;
-        for (int port = 0; port < PORTS; port++)
-          if (loss_q[port].valid && loss_q[port].stream == 3'(stream))
-            add = add + 32'(loss_q[port].count);
-        dropped[stream] <= dropped[stream] + add;
-      end
-      for (int port = 0; port < PORTS; port++)
-        if (loss_q[port].valid && loss_q[port].full)
-          overflow_add = overflow_add + 32'(loss_q[port].count);
-      overflow <= overflow + overflow_add;
-    end
-  end
-
-  // Last loss
-  always_ff @(posedge clk_core or negedge rst_core_n) begin
-    if (!rst_core_n) begin
+      dropped   <= '0;
+      overflow  <= '0;
       drop_last <= '0;
     end else begin
-      logic       any;
-      logic [7:0] slot;
-      logic [6:0] streams;
-      logic       full;
-      any  = 1'b0;
-      slot = '0;
-      for (int port = PORTS - 1; port >= 0; port--)
-        if (loss_q[port].valid) begin
-          any  = 1'b1;
-          slot = loss_q[port].slot;
-        end
-      streams = '0;
-      full    = 1'b0;
-      for (int port = 0; port < PORTS; port++)
-        if (loss_q[port].valid && loss_q[port].slot == slot) begin
-          if (loss_q[port].stream != STREAM_MARK) streams[loss_q[port].stream] = 1'b1;
-          full = full || loss_q[port].full;
-        end
-      if (any) begin
-        if (drop_last[31] && drop_last[7:0] == slot) begin
-          drop_last[14:8] <= drop_last[14:8] | streams;
-          drop_last[15]   <= drop_last[15] | full;
+      for (int stream = 0; stream < 8; stream++)
+        dropped[stream] <= dropped[stream] + 32'(stream_add[stream]);
+      overflow <= overflow + 32'(overflow_add);
+      if (last_any) begin
+        if (drop_last[31] && drop_last[7:0] == last_slot) begin
+          drop_last[14:8] <= drop_last[14:8] | last_streams;
+          drop_last[15]   <= drop_last[15] | last_full;
         end else begin
-          drop_last <= {1'b1, 15'd0, full, streams, slot};
+          drop_last <= {1'b1, 15'd0, last_full, last_streams, last_slot};
         end
       end
     end
   end
 
   // Open loss counts per stream, closed into a pending mark once the FIFO
-  // of the stream has room again or the next slot loses words
-  mark_t [6:0]       open_loss;
-  logic  [6:0]       loss_seen;
-  logic  [6:0][7:0]  loss_slot;
-  logic  [6:0][31:0] loss_count;
+  // of the stream has room again or another slot of the stream loses words.
+  // A loss of a third slot while the mark of the first still waits is added
+  // to the open count of the second.
+  mark_t [6:0] open_loss;
 
   always_comb begin
     for (int stream = 0; stream < 7; stream++) begin
       logic room;
-      loss_seen[stream]  = 1'b0;
-      loss_slot[stream]  = '0;
-      loss_count[stream] = '0;
-      for (int port = PORTS - 1; port >= 0; port--)
-        if (loss_q[port].valid && loss_q[port].full && loss_q[port].stream == 3'(stream)) begin
-          loss_seen[stream] = 1'b1;
-          loss_slot[stream] = loss_q[port].slot;
-        end
-      for (int port = 0; port < PORTS; port++)
-        if (loss_q[port].valid && loss_q[port].full && loss_q[port].stream == 3'(stream))
-          loss_count[stream] = loss_count[stream] + 32'(loss_q[port].count);
       room = ready_core && (stream < 4 ? in_space : out_space);
-
       loss_new[stream] = open_loss[stream];
-      loss_set[stream] = open_loss[stream].valid && !mark_pending[FIELDS + stream].valid &&
-                         (loss_seen[stream] ? loss_slot[stream] != open_loss[stream].slot : room);
+      loss_set[stream] = open_loss[stream].valid && !mark_pending[stream].valid &&
+                         (full_seen[stream] ? full_slot[stream] != open_loss[stream].slot : room);
     end
   end
 
@@ -793,12 +922,13 @@ module trace_capture #(
       open_loss <= '0;
     end else begin
       for (int stream = 0; stream < 7; stream++) begin
-        if (loss_set[stream] && !loss_seen[stream])
+        if (loss_set[stream] && !full_seen[stream])
           open_loss[stream] <= '0;
-        else if (loss_seen[stream] && (loss_set[stream] || !open_loss[stream].valid))
-          open_loss[stream] <= '{valid: 1'b1, slot: loss_slot[stream], count: loss_count[stream]};
-        else if (loss_seen[stream])
-          open_loss[stream].count <= open_loss[stream].count + loss_count[stream];
+        else if (full_seen[stream] && (loss_set[stream] || !open_loss[stream].valid))
+          open_loss[stream] <= '{valid: 1'b1, slot: full_slot[stream],
+                                 count: 32'(full_add[stream])};
+        else if (full_seen[stream])
+          open_loss[stream].count <= open_loss[stream].count + 32'(full_add[stream]);
       end
     end
   end
@@ -900,22 +1030,24 @@ module trace_fifo #(
 
   function automatic logic [ADDR_BITS:0] from_gray(input logic [ADDR_BITS:0] value);
     logic [ADDR_BITS:0] binary;
-    binary[ADDR_BITS] = value[ADDR_BITS];
-    for (int i = ADDR_BITS - 1; i >= 0; i--)
-      binary[i] = binary[i + 1] ^ value[i];
+    for (int i = 0; i <= ADDR_BITS; i++)
+      binary[i] = ^(value >> i);
     return binary;
   endfunction
 
   logic [ADDR_BITS:0] wr_ptr, wr_gray, rd_ptr, rd_gray;
   logic [ADDR_BITS:0] rd_gray_meta, rd_gray_at_wr, wr_gray_meta, wr_gray_at_rd;
+  logic [ADDR_BITS:0] rd_ptr_at_wr, wr_ptr_at_rd;
   logic [ADDR_BITS:0] wr_used, rd_used;
   logic               fetch;
   logic [ADDR_BITS-1:0] rd_addr;
 
-  // Write side. The space flag keeps two places for writes already on their
-  // way from a registered arbiter.
-  assign wr_used  = wr_ptr - from_gray(rd_gray_at_wr);
-  assign wr_space = wr_used < (ADDR_BITS + 1)'(DEPTH - 2);
+  // Write side. The space flag is registered and keeps three places free,
+  // one for the write of the cycle it was computed in and one for a write
+  // already on its way from a registered arbiter. Each synchronized pointer
+  // is converted to binary in a register of its own, which only delays what
+  // the other side sees.
+  assign wr_used  = wr_ptr - rd_ptr_at_wr;
 
   always_ff @(posedge wr_clk or negedge wr_rst_n) begin
     if (!wr_rst_n) begin
@@ -923,7 +1055,11 @@ module trace_fifo #(
       wr_gray       <= '0;
       rd_gray_meta  <= '0;
       rd_gray_at_wr <= '0;
+      rd_ptr_at_wr  <= '0;
+      wr_space      <= 1'b0;
     end else begin
+      rd_ptr_at_wr  <= from_gray(rd_gray_at_wr);
+      wr_space      <= wr_used < (ADDR_BITS + 1)'(DEPTH - 3);
       if (wr_en) begin
         wr_ptr  <= wr_ptr + 1'b1;
         wr_gray <= to_gray(wr_ptr + 1'b1);
@@ -934,10 +1070,9 @@ module trace_fifo #(
   end
 
   // Read side
-  assign rd_used   = from_gray(wr_gray_at_rd) - rd_ptr;
-  assign rd_half   = rd_used > (ADDR_BITS + 1)'(DEPTH / 2);
-  assign rd_stored = rd_valid || rd_used != '0;
-  assign fetch     = rd_used != '0 && (!rd_valid || rd_pop);
+  assign rd_used   = wr_ptr_at_rd - rd_ptr;
+  assign rd_stored = rd_valid || rd_ptr != wr_ptr_at_rd;
+  assign fetch     = rd_ptr != wr_ptr_at_rd && (!rd_valid || rd_pop);
   assign rd_addr   = rd_ptr[ADDR_BITS-1:0];
 
   always_ff @(posedge rd_clk or negedge rd_rst_n) begin
@@ -945,9 +1080,13 @@ module trace_fifo #(
       rd_ptr        <= '0;
       rd_gray       <= '0;
       rd_valid      <= 1'b0;
+      rd_half       <= 1'b0;
       wr_gray_meta  <= '0;
       wr_gray_at_rd <= '0;
+      wr_ptr_at_rd  <= '0;
     end else begin
+      wr_ptr_at_rd  <= from_gray(wr_gray_at_rd);
+      rd_half       <= rd_used > (ADDR_BITS + 1)'(DEPTH / 2);
       if (fetch) begin
         rd_ptr  <= rd_ptr + 1'b1;
         rd_gray <= to_gray(rd_ptr + 1'b1);
