@@ -362,6 +362,7 @@ module canoas_top #(
   logic [15:0]  ent_tag;
   logic [127:0] ent_data;
   logic         fifo_idle;
+  logic         fifo_urgent;
   logic         sdram_ready;
 
   trace_capture u_trace_capture (
@@ -394,7 +395,8 @@ module canoas_top #(
     .ent_ready       (ent_ready),
     .ent_tag         (ent_tag),
     .ent_data        (ent_data),
-    .fifo_idle       (fifo_idle)
+    .fifo_idle       (fifo_idle),
+    .fifo_urgent     (fifo_urgent)
   );
 
   // --------------------------------------------------------------------------
@@ -422,7 +424,7 @@ module canoas_top #(
     .ent_tag         (ent_tag),
     .ent_data        (ent_data),
     .fifo_idle       (fifo_idle),
-    .fifo_urgent     (1'b0),
+    .fifo_urgent     (fifo_urgent),
     .req_valid       (req_valid),
     .req_ready       (req_ready),
     .req_write       (req_write),

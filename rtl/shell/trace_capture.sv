@@ -42,7 +42,8 @@ module trace_capture #(
   input  logic           ent_ready,
   output logic [15:0]    ent_tag,
   output logic [127:0]   ent_data,
-  output logic           fifo_idle
+  output logic           fifo_idle,
+  output logic           fifo_urgent
 );
 
   localparam logic [2:0] STREAM_POS  = 3'd0;
@@ -717,6 +718,7 @@ module trace_capture #(
   assign ent_tag   = hold.tag;
   assign ent_data  = hold.llr;
   assign fifo_idle = !hold_valid && !in_stored && !out_stored;
+  assign fifo_urgent = in_busy;
 
   // Tags of dropped entries, back to the core
   logic   return_valid;
