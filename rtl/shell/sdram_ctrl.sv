@@ -195,69 +195,71 @@ module sdram_ctrl #(
   assign head_activate_ok  = rp_done[head_bank] && rc_done[head_bank] && rrd_done && rfc_done;
   assign head_access_ok    = rcd_done[head_bank] && (!head_write || read_to_write_done);
 
+  // Run commands, one flag each, so the timers and tables do not wait for
+  // the command encoding
+  logic head_hit;
+  logic head_open;
+  logic queue_turn;
+  logic refresh_close;
+  logic row_close;
+  logic issue_access;
+  logic init_precharge;
+  logic init_refresh;
+  logic init_mode;
+
+  assign head_hit        = slot_hit[read_ptr];
+  assign head_open       = slot_open[read_ptr];
+  assign queue_turn      = ready && !refresh_pending && head_valid;
+
+  assign refresh_close   = ready && refresh_pending && bank_open != '0 && all_precharge_ok;
+  assign issue_refresh   = ready && refresh_pending && bank_open == '0 && all_rp_done && rfc_done;
+  assign issue_access    = queue_turn && head_hit && head_access_ok;
+  assign issue_write     = issue_access && head_write;
+  assign issue_read      = issue_access && !head_write;
+  assign row_close       = queue_turn && !head_hit && head_open && head_precharge_ok;
+  assign issue_activate  = queue_turn && !head_hit && !head_open && head_activate_ok;
+  assign issue_precharge = refresh_close || row_close;
+  assign cmd_all_banks   = refresh_close;
+  assign pop             = issue_access;
+
+  // Init commands
+  assign init_precharge  = state == ST_POWER_UP && wait_count == '0;
+  assign init_refresh    = wait_count == '0 &&
+                           (state == ST_PRECHARGE || (state == ST_REFRESH && refreshes_left != '0));
+  assign init_mode       = wait_count == '0 && state == ST_REFRESH && refreshes_left == '0;
+
+  // Command, bank and address for the pins. The address follows the head
+  // whether or not a command goes out, and A10 selects all banks only for
+  // the precharges of the power-up sequence and ahead of a refresh.
   always_comb begin
-    cmd           = CMD_NOP;
-    cmd_bank      = head_bank;
-    cmd_addr      = head_row;
-    cmd_all_banks = 1'b0;
-    pop           = 1'b0;
+    cmd = CMD_NOP;
+    if (issue_activate)
+      cmd = CMD_ACTIVE;
+    if (issue_read)
+      cmd = CMD_READ;
+    if (issue_write)
+      cmd = CMD_WRITE;
+    if (issue_precharge || init_precharge)
+      cmd = CMD_PRECHARGE;
+    if (issue_refresh || init_refresh)
+      cmd = CMD_REFRESH;
+    if (init_mode)
+      cmd = CMD_MODE;
 
-    unique case (state)
-      ST_POWER_UP, ST_PRECHARGE, ST_REFRESH, ST_MODE: begin
-        cmd_bank = 2'd0;
-        cmd_addr = MODE_WORD;
-        if (wait_count == '0) begin
-          unique case (state)
-            ST_POWER_UP:  cmd = CMD_PRECHARGE;
-            ST_PRECHARGE: cmd = CMD_REFRESH;
-            ST_REFRESH:   cmd = refreshes_left != '0 ? CMD_REFRESH : CMD_MODE;
-            default:      cmd = CMD_NOP;
-          endcase
-          cmd_all_banks = state == ST_POWER_UP;
-        end
-      end
-
-      default: begin
-        // Refresh first, with every bank closed
-        if (refresh_pending) begin
-          cmd_bank      = 2'd0;
-          cmd_all_banks = 1'b1;
-          if (bank_open != '0) begin
-            if (all_precharge_ok)
-              cmd = CMD_PRECHARGE;
-          end else if (all_rp_done && rfc_done) begin
-            cmd = CMD_REFRESH;
-          end
-
-        // Access to the open row
-        end else if (head_valid && slot_hit[read_ptr]) begin
-          cmd_addr = {4'b0000, head_column};
-          if (head_access_ok) begin
-            cmd = head_write ? CMD_WRITE : CMD_READ;
-            pop = 1'b1;
-          end
-
-        // Row change
-        end else if (head_valid && slot_open[read_ptr]) begin
-          if (head_precharge_ok)
-            cmd = CMD_PRECHARGE;
-        end else if (head_valid) begin
-          if (head_activate_ok)
-            cmd = CMD_ACTIVE;
-        end
-      end
-    endcase
-
-    if (cmd_all_banks)
-      cmd_addr[10] = 1'b1;
+    if (!ready) begin
+      cmd_bank = 2'd0;
+      cmd_addr = MODE_WORD | {2'b00, init_precharge, 10'd0};
+    end else if (refresh_pending) begin
+      cmd_bank = 2'd0;
+      cmd_addr = 13'h0400;
+    end else if (head_hit) begin
+      cmd_bank = head_bank;
+      cmd_addr = {4'b0000, head_column};
+    end else begin
+      cmd_bank = head_bank;
+      cmd_addr = {head_row[12:11], head_row[10] && !head_open, head_row[9:0]};
+    end
   end
-
-  // The init sequence uses its own counter, so these see run commands only
-  assign issue_activate  = cmd == CMD_ACTIVE;
-  assign issue_precharge = cmd == CMD_PRECHARGE && state == ST_RUN;
-  assign issue_read      = cmd == CMD_READ;
-  assign issue_write     = cmd == CMD_WRITE;
-  assign issue_refresh   = cmd == CMD_REFRESH && state == ST_RUN;
 
   // --------------------------------------------------------------------------
   // Power-up sequence and refresh interval
@@ -349,7 +351,7 @@ module sdram_ctrl #(
       if (pop)
         read_ptr <= !read_ptr;
       queue_count <= queue_next;
-      req_ready   <= (state == ST_RUN) && queue_next != 2'd2;
+      req_ready   <= ready && queue_next != 2'd2;
     end
   end
 

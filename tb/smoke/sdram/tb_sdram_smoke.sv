@@ -174,6 +174,13 @@ module tb_sdram_smoke;
     return {13'(row), 2'(bank), 9'(column)};
   endfunction
 
+  // Rows of the random traffic, some with A10 set, which must not turn a
+  // bank precharge into PRECHARGE ALL
+  function automatic int random_row;
+    int rows [4] = '{3, 'h405, 'h1c00, 'h1fff};
+    return rows[$urandom_range(3)];
+  endfunction
+
   // --------------------------------------------------------------------------
   // Sequence
   // --------------------------------------------------------------------------
@@ -233,7 +240,7 @@ module tb_sdram_smoke;
     waits = 0;
     start = cycle;
     for (int i = 0; i < 6000; i++) begin
-      address = address_of($urandom_range(3), $urandom_range(3), $urandom_range(15));
+      address = address_of(random_row(), $urandom_range(3), $urandom_range(15));
       if ($urandom_range(9) < 5)
         request(1'b1, address, $urandom());
       else
@@ -248,7 +255,7 @@ module tb_sdram_smoke;
     fork
       begin
         for (int i = 0; i < 400; i++) begin
-          address = address_of($urandom_range(3), $urandom_range(3), $urandom_range(15));
+          address = address_of(random_row(), $urandom_range(3), $urandom_range(15));
           request($urandom_range(1), address, $urandom());
         end
       end
