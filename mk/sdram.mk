@@ -60,3 +60,27 @@ trigger-smoke:
 	! $(TRIGGER_BUILD)/obj_off_by_one/Vtb_trigger_smoke > $(TRIGGER_BUILD)/run_off_by_one.log
 	grep -q "^FAIL exact: 41 entries, expected 1536" $(TRIGGER_BUILD)/run_off_by_one.log
 	@echo "trigger-smoke: PASS, and the off-by-one copy fails on the exact window"
+
+# ----------------------------------------------------------------------------
+# Out-of-context timing, a third above each clock, seeds 1 to 3
+# ----------------------------------------------------------------------------
+# The SDRAM I/O cells are replaced by fabric stand-ins, because nextpnr
+# places them only on package pins (flow/ooc/sdram/io_stub.sv).
+SDRAM_OOC       = $(SDRAM_BUILD)/ooc
+SDRAM_OOC_UNITS = sdram_ctrl trigger_buffer
+
+.PHONY: sdram-ooc
+sdram-ooc:
+	@for unit in $(SDRAM_OOC_UNITS); do \
+	  mkdir -p $(SDRAM_OOC)/$$unit; \
+	  SDRAM_UNIT=$$unit SDRAM_OOC=$(SDRAM_OOC)/$$unit yosys -q -l $(SDRAM_OOC)/$$unit/synth.log \
+	    -p "tcl flow/ooc/sdram/sdram_ooc.tcl" > /dev/null \
+	    || { grep -m5 "ERROR\|error:" $(SDRAM_OOC)/$$unit/synth.log; exit 1; }; \
+	done
+	@rm -f $(SDRAM_OOC)/*/pnr_seed*.log
+	@for unit in $(SDRAM_OOC_UNITS); do for seed in 1 2 3; do echo $$unit $$seed; done; done | \
+	  xargs -P 3 -L 1 sh -c 'SDRAM_UNIT=$$0 nextpnr-ecp5 --85k --package CABGA554 --speed 8 \
+	    --out-of-context --placer static --seed $$1 --pre-pack flow/ooc/sdram/sdram_clocks.py \
+	    --json $(SDRAM_OOC)/$$0/$$0.json --report $(SDRAM_OOC)/$$0/report_seed$$1.json \
+	    --log $(SDRAM_OOC)/$$0/pnr_seed$$1.log --quiet > /dev/null 2>&1 || true'
+	@bash flow/ooc/sdram/sdram_timing.sh $(SDRAM_OOC) $(SDRAM_OOC_UNITS)

@@ -108,7 +108,7 @@ module sdram_ctrl #(
   // Bank table
   logic [3:0]  bank_open;
   logic [12:0] open_row [4];
-  logic        table_stale;
+  logic [1:0]  table_stale;
 
   // Decision
   state_t      state;
@@ -120,7 +120,6 @@ module sdram_ctrl #(
   logic [3:0]  cmd;
   logic [1:0]  cmd_bank;
   logic [12:0] cmd_addr;
-  logic        cmd_all_banks;
 
   logic        head_write;
   logic [1:0]  head_bank;
@@ -135,46 +134,55 @@ module sdram_ctrl #(
   // --------------------------------------------------------------------------
   // Command timers
   // --------------------------------------------------------------------------
+  // The timers and the bank table follow the fabric command stage, a cycle
+  // after the decision, so the decision drives only the stage and the queue.
+  // Each timer therefore counts one cycle less. In the cycle after a
+  // command its own timer has not started yet: ACTIVE, PRECHARGE and
+  // REFRESH hold off the queue for two cycles (table_stale), and the stage
+  // flags cover WRITE before PRECHARGE and READ before WRITE.
   logic [3:0] rcd_done;
   logic [3:0] ras_done;
   logic [3:0] rc_done;
   logic [3:0] rp_done;
   logic [3:0] wr_done;
-  logic [3:0] activate_bank;
-  logic [3:0] precharge_bank;
-  logic [3:0] write_bank;
   logic       rrd_done;
   logic       rfc_done;
   logic       read_to_write_done;
-  logic       issue_activate;
-  logic       issue_precharge;
-  logic       issue_read;
-  logic       issue_write;
-  logic       issue_refresh;
+
+  logic       stage_activate;
+  logic       stage_precharge;
+  logic       stage_all_banks;
+  logic       stage_refresh;
+  logic       stage_write;
+  logic       stage_read;
+  logic [1:0] stage_bank;
+  logic [3:0] stage_activate_bank;
+  logic [3:0] stage_precharge_bank;
+  logic [3:0] stage_write_bank;
 
   for (genvar b = 0; b < 4; b++) begin : g_bank_timer
-    assign activate_bank[b]  = issue_activate && cmd_bank == 2'(b);
-    assign precharge_bank[b] = issue_precharge && (cmd_all_banks || cmd_bank == 2'(b));
-    assign write_bank[b]     = issue_write && cmd_bank == 2'(b);
+    assign stage_activate_bank[b]  = stage_activate && stage_bank == 2'(b);
+    assign stage_precharge_bank[b] = stage_precharge && (stage_all_banks || stage_bank == 2'(b));
+    assign stage_write_bank[b]     = stage_write && stage_bank == 2'(b);
 
-    sdram_timer #(.CYCLES(T_RCD)) u_rcd (
-      .clk (clk_sdram), .rst_n (rst_sdram_n), .start (activate_bank[b]), .done (rcd_done[b]));
-    sdram_timer #(.CYCLES(T_RAS)) u_ras (
-      .clk (clk_sdram), .rst_n (rst_sdram_n), .start (activate_bank[b]), .done (ras_done[b]));
-    sdram_timer #(.CYCLES(T_RC)) u_rc (
-      .clk (clk_sdram), .rst_n (rst_sdram_n), .start (activate_bank[b]), .done (rc_done[b]));
-    sdram_timer #(.CYCLES(T_RP)) u_rp (
-      .clk (clk_sdram), .rst_n (rst_sdram_n), .start (precharge_bank[b]), .done (rp_done[b]));
-    sdram_timer #(.CYCLES(T_WR)) u_wr (
-      .clk (clk_sdram), .rst_n (rst_sdram_n), .start (write_bank[b]), .done (wr_done[b]));
+    sdram_timer #(.CYCLES(T_RCD - 1)) u_rcd (
+      .clk (clk_sdram), .rst_n (rst_sdram_n), .start (stage_activate_bank[b]), .done (rcd_done[b]));
+    sdram_timer #(.CYCLES(T_RAS - 1)) u_ras (
+      .clk (clk_sdram), .rst_n (rst_sdram_n), .start (stage_activate_bank[b]), .done (ras_done[b]));
+    sdram_timer #(.CYCLES(T_RC - 1)) u_rc (
+      .clk (clk_sdram), .rst_n (rst_sdram_n), .start (stage_activate_bank[b]), .done (rc_done[b]));
+    sdram_timer #(.CYCLES(T_RP - 1)) u_rp (
+      .clk (clk_sdram), .rst_n (rst_sdram_n), .start (stage_precharge_bank[b]), .done (rp_done[b]));
+    sdram_timer #(.CYCLES(T_WR - 1)) u_wr (
+      .clk (clk_sdram), .rst_n (rst_sdram_n), .start (stage_write_bank[b]), .done (wr_done[b]));
   end
 
-  sdram_timer #(.CYCLES(T_RRD)) u_rrd (
-    .clk (clk_sdram), .rst_n (rst_sdram_n), .start (issue_activate), .done (rrd_done));
-  sdram_timer #(.CYCLES(T_RFC)) u_rfc (
-    .clk (clk_sdram), .rst_n (rst_sdram_n), .start (issue_refresh), .done (rfc_done));
-  sdram_timer #(.CYCLES(READ_TO_WRITE)) u_read_to_write (
-    .clk (clk_sdram), .rst_n (rst_sdram_n), .start (issue_read), .done (read_to_write_done));
+  sdram_timer #(.CYCLES(T_RRD - 1)) u_rrd (
+    .clk (clk_sdram), .rst_n (rst_sdram_n), .start (stage_activate), .done (rrd_done));
+  sdram_timer #(.CYCLES(T_RFC - 1)) u_rfc (
+    .clk (clk_sdram), .rst_n (rst_sdram_n), .start (stage_refresh), .done (rfc_done));
+  sdram_timer #(.CYCLES(READ_TO_WRITE - 1)) u_read_to_write (
+    .clk (clk_sdram), .rst_n (rst_sdram_n), .start (stage_read), .done (read_to_write_done));
 
   // --------------------------------------------------------------------------
   // Command decision
@@ -187,21 +195,27 @@ module sdram_ctrl #(
   logic       head_access_ok;
   logic       head_valid;
 
-  assign precharge_ok      = ras_done & wr_done;
+  assign precharge_ok      = ras_done & wr_done & ~stage_write_bank;
   assign all_precharge_ok  = &(precharge_ok | ~bank_open);
   assign all_rp_done       = &rp_done;
-  assign head_valid        = queue_count != 2'd0 && !table_stale;
+  assign head_valid        = queue_count != 2'd0 && table_stale == '0;
   assign head_precharge_ok = precharge_ok[head_bank];
   assign head_activate_ok  = rp_done[head_bank] && rc_done[head_bank] && rrd_done && rfc_done;
-  assign head_access_ok    = rcd_done[head_bank] && (!head_write || read_to_write_done);
+  assign head_access_ok    = rcd_done[head_bank] &&
+                             (!head_write || (read_to_write_done && !stage_read));
 
-  // Run commands, one flag each, so the timers and tables do not wait for
-  // the command encoding
+  // Run commands, one flag each
+  logic issue_activate;
+  logic issue_precharge;
+  logic issue_read;
+  logic issue_write;
+  logic issue_refresh;
+  logic refresh_close;
+  logic row_close;
   logic head_hit;
   logic head_open;
   logic queue_turn;
-  logic refresh_close;
-  logic row_close;
+  logic refresh_turn;
   logic issue_access;
   logic init_precharge;
   logic init_refresh;
@@ -211,15 +225,15 @@ module sdram_ctrl #(
   assign head_open       = slot_open[read_ptr];
   assign queue_turn      = ready && !refresh_pending && head_valid;
 
-  assign refresh_close   = ready && refresh_pending && bank_open != '0 && all_precharge_ok;
-  assign issue_refresh   = ready && refresh_pending && bank_open == '0 && all_rp_done && rfc_done;
+  assign refresh_turn    = ready && refresh_pending && table_stale == '0;
+  assign refresh_close   = refresh_turn && bank_open != '0 && all_precharge_ok;
+  assign issue_refresh   = refresh_turn && bank_open == '0 && all_rp_done && rfc_done;
   assign issue_access    = queue_turn && head_hit && head_access_ok;
   assign issue_write     = issue_access && head_write;
   assign issue_read      = issue_access && !head_write;
   assign row_close       = queue_turn && !head_hit && head_open && head_precharge_ok;
   assign issue_activate  = queue_turn && !head_hit && !head_open && head_activate_ok;
   assign issue_precharge = refresh_close || row_close;
-  assign cmd_all_banks   = refresh_close;
   assign pop             = issue_access;
 
   // Init commands
@@ -332,19 +346,19 @@ module sdram_ctrl #(
   always_ff @(posedge clk_sdram or negedge rst_sdram_n) begin
     if (!rst_sdram_n) begin
       bank_open   <= '0;
-      table_stale <= 1'b0;
+      table_stale <= '0;
       read_ptr    <= 1'b0;
       write_ptr   <= 1'b0;
       queue_count <= '0;
       req_ready   <= 1'b0;
     end else begin
       for (int b = 0; b < 4; b++) begin
-        if (activate_bank[b])
+        if (stage_activate_bank[b])
           bank_open[b] <= 1'b1;
-        if (precharge_bank[b])
+        if (stage_precharge_bank[b])
           bank_open[b] <= 1'b0;
       end
-      table_stale <= issue_activate || issue_precharge;
+      table_stale <= {table_stale[0], issue_activate || issue_precharge || issue_refresh};
 
       if (push)
         write_ptr <= !write_ptr;
@@ -357,21 +371,29 @@ module sdram_ctrl #(
 
   always_ff @(posedge clk_sdram) begin
     for (int b = 0; b < 4; b++)
-      if (activate_bank[b])
-        open_row[b] <= cmd_addr;
+      if (stage_activate_bank[b])
+        open_row[b] <= stage_addr;
   end
 
-  // Slot contents and hit flags
+  // Slot contents and hit flags. The flags of the request arriving now are
+  // computed beside those of the stored slots, so push only selects.
+  function automatic logic page_hit(input logic [23:9] page);
+    return bank_open[page[10:9]] && open_row[page[10:9]] == page[23:11];
+  endfunction
+
   always_ff @(posedge clk_sdram or negedge rst_sdram_n) begin
     if (!rst_sdram_n) begin
       slot_hit  <= '0;
       slot_open <= '0;
     end else begin
       for (int s = 0; s < 2; s++) begin
-        logic [23:9] page;
-        page         = (push && write_ptr == 1'(s)) ? req_addr[23:9] : slot_addr[s][23:9];
-        slot_hit[s]  <= bank_open[page[10:9]] && open_row[page[10:9]] == page[23:11];
-        slot_open[s] <= bank_open[page[10:9]];
+        if (push && write_ptr == 1'(s)) begin
+          slot_hit[s]  <= page_hit(req_addr[23:9]);
+          slot_open[s] <= bank_open[req_addr[10:9]];
+        end else begin
+          slot_hit[s]  <= page_hit(slot_addr[s][23:9]);
+          slot_open[s] <= bank_open[slot_addr[s][10:9]];
+        end
       end
     end
   end
@@ -390,28 +412,33 @@ module sdram_ctrl #(
   // One fabric register in front of the pin registers, so the route to the
   // I/O cell starts at a flop and not at the decision logic.
   logic [3:0]  stage_cmd;
-  logic [1:0]  stage_bank;
   logic [12:0] stage_addr;
   logic [31:0] stage_wdata;
-  logic        stage_write;
-  logic        stage_read;
   logic        stage_cke;
 
   always_ff @(posedge clk_sdram or negedge rst_sdram_n) begin
     if (!rst_sdram_n) begin
-      stage_cmd   <= CMD_NOP;
-      stage_bank  <= '0;
-      stage_addr  <= '0;
-      stage_write <= 1'b0;
-      stage_read  <= 1'b0;
-      stage_cke   <= 1'b0;
+      stage_cmd       <= CMD_NOP;
+      stage_bank      <= '0;
+      stage_addr      <= '0;
+      stage_activate  <= 1'b0;
+      stage_precharge <= 1'b0;
+      stage_all_banks <= 1'b0;
+      stage_refresh   <= 1'b0;
+      stage_write     <= 1'b0;
+      stage_read      <= 1'b0;
+      stage_cke       <= 1'b0;
     end else begin
-      stage_cmd   <= cmd;
-      stage_bank  <= cmd_bank;
-      stage_addr  <= cmd_addr;
-      stage_write <= issue_write;
-      stage_read  <= issue_read;
-      stage_cke   <= 1'b1;
+      stage_cmd       <= cmd;
+      stage_bank      <= cmd_bank;
+      stage_addr      <= cmd_addr;
+      stage_activate  <= issue_activate;
+      stage_precharge <= issue_precharge;
+      stage_all_banks <= refresh_close;
+      stage_refresh   <= issue_refresh;
+      stage_write     <= issue_write;
+      stage_read      <= issue_read;
+      stage_cke       <= 1'b1;
     end
   end
 

@@ -107,10 +107,18 @@ module tb_sdram_smoke;
       contention++;
   end
 
-  // No request is taken while the controller is in reset or initializing
-  always @(posedge clk or negedge rst_n)
+  // No request is taken while the controller is in reset or initializing.
+  // The reset assertion is checked a picosecond later, once the
+  // asynchronous reset has settled.
+  always @(posedge clk)
     if ((!rst_n || !ready) && req_ready)
       accepted_in_reset++;
+
+  always @(negedge rst_n) begin
+    #1;
+    if (req_ready || ready)
+      accepted_in_reset++;
+  end
 
   // Read data in request order
   always @(posedge clk) begin
