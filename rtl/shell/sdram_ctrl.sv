@@ -140,25 +140,26 @@ module sdram_ctrl #(
   // command its own timer has not started yet: ACTIVE, PRECHARGE and
   // REFRESH hold off the queue for two cycles (table_stale), and the stage
   // flags cover WRITE before PRECHARGE and READ before WRITE.
-  logic [3:0] rcd_done;
-  logic [3:0] ras_done;
-  logic [3:0] rc_done;
-  logic [3:0] rp_done;
-  logic [3:0] wr_done;
-  logic       rrd_done;
-  logic       rfc_done;
-  logic       read_to_write_done;
+  logic [3:0]  rcd_done;
+  logic [3:0]  ras_done;
+  logic [3:0]  rc_done;
+  logic [3:0]  rp_done;
+  logic [3:0]  wr_done;
+  logic        rrd_done;
+  logic        rfc_done;
+  logic        read_to_write_done;
 
-  logic       stage_activate;
-  logic       stage_precharge;
-  logic       stage_all_banks;
-  logic       stage_refresh;
-  logic       stage_write;
-  logic       stage_read;
-  logic [1:0] stage_bank;
-  logic [3:0] stage_activate_bank;
-  logic [3:0] stage_precharge_bank;
-  logic [3:0] stage_write_bank;
+  logic        stage_activate;
+  logic        stage_precharge;
+  logic        stage_all_banks;
+  logic        stage_refresh;
+  logic        stage_write;
+  logic        stage_read;
+  logic [1:0]  stage_bank;
+  logic [12:0] stage_addr;
+  logic [3:0]  stage_activate_bank;
+  logic [3:0]  stage_precharge_bank;
+  logic [3:0]  stage_write_bank;
 
   for (genvar b = 0; b < 4; b++) begin : g_bank_timer
     assign stage_activate_bank[b]  = stage_activate && stage_bank == 2'(b);
@@ -412,7 +413,6 @@ module sdram_ctrl #(
   // One fabric register in front of the pin registers, so the route to the
   // I/O cell starts at a flop and not at the decision logic.
   logic [3:0]  stage_cmd;
-  logic [12:0] stage_addr;
   logic [31:0] stage_wdata;
   logic        stage_cke;
 
