@@ -84,3 +84,35 @@ sdram-ooc:
 	    --json $(SDRAM_OOC)/$$0/$$0.json --report $(SDRAM_OOC)/$$0/report_seed$$1.json \
 	    --log $(SDRAM_OOC)/$$0/pnr_seed$$1.log --quiet > /dev/null 2>&1 || true'
 	@bash flow/ooc/sdram/sdram_timing.sh $(SDRAM_OOC) $(SDRAM_OOC_UNITS)
+
+# ----------------------------------------------------------------------------
+# Pin registers in I/O logic
+# ----------------------------------------------------------------------------
+# The controller alone is packed on its image pins. The request ports have
+# no pins, so this run alone allows unconstrained ports, and it times
+# nothing. A copy without the kept pin hierarchy merges the 32 enable
+# registers and must fail to pack.
+SDRAM_PINS = $(SDRAM_BUILD)/pins
+SDRAM_PINS_SYNTH = read_verilog -lib +/ecp5/cells_io.vh; \
+  read_slang --empty-blackboxes $(shell yosys-config --datdir)/ecp5/cells_bb.v
+
+.PHONY: sdram-pins
+sdram-pins:
+	@mkdir -p $(SDRAM_PINS)
+	grep "SDRAM" $(FPGA_LPF) | grep -v "^#" | sed -E 's/"SDRAM_([A-Z_]+)/"sdram_\L\1/' > $(SDRAM_PINS)/pins.lpf
+	test $$(grep -c "LOCATE" $(SDRAM_PINS)/pins.lpf) -eq 53
+	yosys -q -l $(SDRAM_PINS)/synth.log -p "$(SDRAM_PINS_SYNTH) $(SDRAM_RTL) --top sdram_ctrl; \
+	  hierarchy -top sdram_ctrl; synth_ecp5 -nowidelut -top sdram_ctrl -json $(SDRAM_PINS)/sdram_ctrl.json" > /dev/null
+	nextpnr-ecp5 $(FPGA_DEVICE) --json $(SDRAM_PINS)/sdram_ctrl.json --lpf $(SDRAM_PINS)/pins.lpf \
+	  --lpf-allow-unconstrained --pack-only --write $(SDRAM_PINS)/packed.json \
+	  --log $(SDRAM_PINS)/pack.log --quiet > /dev/null 2>&1 || { grep ERROR $(SDRAM_PINS)/pack.log; exit 1; }
+	$(PYTHON) flow/ooc/sdram/io_cells.py $(SDRAM_PINS)/packed.json
+	sed 's/^(\* keep_hierarchy \*)$$//' rtl/shell/sdram_dq_pin.sv > $(SDRAM_PINS)/sdram_dq_pin_flat.sv
+	! cmp -s rtl/shell/sdram_dq_pin.sv $(SDRAM_PINS)/sdram_dq_pin_flat.sv
+	yosys -q -p "$(SDRAM_PINS_SYNTH) rtl/shell/sdram_timer.sv $(SDRAM_PINS)/sdram_dq_pin_flat.sv \
+	  rtl/shell/sdram_ctrl.sv --top sdram_ctrl; hierarchy -top sdram_ctrl; \
+	  synth_ecp5 -nowidelut -top sdram_ctrl -json $(SDRAM_PINS)/flat.json" > /dev/null
+	! nextpnr-ecp5 $(FPGA_DEVICE) --json $(SDRAM_PINS)/flat.json --lpf $(SDRAM_PINS)/pins.lpf \
+	  --lpf-allow-unconstrained --pack-only --log $(SDRAM_PINS)/pack_flat.log --quiet > /dev/null 2>&1
+	grep -q "Failed to pack flipflop .*release_q.* with 'syn_useioff'" $(SDRAM_PINS)/pack_flat.log
+	@echo "sdram-pins: every pin register in I/O logic, and the flattened copy fails to pack"
