@@ -819,6 +819,12 @@ then set, ARMED clears, and the buffer holds until the next ARM. TRIG_WINDOW
 gives the oldest entry of the window and its length, and the window runs in
 ascending entry index from there, wrapping at 1,536.
 
+Every ARM starts the capture at entry 0. TRIG_WINDOW reads 0 until DONE.
+A TRIG_PRE write above 1,535 is held at 1,535, and a FORCE written
+together with ARM is ignored. The bridge reads the buffer through a port
+of ``trigger_buffer`` that returns the word at ``rd_addr`` (8e + w) two core
+cycles after the cycle of ``rd_en``, one word per cycle.
+
 6.5 SDRAM Controller
 --------------------
 
@@ -845,6 +851,16 @@ so consecutive words of one page are written at one per cycle. A row change
 costs a precharge and an activate, and an auto refresh is issued every
 960 cycles (7.68 us), with the banks precharged first. The part geometry and
 timing figures are assumed and listed in the Specification, section 6.6.
+
+Every pin of the SDRAM, the DQ output enable included, is driven from a
+register in its I/O cell, and DQ is sampled in the I/O cell. The controller
+clock edge that samples the data of a READ is CAPTURE_EDGES (default 4,
+which is CL + 1) edges after the edge that puts the READ on the pins, as
+the read budget of the Specification, section 6.6, requires. A model
+without board delays that drives read data from the SDRAM clock edge CL
+cycles after the READ until the next edge meets this. ``rsp_valid``
+follows one cycle later. A WRITE follows a READ by at least CL + 2 cycles,
+because DQM is tied low and the read data always reaches the bus.
 
 7. Resets and Collisions
 ========================
