@@ -116,3 +116,30 @@ sdram-pins:
 	  --lpf-allow-unconstrained --pack-only --log $(SDRAM_PINS)/pack_flat.log --quiet > /dev/null 2>&1
 	grep -q "Failed to pack flipflop .*release_q.* with 'syn_useioff'" $(SDRAM_PINS)/pack_flat.log
 	@echo "sdram-pins: every pin register in I/O logic, and the flattened copy fails to pack"
+
+# ----------------------------------------------------------------------------
+# Four-state run, Icarus
+# ----------------------------------------------------------------------------
+# The second run takes a copy whose request slots keep no reset, which puts
+# unknown bits on the address pins, and must fail.
+SDRAM_FOURSTATE       = $(SDRAM_BUILD)/fourstate
+SDRAM_FOURSTATE_FILES = tb/ecp5/BB.sv tb/ecp5/ODDRX1F.sv rtl/shell/sdram_timer.sv \
+                        rtl/shell/sdram_dq_pin.sv rtl/shell/trigger_buffer.sv \
+                        tb/smoke/sdram/tb_sdram_fourstate.sv
+
+.PHONY: sdram-fourstate
+sdram-fourstate:
+	@mkdir -p $(SDRAM_FOURSTATE)
+	iverilog -g2012 -o $(SDRAM_FOURSTATE)/tb.vvp -s tb_sdram_fourstate \
+	  $(SDRAM_FOURSTATE_FILES) rtl/shell/sdram_ctrl.sv 2> $(SDRAM_FOURSTATE)/build.log \
+	  || { cat $(SDRAM_FOURSTATE)/build.log; exit 1; }
+	vvp -n $(SDRAM_FOURSTATE)/tb.vvp > $(SDRAM_FOURSTATE)/run.log
+	@grep "^four-state" $(SDRAM_FOURSTATE)/run.log
+	grep -q "^PASS tb_sdram_fourstate" $(SDRAM_FOURSTATE)/run.log
+	sed "s/        slot_addr\[s\]  <= '0;//" rtl/shell/sdram_ctrl.sv > $(SDRAM_FOURSTATE)/sdram_ctrl_no_reset.sv
+	! cmp -s rtl/shell/sdram_ctrl.sv $(SDRAM_FOURSTATE)/sdram_ctrl_no_reset.sv
+	iverilog -g2012 -o $(SDRAM_FOURSTATE)/no_reset.vvp -s tb_sdram_fourstate \
+	  $(SDRAM_FOURSTATE_FILES) $(SDRAM_FOURSTATE)/sdram_ctrl_no_reset.sv 2> /dev/null
+	! vvp -n $(SDRAM_FOURSTATE)/no_reset.vvp > $(SDRAM_FOURSTATE)/run_no_reset.log
+	grep -q "^unknown SDRAM output" $(SDRAM_FOURSTATE)/run_no_reset.log
+	@echo "sdram-fourstate: PASS, and the copy without the slot reset fails"

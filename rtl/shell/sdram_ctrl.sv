@@ -92,9 +92,9 @@ module sdram_ctrl #(
   // cycle from registers, so the decision reads a flag rather than a row
   // compare. A flag is stale in the cycle after the bank table changes, and
   // nothing is issued from the queue in that cycle.
-  logic [1:0]        slot_write;
-  logic [1:0][23:0]  slot_addr;
-  logic [1:0][31:0]  slot_wdata;
+  logic [1:0]  slot_write;
+  logic [23:0] slot_addr [2];
+  logic [31:0] slot_wdata [2];
   logic [1:0]  slot_hit;
   logic [1:0]  slot_open;
   logic        read_ptr;
@@ -122,14 +122,16 @@ module sdram_ctrl #(
   logic [12:0] cmd_addr;
 
   logic        head_write;
+  logic [23:0] head_addr;
   logic [1:0]  head_bank;
   logic [12:0] head_row;
   logic [8:0]  head_column;
 
   assign head_write  = slot_write[read_ptr];
-  assign head_bank   = slot_addr[read_ptr][10:9];
-  assign head_row    = slot_addr[read_ptr][23:11];
-  assign head_column = slot_addr[read_ptr][8:0];
+  assign head_addr   = read_ptr ? slot_addr[1] : slot_addr[0];
+  assign head_bank   = head_addr[10:9];
+  assign head_row    = head_addr[23:11];
+  assign head_column = head_addr[8:0];
 
   // --------------------------------------------------------------------------
   // Command timers
@@ -377,34 +379,44 @@ module sdram_ctrl #(
   end
 
   // Slot contents and hit flags. The flags of the request arriving now are
-  // computed beside those of the stored slots, so push only selects.
+  // computed beside those of the stored slots, so push only selects. Each
+  // slot is written with a constant index, which keeps it in registers.
   function automatic logic page_hit(input logic [23:9] page);
     return bank_open[page[10:9]] && open_row[page[10:9]] == page[23:11];
   endfunction
 
-  always_ff @(posedge clk_sdram or negedge rst_sdram_n) begin
-    if (!rst_sdram_n) begin
-      slot_hit  <= '0;
-      slot_open <= '0;
-    end else begin
-      for (int s = 0; s < 2; s++) begin
-        if (push && write_ptr == 1'(s)) begin
-          slot_hit[s]  <= page_hit(req_addr[23:9]);
-          slot_open[s] <= bank_open[req_addr[10:9]];
-        end else begin
-          slot_hit[s]  <= page_hit(slot_addr[s][23:9]);
-          slot_open[s] <= bank_open[slot_addr[s][10:9]];
-        end
+  for (genvar s = 0; s < 2; s++) begin : g_slot
+    logic arrive;
+
+    assign arrive = push && write_ptr == 1'(s);
+
+    always_ff @(posedge clk_sdram or negedge rst_sdram_n) begin
+      if (!rst_sdram_n) begin
+        slot_hit[s]  <= 1'b0;
+        slot_open[s] <= 1'b0;
+      end else if (arrive) begin
+        slot_hit[s]  <= page_hit(req_addr[23:9]);
+        slot_open[s] <= bank_open[req_addr[10:9]];
+      end else begin
+        slot_hit[s]  <= page_hit(slot_addr[s][23:9]);
+        slot_open[s] <= bank_open[slot_addr[s][10:9]];
       end
     end
-  end
 
-  always_ff @(posedge clk_sdram) begin
-    if (push) begin
-      slot_write[write_ptr] <= req_write;
-      slot_addr[write_ptr]  <= req_addr;
-      slot_wdata[write_ptr] <= req_wdata;
+    // The address resets so that no unknown reaches the address pins
+    always_ff @(posedge clk_sdram or negedge rst_sdram_n) begin
+      if (!rst_sdram_n) begin
+        slot_write[s] <= 1'b0;
+        slot_addr[s]  <= '0;
+      end else if (arrive) begin
+        slot_write[s] <= req_write;
+        slot_addr[s]  <= req_addr;
+      end
     end
+
+    always_ff @(posedge clk_sdram)
+      if (arrive)
+        slot_wdata[s] <= req_wdata;
   end
 
   // --------------------------------------------------------------------------
@@ -443,7 +455,7 @@ module sdram_ctrl #(
   end
 
   always_ff @(posedge clk_sdram)
-    stage_wdata <= slot_wdata[read_ptr];
+    stage_wdata <= read_ptr ? slot_wdata[1] : slot_wdata[0];
 
   // --------------------------------------------------------------------------
   // Pin registers

@@ -16,19 +16,20 @@ The routed maximum frequency of clk_sdram in each run is listed in the following
 | 2 | run commands decided as flat flags, bank precharge with A10 low | 162.8 | 153.4 | 165.7 |
 | 3 | hit flag of the arriving request computed beside the stored ones, timer starts from the head bank | 148.9 | 155.0 | 158.6 |
 | 4 | timers and bank table driven from the command stage a cycle later | 179.7 | 194.1 | 195.5 |
+| 5 | request slots as separate registers with a reset address, for Icarus | 191.6 | 191.1 | 197.9 |
 
-Run 1 is commit 5cd0107, run 2 is 62971ae and run 4 is 31df8f1. Run 3 was not committed on its own, and its change is part of run 4. The trigger buffer RTL is the same in every run, and its figures in run 4 are listed in the following table with the resources of both units.
+Run 1 is commit 5cd0107, run 2 is 62971ae and run 4 is 31df8f1. Run 3 was not committed on its own, and its change is part of run 4. The trigger buffer RTL is the same in every run, and its figures in run 5 are listed in the following table with the resources of both units.
 
 | Unit | Clock | Seed 1 | Seed 2 | Seed 3 | TRELLIS_COMB | TRELLIS_FF | DP16KD |
 |---|---|---|---|---|---|---|---|
-| sdram_ctrl | clk_sdram, 166.7 MHz | 179.7 | 194.1 | 195.5 | 491 | 464 | 0 |
+| sdram_ctrl | clk_sdram, 166.7 MHz | 191.6 | 191.1 | 197.9 | 471 | 460 | 0 |
 | trigger_buffer | clk_core, 66.7 MHz | 107.6 | 110.7 | 109.9 | 979 | 446 | 12 |
 
 ```
-sdram_ctrl: 455 LUT4  13 CCU2C  0 TRELLIS_DPR16X4  464 TRELLIS_FF  0 DP16KD
-  seed 1: Max frequency for clock 'clk_sdram': 179.73 MHz (PASS at 166.72 MHz)
-  seed 2: Max frequency for clock 'clk_sdram': 194.14 MHz (PASS at 166.72 MHz)
-  seed 3: Max frequency for clock 'clk_sdram': 195.47 MHz (PASS at 166.72 MHz)
+sdram_ctrl: 435 LUT4  13 CCU2C  0 TRELLIS_DPR16X4  460 TRELLIS_FF  0 DP16KD
+  seed 1: Max frequency for clock 'clk_sdram': 191.61 MHz (PASS at 166.72 MHz)
+  seed 2: Max frequency for clock 'clk_sdram': 191.09 MHz (PASS at 166.72 MHz)
+  seed 3: Max frequency for clock 'clk_sdram': 197.90 MHz (PASS at 166.72 MHz)
 trigger_buffer: 883 LUT4  34 CCU2C  0 TRELLIS_DPR16X4  446 TRELLIS_FF  12 DP16KD
   seed 1: Max frequency for clock 'clk_core': 107.60 MHz (PASS at 66.70 MHz)
   seed 2: Max frequency for clock 'clk_core': 110.69 MHz (PASS at 66.70 MHz)
@@ -48,6 +49,8 @@ run 1, seed 1: Max frequency for clock 'clk_sdram': 153.49 MHz (FAIL at 166.72 M
 Run 2 decides each command as its own flag and encodes only toward the pins. Two seeds still missed, on paths from the request slot through the bank select of the head into the timer and row-register enables (`open_row[3]` CE, 1.48 ns logic, 5.24 ns routing). Run 3 moved the arrival select of the hit flags to their last level and started the timers from the head bank, which changed the paths but not their depth, and all seeds got worse.
 
 Run 4 starts the timers and updates the bank table from the fabric command stage, one cycle after the decision, with each timer a cycle shorter. The decision now drives only the command stage, the queue pointers and `req_ready`. In the cycle after a command its timer has not started yet, so ACTIVE, PRECHARGE and REFRESH hold the queue off for two cycles and the stage flags cover WRITE before PRECHARGE (tWR) and READ before WRITE. No command moves later, because tRCD and tRP already exceed the two cycles. The worst paths of run 4 end in `stage_cmd` and `req_ready` with 1.48 ns logic and 3.6 to 4.1 ns routing. The smoke run (`make sdram-smoke`) checks every command against the part timing and passes on seeds 1 to 7 of its traffic after this change.
+
+Run 5 was forced by Icarus, which could not elaborate a variable index followed by a part select on the packed slot arrays. Each slot is now its own register set, and the slot address resets, because the four-state run (`make sdram-fourstate`) found unknown bank and address pins during the NOPs before the first request. The worst paths of run 5 end in `stage_cmd` and `table_stale` (1.48 ns logic, 3.6 to 3.8 ns routing).
 
 ## 4. Pin Registers
 
