@@ -90,8 +90,8 @@ module sdram_ctrl #(
   // --------------------------------------------------------------------------
   // Two fixed slots. Each slot keeps its own row-hit flag, recomputed every
   // cycle from registers, so the decision reads a flag rather than a row
-  // compare. A flag is stale in the cycle after the bank table changes, and
-  // nothing is issued from the queue in that cycle.
+  // compare. The flags are stale for two cycles after a command that
+  // changes the bank table, and nothing is issued from the queue then.
   logic [1:0]  slot_write;
   logic [23:0] slot_addr [2];
   logic [31:0] slot_wdata [2];
@@ -327,14 +327,14 @@ module sdram_ctrl #(
       // went out. Every row is then closed at least once per interval, far
       // inside the tRAS maximum of 100 us.
       if (state == ST_RUN) begin
+        if (issue_refresh)
+          refresh_pending <= 1'b0;
         if (refresh_count == 10'(T_REFI - 1)) begin
           refresh_count   <= '0;
           refresh_pending <= 1'b1;
         end else begin
           refresh_count <= refresh_count + 1'b1;
         end
-        if (issue_refresh)
-          refresh_pending <= 1'b0;
       end
     end
   end
