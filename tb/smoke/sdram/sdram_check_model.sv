@@ -51,6 +51,7 @@ module sdram_check_model #(
   longint last_refresh;
   longint last_mode;
   longint interval_start;
+  longint last_read;
   logic   bank_active [4];
   logic [12:0] bank_row [4];
   logic   mode_set;
@@ -91,6 +92,7 @@ module sdram_check_model #(
     last_refresh      = -1000;
     last_mode         = -1000;
     interval_start    = 0;
+    last_read         = -1000;
     mode_set          = 1'b0;
     precharged_at_init = 1'b0;
     init_refreshes    = 0;
@@ -176,8 +178,11 @@ module sdram_check_model #(
             reads++;
             read_pipe_valid[0] = 1'b1;
             read_pipe_data[0]  = memory.exists(address) ? memory[address] : 32'hdead_beef;
+            last_read          = cycle;
           end else begin
             writes++;
+            // DQM is tied low, so read data always reaches the bus
+            after("READ to WRITE", last_read, CL + 2);
             if ($isunknown(dq))
               fail("unknown write data", $sformatf("%h", dq));
             memory[address] = dq;
