@@ -260,7 +260,10 @@ module tb_trigger_smoke;
     out_cause = 8'd2;
     cycle_input(1'b0, 1'b0, 1'b0);
     traffic(20);
-    check(!trig_status[1], "abort of cause 2 triggered");
+    ecc_failed = 1'b1;
+    cycle_input(1'b0, 1'b0, 1'b0);
+    traffic(20);
+    check(!trig_status[1], "abort of cause 2 or a disabled ECC source triggered");
     k = captured.size();
     out_valid = 1'b1;
     out_cause = 8'd3;
@@ -291,6 +294,20 @@ module tb_trigger_smoke;
     ecc_failed = 1'b1;
     cycle_input(1'b0, 1'b0, 1'b0);
     check_window(k, 300, 3, "ECC after re-ARM");
+
+    // Entry addresses from 1,536 up wrap to the start of the buffer
+    for (int w = 0; w < 8; w++) begin
+      logic [31:0] low;
+      rd_en   = 1'b1;
+      rd_addr = 14'(w);
+      @(negedge clk);
+      rd_addr = 14'(ENTRIES * 8 + w);
+      @(negedge clk);
+      rd_en = 1'b0;
+      low   = rd_data;
+      @(negedge clk);
+      check(rd_data === low, $sformatf("word %0d of entry 1,536 reads %h, entry 0 %h", w, rd_data, low));
+    end
 
     // A core reset clears the state
     arm(3'b000, 8'd0, 8'd0);
