@@ -90,11 +90,11 @@ module sdram_ctrl #(
   // --------------------------------------------------------------------------
   // Two fixed slots. Each slot keeps its own row-hit flag, recomputed every
   // cycle from registers, so the decision reads a flag rather than a row
-  // compare. A flag is stale in the cycle after the bank table changes, and
-  // nothing is issued from the queue in that cycle.
-  logic [1:0]        slot_write;
-  logic [1:0][23:0]  slot_addr;
-  logic [1:0][31:0]  slot_wdata;
+  // compare. The flags are stale for two cycles after a command that
+  // changes the bank table, and nothing is issued from the queue then.
+  logic [1:0]  slot_write;
+  logic [23:0] slot_addr [2];
+  logic [31:0] slot_wdata [2];
   logic [1:0]  slot_hit;
   logic [1:0]  slot_open;
   logic        read_ptr;
@@ -108,7 +108,7 @@ module sdram_ctrl #(
   // Bank table
   logic [3:0]  bank_open;
   logic [12:0] open_row [4];
-  logic        table_stale;
+  logic [1:0]  table_stale;
 
   // Decision
   state_t      state;
@@ -120,61 +120,72 @@ module sdram_ctrl #(
   logic [3:0]  cmd;
   logic [1:0]  cmd_bank;
   logic [12:0] cmd_addr;
-  logic        cmd_all_banks;
 
   logic        head_write;
+  logic [23:0] head_addr;
   logic [1:0]  head_bank;
   logic [12:0] head_row;
   logic [8:0]  head_column;
 
   assign head_write  = slot_write[read_ptr];
-  assign head_bank   = slot_addr[read_ptr][10:9];
-  assign head_row    = slot_addr[read_ptr][23:11];
-  assign head_column = slot_addr[read_ptr][8:0];
+  assign head_addr   = read_ptr ? slot_addr[1] : slot_addr[0];
+  assign head_bank   = head_addr[10:9];
+  assign head_row    = head_addr[23:11];
+  assign head_column = head_addr[8:0];
 
   // --------------------------------------------------------------------------
   // Command timers
   // --------------------------------------------------------------------------
-  logic [3:0] rcd_done;
-  logic [3:0] ras_done;
-  logic [3:0] rc_done;
-  logic [3:0] rp_done;
-  logic [3:0] wr_done;
-  logic [3:0] activate_bank;
-  logic [3:0] precharge_bank;
-  logic [3:0] write_bank;
-  logic       rrd_done;
-  logic       rfc_done;
-  logic       read_to_write_done;
-  logic       issue_activate;
-  logic       issue_precharge;
-  logic       issue_read;
-  logic       issue_write;
-  logic       issue_refresh;
+  // The timers and the bank table follow the fabric command stage, a cycle
+  // after the decision, so the decision drives only the stage and the queue.
+  // Each timer therefore counts one cycle less. In the cycle after a
+  // command its own timer has not started yet: ACTIVE, PRECHARGE and
+  // REFRESH hold off the queue for two cycles (table_stale), and the stage
+  // flags cover WRITE before PRECHARGE and READ before WRITE.
+  logic [3:0]  rcd_done;
+  logic [3:0]  ras_done;
+  logic [3:0]  rc_done;
+  logic [3:0]  rp_done;
+  logic [3:0]  wr_done;
+  logic        rrd_done;
+  logic        rfc_done;
+  logic        read_to_write_done;
+
+  logic        stage_activate;
+  logic        stage_precharge;
+  logic        stage_all_banks;
+  logic        stage_refresh;
+  logic        stage_write;
+  logic        stage_read;
+  logic [1:0]  stage_bank;
+  logic [12:0] stage_addr;
+  logic [3:0]  stage_activate_bank;
+  logic [3:0]  stage_precharge_bank;
+  logic [3:0]  stage_write_bank;
 
   for (genvar b = 0; b < 4; b++) begin : g_bank_timer
-    assign activate_bank[b]  = issue_activate && cmd_bank == 2'(b);
-    assign precharge_bank[b] = issue_precharge && (cmd_all_banks || cmd_bank == 2'(b));
-    assign write_bank[b]     = issue_write && cmd_bank == 2'(b);
+    assign stage_activate_bank[b]  = stage_activate && stage_bank == 2'(b);
+    assign stage_precharge_bank[b] = stage_precharge && (stage_all_banks || stage_bank == 2'(b));
+    assign stage_write_bank[b]     = stage_write && stage_bank == 2'(b);
 
-    sdram_timer #(.CYCLES(T_RCD)) u_rcd (
-      .clk (clk_sdram), .rst_n (rst_sdram_n), .start (activate_bank[b]), .done (rcd_done[b]));
-    sdram_timer #(.CYCLES(T_RAS)) u_ras (
-      .clk (clk_sdram), .rst_n (rst_sdram_n), .start (activate_bank[b]), .done (ras_done[b]));
-    sdram_timer #(.CYCLES(T_RC)) u_rc (
-      .clk (clk_sdram), .rst_n (rst_sdram_n), .start (activate_bank[b]), .done (rc_done[b]));
-    sdram_timer #(.CYCLES(T_RP)) u_rp (
-      .clk (clk_sdram), .rst_n (rst_sdram_n), .start (precharge_bank[b]), .done (rp_done[b]));
-    sdram_timer #(.CYCLES(T_WR)) u_wr (
-      .clk (clk_sdram), .rst_n (rst_sdram_n), .start (write_bank[b]), .done (wr_done[b]));
+    sdram_timer #(.CYCLES(T_RCD - 1)) u_rcd (
+      .clk (clk_sdram), .rst_n (rst_sdram_n), .start (stage_activate_bank[b]), .done (rcd_done[b]));
+    sdram_timer #(.CYCLES(T_RAS - 1)) u_ras (
+      .clk (clk_sdram), .rst_n (rst_sdram_n), .start (stage_activate_bank[b]), .done (ras_done[b]));
+    sdram_timer #(.CYCLES(T_RC - 1)) u_rc (
+      .clk (clk_sdram), .rst_n (rst_sdram_n), .start (stage_activate_bank[b]), .done (rc_done[b]));
+    sdram_timer #(.CYCLES(T_RP - 1)) u_rp (
+      .clk (clk_sdram), .rst_n (rst_sdram_n), .start (stage_precharge_bank[b]), .done (rp_done[b]));
+    sdram_timer #(.CYCLES(T_WR - 1)) u_wr (
+      .clk (clk_sdram), .rst_n (rst_sdram_n), .start (stage_write_bank[b]), .done (wr_done[b]));
   end
 
-  sdram_timer #(.CYCLES(T_RRD)) u_rrd (
-    .clk (clk_sdram), .rst_n (rst_sdram_n), .start (issue_activate), .done (rrd_done));
-  sdram_timer #(.CYCLES(T_RFC)) u_rfc (
-    .clk (clk_sdram), .rst_n (rst_sdram_n), .start (issue_refresh), .done (rfc_done));
-  sdram_timer #(.CYCLES(READ_TO_WRITE)) u_read_to_write (
-    .clk (clk_sdram), .rst_n (rst_sdram_n), .start (issue_read), .done (read_to_write_done));
+  sdram_timer #(.CYCLES(T_RRD - 1)) u_rrd (
+    .clk (clk_sdram), .rst_n (rst_sdram_n), .start (stage_activate), .done (rrd_done));
+  sdram_timer #(.CYCLES(T_RFC - 1)) u_rfc (
+    .clk (clk_sdram), .rst_n (rst_sdram_n), .start (stage_refresh), .done (rfc_done));
+  sdram_timer #(.CYCLES(READ_TO_WRITE - 1)) u_read_to_write (
+    .clk (clk_sdram), .rst_n (rst_sdram_n), .start (stage_read), .done (read_to_write_done));
 
   // --------------------------------------------------------------------------
   // Command decision
@@ -187,77 +198,85 @@ module sdram_ctrl #(
   logic       head_access_ok;
   logic       head_valid;
 
-  assign precharge_ok      = ras_done & wr_done;
+  assign precharge_ok      = ras_done & wr_done & ~stage_write_bank;
   assign all_precharge_ok  = &(precharge_ok | ~bank_open);
   assign all_rp_done       = &rp_done;
-  assign head_valid        = queue_count != 2'd0 && !table_stale;
+  assign head_valid        = queue_count != 2'd0 && table_stale == '0;
   assign head_precharge_ok = precharge_ok[head_bank];
   assign head_activate_ok  = rp_done[head_bank] && rc_done[head_bank] && rrd_done && rfc_done;
-  assign head_access_ok    = rcd_done[head_bank] && (!head_write || read_to_write_done);
+  assign head_access_ok    = rcd_done[head_bank] &&
+                             (!head_write || (read_to_write_done && !stage_read));
 
+  // Run commands, one flag each
+  logic issue_activate;
+  logic issue_precharge;
+  logic issue_read;
+  logic issue_write;
+  logic issue_refresh;
+  logic refresh_close;
+  logic row_close;
+  logic head_hit;
+  logic head_open;
+  logic queue_turn;
+  logic refresh_turn;
+  logic issue_access;
+  logic init_precharge;
+  logic init_refresh;
+  logic init_mode;
+
+  assign head_hit        = slot_hit[read_ptr];
+  assign head_open       = slot_open[read_ptr];
+  assign queue_turn      = ready && !refresh_pending && head_valid;
+
+  assign refresh_turn    = ready && refresh_pending && table_stale == '0;
+  assign refresh_close   = refresh_turn && bank_open != '0 && all_precharge_ok;
+  assign issue_refresh   = refresh_turn && bank_open == '0 && all_rp_done && rfc_done;
+  assign issue_access    = queue_turn && head_hit && head_access_ok;
+  assign issue_write     = issue_access && head_write;
+  assign issue_read      = issue_access && !head_write;
+  assign row_close       = queue_turn && !head_hit && head_open && head_precharge_ok;
+  assign issue_activate  = queue_turn && !head_hit && !head_open && head_activate_ok;
+  assign issue_precharge = refresh_close || row_close;
+  assign pop             = issue_access;
+
+  // Init commands
+  assign init_precharge  = state == ST_POWER_UP && wait_count == '0;
+  assign init_refresh    = wait_count == '0 &&
+                           (state == ST_PRECHARGE || (state == ST_REFRESH && refreshes_left != '0));
+  assign init_mode       = wait_count == '0 && state == ST_REFRESH && refreshes_left == '0;
+
+  // Command, bank and address for the pins. The address follows the head
+  // whether or not a command goes out, and A10 selects all banks only for
+  // the precharges of the power-up sequence and ahead of a refresh.
   always_comb begin
-    cmd           = CMD_NOP;
-    cmd_bank      = head_bank;
-    cmd_addr      = head_row;
-    cmd_all_banks = 1'b0;
-    pop           = 1'b0;
+    cmd = CMD_NOP;
+    if (issue_activate)
+      cmd = CMD_ACTIVE;
+    if (issue_read)
+      cmd = CMD_READ;
+    if (issue_write)
+      cmd = CMD_WRITE;
+    if (issue_precharge || init_precharge)
+      cmd = CMD_PRECHARGE;
+    if (issue_refresh || init_refresh)
+      cmd = CMD_REFRESH;
+    if (init_mode)
+      cmd = CMD_MODE;
 
-    unique case (state)
-      ST_POWER_UP, ST_PRECHARGE, ST_REFRESH, ST_MODE: begin
-        cmd_bank = 2'd0;
-        cmd_addr = MODE_WORD;
-        if (wait_count == '0) begin
-          unique case (state)
-            ST_POWER_UP:  cmd = CMD_PRECHARGE;
-            ST_PRECHARGE: cmd = CMD_REFRESH;
-            ST_REFRESH:   cmd = refreshes_left != '0 ? CMD_REFRESH : CMD_MODE;
-            default:      cmd = CMD_NOP;
-          endcase
-          cmd_all_banks = state == ST_POWER_UP;
-        end
-      end
-
-      default: begin
-        // Refresh first, with every bank closed
-        if (refresh_pending) begin
-          cmd_bank      = 2'd0;
-          cmd_all_banks = 1'b1;
-          if (bank_open != '0) begin
-            if (all_precharge_ok)
-              cmd = CMD_PRECHARGE;
-          end else if (all_rp_done && rfc_done) begin
-            cmd = CMD_REFRESH;
-          end
-
-        // Access to the open row
-        end else if (head_valid && slot_hit[read_ptr]) begin
-          cmd_addr = {4'b0000, head_column};
-          if (head_access_ok) begin
-            cmd = head_write ? CMD_WRITE : CMD_READ;
-            pop = 1'b1;
-          end
-
-        // Row change
-        end else if (head_valid && slot_open[read_ptr]) begin
-          if (head_precharge_ok)
-            cmd = CMD_PRECHARGE;
-        end else if (head_valid) begin
-          if (head_activate_ok)
-            cmd = CMD_ACTIVE;
-        end
-      end
-    endcase
-
-    if (cmd_all_banks)
-      cmd_addr[10] = 1'b1;
+    if (!ready) begin
+      cmd_bank = 2'd0;
+      cmd_addr = MODE_WORD | {2'b00, init_precharge, 10'd0};
+    end else if (refresh_pending) begin
+      cmd_bank = 2'd0;
+      cmd_addr = 13'h0400;
+    end else if (head_hit) begin
+      cmd_bank = head_bank;
+      cmd_addr = {4'b0000, head_column};
+    end else begin
+      cmd_bank = head_bank;
+      cmd_addr = {head_row[12:11], head_row[10] && !head_open, head_row[9:0]};
+    end
   end
-
-  // The init sequence uses its own counter, so these see run commands only
-  assign issue_activate  = cmd == CMD_ACTIVE;
-  assign issue_precharge = cmd == CMD_PRECHARGE && state == ST_RUN;
-  assign issue_read      = cmd == CMD_READ;
-  assign issue_write     = cmd == CMD_WRITE;
-  assign issue_refresh   = cmd == CMD_REFRESH && state == ST_RUN;
 
   // --------------------------------------------------------------------------
   // Power-up sequence and refresh interval
@@ -308,14 +327,14 @@ module sdram_ctrl #(
       // went out. Every row is then closed at least once per interval, far
       // inside the tRAS maximum of 100 us.
       if (state == ST_RUN) begin
+        if (issue_refresh)
+          refresh_pending <= 1'b0;
         if (refresh_count == 10'(T_REFI - 1)) begin
           refresh_count   <= '0;
           refresh_pending <= 1'b1;
         end else begin
           refresh_count <= refresh_count + 1'b1;
         end
-        if (issue_refresh)
-          refresh_pending <= 1'b0;
       end
     end
   end
@@ -330,56 +349,74 @@ module sdram_ctrl #(
   always_ff @(posedge clk_sdram or negedge rst_sdram_n) begin
     if (!rst_sdram_n) begin
       bank_open   <= '0;
-      table_stale <= 1'b0;
+      table_stale <= '0;
       read_ptr    <= 1'b0;
       write_ptr   <= 1'b0;
       queue_count <= '0;
       req_ready   <= 1'b0;
     end else begin
       for (int b = 0; b < 4; b++) begin
-        if (activate_bank[b])
+        if (stage_activate_bank[b])
           bank_open[b] <= 1'b1;
-        if (precharge_bank[b])
+        if (stage_precharge_bank[b])
           bank_open[b] <= 1'b0;
       end
-      table_stale <= issue_activate || issue_precharge;
+      table_stale <= {table_stale[0], issue_activate || issue_precharge || issue_refresh};
 
       if (push)
         write_ptr <= !write_ptr;
       if (pop)
         read_ptr <= !read_ptr;
       queue_count <= queue_next;
-      req_ready   <= (state == ST_RUN) && queue_next != 2'd2;
+      req_ready   <= ready && queue_next != 2'd2;
     end
   end
 
   always_ff @(posedge clk_sdram) begin
     for (int b = 0; b < 4; b++)
-      if (activate_bank[b])
-        open_row[b] <= cmd_addr;
+      if (stage_activate_bank[b])
+        open_row[b] <= stage_addr;
   end
 
-  // Slot contents and hit flags
-  always_ff @(posedge clk_sdram or negedge rst_sdram_n) begin
-    if (!rst_sdram_n) begin
-      slot_hit  <= '0;
-      slot_open <= '0;
-    end else begin
-      for (int s = 0; s < 2; s++) begin
-        logic [23:9] page;
-        page         = (push && write_ptr == 1'(s)) ? req_addr[23:9] : slot_addr[s][23:9];
-        slot_hit[s]  <= bank_open[page[10:9]] && open_row[page[10:9]] == page[23:11];
-        slot_open[s] <= bank_open[page[10:9]];
+  // Slot contents and hit flags. The flags of the request arriving now are
+  // computed beside those of the stored slots, so push only selects. Each
+  // slot is written with a constant index, which keeps it in registers.
+  function automatic logic page_hit(input logic [23:9] page);
+    return bank_open[page[10:9]] && open_row[page[10:9]] == page[23:11];
+  endfunction
+
+  for (genvar s = 0; s < 2; s++) begin : g_slot
+    logic arrive;
+
+    assign arrive = push && write_ptr == 1'(s);
+
+    always_ff @(posedge clk_sdram or negedge rst_sdram_n) begin
+      if (!rst_sdram_n) begin
+        slot_hit[s]  <= 1'b0;
+        slot_open[s] <= 1'b0;
+      end else if (arrive) begin
+        slot_hit[s]  <= page_hit(req_addr[23:9]);
+        slot_open[s] <= bank_open[req_addr[10:9]];
+      end else begin
+        slot_hit[s]  <= page_hit(slot_addr[s][23:9]);
+        slot_open[s] <= bank_open[slot_addr[s][10:9]];
       end
     end
-  end
 
-  always_ff @(posedge clk_sdram) begin
-    if (push) begin
-      slot_write[write_ptr] <= req_write;
-      slot_addr[write_ptr]  <= req_addr;
-      slot_wdata[write_ptr] <= req_wdata;
+    // The address resets so that no unknown reaches the address pins
+    always_ff @(posedge clk_sdram or negedge rst_sdram_n) begin
+      if (!rst_sdram_n) begin
+        slot_write[s] <= 1'b0;
+        slot_addr[s]  <= '0;
+      end else if (arrive) begin
+        slot_write[s] <= req_write;
+        slot_addr[s]  <= req_addr;
+      end
     end
+
+    always_ff @(posedge clk_sdram)
+      if (arrive)
+        slot_wdata[s] <= req_wdata;
   end
 
   // --------------------------------------------------------------------------
@@ -388,33 +425,37 @@ module sdram_ctrl #(
   // One fabric register in front of the pin registers, so the route to the
   // I/O cell starts at a flop and not at the decision logic.
   logic [3:0]  stage_cmd;
-  logic [1:0]  stage_bank;
-  logic [12:0] stage_addr;
   logic [31:0] stage_wdata;
-  logic        stage_write;
-  logic        stage_read;
   logic        stage_cke;
 
   always_ff @(posedge clk_sdram or negedge rst_sdram_n) begin
     if (!rst_sdram_n) begin
-      stage_cmd   <= CMD_NOP;
-      stage_bank  <= '0;
-      stage_addr  <= '0;
-      stage_write <= 1'b0;
-      stage_read  <= 1'b0;
-      stage_cke   <= 1'b0;
+      stage_cmd       <= CMD_NOP;
+      stage_bank      <= '0;
+      stage_addr      <= '0;
+      stage_activate  <= 1'b0;
+      stage_precharge <= 1'b0;
+      stage_all_banks <= 1'b0;
+      stage_refresh   <= 1'b0;
+      stage_write     <= 1'b0;
+      stage_read      <= 1'b0;
+      stage_cke       <= 1'b0;
     end else begin
-      stage_cmd   <= cmd;
-      stage_bank  <= cmd_bank;
-      stage_addr  <= cmd_addr;
-      stage_write <= issue_write;
-      stage_read  <= issue_read;
-      stage_cke   <= 1'b1;
+      stage_cmd       <= cmd;
+      stage_bank      <= cmd_bank;
+      stage_addr      <= cmd_addr;
+      stage_activate  <= issue_activate;
+      stage_precharge <= issue_precharge;
+      stage_all_banks <= refresh_close;
+      stage_refresh   <= issue_refresh;
+      stage_write     <= issue_write;
+      stage_read      <= issue_read;
+      stage_cke       <= 1'b1;
     end
   end
 
   always_ff @(posedge clk_sdram)
-    stage_wdata <= slot_wdata[read_ptr];
+    stage_wdata <= read_ptr ? slot_wdata[1] : slot_wdata[0];
 
   // --------------------------------------------------------------------------
   // Pin registers

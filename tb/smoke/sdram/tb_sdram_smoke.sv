@@ -107,10 +107,18 @@ module tb_sdram_smoke;
       contention++;
   end
 
-  // No request is taken while the controller is in reset or initializing
-  always @(posedge clk or negedge rst_n)
+  // No request is taken while the controller is in reset or initializing.
+  // The reset assertion is checked a picosecond later, once the
+  // asynchronous reset has settled.
+  always @(posedge clk)
     if ((!rst_n || !ready) && req_ready)
       accepted_in_reset++;
+
+  always @(negedge rst_n) begin
+    #1;
+    if (req_ready || ready)
+      accepted_in_reset++;
+  end
 
   // Read data in request order
   always @(posedge clk) begin
@@ -174,6 +182,13 @@ module tb_sdram_smoke;
     return {13'(row), 2'(bank), 9'(column)};
   endfunction
 
+  // Rows of the random traffic, some with A10 set, which must not turn a
+  // bank precharge into PRECHARGE ALL
+  function automatic int random_row;
+    int rows [4] = '{3, 'h405, 'h1c00, 'h1fff};
+    return rows[$urandom_range(3)];
+  endfunction
+
   // --------------------------------------------------------------------------
   // Sequence
   // --------------------------------------------------------------------------
@@ -233,7 +248,7 @@ module tb_sdram_smoke;
     waits = 0;
     start = cycle;
     for (int i = 0; i < 6000; i++) begin
-      address = address_of($urandom_range(3), $urandom_range(3), $urandom_range(15));
+      address = address_of(random_row(), $urandom_range(3), $urandom_range(15));
       if ($urandom_range(9) < 5)
         request(1'b1, address, $urandom());
       else
@@ -248,7 +263,7 @@ module tb_sdram_smoke;
     fork
       begin
         for (int i = 0; i < 400; i++) begin
-          address = address_of($urandom_range(3), $urandom_range(3), $urandom_range(15));
+          address = address_of(random_row(), $urandom_range(3), $urandom_range(15));
           request($urandom_range(1), address, $urandom());
         end
       end
