@@ -44,3 +44,41 @@ sdram-model-selftest: sdram-model-lint $(SDRAM_BUILD)/model.vvp $(SDRAM_BUILD)/m
 	  else echo "$$simulator: model without its tRCD check was not rejected"; status=1; fi; \
 	done; \
 	test $$status -eq 0 && echo "sdram-model-selftest: PASS" || { echo "sdram-model-selftest: FAIL"; exit 1; }
+
+# ----------------------------------------------------------------------------
+# Controller bench
+# ----------------------------------------------------------------------------
+SDRAM_CTRL_RTL = rtl/shell/sdram_timer.sv rtl/shell/sdram_dq_pin.sv rtl/shell/sdram_ctrl.sv \
+                 tb/ecp5/ODDRX1F.sv tb/ecp5/BB.sv
+SDRAM_CTRL_TB  = $(SDRAM_MODEL) tb/sdram/tb_sdram_ctrl.sv
+
+$(SDRAM_BUILD)/ctrl_%/Vtb_sdram_ctrl: $(SDRAM_CTRL_RTL) $(SDRAM_CTRL_TB)
+	@mkdir -p $(SDRAM_BUILD)
+	$(SDRAM_VERILATOR) -Wno-fatal --Mdir $(SDRAM_BUILD)/ctrl_$* --top-module tb_sdram_ctrl \
+	  -GCAPTURE_EDGES=$(subst default,0,$*) $(SDRAM_CTRL_RTL) $(SDRAM_CTRL_TB) \
+	  > $(SDRAM_BUILD)/ctrl_$*_build.log 2>&1 || { tail -30 $(SDRAM_BUILD)/ctrl_$*_build.log; exit 1; }
+
+.PHONY: unit-sdram unit-sdram-negative
+
+# The image's parameters, with the full 25,000-cycle power-up wait
+unit-sdram: $(SDRAM_BUILD)/ctrl_default/Vtb_sdram_ctrl
+	@log=$(SDRAM_BUILD)/ctrl_default.log; \
+	timeout $(SDRAM_TIMEOUT) $< > $$log 2>&1; status=$$?; \
+	grep -E '^(PASS|FAIL)' $$log; \
+	if [ $$status -ne 0 ] || ! grep -q '^PASS tb_sdram_ctrl' $$log; then \
+	  echo "unit-sdram: FAIL (status $$status, log $$log)"; exit 1; fi; \
+	echo "unit-sdram: PASS"
+
+# A capture one edge later than the controller's default reads back
+# correctly, so a corrupted expected word must then be the only read-back
+# failure.
+unit-sdram-negative: $(SDRAM_BUILD)/ctrl_5/Vtb_sdram_ctrl
+	@log=$(SDRAM_BUILD)/ctrl_5.log; \
+	timeout $(SDRAM_TIMEOUT) $< > $$log 2>&1; \
+	grep -E '^(PASS|FAIL) (read-back|responses)' $$log | sed 's/^/capture 5: /'; \
+	grep -q '^PASS read-back' $$log || { echo "unit-sdram-negative: FAIL, clean run does not read back"; exit 1; }; \
+	log=$(SDRAM_BUILD)/ctrl_5.corrupt.log; \
+	timeout $(SDRAM_TIMEOUT) $< +corrupt_read=100 > $$log 2>&1; \
+	grep -E '^(PASS|FAIL) (read-back|responses)' $$log | sed 's/^/capture 5, read 100 corrupted: /'; \
+	grep -q '^FAIL read-back .* 1 wrong' $$log || { echo "unit-sdram-negative: FAIL, corrupted word not caught"; exit 1; }; \
+	echo "unit-sdram-negative: PASS, the corrupted word is the one read-back failure"

@@ -38,6 +38,7 @@ module sdram_model
 
   localparam int  BANKS      = 4;
   localparam int  PIPE       = 32;
+  localparam int  PRINT_LIMIT = 20;
   localparam int NEVER   = -1_000_000;
 
   // --------------------------------------------------------------------------
@@ -129,8 +130,11 @@ module sdram_model
       return;
     error_count++;
     error_counts[kind]++;
-    $display("ERROR sdram_model: %s at cycle %0d (%0t): %s", error_name(kind), cycle,
-             $realtime, what);
+    if (error_counts[kind] <= PRINT_LIMIT)
+      $display("ERROR sdram_model: %s at cycle %0d (%0t): %s", error_name(kind), cycle,
+               $realtime, what);
+    if (error_counts[kind] == PRINT_LIMIT)
+      $display("sdram_model: later %s errors are counted but not printed", error_name(kind));
   endfunction
 
   function automatic int errors_of(input int kind);
@@ -550,25 +554,19 @@ module sdram_model
         if (trace_commands)
           $display("sdram_model: cycle %0d %s ba %0d a %h", cycle, name, ba, a);
 
-        // Power-up and init order
-        if (powered_cycles < POWER_UP_CYCLES) begin
-          report(POWER_UP, $sformatf("%s after %0d of the %0d power-up cycles, ignored", name,
+        // Power-up and init order. The command is still carried out, so
+        // that one early command does not turn every later one into an error.
+        if (powered_cycles < POWER_UP_CYCLES)
+          report(POWER_UP, $sformatf("%s after %0d of the %0d power-up cycles", name,
                                      powered_cycles, POWER_UP_CYCLES));
-          command = 1'b0;
-        end else if (!init_precharged && !(code == 3'b010 && a[10])) begin
-          report(INIT_PRECHARGE, $sformatf("%s before the PRECHARGE ALL of the init, ignored",
-                                           name));
-          command = 1'b0;
-        end else if (!initialized && init_refreshes < INIT_REFRESHES
-                     && code != 3'b010 && code != 3'b001) begin
-          report(INIT_REFRESH, $sformatf("%s after %0d of the %0d refreshes of the init, ignored",
-                                         name, init_refreshes, INIT_REFRESHES));
-          command = 1'b0;
-        end else if (!initialized && code != 3'b010 && code != 3'b001 && code != 3'b000) begin
-          report(INIT_MODE, $sformatf("%s before the LOAD MODE REGISTER of the init, ignored",
-                                      name));
-          command = 1'b0;
-        end
+        else if (!init_precharged && !(code == 3'b010 && a[10]))
+          report(INIT_PRECHARGE, $sformatf("%s before the PRECHARGE ALL of the init", name));
+        else if (!initialized && init_refreshes < INIT_REFRESHES
+                 && code != 3'b010 && code != 3'b001)
+          report(INIT_REFRESH, $sformatf("%s after %0d of the %0d refreshes of the init", name,
+                                         init_refreshes, INIT_REFRESHES));
+        else if (!initialized && code != 3'b010 && code != 3'b001 && code != 3'b000)
+          report(INIT_MODE, $sformatf("%s before the LOAD MODE REGISTER of the init", name));
       end
 
       if (command) begin
