@@ -58,16 +58,35 @@ $(SDRAM_BUILD)/ctrl_%/Vtb_sdram_ctrl: $(SDRAM_CTRL_RTL) $(SDRAM_CTRL_TB)
 	  -GCAPTURE_EDGES=$(subst default,0,$*) $(SDRAM_CTRL_RTL) $(SDRAM_CTRL_TB) \
 	  > $(SDRAM_BUILD)/ctrl_$*_build.log 2>&1 || { tail -30 $(SDRAM_BUILD)/ctrl_$*_build.log; exit 1; }
 
+# Icarus runs a copy of the controller elaborated by yosys, because it does
+# not read the controller's packed arrays. Its four states let the model see
+# X or Z on the command pins and on written data.
+$(SDRAM_BUILD)/sdram_ctrl_elaborated.v: $(SDRAM_CTRL_RTL)
+	@mkdir -p $(SDRAM_BUILD)
+	yosys -q -p "read_verilog -lib -sv tb/ecp5/ODDRX1F.sv tb/ecp5/BB.sv; \
+	  read_slang rtl/shell/sdram_timer.sv rtl/shell/sdram_dq_pin.sv rtl/shell/sdram_ctrl.sv --top sdram_ctrl; \
+	  hierarchy -top sdram_ctrl; proc; bwmuxmap; opt_clean; write_verilog -noattr $@"
+
+$(SDRAM_BUILD)/ctrl_fourstate.vvp: $(SDRAM_BUILD)/sdram_ctrl_elaborated.v $(SDRAM_CTRL_TB)
+	iverilog -g2012 -DSDRAM_CTRL_ELABORATED -o $@ -s tb_sdram_ctrl $< tb/ecp5/ODDRX1F.sv tb/ecp5/BB.sv \
+	  $(SDRAM_CTRL_TB)
+
 .PHONY: unit-sdram unit-sdram-negative
 
-# The image's parameters, with the full 25,000-cycle power-up wait
-unit-sdram: $(SDRAM_BUILD)/ctrl_default/Vtb_sdram_ctrl
-	@log=$(SDRAM_BUILD)/ctrl_default.log; \
-	timeout $(SDRAM_TIMEOUT) $< > $$log 2>&1; status=$$?; \
-	grep -E '^(PASS|FAIL)' $$log; \
-	if [ $$status -ne 0 ] || ! grep -q '^PASS tb_sdram_ctrl' $$log; then \
-	  echo "unit-sdram: FAIL (status $$status, log $$log)"; exit 1; fi; \
-	echo "unit-sdram: PASS"
+# The image's parameters, with the full 25,000-cycle power-up wait, in
+# Verilator and in four-state Icarus
+unit-sdram: $(SDRAM_BUILD)/ctrl_default/Vtb_sdram_ctrl $(SDRAM_BUILD)/ctrl_fourstate.vvp
+	@status=0; \
+	for simulator in verilator icarus; do \
+	  log=$(SDRAM_BUILD)/ctrl_$$simulator.log; \
+	  if [ $$simulator = verilator ]; then run=$(SDRAM_BUILD)/ctrl_default/Vtb_sdram_ctrl; \
+	  else run="vvp -n $(SDRAM_BUILD)/ctrl_fourstate.vvp"; fi; \
+	  timeout $(SDRAM_TIMEOUT) $$run > $$log 2>&1; code=$$?; \
+	  grep -E '^(PASS|FAIL|SKIP)' $$log | sed "s/^/$$simulator: /"; \
+	  if [ $$code -ne 0 ] || ! grep -q '^PASS tb_sdram_ctrl' $$log; then \
+	    echo "$$simulator: FAIL (status $$code, log $$log)"; status=1; fi; \
+	done; \
+	test $$status -eq 0 && echo "unit-sdram: PASS" || { echo "unit-sdram: FAIL"; exit 1; }
 
 # A capture one edge later than the controller's default reads back
 # correctly, so a corrupted expected word must then be the only read-back

@@ -36,26 +36,26 @@ module sdram_model
   timeunit 1ns;
   timeprecision 1ps;
 
-  localparam int  BANKS      = 4;
-  localparam int  PIPE       = 32;
-  localparam int  PRINT_LIMIT = 20;
-  localparam int NEVER   = -1_000_000;
+  localparam int BANKS       = 4;
+  localparam int PIPE        = 32;
+  localparam int PRINT_LIMIT = 20;
+  localparam int NEVER       = -1_000_000;
 
   // --------------------------------------------------------------------------
   // Public results
   // --------------------------------------------------------------------------
-  int     error_count = 0;
-  int     error_counts [ERROR_KINDS];
-  int     init_count = 0;
-  int     refresh_count = 0;
-  int     activate_count = 0;
-  int     precharge_count = 0;
-  int     read_count = 0;
-  int     write_count = 0;
+  int error_count         = 0;
+  int error_counts [ERROR_KINDS];
+  int init_count          = 0;
+  int refresh_count       = 0;
+  int activate_count      = 0;
+  int precharge_count     = 0;
+  int read_count          = 0;
+  int write_count         = 0;
   int longest_refresh_gap = 0;
 
   // --------------------------------------------------------------------------
-  // State
+  // Storage
   // --------------------------------------------------------------------------
   // Storage is allocated a row at a time on its first write. Icarus has no
   // associative arrays, so a row table points into one growing queue.
@@ -67,45 +67,50 @@ module sdram_model
   bit          stored_flag [$];
   int          allocated_rows = 0;
 
-  int cycle = 0;
-  int powered_cycles = 0;
-  bit     init_precharged = 1'b0;
-  int     init_refreshes = 0;
-  bit     initialized = 1'b0;
+  // --------------------------------------------------------------------------
+  // Device state
+  // --------------------------------------------------------------------------
+  int cycle              = 0;
+  int powered_cycles     = 0;
+  bit init_precharged    = 1'b0;
+  int init_refreshes     = 0;
+  bit initialized        = 1'b0;
 
-  int burst_length = 1;
-  int cas_latency = 3;
-  bit interleaved = 1'b0;
-  bit single_write = 1'b0;
+  int burst_length       = 1;
+  int cas_latency        = 3;
+  bit interleaved        = 1'b0;
+  bit single_write       = 1'b0;
 
-  bit     bank_open [BANKS];
-  int     bank_row [BANKS];
-  int activate_at [BANKS];
-  int precharge_at [BANKS];
-  int write_at [BANKS];
-  bit     open_too_long [BANKS];
-  int last_activate_at = NEVER;
-  int     last_activate_bank = 0;
-  int refresh_at = NEVER;
-  int mode_at = NEVER;
-  bit     refresh_overdue = 1'b0;
+  bit bank_open     [BANKS];
+  int bank_row      [BANKS];
+  int activate_at   [BANKS];
+  int precharge_at  [BANKS];
+  int write_at      [BANKS];
+  bit open_too_long [BANKS];
+
+  int last_activate_at   = NEVER;
+  int last_activate_bank = 0;
+  int refresh_at         = NEVER;
+  int mode_at            = NEVER;
+  bit refresh_overdue    = 1'b0;
 
   // Read beats waiting for their edge, indexed by cycle modulo PIPE
-  bit          beat_due [PIPE];
-  int unsigned beat_key [PIPE];
+  bit          beat_due  [PIPE];
+  int unsigned beat_key  [PIPE];
   int          beat_bank [PIPE];
-  int      last_beat_at = NEVER;
-  bit          driving = 1'b0;
+  int          last_beat_at = NEVER;
+  bit          driving      = 1'b0;
 
   // Write burst in progress
-  int     write_left = 0;
-  int     write_bank = 0;
-  int     write_row = 0;
-  int     write_column = 0;
-  int     write_index = 0;
-  int     conflict_at = NEVER;
+  int write_left   = 0;
+  int write_bank   = 0;
+  int write_row    = 0;
+  int write_column = 0;
+  int write_index  = 0;
+  int conflict_at  = NEVER;
 
-  int    ignored_kind = -1;
+  // Bench controls
+  int    ignored_kind   = -1;
   bit    trace_commands = 1'b0;
   string ignored_name;
 
@@ -114,10 +119,14 @@ module sdram_model
       error_counts[kind] = 0;
     for (int row = 0; row < ROWS; row++)
       row_slot[row] = -1;
-    if ($value$plusargs("sdram_model_ignore=%s", ignored_name))
+    if ($value$plusargs("sdram_model_ignore=%s", ignored_name)) begin
       for (int kind = 0; kind < ERROR_KINDS; kind++)
         if (error_name(kind) == ignored_name)
           ignored_kind = kind;
+      if (ignored_kind < 0)
+        $fatal(1, "sdram_model: no check is named %s", ignored_name);
+      $display("sdram_model: the %s check is switched off", ignored_name);
+    end
     trace_commands = $test$plusargs("sdram_model_trace");
     clear_state();
   end
@@ -135,10 +144,6 @@ module sdram_model
                $realtime, what);
     if (error_counts[kind] == PRINT_LIMIT)
       $display("sdram_model: later %s errors are counted but not printed", error_name(kind));
-  endfunction
-
-  function automatic int errors_of(input int kind);
-    return error_counts[kind];
   endfunction
 
   task automatic print_summary();
@@ -205,10 +210,6 @@ module sdram_model
     index = word_index(key);
     stored_word[index] = value;
     stored_flag[index] = 1'b1;
-  endfunction
-
-  function automatic bit peek_written(input int bank, input int row, input int column);
-    return written(key_of(bank, row, column));
   endfunction
 
   function automatic logic [31:0] peek(input int bank, input int row, input int column);

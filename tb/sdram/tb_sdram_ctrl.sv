@@ -6,7 +6,7 @@ module tb_sdram_ctrl #(
   parameter int INIT_CYCLES   = 25_000,
   // 0 keeps the controller's own capture edge
   parameter int CAPTURE_EDGES = 0,
-  parameter int STREAM_WORDS  = 4096,
+  parameter int STREAM_WORDS  = 8192,
   parameter int RANDOM_OPS    = 4000,
   parameter int RING_WORDS    = 1536,
   parameter int SEED          = 1
@@ -59,11 +59,16 @@ module tb_sdram_ctrl #(
   logic        sdram_cas_n;
   logic        sdram_we_n;
 
+`ifdef SDRAM_CTRL_ELABORATED
+  // The four-state run uses a copy elaborated with its parameters fixed
+  sdram_ctrl dut (.*);
+`else
   if (CAPTURE_EDGES == 0) begin : g_default
     sdram_ctrl #(.INIT_CYCLES(INIT_CYCLES)) dut (.*);
   end else begin : g_capture
     sdram_ctrl #(.INIT_CYCLES(INIT_CYCLES), .CAPTURE_EDGES(CAPTURE_EDGES)) dut (.*);
   end
+`endif
 
   sdram_model #(
     .POWER_UP_CYCLES (INIT_CYCLES),
@@ -169,7 +174,10 @@ module tb_sdram_ctrl #(
   int          ready_high_in_reset = 0;
   int          offered_in_reset = 0;
   int          corrupt_read = -1;
-  int          ready_cycle = 0;
+  int          lost_reads = 0;
+  int          errors_at_ready = 0;
+  bit          four_state;
+  int          ready_cycle = -1;
   int          first_accept_cycle = 0;
   bit          valid_at_ready = 1'b0;
   bit          ready_before = 1'b0;
@@ -177,15 +185,15 @@ module tb_sdram_ctrl #(
   logic [23:0] expected_addr [$];
   logic [31:0] expected_data [$];
   bit          expected_known [$];
-  int          write_cycle [$];
-  logic [23:0] write_addr [$];
+  logic [23:0] recent_writes [$];
 
   always @(posedge clk_sdram) begin
     cycle++;
 
-    if (ready && !ready_before && ready_cycle < 0) begin
+    if (ready && !ready_before) begin
       ready_cycle = cycle;
       valid_at_ready = req_valid;
+      errors_at_ready = model_errors();
     end
     ready_before = ready;
 
@@ -204,16 +212,14 @@ module tb_sdram_ctrl #(
       if (req_write) begin
         accepted_writes++;
         mirror_store(req_addr, req_wdata);
-        write_cycle.push_back(cycle);
-        write_addr.push_back(req_addr);
-        if (write_cycle.size() > 64) begin
-          void'(write_cycle.pop_front());
-          void'(write_addr.pop_front());
-        end
+        recent_writes.push_back(req_addr);
+        if (recent_writes.size() > 64)
+          void'(recent_writes.pop_front());
       end else begin
         expected_addr.push_back(req_addr);
         expected_known.push_back(mirror_known(req_addr));
-        expected_data.push_back(mirror_value(req_addr) ^ (accepted_reads == corrupt_read ? 32'h1 : 32'h0));
+        expected_data.push_back(mirror_value(req_addr)
+                                ^ (accepted_reads == corrupt_read ? 32'h1 : 32'h0));
         accepted_reads++;
       end
     end
@@ -307,6 +313,20 @@ module tb_sdram_ctrl #(
   // --------------------------------------------------------------------------
   // Main sequence
   // --------------------------------------------------------------------------
+  // The stream crosses from row 1023 to row 1024 and the random traffic uses
+  // rows with A10 set, because A10 also selects PRECHARGE ALL.
+  localparam logic [23:0] STREAM_BASE = 24'(1023 << 11);
+
+  function automatic int random_row(input int choice);
+    case (choice)
+      0:       return 0;
+      1:       return 1023;
+      2:       return 1024;
+      3:       return 3077;
+      default: return 8191;
+    endcase
+  endfunction
+
   int          random_state = SEED;
   logic [23:0] written [$];
 
@@ -324,11 +344,13 @@ module tb_sdram_ctrl #(
     int          unwritten_before;
     int          mismatches_before;
     int          map_errors;
-    int          reset_cycle;
     real         bandwidth;
     logic [23:0] address;
     logic [23:0] ring_base;
+    logic        probe;
 
+    probe = 1'bx;
+    four_state = (probe === 1'bx);
     for (int page = 0; page < (1 << 15); page++)
       mirror_page[page] = -1;
     if ($value$plusargs("corrupt_read=%d", corrupt_read))
@@ -347,8 +369,9 @@ module tb_sdram_ctrl #(
     refreshes_before = u_model.refresh_count;
     start_cycle      = cycle + 1;
     for (int word = 0; word < STREAM_WORDS; word++) begin
-      submit(1'b1, 24'(word), pattern(1, 24'(word)));
-      written.push_back(24'(word));
+      address = STREAM_BASE + 24'(word);
+      submit(1'b1, address, pattern(1, address));
+      written.push_back(address);
     end
     end_cycle = last_accept_cycle;
     bandwidth = real'(STREAM_WORDS) / real'(end_cycle - start_cycle + 1);
@@ -365,27 +388,30 @@ module tb_sdram_ctrl #(
     // Read-back and address map
     mismatches_before = mismatches;
     for (int word = 0; word < STREAM_WORDS; word++)
-      submit(1'b0, 24'(word), '0);
+      submit(1'b0, STREAM_BASE + 24'(word), '0);
     drain();
     check("read-back", mismatches == mismatches_before && expected_addr.size() == 0,
           $sformatf("%0d words, %0d wrong, %0d missing", STREAM_WORDS,
                     mismatches - mismatches_before, expected_addr.size()));
     map_errors = 0;
-    for (int word = 0; word < STREAM_WORDS; word++)
-      if (u_model.peek(word >> 9 & 3, word >> 11, word & 511) !== pattern(1, 24'(word)))
+    for (int word = 0; word < STREAM_WORDS; word++) begin
+      address = STREAM_BASE + 24'(word);
+      if (u_model.peek(int'(address[10:9]), int'(address[23:11]), int'(address[8:0]))
+          !== pattern(1, address))
         map_errors++;
+    end
     check("address-map", map_errors == 0,
           $sformatf("%0d of %0d words not at bits 8:0 column, 10:9 bank, 23:11 row", map_errors,
                     STREAM_WORDS));
 
-    // Random reads and writes over four rows of every bank
+    // Random reads and writes over five rows of every bank
     mismatches_before = mismatches;
     errors_before     = model_errors();
     for (int op = 0; op < RANDOM_OPS; op++) begin
       if (random_below(4) == 0)
         pause(random_below(3) + 1);
       if (random_below(2) == 0) begin
-        address = map(random_below(4), random_below(4), random_below(512));
+        address = map(random_below(4), random_row(random_below(5)), random_below(512));
         submit(1'b1, address, pattern(2, address) ^ 32'(op));
         written.push_back(address);
       end else begin
@@ -428,12 +454,11 @@ module tb_sdram_ctrl #(
                     expected_addr.size() == 0 ? "returned" : "missing"));
 
     // Reset of the controller alone in mid-traffic
-    errors_before = model_errors();
     mismatches_before = mismatches;
     fork
       begin
         for (int op = 0; op < 400; op++) begin
-          address = 24'(random_below(STREAM_WORDS));
+          address = STREAM_BASE + 24'(random_below(STREAM_WORDS));
           if (op % 3 == 0)
             submit(1'b0, address, '0);
           else
@@ -444,14 +469,15 @@ module tb_sdram_ctrl #(
         repeat (150) @(posedge clk_sdram);
         #3.3;
         rst_sdram_n = 1'b0;
-        reset_cycle = cycle;
+        errors_before = model_errors();
 
         // Reads in flight are lost, and so may be the last writes
+        lost_reads = expected_addr.size();
         expected_addr = {};
         expected_data = {};
         expected_known = {};
-        foreach (write_addr[index])
-          mirror_forget(write_addr[index]);
+        foreach (recent_writes[index])
+          mirror_forget(recent_writes[index]);
         ready_cycle = -1;
         first_accept_cycle = -1;
         #1;
@@ -467,9 +493,9 @@ module tb_sdram_ctrl #(
           && accepted_not_ready == 0 && responses_in_reset == 0 && ready_high_in_reset == 0,
           $sformatf("request offered in %0d reset cycles, %0d accepted in reset, %0d after reset before ready, %0d responses in reset",
                     offered_in_reset, accepted_in_reset, accepted_not_ready, responses_in_reset));
-    check("reset-sequence", u_model.init_count == 2 && model_errors() == errors_before,
-          $sformatf("%0d inits seen by the model, %0d model errors since the reset",
-                    u_model.init_count, model_errors() - errors_before));
+    check("reset-sequence", u_model.init_count == 2 && errors_at_ready == errors_before,
+          $sformatf("%0d inits seen by the model, %0d model errors from the reset to ready",
+                    u_model.init_count, errors_at_ready - errors_before));
 
     // The request held through the reset is the access in the first cycle
     // after ready.
@@ -478,7 +504,7 @@ module tb_sdram_ctrl #(
     drain();
     check("first-access", valid_at_ready && first_accept_cycle - ready_cycle <= 16
           && mismatches == mismatches_before && expected_addr.size() == 0,
-          $sformatf("request %s in the first ready cycle (%0d), accepted %0d cycles after it, %0d reads wrong after the reset",
+          $sformatf("request %s in the first ready cycle (%0d), accepted %0d cycles after it, %0d reads wrong in the reset phase",
                     valid_at_ready ? "offered" : "absent", ready_cycle,
                     first_accept_cycle - ready_cycle, mismatches - mismatches_before));
 
@@ -488,9 +514,18 @@ module tb_sdram_ctrl #(
     check("model", model_errors() == 0 && u_model.error_counts[UNWRITTEN] == 1,
           $sformatf("%0d errors besides the 1 expected unwritten read, %0d unwritten reads",
                     model_errors(), u_model.error_counts[UNWRITTEN]));
-    check("responses", unexpected_responses == 0 && mismatches == 0,
-          $sformatf("%0d responses, %0d without a read, %0d wrong", responses,
+    check("responses", unexpected_responses == 0 && mismatches == 0
+          && responses == accepted_reads - lost_reads,
+          $sformatf("%0d writes and %0d reads accepted, %0d reads lost to the reset, %0d responses, %0d without a read, %0d wrong",
+                    accepted_writes, accepted_reads, lost_reads, responses,
                     unexpected_responses, mismatches));
+    if (four_state)
+      check("pins-known", u_model.error_counts[UNKNOWN_PIN] == 0
+            && u_model.error_counts[UNKNOWN_DATA] == 0,
+            $sformatf("%0d commands with an X or Z pin, %0d writes of X or Z data",
+                      u_model.error_counts[UNKNOWN_PIN], u_model.error_counts[UNKNOWN_DATA]));
+    else
+      $display("SKIP %-18s a two-state simulator cannot carry X or Z", "pins-known");
     if (failures == 0)
       $display("PASS tb_sdram_ctrl: %0d checks passed", checks);
     else
