@@ -3,13 +3,20 @@
 // ============================================================================
 
 module tb_sdram_ctrl #(
-  parameter int INIT_CYCLES   = 25_000,
+  parameter int  INIT_CYCLES     = 25_000,
   // 0 keeps the controller's own capture edge
-  parameter int CAPTURE_EDGES = 0,
-  parameter int STREAM_WORDS  = 8192,
-  parameter int RANDOM_OPS    = 4000,
-  parameter int RING_WORDS    = 1536,
-  parameter int SEED          = 1
+  parameter int  CAPTURE_EDGES   = 0,
+  parameter int  STREAM_WORDS    = 8192,
+  parameter int  RANDOM_OPS      = 4000,
+  parameter int  RING_WORDS      = 1536,
+  parameter int  SEED            = 1,
+  // Board delays of the read budget (Specification, section 6.6). Every
+  // controller output, the clock pin included, leaves through an I/O
+  // register with the same clock-to-pad time, so only the read data sees
+  // the round trip, and it is added to the model's output timing. 4.0 ns is
+  // the lower ECP5 clock-to-pad figure of the USB bridge budget.
+  parameter real CLOCK_TO_PAD_NS = 4.0,
+  parameter real FLIGHT_NS       = 1.0
 );
 
   timeunit 1ns;
@@ -19,14 +26,9 @@ module tb_sdram_ctrl #(
 
   localparam real PERIOD = 8.0;
 
-  // Board delays of the read budget (Specification, section 6.6). Every
-  // controller output, the clock pin included, leaves through an I/O
-  // register with the same clock-to-pad time, so only the read data sees
-  // the round trip. It is added to the model's output timing.
-  localparam real CLOCK_TO_PAD_NS = 4.0;
-  localparam real FLIGHT_NS       = 1.0;
-  localparam real ACCESS_NS       = 5.4;
-  localparam real HOLD_NS         = 2.5;
+  // tOH is not in the specification's table. 2.5 ns is assumed.
+  localparam real ACCESS_NS = 5.4;
+  localparam real HOLD_NS   = 2.5;
 
   // --------------------------------------------------------------------------
   // Clocks and reset
@@ -348,6 +350,12 @@ module tb_sdram_ctrl #(
     logic [23:0] address;
     logic [23:0] ring_base;
     logic        probe;
+
+    // The delayed read drive must end before the write data of a WRITE at
+    // READ + CL + 2 is sampled on the same net.
+    if (HOLD_NS + CLOCK_TO_PAD_NS + FLIGHT_NS >= PERIOD)
+      $fatal(1, "board delays of %0.1f ns leave the read data on DQ into the next write",
+             CLOCK_TO_PAD_NS + FLIGHT_NS);
 
     probe = 1'bx;
     four_state = (probe === 1'bx);
