@@ -84,7 +84,7 @@ Figures name the run and commit that made them.
 | Trace capture and SDRAM controller | not built | the SDRAM pins are driven idle and the trace tap is tied off |
 | Hold timing | weak check | nextpnr reports hold only as violations and models no skew on ECP5 global clocks |
 | I/O timing of the pins | assumed | the budgets of Specification 6.6 (links, SDRAM, USB bridge) carry assumed figures; the USB input slack is 0.5 ns |
-| Murphi counterexample cases | partial | the twelve scenario files in tests/cases/link are checked for syntax by `make model`; no bench replays them one by one, although the top-level benches cover loss mid-slot, a late lane slip and retrains with data held |
+| Murphi counterexample cases | 3 of 12 fail | `make link-replay` replays each scenario of tests/cases/link on the ingress (link_rx at its pins, about 1 minute). abort_marker_credit, early_release_corrupt_tail and withdrawn_up_control_beat fail, because the speed bridge flags a lost slot only by the gap to the last slot number seen at the core, so a slot lost before the first slot after a core reset is never aborted. The egress sender (link_tx) is not replayed |
 | Line coverage of the top-level bench | not measured | the unit benches reach 97.1 to 100% of the lines of each unit they test (`make unit-coverage unit-field-coverage`); the 90% release figure for the whole RTL under the top-level bench was not measured |
 | CI time | over the aim | a clean run takes about 26 minutes against the 20-minute aim, because synthesis of the whole image alone takes 21 |
 | Field-room claim rule | no directed case | the rule that keeps two quick polar slots off one buffer half (review C4) is guarded by an assertion in every run, but no bench forces the race |
