@@ -516,13 +516,9 @@ module uci_data_ring
   logic [1:0] fifo_read;
   logic       fifo_pop;
 
-  assign fifo_pop   = ring_valid && ring_ready;
-  assign ring_valid = fifo_count != 3'd0;
-  assign ring_kind  = fifo[fifo_read].kind;
-  assign ring_count = (fifo[fifo_read].kind == KIND_END) ? 5'd0 : fifo[fifo_read].count;
-  assign ring_last  = fifo[fifo_read].last;
-  assign ring_slot  = fifo[fifo_read].slot;
-  assign ring_llr   = fifo[fifo_read].llr;
+  logic [1:0] skid_fill;
+
+  assign fifo_pop = fifo_count != 3'd0 && skid_fill != 2'd2;
 
   always_comb begin
     inflight = 2'(fetch_valid) + 2'(select_valid);
@@ -545,6 +541,69 @@ module uci_data_ring
       fifo[fifo_write] <= '{kind: select_kind, count: select_count, last: select_last,
                             slot: select_slot, llr: select_llr};
   end
+
+  // --------------------------------------------------------------------------
+  // Output skid
+  // --------------------------------------------------------------------------
+  // The queue moves into a two-entry skid from the skid's registered fill, so
+  // the registered ready of the record multiplexer reaches only the skid's
+  // read pointer and flags. A word taken from the queue in the cycle that
+  // ready falls waits in the second entry.
+  entry_t     skid [2];
+  entry_t     skid_in;
+  logic [1:0] skid_last_bits;
+  logic       skid_write;
+  logic       skid_read;
+  logic       skid_take;
+
+  // END tokens carry a count of 0, set here so the output is a plain read.
+  always_comb begin
+    skid_in = fifo[fifo_read];
+    if (skid_in.kind == KIND_END)
+      skid_in.count = 5'd0;
+  end
+
+  assign skid_take = ring_valid && ring_ready;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      skid_write <= 1'b0;
+      skid_read  <= 1'b0;
+      skid_fill  <= '0;
+      ring_valid <= 1'b0;
+      ring_last  <= 1'b0;
+    end else begin
+      if (fifo_pop)  skid_write <= ~skid_write;
+      if (skid_take) skid_read  <= ~skid_read;
+      skid_fill <= skid_fill + 2'(fifo_pop) - 2'(skid_take);
+      if (skid_take) begin
+        ring_valid <= skid_fill == 2'd2 || fifo_pop;
+        ring_last  <= (skid_fill == 2'd2) ? skid_last_bits[~skid_read] : skid_in.last;
+      end else if (!ring_valid) begin
+        ring_valid <= fifo_pop;
+        ring_last  <= skid_in.last;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (fifo_pop) begin
+      skid[skid_write]           <= skid_in;
+      skid_last_bits[skid_write] <= skid_in.last;
+    end
+  end
+
+  assign ring_kind  = skid[skid_read].kind;
+  assign ring_count = skid[skid_read].count;
+  assign ring_slot  = skid[skid_read].slot;
+  assign ring_llr   = skid[skid_read].llr;
+
+`ifndef SYNTHESIS
+  always_ff @(posedge clk) begin
+    if (fifo_pop && skid_fill == 2'd2)
+      $error("%m: output skid overflow");
+  end
+`endif
 
   // --------------------------------------------------------------------------
   // Room
