@@ -628,12 +628,9 @@ module uci_fu_core
   logic                 record_started;
   logic                 flush_now;
 
-  assign fo_valid = fifo_count != '0;
-  assign fo_llr   = fifo_word[fifo_head];
-  assign fo_last  = fifo_last[fifo_head];
-  assign fo_count = 5'd16;
-  assign fo_slot  = slot;
-  assign fifo_pop = fo_valid && fo_ready;
+  logic [1:0] skid_fill;
+
+  assign fifo_pop = fifo_count != '0 && skid_fill != 2'd2;
 
   always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -661,6 +658,65 @@ module uci_fu_core
   end
 
   // --------------------------------------------------------------------------
+  // Output skid
+  // --------------------------------------------------------------------------
+  // The queue moves into a two-entry skid from the skid's registered fill, so
+  // the registered ready of the record multiplexer reaches only the skid's
+  // read pointer and flags. A word taken from the queue in the cycle that
+  // ready falls waits in the second entry.
+  logic [WORD_BITS-1:0] skid_word [2];
+  logic [1:0]           skid_last_bits;
+  logic                 skid_write;
+  logic                 skid_read;
+  logic                 skid_take;
+
+  assign skid_take = fo_valid && fo_ready;
+
+  always_ff @(posedge gated_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      skid_write <= 1'b0;
+      skid_read  <= 1'b0;
+      skid_fill  <= '0;
+      fo_valid   <= 1'b0;
+      fo_last    <= 1'b0;
+    end else if (flush_now) begin
+      skid_write <= 1'b0;
+      skid_read  <= 1'b0;
+      skid_fill  <= '0;
+      fo_valid   <= 1'b0;
+    end else begin
+      if (fifo_pop)  skid_write <= ~skid_write;
+      if (skid_take) skid_read  <= ~skid_read;
+      skid_fill <= skid_fill + 2'(fifo_pop) - 2'(skid_take);
+      if (skid_take) begin
+        fo_valid <= skid_fill == 2'd2 || fifo_pop;
+        fo_last  <= (skid_fill == 2'd2) ? skid_last_bits[~skid_read] : fifo_last[fifo_head];
+      end else if (!fo_valid) begin
+        fo_valid <= fifo_pop;
+        fo_last  <= fifo_last[fifo_head];
+      end
+    end
+  end
+
+  always_ff @(posedge gated_clk) begin
+    if (fifo_pop) begin
+      skid_word[skid_write]      <= fifo_word[fifo_head];
+      skid_last_bits[skid_write] <= fifo_last[fifo_head];
+    end
+  end
+
+  assign fo_llr   = skid_word[skid_read];
+  assign fo_count = 5'd16;
+  assign fo_slot  = slot;
+
+`ifndef SYNTHESIS
+  always_ff @(posedge gated_clk) begin
+    if (fifo_pop && skid_fill == 2'd2)
+      $error("%m: output skid overflow");
+  end
+`endif
+
+  // --------------------------------------------------------------------------
   // Sequence
   // --------------------------------------------------------------------------
   // The accumulators are cleared after reset and flush, and behind every
@@ -681,8 +737,9 @@ module uci_fu_core
   assign clear_row   = clear_index[6:0];
 
   // A record whose first word has been taken is finished, because the record
-  // multiplexer cannot cut a record short. One not yet taken is dropped.
-  assign flush_now = flush && !(state == S_OUTPUT && record_started);
+  // multiplexer cannot cut a record short. One not yet taken is dropped. The
+  // first word taken in the cycle that the flush starts counts as taken.
+  assign flush_now = flush && !(state == S_OUTPUT && (record_started || skid_take));
 
   always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -719,7 +776,7 @@ module uci_fu_core
             state <= S_OUTPUT;
         end
         default: begin
-          if (fifo_pop)
+          if (skid_take)
             record_started <= 1'b1;
           if (clear) begin
             if (7'(clear_index[5:0]) + 7'd1 >= sweep_rows)
@@ -727,7 +784,8 @@ module uci_fu_core
             else
               clear_index <= clear_index + 8'd1;
           end
-          if (out_issued && sweep_done && !o1_valid && !o2_valid && !o3_valid && fifo_count == '0)
+          if (out_issued && sweep_done && !o1_valid && !o2_valid && !o3_valid && fifo_count == '0 &&
+              skid_fill == '0)
             state <= S_IDLE;
         end
       endcase
