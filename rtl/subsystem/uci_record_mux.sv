@@ -202,21 +202,191 @@ module uci_record_mux
   end
 
   // ==========================================================================
-  // Arbiter
+  // Source words
   // ==========================================================================
-  // Between records the order is header, ACK, CSI1, CSI2, then the ring. A
-  // field record that no slot expects is a leftover of a flush and is read
-  // out and dropped.
+  // Sources 0 to 5 are the field paths in port order and source 6 the ring.
+  localparam int         INPUTS      = SOURCES + 1;
   localparam logic [2:0] SOURCE_RING = 3'd6;
+  localparam int         GROUPS      = 4;
+  localparam int         QUEUE_DEPTH = 4;
 
-  logic                 advance;
+  typedef struct packed {
+    logic [1:0]           kind;
+    logic [4:0]           count;
+    logic                 last;
+    logic [SLOT_BITS-1:0] slot;
+    logic [WORD_BITS-1:0] llr;
+  } source_word_t;
+
+  logic [INPUTS-1:0] source_valid;
+  source_word_t      source_word [INPUTS];
+
+  assign source_valid = {ring_valid, fo_valid};
+
+  always_comb begin
+    for (int source = 0; source < SOURCES; source++)
+      source_word[source] = '{kind: 2'd0, count: fo_count[source], last: fo_last[source],
+                              slot: fo_slot[source], llr: fo_llr[source]};
+    source_word[SOURCE_RING] = '{kind: ring_kind, count: ring_count, last: ring_last,
+                                 slot: ring_slot, llr: ring_llr};
+  end
+
+  // ==========================================================================
+  // Grant
+  // ==========================================================================
+  // Ready toward every source is a flop, so no source sees multiplexer logic
+  // in the cycle that it moves its output. A record starts only while the
+  // output queue is empty and no word is on its way, so the choice is made
+  // when the output is free, as with a ready from logic, and its first word
+  // is at the output three cycles later. Inside a record a word is granted
+  // while the queue has room for every word that can still arrive.
+  logic [INPUTS-1:0] grant;
+  logic [INPUTS-1:0] open;
+  logic [INPUTS-1:0] valid_seen;
+  logic [INPUTS-1:0] kill;
+  logic [INPUTS-1:0] open_next;
+  logic              started;
+  logic              started_now;
+  logic              between;
+  logic              start;
+  logic              room;
+  logic [2:0]        chosen;
+  logic              chosen_any;
+  logic [2:0]        queue_fill;
+  logic              cap_valid;
+  logic [2:0]        cap_source;
+
+  assign fo_ready   = grant[SOURCES-1:0];
+  assign ring_ready = grant[SOURCE_RING];
+
+  logic [1:0] ring_kind_seen;
+  logic       end_seen;
+  logic       token_start;
+  logic [2:0] start_source;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      valid_seen     <= '0;
+      ring_kind_seen <= '0;
+    end else begin
+      valid_seen     <= source_valid;
+      ring_kind_seen <= ring_kind;
+    end
+  end
+
+  // Between records the order is header, ACK, CSI1, CSI2, then the ring,
+  // each chosen from the valid flags of the cycle before.
+  always_comb begin
+    chosen     = SOURCE_RING;
+    chosen_any = valid_seen[SOURCE_RING];
+    for (int field = 2; field >= 0; field--) begin
+      if (valid_seen[field + 3]) begin
+        chosen     = 3'(field + 3);
+        chosen_any = 1'b1;
+      end
+      if (valid_seen[field]) begin
+        chosen     = 3'(field);
+        chosen_any = 1'b1;
+      end
+    end
+  end
+
+  // A slot end token of the ring writes nothing unless its slot was flushed,
+  // so it is taken as soon as no record is open, without waiting for the
+  // output queue to drain, and its slot retires early. The flags seen are a
+  // cycle old, so a ring word still in the capture register may be the very
+  // token seen, and then no token is started.
+  assign end_seen     = valid_seen[SOURCE_RING] && ring_kind_seen == KIND_END;
+  assign between      = open == '0 && !cap_valid && queue_fill == '0;
+  assign header_take  = between && header_loaded;
+  assign room         = queue_fill + 3'(cap_valid) + 3'(grant != '0) < 3'(QUEUE_DEPTH);
+  assign token_start  = open == '0 && end_seen && room && !header_take &&
+                        !(cap_valid && cap_source == SOURCE_RING);
+  assign start        = token_start || (between && !header_loaded && chosen_any);
+  assign start_source = token_start ? SOURCE_RING : chosen;
+
+  // A granted source ends its record with a last word. A source that shows
+  // no word in its first granted cycle has lost it to a flush, and the choice
+  // is made again.
+  assign started_now = started || cap_valid;
+
+  always_comb begin
+    for (int source = 0; source < INPUTS; source++)
+      kill[source] = grant[source] && (source_valid[source] ? source_word[source].last
+                                                            : !started_now);
+    open_next = open & ~kill;
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      grant   <= '0;
+      open    <= '0;
+      started <= 1'b0;
+    end else if (start) begin
+      grant   <= INPUTS'(1) << start_source;
+      open    <= INPUTS'(1) << start_source;
+      started <= 1'b0;
+    end else begin
+      grant   <= room ? open_next : '0;
+      open    <= open_next;
+      started <= started_now;
+    end
+  end
+
+  // ==========================================================================
+  // Capture
+  // ==========================================================================
+  // Granted words are caught in four partial registers, two sources each, so
+  // a word crosses the device into one level of logic. The partial words are
+  // merged behind the flops.
+  logic [GROUPS-1:0] part_valid;
+  source_word_t      part_word [GROUPS];
+  source_word_t      cap_word;
+
+  logic [GROUPS-1:0] part_valid_next;
+  source_word_t      part_word_next [GROUPS];
+
+  always_comb begin
+    for (int group = 0; group < GROUPS; group++) begin
+      part_valid_next[group] = 1'b0;
+      part_word_next[group]  = '0;
+    end
+    for (int source = 0; source < INPUTS; source++) begin
+      if (grant[source]) begin
+        part_valid_next[source / 2] = part_valid_next[source / 2] | source_valid[source];
+        part_word_next[source / 2]  = part_word_next[source / 2] | source_word[source];
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) part_valid <= '0;
+    else        part_valid <= part_valid_next;
+  end
+
+  always_ff @(posedge clk) begin
+    part_word  <= part_word_next;
+    cap_source <= SOURCE_RING;
+    for (int source = 0; source < SOURCES; source++)
+      if (grant[source]) cap_source <= 3'(source);
+  end
+
+  always_comb begin
+    cap_valid = |part_valid;
+    cap_word  = '0;
+    for (int group = 0; group < GROUPS; group++)
+      cap_word = cap_word | part_word[group];
+  end
+
+  // ==========================================================================
+  // Record state
+  // ==========================================================================
+  // A field record that no slot expects is a leftover of a flush and is
+  // caught and dropped.
   logic                 in_record;
   logic                 dropping;
-  logic [2:0]           current;
-  logic [2:0]           chosen;
-  logic [2:0]           active_source;
-  logic                 active_valid;
   logic                 word_move;
+  logic                 drop;
 
   logic                 load;
   logic [WORD_BITS-1:0] load_llr;
@@ -230,39 +400,8 @@ module uci_record_mux
   logic                 ring_token;
   logic                 ring_token_abort;
 
-  assign advance = !out_valid || out_ready;
-
-  always_comb begin
-    chosen = SOURCE_RING;
-    for (int field = 2; field >= 0; field--) begin
-      if (fo_valid[field + 3]) chosen = 3'(field + 3);
-      if (fo_valid[field])     chosen = 3'(field);
-    end
-  end
-
-  // The source of the next record is chosen from the valid flags of the
-  // cycle before, because a choice from this cycle's flags chained the
-  // output FIFOs of every field unit, the ring and the arbiter into one path
-  // across the device (20 ns in the first full-image run). A source that
-  // turns valid is seen one cycle later, and a chosen source that lost its
-  // valid (a flush) starts nothing.
-  logic [2:0] chosen_held;
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) chosen_held <= SOURCE_RING;
-    else        chosen_held <= chosen;
-  end
-
-  assign active_source = in_record ? current : chosen_held;
-  assign active_valid  = (active_source == SOURCE_RING) ? ring_valid : fo_valid[active_source];
-
-  logic drop;
-
   always_comb begin
     drop              = 1'b0;
-    header_take       = 1'b0;
-    fo_ready          = '0;
-    ring_ready        = 1'b0;
     word_move         = 1'b0;
     load              = 1'b0;
     load_llr          = '0;
@@ -275,54 +414,44 @@ module uci_record_mux
     ring_token        = 1'b0;
     ring_token_abort  = 1'b0;
 
-    if (!in_record && header_loaded) begin
-      if (advance) begin
-        header_take = 1'b1;
-        load        = 1'b1;
-        load_llr    = {24'd0, header_read_data[HEADER_BITS-1:0]};
-        load_slot   = header_read_data[HEADER_BITS +: SLOT_BITS];
-      end
-    end else if (active_valid) begin
-      if (active_source == SOURCE_RING) begin
+    if (header_take) begin
+      load      = 1'b1;
+      load_llr  = {24'd0, header_read_data[HEADER_BITS-1:0]};
+      load_slot = header_read_data[HEADER_BITS +: SLOT_BITS];
+    end else if (cap_valid) begin
+      if (cap_source == SOURCE_RING) begin
         // Slot end tokens carry no word unless the slot was flushed.
-        if (!in_record && ring_kind == KIND_END) begin
-          if (!entry_flushed[ring_index] || advance) begin
-            ring_ready       = 1'b1;
-            ring_token       = 1'b1;
-            ring_token_abort = entry_flushed[ring_index];
-            load             = entry_flushed[ring_index];
-            load_llr         = {120'd0, flush_cause};
-            load_type        = REC_ABORT;
-            load_slot        = entry_slot[ring_index];
-          end
-        end else if (advance) begin
-          ring_ready       = 1'b1;
+        if (!in_record && cap_word.kind == KIND_END) begin
+          ring_token       = 1'b1;
+          ring_token_abort = entry_flushed[ring_index];
+          load             = entry_flushed[ring_index];
+          load_llr         = {120'd0, flush_cause};
+          load_type        = REC_ABORT;
+          load_slot        = entry_slot[ring_index];
+        end else begin
           word_move        = 1'b1;
           load             = 1'b1;
-          load_llr         = ring_llr;
-          load_count       = ring_count;
-          load_last        = ring_last;
-          load_type        = (ring_kind == KIND_ABORT) ? REC_ABORT : REC_DATA;
-          load_slot        = ring_slot;
-          ring_token       = ring_kind == KIND_ABORT;
-          ring_token_abort = ring_kind == KIND_ABORT;
+          load_llr         = cap_word.llr;
+          load_count       = cap_word.count;
+          load_last        = cap_word.last;
+          load_type        = (cap_word.kind == KIND_ABORT) ? REC_ABORT : REC_DATA;
+          load_slot        = cap_word.slot;
+          ring_token       = cap_word.kind == KIND_ABORT;
+          ring_token_abort = cap_word.kind == KIND_ABORT;
         end
       end else begin
-        drop = in_record ? dropping : !source_expected[active_source];
-        if (advance || drop) begin
-          fo_ready[active_source] = 1'b1;
-          word_move               = 1'b1;
-          load                    = !drop;
-          load_llr                = fo_llr[active_source];
-          load_count              = fo_count[active_source];
-          load_last               = fo_last[active_source];
-          load_type               = (active_source == 3'd0 || active_source == 3'd3) ? REC_ACK :
-                                    (active_source == 3'd1 || active_source == 3'd4) ? REC_CSI1 :
-                                                                                     REC_CSI2;
-          load_slot               = fo_slot[active_source];
-          field_done              = fo_last[active_source] && !drop;
-          field_done_source       = active_source;
-        end
+        drop              = in_record ? dropping : !source_expected[cap_source];
+        word_move         = 1'b1;
+        load              = !drop;
+        load_llr          = cap_word.llr;
+        load_count        = cap_word.count;
+        load_last         = cap_word.last;
+        load_type         = (cap_source == 3'd0 || cap_source == 3'd3) ? REC_ACK :
+                            (cap_source == 3'd1 || cap_source == 3'd4) ? REC_CSI1 :
+                                                                         REC_CSI2;
+        load_slot         = cap_word.slot;
+        field_done        = cap_word.last && !drop;
+        field_done_source = cap_source;
       end
     end
   end
@@ -331,35 +460,89 @@ module uci_record_mux
     if (!rst_n) begin
       in_record <= 1'b0;
       dropping  <= 1'b0;
-      current   <= '0;
     end else if (word_move) begin
       in_record <= !load_last;
-      current   <= active_source;
       if (!in_record)
-        dropping <= (active_source != SOURCE_RING) && !source_expected[active_source];
+        dropping <= (cap_source != SOURCE_RING) && !source_expected[cap_source];
     end
   end
 
-  // --------------------------------------------------------------------------
-  // Output register
-  // --------------------------------------------------------------------------
+  // ==========================================================================
+  // Output queue
+  // ==========================================================================
+  // The queue sits in LUT RAM. out_ready moves only its read pointer and
+  // fill count, never the enable of a wide register.
+  typedef struct packed {
+    logic [2:0]           kind;
+    logic [4:0]           count;
+    logic                 last;
+    logic [SLOT_BITS-1:0] slot;
+    logic [WORD_BITS-1:0] llr;
+  } queue_word_t;
+
+  queue_word_t queue [QUEUE_DEPTH];
+  queue_word_t queue_head;
+  logic [1:0]  queue_write;
+  logic [1:0]  queue_read;
+  logic        queue_pop;
+  logic [2:0]  queue_fill_next;
+
+  assign queue_pop       = out_valid && out_ready;
+  assign queue_fill_next = queue_fill + 3'(load) - 3'(queue_pop);
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      out_valid <= 1'b0;
-    end else if (advance) begin
-      out_valid <= load;
+      queue_write <= '0;
+      queue_read  <= '0;
+      queue_fill  <= '0;
+      out_valid   <= 1'b0;
+    end else begin
+      if (load)      queue_write <= queue_write + 2'd1;
+      if (queue_pop) queue_read  <= queue_read + 2'd1;
+      queue_fill <= queue_fill_next;
+      out_valid  <= queue_fill_next != '0;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (advance && load) begin
-      out_llr   <= load_llr;
-      out_count <= load_count;
-      out_last  <= load_last;
-      out_type  <= load_type;
-      out_slot  <= load_slot;
+    if (load)
+      queue[queue_write] <= '{kind: load_type, count: load_count, last: load_last,
+                              slot: load_slot, llr: load_llr};
+  end
+
+  assign queue_head = queue[queue_read];
+  assign out_llr    = queue_head.llr;
+  assign out_count  = queue_head.count;
+  assign out_last   = queue_head.last;
+  assign out_type   = queue_head.kind;
+  assign out_slot   = queue_head.slot;
+
+`ifndef SYNTHESIS
+  always_ff @(posedge clk) begin
+    if (load && queue_fill == 3'(QUEUE_DEPTH) && !queue_pop)
+      $error("%m: output queue overflow");
+  end
+
+  // Skid check. A word shown while ready is low must still be shown, and
+  // unchanged, in the next cycle. During a flush a field path drops a record
+  // that has not started, so the check rests while flushing is high.
+  logic [INPUTS-1:0] held;
+  source_word_t      held_word [INPUTS];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) held <= '0;
+    else        held <= source_valid & ~grant;
+  end
+
+  always_ff @(posedge clk) begin
+    for (int source = 0; source < INPUTS; source++) begin
+      if (held[source] && !flushing &&
+          !(source_valid[source] && source_word[source] == held_word[source]))
+        $error("%m: source %0d lost or changed a word that was not taken", source);
+      held_word[source] <= source_word[source];
     end
   end
+`endif
 
   // ==========================================================================
   // Tracker updates
@@ -467,7 +650,7 @@ module uci_record_mux
     if (!rst_n) begin
       abort_event <= 1'b0;
     end else begin
-      abort_event <= advance && load && load_type == REC_ABORT;
+      abort_event <= load && load_type == REC_ABORT;
     end
   end
 

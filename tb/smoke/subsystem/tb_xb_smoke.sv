@@ -662,27 +662,28 @@ module tb_xb_smoke
   // ==========================================================================
   // Record priority
   // ==========================================================================
-  // A DATA or ABORT record from the ring must not start while a field record
-  // is waiting, and two waiting field records go out ACK, CSI1, CSI2. A
-  // record waits when its first word was valid in the cycle before the
-  // start, because the multiplexer chooses from those flags.
+  // A DATA or ABORT record from the ring must not be chosen while a field
+  // record is waiting, and two waiting field records go out ACK, CSI1, CSI2.
+  // A record waits when its first word was valid in the cycle before the
+  // choice, because the multiplexer chooses from those flags. Slot end
+  // tokens are taken apart from the choice and carry no word.
   int         priority_checks = 0;
   logic [5:0] fo_valid_before = '0;
 
   always @(posedge clk) fo_valid_before <= fo_valid;
 
   always @(posedge clk) begin
-    if (rst_n && record_mux.word_move && !record_mux.in_record && record_mux.advance) begin
+    if (rst_n && record_mux.start && !record_mux.token_start) begin
       priority_checks++;
-      if (record_mux.active_source == 3'd6 && |(fo_valid & fo_valid_before))
+      if (record_mux.start_source == 3'd6 && |(fo_valid & fo_valid_before))
         fail($sformatf("ring record started with field records waiting (%b)", fo_valid));
-      if (record_mux.active_source != 3'd6)
+      if (record_mux.start_source != 3'd6)
         for (int field = 0; field < 3; field++)
           if (((fo_valid[field] && fo_valid_before[field]) ||
                (fo_valid[field + 3] && fo_valid_before[field + 3])) &&
-              field < (int'(record_mux.active_source) % 3))
+              field < (int'(record_mux.start_source) % 3))
             fail($sformatf("field %0d record waited behind field %0d", field,
-                           int'(record_mux.active_source) % 3));
+                           int'(record_mux.start_source) % 3));
     end
   end
 
