@@ -320,10 +320,66 @@ xb_params          n      slot_params_t
 2.3 Field Outputs to the Record Multiplexer
 -------------------------------------------
 
-Each field path (polar field unit or small-block fold) delivers its record
-with a valid and ready handshake: ``fo_valid``, ``fo_ready``, ``fo_llr`` (128),
-``fo_count`` (5), ``fo_last``, ``fo_slot`` (8). The words follow the packing
-rule of section 1.3.
+The six field paths (the polar field units and the small-block folds of ACK,
+CSI1 and CSI2) and the data ring deliver their words to the record
+multiplexer (``uci_record_mux``) with a valid and ready handshake. A word
+moves at every rising edge of ``clk`` at which valid and ready are both
+high. The words follow the packing rule of section 1.3. The signals of one
+source are listed in the following table, with the field path names first
+and the data ring names after them.
+
+=======================  =====  =====  ===================================================
+Signal                   Dir    Bits   Description
+=======================  =====  =====  ===================================================
+fo_valid, ring_valid     out    1      a word is shown, straight from a flop
+fo_ready, ring_ready     in     1      the multiplexer takes the word, straight from a flop
+fo_llr, ring_llr         out    128    lanes as in_llr
+fo_count, ring_count     out    5      valid lanes, 1 to 16 (0 for a ring END token)
+fo_last, ring_last       out    1      last word of a record, straight from a flop
+fo_slot, ring_slot       out    8      slot number of the word
+ring_kind                out    2      0 DATA word, 1 ABORT marker, 2 END token of a slot
+=======================  =====  =====  ===================================================
+
+Ready is registered in the multiplexer and does not depend on valid in the
+same cycle. It can be high while valid is low and can fall inside a record.
+A source reads its internal queue from its own registered state only, so
+the queue may deliver one more word after ready falls, which the source's
+skid register holds. The field units and the data ring have a two-entry
+skid register, and a small-block fold presents its words from the read
+register of its result queue. The following rules apply to a source.
+
+* A word that is shown and not taken is shown again, unchanged, in the next
+  cycle. The only exception is a flush, during which a field path drops a
+  record whose first word has not been taken (section 7.2).
+* Valid and last come straight from flops and the data through at most one
+  level of logic, because every source is placed away from the multiplexer.
+
+The multiplexer follows these rules.
+
+* It starts a record only while its four-word output queue is empty and no
+  word is on its way into it. It then takes the header of the oldest slot if
+  one is waiting, and otherwise chooses a source from the valid flags of the
+  cycle before, in the order polar ACK, small-block ACK, polar CSI1,
+  small-block CSI1, polar CSI2, small-block CSI2, data ring. Ready of the
+  chosen source rises in the next cycle.
+* A slot end token of the ring is taken as soon as no record is open, even
+  with words in the output queue, because it writes nothing unless its slot
+  was flushed.
+* A slot retires (STATUS.BUSY, the slot counters) once its last word has
+  entered the output queue, up to four words before that word leaves the
+  record output.
+* If the chosen source shows no word in the first cycle of its ready, the
+  choice is dropped and made again.
+* Inside a record, ready of its source stays high while the output queue
+  has room for every word that can still arrive, and ready of every other
+  source is low. Ready falls in the cycle after the record's last word is
+  taken.
+* The first word of a record is on the record output three cycles after the
+  choice at the earliest, and every word of one source keeps its order.
+
+In simulation the multiplexer checks that a word shown while ready is low
+is shown again unchanged, outside a flush, and every skid register checks
+that it is never written while full.
 
 2.4 Table Read Port
 -------------------
@@ -910,11 +966,15 @@ in_sos while a slot is open            The open slot is aborted (LENGTH) and the
                                        starts.
 Register read while trace writes the   Both proceed. The read returns the counter value
 drop counter                           before or after the increment. The order is free.
-Field record and DATA record both      The field record goes first. A record waits when its
-waiting between records                first word was valid in the cycle before the start,
-                                       because the multiplexer chooses from those flags.
+Field record and DATA record both      The field record goes first. The multiplexer chooses
+waiting between records                once its output queue is empty and no word is on its
+                                       way, from the valid flags of the cycle before, and
+                                       raises the chosen source's ready in the next cycle
+                                       (section 2.3). A record whose first word turned valid
+                                       later waits for the next choice.
 Two field records waiting at once      ACK, then CSI1, then CSI2, by type alone, whatever
-                                       their slots.
+                                       their slots. Within one type the polar record goes
+                                       before the small-block record.
 CTRL.FLUSH with a slot open            Every slot in flight ends with an ABORT record
                                        (FLUSH). The input refuses new slots until the
                                        flush completes.

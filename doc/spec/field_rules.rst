@@ -142,6 +142,12 @@ stay smaller. A 24-bit accumulator would wrap from 8,388,608, which the
 case of 3 full symbols at 4 layers (78,624 LLRs, sum 9,985,248 at +127)
 already passes.
 
+Accumulators 3 to 31 take Reed-Muller fields only, so they add in 24 bits.
+Even a Reed-Muller field on all 14 symbols of 3,276 REs at 4 layers and
+Qm = 8 (1,467,648 LLRs) puts at most 45,864 LLRs into one of them, whose sum
+lies within 5,870,592 in magnitude, below the 8,388,608 at which 24 bits
+wrap.
+
 4.5 Polar De-Rate Matching
 --------------------------
 
