@@ -138,10 +138,19 @@ module link_rx #(
 
   assign decode_run = (rx_state == RX_UP);
 
-  // The deskew enable reaches every lane FIFO, so it leaves a register
+  // The deskew enable reaches every lane FIFO, so it leaves a register. The
+  // lanes' lock flags are gathered into a register first, because the lanes
+  // spread over the bank.
+  logic all_locked;
+
   always_ff @(posedge rx_sclk or negedge rst_rx_n) begin
-    if (!rst_rx_n) deskew_enable <= 1'b0;
-    else           deskew_enable <= (rx_state == RX_TRAIN || rx_state == RX_UP) && (&lane_locked);
+    if (!rst_rx_n) begin
+      all_locked    <= 1'b0;
+      deskew_enable <= 1'b0;
+    end else begin
+      all_locked    <= &lane_locked;
+      deskew_enable <= (rx_state == RX_TRAIN || rx_state == RX_UP) && all_locked;
+    end
   end
 
   // A restart request follows every rx reset, so the core sees the reset even
@@ -175,7 +184,7 @@ module link_rx #(
           end else if (deskew_overflow || decode_retry) begin
             lane_restart <= 1'b1;
             deskew_timer <= '0;
-          end else if (&lane_locked && !deskewed) begin
+          end else if (all_locked && !deskewed) begin
             deskew_timer <= deskew_timer + 10'd1;
             if (deskew_timer == DESKEW_TIMEOUT[9:0]) begin
               lane_restart <= 1'b1;
@@ -188,7 +197,7 @@ module link_rx #(
         default: begin
           if (rx_flush) begin
             rx_state <= RX_FLUSH;
-          end else if (frame_error_rx || rx_overflow || deskew_overflow || !(&lane_locked)) begin
+          end else if (frame_error_rx || rx_overflow || deskew_overflow || !all_locked) begin
             rx_error <= 1'b1;
             rx_state <= RX_HALT;
           end

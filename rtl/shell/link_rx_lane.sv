@@ -164,24 +164,46 @@ module link_rx_lane #(
   logic       judge_last;
   logic       slips_last;
 
-  // Counter ends are registered. Characters come at least two cycles apart,
-  // so each flag is current when the next one is judged.
+  // A character is judged in one cycle and acted on in the next, so the
+  // sequencer reads only registered flags. Characters come at least two
+  // cycles apart, so every act ends before the next judgement, and the
+  // counter end flags below are current at each act. The slip reaches the
+  // gearbox from the judging cycle as before. The lock flag is registered
+  // too, because the ten lanes meet in the training sequencer.
+  logic judge_now;
+  logic act;
+  logic act_good;
+
+  assign judge_now = judge_valid && (wait_count == 0) && (step == ALIGN || step == JUDGE);
+  assign slip      = judge_now && (step == ALIGN) && !judge_good;
+
   always_ff @(posedge rx_sclk or negedge rst_n) begin
     if (!rst_n) begin
+      act        <= 1'b0;
+      act_good   <= 1'b0;
+      locked     <= 1'b0;
       align_last <= 1'b0;
       judge_last <= 1'b0;
       slips_last <= 1'b0;
     end else begin
+      act        <= judge_now && !restart;
+      locked     <= (step == LOCKED) && !restart;
+      act_good   <= judge_good;
       align_last <= (chars == 5'(ALIGN_CHARS - 1));
       judge_last <= (chars == 5'(CHECK_CHARS - 1));
       slips_last <= (slips == 5'(SLIPS_PER_TAP - 1));
     end
   end
 
-  assign slip            = (step == ALIGN) && judge_valid && !judge_good && (wait_count == 0);
-  assign locked          = (step == LOCKED);
+`ifndef SYNTHESIS
+  always_ff @(posedge rx_sclk) begin
+    if (act && judge_valid)
+      $error("%m: a character was judged in the cycle that acts on the one before");
+  end
+`endif
+
   assign delay_direction = (phase == PHASE_DOWN) || (phase == PHASE_ALIGN && align_down);
-  assign passed          = !failed && judge_good;
+  assign passed          = !failed && act_good;
 
   always_ff @(posedge rx_sclk or negedge rst_n) begin
     if (!rst_n) begin
@@ -224,8 +246,8 @@ module link_rx_lane #(
 
         // Slip one bit per bad character until the counter runs
         ALIGN: begin
-          if (wait_count == 0 && judge_valid) begin
-            if (judge_good) begin
+          if (act) begin
+            if (act_good) begin
               chars <= chars + 5'd1;
               if (align_last) begin
                 phase        <= PHASE_UP;
@@ -274,9 +296,9 @@ module link_rx_lane #(
 
         // Judge a tap over a fixed number of characters
         JUDGE: begin
-          if (wait_count == 0 && judge_valid) begin
+          if (act) begin
             chars <= chars + 5'd1;
-            if (!judge_good) failed <= 1'b1;
+            if (!act_good) failed <= 1'b1;
             if (judge_last) begin
               wait_count <= 4'd1;
               step       <= SHIFT;
