@@ -88,12 +88,12 @@ module link_tx #(
   link_sync u_tx_alive (.clk(clk), .rst_n(rst_core_n), .d(tx_alive), .q(tx_alive_core));
 
   // ==========================================================================
-  // Record FIFO, 1,024 x 132, and record length queue
+  // Record FIFO, 1,024 x 133, and record length queue
   // ==========================================================================
-  logic [131:0]         memory [DEPTH];
+  logic [132:0]         memory [DEPTH];
   logic [ADDR_BITS-1:0] read_address;
   logic                 read_enable;
-  logic [131:0]         read_data;
+  logic [132:0]         read_data;
 
   logic [PTR_BITS-1:0]  write_ptr;
   logic [PTR_BITS-1:0]  write_gray;
@@ -140,7 +140,7 @@ module link_tx #(
 
   always_ff @(posedge clk) begin
     if (write_word)
-      memory[write_ptr[ADDR_BITS-1:0]] <= {4'(rec_count - 5'd1), rec_llr};
+      memory[write_ptr[ADDR_BITS-1:0]] <= {rec_count, rec_llr};
     if (write_word && rec_last)
       length_memory[length_write[3:0]] <= {rec_slot, rec_type, record_length + {7'd0, rec_count}};
   end
@@ -241,7 +241,7 @@ module link_tx #(
   logic         insert;
   logic [4:0]   word_count;
   logic         word_valid;
-  logic [131:0] word;
+  logic [132:0] word;
   logic         read_pending;
   logic [7:0]   words_left;
   logic         words_done;
@@ -254,6 +254,7 @@ module link_tx #(
   } send_t;
 
   send_t        send;
+  logic         control_build;
 
   // --------------------------------------------------------------------------
   // Next record's control word
@@ -291,11 +292,11 @@ module link_tx #(
       // taken over two stages of four bytes, so a control word is ready
       // three cycles after its length arrives.
       head_q            <= length_head;
-      record_waiting_q  <= record_waiting && !(build && send == SEND_CONTROL);
+      record_waiting_q  <= record_waiting && !control_build;
       head_q2           <= head_q;
       crc_half          <= crc16_word(16'hFFFF, {4'd0, head_q[11:0], head_q[22:15],
                                                      CONTROL_EGRESS});
-      record_waiting_q2 <= record_waiting_q && !(build && send == SEND_CONTROL);
+      record_waiting_q2 <= record_waiting_q && !control_build;
       control_word      <= {8'd0,
                             crc16_word(crc_half, {16'd0, 5'd0, head_q2[14:12], 8'd0}),
                             16'd0, 5'd0, head_q2[14:12], 12'd0, head_q2[11:0],
@@ -303,7 +304,7 @@ module link_tx #(
       control_length    <= head_q2[11:0];
       control_words     <= 8'((head_q2[11:0] + 12'd15) >> 4);
       control_empty     <= (8'((head_q2[11:0] + 12'd15) >> 4) == 8'd0);
-      control_ready     <= record_waiting_q2 && !(build && send == SEND_CONTROL);
+      control_ready     <= record_waiting_q2 && !control_build;
     end
   end
 
@@ -397,23 +398,52 @@ module link_tx #(
   // Stage refill
   // --------------------------------------------------------------------------
   // A word enters the stage only in cycles that build no beat, so the
-  // insert never waits on the beat choice.
-  assign word_count = {1'b0, word[131:128]} + 5'd1;
+  // insert never waits on the beat choice. An insert finds at most 10 bytes
+  // staged, so its shift takes the low four bits of the count.
+  // The count is stored whole, so the stage flags need no increment
+  assign word_count = word[132:128];
   assign insert     = word_valid && mid_record && !build && (stage_count <= 5'd10);
 
-  // Words of a cut record are read and dropped one per cycle, so the read
-  // pointer still moves by one and its Gray code stays valid.
+  // --------------------------------------------------------------------------
+  // Read look-ahead
+  // --------------------------------------------------------------------------
+  // The read enable is a register, decided a cycle ahead from the state that
+  // the cycle leaves, because it drives the read pointer, the word count and
+  // the EBR and missed tx_sclk as a decode. The EBR output register keeps a
+  // read word until the word register takes it, so the two hold two words,
+  // and a read is issued only when the output register will be free. Reads
+  // stay two cycles apart, so the decision never waits on a read of its own
+  // cycle. The write pointer compared is one cycle old, which only delays a
+  // read. Words of a cut record are read and dropped, so the read pointer
+  // still moves by one and its Gray code stays valid.
   logic [PTR_BITS-1:0] write_ptr_tx;
-  logic                word_free;
+  logic                data_held;
+  logic                data_ready;
+  logic                load_word;
+  logic                data_held_next;
+  logic                words_done_next;
+  logic                read_next;
 
-  assign word_free    = !word_valid || insert || !mid_record;
-  assign read_enable  = (write_ptr_tx != read_ptr) && !words_done && !read_pending &&
-                        word_free;
-  assign read_address = read_ptr[ADDR_BITS-1:0];
+  assign control_build   = build && (send == SEND_CONTROL);
+  assign data_ready      = read_pending || data_held;
+  assign load_word       = data_ready && mid_record && (!word_valid || insert);
+  assign data_held_next  = data_ready && mid_record && !load_word && !cut;
+  assign words_done_next = control_build ? control_empty : words_done;
+  assign read_next       = !read_enable && !data_held_next && !words_done_next &&
+                           (write_ptr_tx != read_ptr);
+  assign read_address    = read_ptr[ADDR_BITS-1:0];
+
+`ifndef SYNTHESIS
+  always_ff @(posedge tx_sclk) begin
+    if (read_enable && data_ready && !load_word && mid_record)
+      $error("%m: a read overwrote a word that the word register had not taken");
+  end
+`endif
 
   always_ff @(posedge tx_sclk or negedge rst_fifo_tx_n) begin
     if (!rst_fifo_tx_n) begin
       write_ptr_tx     <= '0;
+      read_enable      <= 1'b0;
       read_ptr         <= '0;
       read_gray        <= '0;
       words_left       <= '0;
@@ -422,13 +452,14 @@ module link_tx #(
       length_read_gray <= '0;
     end else begin
       write_ptr_tx <= from_gray(write_gray_tx);
+      read_enable  <= read_next;
       if (read_enable) begin
         read_ptr   <= read_ptr + 1'b1;
         read_gray  <= to_gray(read_ptr + 1'b1);
         words_left <= words_left - 8'd1;
         words_done <= (words_left == 8'd1);
       end
-      if (build && send == SEND_CONTROL) begin
+      if (control_build) begin
         words_left       <= control_words;
         words_done       <= control_empty;
         length_read      <= length_read + 5'd1;
@@ -452,6 +483,7 @@ module link_tx #(
       word_valid    <= 1'b0;
       word          <= '0;
       read_pending  <= 1'b0;
+      data_held     <= 1'b0;
       link_up_tx    <= 1'b0;
       silence       <= 9'(SILENCE);
       silent        <= 1'b1;
@@ -468,7 +500,8 @@ module link_tx #(
       if (take) beat_ready <= 1'b0;
 
       // Word register
-      if (read_pending && mid_record) begin
+      data_held <= data_held_next;
+      if (load_word) begin
         word       <= read_data;
         word_valid <= 1'b1;
       end else if (insert || !mid_record) begin
@@ -477,7 +510,7 @@ module link_tx #(
 
       // Stage
       if (insert) begin
-        stage       <= stage | ({80'd0, word[127:0]} << (8 * stage_count));
+        stage       <= stage | ({80'd0, word[127:0]} << (8 * stage_count[3:0]));
         stage_count <= stage_count + word_count;
       end
 
@@ -553,10 +586,18 @@ module link_tx #(
     );
   end
 
+  logic clock_reset;
+
+  (* keep *)
+  always_ff @(posedge tx_sclk or negedge rst_frame_n) begin
+    if (!rst_frame_n) clock_reset <= 1'b1;
+    else              clock_reset <= 1'b0;
+  end
+
   ODDRX2F u_clock (
     .SCLK (tx_sclk),
     .ECLK (tx_eclk90),
-    .RST  (~rst_frame_n),
+    .RST  (clock_reset),
     .D0   (!silent),
     .D1   (1'b0),
     .D2   (!silent),

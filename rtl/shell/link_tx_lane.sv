@@ -41,10 +41,22 @@ module link_tx_lane (
     end
   end
 
+  // Each ODDRX2F takes its reset from a register of its own, placed beside
+  // the pin, because one reset net to every output cell of the bank missed
+  // tx_sclk in routing. The keep attribute stops the lanes' copies from
+  // being merged.
+  logic ddr_reset;
+
+  (* keep *)
+  always_ff @(posedge tx_sclk or negedge rst_n) begin
+    if (!rst_n) ddr_reset <= 1'b1;
+    else        ddr_reset <= 1'b0;
+  end
+
   ODDRX2F u_oddr (
     .SCLK (tx_sclk),
     .ECLK (tx_eclk),
-    .RST  (~rst_n),
+    .RST  (ddr_reset),
     .D0   (nibble[3]),
     .D1   (nibble[2]),
     .D2   (nibble[1]),
