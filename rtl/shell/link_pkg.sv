@@ -49,6 +49,15 @@ package link_pkg;
     return value;
   endfunction
 
+  // CRC-16 register carried over a number of zero bytes
+  function automatic logic [15:0] crc16_zeros(input logic [15:0] crc, input int bytes);
+    logic [15:0] value;
+    value = crc;
+    for (int i = 0; i < bytes; i++)
+      value = crc16_byte(value, 8'h00);
+    return value;
+  endfunction
+
   // CRC-16 of control word bytes 0 to 7, initial 0xFFFF
   function automatic logic [15:0] control_crc(input logic [63:0] bytes);
     logic [15:0] crc;

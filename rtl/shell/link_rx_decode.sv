@@ -35,15 +35,20 @@ module link_rx_decode #(
   // --------------------------------------------------------------------------
   // Header and control word, three register stages
   // --------------------------------------------------------------------------
-  // The CRC takes two stages, four bytes each, and its compare a third.
+  // The CRC is linear, so each pair of control word bytes adds its own
+  // term, carried over the zero bytes that follow it. The terms are taken
+  // in the first stage, summed in the second and compared in the third.
   // Beats come at most every other cycle, so the depth costs only latency.
   logic                    valid_a;
   logic [LANES-1:0]        header_a;
   logic [PAYLOAD_BITS-1:0] bytes_a;
+  logic [15:0]             crc_terms_a [4];
   logic                    valid_h;
   logic [LANES-1:0]        header_h;
   logic [PAYLOAD_BITS-1:0] bytes_h;
   logic [15:0]             crc_h;
+  logic                    repeated_h;
+  logic                    repeated_b;
   logic                    valid_b;
   logic [LANES-1:0]        header_b;
   logic [PAYLOAD_BITS-1:0] bytes_b;
@@ -63,15 +68,28 @@ module link_rx_decode #(
   logic [7:0]              last_count;
   logic                    toggle_last;
 
+  logic [LANES-1:0]        beat_header;
+  logic [PAYLOAD_BITS-1:0] beat_bytes;
+
+  always_comb begin
+    for (int lane = 0; lane < LANES; lane++) begin
+      beat_header[lane]       = beat_data[9*lane + 8];
+      beat_bytes[8*lane +: 8] = beat_data[9*lane +: 8];
+    end
+  end
+
   always_ff @(posedge rx_sclk or negedge rst_n) begin
     if (!rst_n) begin
       valid_a    <= 1'b0;
       header_a   <= '0;
       bytes_a    <= '0;
+      for (int pair = 0; pair < 4; pair++) crc_terms_a[pair] <= '0;
       valid_h    <= 1'b0;
       header_h   <= '0;
       bytes_h    <= '0;
       crc_h      <= '0;
+      repeated_h <= 1'b0;
+      repeated_b <= 1'b0;
       valid_b    <= 1'b0;
       header_b   <= '0;
       bytes_b    <= '0;
@@ -90,18 +108,22 @@ module link_rx_decode #(
       beat_llrs_q    <= '0;
     end else begin
       valid_a <= beat_valid && !restart;
-      for (int lane = 0; lane < LANES; lane++) begin
-        header_a[lane]       <= beat_data[9*lane + 8];
-        bytes_a[8*lane +: 8] <= beat_data[9*lane +: 8];
-      end
+      header_a   <= beat_header;
+      bytes_a    <= beat_bytes;
+      for (int pair = 0; pair < 4; pair++)
+        crc_terms_a[pair] <= crc16_zeros(crc16_byte(crc16_byte(16'h0000, beat_bytes[16*pair +: 8]),
+                                                    beat_bytes[16*pair+8 +: 8]), 6 - 2*pair);
       valid_h    <= valid_a && !restart;
       header_h   <= header_a;
       bytes_h    <= bytes_a;
-      crc_h      <= crc16_word(16'hFFFF, bytes_a[31:0]);
+      crc_h      <= crc16_zeros(16'hFFFF, 8) ^ crc_terms_a[0] ^ crc_terms_a[1] ^
+                    crc_terms_a[2] ^ crc_terms_a[3];
+      repeated_h <= (bytes_a == {LANES{bytes_a[7:0]}});
       valid_b    <= valid_h && !restart;
       header_b   <= header_h;
       bytes_b    <= bytes_h;
-      crc_b      <= crc16_word(crc_h, bytes_h[63:32]);
+      crc_b      <= crc_h;
+      repeated_b <= repeated_h;
       valid_q      <= valid_b && !restart;
       header       <= header_b[8:0];
       bytes        <= bytes_b;
@@ -116,7 +138,7 @@ module link_rx_decode #(
       training_good <= (^header_b) && (header_b[0] != toggle_last) &&
                        (header_b[2:1] == KIND_TRAINING) && (header_b[9:3] == '0 || !EGRESS) &&
                        (header_b[8:3] == '0) &&
-                       (bytes_b == {LANES{bytes_b[7:0]}}) && (bytes_b[7:0] == last_count + 8'd1);
+                       repeated_b && (bytes_b[7:0] == last_count + 8'd1);
 
       // Beat kind and length decoded ahead of the judgement
       control_q      <= (header_b[2:1] == KIND_CONTROL);
