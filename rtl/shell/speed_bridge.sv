@@ -313,14 +313,46 @@ module speed_bridge #(
     RUN, WAIT_ACK, SETTLE, WAIT_RELEASE
   } flush_t;
 
+  // The line is a ring of 16 samples in LUT RAM. A sample leaves it
+  // HOLD_STAGES samples after it enters, and until the ring has taken that
+  // many since it was last set, the cut pointer stands for every sample.
   flush_t              flush_state;
-  logic [PTR_BITS-1:0] hold [HOLD_STAGES];
+  logic [PTR_BITS-1:0] hold [16];
+  logic [3:0]          hold_write;
+  logic [3:0]          hold_read;
+  logic [3:0]          hold_count;
+  logic                hold_full;
+  logic                hold_sample;
   logic [2:0]          hold_timer;
   logic [1:0]          settle_timer;
   logic [PTR_BITS-1:0] released;
 
-  assign released   = hold[HOLD_STAGES-1];
-  assign flush_busy = (flush_state != RUN);
+  assign hold_sample = (flush_state == RUN) && !loss && (hold_timer == 3'(HOLD_STEP - 1));
+  assign released    = hold_full ? hold[hold_read] : cut_ptr;
+  assign flush_busy  = (flush_state != RUN);
+
+  always_ff @(posedge clk) begin
+    if (hold_sample) hold[hold_write] <= write_ptr_core;
+  end
+
+  always_ff @(posedge clk or negedge rst_core_n) begin
+    if (!rst_core_n) begin
+      hold_write <= 4'(HOLD_STAGES);
+      hold_read  <= '0;
+      hold_count <= '0;
+      hold_full  <= 1'b0;
+    end else if (flush_state == SETTLE && settle_timer == 2'd3) begin
+      hold_count <= '0;
+      hold_full  <= 1'b0;
+    end else if (hold_sample) begin
+      hold_write <= hold_write + 4'd1;
+      hold_read  <= hold_read + 4'd1;
+      if (!hold_full) begin
+        hold_count <= hold_count + 4'd1;
+        hold_full  <= (hold_count == 4'(HOLD_STAGES - 1));
+      end
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_core_n) begin
     if (!rst_core_n) begin
@@ -329,7 +361,6 @@ module speed_bridge #(
       cut_ptr       <= '0;
       hold_timer    <= '0;
       settle_timer  <= '0;
-      for (int i = 0; i < HOLD_STAGES; i++) hold[i] <= '0;
     end else begin
       case (flush_state)
         RUN: begin
@@ -338,9 +369,6 @@ module speed_bridge #(
             flush_state   <= WAIT_ACK;
             flush_request <= 1'b1;
             cut_ptr       <= released;
-          end else if (hold_timer == 3'(HOLD_STEP - 1)) begin
-            hold[0] <= write_ptr_core;
-            for (int i = 1; i < HOLD_STAGES; i++) hold[i] <= hold[i-1];
           end
         end
         WAIT_ACK: begin
@@ -350,7 +378,6 @@ module speed_bridge #(
         SETTLE: begin
           settle_timer <= settle_timer + 2'd1;
           if (settle_timer == 2'd3) begin
-            for (int i = 0; i < HOLD_STAGES; i++) hold[i] <= cut_ptr;
             flush_request <= 1'b0;
             flush_state   <= WAIT_RELEASE;
           end
@@ -366,14 +393,22 @@ module speed_bridge #(
   // --------------------------------------------------------------------------
   // Read queue
   // --------------------------------------------------------------------------
+  // Up to three read words wait in a ring of four in LUT RAM, because the
+  // EBR answers a cycle after the read.
   logic [PTR_BITS-1:0] read_ptr;
   logic [PTR_BITS-1:0] accept_ptr;
   logic                read_pending;
-  logic [143:0]        queue [3];
+  logic [143:0]        queue [4];
+  logic [1:0]          queue_head;
+  logic [1:0]          queue_tail;
   logic [1:0]          queue_count;
   logic                pop;
   logic                push;
   logic                read_allowed;
+
+  always_ff @(posedge clk) begin
+    if (push) queue[queue_tail] <= read_data;
+  end
 
   assign read_allowed = !rx_in_reset;
   assign read_enable  = read_allowed && (read_ptr != released) &&
@@ -393,7 +428,7 @@ module speed_bridge #(
   logic                resume_abort;
   logic                cut_reached;
 
-  assign head         = queue[0];
+  assign head         = queue[queue_head];
   assign head_valid   = (queue_count != 0);
   assign resume_abort = head_valid && head[META_RESUME] && slot_open;
   assign cut_reached  = loss_pending && (read_ptr == loss_ptr) && (queue_count == 0) &&
@@ -418,12 +453,13 @@ module speed_bridge #(
                        !slot_open && !flag_open;
   assign flag_slot   = (gap > 8'd16) ? head_slot - 8'd16 : last_slot + 8'd1;
 
+  // The ring has no reset, so the flags of an empty queue are forced low
   always_comb begin
     in_valid = 1'b0;
     in_llr   = head[127:0];
     in_count = {1'b0, head[META_COUNT +: 4]} + 5'd1;
-    in_sos   = head[META_SOS];
-    in_eosym = head[META_EOSYM];
+    in_sos   = head_valid && head[META_SOS];
+    in_eosym = head_valid && head[META_EOSYM];
     in_slot  = head_slot;
     if (read_allowed && !flag_open && announce_step == 2'd0) begin
       if (flag_needed) begin
@@ -464,8 +500,9 @@ module speed_bridge #(
       read_gray    <= '0;
       accept_ptr   <= '0;
       read_pending <= 1'b0;
+      queue_head   <= '0;
+      queue_tail   <= '0;
       queue_count  <= '0;
-      for (int i = 0; i < 3; i++) queue[i] <= '0;
       slot_open    <= 1'b0;
       loss_pending <= 1'b0;
       loss_ptr     <= '0;
@@ -476,22 +513,11 @@ module speed_bridge #(
         read_gray <= to_gray(read_ptr + 1'b1);
       end
 
-      // Queue of up to three words
+      if (push) queue_tail <= queue_tail + 2'd1;
+      if (pop)  queue_head <= queue_head + 2'd1;
       case ({push, pop})
-        2'b10: begin
-          queue[queue_count] <= read_data;
-          queue_count        <= queue_count + 2'd1;
-        end
-        2'b01: begin
-          queue[0]    <= queue[1];
-          queue[1]    <= queue[2];
-          queue_count <= queue_count - 2'd1;
-        end
-        2'b11: begin
-          queue[0] <= queue[1];
-          queue[1] <= queue[2];
-          queue[queue_count - 2'd1] <= read_data;
-        end
+        2'b10:   queue_count <= queue_count + 2'd1;
+        2'b01:   queue_count <= queue_count - 2'd1;
         default: ;
       endcase
 
@@ -540,7 +566,7 @@ module speed_bridge #(
 
   assign held_words    = write_ptr_core - accept_ptr;
   assign legacy_next   = {1'b0, legacy_phase} + 4'd5;
-  assign estimate      = 13'(held_q) + 13'(({2'd0, held_q} * 5) >> 3);
+  assign estimate      = 13'(held_q) + 13'(({2'd0, held_q, 2'd0} + {4'd0, held_q}) >> 3);
   assign legacy_credit = legacy_next[3] ? 2'd2 : 2'd1;
   assign legacy_pay    = (legacy_left < 13'(legacy_credit)) ? legacy_left[1:0] : legacy_credit;
   assign fill_sum    = {1'b0, beat_fill} + in_count;
