@@ -17,6 +17,10 @@ module uci_sram_1r1w #(
   output logic [WIDTH-1:0]     rd_data
 );
 
+  // Read-write collisions are not allowed and are flagged below, so Yosys is
+  // told not to emulate read-before-write. On one clock it would otherwise
+  // add a write-data register, an address compare and a bypass per port.
+  (* no_rw_check *)
   logic [WIDTH-1:0] array [DEPTH];
 
   // --------------------------------------------------------------------------
