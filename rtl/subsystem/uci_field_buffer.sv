@@ -48,8 +48,8 @@ module uci_field_buffer
   output logic [1:0]            ecc_failed
 );
 
-  localparam int BANKS     = 8;
-  localparam int ROW_BITS  = 9;
+  localparam int BANKS     = 2;
+  localparam int ROW_BITS  = 11;
   localparam int WORD_LLRS = 8;
   localparam int DATA_BITS = WORD_LLRS * LLR_BITS;
 
@@ -246,11 +246,11 @@ module uci_field_buffer
   end
 
   // Stage 2: encode onto the even and odd bank buses
-  logic [7:0]       s1_check [2];
-  logic [71:0]      even_data, odd_data;
-  logic [10:0]      second_index;
+  logic [7:0]          s1_check [2];
+  logic [71:0]         even_data, odd_data;
+  logic [9:0]          first_row;
   logic [ROW_BITS-1:0] even_row, odd_row;
-  logic [BANKS-1:0] bank_write;
+  logic [BANKS-1:0]    bank_write;
 
   for (genvar word = 0; word < 2; word++) begin : g_encode
     uci_secded_encode encode (
@@ -259,45 +259,45 @@ module uci_field_buffer
     );
   end
 
-  assign second_index = s1_index + 11'd1;
+  // The pair starting at an odd index wraps the even bank to the next row
+  assign first_row = s1_index[10:1];
+  assign odd_row   = {s1_half, first_row};
+  assign even_row  = {s1_half, first_row + 10'(s1_index[0])};
 
   always_comb begin
     if (s1_index[0]) begin
-      even_data = {s1_check[1], s1_word[1]};
-      odd_data  = {s1_check[0], s1_word[0]};
-      even_row  = {s1_half, second_index[10:3]};
-      odd_row   = {s1_half, s1_index[10:3]};
+      even_data  = {s1_check[1], s1_word[1]};
+      odd_data   = {s1_check[0], s1_word[0]};
+      bank_write = {s1_write[0], s1_write[1]};
     end else begin
-      even_data = {s1_check[0], s1_word[0]};
-      odd_data  = {s1_check[1], s1_word[1]};
-      even_row  = {s1_half, s1_index[10:3]};
-      odd_row   = {s1_half, second_index[10:3]};
+      even_data  = {s1_check[0], s1_word[0]};
+      odd_data   = {s1_check[1], s1_word[1]};
+      bank_write = {s1_write[1], s1_write[0]};
     end
-
-    bank_write = '0;
-    if (s1_write[0]) bank_write[s1_index[2:0]]     = 1'b1;
-    if (s1_write[1]) bank_write[second_index[2:0]] = 1'b1;
   end
 
   // --------------------------------------------------------------------------
   // Banks
   // --------------------------------------------------------------------------
+  // Words of even index sit in bank 0 and odd ones in bank 1, so a word pair
+  // of the assembler or of a segment read takes one word from each bank and
+  // the read data needs no bank select.
   logic [BANKS-1:0]    bank_read;
   logic [ROW_BITS-1:0] read_row_even, read_row_odd;
   logic [71:0]         bank_data [BANKS];
 
   for (genvar bank = 0; bank < BANKS; bank++) begin : g_bank
     uci_sram_1r1w #(
-      .DEPTH (512),
+      .DEPTH (1 << ROW_BITS),
       .WIDTH (72)
     ) sram (
       .wr_clk  (clk),
       .wr_en   (bank_write[bank]),
-      .wr_addr ((bank % 2 == 0) ? even_row : odd_row),
-      .wr_data ((bank % 2 == 0) ? even_data : odd_data),
+      .wr_addr ((bank == 0) ? even_row : odd_row),
+      .wr_data ((bank == 0) ? even_data : odd_data),
       .rd_clk  (clk),
       .rd_en   (bank_read[bank]),
-      .rd_addr ((bank % 2 == 0) ? read_row_even : read_row_odd),
+      .rd_addr ((bank == 0) ? read_row_even : read_row_odd),
       .rd_data (bank_data[bank])
     );
   end
@@ -306,36 +306,28 @@ module uci_field_buffer
   // Segment read
   // --------------------------------------------------------------------------
   // A segment of up to eight LLRs spans the word at rd_addr and the next one,
-  // which always sit in banks of opposite parity.
+  // which always sit in opposite banks.
   logic [10:0] first_index, next_index, even_index, odd_index;
   logic        need_next;
-  logic        read_even, read_odd;
 
   assign first_index = rd_addr[13:3];
   assign next_index  = first_index + 11'd1;
   assign need_next   = 5'(rd_addr[2:0]) + 5'(rd_count) > 5'd8;
   assign even_index  = first_index[0] ? next_index : first_index;
   assign odd_index   = first_index[0] ? first_index : next_index;
-  assign read_even   = rd_en && (!first_index[0] || need_next);
-  assign read_odd    = rd_en && ( first_index[0] || need_next);
 
-  assign read_row_even = {rd_half, even_index[10:3]};
-  assign read_row_odd  = {rd_half, odd_index[10:3]};
-
-  always_comb begin
-    bank_read = '0;
-    if (read_even) bank_read[even_index[2:0]] = 1'b1;
-    if (read_odd)  bank_read[odd_index[2:0]]  = 1'b1;
-  end
+  assign read_row_even = {rd_half, even_index[10:1]};
+  assign read_row_odd  = {rd_half, odd_index[10:1]};
+  assign bank_read[0]  = rd_en && (!first_index[0] || need_next);
+  assign bank_read[1]  = rd_en && ( first_index[0] || need_next);
 
   // Stage R1: bank data
   logic                r1_valid;
   logic [1:0]          r1_used;
   logic                r1_odd_first;
   logic [2:0]          r1_offset;
-  logic [1:0]          r1_bank_even, r1_bank_odd;
+  logic                r1_half;
   logic [1:0]          r1_tail;
-  data_word_t          r1_tail_word;
   logic [TAG_BITS-1:0] r1_tag;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -344,29 +336,27 @@ module uci_field_buffer
       r1_used  <= '0;
     end else begin
       r1_valid <= rd_en;
-      r1_used  <= {read_odd, read_even};
+      r1_used  <= bank_read;
     end
   end
 
   always_ff @(posedge clk) begin
     r1_odd_first <= first_index[0];
     r1_offset    <= rd_addr[2:0];
-    r1_bank_even <= even_index[2:1];
-    r1_bank_odd  <= odd_index[2:1];
+    r1_half      <= rd_half;
     r1_tag       <= rd_tag;
     r1_tail[0]   <= tail_valid[rd_half] && tail_index[rd_half] == even_index;
     r1_tail[1]   <= tail_valid[rd_half] && tail_index[rd_half] == odd_index;
-    r1_tail_word <= tail_word[rd_half];
   end
 
-  // Stage R2: select and decode
+  // Stage R2: decode
   logic [71:0]         r2_raw [2];
   logic                r2_valid;
   logic [1:0]          r2_used;
   logic                r2_odd_first;
   logic [2:0]          r2_offset;
+  logic                r2_half;
   logic [1:0]          r2_tail;
-  data_word_t          r2_tail_word;
   logic [TAG_BITS-1:0] r2_tag;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -380,12 +370,12 @@ module uci_field_buffer
   end
 
   always_ff @(posedge clk) begin
-    r2_raw[0]    <= bank_data[{r1_bank_even, 1'b0}];
-    r2_raw[1]    <= bank_data[{r1_bank_odd, 1'b1}];
+    r2_raw[0]    <= bank_data[0];
+    r2_raw[1]    <= bank_data[1];
     r2_odd_first <= r1_odd_first;
     r2_offset    <= r1_offset;
+    r2_half      <= r1_half;
     r2_tail      <= r1_tail;
-    r2_tail_word <= r1_tail_word;
     r2_tag       <= r1_tag;
   end
 
@@ -408,8 +398,11 @@ module uci_field_buffer
   logic [LLR_BITS-1:0] pair    [2*WORD_LLRS];
   logic [LLR_BITS-1:0] shifted_out [4][2*WORD_LLRS];
 
-  assign even_word = r2_tail[0] ? r2_tail_word : decoded[0];
-  assign odd_word    = r2_tail[1] ? r2_tail_word : decoded[1];
+  // The tail word of a half is read here, two cycles after its segment was
+  // issued. It is written only at the end of a fill, and a half is filled
+  // only after its reads have drained, so the late read sees the same word.
+  assign even_word   = r2_tail[0] ? tail_word[r2_half] : decoded[0];
+  assign odd_word    = r2_tail[1] ? tail_word[r2_half] : decoded[1];
   assign first_word  = r2_odd_first ? odd_word : even_word;
   assign second_word = r2_odd_first ? even_word : odd_word;
 
@@ -510,6 +503,11 @@ module uci_field_buffer
   always_ff @(posedge clk) begin
     if (checking && !flush && xb_sos && !xb_abort && polar_in && !free_found)
       $error("%m: polar slot %0d started with no free half", xb_params.slot);
+
+    // The tail word is read two cycles after its segment was issued
+    if (checking && s0_valid && s0_last &&
+        ((rd_en && rd_half == s0_half) || (r1_valid && r1_half == s0_half)))
+      $error("%m: tail word of half %0d written under a read of that half", s0_half);
   end
 `endif
 

@@ -235,7 +235,7 @@ module tb_field;
 
   always @(posedge clk) begin
     if (job_take && job_params.e_block >= 14'd64) begin
-      automatic int row = job_half ? 256 : 0;
+      automatic int row = job_half ? 1024 : 0;
       if (injected_single < 3) begin
         dut.buffer.g_bank[0].sram.array[row][9 * injected_single] <=
           ~dut.buffer.g_bank[0].sram.array[row][9 * injected_single];

@@ -8,7 +8,7 @@ module tb_field_unit;
   import uci_pkg::*;
 
   localparam int UNITS      = 3;
-  localparam int BANKS      = 8;
+  localparam int BANKS      = 2;
   localparam int ROOM_WAIT  = 20000;
   localparam int HOLD_LIMIT = 2000;
   localparam int DRAIN_WAIT = 60000;
@@ -73,7 +73,7 @@ module tb_field_unit;
   logic [UNITS-1:0]     inject_armed = '0;
   logic [UNITS-1:0]     inject_done  = '0;
   int                   inject_bank   [UNITS];
-  logic [8:0]           inject_addr   [UNITS];
+  logic [10:0]          inject_addr   [UNITS];
   logic [71:0]          inject_word   [UNITS];
   logic [71:0]          inject_mask   [UNITS];
   int                   inject_reads  [UNITS];
@@ -110,8 +110,8 @@ module tb_field_unit;
     // Buffer RAM ports, observed to place and count the injected error
     logic [BANKS-1:0]       bank_write;
     logic [BANKS-1:0]       bank_read;
-    logic [BANKS-1:0][8:0]  bank_write_addr;
-    logic [BANKS-1:0][8:0]  bank_read_addr;
+    logic [BANKS-1:0][10:0] bank_write_addr;
+    logic [BANKS-1:0][10:0] bank_read_addr;
     logic [BANKS-1:0][71:0] bank_write_data;
     logic [BANKS-1:0]       bank_flip;
 
