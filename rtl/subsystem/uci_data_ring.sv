@@ -92,7 +92,9 @@ module uci_data_ring
   // --------------------------------------------------------------------------
   // The partial word and the new LLRs form a window of up to 23 LLRs, which
   // gives up to two full words. A slot end also writes the rest as a padded
-  // word, so every slot starts on a word boundary.
+  // word, so every slot starts on a word boundary. Lanes past the last LLR
+  // are left as the shift made them, because the read side clears every
+  // lane beyond its count.
   logic [7*LLR_BITS-1:0]  partial;
   logic [2:0]             partial_count;
   logic [LEN_BITS-1:0]    slot_length;
@@ -101,13 +103,10 @@ module uci_data_ring
   logic [1:0]             word_count;
 
   always_comb begin
-    window = '0;
+    window = {64'd0, in_llr} << (LLR_BITS * partial_count);
     for (int lane = 0; lane < 7; lane++)
       if (3'(lane) < partial_count) window[8*lane +: 8] = partial[8*lane +: 8];
-    window = window | ({64'd0, in_llr} << (LLR_BITS * partial_count));
     window_count = 5'(partial_count) + in_count;
-    for (int lane = 0; lane < 24; lane++)
-      if (5'(lane) >= window_count) window[8*lane +: 8] = 8'd0;
     if (in_end) word_count = 2'((window_count + 5'd7) >> 3);
     else        word_count = 2'(window_count >> 3);
   end
@@ -165,23 +164,18 @@ module uci_data_ring
   // --------------------------------------------------------------------------
   // Encoders and bank steering
   // --------------------------------------------------------------------------
-  logic [2:0][7:0]          check;
-  logic [BANKS-1:0]         bank_write;
-  logic [BANKS-1:0][8:0]    bank_write_row;
-  logic [BANKS-1:0][71:0]   bank_write_data;
-
   // Words 0 to 2 land in consecutive banks, so an even bank takes the first
   // even-addressed word or word 2, and an odd bank the first odd-addressed
-  // word or word 2. The parity choice is made once for all banks.
-  logic [71:0] word_even;
-  logic [71:0] word_odd;
-  logic [71:0] word_third;
-
-  assign word_even  = assembled_pointer[0] ? {check[1], assembled_data[127:64]}
-                                           : {check[0], assembled_data[63:0]};
-  assign word_odd   = assembled_pointer[0] ? {check[0], assembled_data[63:0]}
-                                           : {check[1], assembled_data[127:64]};
-  assign word_third = {check[2], assembled_data[191:128]};
+  // word or word 2. The parity choice is registered once for all banks, and
+  // each bank then picks between its parity word and word 2.
+  logic [2:0][7:0]        check;
+  logic [BANKS-1:0]       bank_write;
+  logic [BANKS-1:0][8:0]  bank_write_row;
+  logic [BANKS-1:0][71:0] bank_write_data;
+  logic [BANKS-1:0]       bank_third;
+  logic [71:0]            word_even;
+  logic [71:0]            word_odd;
+  logic [71:0]            word_third;
 
   for (genvar word = 0; word < 3; word++) begin : g_encode
     uci_secded_encode encoder (
@@ -203,13 +197,22 @@ module uci_data_ring
   end
 
   always_ff @(posedge clk) begin
+    word_even  <= assembled_pointer[0] ? {check[1], assembled_data[127:64]}
+                                       : {check[0], assembled_data[63:0]};
+    word_odd   <= assembled_pointer[0] ? {check[0], assembled_data[63:0]}
+                                       : {check[1], assembled_data[127:64]};
+    word_third <= {check[2], assembled_data[191:128]};
     for (int bank = 0; bank < BANKS; bank++) begin
       logic [1:0] offset;
       offset = 2'(bank) - assembled_pointer[1:0];
-      bank_write_row[bank]  <= assembled_pointer[PTR_BITS-1:3] + 9'(3'(bank) < assembled_pointer[2:0]);
-      bank_write_data[bank] <= (offset[0] == 1'b0 && offset[1]) ? word_third :
-                               (bank % 2 == 0) ? word_even : word_odd;
+      bank_write_row[bank] <= assembled_pointer[PTR_BITS-1:3] + 9'(3'(bank) < assembled_pointer[2:0]);
+      bank_third[bank]     <= offset == 2'd2;
     end
+  end
+
+  always_comb begin
+    for (int bank = 0; bank < BANKS; bank++)
+      bank_write_data[bank] = bank_third[bank] ? word_third : (bank % 2 == 0) ? word_even : word_odd;
   end
 
   // --------------------------------------------------------------------------
@@ -495,12 +498,18 @@ module uci_data_ring
   // --------------------------------------------------------------------------
   logic [WORD_BITS-1:0] select_llr;
 
+  logic [LANES-1:0] select_lanes;
+
   always_comb begin
+    select_lanes = '0;
+    for (int count = 1; count <= LANES; count++)
+      if (select_count == 5'(count)) select_lanes = LANES'((1 << count) - 1);
+
     select_llr = {decoded[1], decoded[0]};
     if (select_kind != KIND_DATA)
       select_llr = {120'd0, select_cause};
     for (int lane = 0; lane < LANES; lane++)
-      if (5'(lane) >= select_count) select_llr[8*lane +: 8] = 8'd0;
+      if (!select_lanes[lane]) select_llr[8*lane +: 8] = 8'd0;
   end
 
   typedef struct packed {
