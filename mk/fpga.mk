@@ -9,6 +9,8 @@ FPGA_LPF     = constraints/canoas_top.lpf
 FPGA_DEVICE  = --85k --package CABGA554 --speed 8
 PNR_SEED    ?= 1
 PNR_OPTIONS ?= --placer static
+# Placement regions (Specification, section 6.8); FLOORPLAN= runs without them
+FLOORPLAN   ?= flow/floorplan.py
 
 FPGA_SOURCES = rtl/pkg/uci_pkg.sv rtl/subsystem/files.f rtl/shell/files.f \
                $(shell cat rtl/subsystem/files.f rtl/shell/files.f) \
@@ -46,8 +48,10 @@ pack: $(FPGA_JSON)
 pnr: $(FPGA_JSON)
 	@mkdir -p $(PNR_BUILD)
 	PLACEMENT_DUMP=$(PNR_BUILD)/placement_seed$(PNR_SEED).json \
+	FLOORPLAN_REPORT=$(PNR_BUILD)/floorplan_seed$(PNR_SEED).txt \
 	nextpnr-ecp5 $(FPGA_DEVICE) --lpf $(FPGA_LPF) --json $(FPGA_JSON) \
-	  $(PNR_OPTIONS) --seed $(PNR_SEED) --pre-route flow/dump_placement.py \
+	  $(PNR_OPTIONS) --seed $(PNR_SEED) $(if $(FLOORPLAN),--pre-place $(FLOORPLAN)) \
+	  --pre-route flow/dump_placement.py \
 	  --report $(PNR_BUILD)/report_seed$(PNR_SEED).json \
 	  --write $(PNR_BUILD)/routed_seed$(PNR_SEED).json \
 	  --textcfg $(PNR_BUILD)/canoas_top_seed$(PNR_SEED).config \

@@ -3,7 +3,7 @@
 // ============================================================================
 
 module trace_capture #(
-  parameter int INPUT_ADDR_BITS  = 11,   // 2,048 entries in 16 EBRs
+  parameter int INPUT_ADDR_BITS  = 12,   // 4,096 entries in 32 EBRs
   parameter int OUTPUT_ADDR_BITS = 9,    // 512 entries in 4 EBRs
   parameter int STAGE_DEPTH      = 4     // staging entries per source
 ) (
