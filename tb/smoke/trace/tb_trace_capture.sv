@@ -57,6 +57,7 @@ module tb_trace_capture;
   logic [15:0]    ent_tag;
   logic [127:0]   ent_data;
   logic           fifo_idle;
+  logic           fifo_urgent;
 
   trace_capture dut (.*);
 
