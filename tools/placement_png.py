@@ -23,6 +23,10 @@ UNITS = [
     ("link_rx",         (20, 120, 40)),
     ("link_tx",         (200, 80, 160)),
     ("usb_bridge",      (130, 80, 40)),
+    ("trace_capture",   (255, 120, 120)),
+    ("trace_writer",    (255, 190, 150)),
+    ("sdram_ctrl",      (90, 60, 20)),
+    ("trigger_buffer",  (20, 40, 140)),
 ]
 OTHER = (200, 200, 200)
 SCALE = 4

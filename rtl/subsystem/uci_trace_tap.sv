@@ -72,17 +72,35 @@ module uci_trace_tap
     COUNT_DATA, COUNT_ACK, COUNT_CSI1, COUNT_CSI2, COUNT_RESERVED, COUNTS
   } count_t;
 
-  logic [COUNTS-1:0][4:0] lane_count;
+  logic [COUNTS-1:0][4:0]       lane_count;
+  logic [COUNTS-1:0][LANES-1:0] lane_hit;
+
+  // Lanes are matched per class and counted by adder trees, because a count
+  // indexed by each lane's destination chains sixteen adders through
+  // multiplexers.
+  function automatic logic [4:0] count_lanes(input logic [LANES-1:0] hit);
+    logic [7:0][1:0] pairs;
+    logic [3:0][2:0] quads;
+    logic [1:0][3:0] octets;
+    for (int index = 0; index < 8; index++)
+      pairs[index] = 2'(hit[2*index]) + 2'(hit[2*index+1]);
+    for (int index = 0; index < 4; index++)
+      quads[index] = 3'(pairs[2*index]) + 3'(pairs[2*index+1]);
+    for (int index = 0; index < 2; index++)
+      octets[index] = 4'(quads[2*index]) + 4'(quads[2*index+1]);
+    return 5'(octets[0]) + 5'(octets[1]);
+  endfunction
 
   always_comb begin
-    lane_count = '0;
     for (int lane = 0; lane < LANES; lane++) begin
-      if (pe_valid && 5'(lane) < pe_count) begin
-        lane_count[pe_dest[2*lane +: 2]] = lane_count[pe_dest[2*lane +: 2]] + 5'd1;
-        if (pe_punct[lane])
-          lane_count[COUNT_RESERVED] = lane_count[COUNT_RESERVED] + 5'd1;
-      end
+      logic taken;
+      taken = pe_valid && 5'(lane) < pe_count;
+      for (int index = 0; index < COUNT_RESERVED; index++)
+        lane_hit[index][lane] = taken && pe_dest[2*lane +: 2] == 2'(index);
+      lane_hit[COUNT_RESERVED][lane] = taken && pe_punct[lane];
     end
+    for (int index = 0; index < COUNTS; index++)
+      lane_count[index] = count_lanes(lane_hit[index]);
   end
 
   logic                   word_valid;
