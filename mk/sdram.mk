@@ -4,7 +4,7 @@
 
 SDRAM_BUILD = $(BUILD)/sdram
 SDRAM_RTL   = rtl/shell/sdram_timer.sv rtl/shell/sdram_dq_pin.sv rtl/shell/sdram_ctrl.sv
-SDRAM_SIM   = verilator --binary --timing -j 3 -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps
+SDRAM_SIM   = verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps
 
 # ----------------------------------------------------------------------------
 # Smoke run of the controller

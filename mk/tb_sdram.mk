@@ -5,7 +5,7 @@
 SDRAM_TB_BUILD  = $(BUILD)/sdram_tb
 SDRAM_MODEL     = tb/sdram/sdram_model_pkg.sv tb/sdram/sdram_model.sv
 SDRAM_WAIVERS   = -Wno-BLKSEQ -Wno-PROCASSINIT -Wno-UNUSEDSIGNAL -Wno-ZERODLY -Wno-DECLFILENAME
-SDRAM_VERILATOR = verilator --binary --timing -j 3 -MAKEFLAGS OPT_FAST=-O1 -Wall $(SDRAM_WAIVERS) \
+SDRAM_VERILATOR = verilator --binary --timing -j 2 -MAKEFLAGS OPT_FAST=-O1 -Wall $(SDRAM_WAIVERS) \
                   --x-assign unique --x-initial unique --timescale 1ns/1ps
 SDRAM_TIMEOUT  ?= 300
 
@@ -27,7 +27,9 @@ $(SDRAM_TB_BUILD)/model_obj/Vtb_sdram_model: $(SDRAM_MODEL) tb/sdram/tb_sdram_mo
 	  > $(SDRAM_TB_BUILD)/model_build.log 2>&1 || { tail -30 $(SDRAM_TB_BUILD)/model_build.log; exit 1; }
 
 # Each simulator runs every sequence once with all checks and once with the
-# tRCD check switched off in the model, which the self-test must report.
+# tRCD check switched off in the model, which the self-test must report. A
+# copy of the model that drives read data a cycle late must fail the read
+# data window.
 sdram-model-selftest: sdram-model-lint $(SDRAM_TB_BUILD)/model.vvp $(SDRAM_TB_BUILD)/model_obj/Vtb_sdram_model
 	@set -o pipefail; status=0; \
 	for simulator in icarus verilator; do \
@@ -43,7 +45,16 @@ sdram-model-selftest: sdram-model-lint $(SDRAM_TB_BUILD)/model.vvp $(SDRAM_TB_BU
 	    echo "$$simulator: model without its tRCD check is rejected"; \
 	  else echo "$$simulator: model without its tRCD check was not rejected"; status=1; fi; \
 	done; \
-	test $$status -eq 0 && echo "sdram-model-selftest: PASS" || { echo "sdram-model-selftest: FAIL"; exit 1; }
+	test $$status -eq 0 || { echo "sdram-model-selftest: FAIL"; exit 1; }
+	sed 's/int slot = (cycle + cas_latency - 1 + index) % PIPE;/int slot = (cycle + cas_latency + index) % PIPE;/' \
+	  tb/sdram/sdram_model.sv > $(SDRAM_TB_BUILD)/sdram_model_late.sv
+	! cmp -s tb/sdram/sdram_model.sv $(SDRAM_TB_BUILD)/sdram_model_late.sv
+	iverilog -g2012 -o $(SDRAM_TB_BUILD)/model_late.vvp -s tb_sdram_model tb/sdram/sdram_model_pkg.sv \
+	  $(SDRAM_TB_BUILD)/sdram_model_late.sv tb/sdram/tb_sdram_model.sv
+	timeout $(SDRAM_TIMEOUT) vvp -n $(SDRAM_TB_BUILD)/model_late.vvp > $(SDRAM_TB_BUILD)/model_late.log 2>&1 || true
+	grep -q '^FAIL read data .* before edge' $(SDRAM_TB_BUILD)/model_late.log
+	grep -q '^FAIL tb_sdram_model' $(SDRAM_TB_BUILD)/model_late.log
+	@echo "sdram-model-selftest: PASS, and a copy that drives read data a cycle late is rejected"
 
 # ----------------------------------------------------------------------------
 # Controller bench
@@ -52,15 +63,28 @@ SDRAM_CTRL_RTL = rtl/shell/sdram_timer.sv rtl/shell/sdram_dq_pin.sv rtl/shell/sd
                  tb/ecp5/ODDRX1F.sv tb/ecp5/BB.sv
 SDRAM_CTRL_TB  = $(SDRAM_MODEL) tb/sdram/tb_sdram_ctrl.sv
 
-$(SDRAM_TB_BUILD)/ctrl_%/Vtb_sdram_ctrl: $(SDRAM_CTRL_RTL) $(SDRAM_CTRL_TB)
+# Clock-to-pad corners of the read budget
+SDRAM_FAST_NS = 4.0
+SDRAM_SLOW_NS = 5.5
+
+# $(1) build name, $(2) capture edge (0 keeps the controller's), $(3) clock to pad
+define sdram_ctrl_build
+$(SDRAM_TB_BUILD)/ctrl_$(1)/Vtb_sdram_ctrl: $(SDRAM_CTRL_RTL) $(SDRAM_CTRL_TB)
 	@mkdir -p $(SDRAM_TB_BUILD)
-	$(SDRAM_VERILATOR) -Wno-fatal --Mdir $(SDRAM_TB_BUILD)/ctrl_$* --top-module tb_sdram_ctrl \
-	  -GCAPTURE_EDGES=$(subst default,0,$*) $(SDRAM_CTRL_RTL) $(SDRAM_CTRL_TB) \
-	  > $(SDRAM_TB_BUILD)/ctrl_$*_build.log 2>&1 || { tail -30 $(SDRAM_TB_BUILD)/ctrl_$*_build.log; exit 1; }
+	$(SDRAM_VERILATOR) -Wno-fatal --Mdir $(SDRAM_TB_BUILD)/ctrl_$(1) --top-module tb_sdram_ctrl \
+	  -GCAPTURE_EDGES=$(2) -GCLOCK_TO_PAD_NS=$(3) $(SDRAM_CTRL_RTL) $(SDRAM_CTRL_TB) \
+	  > $(SDRAM_TB_BUILD)/ctrl_$(1)_build.log 2>&1 || { tail -30 $(SDRAM_TB_BUILD)/ctrl_$(1)_build.log; exit 1; }
+endef
+
+$(eval $(call sdram_ctrl_build,fast,0,$(SDRAM_FAST_NS)))
+$(eval $(call sdram_ctrl_build,slow,0,$(SDRAM_SLOW_NS)))
+$(eval $(call sdram_ctrl_build,early,3,$(SDRAM_SLOW_NS)))
+$(eval $(call sdram_ctrl_build,late,5,$(SDRAM_FAST_NS)))
 
 # Icarus runs a copy of the controller elaborated by yosys, because it does
 # not read the controller's packed arrays. Its four states let the model see
-# X or Z on the command pins and on written data.
+# X or Z on the command pins and on written data, and an X in the read data
+# when the capture edge falls outside the data window.
 $(SDRAM_TB_BUILD)/sdram_ctrl_elaborated.v: $(SDRAM_CTRL_RTL)
 	@mkdir -p $(SDRAM_TB_BUILD)
 	yosys -q -p "read_verilog -lib -sv tb/ecp5/ODDRX1F.sv tb/ecp5/BB.sv; \
@@ -68,36 +92,40 @@ $(SDRAM_TB_BUILD)/sdram_ctrl_elaborated.v: $(SDRAM_CTRL_RTL)
 	  hierarchy -top sdram_ctrl; proc; bwmuxmap; opt_clean; write_verilog -noattr $@"
 
 $(SDRAM_TB_BUILD)/ctrl_fourstate.vvp: $(SDRAM_TB_BUILD)/sdram_ctrl_elaborated.v $(SDRAM_CTRL_TB)
-	iverilog -g2012 -DSDRAM_CTRL_ELABORATED -o $@ -s tb_sdram_ctrl $< tb/ecp5/ODDRX1F.sv tb/ecp5/BB.sv \
-	  $(SDRAM_CTRL_TB)
+	iverilog -g2012 -DSDRAM_CTRL_ELABORATED -P tb_sdram_ctrl.CLOCK_TO_PAD_NS=$(SDRAM_SLOW_NS) \
+	  -o $@ -s tb_sdram_ctrl $< tb/ecp5/ODDRX1F.sv tb/ecp5/BB.sv $(SDRAM_CTRL_TB)
 
 .PHONY: unit-sdram unit-sdram-negative
 
-# The image's parameters, with the full 25,000-cycle power-up wait, in
-# Verilator and in four-state Icarus
-unit-sdram: $(SDRAM_TB_BUILD)/ctrl_default/Vtb_sdram_ctrl $(SDRAM_TB_BUILD)/ctrl_fourstate.vvp
+# The image's parameters with the full 25,000-cycle power-up wait, at both
+# clock-to-pad corners in Verilator and at the slow one in four-state Icarus
+unit-sdram: $(SDRAM_TB_BUILD)/ctrl_fast/Vtb_sdram_ctrl $(SDRAM_TB_BUILD)/ctrl_slow/Vtb_sdram_ctrl \
+            $(SDRAM_TB_BUILD)/ctrl_fourstate.vvp
 	@status=0; \
-	for simulator in verilator icarus; do \
-	  log=$(SDRAM_TB_BUILD)/ctrl_$$simulator.log; \
-	  if [ $$simulator = verilator ]; then run=$(SDRAM_TB_BUILD)/ctrl_default/Vtb_sdram_ctrl; \
-	  else run="vvp -n $(SDRAM_TB_BUILD)/ctrl_fourstate.vvp"; fi; \
-	  timeout $(SDRAM_TIMEOUT) $$run > $$log 2>&1; code=$$?; \
-	  grep -E '^(PASS|FAIL|SKIP)' $$log | sed "s/^/$$simulator: /"; \
+	for run in fast slow fourstate; do \
+	  log=$(SDRAM_TB_BUILD)/ctrl_$$run.log; \
+	  if [ $$run = fourstate ]; then command="vvp -n $(SDRAM_TB_BUILD)/ctrl_fourstate.vvp"; \
+	  else command=$(SDRAM_TB_BUILD)/ctrl_$$run/Vtb_sdram_ctrl; fi; \
+	  timeout $(SDRAM_TIMEOUT) $$command > $$log 2>&1; code=$$?; \
+	  grep -E '^(board|PASS|FAIL|SKIP)' $$log | sed "s/^/$$run: /"; \
 	  if [ $$code -ne 0 ] || ! grep -q '^PASS tb_sdram_ctrl' $$log; then \
-	    echo "$$simulator: FAIL (status $$code, log $$log)"; status=1; fi; \
+	    echo "$$run: FAIL (status $$code, log $$log)"; status=1; fi; \
 	done; \
 	test $$status -eq 0 && echo "unit-sdram: PASS" || { echo "unit-sdram: FAIL"; exit 1; }
 
-# A capture one edge later than the controller's default reads back
-# correctly, so a corrupted expected word must then be the only read-back
-# failure.
-unit-sdram-negative: $(SDRAM_TB_BUILD)/ctrl_5/Vtb_sdram_ctrl
-	@log=$(SDRAM_TB_BUILD)/ctrl_5.log; \
-	timeout $(SDRAM_TIMEOUT) $< > $$log 2>&1; \
-	grep -E '^(PASS|FAIL) (read-back|responses)' $$log | sed 's/^/capture 5: /'; \
-	grep -q '^PASS read-back' $$log || { echo "unit-sdram-negative: FAIL, clean run does not read back"; exit 1; }; \
-	log=$(SDRAM_TB_BUILD)/ctrl_5.corrupt.log; \
-	timeout $(SDRAM_TIMEOUT) $< +corrupt_read=100 > $$log 2>&1; \
-	grep -E '^(PASS|FAIL) (read-back|responses)' $$log | sed 's/^/capture 5, read 100 corrupted: /'; \
+# Planted faults: a corrupted expected word must be the one read-back
+# failure of the clean build, and a capture one edge early at the slow
+# corner or one edge late at the fast corner must fail the read-back.
+unit-sdram-negative: $(SDRAM_TB_BUILD)/ctrl_fast/Vtb_sdram_ctrl $(SDRAM_TB_BUILD)/ctrl_early/Vtb_sdram_ctrl \
+                     $(SDRAM_TB_BUILD)/ctrl_late/Vtb_sdram_ctrl
+	@log=$(SDRAM_TB_BUILD)/ctrl_corrupt.log; \
+	timeout $(SDRAM_TIMEOUT) $(SDRAM_TB_BUILD)/ctrl_fast/Vtb_sdram_ctrl +corrupt_read=100 > $$log 2>&1; \
+	grep -E '^(PASS|FAIL) (read-back|responses)' $$log | sed 's/^/read 100 corrupted: /'; \
 	grep -q '^FAIL read-back .* 1 wrong' $$log || { echo "unit-sdram-negative: FAIL, corrupted word not caught"; exit 1; }; \
-	echo "unit-sdram-negative: PASS, the corrupted word is the one read-back failure"
+	for run in early late; do \
+	  log=$(SDRAM_TB_BUILD)/ctrl_$$run.log; \
+	  timeout $(SDRAM_TIMEOUT) $(SDRAM_TB_BUILD)/ctrl_$$run/Vtb_sdram_ctrl > $$log 2>&1; \
+	  grep -E '^(board|FAIL read-back)' $$log | sed "s/^/capture $$run: /"; \
+	  grep -q '^FAIL read-back' $$log || { echo "unit-sdram-negative: FAIL, capture $$run not caught"; exit 1; }; \
+	done; \
+	echo "unit-sdram-negative: PASS, the corrupted word and both wrong capture edges are caught"

@@ -5,8 +5,8 @@
 module sdram_ctrl #(
   parameter int INIT_CYCLES   = 25_000,
   // Controller edges from the edge that puts a READ on the pins to the edge
-  // that samples its data in the I/O cell. CL + 1 follows the read budget,
-  // where clock-to-pad, access time and flight add up to more than CL cycles.
+  // that samples its data in the I/O cell. CL + 1 holds for the assumed
+  // board of the read budget. Another board may need another edge.
   parameter int CAPTURE_EDGES = 4
 ) (
   input  logic        clk_sdram,
@@ -323,10 +323,14 @@ module sdram_ctrl #(
         default: ;
       endcase
 
-      // One refresh falls due every T_REFI cycles, whenever the last one
-      // went out. Every row is then closed at least once per interval, far
-      // inside the tRAS maximum of 100 us.
-      if (state == ST_RUN) begin
+      // One refresh falls due every T_REFI cycles, counted from the last
+      // refresh of the power-up sequence. Counting from ready instead put
+      // the first refresh in service tRFC + tMRD later than the others, 978
+      // cycles after the sequence's last one, past the 976 of 64 ms / 8,192.
+      if (init_refresh) begin
+        refresh_count   <= '0;
+        refresh_pending <= 1'b0;
+      end else begin
         if (issue_refresh)
           refresh_pending <= 1'b0;
         if (refresh_count == 10'(T_REFI - 1)) begin

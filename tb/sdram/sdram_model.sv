@@ -19,6 +19,8 @@ module sdram_model
   parameter int  T_WR             = 2,
   parameter int  T_MRD            = 2,
   parameter int  REFRESH_INTERVAL = 976,
+  // tAC from the edge before the one at which a beat is valid, and tOH
+  // past that edge
   parameter real ACCESS_NS        = 5.4,
   parameter real HOLD_NS          = 2.5
 ) (
@@ -94,7 +96,9 @@ module sdram_model
   int mode_at            = NEVER;
   bit refresh_overdue    = 1'b0;
 
-  // Read beats waiting for their edge, indexed by cycle modulo PIPE
+  // Read beats waiting for the edge that starts them, indexed by cycle
+  // modulo PIPE. A beat starts one edge before the edge at which it is
+  // valid, tAC after the first and held tOH past the second.
   bit          beat_due  [PIPE];
   int unsigned beat_key  [PIPE];
   int          beat_bank [PIPE];
@@ -380,10 +384,11 @@ module sdram_model
     write_left = 0;
 
     if (write) begin
-      // A WRITE needs one free edge after the last read beat, because that
-      // beat is held for tOH past the next edge, where the write data must
-      // already be set up.
-      if (last_beat_at >= cycle - 1 || beats_pending()) begin
+      // A WRITE edge must be at least two edges after the edge at which the
+      // last read beat is valid. The part alone would take one, but a
+      // controller whose clock pin lags its outputs by half a cycle drives
+      // the write data while that beat is still inside tHZ.
+      if (last_beat_at >= cycle - 2 || beats_pending()) begin
         report(BUS_CONFLICT, $sformatf("WRITE to bank %0d while read data is due on DQ", bank));
         conflict_at = cycle;
       end
@@ -396,9 +401,9 @@ module sdram_model
       write_count++;
       store_write_beat();
     end else begin
-      cancel_beats(cycle + cas_latency, 0, 1'b1);
+      cancel_beats(cycle + cas_latency - 1, 0, 1'b1);
       for (int index = 0; index < burst_length; index++) begin
-        int slot = (cycle + cas_latency + index) % PIPE;
+        int slot = (cycle + cas_latency - 1 + index) % PIPE;
         beat_due[slot]  = 1'b1;
         beat_bank[slot] = bank;
         beat_key[slot]  = key_of(bank, bank_row[bank], burst_column(column, index, burst_length));
@@ -421,7 +426,7 @@ module sdram_model
                               target, cycle - write_at[target], T_WR));
       bank_open[target]    = 1'b0;
       precharge_at[target] = cycle;
-      cancel_beats(cycle + cas_latency, target, 1'b0);
+      cancel_beats(cycle + cas_latency - 1, target, 1'b0);
       if (write_left != 0 && write_bank == target)
         write_left = 0;
       precharge_count++;
@@ -487,7 +492,7 @@ module sdram_model
         report(UNKNOWN_PIN, "CKE is X or Z");
       clear_state();
     end else begin
-      // Read beat of this edge
+      // Read beat started by this edge
       if (beat_due[slot]) begin
         beat_due[slot] = 1'b0;
         last_beat_at = cycle;
@@ -586,7 +591,7 @@ module sdram_model
           3'b000: do_mode(a);
           default: begin
             report(UNSUPPORTED, "BURST TERMINATE");
-            cancel_beats(cycle + cas_latency, 0, 1'b1);
+            cancel_beats(cycle + cas_latency - 1, 0, 1'b1);
             write_left = 0;
           end
         endcase

@@ -10,13 +10,17 @@ module tb_sdram_ctrl #(
   parameter int  RANDOM_OPS      = 4000,
   parameter int  RING_WORDS      = 1536,
   parameter int  SEED            = 1,
-  // Board delays of the read budget (Specification, section 6.6). Every
-  // controller output, the clock pin included, leaves through an I/O
-  // register with the same clock-to-pad time, so only the read data sees
-  // the round trip, and it is added to the model's output timing. 4.0 ns is
-  // the lower ECP5 clock-to-pad figure of the USB bridge budget.
+  // Board and I/O-cell figures of the read budget (Specification, section
+  // 6.6), all assumed. Every controller output, the clock pin included,
+  // leaves an I/O register with the same clock-to-pad time, so only the read
+  // data sees it. The round trip and the input register's setup and hold
+  // are folded into the model's output timing: data reaches the model's pin
+  // late by setup and leaves early by hold. 4.0 and 5.5 ns are the two ends
+  // of the ECP5 clock-to-pad range.
   parameter real CLOCK_TO_PAD_NS = 4.0,
-  parameter real FLIGHT_NS       = 1.0
+  parameter real FLIGHT_NS       = 1.0,
+  parameter real INPUT_SETUP_NS  = 0.0,
+  parameter real INPUT_HOLD_NS   = 1.5
 );
 
   timeunit 1ns;
@@ -26,9 +30,9 @@ module tb_sdram_ctrl #(
 
   localparam real PERIOD = 8.0;
 
-  // tOH is not in the specification's table. 2.5 ns is assumed.
   localparam real ACCESS_NS = 5.4;
   localparam real HOLD_NS   = 2.5;
+  localparam real ROUND_NS  = CLOCK_TO_PAD_NS + FLIGHT_NS;
 
   // --------------------------------------------------------------------------
   // Clocks and reset
@@ -74,8 +78,8 @@ module tb_sdram_ctrl #(
 
   sdram_model #(
     .POWER_UP_CYCLES (INIT_CYCLES),
-    .ACCESS_NS       (ACCESS_NS + CLOCK_TO_PAD_NS + FLIGHT_NS),
-    .HOLD_NS         (HOLD_NS + CLOCK_TO_PAD_NS + FLIGHT_NS)
+    .ACCESS_NS       (ACCESS_NS + ROUND_NS + INPUT_SETUP_NS),
+    .HOLD_NS         (HOLD_NS + ROUND_NS - INPUT_HOLD_NS)
   ) u_model (
     .clk   (sdram_clk),
     .cke   (sdram_cke),
@@ -351,11 +355,15 @@ module tb_sdram_ctrl #(
     logic [23:0] ring_base;
     logic        probe;
 
-    // The delayed read drive must end before the write data of a WRITE at
-    // READ + CL + 2 is sampled on the same net.
-    if (HOLD_NS + CLOCK_TO_PAD_NS + FLIGHT_NS >= PERIOD)
+    // The delayed read drive must end before the controller drives the data
+    // of a WRITE at READ + CL + 2, which is one and a half cycles after the
+    // SDRAM edge at which the last beat is valid.
+    if (HOLD_NS + ROUND_NS - INPUT_HOLD_NS >= 1.5 * PERIOD || HOLD_NS + ROUND_NS - INPUT_HOLD_NS <= 0.0)
       $fatal(1, "board delays of %0.1f ns leave the read data on DQ into the next write",
-             CLOCK_TO_PAD_NS + FLIGHT_NS);
+             ROUND_NS);
+    $display("board: clock to pad %0.1f ns, flight %0.1f ns, input setup %0.1f ns, hold %0.1f ns, capture edge %s",
+             CLOCK_TO_PAD_NS, FLIGHT_NS, INPUT_SETUP_NS, INPUT_HOLD_NS,
+             CAPTURE_EDGES == 0 ? "of the controller" : $sformatf("%0d", CAPTURE_EDGES));
 
     probe = 1'bx;
     four_state = (probe === 1'bx);

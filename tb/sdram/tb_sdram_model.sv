@@ -102,7 +102,9 @@ module tb_sdram_model;
   // --------------------------------------------------------------------------
   // Read data checker
   // --------------------------------------------------------------------------
-  // Each expected beat is sampled a nanosecond after tAC.
+  // A beat is valid at edge READ + CL. It is sampled 0.1 ns after tAC from
+  // the edge before and 0.1 ns before tOH past its own edge, so a model
+  // that drives it a cycle late or drops it early fails.
   int          expect_edge [$];
   logic [31:0] expect_value [$];
   int          data_checked = 0;
@@ -123,18 +125,38 @@ module tb_sdram_model;
     burst = {};
   endtask
 
-  logic [31:0] expected_beat;
+  logic [31:0] late_beat;
+  logic [31:0] early_beat;
+  bit          late_due;
+  bit          early_due;
 
   always @(posedge clk) begin
     edge_count++;
-    if (expect_edge.size() != 0 && expect_edge[0] == edge_count) begin
-      expected_beat = expect_value.pop_front();
+    late_due = expect_edge.size() != 0 && expect_edge[0] == edge_count;
+    if (late_due) begin
+      late_beat = expect_value.pop_front();
       void'(expect_edge.pop_front());
-      #(u_model.ACCESS_NS + 1.0);
+    end
+    early_due = expect_edge.size() != 0 && expect_edge[0] == edge_count + 1;
+    if (early_due)
+      early_beat = expect_value[0];
+
+    if (late_due) begin
+      #(u_model.HOLD_NS - 0.1);
       data_checked++;
-      if (dq !== expected_beat) begin
+      if (dq !== late_beat) begin
         data_errors++;
-        $display("FAIL read data at edge %0d: %h, expected %h", edge_count, dq, expected_beat);
+        $display("FAIL read data %0.1f ns after edge %0d: %h, expected %h",
+                 u_model.HOLD_NS - 0.1, edge_count, dq, late_beat);
+      end
+    end
+
+    if (early_due) begin
+      #(u_model.ACCESS_NS + 0.1 - (late_due ? u_model.HOLD_NS - 0.1 : 0.0));
+      if (dq !== early_beat) begin
+        data_errors++;
+        $display("FAIL read data %0.1f ns before edge %0d: %h, expected %h",
+                 PERIOD - u_model.ACCESS_NS - 0.1, edge_count + 1, dq, early_beat);
       end
     end
   end
