@@ -907,19 +907,24 @@ ready         1      power-up sequence done
 
 A request to the open row of its bank is accepted in the cycle it arrives,
 so consecutive words of one page are written at one per cycle. A row change
-costs a precharge and an activate, and an auto refresh is issued every
-960 cycles (7.68 us), with the banks precharged first. The part geometry and
-timing figures are assumed and listed in the Specification, section 6.6.
+costs a precharge and an activate, and an auto refresh falls due every
+960 cycles (7.68 us), counted from the last refresh of the power-up
+sequence, and is issued once the banks are precharged. No two refreshes,
+the last one of the power-up sequence included, are more than 976 cycles
+apart (64 ms / 8,192 rows). The part geometry and timing figures are
+assumed and listed in the Specification, section 6.6.
 
 Every pin of the SDRAM, the DQ output enable included, is driven from a
 register in its I/O cell, and DQ is sampled in the I/O cell. The controller
-clock edge that samples the data of a READ is CAPTURE_EDGES (default 4,
-which is CL + 1) edges after the edge that puts the READ on the pins, as
-the read budget of the Specification, section 6.6, requires. A model
-without board delays that drives read data from the SDRAM clock edge CL
-cycles after the READ until the next edge meets this. ``rsp_valid``
-follows one cycle later. A WRITE follows a READ by at least CL + 2 cycles,
-because DQM is tied low and the read data always reaches the bus.
+clock edge that samples the data of a READ is ``CAPTURE_EDGES`` edges after
+the edge that puts the READ on the pins, and ``rsp_valid`` follows one
+cycle later. The default of 4 (CL + 1) is the one edge that fits the read
+budget of the Specification, section 6.6, where the data of a READ is
+driven tAC after the SDRAM edge CL - 1 cycles after it and held tOH past
+the next one, with the clock-to-pad and flight delays added. The right
+edge depends on the board's flight time, so ``CAPTURE_EDGES`` is a
+parameter. A WRITE follows a READ by at least CL + 2 cycles, because DQM is
+tied low and the read data always reaches the bus.
 
 7. Resets and Collisions
 ========================

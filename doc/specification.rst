@@ -475,7 +475,9 @@ open row, so a page of 512 words is written in 512 cycles plus a row change.
 
 The SDRAM runs at 125 MHz (8 ns) with its clock pin at 180 degrees to the
 controller clock and every output and input registered in the I/O cell. The
-budget is listed in the following table.
+command, address and data outputs and the ODDRX1F of the clock pin have the
+same clock-to-pad delay, so it cancels for writes. The write budget is listed
+in the following table.
 
 ==============================================  ==========
 Term                                            ns
@@ -486,11 +488,46 @@ Write setup margin                              2.0
 Write hold: half period less output skew (a)    4.0 - 0.5
 SDRAM input hold tIH (a)                        0.8
 Write hold margin                               2.7
-Read: SDRAM access tAC at CL 3 (a)              5.4
-Board flight, both ways (a)                     1.0
-FPGA input setup in the I/O register (a)        0.5
-Read margin to the next controller edge         8 + 4 - 4 - 5.4 - 1.0 - 0.5 = 1.1
 ==============================================  ==========
+
+A read sees the clock-to-pad delay once, on the SDRAM clock, so the read
+data window moves with it. A beat that the SDRAM registers as valid at the
+edge CL cycles after the READ is driven tAC after the edge before and held
+tOH past its own edge. Times in the following table count from the
+controller edge that puts the READ on the pins, at both ends of the ECP5
+clock-to-pad range of the USB bridge budget below, and the margins are
+taken at the capture edge, CAPTURE_EDGES = 4 (32 ns).
+
+================================================  ===========  ===========
+Term                                              fast (ns)    slow (ns)
+================================================  ===========  ===========
+ECP5 clock to pad of the SDRAM clock pin (a)      4.0          5.5
+Clock pin at 180 degrees                          4.0          4.0
+CL - 1 cycles to the edge before the data edge    16.0         16.0
+SDRAM access time tAC at CL 3 (a)                 5.4          5.4
+Board flight, clock out and data back (a)         1.0          1.0
+Data valid at the FPGA pin from                   30.4         31.9
+ECP5 input register setup (a)                     0.0          0.0
+Read setup margin at 32 ns                        1.6          0.1
+Data edge, one cycle after the edge before        8.0          8.0
+SDRAM output hold tOH (a)                         2.5          2.5
+Data held at the FPGA pin until                   35.5         37.0
+ECP5 input register hold (a)                      1.5          1.5
+Read hold margin at 32 ns                         2.0          3.5
+================================================  ===========  ===========
+
+Edge 3 (24 ns) comes before the data at both ends, and edge 5 (40 ns) comes
+after the fast end's data has gone (35.5 - 1.5 = 34.0 ns), so edge 4 is the
+only one that fits. Its setup margin of 0.1 ns at the slow end rests on
+assumed figures, and an input setup of 0.5 ns would already fail. The
+window is 2.1 ns wide over the whole range, and longer board traces move it
+later by their extra flight time. Edge 4 holds for up to 0.1 ns more and
+edge 5 for 6.0 to 8.1 ns more, and in between the clock phase must take the
+difference back. ``CAPTURE_EDGES`` of ``sdram_ctrl`` and the phase of
+clk_sdram_ext are therefore set from the board. The clock pin at 135 degrees
+(PLL fine phase) would leave at least 1.0 ns on every side of both budgets
+on the assumed board. ``make unit-sdram`` runs the controller against the
+part model with these figures at both ends of the range.
 
 The USB bridge drives PCLK at 100 MHz (10 ns) through an ODDRX1F, inverted,
 so the USB chip samples the FPGA's outputs half a cycle after they change,

@@ -79,7 +79,7 @@ sdram-ooc:
 	done
 	@rm -f $(SDRAM_OOC)/*/pnr_seed*.log
 	@for unit in $(SDRAM_OOC_UNITS); do for seed in 1 2 3; do echo $$unit $$seed; done; done | \
-	  xargs -P 3 -L 1 sh -c 'SDRAM_UNIT=$$0 nextpnr-ecp5 --85k --package CABGA554 --speed 8 \
+	  xargs -P 2 -L 1 sh -c 'SDRAM_UNIT=$$0 nextpnr-ecp5 --85k --package CABGA554 --speed 8 \
 	    --out-of-context --placer static --seed $$1 --pre-pack flow/ooc/sdram/sdram_clocks.py \
 	    --json $(SDRAM_OOC)/$$0/$$0.json --report $(SDRAM_OOC)/$$0/report_seed$$1.json \
 	    --log $(SDRAM_OOC)/$$0/pnr_seed$$1.log --quiet > /dev/null 2>&1 || true'
