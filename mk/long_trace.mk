@@ -57,8 +57,11 @@ endef
 # ----------------------------------------------------------------------------
 # Full ring of 16 M words, filled 1.1 times, outside CI
 # ----------------------------------------------------------------------------
+# Entries leave in bursts of LONG_TRACE_BURST, one per core cycle.
+LONG_TRACE_BURST ?= 16
+
 long-trace: $(LONG_TRACE_BUILD)/full/Vtb_long_trace $(LONG_TRACE_CASE)/replay.hex
-	$(call long_trace_run,full,full,+fill=1.1 +live_reads=8)
+	$(call long_trace_run,full,full_burst$(LONG_TRACE_BURST),+fill=1.1 +live_reads=8 +burst=$(LONG_TRACE_BURST))
 	@echo "long-trace: PASS"
 
 # ----------------------------------------------------------------------------

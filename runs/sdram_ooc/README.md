@@ -17,19 +17,20 @@ The routed maximum frequency of clk_sdram in each run is listed in the following
 | 3 | hit flag of the arriving request computed beside the stored ones, timer starts from the head bank | 148.9 | 155.0 | 158.6 |
 | 4 | timers and bank table driven from the command stage a cycle later | 179.7 | 194.1 | 195.5 |
 | 5 | request slots as separate registers with a reset address, for Icarus | 191.6 | 191.1 | 197.9 |
+| 6 | refresh interval counted from the last refresh of the power-up sequence | 184.1 | 186.9 | 189.1 |
 
-Run 1 is commit 5cd0107, run 2 is 62971ae and run 4 is 31df8f1. Run 3 was not committed on its own, and its change is part of run 4. The trigger buffer RTL is the same in every run, and its figures in run 5 are listed in the following table with the resources of both units.
+Run 1 is commit 5cd0107, run 2 is 62971ae and run 4 is 31df8f1. Run 3 was not committed on its own, and its change is part of run 4. Run 6 is commit 1eb4311, placed two seeds at a time. The trigger buffer RTL is the same in every run, and its figures in run 6 are listed in the following table with the resources of both units.
 
-| Unit | Clock | Seed 1 | Seed 2 | Seed 3 | TRELLIS_COMB | TRELLIS_FF | DP16KD |
+| Unit | Clock | Seed 1 | Seed 2 | Seed 3 | LUT4 | TRELLIS_FF | DP16KD |
 |---|---|---|---|---|---|---|---|
-| sdram_ctrl | clk_sdram, 166.7 MHz | 191.6 | 191.1 | 197.9 | 471 | 460 | 0 |
-| trigger_buffer | clk_core, 66.7 MHz | 107.6 | 110.7 | 109.9 | 979 | 446 | 12 |
+| sdram_ctrl | clk_sdram, 166.7 MHz | 184.1 | 186.9 | 189.1 | 452 | 459 | 0 |
+| trigger_buffer | clk_core, 66.7 MHz | 107.6 | 110.7 | 109.9 | 883 | 446 | 12 |
 
 ```
-sdram_ctrl: 435 LUT4  13 CCU2C  0 TRELLIS_DPR16X4  460 TRELLIS_FF  0 DP16KD
-  seed 1: Max frequency for clock 'clk_sdram': 191.61 MHz (PASS at 166.72 MHz)
-  seed 2: Max frequency for clock 'clk_sdram': 191.09 MHz (PASS at 166.72 MHz)
-  seed 3: Max frequency for clock 'clk_sdram': 197.90 MHz (PASS at 166.72 MHz)
+sdram_ctrl: 452 LUT4  13 CCU2C  0 TRELLIS_DPR16X4  459 TRELLIS_FF  0 DP16KD
+  seed 1: Max frequency for clock 'clk_sdram': 184.13 MHz (PASS at 166.72 MHz)
+  seed 2: Max frequency for clock 'clk_sdram': 186.88 MHz (PASS at 166.72 MHz)
+  seed 3: Max frequency for clock 'clk_sdram': 189.11 MHz (PASS at 166.72 MHz)
 trigger_buffer: 883 LUT4  34 CCU2C  0 TRELLIS_DPR16X4  446 TRELLIS_FF  12 DP16KD
   seed 1: Max frequency for clock 'clk_core': 107.60 MHz (PASS at 66.70 MHz)
   seed 2: Max frequency for clock 'clk_core': 110.69 MHz (PASS at 66.70 MHz)
@@ -52,6 +53,8 @@ Run 4 starts the timers and updates the bank table from the fabric command stage
 
 Run 5 was forced by Icarus, which could not elaborate a variable index followed by a part select on the packed slot arrays. Each slot is now its own register set, and the slot address resets, because the four-state run (`make sdram-fourstate`) found unknown bank and address pins during the NOPs before the first request. The worst paths of run 5 end in `stage_cmd` and `table_stale` (1.48 ns logic, 3.6 to 3.8 ns routing).
 
+Run 6 changed only the refresh counter. It now runs in every state and restarts at each refresh of the power-up sequence, because counting from ready put the first refresh in service 978 cycles after the sequence's last one, against 976 for 64 ms over 8,192 rows. The counter is one more condition on ten flops. The 2 to 9 MHz lost against run 5 was not traced further, and every seed keeps at least 17 MHz of margin. The worst path of seed 1 now ends in `stage_addr` through the address mux (1.48 ns logic, 3.96 ns routing). The capture edge was not changed, because the read timing fault was in the part model and not in the controller.
+
 ## 4. Pin Registers
 
 `make sdram-pins` packs the controller alone on its image pins (pins from `constraints/canoas_top.lpf`, `--lpf-allow-unconstrained` for the request ports, which have no pins, `--pack-only`). All 53 pins use I/O logic. Each of the 32 DQ pins has its input, output and tristate registers in the cell (mode IREG_OREG with TSREG, SRMODE ASYNC), the 20 address, bank, command and CKE pins have their output register there, and the clock pin has its ODDRX1F.
@@ -65,7 +68,7 @@ ERROR: Failed to pack flipflop 'g_dq[26].u_pin.release_q_TRELLIS_FF_Q' with 'syn
 ## 5. Not Met and Not Checked
 
 * The I/O cells, the SDRAM pin timing and the clk_sdram_ext clock are not timed out of context. The clock stand-in has a constant input and is removed, so clk_sdram_ext has no load in these runs.
-* The whole image was not synthesized or placed with the controller, which `canoas_top` does not instantiate yet.
+* The whole image, which now instantiates the controller, was not placed in these runs.
 * Hold time is not reported by nextpnr-ecp5 and was not checked.
 * Runs 1 to 3 of the controller are kept only as figures here. Run 1 was placed with seed 1 only.
 * The trigger buffer crosses no clock domain, and the controller's request port is in the SDRAM domain, so neither run has a crossing.
