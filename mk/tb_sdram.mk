@@ -67,19 +67,21 @@ SDRAM_CTRL_TB  = $(SDRAM_MODEL) tb/sdram/tb_sdram_ctrl.sv
 SDRAM_FAST_NS = 4.0
 SDRAM_SLOW_NS = 5.5
 
-# $(1) build name, $(2) capture edge (0 keeps the controller's), $(3) clock to pad
+# $(1) build name, $(2) capture edge (0 keeps the controller's), $(3) clock
+# to pad, $(4) input register setup
 define sdram_ctrl_build
 $(SDRAM_TB_BUILD)/ctrl_$(1)/Vtb_sdram_ctrl: $(SDRAM_CTRL_RTL) $(SDRAM_CTRL_TB)
 	@mkdir -p $(SDRAM_TB_BUILD)
 	$(SDRAM_VERILATOR) -Wno-fatal --Mdir $(SDRAM_TB_BUILD)/ctrl_$(1) --top-module tb_sdram_ctrl \
-	  -GCAPTURE_EDGES=$(2) -GCLOCK_TO_PAD_NS=$(3) $(SDRAM_CTRL_RTL) $(SDRAM_CTRL_TB) \
+	  -GCAPTURE_EDGES=$(2) -GCLOCK_TO_PAD_NS=$(3) -GINPUT_SETUP_NS=$(4) $(SDRAM_CTRL_RTL) $(SDRAM_CTRL_TB) \
 	  > $(SDRAM_TB_BUILD)/ctrl_$(1)_build.log 2>&1 || { tail -30 $(SDRAM_TB_BUILD)/ctrl_$(1)_build.log; exit 1; }
 endef
 
-$(eval $(call sdram_ctrl_build,fast,0,$(SDRAM_FAST_NS)))
-$(eval $(call sdram_ctrl_build,slow,0,$(SDRAM_SLOW_NS)))
-$(eval $(call sdram_ctrl_build,early,3,$(SDRAM_SLOW_NS)))
-$(eval $(call sdram_ctrl_build,late,5,$(SDRAM_FAST_NS)))
+$(eval $(call sdram_ctrl_build,fast,0,$(SDRAM_FAST_NS),0.0))
+$(eval $(call sdram_ctrl_build,slow,0,$(SDRAM_SLOW_NS),0.0))
+$(eval $(call sdram_ctrl_build,early,3,$(SDRAM_SLOW_NS),0.0))
+$(eval $(call sdram_ctrl_build,late,5,$(SDRAM_FAST_NS),0.0))
+$(eval $(call sdram_ctrl_build,setup,0,$(SDRAM_SLOW_NS),0.5))
 
 # Icarus runs a copy of the controller elaborated by yosys, because it does
 # not read the controller's packed arrays. Its four states let the model see
@@ -115,17 +117,19 @@ unit-sdram: $(SDRAM_TB_BUILD)/ctrl_fast/Vtb_sdram_ctrl $(SDRAM_TB_BUILD)/ctrl_sl
 
 # Planted faults: a corrupted expected word must be the one read-back
 # failure of the clean build, and a capture one edge early at the slow
-# corner or one edge late at the fast corner must fail the read-back.
+# corner or one edge late at the fast corner must fail the read-back. An
+# input setup of 0.5 ns at the slow corner, 0.4 ns past the margin, must
+# fail as well.
 unit-sdram-negative: $(SDRAM_TB_BUILD)/ctrl_fast/Vtb_sdram_ctrl $(SDRAM_TB_BUILD)/ctrl_early/Vtb_sdram_ctrl \
-                     $(SDRAM_TB_BUILD)/ctrl_late/Vtb_sdram_ctrl
+                     $(SDRAM_TB_BUILD)/ctrl_late/Vtb_sdram_ctrl $(SDRAM_TB_BUILD)/ctrl_setup/Vtb_sdram_ctrl
 	@log=$(SDRAM_TB_BUILD)/ctrl_corrupt.log; \
 	timeout $(SDRAM_TIMEOUT) $(SDRAM_TB_BUILD)/ctrl_fast/Vtb_sdram_ctrl +corrupt_read=100 > $$log 2>&1; \
 	grep -E '^(PASS|FAIL) (read-back|responses)' $$log | sed 's/^/read 100 corrupted: /'; \
 	grep -q '^FAIL read-back .* 1 wrong' $$log || { echo "unit-sdram-negative: FAIL, corrupted word not caught"; exit 1; }; \
-	for run in early late; do \
+	for run in early late setup; do \
 	  log=$(SDRAM_TB_BUILD)/ctrl_$$run.log; \
 	  timeout $(SDRAM_TIMEOUT) $(SDRAM_TB_BUILD)/ctrl_$$run/Vtb_sdram_ctrl > $$log 2>&1; \
 	  grep -E '^(board|FAIL read-back)' $$log | sed "s/^/capture $$run: /"; \
 	  grep -q '^FAIL read-back' $$log || { echo "unit-sdram-negative: FAIL, capture $$run not caught"; exit 1; }; \
 	done; \
-	echo "unit-sdram-negative: PASS, the corrupted word and both wrong capture edges are caught"
+	echo "unit-sdram-negative: PASS, the corrupted word, both wrong capture edges and the 0.5 ns setup are caught"
