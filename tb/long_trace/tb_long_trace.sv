@@ -24,7 +24,7 @@ module tb_long_trace #(
   string replay_path;
   string dump_path;
   string info_path;
-  real   entry_rate  = 13.8;      // M entries/s, Specification section 6.4
+  real   entry_rate  = 13.8;      // M entries/s, Specification, section 6.4
   int    burst       = 16;
   real   fill        = 1.1;       // ring lengths written before the feed stops
   int    live_reads  = 8;
@@ -145,7 +145,7 @@ module tb_long_trace #(
     .sdram_clk     (sdram_clk)
   );
 
-  // Read budget figures of the controller bench, fast end
+  // Read budget figures, fast end (Specification, section 6.6)
   sdram_model #(
     .POWER_UP_CYCLES (INIT_CYCLES),
     .ACCESS_NS       (5.4 + CLOCK_TO_PAD_NS + 1.0),
