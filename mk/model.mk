@@ -40,6 +40,8 @@ trace-cases:
 	$(GEN_VECTORS) --seed 65 --preset trace_overflow --trace on --out $(TRACE_CASES)/trace_overflow
 	$(GEN_VECTORS) --seed 65 --preset trace_overflow --trace off \
 	  --out $(TRACE_CASES)/trace_overflow_off
+	$(GEN_VECTORS) --seed 71 --slots 16 --max-prb 10 --uci-share 0.1 --trace on \
+	  --out $(TRACE_CASES)/trace_wrap
 
 trace-test:
 	$(MODEL_PYTEST) -q tests/model/test_trace.py tests/model/test_check_trace.py

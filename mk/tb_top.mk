@@ -15,7 +15,7 @@ TOP_SHELL  += $(filter-out $(TOP_SHELL),rtl/shell/usb_bridge.sv)
 TOP_ECP5   := $(wildcard tb/ecp5/*.sv)
 
 TOP_VERILATOR := verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style \
-                 --timescale 1ns/1ps -j 2 --top-module tb_top
+                 --timescale 1ns/1ps -j 2 --top-module tb_top -Itb/top
 
 .PHONY: top-build top-build-asic top-test top-test-full top-long top-link-loss top-late-slip \
         top-retrain-nonempty top-retrain-egress top-selftest top-fourstate top-trace-smoke
@@ -161,3 +161,99 @@ top-fourstate: $(TOP_FOURSTATE)/tb.vvp
 	! grep -q "^PASS" $(TOP_FOURSTATE)/plant_x.log
 	grep -q "unknown control output" $(TOP_FOURSTATE)/plant_x.log
 	@echo "top-fourstate: PASS, planted unknown caught"
+
+# ============================================================================
+# Trace at the pins: content, quota overflow, refresh and ring wrap
+# ============================================================================
+TRACE_RUNS  := $(TOP_BUILD)/runs
+TRACE_CHECK := $(PYTHON) tools/check_trace.py
+TRACE_RING  := 2048
+
+.PHONY: top-trace-content top-trace-overflow top-sdram-wrap top-trace-selftest
+
+$(TOP_BUILD)/fpga/Vtb_top $(TOP_BUILD)/asic/Vtb_top: tb/top/trace_host.svh
+
+# The image with a ring of TRACE_RING words, so that a short case wraps it
+$(TOP_BUILD)/ring/Vtb_top: $(TOP_BENCH) tb/top/trace_host.svh $(TOP_SUB) $(TOP_SHELL) $(TOP_ECP5) \
+                           $(wildcard rtl/wrappers/fpga/*.sv)
+	mkdir -p $(TOP_BUILD)/ring
+	$(TOP_VERILATOR) -GRING_WORDS=$(TRACE_RING) --Mdir $(TOP_BUILD)/ring $(TOP_ECP5) $(TOP_SUB) \
+	  $(wildcard rtl/wrappers/fpga/*.sv) $(TOP_SHELL) $(TOP_BENCH) > $(TOP_BUILD)/ring/build.log 2>&1 \
+	  || { tail -40 $(TOP_BUILD)/ring/build.log; exit 1; }
+
+# One run with the ring read back, then the dump and the drop registers
+# against the model. $(1) view, $(2) case, $(3) run name, $(4) plusargs,
+# $(5) checker options
+define trace_run
+	$(call top_run,$(1),$(2),$(3),+trace_dump=$(TRACE_RUNS)/$(3) $(4))
+	sed -n '/^Trace ring read back/,/^Slot /p' $(TRACE_RUNS)/$(3).log | grep -v '^Slot '
+	$(TRACE_CHECK) $(TOP_CASES)/$(2) $(TRACE_RUNS)/$(3)_dump.hex --dropped $(TRACE_RUNS)/$(3)_dropped.hex \
+	  --drop-last $$(cat $(TRACE_RUNS)/$(3)_drop_last.txt) $(5)
+endef
+
+top-trace-content: top-build
+	$(call trace_run,fpga,trace_content,trace_content,+seed=21 +stall_tx=20)
+	@echo "PASS top-trace-content"
+
+# No stalls on the input link. The run with the trace off must see the same
+# ingress credits at the same times and send the same records.
+top-trace-overflow: top-build
+	$(call trace_run,fpga,trace_overflow,trace_overflow,+seed=22 +credit_log=$(TRACE_RUNS)/trace_overflow_credits.log)
+	$(call trace_run,fpga,trace_overflow_off,trace_overflow_off,+seed=22 \
+	  +credit_log=$(TRACE_RUNS)/trace_overflow_off_credits.log)
+	cmp $(TRACE_RUNS)/trace_overflow_credits.log $(TRACE_RUNS)/trace_overflow_off_credits.log
+	cmp $(TRACE_RUNS)/trace_overflow.hex $(TRACE_RUNS)/trace_overflow_off.hex
+	@echo "PASS top-trace-overflow"
+
+top-sdram-wrap: $(TOP_BUILD)/ring/Vtb_top
+	$(call trace_run,ring,trace_wrap,trace_wrap,+seed=23 +trace_wrap +refresh_check +timeout_us=2000,\
+	  --ring-words $(TRACE_RING) --tail)
+	@echo "PASS top-sdram-wrap"
+
+# ----------------------------------------------------------------------------
+# Self-test of the trace checks
+# ----------------------------------------------------------------------------
+# Each planted fault must fail its own check. $(1) view, $(2) case, $(3) run
+# name, $(4) plusargs
+define trace_plant
+	$(TOP_BUILD)/$(1)/Vtb_top +case=$(TOP_CASES)/$(2) +out=$(TRACE_RUNS)/$(3).hex \
+	  +trace_dump=$(TRACE_RUNS)/$(3) $(4) > $(TRACE_RUNS)/$(3).log 2>&1 || true
+endef
+
+# $(1) run name, $(2) case, $(3) checker options, $(4) line the report must hold
+define trace_must_fail
+	! $(TRACE_CHECK) $(TOP_CASES)/$(2) $(TRACE_RUNS)/$(1)_dump.hex --dropped $(TRACE_RUNS)/$(1)_dropped.hex \
+	  --drop-last $$(cat $(TRACE_RUNS)/$(1)_drop_last.txt) $(3) > $(TRACE_RUNS)/$(1)_check.log
+	grep -q "$(4)" $(TRACE_RUNS)/$(1)_check.log
+endef
+
+top-trace-selftest: top-build $(TOP_BUILD)/ring/Vtb_top
+	mkdir -p $(TRACE_RUNS)
+	$(call trace_plant,fpga,trace_content,bad_trace_word,+seed=21 +trace_dump_corrupt=40 +sdram_glitch_us=215)
+	$(call trace_must_fail,bad_trace_word,trace_content,,DIFFER)
+	@echo "top-trace-selftest: corrupted dump word caught"
+	grep -q "^ERROR.*SDRAM model reported" $(TRACE_RUNS)/bad_trace_word.log
+	@echo "top-trace-selftest: AUTO REFRESH with a row open caught by the SDRAM model"
+	$(call trace_plant,fpga,trace_overflow,bad_trace_drops,+seed=22 +trace_dropped_bias=2 +drop_last_flip \
+	  +credit_log=$(TRACE_RUNS)/bad_trace_drops_credits.log +credit_log_corrupt=5 +corrupt_record=3)
+	$(call trace_must_fail,bad_trace_drops,trace_overflow,,TRACE_DROPPED\[2\] (CSI1_IN) is 9)
+	@echo "top-trace-selftest: wrong TRACE_DROPPED caught"
+	grep -q "TRACE_DROP_LAST is 80000d00" $(TRACE_RUNS)/bad_trace_drops_check.log
+	@echo "top-trace-selftest: wrong TRACE_DROP_LAST caught"
+	$(call trace_plant,fpga,trace_overflow_off,good_trace_off,+seed=22 \
+	  +credit_log=$(TRACE_RUNS)/good_trace_off_credits.log)
+	! cmp -s $(TRACE_RUNS)/bad_trace_drops_credits.log $(TRACE_RUNS)/good_trace_off_credits.log
+	@echo "top-trace-selftest: changed credit log caught"
+	! cmp -s $(TRACE_RUNS)/bad_trace_drops.hex $(TRACE_RUNS)/good_trace_off.hex
+	@echo "top-trace-selftest: changed record caught"
+	$(call trace_plant,ring,trace_wrap,bad_trace_tail,+seed=23 +trace_dump_corrupt=700 +refresh_check \
+	  +refresh_gap_limit=900 +refresh_busy_min=100000 +timeout_us=2000)
+	$(call trace_must_fail,bad_trace_tail,trace_wrap,--ring-words $(TRACE_RING) --tail,DIFFER)
+	@echo "top-trace-selftest: corrupted tail word caught"
+	grep -q "^ERROR.*WRAPPED is 1, expected 0" $(TRACE_RUNS)/bad_trace_tail.log
+	@echo "top-trace-selftest: unexpected WRAPPED caught"
+	grep -q "^ERROR.*refresh gap of" $(TRACE_RUNS)/bad_trace_tail.log
+	@echo "top-trace-selftest: refresh gap above a lowered limit caught"
+	grep -q "^ERROR.*refreshes inside write traffic" $(TRACE_RUNS)/bad_trace_tail.log
+	@echo "top-trace-selftest: too few refreshes inside write traffic caught"
+	@echo "PASS top-trace-selftest"

@@ -83,14 +83,17 @@ def parse_values(text):
 # ----------------------------------------------------------------------------
 # SDRAM dump
 # ----------------------------------------------------------------------------
-def read_dump(path):
+def read_dump(path, ring_words=RING_WORDS):
     """(address, word) pairs on consecutive ring addresses."""
     words = []
     for number, text in lines_of(path):
         if not DUMP_LINE.fullmatch(text):
             raise CheckError(f"{path}:{number}: cannot parse '{text}'")
         address, word = (int(part, 16) for part in text.split(" "))
-        if words and address != (words[-1][0] + 1) % RING_WORDS:
+        if address >= ring_words:
+            raise CheckError(f"{path}:{number}: address {address:06x} outside a ring of "
+                             f"{ring_words} words")
+        if words and address != (words[-1][0] + 1) % ring_words:
             raise CheckError(f"{path}:{number}: address {address:06x} does not follow "
                              f"{words[-1][0]:06x}")
         words.append((address, word))
@@ -185,6 +188,30 @@ def compare_stream(stream, expected, got, errors):
     return not differences and len(expected) == len(got)
 
 
+def compare_tail(stream, expected, got, errors):
+    """The entries of a wrapped ring are the last ones of each stream."""
+    name = NAMES[stream]
+    if len(got) > len(expected):
+        errors.append(f"{name}: the tail holds {len(got)} entries, the model has "
+                      f"{len(expected)}")
+        return False
+    return compare_stream(stream, expected[len(expected) - len(got):], got, errors)
+
+
+def expected_drop_last(marks):
+    """TRACE_DROP_LAST after the model's losses: the slot of the last MARK
+    entry, the streams of every MARK entry of that slot, and the cause."""
+    if not marks:
+        return 0
+    slot = marks[-1][0]
+    streams, full = 0, 0
+    for mark_slot, _, value in marks:
+        if mark_slot == slot:
+            streams |= 1 << ((value >> 32) & 7)
+            full |= (value >> 35) & 1
+    return 1 << 31 | full << 15 | streams << 8 | slot
+
+
 def mark_losses(marks, errors):
     """LLRs lost per stream from the MARK entries of the dump."""
     lost = [0] * STREAMS
@@ -201,34 +228,57 @@ def mark_losses(marks, errors):
     return lost
 
 
-def check(case, dump, dropped):
+def check(case, dump, dropped, ring_words=RING_WORDS, tail=False, drop_last=None):
     errors = []
     expected = read_trace(os.path.join(case, "trace.hex"))
     expected_dropped = read_dropped(os.path.join(case, "trace_dropped.hex"))
-    words = read_dump(dump)
+    words = read_dump(dump, ring_words)
     if not words and any(expected):
         raise CheckError(f"{dump}: no words, and the model expects "
                          f"{sum(len(s) for s in expected)} entries")
+    if tail and len(words) != ring_words:
+        errors.append(f"the tail holds {len(words)} words, the ring {ring_words}")
 
     got, groups, start = parse_groups(words, errors)
     print(f"check_trace: {len(words)} dump words from {words[0][0] if words else 0:06x}, "
-          f"{groups} groups from word {words[start][0] if words else 0:06x}")
+          f"{groups} groups from word {words[start][0] if words else 0:06x}"
+          + (f", compared as the tail of a {ring_words}-word ring" if tail else ""))
     for stream in range(STREAMS):
-        same = compare_stream(stream, expected[stream], got[stream], errors)
+        if tail:
+            same = compare_tail(stream, expected[stream], got[stream], errors)
+        else:
+            same = compare_stream(stream, expected[stream], got[stream], errors)
         print(f"  {NAMES[stream]:9s} {len(expected[stream]):6d} expected {len(got[stream]):6d} "
               f"in the dump  {'match' if same else 'DIFFER'}")
 
-    # TRACE_DROPPED against the model and against the dump's markers
+    # A wrapped ring must have lost old entries and kept those of the last slot
+    if tail:
+        if sum(map(len, got)) >= sum(map(len, expected)):
+            errors.append("the tail holds every entry of the model, so the ring did not wrap")
+        last_slot = expected[POS][-1][0] if expected[POS] else None
+        for stream in range(STREAMS):
+            if any(entry[0] == last_slot for entry in expected[stream]) and not got[stream]:
+                errors.append(f"{NAMES[stream]}: no entry in the tail, the model has some "
+                              f"of the last slot {last_slot:02x}")
+
+    # TRACE_DROPPED against the model and against the dump's markers. The
+    # markers of a tail can be overwritten, so only their cause is checked.
     marked = mark_losses(got[MARK], errors)
     for stream in range(STREAMS):
         if dropped[stream] != expected_dropped[stream]:
             errors.append(f"TRACE_DROPPED[{stream}] ({NAMES[stream]}) is {dropped[stream]}, "
                           f"the model expects {expected_dropped[stream]}")
-        if stream != MARK and marked[stream] != dropped[stream]:
+        if not tail and stream != MARK and marked[stream] != dropped[stream]:
             errors.append(f"TRACE_DROPPED[{stream}] ({NAMES[stream]}) is {dropped[stream]}, "
                           f"the MARK entries of the dump add up to {marked[stream]}")
     print(f"  TRACE_DROPPED {' '.join(str(value) for value in dropped)} "
           f"(model {' '.join(str(value) for value in expected_dropped)})")
+
+    if drop_last is not None:
+        want = expected_drop_last(expected[MARK])
+        print(f"  TRACE_DROP_LAST {drop_last:08x} (model {want:08x})")
+        if drop_last != want:
+            errors.append(f"TRACE_DROP_LAST is {drop_last:08x}, the model expects {want:08x}")
     return errors
 
 
@@ -242,11 +292,29 @@ def main(argv=None):
                         help="TRACE_DROPPED as read, in the trace_dropped.hex format")
     source.add_argument("--dropped-values", metavar="V0,...,V7",
                         help="TRACE_DROPPED as read, eight values (decimal or 0x hex)")
+    parser.add_argument("--drop-last", metavar="VALUE",
+                        help="TRACE_DROP_LAST as read (decimal or 0x hex)")
+    parser.add_argument("--ring-words", type=int, default=RING_WORDS,
+                        help="ring size in words, a power of two from 512 (default 2^24)")
+    parser.add_argument("--tail", action="store_true",
+                        help="the dump is the last ring's worth of a wrapped ring")
     arguments = parser.parse_args(argv)
     try:
+        ring = arguments.ring_words
+        if ring < PAGE_WORDS or ring > RING_WORDS or ring & (ring - 1):
+            raise CheckError(f"--ring-words {ring} is not a power of two from "
+                             f"{PAGE_WORDS} to {RING_WORDS}")
+        drop_last = None
+        if arguments.drop_last is not None:
+            try:
+                drop_last = int(arguments.drop_last, 0)
+            except ValueError:
+                raise CheckError(f"--drop-last: cannot parse '{arguments.drop_last}'") from None
+            if not 0 <= drop_last < 1 << 32:
+                raise CheckError(f"--drop-last: {arguments.drop_last} is out of 32 bits")
         dropped = read_dropped(arguments.dropped) if arguments.dropped \
             else parse_values(arguments.dropped_values)
-        errors = check(arguments.case, arguments.dump, dropped)
+        errors = check(arguments.case, arguments.dump, dropped, ring, arguments.tail, drop_last)
     except CheckError as error:
         print(f"check_trace: {error}")
         print("FAIL check_trace: cannot check")

@@ -2,7 +2,9 @@
 // tb_top.sv : self-checking bench of canoas_top at its pins
 // ============================================================================
 
-module tb_top;
+module tb_top #(
+  parameter int RING_WORDS = 1 << 24
+);
 
   timeunit 1ps;
   timeprecision 1ps;
@@ -55,7 +57,7 @@ module tb_top;
   wire         SDRAM_CAS_N;
   wire         SDRAM_WE_N;
 
-  canoas_top dut (
+  canoas_top #(.RING_WORDS(RING_WORDS)) dut (
     .CLK25        (CLK25),
     .RESET_N      (RESET_N),
     .STATUS       (STATUS),
@@ -101,8 +103,12 @@ module tb_top;
   );
 
   // Assumed part of the Specification, section 6.6, with its own timing
-  // checks
-  sdram_model u_sdram (
+  // checks. Read data is driven from the SDRAM clock edge CL cycles after
+  // the READ until the next edge, with no access time or board delay, which
+  // is the model that the controller's capture edge is specified against
+  // (Interface Specification, section 6.5). With the part's 5.4 ns access
+  // time every read returns the unknown bus.
+  sdram_model #(.ACCESS_NS(0.0), .HOLD_NS(0.0)) u_sdram (
     .clk   (SDRAM_CLK),
     .cke   (SDRAM_CKE),
     .cs_n  (SDRAM_CS_N),
@@ -522,6 +528,8 @@ module tb_top;
     if (!not_ready) fail("trace: read of space 2 was not answered with opcode 14");
   endtask
 
+  `include "trace_host.svh"
+
   // --------------------------------------------------------------------------
   // Report
   // --------------------------------------------------------------------------
@@ -649,6 +657,7 @@ module tb_top;
     u_host.wait_idle(200.0e6, "register load");
     note("tables and descriptors loaded");
     if (trace_smoke) trace_enable();
+    if (trace_dump) trace_wait_ready();
     u_demapper.release_slots = 1'b1;
 
     // Run until every started slot is complete, then a little longer for
@@ -672,6 +681,7 @@ module tb_top;
     end
     u_host.wait_idle(50.0e6, "final reads");
     if (trace_smoke) trace_check();
+    if (trace_dump) trace_read_ring();
     u_sdram.print_summary();
     if (u_sdram.error_count != 0)
       fail($sformatf("SDRAM model reported %0d errors", u_sdram.error_count));
