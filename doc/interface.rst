@@ -1056,3 +1056,13 @@ lane, and compares the entries of each stream and the TRACE_DROPPED values
 read by the bench with trace.hex and trace_dropped.hex. A line it cannot
 parse, a gap in the addresses, a broken group and any difference fail the
 check.
+
+Once WRAPPED is set, the dump holds the last ring's worth instead, from
+TRACE_POINTER on, and the entries of each stream must be the last ones of
+that stream in trace.hex. Every stream that has entries of the last slot in
+trace.hex must have at least one entry in such a dump, and the dump must miss
+some entries, because the ring wrapped. Its MARK entries may have been
+overwritten, so they are not added up. The expected TRACE_DROP_LAST follows
+from the MARK entries of trace.hex: the slot of the last one, the streams of
+every MARK entry of that slot, bit 15 when one of them has cause 1, and
+bit 31, or 0 when trace.hex has no MARK entry.

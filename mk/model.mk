@@ -44,4 +44,5 @@ trace-cases:
 	  --out $(TRACE_CASES)/trace_wrap
 
 trace-test:
-	$(MODEL_PYTEST) -q tests/model/test_trace.py tests/model/test_check_trace.py
+	$(MODEL_PYTEST) -q tests/model/test_trace.py tests/model/test_check_trace.py \
+	  tests/model/test_check_trace_tail.py

@@ -229,10 +229,13 @@ endef
 
 top-trace-selftest: top-build $(TOP_BUILD)/ring/Vtb_top
 	mkdir -p $(TRACE_RUNS)
-	$(call trace_plant,fpga,trace_content,bad_trace_word,+seed=21 +trace_dump_corrupt=40 +sdram_glitch_us=215)
+	$(call trace_plant,fpga,trace_content,bad_trace_word,+seed=21 +trace_dump_corrupt=40)
 	$(call trace_must_fail,bad_trace_word,trace_content,,DIFFER)
 	@echo "top-trace-selftest: corrupted dump word caught"
-	grep -q "^ERROR.*SDRAM model reported" $(TRACE_RUNS)/bad_trace_word.log
+	$(call trace_plant,fpga,trace_content,bad_sdram_command,+seed=21 +sdram_glitch_us=215)
+	! grep -q "^PASS tb_top" $(TRACE_RUNS)/bad_sdram_command.log
+	grep -q "^ERROR sdram_model: refresh-open" $(TRACE_RUNS)/bad_sdram_command.log
+	grep -q "^ERROR.*SDRAM model reported" $(TRACE_RUNS)/bad_sdram_command.log
 	@echo "top-trace-selftest: AUTO REFRESH with a row open caught by the SDRAM model"
 	$(call trace_plant,fpga,trace_overflow,bad_trace_drops,+seed=22 +trace_dropped_bias=2 +drop_last_flip \
 	  +credit_log=$(TRACE_RUNS)/bad_trace_drops_credits.log +credit_log_corrupt=5 +corrupt_record=3)
