@@ -42,6 +42,8 @@ trace-cases:
 	  --out $(TRACE_CASES)/trace_overflow_off
 	$(GEN_VECTORS) --seed 71 --slots 16 --max-prb 10 --uci-share 0.1 --trace on \
 	  --out $(TRACE_CASES)/trace_wrap
+	$(GEN_VECTORS) --seed 91 --slots 6 --max-prb 40 --uci-share 0.1 --trace on \
+	  --out $(TRACE_CASES)/trace_reorder
 
 trace-test:
 	$(MODEL_PYTEST) -q tests/model/test_trace.py tests/model/test_check_trace.py \

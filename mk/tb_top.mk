@@ -182,17 +182,23 @@ $(TOP_BUILD)/ring/Vtb_top: $(TOP_BENCH) tb/top/trace_host.svh $(TOP_SUB) $(TOP_S
 	  || { tail -40 $(TOP_BUILD)/ring/build.log; exit 1; }
 
 # One run with the ring read back, then the dump and the drop registers
-# against the model. $(1) view, $(2) case, $(3) run name, $(4) plusargs,
+# against the model. Field records of one type can overtake each other, so
+# the output streams follow the record order that the decoder board saw. $(1) view, $(2) case, $(3) run name, $(4) plusargs,
 # $(5) checker options
 define trace_run
 	$(call top_run,$(1),$(2),$(3),+trace_dump=$(TRACE_RUNS)/$(3) $(4))
 	sed -n '/^Trace ring read back/,/^Slot /p' $(TRACE_RUNS)/$(3).log | grep -v '^Slot '
 	$(TRACE_CHECK) $(TOP_CASES)/$(2) $(TRACE_RUNS)/$(3)_dump.hex --dropped $(TRACE_RUNS)/$(3)_dropped.hex \
-	  --drop-last $$(cat $(TRACE_RUNS)/$(3)_drop_last.txt) $(5)
+	  --drop-last $$(cat $(TRACE_RUNS)/$(3)_drop_last.txt) --records $(TRACE_RUNS)/$(3).hex $(5) \
+	  > $(TRACE_RUNS)/$(3)_check.log; status=$$?; cat $(TRACE_RUNS)/$(3)_check.log; exit $$status
 endef
 
+# The second case runs under heavy decoder stalls, so that polar records
+# overtake small-block records of earlier slots.
 top-trace-content: top-build
 	$(call trace_run,fpga,trace_content,trace_content,+seed=21 +stall_tx=20)
+	$(call trace_run,fpga,trace_reorder,trace_reorder,+seed=3 +stall_tx=100 +timeout_us=3000)
+	grep -q "records received in slot order" $(TRACE_RUNS)/trace_reorder_check.log
 	@echo "PASS top-trace-content"
 
 # No stalls on the input link. The run with the trace off must see the same
@@ -223,7 +229,8 @@ endef
 # $(1) run name, $(2) case, $(3) checker options, $(4) line the report must hold
 define trace_must_fail
 	! $(TRACE_CHECK) $(TOP_CASES)/$(2) $(TRACE_RUNS)/$(1)_dump.hex --dropped $(TRACE_RUNS)/$(1)_dropped.hex \
-	  --drop-last $$(cat $(TRACE_RUNS)/$(1)_drop_last.txt) $(3) > $(TRACE_RUNS)/$(1)_check.log
+	  --drop-last $$(cat $(TRACE_RUNS)/$(1)_drop_last.txt) --records $(TRACE_RUNS)/$(1).hex $(3) \
+	  > $(TRACE_RUNS)/$(1)_check.log
 	grep -q "$(4)" $(TRACE_RUNS)/$(1)_check.log
 endef
 

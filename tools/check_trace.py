@@ -11,6 +11,8 @@ import sys
 STREAMS = 8
 NAMES = ("POS", "ACK_IN", "CSI1_IN", "CSI2_IN", "ACK_OUT", "CSI1_OUT", "CSI2_OUT", "MARK")
 POS, MARK = 0, 7
+OUTPUTS = (4, 5, 6)
+REORDER_SLOTS = 2
 PAGE_WORDS = 512
 RING_WORDS = 1 << 24
 PRESENT = 1 << 15
@@ -19,6 +21,7 @@ SHOWN = 5
 DUMP_LINE = re.compile(r"[0-9a-fA-F]{6} [0-9a-fA-F]{8}")
 TRACE_LINE = re.compile(r"[0-7] [0-9a-fA-F]{2} [0-9a-fA-F]{2} [0-9a-fA-F]{32}")
 DROPPED_LINE = re.compile(r"[0-7] [0-9a-fA-F]{8}")
+RECORD_LINE = re.compile(r"[0-7] [0-9a-fA-F]{2} [01] [0-9a-fA-F]{1,2} [0-9a-fA-F]{32}")
 
 
 class CheckError(Exception):
@@ -198,6 +201,92 @@ def compare_tail(stream, expected, got, errors):
     return compare_stream(stream, expected[len(expected) - len(got):], got, errors)
 
 
+def record_runs(entries):
+    """Consecutive entries of one slot, which make up one field record."""
+    runs = []
+    for entry in entries:
+        if runs and runs[-1][0] == entry[0]:
+            runs[-1][1].append(entry)
+        else:
+            runs.append((entry[0], [entry]))
+    return runs
+
+
+def compare_records(stream, expected, got, errors, order, tail=False):
+    """Field records of one type leave in an order that depends on timing
+    (polar before small-block), so an output stream is compared record by
+    record. In a tail the oldest record may have lost its start, and records
+    of the slots just after the oldest one may have been overwritten."""
+    name = NAMES[stream]
+    wanted = dict(record_runs(expected))
+    if len(wanted) != len(record_runs(expected)):
+        return (compare_tail if tail else compare_stream)(stream, expected, got, errors)
+    runs = record_runs(got)
+    same = True
+    seen = set()
+    for number, (slot, entries) in enumerate(runs):
+        model = wanted.get(slot)
+        if slot in seen:
+            errors.append(f"{name}: slot {slot:02x} has a second record")
+            same = False
+        seen.add(slot)
+        if model is None:
+            errors.append(f"{name}: record of slot {slot:02x}, which the model does not have")
+            same = False
+        elif entries != model and not (tail and number == 0 and len(entries) < len(model)
+                                       and entries == model[len(model) - len(entries):]):
+            index = next((k for k, (left, right) in enumerate(zip(model, entries))
+                          if left != right), min(len(model), len(entries)))
+            errors.append(f"{name}: record of slot {slot:02x} differs at entry {index} of "
+                          f"{len(model)} ({len(entries)} in the dump)")
+            same = False
+    oldest = min((order.get(slot, 0) for slot, _ in runs), default=len(order))
+    for slot in wanted:
+        if slot in seen or (tail and order.get(slot, 0) <= oldest + REORDER_SLOTS):
+            continue
+        errors.append(f"{name}: no record of slot {slot:02x} in the dump")
+        same = False
+    shuffled = [slot for slot, _ in runs] != [slot for slot, _ in record_runs(expected)
+                                              if slot in seen]
+    if same and shuffled:
+        print(f"  {name}: records left in another slot order than the model lists them")
+    return same
+
+
+def read_record_order(path):
+    """Slot order of the ACK, CSI1 and CSI2 records in a record file written
+    by a bench, 'type slot last count llr' per line."""
+    order = {stream: [] for stream in OUTPUTS}
+    opened = False
+    for number, text in lines_of(path):
+        if not RECORD_LINE.fullmatch(text):
+            raise CheckError(f"{path}:{number}: cannot parse '{text}'")
+        kind, slot, last = (int(part, 16) for part in text.split(" ")[:3])
+        if kind + 2 in OUTPUTS and not opened:
+            order[kind + 2].append(slot)
+        opened = not last
+    return order
+
+
+def in_record_order(stream, expected, slots, errors):
+    """The model's entries of an output stream in the order of the records
+    that the bench received. With the trace off the model has none."""
+    runs = dict(record_runs(expected))
+    if not expected:
+        return expected
+    if len(runs) != len(record_runs(expected)) or sorted(runs) != sorted(slots):
+        errors.append(f"{NAMES[stream]}: the bench received records of slots "
+                      f"{' '.join(f'{slot:02x}' for slot in slots)}, the model has "
+                      f"{' '.join(f'{slot:02x}' for slot, _ in record_runs(expected))}")
+        return expected
+    model = [slot for slot, _ in record_runs(expected)]
+    if slots != model:
+        print(f"  {NAMES[stream]}: records received in slot order "
+              f"{' '.join(f'{slot:02x}' for slot in slots)}, the model lists "
+              f"{' '.join(f'{slot:02x}' for slot in model)}")
+    return [entry for slot in slots for entry in runs[slot]]
+
+
 def expected_drop_last(marks):
     """TRACE_DROP_LAST after the model's losses: the slot of the last MARK
     entry, the streams of every MARK entry of that slot, and the cause."""
@@ -228,9 +317,14 @@ def mark_losses(marks, errors):
     return lost
 
 
-def check(case, dump, dropped, ring_words=RING_WORDS, tail=False, drop_last=None):
+def check(case, dump, dropped, ring_words=RING_WORDS, tail=False, drop_last=None,
+          record_order=None):
     errors = []
     expected = read_trace(os.path.join(case, "trace.hex"))
+    if record_order is not None:
+        for stream in OUTPUTS:
+            expected[stream] = in_record_order(stream, expected[stream], record_order[stream],
+                                               errors)
     expected_dropped = read_dropped(os.path.join(case, "trace_dropped.hex"))
     words = read_dump(dump, ring_words)
     if not words and any(expected):
@@ -243,8 +337,13 @@ def check(case, dump, dropped, ring_words=RING_WORDS, tail=False, drop_last=None
     print(f"check_trace: {len(words)} dump words from {words[0][0] if words else 0:06x}, "
           f"{groups} groups from word {words[start][0] if words else 0:06x}"
           + (f", compared as the tail of a {ring_words}-word ring" if tail else ""))
+    order = {}
+    for slot, _, _ in expected[POS]:
+        order.setdefault(slot, len(order))
     for stream in range(STREAMS):
-        if tail:
+        if stream in OUTPUTS and record_order is None:
+            same = compare_records(stream, expected[stream], got[stream], errors, order, tail)
+        elif tail:
             same = compare_tail(stream, expected[stream], got[stream], errors)
         else:
             same = compare_stream(stream, expected[stream], got[stream], errors)
@@ -298,6 +397,9 @@ def main(argv=None):
                         help="ring size in words, a power of two from 512 (default 2^24)")
     parser.add_argument("--tail", action="store_true",
                         help="the dump is the last ring's worth of a wrapped ring")
+    parser.add_argument("--records", metavar="FILE",
+                        help="records received by the bench, whose ACK, CSI1 and CSI2 order "
+                             "the output streams must follow")
     arguments = parser.parse_args(argv)
     try:
         ring = arguments.ring_words
@@ -314,7 +416,9 @@ def main(argv=None):
                 raise CheckError(f"--drop-last: {arguments.drop_last} is out of 32 bits")
         dropped = read_dropped(arguments.dropped) if arguments.dropped \
             else parse_values(arguments.dropped_values)
-        errors = check(arguments.case, arguments.dump, dropped, ring, arguments.tail, drop_last)
+        order = read_record_order(arguments.records) if arguments.records else None
+        errors = check(arguments.case, arguments.dump, dropped, ring, arguments.tail, drop_last,
+                       order)
     except CheckError as error:
         print(f"check_trace: {error}")
         print("FAIL check_trace: cannot check")

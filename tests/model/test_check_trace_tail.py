@@ -156,3 +156,77 @@ def test_wrong_drop_last_fails(tmp_path, capsys):
 def test_unparsable_drop_last_fails(tmp_path, capsys):
     assert run("trace_overflow", overflow_dump(tmp_path), ["--drop-last", "c00x"]) == 1
     assert "cannot parse" in capsys.readouterr().out
+
+
+# ----------------------------------------------------------------------------
+# Field records in another slot order
+# ----------------------------------------------------------------------------
+def swapped_outputs(case, stream):
+    """The case's entries with the first two records of one output stream
+    swapped, as a polar record that overtook a small-block one."""
+    entries = entries_of(case)
+    outputs = [e for e in entries if e.stream == stream]
+    slots = list(dict.fromkeys(e.slot for e in outputs))
+    first = [e for e in outputs if e.slot == slots[0]]
+    second = [e for e in outputs if e.slot == slots[1]]
+    rest = [e for e in outputs if e.slot not in slots[:2]]
+    others = [e for e in entries if e.stream != stream]
+    return others + second + first + rest, slots
+
+
+def records_file(path, case, stream, slots):
+    """A received record file with the case's field records, those of one
+    stream in the given slot order."""
+    entries = entries_of(case)
+    order = {kind: list(dict.fromkeys(e.slot for e in entries if e.stream == kind))
+             for kind in (4, 5, 6)}
+    order[stream] = slots
+    lines = ["# records received by a bench"]
+    for kind in (4, 5, 6):
+        for slot in order[kind]:
+            lines.append(f"{kind - 2:x} {slot:02x} 0 10 {0:032x}")
+            lines.append(f"{kind - 2:x} {slot:02x} 1 01 {0:032x}")
+    path.write_text("".join(line + "\n" for line in lines))
+    return str(path)
+
+
+def test_records_in_another_slot_order_pass(tmp_path, capsys):
+    entries, slots = swapped_outputs("trace_content", 6)
+    dump = write_dump(tmp_path / "dump.hex", sdram_words(groups_of(entries, 9)))
+    assert run("trace_content", dump, []) == 0
+    assert "records left in another slot order" in capsys.readouterr().out
+
+
+def test_records_in_the_received_order_pass(tmp_path, capsys):
+    entries, slots = swapped_outputs("trace_content", 6)
+    dump = write_dump(tmp_path / "dump.hex", sdram_words(groups_of(entries, 10)))
+    received = [slots[1], slots[0]] + slots[2:]
+    records = records_file(tmp_path / "records.hex", "trace_content", 6, received)
+    assert run("trace_content", dump, ["--records", records]) == 0
+
+
+def test_records_against_another_received_order_fail(tmp_path, capsys):
+    entries, slots = swapped_outputs("trace_content", 6)
+    dump = write_dump(tmp_path / "dump.hex", sdram_words(groups_of(entries, 11)))
+    records = records_file(tmp_path / "records.hex", "trace_content", 6, slots)
+    assert run("trace_content", dump, ["--records", records]) == 1
+    assert "CSI2_OUT entry 0: expected" in capsys.readouterr().out
+
+
+def test_changed_record_fails_in_any_order(tmp_path, capsys):
+    entries, _ = swapped_outputs("trace_content", 5)
+    index = next(i for i, e in enumerate(entries) if e.stream == 5)
+    lanes = entries[index].lanes.copy()
+    lanes[0] ^= 1
+    entries[index] = Entry(5, entries[index].slot, entries[index].count, lanes)
+    dump = write_dump(tmp_path / "dump.hex", sdram_words(groups_of(entries, 12)))
+    assert run("trace_content", dump, []) == 1
+    assert "CSI1_OUT: record of slot" in capsys.readouterr().out
+
+
+def test_unparsable_records_file_fails(tmp_path, capsys):
+    dump = write_dump(tmp_path / "dump.hex", sdram_words(groups_of(entries_of("trace_content"), 13)))
+    path = tmp_path / "records.hex"
+    path.write_text("2 00 1 10 zz\n")
+    assert run("trace_content", dump, ["--records", str(path)]) == 1
+    assert "cannot parse" in capsys.readouterr().out
