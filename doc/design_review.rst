@@ -119,7 +119,8 @@ A2   model tests in ``test_fullscale.py``,               passes in CI
 A3   Murphi message model, ``top-retrain-nonempty``,     model clean (``make model``), both
      ``top-retrain-egress``                              benches pass in CI
 A4   ``twenty-slot`` and ``back-to-back``                written, outside CI, see the README
-A5   trace tests                                         open, trace capture not built
+A5   ``top-trace-overflow`` (12% share, drop counted,    passes in CI; the 273-PRB in-share burst
+     credits and records as with the trace off)          is not run
 A6   ``unit-record-mux`` and the decoder board checks    passes in CI
      of ``top-test`` (no padding, lengths)
 B1   Murphi models (corrupted tail never delivered),     model clean, bench passes in CI

@@ -1055,7 +1055,10 @@ page boundary, parses every group and filler, checks each tag and padding
 lane, and compares the entries of each stream and the TRACE_DROPPED values
 read by the bench with trace.hex and trace_dropped.hex. A line it cannot
 parse, a gap in the addresses, a broken group and any difference fail the
-check.
+check. Field records of one type can leave in another slot order than
+records.hex lists them (section 7.2), so the output streams of trace.hex are
+put in the order of the records that the bench received before they are
+compared.
 
 Once WRAPPED is set, the dump holds the last ring's worth instead, from
 TRACE_POINTER on, and the entries of each stream must be the last ones of
