@@ -71,6 +71,9 @@ Figures name the run and commit that made them.
 | Twenty-slot run at the link rate (review A4) | 666.6 M LLR/s over 1,208,344 LLRs in 20 slots of 20 to 100 PRBs, UCI up to 9.7%, worst UCI latency 897 core cycles, all records exact | `make twenty-slot`, commit 82c4843 (runs/twenty_slot); 666.6 M LLR/s again on fccaadd |
 | Trace into the 64 MB ring at the trace budget's rate | 4.04 M entries at 13.8 M entries/s, 63.08 M words/s, ring depth 0.266 s, every stream in the wrapped ring exact, 4,096 words read through the port exact | `make long-trace` (208 s), outside CI; `make long-trace-short` in CI (runs/long_trace) |
 | SDRAM controller against the part model | read-back, random, ring and reset checks exact at both clock-to-pad ends and in four-state Icarus, write bandwidth 97.9%, longest refresh gap 965 cycles | `make unit-sdram unit-sdram-negative`, outside CI (runs/sdram_unit) |
+| Trace content at the pins | trace_content (LENGTH and NODESC aborts, HARQ-ACK on CSI part 2) and trace_reorder (decoder stalls, polar records overtaking) read back over the bridge and exact against the model, TRACE_DROPPED and TRACE_DROP_LAST 0 | `make top-trace-content`, CI |
+| Slot beyond the UCI share (review A5) | 39 LLRs cut and counted as the model (TRACE_DROPPED 8 and 31, TRACE_DROP_LAST 80000c00), next slot traced whole, ingress credits, input words and records identical to the run with the trace off | `make top-trace-overflow`, CI |
+| SDRAM refresh and ring wrap | 2,048-word ring wrapped (4,055 words written), last ring's worth exact, 49 refreshes 957 to 972 cycles apart (8 inside write runs), no SDRAM model error | `make top-sdram-wrap`, CI; `make top-trace-selftest` plants 11 faults, each caught |
 | Back-to-back 1-PRB slots (review A4) | 32 slots exact with the sender held back | `make back-to-back`, outside CI |
 | Smoke test on the synthesized netlist | `top-test` case exact (3 passed, 0 failed), and link_loss, frame_error, late_slip and retrain_egress exact | `make netlist-smoke netlist-directed`, commit 16f9464 (runs/netlist_smoke) |
 | Position engine OOC | 73.09 MHz on the committed seed, 69.73 and 70.11 on seeds 2 and 3, against 66.7 | `make pe-ooc` run 10 (runs/pe_ooc) |
