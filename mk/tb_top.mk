@@ -161,3 +161,43 @@ top-fourstate: $(TOP_FOURSTATE)/tb.vvp
 	! grep -q "^PASS" $(TOP_FOURSTATE)/plant_x.log
 	grep -q "unknown control output" $(TOP_FOURSTATE)/plant_x.log
 	@echo "top-fourstate: PASS, planted unknown caught"
+
+# ----------------------------------------------------------------------------
+# Trigger window and host stimulus
+# ----------------------------------------------------------------------------
+TOP_TRIGGER_GEN := PYTHONDONTWRITEBYTECODE=1 $(PYTHON) model/gen_vectors.py
+
+$(TOP_BUILD)/fpga/Vtb_top $(TOP_BUILD)/asic/Vtb_top: tb/top/trigger_host.svh
+
+.PHONY: top-trigger top-stimulus top-trigger-selftest top-trigger-cases
+
+top-trigger: top-build
+	$(call top_run,fpga,trigger_window,trigger_window,+seed=12 +stall_rx=20 +stall_tx=20 \
+	  +trigger_window +timeout_us=6000)
+	@echo "top-trigger: PASS"
+
+top-stimulus: top-build
+	$(call top_run,fpga,stimulus_short,stimulus_short,+seed=13 +stall_tx=20 +stimulus \
+	  +timeout_us=2000)
+	@echo "top-stimulus: PASS"
+
+# A flipped window word must fail the trigger run, and a flipped stimulus
+# LLR must give records that differ from the model.
+top-trigger-selftest: top-build
+	mkdir -p $(TOP_BUILD)/runs
+	$(call top_must_fail,bad_window,trigger_window,+seed=12 +trigger_window +timeout_us=6000 \
+	  +trigger_corrupt=9000,window words differ from the case)
+	$(TOP_BUILD)/fpga/Vtb_top +case=$(TOP_CASES)/stimulus_short \
+	  +out=$(TOP_BUILD)/runs/bad_stimulus.hex +seed=13 +stimulus +stimulus_corrupt=5 \
+	  +timeout_us=2000 > $(TOP_BUILD)/runs/bad_stimulus.log 2>&1
+	! $(TOP_CHECK) $(TOP_CASES)/stimulus_short/records.hex $(TOP_BUILD)/runs/bad_stimulus.hex \
+	  > $(TOP_BUILD)/runs/bad_stimulus_check.log
+	grep -q "differ" $(TOP_BUILD)/runs/bad_stimulus_check.log
+	@echo "top-trigger-selftest: bad_stimulus caught"
+	@echo "top-trigger-selftest: PASS, every planted fault caught"
+
+# The cases are written by the model, which is the reference of both runs
+top-trigger-cases:
+	rm -rf $(TOP_CASES)/trigger_window $(TOP_CASES)/stimulus_short
+	$(TOP_TRIGGER_GEN) --seed 112 --slots 16 --max-prb 8 --nodesc 1 --out $(TOP_CASES)/trigger_window
+	$(TOP_TRIGGER_GEN) --seed 34 --slots 3 --max-prb 4 --out $(TOP_CASES)/stimulus_short

@@ -213,7 +213,7 @@ module tb_top;
     for (int i = 0; i < u_demapper.slot_number.size(); i++) begin
       int slot;
       slot = u_demapper.slot_number[i];
-      if (i >= u_demapper.next_slot) return 1'b0;
+      if (i >= u_demapper.next_slot && !stimulus_run) return 1'b0;
       if (!slot_complete(slot)) return 1'b0;
     end
     return 1'b1;
@@ -522,6 +522,8 @@ module tb_top;
     if (!not_ready) fail("trace: read of space 2 was not answered with opcode 14");
   endtask
 
+  `include "tb/top/trigger_host.svh"
+
   // --------------------------------------------------------------------------
   // Report
   // --------------------------------------------------------------------------
@@ -649,6 +651,8 @@ module tb_top;
     u_host.wait_idle(200.0e6, "register load");
     note("tables and descriptors loaded");
     if (trace_smoke) trace_enable();
+    if (trigger_run) trigger_sequence();
+    if (stimulus_run) stimulus_sequence();
     u_demapper.release_slots = 1'b1;
 
     // Run until every started slot is complete, then a little longer for

@@ -26,6 +26,7 @@ module usb_host #(
 
   localparam logic [3:0] OP_WRITE    = 4'd1;
   localparam logic [3:0] OP_READ     = 4'd2;
+  localparam logic [3:0] OP_STIMULUS = 4'd3;
   localparam logic [3:0] OP_MEMREAD  = 4'd4;
   localparam logic [3:0] OP_NOTREADY = 4'd14;
 
@@ -155,6 +156,11 @@ module usb_host #(
   // --------------------------------------------------------------------------
   task automatic write_packet(input logic [15:0] address, input logic [31:0] data [$]);
     to_device.push_back({OP_WRITE, 12'(data.size()), address});
+    foreach (data[i]) to_device.push_back(data[i]);
+  endtask
+
+  task automatic stimulus_packet(input logic [31:0] data [$]);
+    to_device.push_back({OP_STIMULUS, 12'(data.size()), 16'h0000});
     foreach (data[i]) to_device.push_back(data[i]);
   endtask
 
