@@ -879,6 +879,8 @@ gives the oldest entry of the window and its length, and the window runs in
 ascending entry index from there, wrapping at 1,536.
 
 Every ARM starts the capture at entry 0. TRIG_WINDOW reads 0 until DONE.
+ARM clears the source field of TRIG_STATUS, and the entry index keeps the
+value of the last trigger (0 after a core reset) until the next trigger.
 A TRIG_PRE write above 1,535 is held at 1,535, and a FORCE written
 together with ARM is ignored. The bridge reads the buffer through a port
 of ``trigger_buffer`` that returns the word at ``rd_addr`` (8e + w) two core
