@@ -181,12 +181,13 @@ top-stimulus: top-build
 	  +timeout_us=2000)
 	@echo "top-stimulus: PASS"
 
-# A flipped window word must fail the trigger run, and a flipped stimulus
-# LLR must give records that differ from the model.
+# A flipped word of the first window must fail the trigger run, which then
+# stops after that window. A flipped stimulus LLR must give records that
+# differ from the model.
 top-trigger-selftest: top-build
 	mkdir -p $(TOP_BUILD)/runs
-	$(call top_must_fail,bad_window,trigger_window,+seed=12 +trigger_window +timeout_us=6000 \
-	  +trigger_corrupt=9000,window words differ from the case)
+	$(call top_must_fail,bad_window,trigger_window,+seed=12 +trigger_window +trigger_first_only \
+	  +trigger_corrupt=100,window words differ from the case)
 	$(TOP_BUILD)/fpga/Vtb_top +case=$(TOP_CASES)/stimulus_short \
 	  +out=$(TOP_BUILD)/runs/bad_stimulus.hex +seed=13 +stimulus +stimulus_corrupt=5 \
 	  +timeout_us=2000 > $(TOP_BUILD)/runs/bad_stimulus.log 2>&1

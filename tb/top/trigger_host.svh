@@ -20,29 +20,28 @@ localparam logic [31:0] TRIG_ARM      = 32'h0000_0001;
 localparam logic [31:0] TRIG_FORCE    = 32'h0000_0002;
 localparam logic [31:0] TRIG_ON_SLOT  = 32'h0000_0004;
 localparam logic [31:0] TRIG_ON_ABORT = 32'h0000_0008;
+localparam logic [31:0] TRIG_ON_ECC   = 32'h0000_0010;
 
 localparam int          SOURCE_SLOT   = 1;
 localparam int          SOURCE_ABORT  = 2;
+localparam int          SOURCE_ECC    = 3;
 localparam int          SOURCE_HOST   = 4;
 
 localparam int          CAUSE_NODESC  = 2;
-
-// The trigger entry index of TRIG_STATUS is left out until a trigger,
-// because ARM does not clear it and its value before a trigger is not
-// specified.
-localparam logic [31:0] STATUS_ARMED_MASK = 32'hF800_FFFF;
 
 // ----------------------------------------------------------------------------
 // Run selection
 // ----------------------------------------------------------------------------
 bit trigger_run;
+bit trigger_first_only;
 bit stimulus_run;
 int trigger_corrupt  = -1;     // window word flipped after read back
 int stimulus_corrupt = -1;     // input word whose lane 0 is flipped before sending
 
 initial begin
-  trigger_run  = $test$plusargs("trigger_window");
-  stimulus_run = $test$plusargs("stimulus");
+  trigger_run        = $test$plusargs("trigger_window");
+  trigger_first_only = $test$plusargs("trigger_first_only");
+  stimulus_run       = $test$plusargs("stimulus");
   if ($value$plusargs("trigger_corrupt=%d", trigger_corrupt))
     note($sformatf("trigger: window word %0d is corrupted after read back", trigger_corrupt));
   if ($value$plusargs("stimulus_corrupt=%d", stimulus_corrupt))
@@ -182,6 +181,7 @@ endfunction
 // Window check
 // ----------------------------------------------------------------------------
 int trigger_words_read = 0;
+int last_trigger_index = 0;
 
 function automatic logic [31:0] entry_word(input int index, input int word);
   logic [31:0] flags;
@@ -194,6 +194,16 @@ function automatic logic [31:0] entry_word(input int index, input int word);
   flags[15:8]  = 8'(word_slot[index]);
   flags[16]    = index > 0 && word_flags[index - 1][2];
   return flags;
+endfunction
+
+// ARM clears the source and keeps the entry index of the last trigger
+function automatic logic [31:0] armed_status();
+  return {5'd0, 11'(last_trigger_index), 16'h0001};
+endfunction
+
+// Triggered, armed and waiting for the trigger entry
+function automatic logic [31:0] pending_status(input int after_arm, input int source);
+  return {5'd0, 11'(after_arm % TRIG_ENTRIES), 9'd0, 3'(source), 4'b0011};
 endfunction
 
 // The capture started at case word arm_word, and trigger_word is the trigger
@@ -231,6 +241,7 @@ task automatic check_window(input string what, input int arm_word, input int tri
   // Registers
   register_expect(REG_TRIG_STATUS, want_status, {what, " TRIG_STATUS"});
   register_expect(REG_TRIG_WINDOW, want_window, {what, " TRIG_WINDOW"});
+  last_trigger_index = after_arm % TRIG_ENTRIES;
 
   // Every word of the window, read in chunks that wrap at the buffer end
   mismatches = 0;
@@ -294,8 +305,7 @@ task automatic trigger_sequence();
   // ABORT record of cause NODESC, before TRIG_PRE entries have passed
   register_write(REG_TRIG_PRE, 32'(TRIG_LAST));
   register_write(REG_TRIG_CTRL, TRIG_ARM | TRIG_ON_ABORT | (32'(CAUSE_NODESC) << 16));
-  register_expect(REG_TRIG_STATUS, 32'h0000_0001, "abort trigger: TRIG_STATUS after ARM",
-                  STATUS_ARMED_MASK);
+  register_expect(REG_TRIG_STATUS, armed_status(), "abort trigger: TRIG_STATUS after ARM");
   register_expect(REG_TRIG_WINDOW, 32'h0000_0000, "abort trigger: TRIG_WINDOW after ARM");
   abort_cause = 8'(CAUSE_NODESC);
   abort_word  = -1;
@@ -307,6 +317,10 @@ task automatic trigger_sequence();
     fail("abort trigger: no ABORT record of cause NODESC left the subsystem");
   else
     check_window("abort trigger", 0, abort_word, TRIG_LAST, SOURCE_ABORT);
+  if (trigger_first_only) begin
+    u_demapper.slot_limit = 256;
+    return;
+  end
 
   // Slot start, 200 entries kept before it, window wraps in the buffer
   arm_word     = accepted_words;
@@ -320,8 +334,7 @@ task automatic trigger_sequence();
   limit        = slots_through(trigger_word + TRIG_LAST - pre);
   register_write(REG_TRIG_PRE, 32'(pre));
   register_write(REG_TRIG_CTRL, TRIG_ARM | TRIG_ON_SLOT | (32'(word_slot[trigger_word]) << 8));
-  register_expect(REG_TRIG_STATUS, 32'h0000_0001, "slot trigger: TRIG_STATUS after ARM",
-                  STATUS_ARMED_MASK);
+  register_expect(REG_TRIG_STATUS, armed_status(), "slot trigger: TRIG_STATUS after ARM");
   release_through(limit, "slot trigger");
   wait_trigger_done("slot trigger");
   check_window("slot trigger", arm_word, trigger_word, pre, SOURCE_SLOT);
@@ -343,6 +356,7 @@ task automatic trigger_sequence();
   limit = slots_through(trigger_word + TRIG_LAST - pre);
   register_write(REG_TRIG_PRE, 32'(pre));
   register_write(REG_TRIG_CTRL, TRIG_ARM | TRIG_ON_SLOT | (32'(word_slot[trigger_word]) << 8));
+  register_expect(REG_TRIG_STATUS, armed_status(), "buffer end trigger: TRIG_STATUS after ARM");
   release_through(limit, "buffer end trigger");
   wait_trigger_done("buffer end trigger");
   check_window("buffer end trigger", arm_word, trigger_word, pre, SOURCE_SLOT);
@@ -353,18 +367,33 @@ task automatic trigger_sequence();
   register_write(REG_TRIG_PRE, 32'h0000_07FF);
   register_expect(REG_TRIG_PRE, 32'(TRIG_LAST), "host trigger: TRIG_PRE written 0x7FF");
   register_write(REG_TRIG_CTRL, TRIG_ARM | TRIG_FORCE);
-  register_expect(REG_TRIG_STATUS, 32'h0000_0001, "host trigger: TRIG_STATUS after ARM with FORCE",
-                  STATUS_ARMED_MASK);
+  register_expect(REG_TRIG_STATUS, armed_status(), "host trigger: TRIG_STATUS after ARM with FORCE");
   release_through(limit + 2, "host trigger");
   trigger_word = accepted_words;
   register_write(REG_TRIG_CTRL, TRIG_FORCE);
-  register_expect(REG_TRIG_STATUS,
-                  {5'd0, 11'((trigger_word - arm_word) % TRIG_ENTRIES), 9'd0, 3'(SOURCE_HOST), 4'b0011},
+  register_expect(REG_TRIG_STATUS, pending_status(trigger_word - arm_word, SOURCE_HOST),
                   "host trigger: TRIG_STATUS before the next word");
   register_expect(REG_TRIG_WINDOW, 32'h0000_0000, "host trigger: TRIG_WINDOW before DONE");
   release_through(limit + 3, "host trigger");
   wait_trigger_done("host trigger");
   check_window("host trigger", arm_word, trigger_word, TRIG_LAST, SOURCE_HOST);
+
+  // Uncorrectable read pulse between slots, right after ARM, so the window
+  // is the trigger entry alone. The pulse is forced on the subsystem's
+  // trace_ecc_failed port, because a real double-bit error in a field
+  // buffer cannot be placed at a chosen cycle from the pins.
+  arm_word = accepted_words;
+  register_write(REG_TRIG_CTRL, TRIG_ARM | TRIG_ON_ECC);
+  register_expect(REG_TRIG_STATUS, armed_status(), "ECC trigger: TRIG_STATUS after ARM");
+  @(negedge dut.clk_core);
+  force dut.trace_ecc_failed = 1'b1;
+  @(negedge dut.clk_core);
+  release dut.trace_ecc_failed;
+  register_expect(REG_TRIG_STATUS, pending_status(0, SOURCE_ECC),
+                  "ECC trigger: TRIG_STATUS before the next word");
+  release_through(limit + 4, "ECC trigger");
+  wait_trigger_done("ECC trigger");
+  check_window("ECC trigger", arm_word, arm_word, TRIG_LAST, SOURCE_ECC);
 
   u_demapper.slot_limit = 256;
 endtask
