@@ -181,13 +181,17 @@ top-stimulus: top-build
 	  +timeout_us=2000)
 	@echo "top-stimulus: PASS"
 
-# A flipped word of the first window must fail the trigger run, which then
-# stops after that window. A flipped stimulus LLR must give records that
-# differ from the model.
+# One run flips a word of the first window, a TRIG_STATUS value and a word
+# of the far address read, and stops after that window. Each compare must
+# report its own fault. A flipped stimulus LLR must give records that differ
+# from the model.
 top-trigger-selftest: top-build
 	mkdir -p $(TOP_BUILD)/runs
 	$(call top_must_fail,bad_window,trigger_window,+seed=12 +trigger_window +trigger_first_only \
-	  +trigger_corrupt=100,window words differ from the case)
+	  +trigger_corrupt=100 +register_corrupt=2 +far_corrupt=9,window words differ from the case)
+	grep -q "abort trigger TRIG_STATUS read" $(TOP_BUILD)/runs/bad_window.log
+	grep -q "word 9 read at ffffc000" $(TOP_BUILD)/runs/bad_window.log
+	@echo "top-trigger-selftest: bad_register and bad_far_address caught"
 	$(TOP_BUILD)/fpga/Vtb_top +case=$(TOP_CASES)/stimulus_short \
 	  +out=$(TOP_BUILD)/runs/bad_stimulus.hex +seed=13 +stimulus +stimulus_corrupt=5 \
 	  +timeout_us=2000 > $(TOP_BUILD)/runs/bad_stimulus.log 2>&1

@@ -36,6 +36,8 @@ bit trigger_run;
 bit trigger_first_only;
 bit stimulus_run;
 int trigger_corrupt  = -1;     // window word flipped after read back
+int register_corrupt = -1;     // register value flipped after read back
+int far_corrupt      = -1;     // word of the far address read flipped
 int stimulus_corrupt = -1;     // input word whose lane 0 is flipped before sending
 
 initial begin
@@ -44,6 +46,10 @@ initial begin
   stimulus_run       = $test$plusargs("stimulus");
   if ($value$plusargs("trigger_corrupt=%d", trigger_corrupt))
     note($sformatf("trigger: window word %0d is corrupted after read back", trigger_corrupt));
+  if ($value$plusargs("register_corrupt=%d", register_corrupt))
+    note($sformatf("trigger: register read %0d is corrupted", register_corrupt));
+  if ($value$plusargs("far_corrupt=%d", far_corrupt))
+    note($sformatf("trigger: word %0d of the far address read is corrupted", far_corrupt));
   if ($value$plusargs("stimulus_corrupt=%d", stimulus_corrupt))
     note($sformatf("stimulus: lane 0 of input word %0d is corrupted before sending",
                    stimulus_corrupt));
@@ -125,10 +131,13 @@ task automatic register_write(input logic [15:0] address, input logic [31:0] val
   u_host.wait_idle(50.0e6, "register write");
 endtask
 
+int registers_read = 0;
+
 task automatic register_expect(input logic [15:0] address, input logic [31:0] want,
                                input string what, input logic [31:0] mask = '1);
   logic [31:0] value;
   u_host.read_value(address, value);
+  if (registers_read++ == register_corrupt) value ^= 32'h0000_0001;
   if (((value ^ want) & mask) !== '0)
     fail($sformatf("%s read %08x, expected %08x under mask %08x", what, value, want, mask));
 endtask
@@ -182,6 +191,7 @@ endfunction
 // ----------------------------------------------------------------------------
 int trigger_words_read = 0;
 int last_trigger_index = 0;
+int last_window_oldest = 0;
 
 function automatic logic [31:0] entry_word(input int index, input int word);
   logic [31:0] flags;
@@ -242,6 +252,7 @@ task automatic check_window(input string what, input int arm_word, input int tri
   register_expect(REG_TRIG_STATUS, want_status, {what, " TRIG_STATUS"});
   register_expect(REG_TRIG_WINDOW, want_window, {what, " TRIG_WINDOW"});
   last_trigger_index = after_arm % TRIG_ENTRIES;
+  last_window_oldest = oldest;
 
   // Every word of the window, read in chunks that wrap at the buffer end
   mismatches = 0;
@@ -284,6 +295,27 @@ task automatic check_window(input string what, input int arm_word, input int tri
     note($sformatf("%s: %0d entries (%0d words) equal to the case", what, length, 8 * length));
 endtask
 
+// A start address far above the buffer reads modulo 12,288 words. The one
+// used here (0xFFFFC000, a multiple of 12,288) sets most of bits 31:12, which
+// the bridge reduces by the sum of their base-4 digits.
+task automatic check_far_address(input string what, input int case_word);
+  logic [31:0] data [$];
+  logic [31:0] address;
+  bit          not_ready;
+  address = 32'(8 * last_window_oldest) + 32'hFFFF_C000;
+  u_host.memory_read(16'd1, address, 16, data, not_ready);
+  if (not_ready || data.size() != 16) begin
+    fail($sformatf("%s: read at %08x failed", what, address));
+    return;
+  end
+  if (far_corrupt >= 0 && far_corrupt < 16) data[far_corrupt] ^= 32'h0000_0001;
+  foreach (data[i])
+    if (data[i] !== entry_word(case_word + i / 8, i % 8))
+      fail($sformatf("%s: word %0d read at %08x is %08x, the case gives %08x", what, i, address,
+                     data[i], entry_word(case_word + i / 8, i % 8)));
+  note($sformatf("%s: 16 words read at %08x compared with the window start", what, address));
+endtask
+
 // ----------------------------------------------------------------------------
 // Trigger window sequence
 // ----------------------------------------------------------------------------
@@ -317,6 +349,7 @@ task automatic trigger_sequence();
     fail("abort trigger: no ABORT record of cause NODESC left the subsystem");
   else
     check_window("abort trigger", 0, abort_word, TRIG_LAST, SOURCE_ABORT);
+  check_far_address("abort trigger", 0);
   if (trigger_first_only) begin
     u_demapper.slot_limit = 256;
     return;
@@ -361,13 +394,17 @@ task automatic trigger_sequence();
   wait_trigger_done("buffer end trigger");
   check_window("buffer end trigger", arm_word, trigger_word, pre, SOURCE_SLOT);
 
-  // FORCE written with ARM is ignored. A later FORCE between two slots
-  // takes the first word of the next slot as its entry.
-  arm_word = accepted_words;
+  // FORCE written with ARM is ignored, and a second ARM restarts the
+  // capture. A later FORCE between two slots takes the first word of the
+  // next slot as its entry.
   register_write(REG_TRIG_PRE, 32'h0000_07FF);
   register_expect(REG_TRIG_PRE, 32'(TRIG_LAST), "host trigger: TRIG_PRE written 0x7FF");
   register_write(REG_TRIG_CTRL, TRIG_ARM | TRIG_FORCE);
   register_expect(REG_TRIG_STATUS, armed_status(), "host trigger: TRIG_STATUS after ARM with FORCE");
+  release_through(limit + 1, "host trigger");
+  arm_word = accepted_words;
+  register_write(REG_TRIG_CTRL, TRIG_ARM);
+  register_expect(REG_TRIG_STATUS, armed_status(), "host trigger: TRIG_STATUS after the second ARM");
   release_through(limit + 2, "host trigger");
   trigger_word = accepted_words;
   register_write(REG_TRIG_CTRL, TRIG_FORCE);
