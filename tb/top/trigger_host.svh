@@ -134,12 +134,12 @@ endtask
 int registers_read = 0;
 
 task automatic register_expect(input logic [15:0] address, input logic [31:0] want,
-                               input string what, input logic [31:0] mask = '1);
+                               input string what);
   logic [31:0] value;
   u_host.read_value(address, value);
   if (registers_read++ == register_corrupt) value ^= 32'h0000_0001;
-  if (((value ^ want) & mask) !== '0)
-    fail($sformatf("%s read %08x, expected %08x under mask %08x", what, value, want, mask));
+  if (value !== want)
+    fail($sformatf("%s read %08x, expected %08x", what, value, want));
 endtask
 
 // Lets the first `limit` slots of the case through and waits until the
