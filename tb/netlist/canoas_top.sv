@@ -52,6 +52,14 @@ module canoas_top (
   wire       in_sos   = 1'b0;
   wire       in_eosym = 1'b0;
 
+  // Trigger run probes, also held low. The trigger run is not run on the
+  // netlist, because its ABORT trigger and word counts need them.
+  wire         out_valid        = 1'b0;
+  wire         out_ready        = 1'b0;
+  wire [2:0]   out_type         = 3'd0;
+  wire [127:0] out_llr          = '0;
+  wire         trace_ecc_failed = 1'b0;
+
   netlist_link_rx_probes u_link_rx ();
 
 endmodule
