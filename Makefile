@@ -25,7 +25,7 @@ CI_SIM_TARGETS ?= lint model-test gated-clock-test pins-check ecp5-models-test c
               subsystem-smoke subsystem-test subsystem-div-reset link-smoke \
               top-test top-link-loss top-late-slip top-retrain-nonempty top-retrain-egress \
               top-selftest long-trace-short top-trace-content top-trace-overflow top-sdram-wrap \
-              top-trace-selftest
+              top-trace-selftest top-trigger top-stimulus top-trigger-selftest
 CI_TARGETS := $(CI_SIM_TARGETS) pack mutants
 
 # Synthesis runs beside the simulations, which run one at a time because

@@ -267,3 +267,48 @@ top-trace-selftest: top-build $(TOP_BUILD)/ring/Vtb_top
 	grep -q "^ERROR.*refreshes inside write traffic" $(TRACE_RUNS)/bad_trace_tail.log
 	@echo "top-trace-selftest: too few refreshes inside write traffic caught"
 	@echo "PASS top-trace-selftest"
+
+# ----------------------------------------------------------------------------
+# Trigger window and host stimulus
+# ----------------------------------------------------------------------------
+TOP_TRIGGER_GEN := PYTHONDONTWRITEBYTECODE=1 $(PYTHON) model/gen_vectors.py
+
+$(TOP_BUILD)/fpga/Vtb_top $(TOP_BUILD)/asic/Vtb_top: tb/top/trigger_host.svh
+
+.PHONY: top-trigger top-stimulus top-trigger-selftest top-trigger-cases
+
+top-trigger: top-build
+	$(call top_run,fpga,trigger_window,trigger_window,+seed=12 +stall_rx=20 +stall_tx=20 \
+	  +trigger_window +timeout_us=6000)
+	@echo "top-trigger: PASS"
+
+top-stimulus: top-build
+	$(call top_run,fpga,stimulus_short,stimulus_short,+seed=13 +stall_tx=20 +stimulus \
+	  +timeout_us=2000)
+	@echo "top-stimulus: PASS"
+
+# One run flips a word of the first window, a TRIG_STATUS value and a word
+# of the far address read, and stops after that window. Each compare must
+# report its own fault. A flipped stimulus LLR must give records that differ
+# from the model.
+top-trigger-selftest: top-build
+	mkdir -p $(TOP_BUILD)/runs
+	$(call top_must_fail,bad_window,trigger_window,+seed=12 +trigger_window +trigger_first_only \
+	  +trigger_corrupt=100 +register_corrupt=2 +far_corrupt=9,window words differ from the case)
+	grep -q "abort trigger TRIG_STATUS read" $(TOP_BUILD)/runs/bad_window.log
+	grep -q "word 9 read at ffffc000" $(TOP_BUILD)/runs/bad_window.log
+	@echo "top-trigger-selftest: bad_register and bad_far_address caught"
+	$(TOP_BUILD)/fpga/Vtb_top +case=$(TOP_CASES)/stimulus_short \
+	  +out=$(TOP_BUILD)/runs/bad_stimulus.hex +seed=13 +stimulus +stimulus_corrupt=5 \
+	  +timeout_us=2000 > $(TOP_BUILD)/runs/bad_stimulus.log 2>&1
+	! $(TOP_CHECK) $(TOP_CASES)/stimulus_short/records.hex $(TOP_BUILD)/runs/bad_stimulus.hex \
+	  > $(TOP_BUILD)/runs/bad_stimulus_check.log
+	grep -q "differ" $(TOP_BUILD)/runs/bad_stimulus_check.log
+	@echo "top-trigger-selftest: bad_stimulus caught"
+	@echo "top-trigger-selftest: PASS, every planted fault caught"
+
+# The cases are written by the model, which is the reference of both runs
+top-trigger-cases:
+	rm -rf $(TOP_CASES)/trigger_window $(TOP_CASES)/stimulus_short
+	$(TOP_TRIGGER_GEN) --seed 112 --slots 16 --max-prb 8 --nodesc 1 --out $(TOP_CASES)/trigger_window
+	$(TOP_TRIGGER_GEN) --seed 34 --slots 3 --max-prb 4 --out $(TOP_CASES)/stimulus_short

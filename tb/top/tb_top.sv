@@ -220,7 +220,7 @@ module tb_top #(
     for (int i = 0; i < u_demapper.slot_number.size(); i++) begin
       int slot;
       slot = u_demapper.slot_number[i];
-      if (i >= u_demapper.next_slot) return 1'b0;
+      if (i >= u_demapper.next_slot && !stimulus_run) return 1'b0;
       if (!slot_complete(slot)) return 1'b0;
     end
     return 1'b1;
@@ -530,6 +530,7 @@ module tb_top #(
   endtask
 
   `include "trace_host.svh"
+  `include "trigger_host.svh"
 
   // --------------------------------------------------------------------------
   // Report
@@ -659,6 +660,8 @@ module tb_top #(
     note("tables and descriptors loaded");
     if (trace_smoke) trace_enable();
     if (trace_dump) trace_wait_ready();
+    if (trigger_run) trigger_sequence();
+    if (stimulus_run) stimulus_sequence();
     u_demapper.release_slots = 1'b1;
 
     // Run until every started slot is complete, then a little longer for

@@ -74,6 +74,8 @@ Figures name the run and commit that made them.
 | Trace content at the pins | trace_content (LENGTH and NODESC aborts, HARQ-ACK on CSI part 2) and trace_reorder (decoder stalls, polar records overtaking) read back over the bridge and exact against the model, TRACE_DROPPED and TRACE_DROP_LAST 0 | `make top-trace-content`, CI |
 | Slot beyond the UCI share (review A5) | 39 LLRs cut and counted as the model (TRACE_DROPPED 8 and 31, TRACE_DROP_LAST 80000c00), next slot traced whole, ingress credits, input words and records identical to the run with the trace off | `make top-trace-overflow`, CI |
 | SDRAM refresh and ring wrap | 2,048-word ring wrapped (4,055 words written), last ring's worth exact, 49 refreshes 957 to 972 cycles apart (8 inside write runs), no SDRAM model error | `make top-sdram-wrap`, CI; `make top-trace-selftest` plants 11 faults, each caught |
+| Trigger buffer windows at the pins | five windows read over the bridge equal the case word for word: NODESC abort (64 entries), slot start with 200 entries kept and a wrapped window, window ending at entry 1,535, host FORCE between slots after a second ARM (55), uncorrectable-read pulse right after ARM (1); the pulse is forced on the subsystem's trace_ecc_failed port, and flag bit 16 (in_abort) is 0 throughout, so neither a real ECC failure nor that bit is checked here | `make top-trigger top-trigger-selftest`, CI |
+| Host stimulus | three slots sent with SHELL_CTRL.STIMULUS give records exact (3 passed, 0 failed) | `make top-stimulus`, CI |
 | Back-to-back 1-PRB slots (review A4) | 32 slots exact with the sender held back | `make back-to-back`, outside CI |
 | Smoke test on the synthesized netlist | `top-test` case exact (3 passed, 0 failed), and link_loss, frame_error, late_slip and retrain_egress exact | `make netlist-smoke netlist-directed`, commit 16f9464 (runs/netlist_smoke) |
 | Position engine OOC | 73.09 MHz on the committed seed, 69.73 and 70.11 on seeds 2 and 3, against 66.7 | `make pe-ooc` run 10 (runs/pe_ooc) |
