@@ -79,8 +79,9 @@ module trace_writer #(
   // ==========================================================================
   // Group assembly
   // ==========================================================================
-  typedef enum logic [1:0] {
+  typedef enum logic [2:0] {
     WRITE_IDLE,
+    WRITE_PAIR,
     WRITE_HEADER,
     WRITE_PAYLOAD,
     WRITE_FILL
@@ -100,13 +101,15 @@ module trace_writer #(
   logic                    pair_b;
   logic                    restart_sdram;
   logic                    writer_idle;
+  logic [5:0]              pair_wait;
 
   // Room left in the page for a group of one or two entries
   assign fits_one = pointer[8:0] <= 9'(PAGE_WORDS - 5);
   assign fits_two = pointer[8:0] <= 9'(PAGE_WORDS - 9);
 
-  // B joins the group only if it waits as the header is issued and both
-  // entries fit in the page
+  // B joins the group if it waits as the header is issued and both entries
+  // fit in the page. The header waits up to 64 cycles for a B that has not
+  // come yet.
   assign pair_b = ent_valid && fits_two;
 
   always_comb begin
@@ -150,18 +153,25 @@ module trace_writer #(
       tag_a        <= '0;
       payload      <= '0;
       payload_left <= '0;
+      pair_wait    <= '0;
     end else begin
       unique case (write_state)
         WRITE_IDLE: begin
           if (ent_valid && ctrl_ready) begin
             if (fits_one) begin
-              tag_a         <= ent_tag;
+              tag_a          <= ent_tag;
               payload[127:0] <= ent_data;
-              write_state   <= WRITE_HEADER;
+              pair_wait      <= '0;
+              write_state    <= fits_two ? WRITE_PAIR : WRITE_HEADER;
             end else begin
               write_state <= WRITE_FILL;
             end
           end
+        end
+
+        WRITE_PAIR: begin
+          pair_wait <= pair_wait + 6'd1;
+          if (ent_valid || &pair_wait) write_state <= WRITE_HEADER;
         end
 
         WRITE_HEADER: begin
