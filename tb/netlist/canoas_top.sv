@@ -51,6 +51,7 @@ module canoas_top (
   wire       in_ready = 1'b0;
   wire       in_sos   = 1'b0;
   wire       in_eosym = 1'b0;
+  wire [4:0] in_count = 5'd0;
 
   // Trigger run probes, also held low. The trigger run is not run on the
   // netlist, because its ABORT trigger and word counts need them.

@@ -176,16 +176,6 @@ module tb_top #(
                      dut.u_link_rx.deskew_overflow));
   end
 
-  // First trace entries at the writer, printed with +debug
-  int debug_entries = 0;
-
-  always @(posedge dut.clk_sdram) begin
-    if ($test$plusargs("debug") && dut.ent_valid && dut.ent_ready && debug_entries < 12) begin
-      note($sformatf("debug: trace entry tag %04x data %032x", dut.ent_tag, dut.ent_data));
-      debug_entries++;
-    end
-  end
-
   initial begin
     if ($test$plusargs("debug"))
       forever begin
