@@ -271,6 +271,7 @@ Signal              Dir    Description
 ==================  =====  ===============================================================
 ring_room           in     the data ring has room for 48 more words (level)
 field_room          in     bit f (0 ACK, 1 CSI1, 2 CSI2): field buffer f has a free half
+field_claim         out    bit f: a slot with a polar field f is admitted in this cycle
 flush               in     level, high while a flush is in progress
 flush_cause         in     abort cause of the flush, FLUSH or TABLES
 tables_valid        in     CTRL.TABLES_VALID
@@ -301,7 +302,10 @@ cycle of ``xb_sos`` and receivers latch it there.
 A field buffer drives ``field_room`` high while it has a free half. The
 engine starts a slot with a polar field f only while ``field_room[f]`` is high
 and no earlier polar slot of that field is still on its way to the buffer, so
-the latency of the crossbar never lets two slots claim one half.
+the latency of the engine and the crossbar never lets two slots claim one
+half. A claim is counted from ``field_claim`` at admission until the slot
+start leaves the crossbar 19 cycles later (14 in the engine, 5 in the
+crossbar).
 
 =================  =====  =======================================================
 Signal             Bits   Description

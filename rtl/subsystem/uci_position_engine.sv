@@ -48,6 +48,7 @@ module uci_position_engine
   // Flow control and flush
   input  logic                    ring_room,
   input  logic [2:0]              field_room,
+  output logic [2:0]              field_claim,
   input  logic                    flush,
   input  abort_cause_t            flush_cause,
 
@@ -232,6 +233,10 @@ module uci_position_engine
 
   assign accept     = in_valid && in_ready;
   assign start_slot = accept && in_sos && start_kind == START_SLOT;
+
+  // The polar fields of a slot are claimed at admission, because its start
+  // spends 14 cycles in this pipeline before the crossbar sees it.
+  assign field_claim = start_slot ? plan.polar : '0;
 
   always_comb begin
     check_plan = store[open ? cur_gen : alloc_gen];

@@ -202,6 +202,7 @@ module uci_subsystem
   logic                 pe_eosym;
   logic                 ring_room;
   logic [2:0]           field_room;
+  logic [2:0]           field_claim;
 
   // LAST_ABORT follows the ABORT records, which also cover flushed slots, so
   // the abort report of the engine is left unused.
@@ -246,6 +247,7 @@ module uci_subsystem
     .desc_release_entry (desc_release_entry),
     .ring_room          (ring_room),
     .field_room         (field_room),
+    .field_claim        (field_claim),
     .flush              (flushing),
     .flush_cause        (abort_cause_t'(flush_cause)),
     .input_open         (input_open),
@@ -353,18 +355,14 @@ module uci_subsystem
   assign field_code[2] = xb_params.csi2.code;
 
   // Field room claims
-  // A polar slot claims its half when its start reaches the buffer, some
+  // A polar slot claims its half when its start reaches the buffer, 19
   // cycles after the engine admitted it. The engine therefore sees no room
-  // while a claim of the same field is still in the crossbar, so two quick
-  // slots can never be admitted against one free half.
+  // while a claim of the same field is between its input and the buffer, so
+  // two quick slots can never be admitted against one free half.
   logic [2:0]      buffer_room;
   logic [2:0][2:0] claims_in_flight;
-  logic [2:0]      claim_sent;
   logic [2:0]      claim_arrived;
 
-  assign claim_sent[0]    = pe_sos && pe_params.ack.code  == CODE_POLAR;
-  assign claim_sent[1]    = pe_sos && pe_params.csi1.code == CODE_POLAR;
-  assign claim_sent[2]    = pe_sos && pe_params.csi2.code == CODE_POLAR;
   assign claim_arrived[0] = xb_sos && field_code[0] == CODE_POLAR;
   assign claim_arrived[1] = xb_sos && field_code[1] == CODE_POLAR;
   assign claim_arrived[2] = xb_sos && field_code[2] == CODE_POLAR;
@@ -374,12 +372,11 @@ module uci_subsystem
     else
       for (int field = 0; field < 3; field++)
         claims_in_flight[field] <= claims_in_flight[field]
-                                   + 3'(claim_sent[field]) - 3'(claim_arrived[field]);
+                                   + 3'(field_claim[field]) - 3'(claim_arrived[field]);
   end
 
   for (genvar field = 0; field < 3; field++) begin : g_room
-    assign field_room[field] = buffer_room[field] && claims_in_flight[field] == '0
-                               && !claim_sent[field];
+    assign field_room[field] = buffer_room[field] && claims_in_flight[field] == '0;
   end
 
   for (genvar field = 0; field < 3; field++) begin : g_field
