@@ -63,3 +63,79 @@ subsystem-div-reset:
 	    --allow-abort 5 --require-abort 1 > $(TB_SUBSYSTEM)/div_reset.$$view.check || status=1; \
 	  echo "div_reset $$view: `tail -2 $(TB_SUBSYSTEM)/div_reset.$$view.check | tr '\n' ' '`"; \
 	done; exit $$status
+
+# ----------------------------------------------------------------------------
+# Field-room race, directed case
+# ----------------------------------------------------------------------------
+# A long polar field holds one half of its buffer under a 90% output stall
+# while short polar slots queue behind it. The monitor counts claims, holds
+# and covers, and the bench fails on the free-half assertion of the buffer.
+FIELD_RACE_CASE    = tests/cases/model/field_race
+FIELD_RACE         = $(BUILD)/field_race
+FIELD_RACE_FAULTS  = no_claim_check no_buffer_check
+FIELD_RACE_ARGS    = +case=$(FIELD_RACE_CASE) +stall_in=0 +stall_out=90 +seed=5 \
+                     +verilator+rand+reset+2 +verilator+seed+5
+FIELD_RACE_TB      = tb/subsystem/tb_subsystem.sv tb/subsystem/field_race_monitor.sv
+FIELD_RACE_RTL     = $(filter-out rtl/subsystem/uci_subsystem.sv,$(SUBSYSTEM_FILES)) \
+                     $(wildcard rtl/wrappers/asic/*.sv)
+
+# Planted faults in a copy of the subsystem top
+FIELD_RACE_ROOM    = assign field_room\[field\] = buffer_room\[field\] && claims_in_flight\[field\] == '0;
+FIELD_RACE_SED_no_claim_check  = s/$(FIELD_RACE_ROOM)/assign field_room[field] = buffer_room[field];/
+FIELD_RACE_SED_no_buffer_check = s/$(FIELD_RACE_ROOM)/assign field_room[field] = claims_in_flight[field] == '0;/
+
+$(FIELD_RACE)/good/uci_subsystem.sv: rtl/subsystem/uci_subsystem.sv
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(FIELD_RACE)/%/uci_subsystem.sv: rtl/subsystem/uci_subsystem.sv
+	@mkdir -p $(@D)
+	sed "$(FIELD_RACE_SED_$*)" $< > $@
+	@! cmp -s $< $@ || { echo "FAIL subsystem-field-race-selftest: fault $* planted nothing"; rm $@; exit 1; }
+
+$(FIELD_RACE)/%/Vtb_subsystem: $(FIELD_RACE)/%/uci_subsystem.sv $(FIELD_RACE_RTL) $(FIELD_RACE_TB)
+	verilator --binary --timing -j 2 -MAKEFLAGS OPT_FAST=-O1 --x-assign unique --x-initial unique \
+	  -Wno-fatal -Wno-lint -Wno-style --top-module tb_subsystem \
+	  -Mdir $(@D) -o Vtb_subsystem $(FIELD_RACE_RTL) $< $(FIELD_RACE_TB) \
+	  > $(@D)/build.log 2>&1 || { tail -40 $(@D)/build.log; exit 1; }
+
+# A run passes with exact records, a silent buffer assertion, no monitor
+# error and every cover met. Each reason for a miss is written to its verdict
+# file, so an empty verdict is a pass.
+define field_race_run
+  $(FIELD_RACE)/$(1)/Vtb_subsystem $(FIELD_RACE_ARGS) +out=$(FIELD_RACE)/$(1)/records.hex \
+    > $(FIELD_RACE)/$(1)/run.log 2>&1; echo $$? > $(FIELD_RACE)/$(1)/run.rc; \
+  $(PYTHON) tools/check_records.py $(FIELD_RACE_CASE)/records.hex $(FIELD_RACE)/$(1)/records.hex \
+    > $(FIELD_RACE)/$(1)/check.log 2>&1; echo $$? > $(FIELD_RACE)/$(1)/check.rc; \
+  { grep -h 'started with no free half\|%Error' $(FIELD_RACE)/$(1)/run.log | head -3; \
+    [ `cat $(FIELD_RACE)/$(1)/run.rc` = 0 ] || echo "simulation ended with `cat $(FIELD_RACE)/$(1)/run.rc`"; \
+    grep -h 'field_race: ERROR\|cover missed' $(FIELD_RACE)/$(1)/run.log; \
+    grep -q '^field_race: 0 monitor errors' $(FIELD_RACE)/$(1)/run.log || echo "monitor summary missing or not clean"; \
+    [ `cat $(FIELD_RACE)/$(1)/check.rc` = 0 ] || echo "records: `tail -1 $(FIELD_RACE)/$(1)/check.log`"; \
+  } > $(FIELD_RACE)/$(1)/verdict
+endef
+
+.PHONY: subsystem-field-race subsystem-field-race-selftest
+subsystem-field-race: $(FIELD_RACE)/good/Vtb_subsystem
+	@$(call field_race_run,good)
+	@grep -h '^field_race: [A-Z0-9 ]\{4\} claims\|window not reached' $(FIELD_RACE)/good/run.log
+	@echo "records: `tail -1 $(FIELD_RACE)/good/check.log`"
+	@if [ -s $(FIELD_RACE)/good/verdict ]; then cat $(FIELD_RACE)/good/verdict; \
+	  echo "FAIL subsystem-field-race"; exit 1; else echo "PASS subsystem-field-race"; fi
+
+# Removing the buffer-room term must be caught. Removing the in-flight term
+# is run and its outcome printed only, because the planner spaces two polar
+# admissions at least 40 cycles apart and a claim is in flight for 19.
+subsystem-field-race-selftest: $(foreach fault,$(FIELD_RACE_FAULTS),$(FIELD_RACE)/$(fault)/Vtb_subsystem)
+	@status=0; \
+	for fault in $(FIELD_RACE_FAULTS); do \
+	  $(call field_race_run,$$fault); \
+	  if [ -s $(FIELD_RACE)/$$fault/verdict ]; then \
+	    echo "fault $$fault: caught, `head -1 $(FIELD_RACE)/$$fault/verdict`"; \
+	  else \
+	    echo "fault $$fault: not caught, `grep -h 'window not reached' $(FIELD_RACE)/$$fault/run.log`"; \
+	    [ $$fault = no_claim_check ] || status=1; \
+	  fi; \
+	done; \
+	if [ $$status = 0 ]; then echo "PASS subsystem-field-race-selftest"; \
+	else echo "FAIL subsystem-field-race-selftest"; exit 1; fi

@@ -81,6 +81,22 @@ def preset_slots(name):
             dict(qm=4, layers=2, prb=8, symbols=14, ack_bits=0, csi1_bits=12, csi2_bits=700,
                  want=("csi2", 2, 2), uci_share=1.0),
         ]
+    if name == "field_race":
+        # A long polar field holds one half of its buffer while short polar
+        # slots queue behind it, so each short slot meets exactly one free half.
+        short = dict(qm=2, layers=1, prb=2, symbols=2, hopping=False, uci_share=1.0)
+        return [
+            dict(qm=4, layers=2, prb=8, symbols=14, hopping=False, ack_bits=0, csi1_bits=400,
+                 csi2_bits=0, uci_share=1.0, want=("csi1", 0, 1)),
+            dict(ack_bits=0, csi1_bits=12, csi2_bits=0, **short),
+            dict(ack_bits=0, csi1_bits=13, csi2_bits=0, **short),
+            dict(ack_bits=0, csi1_bits=14, csi2_bits=0, **short),
+            dict(qm=4, layers=2, prb=8, symbols=14, hopping=False, ack_bits=300, ack_mode=1,
+                 csi1_bits=5, csi2_bits=300, uci_share=1.0),
+            dict(ack_bits=12, ack_mode=1, csi1_bits=3, csi2_bits=12, **dict(short, prb=4)),
+            dict(ack_bits=13, ack_mode=1, csi1_bits=3, csi2_bits=13, **dict(short, prb=4)),
+            dict(ack_bits=14, ack_mode=1, csi1_bits=3, csi2_bits=14, **dict(short, prb=4)),
+        ]
     if name == "trace_content":
         return [
             dict(qm=4, layers=1, prb=3, symbols=14, hopping=False, ack_bits=1, ack_mode=1,
