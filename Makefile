@@ -22,7 +22,8 @@ lint: pe-lint field-lint subsystem-lint link-lint hb-lint shell-lint
 # ----------------------------------------------------------------------------
 CI_SIM_TARGETS ?= lint model-test gated-clock-test pins-check ecp5-models-test clock-reset-test \
               unit-registers unit-pe unit-field unit-small-fold unit-record-mux \
-              subsystem-smoke subsystem-test subsystem-div-reset link-smoke \
+              subsystem-smoke subsystem-test subsystem-div-reset subsystem-field-race \
+              subsystem-field-race-selftest link-smoke \
               top-test top-link-loss top-late-slip top-retrain-nonempty top-retrain-egress \
               top-selftest
 CI_TARGETS := $(CI_SIM_TARGETS) pack mutants

@@ -86,8 +86,8 @@ C3   Words never straddle a symbol, so 1,636     medium    The speed bridge hold
      beats of 17-LLR symbols need 1,930                    enough for every symbol of 10 LLRs or more.     FIFO before the fix.
      words and overflow a FIFO of 1,024.
 C4   Two polar slots admitted within the         medium    The engine sees no room while a claim of the    Free-half assertion of the field buffer in every
-     crossbar latency both find the one free               same field is still in the crossbar.            subsystem run.
-     half of a field buffer.
+     crossbar latency both find the one free               same field is on its way from the engine        subsystem run. ``subsystem-field-race``.
+     half of a field buffer.                               input to the buffer (19 cycles).
 C5   After a divided reset the host reloads      medium    The host waits for STATUS.BUSY to clear, loads  ``subsystem-div-reset``, which failed with the
      the tables while slots still flush, the               the tables and descriptors, and sets CTRL       early reload.
      lock rule refuses the writes, and later               last.
@@ -130,7 +130,8 @@ B3   ``subsystem-div-reset`` in both wrapper views       passes in CI
 C1   Murphi models, ``top-link-loss``                    model clean, bench passes in CI
 C2   ``top-link-loss``                                   passes in CI, relock 59 us
 C3   ``top-retrain-nonempty``                            passes in CI
-C4   free-half assertion                                 never fired in CI runs; no directed case
+C4   free-half assertion, ``subsystem-field-race``,      passes in CI. The in-flight window is not
+     ``subsystem-field-race-selftest``                   reached, see the README
 C5   ``subsystem-div-reset``                             passes in CI
 C6   ``twenty-slot``                                     passes, outside CI
 C7   whole-image place and route                         core passes on runs 2 and 3, outside CI

@@ -142,6 +142,16 @@ field buffer is double-buffered with 16,384 LLRs per half, which is two polar
 code blocks of E = 8192. Only polar fields use them. The data buffer is a
 ring toward the egress.
 
+A polar slot claims the free half of its field buffer when its start leaves
+the crossbar, 19 cycles after the engine admitted it. The engine admits a
+slot with a polar field only while that buffer has a free half and no earlier
+claim of the same field is on its way (Interface Specification, section 2.2).
+The planner reads 31 descriptor words for each plan and starts the next plan
+only when the last one is taken, so two polar slots are admitted more than 31
+cycles apart (40 at the closest in the field race case). The in-flight
+condition therefore never holds a slot in normal operation. It keeps the rule
+correct if the planner gets faster.
+
 3.4 Field Units
 ---------------
 

@@ -61,6 +61,7 @@ Figures name the run and commit that made them.
 | Credit and relock protocol | message model 10.1 M states in 181 s, pipeline model 0.35 M states in 13 s, clean; 10 broken variants fail (`make model-broken`) | `make model`, rerun on commit 1b8d24b |
 | Both wrapper views identical | four model cases, identical record files | `make subsystem-test`, CI |
 | Divided-domain reset alone (review B3) | slots in flight end with ABORT (TABLES), next slots exact | `make subsystem-div-reset`, CI |
+| Field-room race (review C4) | each field buffer claimed against exactly one free half while the other drains, ready slots held until a half frees, records exact, claim latency 19 cycles; a copy without the buffer-room term fires the free-half assertion | `make subsystem-field-race subsystem-field-race-selftest`, CI |
 | Link loss mid-slot (review A1) | previous UCI intact, lost slot flagged, relock 59 us | `make top-link-loss`, CI |
 | Late lane slip (review B1) | slot ends with ABORT, relock 50 us | `make top-late-slip`, CI |
 | Retrain with a non-empty FIFO (review A3) | complete slot kept, relock 54.8 us, egress peak exactly W | `make top-retrain-nonempty top-retrain-egress`, CI |
@@ -87,7 +88,7 @@ Figures name the run and commit that made them.
 | Murphi counterexample cases | 3 of 12 fail | `make link-replay` replays each scenario of tests/cases/link on the ingress (link_rx at its pins, about 1 minute). abort_marker_credit, early_release_corrupt_tail and withdrawn_up_control_beat fail, because the speed bridge flags a lost slot only by the gap to the last slot number seen at the core, so a slot lost before the first slot after a core reset is never aborted. The egress sender (link_tx) is not replayed |
 | Line coverage of the top-level bench | not measured | the unit benches reach 97.1 to 100% of the lines of each unit they test (`make unit-coverage unit-field-coverage`); the 90% release figure for the whole RTL under the top-level bench was not measured |
 | CI time | over the aim | a clean run takes about 26 minutes against the 20-minute aim, because synthesis of the whole image alone takes 21 |
-| Field-room claim rule | no directed case | the rule that keeps two quick polar slots off one buffer half (review C4) is guarded by an assertion in every run, but no bench forces the race |
+| Field-room claim rule | window not reached | no input reaches the window that the in-flight term of the rule guards (review C4). The planner reads 31 descriptor words per plan and starts the next plan only when the last one is taken, so two polar slots are admitted at least 40 cycles apart (2-symbol slots of `field_race`), while a claim is in flight for 19. A copy without the in-flight term therefore passes `subsystem-field-race-selftest`. The directed case runs the ASIC view only |
 | Configured-grant field | not built | the class and record encodings keep a spare code |
 | PLL simulation model | weakness | LOCK rises in the same time step as the oscillator edge, so the egress start-up can move by one oscillator period between RTL and netlist runs (records unaffected) |
 | Netlist simulation | partial | zero-delay cell models, two-state simulation; `retrain_nonempty` not run on the netlist because its start condition probes signals that synthesis merged |
