@@ -73,7 +73,7 @@ subsystem-div-reset:
 FIELD_RACE_CASE    = tests/cases/model/field_race
 FIELD_RACE         = $(BUILD)/field_race
 FIELD_RACE_FAULTS  = no_claim_check no_buffer_check
-FIELD_RACE_ARGS    = +case=$(FIELD_RACE_CASE) +stall_in=0 +stall_out=90 +seed=5 \
+FIELD_RACE_ARGS    = +case=$(FIELD_RACE_CASE) +stall_in=0 +seed=5 \
                      +verilator+rand+reset+2 +verilator+seed+5
 FIELD_RACE_TB      = tb/subsystem/tb_subsystem.sv tb/subsystem/field_race_monitor.sv
 FIELD_RACE_RTL     = $(filter-out rtl/subsystem/uci_subsystem.sv,$(SUBSYSTEM_FILES)) \
@@ -101,10 +101,13 @@ $(FIELD_RACE)/%/Vtb_subsystem: $(FIELD_RACE)/%/uci_subsystem.sv $(FIELD_RACE_RTL
 
 # A run passes with exact records, a silent buffer assertion, no monitor
 # error and every cover met. Each reason for a miss is written to its verdict
-# file, so an empty verdict is a pass.
+# file, so an empty verdict is a pass. Arguments: run name, build, output
+# stall in percent.
 define field_race_run
-  $(FIELD_RACE)/$(1)/Vtb_subsystem $(FIELD_RACE_ARGS) +out=$(FIELD_RACE)/$(1)/records.hex \
-    > $(FIELD_RACE)/$(1)/run.log 2>&1; echo $$? > $(FIELD_RACE)/$(1)/run.rc; \
+  mkdir -p $(FIELD_RACE)/$(1); \
+  $(FIELD_RACE)/$(2)/Vtb_subsystem $(FIELD_RACE_ARGS) +stall_out=$(3) \
+    +out=$(FIELD_RACE)/$(1)/records.hex > $(FIELD_RACE)/$(1)/run.log 2>&1; \
+  echo $$? > $(FIELD_RACE)/$(1)/run.rc; \
   $(PYTHON) tools/check_records.py $(FIELD_RACE_CASE)/records.hex $(FIELD_RACE)/$(1)/records.hex \
     > $(FIELD_RACE)/$(1)/check.log 2>&1; echo $$? > $(FIELD_RACE)/$(1)/check.rc; \
   { grep -h 'started with no free half\|%Error' $(FIELD_RACE)/$(1)/run.log | head -3; \
@@ -117,19 +120,26 @@ endef
 
 .PHONY: subsystem-field-race subsystem-field-race-selftest
 subsystem-field-race: $(FIELD_RACE)/good/Vtb_subsystem
-	@$(call field_race_run,good)
+	@$(call field_race_run,good,good,90)
 	@grep -h '^field_race: [A-Z0-9 ]\{4\} claims\|window not reached' $(FIELD_RACE)/good/run.log
 	@echo "records: `tail -1 $(FIELD_RACE)/good/check.log`"
 	@if [ -s $(FIELD_RACE)/good/verdict ]; then cat $(FIELD_RACE)/good/verdict; \
 	  echo "FAIL subsystem-field-race"; exit 1; else echo "PASS subsystem-field-race"; fi
 
-# Removing the buffer-room term must be caught. Removing the in-flight term
-# is run and its outcome printed only, because the planner spaces two polar
-# admissions at least 40 cycles apart and a claim is in flight for 19.
-subsystem-field-race-selftest: $(foreach fault,$(FIELD_RACE_FAULTS),$(FIELD_RACE)/$(fault)/Vtb_subsystem)
+# Removing the buffer-room term must be caught, and so must the good design
+# without the output stall, which leaves no ACK half draining. Removing the
+# in-flight term is run and its outcome printed only, because the planner
+# spaces two polar admissions at least 40 cycles apart and a claim is in
+# flight for 19.
+subsystem-field-race-selftest: $(foreach fault,$(FIELD_RACE_FAULTS),$(FIELD_RACE)/$(fault)/Vtb_subsystem) \
+    $(FIELD_RACE)/good/Vtb_subsystem
 	@status=0; \
+	$(call field_race_run,no_stall,good,0); \
+	if [ -s $(FIELD_RACE)/no_stall/verdict ]; then \
+	  echo "no output stall: caught, `head -1 $(FIELD_RACE)/no_stall/verdict`"; \
+	else echo "no output stall: not caught"; status=1; fi; \
 	for fault in $(FIELD_RACE_FAULTS); do \
-	  $(call field_race_run,$$fault); \
+	  $(call field_race_run,$$fault,$$fault,90); \
 	  if [ -s $(FIELD_RACE)/$$fault/verdict ]; then \
 	    echo "fault $$fault: caught, `head -1 $(FIELD_RACE)/$$fault/verdict`"; \
 	  else \

@@ -20,7 +20,8 @@ module field_race_monitor
   input  logic [2:0]           buffer_room,
   input  logic [2:0]           claim_arrived,
   input  logic [SLOT_BITS-1:0] arrived_slot,
-  input  logic [2:0][1:0]      half_free
+  input  logic [2:0][1:0]      half_free,
+  input  logic [2:0][1:0]      half_draining
 );
 
   localparam string FIELD_NAME [3] = '{"ACK", "CSI1", "CSI2"};
@@ -31,6 +32,7 @@ module field_race_monitor
   longint cycle;
   int     claims          [3];
   int     one_free        [3];
+  int     other_draining  [3];
   int     held_full_slots [3];
   int     held_full_cycles[3];
   int     held_claim      [3];
@@ -48,6 +50,7 @@ module field_race_monitor
     for (int field = 0; field < 3; field++) begin
       claims[field]           = 0;
       one_free[field]         = 0;
+      other_draining[field]   = 0;
       held_full_slots[field]  = 0;
       held_full_cycles[field] = 0;
       held_claim[field]       = 0;
@@ -69,10 +72,17 @@ module field_race_monitor
     if (rst_n) begin
       for (int field = 0; field < 3; field++) begin
 
+        // Closest ready slot behind the last claim
+        if (sos_offered && plan_usable && plan_polar[field] && claim_cycle[field] >= 0 &&
+            int'(cycle - claim_cycle[field]) < closest[field])
+          closest[field] = int'(cycle - claim_cycle[field]);
+
         // Admission against one free half
         if (field_claim[field]) begin
           claims[field]++;
           if (^half_free[field]) one_free[field]++;
+          if (^half_free[field] && |(half_draining[field] & ~half_free[field]))
+            other_draining[field]++;
           if (outstanding[field]) begin
             $display("field_race: ERROR %s slot %02h admitted while a claim is in flight",
                      FIELD_NAME[field], offered_slot);
@@ -99,11 +109,7 @@ module field_race_monitor
           outstanding[field] = 1'b0;
         end
 
-        // A slot with its plan ready that waits for this field
-        if (sos_offered && plan_usable && plan_polar[field] && claim_cycle[field] >= 0 &&
-            int'(cycle - claim_cycle[field]) < closest[field] && !field_claim[field])
-          closest[field] = int'(cycle - claim_cycle[field]);
-
+        // Ready slot held for this field
         if (sos_offered && plan_usable && plan_polar[field] && !field_room[field]) begin
           if (!buffer_room[field]) begin
             held_full_cycles[field]++;
@@ -134,8 +140,9 @@ module field_race_monitor
         $display("field_race: ERROR %s claim still in flight at the end", FIELD_NAME[field]);
         errors++;
       end
-      $display("field_race: %-4s claims %0d, one free half at %0d, held on no free half %0d slots (%0d cycles), held by a claim in flight %0d cycles, claim latency %0d to %0d, closest ready slot %0d cycles after a claim",
-               FIELD_NAME[field], claims[field], one_free[field], held_full_slots[field],
+      $display("field_race: %-4s claims %0d, one free half at %0d (other half draining at %0d), held on no free half %0d slots (%0d cycles), held by a claim in flight %0d cycles, claim latency %0d to %0d, closest ready slot %0d cycles after a claim",
+               FIELD_NAME[field], claims[field], one_free[field], other_draining[field],
+               held_full_slots[field],
                held_full_cycles[field], held_claim[field],
                claims[field] ? latency_min[field] : 0, latency_max[field],
                closest[field] == (1 << 30) ? -1 : closest[field]);
@@ -143,8 +150,8 @@ module field_race_monitor
 
     // Covers
     for (int field = 0; field < 3; field++) begin
-      if (one_free[field] == 0)
-        $display("field_race: cover missed, no %s claim met exactly one free half",
+      if (other_draining[field] == 0)
+        $display("field_race: cover missed, no %s claim met one free half beside a draining one",
                  FIELD_NAME[field]);
       if (held_full_slots[field] == 0)
         $display("field_race: cover missed, no %s slot was held on a buffer with no free half",
@@ -176,5 +183,11 @@ bind uci_subsystem field_race_monitor field_race_monitor (
                    g_field[1].field_unit.buffer.half_state[1] == 2'd0,
                    g_field[1].field_unit.buffer.half_state[0] == 2'd0,
                    g_field[0].field_unit.buffer.half_state[1] == 2'd0,
-                   g_field[0].field_unit.buffer.half_state[0] == 2'd0})
+                   g_field[0].field_unit.buffer.half_state[0] == 2'd0}),
+  .half_draining ({g_field[2].field_unit.buffer.half_state[1][1],
+                   g_field[2].field_unit.buffer.half_state[0][1],
+                   g_field[1].field_unit.buffer.half_state[1][1],
+                   g_field[1].field_unit.buffer.half_state[0][1],
+                   g_field[0].field_unit.buffer.half_state[1][1],
+                   g_field[0].field_unit.buffer.half_state[0][1]})
 );
