@@ -61,7 +61,7 @@ Figures name the run and commit that made them.
 | Credit and relock protocol | message model 10.1 M states in 181 s, pipeline model 0.35 M states in 13 s, clean; 10 broken variants fail (`make model-broken`) | `make model`, rerun on commit 1b8d24b |
 | Both wrapper views identical | four model cases, identical record files | `make subsystem-test`, CI |
 | Divided-domain reset alone (review B3) | slots in flight end with ABORT (TABLES), next slots exact | `make subsystem-div-reset`, CI |
-| Field-room race (review C4) | each field buffer claimed against exactly one free half while the other drains, ready slots held until a half frees, records exact, claim latency 19 cycles; a copy without the buffer-room term fires the free-half assertion | `make subsystem-field-race subsystem-field-race-selftest`, CI |
+| Field-room race (review C4) | each field buffer claimed against exactly one free half while the other drains, ready slots held until a half frees, records exact, claim latency 19 cycles; a copy without the buffer-room term fires the free-half assertion, and the case without its output stall misses a cover | `make subsystem-field-race subsystem-field-race-selftest`, CI |
 | Link loss mid-slot (review A1) | previous UCI intact, lost slot flagged, relock 59 us | `make top-link-loss`, CI |
 | Late lane slip (review B1) | slot ends with ABORT, relock 50 us | `make top-late-slip`, CI |
 | Retrain with a non-empty FIFO (review A3) | complete slot kept, relock 54.8 us, egress peak exactly W | `make top-retrain-nonempty top-retrain-egress`, CI |
