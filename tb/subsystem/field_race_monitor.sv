@@ -164,6 +164,8 @@ module field_race_monitor
 
 endmodule
 
+// The bind reads enum codes directly: START_SLOT is 3 in the engine's
+// start_t, and bit 1 of a half state is set in FULL and READ only.
 bind uci_subsystem field_race_monitor field_race_monitor (
   .clk           (clk),
   .rst_n         (rst_core_n),
