@@ -14,13 +14,17 @@ include $(sort $(wildcard mk/*.mk))
 # ----------------------------------------------------------------------------
 # Lint
 # ----------------------------------------------------------------------------
-.PHONY: lint
+.PHONY: lint docs-check
 lint: pe-lint field-lint subsystem-lint link-lint hb-lint shell-lint
+
+# Every table and section of the documents parses without a docutils warning
+docs-check:
+	$(PYTHON) tools/check_docs.py doc/specification.rst doc/interface.rst doc/design_review.rst
 
 # ----------------------------------------------------------------------------
 # CI and release
 # ----------------------------------------------------------------------------
-CI_SIM_TARGETS ?= lint model-test gated-clock-test pins-check ecp5-models-test clock-reset-test \
+CI_SIM_TARGETS ?= lint docs-check model-test gated-clock-test pins-check ecp5-models-test clock-reset-test \
               unit-registers unit-pe unit-field unit-small-fold unit-record-mux \
               subsystem-smoke subsystem-test subsystem-div-reset subsystem-field-race \
               subsystem-field-race-selftest link-smoke \

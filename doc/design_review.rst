@@ -19,7 +19,7 @@ The first review found the following six faults before design work.
 No.  Failing case                                Severity  Fix                                             Test or run
 ===  ==========================================  ========  ==============================================  ================================================
 A1   Forwarded clock stops 300 cycles into a     high      Slot abort on the LLR input releases the        Top-level test ``link_loss``: clock stop and,
-     long slot while the previous slot's fields            slot's buffer half, row assembler and fold       separately, framing corruption mid-slot while
+     long slot while the previous slot's fields            slot's buffer half, row assembler and fold      separately, framing corruption mid-slot while
      are still folding. The engine takes the               state and emits an ABORT record. Descriptors    the previous slot's fields fold. Previous UCI
      next slot as the rest of the lost one.                are matched by slot number. A link loss never   within 6,000 cycles, lost slot flagged, next
                                                            resets the core.                                slot exact after relock within 100 us.
@@ -125,7 +125,7 @@ A6   ``unit-record-mux`` and the decoder board checks    passes in CI
      of ``top-test`` (no padding, lengths)
 B1   Murphi models (corrupted tail never delivered),     model clean, bench passes in CI
      ``top-late-slip``
-B2   model test of three full symbols,                  passes in CI
+B2   model test of three full symbols,                   passes in CI
      ``unit-small-fold``
 B3   ``subsystem-div-reset`` in both wrapper views       passes in CI
 C1   Murphi models, ``top-link-loss``                    model clean, bench passes in CI

@@ -1008,7 +1008,7 @@ Two field records waiting at once      ACK, then CSI1, then CSI2, by type alone,
 CTRL.FLUSH with a slot open            Every slot in flight ends with an ABORT record
                                        (FLUSH). The input refuses new slots until the
                                        flush completes.
-Memory read of SDRAM words that the   Each word returns either its old or its new
+Memory read of SDRAM words that the    Each word returns either its old or its new
 trace writer writes during the read    content. The order is free. The host reads
                                        TRACE_POINTER before and after the read to know
                                        which pages were stable.

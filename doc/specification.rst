@@ -430,17 +430,17 @@ The ingress link is captured by IDDRX2F with a per-lane DELAYF trimmed to the
 centre of its passing window, so lane-to-lane board skew is removed by
 training. The budget of one lane is listed in the following table.
 
-==============================================  ==========
-Term                                            ps
-==============================================  ==========
-Unit interval at 600 Mb/s                       1,667
-Transmitter data-to-clock skew (a)              -200
-Jitter, peak to peak (a)                        -250
-DELAYF step after centring                      -25
-IDDRX2F setup and hold window (a)               -400
-Drift between trims, temperature and supply (a) -100
-Margin                                          692
-==============================================  ==========
+================================================  ==========
+Term                                              ps
+================================================  ==========
+Unit interval at 600 Mb/s                         1,667
+Transmitter data-to-clock skew (a)                -200
+Jitter, peak to peak (a)                          -250
+DELAYF step after centring                        -25
+IDDRX2F setup and hold window (a)                 -400
+Drift between trims, temperature and supply (a)   -100
+Margin                                            692
+================================================  ==========
 
 The egress link sends data with ODDRX2F on tx_eclk and its clock from the
 90 degree output, so the clock edge falls in the centre of the data eye at
@@ -624,3 +624,35 @@ flop and RAM port behind a marked gate to the gate's source clock and ANDs
 the gate enable into its enable. It stops with an error on a gated clock that
 reaches anything else, so the core stays one clock net and no gated clock is
 left in the netlist.
+
+9.1 Floorplan
+-------------
+
+The placer is given rectangular regions for the units that sit next to
+their pins and for the units along the record path, so that the fast link
+domains stay beside their banks and the core paths stay short. The regions
+are set by a nextpnr pre-place script of the build and are listed in the
+following table, in device tiles with x from the left edge (0 to 126) and y
+from the top edge (0 to 95). Cells placed by the constraints file or held
+in I/O cells, PLLs and clock dividers keep their sites.
+
+==================  ===============  ======================================================
+Region              Tiles x, y       Units and reason
+==================  ===============  ======================================================
+Ingress             98-126, 30-95    ``link_rx`` and the speed bridge, beside the receive
+                                     pins of bank 3 and their edge clock
+Egress              0-26, 36-95      ``link_tx``, beside the transmit pins of bank 6
+Host bridge         64-126, 0-16     ``usb_bridge``, under the USB pins of bank 1
+Trace               0-64, 0-30       trace capture, trace writer and SDRAM controller,
+                                     under the SDRAM data pins of bank 0
+Trigger             0-70, 0-45       trigger buffer, beside the trace and its block RAMs
+Engine              66-120, 4-92     position engine, next to the ingress that feeds it
+Crossbar            24-100, 4-92     crossbar, between the engine and the field units
+Record path         0-90, 0-95       data ring and record multiplexer, toward the egress
+Fields              0-104, 0-95      the three field buffers, field units and small
+                                     folds
+==================  ===============  ======================================================
+
+The SDRAM address and command pins are in banks 4 and 8 on the bottom edge.
+They are driven from registers in their I/O cells, so only the 8 ns path
+from the controller to those registers crosses the device.
