@@ -47,6 +47,11 @@ hierarchy -top canoas_top
 # ----------------------------------------------------------------------------
 # Synthesis
 # ----------------------------------------------------------------------------
-synth_ecp5 -nowidelut -top canoas_top
+# Adders and comparisons of up to six bits go to LUTs, because a carry chain
+# of the ECP5 needs a feed-in and a feed-out cell, which costs more than the
+# LUTs of so short a chain.
+synth_ecp5 -nowidelut -top canoas_top -run begin:map_gates
+techmap -map +/techmap.v {t:$alu} {r:Y_WIDTH<=6} %i
+synth_ecp5 -nowidelut -top canoas_top -run map_gates:
 tee -o $build/utilization.txt stat
 write_json $build/canoas_top.json

@@ -70,7 +70,7 @@ Figures name the run and commit that made them.
 | Whole image placed and routed | routed completely in runs 1 to 3; 72,307 logic cells (86%), 37,546 flip-flops, 114 DP16KD; core clock 50.60 MHz | `make pnr`, seed 2, commit 6898b4c (runs/full_pnr, run 3); core 53.16 MHz on seed 1 of 4afa751 (run 2) |
 | Four-state run | no unknown control output after reset, 30,700 samples | `make top-fourstate` (Icarus), outside CI |
 | Twenty-slot run at the link rate (review A4) | 666.6 M LLR/s over 1,208,344 LLRs in 20 slots of 20 to 100 PRBs, UCI up to 9.7%, worst UCI latency 897 core cycles, all records exact | `make twenty-slot`, commit 82c4843 (runs/twenty_slot); 666.6 M LLR/s again on fccaadd |
-| Trace into the 64 MB ring at the trace budget's rate | 4.04 M entries at 13.8 M entries/s, 63.08 M words/s, ring depth 0.266 s, every stream in the wrapped ring exact, 4,096 words read through the port exact | `make long-trace` (208 s), outside CI; `make long-trace-short` in CI (runs/long_trace) |
+| Trace into the 64 MB ring at the trace budget's rate | 4.07 M entries at 13.8 M entries/s, 62.53 M words/s, 98.2% of groups paired in bursts of 16 and one entry at a time alike, ring depth 0.268 s, every stream in the wrapped ring exact, 4,096 words read through the port exact | `make long-trace` and `make long-trace LONG_TRACE_BURST=1` (220 s each), commit b7d276b, outside CI; `make long-trace-short` in CI (runs/long_trace) |
 | SDRAM controller against the part model | read-back, random, ring and reset checks exact at both clock-to-pad ends and in four-state Icarus, write bandwidth 97.9%, longest refresh gap 965 cycles | `make unit-sdram unit-sdram-negative`, outside CI (runs/sdram_unit) |
 | Trace content at the pins | trace_content (LENGTH and NODESC aborts, HARQ-ACK on CSI part 2) and trace_reorder (decoder stalls, polar records overtaking) read back over the bridge and exact against the model, TRACE_DROPPED and TRACE_DROP_LAST 0 | `make top-trace-content`, CI |
 | Slot beyond the UCI share (review A5) | 39 LLRs cut and counted as the model (TRACE_DROPPED 8 and 31, TRACE_DROP_LAST 80000c00), next slot traced whole, ingress credits, input words and records identical to the run with the trace off | `make top-trace-overflow`, CI |
@@ -89,7 +89,6 @@ Figures name the run and commit that made them.
 | Whole image timing | not met | best runs: core 53.16 MHz (seed 1, 4afa751) and 50.60 MHz (seed 2, 6898b4c), both passing 50; rx_sclk 131.42 and tx_sclk 149.90 MHz against 150 (seed 2, 6898b4c). The core path still crosses the device from the record multiplexer to a source queue (16.9 ns of routing). Seed 1 of the 6898b4c netlist stalled in routing at about 18,000 overused arcs and was stopped. The link fix of fccaadd has not been routed in the whole image, and the release rule (committed seed and one of three others) is not yet checked (runs/full_pnr) |
 | LUT estimates | not met | position engine about 12,300 against 8,500; field buffer 3,243 against 1,000; small-block folds about 3,500 each with no line of their own; ingress 6,310 against 2,600 (runs/*_ooc) |
 | link_rx and link_tx OOC at 200 MHz | not met | after the decoder and framer fix of commit fccaadd, the worst of seeds 1 to 3 is 151.9 MHz (link_rx) and 152.0 MHz (link_tx), above the 150 MHz of the image; the next link_rx path is the lane slip decision (runs/link_ooc) |
-| Trace ring depth with evenly spaced entries | weakness | at 13.8 M entries/s one at a time the writer pairs 2.5% of groups, 69.0 M words/s, and the ring holds 0.243 s against 0.25 s; in bursts of 16 it holds 0.266 s. `trace_writer` pairs entry B only when it already waits, not within 64 cycles as the Interface Specification, section 6.3, says (runs/long_trace) |
 | Hold timing | weak check | nextpnr reports hold only as violations and models no skew on ECP5 global clocks |
 | I/O timing of the pins | assumed | the budgets of Specification 6.6 (links, SDRAM, USB bridge) carry assumed figures; the USB input slack is 0.5 ns, and the SDRAM read setup margin is 0.1 ns at the slow clock-to-pad end |
 | Murphi counterexample cases | 3 of 12 fail | `make link-replay` replays each scenario of tests/cases/link on the ingress (link_rx at its pins, about 1 minute). abort_marker_credit, early_release_corrupt_tail and withdrawn_up_control_beat fail, because the speed bridge flags a lost slot only by the gap to the last slot number seen at the core, so a slot lost before the first slot after a core reset is never aborted. The egress sender (link_tx) is not replayed |

@@ -37,17 +37,24 @@ The rate of 63.08 M words/s matches the 63.1 M words/s of the trace budget, and 
 
 ## 3. Pairing and Ring Depth
 
-The words that an entry takes depend on how often the writer pairs two entries in one group. The same run with `LONG_TRACE_BURST=1`, one entry at a time at the same average rate, is compared in the following table.
+The words that an entry takes depend on how often the writer pairs two entries in one group. The run of section 2 paired entry B only when it already waited as the header went out. Commit b7d276b makes the header wait up to 64 SDRAM cycles for B, as the Interface Specification, section 6.3, states. Both traffic shapes were run again on that commit, with the results in the following table.
 
-| Figure | Bursts of 16 | One entry at a time |
-|---|---|---|
-| Groups holding two entries | 78.3% | 2.5% |
-| Words an entry | 4.57 | 5.00 |
-| SDRAM words per second | 63.08 M | 69.02 M |
-| Ring depth | 0.266 s | 0.243 s |
-| Check | PASS | PASS |
+| Figure | Bursts of 16, 8b88d03 | One at a time, 8b88d03 | Bursts of 16, b7d276b | One at a time, b7d276b |
+|---|---|---|---|---|
+| Groups holding two entries | 78.3% | 2.5% | 98.2% | 98.2% |
+| Words an entry | 4.57 | 5.00 | 4.53 | 4.53 |
+| SDRAM words per second | 63.08 M | 69.02 M | 62.53 M | 62.53 M |
+| Ring depth | 0.266 s | 0.243 s | 0.268 s | 0.268 s |
+| Longest refresh gap (cycles) | 965 | | 967 | |
+| Check | PASS | PASS | PASS | PASS |
 
-With evenly spaced entries the ring holds less than a quarter second. The entries are then about nine SDRAM cycles apart, and `trace_writer` pairs entry B only when it already waits as the header goes out. The Interface Specification, section 6.3, lets B join when it arrives within 64 SDRAM clock cycles, which would pair almost every entry at this rate. The writer was not changed here. The field streams of the image come in bursts of one entry per core cycle or more, so the first figure is the nearer one, but the depth of the quarter second rests on that burstiness until the writer waits for B as specified.
+Without the wait, evenly spaced entries about nine SDRAM cycles apart were written one to a group and the ring held less than a quarter second. With the wait the depth no longer depends on the burstiness of the streams.
+
+```
+long trace: 18455432 SDRAM words written in 295.158 ms, 62.53 M words/s, 4.53 words an entry
+long trace: ring of 16777216 words holds 0.268 s at that rate, first wrap at 268.519 ms
+check_long_trace: 16777216 ring words from 199b88, 1867763 groups from the first page boundary, 1834995 of them with two entries (98.2%), 3702758 entries, 4.53 ring words an entry
+```
 
 ## 4. Short Form
 
@@ -64,4 +71,3 @@ check_long_trace: ACK_IN dump entry 9593: slot 9d count 16 620cf1f6 98cf5b04 478
 * The ring is read back from the part's array, not through the port. Only 4,096 words went through the memory-read port, all from pages that the writer had finished.
 * The part model runs at the fast end of the read budget only. The slow end is run by `make unit-sdram`.
 * A lost entry at the oldest end of the ring cannot be told from the cut of the ring, and the check relies on the loss counters for it.
-* Ring depth with the writer waiting 64 cycles for entry B was not measured, because the writer does not implement that wait.
