@@ -78,7 +78,7 @@ HB_LINT      = verilator --lint-only -Wall
 hb-lint:
 	$(HB_LINT) rtl/pkg/uci_pkg.sv rtl/wrappers/fpga/uci_sram_1r1w.sv rtl/subsystem/uci_registers.sv \
 	  -Wno-UNUSEDPARAM --top-module uci_registers
-	$(HB_LINT) tb/ecp5/ODDRX1F.sv rtl/shell/usb_bridge.sv --top-module usb_bridge
+	$(HB_LINT) tb/ecp5/ODDRX1F.sv tb/ecp5/BB.sv rtl/shell/usb_bridge.sv --top-module usb_bridge
 	for view in asic fpga; do \
 	  for wrapper in uci_sram_1r1w uci_clock_gate uci_clock_divider; do \
 	    $(HB_LINT) -y rtl/wrappers/$$view rtl/wrappers/$$view/$$wrapper.sv --top-module $$wrapper || exit 1; \

@@ -24,7 +24,18 @@ pnr-seeds: $(FPGA_JSON)
 	  status=$${PIPESTATUS[0]}; \
 	  $(PYTHON) tools/crossings.py doc/specification.rst $(PNR_BUILD)/pnr_seed$(firstword $(PNR_SEEDS)).log \
 	    | tee $(PNR_BUILD)/crossings.txt; \
+	  status=$$(( status | $${PIPESTATUS[0]} )); \
+	  $(PYTHON) tools/io_registers.py $(PNR_BUILD)/routed_seed$(firstword $(PNR_SEEDS)).json \
+	    | tee $(PNR_BUILD)/io_registers.txt; \
 	  exit $$(( status | $${PIPESTATUS[0]} ))
+
+# ----------------------------------------------------------------------------
+# I/O-cell registers of every pin in one routed run
+# ----------------------------------------------------------------------------
+.PHONY: io-registers
+io-registers:
+	$(PYTHON) tools/io_registers.py $(PNR_BUILD)/routed_seed$(PNR_SEED).json | tee $(PNR_BUILD)/io_registers.txt; \
+	  exit $${PIPESTATUS[0]}
 
 # ----------------------------------------------------------------------------
 # Clock crossings of one routed run against the specification's bounds

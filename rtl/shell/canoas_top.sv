@@ -507,7 +507,7 @@ module canoas_top #(
   // Status pin
   // --------------------------------------------------------------------------
   // High once both PLLs are locked and both links are up.
-  logic status_q;
+  (* syn_useioff *) logic status_q;
 
   always_ff @(posedge clk_core or negedge rst_core_n) begin
     if (!rst_core_n)

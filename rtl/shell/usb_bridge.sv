@@ -241,18 +241,24 @@ module usb_bridge #(
   // cycle.
   (* syn_useioff *) logic        flaga_q;
   (* syn_useioff *) logic        flagb_q;
-  (* syn_useioff *) logic [31:0] dq_in_q;
-  (* syn_useioff *) logic [31:0] dq_out_q;
-  logic                          dq_drive_q;
+  logic [31:0]                   dq_in_q;
 
-  // The DQ output flop has no reset, because it shares the I/O cell and its
-  // set/reset line with the DQ input flop. It is not driven until
-  // dq_drive_q, which does reset, turns the pin around.
   always_ff @(posedge clk_bridge) begin
     flaga_q  <= usb_flaga;
     flagb_q  <= usb_flagb;
-    dq_in_q  <= usb_dq;
-    dq_out_q <= bus_dq_out;
+  end
+
+  // Each DQ pin holds its output, output enable and input registers in its
+  // own I/O cell
+  for (genvar bit_index = 0; bit_index < 32; bit_index++) begin : g_dq
+    usb_dq_pin u_pin (
+      .clk          (clk_bridge),
+      .rst_n        (rst_link_bridge_n),
+      .release_next (!bus_dq_drive),
+      .out_next     (bus_dq_out[bit_index]),
+      .in_data      (dq_in_q[bit_index]),
+      .pad          (usb_dq[bit_index])
+    );
   end
 
   always_ff @(posedge clk_bridge or negedge rst_link_bridge_n) begin
@@ -262,18 +268,14 @@ module usb_bridge #(
       usb_slrd_n   <= 1'b1;
       usb_slwr_n   <= 1'b1;
       usb_pktend_n <= 1'b1;
-      dq_drive_q   <= 1'b0;
     end else begin
       usb_a0       <= bus_a0;
       usb_sloe_n   <= bus_sloe_n;
       usb_slrd_n   <= bus_slrd_n;
       usb_slwr_n   <= bus_slwr_n;
       usb_pktend_n <= bus_pktend_n;
-      dq_drive_q   <= bus_dq_drive;
     end
   end
-
-  assign usb_dq = dq_drive_q ? dq_out_q : 'z;
 
   // Read capture
   always_ff @(posedge clk_bridge or negedge rst_link_bridge_n) begin
@@ -943,5 +945,53 @@ module usb_bridge_fifo #(
       wr_gray_at_rd <= wr_gray_meta;
     end
   end
+
+endmodule
+
+// ============================================================================
+// One USB data pin with its I/O-cell registers
+// ============================================================================
+// The hierarchy is kept so that synthesis cannot merge the 32 enable
+// registers into one that no I/O cell can take, and the buffer is
+// instantiated because an inferred tristate puts an inverter in front of the
+// enable. The three registers share the set/reset line of the I/O cell, so
+// all of them take the bridge reset.
+/* verilator lint_off DECLFILENAME */
+(* keep_hierarchy *)
+module usb_dq_pin (
+/* verilator lint_on DECLFILENAME */
+  input  logic clk,
+  input  logic rst_n,
+  input  logic release_next,
+  input  logic out_next,
+  output logic in_data,
+  inout  wire  pad
+);
+
+  (* syn_useioff *) logic release_q;
+  (* syn_useioff *) logic out_q;
+  (* syn_useioff *) logic in_q;
+  logic pad_in;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      release_q <= 1'b1;
+      out_q     <= 1'b0;
+      in_q      <= 1'b0;
+    end else begin
+      release_q <= release_next;
+      out_q     <= out_next;
+      in_q      <= pad_in;
+    end
+  end
+
+  BB u_buffer (
+    .I (out_q),
+    .T (release_q),
+    .O (pad_in),
+    .B (pad)
+  );
+
+  assign in_data = in_q;
 
 endmodule
