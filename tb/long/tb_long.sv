@@ -218,6 +218,53 @@ module tb_long;
   end
 
   // --------------------------------------------------------------------------
+  // Trace FIFO fill, as the core side sees it
+  // --------------------------------------------------------------------------
+  int trace_input_peak  = 0;
+  int trace_output_peak = 0;
+
+  always @(posedge u_top.dut.clk_core) begin
+    if (int'(u_top.dut.u_trace_capture.input_fifo.wr_used) > trace_input_peak)
+      trace_input_peak = int'(u_top.dut.u_trace_capture.input_fifo.wr_used);
+    if (int'(u_top.dut.u_trace_capture.output_fifo.wr_used) > trace_output_peak)
+      trace_output_peak = int'(u_top.dut.u_trace_capture.output_fifo.wr_used);
+  end
+
+  // --------------------------------------------------------------------------
+  // SDRAM dump and TRACE_DROPPED for tools/check_trace.py
+  // --------------------------------------------------------------------------
+  // The ring is read from the SDRAM model's storage, not over the bridge,
+  // because a bridge read of the whole trace would double the run time. The
+  // ring address maps to the part as the controller does: column in bits
+  // 8:0, bank in 10:9 and row in 23:11.
+  task automatic write_trace_files(input string dump_path, input string dropped_path);
+    int file;
+    if (!u_top.trace_counted) begin
+      long_fail("trace counters were never read, so the trace cannot be checked");
+      return;
+    end
+    file = $fopen(dump_path, "w");
+    if (file == 0) begin
+      long_fail($sformatf("cannot write %s", dump_path));
+      return;
+    end
+    $fdisplay(file, "# SDRAM words 0 to TRACE_POINTER - 1, read from the part model by tb_long");
+    for (int address = 0; address < int'(u_top.trace_pointer[23:0]); address++)
+      $fdisplay(file, "%06x %08x", address,
+                u_top.u_sdram.peek((address >> 9) & 3, address >> 11, address & 511));
+    $fclose(file);
+    file = $fopen(dropped_path, "w");
+    if (file == 0) begin
+      long_fail($sformatf("cannot write %s", dropped_path));
+      return;
+    end
+    $fdisplay(file, "# TRACE_DROPPED as read over the bridge by tb_top");
+    foreach (u_top.trace_dropped[stream])
+      $fdisplay(file, "%0d %08x", stream, u_top.trace_dropped[stream]);
+    $fclose(file);
+  endtask
+
+  // --------------------------------------------------------------------------
   // Batches
   // --------------------------------------------------------------------------
   // Batch b+1 reuses the descriptor entries of batch b. Its APB file is
@@ -419,6 +466,24 @@ module tb_long;
     $display("  idle, stage short     %12d", tx_idle_stage);
     $display("  idle, next record     %12d", tx_idle_control);
     $display("  idle, nothing queued  %12d", tx_idle_empty);
+
+    if (u_top.trace_smoke) begin
+      string dump_path;
+      $display("");
+      $display("Trace capture");
+      $display("  input FIFO peak       %12d of 4096 entries", trace_input_peak);
+      $display("  output FIFO peak      %12d of 512 entries", trace_output_peak);
+      if (u_top.trace_counted) begin
+        $display("  TRACE_POINTER         %12d words", u_top.trace_pointer[23:0]);
+        $display("  TRACE_OVERFLOW        %12d LLRs", u_top.trace_overflow);
+        $display("  TRACE_DROPPED         %0d %0d %0d %0d %0d %0d %0d %0d", u_top.trace_dropped[0],
+                 u_top.trace_dropped[1], u_top.trace_dropped[2], u_top.trace_dropped[3],
+                 u_top.trace_dropped[4], u_top.trace_dropped[5], u_top.trace_dropped[6],
+                 u_top.trace_dropped[7]);
+      end
+      if ($value$plusargs("trace_dump=%s", dump_path))
+        write_trace_files(dump_path, {dump_path, ".dropped"});
+    end
 
     if (mode == "rate") begin
       if (held_inside != 0)

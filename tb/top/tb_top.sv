@@ -359,6 +359,17 @@ module tb_top;
   bit trace_smoke;
   int trace_corrupt = -1;
 
+  // Counters read at the end, for benches that instantiate this one.
+  // +trace_no_readback stops after the counters, for runs that check the
+  // ring by other means.
+  bit          trace_readback;
+  bit          trace_counted = 1'b0;
+  logic [31:0] trace_pointer;
+  logic [31:0] trace_overflow;
+  logic [31:0] trace_dropped [8];
+
+  initial trace_readback = !$test$plusargs("trace_no_readback");
+
   task automatic trace_enable();
     logic [31:0] value;
     logic [31:0] one [$];
@@ -412,6 +423,19 @@ module tb_top;
                      status));
     u_host.read_value(16'h005C, pointer);
     note($sformatf("trace: TRACE_STATUS %08x, TRACE_POINTER %08x", status, pointer));
+    u_host.read_value(16'h0064, trace_overflow);
+    foreach (trace_dropped[stream])
+      u_host.read_value(16'(16'h0080 + 4 * stream), trace_dropped[stream]);
+    trace_pointer = pointer;
+    trace_counted = 1'b1;
+    note($sformatf("trace: TRACE_OVERFLOW %0d, TRACE_DROPPED %0d %0d %0d %0d %0d %0d %0d %0d",
+                   trace_overflow, trace_dropped[0], trace_dropped[1], trace_dropped[2],
+                   trace_dropped[3], trace_dropped[4], trace_dropped[5], trace_dropped[6],
+                   trace_dropped[7]));
+    if (!trace_readback) begin
+      note("trace: no read-back over the bridge (+trace_no_readback)");
+      return;
+    end
     if (pointer == 0) begin
       fail("trace: nothing was written");
       return;
