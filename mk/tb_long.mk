@@ -56,10 +56,12 @@ define long_run
 	  grep -q "^PASS tb_long" $(LONG_BUILD)/runs/$(2).log && test $$records -eq 0 && test $$extra -eq 0
 endef
 
-# Trace dump of a run against the model's trace of its case
+# Trace dump of a run against the model's trace of its case. Field records
+# of one type leave in the order their slots finish, which in a long run is
+# not slot order, so the output streams are compared slot by slot.
 # $(1) case folder, $(2) run name
 long_trace_check = $(PYTHON) tools/check_trace.py $(1) $(LONG_BUILD)/runs/$(2).dump \
-  --dropped $(LONG_BUILD)/runs/$(2).dump.dropped > $(LONG_BUILD)/runs/$(2).trace; \
+  --dropped $(LONG_BUILD)/runs/$(2).dump.dropped --outputs-by-slot > $(LONG_BUILD)/runs/$(2).trace; \
   status=$$?; tail -12 $(LONG_BUILD)/runs/$(2).trace; test $$status -eq 0
 
 # The ring is dumped from the part model's storage and checked against the

@@ -11,6 +11,7 @@ import sys
 STREAMS = 8
 NAMES = ("POS", "ACK_IN", "CSI1_IN", "CSI2_IN", "ACK_OUT", "CSI1_OUT", "CSI2_OUT", "MARK")
 POS, MARK = 0, 7
+OUTPUTS = (4, 5, 6)
 PAGE_WORDS = 512
 RING_WORDS = 1 << 24
 PRESENT = 1 << 15
@@ -169,8 +170,8 @@ def describe(entry):
     return f"slot {slot:02x} count {count:2d} {value:032x}"
 
 
-def compare_stream(stream, expected, got, errors):
-    name = NAMES[stream]
+def compare_stream(stream, expected, got, errors, name=None):
+    name = name or NAMES[stream]
     differences = [index for index, (left, right) in enumerate(zip(expected, got))
                    if left != right]
     for index in differences[:SHOWN]:
@@ -183,6 +184,25 @@ def compare_stream(stream, expected, got, errors):
         for entry in got[len(expected):len(expected) + SHOWN]:
             errors.append(f"{name}: extra entry {describe(entry)}")
     return not differences and len(expected) == len(got)
+
+
+def by_slot(entries):
+    groups = {}
+    for entry in entries:
+        groups.setdefault(entry[0], []).append(entry)
+    return groups
+
+
+def compare_outputs(stream, expected, got, errors):
+    """Output entries slot by slot. Records of one type but different slots
+    leave in the order their fields finish, not in slot order (Interface
+    Specification, section 7.2), so only the order within a slot is fixed."""
+    expected_slots, got_slots = by_slot(expected), by_slot(got)
+    same = True
+    for slot in sorted(set(expected_slots) | set(got_slots)):
+        same &= compare_stream(stream, expected_slots.get(slot, []), got_slots.get(slot, []),
+                               errors, f"{NAMES[stream]} slot {slot:02x}")
+    return same
 
 
 def mark_losses(marks, errors):
@@ -201,7 +221,7 @@ def mark_losses(marks, errors):
     return lost
 
 
-def check(case, dump, dropped):
+def check(case, dump, dropped, outputs_by_slot=False):
     errors = []
     expected = read_trace(os.path.join(case, "trace.hex"))
     expected_dropped = read_dropped(os.path.join(case, "trace_dropped.hex"))
@@ -214,7 +234,10 @@ def check(case, dump, dropped):
     print(f"check_trace: {len(words)} dump words from {words[0][0] if words else 0:06x}, "
           f"{groups} groups from word {words[start][0] if words else 0:06x}")
     for stream in range(STREAMS):
-        same = compare_stream(stream, expected[stream], got[stream], errors)
+        if outputs_by_slot and stream in OUTPUTS:
+            same = compare_outputs(stream, expected[stream], got[stream], errors)
+        else:
+            same = compare_stream(stream, expected[stream], got[stream], errors)
         print(f"  {NAMES[stream]:9s} {len(expected[stream]):6d} expected {len(got[stream]):6d} "
               f"in the dump  {'match' if same else 'DIFFER'}")
 
@@ -242,11 +265,14 @@ def main(argv=None):
                         help="TRACE_DROPPED as read, in the trace_dropped.hex format")
     source.add_argument("--dropped-values", metavar="V0,...,V7",
                         help="TRACE_DROPPED as read, eight values (decimal or 0x hex)")
+    parser.add_argument("--outputs-by-slot", action="store_true",
+                        help="compare the field output streams slot by slot, for runs whose "
+                             "records of one type leave out of slot order")
     arguments = parser.parse_args(argv)
     try:
         dropped = read_dropped(arguments.dropped) if arguments.dropped \
             else parse_values(arguments.dropped_values)
-        errors = check(arguments.case, arguments.dump, dropped)
+        errors = check(arguments.case, arguments.dump, dropped, arguments.outputs_by_slot)
     except CheckError as error:
         print(f"check_trace: {error}")
         print("FAIL check_trace: cannot check")

@@ -186,6 +186,33 @@ def test_swapped_entries_fail(tmp_path, capsys):
     assert "CSI2_IN entry 2" in out
 
 
+def slots_swapped(entries, stream):
+    """Entries with the first two slots of one output stream in the other
+    order, each slot's own entries kept in order."""
+    first, second = sorted({e.slot for e in entries if e.stream == stream})[:2]
+    moved = [e for e in entries if e.stream == stream and e.slot == second]
+    rest = [e for e in entries if not (e.stream == stream and e.slot == second)]
+    at = next(i for i, e in enumerate(rest) if e.stream == stream and e.slot == first)
+    return rest[:at] + moved + rest[at:]
+
+
+def test_outputs_out_of_slot_order_pass_by_slot(tmp_path, capsys):
+    words = sdram_words(writer_groups(slots_swapped(case_entries("trace_content"), 5), 5))
+    check_fails(tmp_path, capsys, words, "CSI1_OUT entry 0: expected")
+    extra = dropped_argument("trace_content") + ["--outputs-by-slot"]
+    assert run("trace_content", write_dump(tmp_path / "dump.hex", words), extra) == 0
+
+
+def test_outputs_by_slot_still_catch_a_swap_within_a_slot(tmp_path, capsys):
+    entries = case_entries("trace_content")
+    first = min(e.slot for e in entries if e.stream == 5)
+    csi1 = [i for i, e in enumerate(entries) if e.stream == 5 and e.slot == first]
+    entries[csi1[0]], entries[csi1[1]] = entries[csi1[1]], entries[csi1[0]]
+    words = sdram_words(writer_groups(entries, 5))
+    check_fails(tmp_path, capsys, words, f"CSI1_OUT slot {first:02x} entry 0: expected",
+                extra=dropped_argument("trace_content") + ["--outputs-by-slot"])
+
+
 def test_changed_llr_fails(tmp_path, capsys):
     words = good_words("trace_overflow")
     index = header_indices(words)[3] + 2
