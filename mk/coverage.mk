@@ -12,12 +12,6 @@ COV_SHELL  += $(filter-out $(COV_SHELL),rtl/shell/usb_bridge.sv)
 COV_ECP5   := $(wildcard tb/ecp5/*.sv)
 COV_TOP_RTL = $(COV_SUB) $(COV_SHELL) $(wildcard rtl/wrappers/fpga/*.sv)
 
-# Two packages whose functions Verilator inlines without line points, and a
-# field unit that only instantiates its core and fold. The position engine
-# package gets line points in the subsystem build alone.
-COV_NO_LINES = --no-lines rtl/pkg/uci_pkg.sv --no-lines rtl/shell/link_pkg.sv \
-               --no-lines rtl/subsystem/uci_field_unit.sv
-COV_NO_LINES_TOP = $(COV_NO_LINES) --no-lines rtl/subsystem/uci_pe_pkg.sv
 COV_TOP_TB := tb/top/tb_top_pkg.sv tb/top/demapper_board.sv tb/top/decoder_board.sv \
               tb/top/usb_host.sv tb/sdram/sdram_model_pkg.sv tb/sdram/sdram_model.sv \
               tb/top/tb_top.sv
@@ -106,6 +100,13 @@ coverage-runs: $(COV_BUILD)/top/Vtb_top $(COV_BUILD)/subsystem_asic/Vtb_subsyste
 # ----------------------------------------------------------------------------
 # Merge and report
 # ----------------------------------------------------------------------------
+# Two packages whose functions Verilator inlines without line points, and a
+# field unit that only instantiates its core and fold. The position engine
+# package gets line points in the subsystem build alone.
+COV_NO_LINES = --no-lines rtl/pkg/uci_pkg.sv --no-lines rtl/shell/link_pkg.sv \
+               --no-lines rtl/subsystem/uci_field_unit.sv
+COV_NO_LINES_TOP = $(COV_NO_LINES) --no-lines rtl/subsystem/uci_pe_pkg.sv
+
 # The top-level figure is the release figure. The second report adds the
 # subsystem bench, which alone runs the ASIC wrapper view.
 coverage: coverage-runs

@@ -68,7 +68,8 @@ Figures name the run and commit that made them.
 | Every port has its pin and I/O standard | 121 port bits on banks 0, 1, 3, 4, 6, 7, 8 | `make pins-check`, CI |
 | Whole image placed and routed | routed completely in runs 1 to 3; 72,307 logic cells (86%), 37,546 flip-flops, 114 DP16KD; core clock 50.60 MHz | `make pnr`, seed 2, commit 6898b4c (runs/full_pnr, run 3); core 53.16 MHz on seed 1 of 4afa751 (run 2) |
 | Four-state run | no unknown control output after reset, 30,700 samples | `make top-fourstate` (Icarus), outside CI |
-| Twenty-slot run at the link rate (review A4) | 666.6 M LLR/s over 1,208,344 LLRs in 20 slots of 20 to 100 PRBs, UCI up to 9.7%, worst UCI latency 897 core cycles, all records exact | `make twenty-slot`, commit 82c4843 (runs/twenty_slot); 666.6 M LLR/s again on fccaadd |
+| Twenty slots of 20 to 100 PRBs at the link rate (review A4) | 666.6 M LLR/s over 1,208,344 LLRs, UCI up to 9.7%, worst UCI latency 897 core cycles, all records exact | earlier case of `make twenty-slot` (`gen_long.py --preset twenty`), commit 82c4843 and again on fccaadd (runs/twenty_slot, section 7) |
+| Line coverage of rtl/ under the top-level bench | 93.4% of 4,955 lines against the release bar of 90%; 93.1% of 5,092 with the subsystem bench in both views | `make coverage`, commit 9d55348 (runs/coverage) |
 | Back-to-back 1-PRB slots (review A4) | 32 slots exact with the sender held back | `make back-to-back`, outside CI |
 | Smoke test on the synthesized netlist | `top-test` case exact (3 passed, 0 failed), and link_loss, frame_error, late_slip and retrain_egress exact | `make netlist-smoke netlist-directed`, commit 16f9464 (runs/netlist_smoke) |
 | Position engine OOC | 73.09 MHz on the committed seed, 69.73 and 70.11 on seeds 2 and 3, against 66.7 | `make pe-ooc` run 10 (runs/pe_ooc) |
@@ -85,7 +86,8 @@ Figures name the run and commit that made them.
 | Hold timing | weak check | nextpnr reports hold only as violations and models no skew on ECP5 global clocks |
 | I/O timing of the pins | assumed | the budgets of Specification 6.6 (links, SDRAM, USB bridge) carry assumed figures; the USB input slack is 0.5 ns |
 | Murphi counterexample cases | 3 of 12 fail | `make link-replay` replays each scenario of tests/cases/link on the ingress (link_rx at its pins, about 1 minute). abort_marker_credit, early_release_corrupt_tail and withdrawn_up_control_beat fail, because the speed bridge flags a lost slot only by the gap to the last slot number seen at the core, so a slot lost before the first slot after a core reset is never aborted. The egress sender (link_tx) is not replayed |
-| Line coverage of the top-level bench | not measured | the unit benches reach 97.1 to 100% of the lines of each unit they test (`make unit-coverage unit-field-coverage`); the 90% release figure for the whole RTL under the top-level bench was not measured |
+| Twenty-slot run at the size of the product | not met | 661.3 M LLR/s against 666.6 over 6,404,452 LLRs (five 273-PRB 256QAM four-layer slots, UCI at the share in every slot, trace on); records exact, worst UCI latency 2,756 core cycles, TRACE_DROPPED all 0. The sender is held because a third polar slot of one field waits for a buffer half while a 2 x 8192 field is folded, a case the full-rate envelope of Specification 6.1 does not cover (`make twenty-slot`, commit 9d55348, runs/twenty_slot) |
+| Trace read-back over the bridge | fails | every word of a memory read over the bridge is 0 at the top level, while the SDRAM part model holds the expected ring (`make top-trace-smoke` fails; the twenty-slot run checks the ring from the part model) |
 | CI time | over the aim | a clean run takes about 26 minutes against the 20-minute aim, because synthesis of the whole image alone takes 21 |
 | Field-room claim rule | no directed case | the rule that keeps two quick polar slots off one buffer half (review C4) is guarded by an assertion in every run, but no bench forces the race |
 | Configured-grant field | not built | the class and record encodings keep a spare code |

@@ -1,178 +1,211 @@
-# Twenty-Slot Run at the Link Rate
+# Twenty-Slot Run at the Size of the Product
 
 ## 1. Run
 
 The twenty-slot run drives the image at its pins in Verilator (FPGA wrapper
-view) with the demapper board sending at 600 Mb/s per lane and the decoder
-board returning credits promptly. All figures below come from commit
-e2657b4, exported into a clean folder and run with `make twenty-slot` and
-`make back-to-back`. The case is generated at run time by
-`tb/long/gen_long.py --preset twenty --seed 41 --uci-share 0.1`.
+view). The demapper board sends at 600 Mb/s per lane, the decoder board
+returns its credits promptly, and the SDRAM part model sits on the SDRAM
+pins with TRACE_CTRL.ENABLE set before the first slot. The case is generated
+at run time by `tb/long/gen_long.py --preset fullsize --seed 41` and runs in
+two batches of 16 and 4 slots, the second batch reusing the descriptor
+entries of slots 00 to 03.
 
-The slots are 20 to 100 PRBs with mixed Qm and layers. Slots 01, 05 and 0f
-are 20-PRB pi/2-BPSK and slots 02, 06 and 11 are 20-PRB QPSK. The random
-DMRS layout gave them 1,920 to 5,280 LLRs. Slots 10 to 13 form the second
-batch, whose descriptors reuse the entries of slots 00 to 03. They are
-written once those four slots have released their entries, while slots 04
-to 0f still stream, so the ingress has no gap between the batches.
+Every slot carries UCI at the stated share, the largest whole number of REs
+within a tenth of its LLRs (9.9% or 10.0%), so no slot is beyond the share.
+The slots fall into three groups.
 
-The following table lists every slot with its measured figures. B_in and
-B_out are the ingress and egress beats of the Specification, section 6.1.
-Every slot meets conditions 1 and 2 of the full-rate envelope. Beats runs
-from the slot's control beat to its last LLR at the ingress pins, and Held
-counts the beats in which the demapper board had data but no credit.
-Latency is in core cycles from the slot's last LLR to its last UCI LLR.
+* Five slots of 273 PRBs, 256QAM and four layers (00, 04, 08, 0c, 10), 0.84
+  to 1.36 million LLRs each. Polar fields take at most 2 x 8192 LLRs, and a
+  HARQ-ACK or Reed-Muller field takes the rest of the share (up to E =
+  103,488).
+* Eight 20-PRB slots in pi/2-BPSK (01, 05, 0b, 12) and QPSK (02, 06, 0d, 11).
+* Five slots of the largest polar expansion (03, 07, 0a, 0f, 13), whose three
+  fields are one polar block each with E between 516 and 552 and N = 1,024.
 
-| Slot | PRBs | Qm | Layers | LLRs | UCI (%) | B_in | B_out | Beats | Held | M LLR/s | Latency |
-|------|------|----|--------|------|---------|------|-------|-------|------|---------|---------|
-| 00 | 40 | 2 | 2 | 24,960 | 7.8 | 2,497 | 2,189 | 2,497 | 0 | 666.4 | 946 |
-| 01 | 20 | 1 | 1 | 2,160 | 3.7 | 217 | 207 | 217 | 0 | 663.7 | 789 |
-| 02 | 20 | 2 | 1 | 5,280 | 3.3 | 529 | 491 | 530 | 0 | 665.4 | 912 |
-| 03 | 100 | 4 | 2 | 126,800 | 3.2 | 12,681 | 11,552 | 12,682 | 0 | 666.6 | 2,083 |
-| 04 | 60 | 6 | 1 | 55,800 | 8.9 | 5,581 | 4,721 | 5,581 | 0 | 666.6 | 1,748 |
-| 05 | 20 | 1 | 1 | 1,920 | 5.5 | 193 | 175 | 193 | 0 | 663.5 | 1,710 |
-| 06 | 20 | 2 | 1 | 4,800 | 8.3 | 481 | 454 | 481 | 0 | 665.4 | 1,495 |
-| 07 | 80 | 8 | 2 | 199,680 | 9.1 | 19,969 | 16,940 | 21,964 | 1,995 | 606.1 | 2,923 |
-| 08 | 50 | 2 | 4 | 47,000 | 6.2 | 4,701 | 4,365 | 6,253 | 1,551 | 501.1 | 2,520 |
-| 09 | 30 | 4 | 1 | 17,280 | 9.3 | 1,729 | 1,679 | 2,226 | 497 | 517.6 | 2,740 |
-| 0a | 90 | 6 | 3 | 211,356 | 5.1 | 21,137 | 18,613 | 25,964 | 4,826 | 542.7 | 2,431 |
-| 0b | 20 | 2 | 2 | 9,600 | 3.1 | 961 | 915 | 1,235 | 273 | 518.6 | 2,549 |
-| 0c | 75 | 1 | 1 | 9,000 | 1.8 | 901 | 838 | 1,344 | 442 | 446.7 | 2,454 |
-| 0d | 64 | 4 | 4 | 119,808 | 9.7 | 11,982 | 10,044 | 13,720 | 1,738 | 582.2 | 2,534 |
-| 0e | 100 | 8 | 1 | 115,200 | 6.0 | 11,521 | 10,205 | 14,302 | 2,781 | 537.0 | 2,474 |
-| 0f | 20 | 1 | 1 | 1,920 | 7.4 | 193 | 183 | 193 | 0 | 663.3 | 2,547 |
-| 10 | 45 | 6 | 2 | 77,184 | 6.2 | 7,720 | 6,724 | 9,407 | 1,687 | 547.0 | 2,437 |
-| 11 | 20 | 2 | 1 | 4,260 | 2.1 | 427 | 395 | 578 | 151 | 491.4 | 2,506 |
-| 12 | 100 | 2 | 1 | 24,000 | 7.6 | 2,401 | 2,065 | 3,322 | 920 | 481.7 | 2,102 |
-| 13 | 36 | 8 | 4 | 150,336 | 4.8 | 15,035 | 13,276 | 17,941 | 2,906 | 558.6 | 2,462 |
+The figures below come from commit 9d55348, exported into a clean folder
+and run with `make twenty-slot` (Verilator 5.046, one core for the
+simulation, 12 min 39 s for the whole target). A run of the same case on
+commit dd43d0e gave the same figures.
 
-## 2. Result
+## 2. Slots
 
-The run carries 1,208,344 LLRs in 2,109.3 us from the first LLR to the last
-at the ingress pins, which is 572.9 M LLR/s against 666.7 M LLR/s. With no
-idle beat the case would take its 120,856 B_in beats and reach 666.5 M LLR/s.
-The rate target is missed. Every record of the twenty slots matched the
-model (`20 passed, 0 failed`), and the worst latency was 2,923 core cycles
-against the limit of 6,000. The simulation took 124 s of wall time on one
-core after a 91 s build. `make long-selftest` shows each check of the run
-failing once on a bad input (a rate bound of 700 M LLR/s, decoder credits
-withheld in a rate run, an egress hold released before any slot, and a
-damaged envelope table).
+The slots and their measured figures are listed in the following table.
+B_in and B_out are the ingress and egress beats of the Specification,
+section 6.1, and Env. marks whether conditions 1 and 2 of the full-rate
+envelope hold. Beats runs from the slot's control beat to its last LLR at the
+ingress pins, Held counts the beats in which the demapper board had data but
+no credit, and Wait counts the core cycles in which the slot's first word
+waited at the subsystem input. Latency is in core cycles from the slot's
+last LLR to its last UCI LLR.
+
+| Slot | PRB | Qm | Layers | LLRs      | B_in    | B_out   | Env.    | Beats   | Held  | Wait  | Latency |
+|------|-----|----|--------|-----------|---------|---------|---------|---------|-------|-------|---------|
+| 00   | 273 | 8  | 4      | 1,362,816 | 136,283 | 114,173 | inside  | 136,284 | 0     | 0     | 2,756   |
+| 01   | 20  | 1  | 1      | 2,400     | 241     | 232     | inside  | 241     | 0     | 0     | 2,666   |
+| 02   | 20  | 2  | 1      | 5,280     | 529     | 498     | inside  | 529     | 0     | 0     | 2,451   |
+| 03   | 26  | 2  | 2      | 15,860    | 1,587   | 1,612   | outside | 1,587   | 0     | 1,630 | 2,127   |
+| 04   | 273 | 8  | 4      | 1,257,984 | 125,800 | 105,328 | inside  | 127,545 | 1,745 | 0     | 2,610   |
+| 05   | 20  | 1  | 1      | 1,200     | 121     | 121     | inside  | 121     | 0     | 0     | 2,672   |
+| 06   | 20  | 2  | 1      | 3,760     | 377     | 370     | inside  | 377     | 0     | 0     | 331     |
+| 07   | 17  | 6  | 1      | 15,552    | 1,557   | 1,587   | outside | 1,558   | 0     | 1,833 | 2,281   |
+| 08   | 273 | 8  | 4      | 1,048,320 | 104,833 | 87,821  | inside  | 106,845 | 2,012 | 0     | 2,629   |
+| 09   | 100 | 6  | 2      | 141,600   | 14,161  | 12,112  | inside  | 14,162  | 0     | 0     | 786     |
+| 0a   | 14  | 4  | 2      | 16,576    | 1,659   | 1,673   | outside | 1,659   | 0     | 0     | 748     |
+| 0b   | 20  | 1  | 1      | 1,920     | 193     | 169     | inside  | 193     | 0     | 0     | 531     |
+| 0c   | 273 | 8  | 4      | 1,257,984 | 125,800 | 105,419 | inside  | 125,801 | 0     | 0     | 2,650   |
+| 0d   | 20  | 2  | 1      | 3,840     | 385     | 328     | inside  | 385     | 0     | 0     | 268     |
+| 0e   | 60  | 4  | 3      | 82,800    | 8,281   | 7,156   | inside  | 8,281   | 0     | 0     | 1,458   |
+| 0f   | 14  | 8  | 1      | 16,128    | 1,614   | 1,636   | outside | 1,615   | 0     | 0     | 682     |
+| 10   | 273 | 8  | 4      | 1,144,320 | 114,433 | 95,741  | inside  | 114,433 | 0     | 0     | 2,610   |
+| 11   | 20  | 2  | 2      | 8,640     | 865     | 788     | inside  | 866     | 0     | 0     | 2,149   |
+| 12   | 20  | 1  | 1      | 1,920     | 193     | 188     | inside  | 193     | 0     | 1,559 | 2,177   |
+| 13   | 27  | 4  | 1      | 15,552    | 1,557   | 1,587   | outside | 2,959   | 1,401 | 268   | 1,109   |
+
+## 3. Result
+
+The run carries 6,404,452 LLRs in 9,684.4 us from the first LLR to the last,
+which is 661.3 M LLR/s against a ceiling of 666.6 M LLR/s for the case
+(B_in beats with no idle beat). The rate target is missed by 0.8%, and the
+sender was held back for 3,757 beats in slots inside the envelope, so
+`make twenty-slot` fails. Every other check passes, as listed in the
+following table.
+
+| Figure                                   | Limit                 | Measured                 |
+|------------------------------------------|-----------------------|--------------------------|
+| Ingress rate, first to last LLR          | 666.5 M LLR/s         | 661.3 M LLR/s (miss)     |
+| Beats held in slots inside the envelope  | 0                     | 3,757 (miss)             |
+| Worst UCI latency after the last LLR     | 6,000 core cycles     | 2,756 (slot 00)          |
+| Records matching the model               | 20 of 20              | 20 of 20                 |
+| TRACE_DROPPED, all eight streams         | 0                     | 0                        |
+| TRACE_OVERFLOW                           | 0                     | 0                        |
+| Trace entries matching the model         | every entry           | 42,725 of 42,725         |
+| Trace input FIFO peak                    | 4,096 entries         | 2,936 entries            |
+| Trace output FIFO peak                   | 512 entries           | 189 entries              |
+| Simulation wall time                     |                       | 630 s after a 107 s build |
+
+The bench reports the following lines.
 
 ```
-  held by credit               19767 beats, longest run 442
-  measured rate                572.9 M LLR/s
-  ceiling of the case          666.5 M LLR/s (B_in beats, no idle beat)
-ERROR 2420.200 us: long: ingress rate 572.9 M LLR/s, below the bound of 666.4
-```
-
-Slots 00 to 06 ran at their B_in beats while the data ring still had room.
-From slot 07 on, every slot was held back except the 1,920-LLR slot 0f.
-
-## 3. Cause
-
-The egress framer (`link_tx`) holds the sender back. Its beat choice reads
-`stage_full`, a flag registered from the stage count of the previous cycle.
-A word enters the stage only in cycles that build no beat, so an insert
-often lands in the cycle just before a build. That build still sees the
-count from before the insert and sends an idle beat, although the stage
-holds 16 or more bytes. The framer comment expects this to happen rarely,
-but with builds every two or three tx_sclk cycles it happens on about one
-beat in four. A cycle model of the stage refill (a short script, not kept)
-gives 72.7% payload beats, and the run measured 71.7% in mid-record.
-
-```
-Egress beats between the first and the last LLR
-  payload                      99644
+  held by credit                5158 beats, longest run 1495
+  measured rate                661.3 M LLR/s
+  ceiling of the case          666.6 M LLR/s (B_in beats, no idle beat)
+  held, field half              5290
+  output blocked                   0
   idle, no credit                  0
-  idle, stage short            39279
-Core between the first and the last LLR
-  held, ring in slot           25900
-  output blocked               34953
+ERROR 9940.000 us: long: the sender was held back 3757 beats in slots inside the envelope
+ERROR 9940.000 us: long: ingress rate 661.3 M LLR/s, below the bound of 666.5
 ```
 
-The egress therefore carries about 525 M LLR/s of records instead of 733.3.
-The record output is blocked, the data ring fills and drops `ring_room`, the
-position engine holds `in_ready` inside the slot, the speed bridge fills and
-the ingress credits stop the demapper board. The decoder board never
-withheld a credit, and the planner, slot tracker and field buffers never
+## 4. Cause of the Rate Shortfall
+
+The input was held only at slot starts, for 5,290 core cycles in all, while
+the slot's first word waited for a free half of a field buffer (slots 03,
+07, 12 and 13). The egress never blocked the record output and never ran
+out of decoder credit, and the planner, slot tracker and data ring never
 held the input.
 
-## 4. Trial Fix
+A polar field of 2 x 8192 LLRs keeps its buffer half until its field unit
+has folded it, which takes 2,321 core cycles after the slot's last LLR
+(Specification, section 6.2). Each field buffer has two halves. Slot 00
+holds one half of both CSI part 1 and CSI part 2, and the 20-PRB slots 01
+and 02 take the other halves. They last only 770 beats (577 core cycles),
+so slot 03 reaches the core about 690 cycles after the end of slot 00 and
+waits 1,630 cycles for its halves, which adds up to the 2,321 cycles of the
+field unit. Slot 07 waits in the same way behind the CSI part 2 field of
+slot 04, and slot 12 behind the CSI part 1 field of slot 10. The speed
+bridge absorbs the first W = 1,636 beats of each wait, and the rest is held
+at the sender while the next slot is sent, which is why the held beats
+appear in slots 04, 08 and 13.
 
-A copy of the tree was run with one change in `link_tx`. The flag is
-registered from the stage count after the cycle's insert and beat
-(`stage_next >= 11`), so the build sees the same count as an unregistered
-compare. The following table compares the two runs on the same case.
+The full-rate envelope of the Specification, section 6.1, has no condition
+for this. A slot with a polar field of a given type runs at the full rate
+only if the slot two before it that used the same buffer has finished its
+field unit work, which for a field of 2 x 8192 LLRs means that the two
+slots in between carry at least about 31,000 LLRs (2,321 cycles at 13.33
+LLRs per cycle). The case is kept as it is, and the missing condition is
+listed as an open item.
 
-| Figure | e2657b4 | Trial copy |
-|--------|---------|------------|
-| Ingress rate, first to last LLR | 572.9 M LLR/s | 666.6 M LLR/s |
-| Beats held by credit | 19,767 | 0 |
-| Egress payload beats | 99,644 | 104,504 |
-| Egress idle beats, stage short | 39,279 | 1,182 |
-| Core cycles held by the data ring | 25,900 | 0 |
-| Record output blocked (core cycles) | 34,953 | 0 |
-| Worst latency (core cycles) | 2,923 | 897 |
-| Records matching the model | 20 of 20 | 20 of 20 |
-| Simulation wall time | 124 s | 137 s |
+## 5. Egress Arithmetic
 
-The trial rate lies above the case ceiling because the demapper board
-drifts its forwarded clock by up to 200 ppm. The change is not in the tree,
-so `make twenty-slot` still fails at e2657b4. It also needs the out-of-context
-timing run of the egress link before it can land.
+The five expansion slots lie outside condition 2 of the envelope. The
+following table gives the shortfall that the egress arithmetic of the
+Specification, section 6.1, predicts for each of them, as the rate at which
+a run of such slots alone would leave the sender (666.7 M LLR/s x B_in /
+B_out).
 
-## 5. Back-to-Back 1-PRB Slots
+| Slot | B_in  | B_out | Excess | Predicted rate  |
+|------|-------|-------|--------|-----------------|
+| 03   | 1,587 | 1,612 | 1.6%   | 656.3 M LLR/s   |
+| 07   | 1,557 | 1,587 | 1.9%   | 654.1 M LLR/s   |
+| 0a   | 1,659 | 1,673 | 0.8%   | 661.1 M LLR/s   |
+| 0f   | 1,614 | 1,636 | 1.4%   | 657.7 M LLR/s   |
+| 13   | 1,557 | 1,587 | 1.9%   | 654.1 M LLR/s   |
 
-The back-to-back run sends 32 slots of one PRB (35,370 LLRs, pi/2-BPSK to
-256QAM with up to four layers) in two batches, with no idle beat between
-the slots of a batch. The decoder board starts full and withholds its
-credits, so the first sixteen slots fill the slot tracker and the second
-batch backs up into the speed bridge. The sender was held back for 1,340
-beats in a row before the credits were released 20 us later, and for 2,551
-more in the same run while the backlog drained (3,992 held beats in all).
-The load of the second batch left 12,680 idle beats between the batches. Every
-record of the 32 slots matched the model, and the worst latency net of the
-decoder hold was 2,971 core cycles. The planner held a slot start for 1,126
-core cycles in all and the full slot tracker for 3,375. The run took 12 s.
-The first batch keeps every field under twelve bits, because its records
-wait behind the held egress and a third polar slot of one field would hold
-the input for a buffer half.
+Together the five slots need 121 egress beats more than their ingress beats.
+The other slots leave the egress with room (B_out is 84% of B_in in the
+273-PRB slots), so the excess is absorbed by the egress FIFO and never
+reaches the sender. The egress sent no idle beat for lack of credit and
+never blocked the record output. The shortfall of such slots therefore
+shows only in a longer run of them, which this case does not have.
 
-## 6. Not Checked
+## 6. Trace
+
+The trace was checked from the SDRAM part model's storage rather than over
+the bridge. The bench wrote words 0 to TRACE_POINTER - 1 (196,030 words) and
+the TRACE_DROPPED values read over the bridge, and `tools/check_trace.py`
+compared every entry of every stream with the model's trace of the case.
+
+```
+  ACK_IN     21105 expected  21105 in the dump  match
+  CSI1_IN    10270 expected  10270 in the dump  match
+  CSI2_IN     8663 expected   8663 in the dump  match
+  CSI2_OUT    1008 expected   1008 in the dump  match
+  TRACE_DROPPED 0 0 0 0 0 0 0 0 (model 0 0 0 0 0 0 0 0)
+PASS check_trace
+```
+
+The first check of this run compared the field output streams in slot
+order and failed on all three of them (65, 146 and 134 entries out of
+place). The CSI part 2 record of slot 06, a Reed-Muller field, left before
+the polar CSI part 2 record of slot 04 had finished its fold, which the
+multiplexing rule of the Interface Specification, section 7.2, allows. The model writes its trace in slot
+order, so the output streams are now compared slot by slot
+(`--outputs-by-slot`), with the order inside each slot still exact.
+
+The slots within the share lost no trace. The input FIFO peaked at 2,936 of
+4,096 entries in a run whose largest slot has 13 data symbols and UCI over
+1.3 symbols. The trace read-back over the bridge, which tb_top runs with
+`+trace_smoke`, is skipped here with `+trace_no_readback`, because in this
+tree every word that a memory read returns over the bridge is 0 while the
+part model holds the expected ring.
+
+## 7. Earlier Runs
+
+The earlier case of this target had 20 slots of 20 to 100 PRBs with UCI up
+to 9.7% and no trace. At commit e2657b4 it reached 572.9 M LLR/s, because
+the egress framer chose its beat from a stage-full flag registered from the
+previous cycle and sent an idle beat with 11 or more bytes staged. The flag
+now follows the stage count after that cycle's insert or beat. The
+following table compares the two runs of that case.
+
+| Figure                             | e2657b4        | After the framer fix |
+|------------------------------------|----------------|----------------------|
+| Measured ingress rate              | 572.9 M LLR/s  | 666.6 M LLR/s        |
+| Beats held at the demapper board   | 19,767         | 0                    |
+| Egress idle beats, stage short     | 39,279         | 1,182                |
+| Worst UCI latency, core cycles     | 2,923          | 897                  |
+| Records matching the model         | 20 of 20       | 20 of 20             |
+
+## 8. Not Checked
 
 The following items were not run or not covered by this case.
 
-| Item | State |
-|------|-------|
-| Envelope condition 3 (planner time) | not computed, the envelope column covers conditions 1 and 2 |
-| Full 10% share with the largest polar expansion | not in the case (largest share 9.7%, largest polar field E = 4,304 into N = 1,024). A shortfall of 2% on the egress is absorbed by the data ring, the egress FIFO and the speed bridge (about 65,000 LLRs), so it reaches the sender only after some 3 M LLRs of such slots, which twenty slots cannot show |
-| ASIC wrapper view, other seeds | not run |
-| Batch rule | the second batch is written after slots 00 to 03 released their entries, not after every slot of the first batch ended as the Interface Specification, section 8, states |
-| Trial fix | run on a copy only, not timed and not in the tree |
-
-## 3. Framer Fix and Rerun
-
-The egress framer chose its beat from a stage-full flag registered from the
-previous cycle's stage count. A word enters the stage only in cycles that
-build no beat, so it often arrived just before a build, and that build sent
-an idle beat with 11 or more bytes staged. The egress carried about 72%
-payload beats, the record output was blocked, the data ring held `in_ready`
-and the ingress credits stopped the demapper board.
-
-The flag is now registered from the stage count after that cycle's insert or
-beat. The rerun of the same case (seed 41) gave the figures below.
-
-| Figure | Before | After |
-|---|---|---|
-| Measured ingress rate | 572.9 M LLR/s | 666.6 M LLR/s |
-| Ceiling of the case (B_in beats, no idle beat) | 666.5 M LLR/s | 666.5 M LLR/s |
-| Beats held at the demapper board | 19,767 | 0 |
-| Egress idle beats with the stage short | 39,279 | 1,182 |
-| Worst UCI latency, core cycles | 2,923 | 897 |
-| Records matching the model | 20 of 20 | 20 of 20 |
-
-The rerun took 123 s of simulation after the build. `link_tx` alone out of
-context reaches 167.2 MHz on tx_sclk with the fix (160.6 MHz before), below
-the 200 MHz unit target and above the 150 MHz of the image. `link-smoke` and
-`top-test` pass with it.
+| Item                                  | State                                                                  |
+|---------------------------------------|------------------------------------------------------------------------|
+| Full-rate envelope, field buffers     | missing from the Specification, section 6.1; slots 03, 07, 12 and 13 wait for a buffer half |
+| Envelope condition 3 (planner time)   | not computed; the planner never held the input in this run            |
+| Egress shortfall at the sender        | predicted only, because no long run of expansion slots was made       |
+| Slots beyond the share                | none in this case; the quota cut is covered by the trace benches      |
+| Trace read-back over the bridge       | skipped, every word reads 0 in this tree                              |
+| ASIC wrapper view, other seeds        | not run                                                                |
+| Batch rule                            | the second batch is written after slots 00 to 03 released their entries, not after every slot of the first batch ended as the Interface Specification, section 8, states |
