@@ -177,7 +177,13 @@ The slots within the share lost no trace. The input FIFO peaked at 2,936 of
 1.3 symbols. The trace read-back over the bridge, which tb_top runs with
 `+trace_smoke`, is skipped here with `+trace_no_readback`, because in this
 tree every word that a memory read returns over the bridge is 0 while the
-part model holds the expected ring.
+part model holds the expected ring. `make top-trace-smoke` fails the same
+way on commit 60df819, before any change of this run. From the code, the
+part model drives the data of a READ from 5.4 ns (tAC) after SDRAM clock
+edge CL to 2.5 ns after edge CL + 1, which is 33.4 to 38.5 ns after the
+controller edge that puts the READ on the pins, while the controller
+samples at 32 ns (CAPTURE_EDGES = 4) and next at 40 ns. Neither edge falls
+in the window. This reading was not traced in a simulation.
 
 ## 7. Earlier Runs
 
