@@ -20,7 +20,7 @@ COV_FLAGS := --coverage-line -Wno-fatal -Wno-lint -Wno-style -j 2
 
 .PHONY: coverage coverage-runs coverage-selftest
 
-RELEASE_TARGETS += coverage coverage-selftest
+RELEASE_TARGETS += coverage
 
 # ----------------------------------------------------------------------------
 # Builds
@@ -121,6 +121,7 @@ coverage: coverage-runs
 	  $(COV_NO_LINES) \
 	  $(addprefix --source ,$(COV_TOP_RTL) $(wildcard rtl/wrappers/asic/*.sv)) \
 	  | tee $(COV_BUILD)/all.txt; test $${PIPESTATUS[0]} -eq 0
+	$(MAKE) --no-print-directory coverage-selftest
 	$(COV_REPORT) $(COV_BUILD)/top.info --title "top-level bench" --bar $(COV_BAR) --least 12 \
 	  $(COV_NO_LINES_TOP) \
 	  $(addprefix --source ,$(COV_TOP_RTL)) | tee $(COV_BUILD)/top.txt; exit $${PIPESTATUS[0]}
@@ -128,7 +129,8 @@ coverage: coverage-runs
 # ----------------------------------------------------------------------------
 # Self-test of the report script on damaged data
 # ----------------------------------------------------------------------------
-# Needs the data of a coverage run. Each damaged copy must be refused.
+# Runs on the data of the last coverage run, and as part of it. Each damaged
+# copy must be refused.
 coverage-selftest:
 	test -s $(COV_BUILD)/top.info || { echo "coverage-selftest: run make coverage first"; exit 1; }
 	mkdir -p $(COV_BUILD)/selftest

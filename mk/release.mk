@@ -3,8 +3,8 @@
 # ============================================================================
 
 PNR_SEEDS ?= 1 2 3 4
-RELEASE_TARGETS = pnr-seeds top-fourstate unit-coverage unit-field-coverage \
-                  twenty-slot back-to-back netlist-smoke
+RELEASE_TARGETS += pnr-seeds top-fourstate unit-coverage unit-field-coverage \
+                   twenty-slot back-to-back netlist-smoke
 
 # ----------------------------------------------------------------------------
 # Place and route on four seeds side by side

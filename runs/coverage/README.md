@@ -19,6 +19,9 @@ The runs that are merged are listed in the following table.
 | tb_subsystem | pe_small, pe_abort, polar_cases, small_fold_fullscale and the divided-domain reset, each in the ASIC and the FPGA view |
 
 The planted-fault runs of top-selftest and the unit benches are not merged.
+After the merge the target runs `coverage-selftest`, which feeds the report
+script a missing file, a garbled line, data without link_tx.sv and a bar of
+100%, and each must be refused.
 The figures below were measured on commit 9d55348, exported into a clean
 folder, with Verilator 5.046. The target took 6 minutes, most of it in the
 three coverage builds, so it runs at release and not in CI.
