@@ -55,7 +55,7 @@ reason for each.
 | rtl/subsystem/uci_secded.sv   | 68.2%   | 7      | every missed line is in `data_position`, a function evaluated at elaboration |
 | rtl/shell/usb_bridge.sv       | 71.5%   | 116    | the host model sends no stimulus packet, no memory read (read-back skipped), no unknown opcode and no resync, and never reads the trigger registers |
 | rtl/shell/trace_writer.sv     | 78.9%   | 28     | the memory read path is not run, RESTART is never written, and the short trace run never leaves fewer than five words in a page, so no filler is written |
-| rtl/subsystem/uci_position_engine.sv | 82.5% | 40  | no top-level case has a missing or bad descriptor, a misplaced symbol end or slot start, or a flush; the subsystem case pe_abort raises it to 86.9% |
+| rtl/subsystem/uci_position_engine.sv | 82.5% | 40  | no top-level case has a missing or bad descriptor, a misplaced symbol end or slot start, or a flush, and the subsystem case pe_abort raises it to 86.9% |
 | rtl/shell/link_rx.sv          | 88.9%   | 12     | a flush request, deskew overflow or decode retry during training and a loss while aligning are never met |
 | rtl/subsystem/uci_registers.sv | 88.9%  | 14     | STATUS, ERR, IRQ_ENABLE and the counters are never read, IRQ_ENABLE is never written, and the sub-block pattern is never read back |
 | rtl/shell/clock_reset.sv      | 92.6%   | 4      | the forwarded clock is always present when the edge-clock sequencer restarts, so its retry is not run |

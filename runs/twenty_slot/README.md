@@ -206,12 +206,12 @@ following table compares the two runs of that case.
 
 The following items were not run or not covered by this case.
 
-| Item                                  | State                                                                  |
-|---------------------------------------|------------------------------------------------------------------------|
-| Full-rate envelope, field buffers     | missing from the Specification, section 6.1; slots 03, 07, 12 and 13 wait for a buffer half |
-| Envelope condition 3 (planner time)   | not computed; the planner never held the input in this run            |
-| Egress shortfall at the sender        | predicted only, because no long run of expansion slots was made       |
-| Slots beyond the share                | none in this case; the quota cut is covered by the trace benches      |
-| Trace read-back over the bridge       | skipped, every word reads 0 in this tree                              |
-| ASIC wrapper view, other seeds        | not run                                                                |
+| Item                                  | State                                                                   |
+|---------------------------------------|-------------------------------------------------------------------------|
+| Full-rate envelope, field buffers     | not in the Specification, section 6.1, although slots 03, 07, 12 and 13 wait for a buffer half |
+| Envelope condition 3 (planner time)   | not computed, and the planner never held the input in this run          |
+| Egress shortfall at the sender        | predicted only. The excess of about 1.9% must first fill the speed bridge, data ring and egress FIFO, so it would take some 3 M LLRs of expansion slots, more than the 256 slot numbers of the bench allow |
+| Slots beyond the share                | none in this case, the quota cut is left to the trace benches           |
+| Trace read-back over the bridge       | skipped, because every word reads 0 in this tree                        |
+| ASIC wrapper view, other seeds        | not run                                                                 |
 | Batch rule                            | the second batch is written after slots 00 to 03 released their entries, not after every slot of the first batch ended as the Interface Specification, section 8, states |
