@@ -210,7 +210,7 @@ The following items were not run or not covered by this case.
 |---------------------------------------|-------------------------------------------------------------------------|
 | Full-rate envelope, field buffers     | not in the Specification, section 6.1, although slots 03, 07, 12 and 13 wait for a buffer half |
 | Envelope condition 3 (planner time)   | not computed, and the planner never held the input in this run          |
-| Egress shortfall at the sender        | predicted only. The excess of about 1.9% must first fill the speed bridge, data ring and egress FIFO, so it would take some 3 M LLRs of expansion slots, more than the 256 slot numbers of the bench allow |
+| Egress shortfall at the sender        | predicted only. The excess of about 1.9% must first fill the speed bridge, data ring and egress FIFO, so it would take some 3 M LLRs (about 200 expansion slots), more than tb_long tabulates (64 slots) |
 | Slots beyond the share                | none in this case, the quota cut is left to the trace benches           |
 | Trace read-back over the bridge       | skipped, because every word reads 0 in this tree                        |
 | ASIC wrapper view, other seeds        | not run                                                                 |
