@@ -112,10 +112,13 @@ and 02 take the other halves. They last only 770 beats (577 core cycles),
 so slot 03 reaches the core about 690 cycles after the end of slot 00 and
 waits 1,630 cycles for its halves, which adds up to the 2,321 cycles of the
 field unit. Slot 07 waits in the same way behind the CSI part 2 field of
-slot 04, and slot 12 behind the CSI part 1 field of slot 10. The speed
-bridge absorbs the first W = 1,636 beats of each wait, and the rest is held
-at the sender while the next slot is sent, which is why the held beats
-appear in slots 04, 08 and 13.
+slot 04, and slot 12 behind the CSI part 1 field of slot 10. The ingress
+credit window exceeds the credit round trip by only 387 beats
+(Specification, section 3.6), so about 430 beats of each wait are absorbed
+and the rest is held at the sender while the next slot is sent. The wait
+of slot 03 lasts 2,173 beats and 1,745 are held in slot 04, and the wait
+of slot 07 lasts 2,444 beats and 2,012 are held in slot 08. The wait of
+slot 12 ends the run, so only 1,401 beats are held, in slot 13.
 
 The full-rate envelope of the Specification, section 6.1, has no condition
 for this. A slot with a polar field of a given type runs at the full rate
