@@ -120,6 +120,26 @@ of slot 03 lasts 2,173 beats and 1,745 are held in slot 04, and the wait
 of slot 07 lasts 2,444 beats and 2,012 are held in slot 08. The wait of
 slot 12 ends the run, so only 1,401 beats are held, in slot 13.
 
+A trial case was run to confirm the cause, with the same tree and seed but
+with block-coded fields only in the 20-PRB slots, so that they take no
+field buffer half. The changed payloads shift the later random draws, so
+its slot layouts differ from the case above (5,803,452 LLRs). The
+following table compares the two runs.
+
+| Figure                               | Case above     | Trial case     |
+|--------------------------------------|----------------|----------------|
+| Core cycles waiting for a field half | 5,290          | 549            |
+| Beats held at the sender             | 5,158          | 305            |
+| Ingress rate, first to last LLR      | 661.3 M LLR/s  | 666.3 M LLR/s  |
+| Ceiling of the case                  | 666.6 M LLR/s  | 666.6 M LLR/s  |
+| Records matching the model           | 20 of 20       | 20 of 20       |
+| TRACE_DROPPED                        | 0              | 0              |
+| Trace input FIFO peak                | 2,936 entries  | 3,060 entries  |
+
+The one wait left in the trial is the same effect. Slot 04 finds both
+CSI part 2 halves taken by slots 00 and 03, which follow slot 00 by only
+1,772 core cycles, and waits the remaining 549 of the 2,321 cycles.
+
 The full-rate envelope of the Specification, section 6.1, has no condition
 for this. A slot with a polar field of a given type runs at the full rate
 only if the slot two before it that used the same buffer has finished its
