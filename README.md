@@ -86,7 +86,7 @@ Figures name the run and commit that made them.
 | Hold timing | weak check | nextpnr reports hold only as violations and models no skew on ECP5 global clocks |
 | I/O timing of the pins | assumed | the budgets of Specification 6.6 (links, SDRAM, USB bridge) carry assumed figures; the USB input slack is 0.5 ns |
 | Murphi counterexample cases | 3 of 12 fail | `make link-replay` replays each scenario of tests/cases/link on the ingress (link_rx at its pins, about 1 minute). abort_marker_credit, early_release_corrupt_tail and withdrawn_up_control_beat fail, because the speed bridge flags a lost slot only by the gap to the last slot number seen at the core, so a slot lost before the first slot after a core reset is never aborted. The egress sender (link_tx) is not replayed |
-| Twenty-slot run at the size of the product | not met | 661.3 M LLR/s against 666.6 over 6,404,452 LLRs (five 273-PRB 256QAM four-layer slots, UCI at the share in every slot, trace on); records exact, worst UCI latency 2,756 core cycles, TRACE_DROPPED all 0. The sender is held because a third polar slot of one field waits for a buffer half while a 2 x 8192 field is folded, a case the full-rate envelope of Specification 6.1 does not cover (`make twenty-slot`, commit 9d55348, runs/twenty_slot) |
+| Twenty-slot run at the size of the product | not met | 661.3 M LLR/s against 666.6 over 6,404,452 LLRs (five 273-PRB 256QAM four-layer slots, UCI at the share in every slot, trace on); records exact, worst UCI latency 2,756 core cycles, TRACE_DROPPED all 0. The sender is held because a third polar slot of one field waits for a buffer half while a 2 x 8192 field is folded, a case the full-rate envelope of Specification 6.1 does not cover. A trial with block-coded fields in the 20-PRB slots reaches 666.3 (`make twenty-slot`, commit 9d55348, runs/twenty_slot) |
 | Trace read-back over the bridge | fails | every word of a memory read over the bridge is 0 at the top level, while the SDRAM part model holds the expected ring (`make top-trace-smoke` fails on 60df819; the twenty-slot run checks the ring from the part model). By the code, the part model's read data window (33.4 to 38.5 ns after the READ leaves the pins) holds no controller capture edge (32 and 40 ns); not traced (runs/twenty_slot, section 6) |
 | CI time | over the aim | a clean run takes about 26 minutes against the 20-minute aim, because synthesis of the whole image alone takes 21 |
 | Field-room claim rule | no directed case | the rule that keeps two quick polar slots off one buffer half (review C4) is guarded by an assertion in every run, but no bench forces the race |
