@@ -69,7 +69,7 @@ Figures name the run and commit that made them.
 | Every port has its pin and I/O standard | 121 port bits on banks 0, 1, 3, 4, 6, 7, 8 | `make pins-check`, CI |
 | Whole image placed and routed | routed completely in runs 1 to 3; 72,307 logic cells (86%), 37,546 flip-flops, 114 DP16KD; core clock 50.60 MHz | `make pnr`, seed 2, commit 6898b4c (runs/full_pnr, run 3); core 53.16 MHz on seed 1 of 4afa751 (run 2) |
 | Four-state run | no unknown control output after reset, 30,700 samples | `make top-fourstate` (Icarus), outside CI |
-| Twenty-slot run at the link rate (review A4) | 666.6 M LLR/s over 1,208,344 LLRs in 20 slots of 20 to 100 PRBs, UCI up to 9.7%, worst UCI latency 897 core cycles, all records exact | `make twenty-slot`, commit 82c4843 (runs/twenty_slot); 666.6 M LLR/s again on fccaadd |
+| Twenty slots of 20 to 100 PRBs at the link rate (review A4) | 666.6 M LLR/s over 1,208,344 LLRs, UCI up to 9.7%, worst UCI latency 897 core cycles, all records exact | earlier case of `make twenty-slot` (`gen_long.py --preset twenty`), commit 82c4843 and again on fccaadd (runs/twenty_slot, section 7) |
 | Trace into the 64 MB ring at the trace budget's rate | 4.07 M entries at 13.8 M entries/s, 62.53 M words/s, 98.2% of groups paired in bursts of 16 and one entry at a time alike, ring depth 0.268 s, every stream in the wrapped ring exact, 4,096 words read through the port exact | `make long-trace` and `make long-trace LONG_TRACE_BURST=1` (220 s each), commit b7d276b, outside CI; `make long-trace-short` in CI (runs/long_trace) |
 | SDRAM controller against the part model | read-back, random, ring and reset checks exact at both clock-to-pad ends and in four-state Icarus, write bandwidth 97.9%, longest refresh gap 965 cycles | `make unit-sdram unit-sdram-negative`, outside CI (runs/sdram_unit) |
 | Trace content at the pins | trace_content (LENGTH and NODESC aborts, HARQ-ACK on CSI part 2) and trace_reorder (decoder stalls, polar records overtaking) read back over the bridge and exact against the model, TRACE_DROPPED and TRACE_DROP_LAST 0 | `make top-trace-content`, CI |
@@ -77,6 +77,7 @@ Figures name the run and commit that made them.
 | SDRAM refresh and ring wrap | 2,048-word ring wrapped (4,055 words written), last ring's worth exact, 49 refreshes 957 to 972 cycles apart (8 inside write runs), no SDRAM model error | `make top-sdram-wrap`, CI; `make top-trace-selftest` plants 11 faults, each caught |
 | Trigger buffer windows at the pins | five windows read over the bridge equal the case word for word: NODESC abort (64 entries), slot start with 200 entries kept and a wrapped window, window ending at entry 1,535, host FORCE between slots after a second ARM (55), uncorrectable-read pulse right after ARM (1); the pulse is forced on the subsystem's trace_ecc_failed port, and flag bit 16 (in_abort) is 0 throughout, so neither a real ECC failure nor that bit is checked here | `make top-trigger top-trigger-selftest`, CI |
 | Host stimulus | three slots sent with SHELL_CTRL.STIMULUS give records exact (3 passed, 0 failed) | `make top-stimulus`, CI |
+| Line coverage of rtl/ under the top-level bench | 93.4% of 4,955 lines against the release bar of 90%; 93.1% of 5,092 with the subsystem bench in both views | `make coverage`, commit 9d55348 (runs/coverage) |
 | Back-to-back 1-PRB slots (review A4) | 32 slots exact with the sender held back | `make back-to-back`, outside CI |
 | Smoke test on the synthesized netlist | `top-test` case exact (3 passed, 0 failed), and link_loss, frame_error, late_slip and retrain_egress exact | `make netlist-smoke netlist-directed`, commit 16f9464 (runs/netlist_smoke) |
 | Position engine OOC | 73.09 MHz on the committed seed, 69.73 and 70.11 on seeds 2 and 3, against 66.7 | `make pe-ooc` run 10 (runs/pe_ooc) |
@@ -92,7 +93,7 @@ Figures name the run and commit that made them.
 | Hold timing | weak check | nextpnr reports hold only as violations and models no skew on ECP5 global clocks |
 | I/O timing of the pins | assumed | the budgets of Specification 6.6 (links, SDRAM, USB bridge) carry assumed figures; the USB input slack is 0.5 ns, and the SDRAM read setup margin is 0.1 ns at the slow clock-to-pad end |
 | Murphi counterexample cases | 3 of 12 fail | `make link-replay` replays each scenario of tests/cases/link on the ingress (link_rx at its pins, about 1 minute). abort_marker_credit, early_release_corrupt_tail and withdrawn_up_control_beat fail, because the speed bridge flags a lost slot only by the gap to the last slot number seen at the core, so a slot lost before the first slot after a core reset is never aborted. The egress sender (link_tx) is not replayed |
-| Line coverage of the top-level bench | not measured | the unit benches reach 97.1 to 100% of the lines of each unit they test (`make unit-coverage unit-field-coverage`); the 90% release figure for the whole RTL under the top-level bench was not measured |
+| Twenty-slot run at the size of the product | not met | 661.3 M LLR/s against 666.6 over 6,404,452 LLRs (five 273-PRB 256QAM four-layer slots, UCI at the share in every slot, trace on); records exact, worst UCI latency 2,756 core cycles, TRACE_DROPPED all 0. The sender is held because a third polar slot of one field waits for a buffer half while a 2 x 8192 field is folded, a case the full-rate envelope of Specification 6.1 does not cover. A trial with block-coded fields in the 20-PRB slots reaches 666.3 (`make twenty-slot`, commit 9d55348, runs/twenty_slot) |
 | CI time | over the aim | a clean run takes about 26 minutes against the 20-minute aim, because synthesis of the whole image alone takes 21 |
 | Field-room claim rule | window not reached | no input reaches the window that the in-flight term of the rule guards (review C4). The planner reads 31 descriptor words per plan and starts the next plan only when the last one is taken, so two polar slots are admitted at least 40 cycles apart (2-symbol slots of `field_race`), while a claim is in flight for 19. A copy without the in-flight term therefore passes `subsystem-field-race-selftest`. The directed case runs the ASIC view only |
 | Configured-grant field | not built | the class and record encodings keep a spare code |
