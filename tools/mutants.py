@@ -10,6 +10,8 @@ import re
 import shutil
 import subprocess
 import sys
+import tempfile
+import time
 from pathlib import Path
 
 ROOT = Path(__file__).resolve().parent.parent
@@ -41,6 +43,27 @@ def comment_prefix(path):
     return COMMENT.get(Path(path).suffix, "#")
 
 
+HDL = {".sv", ".v"}
+
+
+def statement_assignment(text):
+    """Start of the nonblocking assignment of an HDL line, or -1."""
+    if re.match(r"\s*assign\b", text):
+        return -1
+    depth = 0
+    for index, character in enumerate(text):
+        if character in "([{":
+            depth += 1
+        elif character in ")]}":
+            depth -= 1
+        elif depth == 0 and text.startswith("<=", index):
+            return index
+        elif depth == 0 and character == "=" and text[index - 1:index] not in ("<", ">", "!", "=") \
+                and text[index + 1:index + 2] != "=":
+            return -1
+    return -1
+
+
 def apply(operator, text, path):
     """Return the mutated line, or None when the operator does not apply."""
     if operator == "line-drop":
@@ -48,8 +71,14 @@ def apply(operator, text, path):
         if not text.strip() or text.strip().startswith(prefix):
             return None
         return ""
+    hdl = Path(path).suffix in HDL
     for pattern, replacement in OPERATORS[operator]:
-        match = re.search(pattern, text)
+        # In HDL, "<=" at statement level assigns and "or" separates events,
+        # so neither is an operator to mutate.
+        if hdl and operator == "logic-swap" and pattern in (r"\band\b", r"\bor\b"):
+            continue
+        skip = statement_assignment(text) if hdl and pattern == "<=" else -1
+        match = next((found for found in re.finditer(pattern, text) if found.start() != skip), None)
         if not match:
             continue
         if operator == "constant-bump":
@@ -68,44 +97,98 @@ def code_part(text, path):
 # ----------------------------------------------------------------------------
 # Table
 # ----------------------------------------------------------------------------
-def read_table():
-    if not TABLE.exists():
+def read_table(table):
+    if not table.exists():
         return []
     rows = []
-    for number, line in enumerate(TABLE.read_text().splitlines(), 1):
+    for number, line in enumerate(table.read_text().splitlines(), 1):
         if not line or line.startswith("#"):
             continue
         fields = line.split("\t")
         if len(fields) != len(COLUMNS):
-            sys.exit(f"mutants: {TABLE}:{number}: expected {len(COLUMNS)} columns")
+            sys.exit(f"mutants: {table}:{number}: expected {len(COLUMNS)} columns")
         rows.append(dict(zip(COLUMNS, fields)))
     return rows
 
 
-def write_table(rows):
-    TABLE.parent.mkdir(parents=True, exist_ok=True)
+def write_table(table, rows):
+    table.parent.mkdir(parents=True, exist_ok=True)
     lines = ["# Planted-bug table, drawn by tools/mutants.py draw. Rows are only added.",
              "# " + "\t".join(COLUMNS)]
     lines += ["\t".join(row[column] for column in COLUMNS) for row in rows]
-    TABLE.write_text("\n".join(lines) + "\n")
+    table.write_text("\n".join(lines) + "\n")
 
 
+# ----------------------------------------------------------------------------
+# HDL build and check guards
+# ----------------------------------------------------------------------------
+LINT = ["verilator", "--lint-only", "--timing", "-Wno-fatal", "-Wno-lint", "-Wno-style",
+        "--timescale", "1ns/1ps"]
+LINT_PATHS = ["rtl/shell", "rtl/subsystem", "rtl/wrappers/fpga", "tb/ecp5"]
+
+
+def lint(tree, name, text=None):
+    """Verilator front end on one HDL file of a tree, optionally with new text.
+    Returns the error lines, empty when the file builds."""
+    source = tree / name
+    with tempfile.TemporaryDirectory() as folder:
+        if text is not None:
+            source = Path(folder) / Path(name).name
+            source.write_text(text)
+        command = LINT + [argument for path in LINT_PATHS for argument in ("-y", str(tree / path))]
+        command += [str(tree / "rtl/pkg/uci_pkg.sv"), str(source), "--top-module", Path(name).stem]
+        try:
+            result = subprocess.run(command, capture_output=True, text=True, timeout=120)
+        except (OSError, subprocess.TimeoutExpired) as error:
+            return [f"lint did not run: {error}"]
+    errors = [line for line in (result.stdout + result.stderr).splitlines()
+              if line.startswith("%Error")]
+    if result.returncode != 0 and not errors:
+        errors = [f"verilator exited with status {result.returncode}"]
+    return errors
+
+
+def check_reads(check, name):
+    """True when the recipe of a make target and its prerequisites names the file."""
+    with tempfile.TemporaryDirectory() as folder:
+        result = subprocess.run(["make", "-n", "-B", "-C", str(ROOT), check, f"BUILD={folder}"],
+                                capture_output=True, text=True)
+    if result.returncode != 0:
+        sys.exit(f"mutants: make -n {check} failed:\n{result.stderr.strip()}")
+    return re.search(r"(^|[\s/])" + re.escape(name) + r"(\s|$)", result.stdout, re.M) is not None
+
+
+# ----------------------------------------------------------------------------
+# Draw
+# ----------------------------------------------------------------------------
 def draw(arguments):
-    rows = read_table()
+    table = Path(arguments.table).resolve()
+    rows = read_table(table)
     generator = random.Random(arguments.seed)
     path = ROOT / arguments.file
     lines = path.read_text().splitlines()
+    hdl = path.suffix in HDL
+    if hdl and not check_reads(arguments.check, arguments.file):
+        sys.exit(f"mutants: make {arguments.check} does not read {arguments.file}")
+    if hdl and lint(ROOT, arguments.file):
+        sys.exit(f"mutants: {arguments.file} does not build unchanged")
+
+    # HDL lines holding text or a block comment are left out, because a
+    # mutant there changes a message or a lint pragma and nothing else.
     operators = arguments.operators or [name for name in OPERATORS if name != "line-drop"]
     candidates = []
     for index, text in enumerate(lines):
         code = code_part(text, arguments.file)
         if not code.strip():
             continue
+        if hdl and ('"' in code or "/*" in code):
+            continue
         for operator in operators:
             if apply(operator, code, arguments.file) is not None:
                 candidates.append((index, operator))
     if not candidates:
         sys.exit(f"mutants: no line of {arguments.file} takes {operators}")
+
     taken = {(row["file"], int(row["line"])) for row in rows}
     next_id = 1 + max((int(row["id"]) for row in rows), default=0)
     drawn = 0
@@ -113,14 +196,25 @@ def draw(arguments):
         index, operator = candidates.pop(generator.randrange(len(candidates)))
         if (arguments.file, index + 1) in taken:
             continue
+        if hdl:
+            code = code_part(lines[index], arguments.file)
+            mutated = list(lines)
+            mutated[index] = apply(operator, code, arguments.file) + lines[index][len(code):]
+            errors = lint(ROOT, arguments.file, "\n".join(mutated) + "\n")
+            if errors:
+                print(f"mutants: {arguments.file}:{index + 1} {operator} does not build, "
+                      f"drawn again ({errors[0]})")
+                continue
         rows.append({"id": str(next_id), "file": arguments.file, "line": str(index + 1),
                      "operator": operator, "check": arguments.check, "status": "drawn",
                      "original": lines[index]})
         taken.add((arguments.file, index + 1))
+        print(f"mutants: row {next_id} {arguments.file}:{index + 1} {operator} -> {arguments.check}")
         next_id += 1
         drawn += 1
-    write_table(rows)
+    write_table(table, rows)
     print(f"mutants: drew {drawn} rows from {arguments.file}")
+    return 0 if drawn == arguments.count else 1
 
 
 # ----------------------------------------------------------------------------
@@ -157,13 +251,19 @@ def make(work, check, timeout):
 
 
 def run(arguments):
-    rows = read_table()
+    table = Path(arguments.table).resolve()
+    rows = read_table(table)
     if not rows:
         sys.exit("mutants: the table is empty")
-    selected = [row for row in rows if not arguments.ids or row["id"] in arguments.ids]
+    selected = [row for row in rows
+                if (not arguments.ids or row["id"] in arguments.ids)
+                and (not arguments.checks or row["check"] in arguments.checks)]
+    if not selected:
+        sys.exit("mutants: no row of the table is selected")
     tracked = subprocess.run(["git", "ls-files", "-z"], cwd=ROOT, check=True,
                              capture_output=True).stdout.decode().split("\0")
     build = Path(os.environ.get("BUILD", ROOT / "build")).resolve() / "mutants"
+    results = []
     failures = 0
 
     # Baseline: each check must pass on the unchanged tree, or a caught
@@ -171,11 +271,24 @@ def run(arguments):
     for check in sorted({row["check"] for row in selected if row["status"] != "equivalent"}):
         work = build / f"baseline-{check}"
         copy_tree(tracked, work)
-        if make(work, check, arguments.timeout) != 0:
+        start = time.monotonic()
+        status = make(work, check, arguments.timeout)
+        seconds = time.monotonic() - start
+        if status != 0:
             print(f"baseline {check}: FAIL on the unchanged tree, see {work / 'mutant.log'}")
             failures += 1
         else:
-            print(f"baseline {check}: passes on the unchanged tree")
+            print(f"baseline {check}: passes on the unchanged tree ({seconds:.0f} s)")
+        results.append(("baseline", "", "", "", check, "pass" if status == 0 else "fail",
+                        f"{seconds:.0f}"))
+
+    # The lint that tells a mutant that does not build from a caught one
+    # must itself pass on every unchanged HDL file.
+    for name in sorted({row["file"] for row in selected if Path(row["file"]).suffix in HDL}):
+        errors = lint(ROOT, name)
+        if errors:
+            print(f"baseline lint {name}: FAIL on the unchanged file ({errors[0]})")
+            failures += 1
     if failures:
         print(f"0 passed, {len(selected)} failed")
         return 1
@@ -183,37 +296,61 @@ def run(arguments):
     for row in selected:
         if row["status"] == "equivalent":
             print(f"mutant {row['id']}: listed as equivalent, not run")
+            results.append((row["id"], row["file"], row["line"], row["operator"], row["check"],
+                            "equivalent", "0"))
             continue
         work = build / row["id"]
         copy_tree(tracked, work)
         target = work / row["file"]
         lines = target.read_text().splitlines()
         index = locate(lines, row)
+        verdict = None
         if index is None:
             print(f"mutant {row['id']}: FAIL, line gone from {row['file']}")
+            verdict = "line gone"
+        else:
+            code = code_part(lines[index], row["file"])
+            mutated = apply(row["operator"], code, row["file"])
+            if mutated is None:
+                print(f"mutant {row['id']}: FAIL, operator {row['operator']} no longer applies")
+                verdict = "operator gone"
+        if verdict:
             failures += 1
+            results.append((row["id"], row["file"], row["line"], row["operator"], row["check"],
+                            verdict, "0"))
             continue
-        code = code_part(lines[index], row["file"])
-        mutated = apply(row["operator"], code, row["file"])
-        if mutated is None:
-            print(f"mutant {row['id']}: FAIL, operator {row['operator']} no longer applies")
-            failures += 1
-            continue
+
         lines[index] = mutated + lines[index][len(code):]
         target.write_text("\n".join(lines) + "\n")
-        if make(work, row["check"], arguments.timeout) == 0:
-            print(f"mutant {row['id']}: MISSED by {row['check']} "
-                  f"({row['file']}:{index + 1} {row['operator']})")
+        where = f"{row['file']}:{index + 1} {row['operator']}"
+        start = time.monotonic()
+        errors = lint(work, row["file"]) if target.suffix in HDL else []
+        if errors:
+            verdict = "does not build"
+            print(f"mutant {row['id']}: FAIL, does not build ({where}: {errors[0]})")
+            failures += 1
+        elif make(work, row["check"], arguments.timeout) == 0:
+            verdict = "missed"
+            print(f"mutant {row['id']}: MISSED by {row['check']} ({where})")
             failures += 1
         else:
-            print(f"mutant {row['id']}: caught by {row['check']} "
-                  f"({row['file']}:{index + 1} {row['operator']})")
+            verdict = "caught"
+            print(f"mutant {row['id']}: caught by {row['check']} ({where}, "
+                  f"{time.monotonic() - start:.0f} s)")
+        results.append((row["id"], row["file"], str(index + 1), row["operator"], row["check"],
+                        verdict, f"{time.monotonic() - start:.0f}"))
+
+    build.mkdir(parents=True, exist_ok=True)
+    with open(build / "results.tsv", "w") as stream:
+        stream.write("# id\tfile\tline\toperator\tcheck\tverdict\tseconds\n")
+        stream.writelines("\t".join(result) + "\n" for result in results)
     print(f"{len(selected) - failures} passed, {failures} failed")
     return 1 if failures else 0
 
 
 def main():
     parser = argparse.ArgumentParser()
+    parser.add_argument("--table", default=str(TABLE))
     commands = parser.add_subparsers(dest="command", required=True)
     drawing = commands.add_parser("draw")
     drawing.add_argument("--seed", type=int, required=True)
@@ -223,11 +360,11 @@ def main():
     drawing.add_argument("--operators", nargs="*", choices=sorted(OPERATORS))
     running = commands.add_parser("run")
     running.add_argument("ids", nargs="*")
+    running.add_argument("--checks", nargs="*")
     running.add_argument("--timeout", type=int, default=900)
     arguments = parser.parse_args()
     if arguments.command == "draw":
-        draw(arguments)
-        return 0
+        return draw(arguments)
     return run(arguments)
 
 
