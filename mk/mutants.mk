@@ -2,6 +2,29 @@
 # mutants.mk : planted-bug runs
 # ============================================================================
 
-.PHONY: mutants
+MUTANTS      := $(PYTHON) tools/mutants.py
+MUTANTS_IDS  ?=
+
+.PHONY: mutants mutants-selftest
+
 mutants:
-	$(PYTHON) tools/mutants.py run
+	$(MUTANTS) run $(MUTANTS_IDS)
+
+# ----------------------------------------------------------------------------
+# Self-test
+# ----------------------------------------------------------------------------
+# Every row of the self-test table is bad in its own way, so the run must
+# fail and name each fault.
+MUTANTS_SELFTEST := $(BUILD)/mutants_selftest
+
+mutants-selftest:
+	@mkdir -p $(MUTANTS_SELFTEST)
+	! BUILD=$(abspath $(MUTANTS_SELFTEST)) $(MUTANTS) --table tests/cases/mutants/selftest.tsv run \
+	  > $(MUTANTS_SELFTEST)/run.log 2>&1
+	@cat $(MUTANTS_SELFTEST)/run.log
+	grep -q "^baseline trace-quota: passes" $(MUTANTS_SELFTEST)/run.log
+	grep -q "^mutant 1: FAIL, does not build" $(MUTANTS_SELFTEST)/run.log
+	grep -q "^mutant 2: MISSED by trace-quota" $(MUTANTS_SELFTEST)/run.log
+	grep -q "^mutant 3: FAIL, line gone" $(MUTANTS_SELFTEST)/run.log
+	grep -q "^0 passed, 3 failed" $(MUTANTS_SELFTEST)/run.log
+	@echo "mutants-selftest: PASS, a mutant that does not build, a missed one and a lost line each fail the run"

@@ -302,7 +302,7 @@ def run(arguments):
         work = build / row["id"]
         copy_tree(tracked, work)
         target = work / row["file"]
-        lines = target.read_text().splitlines()
+        lines = target.read_text().splitlines() if target.is_file() else []
         index = locate(lines, row)
         verdict = None
         if index is None:
