@@ -124,27 +124,45 @@ def write_table(table, rows):
 # ----------------------------------------------------------------------------
 LINT = ["verilator", "--lint-only", "--timing", "-Wno-fatal", "-Wno-lint", "-Wno-style",
         "--timescale", "1ns/1ps"]
-LINT_PATHS = ["rtl/shell", "rtl/subsystem", "rtl/wrappers/fpga", "tb/ecp5"]
+LINT_PATHS = ["rtl/shell", "rtl/subsystem", "rtl/wrappers/fpga"]
+
+
+def front_end(command, marker):
+    try:
+        result = subprocess.run(command, capture_output=True, text=True, timeout=300)
+    except (OSError, subprocess.TimeoutExpired) as error:
+        return [f"{command[0]} did not run: {error}"]
+    errors = [line for line in (result.stdout + result.stderr).splitlines() if marker in line]
+    if result.returncode != 0 and not errors:
+        errors = [f"{command[0]} exited with status {result.returncode}"]
+    return errors
 
 
 def lint(tree, name, text=None):
-    """Verilator front end on one HDL file of a tree, optionally with new text.
-    Returns the error lines, empty when the file builds."""
+    """Simulation and synthesis front ends on one HDL file of a tree,
+    optionally with new text. Returns the error lines, empty when it builds."""
     source = tree / name
+    paths = [str(tree / path) for path in LINT_PATHS]
+    package = str(tree / "rtl/pkg/uci_pkg.sv")
+    top = Path(name).stem
     with tempfile.TemporaryDirectory() as folder:
         if text is not None:
             source = Path(folder) / Path(name).name
             source.write_text(text)
-        command = LINT + [argument for path in LINT_PATHS for argument in ("-y", str(tree / path))]
-        command += [str(tree / "rtl/pkg/uci_pkg.sv"), str(source), "--top-module", Path(name).stem]
-        try:
-            result = subprocess.run(command, capture_output=True, text=True, timeout=120)
-        except (OSError, subprocess.TimeoutExpired) as error:
-            return [f"lint did not run: {error}"]
-    errors = [line for line in (result.stdout + result.stderr).splitlines()
-              if line.startswith("%Error")]
-    if result.returncode != 0 and not errors:
-        errors = [f"verilator exited with status {result.returncode}"]
+
+        # Verilator, as the benches build
+        command = LINT + [argument for path in paths + [str(tree / "tb/ecp5")]
+                          for argument in ("-y", path)]
+        errors = front_end(command + [package, str(source), "--top-module", top], "%Error")
+
+        # Slang, as synthesis reads the image. It rejects some selects that
+        # Verilator only warns about, such as a constant range past the end.
+        cells = subprocess.run(["yosys-config", "--datdir"], capture_output=True,
+                               text=True).stdout.strip() + "/ecp5/cells_bb.v"
+        libraries = " ".join(f"-y {path}" for path in paths)
+        script = (f"read_verilog -lib +/ecp5/cells_io.vh; read_slang --empty-blackboxes {cells} "
+                  f"{libraries} --libext .sv {package} {source} --top {top}")
+        errors += front_end(["yosys", "-p", script], ": error:")
     return errors
 
 
