@@ -30,7 +30,7 @@ trace-ooc:
 # too high.
 TRACE_SOURCES = rtl/shell/trace_capture.sv tb/smoke/trace/tb_trace_capture.sv
 
-.PHONY: trace-quota trace-smoke
+.PHONY: trace-quota trace-smoke trace-fill
 
 trace-quota:
 	$(PYTHON) tb/smoke/trace/quota_check.py
@@ -57,3 +57,11 @@ trace-smoke: $(TRACE_BUILD)/obj/Vtb_trace_capture
 	  then :; fi; \
 	grep -q '^FAIL' $(TRACE_BUILD)/skew.log || { echo "trace-smoke: skewed quota not caught"; exit 1; }; \
 	echo "trace-smoke: PASS, skewed quota caught"
+
+# Dense inputs with the reader stopped for the first 15,000 core cycles, so
+# the input FIFO fills and its space flag decides.
+trace-fill: $(TRACE_BUILD)/obj/Vtb_trace_capture
+	$(TRACE_BUILD)/obj/Vtb_trace_capture +seed=9 +heavy=1 +slots=600 +stall=15000 > $(TRACE_BUILD)/fill.log
+	@grep -E '^(ERROR|input|entries)' $(TRACE_BUILD)/fill.log
+	grep -q '^PASS' $(TRACE_BUILD)/fill.log
+	@echo "trace-fill: PASS"

@@ -16,6 +16,7 @@ module tb_trace_capture;
   int outage_at  = 0;       // core cycle of an SDRAM outage, 0 for none
   int outage_len = 400;     // in SDRAM cycles
   int heavy      = 0;       // dense field inputs
+  int stall      = 0;       // core cycles with the reader stopped
 
   // ==========================================================================
   // Clocks and resets
@@ -333,8 +334,16 @@ module tb_trace_capture;
 
   // SDRAM side: random reader and one optional outage
   always @(posedge clk_sdram) begin
-    ent_ready <= $urandom_range(99, 0) < read_pct;
+    ent_ready <= $urandom_range(99, 0) < read_pct && cycle_count >= stall;
   end
+
+  // Input FIFO peak. The space flag drops once 4,093 entries are counted and
+  // three writes can still follow it, so a stalled reader must leave the
+  // FIFO at exactly one entry short of full.
+  int input_peak = 0;
+
+  always @(posedge clk_core)
+    if (int'(dut.input_fifo.wr_used) > input_peak) input_peak = int'(dut.input_fifo.wr_used);
 
   initial begin
     wait (rst_sdram_n);
@@ -397,6 +406,7 @@ module tb_trace_capture;
     void'($value$plusargs("outage=%d", outage_at));
     void'($value$plusargs("outage_len=%d", outage_len));
     void'($value$plusargs("heavy=%d", heavy));
+    void'($value$plusargs("stall=%d", stall));
     void'($urandom(seed));
 
     build_timeline();
@@ -458,6 +468,11 @@ module tb_trace_capture;
         (drop_last[31] != 1'b1 || drop_last[7:0] != last_quota_slot || drop_last[15]))
       fail($sformatf("TRACE_DROP_LAST %08h, want slot %02h by quota", drop_last,
                      last_quota_slot));
+
+    if (stall != 0) $display("input FIFO peak %0d entries", input_peak);
+    if (stall != 0 && input_peak != (1 << dut.INPUT_ADDR_BITS) - 1)
+      fail($sformatf("input FIFO peak %0d entries, want %0d", input_peak,
+                     (1 << dut.INPUT_ADDR_BITS) - 1));
 
     $display("entries %0d, quota lost %0d/%0d/%0d, dropped %0d %0d %0d %0d %0d %0d %0d %0d, overflow %0d",
              received, quota_lost[1], quota_lost[2], quota_lost[3], dropped[0], dropped[1],
