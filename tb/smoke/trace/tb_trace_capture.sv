@@ -378,6 +378,9 @@ module tb_trace_capture;
       received_llrs[stream] += count;
       if (!ent_tag[15]) fail($sformatf("entry without its present bit, tag %04h", ent_tag));
       if (stream == 7 && ent_data[35]) begin
+        if (ent_data[31:0] == '0) fail($sformatf("full-FIFO mark of no LLRs, %032h", ent_data));
+        if (outage_at == 0 && heavy == 0)
+          fail($sformatf("full-FIFO mark %032h in a run that fills no FIFO", ent_data));
         mark_full[ent_data[34:32]] += ent_data[31:0];
       end else begin
         while (expected[stream].size() != 0 && !found) begin
