@@ -28,3 +28,19 @@ mutants-selftest:
 	grep -q "^mutant 3: FAIL, line gone" $(MUTANTS_SELFTEST)/run.log
 	grep -q "^0 passed, 3 failed" $(MUTANTS_SELFTEST)/run.log
 	@echo "mutants-selftest: PASS, a mutant that does not build, a missed one and a lost line each fail the run"
+
+# ----------------------------------------------------------------------------
+# Equivalent rows
+# ----------------------------------------------------------------------------
+# Rows 10 and 19 are proven equal to the controller. Row 9, which
+# sdram-smoke catches, must fail the same proof.
+MUTANTS_SDRAM_FILES := flow/ooc/sdram/io_stub.sv rtl/shell/sdram_timer.sv rtl/shell/sdram_dq_pin.sv \
+                       rtl/shell/sdram_ctrl.sv
+
+.PHONY: mutants-prove
+
+mutants-prove:
+	$(MUTANTS) prove 10 --top sdram_ctrl --files $(MUTANTS_SDRAM_FILES)
+	$(MUTANTS) prove 19 --top sdram_ctrl --files $(MUTANTS_SDRAM_FILES)
+	! $(MUTANTS) prove 9 --top sdram_ctrl --files $(MUTANTS_SDRAM_FILES)
+	@echo "mutants-prove: PASS, rows 10 and 19 equivalent, row 9 not"

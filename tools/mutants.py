@@ -366,6 +366,61 @@ def run(arguments):
     return 1 if failures else 0
 
 
+# ----------------------------------------------------------------------------
+# Equivalence
+# ----------------------------------------------------------------------------
+# Memories are mapped to flip-flops and a register that can never leave its
+# reset value is folded away first, so only small units can be proven.
+EQUIVALENCE_FRONT = """read_slang --top {top} {files}
+hierarchy -top {top}
+setattr -mod -unset keep_hierarchy
+proc; flatten; tribuf -formal; opt_clean; memory; opt_clean; opt_dff -sat; opt_clean
+rename {top} {name}
+design -stash {name}
+"""
+EQUIVALENCE_PROOF = """design -copy-from gold -as gold gold
+design -copy-from gate -as gate gate
+equiv_make gold gate equiv
+hierarchy -top equiv
+async2sync
+equiv_simple -seq 5
+equiv_induct -seq 5
+equiv_status -assert
+"""
+
+
+def prove(arguments):
+    rows = {row["id"]: row for row in read_table(Path(arguments.table).resolve())}
+    row = rows.get(arguments.id) or sys.exit(f"mutants: no row {arguments.id}")
+    if row["file"] not in arguments.files:
+        sys.exit(f"mutants: {row['file']} is not among the proof files")
+    lines = (ROOT / row["file"]).read_text().splitlines()
+    index = locate(lines, row)
+    if index is None:
+        sys.exit(f"mutants: line of row {row['id']} gone from {row['file']}")
+    code = code_part(lines[index], row["file"])
+    lines[index] = apply(row["operator"], code, row["file"]) + lines[index][len(code):]
+    with tempfile.TemporaryDirectory() as folder:
+        mutant = Path(folder) / Path(row["file"]).name
+        mutant.write_text("\n".join(lines) + "\n")
+        gold = [str(ROOT / name) for name in arguments.files]
+        gate = [str(mutant) if name == row["file"] else str(ROOT / name) for name in arguments.files]
+        script = Path(folder) / "equivalence.ys"
+        script.write_text(EQUIVALENCE_FRONT.format(top=arguments.top, files=" ".join(gold), name="gold")
+                          + EQUIVALENCE_FRONT.format(top=arguments.top, files=" ".join(gate),
+                                                     name="gate")
+                          + EQUIVALENCE_PROOF)
+        result = subprocess.run(["yosys", "-q", "-l", str(Path(folder) / "yosys.log"), str(script)],
+                                capture_output=True, text=True)
+        log = (Path(folder) / "yosys.log").read_text()
+    summary = re.findall(r"Of those cells \d+ are proven and \d+ are unproven\.", log)
+    if result.returncode == 0 and "Equivalence successfully proven" in log:
+        print(f"mutant {row['id']}: equivalent, {summary[-1] if summary else ''}")
+        return 0
+    print(f"mutant {row['id']}: not proven equivalent, {summary[-1] if summary else 'no summary'}")
+    return 1
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--table", default=str(TABLE))
@@ -380,9 +435,15 @@ def main():
     running.add_argument("ids", nargs="*")
     running.add_argument("--checks", nargs="*")
     running.add_argument("--timeout", type=int, default=900)
+    proving = commands.add_parser("prove")
+    proving.add_argument("id")
+    proving.add_argument("--top", required=True)
+    proving.add_argument("--files", nargs="+", required=True)
     arguments = parser.parse_args()
     if arguments.command == "draw":
         return draw(arguments)
+    if arguments.command == "prove":
+        return prove(arguments)
     return run(arguments)
 
 
