@@ -48,6 +48,19 @@ Debian package rumur), `make pnr` (the whole image on the committed seed),
 Icarus four-state run, coverage, the twenty-slot run and the netlist smoke
 test). `build/` may be a link to a folder outside the checkout.
 
+## Planted bugs
+
+`make mutants` plants each row of tests/mutants/table.tsv in a copy of the
+tree and fails unless the row's check catches it. Rows are drawn with
+`tools/mutants.py draw`, committed before they are run, and only added. A
+row leaves the table only when its mutant does not build or its line is
+gone, and an equivalent row stays with the status `equivalent` and is not
+run. `make mutants-selftest` shows that a mutant that does not build, a
+missed one and a lost line each fail the run, and `make mutants-prove`
+holds the yosys proofs of the equivalent SDRAM rows. Rows 6 (trace FIFO
+space margin) and 20 (T_RAS one cycle longer) are missed, see
+runs/mutants.
+
 ## Status
 
 Figures name the run and commit that made them.
