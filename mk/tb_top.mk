@@ -13,9 +13,10 @@ TOP_SUB    := rtl/pkg/uci_pkg.sv $(shell grep -v '^\s*\(#\|$$\)' rtl/subsystem/f
 TOP_SHELL  := $(shell grep -v '^\s*\(#\|$$\)' rtl/shell/files.f)
 TOP_SHELL  += $(filter-out $(TOP_SHELL),rtl/shell/usb_bridge.sv)
 TOP_ECP5   := $(wildcard tb/ecp5/*.sv)
+TOP_CHECKS := tb/top/port_reset_checks.sv
 
 TOP_VERILATOR := verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style \
-                 --timescale 1ns/1ps -j 2 --top-module tb_top
+                 --timescale 1ns/1ps -j 2 --top-module tb_top -Itb/top
 
 .PHONY: top-build top-build-asic top-test top-test-full top-long top-link-loss top-late-slip \
         top-retrain-nonempty top-retrain-egress top-selftest top-fourstate top-trace-smoke
@@ -23,16 +24,16 @@ TOP_VERILATOR := verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style \
 # ----------------------------------------------------------------------------
 # Builds, one per wrapper view
 # ----------------------------------------------------------------------------
-$(TOP_BUILD)/fpga/Vtb_top: $(TOP_BENCH) $(TOP_SUB) $(TOP_SHELL) $(TOP_ECP5) $(wildcard rtl/wrappers/fpga/*.sv)
+$(TOP_BUILD)/fpga/Vtb_top: $(TOP_BENCH) $(TOP_CHECKS) tb/top/reset_scenarios.svh $(TOP_SUB) $(TOP_SHELL) $(TOP_ECP5) $(wildcard rtl/wrappers/fpga/*.sv)
 	mkdir -p $(TOP_BUILD)/fpga
 	$(TOP_VERILATOR) --Mdir $(TOP_BUILD)/fpga $(TOP_ECP5) $(TOP_SUB) \
-	  $(wildcard rtl/wrappers/fpga/*.sv) $(TOP_SHELL) $(TOP_BENCH) > $(TOP_BUILD)/fpga/build.log 2>&1 \
+	  $(wildcard rtl/wrappers/fpga/*.sv) $(TOP_SHELL) $(TOP_BENCH) $(TOP_CHECKS) > $(TOP_BUILD)/fpga/build.log 2>&1 \
 	  || { tail -40 $(TOP_BUILD)/fpga/build.log; exit 1; }
 
-$(TOP_BUILD)/asic/Vtb_top: $(TOP_BENCH) $(TOP_SUB) $(TOP_SHELL) $(TOP_ECP5) $(wildcard rtl/wrappers/asic/*.sv)
+$(TOP_BUILD)/asic/Vtb_top: $(TOP_BENCH) $(TOP_CHECKS) tb/top/reset_scenarios.svh $(TOP_SUB) $(TOP_SHELL) $(TOP_ECP5) $(wildcard rtl/wrappers/asic/*.sv)
 	mkdir -p $(TOP_BUILD)/asic
 	$(TOP_VERILATOR) --Mdir $(TOP_BUILD)/asic $(TOP_ECP5) $(TOP_SUB) \
-	  $(wildcard rtl/wrappers/asic/*.sv) $(TOP_SHELL) $(TOP_BENCH) > $(TOP_BUILD)/asic/build.log 2>&1 \
+	  $(wildcard rtl/wrappers/asic/*.sv) $(TOP_SHELL) $(TOP_BENCH) $(TOP_CHECKS) > $(TOP_BUILD)/asic/build.log 2>&1 \
 	  || { tail -40 $(TOP_BUILD)/asic/build.log; exit 1; }
 
 top-build: $(TOP_BUILD)/fpga/Vtb_top
@@ -161,3 +162,66 @@ top-fourstate: $(TOP_FOURSTATE)/tb.vvp
 	! grep -q "^PASS" $(TOP_FOURSTATE)/plant_x.log
 	grep -q "unknown control output" $(TOP_FOURSTATE)/plant_x.log
 	@echo "top-fourstate: PASS, planted unknown caught"
+
+# ----------------------------------------------------------------------------
+# Domain resets
+# ----------------------------------------------------------------------------
+# Each run resets one domain in mid-traffic through its reset synchronizer
+# and prints one PASS or FAIL line. The bench writes a rules file with the
+# slots the reset may end, and every other slot must be exact.
+RESET_CASE    := tests/cases/top/resets
+RESET_CHECK   := $(PYTHON) tools/check_reset_records.py
+RESET_DOMAINS := rx tx core div sdram bridge
+
+reset_args_rx     := +seed=21
+reset_args_tx     := +seed=22
+reset_args_core   := +seed=23
+reset_args_div    := +seed=24
+reset_args_sdram  := +seed=25 +timeout_us=2000
+reset_args_bridge := +seed=26
+
+# $(1) domain. Prints the verdict and leaves the status in runs/reset_$(1).status.
+define reset_run
+	mkdir -p $(TOP_BUILD)/runs
+	$(TOP_BUILD)/fpga/Vtb_top +case=$(RESET_CASE) +out=$(TOP_BUILD)/runs/reset_$(1).hex \
+	  +scenario=reset_$(1) $(reset_args_$(1)) > $(TOP_BUILD)/runs/reset_$(1).log 2>&1 || true
+	grep -E "^(ERROR|NOTE  .*reset: )" $(TOP_BUILD)/runs/reset_$(1).log | head -40
+	sed -n '/^Port reset checks/,/^$$/p' $(TOP_BUILD)/runs/reset_$(1).log
+	if grep -q "^PASS tb_top" $(TOP_BUILD)/runs/reset_$(1).log && $(RESET_CHECK) \
+	  $(RESET_CASE)/records.hex $(TOP_BUILD)/runs/reset_$(1).hex $(TOP_BUILD)/runs/reset_$(1).hex.rules; \
+	  then echo "PASS reset-$(1)"; echo 0 > $(TOP_BUILD)/runs/reset_$(1).status; \
+	  else echo "FAIL reset-$(1)"; echo 1 > $(TOP_BUILD)/runs/reset_$(1).status; fi
+endef
+
+.PHONY: top-resets top-resets-selftest $(addprefix top-reset-,$(RESET_DOMAINS))
+
+$(addprefix top-reset-,$(RESET_DOMAINS)): top-reset-%: top-build
+	$(call reset_run,$*)
+	test "$$(cat $(TOP_BUILD)/runs/reset_$*.status)" = 0
+
+top-resets: top-build
+	for domain in $(RESET_DOMAINS); do \
+	  $(MAKE) --no-print-directory top-reset-$$domain || true; done
+	@echo "Domain resets"
+	@for domain in $(RESET_DOMAINS); do \
+	  printf '%-8s %s\n' $$domain "$$(test "$$(cat $(TOP_BUILD)/runs/reset_$$domain.status)" = 0 \
+	    && echo PASS || echo FAIL)"; done
+	@! grep -q 1 $(addprefix $(TOP_BUILD)/runs/reset_,$(addsuffix .status,$(RESET_DOMAINS)))
+	@echo "top-resets: PASS"
+
+# The register block answers during a divided reset, which the bridge to
+# APB check must catch. The record check must refuse a tx run whose cut
+# record is not in its rules.
+top-resets-selftest: top-build
+	mkdir -p $(TOP_BUILD)/runs
+	$(TOP_BUILD)/fpga/Vtb_top +case=$(RESET_CASE) +out=$(TOP_BUILD)/runs/reset_plant.hex \
+	  +scenario=reset_div $(reset_args_div) +plant_pready > $(TOP_BUILD)/runs/reset_plant.log 2>&1 || true
+	! grep -q "^PASS tb_top" $(TOP_BUILD)/runs/reset_plant.log
+	grep "port check: bridge to APB accepted a transfer" $(TOP_BUILD)/runs/reset_plant.log
+	@echo "top-resets-selftest: planted pready caught"
+	test -f $(TOP_BUILD)/runs/reset_tx.hex.rules || $(MAKE) --no-print-directory top-reset-tx
+	grep -v "^cut" $(TOP_BUILD)/runs/reset_tx.hex.rules > $(TOP_BUILD)/runs/reset_tx_nocut.rules
+	! $(RESET_CHECK) $(RESET_CASE)/records.hex $(TOP_BUILD)/runs/reset_tx.hex \
+	  $(TOP_BUILD)/runs/reset_tx_nocut.rules > $(TOP_BUILD)/runs/reset_tx_nocut.log
+	grep "(exact)" $(TOP_BUILD)/runs/reset_tx_nocut.log
+	@echo "top-resets-selftest: PASS, every planted fault caught"

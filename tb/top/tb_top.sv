@@ -196,6 +196,8 @@ module tb_top;
   real   reset_release;
   int    marked;
 
+  `include "reset_scenarios.svh"
+
   function automatic int marked_index();
     for (int i = 0; i < u_demapper.slot_number.size(); i++)
       if (u_demapper.slot_marked[i] != 0) return i;
@@ -203,7 +205,7 @@ module tb_top;
   endfunction
 
   function automatic bit slot_complete(input int slot);
-    if (slot_aborted[slot]) return 1'b1;
+    if (slot_aborted[slot] || slot_flushed[slot]) return 1'b1;
     return slot_header[slot] && slot_uci_seen[slot] >= slot_fields[slot]
            && slot_data_seen[slot] >= slot_data_length[slot];
   endfunction
@@ -636,6 +638,8 @@ module tb_top;
       "late_slip":        setup_late_slip();
       "retrain_nonempty": setup_retrain_nonempty();
       "retrain_egress":   setup_retrain_egress();
+      "reset_rx", "reset_tx", "reset_core", "reset_div", "reset_sdram", "reset_bridge":
+                          setup_reset();
       default:            fail($sformatf("unknown scenario %s", scenario));
     endcase
 
@@ -655,6 +659,7 @@ module tb_top;
     // records that should not be there
     while (!all_complete() && $realtime < timeout_ps) #(1.0e6);
     if (!all_complete()) fail("time-out with slots incomplete");
+    reset_finish();
     done_time = $realtime;
     #(20.0e6);
     if (!STATUS) fail("STATUS is low at the end");
@@ -678,7 +683,7 @@ module tb_top;
 
     report();
     for (int slot = 0; slot < SLOTS; slot++)
-      if (slot_cut[slot] && !slot_aborted[slot])
+      if (slot_cut[slot] && !slot_aborted[slot] && !slot_flushed[slot])
         fail($sformatf("slot %02x was cut at the board but has no ABORT record", slot));
     if (u_decoder.overflows != 0) fail("decoder board FIFO overflowed");
     $display("");
