@@ -24,7 +24,7 @@ CI_SIM_TARGETS ?= lint model-test gated-clock-test pins-check ecp5-models-test c
               unit-registers unit-pe unit-field unit-small-fold unit-record-mux \
               subsystem-smoke subsystem-test subsystem-div-reset link-smoke \
               top-test top-link-loss top-late-slip top-retrain-nonempty top-retrain-egress \
-              top-selftest
+              top-selftest top-resets-ci top-resets-selftest
 CI_TARGETS := $(CI_SIM_TARGETS) pack mutants
 
 # Synthesis runs beside the simulations, which run one at a time because

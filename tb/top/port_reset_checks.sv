@@ -126,12 +126,22 @@ module port_reset_checks (
   // --------------------------------------------------------------------------
   // Summary
   // --------------------------------------------------------------------------
+  // Right-aligned to width, or left-aligned to -width
+  function automatic string pad(input string text, input int width);
+    string result;
+    result = text;
+    while (result.len() < (width < 0 ? -width : width))
+      result = (width < 0) ? {result, " "} : {" ", result};
+    return result;
+  endfunction
+
   // Called by the bench before its verdict
   function automatic void summary();
     $display("");
-    $display("Port reset checks             cycles in reset  transfers");
+    $display("Port reset checks               cycles in reset   transfers");
     for (int port = 0; port <= PORTS; port++)
-      $display("  %-28s %15d  %9d", port_name(port), cycles_in_reset[port], firings[port]);
+      $display("  %s%s%s", pad(port_name(port), -30), pad($sformatf("%0d", cycles_in_reset[port]), 15),
+               pad($sformatf("%0d", firings[port]), 12));
   endfunction
 
 endmodule

@@ -319,7 +319,8 @@
   // slot lost on the link before the first slot after a core reset is not
   // aborted.
   task automatic reset_core();
-    int index;
+    int          index;
+    logic [31:0] value;
     index = 2;
     write_packet_of(16'h006C, 32'h0000_0155);
     u_host.read_compare(16'h006C, 32'h0000_0155, 32'hFFFF_FFFF, "TRIG_PRE before the core reset");
@@ -343,6 +344,8 @@
     #(RESET_PS / 2);
     free_reset(DOMAIN_CORE);
     u_host.wait_idle(50.0e6, "reads after the core reset");
+    u_host.read_value(16'h0018, value);
+    note($sformatf("reset: DESC_VALID %08x after the core reset", value));
 
     // Slots cut at the pins by the retrain are flushed as well
     wait (!u_demapper.up);
@@ -634,8 +637,11 @@
         if (cut_slot < 0) fail("reset: no egress record was cut");
       end
       DOMAIN_CORE: begin
+        logic [31:0] valid;
         expect_ups(reset_ups_rx + 1, reset_ups_tx + 1);
         u_host.read_compare(16'h006C, 32'h0000_0000, 32'hFFFF_FFFF, "TRIG_PRE at the end");
+        u_host.read_value(16'h0018, valid);
+        note($sformatf("reset: DESC_VALID %08x at the end", valid));
       end
       default: begin
         expect_ups(reset_ups_rx, reset_ups_tx);
