@@ -63,6 +63,8 @@ Figures name the run and commit that made them.
 | Divided-domain reset alone (review B3) | slots in flight end with ABORT (TABLES), next slots exact | `make subsystem-div-reset`, CI |
 | Link loss mid-slot (review A1) | previous UCI intact, lost slot flagged, relock 59 us | `make top-link-loss`, CI |
 | Late lane slip (review B1) | slot ends with ABORT, relock 50 us | `make top-late-slip`, CI |
+| Reset of one domain alone (Interface Specification, section 7.1) | tx, core, divided, sdram and bridge behave as the reset table says, with an access at the port in the first cycle after the release and every other slot exact | `make top-resets`, commit 5b7e22e (runs/domain_resets); `make top-resets-ci`, CI |
+| No port transfer while its domain is in reset | ten port boundaries of the shell checked in every top-level run, a planted `apb_pready` caught | `make top-resets-selftest`, CI |
 | Retrain with a non-empty FIFO (review A3) | complete slot kept, relock 54.8 us, egress peak exactly W | `make top-retrain-nonempty top-retrain-egress`, CI |
 | Field unit latency | 2,321 cycles for 2 x 8,192 LLRs, against 2,620 budgeted | `make unit-field`, CI |
 | Every port has its pin and I/O standard | 121 port bits on banks 0, 1, 3, 4, 6, 7, 8 | `make pins-check`, CI |
@@ -85,6 +87,9 @@ Figures name the run and commit that made them.
 | Hold timing | weak check | nextpnr reports hold only as violations and models no skew on ECP5 global clocks |
 | I/O timing of the pins | assumed | the budgets of Specification 6.6 (links, SDRAM, USB bridge) carry assumed figures; the USB input slack is 0.5 ns |
 | Murphi counterexample cases | 3 of 12 fail | `make link-replay` replays each scenario of tests/cases/link on the ingress (link_rx at its pins, about 1 minute). abort_marker_credit, early_release_corrupt_tail and withdrawn_up_control_beat fail, because the speed bridge flags a lost slot only by the gap to the last slot number seen at the core, so a slot lost before the first slot after a core reset is never aborted. The egress sender (link_tx) is not replayed |
+| rx reset alone | 1 of 6 domains fails | a slot that ended within the 2 us release hold before the reset is aborted (LINK) instead of kept, because an rx reset is handled as a link loss and the tail younger than the hold is discarded. `make top-resets-ci` holds it as a listed miss (runs/domain_resets) |
+| Descriptor valid bit after a core reset | open | the bit of a slot flushed by a core reset stays set, so a host that waits for it before reusing the entry waits forever; the reset table says nothing about it (runs/domain_resets) |
+| Memory read of the SDRAM over the bridge | fails | every word reads 0, because the read data lies outside the controller's capture edge; `make top-trace-smoke` fails, and the sdram reset run reads its trace from the SDRAM model instead |
 | Line coverage of the top-level bench | not measured | the unit benches reach 97.1 to 100% of the lines of each unit they test (`make unit-coverage unit-field-coverage`); the 90% release figure for the whole RTL under the top-level bench was not measured |
 | CI time | over the aim | a clean run takes about 26 minutes against the 20-minute aim, because synthesis of the whole image alone takes 21 |
 | Field-room claim rule | no directed case | the rule that keeps two quick polar slots off one buffer half (review C4) is guarded by an assertion in every run, but no bench forces the race |
