@@ -180,10 +180,11 @@ reset_args_div    := +seed=24
 reset_args_sdram  := +seed=25 +timeout_us=2000
 reset_args_bridge := +seed=26
 
-# $(1) domain. Prints the verdict and leaves the status in runs/reset_$(1).status.
+# $(1) domain, $(2) wrapper view. Prints the verdict and leaves the status
+# in runs/reset_$(1).status.
 define reset_run
 	mkdir -p $(TOP_BUILD)/runs
-	$(TOP_BUILD)/fpga/Vtb_top +case=$(RESET_CASE) +out=$(TOP_BUILD)/runs/reset_$(1).hex \
+	$(TOP_BUILD)/$(2)/Vtb_top +case=$(RESET_CASE) +out=$(TOP_BUILD)/runs/reset_$(1).hex \
 	  +scenario=reset_$(1) $(reset_args_$(1)) > $(TOP_BUILD)/runs/reset_$(1).log 2>&1 || true
 	grep -E "^(ERROR|NOTE  .*reset: )" $(TOP_BUILD)/runs/reset_$(1).log | head -40
 	sed -n '/^Port reset checks/,/^$$/p' $(TOP_BUILD)/runs/reset_$(1).log
@@ -193,13 +194,17 @@ define reset_run
 	  else echo "FAIL reset-$(1)"; echo 1 > $(TOP_BUILD)/runs/reset_$(1).status; fi
 endef
 
-.PHONY: top-resets top-resets-ci top-resets-selftest $(addprefix top-reset-,$(RESET_DOMAINS))
+.PHONY: top-resets top-resets-asic top-resets-ci top-resets-selftest $(addprefix top-reset-,$(RESET_DOMAINS))
 
-$(addprefix top-reset-,$(RESET_DOMAINS)): top-reset-%: top-build
-	$(call reset_run,$*)
+RELEASE_TARGETS += top-resets-asic
+
+RESET_VIEW ?= fpga
+
+$(addprefix top-reset-,$(RESET_DOMAINS)): top-reset-%: $(TOP_BUILD)/$(RESET_VIEW)/Vtb_top
+	$(call reset_run,$*,$(RESET_VIEW))
 	test "$$(cat $(TOP_BUILD)/runs/reset_$*.status)" = 0
 
-top-resets: top-build
+top-resets: $(TOP_BUILD)/$(RESET_VIEW)/Vtb_top
 	for domain in $(RESET_DOMAINS); do \
 	  $(MAKE) --no-print-directory top-reset-$$domain || true; done
 	@echo "Domain resets"
@@ -208,6 +213,10 @@ top-resets: top-build
 	    && echo PASS || echo FAIL)"; done
 	@! grep -q 1 $(addprefix $(TOP_BUILD)/runs/reset_,$(addsuffix .status,$(RESET_DOMAINS)))
 	@echo "top-resets: PASS"
+
+# The same six runs in the ASIC wrapper view
+top-resets-asic: top-build-asic
+	$(MAKE) --no-print-directory top-resets RESET_VIEW=asic
 
 # CI form. A domain listed in RESET_MISSES is a known miss of the reset
 # table and must still fail, so a fix shows up as an error here until the
@@ -231,7 +240,8 @@ top-resets-ci: top-build
 
 # The register block answers during a divided reset, which the bridge to
 # APB check must catch. The record check must refuse a tx run whose cut
-# record is not in its rules.
+# record is not in its rules, and the first-cycle check a bridge run whose
+# read packet comes after the release.
 top-resets-selftest: top-build
 	mkdir -p $(TOP_BUILD)/runs
 	$(TOP_BUILD)/fpga/Vtb_top +case=$(RESET_CASE) +out=$(TOP_BUILD)/runs/reset_plant.hex \
@@ -244,4 +254,9 @@ top-resets-selftest: top-build
 	! $(RESET_CHECK) $(RESET_CASE)/records.hex $(TOP_BUILD)/runs/reset_tx.hex \
 	  $(TOP_BUILD)/runs/reset_tx_nocut.rules > $(TOP_BUILD)/runs/reset_tx_nocut.log
 	grep "(exact)" $(TOP_BUILD)/runs/reset_tx_nocut.log
+	@echo "top-resets-selftest: rules without the cut record caught"
+	$(TOP_BUILD)/fpga/Vtb_top +case=$(RESET_CASE) +out=$(TOP_BUILD)/runs/reset_late.hex \
+	  +scenario=reset_bridge $(reset_args_bridge) +access_late > $(TOP_BUILD)/runs/reset_late.log 2>&1 || true
+	! grep -q "^PASS tb_top" $(TOP_BUILD)/runs/reset_late.log
+	grep "a read packet at the USB chip missing in the first cycle" $(TOP_BUILD)/runs/reset_late.log
 	@echo "top-resets-selftest: PASS, every planted fault caught"

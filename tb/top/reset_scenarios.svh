@@ -23,6 +23,7 @@
   bit    reset_first_seen;
   bit    reset_thread_done;
   bit    reset_plant_pready;
+  bit    reset_access_late;    // self-test: the access comes 1 us late
   real   reset_assert_time;
   string reset_rule [SLOTS];   // empty for an exact slot
   bit    slot_flushed [SLOTS];
@@ -132,7 +133,7 @@
       note($sformatf("reset: %s reset released after %0.2f us, %s in its first cycle",
                      domain_name(domain), ($realtime - reset_assert_time) / 1.0e6, what));
     else
-      fail($sformatf("reset: no %s waiting in the first cycle after the %s reset", what,
+      fail($sformatf("reset: %s missing in the first cycle after the %s reset", what,
                      domain_name(domain)));
   endfunction
 
@@ -538,6 +539,12 @@
     return u_sdram.peek((address >> 9) & 3, address >> 11, address & 511);
   endfunction
 
+  task automatic bridge_reads();
+    u_host.read_compare(16'h006C, 32'h0000_0155, 32'hFFFF_FFFF, "TRIG_PRE after the bridge reset");
+    u_host.read_compare(16'h0004, 32'h0000_0003, 32'hFFFF_FFFF, "CTRL after the bridge reset");
+    u_host.read_compare(16'h0000, expect_id, 32'hFFFF_FFFF, "ID after the bridge reset");
+  endtask
+
   // bridge: the reset falls inside a write packet. A read packet waits at
   // the USB chip through the release.
   task automatic reset_bridge();
@@ -564,11 +571,13 @@
                      dut.u_usb_bridge.remaining));
     hold_reset(DOMAIN_BRIDGE);
     #(RESET_PS / 2);
-    u_host.read_compare(16'h006C, 32'h0000_0155, 32'hFFFF_FFFF, "TRIG_PRE after the bridge reset");
-    u_host.read_compare(16'h0004, 32'h0000_0003, 32'hFFFF_FFFF, "CTRL after the bridge reset");
-    u_host.read_compare(16'h0000, expect_id, 32'hFFFF_FFFF, "ID after the bridge reset");
+    if (!reset_access_late) bridge_reads();
     #(RESET_PS / 2);
     free_reset(DOMAIN_BRIDGE);
+    if (reset_access_late) begin
+      #(RESET_PS);
+      bridge_reads();
+    end
     u_host.wait_idle(50.0e6, "reads after the bridge reset");
   endtask
 
@@ -578,6 +587,7 @@
   task automatic setup_reset();
     reset_domain       = domain_of(scenario);
     reset_plant_pready = $test$plusargs("plant_pready");
+    reset_access_late  = $test$plusargs("access_late");
     if (reset_plant_pready) note("reset: apb_pready forced high during the divided reset");
     if (reset_domain == DOMAIN_SDRAM) u_demapper.slot_limit = 0;
     if (u_demapper.slot_number.size() < 5) begin
