@@ -87,7 +87,7 @@ Figures name the run and commit that made them.
 | Hold timing | weak check | nextpnr reports hold only as violations and models no skew on ECP5 global clocks |
 | I/O timing of the pins | assumed | the budgets of Specification 6.6 (links, SDRAM, USB bridge) carry assumed figures; the USB input slack is 0.5 ns |
 | Murphi counterexample cases | 3 of 12 fail | `make link-replay` replays each scenario of tests/cases/link on the ingress (link_rx at its pins, about 1 minute). abort_marker_credit, early_release_corrupt_tail and withdrawn_up_control_beat fail, because the speed bridge flags a lost slot only by the gap to the last slot number seen at the core, so a slot lost before the first slot after a core reset is never aborted. The egress sender (link_tx) is not replayed |
-| rx reset alone | 1 of 6 domains fails | a slot that ended within the 2 us release hold before the reset is aborted (LINK) instead of kept, because an rx reset is handled as a link loss and the tail younger than the hold is discarded. `make top-resets-ci` holds it as a listed miss (runs/domain_resets) |
+| rx reset alone | 1 of 6 domains fails | a slot that ended within the 2 us release hold before the reset is aborted (LINK) instead of kept, because an rx reset is handled as a link loss and the tail younger than the hold is discarded. The reset table and the hold disagree, and the table wording is the likely fix. `make top-resets-ci` holds it as a listed miss (runs/domain_resets) |
 | Descriptor valid bit after a core reset | open | the bit of a slot flushed by a core reset stays set, so a host that waits for it before reusing the entry waits forever; the reset table says nothing about it (runs/domain_resets) |
 | Memory read of the SDRAM over the bridge | fails | every word reads 0, because the read data lies outside the controller's capture edge; `make top-trace-smoke` fails, and the sdram reset run reads its trace from the SDRAM model instead |
 | Line coverage of the top-level bench | not measured | the unit benches reach 97.1 to 100% of the lines of each unit they test (`make unit-coverage unit-field-coverage`); the 90% release figure for the whole RTL under the top-level bench was not measured |

@@ -87,10 +87,14 @@ The rx miss comes from the release hold of the speed bridge. Slot 01 ended
 An rx reset is handled as a link loss, which freezes the hold line and
 rewinds the write pointer to the last released word, so the tail of slot 01
 is discarded and the slot ends with ABORT (LINK). The reset table asks for
-complete slots in the speed bridge to be kept. Either the table must say
-that only slots released from the hold are kept, or an rx reset with the
-forwarded clock still running must cut at the last slot end written before
-it, which needs the reset cause and that pointer on the core side. A slot
+complete slots in the speed bridge to be kept. No RTL change was made. In
+the image an rx reset alone only follows a lost ingress clock (rx_ready of
+the edge clock sequencer), and the words of the last 2 us before such a
+loss can be corrupt, which is the reason for the hold (the Murphi case
+early_release_corrupt_tail). The forced reset with the forwarded clock
+still running is therefore stricter than any event the image can see. The
+table should say that slots released from the hold are kept and that a
+slot still inside the hold is aborted (LINK) with the open slot. A slot
 released from the hold and waiting in the speed bridge is kept through an
 rx reset in `make top-retrain-nonempty`. `make top-resets-ci` holds rx as a
 listed miss that must still fail.
@@ -106,7 +110,9 @@ commit, with or without a reset (`make top-trace-smoke` fails the same
 way). The words on the SDRAM pins are correct, and the read data lies
 outside the capture edge of the controller.
 
-The following were not run: the ASIC wrapper view, the four-state run and
-the netlist. The netlist bench cannot build with these hooks, because its
-stand-in top level has none of the probed nets. The resets were applied
-once each, at one point of one case.
+The six runs give the same results in the ASIC wrapper view
+(`make top-resets-asic`, seed per domain as in the FPGA view). The
+four-state run and the netlist were not run. The stand-in top level of the
+netlist bench has none of the nets that these hooks probe, nor clk_sdram,
+which the bench already probed, so the netlist bench was not built. Each
+reset was applied once, at one point of one case.
