@@ -75,10 +75,12 @@ following table.
 | SDRAM read data to bridge | core | `read_valid` and `read_ready` | core, bridge |
 | USB pins to host word FIFO | bridge | word into the FIFO | bridge FIFO |
 
-`make top-resets-selftest` forces `apb_pready` high during a divided reset
-and must see the bridge to APB check fire, and it checks the tx run against
-a rules file without its cut record, which the record check must refuse.
-Both faults were caught on commit 5b7e22e.
+`make top-resets-selftest` plants three faults, and each was caught on
+commit ed16665. It forces `apb_pready` high during a divided reset, which
+the bridge to APB check must see. It checks the tx run against a rules file
+without its cut record, which the record check must refuse. It sends the
+read packet of the bridge run 1 us after the release, which the
+first-cycle check must report.
 
 ## 4. Misses and Open Items
 
