@@ -184,6 +184,7 @@ reset_args_bridge := +seed=26
 # in runs/reset_$(1).status.
 define reset_run
 	mkdir -p $(TOP_BUILD)/runs
+	rm -f $(TOP_BUILD)/runs/reset_$(1).hex $(TOP_BUILD)/runs/reset_$(1).hex.rules
 	$(TOP_BUILD)/$(2)/Vtb_top +case=$(RESET_CASE) +out=$(TOP_BUILD)/runs/reset_$(1).hex \
 	  +scenario=reset_$(1) $(reset_args_$(1)) > $(TOP_BUILD)/runs/reset_$(1).log 2>&1 || true
 	grep -E "^(ERROR|NOTE  .*reset: )" $(TOP_BUILD)/runs/reset_$(1).log | head -40
