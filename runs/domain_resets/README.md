@@ -108,8 +108,8 @@ host that waits for the bit to clear before it reuses the entry
 
 The trace of the sdram run is read from the SDRAM model and not over the
 bridge, because every memory read over the bridge returns zeros on this
-commit, with or without a reset (`make top-trace-smoke` fails the same
-way). The words on the SDRAM pins are correct, and the read data lies
+commit, with or without a reset. `make top-trace-smoke` fails the same way,
+also on commit 60df819 before the reset runs were added. The words on the SDRAM pins are correct, and the read data lies
 outside the capture edge of the controller.
 
 The six runs give the same results in the ASIC wrapper view
