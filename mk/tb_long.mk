@@ -16,7 +16,7 @@ LONG_ECP5  := $(wildcard tb/ecp5/*.sv)
 LONG_WRAP  := $(wildcard rtl/wrappers/fpga/*.sv)
 
 LONG_VERILATOR := verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style \
-                  --timescale 1ns/1ps -j 2 --top-module tb_long
+                  --timescale 1ns/1ps -j 2 --top-module tb_long -Itb/top
 
 .PHONY: long-build twenty-slot back-to-back long-selftest
 

@@ -13,6 +13,7 @@ TOP_SUB    := rtl/pkg/uci_pkg.sv $(shell grep -v '^\s*\(#\|$$\)' rtl/subsystem/f
 TOP_SHELL  := $(shell grep -v '^\s*\(#\|$$\)' rtl/shell/files.f)
 TOP_SHELL  += $(filter-out $(TOP_SHELL),rtl/shell/usb_bridge.sv)
 TOP_ECP5   := $(wildcard tb/ecp5/*.sv)
+TOP_CHECKS := tb/top/port_reset_checks.sv
 
 TOP_VERILATOR := verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style \
                  --timescale 1ns/1ps -j 2 --top-module tb_top -Itb/top
@@ -23,16 +24,16 @@ TOP_VERILATOR := verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style \
 # ----------------------------------------------------------------------------
 # Builds, one per wrapper view
 # ----------------------------------------------------------------------------
-$(TOP_BUILD)/fpga/Vtb_top: $(TOP_BENCH) $(TOP_SUB) $(TOP_SHELL) $(TOP_ECP5) $(wildcard rtl/wrappers/fpga/*.sv)
+$(TOP_BUILD)/fpga/Vtb_top: $(TOP_BENCH) $(TOP_CHECKS) tb/top/reset_scenarios.svh $(TOP_SUB) $(TOP_SHELL) $(TOP_ECP5) $(wildcard rtl/wrappers/fpga/*.sv)
 	mkdir -p $(TOP_BUILD)/fpga
 	$(TOP_VERILATOR) --Mdir $(TOP_BUILD)/fpga $(TOP_ECP5) $(TOP_SUB) \
-	  $(wildcard rtl/wrappers/fpga/*.sv) $(TOP_SHELL) $(TOP_BENCH) > $(TOP_BUILD)/fpga/build.log 2>&1 \
+	  $(wildcard rtl/wrappers/fpga/*.sv) $(TOP_SHELL) $(TOP_BENCH) $(TOP_CHECKS) > $(TOP_BUILD)/fpga/build.log 2>&1 \
 	  || { tail -40 $(TOP_BUILD)/fpga/build.log; exit 1; }
 
-$(TOP_BUILD)/asic/Vtb_top: $(TOP_BENCH) $(TOP_SUB) $(TOP_SHELL) $(TOP_ECP5) $(wildcard rtl/wrappers/asic/*.sv)
+$(TOP_BUILD)/asic/Vtb_top: $(TOP_BENCH) $(TOP_CHECKS) tb/top/reset_scenarios.svh $(TOP_SUB) $(TOP_SHELL) $(TOP_ECP5) $(wildcard rtl/wrappers/asic/*.sv)
 	mkdir -p $(TOP_BUILD)/asic
 	$(TOP_VERILATOR) --Mdir $(TOP_BUILD)/asic $(TOP_ECP5) $(TOP_SUB) \
-	  $(wildcard rtl/wrappers/asic/*.sv) $(TOP_SHELL) $(TOP_BENCH) > $(TOP_BUILD)/asic/build.log 2>&1 \
+	  $(wildcard rtl/wrappers/asic/*.sv) $(TOP_SHELL) $(TOP_BENCH) $(TOP_CHECKS) > $(TOP_BUILD)/asic/build.log 2>&1 \
 	  || { tail -40 $(TOP_BUILD)/asic/build.log; exit 1; }
 
 top-build: $(TOP_BUILD)/fpga/Vtb_top
@@ -174,11 +175,11 @@ TRACE_RING  := 2048
 $(TOP_BUILD)/fpga/Vtb_top $(TOP_BUILD)/asic/Vtb_top: tb/top/trace_host.svh
 
 # The image with a ring of TRACE_RING words, so that a short case wraps it
-$(TOP_BUILD)/ring/Vtb_top: $(TOP_BENCH) tb/top/trace_host.svh $(TOP_SUB) $(TOP_SHELL) $(TOP_ECP5) \
-                           $(wildcard rtl/wrappers/fpga/*.sv)
+$(TOP_BUILD)/ring/Vtb_top: $(TOP_BENCH) $(TOP_CHECKS) tb/top/trace_host.svh tb/top/reset_scenarios.svh \
+                           $(TOP_SUB) $(TOP_SHELL) $(TOP_ECP5) $(wildcard rtl/wrappers/fpga/*.sv)
 	mkdir -p $(TOP_BUILD)/ring
 	$(TOP_VERILATOR) -GRING_WORDS=$(TRACE_RING) --Mdir $(TOP_BUILD)/ring $(TOP_ECP5) $(TOP_SUB) \
-	  $(wildcard rtl/wrappers/fpga/*.sv) $(TOP_SHELL) $(TOP_BENCH) > $(TOP_BUILD)/ring/build.log 2>&1 \
+	  $(wildcard rtl/wrappers/fpga/*.sv) $(TOP_SHELL) $(TOP_BENCH) $(TOP_CHECKS) > $(TOP_BUILD)/ring/build.log 2>&1 \
 	  || { tail -40 $(TOP_BUILD)/ring/build.log; exit 1; }
 
 # One run with the ring read back, then the dump and the drop registers
@@ -312,3 +313,102 @@ top-trigger-cases:
 	rm -rf $(TOP_CASES)/trigger_window $(TOP_CASES)/stimulus_short
 	$(TOP_TRIGGER_GEN) --seed 112 --slots 16 --max-prb 8 --nodesc 1 --out $(TOP_CASES)/trigger_window
 	$(TOP_TRIGGER_GEN) --seed 34 --slots 3 --max-prb 4 --out $(TOP_CASES)/stimulus_short
+
+# ----------------------------------------------------------------------------
+# Domain resets
+# ----------------------------------------------------------------------------
+# Each run resets one domain in mid-traffic through its reset synchronizer
+# and prints one PASS or FAIL line. The bench writes a rules file with the
+# slots the reset may end, and every other slot must be exact.
+RESET_CASE    := tests/cases/top/resets
+RESET_CHECK   := $(PYTHON) tools/check_reset_records.py
+RESET_DOMAINS := rx tx core div sdram bridge
+
+reset_args_rx     := +seed=21
+reset_args_tx     := +seed=22
+reset_args_core   := +seed=23
+reset_args_div    := +seed=24
+reset_args_sdram  := +seed=25 +timeout_us=2000
+reset_args_bridge := +seed=26
+
+# $(1) domain, $(2) wrapper view. Prints the verdict and leaves the status
+# in runs/reset_$(1).status.
+define reset_run
+	mkdir -p $(TOP_BUILD)/runs
+	rm -f $(TOP_BUILD)/runs/reset_$(1).hex $(TOP_BUILD)/runs/reset_$(1).hex.rules
+	$(TOP_BUILD)/$(2)/Vtb_top +case=$(RESET_CASE) +out=$(TOP_BUILD)/runs/reset_$(1).hex \
+	  +scenario=reset_$(1) $(reset_args_$(1)) > $(TOP_BUILD)/runs/reset_$(1).log 2>&1 || true
+	grep -E "^(ERROR|NOTE  .*reset: )" $(TOP_BUILD)/runs/reset_$(1).log | head -40
+	sed -n '/^Port reset checks/,/^$$/p' $(TOP_BUILD)/runs/reset_$(1).log
+	if grep -q "^PASS tb_top" $(TOP_BUILD)/runs/reset_$(1).log && $(RESET_CHECK) \
+	  $(RESET_CASE)/records.hex $(TOP_BUILD)/runs/reset_$(1).hex $(TOP_BUILD)/runs/reset_$(1).hex.rules; \
+	  then echo "PASS reset-$(1)"; echo 0 > $(TOP_BUILD)/runs/reset_$(1).status; \
+	  else echo "FAIL reset-$(1)"; echo 1 > $(TOP_BUILD)/runs/reset_$(1).status; fi
+endef
+
+.PHONY: top-resets top-resets-asic top-resets-ci top-resets-selftest $(addprefix top-reset-,$(RESET_DOMAINS))
+
+RELEASE_TARGETS += top-resets-asic
+
+RESET_VIEW ?= fpga
+
+$(addprefix top-reset-,$(RESET_DOMAINS)): top-reset-%: $(TOP_BUILD)/$(RESET_VIEW)/Vtb_top
+	$(call reset_run,$*,$(RESET_VIEW))
+	test "$$(cat $(TOP_BUILD)/runs/reset_$*.status)" = 0
+
+top-resets: $(TOP_BUILD)/$(RESET_VIEW)/Vtb_top
+	for domain in $(RESET_DOMAINS); do \
+	  $(MAKE) --no-print-directory top-reset-$$domain || true; done
+	@echo "Domain resets"
+	@for domain in $(RESET_DOMAINS); do \
+	  printf '  %-8s %s\n' $$domain "$$(test "$$(cat $(TOP_BUILD)/runs/reset_$$domain.status)" = 0 \
+	    && echo PASS || echo FAIL)"; done
+	@! grep -q 1 $(addprefix $(TOP_BUILD)/runs/reset_,$(addsuffix .status,$(RESET_DOMAINS)))
+	@echo "top-resets: PASS"
+
+# The same six runs in the ASIC wrapper view
+top-resets-asic: top-build-asic
+	$(MAKE) --no-print-directory top-resets RESET_VIEW=asic
+
+# CI form. A domain listed in RESET_MISSES is a known miss of the reset
+# table and must still fail, so a fix shows up as an error here until the
+# list is updated. rx: the slot that ended within the 2 us release hold
+# before the reset is aborted instead of kept (Interface Specification,
+# section 7.1).
+RESET_MISSES := rx
+
+top-resets-ci: top-build
+	for domain in $(RESET_DOMAINS); do \
+	  $(MAKE) --no-print-directory top-reset-$$domain > $(TOP_BUILD)/runs/reset_$$domain.make.log 2>&1 || true; \
+	  grep -E "^(PASS|FAIL) reset-|^slot .*: [A-Z]+:" $(TOP_BUILD)/runs/reset_$$domain.make.log; done
+	@status=0; for domain in $(RESET_DOMAINS); do \
+	  result=$$(cat $(TOP_BUILD)/runs/reset_$$domain.status); \
+	  if echo " $(RESET_MISSES) " | grep -q " $$domain "; then \
+	    if [ $$result = 1 ]; then echo "  $$domain listed miss, fails as known"; \
+	    else echo "  $$domain listed miss now passes, update RESET_MISSES"; status=1; fi; \
+	  elif [ $$result = 1 ]; then echo "  $$domain FAIL"; status=1; \
+	  else echo "  $$domain PASS"; fi; done; exit $$status
+	@echo "top-resets-ci: PASS, $(words $(RESET_MISSES)) listed miss ($(RESET_MISSES))"
+
+# The register block answers during a divided reset, which the bridge to
+# APB check must catch. The record check must refuse a tx run whose cut
+# record is not in its rules, and the first-cycle check a bridge run whose
+# read packet comes after the release.
+top-resets-selftest: top-build
+	mkdir -p $(TOP_BUILD)/runs
+	$(TOP_BUILD)/fpga/Vtb_top +case=$(RESET_CASE) +out=$(TOP_BUILD)/runs/reset_plant.hex \
+	  +scenario=reset_div $(reset_args_div) +plant_pready > $(TOP_BUILD)/runs/reset_plant.log 2>&1 || true
+	! grep -q "^PASS tb_top" $(TOP_BUILD)/runs/reset_plant.log
+	grep "port check: bridge to APB accepted a transfer" $(TOP_BUILD)/runs/reset_plant.log
+	@echo "top-resets-selftest: planted pready caught"
+	test -f $(TOP_BUILD)/runs/reset_tx.hex.rules || $(MAKE) --no-print-directory top-reset-tx
+	grep -v "^cut" $(TOP_BUILD)/runs/reset_tx.hex.rules > $(TOP_BUILD)/runs/reset_tx_nocut.rules
+	! $(RESET_CHECK) $(RESET_CASE)/records.hex $(TOP_BUILD)/runs/reset_tx.hex \
+	  $(TOP_BUILD)/runs/reset_tx_nocut.rules > $(TOP_BUILD)/runs/reset_tx_nocut.log
+	grep "(exact)" $(TOP_BUILD)/runs/reset_tx_nocut.log
+	@echo "top-resets-selftest: rules without the cut record caught"
+	$(TOP_BUILD)/fpga/Vtb_top +case=$(RESET_CASE) +out=$(TOP_BUILD)/runs/reset_late.hex \
+	  +scenario=reset_bridge $(reset_args_bridge) +access_late > $(TOP_BUILD)/runs/reset_late.log 2>&1 || true
+	! grep -q "^PASS tb_top" $(TOP_BUILD)/runs/reset_late.log
+	grep "a read packet at the USB chip missing in the first cycle" $(TOP_BUILD)/runs/reset_late.log
+	@echo "top-resets-selftest: PASS, every planted fault caught"
