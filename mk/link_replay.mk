@@ -49,6 +49,7 @@ link-replay-selftest: $(REPLAY_SIM)
 	$(call replay_must_fail,full_credit_at_linkup,plant_announce_empty,first UP after relock)
 	$(call replay_must_fail,release_in_declaration_cycle,plant_no_hold,differs from the beat sent)
 	$(call replay_must_fail,early_release_corrupt_tail,plant_no_hold,released before it is 2 us old)
+	$(call replay_must_fail,abort_marker_credit,plant_no_first_open,slot 0 never reached the core)
 	sed 's/^step     sender slot 1 payload 2$$/step     sender slot 1 payload 3/' \
 	  tests/cases/link/abort_at_fifo_head.txt > $(REPLAY_BUILD)/bad_case.txt
 	$(REPLAY_SIM) +scenario=$(REPLAY_BUILD)/bad_case.txt > $(REPLAY_BUILD)/bad_case.log 2>&1 || true

@@ -82,6 +82,8 @@ module link_rx #(
   logic [79:0] out_llr;
   logic        out_first;
   logic [7:0]  out_slot;
+  logic        open_valid;
+  logic [7:0]  open_slot;
   logic        out_boundary;
   logic [3:0]  out_offset;
   logic        out_slot_end;
@@ -111,6 +113,8 @@ module link_rx #(
     .frame_error  (frame_error_rx),
     .out_valid    (out_valid),
     .out_llr      (out_llr),
+    .open_valid   (open_valid),
+    .open_slot    (open_slot),
     .out_first    (out_first),
     .out_slot     (out_slot),
     /* verilator lint_off PINCONNECTEMPTY */
@@ -246,6 +250,8 @@ module link_rx #(
     .beat_boundary (out_boundary),
     .beat_offset   (out_offset),
     .beat_slot_end (out_slot_end),
+    .open_valid    (open_valid),
+    .open_slot     (open_slot),
     .rx_flush      (rx_flush),
     .rx_overflow   (rx_overflow),
     .clk           (clk),

@@ -18,6 +18,8 @@ module link_rx_decode #(
   output logic        frame_error,
   output logic        out_valid,
   output logic [8*LANES-1:0] out_llr,
+  output logic        open_valid,
+  output logic [7:0]  open_slot,
   output logic        out_first,
   output logic [7:0]  out_slot,
   output logic [7:0]  out_type,
@@ -188,6 +190,8 @@ module link_rx_decode #(
   logic        symbols_done;
   logic        length_error;
 
+  assign open_slot = slot;
+
   // The slot counters keep registered flags beside them, so the judgement
   // below reads no wide compare of a counter the previous beat just moved.
   assign length_error = record_end_q ? !(remaining_short && remaining[4:0] == beat_llrs_q)
@@ -265,6 +269,7 @@ module link_rx_decode #(
       halted          <= 1'b0;
       out_valid       <= 1'b0;
       out_llr         <= '0;
+      open_valid      <= 1'b0;
       out_first       <= 1'b0;
       out_slot        <= '0;
       out_type        <= '0;
@@ -281,10 +286,12 @@ module link_rx_decode #(
       first_pending <= 1'b0;
       halted        <= 1'b0;
       out_valid     <= 1'b0;
+      open_valid    <= 1'b0;
     end else begin
       retry       <= 1'b0;
       frame_error <= 1'b0;
       out_valid   <= 1'b0;
+      open_valid  <= 1'b0;
 
       if (valid_q) begin
         toggle_last <= toggle;
@@ -316,6 +323,7 @@ module link_rx_decode #(
         end else begin
           if (act_open) begin
             slot_open     <= 1'b1;
+            open_valid    <= 1'b1;
             first_pending <= 1'b1;
             slot          <= act_bytes[15:8];
             record_type   <= act_bytes[47:40];

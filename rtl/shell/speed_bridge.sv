@@ -18,6 +18,8 @@ module speed_bridge #(
   input  logic         beat_boundary,
   input  logic [3:0]   beat_offset,
   input  logic         beat_slot_end,
+  input  logic         open_valid,
+  input  logic [7:0]   open_slot,
   output logic         rx_flush,
   output logic         rx_overflow,
 
@@ -92,17 +94,39 @@ module speed_bridge #(
   // --------------------------------------------------------------------------
   logic                flush_request;
   logic                flush_request_rx;
+  logic                reset_flush;
+  logic                reset_flush_rx;
   logic [PTR_BITS-1:0] cut_ptr;
   logic [PTR_BITS-1:0] read_gray;
   logic [PTR_BITS-1:0] read_gray_rx;
   logic [PTR_BITS-1:0] read_ptr_rx;
 
   link_sync u_flush_rx (.clk(rx_sclk), .rst_n(rst_rx_n), .d(flush_request), .q(flush_request_rx));
+  link_sync u_reset_flush_rx (.clk(rx_sclk), .rst_n(rst_rx_n), .d(reset_flush), .q(reset_flush_rx));
   link_sync #(.WIDTH(PTR_BITS)) u_read_gray (
     .clk(rx_sclk), .rst_n(rst_rx_n), .d(read_gray), .q(read_gray_rx));
 
   assign read_ptr_rx = from_gray(read_gray_rx);
   assign rx_flush    = flush_request_rx;
+
+  // --------------------------------------------------------------------------
+  // First slot opened after a core reset
+  // --------------------------------------------------------------------------
+  // The core counts lost slots from this number until a slot reaches it. It
+  // is cleared only by the flush of a core reset and, like the write
+  // pointer, has no reset, so an rx reset before the first slot arrives
+  // keeps it.
+  logic       first_open_valid;
+  logic [7:0] first_open_slot;
+
+  always_ff @(posedge rx_sclk) begin
+    if (flush_request_rx && reset_flush_rx) begin
+      first_open_valid <= 1'b0;
+    end else if (open_valid && !first_open_valid && !flush_request_rx) begin
+      first_open_valid <= 1'b1;
+      first_open_slot  <= open_slot;
+    end
+  end
 
   // --------------------------------------------------------------------------
   // Repack beats into words of one symbol
@@ -293,10 +317,12 @@ module speed_bridge #(
   logic [PTR_BITS-1:0] write_gray_core;
   logic [PTR_BITS-1:0] write_ptr_core;
   logic                flush_ack_core;
+  logic                first_open_core;
 
   link_sync #(.WIDTH(PTR_BITS)) u_write_gray (
     .clk(clk), .rst_n(rst_core_n), .d(write_gray), .q(write_gray_core));
   link_sync u_flush_ack (.clk(clk), .rst_n(rst_core_n), .d(flush_ack), .q(flush_ack_core));
+  link_sync u_first_open (.clk(clk), .rst_n(rst_core_n), .d(first_open_valid), .q(first_open_core));
 
   assign write_ptr_core = from_gray(write_gray_core);
 
@@ -352,6 +378,14 @@ module speed_bridge #(
         hold_full  <= (hold_count == 4'(HOLD_STAGES - 1));
       end
     end
+  end
+
+  // The first flush after a core reset also clears the first open slot on
+  // the rx side. Its mark drops only back in RUN, after the rx side has seen
+  // the request fall, so the rx side never samples it changing.
+  always_ff @(posedge clk or negedge rst_core_n) begin
+    if (!rst_core_n)             reset_flush <= 1'b1;
+    else if (flush_state == RUN) reset_flush <= 1'b0;
   end
 
   always_ff @(posedge clk or negedge rst_core_n) begin
@@ -438,7 +472,11 @@ module speed_bridge #(
   // their control beat was lost) show as a gap in slot numbers at the next
   // slot start. Each is flagged by a one-LLR start word and an abort in the
   // next cycle, so the subsystem emits its ABORT record. At most 16 slots
-  // are flagged per gap, the depth of the descriptor ring.
+  // are flagged per gap, the depth of the descriptor ring. Before any slot
+  // reaches the core after a reset, the gap counts from the first slot that
+  // the decoder opened. Its number is bundled data under first_open_core and
+  // is taken only after the reset's own flush, so a number left from before
+  // the reset is never used.
   logic       seen_valid;
   logic [7:0] last_slot;
   logic [7:0] head_slot;
@@ -490,6 +528,9 @@ module speed_bridge #(
         seen_valid <= 1'b1;
         last_slot  <= in_slot;
         if (flag_needed) flag_open <= 1'b1;
+      end else if (!seen_valid && first_open_core && !reset_flush) begin
+        seen_valid <= 1'b1;
+        last_slot  <= first_open_slot - 8'd1;
       end
     end
   end

@@ -78,8 +78,8 @@
 // slot arrives whole, that the speed bridge never overflows and that the
 // sender sees no protocol error.
 //
-// Switches: +plant_announce_empty and +plant_no_hold force a fault into the
-// speed bridge for the self-test. +prior_slot sets the speed bridge as if
+// Switches: +plant_announce_empty, +plant_no_hold and +plant_no_first_open
+// force a fault into the speed bridge for the self-test. +prior_slot sets the speed bridge as if
 // slot 255 had reached the core, which is the start state of the models.
 
 module tb_link_replay;
@@ -1470,6 +1470,10 @@ module tb_link_replay;
     if ($test$plusargs("plant_no_hold")) begin
       note("planted: words released without the 2 us hold");
       force u_dut.u_bridge.released = u_dut.u_bridge.write_ptr_core;
+    end
+    if ($test$plusargs("plant_no_first_open")) begin
+      note("planted: first slot opened after the reset never reaches the core side");
+      force u_dut.u_bridge.first_open_core = 1'b0;
     end
 
     // Loss tied to a word, armed before the steps run
