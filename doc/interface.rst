@@ -661,7 +661,9 @@ UP message already on the line cannot end the new training early. A receiver
 in UP ignores training beats, so a retrain that the receiver side starts
 first holds the link silent for longer than the 2 us detection time. The
 sender numbers slots consecutively modulo 256, and a slot whose control beat
-was lost is aborted (LINK) at the next control beat.
+was lost is aborted (LINK) at the next control beat. After a core reset the
+receiver counts from the first control beat it accepts, so a slot whose
+control beat is lost before that one is not aborted.
 
 5. Host Bridge
 ==============
@@ -940,7 +942,8 @@ rx         Behaves as a link loss. The open slot is aborted (LINK), complete
 tx         The record in flight on the egress is cut and the link retrains.
            Records not yet framed are kept and sent after retraining.
 core       Every slot in flight is flushed without records, and both links
-           retrain.
+           retrain. The ingress counts lost slots from the first control
+           beat accepted after the reset.
 divided    Registers, valid bits and tables clear. Every slot in flight is
            aborted with cause TABLES, and new slots are refused until the host
            reloads the tables and sets CTRL.TABLES_VALID. The host waits for

@@ -196,6 +196,15 @@ later cut is found the same way. A slot that never reached the core shows as
 a gap in slot numbers at the next slot start and is flagged by a start word
 of one zero LLR followed by ``in_abort``, at most 16 slots per gap.
 
+Until a slot has reached the core after a core reset, the gap is counted
+from the first slot that the decoder opened after that reset. The rx side
+keeps the number of that control beat until the flush of the next core
+reset, and an rx reset or a link loss leaves it in place. The core takes it
+only after the flush of its own reset, so a number kept from before the
+reset is never used. A slot whose control beat is lost before the first
+control beat accepted after a core reset is not flagged, because its number
+is never seen.
+
 CONSUMED counts the beats of 10 LLRs that each read word completes, with one
 more at each slot end for its partial beat. At link-up the H words still held
 are announced as Q = H + floor(5H/8) beats, 1.625 per word, and are credited
@@ -238,7 +247,9 @@ Signal                       Source       Destination  Method                  B
 ingress write pointer        rx_sclk      core         Gray, two flops         3
 ingress read pointer         core         rx_sclk      Gray, two flops, reg.   4
 flush request, cut pointer   core         rx_sclk      level, bundled data     3
+reset flush mark             core         rx_sclk      level, two flops        3
 flush acknowledge            rx_sclk      core         level, two flops        3
+first opened slot            rx_sclk      core         two flops, bundled      3
 rx alive, rx up              rx_sclk      core         level, two flops        3
 aligning (rx enable)         core         rx_sclk      level, two flops        3
 rx error, framing error      rx_sclk      core         toggle pulse            3

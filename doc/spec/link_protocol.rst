@@ -103,9 +103,14 @@ must therefore number slots consecutively modulo 256. An abort range takes no
 FIFO space and no credit. Ranges that meet merge, so a FIFO word carries at
 most one range.
 
-The RTL keeps ranges in a side queue of four entries, each tagged with the
-write pointer of the beat it follows. A receiver whose side queue is full
-stays DOWN until an entry is freed, so a fifth range is never needed.
+The RTL keeps no ranges. A slot still open at the core when the read side
+reaches the cut is aborted there. The slots after it never reached the core,
+and the core side of the speed bridge finds them as a gap in slot numbers at
+the next slot start and flags them there, in order and at most 16 per gap
+(section 3.6). These flags therefore wait for the next slot to start. After a core reset the gap is
+counted from the first control beat that the decoder accepts, so a slot lost
+before the first slot that reaches the core is flagged too. A slot whose
+control beat is lost before that first control beat cannot be found.
 
 After a declaration the receiver stays DOWN for a hold-down of 20 us, which
 is longer than two credit messages (19.2 us) plus the link delay. An UP
@@ -216,7 +221,8 @@ The models leave out the following.
 * Time in the message model, where only the order of events is kept. The
   hold stage, the detection time and the hold-down appear there as the
   guards they imply. The pipeline model counts them in cycles.
-* The side queue limit of section 5.4. The models attach a range to any beat.
+* The gap search of section 5.4 and its limit of 16 slots per gap. The
+  models attach a range to a beat, and their receivers start from slot 0.
 * Faults beyond two per run, and more than one credit message in flight in
   the message model. With two messages in flight the message model did not
   finish liveness within five minutes (22 M states).
@@ -228,7 +234,8 @@ The models leave out the following.
 
 The counterexamples found while the protocol was written, and those of the
 deliberately broken variants, are listed in the following table. Each has a
-scenario in ``tests/cases/link`` for the top-level testbench.
+scenario in ``tests/cases/link``, which ``make link-replay`` replays on the
+ingress at its pins, and all twelve pass.
 
 ==================================  ===========  ===============================================
 Case file                           Model        Failing case and resolution
@@ -260,6 +267,14 @@ release_in_declaration_cycle        bridge_pipe  Variant 1. Release and declarat
 consumed_load_same_cycle_read       bridge_pipe  Variant 2. The CONSUMED load at link-up drops
                                                  the read of the same cycle.
 ==================================  ===========  ===============================================
+
+The replay starts every scenario from a reset of both domains, as the
+models start. In abort_marker_credit, early_release_corrupt_tail and
+withdrawn_up_control_beat, slot 0 is lost before any slot reaches the core,
+and it is flagged because the gap is counted from the first control beat
+after the reset (section 5.4). The RTL has no fallback to ALIGNING, so
+withdrawn_up_control_beat sends its fallback training to a receiver in UP,
+which must drop it, and the loss then comes from the sender's own retrain.
 
 The following points were decided while the models were written.
 
