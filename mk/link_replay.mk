@@ -57,3 +57,26 @@ link-replay-selftest: $(REPLAY_SIM)
 	  || { echo "link-replay-selftest: unreadable step not caught"; exit 1; }
 	@echo "link-replay-selftest: unreadable step caught"
 	@echo "link-replay-selftest: PASS, every planted fault caught"
+
+# ----------------------------------------------------------------------------
+# Decoder CRC term masks, every byte pair
+# ----------------------------------------------------------------------------
+CRC_TERMS_FILES := $(filter rtl/shell/link_pkg.sv rtl/shell/link_rx_decode.sv,$(LINK_RTL)) \
+                   tb/link_replay/tb_crc_terms.sv
+CRC_TERMS_SIM   := $(REPLAY_BUILD)/crc_terms/Vtb_crc_terms
+
+.PHONY: link-crc-terms
+
+$(CRC_TERMS_SIM): $(CRC_TERMS_FILES)
+	@mkdir -p $(REPLAY_BUILD)/crc_terms
+	verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style --top-module tb_crc_terms \
+	  -Mdir $(REPLAY_BUILD)/crc_terms $(CRC_TERMS_FILES) \
+	  > $(REPLAY_BUILD)/crc_terms_build.log 2>&1 || { tail -40 $(REPLAY_BUILD)/crc_terms_build.log; exit 1; }
+
+# The planted mask bit must fail, so the check is seen to work
+link-crc-terms: $(CRC_TERMS_SIM)
+	$(CRC_TERMS_SIM) > $(REPLAY_BUILD)/crc_terms.log 2>&1 || true
+	grep "^PASS tb_crc_terms" $(REPLAY_BUILD)/crc_terms.log
+	$(CRC_TERMS_SIM) +plant_mask > $(REPLAY_BUILD)/crc_terms_plant.log 2>&1 || true
+	grep "^FAIL tb_crc_terms" $(REPLAY_BUILD)/crc_terms_plant.log
+	@echo "link-crc-terms: PASS, planted mask bit caught"

@@ -73,6 +73,27 @@ module link_rx_decode #(
   logic [LANES-1:0]        beat_header;
   logic [PAYLOAD_BITS-1:0] beat_bytes;
 
+  // Each bit of a term is the parity of a fixed set of bits of its byte
+  // pair. The sets are worked out here, because synthesis kept the bit-serial
+  // form of crc16_byte as a chain of about 15 LUTs on the first stage.
+  function automatic logic [1023:0] crc_term_masks();
+    logic [1023:0] masks;
+    logic [15:0]   unit;
+    logic [15:0]   term;
+    masks = '0;
+    for (int pair = 0; pair < 4; pair++) begin
+      for (int data_bit = 0; data_bit < 16; data_bit++) begin
+        unit = 16'd1 << data_bit;
+        term = crc16_zeros(crc16_byte(crc16_byte(16'h0000, unit[7:0]), unit[15:8]), 6 - 2*pair);
+        for (int crc_bit = 0; crc_bit < 16; crc_bit++)
+          masks[16*(16*pair + crc_bit) + data_bit] = term[crc_bit];
+      end
+    end
+    return masks;
+  endfunction
+
+  localparam logic [1023:0] CRC_TERM_MASKS = crc_term_masks();
+
   always_comb begin
     for (int lane = 0; lane < LANES; lane++) begin
       beat_header[lane]       = beat_data[9*lane + 8];
@@ -113,8 +134,9 @@ module link_rx_decode #(
       header_a   <= beat_header;
       bytes_a    <= beat_bytes;
       for (int pair = 0; pair < 4; pair++)
-        crc_terms_a[pair] <= crc16_zeros(crc16_byte(crc16_byte(16'h0000, beat_bytes[16*pair +: 8]),
-                                                    beat_bytes[16*pair+8 +: 8]), 6 - 2*pair);
+        for (int crc_bit = 0; crc_bit < 16; crc_bit++)
+          crc_terms_a[pair][crc_bit] <= ^(beat_bytes[16*pair +: 16] &
+                                          CRC_TERM_MASKS[16*(16*pair + crc_bit) +: 16]);
       valid_h    <= valid_a && !restart;
       header_h   <= header_a;
       bytes_h    <= bytes_a;

@@ -19,7 +19,7 @@ lanes are timed and the cells themselves are not.
 
 ## 2. Results
 
-The routed maximum frequencies of the fourteen runs are listed in the
+The routed maximum frequencies of the seventeen runs are listed in the
 following table, in MHz. Every run is the previous one plus the change in its row.
 
 | Run | Change before the run | speed_bridge rx_sclk | link_rx rx_sclk | link_tx tx_sclk | Worst core clock |
@@ -38,11 +38,17 @@ following table, in MHz. Every run is the previous one plus the change in its ro
 | 12 | 2,048-word FIFO in 16 EBRs, lane counter flags registered | 212.1 | 155.9 | 160.6 | 76.5 |
 | 13 | framer stage-full flag from the count after the cycle's insert or beat | 207.0 | 155.9 | 167.2 | 76.6 |
 | 14 | decoder judgement from registered flags, framer flags compared ahead of the beat choice | 207.0 | 152.1 | 152.0 | 74.7 |
+| 15 | commit 60df819: hold line and read queue in LUT RAM, CRC as four byte-pair terms, lane sequencer acting a cycle after it judges | 210.6 | 105.6 (FAIL) | not rerun | 74.5 |
+| 16 | first opened slot kept for the core after a core reset | 192.1 | 123.1 (FAIL) | not rerun | 80.3 |
+| 17 | CRC term bits as parities of fixed bit sets | not rerun | 168.4 | not rerun | 80.1 |
 
 The core clock passes 66.7 MHz in every run except 9. The speed bridge meets
 200 MHz from run 2 on. link_rx and link_tx still miss 200 MHz in run 14,
 although both pass the 150 MHz of the image. speed_bridge was not rerun for
-run 13, and its RTL is the same in runs 13 and 14.
+run 13, and its RTL is the same in runs 13 and 14. Run 15 is the first run
+after three changes that were committed without a run of their own, and
+link_rx falls below the 150 MHz of the image there. link_tx changed after
+run 14 and was not rerun. speed_bridge has the same RTL in runs 16 and 17.
 
 Runs 13 and 14 were also placed with seeds 2 and 3 from the same netlists,
 because the seed 1 figures moved in the opposite direction to the logic
@@ -54,13 +60,22 @@ depth. The following table lists the rx_sclk and tx_sclk figures, in MHz.
 | link_rx | 14 | 152.1 | 153.9 | 151.9 | 151.9 |
 | link_tx | 13 | 167.2 | 155.3 | 138.9 | 138.9 |
 | link_tx | 14 | 152.0 | 156.1 | 159.2 | 152.0 |
+| speed_bridge | 15 | 210.6 | 220.8 | 206.2 | 206.2 |
+| speed_bridge | 16 | 192.1 | 213.4 | 213.7 | 192.1 |
+| link_rx | 15 | 105.6 | 111.4 | 118.3 | 105.6 |
+| link_rx | 16 | 123.1 | 120.4 | 110.6 | 110.6 |
+| link_rx | 17 | 168.4 | 167.7 | 164.2 | 164.2 |
 
 The spread between seeds is larger than the change of any one run. In run
 13 two seeds of link_rx and one of link_tx fall below the 150 MHz of the
 image, and the worst rx_sclk path of link_rx on seed 3 is the decoder error
 flag that failed in the image. In run 14 every seed of both units passes
 150 MHz, and the worst rx_sclk path on all three seeds is the lane slip
-decision.
+decision. Runs 15 to 17 were placed with seeds 2 and 3 in the same way. In
+run 17 every seed of link_rx passes 150 MHz. The core clock of link_rx is
+69.4 MHz on seed 3 of run 16 and at least 74.5 MHz on every other seed of
+runs 15 to 17. Its worst core path is the same on seed 1 of run 15 and
+seed 3 of run 16, from the read queue head into CONSUMED.
 
 ## 3. Causes and Fixes
 
@@ -153,6 +168,36 @@ words, and the multiply and add on the read port took the core clock to
 62.7 MHz. Run 10 sums it from a registered count over two cycles in which the
 port is held.
 
+Run 15 put link_rx at 105.6 MHz on the first decoder stage, from the deskew
+output into the CRC terms of the control word. The same path is the worst
+on every seed of runs 15 and 16.
+
+```
+run 15, link_rx: Max frequency for clock 'rx_sclk': 105.60 MHz (FAIL at 200.00 MHz)
+  u_deskew.beat_data ... u_decode.crc_h ... 2.73 ns logic, 6.74 ns routing
+```
+
+Each term was written as two calls of the bit-serial `crc16_byte` and a
+`crc16_zeros`, and synthesis kept about 15 LUTs in series. In run 17 each
+term bit is the parity of a fixed set of the 16 bits of its byte pair, and
+the sets are computed from `crc16_byte` when the decoder is elaborated.
+`make link-crc-terms` compares the sets against `crc16_byte` for all 65,536
+values of each of the four pairs, and it fails when one set bit is flipped.
+The worst rx_sclk paths of run 17 are the room check of the speed bridge
+(seed 1), the deskew read enable (seed 2) and the lane slip decision (seed
+3), each with 1.5 to 2.0 ns of logic and about 4 ns of routing.
+
+Run 16 adds the first opened slot of the Specification, section 3.6. It
+costs an 8-bit register and its flag on rx_sclk, a synchronizer each way
+and a flag on the core clock, and none of its logic is on a printed worst
+path of either clock. The seed 1 loss of the speed bridge, from 210.6 to
+192.1 MHz, is on the room check that was already the worst path in run 15,
+and seeds 2 and 3 of run 16 pass 200 MHz, so it is placement. The slot
+number is read by the core as bundled data, and its path into `last_slot`
+is now the worst rx_sclk to core crossing, 2.67 ns in run 17. The core reads
+it only after its flag has passed two flops, so it has been stable for at
+least one core cycle.
+
 ## 4. Resources
 
 nextpnr reports the following use in run 14.
@@ -162,6 +207,16 @@ nextpnr reports the following use in run 14.
 | speed_bridge | 2,683 | 1,495 | 16 | 0 |
 | link_rx (with speed_bridge) | 6,289 | 3,432 | 16 | 30 |
 | link_tx | 2,651 | 1,266 | 8 | 6 |
+
+The use in runs 15 to 17 is listed in the following table.
+
+| Unit | Run | TRELLIS_COMB | TRELLIS_FF | DP16KD | TRELLIS_RAMW |
+|---|---|---|---|---|---|
+| speed_bridge | 15 | 2,212 | 912 | 16 | 39 |
+| speed_bridge | 16 | 2,240 | 926 | 16 | 39 |
+| link_rx (with speed_bridge) | 15 | 6,024 | 2,946 | 16 | 69 |
+| link_rx (with speed_bridge) | 16 | 6,074 | 2,961 | 16 | 69 |
+| link_rx (with speed_bridge) | 17 | 6,002 | 2,961 | 16 | 69 |
 
 The estimates are 2,600 LUTs and 8 EBRs for the ingress and 2,000 LUTs and
 8 EBRs for the egress, so link_rx is 2.4 times and link_tx 1.3 times its LUT
@@ -173,9 +228,10 @@ image flow uses that option and the out-of-context runs do not.
 
 ## 5. Not Met and Not Checked
 
-* link_rx at 152.1 MHz and link_tx at 152.0 MHz miss the 200 MHz target. The
-  remaining paths are the lane sequencer decision in link_rx and the beat
-  choice into the framer enables of link_tx.
+* link_rx at 164.2 MHz (run 17, worst of three seeds) and link_tx at
+  152.0 MHz (run 14) miss the 200 MHz target. speed_bridge misses it on seed
+  1 of run 16 (192.1 MHz). link_tx was not rerun after its changes since run
+  14.
 * The whole image was not placed and routed again after run 14, so the
   image figures of rx_sclk and tx_sclk are still those of the failing run.
 * Runs 1 to 12 were placed with seed 1 only.
@@ -187,4 +243,6 @@ image flow uses that option and the out-of-context runs do not.
   the write pointer during the flush handshake, which holds it for at least
   three rx_sclk cycles. The other printed crossings take at most 1.15 ns.
   Only the worst crossing of each direction is printed, so the others were
-  not read.
+  not read. On seed 1, runs 16 and 17 print at most 2.56 ns from the core to
+  rx_sclk and 2.68 ns from rx_sclk to the core. The other seeds were not
+  read for crossings.
