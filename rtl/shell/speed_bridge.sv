@@ -381,8 +381,8 @@ module speed_bridge #(
   end
 
   // The first flush after a core reset also clears the first open slot on
-  // the rx side. Its mark drops only back in RUN, after the rx side has seen
-  // the request fall, so the rx side never samples it changing.
+  // the rx side. Its mark drops only back in RUN, after the rx side has let
+  // the request go, so it is steady for as long as the request is seen.
   always_ff @(posedge clk or negedge rst_core_n) begin
     if (!rst_core_n)             reset_flush <= 1'b1;
     else if (flush_state == RUN) reset_flush <= 1'b0;
