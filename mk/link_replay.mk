@@ -49,6 +49,7 @@ link-replay-selftest: $(REPLAY_SIM)
 	$(call replay_must_fail,full_credit_at_linkup,plant_announce_empty,first UP after relock)
 	$(call replay_must_fail,release_in_declaration_cycle,plant_no_hold,differs from the beat sent)
 	$(call replay_must_fail,early_release_corrupt_tail,plant_no_hold,released before it is 2 us old)
+	$(call replay_must_fail,abort_marker_credit,plant_no_first_open,slot 0 never reached the core)
 	sed 's/^step     sender slot 1 payload 2$$/step     sender slot 1 payload 3/' \
 	  tests/cases/link/abort_at_fifo_head.txt > $(REPLAY_BUILD)/bad_case.txt
 	$(REPLAY_SIM) +scenario=$(REPLAY_BUILD)/bad_case.txt > $(REPLAY_BUILD)/bad_case.log 2>&1 || true
@@ -56,3 +57,26 @@ link-replay-selftest: $(REPLAY_SIM)
 	  || { echo "link-replay-selftest: unreadable step not caught"; exit 1; }
 	@echo "link-replay-selftest: unreadable step caught"
 	@echo "link-replay-selftest: PASS, every planted fault caught"
+
+# ----------------------------------------------------------------------------
+# Decoder CRC term masks, every byte pair
+# ----------------------------------------------------------------------------
+CRC_TERMS_FILES := $(filter rtl/shell/link_pkg.sv rtl/shell/link_rx_decode.sv,$(LINK_RTL)) \
+                   tb/link_replay/tb_crc_terms.sv
+CRC_TERMS_SIM   := $(REPLAY_BUILD)/crc_terms/Vtb_crc_terms
+
+.PHONY: link-crc-terms
+
+$(CRC_TERMS_SIM): $(CRC_TERMS_FILES)
+	@mkdir -p $(REPLAY_BUILD)/crc_terms
+	verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style --top-module tb_crc_terms \
+	  -Mdir $(REPLAY_BUILD)/crc_terms $(CRC_TERMS_FILES) \
+	  > $(REPLAY_BUILD)/crc_terms_build.log 2>&1 || { tail -40 $(REPLAY_BUILD)/crc_terms_build.log; exit 1; }
+
+# The planted mask bit must fail, so the check is seen to work
+link-crc-terms: $(CRC_TERMS_SIM)
+	$(CRC_TERMS_SIM) > $(REPLAY_BUILD)/crc_terms.log 2>&1 || true
+	grep "^PASS tb_crc_terms" $(REPLAY_BUILD)/crc_terms.log
+	$(CRC_TERMS_SIM) +plant_mask > $(REPLAY_BUILD)/crc_terms_plant.log 2>&1 || true
+	grep "^FAIL tb_crc_terms" $(REPLAY_BUILD)/crc_terms_plant.log
+	@echo "link-crc-terms: PASS, planted mask bit caught"

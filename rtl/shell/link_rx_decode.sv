@@ -18,6 +18,8 @@ module link_rx_decode #(
   output logic        frame_error,
   output logic        out_valid,
   output logic [8*LANES-1:0] out_llr,
+  output logic        open_valid,
+  output logic [7:0]  open_slot,
   output logic        out_first,
   output logic [7:0]  out_slot,
   output logic [7:0]  out_type,
@@ -71,6 +73,27 @@ module link_rx_decode #(
   logic [LANES-1:0]        beat_header;
   logic [PAYLOAD_BITS-1:0] beat_bytes;
 
+  // Each bit of a term is the parity of a fixed set of bits of its byte
+  // pair. The sets are worked out here, because synthesis kept the bit-serial
+  // form of crc16_byte as a chain of about 15 LUTs on the first stage.
+  function automatic logic [1023:0] crc_term_masks();
+    logic [1023:0] masks;
+    logic [15:0]   unit;
+    logic [15:0]   term;
+    masks = '0;
+    for (int pair = 0; pair < 4; pair++) begin
+      for (int data_bit = 0; data_bit < 16; data_bit++) begin
+        unit = 16'd1 << data_bit;
+        term = crc16_zeros(crc16_byte(crc16_byte(16'h0000, unit[7:0]), unit[15:8]), 6 - 2*pair);
+        for (int crc_bit = 0; crc_bit < 16; crc_bit++)
+          masks[16*(16*pair + crc_bit) + data_bit] = term[crc_bit];
+      end
+    end
+    return masks;
+  endfunction
+
+  localparam logic [1023:0] CRC_TERM_MASKS = crc_term_masks();
+
   always_comb begin
     for (int lane = 0; lane < LANES; lane++) begin
       beat_header[lane]       = beat_data[9*lane + 8];
@@ -111,8 +134,9 @@ module link_rx_decode #(
       header_a   <= beat_header;
       bytes_a    <= beat_bytes;
       for (int pair = 0; pair < 4; pair++)
-        crc_terms_a[pair] <= crc16_zeros(crc16_byte(crc16_byte(16'h0000, beat_bytes[16*pair +: 8]),
-                                                    beat_bytes[16*pair+8 +: 8]), 6 - 2*pair);
+        for (int crc_bit = 0; crc_bit < 16; crc_bit++)
+          crc_terms_a[pair][crc_bit] <= ^(beat_bytes[16*pair +: 16] &
+                                          CRC_TERM_MASKS[16*(16*pair + crc_bit) +: 16]);
       valid_h    <= valid_a && !restart;
       header_h   <= header_a;
       bytes_h    <= bytes_a;
@@ -187,6 +211,8 @@ module link_rx_decode #(
   logic        remaining_fits;
   logic        symbols_done;
   logic        length_error;
+
+  assign open_slot = slot;
 
   // The slot counters keep registered flags beside them, so the judgement
   // below reads no wide compare of a counter the previous beat just moved.
@@ -265,6 +291,7 @@ module link_rx_decode #(
       halted          <= 1'b0;
       out_valid       <= 1'b0;
       out_llr         <= '0;
+      open_valid      <= 1'b0;
       out_first       <= 1'b0;
       out_slot        <= '0;
       out_type        <= '0;
@@ -281,10 +308,12 @@ module link_rx_decode #(
       first_pending <= 1'b0;
       halted        <= 1'b0;
       out_valid     <= 1'b0;
+      open_valid    <= 1'b0;
     end else begin
       retry       <= 1'b0;
       frame_error <= 1'b0;
       out_valid   <= 1'b0;
+      open_valid  <= 1'b0;
 
       if (valid_q) begin
         toggle_last <= toggle;
@@ -316,6 +345,7 @@ module link_rx_decode #(
         end else begin
           if (act_open) begin
             slot_open     <= 1'b1;
+            open_valid    <= 1'b1;
             first_pending <= 1'b1;
             slot          <= act_bytes[15:8];
             record_type   <= act_bytes[47:40];
