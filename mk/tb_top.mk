@@ -144,7 +144,7 @@ TOP_ECP5_BB   := $(shell yosys-config --datdir)/ecp5/cells_bb.v
 
 $(TOP_FOURSTATE)/canoas_top_rtl.v: $(TOP_SUB) $(TOP_SHELL) $(wildcard rtl/wrappers/fpga/*.sv)
 	mkdir -p $(TOP_FOURSTATE)
-	yosys -q -l $(TOP_FOURSTATE)/yosys.log -p "read_slang \
+	yosys -q -l $(TOP_FOURSTATE)/yosys.log -p "read_verilog -lib -sv tb/ecp5/BB.sv; read_slang \
 	  --top canoas_top --empty-blackboxes $(TOP_ECP5_BB) $(TOP_SUB) \
 	  $(wildcard rtl/wrappers/fpga/*.sv) $(TOP_SHELL); hierarchy -check -top canoas_top; \
 	  proc; opt_clean; bwmuxmap; write_verilog -noattr $@"
