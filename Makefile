@@ -31,7 +31,8 @@ CI_SIM_TARGETS ?= lint docs-check model-test gated-clock-test pins-check ecp5-mo
               top-test top-link-loss top-late-slip top-retrain-nonempty top-retrain-egress \
               top-selftest long-trace-short top-trace-content top-trace-overflow top-sdram-wrap \
               top-trace-selftest top-trigger top-stimulus top-trigger-selftest top-resets-ci \
-              top-resets-selftest link-replay link-replay-selftest link-crc-terms
+              top-resets-selftest link-replay link-replay-selftest link-crc-terms \
+              unit-sdram sdram-model-selftest top-trace-smoke
 CI_TARGETS := $(CI_SIM_TARGETS) pack mutants
 
 # Synthesis runs beside the simulations, which run one at a time because

@@ -101,6 +101,32 @@ C7   The record multiplexer chooses the next     medium    The choice is made fr
      source from every queue's same-cycle                  valid flags.                                    50.60 MHz); the queue-to-multiplexer wire is
      valid flag, a 20 ns path across the                                                                   still the core's critical path.
      device.
+C8   A slot opened at the receiver and lost      high      The speed bridge keeps the number of the first  ``link-replay``: the scenarios
+     before the first slot after a core reset              slot opened after a core reset, and the core    abort_marker_credit, early_release_corrupt_tail
+     reaches the core is never aborted, because            counts gaps from it.                            and withdrawn_up_control_beat failed before the
+     the speed bridge counts lost slots from                                                               fix.
+     the last slot seen at the core.
+C9   The claim of a polar field was counted      medium    The claim is counted from admission (the        ``subsystem-field-race``. No input reaches the
+     from the engine output, so a second slot              engine's field_claim output).                   window, so the fix is shown by reading and by
+     admitted in the 14 engine cycles before it                                                            the claim count of its run record.
+     could still find the same free half.
+C10  The trace writer paired entry B only when   medium    The group header waits up to 64 SDRAM cycles    ``make long-trace`` with one entry at a time:
+     it already waited, so entries nine SDRAM              for entry B.                                    98.2% paired, 0.268 s deep.
+     cycles apart took five words each and the
+     64 MB ring held 0.243 s.
+C11  The SDRAM part model drove each read beat   medium    The model drives data tAC after the edge        ``unit-sdram`` at both clock-to-pad ends.
+     one edge late, so the controller's capture            before the CL edge, as SDR data sheets define   ``sdram-model-selftest`` rejects the late model.
+     edge looked wrong and every read returned             it, and the read budget counts the clock-to-
+     the previous word.                                    pad delay at both ends.
+C12  A polar field of 2 x 8,192 LLRs holds its   medium    Open. The full-rate envelope of the             ``twenty-slot`` at the size of the product:
+     buffer half for 2,321 core cycles, so a               Specification, section 6.1, has no condition    661.3 M LLR/s against 666.6.
+     third polar slot of one field after two               on polar slots of one field.
+     20-PRB slots waits for a half and the
+     sender is held.
+C13  An rx reset alone is handled as a link      low       Open. The hold is what keeps a corrupted tail   ``top-resets-ci``, rx run kept as a listed miss.
+     loss, so a slot that ended within the 2 us            from leaving (B1), and an rx reset alone only
+     release hold before the reset is aborted              follows a lost ingress clock.
+     instead of kept.
 ===  ==========================================  ========  ==============================================  ================================================
 
 2. Test State
@@ -136,4 +162,10 @@ C4   free-half assertion, ``subsystem-field-race``,      passes in CI. The in-fl
 C5   ``subsystem-div-reset``                             passes in CI
 C6   ``twenty-slot``                                     passes, outside CI
 C7   whole-image place and route                         core passes on runs 2 and 3, outside CI
+C8   ``link-replay``                                     passes in CI, 12 of 12 scenarios
+C9   ``subsystem-field-race``                            passes in CI; the window is not reached
+C10  ``long-trace`` (one entry at a time)                passes, outside CI; ``long-trace-short`` in CI
+C11  ``unit-sdram``, ``sdram-model-selftest``            pass in CI
+C12  ``twenty-slot``                                     fails, 661.3 M LLR/s, outside CI
+C13  ``top-resets-ci``                                   rx run a listed miss in CI
 ===  ==================================================  ==========================================
