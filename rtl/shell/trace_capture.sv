@@ -172,7 +172,6 @@ module trace_capture #(
   logic [5:0]               cut_room;
   logic [FIELDS-1:0][4:0]   kept;
   logic [FIELDS-1:0][4:0]   lost;
-  logic [FIELDS-1:0][20:0]  lost_in_slot;
 
   always_comb begin
     logic [5:0] room;
@@ -187,7 +186,6 @@ module trace_capture #(
       else                                    kept[field] = 5'(room);
       lost[field] = cut_on ? in_count_q[field] - kept[field] : 5'd0;
       room        = room - 6'(kept[field]);
-      lost_in_slot[field] = (in_sos_q ? 21'd0 : quota_lost[field]) + 21'(lost[field]);
     end
   end
 
@@ -197,7 +195,6 @@ module trace_capture #(
       field_slot <= '0;
       quota_left <= '0;
       quota_room <= '0;
-      quota_lost <= '0;
     end else begin
       logic [6:0] room_after;
       room_after = 7'(cut_left) - 7'(kept[0]) - 7'(kept[1]) - 7'(kept[2]);
@@ -206,8 +203,44 @@ module trace_capture #(
       field_on   <= cut_on;
       field_slot <= cut_slot;
       quota_left <= cut_left - 21'(kept[0]) - 21'(kept[1]) - 21'(kept[2]);
+    end
+  end
+
+  // Cut LLRs per slot, a cycle behind the cut, so that the 21-bit sums and
+  // the mark queue are not on the path of the quota arithmetic
+  logic                     mark_sos;
+  logic                     mark_end;
+  logic [7:0]               mark_slot;
+  logic [FIELDS-1:0][4:0]   mark_lost;
+  logic [FIELDS-1:0][20:0]  lost_in_slot;
+
+  always_ff @(posedge clk_core or negedge rst_core_n) begin
+    if (!rst_core_n) begin
+      mark_sos  <= 1'b0;
+      mark_end  <= 1'b0;
+      mark_lost <= '0;
+    end else begin
+      mark_sos  <= in_sos_q;
+      mark_end  <= in_end_q;
+      mark_lost <= lost;
+    end
+  end
+
+  always_ff @(posedge clk_core) begin
+    mark_slot <= cut_slot;
+  end
+
+  always_comb begin
+    for (int field = 0; field < FIELDS; field++)
+      lost_in_slot[field] = (mark_sos ? 21'd0 : quota_lost[field]) + 21'(mark_lost[field]);
+  end
+
+  always_ff @(posedge clk_core or negedge rst_core_n) begin
+    if (!rst_core_n) begin
+      quota_lost <= '0;
+    end else begin
       for (int field = 0; field < FIELDS; field++)
-        quota_lost[field] <= in_end_q ? 21'd0 : lost_in_slot[field];
+        quota_lost[field] <= mark_end ? 21'd0 : lost_in_slot[field];
     end
   end
 
@@ -453,7 +486,7 @@ module trace_capture #(
   logic               quota_any;
   logic [1:0]         quota_field;
 
-  assign group_push = in_end_q && (lost_in_slot[0] != '0 || lost_in_slot[1] != '0 ||
+  assign group_push = mark_end && (lost_in_slot[0] != '0 || lost_in_slot[1] != '0 ||
                                    lost_in_slot[2] != '0);
 
   trace_stage #(
@@ -463,7 +496,7 @@ module trace_capture #(
     .clk        (clk_core),
     .rst_n      (rst_core_n),
     .push_a     (group_push),
-    .data_a     ({cut_slot, lost_in_slot[2], lost_in_slot[1], lost_in_slot[0]}),
+    .data_a     ({mark_slot, lost_in_slot[2], lost_in_slot[1], lost_in_slot[0]}),
     .push_b     (1'b0),
     .data_b     ('0),
     .lost_a     (group_lost),
@@ -781,7 +814,7 @@ module trace_capture #(
                 count: 6'(rec_count_q)};
     loss[9] = '{valid: return_valid, stream: return_tag.stream, full: 1'b1,
                 slot: return_tag.slot, count: 6'(return_tag.count_m1) + 6'd1};
-    loss[10] = '{valid: group_lost, stream: STREAM_MARK, full: 1'b1, slot: cut_slot,
+    loss[10] = '{valid: group_lost, stream: STREAM_MARK, full: 1'b1, slot: mark_slot,
                  count: 6'(16 * (32'(lost_in_slot[0] != '0) + 32'(lost_in_slot[1] != '0) +
                                  32'(lost_in_slot[2] != '0)))};
     loss[11] = '{valid: lost_wait_count_it, stream: STREAM_POS, full: 1'b1,
