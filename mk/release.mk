@@ -3,8 +3,9 @@
 # ============================================================================
 
 PNR_SEEDS ?= 1 2 3 4
-RELEASE_TARGETS += pnr-seeds top-fourstate unit-coverage unit-field-coverage \
-                   twenty-slot back-to-back netlist-smoke
+RELEASE_TARGETS += pnr-seeds unit-cells top-fourstate unit-coverage unit-field-coverage \
+                   twenty-slot back-to-back netlist-smoke long-trace unit-sdram-negative \
+                   pe-ooc xb-ooc field-ooc hb-ooc link-ooc sdram-ooc trace-ooc
 
 # ----------------------------------------------------------------------------
 # Place and route on four seeds side by side
