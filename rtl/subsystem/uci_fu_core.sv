@@ -563,24 +563,45 @@ module uci_fu_core
     o3_last     <= o2_last;
   end
 
-  // Saturate and fill the whole row, then rotate the chunk down to lane 0. A
-  // chunk of sixteen starts at the row start, so lanes 8 to 15 never rotate.
+  // Saturate and fill the whole row, then move the chunk down to lane 0. A
+  // chunk starts at a multiple of its own size, so lane k only needs the row
+  // positions whose low bits match k, and lanes 8 to 15 never move. The
+  // saturation tests that bits 7 up agree, which keeps the sixteen lanes out
+  // of carry chains.
+  function automatic logic [LLR_BITS-1:0] saturate(input logic [POLAR_ACC_BITS-1:0] value);
+    if (&(value[POLAR_ACC_BITS-1:8] ~^ value[POLAR_ACC_BITS-2:7]))
+      return value[7:0];
+    return value[POLAR_ACC_BITS-1] ? 8'h80 : 8'h7f;
+  endfunction
+
   logic [LLR_BITS-1:0] output_llr [LANES];
+  logic [5:0]          row_here;
+  logic [5:0]          row_short;
+  logic [3:0]          lane_short;
+  logic                row_after;
+  logic                row_at;
+
+  assign row_here   = o2_position[9:4];
+  assign row_short  = 6'(e_block[13:4]);
+  assign lane_short = e_block[3:0];
+  assign row_after  = e_block[13:10] == '0 && row_here > row_short;
+  assign row_at     = e_block[13:10] == '0 && row_here == row_short;
 
   always_comb begin
     for (int slot_index = 0; slot_index < LANES; slot_index++) begin
-      logic [9:0] position;
-      position = {o2_position[9:4], 4'(slot_index)};
-      if (mode == RM_SHORTEN && 14'(position) >= e_block)
+      if (mode == RM_SHORTEN && (row_after || (row_at && 4'(slot_index) >= lane_short)))
         output_llr[slot_index] = 8'sd127;
       else
-        output_llr[slot_index] = sat8(32'(signed'(o2_data[slot_index*POLAR_ACC_BITS +: POLAR_ACC_BITS])));
+        output_llr[slot_index] = saturate(o2_data[slot_index*POLAR_ACC_BITS +: POLAR_ACC_BITS]);
     end
   end
 
   always_ff @(posedge gated_clk) begin
-    for (int lane = 0; lane < LANES / 2; lane++)
-      o3_chunk[lane] <= output_llr[(int'(o2_position[3:0]) + lane) % LANES];
+    for (int lane = 0; lane < LANES / 2; lane++) begin
+      logic [3:0] low_bits;
+      low_bits       = 4'(lane) | 4'(lane >> 1) | 4'(lane >> 2);
+      o3_chunk[lane] <= output_llr[(o2_position[3:0] & ~low_bits) | 4'(lane)];
+    end
     for (int lane = LANES / 2; lane < LANES; lane++)
       o3_chunk[lane] <= output_llr[lane];
   end
