@@ -350,9 +350,11 @@ Ready is registered in the multiplexer and does not depend on valid in the
 same cycle. It can be high while valid is low and can fall inside a record.
 A source reads its internal queue from its own registered state only, so
 the queue may deliver one more word after ready falls, which the source's
-skid register holds. The field units and the data ring have a two-entry
-skid register, and a small-block fold presents its words from the read
-register of its result queue. The following rules apply to a source.
+skid register holds. The data ring has a two-entry skid register. A polar
+field unit keeps the two words of its skid in the LUT RAM of its record
+queue and shows them through the RAM's read port, addressed by a flop. A
+small-block fold presents its words from the read register of its result
+queue. The following rules apply to a source.
 
 * A word that is shown and not taken is shown again, unchanged, in the next
   cycle. The only exception is a flush, during which a field path drops a

@@ -606,22 +606,49 @@ module uci_fu_core
       o3_chunk[lane] <= output_llr[lane];
   end
 
-  // Pack by shifting the word down by one chunk
-  logic [WORD_BITS-1:0] pack_word;
-  logic [WORD_BITS-1:0] complete_word;
+  // --------------------------------------------------------------------------
+  // Record queue
+  // --------------------------------------------------------------------------
+  // One memory of FIFO_DEPTH + 3 words holds the queue, the two skid words
+  // and the word in fill. The output reads it at out_index through the LUT
+  // RAM read port, so no skid copy is made. Each chunk is written straight
+  // into its own lanes at pack_fill, because all chunks of a job have one
+  // size and start at a multiple of it.
+  localparam int RECORD_WORDS = FIFO_DEPTH + 3;
+
+  function automatic logic [3:0] next_word(input logic [3:0] index);
+    return (index == 4'(RECORD_WORDS - 1)) ? 4'd0 : index + 4'd1;
+  endfunction
+
+  logic                 record_last [RECORD_WORDS];
+  logic [3:0]           fill_index;
+  logic [3:0]           fifo_head;
+  logic [3:0]           out_index;
   logic [3:0]           pack_fill;
   logic                 pack_done;
-  int                   chunk_lanes;
+  logic [3:0]           chunk_mask;
+  logic [LANES-1:0]     lane_write;
+  logic [LLR_BITS-1:0]  lane_data [LANES];
+  logic                 fifo_pop;
+  logic                 record_started;
+  logic                 flush_now;
+  logic [1:0]           skid_fill;
+  logic                 skid_take;
 
-  assign chunk_lanes = 1 << o3_log2;
-  assign pack_done   = state == S_OUTPUT && o3_valid && 5'(pack_fill) + 5'(chunk_lanes) == 5'd16;
+  assign chunk_mask = 4'((5'd1 << o3_log2) - 5'd1);
+  assign pack_done  = state == S_OUTPUT && o3_valid && 5'(pack_fill) + 5'(chunk_mask) == 5'd15;
 
   always_comb begin
-    for (int lane = 0; lane < LANES; lane++)
-      if (lane < LANES - chunk_lanes)
-        complete_word[lane*LLR_BITS +: LLR_BITS] = pack_word[((lane + chunk_lanes) % LANES)*LLR_BITS +: LLR_BITS];
-      else
-        complete_word[lane*LLR_BITS +: LLR_BITS] = o3_chunk[(lane + chunk_lanes) % LANES];
+    for (int lane = 0; lane < LANES; lane++) begin
+      lane_write[lane] = state == S_OUTPUT && o3_valid && (4'(lane) & ~chunk_mask) == pack_fill;
+      case (o3_log2)
+        4'd0:    lane_data[lane] = o3_chunk[0];
+        4'd1:    lane_data[lane] = o3_chunk[lane % 2];
+        4'd2:    lane_data[lane] = o3_chunk[lane % 4];
+        4'd3:    lane_data[lane] = o3_chunk[lane % 8];
+        default: lane_data[lane] = o3_chunk[lane];
+      endcase
+    end
   end
 
   always_ff @(posedge gated_clk or negedge rst_n) begin
@@ -630,103 +657,65 @@ module uci_fu_core
     end else if (state != S_OUTPUT) begin
       pack_fill <= '0;
     end else if (o3_valid) begin
-      pack_fill <= pack_fill + 4'(chunk_lanes);
+      pack_fill <= pack_fill + chunk_mask + 4'd1;
     end
+  end
+
+  // One memory per lane, so that each has a single write port
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_record_lane
+    logic [LLR_BITS-1:0] record_lane [RECORD_WORDS];
+
+    always_ff @(posedge gated_clk)
+      if (lane_write[lane])
+        record_lane[fill_index] <= lane_data[lane];
+
+    assign fo_llr[lane*LLR_BITS +: LLR_BITS] = record_lane[out_index];
   end
 
   always_ff @(posedge gated_clk)
-    if (o3_valid)
-      pack_word <= complete_word;
+    if (pack_done)
+      record_last[fill_index] <= o3_last;
 
-  // --------------------------------------------------------------------------
-  // Record queue
-  // --------------------------------------------------------------------------
-  logic [WORD_BITS-1:0] fifo_word [FIFO_DEPTH];
-  logic                 fifo_last [FIFO_DEPTH];
-  logic [2:0]           fifo_head;
-  logic [2:0]           fifo_tail;
-  logic                 fifo_pop;
-  logic                 record_started;
-  logic                 flush_now;
-
-  logic [1:0] skid_fill;
-
-  assign fifo_pop = fifo_count != '0 && skid_fill != 2'd2;
-
-  always_ff @(posedge gated_clk or negedge rst_n) begin
-    if (!rst_n) begin
-      fifo_head  <= '0;
-      fifo_tail  <= '0;
-      fifo_count <= '0;
-    end else if (flush_now) begin
-      fifo_head  <= '0;
-      fifo_tail  <= '0;
-      fifo_count <= '0;
-    end else begin
-      if (pack_done)
-        fifo_tail <= fifo_tail + 3'd1;
-      if (fifo_pop)
-        fifo_head <= fifo_head + 3'd1;
-      fifo_count <= fifo_count + 4'(pack_done) - 4'(fifo_pop);
-    end
-  end
-
-  always_ff @(posedge gated_clk) begin
-    if (pack_done) begin
-      fifo_word[fifo_tail] <= complete_word;
-      fifo_last[fifo_tail] <= o3_last;
-    end
-  end
-
-  // --------------------------------------------------------------------------
-  // Output skid
-  // --------------------------------------------------------------------------
-  // The queue moves into a two-entry skid from the skid's registered fill, so
-  // the registered ready of the record multiplexer reaches only the skid's
-  // read pointer and flags. A word taken from the queue in the cycle that
-  // ready falls waits in the second entry.
-  logic [WORD_BITS-1:0] skid_word [2];
-  logic [1:0]           skid_last_bits;
-  logic                 skid_write;
-  logic                 skid_read;
-  logic                 skid_take;
-
+  // Queue and skid counts
+  assign fifo_pop  = fifo_count != '0 && skid_fill != 2'd2;
   assign skid_take = fo_valid && fo_ready;
 
   always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
-      skid_write <= 1'b0;
-      skid_read  <= 1'b0;
+      fill_index <= '0;
+      fifo_head  <= '0;
+      out_index  <= '0;
+      fifo_count <= '0;
       skid_fill  <= '0;
       fo_valid   <= 1'b0;
       fo_last    <= 1'b0;
     end else if (flush_now) begin
-      skid_write <= 1'b0;
-      skid_read  <= 1'b0;
+      fill_index <= '0;
+      fifo_head  <= '0;
+      out_index  <= '0;
+      fifo_count <= '0;
       skid_fill  <= '0;
       fo_valid   <= 1'b0;
     end else begin
-      if (fifo_pop)  skid_write <= ~skid_write;
-      if (skid_take) skid_read  <= ~skid_read;
-      skid_fill <= skid_fill + 2'(fifo_pop) - 2'(skid_take);
+      if (pack_done)
+        fill_index <= next_word(fill_index);
+      if (fifo_pop)
+        fifo_head <= next_word(fifo_head);
+      if (skid_take)
+        out_index <= next_word(out_index);
+      fifo_count <= fifo_count + 4'(pack_done) - 4'(fifo_pop);
+      skid_fill  <= skid_fill + 2'(fifo_pop) - 2'(skid_take);
+
       if (skid_take) begin
         fo_valid <= skid_fill == 2'd2 || fifo_pop;
-        fo_last  <= (skid_fill == 2'd2) ? skid_last_bits[~skid_read] : fifo_last[fifo_head];
+        fo_last  <= record_last[next_word(out_index)];
       end else if (!fo_valid) begin
         fo_valid <= fifo_pop;
-        fo_last  <= fifo_last[fifo_head];
+        fo_last  <= record_last[fifo_head];
       end
     end
   end
 
-  always_ff @(posedge gated_clk) begin
-    if (fifo_pop) begin
-      skid_word[skid_write]      <= fifo_word[fifo_head];
-      skid_last_bits[skid_write] <= fifo_last[fifo_head];
-    end
-  end
-
-  assign fo_llr   = skid_word[skid_read];
   assign fo_count = 5'd16;
   assign fo_slot  = slot;
 
