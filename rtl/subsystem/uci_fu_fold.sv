@@ -57,11 +57,14 @@ module uci_fu_fold
   logic [LLR_BITS-1:0] a_llr  [BANKS];
   logic [2:0]          lane   [BANKS];
   logic [6:0]          octet  [BANKS];
+  logic [6:0]          next_octet;
+
+  assign next_octet = base_octet + 7'd1;
 
   always_comb begin
     for (int bank = 0; bank < BANKS; bank++) begin
       lane[bank]  = 3'(bank) - base_bank;
-      octet[bank] = (base_octet + 7'(3'(bank) < base_bank)) & octet_mask;
+      octet[bank] = (3'(bank) < base_bank ? next_octet : base_octet) & octet_mask;
     end
   end
 
@@ -88,26 +91,30 @@ module uci_fu_fold
   // Read-modify-write per bank
   // --------------------------------------------------------------------------
   // Stage B writes its sum in the cycle that stage A would read the same row,
-  // so A skips that read and takes the word from the forward register.
+  // so A skips that read and takes the word from the forward register. The
+  // forward register keeps the gated write data, which equals the sum
+  // whenever it is used, so one level of logic serves both.
   logic [BANKS-1:0]      b_valid;
   logic [BANKS-1:0]      b_forward;
   logic [BANKS-1:0]      b_high;
-  logic [6:0]            b_row     [BANKS];
-  logic [LLR_BITS-1:0]   b_llr     [BANKS];
-  logic [2*ACC_BITS-1:0] forward   [BANKS];
-  logic [2*ACC_BITS-1:0] updated   [BANKS];
-  logic [2*ACC_BITS-1:0] read_data [BANKS];
+  logic [6:0]            b_row      [BANKS];
+  logic [LLR_BITS-1:0]   b_llr      [BANKS];
+  logic [2*ACC_BITS-1:0] forward    [BANKS];
+  logic [2*ACC_BITS-1:0] updated    [BANKS];
+  logic [2*ACC_BITS-1:0] read_data  [BANKS];
+  logic [2*ACC_BITS-1:0] write_data [BANKS];
   logic [BANKS-1:0]      hazard;
 
   always_comb begin
     for (int bank = 0; bank < BANKS; bank++) begin
       logic [2*ACC_BITS-1:0] word;
       acc_t                  sum;
-      hazard[bank] = a_valid[bank] && b_valid[bank] && a_row[bank] == b_row[bank];
-      word         = b_forward[bank] ? forward[bank] : read_data[bank];
-      sum          = acc_t'(b_high[bank] ? word[ACC_BITS +: ACC_BITS] : word[0 +: ACC_BITS]) +
-                     acc_t'(signed'(b_llr[bank]));
-      updated[bank] = b_high[bank] ? {sum, word[0 +: ACC_BITS]} : {word[ACC_BITS +: ACC_BITS], sum};
+      hazard[bank]     = a_valid[bank] && b_valid[bank] && a_row[bank] == b_row[bank];
+      word             = b_forward[bank] ? forward[bank] : read_data[bank];
+      sum              = acc_t'(b_high[bank] ? word[ACC_BITS +: ACC_BITS] : word[0 +: ACC_BITS]) +
+                         acc_t'(signed'(b_llr[bank]));
+      updated[bank]    = b_high[bank] ? {sum, word[0 +: ACC_BITS]} : {word[ACC_BITS +: ACC_BITS], sum};
+      write_data[bank] = b_valid[bank] ? updated[bank] : '0;
     end
   end
 
@@ -126,20 +133,18 @@ module uci_fu_fold
       b_row[bank]   <= a_row[bank];
       b_high[bank]  <= a_high[bank];
       b_llr[bank]   <= a_llr[bank];
-      forward[bank] <= updated[bank];
+      forward[bank] <= write_data[bank];
     end
   end
 
   for (genvar bank = 0; bank < BANKS; bank++) begin : g_bank
     logic                  write_enable;
     logic [6:0]            write_row;
-    logic [2*ACC_BITS-1:0] write_data;
     logic                  read_enable;
     logic [6:0]            read_row;
 
     assign write_enable = b_valid[bank] || clear;
     assign write_row    = b_valid[bank] ? b_row[bank] : clear_row;
-    assign write_data   = b_valid[bank] ? updated[bank] : '0;
     assign read_enable  = (a_valid[bank] && !hazard[bank]) || (out_read && out_banks[bank]);
     assign read_row     = out_read ? {out_set, out_row} : a_row[bank];
 
@@ -150,7 +155,7 @@ module uci_fu_fold
       .wr_clk  (clk),
       .wr_en   (write_enable),
       .wr_addr (write_row),
-      .wr_data (write_data),
+      .wr_data (write_data[bank]),
       .rd_clk  (clk),
       .rd_en   (read_enable),
       .rd_addr (read_row),
