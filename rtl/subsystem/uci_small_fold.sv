@@ -335,8 +335,9 @@ module uci_small_fold
   end
 
   uci_sram_1r1w #(
-    .DEPTH (DEPTH),
-    .WIDTH (ENTRY_BITS)
+    .DEPTH          (DEPTH),
+    .WIDTH          (ENTRY_BITS),
+    .FPGA_RAM_STYLE ("block")
   ) result_queue (
     .wr_clk  (gated_clk),
     .wr_en   (finish),

@@ -5,6 +5,9 @@
 module uci_sram_1r1w #(
   parameter int DEPTH = 512,
   parameter int WIDTH = 72,
+  /* verilator lint_off UNUSEDPARAM */
+  parameter string FPGA_RAM_STYLE = "auto",
+  /* verilator lint_on UNUSEDPARAM */
   localparam int ADDR_BITS = (DEPTH > 1) ? $clog2(DEPTH) : 1
 ) (
   input  logic                 wr_clk,

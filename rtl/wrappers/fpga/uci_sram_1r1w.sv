@@ -5,6 +5,10 @@
 module uci_sram_1r1w #(
   parameter int DEPTH = 512,
   parameter int WIDTH = 72,
+  // Read by Yosys only, through the attribute below
+  /* verilator lint_off UNUSEDPARAM */
+  parameter string FPGA_RAM_STYLE = "auto",
+  /* verilator lint_on UNUSEDPARAM */
   localparam int ADDR_BITS = (DEPTH > 1) ? $clog2(DEPTH) : 1
 ) (
   input  logic                 wr_clk,
@@ -20,7 +24,9 @@ module uci_sram_1r1w #(
   // Read-write collisions are not allowed and are flagged below, so Yosys is
   // told not to emulate read-before-write. On one clock it would otherwise
   // add a write-data register, an address compare and a bypass per port.
-  (* no_rw_check *)
+  // FPGA_RAM_STYLE "block" puts a shallow but wide memory into EBR, where
+  // Yosys would otherwise choose LUT RAM.
+  (* no_rw_check, ram_style = FPGA_RAM_STYLE *)
   logic [WIDTH-1:0] array [DEPTH];
 
   // --------------------------------------------------------------------------
