@@ -50,17 +50,6 @@ module uci_secded_decode (
   output logic        failed
 );
 
-  function automatic int data_position(input int index);
-    int count = 0;
-    for (int position = 3; position < 72; position++) begin
-      if ((position & (position - 1)) != 0) begin
-        if (count == index) return position;
-        count++;
-      end
-    end
-    return 0;
-  endfunction
-
   // Syndrome and overall parity
   logic [7:0] expected;
   logic [6:0] syndrome;
@@ -74,16 +63,37 @@ module uci_secded_decode (
   assign syndrome     = expected[6:0] ^ check[6:0];
   assign parity_error = expected[7] ^ check[7] ^ (^syndrome);
 
-  // A syndrome above 71 with odd parity points outside the word, so it is
-  // counted as uncorrectable rather than silently ignored.
+  // The syndrome is decoded in two groups, so a data bit flips on one AND of
+  // a line from each group instead of a seven-bit compare of its own.
+  logic [7:0]  syndrome_high;
+  logic [15:0] syndrome_low;
+
   always_comb begin
-    data_out = data;
-    for (int j = 0; j < 64; j++)
-      if (parity_error && syndrome == 7'(data_position(j))) data_out[j] = ~data[j];
+    for (int value = 0; value < 8; value++)
+      syndrome_high[value] = parity_error && syndrome[6:4] == 3'(value);
+    for (int value = 0; value < 16; value++)
+      syndrome_low[value] = syndrome[3:0] == 4'(value);
   end
 
-  assign corrected = parity_error && syndrome <= 7'd71;
-  assign failed    = (!parity_error && syndrome != '0) || (parity_error && syndrome > 7'd71);
+  always_comb begin
+    int j;
+    data_out = data;
+    j        = 0;
+    for (int position = 3; position < 72; position++) begin
+      if ((position & (position - 1)) != 0) begin
+        if (syndrome_high[position / 16] && syndrome_low[position % 16]) data_out[j] = ~data[j];
+        j++;
+      end
+    end
+  end
+
+  // A syndrome above 71 with odd parity points outside the word, so it is
+  // counted as uncorrectable rather than silently ignored.
+  logic in_word;
+
+  assign in_word   = !syndrome[6] || syndrome[5:3] == '0;
+  assign corrected = parity_error && in_word;
+  assign failed    = (!parity_error && syndrome != '0) || (parity_error && !in_word);
 
 endmodule
 
