@@ -257,7 +257,7 @@ module uci_fu_core
   logic [4:0]  group_index    [ARRAYS];
   logic [13:0] group_start_k  [ARRAYS];
   logic        group_block    [ARRAYS];
-  logic [3:0]  group_rows     [ARRAYS][8];
+  logic [3:0]  read_rows      [8];
 
   always_ff @(posedge gated_clk) begin
     if (state == S_SETUP) begin
@@ -274,10 +274,7 @@ module uci_fu_core
         group_index[fill_array]    <= column[7:3];
         group_start_k[fill_array]  <= band_start;
         group_block[fill_array]    <= issue_block;
-        for (int entry = 0; entry < 8; entry++)
-          group_rows[fill_array][entry] <= '0;
       end
-      group_rows[fill_array][column[2:0]] <= rows_here;
 
       if (group_end)
         fill_array <= fill_array + 2'd1;
@@ -344,6 +341,18 @@ module uci_fu_core
     );
   end
 
+  // The row counts of a group sit in one small LUT RAM per column, so a
+  // group start clears the whole group with one write in each
+  for (genvar entry = 0; entry < 8; entry++) begin : g_group_rows
+    logic [3:0] group_rows [ARRAYS];
+
+    always_ff @(posedge gated_clk)
+      if (can_issue && (group_start || column[2:0] == 3'(entry)))
+        group_rows[fill_array] <= column[2:0] == 3'(entry) ? rows_here : 4'd0;
+
+    assign read_rows[entry] = group_rows[read_array];
+  end
+
   // Row readout
   logic [13:0] read_k;
   logic [13:0] row_k;
@@ -355,8 +364,8 @@ module uci_fu_core
     lanes_here = '0;
     lanes_next = '0;
     for (int entry = 0; entry < 8; entry++) begin
-      lanes_here += 4'(group_rows[read_array][entry] > 4'(read_row));
-      lanes_next += 4'(group_rows[read_array][entry] > 4'(read_row) + 4'd1);
+      lanes_here += 4'(read_rows[entry] > 4'(read_row));
+      lanes_next += 4'(read_rows[entry] > 4'(read_row) + 4'd1);
     end
   end
 
