@@ -107,8 +107,14 @@ Total                                                        49,600      136
 The total is 59% of the 83,640 LUTs and 65% of the 208 EBRs of the device.
 The trace FIFOs and the trigger buffer take 48 EBRs, 32 more than the
 requirement's estimate for the trace, because the input FIFO is sized for
-the densest burst inside the UCI share (section 6.4). With them the image
-needs 166 of the 208 EBRs (section 6.5).
+the densest burst inside the UCI share (section 6.4). With them and the
+result queues of the small-block folds the image needs 190 of the 208 EBRs
+(section 6.5).
+
+Measured alone (``synth_ecp5 -nowidelut``, then a ``nextpnr-ecp5``
+out-of-context pack), a polar field unit takes 6,480 logic cells (buffer
+2,273, core 4,207) and 24 EBRs, and a small-block fold 3,265 logic cells
+and 8 EBRs.
 
 3.2 Position Engine
 -------------------
@@ -412,6 +418,7 @@ Position engine                 4       descriptor cache and plan
 Data ring                       16      8 banks of 512 x 72, SECDED
 Field buffers, 3                48      8 banks of 512 x 72 each, two halves
 Field unit fold memory, 3       24      8 banks of 128 x 32 (positions p and p+8 per word)
+Small-block fold queues, 3      24      16 entries of 266 bits each (slot, code, 32 LLRs)
 Trace input FIFO                32      4,096 entries of a 16-bit tag and 16 LLRs
 Trace output FIFO               4       512 entries of the same width
 Trigger buffer                  12      1,536 input words of 144 bits
@@ -617,9 +624,11 @@ are counted and dropped, so no word of a cut read reaches the next one.
 =============
 
 The subsystem is compiled from the same files in both builds. The FPGA view
-of the SRAM wrapper infers EBR or LUT RAM, and the FPGA views of the clock
-gate and the divider behave as in the ASIC view in simulation and carry the
-attribute ``uci_clock_gate``. Before ``synth_ecp5`` a netlist pass moves every
+of the SRAM wrapper infers EBR or LUT RAM, and an instance can ask for EBR
+with the parameter FPGA_RAM_STYLE ("block"), as the result queue of the
+small-block fold does. The FPGA views of the clock gate and the divider
+behave as in the ASIC view in simulation and carry the attribute
+``uci_clock_gate``. Before ``synth_ecp5`` a netlist pass moves every
 flop and RAM port behind a marked gate to the gate's source clock and ANDs
 the gate enable into its enable. It stops with an error on a gated clock that
 reaches anything else, so the core stays one clock net and no gated clock is
