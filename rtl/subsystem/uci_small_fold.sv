@@ -265,19 +265,23 @@ module uci_small_fold
   // masked by the code of its slot, so c0 to c2 take their OR instead of a
   // multiplexer. Accumulators 3 to 31 serve Reed-Muller fields only and
   // add in 24 bits, which their largest sum needs (see the Specification,
-  // section 4.4). Their upper bits repeat the sign, so synthesis merges them.
+  // section 4.4). The sum is formed in a 24-bit variable, because a cast
+  // to 27 bits would widen the adder too. Their upper bits repeat the sign,
+  // so synthesis merges them.
   always_comb begin
     for (int tree = 0; tree < 3; tree++)
       tree_sum[tree] = TREE_BITS'(quarter_sum[tree][0]) + TREE_BITS'(quarter_sum[tree][1])
                      + TREE_BITS'(quarter_sum[tree][2]) + TREE_BITS'(quarter_sum[tree][3]);
     for (int position = 0; position < ACCS; position++) begin
-      logic signed [ACC_BITS-1:0] addend;
+      logic signed [ACC_BITS-1:0]    addend;
+      logic signed [RM_ACC_BITS-1:0] rm_sum;
       addend = ACC_BITS'(quarter_rm_operand[position]);
+      rm_sum = RM_ACC_BITS'(accumulator[position]) + RM_ACC_BITS'(addend);
       if (position < 3) begin
         addend          = addend | ACC_BITS'(tree_sum[position]);
         total[position] = accumulator[position] + addend;
       end else begin
-        total[position] = ACC_BITS'(RM_ACC_BITS'(accumulator[position]) + RM_ACC_BITS'(addend));
+        total[position] = ACC_BITS'(rm_sum);
       end
     end
   end
