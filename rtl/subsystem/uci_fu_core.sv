@@ -620,9 +620,10 @@ module uci_fu_core
   // --------------------------------------------------------------------------
   // One memory of FIFO_DEPTH + 3 words holds the queue, the two skid words
   // and the word in fill. The output reads it at out_index through the LUT
-  // RAM read port, so no skid copy is made. Each chunk is written straight
-  // into its own lanes at pack_fill, because all chunks of a job have one
-  // size and start at a multiple of it.
+  // RAM read port, so no skid copy is made, and the registered ready of the
+  // record multiplexer reaches only out_index and the flags. Each chunk is
+  // written straight into its own lanes at pack_fill, because all chunks of
+  // a job have one size and start at a multiple of it.
   localparam int RECORD_WORDS = FIFO_DEPTH + 3;
 
   function automatic logic [3:0] next_word(input logic [3:0] index);

@@ -49,7 +49,10 @@ per entry into one 4 x 4 LUT RAM per column.
 The result queue of the small fold (16 x 266 bits, registered read) was
 67 LUT RAMs. The FPGA wrapper now passes the parameter FPGA_RAM_STYLE to the
 ram_style attribute, and the fold asks for block RAM, so the queue takes
-8 EBRs. The SECDED decoder flips each data bit on one AND of two syndrome
+8 EBRs. The 29 Reed-Muller accumulators of the fold were meant to add in
+24 bits, but a size cast to 27 bits made the addition context-determined at
+27 bits, so each chain was one CCU2C too long. The sum is now formed in a
+24-bit variable and then sign-extended. The SECDED decoder flips each data bit on one AND of two syndrome
 predecodes instead of a seven-bit compare per bit.
 
 ## 3. Results
@@ -59,29 +62,29 @@ The counts before and after are listed in the following table.
 | Unit               | COMB before | COMB after | FF before | FF after | RAMW before | RAMW after | DP16KD before | DP16KD after |
 |--------------------|------------:|-----------:|----------:|---------:|------------:|-----------:|--------------:|-------------:|
 | uci_fu_core        |       6,136 |      4,207 |     1,496 |    1,250 |         114 |         90 |             8 |            8 |
-| uci_small_fold     |       3,673 |      3,265 |     2,288 |    2,022 |          67 |          0 |             0 |            8 |
+| uci_small_fold     |       3,673 |      3,209 |     2,288 |    2,022 |          67 |          0 |             0 |            8 |
 | uci_field_buffer   |       2,315 |      2,273 |       639 |      639 |          33 |         33 |            16 |           16 |
 | uci_data_ring      |       3,472 |      3,435 |           |          |             |            |               |              |
 
 With three instances of each field unit, the field path drops from 36,372 to
-29,235 logic cells, and the data ring adds 37 more. The small folds take
+29,067 logic cells, and the data ring adds 37 more. The small folds take
 24 more EBRs.
 
 The out-of-context timing runs at 66.7 MHz (seed 1) are listed below. The
 core and the buffer were run with `make field-ooc`, and the small fold with
 the `xb-ooc` rule for `uci_small_fold`, on commit 521b24f before and on
-commits 6a51343 (core, buffer) and 294cadd (small fold) after.
+commit 6a51343 (core, buffer) and on the last small-fold commit after.
 
 | Top              | Fmax before (MHz) | Fmax after (MHz) |
 |------------------|------------------:|-----------------:|
 | uci_fu_core      |             82.97 |            80.68 |
 | uci_field_buffer |             94.37 |           102.66 |
-| uci_small_fold   |             90.85 |            84.60 |
+| uci_small_fold   |             90.85 |            85.49 |
 
 ```
 Info: Max frequency for clock 'clk': 80.68 MHz (PASS at 66.70 MHz)     uci_fu_core
 Info: Max frequency for clock 'clk': 102.66 MHz (PASS at 66.70 MHz)    uci_field_buffer
-Info: Max frequency for clock 'clk': 84.60 MHz (PASS at 66.67 MHz)     uci_small_fold
+Info: Max frequency for clock 'clk': 85.49 MHz (PASS at 66.67 MHz)     uci_small_fold
 ```
 
 The core's critical path still runs from the column counter through the
