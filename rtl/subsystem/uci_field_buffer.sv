@@ -65,8 +65,12 @@ module uci_field_buffer
   // --------------------------------------------------------------------------
   // Half bookkeeping
   // --------------------------------------------------------------------------
+  // The slot and parameters of a half are read through one 2:1 multiplexer,
+  // which costs less in flops than in LUT RAM.
   half_state_t          half_state [2];
+  (* ram_style = "logic" *)
   logic [SLOT_BITS-1:0] half_slot  [2];
+  (* ram_style = "logic" *)
   field_params_t        half_params[2];
   logic                 oldest_half;
 
