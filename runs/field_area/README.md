@@ -52,8 +52,12 @@ ram_style attribute, and the fold asks for block RAM, so the queue takes
 8 EBRs. The 29 Reed-Muller accumulators of the fold were meant to add in
 24 bits, but a size cast to 27 bits made the addition context-determined at
 27 bits, so each chain was one CCU2C too long. The sum is now formed in a
-24-bit variable and then sign-extended. The SECDED decoder flips each data bit on one AND of two syndrome
-predecodes instead of a seven-bit compare per bit.
+24-bit variable and then sign-extended.
+
+The SECDED decoder flips each data bit on one AND of two syndrome
+predecodes instead of a seven-bit compare per bit. The slot and parameters
+of the buffer's two halves moved from 14 LUT RAMs of two entries into flops,
+which need one 2:1 multiplexer per bit.
 
 ## 3. Results
 
@@ -63,27 +67,28 @@ The counts before and after are listed in the following table.
 |--------------------|------------:|-----------:|----------:|---------:|------------:|-----------:|--------------:|-------------:|
 | uci_fu_core        |       6,136 |      4,207 |     1,496 |    1,250 |         114 |         90 |             8 |            8 |
 | uci_small_fold     |       3,673 |      3,209 |     2,288 |    2,022 |          67 |          0 |             0 |            8 |
-| uci_field_buffer   |       2,315 |      2,273 |       639 |      639 |          33 |         33 |            16 |           16 |
-| uci_data_ring      |       3,472 |      3,435 |           |          |             |            |               |              |
+| uci_field_buffer   |       2,315 |      2,211 |       639 |      751 |          33 |         19 |            16 |           16 |
 
 With three instances of each field unit, the field path drops from 36,372 to
-29,067 logic cells, and the data ring adds 37 more. The small folds take
-24 more EBRs.
+28,881 logic cells. The SECDED change also takes the data ring from 3,472
+to 3,435 logic cells (only its logic cells were measured). The small folds
+take 24 more EBRs.
 
 The out-of-context timing runs at 66.7 MHz (seed 1) are listed below. The
 core and the buffer were run with `make field-ooc`, and the small fold with
 the `xb-ooc` rule for `uci_small_fold`, on commit 521b24f before and on
-commit 6a51343 (core, buffer) and on the last small-fold commit after.
+commit 6a51343 (core), on the last buffer commit and on the last small-fold
+commit after.
 
 | Top              | Fmax before (MHz) | Fmax after (MHz) |
 |------------------|------------------:|-----------------:|
 | uci_fu_core      |             82.97 |            80.68 |
-| uci_field_buffer |             94.37 |           102.66 |
+| uci_field_buffer |             94.37 |            96.67 |
 | uci_small_fold   |             90.85 |            85.49 |
 
 ```
 Info: Max frequency for clock 'clk': 80.68 MHz (PASS at 66.70 MHz)     uci_fu_core
-Info: Max frequency for clock 'clk': 102.66 MHz (PASS at 66.70 MHz)    uci_field_buffer
+Info: Max frequency for clock 'clk': 96.67 MHz (PASS at 66.70 MHz)     uci_field_buffer
 Info: Max frequency for clock 'clk': 85.49 MHz (PASS at 66.67 MHz)     uci_small_fold
 ```
 
@@ -101,6 +106,9 @@ In the ASIC view, the core's record memory is a register file of eleven
 words, so fo_llr passes an eleven-way multiplexer there.
 
 Tried and dropped, because the count did not fall: a log rotator for the
-fold lanes (6 cells less), two-entry buffer arrays in flops (2 less), a
-halving register in place of the setup shifter (22 more), and a thermometer
-count of the row lanes (25 less, at the cost of a new invariant).
+fold lanes (6 cells less), the buffer's tail words in flops (24 more),
+a halving register in place of the setup shifter (22 more), narrower setup
+and fold-position arithmetic (30 to 70 more), and a thermometer count of the
+row lanes (25 less, at the cost of a new invariant). Single runs differ by
+tens of cells after small changes, so gains below about 30 cells are not
+told apart from the spread of ABC.
