@@ -129,11 +129,14 @@ module uci_small_fold
   logic [1:0]            class_carry;
   logic [4:0]            rm_position;
 
+  // The lanes below the count come from a shifted mask, because sixteen
+  // compares against a constant each took a carry chain.
+  assign lane_on = ~({LANES{1'b1}} << in_count);
+
   always_comb begin
     logic [1:0] running;
     running = in_sos ? 2'd0 : carry_mod3;
     for (int lane = 0; lane < LANES; lane++) begin
-      lane_on[lane]    = 5'(lane) < in_count;
       kept[lane]       = lane_on[lane] && (in_ph[2*lane +: 2] != 2'(PH_X));
       lane_class[lane] = (slot_code == 2'd0) ? 2'd0 : running;
       if (kept[lane]) running = (running == 2'd2) ? 2'd0 : running + 2'd1;
