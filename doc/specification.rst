@@ -113,7 +113,7 @@ result queues of the small-block folds the image needs 190 of the 208 EBRs
 
 Measured alone (``synth_ecp5 -nowidelut``, then a ``nextpnr-ecp5``
 out-of-context pack), a polar field unit takes 6,418 logic cells (buffer
-2,211, core 4,207) and 24 EBRs, and a small-block fold 3,209 logic cells
+2,211, core 4,207) and 24 EBRs, and a small-block fold 3,160 logic cells
 and 8 EBRs.
 
 3.2 Position Engine

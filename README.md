@@ -80,14 +80,14 @@ Figures name the run and commit that made them.
 | Back-to-back 1-PRB slots (review A4) | 32 slots exact with the sender held back | `make back-to-back`, outside CI |
 | Smoke test on the synthesized netlist | `top-test` case exact (3 passed, 0 failed), and link_loss, frame_error, late_slip and retrain_egress exact | `make netlist-smoke netlist-directed`, commit 16f9464 (runs/netlist_smoke) |
 | Position engine OOC | 73.09 MHz on the committed seed, 69.73 and 70.11 on seeds 2 and 3, against 66.7 | `make pe-ooc` run 10 (runs/pe_ooc) |
-| Other units OOC at a third above their clock | crossbar 178.6, small fold 85.5, field core 80.7, field buffer 96.7, registers 168.5 MHz against 66.7; bridge 168.6 against 133.3; speed bridge 212.1 against 200 | runs/*_ooc, runs/field_area |
+| Other units OOC at a third above their clock | crossbar 178.6, small fold 83.5, field core 80.7, field buffer 96.7, registers 168.5 MHz against 66.7; bridge 168.6 against 133.3; speed bridge 212.1 against 200 | runs/*_ooc, runs/field_area |
 
 ### Known issues
 
 | Item | State | Reason and best figure |
 | --- | --- | --- |
 | Whole image timing | not met | best runs: core 53.16 MHz (seed 1, 4afa751) and 50.60 MHz (seed 2, 6898b4c), both passing 50; rx_sclk 131.42 and tx_sclk 149.90 MHz against 150 (seed 2, 6898b4c). The core path still crosses the device from the record multiplexer to a source queue (16.9 ns of routing). Seed 1 of the 6898b4c netlist stalled in routing at about 18,000 overused arcs and was stopped. The link fix of fccaadd has not been routed in the whole image, and the release rule (committed seed and one of three others) is not yet checked (runs/full_pnr) |
-| LUT estimates | not met | position engine about 12,300 against 8,500; field buffer 2,211 against 1,000; small-block folds 3,209 each with no line of their own; ingress 6,310 against 2,600 (runs/*_ooc, runs/field_area) |
+| LUT estimates | not met | position engine about 12,300 against 8,500; field buffer 2,211 against 1,000; small-block folds 3,160 each with no line of their own; ingress 6,310 against 2,600 (runs/*_ooc, runs/field_area) |
 | link_rx and link_tx OOC at 200 MHz | not met | after the decoder and framer fix of commit fccaadd, the worst of seeds 1 to 3 is 151.9 MHz (link_rx) and 152.0 MHz (link_tx), above the 150 MHz of the image; the next link_rx path is the lane slip decision (runs/link_ooc) |
 | Trace ring depth with evenly spaced entries | weakness | at 13.8 M entries/s one at a time the writer pairs 2.5% of groups, 69.0 M words/s, and the ring holds 0.243 s against 0.25 s; in bursts of 16 it holds 0.266 s. `trace_writer` pairs entry B only when it already waits, not within 64 cycles as the Interface Specification, section 6.3, says (runs/long_trace) |
 | Hold timing | weak check | nextpnr reports hold only as violations and models no skew on ECP5 global clocks |

@@ -21,9 +21,20 @@ nextpnr-ecp5 --85k --package CABGA554 --out-of-context --json TOP.json --pack-on
 Every step was proven by `make unit-field` or `make unit-small-fold`, then
 `make subsystem-test subsystem-div-reset` in both wrapper views on the
 commit itself. The SECDED step also ran `make field-smoke` and
-`make unit-record-mux`. No yosys equivalence run was used, because every
-step changes internal state that the outputs only see under a condition
-(forward register, pack lanes, skid storage).
+`make unit-record-mux`. Most steps change internal state that the outputs
+only see under a condition (forward register, pack lanes, skid storage), so
+they were not run through a yosys equivalence check. The lane mask of the
+small fold changes no state and was also proven equivalent to the version
+before it, and a copy shifted by one lane more was seen to fail.
+
+```
+read_slang ... --top fold_gold --top fold_gate; proc; flatten fold_gold fold_gate;
+memory fold_gold fold_gate; memory_map fold_gold fold_gate; opt_clean; async2sync;
+equiv_make fold_gold fold_gate equiv; hierarchy -top equiv;
+equiv_simple -seq 2; equiv_induct -seq 2; equiv_status -assert
+Found 8880 $equiv cells in equiv: Of those cells 8880 are proven and 0 are unproven.
+ERROR: Found 16 unproven $equiv cells in 'equiv_status -assert'.     (planted fault)
+```
 
 ## 2. Causes and Fixes
 
@@ -52,7 +63,9 @@ ram_style attribute, and the fold asks for block RAM, so the queue takes
 8 EBRs. The 29 Reed-Muller accumulators of the fold were meant to add in
 24 bits, but a size cast to 27 bits made the addition context-determined at
 27 bits, so each chain was one CCU2C too long. The sum is now formed in a
-24-bit variable and then sign-extended.
+24-bit variable and then sign-extended. The sixteen compares of a lane
+number against the word's count each took a short carry chain, and a mask
+shifted by the count now gives the same bits.
 
 The SECDED decoder flips each data bit on one AND of two syndrome
 predecodes instead of a seven-bit compare per bit. The slot and parameters
@@ -66,11 +79,12 @@ The counts before and after are listed in the following table.
 | Unit               | COMB before | COMB after | FF before | FF after | RAMW before | RAMW after | DP16KD before | DP16KD after |
 |--------------------|------------:|-----------:|----------:|---------:|------------:|-----------:|--------------:|-------------:|
 | uci_fu_core        |       6,136 |      4,207 |     1,496 |    1,250 |         114 |         90 |             8 |            8 |
-| uci_small_fold     |       3,673 |      3,209 |     2,288 |    2,022 |          67 |          0 |             0 |            8 |
+| uci_small_fold     |       3,673 |      3,160 |     2,288 |    2,022 |          67 |          0 |             0 |            8 |
 | uci_field_buffer   |       2,315 |      2,211 |       639 |      751 |          33 |         19 |            16 |           16 |
 
 With three instances of each field unit, the field path drops from 36,372 to
-28,881 logic cells. The SECDED change also takes the data ring from 3,472
+28,734 logic cells. Measured as one top (`uci_field_unit`), a polar field
+unit goes from 8,478 to 6,430 logic cells. The SECDED change also takes the data ring from 3,472
 to 3,435 logic cells (only its logic cells were measured). The small folds
 take 24 more EBRs.
 
@@ -84,12 +98,12 @@ commit after.
 |------------------|------------------:|-----------------:|
 | uci_fu_core      |             82.97 |            80.68 |
 | uci_field_buffer |             94.37 |            96.67 |
-| uci_small_fold   |             90.85 |            85.49 |
+| uci_small_fold   |             90.85 |            83.49 |
 
 ```
 Info: Max frequency for clock 'clk': 80.68 MHz (PASS at 66.70 MHz)     uci_fu_core
 Info: Max frequency for clock 'clk': 96.67 MHz (PASS at 66.70 MHz)     uci_field_buffer
-Info: Max frequency for clock 'clk': 85.49 MHz (PASS at 66.67 MHz)     uci_small_fold
+Info: Max frequency for clock 'clk': 83.49 MHz (PASS at 66.67 MHz)     uci_small_fold
 ```
 
 The core's critical path still runs from the column counter through the
