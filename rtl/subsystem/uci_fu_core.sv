@@ -257,7 +257,7 @@ module uci_fu_core
   logic [4:0]  group_index    [ARRAYS];
   logic [13:0] group_start_k  [ARRAYS];
   logic        group_block    [ARRAYS];
-  logic [3:0]  group_rows     [ARRAYS][8];
+  logic [3:0]  read_rows      [8];
 
   always_ff @(posedge gated_clk) begin
     if (state == S_SETUP) begin
@@ -274,10 +274,7 @@ module uci_fu_core
         group_index[fill_array]    <= column[7:3];
         group_start_k[fill_array]  <= band_start;
         group_block[fill_array]    <= issue_block;
-        for (int entry = 0; entry < 8; entry++)
-          group_rows[fill_array][entry] <= '0;
       end
-      group_rows[fill_array][column[2:0]] <= rows_here;
 
       if (group_end)
         fill_array <= fill_array + 2'd1;
@@ -344,6 +341,18 @@ module uci_fu_core
     );
   end
 
+  // The row counts of a group sit in one small LUT RAM per column, so a
+  // group start clears the whole group with one write in each
+  for (genvar entry = 0; entry < 8; entry++) begin : g_group_rows
+    logic [3:0] group_rows [ARRAYS];
+
+    always_ff @(posedge gated_clk)
+      if (can_issue && (group_start || column[2:0] == 3'(entry)))
+        group_rows[fill_array] <= column[2:0] == 3'(entry) ? rows_here : 4'd0;
+
+    assign read_rows[entry] = group_rows[read_array];
+  end
+
   // Row readout
   logic [13:0] read_k;
   logic [13:0] row_k;
@@ -355,8 +364,8 @@ module uci_fu_core
     lanes_here = '0;
     lanes_next = '0;
     for (int entry = 0; entry < 8; entry++) begin
-      lanes_here += 4'(group_rows[read_array][entry] > 4'(read_row));
-      lanes_next += 4'(group_rows[read_array][entry] > 4'(read_row) + 4'd1);
+      lanes_here += 4'(read_rows[entry] > 4'(read_row));
+      lanes_next += 4'(read_rows[entry] > 4'(read_row) + 4'd1);
     end
   end
 
@@ -563,44 +572,93 @@ module uci_fu_core
     o3_last     <= o2_last;
   end
 
-  // Saturate and fill the whole row, then rotate the chunk down to lane 0. A
-  // chunk of sixteen starts at the row start, so lanes 8 to 15 never rotate.
+  // Saturate and fill the whole row, then move the chunk down to lane 0. A
+  // chunk starts at a multiple of its own size, so lane k only needs the row
+  // positions whose low bits match k, and lanes 8 to 15 never move. The
+  // saturation tests that bits 7 up agree, which keeps the sixteen lanes out
+  // of carry chains.
+  function automatic logic [LLR_BITS-1:0] saturate(input logic [POLAR_ACC_BITS-1:0] value);
+    if (&(value[POLAR_ACC_BITS-1:8] ~^ value[POLAR_ACC_BITS-2:7]))
+      return value[7:0];
+    return value[POLAR_ACC_BITS-1] ? 8'h80 : 8'h7f;
+  endfunction
+
   logic [LLR_BITS-1:0] output_llr [LANES];
+  logic [5:0]          row_here;
+  logic [5:0]          row_short;
+  logic [3:0]          lane_short;
+  logic                row_after;
+  logic                row_at;
+
+  assign row_here   = o2_position[9:4];
+  assign row_short  = 6'(e_block[13:4]);
+  assign lane_short = e_block[3:0];
+  assign row_after  = e_block[13:10] == '0 && row_here > row_short;
+  assign row_at     = e_block[13:10] == '0 && row_here == row_short;
 
   always_comb begin
     for (int slot_index = 0; slot_index < LANES; slot_index++) begin
-      logic [9:0] position;
-      position = {o2_position[9:4], 4'(slot_index)};
-      if (mode == RM_SHORTEN && 14'(position) >= e_block)
+      if (mode == RM_SHORTEN && (row_after || (row_at && 4'(slot_index) >= lane_short)))
         output_llr[slot_index] = 8'sd127;
       else
-        output_llr[slot_index] = sat8(32'(signed'(o2_data[slot_index*POLAR_ACC_BITS +: POLAR_ACC_BITS])));
+        output_llr[slot_index] = saturate(o2_data[slot_index*POLAR_ACC_BITS +: POLAR_ACC_BITS]);
     end
   end
 
   always_ff @(posedge gated_clk) begin
-    for (int lane = 0; lane < LANES / 2; lane++)
-      o3_chunk[lane] <= output_llr[(int'(o2_position[3:0]) + lane) % LANES];
+    for (int lane = 0; lane < LANES / 2; lane++) begin
+      logic [3:0] low_bits;
+      low_bits       = 4'(lane) | 4'(lane >> 1) | 4'(lane >> 2);
+      o3_chunk[lane] <= output_llr[(o2_position[3:0] & ~low_bits) | 4'(lane)];
+    end
     for (int lane = LANES / 2; lane < LANES; lane++)
       o3_chunk[lane] <= output_llr[lane];
   end
 
-  // Pack by shifting the word down by one chunk
-  logic [WORD_BITS-1:0] pack_word;
-  logic [WORD_BITS-1:0] complete_word;
+  // --------------------------------------------------------------------------
+  // Record queue
+  // --------------------------------------------------------------------------
+  // One memory of FIFO_DEPTH + 3 words holds the queue, the two skid words
+  // and the word in fill. The output reads it at out_index through the LUT
+  // RAM read port, so no skid copy is made, and the registered ready of the
+  // record multiplexer reaches only out_index and the flags. Each chunk is
+  // written straight into its own lanes at pack_fill, because all chunks of
+  // a job have one size and start at a multiple of it.
+  localparam int RECORD_WORDS = FIFO_DEPTH + 3;
+
+  function automatic logic [3:0] next_word(input logic [3:0] index);
+    return (index == 4'(RECORD_WORDS - 1)) ? 4'd0 : index + 4'd1;
+  endfunction
+
+  logic                 record_last [RECORD_WORDS];
+  logic [3:0]           fill_index;
+  logic [3:0]           fifo_head;
+  logic [3:0]           out_index;
   logic [3:0]           pack_fill;
   logic                 pack_done;
-  int                   chunk_lanes;
+  logic [3:0]           chunk_mask;
+  logic [LANES-1:0]     lane_write;
+  logic [LLR_BITS-1:0]  lane_data [LANES];
+  logic                 fifo_pop;
+  logic                 record_started;
+  logic                 flush_now;
+  logic [1:0]           skid_fill;
+  logic                 skid_take;
 
-  assign chunk_lanes = 1 << o3_log2;
-  assign pack_done   = state == S_OUTPUT && o3_valid && 5'(pack_fill) + 5'(chunk_lanes) == 5'd16;
+  assign chunk_mask = 4'((5'd1 << o3_log2) - 5'd1);
+  assign pack_done  = state == S_OUTPUT && o3_valid && 5'(pack_fill) + 5'(chunk_mask) == 5'd15;
 
   always_comb begin
-    for (int lane = 0; lane < LANES; lane++)
-      if (lane < LANES - chunk_lanes)
-        complete_word[lane*LLR_BITS +: LLR_BITS] = pack_word[((lane + chunk_lanes) % LANES)*LLR_BITS +: LLR_BITS];
-      else
-        complete_word[lane*LLR_BITS +: LLR_BITS] = o3_chunk[(lane + chunk_lanes) % LANES];
+    for (int lane = 0; lane < LANES; lane++) begin
+      lane_write[lane] = state == S_OUTPUT && o3_valid && (4'(lane) & ~chunk_mask) == pack_fill;
+      case (o3_log2)
+        4'd0:    lane_data[lane] = o3_chunk[0];
+        4'd1:    lane_data[lane] = o3_chunk[lane % 2];
+        4'd2:    lane_data[lane] = o3_chunk[lane % 4];
+        4'd3:    lane_data[lane] = o3_chunk[lane % 8];
+        default: lane_data[lane] = o3_chunk[lane];
+      endcase
+    end
   end
 
   always_ff @(posedge gated_clk or negedge rst_n) begin
@@ -609,103 +667,65 @@ module uci_fu_core
     end else if (state != S_OUTPUT) begin
       pack_fill <= '0;
     end else if (o3_valid) begin
-      pack_fill <= pack_fill + 4'(chunk_lanes);
+      pack_fill <= pack_fill + chunk_mask + 4'd1;
     end
+  end
+
+  // One memory per lane, so that each has a single write port
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_record_lane
+    logic [LLR_BITS-1:0] record_lane [RECORD_WORDS];
+
+    always_ff @(posedge gated_clk)
+      if (lane_write[lane])
+        record_lane[fill_index] <= lane_data[lane];
+
+    assign fo_llr[lane*LLR_BITS +: LLR_BITS] = record_lane[out_index];
   end
 
   always_ff @(posedge gated_clk)
-    if (o3_valid)
-      pack_word <= complete_word;
+    if (pack_done)
+      record_last[fill_index] <= o3_last;
 
-  // --------------------------------------------------------------------------
-  // Record queue
-  // --------------------------------------------------------------------------
-  logic [WORD_BITS-1:0] fifo_word [FIFO_DEPTH];
-  logic                 fifo_last [FIFO_DEPTH];
-  logic [2:0]           fifo_head;
-  logic [2:0]           fifo_tail;
-  logic                 fifo_pop;
-  logic                 record_started;
-  logic                 flush_now;
-
-  logic [1:0] skid_fill;
-
-  assign fifo_pop = fifo_count != '0 && skid_fill != 2'd2;
-
-  always_ff @(posedge gated_clk or negedge rst_n) begin
-    if (!rst_n) begin
-      fifo_head  <= '0;
-      fifo_tail  <= '0;
-      fifo_count <= '0;
-    end else if (flush_now) begin
-      fifo_head  <= '0;
-      fifo_tail  <= '0;
-      fifo_count <= '0;
-    end else begin
-      if (pack_done)
-        fifo_tail <= fifo_tail + 3'd1;
-      if (fifo_pop)
-        fifo_head <= fifo_head + 3'd1;
-      fifo_count <= fifo_count + 4'(pack_done) - 4'(fifo_pop);
-    end
-  end
-
-  always_ff @(posedge gated_clk) begin
-    if (pack_done) begin
-      fifo_word[fifo_tail] <= complete_word;
-      fifo_last[fifo_tail] <= o3_last;
-    end
-  end
-
-  // --------------------------------------------------------------------------
-  // Output skid
-  // --------------------------------------------------------------------------
-  // The queue moves into a two-entry skid from the skid's registered fill, so
-  // the registered ready of the record multiplexer reaches only the skid's
-  // read pointer and flags. A word taken from the queue in the cycle that
-  // ready falls waits in the second entry.
-  logic [WORD_BITS-1:0] skid_word [2];
-  logic [1:0]           skid_last_bits;
-  logic                 skid_write;
-  logic                 skid_read;
-  logic                 skid_take;
-
+  // Queue and skid counts
+  assign fifo_pop  = fifo_count != '0 && skid_fill != 2'd2;
   assign skid_take = fo_valid && fo_ready;
 
   always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
-      skid_write <= 1'b0;
-      skid_read  <= 1'b0;
+      fill_index <= '0;
+      fifo_head  <= '0;
+      out_index  <= '0;
+      fifo_count <= '0;
       skid_fill  <= '0;
       fo_valid   <= 1'b0;
       fo_last    <= 1'b0;
     end else if (flush_now) begin
-      skid_write <= 1'b0;
-      skid_read  <= 1'b0;
+      fill_index <= '0;
+      fifo_head  <= '0;
+      out_index  <= '0;
+      fifo_count <= '0;
       skid_fill  <= '0;
       fo_valid   <= 1'b0;
     end else begin
-      if (fifo_pop)  skid_write <= ~skid_write;
-      if (skid_take) skid_read  <= ~skid_read;
-      skid_fill <= skid_fill + 2'(fifo_pop) - 2'(skid_take);
+      if (pack_done)
+        fill_index <= next_word(fill_index);
+      if (fifo_pop)
+        fifo_head <= next_word(fifo_head);
+      if (skid_take)
+        out_index <= next_word(out_index);
+      fifo_count <= fifo_count + 4'(pack_done) - 4'(fifo_pop);
+      skid_fill  <= skid_fill + 2'(fifo_pop) - 2'(skid_take);
+
       if (skid_take) begin
         fo_valid <= skid_fill == 2'd2 || fifo_pop;
-        fo_last  <= (skid_fill == 2'd2) ? skid_last_bits[~skid_read] : fifo_last[fifo_head];
+        fo_last  <= record_last[next_word(out_index)];
       end else if (!fo_valid) begin
         fo_valid <= fifo_pop;
-        fo_last  <= fifo_last[fifo_head];
+        fo_last  <= record_last[fifo_head];
       end
     end
   end
 
-  always_ff @(posedge gated_clk) begin
-    if (fifo_pop) begin
-      skid_word[skid_write]      <= fifo_word[fifo_head];
-      skid_last_bits[skid_write] <= fifo_last[fifo_head];
-    end
-  end
-
-  assign fo_llr   = skid_word[skid_read];
   assign fo_count = 5'd16;
   assign fo_slot  = slot;
 

@@ -129,11 +129,14 @@ module uci_small_fold
   logic [1:0]            class_carry;
   logic [4:0]            rm_position;
 
+  // The lanes below the count come from a shifted mask, because sixteen
+  // compares against a constant each took a carry chain.
+  assign lane_on = ~({LANES{1'b1}} << in_count);
+
   always_comb begin
     logic [1:0] running;
     running = in_sos ? 2'd0 : carry_mod3;
     for (int lane = 0; lane < LANES; lane++) begin
-      lane_on[lane]    = 5'(lane) < in_count;
       kept[lane]       = lane_on[lane] && (in_ph[2*lane +: 2] != 2'(PH_X));
       lane_class[lane] = (slot_code == 2'd0) ? 2'd0 : running;
       if (kept[lane]) running = (running == 2'd2) ? 2'd0 : running + 2'd1;
@@ -265,19 +268,23 @@ module uci_small_fold
   // masked by the code of its slot, so c0 to c2 take their OR instead of a
   // multiplexer. Accumulators 3 to 31 serve Reed-Muller fields only and
   // add in 24 bits, which their largest sum needs (see the Specification,
-  // section 4.4). Their upper bits repeat the sign, so synthesis merges them.
+  // section 4.4). The sum is formed in a 24-bit variable, because a cast
+  // to 27 bits would widen the adder too. Their upper bits repeat the sign,
+  // so synthesis merges them.
   always_comb begin
     for (int tree = 0; tree < 3; tree++)
       tree_sum[tree] = TREE_BITS'(quarter_sum[tree][0]) + TREE_BITS'(quarter_sum[tree][1])
                      + TREE_BITS'(quarter_sum[tree][2]) + TREE_BITS'(quarter_sum[tree][3]);
     for (int position = 0; position < ACCS; position++) begin
-      logic signed [ACC_BITS-1:0] addend;
+      logic signed [ACC_BITS-1:0]    addend;
+      logic signed [RM_ACC_BITS-1:0] rm_sum;
       addend = ACC_BITS'(quarter_rm_operand[position]);
+      rm_sum = RM_ACC_BITS'(accumulator[position]) + RM_ACC_BITS'(addend);
       if (position < 3) begin
         addend          = addend | ACC_BITS'(tree_sum[position]);
         total[position] = accumulator[position] + addend;
       end else begin
-        total[position] = ACC_BITS'(RM_ACC_BITS'(accumulator[position]) + RM_ACC_BITS'(addend));
+        total[position] = ACC_BITS'(rm_sum);
       end
     end
   end
@@ -335,8 +342,9 @@ module uci_small_fold
   end
 
   uci_sram_1r1w #(
-    .DEPTH (DEPTH),
-    .WIDTH (ENTRY_BITS)
+    .DEPTH          (DEPTH),
+    .WIDTH          (ENTRY_BITS),
+    .FPGA_RAM_STYLE ("block")
   ) result_queue (
     .wr_clk  (gated_clk),
     .wr_en   (finish),
