@@ -654,7 +654,10 @@ domains stay beside their banks and the core paths stay short. The regions
 are set by a nextpnr pre-place script of the build and are listed in the
 following table, in device tiles with x from the left edge (0 to 126) and y
 from the top edge (0 to 95). Cells placed by the constraints file or held
-in I/O cells, PLLs and clock dividers keep their sites.
+in I/O cells, PLLs and clock dividers keep their sites. Block RAMs are not
+constrained, because the four EBR rows (y 22, 46, 70 and 82) cross every
+region, and a region with fewer EBR sites than its units need stalls the
+legaliser.
 
 ==================  ===============  ======================================================
 Region              Tiles x, y       Units and reason
@@ -663,9 +666,9 @@ Ingress             98-126, 30-95    ``link_rx`` and the speed bridge, beside th
                                      pins of bank 3 and their edge clock
 Egress              0-26, 36-95      ``link_tx``, beside the transmit pins of bank 6
 Host bridge         64-126, 0-16     ``usb_bridge``, under the USB pins of bank 1
-Trace               0-64, 0-30       trace capture, trace writer and SDRAM controller,
+Trace               0-64, 0-50       trace capture, trace writer and SDRAM controller,
                                      under the SDRAM data pins of bank 0
-Trigger             0-70, 0-45       trigger buffer, beside the trace and its block RAMs
+Trigger             0-70, 0-50       trigger buffer, beside the trace
 Engine              66-120, 4-92     position engine, next to the ingress that feeds it
 Crossbar            24-100, 4-92     crossbar, between the engine and the field units
 Record path         0-90, 0-95       data ring and record multiplexer, toward the egress

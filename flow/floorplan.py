@@ -30,7 +30,9 @@ REGIONS = [
 FIELD_REGION = ("fields", 0, 0, 104, 95, [r"u_subsystem\.g_field\[\d\]\."])
 
 # Cells placed by the I/O cells or by BEL in the constraints keep their site.
-FIXED = re.compile(r"\$(tr_io|iologic)|EHXPLLL|ECLKSYNCB|CLKDIVF|DCCA|DELAYF|IDDRX|ODDRX")
+# Block RAMs stay free, because the four EBR rows cross every region and a
+# region short of EBR sites stalls the legaliser.
+FIXED = re.compile(r"\$(tr_io|iologic)|EHXPLLL|ECLKSYNCB|CLKDIVF|DCCA|DELAYF|IDDRX|ODDRX|DP16KD")
 
 
 def region_of(name):
