@@ -515,14 +515,17 @@ module uci_data_ring
   typedef struct packed {
     logic [1:0]           kind;
     logic [4:0]           count;
-    logic                 last;
     logic [SLOT_BITS-1:0] slot;
     logic [WORD_BITS-1:0] llr;
   } entry_t;
 
-  entry_t     fifo [FIFO_DEPTH];
-  logic [1:0] fifo_write;
-  logic [1:0] fifo_read;
+  // The queue and the skid share one eight-entry store. An entry stays in
+  // place from its write until the ring takes it, and at most six are held.
+  // END tokens are written with a count of 0, so the output is a plain read.
+  entry_t     store [8];
+  logic [7:0] store_last;
+  logic [2:0] fifo_write;
+  logic [2:0] fifo_read;
   logic       fifo_pop;
 
   logic [1:0] skid_fill;
@@ -539,73 +542,57 @@ module uci_data_ring
       fifo_read  <= '0;
       fifo_count <= '0;
     end else begin
-      if (select_valid) fifo_write <= fifo_write + 2'd1;
-      if (fifo_pop)     fifo_read  <= fifo_read + 2'd1;
+      if (select_valid) fifo_write <= fifo_write + 3'd1;
+      if (fifo_pop)     fifo_read  <= fifo_read + 3'd1;
       fifo_count <= fifo_count + 3'(select_valid) - 3'(fifo_pop);
     end
   end
 
   always_ff @(posedge clk) begin
-    if (select_valid)
-      fifo[fifo_write] <= '{kind: select_kind, count: select_count, last: select_last,
-                            slot: select_slot, llr: select_llr};
+    if (select_valid) begin
+      store[fifo_write] <= '{kind: select_kind, slot: select_slot, llr: select_llr,
+                             count: (select_kind == KIND_END) ? 5'd0 : select_count};
+      store_last[fifo_write] <= select_last;
+    end
   end
 
   // --------------------------------------------------------------------------
   // Output skid
   // --------------------------------------------------------------------------
-  // The queue moves into a two-entry skid from the skid's registered fill, so
-  // the registered ready of the record multiplexer reaches only the skid's
-  // read pointer and flags. A word taken from the queue in the cycle that
-  // ready falls waits in the second entry.
-  entry_t     skid [2];
-  entry_t     skid_in;
-  logic [1:0] skid_last_bits;
-  logic       skid_write;
-  logic       skid_read;
+  // A pop moves the queue boundary into a two-entry skid from the skid's
+  // registered fill, so the registered ready of the record multiplexer
+  // reaches only the skid's read pointer and flags. A word taken from the
+  // queue in the cycle that ready falls waits in the second entry.
+  logic [2:0] skid_read;
+  logic [2:0] skid_second;
   logic       skid_take;
 
-  // END tokens carry a count of 0, set here so the output is a plain read.
-  always_comb begin
-    skid_in = fifo[fifo_read];
-    if (skid_in.kind == KIND_END)
-      skid_in.count = 5'd0;
-  end
-
-  assign skid_take = ring_valid && ring_ready;
+  assign skid_take   = ring_valid && ring_ready;
+  assign skid_second = skid_read + 3'd1;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      skid_write <= 1'b0;
-      skid_read  <= 1'b0;
+      skid_read  <= '0;
       skid_fill  <= '0;
       ring_valid <= 1'b0;
       ring_last  <= 1'b0;
     end else begin
-      if (fifo_pop)  skid_write <= ~skid_write;
-      if (skid_take) skid_read  <= ~skid_read;
+      if (skid_take) skid_read <= skid_second;
       skid_fill <= skid_fill + 2'(fifo_pop) - 2'(skid_take);
       if (skid_take) begin
         ring_valid <= skid_fill == 2'd2 || fifo_pop;
-        ring_last  <= (skid_fill == 2'd2) ? skid_last_bits[~skid_read] : skid_in.last;
+        ring_last  <= (skid_fill == 2'd2) ? store_last[skid_second] : store_last[fifo_read];
       end else if (!ring_valid) begin
         ring_valid <= fifo_pop;
-        ring_last  <= skid_in.last;
+        ring_last  <= store_last[fifo_read];
       end
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (fifo_pop) begin
-      skid[skid_write]           <= skid_in;
-      skid_last_bits[skid_write] <= skid_in.last;
-    end
-  end
-
-  assign ring_kind  = skid[skid_read].kind;
-  assign ring_count = skid[skid_read].count;
-  assign ring_slot  = skid[skid_read].slot;
-  assign ring_llr   = skid[skid_read].llr;
+  assign ring_kind  = store[skid_read].kind;
+  assign ring_count = store[skid_read].count;
+  assign ring_slot  = store[skid_read].slot;
+  assign ring_llr   = store[skid_read].llr;
 
 `ifndef SYNTHESIS
   always_ff @(posedge clk) begin
