@@ -185,25 +185,65 @@ module uci_pe_expander
   // --------------------------------------------------------------------------
   // Lane tags
   // --------------------------------------------------------------------------
+  // Conditional negation with saturation, written as gates so that each lane
+  // stays out of a carry chain
+  function automatic logic [7:0] flip_llr(input logic [7:0] value, input logic flip);
+    logic [7:0] result;
+    logic       lower;
+    lower = 1'b0;
+    for (int index = 0; index < 8; index++) begin
+      result[index] = value[index] ^ (flip && lower);
+      lower         = lower | value[index];
+    end
+    if (flip && value == 8'h80) result = 8'h7F;
+    return result;
+  endfunction
+
+  function automatic logic [31:0][15:0] build_lane_table();
+    logic [31:0][15:0] table_out;
+    for (int lanes = 0; lanes < 32; lanes++) begin
+      for (int lane = 0; lane < 16; lane++) table_out[lanes][lane] = lane < lanes;
+    end
+    return table_out;
+  endfunction
+
+  localparam logic [31:0][15:0] LANE_TABLE = build_lane_table();
+
   logic [3:0]            carry_class;
   logic [15:0][3:0]      lane_class;
   logic [15:0][1:0]      lane_ph;
   logic [15:0][7:0]      lane_llr;
+  logic [15:0]           lane_on;
+
+  // A lane counts at most its own index plus one RE start, so each lane
+  // selects among the carried class and the classes of REs up to its own.
+  for (genvar lane = 0; lane < 16; lane++) begin : g_class
+    localparam int SELECT_BITS = $clog2(lane + 2);
+    logic [lane+1:0][3:0]   reachable;
+    logic [SELECT_BITS-1:0] select;
+
+    always_comb begin
+      reachable[0] = carry_class;
+      for (int index = 0; index <= lane; index++) reachable[index + 1] = m_re_class[index];
+    end
+    assign select = SELECT_BITS'(m_start_count[lane]);
+    assign lane_class[lane] = lane_on[lane] ? reachable[select] : '0;
+  end
+
+  assign lane_on = m_valid ? LANE_TABLE[m_count] : '0;
 
   always_comb begin
     logic [2:0] code;
-    logic       flip;
     for (int lane = 0; lane < 16; lane++) begin
-      if (m_start_count[lane] == '0) lane_class[lane] = carry_class;
-      else                           lane_class[lane] = m_re_class[4'(m_start_count[lane] - 5'd1)];
-
       case (lane_class[lane][1:0])
         DEST_ACK:  code = m_codes[0];
         DEST_CSI1: code = m_codes[1];
         DEST_CSI2: code = m_codes[2];
         default:   code = CODE_NONE;
       endcase
-      if (code == CODE_ONE)
+      if (!lane_on[lane])
+        lane_ph[lane] = PH_NONE;
+      else if (code == CODE_ONE)
         lane_ph[lane] = m_zero[lane] ? PH_NONE : m_one[lane] ? PH_Y : PH_X;
       else if (code == CODE_TWO)
         lane_ph[lane] = (m_zero[lane] || m_one[lane]) ? PH_NONE : PH_X;
@@ -211,14 +251,10 @@ module uci_pe_expander
         lane_ph[lane] = PH_NONE;
 
       // x placeholders are flipped like coded bits and dropped later by the fold
-      flip = (lane_ph[lane] == PH_Y) ? m_bits_before[lane] : m_bits[lane];
-      lane_llr[lane] = flip ? negate_sat(m_llr[lane * 8 +: 8]) : m_llr[lane * 8 +: 8];
-
-      if (!m_valid || lane >= int'(m_count)) begin
-        lane_class[lane] = '0;
-        lane_ph[lane]    = PH_NONE;
-        lane_llr[lane]   = '0;
-      end
+      lane_llr[lane] = lane_on[lane] ? flip_llr(m_llr[lane * 8 +: 8],
+                                                (lane_ph[lane] == PH_Y) ? m_bits_before[lane]
+                                                                        : m_bits[lane])
+                                     : '0;
     end
   end
 

@@ -59,7 +59,7 @@ module uci_pe_field_stage
       s1_cand    <= in_cand;
       s1_rank    <= rank_now;
       s1_count   <= count_now;
-      s1_small   <= in_rule.step < 12'd16;
+      s1_small   <= in_rule.step[RE_BITS-1:4] == '0;
       s1_stride  <= in_rule.step - RE_BITS'(count_now);
       s1_rule    <= in_rule;
       s1_payload <= in_payload;
@@ -73,6 +73,9 @@ module uci_pe_field_stage
   logic [RE_BITS-1:0] gap_now, left_now, gap_next, left_next;
   logic               small_step, any_hit;
   logic [3:0]         span;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [5:0]         ahead;           // count - 1 - gap, negative when no hit is left in the word
+  /* verilator lint_on UNUSEDSIGNAL */
   logic [8:0]         loop_entry;
   logic [4:0]         table_hits, word_hits;
   logic [RE_BITS:0]   rest;
@@ -83,8 +86,9 @@ module uci_pe_field_stage
     gap_now    = s1_first ? '0 : gap;
     left_now   = s1_first ? s1_rule.hits : left;
     small_step = s1_small;
-    any_hit    = (left_now != '0) && (gap_now < RE_BITS'(s1_count));
-    span       = 4'(s1_count - 5'd1 - 5'(gap_now));
+    ahead      = add_small(6'(s1_count), ~6'(gap_now[4:0]));
+    any_hit    = (left_now != '0) && gap_now[RE_BITS-1:5] == '0 && !ahead[5];
+    span       = ahead[3:0];
     loop_entry = LOOP_TABLE[{s1_rule.step[3:0], span}];
     table_hits = small_step ? loop_entry[8:4] : 5'd1;
     rest       = {1'b0, left_now} - (RE_BITS+1)'(table_hits);
@@ -139,30 +143,31 @@ module uci_pe_field_stage
   // --------------------------------------------------------------------------
   // Hits by rank, then by position
   // --------------------------------------------------------------------------
-  // Ranks on the step grid from the gap, cut after the last hit of the word
-  logic [15:0] grid;
+  // Ranks on the step grid, moved up to the gap by one shifter and cut after
+  // the last hit of the word. A step of 16 or more gives one hit at the gap.
+  logic [15:0] step_grid;
   logic [5:0]  last_rank;
-  logic [15:0] rank_hit;
+  logic [15:0] rank_mask;
   logic [15:0] hit_now;
 
   always_comb begin
-    grid = '0;
-    for (int rank = 0; rank < 16; rank++) begin
-      if (s2_step != '0 && rank % int'(s2_step) == 0) grid[rank] = 1'b1;
-    end
-    last_rank = 6'(s2_gap) + 6'(SPAN_TABLE[{s2_step, 4'(s2_hits - 5'd1)}]);
+    step_grid = s2_small ? GRID_TABLE[s2_step] : 16'h0001;
+    last_rank = add_small(6'(s2_gap),
+                          6'(SPAN_TABLE[{s2_step, 4'(add_small(6'(s2_hits), 6'h3F))}]));
+    rank_mask = (s2_hits == '0) ? '0 : step_grid << s2_gap;
+    if (s2_small) rank_mask = rank_mask & LIMIT_TABLE[last_rank];
+  end
 
-    for (int rank = 0; rank < 16; rank++) begin
-      if (s2_hits == '0 || rank < int'(s2_gap))
-        rank_hit[rank] = 1'b0;
-      else if (s2_small)
-        rank_hit[rank] = grid[4'(rank) - s2_gap] && 6'(rank) <= last_rank;
-      else
-        rank_hit[rank] = 4'(rank) == s2_gap;
-    end
+  // The rank of a position never exceeds the position, so each position
+  // selects among its own count of ranks only.
+  for (genvar position = 0; position < 16; position++) begin : g_hit
+    localparam int SELECT_BITS = (position == 0) ? 1 : $clog2(position + 1);
+    logic [position:0]      reachable;
+    logic [SELECT_BITS-1:0] select;
 
-    for (int position = 0; position < 16; position++)
-      hit_now[position] = s2_valid && s2_cand[position] && rank_hit[s2_rank[position]];
+    assign reachable = rank_mask[position:0];
+    assign select    = SELECT_BITS'(s2_rank[position]);
+    assign hit_now[position] = s2_valid && s2_cand[position] && reachable[select];
   end
 
   always_ff @(posedge clk or negedge rst_n) begin

@@ -138,31 +138,46 @@ package uci_pe_pkg;
   endfunction
 
   // --------------------------------------------------------------------------
+  // Small adders in LUTs
+  // --------------------------------------------------------------------------
+  // Sums of a few bits are written as gates, because synthesis puts every
+  // + into a carry chain, and a short chain costs more cells than its LUTs.
+  function automatic logic [5:0] add_small(input logic [5:0] a, input logic [5:0] b);
+    logic [5:0] sum;
+    logic       carry;
+    carry = 1'b0;
+    for (int index = 0; index < 6; index++) begin
+      sum[index] = a[index] ^ b[index] ^ carry;
+      carry      = (a[index] & b[index]) | (carry & (a[index] ^ b[index]));
+    end
+    return sum;
+  endfunction
+
+  // --------------------------------------------------------------------------
   // Prefix count of a 16-bit mask
   // --------------------------------------------------------------------------
   // Entry p counts the set bits below bit p, entry 16 all of them. Counts
-  // within groups of four and the group bases are added once, because a
-  // running sum becomes sixteen carry chains in series.
+  // within groups of four and the group bases are added once.
   function automatic logic [16:0][4:0] prefix_count(input logic [15:0] mask);
-    logic [3:0][2:0]  total;
-    logic [3:0][4:0]  base;
+    logic [3:0][5:0]  total;
+    logic [3:0][5:0]  base;
     logic [16:0][4:0] count;
-    logic [2:0]       in_group;
+    logic [5:0]       in_group;
     for (int group = 0; group < 4; group++) begin
-      total[group] = 3'(mask[4 * group]) + 3'(mask[4 * group + 1]) +
-                     3'(mask[4 * group + 2]) + 3'(mask[4 * group + 3]);
+      total[group] = add_small(add_small(6'(mask[4 * group]), 6'(mask[4 * group + 1])),
+                               add_small(6'(mask[4 * group + 2]), 6'(mask[4 * group + 3])));
     end
     base[0] = '0;
-    base[1] = 5'(total[0]);
-    base[2] = 5'(total[0]) + 5'(total[1]);
-    base[3] = 5'(total[0]) + 5'(total[1]) + 5'(total[2]);
+    base[1] = total[0];
+    base[2] = add_small(total[0], total[1]);
+    base[3] = add_small(base[2], total[2]);
     for (int position = 0; position < 16; position++) begin
       in_group = '0;
       for (int bit_index = 4 * (position / 4); bit_index < position; bit_index++)
-        in_group = in_group + 3'(mask[bit_index]);
-      count[position] = base[position / 4] + 5'(in_group);
+        in_group = add_small(in_group, 6'(mask[bit_index]));
+      count[position] = 5'(add_small(base[position / 4], in_group));
     end
-    count[16] = base[3] + 5'(total[3]);
+    count[16] = 5'(add_small(base[3], total[3]));
     return count;
   endfunction
 
@@ -196,6 +211,29 @@ package uci_pe_pkg;
   endfunction
 
   localparam logic [255:0][4:0] SPAN_TABLE = build_span_table();
+
+  // Grid table, index step: ranks that are multiples of the step
+  function automatic logic [15:0][15:0] build_grid_table();
+    logic [15:0][15:0] table_out;
+    for (int step = 0; step < 16; step++) begin
+      for (int rank = 0; rank < 16; rank++)
+        table_out[step][rank] = step != 0 && rank % step == 0;
+    end
+    return table_out;
+  endfunction
+
+  localparam logic [15:0][15:0] GRID_TABLE = build_grid_table();
+
+  // Rank limit table, index last rank: ranks at or below it
+  function automatic logic [63:0][15:0] build_limit_table();
+    logic [63:0][15:0] table_out;
+    for (int last = 0; last < 64; last++) begin
+      for (int rank = 0; rank < 16; rank++) table_out[last][rank] = rank <= last;
+    end
+    return table_out;
+  endfunction
+
+  localparam logic [63:0][15:0] LIMIT_TABLE = build_limit_table();
 
   // --------------------------------------------------------------------------
   // Gold sequence, TS 38.211 clause 5.2.1
