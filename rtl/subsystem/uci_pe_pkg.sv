@@ -67,14 +67,15 @@ package uci_pe_pkg;
     stage_hop_t entry;
     symbol_rule_t rule;
 
-    hop   = plan.hopping && (symbol >= plan.hop2_start);
+    hop   = plan.hopping && at_most(5'(plan.hop2_start), 5'(symbol));
     start = (index == STAGE_CSI1 || index == STAGE_CSI2) ? plan.csi_start[hop]
                                                          : plan.ack_start[hop];
     entry = plan.stage[index][hop];
     rule  = '{hits: '0, step: 12'd1};
-    if (entry.present && symbol >= start && symbol <= entry.last) begin
-      if (symbol < entry.last) rule.hits = HITS_ALL;
-      else                     rule = '{hits: entry.hits, step: entry.step};
+    if (entry.present && at_most(5'(start), 5'(symbol)) &&
+        at_most(5'(symbol), 5'(entry.last))) begin
+      if (symbol != entry.last) rule.hits = HITS_ALL;
+      else                      rule = '{hits: entry.hits, step: entry.step};
     end
     return rule;
   endfunction
@@ -153,6 +154,15 @@ package uci_pe_pkg;
     return sum;
   endfunction
 
+  // a <= b for values under 32, from the sign of a - b - 1
+  /* verilator lint_off UNUSEDSIGNAL */
+  function automatic logic at_most(input logic [4:0] a, input logic [4:0] b);
+    logic [5:0] difference;
+    difference = add_small({1'b0, a}, ~{1'b0, b});
+    return difference[5];
+  endfunction
+  /* verilator lint_on UNUSEDSIGNAL */
+
   // --------------------------------------------------------------------------
   // Prefix count of a 16-bit mask
   // --------------------------------------------------------------------------
@@ -224,16 +234,29 @@ package uci_pe_pkg;
 
   localparam logic [15:0][15:0] GRID_TABLE = build_grid_table();
 
-  // Rank limit table, index last rank: ranks at or below it
-  function automatic logic [63:0][15:0] build_limit_table();
+  // Lane and rank masks, index limit: positions at or below it, and below it
+  function automatic logic [63:0][15:0] build_limit_table(input int inclusive);
     logic [63:0][15:0] table_out;
-    for (int last = 0; last < 64; last++) begin
-      for (int rank = 0; rank < 16; rank++) table_out[last][rank] = rank <= last;
+    for (int limit = 0; limit < 64; limit++) begin
+      for (int rank = 0; rank < 16; rank++)
+        table_out[limit][rank] = (rank < limit) || (inclusive != 0 && rank == limit);
     end
     return table_out;
   endfunction
 
-  localparam logic [63:0][15:0] LIMIT_TABLE = build_limit_table();
+  localparam logic [63:0][15:0] LIMIT_TABLE = build_limit_table(1);
+  localparam logic [63:0][15:0] BELOW_TABLE = build_limit_table(0);
+
+  // Symbols above each symbol
+  function automatic logic [15:0][MAX_SYMBOLS-1:0] build_above_table();
+    logic [15:0][MAX_SYMBOLS-1:0] table_out;
+    for (int symbol = 0; symbol < 16; symbol++) begin
+      for (int index = 0; index < MAX_SYMBOLS; index++) table_out[symbol][index] = index > symbol;
+    end
+    return table_out;
+  endfunction
+
+  localparam logic [15:0][MAX_SYMBOLS-1:0] ABOVE_TABLE = build_above_table();
 
   // --------------------------------------------------------------------------
   // Gold sequence, TS 38.211 clause 5.2.1

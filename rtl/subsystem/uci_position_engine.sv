@@ -254,7 +254,7 @@ module uci_position_engine
 
     next_symbol = check_symbol;
     for (int index = MAX_SYMBOLS - 1; index >= 0; index--) begin
-      if (check_plan.nonempty[index] && 4'(index) > check_symbol) next_symbol = 4'(index);
+      if (check_plan.nonempty[index] && ABOVE_TABLE[check_symbol][index]) next_symbol = 4'(index);
     end
     next_llrs = check_plan.sym_llrs[next_symbol];
   end
@@ -491,7 +491,7 @@ module uci_position_engine
   always_comb begin
     last_re = re_div(6'(p1.phase) + 6'(p1.count) - 6'd1,
                      store[p1.gen].re_shift, store[p1.gen].re_triple);
-    for (int index = 0; index < 16; index++) below_last[index] = 6'(index) < last_re;
+    below_last = BELOW_TABLE[last_re];
     if (!p1.valid)           window_now = '0;
     else if (p1.phase == '0) window_now = {below_last[14:0], 1'b1};
     else                     window_now = below_last;
