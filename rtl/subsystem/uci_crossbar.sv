@@ -38,8 +38,9 @@ module uci_crossbar
   localparam int DESTS   = 4;
   localparam int LATENCY = 5;
 
+  // A lane that is not selected is all zero, shift included, so it neither
+  // moves nor overwrites a lane that moves onto it.
   typedef struct packed {
-    logic       valid;
     logic [3:0] shift;
     logic [1:0] ph;
     logic [7:0] llr;
@@ -93,7 +94,6 @@ module uci_crossbar
         own   = in_lane_on[lane] && (in_dest[2*lane +: 2] == 2'(dest));
         punct = in_lane_on[lane] && in_punct[lane] && (in_punct_dest[2*lane +: 2] == 2'(dest));
         sel_mask[dest][lane]      = own || punct;
-        sel_row[dest][lane].valid = own || punct;
         sel_row[dest][lane].shift = '0;
         sel_row[dest][lane].ph    = own ? in_ph[2*lane +: 2] : 2'(PH_NONE);
         sel_row[dest][lane].llr   = own ? in_llr[8*lane +: 8] : 8'd0;
@@ -145,7 +145,7 @@ module uci_crossbar
         for (int below = 4 * (lane / 4); below < lane; below++)
           in_group = in_group + 4'(skip[below]);
         shift_row[dest][lane]       = mask_row[dest][lane];
-        shift_row[dest][lane].shift = ahead[lane / 4] + in_group;
+        shift_row[dest][lane].shift = mask_sel[dest][lane] ? ahead[lane / 4] + in_group : 4'd0;
       end
       shift_count[dest] = 5'd16 - 5'(group_skip[0]) - 5'(group_skip[1])
                                 - 5'(group_skip[2]) - 5'(group_skip[3]);
@@ -163,11 +163,9 @@ module uci_crossbar
     int   step;
     step = 1 << bit_index;
     for (int lane = 0; lane < LANES; lane++) begin
-      result[lane] = '0;
-      if (row[lane].valid && !row[lane].shift[bit_index])
-        result[lane] = row[lane];
+      result[lane] = row[lane].shift[bit_index] ? '0 : row[lane];
       if (lane + step < LANES)
-        if (row[lane+step].valid && row[lane+step].shift[bit_index])
+        if (row[lane+step].shift[bit_index])
           result[lane] = row[lane+step];
     end
     return result;
