@@ -372,15 +372,26 @@ module uci_pe_planner
     end
   end
 
+  // The scan and VERIFY share one RE count lookup and one LLR product
+  logic [3:0]              lookup_symbol;
+  logic [RE_BITS-1:0]      lookup_res;
+  logic [SYM_LLR_BITS-1:0] lookup_llrs;
+
+  assign lookup_symbol = (state == VERIFY) ? first_symbol : next_symbol;
+  assign lookup_res    = re_count[lookup_symbol];
+  assign lookup_llrs   = times_re(lookup_res, re_shift, re_triple);
+
   // --------------------------------------------------------------------------
   // Stage table write port
   // --------------------------------------------------------------------------
   // Every write to a stage entry goes through one read-modify-write port, so
-  // the sixteen entries share their input logic.
-  stage_hop_t entry_now, entry_next;
-  logic       entry_write;
+  // the eight entries share their input logic. The table is built here and
+  // copied into the plan in FINISH.
+  stage_hop_t [STAGES-1:0][1:0] build_stage;
+  stage_hop_t                   entry_now, entry_next;
+  logic                         entry_write;
 
-  assign entry_now = plans[gen].stage[stage_index][hop];
+  assign entry_now = build_stage[stage_index][hop];
 
   always_comb begin
     entry_next  = entry_now;
@@ -514,6 +525,7 @@ module uci_pe_planner
         plans[g].first_llrs   <= '0;
         plans[g].last_symbol  <= '0;
         plans[g].x2_start     <= '0;
+        plans[g].stage        <= '0;
       end
       issue_index     <= '0;
       captured        <= '0;
@@ -794,6 +806,7 @@ module uci_pe_planner
               `PLAN_WRITE(first_symbol, first_symbol)
               `PLAN_WRITE(last_symbol, last_symbol)
               `PLAN_WRITE(x2_start, x2_jump(c_init))
+              `PLAN_WRITE(stage, build_stage)
               for (int field = 0; field < 3; field++)
                 field_length[field] <= g_value[field + 1][0] + g_value[field + 1][1];
               state <= VERIFY;
@@ -803,7 +816,7 @@ module uci_pe_planner
           // ------------------------------------------------------------------
           VERIFY: begin
             if (field_bad) `PLAN_WRITE(bad, 1'b1)
-            `PLAN_WRITE(first_llrs, times_re(re_count[first_symbol], re_shift, re_triple))
+            `PLAN_WRITE(first_llrs, lookup_llrs)
             state <= DONE;
           end
 
@@ -813,29 +826,24 @@ module uci_pe_planner
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      for (int g = 0; g < 2; g++) plans[g].stage <= '0;
-    end else begin
-      for (int g = 0; g < 2; g++) begin
-        for (int index = 0; index < STAGES; index++) begin
-          for (int hop_index = 0; hop_index < 2; hop_index++) begin
-            if (gen == 1'(g) && state == SCAN_START && !restart)
-              plans[g].stage[index][hop_index] <= '{present: 1'b0, last: 4'hF,
-                                                    hits: HITS_ALL, step: 12'd1};
-            else if (gen == 1'(g) && entry_write && stage_index == 2'(index) &&
-                     hop == 1'(hop_index))
-              plans[g].stage[index][hop_index] <= entry_next;
-          end
-        end
+  // Every slot reaches FINISH through SCAN_START, which sets every entry, so
+  // the table needs no reset.
+  always_ff @(posedge clk) begin
+    for (int index = 0; index < STAGES; index++) begin
+      for (int hop_index = 0; hop_index < 2; hop_index++) begin
+        if (state == SCAN_START && !restart)
+          build_stage[index][hop_index] <= '{present: 1'b0, last: 4'hF, hits: HITS_ALL,
+                                             step: 12'd1};
+        else if (entry_write && stage_index == 2'(index) && hop == 1'(hop_index))
+          build_stage[index][hop_index] <= entry_next;
       end
     end
   end
 
   // Values of the next symbol
   task automatic load_symbol();
-    symbol_res  <= dmrs[next_symbol] ? '0 : re_count[next_symbol];
-    symbol_llrs <= dmrs[next_symbol] ? '0 : times_re(re_count[next_symbol], re_shift, re_triple);
+    symbol_res  <= dmrs[next_symbol] ? '0 : lookup_res;
+    symbol_llrs <= dmrs[next_symbol] ? '0 : lookup_llrs;
     hop         <= next_hop;
     hop_entry   <= (next_symbol == 4'd0) || (hopping && next_symbol == hop2_start);
     hop_last    <= ({1'b0, next_symbol} == symbols - 5'd1) ||
