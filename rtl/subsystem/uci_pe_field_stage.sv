@@ -5,7 +5,9 @@
 module uci_pe_field_stage
   import uci_pe_pkg::*;
 #(
-  parameter int PAYLOAD = 1
+  parameter int PAYLOAD    = 1,
+  // Candidates always form one run from lane 0, so a rank equals its position
+  parameter bit CONTIGUOUS = 1'b0
 ) (
   input  logic               clk,
   input  logic               rst_n,
@@ -29,7 +31,8 @@ module uci_pe_field_stage
   always_comb begin
     logic [16:0][4:0] prefix;
     prefix = prefix_count(in_cand);
-    for (int position = 0; position < 16; position++) rank_now[position] = prefix[position][3:0];
+    for (int position = 0; position < 16; position++)
+      rank_now[position] = CONTIGUOUS ? 4'(position) : prefix[position][3:0];
     count_now = prefix[16];
   end
 
@@ -166,7 +169,7 @@ module uci_pe_field_stage
     logic [SELECT_BITS-1:0] select;
 
     assign reachable = rank_mask[position:0];
-    assign select    = SELECT_BITS'(s2_rank[position]);
+    assign select    = CONTIGUOUS ? SELECT_BITS'(position) : SELECT_BITS'(s2_rank[position]);
     assign hit_now[position] = s2_valid && s2_cand[position] && reachable[select];
   end
 

@@ -520,7 +520,7 @@ module uci_position_engine
   logic [PAY2-1:0] pay_csi2_out;
 
   // First stage: reserved REs or HARQ-ACK
-  uci_pe_field_stage #(.PAYLOAD(PAY0)) u_stage_first (
+  uci_pe_field_stage #(.PAYLOAD(PAY0), .CONTIGUOUS(1'b1)) u_stage_first (
     .clk         (clk),
     .rst_n       (rst_n),
     .in_valid    (p2.valid),
