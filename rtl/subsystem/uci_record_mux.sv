@@ -101,11 +101,8 @@ module uci_record_mux
                         xb_params.ack.code == CODE_POLAR};
 
   // --------------------------------------------------------------------------
-  // Oldest entry waiting for each source
+  // Oldest entry waiting for a source
   // --------------------------------------------------------------------------
-  logic [SOURCES-1:0]                  source_expected;
-  logic [SOURCES-1:0][INDEX_BITS-1:0]  source_entry;
-
   // Entries from head upwards are older than the wrapped ones below head, so
   // the oldest waiting entry is the lowest set bit at or above head, or else
   // the lowest set bit overall.
@@ -114,22 +111,6 @@ module uci_record_mux
       if (mask[index]) return {1'b1, INDEX_BITS'(index)};
     return '0;
   endfunction
-
-  always_comb begin
-    logic [SLOTS-1:0] at_or_above_head;
-    at_or_above_head = ~((SLOTS'(1) << head) - SLOTS'(1));
-    for (int source = 0; source < SOURCES; source++) begin
-      logic [SLOTS-1:0]      waiting;
-      logic [INDEX_BITS:0]   upper;
-      logic [INDEX_BITS:0]   any;
-      for (int index = 0; index < SLOTS; index++)
-        waiting[index] = entry_valid[index] && entry_pending[index][source];
-      upper = lowest_set(waiting & at_or_above_head);
-      any   = lowest_set(waiting);
-      source_expected[source] = any[INDEX_BITS];
-      source_entry[source]    = upper[INDEX_BITS] ? upper[INDEX_BITS-1:0] : any[INDEX_BITS-1:0];
-    end
-  end
 
   // ==========================================================================
   // Header queue
@@ -378,6 +359,33 @@ module uci_record_mux
       cap_word = cap_word | part_word[group];
   end
 
+  // --------------------------------------------------------------------------
+  // Oldest entry waiting for the captured source
+  // --------------------------------------------------------------------------
+  // Only the captured word reads the tracker, so one search serves all six
+  // field sources.
+  logic                  cap_expected;
+  logic [INDEX_BITS-1:0] cap_entry;
+
+  always_comb begin
+    logic [SLOTS-1:0]    at_or_above_head;
+    logic [SLOTS-1:0]    waiting;
+    logic [INDEX_BITS:0] upper;
+    logic [INDEX_BITS:0] any;
+    at_or_above_head = ~((SLOTS'(1) << head) - SLOTS'(1));
+    waiting = '0;
+    for (int source = 0; source < SOURCES; source++) begin
+      if (cap_source == 3'(source)) begin
+        for (int index = 0; index < SLOTS; index++)
+          waiting[index] = entry_valid[index] && entry_pending[index][source];
+      end
+    end
+    upper        = lowest_set(waiting & at_or_above_head);
+    any          = lowest_set(waiting);
+    cap_expected = any[INDEX_BITS];
+    cap_entry    = upper[INDEX_BITS] ? upper[INDEX_BITS-1:0] : any[INDEX_BITS-1:0];
+  end
+
   // ==========================================================================
   // Record state
   // ==========================================================================
@@ -440,7 +448,7 @@ module uci_record_mux
           ring_token_abort = cap_word.kind == KIND_ABORT;
         end
       end else begin
-        drop              = in_record ? dropping : !source_expected[cap_source];
+        drop              = in_record ? dropping : !cap_expected;
         word_move         = 1'b1;
         load              = !drop;
         load_llr          = cap_word.llr;
@@ -463,7 +471,7 @@ module uci_record_mux
     end else if (word_move) begin
       in_record <= !load_last;
       if (!in_record)
-        dropping <= (cap_source != SOURCE_RING) && !source_expected[cap_source];
+        dropping <= (cap_source != SOURCE_RING) && !cap_expected;
     end
   end
 
@@ -584,7 +592,7 @@ module uci_record_mux
 
       // Field record completions
       if (field_done)
-        entry_pending[source_entry[field_done_source]][field_done_source] <= 1'b0;
+        entry_pending[cap_entry][field_done_source] <= 1'b0;
 
       // Ring tokens
       if (ring_token) begin
