@@ -38,6 +38,8 @@ had shown the next fix.
 | 10  | a294b48 | 9,573  | 914   | 0    | 7,047 | 12,233 | 73.09, 69.73, 70.11  | pass   |
 | 11  | a294b48 with two changes | 9,709 | 971 | 0 | 7,076 | not read | 61.33, 62.64, 60.78 | fail, reverted |
 | 12  | a294b48 with the descrambler change | 9,714 | 923 | 0 | 7,047 | 12,396 | 69.55, 72.04, 70.22 | pass, not kept |
+| 13  | dd23414 | 9,067  | 469   | 0    | 7,177 | 10,289 | stopped              | size only |
+| 14  | f2fa82d | 8,355  | 444   | 0    | 7,313 | 9,515  | 76.81, 80.46, not run | pass   |
 
 ## 3. Run 1, expander lane mapping
 
@@ -215,24 +217,65 @@ Run 12 kept only the descrambler change. It passed on all seeds, but the
 committed seed fell from 73.09 to 69.55 MHz, the worst seed from 69.73 to
 69.55 MHz, and COMB rose by 163, so it was not kept either. Seed 3 of run
 12 again ended in the planner prepare cycle (14.24 ns). The committed
-source is that of run 10.
+source after these runs was that of run 10.
 
-## 11. Before and After
+## 11. Runs 13 and 14, area
 
-The following table compares the run that started this work (run 5) with
-the run whose source is committed (run 10).
+Runs 13 and 14 cut the logic of the unit without a change at its ports.
+The classifier stages and the expander had built each rank and class select
+as a full 16-way select, although a position can only reach the ranks and
+classes up to its own index, so each position now selects among those
+alone. The step grid of a stage is moved to the gap by one shifter, and the
+step grid, the rank limit, the lane mask and the symbol masks are tables.
+Sums, compares and negations of a few bits are written as gates, because
+Yosys puts every + into a carry chain and a chain of 4 to 6 bits costs more
+cells than its LUTs. The planner builds the stage table of a plan in its own
+eight entries and copies it into the plan in FINISH, and its scan and
+VERIFY share one RE count lookup. The first classifier stage takes its ranks
+as lane positions, because its candidates always form one run from lane 0.
 
-| Figure                  | Run 5               | Run 10              |
-|-------------------------|---------------------|---------------------|
-| LUT4 (synthesis)        | 9,664               | 9,573               |
-| CCU2C (synthesis)       | 1,076               | 914                 |
-| MULT18X18D              | 4                   | 0                   |
-| TRELLIS_FF              | 7,230               | 7,047               |
-| COMB (packed)           | 12,870              | 12,233              |
-| Plan copies of 752 bits | 3                   | 2                   |
-| Fmax seeds 1, 2, 3      | 46.42, 49.19, 48.82 | 73.09, 69.73, 70.11 |
+Run 13 was stopped after 26 minutes in routing with about 500 arcs still
+overused, on a machine with a load average of 26 on 15 cores. Its source
+was not routed again, and run 14 routed the later source on seeds 1 and 2
+only, so seed 3 is not run. Seed 1 runs from `input_open` to a clock
+enable that Yosys named after `pe_params`, and seed 2 ends at the LLR total
+of the planner.
 
-## 12. Planner Time
+```
+Info:   clk-to-q  0.40  0.40 Source input_open_TRELLIS_FF_Q.Q
+Info:      setup  0.00  13.02 Source pe_params_LUT4_Z_99_B_TRELLIS_FF_Q.CE
+Info: 2.56 ns logic, 10.46 ns routing
+Info: Max frequency for clock 'clk': 76.81 MHz (PASS at 66.70 MHz)
+Info:   clk-to-q  0.40  0.40 Source u_planner.capture_index_TRELLIS_FF_DI_2.Q
+Info:      setup  0.00  12.43 Source u_planner.total_llrs_TRELLIS_FF_Q_3.DI
+Info: Max frequency for clock 'clk': 80.46 MHz (PASS at 66.70 MHz)
+```
+
+The changes with an unchanged state encoding were checked by Yosys
+equivalence against the source before them (`equiv_simple -seq 2` to
+`-seq 5`, `equiv_induct`, every cell proven). The stage table of the
+planner changes the state, so it was checked by the unit bench, the smoke
+bench and the subsystem benches only. A descrambler that keeps two aligned
+words of the sequence and an offset passed the same benches but saved no
+cell inside the unit, so it was not kept.
+
+## 12. Before and After
+
+The following table compares the run that started this work (run 5), the
+run that met the target first with the slot rules (run 10) and the run
+whose source is committed (run 14).
+
+| Figure                  | Run 5               | Run 10              | Run 14                |
+|-------------------------|---------------------|---------------------|-----------------------|
+| LUT4 (synthesis)        | 9,664               | 9,573               | 8,355                 |
+| CCU2C (synthesis)       | 1,076               | 914                 | 444                   |
+| MULT18X18D              | 4                   | 0                   | 0                     |
+| TRELLIS_FF              | 7,230               | 7,047               | 7,313                 |
+| COMB (packed)           | 12,870              | 12,233              | 9,515                 |
+| Plan copies of 752 bits | 3                   | 2                   | 2                     |
+| Fmax seeds 1, 2, 3      | 46.42, 49.19, 48.82 | 73.09, 69.73, 70.11 | 76.81, 80.46, not run |
+
+## 13. Planner Time
 
 The planner reads 31 descriptor words. Words 0 and 1 and the G values come
 first, and the scan starts when the 14 symbol words are in, about 26 cycles
@@ -261,13 +304,14 @@ from DOORBELL to the accepted `in_sos`, and for its short random slots 9 of
 15 slot boundaries idle, at most 113 cycles, which is the planner condition
 of the full-rate envelope (Specification, section 6.1) at work.
 
-## 13. Open Items
+## 14. Open Items
 
 The following items are not met or were not checked.
 
 | Item | State |
 |------|-------|
-| 8,500 LUTs | not met, 12,233 packed LUTs in run 10 (the estimate is neither padded nor cut) |
+| 8,500 LUTs | not met, 9,515 packed LUTs in run 14 (the estimate is neither padded nor cut) |
+| Seed 3 of run 14 | not run, because the machine was loaded |
 | 4 EBRs | none used, the plans are held in flip-flops |
 | Worst planner time | not measured for the slot shape that maximizes it (every stage active in every symbol and two divisions per stage and hop) |
 | Full image | the unit was timed out of context only, with no port timing |
