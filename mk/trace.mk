@@ -39,7 +39,7 @@ trace-quota:
 
 $(TRACE_BUILD)/obj/Vtb_trace_capture: $(TRACE_SOURCES)
 	@mkdir -p $(TRACE_BUILD)
-	verilator --binary --timing -j 3 -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps \
+	verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps \
 	  --top-module tb_trace_capture -Mdir $(TRACE_BUILD)/obj $(TRACE_SOURCES) \
 	  > $(TRACE_BUILD)/build.log 2>&1 || { tail -40 $(TRACE_BUILD)/build.log; exit 1; }
 

@@ -337,8 +337,10 @@ module trace_capture #(
   // ==========================================================================
   // ENABLE is sampled at trace_in_sos, which can come a few cycles after the
   // first position records of its slot. Each record therefore carries the
-  // sequence number of its slot and waits at the head of its staging until
-  // the decision of that slot is known.
+  // sequence number of its slot, and its staging entry takes the decision
+  // at that slot start. The decision is kept in the entry because a record
+  // can wait behind a full input FIFO for more slot starts than the
+  // sequence numbers span.
   logic [3:0]  sos_seq;
   logic [15:0] decision;
   logic [3:0]  arrive_seq;
@@ -357,86 +359,97 @@ module trace_capture #(
     end
   end
 
+  // Known while the slot's start is one to twelve starts behind sos_seq
+  logic [3:0]   arrive_wait;
+  logic         arrive_known;
+  logic         arrive_start;
+  logic         arrive_on;
+  logic         pos_push;
   logic         pos_head_valid;
-  logic [131:0] pos_head;
+  logic [127:0] pos_head;
+  logic         pos_head_known;
+  logic         pos_head_on;
   logic         pos_pop;
   logic         pos_lost;
-  logic [3:0]   pos_wait;
-  logic         pos_known;
-  logic         pos_on;
 
-  trace_stage #(
-    .WIDTH (132),
+  assign arrive_wait  = sos_seq - arrive_seq;
+  assign arrive_known = arrive_wait != 4'd0 && arrive_wait <= 4'd12;
+  assign arrive_start = in_sos_q && arrive_seq == sos_seq;
+  assign arrive_on    = arrive_known ? decision[arrive_seq] : enable_q;
+  assign pos_push     = pos_valid_q && !((arrive_known || arrive_start) && !arrive_on);
+
+  trace_decide_stage #(
+    .WIDTH (128),
     .DEPTH (STAGE_DEPTH)
   ) pos_stage (
     .clk        (clk_core),
     .rst_n      (rst_core_n),
-    .push_a     (pos_valid_q),
-    .data_a     ({arrive_seq, pos_q}),
-    .push_b     (1'b0),
-    .data_b     ('0),
-    .lost_a     (pos_lost),
-    /* verilator lint_off PINCONNECTEMPTY */
-    .lost_b     (),
-    /* verilator lint_on PINCONNECTEMPTY */
+    .push       (pos_push),
+    .push_data  (pos_q),
+    .push_seq   (arrive_seq),
+    .push_known (arrive_known || arrive_start),
+    .push_on    (arrive_on),
+    .start      (in_sos_q),
+    .start_seq  (sos_seq),
+    .start_on   (enable_q),
+    .lost       (pos_lost),
     .pop        (pos_pop),
     .head_valid (pos_head_valid),
-    .head_data  (pos_head)
+    .head_data  (pos_head),
+    .head_known (pos_head_known),
+    .head_on    (pos_head_on)
   );
 
-  // Known while the slot's start is one to twelve starts behind sos_seq
-  assign pos_wait  = sos_seq - pos_head[131:128];
-  assign pos_known = pos_wait != 4'd0 && pos_wait <= 4'd12;
-  assign pos_on    = decision[pos_head[131:128]];
-
   // A record lost at the staging counts only if its slot is traced. When its
-  // slot start has not been seen yet, the loss waits for the decision. A
-  // second such loss of another slot counts the waiting one at once.
-  logic [3:0] arrive_wait;
-  logic       arrive_known;
-  logic       pos_lost_now;
-  logic       lost_wait;
-  logic [3:0] lost_wait_seq;
-  logic [7:0] lost_wait_slot;
-  logic [5:0] lost_wait_count;
-  logic [3:0] lost_wait_gap;
-  logic       lost_wait_known;
-  logic       lost_wait_done;
-  logic       lost_wait_count_it;
+  // slot start has not been seen yet, the loss waits for that start in the
+  // place of its sequence number. The four places cover the numbers that
+  // arrive_known leaves open (sos_seq to sos_seq + 3), so two waiting slots
+  // never share a place.
+  logic            pos_lost_now;
+  logic [1:0]      wait_place;
+  logic [1:0]      due_place;
+  logic [3:0]      lost_wait;
+  logic [3:0][7:0] lost_wait_slot;
+  logic [3:0][5:0] lost_wait_count;
+  logic            lost_wait_due;
+  logic            lost_wait_count_it;
 
-  assign arrive_wait     = sos_seq - arrive_seq;
-  assign arrive_known    = arrive_wait != 4'd0 && arrive_wait <= 4'd12;
-  assign pos_lost_now    = pos_lost && arrive_known && decision[arrive_seq];
-  assign lost_wait_gap   = sos_seq - lost_wait_seq;
-  assign lost_wait_known = lost_wait_gap != 4'd0 && lost_wait_gap <= 4'd12;
-  assign lost_wait_done  = lost_wait && (lost_wait_known ||
-                                         (pos_lost && !arrive_known && arrive_seq != lost_wait_seq));
-  assign lost_wait_count_it = lost_wait_done && (!lost_wait_known || decision[lost_wait_seq]);
+  assign pos_lost_now       = pos_lost && (arrive_known || arrive_start);
+  assign wait_place         = arrive_seq[1:0];
+  assign due_place          = sos_seq[1:0];
+  assign lost_wait_due      = in_sos_q && lost_wait[due_place];
+  assign lost_wait_count_it = lost_wait_due && enable_q;
 
   always_ff @(posedge clk_core or negedge rst_core_n) begin
     if (!rst_core_n) begin
-      lost_wait       <= 1'b0;
-      lost_wait_seq   <= '0;
+      lost_wait       <= '0;
       lost_wait_slot  <= '0;
       lost_wait_count <= '0;
-    end else if (pos_lost && !arrive_known) begin
-      if (lost_wait && !lost_wait_done) begin
-        lost_wait_count <= lost_wait_count + 6'd16;
-      end else begin
-        lost_wait       <= 1'b1;
-        lost_wait_seq   <= arrive_seq;
-        lost_wait_slot  <= pos_q[7:0];
-        lost_wait_count <= 6'd16;
+    end else begin
+      if (lost_wait_due) lost_wait[due_place] <= 1'b0;
+      if (pos_lost && !pos_lost_now) begin
+        lost_wait[wait_place]       <= 1'b1;
+        lost_wait_slot[wait_place]  <= pos_q[7:0];
+        lost_wait_count[wait_place] <= (lost_wait[wait_place] ? lost_wait_count[wait_place] : 6'd0) +
+                                       6'd16;
       end
-    end else if (lost_wait_done) begin
-      lost_wait <= 1'b0;
     end
   end
 
-  assign pos_request   = pos_head_valid && pos_known && pos_on;
+`ifndef SYNTHESIS
+  // Six bits hold three records
+  always_ff @(posedge clk_core) begin
+    if (pos_lost && !pos_lost_now && lost_wait[wait_place] &&
+        lost_wait_count[wait_place] > 6'd47)
+      $error("%m: more than three position records of slot %0d lost ahead of its start",
+             pos_q[7:0]);
+  end
+`endif
+
+  assign pos_request   = pos_head_valid && pos_head_known && pos_head_on;
   assign pos_entry.tag = make_tag(STREAM_POS, 5'd16, pos_head[7:0]);
-  assign pos_entry.llr = pos_head[127:0];
-  assign pos_pop           = head_pop[0] || (pos_head_valid && pos_known && !pos_on);
+  assign pos_entry.llr = pos_head;
+  assign pos_pop       = head_pop[0] || (pos_head_valid && pos_head_known && !pos_head_on);
 
   // ==========================================================================
   // Marks
@@ -785,7 +798,7 @@ module trace_capture #(
                  count: 6'(16 * (32'(lost_in_slot[0] != '0) + 32'(lost_in_slot[1] != '0) +
                                  32'(lost_in_slot[2] != '0)))};
     loss[11] = '{valid: lost_wait_count_it, stream: STREAM_POS, full: 1'b1,
-                 slot: lost_wait_slot, count: lost_wait_count};
+                 slot: lost_wait_slot[due_place], count: lost_wait_count[due_place]};
   end
 
   always_ff @(posedge clk_core or negedge rst_core_n) begin
@@ -996,6 +1009,89 @@ module trace_stage #(
       if (take_a && slot_a == INDEX_BITS'(index))      storage[index] <= data_a;
       else if (take_b && slot_b == INDEX_BITS'(index)) storage[index] <= data_b;
     end
+  end
+
+endmodule
+
+// ============================================================================
+// Staging queue of entries that wait for their slot decision
+// ============================================================================
+/* verilator lint_off DECLFILENAME */
+module trace_decide_stage #(
+  parameter int WIDTH = 128,
+  parameter int DEPTH = 4
+) (
+/* verilator lint_on DECLFILENAME */
+  input  logic             clk,
+  input  logic             rst_n,
+  input  logic             push,
+  input  logic [WIDTH-1:0] push_data,
+  input  logic [3:0]       push_seq,
+  input  logic             push_known,
+  input  logic             push_on,
+  input  logic             start,
+  input  logic [3:0]       start_seq,
+  input  logic             start_on,
+  output logic             lost,
+  input  logic             pop,
+  output logic             head_valid,
+  output logic [WIDTH-1:0] head_data,
+  output logic             head_known,
+  output logic             head_on
+);
+
+  localparam int INDEX_BITS = $clog2(DEPTH);
+
+  logic [WIDTH-1:0]      storage [DEPTH];
+  logic [DEPTH-1:0][3:0] seq;
+  logic [DEPTH-1:0]      known;
+  logic [DEPTH-1:0]      on;
+  logic [INDEX_BITS-1:0] head;
+  logic [INDEX_BITS:0]   used;
+  logic                  take;
+  logic                  leave;
+  logic [INDEX_BITS-1:0] tail;
+
+  assign head_valid = used != '0;
+  assign head_data  = storage[head];
+  assign head_known = known[head];
+  assign head_on    = on[head];
+
+  // A pop frees its place for a push of the same cycle
+  assign leave = pop && head_valid;
+  assign take  = push && (used != (INDEX_BITS+1)'(DEPTH) || leave);
+  assign lost  = push && !take;
+  assign tail  = head + INDEX_BITS'(used);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      head  <= '0;
+      used  <= '0;
+      seq   <= '0;
+      known <= '0;
+      on    <= '0;
+    end else begin
+      if (leave) head <= head + 1'b1;
+      used <= used + (INDEX_BITS+1)'(take) - (INDEX_BITS+1)'(leave);
+
+      // Free places are written too, which is harmless because a push
+      // overwrites all three fields.
+      for (int index = 0; index < DEPTH; index++) begin
+        if (take && tail == INDEX_BITS'(index)) begin
+          seq[index]   <= push_seq;
+          known[index] <= push_known;
+          on[index]    <= push_on;
+        end else if (start && !known[index] && seq[index] == start_seq) begin
+          known[index] <= 1'b1;
+          on[index]    <= start_on;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int index = 0; index < DEPTH; index++)
+      if (take && tail == INDEX_BITS'(index)) storage[index] <= push_data;
   end
 
 endmodule
