@@ -28,7 +28,8 @@ trace-ooc:
 # Each check also runs once on a wrong input, which must fail: the divider
 # without its remainder step, and the bench with its model's quota one LLR
 # too high.
-TRACE_SOURCES = rtl/shell/trace_capture.sv tb/smoke/trace/tb_trace_capture.sv
+TRACE_SOURCES   = rtl/shell/trace_capture.sv tb/smoke/trace/tb_trace_capture.sv
+TRACE_FILL_ARGS = +seed=9 +heavy=1 +slots=600 +stall=15000
 
 .PHONY: trace-quota trace-smoke trace-fill
 
@@ -53,15 +54,16 @@ trace-smoke: $(TRACE_BUILD)/obj/Vtb_trace_capture
 	for seed in 1 2 3 4; do run plain$$seed +seed=$$seed; done; \
 	run slow +seed=5 +read=3 +heavy=1 +slots=200; \
 	run outage +seed=6 +outage=300 +outage_len=3000 +slots=100; \
+	run fill $(TRACE_FILL_ARGS); \
 	if $(TRACE_BUILD)/obj/Vtb_trace_capture +seed=1 +quota_skew=1 > $(TRACE_BUILD)/skew.log; \
 	  then :; fi; \
 	grep -q '^FAIL' $(TRACE_BUILD)/skew.log || { echo "trace-smoke: skewed quota not caught"; exit 1; }; \
 	echo "trace-smoke: PASS, skewed quota caught"
 
 # Dense inputs with the reader stopped for the first 15,000 core cycles, so
-# the input FIFO fills and its space flag decides.
+# the input FIFO fills and its space flag decides. trace-smoke runs it too.
 trace-fill: $(TRACE_BUILD)/obj/Vtb_trace_capture
-	$(TRACE_BUILD)/obj/Vtb_trace_capture +seed=9 +heavy=1 +slots=600 +stall=15000 > $(TRACE_BUILD)/fill.log
+	$(TRACE_BUILD)/obj/Vtb_trace_capture $(TRACE_FILL_ARGS) > $(TRACE_BUILD)/fill.log
 	@grep -E '^(ERROR|input|entries)' $(TRACE_BUILD)/fill.log
 	grep -q '^PASS' $(TRACE_BUILD)/fill.log
 	@echo "trace-fill: PASS"

@@ -337,13 +337,25 @@ module tb_trace_capture;
     ent_ready <= $urandom_range(99, 0) < read_pct && cycle_count >= stall;
   end
 
-  // Input FIFO peak. The space flag drops once 4,093 entries are counted and
-  // three writes can still follow it, so a stalled reader must leave the
-  // FIFO at exactly one entry short of full.
+  // Input FIFO fill. The space flag may fall only with three places or fewer
+  // left, and the writes already on their way behind it must still leave
+  // one place free. The flag is compared with the count of the cycle before,
+  // from which it is registered.
   int input_peak = 0;
+  int input_used_before = 0;
+  int input_settled = 0;
 
-  always @(posedge clk_core)
-    if (int'(dut.input_fifo.wr_used) > input_peak) input_peak = int'(dut.input_fifo.wr_used);
+  always @(negedge clk_core) begin
+    int used;
+    int depth;
+    used  = int'(dut.input_fifo.wr_used);
+    depth = 1 << dut.INPUT_ADDR_BITS;
+    if (used > input_peak) input_peak = used;
+    if (input_settled >= 2 && !dut.input_fifo.wr_space && input_used_before < depth - 3)
+      fail($sformatf("input FIFO space withheld at %0d entries", input_used_before));
+    input_used_before = used;
+    input_settled     = rst_core_n ? input_settled + 1 : 0;
+  end
 
   initial begin
     wait (rst_sdram_n);
@@ -472,10 +484,12 @@ module tb_trace_capture;
       fail($sformatf("TRACE_DROP_LAST %08h, want slot %02h by quota", drop_last,
                      last_quota_slot));
 
-    if (stall != 0) $display("input FIFO peak %0d entries", input_peak);
-    if (stall != 0 && input_peak != (1 << dut.INPUT_ADDR_BITS) - 1)
-      fail($sformatf("input FIFO peak %0d entries, want %0d", input_peak,
+    $display("input FIFO peak %0d entries", input_peak);
+    if (input_peak > (1 << dut.INPUT_ADDR_BITS) - 1)
+      fail($sformatf("input FIFO peak %0d entries, above %0d", input_peak,
                      (1 << dut.INPUT_ADDR_BITS) - 1));
+    if (stall != 0 && input_peak < (1 << dut.INPUT_ADDR_BITS) - 4)
+      fail($sformatf("input FIFO peak %0d entries, the stall never filled it", input_peak));
 
     $display("entries %0d, quota lost %0d/%0d/%0d, dropped %0d %0d %0d %0d %0d %0d %0d %0d, overflow %0d",
              received, quota_lost[1], quota_lost[2], quota_lost[3], dropped[0], dropped[1],
