@@ -21,7 +21,7 @@ sdram-smoke:
 	  $(SDRAM_SMOKE_FILES) rtl/shell/sdram_ctrl.sv > $(SDRAM_BUILD)/smoke/build.log 2>&1 \
 	  || { tail -20 $(SDRAM_BUILD)/smoke/build.log; exit 1; }
 	$(SDRAM_BUILD)/smoke/obj/Vtb_sdram_smoke > $(SDRAM_BUILD)/smoke/run.log
-	@grep -E "^(init|page|linear|random|model|reads)" $(SDRAM_BUILD)/smoke/run.log
+	@grep -E "^(init|page|linear|random|model|reads|command)" $(SDRAM_BUILD)/smoke/run.log
 	@grep -q "^PASS tb_sdram_smoke" $(SDRAM_BUILD)/smoke/run.log \
 	  || { grep FAIL $(SDRAM_BUILD)/smoke/run.log | head; exit 1; }
 	sed 's/READ_TO_WRITE  = CL + 2;/READ_TO_WRITE  = CL + 1;/' rtl/shell/sdram_ctrl.sv \

@@ -11,6 +11,16 @@ module tb_sdram_smoke;
   localparam int PERIOD_PS   = 8000;
   localparam int PAGE        = 512;
 
+  // Part timing in cycles, Specification section 6.6
+  localparam int CL          = 3;
+  localparam int T_RCD       = 3;
+  localparam int T_RP        = 3;
+  localparam int T_RAS       = 6;
+  localparam int T_RC        = 8;
+  localparam int T_RRD       = 2;
+  localparam int T_RFC       = 9;
+  localparam int T_WR        = 2;
+
   // --------------------------------------------------------------------------
   // Clocks and reset
   // --------------------------------------------------------------------------
@@ -67,7 +77,17 @@ module tb_sdram_smoke;
     .sdram_clk     (sdram_clk)
   );
 
-  sdram_check_model #(.INIT_CYCLES(INIT_CYCLES)) u_model (
+  sdram_check_model #(
+    .INIT_CYCLES (INIT_CYCLES),
+    .CL          (CL),
+    .T_RCD       (T_RCD),
+    .T_RP        (T_RP),
+    .T_RAS       (T_RAS),
+    .T_RC        (T_RC),
+    .T_RRD       (T_RRD),
+    .T_RFC       (T_RFC),
+    .T_WR        (T_WR)
+  ) u_model (
     .clk     (sdram_clk),
     .cke     (sdram_cke),
     .cs_n    (sdram_cs_n),
@@ -140,6 +160,164 @@ module tb_sdram_smoke;
         end
       end
     end
+  end
+
+  // --------------------------------------------------------------------------
+  // Command timing
+  // --------------------------------------------------------------------------
+  // The open-row policy leaves no idle cycle in front of a command of the
+  // queue head. Once the head request has waited in the queue, each of its
+  // commands must therefore reach the pins in the first cycle that the part
+  // table allows after the previous command. Cycles count rising edges of
+  // clk, and a command is dated by the edge that put it on the pins.
+  //
+  // The decision is two edges ahead of the pins, so a request taken four
+  // edges before the previous command was in the queue when that command
+  // was chosen. Commands of a request taken later are not timed.
+  localparam int QUEUE_SLACK = 4;
+
+  typedef struct {
+    longint      taken;
+    logic        write;
+    logic [23:0] address;
+  } taken_t;
+
+  taken_t      taken [$];
+  longint      edge_count = 0;
+  longint      previous_command = -1;
+  longint      activated [4];
+  longint      precharged [4];
+  longint      written [4];
+  longint      any_activate = -1000;
+  longint      refreshed = -1000;
+  longint      last_read_command = -1000;
+  int unsigned timed_precharge_ras = 0;
+  int unsigned timed_precharge_wr = 0;
+  int unsigned timed_precharge = 0;
+  int unsigned timed_activate = 0;
+  int unsigned timed_access = 0;
+  int unsigned untimed = 0;
+  int unsigned mistimed = 0;
+  int unsigned wrong_commands = 0;
+
+  initial
+    for (int b = 0; b < 4; b++) begin
+      activated[b]  = -1000;
+      precharged[b] = -1000;
+      written[b]    = -1000;
+    end
+
+  function automatic longint latest(input longint first, input longint second);
+    return first > second ? first : second;
+  endfunction
+
+  task automatic command_mistimed(input string name, input longint at, input longint allowed);
+    mistimed++;
+    if (mistimed <= 10)
+      $display("mistimed %s at cycle %0d, first allowed %0d", name, at, allowed);
+  endtask
+
+  task automatic command_wrong(input string what);
+    wrong_commands++;
+    if (wrong_commands <= 10)
+      $display("wrong command: %s at cycle %0d", what, edge_count - 1);
+  endtask
+
+  always @(posedge clk) begin
+    logic [2:0] code;
+    longint     at;
+    longint     allowed;
+    logic       timed;
+    logic       head;
+    taken_t     request;
+
+    // Pins as the previous edge left them
+    edge_count++;
+    at   = edge_count - 1;
+    code = {sdram_ras_n, sdram_cas_n, sdram_we_n};
+    head = taken.size() != 0;
+    if (head)
+      request = taken[0];
+    timed = head && previous_command >= 0 &&
+            request.taken + QUEUE_SLACK <= previous_command;
+
+    if (!rst_n) begin
+      taken.delete();
+      previous_command = -1;
+    end else if (sdram_cke && !sdram_cs_n && code != 3'b111) begin
+      unique case (code)
+        // PRECHARGE of one bank, a row change of the head
+        3'b010: begin
+          if (!sdram_a[10]) begin
+            if (!head || request.address[10:9] != sdram_ba)
+              command_wrong($sformatf("PRECHARGE of bank %0d", sdram_ba));
+            if (timed) begin
+              allowed = latest(previous_command + 1,
+                               latest(activated[sdram_ba] + T_RAS, written[sdram_ba] + T_WR));
+              if (at != allowed)
+                command_mistimed("PRECHARGE", at, allowed);
+              timed_precharge++;
+              if (allowed == activated[sdram_ba] + T_RAS)
+                timed_precharge_ras++;
+              if (allowed == written[sdram_ba] + T_WR)
+                timed_precharge_wr++;
+            end
+            precharged[sdram_ba] = at;
+          end else begin
+            for (int b = 0; b < 4; b++)
+              precharged[b] = at;
+          end
+        end
+
+        3'b011: begin
+          if (!head || request.address[10:9] != sdram_ba || request.address[23:11] != sdram_a)
+            command_wrong($sformatf("ACTIVE of bank %0d row %h", sdram_ba, sdram_a));
+          if (timed) begin
+            allowed = latest(previous_command + 1,
+                             latest(latest(precharged[sdram_ba] + T_RP, activated[sdram_ba] + T_RC),
+                                    latest(any_activate + T_RRD, refreshed + T_RFC)));
+            if (at != allowed)
+              command_mistimed("ACTIVE", at, allowed);
+            timed_activate++;
+          end
+          activated[sdram_ba] = at;
+          any_activate        = at;
+        end
+
+        3'b101, 3'b100: begin
+          if (!head || request.address[10:9] != sdram_ba ||
+              request.address[8:0] != sdram_a[8:0] || request.write != (code == 3'b100))
+            command_wrong($sformatf("%s of bank %0d column %0d", code == 3'b100 ? "WRITE" : "READ",
+                                    sdram_ba, sdram_a[8:0]));
+          if (timed) begin
+            allowed = latest(previous_command + 1, activated[sdram_ba] + T_RCD);
+            if (code == 3'b100)
+              allowed = latest(allowed, last_read_command + CL + 2);
+            if (at != allowed)
+              command_mistimed(code == 3'b100 ? "WRITE" : "READ", at, allowed);
+            timed_access++;
+          end
+          if (!timed)
+            untimed++;
+          if (code == 3'b100)
+            written[sdram_ba] = at;
+          else
+            last_read_command = at;
+          if (head)
+            void'(taken.pop_front());
+        end
+
+        3'b001:
+          refreshed = at;
+
+        default: ;
+      endcase
+      previous_command = at;
+    end
+
+    // Requests in the order they are taken
+    if (rst_n && req_valid && req_ready)
+      taken.push_back('{taken: edge_count, write: req_write, address: req_addr});
   end
 
   // --------------------------------------------------------------------------
@@ -297,10 +475,17 @@ module tb_sdram_smoke;
     check(accepted_in_reset == 0, "request ready during reset or init");
     check(compared > 3000, $sformatf("only %0d reads compared", compared));
     check(u_model.refreshes > 10, "too few refreshes");
+    check(mistimed == 0, $sformatf("%0d commands off the first cycle the part table allows", mistimed));
+    check(wrong_commands == 0, $sformatf("%0d commands not of the queue head", wrong_commands));
+    check(timed_precharge_ras != 0 && timed_precharge_wr != 0 && timed_activate != 0 &&
+          timed_access != 0, "a command kind was never timed");
 
     $display("model: %0d writes, %0d reads, %0d refreshes, worst refresh gap %0d cycles",
              u_model.writes, u_model.reads, u_model.refreshes, u_model.worst_refresh_gap);
     $display("reads compared: %0d of %0d responses", compared, responses);
+    $display("command timing: %0d PRECHARGE (%0d at tRAS, %0d at tWR), %0d ACTIVE, %0d accesses at the first allowed cycle, %0d accesses untimed, %0d mistimed",
+             timed_precharge, timed_precharge_ras, timed_precharge_wr, timed_activate, timed_access,
+             untimed, mistimed);
     if (failures != 0) begin
       $display("FAIL tb_sdram_smoke: %0d failures", failures);
       $fatal(1);
