@@ -5,21 +5,25 @@
 TRACE_BUILD     = $(BUILD)/trace
 TRACE_OOC       = $(TRACE_BUILD)/ooc
 TRACE_OOC_SEEDS ?= 1 2 3
+TRACE_OOC_LIMIT ?= 1200
 
 # ----------------------------------------------------------------------------
 # Out-of-context timing
 # ----------------------------------------------------------------------------
+# The static placer did not converge on this unit within 27 minutes (RAM
+# overlap stayed at 44.4%), so each seed is stopped after TRACE_OOC_LIMIT
+# seconds. A stopped seed fails, because its log has no finish line.
 .PHONY: trace-ooc
 trace-ooc:
 	@mkdir -p $(TRACE_OOC)
 	TRACE_OOC=$(TRACE_OOC) yosys -c flow/ooc/trace/trace_synth.tcl > $(TRACE_OOC)/synth.log 2>&1 \
 	  || { tail -20 $(TRACE_OOC)/synth.log; exit 1; }
-	@for seed in $(TRACE_OOC_SEEDS); do \
-	  nextpnr-ecp5 --85k --package CABGA554 --speed 8 --out-of-context --placer static \
-	    --pre-pack flow/ooc/trace/trace_clocks.py --seed $$seed \
-	    --json $(TRACE_OOC)/trace_capture.json --report $(TRACE_OOC)/report$$seed.json \
-	    --log $(TRACE_OOC)/pnr$$seed.log > /dev/null 2>&1 & \
-	done; wait
+	@rm -f $(TRACE_OOC)/pnr*.log
+	@for seed in $(TRACE_OOC_SEEDS); do echo $$seed; done | \
+	  xargs -P 2 -I {} timeout $(TRACE_OOC_LIMIT) nextpnr-ecp5 --85k --package CABGA554 --speed 8 --out-of-context --placer static \
+	    --pre-pack flow/ooc/trace/trace_clocks.py --seed {} \
+	    --json $(TRACE_OOC)/trace_capture.json --report $(TRACE_OOC)/report{}.json \
+	    --log $(TRACE_OOC)/pnr{}.log > /dev/null 2>&1 || true
 	@bash flow/ooc/trace/trace_timing.sh $(TRACE_OOC) $(TRACE_OOC_SEEDS)
 
 # ----------------------------------------------------------------------------

@@ -409,8 +409,10 @@ module trace_capture #(
   logic [1:0]      wait_place;
   logic [1:0]      due_place;
   logic [3:0]      lost_wait;
-  logic [3:0][7:0] lost_wait_slot;
-  logic [3:0][5:0] lost_wait_count;
+  logic [3:0][7:0] place_slot;
+  logic [3:0][5:0] place_count;
+  logic [7:0]      lost_wait_slot;
+  logic [5:0]      lost_wait_count;
   logic            lost_wait_due;
   logic            lost_wait_count_it;
 
@@ -419,19 +421,20 @@ module trace_capture #(
   assign due_place          = sos_seq[1:0];
   assign lost_wait_due      = in_sos_q && lost_wait[due_place];
   assign lost_wait_count_it = lost_wait_due && enable_q;
+  assign lost_wait_slot     = place_slot[due_place];
+  assign lost_wait_count    = place_count[due_place];
 
   always_ff @(posedge clk_core or negedge rst_core_n) begin
     if (!rst_core_n) begin
-      lost_wait       <= '0;
-      lost_wait_slot  <= '0;
-      lost_wait_count <= '0;
+      lost_wait   <= '0;
+      place_slot  <= '0;
+      place_count <= '0;
     end else begin
       if (lost_wait_due) lost_wait[due_place] <= 1'b0;
       if (pos_lost && !pos_lost_now) begin
-        lost_wait[wait_place]       <= 1'b1;
-        lost_wait_slot[wait_place]  <= pos_q[7:0];
-        lost_wait_count[wait_place] <= (lost_wait[wait_place] ? lost_wait_count[wait_place] : 6'd0) +
-                                       6'd16;
+        lost_wait[wait_place]   <= 1'b1;
+        place_slot[wait_place]  <= pos_q[7:0];
+        place_count[wait_place] <= (lost_wait[wait_place] ? place_count[wait_place] : 6'd0) + 6'd16;
       end
     end
   end
@@ -439,8 +442,7 @@ module trace_capture #(
 `ifndef SYNTHESIS
   // Six bits hold three records
   always_ff @(posedge clk_core) begin
-    if (pos_lost && !pos_lost_now && lost_wait[wait_place] &&
-        lost_wait_count[wait_place] > 6'd47)
+    if (pos_lost && !pos_lost_now && lost_wait[wait_place] && place_count[wait_place] > 6'd47)
       $error("%m: more than three position records of slot %0d lost ahead of its start",
              pos_q[7:0]);
   end
@@ -798,7 +800,7 @@ module trace_capture #(
                  count: 6'(16 * (32'(lost_in_slot[0] != '0) + 32'(lost_in_slot[1] != '0) +
                                  32'(lost_in_slot[2] != '0)))};
     loss[11] = '{valid: lost_wait_count_it, stream: STREAM_POS, full: 1'b1,
-                 slot: lost_wait_slot[due_place], count: lost_wait_count[due_place]};
+                 slot: lost_wait_slot, count: lost_wait_count};
   end
 
   always_ff @(posedge clk_core or negedge rst_core_n) begin
