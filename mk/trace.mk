@@ -10,9 +10,10 @@ TRACE_OOC_LIMIT ?= 1200
 # ----------------------------------------------------------------------------
 # Out-of-context timing
 # ----------------------------------------------------------------------------
-# The static placer did not converge on this unit within 27 minutes (RAM
-# overlap stayed at 44.4%), so each seed is stopped after TRACE_OOC_LIMIT
-# seconds. A stopped seed fails, because its log has no finish line.
+# The static placer usually finishes this unit in a few minutes, but one
+# run went 27 minutes without converging (RAM overlap stayed at 44.4%). Each
+# seed is therefore stopped after TRACE_OOC_LIMIT seconds, and a stopped
+# seed fails because its log has no finish line.
 .PHONY: trace-ooc
 trace-ooc:
 	@mkdir -p $(TRACE_OOC)

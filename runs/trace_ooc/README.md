@@ -1,0 +1,38 @@
+# Trace Capture Out of Context
+
+## 1. Setup
+
+`trace_capture` was synthesized alone with `synth_ecp5 -nowidelut` and placed and routed by `make trace-ooc`, which runs `nextpnr-ecp5 --85k --package CABGA554 --speed 8 --out-of-context --placer static` two seeds at a time. `flow/ooc/trace/trace_clocks.py` sets the targets a third above the design clocks, 66.7 MHz for clk_core and 166.7 MHz for clk_sdram. The run compared here is the fix of the position-record decision (runs/trace_fill) against its parent commit 2cf518d, seeds 1 and 2, with the command below.
+
+```
+make trace-ooc TRACE_OOC_SEEDS="1 2"
+```
+
+The parent was placed from a copy of its trace_capture.sv with the same commands.
+
+## 2. Results
+
+The routed maximum frequencies in MHz and the resources are listed in the following table. Both trees miss both targets by about the same amount on seed 2.
+
+| Tree | clk_core seed 1 | clk_core seed 2 | clk_sdram seed 1 | clk_sdram seed 2 | LUT4 | TRELLIS_FF | CCU2C | DP16KD |
+|------|-----------------|-----------------|------------------|------------------|------|------------|-------|--------|
+| parent 2cf518d | not placed | 45.71 | not placed | 137.49 | 9,321 | 5,915 | 584 | 36 |
+| fix | 46.59 | 45.77 | 128.29 | 139.16 | 9,416 | 5,970 | 588 | 36 |
+
+```
+seed 1 clk_core: Max frequency for clock  'clk_core': 46.59 MHz (FAIL at 66.70 MHz)
+seed 1 clk_sdram: Max frequency for clock 'clk_sdram': 128.29 MHz (FAIL at 166.72 MHz)
+seed 2 clk_core: Max frequency for clock  'clk_core': 45.77 MHz (FAIL at 66.70 MHz)
+seed 2 clk_sdram: Max frequency for clock 'clk_sdram': 139.16 MHz (FAIL at 166.72 MHz)
+```
+
+The fix adds 95 LUT4 and 55 flops, most of them the decision flags and sequence numbers of the four staging entries and the four waiting places. Its logic is not on a critical path. The clk_core path of both fixed runs starts at `in_sos_q` or `in_room_q` and runs through the quota cut and the per-slot loss sums into the enables of the quota mark queue (`quota_marks.storage`), 7.6 ns logic and 13.9 ns routing on seed 1. The clk_sdram paths start at the output FIFO read pointer (seed 1) and at an input FIFO block RAM output (seed 2). These paths are the same in the parent.
+
+## 3. Placer
+
+The first run of the fix on seeds 1 and 2 was stopped after 27 minutes, when the static placer still had a RAM overlap of 44.4% and its penalty kept rising. The second run, on a netlist synthesized again after two signals were renamed, converged on both seeds in a few minutes. Seed 1 of the parent showed the same stall (RAM overlap 44.4%, penalty rising) and was stopped after 4 minutes to keep the machine free, so it has no figures. `make trace-ooc` now stops each seed after TRACE_OOC_LIMIT seconds (1,200 by default), so a seed that does not converge fails the target instead of holding it open. The heap placer finished seed 1 in 4 minutes on both trees and missed the targets further (clk_core 42.81 MHz on the parent, 43.57 MHz with the fix).
+
+## 4. Not Checked
+
+- Seed 3 was not run, and seed 1 of the parent was not placed.
+- Neither tree meets the 66.7 MHz target of clk_core or the 166.7 MHz target of clk_sdram, so the fix was only shown not to move the critical paths.
