@@ -45,10 +45,11 @@ The following faults were planted in copies of the trace capture and run on the 
 Row 6 is caught by trace-smoke in the planted-bug run:
 
 ```
-$ python tools/mutants.py run 6 14
-baseline trace-smoke: passes on the unchanged tree (30 s)
-mutant 6: caught by trace-smoke (rtl/shell/trace_capture.sv:1160 relation-shift, 32 s)
+$ python tools/mutants.py run 6 14 20
+mutant 6: caught by trace-smoke (rtl/shell/trace_capture.sv:1162 relation-shift, 28 s)
 mutant 14: FAIL, line gone from rtl/shell/trace_capture.sv
+mutant 20: caught by sdram-smoke (rtl/shell/sdram_ctrl.sv:51 constant-bump, 15 s)
+2 passed, 1 failed
 ```
 
 ## 4. SDRAM Command Timing
