@@ -1019,8 +1019,9 @@ module trace_stage #(
   assign head_valid = used != '0;
   assign head_data  = storage[head];
 
-  // A pop frees its place for a push of the same cycle
-  assign free   = (INDEX_BITS+1)'(DEPTH) - used + (INDEX_BITS+1)'(pop && head_valid);
+  // A pop frees its place only for the next cycle, so the grant of the
+  // input FIFO does not reach the storage enables in one cycle.
+  assign free   = (INDEX_BITS+1)'(DEPTH) - used;
   assign take_a = push_a && free != '0;
   assign take_b = push_b && take_a && free >= (INDEX_BITS+1)'(2);
   assign lost_a = push_a && !take_a;
