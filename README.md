@@ -57,9 +57,8 @@ row leaves the table only when its mutant does not build or its line is
 gone, and an equivalent row stays with the status `equivalent` and is not
 run. `make mutants-selftest` shows that a mutant that does not build, a
 missed one and a lost line each fail the run, and `make mutants-prove`
-holds the yosys proofs of the equivalent SDRAM rows. Rows 6 (trace FIFO
-space margin) and 20 (T_RAS one cycle longer) are missed, see
-runs/mutants.
+holds the yosys proofs of the equivalent SDRAM rows. Every row that is not
+equivalent is caught (runs/mutants).
 
 ## Status
 

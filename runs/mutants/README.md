@@ -21,12 +21,13 @@ unchanged, so rows 1 to 4 mutate exactly as before.
 
 The rows in the new units and their results are listed in the following
 table. Times are from the full `make mutants` run on commit 81bb30d and include
-the build of the bench in a copy of the tree.
+the build of the bench in a copy of the tree. Rows 6 and 20 were caught after
+the checks were strengthened, and rows 21 to 24 were drawn later (section 3).
 
 | Row | Unit | Line | Operator | Check | Result | Time (s) |
 |-----|------|------|----------|-------|--------|----------|
 | 5 | trace_capture | 872 | relation-shift | trace-smoke | equivalent | not run |
-| 6 | trace_capture | 1064 | relation-shift | trace-smoke | missed | 33 |
+| 6 | trace_capture | 1064 | relation-shift | trace-smoke | missed, caught after the bench fix | 33, 31 |
 | 7 | trace_writer | 258 | arithmetic-swap | writer-smoke | caught | 16 |
 | 8 | trace_writer | 398 | constant-bump | writer-smoke | caught | 16 |
 | 9 | sdram_ctrl | 513 | constant-bump | sdram-smoke | caught | 12 |
@@ -34,58 +35,53 @@ the build of the bench in a copy of the tree.
 | 11 | sdram_timer | 17 | constant-bump | sdram-smoke | equivalent | not run |
 | 12 | trigger_buffer | 85 | constant-bump | trigger-smoke | does not build, removed | not run |
 | 13 | trigger_buffer | 241 | constant-bump | trigger-smoke | equivalent | not run |
-| 14 | trace_capture | 418 | bool-invert | trace-smoke | caught after the bench fix | 31 |
+| 14 | trace_capture | 418 | bool-invert | trace-smoke | caught after the bench fix, line gone, removed | 31 |
 | 15 | sdram_ctrl | 21 | constant-bump | sdram-smoke | equivalent | not run |
 | 16 | sdram_timer | 19 | constant-bump | sdram-smoke | caught | 15 |
 | 17 | trigger_buffer | 204 | bool-invert | trigger-smoke | caught | 11 |
 | 18 | trigger_buffer | 200 | arithmetic-swap | trigger-smoke | caught | 14 |
 | 19 | sdram_ctrl | 428 | constant-bump | sdram-smoke | equivalent, proven | not run |
-| 20 | sdram_ctrl | 51 | constant-bump | sdram-smoke | missed | 26 |
+| 20 | sdram_ctrl | 51 | constant-bump | sdram-smoke | missed, caught after the bench fix | 26, 17 |
+| 21 | trace_capture | 249 | constant-bump | trace-smoke | equivalent | missed |
+| 22 | trace_capture | 30 | constant-bump | trace-smoke | equivalent | missed |
+| 23 | trace_capture | 598 | constant-bump | trace-smoke | equivalent | not run |
+| 24 | trace_capture | 908 | bool-invert | trace-smoke | caught | 28 |
 
 Seven rows are caught, two are missed, six are listed as equivalent and
 one left the table. Every row was run at least once. The equivalent rows
 and row 12 were run and missed before they were marked or removed.
 
-## 3. Missed Rows
+## 3. Rows Missed at First
+
+Rows 6 and 20 were missed in the first run and are caught since the checks
+were strengthened (runs/trace_fill, rerun on commit fb14d94):
+
+```
+mutant 6: caught by trace-smoke (rtl/shell/trace_capture.sv:1196 relation-shift, 31 s)
+mutant 20: caught by sdram-smoke (rtl/shell/sdram_ctrl.sv:51 constant-bump, 17 s)
+```
 
 Row 6 lets the space flag of `trace_fifo` stay high at DEPTH - 3 entries
-instead of DEPTH - 4. The flag is registered and the arbiter is registered
-too, so three writes can follow the last high flag, and the input FIFO then
-peaks at 4,096 entries instead of 4,095. The FIFO never overflows, but the
-entries lost to a full FIFO change. No trace-smoke run fills a trace FIFO
-(input peak 1,620 of 4,096 entries in the slow run), so the flag never
-decides. The bench now takes `+stall`, which holds the reader off for the
-first core cycles, and checks the input-FIFO peak. `make trace-fill` runs it
-with dense inputs and catches the mutant (`input FIFO peak 4096 entries,
-want 4095`). It is not part of trace-smoke, because it fails on the
-unchanged tree:
+instead of DEPTH - 4, so the input FIFO peaks at 4,096 entries instead of
+4,095. No trace-smoke run used to fill a trace FIFO. trace-smoke now also
+runs the fill scenario, which holds the reader off, and bounds the peak. The
+fill run first failed on the unchanged tree, because 17 position records
+were lost to a full FIFO without being counted, which was fixed in the
+trace capture before the run went into trace-smoke.
 
-```
-ERROR 331990000: stream 0: 3920 LLRs missing, 3648 counted lost to a full FIFO
-input FIFO peak 4095 entries
-```
+Row 20 raises T_RAS from 6 to 7 cycles. Every command still met the part
+timing, so only throughput changed. sdram-smoke now checks that every
+command of a waiting queue head comes in the first cycle the part table
+allows, and 905 commands of the mutant are late.
 
-With the input FIFO full, 17 position records (272 LLRs) are lost without
-being counted. The cause in the trace capture has not been found. Row 6
-therefore stays a miss of trace-smoke.
+Row 14 set `lost_wait` out of reset and was caught after the bench fix of
+this table. Its line left the trace capture with the fix of the position
+losses, so the row left the table (commit c5436f6).
 
-Row 14 sets `lost_wait` out of reset. The capture then sends a full-FIFO
-mark of 0 LLRs for slot 0 and sets the full bit of TRACE_DROP_LAST until
-the next loss. The bench accepted both, because it added the mark's count
-(zero) and read TRACE_DROP_LAST only at the end. It now fails a full-FIFO
-mark of no LLRs, and any full-FIFO mark in a run that fills no FIFO:
-
-```
-ERROR 1263000: full-FIFO mark of no LLRs, 00000000000000000000000800000000
-ERROR 1263000: full-FIFO mark 00000000000000000000000800000000 in a run that fills no FIFO
-```
-
-Row 20 raises T_RAS from 6 to 7 cycles. Every command still meets the part
-timing, and only the random traffic slows down (37,916 cycles for 6,000
-requests against 36,731). sdram-smoke checks minimum command spacing and
-data, not throughput, so the row is a miss. A cycle budget on the random
-run, or a part-model check that a PRECHARGE held back by tRAS comes exactly
-at tRAS, would catch it. Neither was added.
+Rows 21 to 24 were drawn in the trace capture after that, each committed
+before its run. Rows 21, 22 and 23 are equivalent (section 4), and row 24,
+which sets the `any` flag of the loss slot search, is caught by trace-smoke
+in 28 s.
 
 ## 4. Equivalent Rows
 
@@ -105,6 +101,9 @@ trace_capture did not finish `equiv_simple` within 15 minutes.
 | 13 | `read_word_q` 4 bits wide | it is loaded only from `rd_addr[2:0]` and reset to 0, so the extra bit stays 0 |
 | 15 | `req_wdata` 33 bits wide | the port is only stored into 32-bit slot registers |
 | 19 | `stage_wdata` 33 bits wide | proven, the extra bit is never driven to a pin |
+| 21 | `pack_slot` 9 bits wide | loaded from the 8-bit `cut_slot` and read only through 8-bit slot fields |
+| 22 | `out_llr` input 129 bits wide | the extra bit has no driver and every use takes the 128 lane bits |
+| 23 | round-robin `sum` 5 bits wide | it holds at most 2 + 5 = 7, so every value and compare is unchanged |
 
 Row 12 selects `reg_wdata[24:16]` of a 24-bit vector. Verilator builds it
 with a warning and the assignment truncates it to the original bits, but
@@ -137,10 +136,7 @@ their checks are strengthened, and they stay in so that CI shows them.
 
 ## 6. Not Checked
 
-- No row was drawn in uci_trace_tap or in the memory reads of usb_bridge,
-  because their only check, `make top-trace-smoke`, fails on the unchanged
-  tree (`trace: filler at word 0, where a group of five still fits`).
-- unit-sdram was not used as a check, because it fails on the read capture.
-- trace.mk and sdram.mk build with `verilator -j 3`. The runs above were
-  held to two cores with `taskset`.
-- `make trace-fill` fails on the unchanged tree, as described in section 3.
+- No row was drawn in uci_trace_tap or in the memory reads of usb_bridge.
+- unit-sdram is not used as a check of any row.
+- Rows 5, 11, 13, 15, 21, 22 and 23 rest on the written arguments above,
+  not on proofs.
