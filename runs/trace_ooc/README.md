@@ -36,3 +36,34 @@ The first run of the fix on seeds 1 and 2 was stopped after 27 minutes, when the
 
 - Seed 3 was not run, and seed 1 of the parent was not placed.
 - Neither tree meets the 66.7 MHz target of clk_core or the 166.7 MHz target of clk_sdram, so the fix was only shown not to move the critical paths.
+
+## 5. After the Mark Pipeline and the Staging Change
+
+Commit 4afaade moves the per-slot cut sums and the push of the mark queue a
+cycle behind the quota cut, and commit fb14d94 lets a pop of a field staging
+queue free its place only for the next cycle, so the grant of the input FIFO
+no longer reaches the staging enables. `make trace-ooc` on commit fb14d94
+(seeds 1 to 3, two at a time) gives the figures in the following table.
+
+| Seed | clk_core (MHz) | clk_sdram (MHz) | core to sdram (ns) | sdram to core (ns) |
+|------|----------------|-----------------|--------------------|--------------------|
+| 1 | 61.52 | 141.54 | 1.06 | 1.12 |
+| 2 | 59.05 | 149.97 | 1.12 | 1.15 |
+| 3 | 57.05 | 148.35 | 1.14 | 0.94 |
+
+```
+seed 1 clk_core: Max frequency for clock  'clk_core': 61.52 MHz (FAIL at 66.70 MHz)
+seed 3 clk_core: Max frequency for clock  'clk_core': 57.05 MHz (FAIL at 66.70 MHz)
+Info:   clk-to-q  0.40  0.40 Source in_sos_q_TRELLIS_FF_Q.Q
+Info: 6.37 ns logic, 11.16 ns routing
+```
+
+Every seed now passes the 50 MHz and 125 MHz clocks of the image, and none
+reaches the targets a third above them. The worst core path of seed 3 still
+starts at the slot start of the quota cut and ends in the loss registers
+(`last_slot`), with two thirds of its delay in routing, because the 36 block
+RAMs of the two FIFOs spread the unit over the EBR rows of the device. The
+position staging keeps its same-cycle pop, because without it the decision
+wait of a position record filled the queue and lost records in a run within
+the share. The clk_sdram path is the input FIFO read enable into the block
+RAM clock enables.
