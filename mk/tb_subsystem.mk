@@ -11,6 +11,7 @@ TB_SUBSYSTEM    = $(BUILD)/tb_subsystem
 # ----------------------------------------------------------------------------
 $(TB_SUBSYSTEM)/%/Vtb_subsystem: $(SUBSYSTEM_FILES) rtl/subsystem/files.f \
     $(wildcard rtl/wrappers/*/*.sv) tb/subsystem/tb_subsystem.sv
+	@mkdir -p $(TB_SUBSYSTEM)
 	verilator --binary --timing -j 2 -O2 --x-assign unique --x-initial unique \
 	  -Wno-fatal -Wno-lint -Wno-style --top-module tb_subsystem \
 	  -Mdir $(TB_SUBSYSTEM)/$* -o Vtb_subsystem \
@@ -25,9 +26,7 @@ $(TB_SUBSYSTEM)/%.build.log: ; @mkdir -p $(TB_SUBSYSTEM)
 # Each case runs with stalls on both sides, in both views, and the two views
 # must write the same record file.
 .PHONY: subsystem-test
-subsystem-test:
-	@mkdir -p $(TB_SUBSYSTEM)
-	$(MAKE) $(TB_SUBSYSTEM)/asic/Vtb_subsystem $(TB_SUBSYSTEM)/fpga/Vtb_subsystem
+subsystem-test: $(TB_SUBSYSTEM)/asic/Vtb_subsystem $(TB_SUBSYSTEM)/fpga/Vtb_subsystem
 	@status=0; \
 	for case in $(SUBSYSTEM_CASES); do \
 	  for view in asic fpga; do \
@@ -49,9 +48,7 @@ subsystem-test:
 # The slot in flight must end with ABORT (cause 5, TABLES) and the slots after
 # it must be exact once the host has reloaded the tables.
 .PHONY: subsystem-div-reset
-subsystem-div-reset:
-	@mkdir -p $(TB_SUBSYSTEM)
-	$(MAKE) $(TB_SUBSYSTEM)/asic/Vtb_subsystem $(TB_SUBSYSTEM)/fpga/Vtb_subsystem
+subsystem-div-reset: $(TB_SUBSYSTEM)/asic/Vtb_subsystem $(TB_SUBSYSTEM)/fpga/Vtb_subsystem
 	@status=0; \
 	for view in asic fpga; do \
 	  out=$(TB_SUBSYSTEM)/div_reset.$$view.hex; \
