@@ -24,28 +24,36 @@ docs-check:
 # ----------------------------------------------------------------------------
 # CI and release
 # ----------------------------------------------------------------------------
-CI_SIM_TARGETS ?= lint docs-check model-test gated-clock-test pins-check ecp5-models-test clock-reset-test \
-              unit-registers unit-pe unit-field unit-small-fold unit-record-mux \
-              subsystem-smoke subsystem-test subsystem-div-reset subsystem-field-race \
-              subsystem-field-race-selftest link-smoke \
-              top-test top-link-loss top-late-slip top-retrain-nonempty top-retrain-egress \
-              top-selftest long-trace-short top-trace-content top-trace-overflow top-sdram-wrap \
-              top-trace-selftest top-trigger top-stimulus top-trigger-selftest
+# Longest chains first, because make -j starts the builds of its goals in
+# this order and the top-level bench build is the longest.
+CI_SIM_TARGETS ?= top-trigger top-trace-selftest top-trace-content subsystem-field-race-selftest \
+              top-trigger-selftest top-selftest top-trace-overflow top-link-loss \
+              top-retrain-nonempty top-stimulus top-retrain-egress top-test top-late-slip \
+              top-sdram-wrap subsystem-field-race subsystem-test subsystem-div-reset \
+              unit-registers link-smoke subsystem-smoke unit-field unit-pe long-trace-short \
+              unit-record-mux ecp5-models-test model-test lint clock-reset-test unit-small-fold \
+              gated-clock-test docs-check pins-check
 CI_TARGETS := $(CI_SIM_TARGETS) pack mutants
 
-# Synthesis runs beside the simulations, which run one at a time because
-# several of them share a testbench build.
-.PHONY: ci ci-parallel ci-sim release clean
+# Synthesis holds one job slot for about 21 minutes. The simulations share
+# the other CI_LANES slots, and each Verilator build in them takes two
+# cores. The planted-bug rows need no netlist, so they start as soon as the
+# simulations are done, CI_LANES rows at a time. The run keeps going after a
+# failure, so that every other check still runs and reports.
+CI_LANES ?= 6
+
+.PHONY: ci ci-parallel ci-sim ci-mutants release clean
 ci:
-	$(MAKE) -j2 ci-parallel
-	$(MAKE) mutants
+	$(MAKE) -k -j$$(( $(CI_LANES) + 1 )) ci-parallel
 	@echo "ci targets: $(CI_TARGETS)"
 	@echo "ci: $(words $(CI_TARGETS)) passed, 0 failed"
 
-ci-parallel: pack ci-sim
+ci-parallel: pack ci-mutants
 
-ci-sim:
-	$(MAKE) -j1 $(CI_SIM_TARGETS)
+ci-sim: $(CI_SIM_TARGETS)
+
+ci-mutants: ci-sim
+	$(MAKE) --no-print-directory mutants MUTANTS_JOBS=$(CI_LANES)
 
 release: ci model $(RELEASE_TARGETS)
 

@@ -4,11 +4,14 @@
 
 MUTANTS      := $(PYTHON) tools/mutants.py
 MUTANTS_IDS  ?=
+MUTANTS_JOBS ?= 1
 
 .PHONY: mutants mutants-selftest
 
+# Each row runs in its own copy of the tree, and a row's Verilator build
+# takes two cores, so MUTANTS_JOBS rows take up to twice as many cores.
 mutants:
-	$(MUTANTS) run $(MUTANTS_IDS)
+	$(MUTANTS) run --jobs $(MUTANTS_JOBS) $(MUTANTS_IDS)
 
 # ----------------------------------------------------------------------------
 # Self-test

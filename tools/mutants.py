@@ -12,6 +12,7 @@ import subprocess
 import sys
 import tempfile
 import time
+from concurrent.futures import ThreadPoolExecutor
 from pathlib import Path
 
 ROOT = Path(__file__).resolve().parent.parent
@@ -257,7 +258,11 @@ def copy_tree(tracked, work):
 
 
 def make(work, check, timeout):
-    environment = dict(os.environ, BUILD=str(work / "build"))
+    # Drop the jobserver of a calling make, so that rows run side by side do
+    # not draw on its job slots and each builds as it would alone.
+    flags = [flag for flag in os.environ.get("MAKEFLAGS", "").split()
+             if not re.match(r"-j\d*$|--jobserver-(auth|fds)=", flag)]
+    environment = dict(os.environ, BUILD=str(work / "build"), MAKEFLAGS=" ".join(flags))
     with open(work / "mutant.log", "w") as stream:
         try:
             result = subprocess.run(["make", "-C", str(work), check], env=environment,
@@ -266,6 +271,70 @@ def make(work, check, timeout):
             stream.write(f"mutants: {check} timed out after {timeout} s\n")
             return 124
     return result.returncode
+
+
+def run_baseline(check, tracked, build, timeout):
+    work = build / f"baseline-{check}"
+    copy_tree(tracked, work)
+    start = time.monotonic()
+    status = make(work, check, timeout)
+    seconds = time.monotonic() - start
+    if status != 0:
+        message = f"baseline {check}: FAIL on the unchanged tree, see {work / 'mutant.log'}"
+    else:
+        message = f"baseline {check}: passes on the unchanged tree ({seconds:.0f} s)"
+    result = ("baseline", "", "", "", check, "pass" if status == 0 else "fail", f"{seconds:.0f}")
+    return message, result, status != 0
+
+
+def run_lint(name):
+    errors = lint(ROOT, name)
+    if errors:
+        return f"baseline lint {name}: FAIL on the unchanged file ({errors[0]})", None, True
+    return None, None, False
+
+
+def run_row(row, tracked, build, timeout):
+    if row["status"] == "equivalent":
+        return (f"mutant {row['id']}: listed as equivalent, not run",
+                (row["id"], row["file"], row["line"], row["operator"], row["check"], "equivalent", "0"),
+                False)
+    work = build / row["id"]
+    copy_tree(tracked, work)
+    target = work / row["file"]
+    lines = target.read_text().splitlines() if target.is_file() else []
+    index = locate(lines, row)
+    verdict = None
+    if index is None:
+        message = f"mutant {row['id']}: FAIL, line gone from {row['file']}"
+        verdict = "line gone"
+    else:
+        code = code_part(lines[index], row["file"])
+        mutated = apply(row["operator"], code, row["file"])
+        if mutated is None:
+            message = f"mutant {row['id']}: FAIL, operator {row['operator']} no longer applies"
+            verdict = "operator gone"
+    if verdict:
+        return message, (row["id"], row["file"], row["line"], row["operator"], row["check"],
+                         verdict, "0"), True
+
+    lines[index] = mutated + lines[index][len(code):]
+    target.write_text("\n".join(lines) + "\n")
+    where = f"{row['file']}:{index + 1} {row['operator']}"
+    start = time.monotonic()
+    errors = lint(work, row["file"]) if target.suffix in HDL else []
+    if errors:
+        verdict = "does not build"
+        message = f"mutant {row['id']}: FAIL, does not build ({where}: {errors[0]})"
+    elif make(work, row["check"], timeout) == 0:
+        verdict = "missed"
+        message = f"mutant {row['id']}: MISSED by {row['check']} ({where})"
+    else:
+        verdict = "caught"
+        message = (f"mutant {row['id']}: caught by {row['check']} ({where}, "
+                   f"{time.monotonic() - start:.0f} s)")
+    return message, (row["id"], row["file"], str(index + 1), row["operator"], row["check"],
+                     verdict, f"{time.monotonic() - start:.0f}"), verdict != "caught"
 
 
 def run(arguments):
@@ -278,85 +347,44 @@ def run(arguments):
                 and (not arguments.checks or row["check"] in arguments.checks)]
     if not selected:
         sys.exit("mutants: no row of the table is selected")
+    if arguments.jobs < 1:
+        sys.exit("mutants: --jobs must be at least 1")
     tracked = subprocess.run(["git", "ls-files", "-z"], cwd=ROOT, check=True,
                              capture_output=True).stdout.decode().split("\0")
     build = Path(os.environ.get("BUILD", ROOT / "build")).resolve() / "mutants"
     results = []
     failures = 0
 
+    # Rows run side by side, each in its own copy of the tree, and their
+    # lines come out in table order, so a run prints the same whatever
+    # --jobs is.
+    pool = ThreadPoolExecutor(max_workers=arguments.jobs)
+
+    def report(outcomes):
+        nonlocal failures
+        for message, result, failed in outcomes:
+            if message:
+                print(message, flush=True)
+            if result:
+                results.append(result)
+            failures += failed
+
     # Baseline: each check must pass on the unchanged tree, or a caught
     # mutant would prove nothing.
-    for check in sorted({row["check"] for row in selected if row["status"] != "equivalent"}):
-        work = build / f"baseline-{check}"
-        copy_tree(tracked, work)
-        start = time.monotonic()
-        status = make(work, check, arguments.timeout)
-        seconds = time.monotonic() - start
-        if status != 0:
-            print(f"baseline {check}: FAIL on the unchanged tree, see {work / 'mutant.log'}")
-            failures += 1
-        else:
-            print(f"baseline {check}: passes on the unchanged tree ({seconds:.0f} s)")
-        results.append(("baseline", "", "", "", check, "pass" if status == 0 else "fail",
-                        f"{seconds:.0f}"))
+    checks = sorted({row["check"] for row in selected if row["status"] != "equivalent"})
+    report(pool.map(lambda check: run_baseline(check, tracked, build, arguments.timeout), checks))
 
     # The lint that tells a mutant that does not build from a caught one
     # must itself pass on every unchanged HDL file.
-    for name in sorted({row["file"] for row in selected if Path(row["file"]).suffix in HDL}):
-        errors = lint(ROOT, name)
-        if errors:
-            print(f"baseline lint {name}: FAIL on the unchanged file ({errors[0]})")
-            failures += 1
+    report(pool.map(run_lint, sorted({row["file"] for row in selected
+                                      if Path(row["file"]).suffix in HDL})))
     if failures:
+        pool.shutdown()
         print(f"0 passed, {len(selected)} failed")
         return 1
 
-    for row in selected:
-        if row["status"] == "equivalent":
-            print(f"mutant {row['id']}: listed as equivalent, not run")
-            results.append((row["id"], row["file"], row["line"], row["operator"], row["check"],
-                            "equivalent", "0"))
-            continue
-        work = build / row["id"]
-        copy_tree(tracked, work)
-        target = work / row["file"]
-        lines = target.read_text().splitlines() if target.is_file() else []
-        index = locate(lines, row)
-        verdict = None
-        if index is None:
-            print(f"mutant {row['id']}: FAIL, line gone from {row['file']}")
-            verdict = "line gone"
-        else:
-            code = code_part(lines[index], row["file"])
-            mutated = apply(row["operator"], code, row["file"])
-            if mutated is None:
-                print(f"mutant {row['id']}: FAIL, operator {row['operator']} no longer applies")
-                verdict = "operator gone"
-        if verdict:
-            failures += 1
-            results.append((row["id"], row["file"], row["line"], row["operator"], row["check"],
-                            verdict, "0"))
-            continue
-
-        lines[index] = mutated + lines[index][len(code):]
-        target.write_text("\n".join(lines) + "\n")
-        where = f"{row['file']}:{index + 1} {row['operator']}"
-        start = time.monotonic()
-        errors = lint(work, row["file"]) if target.suffix in HDL else []
-        if errors:
-            verdict = "does not build"
-            print(f"mutant {row['id']}: FAIL, does not build ({where}: {errors[0]})")
-            failures += 1
-        elif make(work, row["check"], arguments.timeout) == 0:
-            verdict = "missed"
-            print(f"mutant {row['id']}: MISSED by {row['check']} ({where})")
-            failures += 1
-        else:
-            verdict = "caught"
-            print(f"mutant {row['id']}: caught by {row['check']} ({where}, "
-                  f"{time.monotonic() - start:.0f} s)")
-        results.append((row["id"], row["file"], str(index + 1), row["operator"], row["check"],
-                        verdict, f"{time.monotonic() - start:.0f}"))
+    report(pool.map(lambda row: run_row(row, tracked, build, arguments.timeout), selected))
+    pool.shutdown()
 
     build.mkdir(parents=True, exist_ok=True)
     with open(build / "results.tsv", "w") as stream:
@@ -435,6 +463,7 @@ def main():
     running.add_argument("ids", nargs="*")
     running.add_argument("--checks", nargs="*")
     running.add_argument("--timeout", type=int, default=900)
+    running.add_argument("--jobs", type=int, default=1)
     proving = commands.add_parser("prove")
     proving.add_argument("id")
     proving.add_argument("--top", required=True)
