@@ -10,8 +10,10 @@ MUTANTS_JOBS ?= 1
 
 # Each row runs in its own copy of the tree, and a row's Verilator build
 # takes two cores, so MUTANTS_JOBS rows take up to twice as many cores.
+# CI is unset for the rows, because pytest then prints whole assertion
+# diffs, and the diff of a mutated model case outlasts the row time-out.
 mutants:
-	$(MUTANTS) run --jobs $(MUTANTS_JOBS) $(MUTANTS_IDS)
+	env -u CI -u BUILD_NUMBER $(MUTANTS) run --jobs $(MUTANTS_JOBS) $(MUTANTS_IDS)
 
 # ----------------------------------------------------------------------------
 # Self-test
