@@ -1,0 +1,88 @@
+# Parallel CI Run
+
+## 1. Cause and Fix
+
+`make ci` ran its 32 simulation targets one at a time beside synthesis,
+because `subsystem-test` and `subsystem-div-reset` each started their own
+`make` of the two subsystem bench binaries, and two of those running at once
+write the same Verilator folders. The planted-bug rows ran one at a time
+after both. In the timed `-j3` run of the simulation targets, their recipes
+add up to about 2,470 s, so one lane needs about 41 minutes and the whole
+run about 50.
+
+The subsystem binaries are now prerequisites of both targets, like the
+top-level, ring and field-race builds already were. Every other output of
+the CI targets was checked for a second writer with `make -n -B` of each
+target, and each run file has its own name. `make ci` now runs synthesis
+and the simulations in one `make -k -j` with `CI_LANES + 1` job slots
+(`CI_LANES` is 6), so the simulations take the slots that synthesis leaves.
+The targets are listed longest chain first, so the top-level bench build
+starts at once. The planted-bug rows need no netlist, and they start when
+the simulations are done, `CI_LANES` rows at a time, each in its own copy
+of the tree. Their lines and results.tsv keep table order, so the output
+does not depend on `--jobs`.
+
+The second run under `.ci/run` showed that row 2 (model-test) ran into the
+900 s row time-out instead of failing in about 30 s:
+
+```
+baseline model-test: passes on the unchanged tree (28 s)
+mutant 2: caught by model-test (model/ucimodel/scrambling.py:23 constant-bump, 900 s)
+```
+
+`.ci/run` sets `CI=true`, and pytest then prints whole assertion diffs. The
+diff of a mutated model case took longer than the time-out. The rows now
+run with `CI` and `BUILD_NUMBER` unset.
+
+## 2. Results
+
+Both runs started from an empty build folder on commit 76ac8a1, with
+`CI_LANES=3` (at most seven cores) on the shared machine. Run 1 was
+`make ci PYTHON=/work/main/build/venv/bin/python --output-sync=target`,
+and run 2 was `env -i PATH="$PATH" HOME= CI=true TERM=dumb CI_LANES=3 bash
+.ci/run`. The phases of the two runs are listed in the following table, in
+seconds from the start.
+
+| Phase                                  | Run 1         | Run 2         |
+|----------------------------------------|---------------|---------------|
+| Debian and Python packages             | not run       | 0 to 22       |
+| Synthesis                              | 0 to 1,402    | 23 to 1,520   |
+| Packing                                | 1,402 to 1,426| 1,537 to 1,558|
+| Simulations, 32 targets in 3 lanes     | 0 to 892      | 23 to 1,057   |
+| Planted-bug rows, 3 at a time          | 892 to 1,162  | 1,057 to 2,077|
+| Whole run                              | 1,426         | 2,077         |
+
+Synthesis alone took 1,385 s in yosys (`End of script ... time: 1385.36s`)
+and sets the length of the run. The simulations and the rows end
+4 minutes before it in run 1.
+
+The result lines of both runs, with times removed and sorted, are the same
+232 lines, and the two results.tsv files agree in every column but the
+time. Every simulation target and the packing pass in both runs:
+
+```
+make[2]: *** [mk/mutants.mk:14: mutants] Error 1
+make[1]: *** [Makefile:56: ci-mutants] Error 2
+Info: 	        TRELLIS_COMB:   80306/  83640    96%
+make: *** [Makefile:47: ci] Error 2
+```
+
+`make ci` fails in both runs on rows 6 and 20 of the planted-bug table,
+which are missed (`17 passed, 2 failed`). The record of those rows is in
+runs/mutants.
+
+## 3. Not Checked
+
+- No run used the default of six lanes, because the machine was shared.
+  With six lanes a Verilator build in each lane and synthesis take 13 of
+  the 15 cores.
+- The fix for row 2 was checked with `CI=true make mutants MUTANTS_JOBS=3`
+  alone, not with a third full run.
+- Synthesis takes 23 to 25 minutes here against the 20-minute aim, and
+  scheduling cannot shorten it. Its log puts 17% of the time in `opt_expr`
+  and 14% in `opt_clean`.
+- `make -j` starts the builds of every goal before it returns to the runs
+  of the first goals, so a run whose binary is ready can wait for several
+  minutes. It ends before synthesis in both runs.
+- trace.mk builds its bench with `verilator -j 3`, so that lane can take
+  three cores.
