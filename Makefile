@@ -35,11 +35,12 @@ CI_SIM_TARGETS ?= top-trigger top-trace-selftest top-trace-content subsystem-fie
               gated-clock-test docs-check pins-check
 CI_TARGETS := $(CI_SIM_TARGETS) pack mutants
 
-# Synthesis holds one job slot for about 21 minutes. The simulations share
+# Synthesis holds one job slot for over 20 minutes. The simulations share
 # the other CI_LANES slots, and each Verilator build in them takes two
 # cores. The planted-bug rows need no netlist, so they start as soon as the
-# simulations are done, CI_LANES rows at a time. The run keeps going after a
-# failure, so that every other check still runs and reports.
+# simulations have passed, CI_LANES rows at a time. The run keeps going
+# after a failure, so that the other simulations and the packing still run
+# and report.
 CI_LANES ?= 6
 
 .PHONY: ci ci-parallel ci-sim ci-mutants release clean

@@ -6,9 +6,9 @@
 because `subsystem-test` and `subsystem-div-reset` each started their own
 `make` of the two subsystem bench binaries, and two of those running at once
 write the same Verilator folders. The planted-bug rows ran one at a time
-after both. In the timed `-j3` run of the simulation targets, their recipes
-add up to about 2,470 s, so one lane needs about 41 minutes and the whole
-run about 50.
+after both (453 s in runs/mutants). In a timed `-j3` run of the simulation
+targets their recipes add up to about 2,470 s, so one lane needs about 41
+minutes, and the whole run about 48.
 
 The subsystem binaries are now prerequisites of both targets, like the
 top-level, ring and field-race builds already were. Every other output of
@@ -58,7 +58,8 @@ and sets the length of the run. The simulations and the rows end
 
 The result lines of both runs, with times removed and sorted, are the same
 232 lines, and the two results.tsv files agree in every column but the
-time. Every simulation target and the packing pass in both runs:
+time. Every simulation target and the packing pass in both runs, which
+end as follows:
 
 ```
 make[2]: *** [mk/mutants.mk:14: mutants] Error 1
