@@ -36,30 +36,32 @@ run with `CI` and `BUILD_NUMBER` unset.
 
 ## 2. Results
 
-Both runs started from an empty build folder on commit 76ac8a1, with
-`CI_LANES=3` (at most seven cores) on the shared machine. Run 1 was
-`make ci PYTHON=/work/main/build/venv/bin/python --output-sync=target`,
-and run 2 was `env -i PATH="$PATH" HOME= CI=true TERM=dumb CI_LANES=3 bash
-.ci/run`. The phases of the two runs are listed in the following table, in
-seconds from the start.
+Every run started from an empty build folder, with `CI_LANES=3` (at most
+seven cores) on the shared machine. Run 1 was `make ci
+PYTHON=/work/main/build/venv/bin/python --output-sync=target` on commit
+76ac8a1. Runs 2 and 3 were `env -i PATH="$PATH" HOME= CI=true TERM=dumb
+CI_LANES=3 bash .ci/run`, run 2 on commit 76ac8a1 and run 3 with the rows
+run without `CI` (commit 4cb1f6c). The phases of the three runs are listed
+in the following table, in seconds from the start.
 
-| Phase                                  | Run 1         | Run 2         |
-|----------------------------------------|---------------|---------------|
-| Debian and Python packages             | not run       | 0 to 22       |
-| Synthesis                              | 0 to 1,402    | 23 to 1,520   |
-| Packing                                | 1,402 to 1,426| 1,537 to 1,558|
-| Simulations, 32 targets in 3 lanes     | 0 to 892      | 23 to 1,057   |
-| Planted-bug rows, 3 at a time          | 892 to 1,162  | 1,057 to 2,077|
-| Whole run                              | 1,426         | 2,077         |
+| Phase                              | Run 1          | Run 2          | Run 3          |
+|------------------------------------|----------------|----------------|----------------|
+| Debian and Python packages         | not run        | 0 to 22        | 0 to 20        |
+| Synthesis                          | 0 to 1,402     | 23 to 1,520    | 21 to 1,178    |
+| Packing                            | 1,402 to 1,426 | 1,537 to 1,558 | 1,178 to 1,201 |
+| Simulations, 32 targets in 3 lanes | 0 to 892       | 23 to 1,057    | 21 to 829      |
+| Planted-bug rows, 3 at a time      | 892 to 1,162   | 1,057 to 2,077 | 829 to 1,002   |
+| Whole run                          | 1,426          | 2,077          | 1,201          |
 
-Synthesis alone took 1,385 s in yosys (`End of script ... time: 1385.36s`)
-and sets the length of the run. The simulations and the rows end
-4 minutes before it in run 1.
+Synthesis took 1,385 s in yosys in run 1 and 1,142 s in run 3
+(`End of script ... time: 1141.74s`), and it sets the length of the run.
+The simulations and the rows end 3 to 4 minutes before it.
 
-The result lines of both runs, with times removed and sorted, are the same
-232 lines, and the two results.tsv files agree in every column but the
-time. Every simulation target and the packing pass in both runs, which
-end as follows:
+The result lines of the three runs, with times removed and sorted, are the
+same 232 lines, apart from the line number of the mutants recipe in
+mk/mutants.mk, which moved between the runs. The three results.tsv files
+agree in every column but the time. Every simulation target and the
+packing pass in every run, which ends as follows:
 
 ```
 make[2]: *** [mk/mutants.mk:14: mutants] Error 1
@@ -77,11 +79,9 @@ runs/mutants.
 - No run used the default of six lanes, because the machine was shared.
   With six lanes a Verilator build in each lane and synthesis take 13 of
   the 15 cores.
-- The fix for row 2 was checked with `CI=true make mutants MUTANTS_JOBS=3`
-  alone, not with a third full run.
-- Synthesis takes 23 to 25 minutes here against the 20-minute aim, and
-  scheduling cannot shorten it. Its log puts 17% of the time in `opt_expr`
-  and 14% in `opt_clean`.
+- Synthesis takes 19 to 25 minutes here, depending on the load of the
+  machine, against the 20-minute aim, and scheduling cannot shorten it. Its
+  log puts 17% of the time in `opt_expr` and 14% in `opt_clean`.
 - `make -j` starts the builds of every goal before it returns to the runs
   of the first goals, so a run whose binary is ready can wait for several
   minutes. It ends before synthesis in both runs.
