@@ -394,7 +394,8 @@ top-resets-ci: top-build
 # APB check must catch. The record check must refuse a tx run whose cut
 # record is not in its rules, and the first-cycle check a bridge run whose
 # read packet comes after the release.
-top-resets-selftest: top-build
+# After top-resets-ci, whose tx run this self-test reads
+top-resets-selftest: top-build | top-resets-ci
 	mkdir -p $(TOP_BUILD)/runs
 	$(TOP_BUILD)/fpga/Vtb_top +case=$(RESET_CASE) +out=$(TOP_BUILD)/runs/reset_plant.hex \
 	  +scenario=reset_div $(reset_args_div) +plant_pready > $(TOP_BUILD)/runs/reset_plant.log 2>&1 || true

@@ -40,7 +40,10 @@ machine image are present, and runs `make ci`: lint of every unit, the model
 tests, the conversion-pass tests, the pin check, the unit benches, the
 subsystem bench in both wrapper views, the link and top-level benches at the
 pins, synthesis of the whole image and packing for the device, and the
-planted-bug table. It takes about 26 minutes, most of it synthesis.
+planted-bug table. Synthesis of the whole image takes 19 to 25 minutes on one
+core and sets the length of the run. The simulations run beside it in
+`CI_LANES` make lanes (6 by default, two cores each), and the planted-bug
+rows follow them, `CI_LANES` rows at a time (runs/ci).
 
 The full-size runs are outside CI: `make model` (Murphi models, needs the
 Debian package rumur), `make pnr` (the whole image on the committed seed),
@@ -111,8 +114,7 @@ Figures name the run and commit that made them.
 | rx reset alone | 1 of 6 domains fails | a slot that ended within the 2 us release hold before the reset is aborted (LINK) instead of kept, because an rx reset is handled as a link loss and the tail younger than the hold is discarded. The reset table and the hold disagree, and the table wording is the likely fix. `make top-resets-ci` holds it as a listed miss (runs/domain_resets) |
 | Descriptor valid bit after a core reset | open | the bit of a slot flushed by a core reset stays set, so a host that waits for it before reusing the entry waits forever; the reset table says nothing about it (runs/domain_resets) |
 | Lost slot before the first control beat after a core reset | not flagged | the speed bridge counts lost slots from the first control beat that the decoder accepts after a core reset, so a slot whose control beat is lost before it has no number to find (Specification 3.6). No scenario covers it |
-| Link replay coverage | partial | `make link-replay`, `link-replay-selftest` and `link-crc-terms` are in neither CI nor `make release`. The egress sender (link_tx) is not replayed |
-| CI time | over the aim | a clean run takes about 26 minutes against the 20-minute aim, because synthesis of the whole image alone takes 21 |
+| CI time | at the aim when the machine is quiet | a clean `bash .ci/run` took 20.0 minutes, and 23.8 for `make ci` on a busier machine, against the 20-minute aim. Synthesis of the whole image alone takes 19 to 25 minutes, and the simulations and the planted-bug rows end before it (runs/ci) |
 | Field-room claim rule | window not reached | no input reaches the window that the in-flight term of the rule guards (review C4). The planner reads 31 descriptor words per plan and starts the next plan only when the last one is taken, so two polar slots are admitted at least 40 cycles apart (2-symbol slots of `field_race`), while a claim is in flight for 19. A copy without the in-flight term therefore passes `subsystem-field-race-selftest`. The directed case runs the ASIC view only |
 | Configured-grant field | not built | the class and record encodings keep a spare code |
 | PLL simulation model | weakness | LOCK rises in the same time step as the oscillator edge, so the egress start-up can move by one oscillator period between RTL and netlist runs (records unaffected) |
