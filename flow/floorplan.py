@@ -54,6 +54,14 @@ counts = {}
 for name, cell in ctx.cells:
     if cell.bel is not None or FIXED.search(name) or FIXED.search(str(cell.type)):
         continue
+    # Carry chains are placed as one cluster with the feed cells that the
+    # packer adds, so a region on part of a chain leaves the rest unplaceable
+    chained = False
+    if str(cell.type) == "TRELLIS_COMB":
+        for key, value in cell.params:
+            chained = chained or (str(key) == "MODE" and str(value) == "CCU2")
+    if chained:
+        continue
     region = region_of(name)
     if region is None:
         continue
