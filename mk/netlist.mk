@@ -51,7 +51,7 @@ netlist-cells-check:
 # The C++ compiler runs at -O1 because the model of about 100,000 cell
 # instances is 357 MB of C++. It builds in about 25 minutes with four jobs.
 NETLIST_VERILATOR := verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style \
-                     --timescale 1ns/1ps -j 4 --top-module tb_top -Itb/top +incdir+$(NETLIST_CELLS) \
+                     --timescale 1ns/1ps -j 4 --top-module tb_top -Itb/top +define+NETLIST +incdir+$(NETLIST_CELLS) \
                      -MAKEFLAGS "OPT_FAST=-O1 OPT_SLOW=-O1 OPT_GLOBAL=-O1"
 
 # tb_top.mk is read after this file, so its lists serve the recipe only.

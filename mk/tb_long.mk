@@ -8,7 +8,8 @@ LONG_CHECK := $(PYTHON) tools/check_records.py
 
 LONG_SDRAM := tb/sdram/sdram_model_pkg.sv tb/sdram/sdram_model.sv
 LONG_BENCH := tb/top/tb_top_pkg.sv tb/top/demapper_board.sv tb/top/decoder_board.sv \
-              tb/top/usb_host.sv $(LONG_SDRAM) tb/top/tb_top.sv tb/long/tb_long.sv
+              tb/top/usb_host.sv $(LONG_SDRAM) tb/top/tb_top.sv tb/long/tb_long.sv \
+              tb/top/port_reset_checks.sv
 LONG_SUB   := rtl/pkg/uci_pkg.sv $(shell grep -v '^\s*\(#\|$$\)' rtl/subsystem/files.f)
 LONG_SHELL := $(shell grep -v '^\s*\(#\|$$\)' rtl/shell/files.f)
 LONG_SHELL += $(filter-out $(LONG_SHELL),rtl/shell/usb_bridge.sv)
@@ -25,7 +26,7 @@ RELEASE_TARGETS += long-selftest twenty-slot back-to-back
 # ----------------------------------------------------------------------------
 # Build, FPGA wrapper view
 # ----------------------------------------------------------------------------
-$(LONG_BUILD)/fpga/Vtb_long: $(LONG_BENCH) $(LONG_SUB) $(LONG_SHELL) $(LONG_ECP5) $(LONG_WRAP)
+$(LONG_BUILD)/fpga/Vtb_long: $(LONG_BENCH) $(wildcard tb/top/*.svh) $(LONG_SUB) $(LONG_SHELL) $(LONG_ECP5) $(LONG_WRAP)
 	mkdir -p $(LONG_BUILD)/fpga
 	$(LONG_VERILATOR) --Mdir $(LONG_BUILD)/fpga $(LONG_ECP5) $(LONG_SUB) $(LONG_WRAP) \
 	  $(LONG_SHELL) $(LONG_BENCH) > $(LONG_BUILD)/fpga/build.log 2>&1 \

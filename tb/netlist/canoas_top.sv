@@ -2,7 +2,9 @@
 // canoas_top.sv : netlist stand-in for the top level under tb_top
 // ============================================================================
 
-module canoas_top (
+module canoas_top #(
+  parameter int RING_WORDS = 1 << 24
+) (
   input  wire        CLK25,
   input  wire        RESET_N,
   output wire        STATUS,

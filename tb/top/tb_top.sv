@@ -193,7 +193,20 @@ module tb_top #(
   real   reset_release;
   int    marked;
 
+`ifndef NETLIST
   `include "reset_scenarios.svh"
+`else
+  // The reset scenarios force nets inside the design that the netlist does
+  // not keep, so the netlist bench has none.
+  bit slot_flushed [SLOTS];
+
+  task automatic setup_reset();
+    fail("the reset scenarios run on the RTL only");
+  endtask
+
+  task automatic reset_finish();
+  endtask
+`endif
 
   function automatic int marked_index();
     for (int i = 0; i < u_demapper.slot_number.size(); i++)
