@@ -25,12 +25,12 @@ RELEASE_TARGETS += coverage
 # ----------------------------------------------------------------------------
 # Builds
 # ----------------------------------------------------------------------------
-$(COV_BUILD)/top/Vtb_top: $(COV_TOP_TB) $(COV_SUB) $(COV_SHELL) $(COV_ECP5) \
-    $(wildcard rtl/wrappers/fpga/*.sv)
+$(COV_BUILD)/top/Vtb_top: $(COV_TOP_TB) $(wildcard tb/top/*.svh) tb/top/port_reset_checks.sv \
+    $(COV_SUB) $(COV_SHELL) $(COV_ECP5) $(wildcard rtl/wrappers/fpga/*.sv)
 	mkdir -p $(COV_BUILD)/top
-	verilator --binary --timing $(COV_FLAGS) --timescale 1ns/1ps --top-module tb_top \
+	verilator --binary --timing $(COV_FLAGS) --timescale 1ns/1ps --top-module tb_top -Itb/top \
 	  --Mdir $(COV_BUILD)/top $(COV_ECP5) $(COV_SUB) $(wildcard rtl/wrappers/fpga/*.sv) \
-	  $(COV_SHELL) $(COV_TOP_TB) > $(COV_BUILD)/top/build.log 2>&1 \
+	  $(COV_SHELL) $(COV_TOP_TB) tb/top/port_reset_checks.sv > $(COV_BUILD)/top/build.log 2>&1 \
 	  || { tail -40 $(COV_BUILD)/top/build.log; exit 1; }
 
 $(COV_BUILD)/subsystem_%/Vtb_subsystem: $(COV_SUB) rtl/subsystem/files.f \

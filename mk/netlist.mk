@@ -16,14 +16,16 @@ RELEASE_TARGETS += netlist-smoke
 # Simulation netlist from the synthesized image
 # ----------------------------------------------------------------------------
 # The image keeps its port list under a new module name, and the glue in
-# tb/netlist/canoas_top.sv stands in for canoas_top around it. The tristate
-# drivers of USB_DQ come back from JSON as instances of $$_TBUF_, which no
-# simulation library defines, so they are mapped to plain assignments first.
-$(NETLIST_VLOG): $(FPGA_JSON)
+# tb/netlist/canoas_top.sv stands in for canoas_top around it. The pin
+# modules kept as hierarchy are flattened, and their TRELLIS_IO buffers and
+# any $$_TBUF_ are mapped to plain tristate assignments, because no
+# simulation library defines them.
+$(NETLIST_VLOG): $(FPGA_JSON) tb/netlist/trellis_io_map.v
 	@mkdir -p $(NETLIST_BUILD)
 	yosys -q -l $(NETLIST_BUILD)/write_verilog.log -p "read_json $(FPGA_JSON); \
-	  rename canoas_top canoas_top_netlist; hierarchy -top canoas_top_netlist; \
-	  techmap -map +/simcells.v t:\$$_TBUF_; opt_clean; select -assert-none t:\$$_TBUF_; \
+	  rename canoas_top canoas_top_netlist; hierarchy -top canoas_top_netlist; flatten; \
+	  techmap -map tb/netlist/trellis_io_map.v t:TRELLIS_IO; \
+	  techmap -map +/simcells.v t:\$$_TBUF_; opt_clean; select -assert-none t:\$$_TBUF_ t:TRELLIS_IO; \
 	  tee -o $(NETLIST_BUILD)/cells.txt stat; write_verilog -noattr $@"
 
 netlist-verilog: $(NETLIST_VLOG)

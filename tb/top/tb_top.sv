@@ -717,7 +717,7 @@ module tb_top #(
     end
     u_host.wait_idle(50.0e6, "final reads");
     if (trace_smoke) trace_check();
-    if (trace_dump) trace_read_ring();
+    if (trace_dump && trace_readback) trace_read_ring();
     u_sdram.print_summary();
     if (u_sdram.error_count != 0)
       fail($sformatf("SDRAM model reported %0d errors", u_sdram.error_count));
