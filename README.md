@@ -73,7 +73,7 @@ Figures name the run and commit that made them.
 | --- | --- | --- |
 | Model round trip | 1,000 random slots, every rate-matching case, hopping, both puncture classes | `make model-test`, CI |
 | Small-block fold at full scale (review A2, B2) | E = 78,624 at +127 gives +127; 27-bit accumulators hold 43.6 million | model and unit benches, CI |
-| Credit and relock protocol | message model 10.1 M states in 181 s, pipeline model 0.35 M states in 13 s, clean; 10 broken variants fail (`make model-broken`) | `make model`, rerun on commit 1b8d24b |
+| Credit and relock protocol | message model 10,141,468 states in 183 s, pipeline model 353,319 states in 15 s, clean; 10 broken variants fail (`make model-broken`) | `make model`, rerun on commit 27edbc3 |
 | Both wrapper views identical | four model cases, identical record files | `make subsystem-test`, CI |
 | Divided-domain reset alone (review B3) | slots in flight end with ABORT (TABLES), next slots exact | `make subsystem-div-reset`, CI |
 | Field-room race (review C4) | each field buffer claimed against exactly one free half while the other drains, ready slots held until a half frees, records exact, claim latency 19 cycles; a copy without the buffer-room term fires the free-half assertion, and the case without its output stall misses a cover | `make subsystem-field-race subsystem-field-race-selftest`, CI |
@@ -85,7 +85,7 @@ Figures name the run and commit that made them.
 | Field unit latency | 2,321 cycles for 2 x 8,192 LLRs, against 2,620 budgeted | `make unit-field`, CI |
 | Every port has its pin and I/O standard | 121 port bits on banks 0, 1, 3, 4, 6, 7, 8 | `make pins-check`, CI |
 | Whole image placed and routed | routed completely in runs 1 to 3; 72,307 logic cells (86%), 37,546 flip-flops, 114 DP16KD; core clock 50.60 MHz | `make pnr`, seed 2, commit 6898b4c (runs/full_pnr, run 3); core 53.16 MHz on seed 1 of 4afa751 (run 2) |
-| Four-state run | no unknown control output after reset, 30,700 samples | `make top-fourstate` (Icarus), outside CI |
+| Four-state run | no unknown control output after reset, 30,700 samples of 41 control outputs, with the SDRAM and USB pin modules | `make top-fourstate` (Icarus), commit 929ee47, outside CI |
 | Twenty slots of 20 to 100 PRBs at the link rate (review A4) | 666.6 M LLR/s over 1,208,344 LLRs, UCI up to 9.7%, worst UCI latency 897 core cycles, all records exact | earlier case of `make twenty-slot` (`gen_long.py --preset twenty`), commit 82c4843 and again on fccaadd (runs/twenty_slot, section 7) |
 | Trace into the 64 MB ring at the trace budget's rate | 4.07 M entries at 13.8 M entries/s, 62.53 M words/s, 98.2% of groups paired in bursts of 16 and one entry at a time alike, ring depth 0.268 s, every stream in the wrapped ring exact, 4,096 words read through the port exact | `make long-trace` and `make long-trace LONG_TRACE_BURST=1` (220 s each), commit b7d276b, outside CI; `make long-trace-short` in CI (runs/long_trace) |
 | SDRAM controller against the part model | read-back, random, ring and reset checks exact at both clock-to-pad ends and in four-state Icarus, write bandwidth 97.9%, longest refresh gap 965 cycles | `make unit-sdram unit-sdram-negative`, outside CI (runs/sdram_unit) |
@@ -97,8 +97,8 @@ Figures name the run and commit that made them.
 | Line coverage of rtl/ under the top-level bench | 93.4% of 4,955 lines against the release bar of 90%; 93.1% of 5,092 with the subsystem bench in both views | `make coverage`, commit 9d55348 (runs/coverage) |
 | Back-to-back 1-PRB slots (review A4) | 32 slots exact with the sender held back | `make back-to-back`, outside CI |
 | Smoke test on the synthesized netlist | `top-test` case exact (3 passed, 0 failed), and link_loss, frame_error, late_slip and retrain_egress exact | `make netlist-smoke netlist-directed`, commit 16f9464 (runs/netlist_smoke) |
-| Position engine OOC | 73.09 MHz on the committed seed, 69.73 and 70.11 on seeds 2 and 3, against 66.7 | `make pe-ooc` run 10 (runs/pe_ooc) |
-| Other units OOC at a third above their clock | crossbar 178.6, small fold 83.5, field core 80.7, field buffer 96.7, registers 168.5 MHz against 66.7; bridge 168.6 against 133.3; speed bridge 212.1 against 200 | runs/*_ooc, runs/field_area |
+| Position engine OOC | 76.81 and 80.46 MHz on seeds 1 and 2 against 66.7, after the area work | `make pe-ooc` run 14, commit 8de8d2e (runs/pe_ooc) |
+| Other units OOC at a third above their clock | crossbar 173.9, record multiplexer 101.8, data ring 73.1, small fold 83.5, field core 80.7, field buffer 96.7, registers 168.5 MHz against 66.7; host bridge 168.6 and trace writer 192.7 against 133.3 and 166.7; SDRAM controller 184.1, 186.9 and 189.1 against 166.7 (seeds 1 to 3); speed bridge 212.1 against 200 | runs/*_ooc, runs/field_area, runs/pe_ooc, runs/sdram_ooc |
 | Murphi counterexample scenarios on the ingress | 12 of 12 pass on link_rx at its pins; a missing first slot, two speed bridge faults and an unreadable step are caught | `make link-replay link-replay-selftest`, commit 27edbc3 |
 
 ### Known issues
@@ -106,7 +106,7 @@ Figures name the run and commit that made them.
 | Item | State | Reason and best figure |
 | --- | --- | --- |
 | Whole image timing | not met | best runs: core 53.16 MHz (seed 1, 4afa751) and 50.60 MHz (seed 2, 6898b4c), both passing 50; rx_sclk 131.42 and tx_sclk 149.90 MHz against 150 (seed 2, 6898b4c). The core path still crosses the device from the record multiplexer to a source queue (16.9 ns of routing). Seed 1 of the 6898b4c netlist stalled in routing at about 18,000 overused arcs and was stopped. The link fix of fccaadd has not been routed in the whole image, and the release rule (committed seed and one of three others) is not yet checked (runs/full_pnr) |
-| LUT estimates | not met | position engine about 12,300 against 8,500; field buffer 2,211 against 1,000; small-block folds 3,160 each with no line of their own; ingress 6,310 against 2,600 (runs/*_ooc, runs/field_area) |
+| LUT estimates | not met | packed logic cells of the whole image on commit fb14d94 (`make unit-cells`, runs/unit_cells): position engine 10,358 against 8,500; field buffers 2,113 to 2,243 against 1,000; small-block folds about 2,800 each with no line of their own; ingress 5,100 against 2,600; egress 4,071 against 2,000; trace capture, writer, SDRAM controller and trigger buffer 11,545 against 4,500; 69,879 in all against 49,600 |
 | Link units OOC at 200 MHz | not met | worst of seeds 1 to 3: link_rx 164.2 MHz after the CRC term change of commit b0c985d (105.6 MHz at 60df819, below the 150 MHz of the image), speed bridge 192.1 MHz (seeds 2 and 3 above 213), link_tx 152.0 MHz at fccaadd and not rerun since (runs/link_ooc, runs 14 to 17) |
 | Hold timing | weak check | nextpnr reports hold only as violations and models no skew on ECP5 global clocks |
 | I/O timing of the pins | assumed | the budgets of Specification 6.6 (links, SDRAM, USB bridge) carry assumed figures; the USB input slack is 0.5 ns, and the SDRAM read setup margin is 0.1 ns at the slow clock-to-pad end |
