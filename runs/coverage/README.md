@@ -65,3 +65,23 @@ reason for each.
 The memory read over the bridge is left out of the trace run because every
 word that it returns is 0 in this tree, so the bench fails. Its lines in
 usb_bridge.sv, trace_writer.sv and trigger_buffer.sv are counted as missed.
+
+## 4. Rerun on the Final Tree
+
+The target was run again on the RTL of commit fb14d94 with the benches of
+commit 4ebdfd9, after the area work, the trace capture fixes and the merge
+of the reset, trace and trigger benches into tb_top. tb_top reached 93.4% of
+5,049 lines (4,717 hit). The least covered files are listed in the
+following table. The trigger buffer, the memory reads of the USB bridge and
+the read path of the trace writer are exercised by `top-trigger`,
+`top-trace-content` and `top-sdram-wrap`, which the coverage runs do not
+include.
+
+| File | Covered | Lines missed |
+|---|---|---|
+| rtl/shell/trigger_buffer.sv | 57.1% | 48 |
+| rtl/shell/usb_bridge.sv | 71.8% | 116 |
+| rtl/shell/trace_writer.sv | 80.4% | 27 |
+| rtl/subsystem/uci_position_engine.sv | 82.6% | 40 |
+| rtl/shell/link_rx.sv | 88.9% | 12 |
+| rtl/subsystem/uci_registers.sv | 88.9% | 14 |
