@@ -94,7 +94,7 @@ Figures name the run and commit that made them.
 | SDRAM refresh and ring wrap | 2,048-word ring wrapped (4,055 words written), last ring's worth exact, 49 refreshes 957 to 972 cycles apart (8 inside write runs), no SDRAM model error | `make top-sdram-wrap`, CI; `make top-trace-selftest` plants 11 faults, each caught |
 | Trigger buffer windows at the pins | five windows read over the bridge equal the case word for word: NODESC abort (64 entries), slot start with 200 entries kept and a wrapped window, window ending at entry 1,535, host FORCE between slots after a second ARM (55), uncorrectable-read pulse right after ARM (1); the pulse is forced on the subsystem's trace_ecc_failed port, and flag bit 16 (in_abort) is 0 throughout, so neither a real ECC failure nor that bit is checked here | `make top-trigger top-trigger-selftest`, CI |
 | Host stimulus | three slots sent with SHELL_CTRL.STIMULUS give records exact (3 passed, 0 failed) | `make top-stimulus`, CI |
-| Line coverage of rtl/ under the top-level bench | 93.4% of 5,049 lines against the release bar of 90%; least covered trigger_buffer 57.1%, usb_bridge 71.8%, trace_writer 80.4% | `make coverage`, RTL of commit fb14d94 with the benches of 4ebdfd9 (runs/coverage, section 4); 93.1% of 5,092 with the subsystem bench on 9d55348 |
+| Line coverage of rtl/ under the top-level bench | 93.4% of 5,049 lines against the release bar of 90%; least covered trigger_buffer 57.1%, usb_bridge 71.8%, trace_writer 80.4% | `make coverage`, RTL of commit fb14d94 with the benches of 4ebdfd9 (runs/coverage, section 3); 93.1% of 5,092 with the subsystem bench on 9d55348 |
 | Back-to-back 1-PRB slots (review A4) | 32 slots exact with the sender held back | `make back-to-back`, outside CI |
 | Smoke test on the synthesized netlist | `top-test` case exact (3 passed, 0 failed), and link_loss, frame_error, late_slip and retrain_egress exact | `make netlist-smoke netlist-directed`, commit 16f9464 (runs/netlist_smoke) |
 | Position engine OOC | 76.81 and 80.46 MHz on seeds 1 and 2 against 66.7, after the area work | `make pe-ooc` run 14, commit 8de8d2e (runs/pe_ooc) |

@@ -66,12 +66,13 @@ The memory read over the bridge is left out of the trace run because every
 word that it returns is 0 in this tree, so the bench fails. Its lines in
 usb_bridge.sv, trace_writer.sv and trigger_buffer.sv are counted as missed.
 
-## 4. Rerun on the Final Tree
+## 3. Rerun on the Final Tree
 
 The target was run again on the RTL of commit fb14d94 with the benches of
 commit 4ebdfd9, after the area work, the trace capture fixes and the merge
 of the reset, trace and trigger benches into tb_top. tb_top reached 93.4% of
-5,049 lines (4,717 hit). The least covered files are listed in the
+5,049 lines (4,717 hit), and merged with the subsystem bench 92.7% of 5,216
+lines. The least covered files are listed in the
 following table. The trigger buffer, the memory reads of the USB bridge and
 the read path of the trace writer are exercised by `top-trigger`,
 `top-trace-content` and `top-sdram-wrap`, which the coverage runs do not
