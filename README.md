@@ -96,7 +96,7 @@ Figures name the run and commit that made them.
 | Host stimulus | three slots sent with SHELL_CTRL.STIMULUS give records exact (3 passed, 0 failed) | `make top-stimulus`, CI |
 | Line coverage of rtl/ under the top-level bench | 93.4% of 5,049 lines against the release bar of 90%; least covered trigger_buffer 57.1%, usb_bridge 71.8%, trace_writer 80.4% | `make coverage`, RTL of commit fb14d94 with the benches of 4ebdfd9 (runs/coverage, section 3); 93.1% of 5,092 with the subsystem bench on 9d55348 |
 | Back-to-back 1-PRB slots (review A4) | 32 slots exact with the sender held back | `make back-to-back`, outside CI |
-| Smoke test on the synthesized netlist | `top-test` case exact (3 passed, 0 failed), and link_loss, frame_error, late_slip and retrain_egress exact | `make netlist-smoke netlist-directed`, commit 16f9464 (runs/netlist_smoke) |
+| Smoke test on the synthesized netlist | `top-test` case exact on the netlist of the image with the trace (3 passed, 0 failed) | `make netlist-smoke`, netlist of commit fb14d94 (runs/netlist_smoke, section 6); netlist-directed last on 16f9464 |
 | Position engine OOC | 76.81 and 80.46 MHz on seeds 1 and 2 against 66.7, after the area work | `make pe-ooc` run 14, commit 8de8d2e (runs/pe_ooc) |
 | Other units OOC at a third above their clock | crossbar 173.9, record multiplexer 101.8, data ring 73.1, small fold 83.5, field core 80.7, field buffer 96.7, registers 168.5 MHz against 66.7; host bridge 168.6 and trace writer 192.7 against 133.3 and 166.7; SDRAM controller 184.1, 186.9 and 189.1 against 166.7 (seeds 1 to 3); speed bridge 212.1 against 200 | runs/*_ooc, runs/field_area, runs/pe_ooc, runs/sdram_ooc |
 | Murphi counterexample scenarios on the ingress | 12 of 12 pass on link_rx at its pins; a missing first slot, two speed bridge faults and an unreadable step are caught | `make link-replay link-replay-selftest`, commit 27edbc3 |
@@ -110,7 +110,7 @@ Figures name the run and commit that made them.
 | Link units OOC at 200 MHz | not met | worst of seeds 1 to 3: link_rx 164.2 MHz after the CRC term change of commit b0c985d (105.6 MHz at 60df819, below the 150 MHz of the image), speed bridge 192.1 MHz (seeds 2 and 3 above 213), link_tx 152.0 MHz at fccaadd and not rerun since (runs/link_ooc, runs 14 to 17) |
 | Hold timing | weak check | nextpnr reports hold only as violations and models no skew on ECP5 global clocks |
 | I/O timing of the pins | assumed | the budgets of Specification 6.6 (links, SDRAM, USB bridge) carry assumed figures; the USB input slack is 0.5 ns, and the SDRAM read setup margin is 0.1 ns at the slow clock-to-pad end |
-| Twenty-slot run at the size of the product | not met | 661.3 M LLR/s against 666.6 over 6,404,452 LLRs (five 273-PRB 256QAM four-layer slots, UCI at the share in every slot, trace on); records exact, worst UCI latency 2,756 core cycles, TRACE_DROPPED all 0. The sender is held because a third polar slot of one field waits for a buffer half while a 2 x 8192 field is folded, a case the full-rate envelope of Specification 6.1 does not cover. A trial with block-coded fields in the 20-PRB slots reaches 666.3 (`make twenty-slot`, commit 9d55348, runs/twenty_slot) |
+| Twenty-slot run at the size of the product | not met | 661.3 M LLR/s against 666.6 over 6,404,452 LLRs (five 273-PRB 256QAM four-layer slots, UCI at the share in every slot, trace on); records exact, worst UCI latency 2,756 core cycles, TRACE_DROPPED all 0. The sender is held because a third polar slot of one field waits for a buffer half while a 2 x 8192 field is folded, a case the full-rate envelope of Specification 6.1 does not cover. A trial with block-coded fields in the 20-PRB slots reaches 666.3 (`make twenty-slot`, commit 9d55348, and the same figures on fb14d94, runs/twenty_slot) |
 | rx reset alone | 1 of 6 domains fails | a slot that ended within the 2 us release hold before the reset is aborted (LINK) instead of kept, because an rx reset is handled as a link loss and the tail younger than the hold is discarded. The reset table and the hold disagree, and the table wording is the likely fix. `make top-resets-ci` holds it as a listed miss (runs/domain_resets) |
 | Descriptor valid bit after a core reset | open | the bit of a slot flushed by a core reset stays set, so a host that waits for it before reusing the entry waits forever; the reset table says nothing about it (runs/domain_resets) |
 | Lost slot before the first control beat after a core reset | not flagged | the speed bridge counts lost slots from the first control beat that the decoder accepts after a core reset, so a slot whose control beat is lost before it has no number to find (Specification 3.6). No scenario covers it |

@@ -100,3 +100,24 @@ The worst latency differs between the runs with stalls (181 against 151 core cyc
 * Only the short case and the four directed cases above ran on the netlist. The long twenty-slot case and retrain_nonempty did not.
 * The DP16KD model returns old data when both ports touch one address at the same edge, and drops a write while RST is high. Neither occurs in the image as synthesized, so neither hardware behaviour was confirmed.
 * MULT18X18D registers, cascade and bypass modes are refused by the model and were not tested.
+
+## 6. Rerun on the Image with the Trace
+
+The netlist of commit fb14d94, which holds the trace capture, the SDRAM
+controller, the trigger buffer and the area work, was simulated with the
+benches of commit 4ebdfd9 by `make netlist-smoke` (25 minutes, most of it
+the Verilator build of the netlist). The netlist holds 56,287 LUT4, 37,502
+TRELLIS_FF, 4,011 CCU2C and 186 DP16KD. The SDRAM and USB data pins are
+kept as hierarchy in synthesis, so the simulation netlist is flattened and
+their TRELLIS_IO buffers are mapped to tristate assignments first
+(tb/netlist/trellis_io_map.v). The reset scenarios of tb_top force nets that
+the netlist does not keep and are left out of the netlist build. The
+`top-test` case passed with every record exact:
+
+```
+PASS tb_top normal
+3 passed, 0 failed
+netlist-smoke: PASS
+```
+
+`netlist-directed` and the netlist self-tests were not run again.

@@ -225,7 +225,16 @@ following table compares the two runs of that case.
 | Worst UCI latency, core cycles     | 2,923          | 897                  |
 | Records matching the model         | 20 of 20       | 20 of 20             |
 
-## 8. Not Checked
+## 8. Rerun on the Final Tree
+
+`make twenty-slot` was run again on the RTL of commit fb14d94 with the
+benches of commit 4ebdfd9 (16 minutes). The figures are those of section 3:
+661.3 M LLR/s with the sender held back 3,768 beats inside the envelope, the
+worst UCI latency 2,755 core cycles, 20 of 20 record sets exact and the trace
+in the SDRAM model exact. The area work did not change the rate or the
+latency.
+
+## 9. Not Checked
 
 The following items were not run or not covered by this case.
 
