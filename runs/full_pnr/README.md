@@ -167,3 +167,31 @@ completed every run.
 Hold was never reported as violated, and the clock domain crossings were
 reported between 0.9 and 12.2 ns, each below its bound in the crossing
 tables of the Specification, sections 3.6 and 6.7.
+
+## 5. Image with the Trace Capture
+
+The runs of this section place the image that holds the trace capture, the
+SDRAM controller and the trigger buffer. Each netlist was packed, counted by
+unit (`make unit-cells`, runs/unit_cells) and placed and routed with
+`make pnr` on the seeds named.
+
+| Run | Netlist | Logic cells | Placer and regions | Result |
+|---|---|---|---|---|
+| 6a | tree of 521b24f with the short-adder mapping of 7eb04e4 | 80,362 (96%) | static, floorplan regions | stopped after 35 minutes of strict legalisation of 415 cells: the trace and trigger regions held fewer EBR sites than their 48 block RAMs |
+| 6b | same | 80,362 (96%) | static, no regions | placed, post-placement estimate core 42.25, clk_sdram 74.39, rx_sclk 129.02, tx_sclk 125.23 MHz; stopped after 22 minutes of routing with 259,036 of 332,725 arcs left and no longer falling |
+| 7 | 5fb7190 (field path area work) | 72,952 (87%) | static, floorplan regions without block RAMs | stopped after 8 minutes of the final strict legalisation of 76,813 cells, to free the cores for run 8 |
+| 8a | fb14d94 (all area work) | 69,879 (83%) | analytical (HeAP), floorplan regions | failed at once: a carry-chain feed cell found no legal place (`Unable to find legal placement for cell '$nextpnr_CCU2C_806$CCU2_COMB0'`), also with the chain cells left out of the regions |
+| 8b | same | 69,879 (83%) | static, regions of the pin units only | stopped after 35 minutes of the final strict legalisation of 74,927 cells |
+| 8c | same | 69,879 (83%) | static, no regions, seeds 1 to 4 and 5 | see below |
+
+The first netlist with the trace (82,747 cells, 98.9%) was not placed. Its
+unit counts showed the trace capture at 9,446 cells and the carry-chain feed
+cells at 4,388, which led to the mapping of adders and compares of up to six
+bits to LUTs and to the area work on the field path and the engine.
+
+The floorplan regions of the Specification, section 9.1, were tried three
+ways and none placed: the static placer's final strict legalisation does not
+finish once regions are set (runs 6a, 7 and 8b), and the analytical placer
+cannot place the carry chains that cross a region (run 8a). The release runs
+of this image therefore place without regions, and `make pnr` takes the
+regions only when FLOORPLAN names the script.
