@@ -679,3 +679,12 @@ Fields              0-104, 0-95      the three field buffers, field units and sm
 The SDRAM address and command pins are in banks 4 and 8 on the bottom edge.
 They are driven from registers in their I/O cells, so only the 8 ns path
 from the controller to those registers crosses the device.
+
+Block RAMs and the cells of carry chains are left out of the regions,
+because the packer places a chain as one cluster with its feed cells. With
+the regions set, neither placer of nextpnr 0.11.1 finished on the image with
+the trace capture. The final strict legalisation of the static placer ran
+for over half an hour without end, also with the regions of the pin units
+alone, and the analytical placer found no legal place for a carry-chain
+cell. The release runs therefore place the image without regions, and the
+script is run only when ``make pnr`` is given ``FLOORPLAN=flow/floorplan.py``.

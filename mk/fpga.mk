@@ -9,8 +9,9 @@ FPGA_LPF     = constraints/canoas_top.lpf
 FPGA_DEVICE  = --85k --package CABGA554 --speed 8
 PNR_SEED    ?= 1
 PNR_OPTIONS ?= --placer static
-# Placement regions (Specification, section 6.8); FLOORPLAN= runs without them
-FLOORPLAN   ?= flow/floorplan.py
+# Placement regions (Specification, section 9.1), used only when named,
+# because no placer finished with them on the image (runs/full_pnr, run 8)
+FLOORPLAN   ?=
 
 FPGA_SOURCES = rtl/pkg/uci_pkg.sv rtl/subsystem/files.f rtl/shell/files.f \
                $(shell cat rtl/subsystem/files.f rtl/shell/files.f) \
