@@ -688,3 +688,11 @@ for over half an hour without end, also with the regions of the pin units
 alone, and the analytical placer found no legal place for a carry-chain
 cell. The release runs therefore place the image without regions, and the
 script is run only when ``make pnr`` is given ``FLOORPLAN=flow/floorplan.py``.
+
+The placement of the image without regions, seed 3 of the run record of the
+whole image, is shown in the following picture. The trace capture and writer
+sit top left under the SDRAM data pins, the position engine on the right
+beside the ingress, and the field units and small folds below them.
+
+.. image:: ../runs/full_pnr/placement_fb14d94_seed3.png
+   :alt: placement of the image, seed 3

@@ -84,7 +84,7 @@ Figures name the run and commit that made them.
 | Retrain with a non-empty FIFO (review A3) | complete slot kept, relock 54.8 us, egress peak exactly W | `make top-retrain-nonempty top-retrain-egress`, CI |
 | Field unit latency | 2,321 cycles for 2 x 8,192 LLRs, against 2,620 budgeted | `make unit-field`, CI |
 | Every port has its pin and I/O standard | 121 port bits on banks 0, 1, 3, 4, 6, 7, 8 | `make pins-check`, CI |
-| Whole image placed and routed | routed completely in runs 1 to 3; 72,307 logic cells (86%), 37,546 flip-flops, 114 DP16KD; core clock 50.60 MHz | `make pnr`, seed 2, commit 6898b4c (runs/full_pnr, run 3); core 53.16 MHz on seed 1 of 4afa751 (run 2) |
+| Whole image with the trace placed and routed | router1 completes on seeds 2 and 3; 69,879 logic cells (83%), 37,474 flip-flops, 186 DP16KD; core 51.88, tx_sclk 153.87 MHz on seed 3 and rx_sclk 151.84 MHz on seed 2 pass; clock crossings within their bounds on both seeds | `make pnr`, commit fb14d94, seeds 2 and 3 (runs/full_pnr, run 8c) |
 | Four-state run | no unknown control output after reset, 30,700 samples of 41 control outputs, with the SDRAM and USB pin modules | `make top-fourstate` (Icarus), commit 929ee47, outside CI |
 | Twenty slots of 20 to 100 PRBs at the link rate (review A4) | 666.6 M LLR/s over 1,208,344 LLRs, UCI up to 9.7%, worst UCI latency 897 core cycles, all records exact | earlier case of `make twenty-slot` (`gen_long.py --preset twenty`), commit 82c4843 and again on fccaadd (runs/twenty_slot, section 7) |
 | Trace into the 64 MB ring at the trace budget's rate | 4.07 M entries at 13.8 M entries/s, 62.53 M words/s, 98.2% of groups paired in bursts of 16 and one entry at a time alike, ring depth 0.268 s, every stream in the wrapped ring exact, 4,096 words read through the port exact | `make long-trace` and `make long-trace LONG_TRACE_BURST=1` (220 s each), commit b7d276b, outside CI; `make long-trace-short` in CI (runs/long_trace) |
@@ -105,7 +105,7 @@ Figures name the run and commit that made them.
 
 | Item | State | Reason and best figure |
 | --- | --- | --- |
-| Whole image timing | not met | best runs: core 53.16 MHz (seed 1, 4afa751) and 50.60 MHz (seed 2, 6898b4c), both passing 50; rx_sclk 131.42 and tx_sclk 149.90 MHz against 150 (seed 2, 6898b4c). The core path still crosses the device from the record multiplexer to a source queue (16.9 ns of routing). Seed 1 of the 6898b4c netlist stalled in routing at about 18,000 overused arcs and was stopped. The link fix of fccaadd has not been routed in the whole image, and the release rule (committed seed and one of three others) is not yet checked (runs/full_pnr) |
+| Whole image timing | not met | clk_sdram 107.99 MHz (seed 3) and 92.09 MHz (seed 2) against 125: the trace input FIFO read enable crosses the device to 32 block RAMs spread over the EBR rows. No seed meets every clock: seed 3 misses rx_sclk (145.75), seed 2 misses the core (49.13) and tx_sclk (146.89). Seeds 1 and 4 were still routing at the time of this record, so the four-seed release rule is unchecked (runs/full_pnr, run 8c) |
 | LUT estimates | not met | packed logic cells of the whole image on commit fb14d94 (`make unit-cells`, runs/unit_cells): position engine 10,358 against 8,500; field buffers 2,113 to 2,243 against 1,000; small-block folds about 2,800 each with no line of their own; ingress 5,100 against 2,600; egress 4,071 against 2,000; trace capture, writer, SDRAM controller and trigger buffer 11,545 against 4,500; 69,879 in all against 49,600 |
 | Link units OOC at 200 MHz | not met | worst of seeds 1 to 3: link_rx 164.2 MHz after the CRC term change of commit b0c985d (105.6 MHz at 60df819, below the 150 MHz of the image), speed bridge 192.1 MHz (seeds 2 and 3 above 213), link_tx 152.0 MHz at fccaadd and not rerun since (runs/link_ooc, runs 14 to 17) |
 | Hold timing | weak check | nextpnr reports hold only as violations and models no skew on ECP5 global clocks |
