@@ -36,20 +36,25 @@ bash .ci/run
 ```
 
 It installs its Debian and Python packages, checks that the EDA tools of the
-machine image are present, and runs `make ci`: lint of every unit, the model
-tests, the conversion-pass tests, the pin check, the unit benches, the
-subsystem bench in both wrapper views, the link and top-level benches at the
-pins, synthesis of the whole image and packing for the device, and the
-planted-bug table. Synthesis of the whole image takes 19 to 25 minutes on one
+machine image are present, and runs `make ci`: lint of every unit, the
+document check, the model tests, the conversion-pass and flow-tool tests,
+the pin check, the unit benches (the SDRAM controller against its part
+model among them), the subsystem bench in both wrapper views, the link
+benches and the replay of every Murphi counterexample, the top-level benches
+at the pins (trace content and overflow, SDRAM wrap, trigger windows, host
+stimulus, each domain's reset alone), a short trace run into the SDRAM,
+synthesis of the whole image and packing for the device, and the planted-bug
+table. Synthesis of the whole image takes 19 to 25 minutes on one
 core and sets the length of the run. The simulations run beside it in
 `CI_LANES` make lanes (6 by default, two cores each), and the planted-bug
 rows follow them, `CI_LANES` rows at a time (runs/ci).
 
 The full-size runs are outside CI: `make model` (Murphi models, needs the
 Debian package rumur), `make pnr` (the whole image on the committed seed),
-`make release` (CI, the Murphi models, four seeds of place and route, the
-Icarus four-state run, coverage, the twenty-slot run and the netlist smoke
-test). `build/` may be a link to a folder outside the checkout.
+`make release` (CI, the Murphi models, four seeds of place and route with the
+crossing and I/O-register checks, the unit cell table, every out-of-context
+run, the Icarus four-state run, coverage, the twenty-slot run, the long
+trace run into the whole 64 MB and the netlist smoke test). `build/` may be a link to a folder outside the checkout.
 
 ## Planted bugs
 
@@ -106,6 +111,9 @@ Figures name the run and commit that made them.
 | Item | State | Reason and best figure |
 | --- | --- | --- |
 | Whole image timing | not met | clk_sdram 107.99 MHz (seed 3) and 92.09 MHz (seed 2) against 125: the trace input FIFO read enable crosses the device to 32 block RAMs spread over the EBR rows. No seed meets every clock: seed 3 misses rx_sclk (145.75), seed 2 misses the core (49.13) and tx_sclk (146.89). Seeds 1 and 4 were still routing at the time of this record, so the four-seed release rule is unchecked (runs/full_pnr, run 8c) |
+| Floorplan regions | not used | the regions of flow/floorplan.py (Specification 9.1) were tried three ways on the image with the trace and no placer finished: the static placer's final strict legalisation ran for over half an hour (runs 6a, 7, 8b) and the analytical placer found no place for a carry-chain cell (run 8a). The release runs place without regions (runs/full_pnr, section 5) |
+| Trace capture OOC a third above its clocks | not met | 61.52, 59.05 and 57.05 MHz against 66.7 for clk_core, 141.54 to 149.97 MHz against 166.7 for clk_sdram, all above the image clocks (`make trace-ooc`, commit fb14d94, runs/trace_ooc, section 5); most of each path is routing between the EBR rows of the two FIFOs |
+| RX_CRD register | in fabric | the credit line of the ingress is driven by a fabric register, the only pin without an I/O-cell register in the routed image (`tools/io_registers.py`, run 8c seed 3); its bits last many core cycles, so no margin is lost |
 | LUT estimates | not met | packed logic cells of the whole image on commit fb14d94 (`make unit-cells`, runs/unit_cells): position engine 10,358 against 8,500; field buffers 2,113 to 2,243 against 1,000; small-block folds about 2,800 each with no line of their own; ingress 5,100 against 2,600; egress 4,071 against 2,000; trace capture, writer, SDRAM controller and trigger buffer 11,545 against 4,500; 69,879 in all against 49,600 |
 | Link units OOC at 200 MHz | not met | worst of seeds 1 to 3: link_rx 164.2 MHz after the CRC term change of commit b0c985d (105.6 MHz at 60df819, below the 150 MHz of the image), speed bridge 192.1 MHz (seeds 2 and 3 above 213), link_tx 152.0 MHz at fccaadd and not rerun since (runs/link_ooc, runs 14 to 17) |
 | Hold timing | weak check | nextpnr reports hold only as violations and models no skew on ECP5 global clocks |
