@@ -161,7 +161,7 @@ C4   free-half assertion, ``subsystem-field-race``,      passes in CI. The in-fl
      ``subsystem-field-race-selftest``                   reached, see the README
 C5   ``subsystem-div-reset``                             passes in CI
 C6   ``twenty-slot``                                     passes, outside CI
-C7   whole-image place and route                         core passes on runs 2 and 3, outside CI
+C7   whole-image place and route                         core passes on runs 2, 3 and 8c seed 3, outside CI
 C8   ``link-replay``                                     passes in CI, 12 of 12 scenarios
 C9   ``subsystem-field-race``                            passes in CI; the window is not reached
 C10  ``long-trace`` (one entry at a time)                passes, outside CI; ``long-trace-short`` in CI

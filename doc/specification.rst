@@ -442,7 +442,11 @@ Host tables                     2       descriptor ring, 16 x 64 words
 Each external interface has the budget below. Figures marked (a) are
 assumed, because no datasheet of the board parts or of the ECP5 I/O timing
 at this rate was read. They must be replaced by measured or datasheet
-figures before the board is built.
+figures before the board is built. nextpnr reports no pad-to-register or
+register-to-pad delay for the ECP5, so the routed image gives no figure for
+these tables. It does show that every output, output enable and data input
+of the SDRAM, the USB bridge and the link data pins is registered in its
+I/O cell, which is what the budgets assume.
 
 The ingress link is captured by IDDRX2F with a per-lane DELAYF trimmed to the
 centre of its passing window, so lane-to-lane board skew is removed by

@@ -90,6 +90,7 @@ Figures name the run and commit that made them.
 | Field unit latency | 2,321 cycles for 2 x 8,192 LLRs, against 2,620 budgeted | `make unit-field`, CI |
 | Every port has its pin and I/O standard | 121 port bits on banks 0, 1, 3, 4, 6, 7, 8 | `make pins-check`, CI |
 | Whole image with the trace placed and routed | router1 completes on seeds 2 and 3; 69,879 logic cells (83%), 37,474 flip-flops, 186 DP16KD; core 51.88, tx_sclk 153.87 MHz on seed 3 and rx_sclk 151.84 MHz on seed 2 pass; clock crossings within their bounds on both seeds | `make pnr`, commit fb14d94, seeds 2 and 3 (runs/full_pnr, run 8c) |
+| Pins registered in their I/O cells | every output, output enable and data input of the SDRAM, the USB bridge and the link data pins, and STATUS, read from the routed netlist (120 of 121 pins; RX_CRD is listed below) | `tools/io_registers.py` on run 8c seed 3, commit fb14d94 (runs/full_pnr) |
 | Four-state run | no unknown control output after reset, 30,700 samples of 41 control outputs, with the SDRAM and USB pin modules | `make top-fourstate` (Icarus), commit 929ee47, outside CI |
 | Twenty slots of 20 to 100 PRBs at the link rate (review A4) | 666.6 M LLR/s over 1,208,344 LLRs, UCI up to 9.7%, worst UCI latency 897 core cycles, all records exact | earlier case of `make twenty-slot` (`gen_long.py --preset twenty`), commit 82c4843 and again on fccaadd (runs/twenty_slot, section 7) |
 | Trace into the 64 MB ring at the trace budget's rate | 4.07 M entries at 13.8 M entries/s, 62.53 M words/s, 98.2% of groups paired in bursts of 16 and one entry at a time alike, ring depth 0.268 s, every stream in the wrapped ring exact, 4,096 words read through the port exact | `make long-trace` and `make long-trace LONG_TRACE_BURST=1` (220 s each), commit b7d276b, outside CI; `make long-trace-short` in CI (runs/long_trace) |
