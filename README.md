@@ -128,3 +128,10 @@ Figures name the run and commit that made them.
 | Configured-grant field | not built | the class and record encodings keep a spare code |
 | PLL simulation model | weakness | LOCK rises in the same time step as the oscillator edge, so the egress start-up can move by one oscillator period between RTL and netlist runs (records unaffected) |
 | Netlist simulation | partial | zero-delay cell models, two-state simulation; `retrain_nonempty` not run on the netlist because its start condition probes signals that synthesis merged |
+| Trace capture staging | weakness | a position record that arrives more than three slot starts ahead of its own start would take a stale ENABLE decision; no bench sends one that far ahead and nothing asserts against it (runs/trace_fill) |
+| SDRAM command timing check | weakness | `sdram-smoke` times the commands of a waiting queue head only, assuming the command decision is at most two cycles ahead of the pins, which is read from the RTL and not asserted; commands of requests that arrived late are not timed |
+| Trigger and stimulus at the pins | partial | the ECC trigger is forced on the subsystem's trace_ecc_failed port, the in_abort flag of the entries is 0 throughout, two triggers in one cycle and TRIG_PRE = 0 are not run, and neither run goes through the ASIC view or the netlist |
+| Domain resets | partial | each domain is reset once, at one point of one case; no sweep of reset timing or length, and the netlist bench has no reset scenarios |
+| Planted bugs on written arguments | weakness | rows 5, 11, 13, 15, 21, 22 and 23 are equivalent by argument, not by proof; no row is drawn in uci_trace_tap or in the memory reads of usb_bridge (runs/mutants) |
+| Line coverage runs | partial | the coverage runs leave out the trigger, stimulus and SDRAM-wrap cases, so trigger_buffer (57.1%) and usb_bridge (71.8%) are low; `netlist-directed` was last run on 16f9464 |
+
