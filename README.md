@@ -123,7 +123,7 @@ Figures name the run and commit that made them.
 | rx reset alone | 1 of 6 domains fails | a slot that ended within the 2 us release hold before the reset is aborted (LINK) instead of kept, because an rx reset is handled as a link loss and the tail younger than the hold is discarded. The reset table and the hold disagree, and the table wording is the likely fix. `make top-resets-ci` holds it as a listed miss (runs/domain_resets) |
 | Descriptor valid bit after a core reset | open | the bit of a slot flushed by a core reset stays set, so a host that waits for it before reusing the entry waits forever; the reset table says nothing about it (runs/domain_resets) |
 | Lost slot before the first control beat after a core reset | not flagged | the speed bridge counts lost slots from the first control beat that the decoder accepts after a core reset, so a slot whose control beat is lost before it has no number to find (Specification 3.6). No scenario covers it |
-| CI time | at the aim when the machine is quiet | a clean `bash .ci/run` took 20.0 minutes, and 23.8 for `make ci` on a busier machine, against the 20-minute aim. Synthesis of the whole image alone takes 19 to 25 minutes, and the simulations and the planted-bug rows end before it (runs/ci) |
+| CI time | met on a clean run | `env -i PATH=$PATH HOME= CI=true bash .ci/run` on a clean clone of commit 0b44a8d took 760 s (42 targets, 22 planted-bug rows caught) while other runs shared the machine; synthesis of the smaller image sets the length, and earlier runs took 20.0 to 23.8 minutes when synthesis took 19 to 25 (runs/ci) |
 | Field-room claim rule | window not reached | no input reaches the window that the in-flight term of the rule guards (review C4). The planner reads 31 descriptor words per plan and starts the next plan only when the last one is taken, so two polar slots are admitted at least 40 cycles apart (2-symbol slots of `field_race`), while a claim is in flight for 19. A copy without the in-flight term therefore passes `subsystem-field-race-selftest`. The directed case runs the ASIC view only |
 | Configured-grant field | not built | the class and record encodings keep a spare code |
 | PLL simulation model | weakness | LOCK rises in the same time step as the oscillator edge, so the egress start-up can move by one oscillator period between RTL and netlist runs (records unaffected) |
