@@ -74,7 +74,22 @@ make: *** [Makefile:47: ci] Error 2
 which are missed (`17 passed, 2 failed`). The record of those rows is in
 runs/mutants.
 
-## 3. Not Checked
+## 3. Clean Run of the Image with the Area Work
+
+`env -i PATH="$PATH" HOME= CI=true TERM=dumb bash .ci/run` on a fresh clone
+of commit 0b44a8d passed in 760 s, with the place and route runs of the
+image sharing the machine. It ran 42 targets, among them the reset, trace,
+trigger, link replay and SDRAM benches added after the runs above, and the
+22 planted-bug rows that are not equivalent, all caught. Synthesis of the
+image, down to 69,879 logic cells after the area work, no longer sets the
+length of the run by as much as before.
+
+```
+ci: 42 passed, 0 failed
+rc=0 elapsed=760
+```
+
+## 4. Not Checked
 
 - No run used the default of six lanes, because the machine was shared.
   With six lanes a Verilator build in each lane and synthesis take 13 of
