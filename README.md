@@ -89,7 +89,7 @@ Figures name the run and commit that made them.
 | Retrain with a non-empty FIFO (review A3) | complete slot kept, relock 54.8 us, egress peak exactly W | `make top-retrain-nonempty top-retrain-egress`, CI |
 | Field unit latency | 2,321 cycles for 2 x 8,192 LLRs, against 2,620 budgeted | `make unit-field`, CI |
 | Every port has its pin and I/O standard | 121 port bits on banks 0, 1, 3, 4, 6, 7, 8 | `make pins-check`, CI |
-| Whole image with the trace placed and routed | router1 completes on seeds 1, 2 and 3; 69,879 logic cells (83%), 37,474 flip-flops, 186 DP16KD; core 50.84 and tx_sclk 154.11 MHz on the committed seed 1, core 51.88 on seed 3, rx_sclk 151.84 MHz on seed 2; clock crossings within their bounds on all three | `make pnr`, commit fb14d94, seeds 1 to 3 (runs/full_pnr, run 8c) |
+| Whole image with the trace placed and routed | router1 completes on all four release seeds and a fifth; 69,879 logic cells (83%), 37,474 flip-flops, 186 DP16KD; the core passes on seeds 1, 3, 4 and 5 (50.84 MHz on the committed seed 1), tx_sclk on seeds 1 and 3 (154.11 on seed 1), rx_sclk on seed 2 (151.84); clock crossings within their bounds on every seed | `make pnr`, commit fb14d94, seeds 1 to 5 (runs/full_pnr, run 8c) |
 | Pins registered in their I/O cells | every output, output enable and data input of the SDRAM, the USB bridge and the link data pins, and STATUS, read from the routed netlist (120 of 121 pins; RX_CRD is listed below) | `tools/io_registers.py` on run 8c seed 3, commit fb14d94 (runs/full_pnr) |
 | Four-state run | no unknown control output after reset, 30,700 samples of 41 control outputs, with the SDRAM and USB pin modules | `make top-fourstate` (Icarus), commit 929ee47, outside CI |
 | Twenty slots of 20 to 100 PRBs at the link rate (review A4) | 666.6 M LLR/s over 1,208,344 LLRs, UCI up to 9.7%, worst UCI latency 897 core cycles, all records exact | earlier case of `make twenty-slot` (`gen_long.py --preset twenty`), commit 82c4843 and again on fccaadd (runs/twenty_slot, section 7) |
@@ -111,7 +111,7 @@ Figures name the run and commit that made them.
 
 | Item | State | Reason and best figure |
 | --- | --- | --- |
-| Whole image timing | not met | clk_sdram 101.16 (seed 1), 92.09 (seed 2) and 107.99 MHz (seed 3) against 125: the trace input FIFO read enable crosses the device to 32 block RAMs spread over the EBR rows. No seed meets every clock: seed 1 misses rx_sclk (146.54), seed 2 the core (49.13) and tx_sclk (146.89), seed 3 rx_sclk (145.75). Seed 4 was still routing at the time of this record, so the four-seed release rule is unchecked (runs/full_pnr, run 8c) |
+| Whole image timing | not met | clk_sdram misses on every seed, best 107.99 MHz (seed 3) against 125, 101.16 on the committed seed 1: the trace input FIFO read enable crosses the device to 32 block RAMs spread over the EBR rows, and a registered read enable per block RAM group is the next fix. No seed meets every clock: seed 1 also misses rx_sclk (146.54), and rx_sclk passes only on seed 2 (runs/full_pnr, run 8c) |
 | Floorplan regions | not used | the regions of flow/floorplan.py (Specification 9.1) were tried three ways on the image with the trace and no placer finished: the static placer's final strict legalisation ran for over half an hour (runs 6a, 7, 8b) and the analytical placer found no place for a carry-chain cell (run 8a). The release runs place without regions (runs/full_pnr, section 5) |
 | Trace capture OOC a third above its clocks | not met | 61.52, 59.05 and 57.05 MHz against 66.7 for clk_core, 141.54 to 149.97 MHz against 166.7 for clk_sdram, all above the image clocks (`make trace-ooc`, commit fb14d94, runs/trace_ooc, section 5); most of each path is routing between the EBR rows of the two FIFOs |
 | RX_CRD register | in fabric | the credit line of the ingress is driven by a fabric register, the only pin without an I/O-cell register in the routed image (`tools/io_registers.py`, run 8c seed 3); its bits last many core cycles, so no margin is lost |

@@ -196,25 +196,24 @@ cannot place the carry chains that cross a region (run 8a). The release runs
 of this image therefore place without regions, and `make pnr` takes the
 regions only when FLOORPLAN names the script.
 
-### 5.1 Run 8c, seeds 1 to 3
+### 5.1 Run 8c, seeds 1 to 5
 
-Seeds 1, 2 and 3 of commit fb14d94 placed in about 23 minutes and routed
-completely with router1 in 2,877 s, 2,075 s and 1,958 s, on a machine shared
-with other runs. The routed figures are listed in the following table with
-those of run 3, the last routed image before the trace capture. A fifth
-seed, run beside them, routed in 3,544 s and is listed too. Seed 4 was still
-routing when this record was written. Hold was not reported as violated on
-any seed.
+Seeds 1 to 4 of commit fb14d94 placed in about 23 minutes and routed
+completely with router1 in 2,877 s, 2,075 s, 1,958 s and 4,376 s, on a
+machine shared with other runs. A fifth seed, run beside them, routed in
+3,544 s. The routed figures are listed in the following table with those of
+run 3, the last routed image before the trace capture. Hold was not reported
+as violated on any seed.
 
-| Clock | Constraint (MHz) | Run 3, 6898b4c seed 2 | Run 8c seed 1 | Run 8c seed 2 | Run 8c seed 3 | Run 8c seed 5 |
-|---|---|---|---|---|---|---|
-| clk_core | 50.00 | 50.60 | 50.84 | 49.13 | 51.88 | 52.95 |
-| rx_sclk | 150.01 | 131.42 | 146.54 | 151.84 | 145.75 | 142.84 |
-| tx_sclk | 150.01 | 149.90 | 154.11 | 146.89 | 153.87 | 149.14 |
-| clk_sdram | 125.00 | not built | 101.16 | 92.09 | 107.99 | 88.59 |
-| clk_bridge | 100.00 | passes | 166.92 | 172.95 | 153.12 | 157.28 |
-| Logic cells | 83,640 | 72,307 (86%) | 69,879 (83%) | 69,879 (83%) | 69,879 (83%) | 69,879 (83%) |
-| DP16KD | 208 | 114 | 186 | 186 | 186 | 186 |
+| Clock | Constraint (MHz) | Run 3, 6898b4c seed 2 | Run 8c seed 1 | Run 8c seed 2 | Run 8c seed 3 | Run 8c seed 4 | Run 8c seed 5 |
+|---|---|---|---|---|---|---|---|
+| clk_core | 50.00 | 50.60 | 50.84 | 49.13 | 51.88 | 51.26 | 52.95 |
+| rx_sclk | 150.01 | 131.42 | 146.54 | 151.84 | 145.75 | 142.65 | 142.84 |
+| tx_sclk | 150.01 | 149.90 | 154.11 | 146.89 | 153.87 | 134.64 | 149.14 |
+| clk_sdram | 125.00 | not built | 101.16 | 92.09 | 107.99 | 104.93 | 88.59 |
+| clk_bridge | 100.00 | passes | 166.92 | 172.95 | 153.12 | 171.73 | 157.28 |
+| Logic cells | 83,640 | 72,307 (86%) | 69,879 (83%) | 69,879 (83%) | 69,879 (83%) | 69,879 (83%) | 69,879 (83%) |
+| DP16KD | 208 | 114 | 186 | 186 | 186 | 186 | 186 |
 
 ```
 Info: Max frequency for clock            '$glbnet$clk_core': 51.88 MHz (PASS at 50.00 MHz)
@@ -241,7 +240,7 @@ rx_sclk misses on the route from the lane enable to a lane's delay control,
 3 ns across the height of bank 3. Both are the kind of path that the
 regions of the floorplan would keep short, which no placer finished with.
 
-The clock crossings of seeds 1, 2, 3 and 5 pass `tools/crossings.py` against the
+The clock crossings of all five seeds pass `tools/crossings.py` against the
 tables of the Specification, sections 3.6 and 6.7 (worst core to sdram
 6.37 ns against 24 ns). `tools/io_registers.py` on the routed netlist of
 seed 3 finds every SDRAM, USB and link data pin and STATUS registered in
