@@ -212,6 +212,20 @@ later cut is found the same way. A slot that never reached the core shows as
 a gap in slot numbers at the next slot start and is flagged by a start word
 of one zero LLR followed by ``in_abort``, at most 16 slots per gap.
 
+The selected LLR input, from the speed bridge or from the host stimulus
+port, reaches the subsystem and the trigger buffer through a register slice
+of two words (``ingress_slice``). The words toward the subsystem and the
+ready toward the source both leave registers, and a word can pass in every
+cycle, so no path runs from the speed bridge's read queue into the position
+engine in one cycle. The slice keeps ``in_abort`` in order with the words.
+An abort that arrives while words are held marks the last of them and is
+given in the cycle after that word is accepted, and an abort with no word
+held is given in the next cycle. An abort is never given in the same cycle
+as a word. The sources never give an abort with a word, nor two aborts
+without a word between them. Words count as read for CONSUMED when they
+enter the slice, because it holds a place for each, and the slice adds one
+core cycle to the ingress latency.
+
 Until a slot has reached the core after a core reset, the gap is counted
 from the first slot that the decoder opened after that reset. The rx side
 keeps the number of that control beat until the flush of the next core
@@ -351,7 +365,7 @@ Stage                                                  Cycles
 =====================================================  ======
 Deserializer, deframer                                 20
 Speed bridge hold of 2 us (loss detection window)      114
-Speed bridge FIFO and repacking                        20
+Speed bridge FIFO, repacking and register slice        20
 Position engine, descrambler, crossbar, row assembly   40
 Field unit, 2 x 8192 LLRs, measured in the unit bench  2,321
 Output of three fields, 6,144 LLRs at 14.67 per cycle  420

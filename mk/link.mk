@@ -87,7 +87,8 @@ link-ooc:
 	@mkdir -p $(LINK_OOC)
 	@for unit in $(LINK_OOC_UNITS); do \
 	  yosys -q -l $(LINK_OOC)/synth_$$unit.log -p "read_slang -v $(LINK_CELLS) $(LINK_RTL) \
-	    --top $$unit; hierarchy -top $$unit; techmap -autoproc -map flow/ooc/link/io_stub.v; \
+	    --top $$unit; hierarchy -top $$unit; proc; setattr -set keep 1 a:replica %ci1:+[Q] a:replica %d; \
+	    techmap -autoproc -map flow/ooc/link/io_stub.v; \
 	    synth_ecp5 -top $$unit -json $(LINK_OOC)/$$unit.json; stat" > /dev/null \
 	    || { tail -20 $(LINK_OOC)/synth_$$unit.log; exit 1; }; \
 	done

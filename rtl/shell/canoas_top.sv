@@ -246,6 +246,27 @@ module canoas_top #(
   // --------------------------------------------------------------------------
   // SHELL_CTRL.STIMULUS must be changed only between slots. The link side
   // is held off while the bridge feeds the subsystem.
+  logic         sel_valid;
+  logic         sel_ready;
+  logic [127:0] sel_llr;
+  logic [4:0]   sel_count;
+  logic         sel_sos;
+  logic [7:0]   sel_slot;
+  logic         sel_eosym;
+  logic         sel_abort;
+
+  assign sel_valid  = stimulus ? stim_valid : link_valid;
+  assign sel_llr    = stimulus ? stim_llr   : link_llr;
+  assign sel_count  = stimulus ? stim_count : link_count;
+  assign sel_sos    = stimulus ? stim_sos   : link_sos;
+  assign sel_slot   = stimulus ? stim_slot  : link_slot;
+  assign sel_eosym  = stimulus ? stim_eosym : link_eosym;
+  assign sel_abort  = !stimulus && link_abort;
+  assign stim_ready = stimulus && sel_ready;
+  assign link_ready = !stimulus && sel_ready;
+
+  // The selected input reaches the subsystem and the trigger buffer through
+  // a register slice
   logic         in_valid;
   logic         in_ready;
   logic [127:0] in_llr;
@@ -255,15 +276,26 @@ module canoas_top #(
   logic         in_eosym;
   logic         in_abort;
 
-  assign in_valid   = stimulus ? stim_valid : link_valid;
-  assign in_llr     = stimulus ? stim_llr   : link_llr;
-  assign in_count   = stimulus ? stim_count : link_count;
-  assign in_sos     = stimulus ? stim_sos   : link_sos;
-  assign in_slot    = stimulus ? stim_slot  : link_slot;
-  assign in_eosym   = stimulus ? stim_eosym : link_eosym;
-  assign in_abort   = !stimulus && link_abort;
-  assign stim_ready = stimulus && in_ready;
-  assign link_ready = !stimulus && in_ready;
+  ingress_slice u_ingress_slice (
+    .clk     (clk_core),
+    .rst_n   (rst_core_n),
+    .s_valid (sel_valid),
+    .s_ready (sel_ready),
+    .s_llr   (sel_llr),
+    .s_count (sel_count),
+    .s_sos   (sel_sos),
+    .s_slot  (sel_slot),
+    .s_eosym (sel_eosym),
+    .s_abort (sel_abort),
+    .m_valid (in_valid),
+    .m_ready (in_ready),
+    .m_llr   (in_llr),
+    .m_count (in_count),
+    .m_sos   (in_sos),
+    .m_slot  (in_slot),
+    .m_eosym (in_eosym),
+    .m_abort (in_abort)
+  );
 
   // --------------------------------------------------------------------------
   // UCI subsystem

@@ -9,6 +9,8 @@ module credit_tx #(
   input  logic        rst_n,
   input  logic [1:0]  state,
   input  logic [23:0] consumed,
+  // The line register may sit in the I/O cell of its pin
+  (* syn_useioff *)
   output logic        line,
   output logic        message_done,
   output logic [1:0]  message_state

@@ -6,6 +6,7 @@ rtl/shell/link_handshake.sv
 rtl/shell/credit_rx.sv
 rtl/shell/credit_tx.sv
 rtl/shell/speed_bridge.sv
+rtl/shell/ingress_slice.sv
 rtl/shell/link_rx_lane.sv
 rtl/shell/link_rx_deskew.sv
 rtl/shell/link_rx_decode.sv

@@ -47,19 +47,30 @@ module link_rx #(
   // Lanes
   // --------------------------------------------------------------------------
   logic                lane_restart;
+  logic                restart_next;
   logic [LANES-1:0]    char_valid;
   logic [9*LANES-1:0]  char_data;
   logic [LANES-1:0]    lane_locked;
 
   // Training framing bits: TOGGLE and PARITY toggle, KIND is 3, the rest 0
+  // Each lane has its own copy of the restart register, equal to
+  // lane_restart in every cycle, because the lanes spread over the height of
+  // the bank. The replica attribute keeps synthesis from merging the copies.
   for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
     localparam int MODE = (lane == 0 || lane == 9) ? 2 : (lane == 1 || lane == 2) ? 1 : 0;
+    (* replica *) logic restart_copy;
+
+    always_ff @(posedge rx_sclk or negedge rst_rx_n) begin
+      if (!rst_rx_n) restart_copy <= 1'b1;
+      else           restart_copy <= restart_next;
+    end
+
     link_rx_lane #(.FRAME_MODE(MODE)) u_lane (
       .rx_eclk    (rx_eclk),
       .rx_sclk    (rx_sclk),
       .rst_n      (rst_rx_n),
       .pad        (rx_data[lane]),
-      .restart    (lane_restart),
+      .restart    (restart_copy),
       .char_valid (char_valid[lane]),
       .char_data  (char_data[9*lane +: 9]),
       .locked     (lane_locked[lane])
@@ -157,6 +168,13 @@ module link_rx #(
     end
   end
 
+  // Lanes restart in HALT and FLUSH, and in TRAIN on a deskew overflow, a
+  // decode retry or the deskew timeout
+  assign restart_next = (rx_state == RX_HALT) || (rx_state == RX_FLUSH) ||
+                        ((rx_state == RX_TRAIN) && !rx_flush &&
+                         (deskew_overflow || decode_retry ||
+                          (all_locked && !deskewed && deskew_timer == DESKEW_TIMEOUT[9:0])));
+
   // A restart request follows every rx reset, so the core sees the reset even
   // when it is shorter than a core cycle.
   always_ff @(posedge rx_sclk or negedge rst_rx_n) begin
@@ -167,7 +185,7 @@ module link_rx #(
       rx_restarted <= 1'b0;
       deskew_timer <= '0;
     end else begin
-      lane_restart <= 1'b0;
+      lane_restart <= restart_next;
       rx_error     <= 1'b0;
       if (!rx_restarted) begin
         rx_restarted <= 1'b1;
@@ -175,25 +193,19 @@ module link_rx #(
       end
       case (rx_state)
         RX_HALT: begin
-          lane_restart <= 1'b1;
           if (rx_flush) rx_state <= RX_FLUSH;
         end
         RX_FLUSH: begin
-          lane_restart <= 1'b1;
           if (!rx_flush && rx_enable) rx_state <= RX_TRAIN;
         end
         RX_TRAIN: begin
           if (rx_flush) begin
             rx_state <= RX_FLUSH;
           end else if (deskew_overflow || decode_retry) begin
-            lane_restart <= 1'b1;
             deskew_timer <= '0;
           end else if (all_locked && !deskewed) begin
             deskew_timer <= deskew_timer + 10'd1;
-            if (deskew_timer == DESKEW_TIMEOUT[9:0]) begin
-              lane_restart <= 1'b1;
-              deskew_timer <= '0;
-            end
+            if (deskew_timer == DESKEW_TIMEOUT[9:0]) deskew_timer <= '0;
           end else if (trained) begin
             rx_state <= RX_UP;
           end

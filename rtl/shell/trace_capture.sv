@@ -1173,7 +1173,6 @@ module trace_fifo #(
   logic [ADDR_BITS:0] rd_gray_meta, rd_gray_at_wr, wr_gray_meta, wr_gray_at_rd;
   logic [ADDR_BITS:0] rd_ptr_at_wr, wr_ptr_at_rd;
   logic [ADDR_BITS:0] wr_used, rd_used;
-  logic               fetch;
   logic [ADDR_BITS-1:0] rd_addr;
 
   // Write side. The space flag is registered and keeps three places free,
@@ -1203,17 +1202,78 @@ module trace_fifo #(
     end
   end
 
-  // Read side
+  // Read side. The LUT RAM variant fetches into its output register when the
+  // head is taken. The block RAM variant reads the head address in every
+  // cycle instead, so no enable or address of its blocks depends on the
+  // reader's pop in the same cycle: the pop only moves the pointer, and the
+  // word after it shows one cycle later. An entry can so be taken in every
+  // other cycle, 62.5 M entries/s, above the 50 M entries/s that the core
+  // side can write.
   assign rd_used   = wr_ptr_at_rd - rd_ptr;
   assign rd_stored = rd_valid || rd_ptr != wr_ptr_at_rd;
-  assign fetch     = rd_ptr != wr_ptr_at_rd && (!rd_valid || rd_pop);
   assign rd_addr   = rd_ptr[ADDR_BITS-1:0];
+
+  if (DISTRIBUTED) begin : g_lut
+    (* ram_style = "distributed" *) logic [WIDTH-1:0] storage [DEPTH];
+    logic fetch;
+
+    assign fetch = rd_ptr != wr_ptr_at_rd && (!rd_valid || rd_pop);
+
+    always_ff @(posedge wr_clk) begin
+      if (wr_en) storage[wr_ptr[ADDR_BITS-1:0]] <= wr_data;
+    end
+
+    always_ff @(posedge rd_clk) begin
+      if (fetch) rd_data <= storage[rd_addr];
+    end
+
+    always_ff @(posedge rd_clk or negedge rd_rst_n) begin
+      if (!rd_rst_n) begin
+        rd_ptr   <= '0;
+        rd_gray  <= '0;
+        rd_valid <= 1'b0;
+      end else begin
+        if (fetch) begin
+          rd_ptr  <= rd_ptr + 1'b1;
+          rd_gray <= to_gray(rd_ptr + 1'b1);
+        end
+        if (fetch)       rd_valid <= 1'b1;
+        else if (rd_pop) rd_valid <= 1'b0;
+      end
+    end
+  end else begin : g_block
+    (* ram_style = "block" *) logic [WIDTH-1:0] storage [DEPTH];
+    logic taken;
+
+    // The pointer names the head entry, which stays in the RAM until taken
+    assign taken = rd_pop && rd_valid;
+
+    always_ff @(posedge wr_clk) begin
+      if (wr_en) storage[wr_ptr[ADDR_BITS-1:0]] <= wr_data;
+    end
+
+    always_ff @(posedge rd_clk) begin
+      rd_data <= storage[rd_addr];
+    end
+
+    always_ff @(posedge rd_clk or negedge rd_rst_n) begin
+      if (!rd_rst_n) begin
+        rd_ptr   <= '0;
+        rd_gray  <= '0;
+        rd_valid <= 1'b0;
+      end else begin
+        if (taken) begin
+          rd_ptr  <= rd_ptr + 1'b1;
+          rd_gray <= to_gray(rd_ptr + 1'b1);
+        end
+        // The output shows the entry read at the pointer of the last cycle
+        rd_valid <= rd_ptr != wr_ptr_at_rd && !taken;
+      end
+    end
+  end
 
   always_ff @(posedge rd_clk or negedge rd_rst_n) begin
     if (!rd_rst_n) begin
-      rd_ptr        <= '0;
-      rd_gray       <= '0;
-      rd_valid      <= 1'b0;
       rd_half       <= 1'b0;
       wr_gray_meta  <= '0;
       wr_gray_at_rd <= '0;
@@ -1221,36 +1281,8 @@ module trace_fifo #(
     end else begin
       wr_ptr_at_rd  <= from_gray(wr_gray_at_rd);
       rd_half       <= rd_used > (ADDR_BITS + 1)'(DEPTH / 2);
-      if (fetch) begin
-        rd_ptr  <= rd_ptr + 1'b1;
-        rd_gray <= to_gray(rd_ptr + 1'b1);
-      end
-      if (fetch)       rd_valid <= 1'b1;
-      else if (rd_pop) rd_valid <= 1'b0;
       wr_gray_meta  <= wr_gray;
       wr_gray_at_rd <= wr_gray_meta;
-    end
-  end
-
-  if (DISTRIBUTED) begin : g_lut
-    (* ram_style = "distributed" *) logic [WIDTH-1:0] storage [DEPTH];
-
-    always_ff @(posedge wr_clk) begin
-      if (wr_en) storage[wr_ptr[ADDR_BITS-1:0]] <= wr_data;
-    end
-
-    always_ff @(posedge rd_clk) begin
-      if (fetch) rd_data <= storage[rd_addr];
-    end
-  end else begin : g_block
-    (* ram_style = "block" *) logic [WIDTH-1:0] storage [DEPTH];
-
-    always_ff @(posedge wr_clk) begin
-      if (wr_en) storage[wr_ptr[ADDR_BITS-1:0]] <= wr_data;
-    end
-
-    always_ff @(posedge rd_clk) begin
-      if (fetch) rd_data <= storage[rd_addr];
     end
   end
 

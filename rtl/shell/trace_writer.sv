@@ -103,9 +103,15 @@ module trace_writer #(
   logic                    writer_idle;
   logic [5:0]              pair_wait;
 
-  // Room left in the page for a group of one or two entries
-  assign fits_one = pointer[8:0] <= 9'(PAGE_WORDS - 5);
-  assign fits_two = pointer[8:0] <= 9'(PAGE_WORDS - 9);
+  // Room left in the page for a group of one or two entries. The flags are
+  // registers that follow the pointer, so the entry handshake of the trace
+  // capture starts from a register: a write moves the pointer by one, and a
+  // pointer at the page end wraps to a page start.
+  logic fits_one_step;
+  logic fits_two_step;
+
+  assign fits_one_step = pointer[8:0] <= 9'(PAGE_WORDS - 6) || &pointer[8:0];
+  assign fits_two_step = pointer[8:0] <= 9'(PAGE_WORDS - 10) || &pointer[8:0];
 
   // B joins the group if it waits as the header is issued and both entries
   // fit in the page. The header waits up to 64 cycles for a B that has not
@@ -154,6 +160,8 @@ module trace_writer #(
       payload      <= '0;
       payload_left <= '0;
       pair_wait    <= '0;
+      fits_one     <= 1'b1;
+      fits_two     <= 1'b1;
     end else begin
       unique case (write_state)
         WRITE_IDLE: begin
@@ -208,6 +216,15 @@ module trace_writer #(
       if (restart_sdram && fifo_idle && writer_idle && !write_grant) begin
         pointer <= '0;
         wrapped <= 1'b0;
+      end
+
+      // Page room of the pointer's next value
+      if (restart_sdram && fifo_idle && writer_idle && !write_grant) begin
+        fits_one <= 1'b1;
+        fits_two <= 1'b1;
+      end else if (write_grant) begin
+        fits_one <= fits_one_step;
+        fits_two <= fits_two_step;
       end
     end
   end
