@@ -33,7 +33,7 @@ CI_SIM_TARGETS ?= top-trigger top-trace-selftest top-resets-ci top-resets-selfte
               subsystem-field-race subsystem-test subsystem-div-reset unit-sdram unit-registers \
               link-smoke subsystem-smoke unit-field unit-pe long-trace-short unit-record-mux \
               ecp5-models-test model-test lint clock-reset-test unit-small-fold gated-clock-test \
-              sdram-model-selftest link-crc-terms docs-check pins-check
+              sdram-model-selftest link-crc-terms docs-check pins-check unit-ingress-slice
 CI_TARGETS := $(CI_SIM_TARGETS) pack mutants
 
 # Synthesis holds one job slot for over 20 minutes. The simulations share

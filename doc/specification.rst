@@ -224,7 +224,8 @@ held is given in the next cycle. An abort is never given in the same cycle
 as a word. The sources never give an abort with a word, nor two aborts
 without a word between them. Words count as read for CONSUMED when they
 enter the slice, because it holds a place for each, and the slice adds one
-core cycle to the ingress latency.
+core cycle to the ingress latency. The slice refuses words in reset and in
+the first cycle after it.
 
 Until a slot has reached the core after a core reset, the gap is counted
 from the first slot that the decoder opened after that reset. The rx side

@@ -40,8 +40,8 @@ opt_clean
 # Registers whose output wire carries the replica attribute are copies of
 # one register for far-apart loads, so they are kept apart from each other
 # (link_rx: one restart register per lane, ten lanes).
-select -assert-count 10 a:replica %ci1:+[Q] a:replica %d
-setattr -set keep 1 a:replica %ci1:+[Q] a:replica %d
+select -assert-count 10 a:replica {%ci1:+[Q]} a:replica %d
+setattr -set keep 1 a:replica {%ci1:+[Q]} a:replica %d
 
 # ----------------------------------------------------------------------------
 # Gated clocks to enables

@@ -15,12 +15,12 @@ SLICE_VERILATOR ?= verilator --binary --timing -j 2 -MAKEFLAGS OPT_FAST=-O1 -Wno
 # Runs and listed misses
 # ----------------------------------------------------------------------------
 # A listed miss must still fail, on its listed check alone, so a fix shows
-# up as an error here until the list is updated.
-#   reset_port  s_ready stays high while rst_n is low, against "no port
-#               accepts a transfer while the logic behind it is in reset"
-#               (Interface Specification, section 7.1)
+# up as an error here until the list is updated. The list is empty: the
+# reset_port run failed on s_ready high while rst_n was low, against "no
+# port accepts a transfer while the logic behind it is in reset" (Interface
+# Specification, section 7.1), until the slice refused its source in reset.
 SLICE_RUNS         = random reset_port
-SLICE_MISSES       = reset_port
+SLICE_MISSES       =
 SLICE_MISS_CHECK_reset_port = reset port
 
 # ----------------------------------------------------------------------------
@@ -32,13 +32,13 @@ SLICE_MUTANTS = abort_early ready_through reset_hold skid_lost half_rate
 
 SLICE_SED_abort_early     = s/abort_next = pop && main_after;/abort_next = main_valid \&\& main_after;/
 SLICE_CHECK_abort_early   = abort timing
-SLICE_SED_ready_through   = s/assign s_ready = !skid_valid;/assign s_ready = !skid_valid || m_ready;/
+SLICE_SED_ready_through   = s/assign s_ready = running \&\& !skid_valid;/assign s_ready = running \&\& (!skid_valid || m_ready);/
 SLICE_CHECK_ready_through = ready probe
 SLICE_SED_reset_hold      = /main_valid <= 1.b0;/d
 SLICE_CHECK_reset_hold    = reset quiet
 SLICE_SED_skid_lost       = s/main_word <= skid_valid ? skid_word : in_word;/main_word <= in_word;/
 SLICE_CHECK_skid_lost     = word order
-SLICE_SED_half_rate       = s/assign s_ready = !skid_valid;/assign s_ready = !skid_valid \&\& !main_valid;/
+SLICE_SED_half_rate       = s/assign s_ready = running \&\& !skid_valid;/assign s_ready = running \&\& !skid_valid \&\& !main_valid;/
 SLICE_CHECK_half_rate     = throughput
 
 # ----------------------------------------------------------------------------

@@ -56,7 +56,15 @@ module ingress_slice (
 
   assign in_word = '{llr: s_llr, count: s_count, sos: s_sos, slot: s_slot, eosym: s_eosym};
 
-  assign s_ready = !skid_valid;
+  // The source is refused in reset and in the cycle after it
+  logic running;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) running <= 1'b0;
+    else        running <= 1'b1;
+  end
+
+  assign s_ready = running && !skid_valid;
   assign push    = s_valid && s_ready;
   assign m_valid = main_valid && !abort_now;
   assign m_abort = abort_now;

@@ -60,43 +60,40 @@ module link_rx_lane #(
   // most significant bit first.
   logic [3:0]  nibble_q;
   logic [7:0]  shift;
-  logic [3:0]  fill;
+  logic [3:0]  filled;
   logic        slip;
   logic [11:0] shift_next;
-  logic [3:0]  fill_added;
+  logic [3:0]  fill_left;
 
-  // A slip takes effect one cycle after the bad character, well inside the
-  // wait that follows it
+  // A slip takes effect two cycles after the bad character, well inside the
+  // wait that follows it. The bits held after this cycle's shift are kept
+  // in a register of their own, so the character select leaves a register.
   logic slip_q;
 
   assign shift_next = {shift[7:0], nibble_q};
-  assign fill_added = fill + 4'd4 - {3'd0, slip_q};
+  assign fill_left  = (filled >= 4'd9) ? filled - 4'd9 : filled;
 
   always_ff @(posedge rx_sclk or negedge rst_n) begin
     if (!rst_n) begin
       nibble_q   <= '0;
       slip_q     <= 1'b0;
       shift      <= '0;
-      fill       <= '0;
+      filled     <= 4'd4;
       char_valid <= 1'b0;
       char_data  <= '0;
     end else begin
       nibble_q   <= nibble;
       slip_q     <= slip;
       shift      <= shift_next[7:0];
-      char_valid <= 1'b0;
-      if (fill_added >= 4'd9) begin
-        fill       <= fill_added - 4'd9;
-        char_valid <= 1'b1;
-        case (fill_added)
-          4'd9:    char_data <= shift_next[8:0];
-          4'd10:   char_data <= shift_next[9:1];
-          4'd11:   char_data <= shift_next[10:2];
-          default: char_data <= shift_next[11:3];
-        endcase
-      end else begin
-        fill <= fill_added;
-      end
+      filled     <= fill_left + 4'd4 - {3'd0, slip_q};
+      char_valid <= filled >= 4'd9;
+      case (filled)
+        4'd9:    char_data <= shift_next[8:0];
+        4'd10:   char_data <= shift_next[9:1];
+        4'd11:   char_data <= shift_next[10:2];
+        4'd12:   char_data <= shift_next[11:3];
+        default: ;
+      endcase
     end
   end
 
@@ -167,9 +164,9 @@ module link_rx_lane #(
   // A character is judged in one cycle and acted on in the next, so the
   // sequencer reads only registered flags. Characters come at least two
   // cycles apart, so every act ends before the next judgement, and the
-  // counter end flags below are current at each act. The slip reaches the
-  // gearbox from the judging cycle as before. The lock flag is registered
-  // too, because the ten lanes meet in the training sequencer.
+  // counter end flags below are current at each act. The slip leaves the
+  // judging cycle for the gearbox. The lock flag is registered too, because
+  // the ten lanes meet in the training sequencer.
   logic judge_now;
   logic act;
   logic act_good;

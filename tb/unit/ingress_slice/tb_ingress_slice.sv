@@ -265,9 +265,10 @@ module tb_ingress_slice;
         check(!s_ready, "reset port", "s_ready high in reset");
     end else begin
 
-      // Ready from the held count
-      check(s_ready == (held.size() < PLACES), "ready model",
-            $sformatf("s_ready %0d with %0d words held", s_ready, held.size()));
+      // Ready from the held count, low in the first cycle after reset
+      check(s_ready == (held.size() < PLACES && !first_after), "ready model",
+            $sformatf("s_ready %0d with %0d words held%s", s_ready, held.size(),
+                      first_after ? " in the first cycle after reset" : ""));
       check(held.size() <= PLACES, "ready model",
             $sformatf("%0d words held in a slice of %0d", held.size(), PLACES));
 
@@ -319,11 +320,11 @@ module tb_ingress_slice;
 
       // Word and abort in
       push = s_valid && s_ready;
+      if (first_after && s_valid) first_cycle_word++;
       if (push) begin
         held.push_back('{word: s_word, accepted: cycle, aborts_before: aborts_in, marked: 1'b0});
         words_in++;
         word_since_abort = 1'b1;
-        if (first_after) first_cycle_word++;
       end
       if (s_abort) begin
         abort_held[held.size() + pop > PLACES ? PLACES : held.size() + pop]++;
@@ -463,7 +464,7 @@ module tb_ingress_slice;
           "an abort with 0, 1 and 2 words held");
     check(both_marked > 0, "coverage", "both held words marked");
     check(first_cycle_word > 0 && first_cycle_abort > 0, "coverage",
-          "a word and an abort in the first cycle after reset");
+          "a word offered and an abort in the first cycle after reset");
     check(reset_held[0] > 0 && reset_held[1] > 0 && reset_held[2] > 0, "coverage",
           "reset with 0, 1 and 2 words held");
     if (scenario == "random")

@@ -6,9 +6,9 @@ The testbench drives `ingress_slice` as the LLR input select would and checks ev
 
 A word accepted at `s_*` is placed at the tail of the queue with the number of aborts accepted before it. An abort with words held marks the last of them, and its `m_abort` is then due in the cycle after that word is accepted at `m_*`. An abort with no word held is due in the next cycle. A reset clears the queue, so every word and abort held at that point is lost.
 
-Each cycle the inputs are set three times before they settle (all low, valid and ready high, abort high), and every output is sampled after each setting. `s_ready`, `m_valid`, `m_abort` and the `m_*` word must not move with them, which shows that they leave registers. `s_ready` is also compared with the reference state, and must be high exactly when fewer than two words are held. The clock edge takes the last setting.
+Each cycle the inputs are set three times before they settle (all low, valid and ready high, abort high), and every output is sampled after each setting. `s_ready`, `m_valid`, `m_abort` and the `m_*` word must not move with them, which shows that they leave registers. `s_ready` is also compared with the reference state, and must be high exactly when fewer than two words are held, except in the first cycle after a reset, where it must be low. The clock edge takes the last setting.
 
-The source follows the rules of the Specification: `s_abort` never comes with `s_valid`, and a word is accepted between two aborts. The traffic changes its profile every 50 to 2,000 cycles, with `s_valid` at 5% to 100%, `m_ready` at 0% to 100% and aborts at 0% to 40% of the allowed cycles. A profile with `m_ready` held low lasts 50 to 500 cycles. Resets come at random in mid-traffic. `rst_n` falls either early or late inside a cycle, is held for one to four cycles, and rises just after a clock edge as a synchronizer would release it. The first cycle after a reset carries a word or an abort in most cases.
+The source follows the rules of the Specification: `s_abort` never comes with `s_valid`, and a word is accepted between two aborts. The traffic changes its profile every 50 to 2,000 cycles, with `s_valid` at 5% to 100%, `m_ready` at 0% to 100% and aborts at 0% to 40% of the allowed cycles. A profile with `m_ready` held low lasts 50 to 500 cycles. Resets come at random in mid-traffic. `rst_n` falls either early or late inside a cycle, is held for one to four cycles, and rises just after a clock edge as a synchronizer would release it. The first cycle after a reset offers a word or carries an abort in most cases.
 
 ## 2. Checks
 
@@ -18,7 +18,7 @@ The checks are listed in the following table.
 |---|---|
 | word order | a word shown at `m_*` equals the head of the queue in every field, and no word is shown with none held |
 | no bubble | `m_valid` is high whenever a word accepted in an earlier cycle is held and no abort is due |
-| ready model | `s_ready` is high exactly when fewer than two words are held, and at most two words are held |
+| ready model | `s_ready` is high exactly when fewer than two words are held and the cycle is not the first after a reset, and at most two words are held |
 | ready probe | no output moves when `m_ready`, `s_valid`, `s_abort` or the `s_*` word change inside a cycle |
 | abort timing | `m_abort` is high exactly in the cycle in which an abort is due |
 | abort alone | `m_abort` never comes with `m_valid` |
@@ -27,7 +27,7 @@ The checks are listed in the following table.
 | reset port | `s_ready` is low right after `rst_n` falls and while it is low (`reset_port` run only) |
 | throughput | 1,000 words with `s_valid` and `m_ready` held high pass in at most 1,001 cycles from the first entry to the last delivery |
 | drain | after the last cycle every word and abort has left exactly once |
-| coverage | aborts with 0, 1 and 2 words held, both held words marked, resets with 0, 1 and 2 words held, a word and an abort in the first cycle after a reset, an `m_ready` stall of 200 cycles and `m_ready` high for 1,000 |
+| coverage | aborts with 0, 1 and 2 words held, both held words marked, resets with 0, 1 and 2 words held, a word offered and an abort in the first cycle after a reset, an `m_ready` stall of 200 cycles and `m_ready` high for 1,000 |
 
 A run fails on any error, on a check that was never evaluated and on a case not reached. It prints one `FAIL check <name>` line per failed check and ends with `PASS unit-ingress-slice` or `FAIL unit-ingress-slice`.
 
@@ -37,12 +37,12 @@ A run fails on any error, on a check that was never evaluated and on a case not 
 
 | Run | Cycles | Words | Aborts | Resets | Result |
 |---|---|---|---|---|---|
-| `random` | 201,111 | 82,264 | 3,901 | 61 | pass, throughput 1,000 words in 1,001 cycles |
-| `reset_port` | 21,518 | 7,666 | 382 | 333 | fails on `reset port` alone, a listed miss |
+| `random` | 201,096 | 67,746 | 5,708 | 66 | pass, throughput 1,000 words in 1,001 cycles |
+| `reset_port` | 21,492 | 9,043 | 416 | 323 | pass |
 
-In the `random` run, 1,237, 2,161 and 503 aborts arrived with 0, 1 and 2 words held, and both held words were marked 78 times. The longest `m_ready` stall was 525 cycles and the longest run of `m_ready` high 4,491 cycles. The build takes about 30 s and both runs about 4 s.
+In the `random` run, 1,433, 2,844 and 1,431 aborts arrived with 0, 1 and 2 words held, and both held words were marked 507 times. The longest `m_ready` stall was 966 cycles and the longest run of `m_ready` high 3,890 cycles. The build takes about 30 s and both runs about 4 s.
 
-The `reset_port` run is a listed miss in `SLICE_MISSES`. It must still fail on `reset port` alone, so a fix of the slice, or a failure of any other check in that run, fails the target until the list is updated. `s_ready` is decoded from the second word place, which reset clears, so it is high while `rst_n` is low and the slice accepts words that it then drops. Both sources of the slice in the image are reset from the core reset as well, and whether a word can be lost there was not checked.
+`SLICE_MISSES` lists runs that must still fail on one named check, so that a fix shows up as an error until the list is updated. It is empty. The `reset_port` run first failed on `reset port` alone, because `s_ready` was decoded from the second word place only and stayed high while `rst_n` was low. The slice now holds `s_ready` low in reset and in the first cycle after it, the Specification says so, and the run passes.
 
 ## 4. Planted Faults
 
@@ -58,4 +58,4 @@ The `reset_port` run is a listed miss in `SLICE_MISSES`. It must still fail on `
 
 ## 5. Limits
 
-The probe finds a path from an input to an output only in the states that the traffic reaches. The run reaches every one of the 33 annotated lines of the slice under Verilator line coverage (run by hand, not a target). The bench runs two-state, so an unknown value after reset is not seen. Behaviour outside the source rules is not driven. The no-bubble rule, the requirement that a shown word equals the head while it waits, and the model of `s_ready` from the held count are the bench's reading of "a word can pass in every cycle" and of two word places, since the Specification gives no cycle-level table for the slice.
+The probe finds a path from an input to an output only in the states that the traffic reaches. Before the slice refused its source in reset, the run reached every one of the 33 annotated lines of the slice under Verilator line coverage (run by hand, not a target), and this was not repeated after the change. The bench runs two-state, so an unknown value after reset is not seen. Behaviour outside the source rules is not driven. The no-bubble rule, the requirement that a shown word equals the head while it waits, and the model of `s_ready` from the held count are the bench's reading of "a word can pass in every cycle" and of two word places, since the Specification gives no cycle-level table for the slice.
