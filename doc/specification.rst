@@ -105,10 +105,10 @@ Total                                                        49,600      136
 ==================================  ========  =============  ==========  ========
 
 The total is 59% of the 83,640 LUTs and 65% of the 208 EBRs of the device.
-The trace FIFOs and the trigger buffer take 48 EBRs, 32 more than the
+The trace FIFOs and the trigger buffer take 52 EBRs, 36 more than the
 requirement's estimate for the trace, because the input FIFO is sized for
 the densest burst inside the UCI share (section 6.4). With them and the
-result queues of the small-block folds the image needs 190 of the 208 EBRs
+result queues of the small-block folds the image needs 194 of the 208 EBRs
 (section 6.5).
 
 Measured alone (``synth_ecp5 -nowidelut``, then a ``nextpnr-ecp5``
@@ -424,11 +424,19 @@ of a slot of 273 PRBs, 256QAM, four layers and twelve data symbols is 1.2
 symbols of 104,832 LLRs. A symbol and a half of UCI at the link rate is
 9,173 entries in 220 us, of which the writer drains 5,926 while the output
 FIFO takes at most 384 entries of the writer's time, so 3,631 entries must
-be held. The input FIFO holds 4,096 entries of 144 bits in 32 EBRs. At
+be held. The input FIFO holds 4,096 entries of 144 bits in 36 EBRs. At
 273 PRBs, 64QAM and one layer (157 kb in 29.5 us) it fills to 590 entries.
 The output FIFO holds 512 entries in 4 EBRs, one whole slot of polar outputs
 (3 x 2 x 1,024 LLRs, 384 entries). The quota of a tenth of each slot's LLRs
 keeps a slot beyond the share from filling the input FIFO beyond this.
+
+Both FIFOs read their block RAMs at the head address in every clk_sdram
+cycle and register the RAM outputs, so taking an entry moves only the read
+pointer, and the next entry can be taken three cycles later. No enable of
+the block RAMs then depends on the writer's handshake. One entry in three
+cycles (41.7 M entries/s) is above the writer's pace of one entry in 4.5
+words. Each block RAM of the input FIFO holds 4 bits of all 4,096 entries
+(36 EBRs), so the outputs need no depth select.
 
 6.5 Memories
 ------------
@@ -445,7 +453,7 @@ Data ring                       16      8 banks of 512 x 72, SECDED
 Field buffers, 3                48      8 banks of 512 x 72 each, two halves
 Field unit fold memory, 3       24      8 banks of 128 x 32 (positions p and p+8 per word)
 Small-block fold queues, 3      24      16 entries of 266 bits each (slot, code, 32 LLRs)
-Trace input FIFO                32      4,096 entries of a 16-bit tag and 16 LLRs
+Trace input FIFO                36      4,096 entries of a 16-bit tag and 16 LLRs
 Trace output FIFO               4       512 entries of the same width
 Trigger buffer                  12      1,536 input words of 144 bits
 Host tables                     2       descriptor ring, 16 x 64 words

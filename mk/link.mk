@@ -77,7 +77,8 @@ link-smoke: $(LINK_BUILD)/ingress/Vtb_link_ingress $(LINK_BUILD)/egress/Vtb_link
 # Out-of-context timing, a third above each clock
 # ----------------------------------------------------------------------------
 # The link I/O cells are replaced by fabric stand-ins, because nextpnr places
-# them only on package pins (flow/ooc/link/io_stub.v).
+# them only on package pins (flow/ooc/link/io_stub.v). For the same reason
+# the pin registers lose their syn_useioff attribute.
 LINK_OOC_UNITS ?= speed_bridge link_rx link_tx
 LINK_OOC_SEED  ?= 1
 LINK_OOC       = $(LINK_BUILD)/ooc
@@ -87,7 +88,7 @@ link-ooc:
 	@mkdir -p $(LINK_OOC)
 	@for unit in $(LINK_OOC_UNITS); do \
 	  yosys -q -l $(LINK_OOC)/synth_$$unit.log -p "read_slang -v $(LINK_CELLS) $(LINK_RTL) \
-	    --top $$unit; hierarchy -top $$unit; proc; setattr -set keep 1 a:replica %ci1:+[Q] a:replica %d; \
+	    --top $$unit; hierarchy -top $$unit; proc; setattr -set keep 1 a:replica %ci1:+[Q] a:replica %d; setattr -unset syn_useioff; \
 	    techmap -autoproc -map flow/ooc/link/io_stub.v; \
 	    synth_ecp5 -top $$unit -json $(LINK_OOC)/$$unit.json; stat" > /dev/null \
 	    || { tail -20 $(LINK_OOC)/synth_$$unit.log; exit 1; }; \
