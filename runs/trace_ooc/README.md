@@ -67,3 +67,33 @@ position staging keeps its same-cycle pop, because without it the decision
 wait of a position record filled the queue and lost records in a run within
 the share. The clk_sdram path is the input FIFO read enable into the block
 RAM clock enables.
+
+## 6. After the Read Port Change
+
+Commit 85d8aa0 reads the block RAMs of both FIFOs at the head address in
+every cycle, so no enable depends on the writer's handshake, and commit
+658d6bb cuts the input FIFO into 36 block RAMs of 4,096 x 4 bits with a
+register behind each output, which removes the eight-way depth select. The
+check of the block RAM count now expects 36 + 4. `make trace-ooc` with
+`TRACE_OOC_SEEDS="1 2"` on commit 658d6bb gives the figures in the following
+table.
+
+| Seed | clk_core (MHz) | clk_sdram (MHz) | core to sdram (ns) | sdram to core (ns) |
+|------|----------------|-----------------|--------------------|--------------------|
+| 1 | 55.67 | 164.72 | 1.15 | 0.97 |
+| 2 | 60.77 | 180.41 | 1.13 | 1.32 |
+
+```
+seed 1 clk_sdram: Max frequency for clock 'clk_sdram': 164.72 MHz (FAIL at 166.72 MHz)
+seed 2 clk_sdram: Max frequency for clock 'clk_sdram': 180.41 MHz (PASS at 166.72 MHz)
+Info:   clk-to-q  4.26  4.26 Source output_fifo.g_block.g_slice[0].storage.0.0.DOB5
+Info: 4.26 ns logic, 1.81 ns routing
+```
+
+Between the two changes, commit 85d8aa0 alone gave 147.82 MHz on seed 1,
+limited by a block RAM output (4.26 ns) through the depth select into the
+held entry. The clk_sdram path of seed 1 is now a block RAM output into its
+own register 29 tiles away, and seed 2 passes the target a third above
+125 MHz. clk_core is unchanged in kind, 55.67 and 60.77 MHz against 66.7:
+the path runs from the input write flag through the loss ports into the
+loss registers, 13.6 ns of its 18.0 ns in routing. Seed 3 was not run.
