@@ -48,21 +48,25 @@ module link_rx #(
   // --------------------------------------------------------------------------
   logic                lane_restart;
   logic                restart_next;
+  logic                unit_restart;
   logic [LANES-1:0]    char_valid;
   logic [9*LANES-1:0]  char_data;
   logic [LANES-1:0]    lane_locked;
 
   // Training framing bits: TOGGLE and PARITY toggle, KIND is 3, the rest 0
-  // Each lane has its own copy of the restart register, equal to
-  // lane_restart in every cycle, because the lanes spread over the height of
-  // the bank. The replica attribute keeps synthesis from merging the copies.
+  // The restart reaches the lanes, the deskew and the decoder a cycle after
+  // the sequencer's register, through a copy of its own in each lane,
+  // because the lanes spread over the height of the bank. The sequencer
+  // therefore sees their flags respond a cycle later, which only lengthens
+  // a restart. The replica attribute keeps synthesis from merging the
+  // copies.
   for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
     localparam int MODE = (lane == 0 || lane == 9) ? 2 : (lane == 1 || lane == 2) ? 1 : 0;
     (* replica *) logic restart_copy;
 
     always_ff @(posedge rx_sclk or negedge rst_rx_n) begin
       if (!rst_rx_n) restart_copy <= 1'b1;
-      else           restart_copy <= restart_next;
+      else           restart_copy <= lane_restart;
     end
 
     link_rx_lane #(.FRAME_MODE(MODE)) u_lane (
@@ -102,7 +106,7 @@ module link_rx #(
   link_rx_deskew #(.LANES(LANES)) u_deskew (
     .rx_sclk    (rx_sclk),
     .rst_n      (rst_rx_n),
-    .restart    (lane_restart),
+    .restart    (unit_restart),
     .enable     (deskew_enable),
     .char_valid (char_valid),
     .char_data  (char_data),
@@ -115,7 +119,7 @@ module link_rx #(
   link_rx_decode #(.TRAIN_BEATS(TRAIN_BEATS)) u_decode (
     .rx_sclk      (rx_sclk),
     .rst_n        (rst_rx_n),
-    .restart      (lane_restart),
+    .restart      (unit_restart),
     .run          (decode_run),
     .beat_valid   (beat_valid),
     .beat_data    (beat_data),
@@ -174,6 +178,11 @@ module link_rx #(
                         ((rx_state == RX_TRAIN) && !rx_flush &&
                          (deskew_overflow || decode_retry ||
                           (all_locked && !deskewed && deskew_timer == DESKEW_TIMEOUT[9:0])));
+
+  always_ff @(posedge rx_sclk or negedge rst_rx_n) begin
+    if (!rst_rx_n) unit_restart <= 1'b1;
+    else           unit_restart <= lane_restart;
+  end
 
   // A restart request follows every rx reset, so the core sees the reset even
   // when it is shorter than a core cycle.

@@ -721,11 +721,18 @@ module trace_capture #(
   // ==========================================================================
   // The input FIFO goes first while it is more than half full, and the two
   // alternate otherwise. While the SDRAM is not ready the held entry is
-  // dropped and its tag is sent back to the core to be counted.
+  // dropped and its tag is sent back to the core to be counted. A spare
+  // place behind the held entry takes an entry from a FIFO whenever it is
+  // empty, so the FIFO pops start from registers and not from the writer's
+  // handshake.
   logic   hold_valid;
   entry_t hold;
   logic   hold_take;
   logic   hold_load;
+  logic   spare_valid;
+  entry_t spare;
+  logic   fetch;
+  entry_t fetched;
   logic   last_output;
   logic   pick_output;
   logic   return_space;
@@ -745,27 +752,42 @@ module trace_capture #(
     else                                 pick_output = out_head_valid;
   end
 
-  assign in_pop  = hold_load && in_head_valid && !pick_output;
-  assign out_pop = hold_load && out_head_valid && pick_output;
+  assign in_pop  = !spare_valid && in_head_valid && !pick_output;
+  assign out_pop = !spare_valid && out_head_valid && pick_output;
+  assign fetch   = in_pop || out_pop;
+  assign fetched = pick_output ? out_head : in_head;
 
   always_ff @(posedge clk_sdram or negedge fifo_rst_n) begin
     if (!fifo_rst_n) begin
       hold_valid  <= 1'b0;
+      spare_valid <= 1'b0;
       last_output <= 1'b0;
-    end else if (hold_load) begin
-      hold_valid <= in_head_valid || out_head_valid;
-      if (in_head_valid || out_head_valid) last_output <= pick_output;
+    end else begin
+      if (hold_load) begin
+        hold_valid  <= spare_valid || fetch;
+        spare_valid <= 1'b0;
+      end else if (fetch) begin
+        spare_valid <= 1'b1;
+      end
+      if (fetch) last_output <= pick_output;
     end
   end
 
   always_ff @(posedge clk_sdram) begin
-    if (hold_load) hold <= pick_output ? out_head : in_head;
+    if (hold_load)  hold  <= spare_valid ? spare : fetched;
+    if (fetch)      spare <= fetched;
   end
 
   assign ent_valid = hold_valid && sdram_ready_q;
   assign ent_tag   = hold.tag;
   assign ent_data  = hold.llr;
-  assign fifo_idle = !hold_valid && !in_stored && !out_stored;
+  // The idle flag is registered for the writer's restart check, which needs
+  // ENABLE 0 on the core side well before, so the FIFOs only drain by then
+  always_ff @(posedge clk_sdram or negedge fifo_rst_n) begin
+    if (!fifo_rst_n) fifo_idle <= 1'b1;
+    else             fifo_idle <= !hold_valid && !spare_valid && !in_stored && !out_stored;
+  end
+
   assign fifo_urgent = in_busy;
 
   // Tags of dropped entries, back to the core

@@ -103,6 +103,16 @@ module trace_writer #(
   logic                    writer_idle;
   logic [5:0]              pair_wait;
 
+  // The controller's ready rises once after its power-up sequence and falls
+  // only with the SDRAM reset, which resets the writer too. A copy next to
+  // the writer keeps the controller's register off the entry handshake.
+  logic ctrl_up;
+
+  always_ff @(posedge clk_sdram or negedge rst_sdram_n) begin
+    if (!rst_sdram_n) ctrl_up <= 1'b0;
+    else              ctrl_up <= ctrl_ready;
+  end
+
   // Room left in the page for a group of one or two entries. The flags are
   // registers that follow the pointer, so the entry handshake of the trace
   // capture starts from a register: a write moves the pointer by one, and a
@@ -124,7 +134,7 @@ module trace_writer #(
     ent_ready   = 1'b0;
     unique case (write_state)
       WRITE_IDLE:
-        ent_ready = ent_valid && ctrl_ready && fits_one;
+        ent_ready = ent_valid && ctrl_up && fits_one;
       WRITE_HEADER: begin
         write_offer = 1'b1;
         write_word  = {pair_b ? ent_tag : 16'd0, tag_a};
@@ -165,7 +175,7 @@ module trace_writer #(
     end else begin
       unique case (write_state)
         WRITE_IDLE: begin
-          if (ent_valid && ctrl_ready) begin
+          if (ent_valid && ctrl_up) begin
             if (fits_one) begin
               tag_a          <= ent_tag;
               payload[127:0] <= ent_data;
@@ -315,9 +325,9 @@ module trace_writer #(
   logic last_read;
 
   assign slot_free   = !req_valid || req_ready;
-  assign write_grant = slot_free && ctrl_ready && write_offer
+  assign write_grant = slot_free && ctrl_up && write_offer
                      && (fifo_urgent || !read_offer || last_read);
-  assign read_grant  = slot_free && ctrl_ready && read_offer && !write_grant;
+  assign read_grant  = slot_free && ctrl_up && read_offer && !write_grant;
 
   always_ff @(posedge clk_sdram or negedge rst_sdram_n) begin
     if (!rst_sdram_n) begin
@@ -341,7 +351,7 @@ module trace_writer #(
     end
   end
 
-  assign sdram_ready = ctrl_ready;
+  assign sdram_ready = ctrl_up;
 
   // ==========================================================================
   // Read data toward the core
