@@ -57,17 +57,20 @@ module link_rx_deskew #(
   // Deskew
   // --------------------------------------------------------------------------
   // Lanes are compared with lane 0. If any lane leads lane 0, every lane that
-  // does not lead pops; otherwise the lanes that trail pop. The search
-  // compares in one cycle and pops in the next, so the heads hold still
-  // between the two. Beats leave at most every other cycle, which the speed
-  // bridge relies on. Once aligned, the readiness of all lanes is taken
-  // from a register: the cycle after a pop never pops, and writes only make
-  // a lane more ready, so the registered value is never wrong when used.
+  // does not lead pops; otherwise the lanes that trail pop. The search takes
+  // the heads into registers in one cycle, compares them in the next and
+  // pops in the third, so the heads hold still from the first to the third,
+  // and no compare follows a LUT RAM read in the same cycle. Beats leave at
+  // most every other cycle, which the speed bridge relies on. Once aligned,
+  // the readiness of all lanes is taken from a register: the cycle after a
+  // pop never pops, and writes only make a lane more ready, so the
+  // registered value is never wrong when used.
   logic             all_ready;
   logic             popped_last;
-  logic             search_pop;
+  logic [1:0]       search_step;
   logic             ready_q;
   logic             all_ready_q;
+  logic [7:0]       heads_q [LANES];
   logic [LANES-1:0] ahead;
   logic [LANES-1:0] behind;
   logic [LANES-1:0] ahead_q;
@@ -78,7 +81,7 @@ module link_rx_deskew #(
   always_comb begin
     for (int lane = 0; lane < LANES; lane++) begin
       logic [7:0] difference;
-      difference   = head[9*lane +: 8] - head[7:0];
+      difference   = heads_q[lane] - heads_q[0];
       ahead[lane]  = (difference != 8'd0) && !difference[7];
       behind[lane] = difference[7];
     end
@@ -86,10 +89,15 @@ module link_rx_deskew #(
     if (enable && !restart) begin
       if (aligned) begin
         if (all_ready_q && !popped_last) pop = '1;
-      end else if (search_pop && ready_q) begin
+      end else if (search_step == 2'd2 && ready_q) begin
         pop = (|ahead_q) ? ~ahead_q : behind_q;
       end
     end
+  end
+
+  always_ff @(posedge rx_sclk) begin
+    if (search_step == 2'd0)
+      for (int lane = 0; lane < LANES; lane++) heads_q[lane] <= head[9*lane +: 8];
   end
 
   always_ff @(posedge rx_sclk or negedge rst_n) begin
@@ -97,7 +105,7 @@ module link_rx_deskew #(
       aligned     <= 1'b0;
       overflow    <= 1'b0;
       popped_last <= 1'b0;
-      search_pop  <= 1'b0;
+      search_step <= 2'd0;
       ready_q     <= 1'b0;
       all_ready_q <= 1'b0;
       ahead_q     <= '0;
@@ -108,22 +116,22 @@ module link_rx_deskew #(
       aligned     <= 1'b0;
       overflow    <= 1'b0;
       popped_last <= 1'b0;
-      search_pop  <= 1'b0;
+      search_step <= 2'd0;
       ready_q     <= 1'b0;
       all_ready_q <= 1'b0;
       beat_valid  <= 1'b0;
     end else begin
       all_ready_q <= all_ready;
       popped_last <= |pop;
-      search_pop  <= !search_pop;
-      if (!search_pop) begin
-        ready_q  <= all_ready;
+      search_step <= (search_step == 2'd2) ? 2'd0 : search_step + 2'd1;
+      if (search_step == 2'd0) ready_q <= all_ready;
+      if (search_step == 2'd1) begin
         ahead_q  <= ahead;
         behind_q <= behind;
       end
       beat_valid <= aligned && (&pop);
       if (aligned && (&pop)) beat_data <= head;
-      if (search_pop && ready_q && !(|ahead_q) && !(|behind_q)) aligned <= 1'b1;
+      if (search_step == 2'd2 && ready_q && !(|ahead_q) && !(|behind_q)) aligned <= 1'b1;
       if (|(char_valid & full)) overflow <= 1'b1;
     end
   end

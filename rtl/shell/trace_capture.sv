@@ -724,10 +724,13 @@ module trace_capture #(
   // dropped and its tag is sent back to the core to be counted. A spare
   // place behind the held entry takes an entry from a FIFO whenever it is
   // empty, so the FIFO pops start from registers and not from the writer's
-  // handshake.
+  // handshake. The held entry moves on a cycle after it is taken, from a
+  // register, and is shown as not valid in that cycle, so the enables of
+  // its 144 flip-flops do not wait on the writer either.
   logic   hold_valid;
   entry_t hold;
   logic   hold_take;
+  logic   hold_taken;
   logic   hold_load;
   logic   spare_valid;
   entry_t spare;
@@ -743,9 +746,9 @@ module trace_capture #(
     else              sdram_ready_q <= sdram_ready;
   end
 
-  assign return_push = hold_valid && !sdram_ready_q && return_space;
+  assign return_push = hold_valid && !hold_taken && !sdram_ready_q && return_space;
   assign hold_take   = sdram_ready_q ? ent_valid && ent_ready : return_push;
-  assign hold_load   = !hold_valid || hold_take;
+  assign hold_load   = !hold_valid || hold_taken;
 
   always_comb begin
     if (in_head_valid && out_head_valid) pick_output = !in_busy && !last_output;
@@ -760,9 +763,11 @@ module trace_capture #(
   always_ff @(posedge clk_sdram or negedge fifo_rst_n) begin
     if (!fifo_rst_n) begin
       hold_valid  <= 1'b0;
+      hold_taken  <= 1'b0;
       spare_valid <= 1'b0;
       last_output <= 1'b0;
     end else begin
+      hold_taken <= hold_take;
       if (hold_load) begin
         hold_valid  <= spare_valid || fetch;
         spare_valid <= 1'b0;
@@ -778,7 +783,7 @@ module trace_capture #(
     if (fetch)      spare <= fetched;
   end
 
-  assign ent_valid = hold_valid && sdram_ready_q;
+  assign ent_valid = hold_valid && !hold_taken && sdram_ready_q;
   assign ent_tag   = hold.tag;
   assign ent_data  = hold.llr;
   // The idle flag is registered for the writer's restart check, which needs

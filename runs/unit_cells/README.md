@@ -13,6 +13,7 @@ tables in this folder are written by that target and kept as it printed them.
 | unit_cells_b804a46.txt | commit b804a46, before the trace capture, SDRAM controller and trigger buffer |
 | unit_cells_5fb7190.txt | commit 5fb7190, field path area work, short adders and compares in LUTs |
 | unit_cells_fb14d94.txt | commit fb14d94, with the engine and record path area work, used by the place and route runs 8 |
+| unit_cells_8c482a9.txt | commit 8c482a9, with the timing fixes of place and route runs 9a to 9c |
 
 The TRELLIS_COMB cells of the two ends are compared in the following table.
 
@@ -55,3 +56,15 @@ without `-nowidelut`) gave 82,547 on that netlist, so it was not kept. The
 growth of the egress link and the record multiplexer follows from the
 registered ready with source skids and the egress FIFO look-ahead, and from
 the net names that the packer gives the cells on their boundary.
+
+The netlist of commit 8c482a9, placed and routed in run 9c, holds 69,767
+logic cells, 112 fewer than fb14d94, 38,211 flip-flops, 737 more, and 190
+DP16KD, four more, because the trace input FIFO now takes 36 block RAMs of
+4,096 x 4 bits. The new flip-flops are the ingress register slice, the
+registered outputs and spare entry of the trace FIFOs and the lane restart
+copies. The packer names a cell after its output net, so counts move
+between units from one netlist to the next without a change of their logic
+(egress link 582 fewer, host bridge 774 more, unattributed 744 more), and
+the ingress register slice has no line of its own. The position engine
+shows 9,448 cells against 10,358 for that reason too, and its RTL did not
+change.
