@@ -465,11 +465,27 @@ module sdram_ctrl #(
   // Pin registers
   // --------------------------------------------------------------------------
   // Every pin register sits in its I/O cell with nothing between it and the
-  // pad. The DQ registers are in sdram_dq_pin.
+  // pad. The DQ registers are in sdram_dq_pin. The pins are reset from five
+  // copies of a last reset stage, one for the command and address pins and
+  // one per data byte, so that the release reaches the I/O cells of both
+  // banks from nearby registers. The pins leave reset a cycle after the
+  // controller, which is then still in its power-up wait.
   logic [31:0] dq_in;
+  logic [4:0]  pin_rst_n;
 
-  always_ff @(posedge clk_sdram or negedge rst_sdram_n) begin
-    if (!rst_sdram_n) begin
+  for (genvar group = 0; group < 5; group++) begin : g_pin_reset
+    (* replica *) logic released;
+
+    always_ff @(posedge clk_sdram or negedge rst_sdram_n) begin
+      if (!rst_sdram_n) released <= 1'b0;
+      else              released <= 1'b1;
+    end
+
+    assign pin_rst_n[group] = released;
+  end
+
+  always_ff @(posedge clk_sdram or negedge pin_rst_n[0]) begin
+    if (!pin_rst_n[0]) begin
       {sdram_cs_n, sdram_ras_n, sdram_cas_n, sdram_we_n} <= CMD_NOP | 4'b1000;
       sdram_ba  <= '0;
       sdram_a   <= '0;
@@ -485,7 +501,7 @@ module sdram_ctrl #(
   for (genvar i = 0; i < 32; i++) begin : g_dq
     sdram_dq_pin u_pin (
       .clk          (clk_sdram),
-      .rst_n        (rst_sdram_n),
+      .rst_n        (pin_rst_n[1 + i / 8]),
       .release_next (!stage_write),
       .out_next     (stage_wdata[i]),
       .in_data      (dq_in[i]),
