@@ -705,7 +705,10 @@ Fields              0-104, 0-95      the three field buffers, field units and sm
 
 The SDRAM address and command pins are in banks 4 and 8 on the bottom edge.
 They are driven from registers in their I/O cells, so only the 8 ns path
-from the controller to those registers crosses the device.
+from the controller to those registers crosses the device. The reset of
+those registers and of the data pins is released from five local copies of
+a last reset stage, one for the command and address pins and one per data
+byte.
 
 Block RAMs and the cells of carry chains are left out of the regions,
 because the packer places a chain as one cluster with its feed cells. With

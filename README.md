@@ -44,8 +44,8 @@ benches and the replay of every Murphi counterexample, the top-level benches
 at the pins (trace content and overflow, SDRAM wrap, trigger windows, host
 stimulus, each domain's reset alone), a short trace run into the SDRAM,
 synthesis of the whole image and packing for the device, and the planted-bug
-table. Synthesis of the whole image takes 19 to 25 minutes on one
-core and sets the length of the run. The simulations run beside it in
+table. Synthesis of the whole image takes about 12 minutes on one core and
+sets the length of the run. The simulations run beside it in
 `CI_LANES` make lanes (6 by default, two cores each), and the planted-bug
 rows follow them, `CI_LANES` rows at a time (runs/ci).
 
@@ -90,7 +90,8 @@ Figures name the run and commit that made them.
 | Field unit latency | 2,321 cycles for 2 x 8,192 LLRs, against 2,620 budgeted | `make unit-field`, CI |
 | Every port has its pin and I/O standard | 121 port bits on banks 0, 1, 3, 4, 6, 7, 8 | `make pins-check`, CI |
 | Whole image with the trace placed and routed | router1 completes on all four release seeds and a fifth; 69,879 logic cells (83%), 37,474 flip-flops, 186 DP16KD; the core passes on seeds 1, 3, 4 and 5 (50.84 MHz on the committed seed 1), tx_sclk on seeds 1 and 3 (154.11 on seed 1), rx_sclk on seed 2 (151.84); clock crossings within their bounds on every seed | `make pnr`, commit fb14d94, seeds 1 to 5 (runs/full_pnr, run 8c) |
-| Pins registered in their I/O cells | every output, output enable and data input of the SDRAM, the USB bridge and the link data pins, and STATUS, read from the routed netlist (120 of 121 pins; RX_CRD is listed below) | `tools/io_registers.py` on run 8c seed 3, commit fb14d94 (runs/full_pnr) |
+| Pins registered in their I/O cells | every output, output enable and data input of the SDRAM, the USB bridge and the link data pins, STATUS and RX_CRD, read from the routed netlist (121 of 121 pins) | `tools/io_registers.py` on run 9a seed 3 (commit c7f1272), run 9b seed 1 (658d6bb) and run 9c seed 1 (8c482a9) (runs/full_pnr, section 6) |
+| Ingress register slice | words leave in order and exactly once at one word per cycle, aborts in order and never with a word, ready and outputs from registers, source refused in reset and the cycle after; 201,096 and 21,492 random cycles with resets; five planted faults caught | `make unit-ingress-slice` (CI) and `make unit-ingress-slice-negative`, commit c7f1272 |
 | Four-state run | no unknown control output after reset, 30,700 samples of 41 control outputs, with the SDRAM and USB pin modules | `make top-fourstate` (Icarus), commit 929ee47, outside CI |
 | Twenty slots of 20 to 100 PRBs at the link rate (review A4) | 666.6 M LLR/s over 1,208,344 LLRs, UCI up to 9.7%, worst UCI latency 897 core cycles, all records exact | earlier case of `make twenty-slot` (`gen_long.py --preset twenty`), commit 82c4843 and again on fccaadd (runs/twenty_slot, section 7) |
 | Trace into the 64 MB ring at the trace budget's rate | 4.07 M entries at 13.8 M entries/s, 62.53 M words/s, 98.2% of groups paired in bursts of 16 and one entry at a time alike, ring depth 0.268 s, every stream in the wrapped ring exact, 4,096 words read through the port exact | `make long-trace` and `make long-trace LONG_TRACE_BURST=1` (220 s each), commit b7d276b, outside CI; `make long-trace-short` in CI (runs/long_trace) |
@@ -102,7 +103,7 @@ Figures name the run and commit that made them.
 | Host stimulus | three slots sent with SHELL_CTRL.STIMULUS give records exact (3 passed, 0 failed) | `make top-stimulus`, CI |
 | Line coverage of rtl/ under the top-level bench | 93.4% of 5,049 lines against the release bar of 90%; least covered trigger_buffer 57.1%, usb_bridge 71.8%, trace_writer 80.4% | `make coverage`, RTL of commit fb14d94 with the benches of 4ebdfd9 (runs/coverage, section 3); 93.1% of 5,092 with the subsystem bench on 9d55348 |
 | Back-to-back 1-PRB slots (review A4) | 32 slots exact with the sender held back | `make back-to-back`, outside CI |
-| Smoke test on the synthesized netlist | `top-test` case exact on the netlist of the image with the trace (3 passed, 0 failed) | `make netlist-smoke`, netlist of commit fb14d94 (runs/netlist_smoke, section 6); netlist-directed last on 16f9464 |
+| Smoke test on the synthesized netlist | `top-test` case exact on the netlist of the image with the trace (3 passed, 0 failed) | `make netlist-smoke`, netlist of commit 8738371 (runs/netlist_smoke, section 7) and of fb14d94; netlist-directed last on 16f9464 |
 | Position engine OOC | 76.81 and 80.46 MHz on seeds 1 and 2 against 66.7, after the area work | `make pe-ooc` run 14, commit 8de8d2e (runs/pe_ooc) |
 | Other units OOC at a third above their clock | crossbar 173.9, record multiplexer 101.8, data ring 73.1, small fold 83.5, field core 80.7, field buffer 96.7, registers 168.5 MHz against 66.7; host bridge 168.6 and trace writer 192.7 against 133.3 and 166.7; SDRAM controller 184.1, 186.9 and 189.1 against 166.7 (seeds 1 to 3); speed bridge 212.1 against 200 | runs/*_ooc, runs/field_area, runs/pe_ooc, runs/sdram_ooc |
 | Murphi counterexample scenarios on the ingress | 12 of 12 pass on link_rx at its pins; a missing first slot, two speed bridge faults and an unreadable step are caught | `make link-replay link-replay-selftest`, commit 27edbc3 |
@@ -113,17 +114,16 @@ Figures name the run and commit that made them.
 | --- | --- | --- |
 | Whole image timing | not met | clk_sdram misses on every seed, best 107.99 MHz (seed 3) against 125, 101.16 on the committed seed 1: the trace input FIFO read enable crosses the device to 32 block RAMs spread over the EBR rows, and a registered read enable per block RAM group is the next fix. No seed meets every clock: seed 1 also misses rx_sclk (146.54), and rx_sclk passes only on seed 2 (runs/full_pnr, run 8c) |
 | Floorplan regions | not used | the regions of flow/floorplan.py (Specification 9.1) were tried three ways on the image with the trace and no placer finished: the static placer's final strict legalisation ran for over half an hour (runs 6a, 7, 8b) and the analytical placer found no place for a carry-chain cell (run 8a). The release runs place without regions (runs/full_pnr, section 5) |
-| Trace capture OOC a third above its clocks | not met | 61.52, 59.05 and 57.05 MHz against 66.7 for clk_core, 141.54 to 149.97 MHz against 166.7 for clk_sdram, all above the image clocks (`make trace-ooc`, commit fb14d94, runs/trace_ooc, section 5); most of each path is routing between the EBR rows of the two FIFOs |
-| RX_CRD register | in fabric | the credit line of the ingress is driven by a fabric register, the only pin without an I/O-cell register in the routed image (`tools/io_registers.py`, run 8c seed 3); its bits last many core cycles, so no margin is lost |
-| LUT estimates | not met | packed logic cells of the whole image on commit fb14d94 (`make unit-cells`, runs/unit_cells): position engine 10,358 against 8,500; field buffers 2,113 to 2,243 against 1,000; small-block folds about 2,800 each with no line of their own; ingress 5,100 against 2,600; egress 4,071 against 2,000; trace capture, writer, SDRAM controller and trigger buffer 11,545 against 4,500; 69,879 in all against 49,600 |
-| Link units OOC at 200 MHz | not met | worst of seeds 1 to 3: link_rx 164.2 MHz after the CRC term change of commit b0c985d (105.6 MHz at 60df819, below the 150 MHz of the image), speed bridge 192.1 MHz (seeds 2 and 3 above 213), link_tx 152.0 MHz at fccaadd and not rerun since (runs/link_ooc, runs 14 to 17) |
+| Trace capture OOC a third above its clocks | not met | clk_sdram 164.72 and 180.41 MHz on seeds 1 and 2 against 166.7 (seed 2 meets it), clk_core 55.67 and 60.77 MHz against 66.7, all above the image clocks (`make trace-ooc TRACE_OOC_SEEDS="1 2"`, commit 658d6bb, runs/trace_ooc, section 6); the core path runs from the input write flag through the loss ports, 13.6 of its 18.0 ns in routing |
+| LUT estimates | not met | packed logic cells of the whole image on commit 8c482a9 (`make unit-cells`, runs/unit_cells): position engine 9,448 against 8,500; field buffers 2,116 to 2,134 against 1,000; small-block folds about 2,800 each with no line of their own; ingress 5,090 against 2,600; egress 3,489 against 2,000; trace capture, writer, SDRAM controller and trigger buffer 11,575 against 4,500; 69,767 in all against 49,600. The packer names cells after nets, so a few hundred cells move between units from one netlist to the next |
+| Link units OOC at 200 MHz | not met | worst of seeds 1 to 3: link_rx 164.2 MHz after the CRC term change of commit b0c985d (168.04 MHz on seed 1 of c7f1272, limited by a deskew read pointer), speed bridge 192.1 MHz (seeds 2 and 3 above 213), link_tx 152.0 MHz at fccaadd and not rerun since (runs/link_ooc, runs 14 to 17) |
 | Hold timing | weak check | nextpnr reports hold only as violations and models no skew on ECP5 global clocks |
 | I/O timing of the pins | assumed | the budgets of Specification 6.6 (links, SDRAM, USB bridge) carry assumed figures; the USB input slack is 0.5 ns, and the SDRAM read setup margin is 0.1 ns at the slow clock-to-pad end |
-| Twenty-slot run at the size of the product | not met | 661.3 M LLR/s against 666.6 over 6,404,452 LLRs (five 273-PRB 256QAM four-layer slots, UCI at the share in every slot, trace on); records exact, worst UCI latency 2,756 core cycles, TRACE_DROPPED all 0. The sender is held because a third polar slot of one field waits for a buffer half while a 2 x 8192 field is folded, a case the full-rate envelope of Specification 6.1 does not cover. A trial with block-coded fields in the 20-PRB slots reaches 666.3 (`make twenty-slot`, commit 9d55348, and the same figures on fb14d94, runs/twenty_slot) |
+| Twenty-slot run at the size of the product | not met | 661.3 M LLR/s against 666.6 over 6,404,452 LLRs (five 273-PRB 256QAM four-layer slots, UCI at the share in every slot, trace on); records exact, worst UCI latency 2,756 core cycles, TRACE_DROPPED all 0. The sender is held because a third polar slot of one field waits for a buffer half while a 2 x 8192 field is folded, a case the full-rate envelope of Specification 6.1 does not cover. A trial with block-coded fields in the 20-PRB slots reaches 666.3 (`make twenty-slot`, commit 9d55348, and the same figures on fb14d94 and on 8738371, runs/twenty_slot, section 9) |
 | rx reset alone | 1 of 6 domains fails | a slot that ended within the 2 us release hold before the reset is aborted (LINK) instead of kept, because an rx reset is handled as a link loss and the tail younger than the hold is discarded. The reset table and the hold disagree, and the table wording is the likely fix. `make top-resets-ci` holds it as a listed miss (runs/domain_resets) |
 | Descriptor valid bit after a core reset | open | the bit of a slot flushed by a core reset stays set, so a host that waits for it before reusing the entry waits forever; the reset table says nothing about it (runs/domain_resets) |
 | Lost slot before the first control beat after a core reset | not flagged | the speed bridge counts lost slots from the first control beat that the decoder accepts after a core reset, so a slot whose control beat is lost before it has no number to find (Specification 3.6). No scenario covers it |
-| CI time | met on a clean run | `env -i PATH=$PATH HOME= CI=true bash .ci/run` on a clean clone of commit 0b44a8d took 760 s (42 targets, 22 planted-bug rows caught) while other runs shared the machine; synthesis of the smaller image sets the length, and earlier runs took 20.0 to 23.8 minutes when synthesis took 19 to 25 (runs/ci) |
+| CI time | met on a clean run | `env -i PATH=$PATH HOME= CI=true bash .ci/run` on a clean clone of commit 8738371 took 983 s (43 targets, 22 planted-bug rows caught) while four place-and-route runs shared the machine, and 760 s on 0b44a8d; synthesis of the image, about 12 minutes, sets the length (runs/ci, section 4) |
 | Field-room claim rule | window not reached | no input reaches the window that the in-flight term of the rule guards (review C4). The planner reads 31 descriptor words per plan and starts the next plan only when the last one is taken, so two polar slots are admitted at least 40 cycles apart (2-symbol slots of `field_race`), while a claim is in flight for 19. A copy without the in-flight term therefore passes `subsystem-field-race-selftest`. The directed case runs the ASIC view only |
 | Configured-grant field | not built | the class and record encodings keep a spare code |
 | PLL simulation model | weakness | LOCK rises in the same time step as the oscillator edge, so the egress start-up can move by one oscillator period between RTL and netlist runs (records unaffected) |

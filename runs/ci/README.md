@@ -89,14 +89,26 @@ ci: 42 passed, 0 failed
 rc=0 elapsed=760
 ```
 
-## 4. Not Checked
+## 4. Clean Run After the Timing Fixes
 
-- No run used the default of six lanes, because the machine was shared.
-  With six lanes a Verilator build in each lane and synthesis take 13 of
-  the 15 cores.
-- Synthesis takes 19 to 25 minutes here, depending on the load of the
-  machine, against the 20-minute aim, and scheduling cannot shorten it. Its
-  log puts 17% of the time in `opt_expr` and 14% in `opt_clean`.
+The same command on a fresh clone of commit 8738371, with the default of
+six lanes, passed in 983 s while the four seeds of place and route run 9d
+shared the machine. It ran 43 targets, the ingress slice bench among them,
+and the 22 planted-bug rows that are not equivalent, all caught. A run of
+commit 74b7cd2 with `CI_LANES=3` beside the same place and route passed in
+1,223 s.
+
+```
+ci: 43 passed, 0 failed
+real	16m23.887s
+```
+
+## 5. Not Checked
+
+- No run had the machine to itself. With six lanes a Verilator build in
+  each lane and synthesis take 13 of the 15 cores.
+- Synthesis took 19 to 25 minutes in the runs of sections 1 and 2 and
+  about 12 minutes since the area work; scheduling cannot shorten it.
 - `make -j` starts the builds of every goal before it returns to the runs
   of the first goals, so a run whose binary is ready can wait for several
   minutes. It ends before synthesis in both runs.

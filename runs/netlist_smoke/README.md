@@ -121,3 +121,18 @@ netlist-smoke: PASS
 ```
 
 `netlist-directed` and the netlist self-tests were not run again.
+
+## 7. Rerun After the Timing Fixes
+
+`make netlist-smoke` was run on the netlist of commit 8738371 (the image of
+place and route run 9d) with the benches of the same tree, in 40 minutes
+beside the place and route runs. The `top-test` case passed with every
+record exact, the worst net latency at 203 core cycles:
+
+```
+PASS tb_top normal
+3 passed, 0 failed
+netlist-smoke: PASS
+```
+
+`netlist-directed` and the netlist self-tests were not run again.

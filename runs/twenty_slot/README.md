@@ -234,7 +234,33 @@ worst UCI latency 2,755 core cycles, 20 of 20 record sets exact and the trace
 in the SDRAM model exact. The area work did not change the rate or the
 latency.
 
-## 9. Not Checked
+## 9. Rerun After the Timing Fixes
+
+`make twenty-slot` was run on the tree of commit 8738371, which adds the
+ingress register slice, the trace FIFO reads in every cycle with one entry
+taken in three, the spare read entry and the later rx restart. The run
+failed on the listed miss alone, with the figures of section 3 within a
+core cycle:
+
+```
+ERROR 9940.400 us: long: ingress rate 661.3 M LLR/s, below the bound of 666.5
+ERROR 9940.400 us: long: the sender was held back 3768 beats in slots inside the envelope
+  worst net latency 2756 core cycles over 20 slots (limit 6000)
+  input FIFO peak               3560 of 4096 entries
+  TRACE_DROPPED         0 0 0 0 0 0 0 0
+20 passed, 0 failed
+PASS check_trace
+```
+
+The slice adds a core cycle to the latency (2,756 against 2,755). The trace
+input FIFO peaked at 3,560 of its 4,096 entries without a loss, against
+2,936 in section 3, so the margin for the densest burst fell from 1,160 to
+536 entries. The cause was not traced. The read port now gives the writer
+a new entry at most every other cycle and the FIFO one entry in three
+cycles, which can leave the writer's second entry of a group late more
+often, and a group of one entry costs a header word more per entry.
+
+## 10. Not Checked
 
 The following items were not run or not covered by this case.
 
