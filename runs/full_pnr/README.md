@@ -259,3 +259,181 @@ rule of the image and is listed.
 The placement of seed 3 is drawn in placement_fb14d94_seed3.png (x from the
 left, y from the top): trace capture and writer top left, position engine
 on the right beside the ingress, field units and small folds below.
+
+## 6. Runs 9a to 9c, Fixes by Cause
+
+Each run of this section follows the critical paths of the one before it.
+The netlists were synthesized with `make synth` and placed and routed with
+`make pnr-seeds` (seeds 1 to 4 side by side, static placer, no regions) in
+a worktree of the commit named, two or three runs sharing the machine.
+
+| Run | Commit | Change | Logic cells | DP16KD |
+|---|---|---|---|---|
+| 9a | c7f1272 | ingress register slice, trace FIFO block reads without a pop-driven enable, registered page-room flags, one restart register per rx lane, gearbox select from a register, RX_CRD register with syn_useioff | 69,869 (83%) | 186 |
+| 9b | 658d6bb | 9a and the trace input FIFO in 36 block RAMs of 4,096 x 4 bits with registered outputs | 69,778 (83%) | 190 |
+| 9c | 8c482a9 | 9b and a spare entry behind the trace read port, a registered FIFO idle flag, the writer's own copy of the controller's ready, and the rx restart a cycle later through the lane copies | 69,767 (83%) | 190 |
+| 9d | 8738371 | 9c and the held trace entry moving a cycle after it is taken (74b7cd2), the deskew search on registered heads (74b7cd2), and five local reset stages for the SDRAM pins | 69,685 (83%) | 190 |
+
+### 6.1 Causes Taken from Run 8c
+
+The core path of every seed of run 8c started at the read queue of the
+speed bridge (LUT RAM), ran through the slot-gap compare and the input
+select into the position engine and ended 15 to 17 ns later at its word
+phase or plan registers. A two-word register slice between the input select
+and the subsystem cuts it: its output and its ready toward the source leave
+registers, and `in_abort` is kept in order with the words (Specification,
+section 3.6). The clk_sdram path ran from the trace writer's page-room
+compare through the entry handshake into the read enables of the 32 block
+RAMs of the trace input FIFO. The FIFO now reads its head address in every
+cycle, so a pop moves only its pointer, and the page-room flags leave
+registers. rx_sclk missed on the fan-out of the single lane restart
+register across the height of bank 3 (seeds 2 to 5) and on the gearbox
+select of one lane (seed 1).
+
+### 6.2 Run 9a
+
+Seeds 3, 4 and 5 routed in 2,347 s, 2,690 s and 2,719 s. Seeds 1 and 2 were
+stopped after 72 and 73 minutes of routing with 40,082 and 71,215 arcs
+left and no longer falling, to free the cores for run 9c. Seed 6 ran beside
+them and was still routing after 83 minutes. The core passed on every
+routed seed with 14% to 17% to spare, and RX_CRD was found registered in
+its I/O cell (`tools/io_registers.py` on seed 3: 121 pins, 0 failed).
+
+| Clock | Constraint (MHz) | Seed 3 | Seed 4 | Seed 5 |
+|---|---|---|---|---|
+| clk_core | 50.00 | 58.34 | 57.24 | 57.64 |
+| rx_sclk | 150.01 | 155.18 | 125.75 | 145.20 |
+| tx_sclk | 150.01 | 153.85 | 161.16 | 150.83 |
+| clk_sdram | 125.00 | 111.36 | 110.79 | 103.81 |
+| clk_bridge | 100.00 | 157.51 | 173.16 | 173.07 |
+
+```
+Info:   clk-to-q  4.26  4.26 Source u_trace_capture.input_fifo.g_block.storage.0.18.DOB0
+Info: 4.62 ns logic, 4.36 ns routing          (seed 3, clk_sdram, into the held entry)
+Info:   clk-to-q  0.40  0.40 Source u_sdram_ctrl.ready_TRELLIS_FF_Q.Q
+Info:    routing  2.32  7.32 Net u_trace_capture.hold_load (56,21) -> (11,12)
+Info: 1.48 ns logic, 7.55 ns routing          (seed 4, clk_sdram)
+Info:    routing  1.56  6.44 Net u_link_rx.restart_next (123,38) -> (123,60)
+```
+
+The core path moved into the trace capture's quota cut and into the
+position engine's own logic. clk_sdram now ran from a block RAM output
+(4.26 ns) through the eight-way depth select into the held entry (seed 3),
+and from the controller's ready through the entry handshake into the FIFO
+pops (seed 4). The rx restart copies sat in the lanes as intended, but the
+sequencer logic in front of them was spread over 50 rows of the bank, so
+its output crossed the bank in the same cycle.
+
+### 6.3 Run 9b
+
+Seeds 1, 3 and 4 routed in 1,783 s, 2,017 s and 2,036 s. Seed 2 was still
+routing after 40 minutes with 12,617 arcs left.
+
+| Clock | Constraint (MHz) | Seed 1 | Seed 3 | Seed 4 |
+|---|---|---|---|---|
+| clk_core | 50.00 | 53.19 | 54.12 | 56.26 |
+| rx_sclk | 150.01 | 140.79 | 151.93 | 132.29 |
+| tx_sclk | 150.01 | 137.80 | 143.74 | 145.67 |
+| clk_sdram | 125.00 | 105.90 | 103.17 | 113.56 |
+| clk_bridge | 100.00 | 178.06 | 145.12 | 161.45 |
+
+The block RAM output path left the clk_sdram report. What remained were the
+handshake paths into the FIFO pops and into the writer's restart check
+through the FIFO idle flag, which run 9c addresses, and on seed 1 a path
+inside the trace writer with 7.4 ns of its 9.5 ns in routing. rx_sclk
+missed on the restart path (seed 4) and on the deskew pop, which reaches
+the read pointers of all ten lane FIFOs (seed 1). tx_sclk missed on all
+three seeds, from the egress header logic into the FIFO read enable and the
+payload registers, a path that passed on the seeds of run 9a.
+
+### 6.4 Run 9c
+
+Seeds 1 and 2 routed in 3,290 s and 1,953 s. Seeds 3 and 4 were stopped
+after 53 and 58 minutes of routing with 83,118 and 17,330 arcs left, to
+free the cores for run 9d.
+
+| Clock | Constraint (MHz) | Seed 1 | Seed 2 |
+|---|---|---|---|
+| clk_core | 50.00 | 56.68 | 56.47 |
+| rx_sclk | 150.01 | 144.53 | 145.35 |
+| tx_sclk | 150.01 | 143.53 | 124.89 |
+| clk_sdram | 125.00 | 119.27 | 99.15 |
+| clk_bridge | 100.00 | 157.85 | 167.76 |
+
+```
+Info:   clk-to-q  0.40  0.40 Source rst_sdram_n_TRELLIS_FF_Q.Q
+Info: 0.68 ns logic, 7.71 ns routing          (seed 1, clk_sdram, into SDRAM_A[3] IOLOGIC LSR)
+Info: 1.29 ns logic, 8.79 ns routing          (seed 2, clk_sdram, into the held entry enables)
+Info:   clk-to-q  4.26  4.26 Source u_link_tx.memory.0.5.DOB17
+Info: 4.26 ns logic, 3.74 ns routing          (seed 2, tx_sclk)
+```
+
+The handshake paths of run 9b left the clk_sdram report. Seed 1 missed on
+the release of the SDRAM reset into the I/O-cell registers of the pins,
+7.7 ns from the reset synchronizer to the far bank, and seed 2 on the
+enables of the 144 flip-flops of the held trace entry, which still waited on
+the writer's handshake. rx_sclk missed on both seeds on a path of nine LUTs
+inside the deskew, from a lane FIFO read through the head compare of the
+search. tx_sclk missed on the egress FIFO's block RAM output (4.26 ns) into
+the word register (seed 2) and on the stage arithmetic (seed 1).
+
+### 6.5 Run 9d
+
+Run 9d places the netlist of commit 8738371, which adds to run 9c the held
+trace entry that moves a cycle after it is taken, so that its enables
+leave a register, the deskew search on registered heads, and five local
+reset stages for the SDRAM pins. The four seeds placed in about 20 minutes
+beside the CI and simulation runs of the same tree. None had finished
+routing when this record was written:
+
+| Seed | Routing time (s) | Arcs left | Trend |
+|---|---|---|---|
+| 1 | 3,989 | 15,207 | not falling since 13,367 at 2,825 s |
+| 2 | 4,040 | 13,511 | falling, 58,347 at 2,868 s |
+| 3 | 4,058 | 41,135 | falling, 123,415 at 2,978 s |
+| 4 | 4,177 | 22,591 | not falling since 22,307 at 3,051 s |
+
+Its figures are therefore not known, and whether its changes remove the
+paths they address is unchecked. The placement of seed 1 is drawn in
+placement_8738371_seed1.png (x from the left, y from the top): trace
+capture and writer across the top left under the SDRAM data pins, host
+bridge top right, ingress along the right edge, egress on the left, the
+field units and small folds in the middle and lower half, and the position
+engine in patches on the right and along the bottom.
+
+### 6.6 Before and After
+
+The following table compares the committed seed of run 8c with the best
+seed of runs 9a to 9c for each clock. The seeds of a run meet different
+clocks, so the best figures of a column come from different seeds.
+
+| Clock | Constraint (MHz) | Run 8c seed 1 (fb14d94) | Run 8c best | Runs 9a to 9c best | Run 9c seed 1 (8c482a9) |
+|---|---|---|---|---|---|
+| clk_core | 50.00 | 50.84 | 52.95 (seed 5) | 58.34 (9a seed 3) | 56.68 |
+| rx_sclk | 150.01 | 146.54 | 151.84 (seed 2) | 155.18 (9a seed 3) | 144.53 |
+| tx_sclk | 150.01 | 154.11 | 154.11 (seed 1) | 161.16 (9a seed 4) | 143.53 |
+| clk_sdram | 125.00 | 101.16 | 107.99 (seed 3) | 119.27 (9c seed 1) | 119.27 |
+| Seeds routed to the end | | | 5 of 5 | 9 of 14 | |
+
+The core passes on every routed seed of runs 9a to 9c, at 53.19 to 58.34
+MHz against 49.13 to 52.95 in run 8c, since the ingress register slice. clk_sdram gained 10% at best and misses on every
+seed: each fix removed its path, and the next one in the report was one
+register hop across the device, from the EBR rows of the trace FIFOs to the
+writer or to the SDRAM pins. The link clocks stay within a few percent of
+150 MHz either way, depending on where the placer puts the lane logic
+along bank 3 and the egress logic along bank 6. Seed 3 of run 9a met every
+clock except clk_sdram. No seed met every clock, and the committed seed 1
+met every clock on no run.
+
+### 6.7 Not Checked
+
+- The hold report: nextpnr printed no hold violation on any routed seed of
+  runs 9a to 9c, which is only as strong as its model of the ECP5 global
+  clocks (no skew).
+- The Murphi models were not rerun after the rx restart moved a cycle
+  later; they model the credit and relock protocol, not the lane restart.
+  The link benches, the replay of every Murphi counterexample and the
+  top-level link scenarios pass on commit 8738371.
+- Regions were not tried again (section 5).
+- Seeds of run 9a that were stopped (1, 2 and 6), of run 9b (none), of run
+  9c (3 and 4) and all of run 9d give no figures.
