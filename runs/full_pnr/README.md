@@ -260,7 +260,7 @@ The placement of seed 3 is drawn in placement_fb14d94_seed3.png (x from the
 left, y from the top): trace capture and writer top left, position engine
 on the right beside the ingress, field units and small folds below.
 
-## 6. Runs 9a to 9c, Fixes by Cause
+## 6. Runs 9a to 9d, Fixes by Cause
 
 Each run of this section follows the critical paths of the one before it.
 The netlists were synthesized with `make synth` and placed and routed with
@@ -276,7 +276,7 @@ a worktree of the commit named, two or three runs sharing the machine.
 
 ### 6.1 Causes Taken from Run 8c
 
-The core path of every seed of run 8c started at the read queue of the
+The core path of seeds 1 to 4 of run 8c started at the read queue of the
 speed bridge (LUT RAM), ran through the slot-gap compare and the input
 select into the position engine and ended 15 to 17 ns later at its word
 phase or plan registers. A two-word register slice between the input select
