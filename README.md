@@ -89,7 +89,7 @@ Figures name the run and commit that made them.
 | Retrain with a non-empty FIFO (review A3) | complete slot kept, relock 54.8 us, egress peak exactly W | `make top-retrain-nonempty top-retrain-egress`, CI |
 | Field unit latency | 2,321 cycles for 2 x 8,192 LLRs, against 2,620 budgeted | `make unit-field`, CI |
 | Every port has its pin and I/O standard | 121 port bits on banks 0, 1, 3, 4, 6, 7, 8 | `make pins-check`, CI |
-| Whole image with the trace placed and routed | 69,767 logic cells (83%), 38,211 flip-flops, 190 DP16KD on commit 8c482a9; router1 completed on 9 of the 14 seeds of runs 9a to 9c that were let run (the others were stopped to free the cores) and on all five of run 8c; the core passes on every routed seed of runs 9a to 9c (53.19 to 58.34 MHz, 56.68 on the committed seed 1 of 9c), rx_sclk on 9a seed 3 (155.18) and 9b seed 3 (151.93), tx_sclk on 9a seeds 3, 4 and 5 (up to 161.16) and 9b seed 2; clock crossings within their bounds on 9a seed 3, 9b seed 1 and 9c seed 1 (`tools/crossings.py`) | `make pnr-seeds`, commits c7f1272, 658d6bb and 8c482a9 (runs/full_pnr, section 6) |
+| Whole image with the trace placed and routed | 69,767 logic cells (83%), 38,211 flip-flops, 190 DP16KD on commit 8c482a9; router1 completed on 9 of the 14 seeds of runs 9a to 9c that were let run (the others were stopped to free the cores) and on all five of run 8c; the core passes on every routed seed of runs 9a to 9c (53.19 to 58.34 MHz, 56.68 on the committed seed 1 of 9c), rx_sclk on 9a seed 3 (155.18), 9b seed 3 (151.93) and 9d seed 2 (152.58, commit 8738371), tx_sclk on 9a seeds 3, 4 and 5 (up to 161.16) and 9b seed 2; clock crossings within their bounds on 9a seed 3, 9b seed 1 and 9c seed 1 (`tools/crossings.py`) | `make pnr-seeds`, commits c7f1272, 658d6bb and 8c482a9 (runs/full_pnr, section 6) |
 | Pins registered in their I/O cells | every output, output enable and data input of the SDRAM, the USB bridge and the link data pins, STATUS and RX_CRD, read from the routed netlist (121 of 121 pins) | `tools/io_registers.py` on run 9a seed 3 (commit c7f1272), run 9b seed 1 (658d6bb) and run 9c seed 1 (8c482a9) (runs/full_pnr, section 6) |
 | Ingress register slice | words leave in order and exactly once at one word per cycle, aborts in order and never with a word, ready and outputs from registers, source refused in reset and the cycle after; 201,096 and 21,492 random cycles with resets; five planted faults caught | `make unit-ingress-slice` (CI) and `make unit-ingress-slice-negative`, commit c7f1272 |
 | Four-state run | no unknown control output after reset, 30,700 samples of 41 control outputs, with the SDRAM and USB pin modules | `make top-fourstate` (Icarus), commit 929ee47, outside CI |
@@ -112,7 +112,7 @@ Figures name the run and commit that made them.
 
 | Item | State | Reason and best figure |
 | --- | --- | --- |
-| Whole image timing | not met | no seed meets every clock. clk_sdram misses on every seed after three fixes by cause, best 119.27 MHz (run 9c seed 1, commit 8c482a9) against 125: each fix removed its path (FIFO read enable, block RAM output select, writer handshake), and the next was one register hop across the device from the EBR rows of the trace FIFOs to the writer or to the SDRAM pin registers. Run 9c seed 1 also misses rx_sclk (144.53, deskew head compare) and tx_sclk (143.53, egress stage arithmetic); seed 3 of run 9a meets every clock but clk_sdram. Run 9d (commit 8738371: held trace entry moved from a register, deskew on registered heads, local SDRAM pin resets) placed on four seeds but did not finish routing within the session, so its effect is unchecked (runs/full_pnr, section 6) |
+| Whole image timing | not met | no seed meets every clock. clk_sdram misses on every seed after three fixes by cause, best 119.27 MHz (run 9c seed 1, commit 8c482a9) against 125: each fix removed its path (FIFO read enable, block RAM output select, writer handshake), and the next was one register hop across the device from the EBR rows of the trace FIFOs to the writer or to the SDRAM pin registers. Run 9c seed 1 also misses rx_sclk (144.53, deskew head compare) and tx_sclk (143.53, egress stage arithmetic); seed 3 of run 9a meets every clock but clk_sdram. Run 9d (commit 8738371: held trace entry moved from a register, deskew on registered heads, local SDRAM pin resets) routed seed 2 only within the session: core 54.14, rx_sclk 152.58, tx_sclk 142.19, clk_sdram 112.91 MHz, the SDRAM path now being the controller's address register in the top right corner driving a pin register in the bottom left (8.4 ns of routing), which needs a region or one more register stage before the pins; seeds 1, 3 and 4 were still routing (runs/full_pnr, section 6) |
 | Floorplan regions | not used | the regions of flow/floorplan.py (Specification 9.1) were tried three ways on the image with the trace and no placer finished: the static placer's final strict legalisation ran for over half an hour (runs 6a, 7, 8b) and the analytical placer found no place for a carry-chain cell (run 8a). The release runs place without regions (runs/full_pnr, section 5) |
 | Trace capture OOC a third above its clocks | not met | clk_sdram 164.72 and 180.41 MHz on seeds 1 and 2 against 166.7 (seed 2 meets it), clk_core 55.67 and 60.77 MHz against 66.7, all above the image clocks (`make trace-ooc TRACE_OOC_SEEDS="1 2"`, commit 658d6bb, runs/trace_ooc, section 6); the core path runs from the input write flag through the loss ports, 13.6 of its 18.0 ns in routing |
 | LUT estimates | not met | packed logic cells of the whole image on commit 8c482a9 (`make unit-cells`, runs/unit_cells): position engine 9,448 against 8,500; field buffers 2,116 to 2,134 against 1,000; small-block folds about 2,800 each with no line of their own; ingress 5,090 against 2,600; egress 3,489 against 2,000; trace capture, writer, SDRAM controller and trigger buffer 11,575 against 4,500; 69,767 in all against 49,600. The packer names cells after nets, so a few hundred cells move between units from one netlist to the next |

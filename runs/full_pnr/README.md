@@ -383,23 +383,46 @@ Run 9d places the netlist of commit 8738371, which adds to run 9c the held
 trace entry that moves a cycle after it is taken, so that its enables
 leave a register, the deskew search on registered heads, and five local
 reset stages for the SDRAM pins. The four seeds placed in about 20 minutes
-beside the CI and simulation runs of the same tree. None had finished
-routing when this record was written:
+beside the CI and simulation runs of the same tree. Seed 2 routed in
+4,197 s. The other three had not finished when this record was written:
 
 | Seed | Routing time (s) | Arcs left | Trend |
 |---|---|---|---|
-| 1 | 3,989 | 15,207 | not falling since 13,367 at 2,825 s |
-| 2 | 4,040 | 13,511 | falling, 58,347 at 2,868 s |
-| 3 | 4,058 | 41,135 | falling, 123,415 at 2,978 s |
-| 4 | 4,177 | 22,591 | not falling since 22,307 at 3,051 s |
+| 1 | 4,286 | 14,908 | not falling since 13,367 at 2,825 s |
+| 3 | 4,594 | 17,750 | falling, 123,415 at 2,978 s |
+| 4 | 4,611 | 22,956 | not falling since 22,307 at 3,051 s |
 
-Its figures are therefore not known, and whether its changes remove the
-paths they address is unchecked. The placement of seed 1 is drawn in
-placement_8738371_seed1.png (x from the left, y from the top): trace
-capture and writer across the top left under the SDRAM data pins, host
-bridge top right, ingress along the right edge, egress on the left, the
-field units and small folds in the middle and lower half, and the position
-engine in patches on the right and along the bottom.
+| Clock | Constraint (MHz) | Seed 2 |
+|---|---|---|
+| clk_core | 50.00 | 54.14 |
+| rx_sclk | 150.01 | 152.58 |
+| tx_sclk | 150.01 | 142.19 |
+| clk_sdram | 125.00 | 112.91 |
+| clk_bridge | 100.00 | 187.83 |
+
+```
+Info:   clk-to-q  0.40  0.40 Source u_sdram_ctrl.stage_addr_TRELLIS_FF_Q_3.Q
+Info:    routing  8.36  8.76 Net u_sdram_ctrl.stage_addr[7] (107,5) -> (4,95)
+Info:      setup  0.10  8.86 Source SDRAM_A[7]$tr_io$IOL.TXDATA0
+```
+
+The held-entry and reset paths left the report. clk_sdram now misses on
+the path that the floorplan section of the Specification names: the
+controller sat in the top right corner and drove the address register of
+a pin in the bottom left corner, 8.4 ns of routing in one net. Keeping the
+controller next to the bottom banks needs either a region, which no placer
+finished with, or a further register stage in front of the address and
+command pins, with the write data and the read capture moved by the same
+cycle. rx_sclk passed with the deskew still on its path, and tx_sclk missed
+on the egress stage arithmetic. The crossings pass and every pin is
+registered in its I/O cell on seed 2 (121 pins, 0 failed).
+
+The placement of seed 1 is drawn in placement_8738371_seed1.png (x from
+the left, y from the top): trace capture and writer across the top left
+under the SDRAM data pins, host bridge top right, ingress along the right
+edge, egress on the left, the field units and small folds in the middle and
+lower half, and the position engine in patches on the right and along the
+bottom.
 
 ### 6.6 Before and After
 
@@ -414,6 +437,9 @@ clocks, so the best figures of a column come from different seeds.
 | tx_sclk | 150.01 | 154.11 | 154.11 (seed 1) | 161.16 (9a seed 4) | 143.53 |
 | clk_sdram | 125.00 | 101.16 | 107.99 (seed 3) | 119.27 (9c seed 1) | 119.27 |
 | Seeds routed to the end | | | 5 of 5 | 9 of 14 | |
+
+Run 9d seed 2 (commit 8738371) gave 54.14, 152.58, 142.19 and 112.91 MHz in
+the same order.
 
 The core passes on every routed seed of runs 9a to 9c, at 53.19 to 58.34
 MHz against 49.13 to 52.95 in run 8c, since the ingress register slice. clk_sdram gained 10% at best and misses on every
@@ -435,5 +461,5 @@ met every clock on no run.
   The link benches, the replay of every Murphi counterexample and the
   top-level link scenarios pass on commit 8738371.
 - Regions were not tried again (section 5).
-- Seeds of run 9a that were stopped (1, 2 and 6), of run 9b (none), of run
-  9c (3 and 4) and all of run 9d give no figures.
+- Seeds of run 9a that were stopped (1, 2 and 6), of run 9c (3 and 4) and
+  seeds 1, 3 and 4 of run 9d give no figures.
