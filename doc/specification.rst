@@ -704,8 +704,11 @@ Fields              0-104, 0-95      the three field buffers, field units and sm
 ==================  ===============  ======================================================
 
 The SDRAM address and command pins are in banks 4 and 8 on the bottom edge.
-They are driven from registers in their I/O cells, so only the 8 ns path
-from the controller to those registers crosses the device. The reset of
+They are driven from registers in their I/O cells, and two fabric stages
+stand between the command decision and those registers, the second one
+driving only the pins. The data pins are on the top edge, so the controller
+cannot sit near every pin, and a route across the device alone takes up to
+8.4 ns. The second stage splits that route in two. The reset of
 those registers and of the data pins is released from five local copies of
 a last reset stage, one for the command and address pins and one per data
 byte.

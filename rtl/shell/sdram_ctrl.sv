@@ -151,41 +151,41 @@ module sdram_ctrl #(
   logic        rfc_done;
   logic        read_to_write_done;
 
-  logic        stage_activate;
-  logic        stage_precharge;
-  logic        stage_all_banks;
-  logic        stage_refresh;
-  logic        stage_write;
-  logic        stage_read;
-  logic [1:0]  stage_bank;
-  logic [12:0] stage_addr;
-  logic [3:0]  stage_activate_bank;
-  logic [3:0]  stage_precharge_bank;
-  logic [3:0]  stage_write_bank;
+  logic        issued_activate;
+  logic        issued_precharge;
+  logic        issued_all_banks;
+  logic        issued_refresh;
+  logic        issued_write;
+  logic        issued_read;
+  logic [1:0]  issued_bank;
+  logic [12:0] issued_addr;
+  logic [3:0]  issued_activate_bank;
+  logic [3:0]  issued_precharge_bank;
+  logic [3:0]  issued_write_bank;
 
   for (genvar b = 0; b < 4; b++) begin : g_bank_timer
-    assign stage_activate_bank[b]  = stage_activate && stage_bank == 2'(b);
-    assign stage_precharge_bank[b] = stage_precharge && (stage_all_banks || stage_bank == 2'(b));
-    assign stage_write_bank[b]     = stage_write && stage_bank == 2'(b);
+    assign issued_activate_bank[b]  = issued_activate && issued_bank == 2'(b);
+    assign issued_precharge_bank[b] = issued_precharge && (issued_all_banks || issued_bank == 2'(b));
+    assign issued_write_bank[b]     = issued_write && issued_bank == 2'(b);
 
     sdram_timer #(.CYCLES(T_RCD - 1)) u_rcd (
-      .clk (clk_sdram), .rst_n (rst_sdram_n), .start (stage_activate_bank[b]), .done (rcd_done[b]));
+      .clk (clk_sdram), .rst_n (rst_sdram_n), .start (issued_activate_bank[b]), .done (rcd_done[b]));
     sdram_timer #(.CYCLES(T_RAS - 1)) u_ras (
-      .clk (clk_sdram), .rst_n (rst_sdram_n), .start (stage_activate_bank[b]), .done (ras_done[b]));
+      .clk (clk_sdram), .rst_n (rst_sdram_n), .start (issued_activate_bank[b]), .done (ras_done[b]));
     sdram_timer #(.CYCLES(T_RC - 1)) u_rc (
-      .clk (clk_sdram), .rst_n (rst_sdram_n), .start (stage_activate_bank[b]), .done (rc_done[b]));
+      .clk (clk_sdram), .rst_n (rst_sdram_n), .start (issued_activate_bank[b]), .done (rc_done[b]));
     sdram_timer #(.CYCLES(T_RP - 1)) u_rp (
-      .clk (clk_sdram), .rst_n (rst_sdram_n), .start (stage_precharge_bank[b]), .done (rp_done[b]));
+      .clk (clk_sdram), .rst_n (rst_sdram_n), .start (issued_precharge_bank[b]), .done (rp_done[b]));
     sdram_timer #(.CYCLES(T_WR - 1)) u_wr (
-      .clk (clk_sdram), .rst_n (rst_sdram_n), .start (stage_write_bank[b]), .done (wr_done[b]));
+      .clk (clk_sdram), .rst_n (rst_sdram_n), .start (issued_write_bank[b]), .done (wr_done[b]));
   end
 
   sdram_timer #(.CYCLES(T_RRD - 1)) u_rrd (
-    .clk (clk_sdram), .rst_n (rst_sdram_n), .start (stage_activate), .done (rrd_done));
+    .clk (clk_sdram), .rst_n (rst_sdram_n), .start (issued_activate), .done (rrd_done));
   sdram_timer #(.CYCLES(T_RFC - 1)) u_rfc (
-    .clk (clk_sdram), .rst_n (rst_sdram_n), .start (stage_refresh), .done (rfc_done));
+    .clk (clk_sdram), .rst_n (rst_sdram_n), .start (issued_refresh), .done (rfc_done));
   sdram_timer #(.CYCLES(READ_TO_WRITE - 1)) u_read_to_write (
-    .clk (clk_sdram), .rst_n (rst_sdram_n), .start (stage_read), .done (read_to_write_done));
+    .clk (clk_sdram), .rst_n (rst_sdram_n), .start (issued_read), .done (read_to_write_done));
 
   // --------------------------------------------------------------------------
   // Command decision
@@ -198,14 +198,14 @@ module sdram_ctrl #(
   logic       head_access_ok;
   logic       head_valid;
 
-  assign precharge_ok      = ras_done & wr_done & ~stage_write_bank;
+  assign precharge_ok      = ras_done & wr_done & ~issued_write_bank;
   assign all_precharge_ok  = &(precharge_ok | ~bank_open);
   assign all_rp_done       = &rp_done;
   assign head_valid        = queue_count != 2'd0 && table_stale == '0;
   assign head_precharge_ok = precharge_ok[head_bank];
   assign head_activate_ok  = rp_done[head_bank] && rc_done[head_bank] && rrd_done && rfc_done;
   assign head_access_ok    = rcd_done[head_bank] &&
-                             (!head_write || (read_to_write_done && !stage_read));
+                             (!head_write || (read_to_write_done && !issued_read));
 
   // Run commands, one flag each
   logic issue_activate;
@@ -360,9 +360,9 @@ module sdram_ctrl #(
       req_ready   <= 1'b0;
     end else begin
       for (int b = 0; b < 4; b++) begin
-        if (stage_activate_bank[b])
+        if (issued_activate_bank[b])
           bank_open[b] <= 1'b1;
-        if (stage_precharge_bank[b])
+        if (issued_precharge_bank[b])
           bank_open[b] <= 1'b0;
       end
       table_stale <= {table_stale[0], issue_activate || issue_precharge || issue_refresh};
@@ -378,8 +378,8 @@ module sdram_ctrl #(
 
   always_ff @(posedge clk_sdram) begin
     for (int b = 0; b < 4; b++)
-      if (stage_activate_bank[b])
-        open_row[b] <= stage_addr;
+      if (issued_activate_bank[b])
+        open_row[b] <= issued_addr;
   end
 
   // Slot contents and hit flags. The flags of the request arriving now are
@@ -424,42 +424,76 @@ module sdram_ctrl #(
   end
 
   // --------------------------------------------------------------------------
-  // Command stage in the fabric
+  // Command stages in the fabric
   // --------------------------------------------------------------------------
-  // One fabric register in front of the pin registers, so the route to the
-  // I/O cell starts at a flop and not at the decision logic.
+  // Two fabric registers stand in front of the pin registers. The first
+  // (issued_*) also starts the timers and updates the bank table. The second
+  // (stage_*) drives only the pins, so the placer can put it between the
+  // controller and pins that lie on two sides of the device: the data pins
+  // are on the top bank, and the command and address pins on both ends of
+  // the bottom banks. Every command, its write data and the read capture
+  // move by the same cycle, so the command timing is unchanged.
+  logic [3:0]  issued_cmd;
+  logic [31:0] issued_wdata;
+  logic        issued_cke;
+
   logic [3:0]  stage_cmd;
-  logic [31:0] stage_wdata;
+  logic [1:0]  stage_bank;
+  logic [12:0] stage_addr;
   logic        stage_cke;
+  logic        stage_write;
+  logic        stage_read;
+  logic [31:0] stage_wdata;
 
   always_ff @(posedge clk_sdram or negedge rst_sdram_n) begin
     if (!rst_sdram_n) begin
-      stage_cmd       <= CMD_NOP;
-      stage_bank      <= '0;
-      stage_addr      <= '0;
-      stage_activate  <= 1'b0;
-      stage_precharge <= 1'b0;
-      stage_all_banks <= 1'b0;
-      stage_refresh   <= 1'b0;
-      stage_write     <= 1'b0;
-      stage_read      <= 1'b0;
-      stage_cke       <= 1'b0;
+      issued_cmd       <= CMD_NOP;
+      issued_bank      <= '0;
+      issued_addr      <= '0;
+      issued_activate  <= 1'b0;
+      issued_precharge <= 1'b0;
+      issued_all_banks <= 1'b0;
+      issued_refresh   <= 1'b0;
+      issued_write     <= 1'b0;
+      issued_read      <= 1'b0;
+      issued_cke       <= 1'b0;
     end else begin
-      stage_cmd       <= cmd;
-      stage_bank      <= cmd_bank;
-      stage_addr      <= cmd_addr;
-      stage_activate  <= issue_activate;
-      stage_precharge <= issue_precharge;
-      stage_all_banks <= refresh_close;
-      stage_refresh   <= issue_refresh;
-      stage_write     <= issue_write;
-      stage_read      <= issue_read;
-      stage_cke       <= 1'b1;
+      issued_cmd       <= cmd;
+      issued_bank      <= cmd_bank;
+      issued_addr      <= cmd_addr;
+      issued_activate  <= issue_activate;
+      issued_precharge <= issue_precharge;
+      issued_all_banks <= refresh_close;
+      issued_refresh   <= issue_refresh;
+      issued_write     <= issue_write;
+      issued_read      <= issue_read;
+      issued_cke       <= 1'b1;
     end
   end
 
   always_ff @(posedge clk_sdram)
-    stage_wdata <= read_ptr ? slot_wdata[1] : slot_wdata[0];
+    issued_wdata <= read_ptr ? slot_wdata[1] : slot_wdata[0];
+
+  always_ff @(posedge clk_sdram or negedge rst_sdram_n) begin
+    if (!rst_sdram_n) begin
+      stage_cmd   <= CMD_NOP;
+      stage_bank  <= '0;
+      stage_addr  <= '0;
+      stage_cke   <= 1'b0;
+      stage_write <= 1'b0;
+      stage_read  <= 1'b0;
+    end else begin
+      stage_cmd   <= issued_cmd;
+      stage_bank  <= issued_bank;
+      stage_addr  <= issued_addr;
+      stage_cke   <= issued_cke;
+      stage_write <= issued_write;
+      stage_read  <= issued_read;
+    end
+  end
+
+  always_ff @(posedge clk_sdram)
+    stage_wdata <= issued_wdata;
 
   // --------------------------------------------------------------------------
   // Pin registers
