@@ -329,7 +329,7 @@ The egress carries 11 LLRs per beat, 733.3 M LLR/s. A slot's records occupy
 B_out = sum over its records of (1 + ceil(L/11)) beats, where L is the
 record's length in LLRs (16 for HEADER and ABORT).
 
-A slot runs at the full ingress rate when the following three conditions
+A slot runs at the full ingress rate when the following four conditions
 hold. Outside them, results stay exact and only the rate falls, because the
 credits hold the sender back.
 
@@ -337,6 +337,8 @@ credits hold the sender back.
 2. Egress: B_out is at most B_in.
 3. Planner: the previous slot lasted at least the planner time of this slot
    (reported with the position engine's timing runs).
+4. Field buffers: for each polar field type of the slot, the slot two
+   before it with a polar field of the same type has had its field folded.
 
 Condition 1 holds for every symbol of 81 LLRs or more, whatever its shape,
 and for every multiple of 12 from 48 upward. Symbols of 12, 24 and 36 LLRs run
@@ -350,9 +352,26 @@ B_in = S/10 + 1 when U is at most 0.0893 S - 134. At the requirement's share
 of a tenth with the largest polar expansion, the egress needs
 1.1 S/11 = S/10 plus record overhead, which exceeds the ingress by about 1%.
 The requirement's two figures (eleven egress lanes, a UCI share of a tenth)
-are kept as they are. Such a slot is held back by about 1%, which the
-twenty-slot run measures. Block-coded fields output 1, 3 or 32 LLRs, so a
+are kept as they are. A run of such slots alone is held back by about 1%.
+In the twenty-slot run the excess of its five expansion slots, 121 beats,
+is absorbed by the egress FIFO (run record of the twenty-slot run,
+section 5). Block-coded fields output 1, 3 or 32 LLRs, so a
 slot of a few hundred LLRs with Reed-Muller fields can exceed condition 2.
+
+Condition 4 follows from the two halves of each field buffer. A slot claims
+a half for each of its polar fields before its first word enters the core,
+and the half is freed only when the field unit has folded the field, which
+takes up to 2,321 core cycles after the slot's last LLR for 2 x 8192 LLRs
+(section 6.2). The slots between the two users of a half must therefore
+carry at least 13.33 LLRs a cycle over that time, about 31,000 LLRs for the
+largest field. A shorter gap stops the input for the rest of the fold. The
+credit window exceeds the credit round trip by 387 beats (section 3.6), so
+the ingress FIFO absorbs at least the first 387 beats of such a wait and
+the sender is held for the rest. In the twenty-slot run two 20-PRB slots
+with polar CSI lie between 273-PRB slots with 2 x 8192-LLR fields of the
+same types. The waits of 2,173 and 2,444 beats held the sender for 1,745
+and 2,012 beats, so about 430 beats of each were absorbed, and the run fell
+to 661.3 M LLR/s (run record of the twenty-slot run, sections 4 and 9).
 
 6.2 Latency
 -----------
@@ -707,8 +726,9 @@ The SDRAM address and command pins are in banks 4 and 8 on the bottom edge.
 They are driven from registers in their I/O cells, and two fabric stages
 stand between the command decision and those registers, the second one
 driving only the pins. The data pins are on the top edge, so the controller
-cannot sit near every pin, and a route across the device alone takes up to
-8.4 ns. The second stage splits that route in two. The reset of
+cannot sit near every pin, and one route across the device took 8.36 ns
+(seed 2 of run 9d in the run record of the whole image, section 6). The
+second stage splits that route in two. The reset of
 those registers and of the data pins is released from five local copies of
 a last reset stage, one for the command and address pins and one per data
 byte.

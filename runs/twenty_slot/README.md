@@ -266,7 +266,7 @@ The following items were not run or not covered by this case.
 
 | Item                                  | State                                                                   |
 |---------------------------------------|-------------------------------------------------------------------------|
-| Full-rate envelope, field buffers     | not in the Specification, section 6.1, although slots 03, 07, 12 and 13 wait for a buffer half |
+| Full-rate envelope, field buffers     | condition 4 of the Specification, section 6.1, added after this run from the cause of section 4; the bench still counts the held beats of slots 03, 07, 12 and 13 as inside the envelope, because it checks conditions 1 and 2 only |
 | Envelope condition 3 (planner time)   | not computed, and the planner never held the input in this run          |
 | Egress shortfall at the sender        | predicted only. The excess of about 1.9% must first fill the speed bridge, data ring and egress FIFO, so it would take some 3 M LLRs (about 200 expansion slots), more than tb_long tabulates (64 slots) |
 | Slots beyond the share                | none in this case, the quota cut is left to the trace benches           |
