@@ -88,12 +88,12 @@ module link_tx #(
   link_sync u_tx_alive (.clk(clk), .rst_n(rst_core_n), .d(tx_alive), .q(tx_alive_core));
 
   // ==========================================================================
-  // Record FIFO, 1,024 x 133, and record length queue
+  // Record FIFO, 1,024 x 144, and record length queue
   // ==========================================================================
-  logic [132:0]         memory [DEPTH];
+  logic [143:0]         memory [DEPTH];
   logic [ADDR_BITS-1:0] read_address;
   logic                 read_enable;
-  logic [132:0]         read_data;
+  logic [143:0]         read_data;
 
   logic [PTR_BITS-1:0]  write_ptr;
   logic [PTR_BITS-1:0]  write_gray;
@@ -138,9 +138,18 @@ module link_tx #(
                         (lengths_core < 5'd16);
   assign write_word   = rec_valid && rec_ready;
 
+  // Each word carries its byte count also as a thermometer code in the
+  // eleven spare bits of the EBR width, so the framer judges a fill of the
+  // stage by selecting one bit instead of summing two counts.
+  logic [10:0] count_marks;
+
+  always_comb begin
+    for (int bytes = 1; bytes <= 11; bytes++) count_marks[bytes-1] = (rec_count >= 5'(bytes));
+  end
+
   always_ff @(posedge clk) begin
     if (write_word)
-      memory[write_ptr[ADDR_BITS-1:0]] <= {rec_count, rec_llr};
+      memory[write_ptr[ADDR_BITS-1:0]] <= {count_marks, rec_count, rec_llr};
     if (write_word && rec_last)
       length_memory[length_write[3:0]] <= {rec_slot, rec_type, record_length + {7'd0, rec_count}};
   end
@@ -216,9 +225,29 @@ module link_tx #(
   logic        cut;
   logic        retrain_event;
 
-  assign cut          = (link_up_tx && message_valid_tx && message_tx[25:24] != STATE_UP) ||
-                        retrain_tx;
-  assign silence_next = retrain_tx ? 9'(SILENCE) : (silence != 0) ? silence - 9'd1 : 9'd0;
+  // Messages and retrain requests are decoded into registers a cycle after
+  // they arrive, so the cut is one gate from registers.
+  logic        message_up;
+  logic        message_down;
+  logic [23:0] message_count;
+  logic        retrain_held;
+
+  always_ff @(posedge tx_sclk or negedge rst_frame_n) begin
+    if (!rst_frame_n) begin
+      message_up    <= 1'b0;
+      message_down  <= 1'b0;
+      message_count <= '0;
+      retrain_held  <= 1'b0;
+    end else begin
+      message_up    <= message_valid_tx && (message_tx[25:24] == STATE_UP);
+      message_down  <= message_valid_tx && (message_tx[25:24] != STATE_UP);
+      message_count <= message_tx[23:0];
+      retrain_held  <= retrain_tx;
+    end
+  end
+
+  assign cut          = (link_up_tx && message_down) || retrain_held;
+  assign silence_next = retrain_held ? 9'(SILENCE) : (silence != 0) ? silence - 9'd1 : 9'd0;
 
   // ==========================================================================
   // Framer
@@ -241,13 +270,27 @@ module link_tx #(
   logic         insert;
   logic [4:0]   word_count;
   logic         word_valid;
-  logic [132:0] word;
+  logic [143:0] word;
   logic         read_pending;
   logic [7:0]   words_left;
   logic         words_done;
 
   assign take  = (fill < 4'd4);
   assign build = !beat_ready;
+
+  // The word register and stage refill take the build cycle from a kept
+  // copy of the beat flag, because the beat register enables alone load
+  // the flag with about a hundred inputs.
+  logic beat_ready_copy;
+  logic build_copy;
+
+  (* keep *)
+  always_ff @(posedge tx_sclk or negedge rst_frame_n) begin
+    if (!rst_frame_n) beat_ready_copy <= 1'b0;
+    else              beat_ready_copy <= build || (beat_ready && !take);
+  end
+
+  assign build_copy = !beat_ready_copy;
 
   typedef enum logic [1:0] {
     SEND_IDLE, SEND_TRAINING, SEND_CONTROL, SEND_PAYLOAD
@@ -265,6 +308,7 @@ module link_tx #(
   logic [22:0]  head_q;
   logic [22:0]  head_q2;
   logic [15:0]  crc_half;
+  logic [15:0]  crc_type;
   logic         record_waiting_q2;
   logic [87:0]  control_word;
   logic [11:0]  control_length;
@@ -275,11 +319,59 @@ module link_tx #(
   assign record_waiting = (length_write_tx != length_read);
   assign length_head    = length_memory[length_read[3:0]];
 
+  // Each CRC bit is the parity of a fixed set of inputs, worked out here,
+  // because synthesis kept the bit-serial form of crc16_word as a chain of
+  // seven LUTs. The first stage takes the length and slot bits, the second
+  // carries the first stage over four bytes and adds the type term.
+  function automatic logic [319:0] head_crc_masks();
+    logic [319:0] masks;
+    logic [15:0]  column;
+    masks = '0;
+    for (int head_bit = 0; head_bit < 20; head_bit++) begin
+      column = crc16_word(16'h0000, 32'd1 << (8 + head_bit));
+      for (int crc_bit = 0; crc_bit < 16; crc_bit++)
+        masks[20*crc_bit + head_bit] = column[crc_bit];
+    end
+    return masks;
+  endfunction
+
+  function automatic logic [255:0] carry_crc_masks();
+    logic [255:0] masks;
+    logic [15:0]  column;
+    masks = '0;
+    for (int half_bit = 0; half_bit < 16; half_bit++) begin
+      column = crc16_word(16'd1 << half_bit, 32'd0);
+      for (int crc_bit = 0; crc_bit < 16; crc_bit++)
+        masks[16*crc_bit + half_bit] = column[crc_bit];
+    end
+    return masks;
+  endfunction
+
+  localparam logic [319:0] HEAD_CRC_MASKS  = head_crc_masks();
+  localparam logic [255:0] CARRY_CRC_MASKS = carry_crc_masks();
+  localparam logic [15:0]  HEAD_CRC_BASE   = crc16_word(16'hFFFF, {24'd0, CONTROL_EGRESS});
+
+  logic [19:0] head_bits;
+  logic [15:0] crc_head;
+  logic [15:0] crc_carried;
+
+  assign head_bits = {head_q[11:0], head_q[22:15]};
+
+  always_comb begin
+    for (int crc_bit = 0; crc_bit < 16; crc_bit++) begin
+      crc_head[crc_bit]    = HEAD_CRC_BASE[crc_bit] ^
+                             (^(head_bits & HEAD_CRC_MASKS[20*crc_bit +: 20]));
+      crc_carried[crc_bit] = crc_type[crc_bit] ^
+                             (^(crc_half & CARRY_CRC_MASKS[16*crc_bit +: 16]));
+    end
+  end
+
   always_ff @(posedge tx_sclk or negedge rst_frame_n) begin
     if (!rst_frame_n) begin
       head_q            <= '0;
       head_q2           <= '0;
       crc_half          <= '0;
+      crc_type          <= '0;
       record_waiting_q  <= 1'b0;
       record_waiting_q2 <= 1'b0;
       control_word     <= '0;
@@ -294,11 +386,10 @@ module link_tx #(
       head_q            <= length_head;
       record_waiting_q  <= record_waiting && !control_build;
       head_q2           <= head_q;
-      crc_half          <= crc16_word(16'hFFFF, {4'd0, head_q[11:0], head_q[22:15],
-                                                     CONTROL_EGRESS});
+      crc_half          <= crc_head;
+      crc_type          <= crc16_word(16'h0000, {16'd0, 5'd0, head_q[14:12], 8'd0});
       record_waiting_q2 <= record_waiting_q && !control_build;
-      control_word      <= {8'd0,
-                            crc16_word(crc_half, {16'd0, 5'd0, head_q2[14:12], 8'd0}),
+      control_word      <= {8'd0, crc_carried,
                             16'd0, 5'd0, head_q2[14:12], 12'd0, head_q2[11:0],
                             head_q2[22:15], CONTROL_EGRESS};
       control_length    <= head_q2[11:0];
@@ -325,15 +416,26 @@ module link_tx #(
   // late sent an idle beat with 11 bytes staged and held the egress to 72%
   // payload beats. Each outcome is compared from registers and only the
   // result is chosen by the beat, so no compare waits on the beat choice.
+  // The flag is exact, so it also stands for the count held, and the
+  // insert sum, the longest compare, enters the flag last.
+  logic send_control;
+  logic send_payload;
   logic payload_beat;
   logic full_after_insert;
   logic full_after_beat;
-  logic full_held;
+  logic full_kept;
+  logic stage_shift;
+  logic stage_clear;
 
-  assign payload_beat      = build && (send == SEND_PAYLOAD);
-  assign full_after_insert = ({1'b0, stage_count} + {1'b0, word_count}) >= 6'd11;
+  assign payload_beat      = build && send_payload;
+  always_comb begin
+    full_after_insert = 1'b1;
+    for (int staged = 0; staged <= 10; staged++)
+      if (stage_count[3:0] == 4'(staged)) full_after_insert = word[143 - staged];
+  end
+
   assign full_after_beat   = !tail_beat && (stage_count >= 5'd22);
-  assign full_held         = (stage_count >= 5'd11);
+  assign full_kept         = !cut && (payload_beat ? full_after_beat : stage_full);
 
   always_ff @(posedge tx_sclk or negedge rst_frame_n) begin
     if (!rst_frame_n) begin
@@ -342,24 +444,26 @@ module link_tx #(
       tail_mask   <= '0;
       stage_full  <= 1'b0;
       stage_tail  <= 1'b0;
+      stage_shift <= 1'b0;
+      stage_clear <= 1'b0;
     end else begin
       tail_beat   <= ({1'b0, bytes_left} <= 13'd11);
       tail_offset <= 4'(bytes_left - 12'd1);
       for (int lane = 0; lane < 11; lane++)
         tail_mask[8*lane +: 8] <= (lane < bytes_left) ? 8'hFF : 8'h00;
-      stage_full  <= !cut && (payload_beat ? full_after_beat :
-                              insert       ? full_after_insert : full_held);
+      stage_full  <= full_kept || (insert && !cut && full_after_insert);
       stage_tail  <= ({7'd0, stage_count} == bytes_left) && (bytes_left != 0);
+      stage_shift <= payload_beat && !tail_beat;
+      stage_clear <= payload_beat && tail_beat;
     end
   end
 
   // A control word needs the link idle between records and a payload beat
-  // needs a record open, so the two choices never overlap.
-  logic send_control;
-  logic send_payload;
-
-  assign send_control = !mid_record && words_done && control_ready;
-  assign send_payload = mid_record && credit_ready && (stage_full || stage_tail);
+  // needs a record open, so the two choices never overlap. Each choice is
+  // a flat term of registers rather than a decode of the send state. The
+  // tail mask is all ones unless the beat is a tail.
+  assign send_control = link_up_tx && !mid_record && words_done && control_ready;
+  assign send_payload = link_up_tx && mid_record && credit_ready && (stage_full || stage_tail);
 
   always_comb begin
     if (!link_up_tx)        send = SEND_TRAINING;
@@ -367,31 +471,20 @@ module link_tx #(
     else if (send_payload)  send = SEND_PAYLOAD;
     else                    send = SEND_IDLE;
 
-    header  = '0;
-    payload = '0;
-    case (send)
-      SEND_TRAINING: begin
-        header[2:1] = KIND_TRAINING;
-        payload     = {11{train_count}};
-      end
-      SEND_CONTROL: begin
-        header[2:1] = KIND_CONTROL;
-        payload     = control_word;
-      end
-      SEND_PAYLOAD: begin
-        header[2:1] = KIND_PAYLOAD;
-        if (tail_beat) begin
-          header[3]   = 1'b1;
-          header[7:4] = tail_offset;
-          payload     = stage[87:0] & tail_mask;
-        end else begin
-          payload     = stage[87:0];
-        end
-      end
-      default: header[2:1] = KIND_IDLE;
-    endcase
+    header      = '0;
+    header[2:1] = !link_up_tx  ? KIND_TRAINING :
+                  send_control ? KIND_CONTROL  :
+                  send_payload ? KIND_PAYLOAD  : KIND_IDLE;
+    if (send_payload && tail_beat) begin
+      header[3]   = 1'b1;
+      header[7:4] = tail_offset;
+    end
     header[0]  = toggle;
     header[10] = ~(^header[9:0]);
+
+    payload = ({88{!link_up_tx}}  & {11{train_count}}) |
+              ({88{send_control}} & control_word) |
+              ({88{send_payload}} & stage[87:0] & tail_mask);
   end
 
   // --------------------------------------------------------------------------
@@ -401,8 +494,33 @@ module link_tx #(
   // insert never waits on the beat choice. An insert finds at most 10 bytes
   // staged, so its shift takes the low four bits of the count.
   // The count is stored whole, so the stage flags need no increment
+  // The stage moves by a beat in the cycle after the beat is built. Beats
+  // are at least two cycles apart, so the stage is current at the next
+  // beat, and the count that places an insert is already the moved one.
   assign word_count = word[132:128];
-  assign insert     = word_valid && mid_record && !build && (stage_count <= 5'd10);
+  assign insert     = word_valid && mid_record && !build_copy && !stage_full;
+
+  // The placed word is kept as a net of its own, so the insert enable
+  // selects it in the last LUT ahead of the stage and does not enter the
+  // shifter.
+  (* keep *) logic [207:0] word_placed;
+  logic      [207:0] stage_base;
+
+  // The shifter takes its offset from a kept copy of the low count bits,
+  // because the count itself also feeds the stage flags and the shifter
+  // alone loads it with some 190 inputs.
+  logic [3:0] insert_offset;
+
+  (* keep *)
+  always_ff @(posedge tx_sclk or negedge rst_frame_n) begin
+    if (!rst_frame_n)                         insert_offset <= '0;
+    else if (cut || (payload_beat && tail_beat)) insert_offset <= '0;
+    else if (payload_beat)                    insert_offset <= insert_offset - 4'd11;
+    else if (insert)                          insert_offset <= insert_offset + word_count[3:0];
+  end
+
+  assign word_placed = {80'd0, word[127:0]} << (8 * insert_offset);
+  assign stage_base  = stage_shift ? stage >> 88 : stage;
 
   // --------------------------------------------------------------------------
   // Read look-ahead
@@ -413,10 +531,12 @@ module link_tx #(
   // read word until the word register takes it, so the two hold two words,
   // and a read is issued only when the output register will be free. Reads
   // stay two cycles apart, so the decision never waits on a read of its own
-  // cycle. The write pointer compared is one cycle old, which only delays a
-  // read. Words of a cut record are read and dropped, so the read pointer
-  // still moves by one and its Gray code stays valid.
-  logic [PTR_BITS-1:0] write_ptr_tx;
+  // cycle. The backlog flag compares Gray codes, the write side one cycle old,
+  // which only delays a read, and the read side already moved by this
+  // cycle's read. Words of a cut record are read and dropped, so the read
+  // pointer still moves by one and its Gray code stays valid.
+  logic [PTR_BITS-1:0] read_gray_ahead;
+  logic                backlog;
   logic                data_held;
   logic                data_ready;
   logic                load_word;
@@ -424,38 +544,73 @@ module link_tx #(
   logic                words_done_next;
   logic                read_next;
 
-  assign control_build   = build && (send == SEND_CONTROL);
+  // A held word stays when the word register is full and does not insert.
+  // The read decision leaves out the cut, which only delays the read of a
+  // dropped word by a cycle, and never waits on the load enable.
+  logic word_blocked;
+
+  assign control_build   = build && send_control;
   assign data_ready      = read_pending || data_held;
   assign load_word       = data_ready && mid_record && (!word_valid || insert);
-  assign data_held_next  = data_ready && mid_record && !load_word && !cut;
+  assign word_blocked    = data_ready && word_valid && (build_copy || stage_full);
+  assign data_held_next  = mid_record && word_blocked && !cut;
   assign words_done_next = control_build ? control_empty : words_done;
-  assign read_next       = !read_enable && !data_held_next && !words_done_next &&
-                           (write_ptr_tx != read_ptr);
+  assign read_next       = !read_enable && backlog &&
+                           (mid_record ? !words_done && !word_blocked : !words_done_next);
   assign read_address    = read_ptr[ADDR_BITS-1:0];
 
 `ifndef SYNTHESIS
+  logic [PTR_BITS-1:0] write_ptr_tx;
+
   always_ff @(posedge tx_sclk) begin
     if (read_enable && data_ready && !load_word && mid_record)
       $error("%m: a read overwrote a word that the word register had not taken");
+    if (control_build && control_word[79:64] != control_crc(control_word[63:0]))
+      $error("%m: control word CRC differs from the serial CRC");
+  end
+
+  // Flag registers against the compares they replace
+  always_ff @(posedge tx_sclk or negedge rst_fifo_tx_n) begin
+    if (!rst_fifo_tx_n) begin
+      write_ptr_tx <= '0;
+    end else begin
+      write_ptr_tx <= from_gray(write_gray_tx);
+      if (backlog != (write_ptr_tx != read_ptr))
+        $error("%m: backlog flag differs from the pointer compare");
+    end
+  end
+
+  always_ff @(posedge tx_sclk or negedge rst_frame_n) begin
+    if (rst_frame_n && stage_full != (stage_count >= 5'd11))
+      $error("%m: stage full flag differs from the stage count");
+    if (rst_frame_n && beat_ready_copy != beat_ready)
+      $error("%m: beat flag copy differs from the beat flag");
+    if (rst_frame_n && stage_count <= 5'd10 &&
+        full_after_insert != (({1'b0, stage_count} + {1'b0, word_count}) >= 6'd11))
+      $error("%m: count marks differ from the word count");
+    if (rst_frame_n && insert_offset != stage_count[3:0])
+      $error("%m: insert offset differs from the stage count");
   end
 `endif
 
   always_ff @(posedge tx_sclk or negedge rst_fifo_tx_n) begin
     if (!rst_fifo_tx_n) begin
-      write_ptr_tx     <= '0;
+      backlog          <= 1'b0;
       read_enable      <= 1'b0;
       read_ptr         <= '0;
       read_gray        <= '0;
+      read_gray_ahead  <= PTR_BITS'(1);
       words_left       <= '0;
       words_done       <= 1'b1;
       length_read      <= '0;
       length_read_gray <= '0;
     end else begin
-      write_ptr_tx <= from_gray(write_gray_tx);
+      backlog      <= write_gray_tx != (read_enable ? read_gray_ahead : read_gray);
       read_enable  <= read_next;
       if (read_enable) begin
-        read_ptr   <= read_ptr + 1'b1;
-        read_gray  <= to_gray(read_ptr + 1'b1);
+        read_ptr        <= read_ptr + 1'b1;
+        read_gray       <= read_gray_ahead;
+        read_gray_ahead <= to_gray(read_ptr + PTR_BITS'(2));
         words_left <= words_left - 8'd1;
         words_done <= (words_left == 8'd1);
       end
@@ -509,10 +664,11 @@ module link_tx #(
       end
 
       // Stage
-      if (insert) begin
-        stage       <= stage | ({80'd0, word[127:0]} << (8 * stage_count[3:0]));
-        stage_count <= stage_count + word_count;
-      end
+      if (stage_clear)
+        stage <= '0;
+      else if (stage_shift || insert)
+        stage <= stage_base | (insert ? word_placed : 208'd0);
+      if (insert) stage_count <= stage_count + word_count;
 
       // Beat built
       if (build) begin
@@ -531,11 +687,9 @@ module link_tx #(
             if (tail_beat) begin
               mid_record  <= 1'b0;
               bytes_left  <= '0;
-              stage       <= '0;
               stage_count <= '0;
             end else begin
               bytes_left  <= bytes_left - 12'd11;
-              stage       <= stage >> 88;
               stage_count <= stage_count - 5'd11;
             end
           end
@@ -549,18 +703,18 @@ module link_tx #(
       silence <= silence_next;
       silent  <= (silence_next != 0);
       if (up_guard != 0) up_guard <= up_guard - 12'd1;
-      if (message_valid_tx && message_tx[25:24] == STATE_UP) begin
+      if (message_up) begin
         if (!link_up_tx && !silent && up_guard == 0) begin
           link_up_tx <= 1'b1;
           sent       <= '0;
         end
-        consumed <= message_tx[23:0];
+        consumed <= message_count;
       end
 
       // Cut the record in flight and retrain
       if (cut) begin
         link_up_tx    <= 1'b0;
-        if (retrain_tx) up_guard <= 12'(UP_GUARD);
+        if (retrain_held) up_guard <= 12'(UP_GUARD);
         mid_record    <= 1'b0;
         bytes_left    <= '0;
         stage         <= '0;
@@ -579,7 +733,6 @@ module link_tx #(
       .tx_eclk   (tx_eclk),
       .tx_sclk   (tx_sclk),
       .rst_n     (rst_frame_n),
-      .take      (take),
       .fill      (fill),
       .char_data (silent ? 9'd0 : {beat_header[lane], beat_payload[8*lane +: 8]}),
       .pad       (tx_data[lane])

@@ -6,7 +6,6 @@ module link_tx_lane (
   input  logic       tx_eclk,
   input  logic       tx_sclk,
   input  logic       rst_n,
-  input  logic       take,
   input  logic [3:0] fill,
   input  logic [8:0] char_data,
   output logic       pad
@@ -14,11 +13,28 @@ module link_tx_lane (
 
   logic [11:0] shift;
   logic [11:0] shift_next;
+  logic [3:0]  fill_next;
+  logic        take;
   logic [3:0]  fill_loaded;
   logic [3:0]  nibble;
 
-  assign shift_next  = take ? {shift[2:0], char_data} : shift;
-  assign fill_loaded = take ? fill + 4'd9 : fill;
+  // The fill count runs through a fixed cycle of nine values, so the take
+  // and the loaded fill of the next cycle are decoded from the count of
+  // this one. Each lane keeps its own copies to keep the nibble select local,
+  // and the keep attribute stops them from being merged.
+  assign fill_next  = (fill < 4'd4) ? fill + 4'd5 : fill - 4'd4;
+  assign shift_next = take ? {shift[2:0], char_data} : shift;
+
+  (* keep *)
+  always_ff @(posedge tx_sclk or negedge rst_n) begin
+    if (!rst_n) begin
+      take        <= 1'b1;
+      fill_loaded <= 4'd9;
+    end else begin
+      take        <= (fill_next < 4'd4);
+      fill_loaded <= (fill_next < 4'd4) ? fill_next + 4'd9 : fill_next;
+    end
+  end
 
   // Most significant bit first, D0 leaves first
   always_ff @(posedge tx_sclk or negedge rst_n) begin
