@@ -226,11 +226,19 @@ module link_tx #(
   logic        retrain_event;
 
   // Messages and retrain requests are decoded into registers a cycle after
-  // they arrive, so the cut is one gate from registers.
+  // they arrive, and the cut is a register of its own, formed from the same
+  // inputs a cycle ahead, because it clears most of the framer.
   logic        message_up;
   logic        message_down;
   logic [23:0] message_count;
   logic        retrain_held;
+  logic        link_up_next;
+  logic        cut_next;
+
+  assign link_up_next = cut ? 1'b0 :
+                        (message_up && !link_up_tx && !silent && up_guard == 0) ? 1'b1 : link_up_tx;
+  assign cut_next     = (link_up_next && message_valid_tx && (message_tx[25:24] != STATE_UP)) ||
+                        retrain_tx;
 
   always_ff @(posedge tx_sclk or negedge rst_frame_n) begin
     if (!rst_frame_n) begin
@@ -238,15 +246,16 @@ module link_tx #(
       message_down  <= 1'b0;
       message_count <= '0;
       retrain_held  <= 1'b0;
+      cut           <= 1'b0;
     end else begin
       message_up    <= message_valid_tx && (message_tx[25:24] == STATE_UP);
       message_down  <= message_valid_tx && (message_tx[25:24] != STATE_UP);
       message_count <= message_tx[23:0];
       retrain_held  <= retrain_tx;
+      cut           <= cut_next;
     end
   end
 
-  assign cut          = (link_up_tx && message_down) || retrain_held;
   assign silence_next = retrain_held ? 9'(SILENCE) : (silence != 0) ? silence - 9'd1 : 9'd0;
 
   // ==========================================================================
@@ -270,6 +279,8 @@ module link_tx #(
   logic         insert;
   logic [4:0]   word_count;
   logic         word_valid;
+  logic [143:0] fetched;
+  logic         fetch_valid;
   logic [143:0] word;
   logic         read_pending;
   logic [7:0]   words_left;
@@ -403,6 +414,8 @@ module link_tx #(
   // Beat choice
   // --------------------------------------------------------------------------
   logic         credit_ready;
+  logic [23:0]  outstanding;
+  logic         beat_counted;
   logic         stage_full;
   logic         stage_tail;
   logic         tail_beat;
@@ -454,7 +467,7 @@ module link_tx #(
       stage_full  <= full_kept || (insert && !cut && full_after_insert);
       stage_tail  <= ({7'd0, stage_count} == bytes_left) && (bytes_left != 0);
       stage_shift <= payload_beat && !tail_beat;
-      stage_clear <= payload_beat && tail_beat;
+      stage_clear <= (payload_beat && tail_beat) || cut_next;
     end
   end
 
@@ -502,7 +515,10 @@ module link_tx #(
 
   // The placed word is kept as a net of its own, so the insert enable
   // selects it in the last LUT ahead of the stage and does not enter the
-  // shifter.
+  // shifter. The shift is split into a byte step and a word step, each
+  // one four-way select, because synthesis otherwise built four levels of
+  // two-way selects.
+  (* keep *) logic [151:0] word_nudged;
   (* keep *) logic [207:0] word_placed;
   logic      [207:0] stage_base;
 
@@ -519,7 +535,8 @@ module link_tx #(
     else if (insert)                          insert_offset <= insert_offset + word_count[3:0];
   end
 
-  assign word_placed = {80'd0, word[127:0]} << (8 * insert_offset);
+  assign word_nudged = {24'd0, word[127:0]} << (8 * insert_offset[1:0]);
+  assign word_placed = {56'd0, word_nudged} << (32 * insert_offset[3:2]);
   assign stage_base  = stage_shift ? stage >> 88 : stage;
 
   // --------------------------------------------------------------------------
@@ -527,11 +544,14 @@ module link_tx #(
   // --------------------------------------------------------------------------
   // The read enable is a register, decided a cycle ahead from the state that
   // the cycle leaves, because it drives the read pointer, the word count and
-  // the EBR and missed tx_sclk as a decode. The EBR output register keeps a
-  // read word until the word register takes it, so the two hold two words,
-  // and a read is issued only when the output register will be free. Reads
-  // stay two cycles apart, so the decision never waits on a read of its own
-  // cycle. The backlog flag compares Gray codes, the write side one cycle old,
+  // the EBR and missed tx_sclk as a decode. The EBR output keeps a read word
+  // until the fetch register takes it, and the fetch register keeps it until
+  // the word register takes it, so the three hold three words, and a read
+  // is issued only when the EBR output will be free. The fetch register is
+  // there because the EBR output without its own register is late (about
+  // 4.3 ns) and reached the word register only across the shifter's
+  // placement. Reads stay two cycles apart, so the decision never waits on
+  // a read of its own cycle. The backlog flag compares Gray codes, the write side one cycle old,
   // which only delays a read, and the read side already moved by this
   // cycle's read. Words of a cut record are read and dropped, so the read
   // pointer still moves by one and its Gray code stays valid.
@@ -539,20 +559,23 @@ module link_tx #(
   logic                backlog;
   logic                data_held;
   logic                data_ready;
+  logic                take_fetch;
   logic                load_word;
   logic                data_held_next;
   logic                words_done_next;
   logic                read_next;
 
-  // A held word stays when the word register is full and does not insert.
-  // The read decision leaves out the cut, which only delays the read of a
-  // dropped word by a cycle, and never waits on the load enable.
+  // A held word stays when the fetch register is full and the word register
+  // is full and does not insert. The read decision leaves out the cut, which
+  // only delays the read of a dropped word by a cycle, and never waits on
+  // the load enables.
   logic word_blocked;
 
   assign control_build   = build && send_control;
   assign data_ready      = read_pending || data_held;
-  assign load_word       = data_ready && mid_record && (!word_valid || insert);
-  assign word_blocked    = data_ready && word_valid && (build_copy || stage_full);
+  assign load_word       = fetch_valid && mid_record && (!word_valid || insert);
+  assign take_fetch      = data_ready && mid_record && (!fetch_valid || load_word);
+  assign word_blocked    = data_ready && fetch_valid && word_valid && (build_copy || stage_full);
   assign data_held_next  = mid_record && word_blocked && !cut;
   assign words_done_next = control_build ? control_empty : words_done;
   assign read_next       = !read_enable && backlog &&
@@ -563,8 +586,8 @@ module link_tx #(
   logic [PTR_BITS-1:0] write_ptr_tx;
 
   always_ff @(posedge tx_sclk) begin
-    if (read_enable && data_ready && !load_word && mid_record)
-      $error("%m: a read overwrote a word that the word register had not taken");
+    if (read_enable && data_ready && !take_fetch && mid_record)
+      $error("%m: a read overwrote a word that the fetch register had not taken");
     if (control_build && control_word[79:64] != control_crc(control_word[63:0]))
       $error("%m: control word CRC differs from the serial CRC");
   end
@@ -583,6 +606,8 @@ module link_tx #(
   always_ff @(posedge tx_sclk or negedge rst_frame_n) begin
     if (rst_frame_n && stage_full != (stage_count >= 5'd11))
       $error("%m: stage full flag differs from the stage count");
+    if (rst_frame_n && cut != ((link_up_tx && message_down) || retrain_held))
+      $error("%m: cut register differs from its message terms");
     if (rst_frame_n && beat_ready_copy != beat_ready)
       $error("%m: beat flag copy differs from the beat flag");
     if (rst_frame_n && stage_count <= 5'd10 &&
@@ -637,6 +662,8 @@ module link_tx #(
       stage_count   <= '0;
       word_valid    <= 1'b0;
       word          <= '0;
+      fetched       <= '0;
+      fetch_valid   <= 1'b0;
       read_pending  <= 1'b0;
       data_held     <= 1'b0;
       link_up_tx    <= 1'b0;
@@ -646,18 +673,32 @@ module link_tx #(
       sent          <= '0;
       consumed      <= '0;
       credit_ready  <= 1'b0;
+      outstanding   <= '0;
+      beat_counted  <= 1'b0;
       retrain_event <= 1'b0;
     end else begin
       retrain_event <= 1'b0;
       fill          <= take ? fill + 4'd5 : fill - 4'd4;
       read_pending  <= read_enable;
-      credit_ready  <= (sent - consumed) < 24'(WINDOW);
+      // The window difference is registered and the beat of its cycle is
+      // added as a choice of compare, so the subtract and the compare are
+      // in two cycles. A credit message reaches the compare a cycle later,
+      // which only delays a beat, because the consumed count only grows.
+      outstanding   <= sent - consumed;
+      beat_counted  <= payload_beat;
+      credit_ready  <= beat_counted ? (outstanding < 24'(WINDOW - 1)) : (outstanding < 24'(WINDOW));
       if (take) beat_ready <= 1'b0;
 
-      // Word register
+      // Fetch and word registers
       data_held <= data_held_next;
+      if (take_fetch) begin
+        fetched     <= read_data;
+        fetch_valid <= 1'b1;
+      end else if (load_word || !mid_record) begin
+        fetch_valid <= 1'b0;
+      end
       if (load_word) begin
-        word       <= read_data;
+        word       <= fetched;
         word_valid <= 1'b1;
       end else if (insert || !mid_record) begin
         word_valid <= 1'b0;
@@ -717,9 +758,9 @@ module link_tx #(
         if (retrain_held) up_guard <= 12'(UP_GUARD);
         mid_record    <= 1'b0;
         bytes_left    <= '0;
-        stage         <= '0;
         stage_count   <= '0;
         word_valid    <= 1'b0;
+        fetch_valid   <= 1'b0;
         retrain_event <= 1'b1;
       end
     end
