@@ -529,10 +529,10 @@ module link_tx #(
 
   (* keep *)
   always_ff @(posedge tx_sclk or negedge rst_frame_n) begin
-    if (!rst_frame_n)                         insert_offset <= '0;
+    if (!rst_frame_n)                            insert_offset <= '0;
     else if (cut || (payload_beat && tail_beat)) insert_offset <= '0;
-    else if (payload_beat)                    insert_offset <= insert_offset - 4'd11;
-    else if (insert)                          insert_offset <= insert_offset + word_count[3:0];
+    else if (payload_beat)                       insert_offset <= insert_offset - 4'd11;
+    else if (insert)                             insert_offset <= insert_offset + word_count[3:0];
   end
 
   assign word_nudged = {24'd0, word[127:0]} << (8 * insert_offset[1:0]);
@@ -546,15 +546,14 @@ module link_tx #(
   // the cycle leaves, because it drives the read pointer, the word count and
   // the EBR and missed tx_sclk as a decode. The EBR output keeps a read word
   // until the fetch register takes it, and the fetch register keeps it until
-  // the word register takes it, so the three hold three words, and a read
-  // is issued only when the EBR output will be free. The fetch register is
-  // there because the EBR output without its own register is late (about
-  // 4.3 ns) and reached the word register only across the shifter's
-  // placement. Reads stay two cycles apart, so the decision never waits on
-  // a read of its own cycle. The backlog flag compares Gray codes, the write side one cycle old,
-  // which only delays a read, and the read side already moved by this
-  // cycle's read. Words of a cut record are read and dropped, so the read
-  // pointer still moves by one and its Gray code stays valid.
+  // the word register takes it. A read is issued only when the EBR output
+  // will be free. The fetch register has no other load, because the EBR
+  // output without its own register arrives about 4.3 ns after the clock.
+  // Reads stay two cycles apart, so the decision never waits on a read of
+  // its own cycle. The backlog flag compares Gray codes, the write side one
+  // cycle old, which only delays a read, and the read side already moved by
+  // this cycle's read. Words of a cut record are read and dropped, so the
+  // read pointer still moves by one and its Gray code stays valid.
   logic [PTR_BITS-1:0] read_gray_ahead;
   logic                backlog;
   logic                data_held;

@@ -36,6 +36,13 @@ module link_tx_lane (
     end
   end
 
+`ifndef SYNTHESIS
+  always_ff @(posedge tx_sclk or negedge rst_n) begin
+    if (rst_n && (take != (fill < 4'd4) || fill_loaded != (take ? fill + 4'd9 : fill)))
+      $error("%m: decoded take or loaded fill differs from the fill count");
+  end
+`endif
+
   // Most significant bit first, D0 leaves first
   always_ff @(posedge tx_sclk or negedge rst_n) begin
     if (!rst_n) begin
