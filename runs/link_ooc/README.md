@@ -19,7 +19,7 @@ lanes are timed and the cells themselves are not.
 
 ## 2. Results
 
-The routed maximum frequencies of the seventeen runs are listed in the
+The routed maximum frequencies of the nineteen runs are listed in the
 following table, in MHz. Every run is the previous one plus the change in its row.
 
 | Run | Change before the run | speed_bridge rx_sclk | link_rx rx_sclk | link_tx tx_sclk | Worst core clock |
@@ -41,6 +41,8 @@ following table, in MHz. Every run is the previous one plus the change in its ro
 | 15 | commit 60df819: hold line and read queue in LUT RAM, CRC as four byte-pair terms, lane sequencer acting a cycle after it judges | 210.6 | 105.6 (FAIL) | not rerun | 74.5 |
 | 16 | first opened slot kept for the core after a core reset | 192.1 | 123.1 (FAIL) | not rerun | 80.3 |
 | 17 | CRC term bits as parities of fixed bit sets | not rerun | 168.4 | not rerun | 80.1 |
+| 18 | commit 1c82bd6: egress flags formed a cycle ahead, stage moved after its beat, count marks in the FIFO | not rerun | not rerun | 176.6 | 137.1 |
+| 19 | commit 217373f: fetch register after the EBR, cut register, credit compare over two cycles | not rerun | not rerun | 191.7 | 132.0 |
 
 The core clock passes 66.7 MHz in every run except 9. The speed bridge meets
 200 MHz from run 2 on. link_rx and link_tx still miss 200 MHz in run 14,
@@ -65,6 +67,9 @@ depth. The following table lists the rx_sclk and tx_sclk figures, in MHz.
 | link_rx | 15 | 105.6 | 111.4 | 118.3 | 105.6 |
 | link_rx | 16 | 123.1 | 120.4 | 110.6 | 110.6 |
 | link_rx | 17 | 168.4 | 167.7 | 164.2 | 164.2 |
+| link_tx | 17 | 169.9 | 156.3 | 160.6 | 156.3 |
+| link_tx | 18 | 176.6 | 173.8 | 180.2 | 173.8 |
+| link_tx | 19 | 191.7 | 194.1 | 186.7 | 186.7 |
 
 The spread between seeds is larger than the change of any one run. In run
 13 two seeds of link_rx and one of link_tx fall below the 150 MHz of the
@@ -76,6 +81,11 @@ run 17 every seed of link_rx passes 150 MHz. The core clock of link_rx is
 69.4 MHz on seed 3 of run 16 and at least 74.5 MHz on every other seed of
 runs 15 to 17. Its worst core path is the same on seed 1 of run 15 and
 seed 3 of run 16, from the read queue head into CONSUMED.
+
+link_tx was placed on the tree of run 17 with seeds 1 to 3 before runs 18
+and 19, which changed link_tx and link_tx_lane only. Commit 3a6e7ef adds a
+simulation check to run 19 and was placed again with the same figures. The
+worst core clock of link_tx is 121.2 MHz (seed 3) in run 19.
 
 ## 3. Causes and Fixes
 
@@ -198,6 +208,74 @@ is now the worst rx_sclk to core crossing, 2.67 ns in run 17. The core reads
 it only after its flag has passed two flops, so it has been stable for at
 least one core cycle.
 
+### 3.1 Egress Framer, Runs 18 and 19
+
+On the tree of run 17 the worst tx_sclk path of link_tx started at a framer
+register on seeds 1 and 2, passed the beat choice, then nets with fanouts of
+85, 178 and 235 (the payload select and the stage, word and read enables)
+and ended on a framer enable after six LUTs. On seed 3 it ran from the fill
+count through the take decode, with a fanout of 135 into all eleven lanes,
+and a four-LUT nibble select.
+
+```
+run 17, link_tx seed 2: Max frequency for clock 'tx_sclk': 156.32 MHz (FAIL at 200.00 MHz)
+  1.48 ns logic, 4.92 ns routing
+run 17, link_tx seed 3: Max frequency for clock 'tx_sclk': 160.62 MHz (FAIL at 200.00 MHz)
+  g_lane[0].u_lane.take ... g_lane[6].u_lane.shift_next ... 1.48 ns logic, 4.75 ns routing
+```
+
+Run 18 forms every input of these decisions from registers. The messages
+and retrain requests are decoded into registers, the FIFO backlog is a
+register that compares the Gray codes, and the stage-full flag, which is
+exact, also serves as the room test of an insert. Each FIFO word carries
+its byte count as a thermometer code in the eleven spare bits of the EBR
+width, so the fill after an insert is one selected bit instead of a sum.
+The stage moves by a beat in the cycle after the beat is built, so the beat
+choice no longer drives the 208-bit stage. The read decision no longer
+waits on the load enable or the cut. The control-word CRC is a parity of
+fixed bit sets, because synthesis kept the serial form as seven LUTs. Each
+lane decodes its take and nibble select a cycle ahead from the fill count
+and keeps its own copy.
+
+In run 18 the worst paths were the insert offset into the stage shifter
+(four LUTs, fanout 183) and the EBR output into the word register:
+
+```
+run 18, link_tx seed 3: Max frequency for clock 'tx_sclk': 180.15 MHz (FAIL at 200.00 MHz)
+  memory.0.0 (DP16KD, clk-to-q 4.26 ns) -> word, 1.29 ns routing
+```
+
+Run 19 adds a fetch register between the EBR and the word register, with
+no other load. The EBR output, the fetch register and the word register
+hold three words, and a read is still issued only when the EBR output will
+be free, so reads stay two cycles apart. The cut is a register formed a
+cycle ahead from the message inputs. The window difference is registered,
+and the beat of that cycle chooses between two compares, so a credit message
+reaches the window check a cycle later. Because the consumed count only
+grows, this can delay a beat but never exceeds the window. The insert shift
+is a byte step and a word step, each a four-way select. The following table
+lists the worst tx_sclk path of each seed.
+
+| Seed | Run 17 | Run 19 |
+|---|---|---|
+| 1 | 169.9 MHz, beat choice into a framer enable, 6 LUTs | 191.7 MHz, EBR output into the fetch register, 0.95 ns routing |
+| 2 | 156.3 MHz, beat choice into a framer enable, 6 LUTs | 194.1 MHz, EBR output into the fetch register, 0.89 ns routing |
+| 3 | 160.6 MHz, fill count into the lane nibble, 6 LUTs | 186.7 MHz, insert offset through the shifter into the stage, 5 LUTs |
+
+The EBR path of run 19 is the 4.26 ns clock-to-out of a DP16KD without its
+output register plus the route to the fetch register, so it cannot reach
+200 MHz without the EBR output register, which synth_ecp5 does not infer.
+The records leave the egress with one cycle more of latency, because a
+word passes the fetch register. The $error checks added to link_tx and
+link_tx_lane compare each new register with the logic it replaces (FIFO
+backlog, stage full, insert offset, cut, beat flag copy, count marks,
+control-word CRC, lane take and loaded fill) in every simulation of the
+unit. A planted fault in each of them stopped `tb_link_egress` on its own
+check. The planted copies were built outside the repository and are not a
+make target. A cut without its retrain term was not
+caught by that bench, which retrains only from the far end, so the cut
+check was shown with the message term removed instead.
+
 ## 4. Resources
 
 nextpnr reports the following use in run 14.
@@ -207,6 +285,10 @@ nextpnr reports the following use in run 14.
 | speed_bridge | 2,683 | 1,495 | 16 | 0 |
 | link_rx (with speed_bridge) | 6,289 | 3,432 | 16 | 30 |
 | link_tx | 2,651 | 1,266 | 8 | 6 |
+
+In run 19 link_tx uses 2,890 TRELLIS_COMB, 1,568 TRELLIS_FF, 8 DP16KD and
+6 TRELLIS_RAMW, against 2,655, 1,281, 8 and 6 on the tree of run 17. The
+fetch register takes 144 of the 287 added flip-flops.
 
 The use in runs 15 to 17 is listed in the following table.
 
@@ -229,11 +311,11 @@ image flow uses that option and the out-of-context runs do not.
 ## 5. Not Met and Not Checked
 
 * link_rx at 164.2 MHz (run 17, worst of three seeds) and link_tx at
-  152.0 MHz (run 14) miss the 200 MHz target. speed_bridge misses it on seed
-  1 of run 16 (192.1 MHz). link_tx was not rerun after its changes since run
-  14.
+  186.7 MHz (run 19, worst of three seeds) miss the 200 MHz target.
+  speed_bridge misses it on seed 1 of run 16 (192.1 MHz).
 * The whole image was not placed and routed again after run 14, so the
   image figures of rx_sclk and tx_sclk are still those of the failing run.
+* link_tx of runs 18 and 19 was not placed and routed in the whole image.
 * Runs 1 to 12 were placed with seed 1 only.
 * The I/O cells and the 400 MHz edge clocks are not timed, because of the
   stand-ins of section 1.
