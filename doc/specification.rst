@@ -447,7 +447,7 @@ The EBRs are listed in the following table.
 Memory                          EBR     Organisation
 ==============================  ======  =============================================
 Speed bridge FIFO               16      2,048 words of 16 LLRs and 16 flag bits
-Egress FIFO                     8       1,024 record words of 132 bits
+Egress FIFO                     8       1,024 record words of 144 bits
 Position engine                 4       descriptor cache and plan
 Data ring                       16      8 banks of 512 x 72, SECDED
 Field buffers, 3                48      8 banks of 512 x 72 each, two halves
