@@ -262,6 +262,10 @@ lists the worst tx_sclk path of each seed.
 | 2 | 156.3 MHz, beat choice into a framer enable, 6 LUTs | 194.1 MHz, EBR output into the fetch register, 0.89 ns routing |
 | 3 | 160.6 MHz, fill count into the lane nibble, 6 LUTs | 186.7 MHz, insert offset through the shifter into the stage, 5 LUTs |
 
+Two alternatives of run 19 were placed with seeds 1 to 3 and dropped. The
+placed word without its kept net gave 182.8, 189.0 and 186.6 MHz, and the
+byte-step offset in two kept copies gave 187.4, 192.2 and 183.3 MHz.
+
 The EBR path of run 19 is the 4.26 ns clock-to-out of a DP16KD without its
 output register plus the route to the fetch register, so it cannot reach
 200 MHz without the EBR output register, which synth_ecp5 does not infer.
@@ -275,6 +279,33 @@ check. The planted copies were built outside the repository and are not a
 make target. A cut without its retrain term was not
 caught by that bench, which retrains only from the far end, so the cut
 check was shown with the message term removed instead.
+
+With commit 3a6e7ef the link lint, both link loopback benches, the
+top-level cases normal, link_loss, frame_error, retrain_nonempty,
+retrain_egress and late_slip and `make pins-check` pass, and
+`make top-resets-ci` passes with its listed rx miss, as on the tree of run
+17. `make twenty-slot` fails on its two listed misses with the figures of
+the tree of run 17 (661.3 M LLR/s, 3,768 beats held back), and every record
+and trace entry matches the model. The egress beats between the first and
+the last LLR of that run are listed in the following table.
+
+| Figure | Tree of run 17 | Run 19 |
+|---|---|---|
+| Payload beats | 531,356 | 531,356 |
+| Control beats | 5,694 | 5,694 |
+| Idle, no credit | 0 | 0 |
+| Idle, stage short | 5,704 | 9,371 |
+| Idle, next record | 7,270 | 7,269 |
+| Idle, nothing queued | 95,541 | 91,875 |
+| Worst UCI latency, core cycles | 2,756 | 2,758 |
+
+The egress was not the bottleneck of this case, so the payload count is
+unchanged. About 3,670 idle beats moved from nothing queued to stage short,
+because the first word of a record reaches the stage a cycle later through
+the fetch register. When records of the egress FIFO wait back to back, that
+cycle can cost a beat slot at the start of a record. This case was not run,
+and issuing the first read of a record in the cycle of its control beat
+would remove the cost.
 
 ## 4. Resources
 
