@@ -22,6 +22,7 @@ module link_rx_deskew #(
   // --------------------------------------------------------------------------
   logic [LANES-1:0]   pop;
   logic [LANES-1:0]   not_empty;
+  logic [LANES-1:0]   two_ready;
   logic [LANES-1:0]   full;
   logic [9*LANES-1:0] head;
 
@@ -49,6 +50,7 @@ module link_rx_deskew #(
     end
 
     assign not_empty[lane]      = (write_ptr != read_ptr);
+    assign two_ready[lane]      = 5'(write_ptr - read_ptr) >= 5'd2;
     assign full[lane]           = (write_ptr[3:0] == read_ptr[3:0]) && (write_ptr[4] != read_ptr[4]);
     assign head[9*lane +: 9]    = memory[read_ptr[3:0]];
   end
@@ -57,41 +59,39 @@ module link_rx_deskew #(
   // Deskew
   // --------------------------------------------------------------------------
   // Lanes are compared with lane 0. If any lane leads lane 0, every lane that
-  // does not lead pops; otherwise the lanes that trail pop. The search takes
-  // the heads into registers in one cycle, compares them in the next and
-  // pops in the third, so the heads hold still from the first to the third,
-  // and no compare follows a LUT RAM read in the same cycle. Beats leave at
-  // most every other cycle, which the speed bridge relies on. Once aligned,
-  // the readiness of all lanes is taken from a register: the cycle after a
-  // pop never pops, and writes only make a lane more ready, so the
-  // registered value is never wrong when used.
+  // does not lead pops; otherwise the lanes that trail pop. A search round
+  // takes four cycles: the heads are taken into registers, compared, turned
+  // into a pop choice and popped, so the heads hold still from the first
+  // cycle to the last and no compare follows a LUT RAM read in the same
+  // cycle.
+  //
+  // Once aligned, a beat pops from a register set in the cycle before, and
+  // never in two cycles running, which the speed bridge relies on. The
+  // decision reads a readiness flag per lane that was registered one more
+  // cycle back. A lane that popped in that cycle must have held two
+  // characters and any other lane one, so it still has one when it pops.
+  logic [LANES-1:0] lane_ok;
   logic             all_ready;
-  logic             popped_last;
+  logic             pop_q;
   logic [1:0]       search_step;
   logic             ready_q;
-  logic             all_ready_q;
   logic [7:0]       heads_q [LANES];
   logic [LANES-1:0] ahead;
   logic [LANES-1:0] behind;
   logic [LANES-1:0] ahead_q;
   logic [LANES-1:0] behind_q;
+  logic [LANES-1:0] choice_q;
+  logic             settled_q;
+  logic             search_pop;
 
-  assign all_ready = &not_empty;
+  assign all_ready  = &lane_ok;
+  assign search_pop = !aligned && search_step == 2'd3 && ready_q;
+  assign pop        = {LANES{pop_q}} | ({LANES{search_pop}} & choice_q);
 
   always_comb begin
     for (int lane = 0; lane < LANES; lane++) begin
-      logic [7:0] difference;
-      difference   = heads_q[lane] - heads_q[0];
-      ahead[lane]  = (difference != 8'd0) && !difference[7];
-      behind[lane] = difference[7];
-    end
-    pop = '0;
-    if (enable && !restart) begin
-      if (aligned) begin
-        if (all_ready_q && !popped_last) pop = '1;
-      end else if (search_step == 2'd2 && ready_q) begin
-        pop = (|ahead_q) ? ~ahead_q : behind_q;
-      end
+      behind[lane] = 1'(8'(heads_q[lane] - heads_q[0]) >> 7);
+      ahead[lane]  = (heads_q[lane] != heads_q[0]) && !behind[lane];
     end
   end
 
@@ -102,36 +102,43 @@ module link_rx_deskew #(
 
   always_ff @(posedge rx_sclk or negedge rst_n) begin
     if (!rst_n) begin
+      lane_ok     <= '0;
       aligned     <= 1'b0;
       overflow    <= 1'b0;
-      popped_last <= 1'b0;
+      pop_q       <= 1'b0;
       search_step <= 2'd0;
       ready_q     <= 1'b0;
-      all_ready_q <= 1'b0;
       ahead_q     <= '0;
       behind_q    <= '0;
+      choice_q    <= '0;
+      settled_q   <= 1'b0;
       beat_valid  <= 1'b0;
       beat_data   <= '0;
     end else if (restart || !enable) begin
+      lane_ok     <= '0;
       aligned     <= 1'b0;
       overflow    <= 1'b0;
-      popped_last <= 1'b0;
+      pop_q       <= 1'b0;
       search_step <= 2'd0;
       ready_q     <= 1'b0;
-      all_ready_q <= 1'b0;
       beat_valid  <= 1'b0;
     end else begin
-      all_ready_q <= all_ready;
-      popped_last <= |pop;
-      search_step <= (search_step == 2'd2) ? 2'd0 : search_step + 2'd1;
-      if (search_step == 2'd0) ready_q <= all_ready;
+      for (int lane = 0; lane < LANES; lane++)
+        lane_ok[lane] <= pop[lane] ? two_ready[lane] : not_empty[lane];
+      pop_q       <= aligned && !pop_q && all_ready;
+      search_step <= search_step + 2'd1;
       if (search_step == 2'd1) begin
+        ready_q  <= all_ready;
         ahead_q  <= ahead;
         behind_q <= behind;
       end
-      beat_valid <= aligned && (&pop);
-      if (aligned && (&pop)) beat_data <= head;
-      if (search_step == 2'd2 && ready_q && !(|ahead_q) && !(|behind_q)) aligned <= 1'b1;
+      if (search_step == 2'd2) begin
+        choice_q  <= (|ahead_q) ? ~ahead_q : behind_q;
+        settled_q <= !(|ahead_q) && !(|behind_q);
+      end
+      beat_valid <= pop_q;
+      if (pop_q) beat_data <= head;
+      if (search_step == 2'd3 && ready_q && settled_q) aligned <= 1'b1;
       if (|(char_valid & full)) overflow <= 1'b1;
     end
   end

@@ -149,17 +149,25 @@ module link_rx_lane #(
 
   step_t      step;
   phase_t     phase;
-  logic [6:0] taps_to_move;
+  logic [7:0] taps_left;
   logic [6:0] width;
   logic [4:0] chars;
   logic [4:0] slips;
   logic       failed;
   logic       align_down;
-  logic [3:0] wait_count;
+  logic [4:0] wait_left;
+  logic       waited;
+  logic       moved;
   logic       passed;
   logic       align_last;
   logic       judge_last;
   logic       slips_last;
+
+  // The wait and tap counters hold one less than the cycles or taps still
+  // to go, so their sign bits end the count. The step decision then reads
+  // single bits instead of zero tests of whole counters.
+  assign waited = wait_left[4];
+  assign moved  = taps_left[7];
 
   // A character is judged in one cycle and acted on in the next, so the
   // sequencer reads only registered flags. Characters come at least two
@@ -171,7 +179,7 @@ module link_rx_lane #(
   logic act;
   logic act_good;
 
-  assign judge_now = judge_valid && (wait_count == 0) && (step == ALIGN || step == JUDGE);
+  assign judge_now = judge_valid && waited && (step == ALIGN || step == JUDGE);
   assign slip      = judge_now && (step == ALIGN) && !judge_good;
 
   always_ff @(posedge rx_sclk or negedge rst_n) begin
@@ -202,39 +210,54 @@ module link_rx_lane #(
   assign delay_direction = (phase == PHASE_DOWN) || (phase == PHASE_ALIGN && align_down);
   assign passed          = !failed && act_good;
 
+  // Centre offsets from the eye width, a cycle behind it. The width moves
+  // only on an act, and the next act is at least two cycles later.
+  logic [7:0] centre_passed;
+  logic [7:0] centre_failed;
+
+  always_ff @(posedge rx_sclk or negedge rst_n) begin
+    if (!rst_n) begin
+      centre_passed <= '1;
+      centre_failed <= '1;
+    end else begin
+      centre_passed <= {2'd0, width[6:1]} - 8'd1;
+      centre_failed <= {1'b0, (width + 7'd1) >> 1} - 8'd1;
+    end
+  end
+
   always_ff @(posedge rx_sclk or negedge rst_n) begin
     if (!rst_n) begin
       step         <= LOAD;
       phase        <= PHASE_ALIGN;
-      taps_to_move <= '0;
+      taps_left    <= '1;
       width        <= '0;
       chars        <= '0;
       slips        <= '0;
       failed       <= 1'b0;
       align_down   <= 1'b0;
-      wait_count   <= '0;
+      wait_left    <= '1;
       delay_loadn  <= 1'b0;
       delay_move   <= 1'b0;
     end else if (restart) begin
       step        <= LOAD;
       phase       <= PHASE_ALIGN;
       align_down  <= 1'b0;
-      wait_count  <= '0;
+      wait_left   <= '1;
       delay_loadn <= 1'b0;
       delay_move  <= 1'b0;
     end else begin
       delay_move <= 1'b0;
-      if (wait_count != 0) wait_count <= wait_count - 4'd1;
+      if (!waited) wait_left <= wait_left - 5'd1;
 
       case (step)
 
         // Reload the start tap
         LOAD: begin
           delay_loadn <= 1'b0;
-          if (wait_count == 0) wait_count <= 4'd4;
-          if (wait_count == 4'd1) begin
+          if (waited) wait_left <= 5'd3;
+          if (wait_left == 5'd0) begin
             delay_loadn <= 1'b1;
-            wait_count  <= 4'd6;
+            wait_left   <= 5'd5;
             chars       <= '0;
             slips       <= '0;
             step        <= ALIGN;
@@ -247,22 +270,22 @@ module link_rx_lane #(
             if (act_good) begin
               chars <= chars + 5'd1;
               if (align_last) begin
-                phase        <= PHASE_UP;
-                taps_to_move <= 7'd1;
-                wait_count   <= 4'd1;
-                step         <= SHIFT;
+                phase     <= PHASE_UP;
+                taps_left <= 8'd0;
+                wait_left <= 5'd0;
+                step      <= SHIFT;
               end
             end else begin
-              chars      <= '0;
-              wait_count <= 4'd6;
-              slips      <= slips + 5'd1;
+              chars     <= '0;
+              wait_left <= 5'd5;
+              slips     <= slips + 5'd1;
               if (slips_last) begin
                 // This tap sits on a transition, so try half a bit away
-                slips        <= '0;
-                phase        <= PHASE_ALIGN;
-                taps_to_move <= 7'd32;
-                wait_count   <= 4'd1;
-                step         <= SHIFT;
+                slips     <= '0;
+                phase     <= PHASE_ALIGN;
+                taps_left <= 8'd31;
+                wait_left <= 5'd0;
+                step      <= SHIFT;
               end
             end
           end
@@ -270,15 +293,15 @@ module link_rx_lane #(
 
         // One tap per two cycles
         SHIFT: begin
-          if (wait_count == 0) begin
-            if (taps_to_move != 0) begin
-              delay_move   <= 1'b1;
-              taps_to_move <= taps_to_move - 7'd1;
-              wait_count   <= 4'd1;
+          if (waited) begin
+            if (!moved) begin
+              delay_move <= 1'b1;
+              taps_left  <= taps_left - 8'd1;
+              wait_left  <= 5'd0;
             end else begin
-              wait_count <= SETTLE[3:0];
-              chars      <= '0;
-              failed     <= 1'b0;
+              wait_left <= 5'(SETTLE - 1);
+              chars     <= '0;
+              failed    <= 1'b0;
               case (phase)
                 PHASE_ALIGN: begin
                   align_down <= !align_down;
@@ -297,22 +320,20 @@ module link_rx_lane #(
             chars <= chars + 5'd1;
             if (!act_good) failed <= 1'b1;
             if (judge_last) begin
-              wait_count <= 4'd1;
-              step       <= SHIFT;
+              wait_left <= 5'd0;
+              step      <= SHIFT;
               if (phase == PHASE_UP) begin
-                if (passed && !delay_limit) begin
-                  taps_to_move <= 7'd1;
-                end else begin
-                  phase        <= PHASE_DOWN;
-                  width        <= passed ? 7'd1 : 7'd0;
-                  taps_to_move <= 7'd1;
+                taps_left <= 8'd0;
+                if (!(passed && !delay_limit)) begin
+                  phase <= PHASE_DOWN;
+                  width <= passed ? 7'd1 : 7'd0;
                 end
               end else if (passed && !delay_limit) begin
-                width        <= width + 7'd1;
-                taps_to_move <= 7'd1;
+                width     <= width + 7'd1;
+                taps_left <= 8'd0;
               end else begin
-                phase        <= PHASE_CENTRE;
-                taps_to_move <= passed ? 7'((width) >> 1) : 7'((width + 7'd1) >> 1);
+                phase     <= PHASE_CENTRE;
+                taps_left <= passed ? centre_passed : centre_failed;
               end
             end
           end

@@ -106,8 +106,37 @@ module speed_bridge #(
   link_sync #(.WIDTH(PTR_BITS)) u_read_gray (
     .clk(rx_sclk), .rst_n(rst_rx_n), .d(read_gray), .q(read_gray_rx));
 
-  assign read_ptr_rx = from_gray(read_gray_rx);
-  assign rx_flush    = flush_request_rx;
+  assign rx_flush = flush_request_rx;
+
+  // Gray decode in two stages
+  // Decoded in one stage, the bits were mapped as a chain of eight LUTs,
+  // because synthesis shares the XOR reductions between them. The first
+  // stage takes parities within groups of four bits and the second adds
+  // those of the groups above, so each stage is one LUT deep.
+  logic [PTR_BITS-1:0] group_parity;
+  logic [PTR_BITS-1:0] group_parity_next;
+  logic [PTR_BITS-1:0] read_ptr_next;
+
+  always_comb begin
+    for (int i = 0; i < PTR_BITS; i++) begin
+      group_parity_next[i] = 1'b0;
+      for (int j = i; j < 4 * (i / 4) + 4 && j < PTR_BITS; j++)
+        group_parity_next[i] ^= read_gray_rx[j];
+      read_ptr_next[i] = group_parity[i];
+      for (int group = i / 4 + 1; 4 * group < PTR_BITS; group++)
+        read_ptr_next[i] ^= group_parity[4 * group];
+    end
+  end
+
+  always_ff @(posedge rx_sclk or negedge rst_rx_n) begin
+    if (!rst_rx_n) begin
+      group_parity <= '0;
+      read_ptr_rx  <= '0;
+    end else begin
+      group_parity <= group_parity_next;
+      read_ptr_rx  <= read_ptr_next;
+    end
+  end
 
   // --------------------------------------------------------------------------
   // First slot opened after a core reset
@@ -221,7 +250,7 @@ module speed_bridge #(
   logic [143:0]        slot_b;
   logic                slot_a_valid;
   logic                slot_b_valid;
-  logic [PTR_BITS-1:0] read_ptr_rx_q;
+  logic [PTR_BITS-1:0] fill;
 
   assign write_enable  = slot_a_valid && !flush_request_rx;
   assign write_address = write_ptr[ADDR_BITS-1:0];
@@ -239,14 +268,15 @@ module speed_bridge #(
     end
   end
 
-  // Room is judged two cycles late, so it keeps eight words in hand
+  // Room is judged from a registered fill, a cycle later than from the
+  // write pointer itself, so it keeps ten words in hand instead of eight.
   always_ff @(posedge rx_sclk or negedge rst_rx_n) begin
     if (!rst_rx_n) begin
-      read_ptr_rx_q <= '0;
-      room          <= 1'b0;
+      fill <= '0;
+      room <= 1'b0;
     end else begin
-      read_ptr_rx_q <= read_ptr_rx;
-      room          <= (write_ptr - read_ptr_rx_q) <= PTR_BITS'(DEPTH - 8);
+      fill <= write_ptr - read_ptr_rx;
+      room <= fill <= PTR_BITS'(DEPTH - 10);
     end
   end
 
