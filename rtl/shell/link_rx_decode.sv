@@ -49,7 +49,7 @@ module link_rx_decode #(
   logic [LANES-1:0]        header_h;
   logic [PAYLOAD_BITS-1:0] bytes_h;
   logic [15:0]             crc_h;
-  logic                    repeated_h;
+  logic [LANES-1:0]        repeated_h;
   logic                    repeated_b;
   logic                    valid_b;
   logic [LANES-1:0]        header_b;
@@ -67,7 +67,8 @@ module link_rx_decode #(
   logic                    record_end_q;
   logic                    symbol_check_q;
   logic [4:0]              beat_llrs_q;
-  logic [7:0]              last_count;
+  logic [4:0]              beat_minus_q;
+  logic [7:0]              next_count;
   logic                    toggle_last;
 
   logic [LANES-1:0]        beat_header;
@@ -111,7 +112,7 @@ module link_rx_decode #(
       header_h   <= '0;
       bytes_h    <= '0;
       crc_h      <= '0;
-      repeated_h <= 1'b0;
+      repeated_h <= '0;
       repeated_b <= 1'b0;
       valid_b    <= 1'b0;
       header_b   <= '0;
@@ -129,6 +130,7 @@ module link_rx_decode #(
       record_end_q   <= 1'b0;
       symbol_check_q <= 1'b0;
       beat_llrs_q    <= '0;
+      beat_minus_q   <= '0;
     end else begin
       valid_a <= beat_valid && !restart;
       header_a   <= beat_header;
@@ -142,12 +144,13 @@ module link_rx_decode #(
       bytes_h    <= bytes_a;
       crc_h      <= crc16_zeros(16'hFFFF, 8) ^ crc_terms_a[0] ^ crc_terms_a[1] ^
                     crc_terms_a[2] ^ crc_terms_a[3];
-      repeated_h <= (bytes_a == {LANES{bytes_a[7:0]}});
+      for (int lane = 0; lane < LANES; lane++)
+        repeated_h[lane] <= (bytes_a[8*lane +: 8] == bytes_a[7:0]);
       valid_b    <= valid_h && !restart;
       header_b   <= header_h;
       bytes_b    <= bytes_h;
       crc_b      <= crc_h;
-      repeated_b <= repeated_h;
+      repeated_b <= &repeated_h;
       valid_q      <= valid_b && !restart;
       header       <= header_b[8:0];
       bytes        <= bytes_b;
@@ -162,7 +165,7 @@ module link_rx_decode #(
       training_good <= (^header_b) && (header_b[0] != toggle_last) &&
                        (header_b[2:1] == KIND_TRAINING) && (header_b[9:3] == '0 || !EGRESS) &&
                        (header_b[8:3] == '0) &&
-                       repeated_b && (bytes_b[7:0] == last_count + 8'd1);
+                       repeated_b && (bytes_b[7:0] == next_count);
 
       // Beat kind and length decoded ahead of the judgement
       control_q      <= (header_b[2:1] == KIND_CONTROL);
@@ -171,6 +174,8 @@ module link_rx_decode #(
       symbol_check_q <= !EGRESS && header_b[3];
       beat_llrs_q    <= (EGRESS ? header_b[3] : header_b[8]) ? ({1'b0, header_b[7:4]} + 5'd1)
                                                               : 5'(LANES);
+      beat_minus_q   <= (EGRESS ? header_b[3] : header_b[8]) ? {1'b1, ~header_b[7:4]}
+                                                              : 5'(-LANES);
     end
   end
 
@@ -265,7 +270,10 @@ module link_rx_decode #(
       act_bytes    <= bytes;
 
       // Counter values after this beat
-      act_remaining <= control_q ? bytes[39:16] : remaining - {19'd0, beat_llrs_q};
+      // The beat length is subtracted as the addition of its own negative
+      // register. With one operand shared, synthesis took the length compare
+      // above from the carry chain, which put the chain on the judgement.
+      act_remaining <= control_q ? bytes[39:16] : remaining + {{19{1'b1}}, beat_minus_q};
       act_symbols   <= control_q ? bytes[47:40] : symbols_left - 8'd1;
     end
   end
@@ -273,7 +281,7 @@ module link_rx_decode #(
   always_ff @(posedge rx_sclk or negedge rst_n) begin
     if (!rst_n) begin
       toggle_last     <= 1'b0;
-      last_count      <= '0;
+      next_count      <= 8'd1;
       good_beats      <= '0;
       tried_beats     <= '0;
       trained         <= 1'b0;
@@ -317,7 +325,7 @@ module link_rx_decode #(
 
       if (valid_q) begin
         toggle_last <= toggle;
-        last_count  <= bytes[7:0];
+        next_count  <= bytes[7:0] + 8'd1;
       end
 
       // Training verification

@@ -26,33 +26,42 @@ module link_rx_deskew #(
   logic [LANES-1:0]   full;
   logic [9*LANES-1:0] head;
 
+  // Each FIFO keeps its fill level in a register, so its flags are read
+  // from a few register bits instead of a compare of the two pointers
   for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
     logic [8:0] memory [16];
-    logic [4:0] write_ptr;
-    logic [4:0] read_ptr;
+    logic [3:0] write_ptr;
+    logic [3:0] read_ptr;
+    logic [4:0] level;
+    logic       push;
+
+    assign push = char_valid[lane] && !full[lane];
 
     always_ff @(posedge rx_sclk) begin
-      if (enable && char_valid[lane] && !full[lane])
-        memory[write_ptr[3:0]] <= char_data[9*lane +: 9];
+      if (enable && push) memory[write_ptr] <= char_data[9*lane +: 9];
     end
 
     always_ff @(posedge rx_sclk or negedge rst_n) begin
       if (!rst_n) begin
         write_ptr <= '0;
         read_ptr  <= '0;
+        level     <= '0;
       end else if (restart || !enable) begin
         write_ptr <= '0;
         read_ptr  <= '0;
+        level     <= '0;
       end else begin
-        if (char_valid[lane] && !full[lane]) write_ptr <= write_ptr + 5'd1;
-        if (pop[lane])                       read_ptr  <= read_ptr + 5'd1;
+        if (push)      write_ptr <= write_ptr + 4'd1;
+        if (pop[lane]) read_ptr  <= read_ptr + 4'd1;
+        if (push && !pop[lane])      level <= level + 5'd1;
+        else if (!push && pop[lane]) level <= level - 5'd1;
       end
     end
 
-    assign not_empty[lane]      = (write_ptr != read_ptr);
-    assign two_ready[lane]      = 5'(write_ptr - read_ptr) >= 5'd2;
-    assign full[lane]           = (write_ptr[3:0] == read_ptr[3:0]) && (write_ptr[4] != read_ptr[4]);
-    assign head[9*lane +: 9]    = memory[read_ptr[3:0]];
+    assign not_empty[lane]   = (level != 5'd0);
+    assign two_ready[lane]   = (level[4:1] != 4'd0);
+    assign full[lane]        = level[4];
+    assign head[9*lane +: 9] = memory[read_ptr];
   end
 
   // --------------------------------------------------------------------------
@@ -142,5 +151,14 @@ module link_rx_deskew #(
       if (|(char_valid & full)) overflow <= 1'b1;
     end
   end
+
+`ifndef SYNTHESIS
+  always_ff @(posedge rx_sclk) begin
+    if (enable && !restart) begin
+      if (|(pop & ~not_empty)) $error("%m: a lane FIFO popped while empty");
+      if (pop_q && beat_valid) $error("%m: beats in two cycles running");
+    end
+  end
+`endif
 
 endmodule

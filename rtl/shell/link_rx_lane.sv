@@ -157,6 +157,7 @@ module link_rx_lane #(
   logic       align_down;
   logic [4:0] wait_left;
   logic       waited;
+  logic       reloading;
   logic       moved;
   logic       passed;
   logic       align_last;
@@ -225,6 +226,16 @@ module link_rx_lane #(
     end
   end
 
+`ifndef SYNTHESIS
+  logic [6:0] width_last;
+
+  always_ff @(posedge rx_sclk) begin
+    width_last <= width;
+    if (act && width != width_last)
+      $error("%m: the eye width moved in the cycle before an act");
+  end
+`endif
+
   always_ff @(posedge rx_sclk or negedge rst_n) begin
     if (!rst_n) begin
       step         <= LOAD;
@@ -236,6 +247,7 @@ module link_rx_lane #(
       failed       <= 1'b0;
       align_down   <= 1'b0;
       wait_left    <= '1;
+      reloading    <= 1'b0;
       delay_loadn  <= 1'b0;
       delay_move   <= 1'b0;
     end else if (restart) begin
@@ -243,6 +255,7 @@ module link_rx_lane #(
       phase       <= PHASE_ALIGN;
       align_down  <= 1'b0;
       wait_left   <= '1;
+      reloading   <= 1'b0;
       delay_loadn <= 1'b0;
       delay_move  <= 1'b0;
     end else begin
@@ -254,8 +267,12 @@ module link_rx_lane #(
         // Reload the start tap
         LOAD: begin
           delay_loadn <= 1'b0;
-          if (waited) wait_left <= 5'd3;
-          if (wait_left == 5'd0) begin
+          if (waited && !reloading) begin
+            wait_left <= 5'd2;
+            reloading <= 1'b1;
+          end
+          if (waited && reloading) begin
+            reloading   <= 1'b0;
             delay_loadn <= 1'b1;
             wait_left   <= 5'd5;
             chars       <= '0;
