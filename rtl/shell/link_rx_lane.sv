@@ -160,9 +160,9 @@ module link_rx_lane #(
   logic       reloading;
   logic       moved;
   logic       passed;
-  logic       align_last;
-  logic       judge_last;
-  logic       slips_last;
+  logic       align_done;
+  logic       judge_done;
+  logic       slips_done;
 
   // The wait and tap counters hold one less than the cycles or taps still
   // to go, so their sign bits end the count. The step decision then reads
@@ -173,9 +173,10 @@ module link_rx_lane #(
   // A character is judged in one cycle and acted on in the next, so the
   // sequencer reads only registered flags. Characters come at least two
   // cycles apart, so every act ends before the next judgement, and the
-  // counter end flags below are current at each act. The slip leaves the
-  // judging cycle for the gearbox. The lock flag is registered too, because
-  // the ten lanes meet in the training sequencer.
+  // counters are current when a character is judged. The flags that end a
+  // count are judged with the character and carry the act in them. The
+  // slip leaves the judging cycle for the gearbox. The lock flag is
+  // registered too, because the ten lanes meet in the training sequencer.
   logic judge_now;
   logic act;
   logic act_good;
@@ -188,16 +189,16 @@ module link_rx_lane #(
       act        <= 1'b0;
       act_good   <= 1'b0;
       locked     <= 1'b0;
-      align_last <= 1'b0;
-      judge_last <= 1'b0;
-      slips_last <= 1'b0;
+      align_done <= 1'b0;
+      judge_done <= 1'b0;
+      slips_done <= 1'b0;
     end else begin
       act        <= judge_now && !restart;
       locked     <= (step == LOCKED) && !restart;
       act_good   <= judge_good;
-      align_last <= (chars == 5'(ALIGN_CHARS - 1));
-      judge_last <= (chars == 5'(CHECK_CHARS - 1));
-      slips_last <= (slips == 5'(SLIPS_PER_TAP - 1));
+      align_done <= judge_now && !restart && judge_good && (chars == 5'(ALIGN_CHARS - 1));
+      judge_done <= judge_now && !restart && (chars == 5'(CHECK_CHARS - 1));
+      slips_done <= judge_now && !restart && !judge_good && (slips == 5'(SLIPS_PER_TAP - 1));
     end
   end
 
@@ -283,28 +284,25 @@ module link_rx_lane #(
 
         // Slip one bit per bad character until the counter runs
         ALIGN: begin
-          if (act) begin
-            if (act_good) begin
-              chars <= chars + 5'd1;
-              if (align_last) begin
-                phase     <= PHASE_UP;
-                taps_left <= 8'd0;
-                wait_left <= 5'd0;
-                step      <= SHIFT;
-              end
-            end else begin
-              chars     <= '0;
-              wait_left <= 5'd5;
-              slips     <= slips + 5'd1;
-              if (slips_last) begin
-                // This tap sits on a transition, so try half a bit away
-                slips     <= '0;
-                phase     <= PHASE_ALIGN;
-                taps_left <= 8'd31;
-                wait_left <= 5'd0;
-                step      <= SHIFT;
-              end
-            end
+          if (act && act_good) chars <= chars + 5'd1;
+          if (act && !act_good) begin
+            chars     <= '0;
+            wait_left <= 5'd5;
+            slips     <= slips + 5'd1;
+          end
+          if (align_done) begin
+            phase     <= PHASE_UP;
+            taps_left <= 8'd0;
+            wait_left <= 5'd0;
+            step      <= SHIFT;
+          end
+          if (slips_done) begin
+            // This tap sits on a transition, so try half a bit away
+            slips     <= '0;
+            phase     <= PHASE_ALIGN;
+            taps_left <= 8'd31;
+            wait_left <= 5'd0;
+            step      <= SHIFT;
           end
         end
 
@@ -336,22 +334,22 @@ module link_rx_lane #(
           if (act) begin
             chars <= chars + 5'd1;
             if (!act_good) failed <= 1'b1;
-            if (judge_last) begin
-              wait_left <= 5'd0;
-              step      <= SHIFT;
-              if (phase == PHASE_UP) begin
-                taps_left <= 8'd0;
-                if (!(passed && !delay_limit)) begin
-                  phase <= PHASE_DOWN;
-                  width <= passed ? 7'd1 : 7'd0;
-                end
-              end else if (passed && !delay_limit) begin
-                width     <= width + 7'd1;
-                taps_left <= 8'd0;
-              end else begin
-                phase     <= PHASE_CENTRE;
-                taps_left <= passed ? centre_passed : centre_failed;
+          end
+          if (judge_done) begin
+            wait_left <= 5'd0;
+            step      <= SHIFT;
+            if (phase == PHASE_UP) begin
+              taps_left <= 8'd0;
+              if (!(passed && !delay_limit)) begin
+                phase <= PHASE_DOWN;
+                width <= passed ? 7'd1 : 7'd0;
               end
+            end else if (passed && !delay_limit) begin
+              width     <= width + 7'd1;
+              taps_left <= 8'd0;
+            end else begin
+              phase     <= PHASE_CENTRE;
+              taps_left <= passed ? centre_passed : centre_failed;
             end
           end
         end
