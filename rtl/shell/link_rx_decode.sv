@@ -270,9 +270,9 @@ module link_rx_decode #(
       act_bytes    <= bytes;
 
       // Counter values after this beat
-      // The beat length is subtracted as the addition of its own negative
-      // register. With one operand shared, synthesis took the length compare
-      // above from the carry chain, which put the chain on the judgement.
+      // The beat length is added as a negative from a register of its own,
+      // because synthesis takes the length compare above from the carry
+      // chain of a subtraction with the same operands.
       act_remaining <= control_q ? bytes[39:16] : remaining + {{19{1'b1}}, beat_minus_q};
       act_symbols   <= control_q ? bytes[47:40] : symbols_left - 8'd1;
     end

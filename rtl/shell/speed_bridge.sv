@@ -109,10 +109,10 @@ module speed_bridge #(
   assign rx_flush = flush_request_rx;
 
   // Gray decode in two stages
-  // Decoded in one stage, the bits were mapped as a chain of eight LUTs,
-  // because synthesis shares the XOR reductions between them. The first
-  // stage takes parities within groups of four bits and the second adds
-  // those of the groups above, so each stage is one LUT deep.
+  // The decode is registered in two stages, because synthesis shares the XOR
+  // reductions of a one-stage decode and maps them as a chain of eight LUTs.
+  // The first stage takes parities within groups of four bits and the second
+  // adds those of the groups above.
   logic [PTR_BITS-1:0] group_parity;
   logic [PTR_BITS-1:0] group_parity_next;
   logic [PTR_BITS-1:0] read_ptr_next;
