@@ -19,7 +19,7 @@ lanes are timed and the cells themselves are not.
 
 ## 2. Results
 
-The routed maximum frequencies of the seventeen runs are listed in the
+The routed maximum frequencies of the nineteen runs are listed in the
 following table, in MHz. Every run is the previous one plus the change in its row.
 
 | Run | Change before the run | speed_bridge rx_sclk | link_rx rx_sclk | link_tx tx_sclk | Worst core clock |
@@ -41,6 +41,8 @@ following table, in MHz. Every run is the previous one plus the change in its ro
 | 15 | commit 60df819: hold line and read queue in LUT RAM, CRC as four byte-pair terms, lane sequencer acting a cycle after it judges | 210.6 | 105.6 (FAIL) | not rerun | 74.5 |
 | 16 | first opened slot kept for the core after a core reset | 192.1 | 123.1 (FAIL) | not rerun | 80.3 |
 | 17 | CRC term bits as parities of fixed bit sets | not rerun | 168.4 | not rerun | 80.1 |
+| 18 | commit 1c82bd6: egress flags formed a cycle ahead, stage moved after its beat, count marks in the FIFO | not rerun | not rerun | 176.6 | 137.1 |
+| 19 | commit 217373f: fetch register after the EBR, cut register, credit compare over two cycles | not rerun | not rerun | 191.7 | 132.0 |
 
 The core clock passes 66.7 MHz in every run except 9. The speed bridge meets
 200 MHz from run 2 on. link_rx and link_tx still miss 200 MHz in run 14,
@@ -65,6 +67,9 @@ depth. The following table lists the rx_sclk and tx_sclk figures, in MHz.
 | link_rx | 15 | 105.6 | 111.4 | 118.3 | 105.6 |
 | link_rx | 16 | 123.1 | 120.4 | 110.6 | 110.6 |
 | link_rx | 17 | 168.4 | 167.7 | 164.2 | 164.2 |
+| link_tx | 17 | 169.9 | 156.3 | 160.6 | 156.3 |
+| link_tx | 18 | 176.6 | 173.8 | 180.2 | 173.8 |
+| link_tx | 19 | 191.7 | 194.1 | 186.7 | 186.7 |
 
 The spread between seeds is larger than the change of any one run. In run
 13 two seeds of link_rx and one of link_tx fall below the 150 MHz of the
@@ -76,6 +81,11 @@ run 17 every seed of link_rx passes 150 MHz. The core clock of link_rx is
 69.4 MHz on seed 3 of run 16 and at least 74.5 MHz on every other seed of
 runs 15 to 17. Its worst core path is the same on seed 1 of run 15 and
 seed 3 of run 16, from the read queue head into CONSUMED.
+
+link_tx was placed on the tree of run 17 with seeds 1 to 3 before runs 18
+and 19, which changed link_tx and link_tx_lane only. Commit 3a6e7ef adds a
+simulation check to run 19 and was placed again with the same figures. The
+worst core clock of link_tx is 121.2 MHz (seed 3) in run 19.
 
 ## 3. Causes and Fixes
 
@@ -198,6 +208,105 @@ is now the worst rx_sclk to core crossing, 2.67 ns in run 17. The core reads
 it only after its flag has passed two flops, so it has been stable for at
 least one core cycle.
 
+### 3.1 Egress Framer, Runs 18 and 19
+
+On the tree of run 17 the worst tx_sclk path of link_tx started at a framer
+register on seeds 1 and 2, passed the beat choice, then nets with fanouts of
+85, 178 and 235 (the payload select and the stage, word and read enables)
+and ended on a framer enable after six LUTs. On seed 3 it ran from the fill
+count through the take decode, with a fanout of 135 into all eleven lanes,
+and a four-LUT nibble select.
+
+```
+run 17, link_tx seed 2: Max frequency for clock 'tx_sclk': 156.32 MHz (FAIL at 200.00 MHz)
+  1.48 ns logic, 4.92 ns routing
+run 17, link_tx seed 3: Max frequency for clock 'tx_sclk': 160.62 MHz (FAIL at 200.00 MHz)
+  g_lane[0].u_lane.take ... g_lane[6].u_lane.shift_next ... 1.48 ns logic, 4.75 ns routing
+```
+
+Run 18 forms every input of these decisions from registers. The messages
+and retrain requests are decoded into registers, the FIFO backlog is a
+register that compares the Gray codes, and the stage-full flag, which is
+exact, also serves as the room test of an insert. Each FIFO word carries
+its byte count as a thermometer code in the eleven spare bits of the EBR
+width, so the fill after an insert is one selected bit instead of a sum.
+The stage moves by a beat in the cycle after the beat is built, so the beat
+choice no longer drives the 208-bit stage. The read decision no longer
+waits on the load enable or the cut. The control-word CRC is a parity of
+fixed bit sets, because synthesis kept the serial form as seven LUTs. Each
+lane decodes its take and nibble select a cycle ahead from the fill count
+and keeps its own copy.
+
+In run 18 the worst paths were the insert offset into the stage shifter
+(four LUTs, fanout 183) and the EBR output into the word register:
+
+```
+run 18, link_tx seed 3: Max frequency for clock 'tx_sclk': 180.15 MHz (FAIL at 200.00 MHz)
+  memory.0.0 (DP16KD, clk-to-q 4.26 ns) -> word, 1.29 ns routing
+```
+
+Run 19 adds a fetch register between the EBR and the word register, with
+no other load. The EBR output, the fetch register and the word register
+hold three words, and a read is still issued only when the EBR output will
+be free, so reads stay two cycles apart. The cut is a register formed a
+cycle ahead from the message inputs. The window difference is registered,
+and the beat of that cycle chooses between two compares, so a credit message
+reaches the window check a cycle later. Because the consumed count only
+grows, this can delay a beat but never exceeds the window. The insert shift
+is a byte step and a word step, each a four-way select. The following table
+lists the worst tx_sclk path of each seed.
+
+| Seed | Run 17 | Run 19 |
+|---|---|---|
+| 1 | 169.9 MHz, beat choice into a framer enable, 6 LUTs | 191.7 MHz, EBR output into the fetch register, 0.95 ns routing |
+| 2 | 156.3 MHz, beat choice into a framer enable, 6 LUTs | 194.1 MHz, EBR output into the fetch register, 0.89 ns routing |
+| 3 | 160.6 MHz, fill count into the lane nibble, 6 LUTs | 186.7 MHz, insert offset through the shifter into the stage, 5 LUTs |
+
+Two alternatives of run 19 were placed with seeds 1 to 3 and dropped. The
+placed word without its kept net gave 182.8, 189.0 and 186.6 MHz, and the
+byte-step offset in two kept copies gave 187.4, 192.2 and 183.3 MHz.
+
+The EBR path of run 19 is the 4.26 ns clock-to-out of a DP16KD without its
+output register plus the route to the fetch register, so it cannot reach
+200 MHz without the EBR output register, which synth_ecp5 does not infer.
+The records leave the egress with one cycle more of latency, because a
+word passes the fetch register. The $error checks added to link_tx and
+link_tx_lane compare each new register with the logic it replaces (FIFO
+backlog, stage full, insert offset, cut, beat flag copy, count marks,
+control-word CRC, lane take and loaded fill) in every simulation of the
+unit. A planted fault in each of them stopped `tb_link_egress` on its own
+check. The planted copies were built outside the repository and are not a
+make target. A cut without its retrain term was not
+caught by that bench, which retrains only from the far end, so the cut
+check was shown with the message term removed instead.
+
+With commit 3a6e7ef the link lint, both link loopback benches, the
+top-level cases normal, link_loss, frame_error, retrain_nonempty,
+retrain_egress and late_slip and `make pins-check` pass, and
+`make top-resets-ci` passes with its listed rx miss, as on the tree of run
+17. `make twenty-slot` fails on its two listed misses with the figures of
+the tree of run 17 (661.3 M LLR/s, 3,768 beats held back), and every record
+and trace entry matches the model. The egress beats between the first and
+the last LLR of that run are listed in the following table.
+
+| Figure | Tree of run 17 | Run 19 |
+|---|---|---|
+| Payload beats | 531,356 | 531,356 |
+| Control beats | 5,694 | 5,694 |
+| Idle, no credit | 0 | 0 |
+| Idle, stage short | 5,704 | 9,371 |
+| Idle, next record | 7,270 | 7,269 |
+| Idle, nothing queued | 95,541 | 91,875 |
+| Worst UCI latency, core cycles | 2,756 | 2,758 |
+
+The egress was not the bottleneck of this case, so the payload count is
+unchanged. About 3,670 idle beats moved from nothing queued to stage short,
+because the first word of a record reaches the stage a cycle later through
+the fetch register. When records of the egress FIFO wait back to back, that
+cycle can cost a beat slot at the start of a record. This case was not run,
+and issuing the first read of a record in the cycle of its control beat
+would remove the cost.
+
 ## 4. Resources
 
 nextpnr reports the following use in run 14.
@@ -207,6 +316,10 @@ nextpnr reports the following use in run 14.
 | speed_bridge | 2,683 | 1,495 | 16 | 0 |
 | link_rx (with speed_bridge) | 6,289 | 3,432 | 16 | 30 |
 | link_tx | 2,651 | 1,266 | 8 | 6 |
+
+In run 19 link_tx uses 2,890 TRELLIS_COMB, 1,568 TRELLIS_FF, 8 DP16KD and
+6 TRELLIS_RAMW, against 2,655, 1,281, 8 and 6 on the tree of run 17. The
+fetch register takes 144 of the 287 added flip-flops.
 
 The use in runs 15 to 17 is listed in the following table.
 
@@ -229,11 +342,11 @@ image flow uses that option and the out-of-context runs do not.
 ## 5. Not Met and Not Checked
 
 * link_rx at 164.2 MHz (run 17, worst of three seeds) and link_tx at
-  152.0 MHz (run 14) miss the 200 MHz target. speed_bridge misses it on seed
-  1 of run 16 (192.1 MHz). link_tx was not rerun after its changes since run
-  14.
+  186.7 MHz (run 19, worst of three seeds) miss the 200 MHz target.
+  speed_bridge misses it on seed 1 of run 16 (192.1 MHz).
 * The whole image was not placed and routed again after run 14, so the
   image figures of rx_sclk and tx_sclk are still those of the failing run.
+* link_tx of runs 18 and 19 was not placed and routed in the whole image.
 * Runs 1 to 12 were placed with seed 1 only.
 * The I/O cells and the 400 MHz edge clocks are not timed, because of the
   stand-ins of section 1.
@@ -246,3 +359,102 @@ image flow uses that option and the out-of-context runs do not.
   not read. On seed 1, runs 16 and 17 print at most 2.56 ns from the core to
   rx_sclk and 2.68 ns from rx_sclk to the core. The other seeds were not
   read for crossings.
+
+## 6. link_rx Toward 200 MHz, Runs 18 to 26
+
+Run 18 is the committed RTL before this series, placed with seeds 1 to 3
+like every run after it. Each later run adds the change in its row. The
+routed rx_sclk figures of link_rx are listed in the following table, in MHz.
+
+| Run | Change before the run | Seed 1 | Seed 2 | Seed 3 | Worst |
+|---|---|---|---|---|---|
+| 18 | none (commit 40c1ba0) | 179.7 | 182.4 | 190.0 | 179.7 |
+| 19 | room from a registered fill after a two-stage Gray decode, lane wait and tap counts end on a sign bit | 178.4 | 185.5 | 158.2 | 158.2 |
+| 20 | deskew readiness registered per lane, four-cycle search round | 184.3 | 172.6 | 184.3 | 172.6 |
+| 21 | deskew pops from a register, lane centre offsets registered | 191.8 | 180.4 | 176.7 | 176.7 |
+| 22 | deskew FIFO fill levels in registers | 172.3 | 174.5 | 171.1 | 171.1 |
+| 23 | decoder repeat check per lane | 184.0 | 180.9 | 191.9 | 180.9 |
+| 24 | next training count registered, beat length added as a complement | 196.5 | 198.7 | 190.9 | 190.9 |
+| 25 | beat length added from a negative register, lane reload wait on the sign bit | 195.7 | not routed | 197.0 | not known |
+| 26 | lane count-end flags judged with the character | 197.6 | 197.6 | 200.5 | 197.6 |
+
+Seed 2 of run 25 did not finish routing. The router was stopped after 511 s
+at 38,000 iterations with its overuse not falling, where the other runs
+routed in 24 to 35 s. The core clock passes 66.7 MHz on every seed of runs
+18 and 26, with 69.3 to 79.9 MHz in run 18 and 77.0 to 81.3 MHz in run 26.
+
+The worst paths of run 18 were the room check of the speed bridge on seed 1,
+the Gray decode of the read pointer on seed 2 and the lane step decision on
+seed 3. The decode was written as one XOR reduction per bit, but synthesis
+shared the reductions and mapped them as a chain of eight LUTs into
+`read_ptr_rx_q`. It now takes two registered stages, parities within groups
+of four bits and then the groups above. The room flag is taken from a
+registered fill one cycle after the subtraction, so it keeps ten words in
+hand instead of eight. The lane wait and tap counters hold one less than
+the count, so their sign bits replace two zero tests in the step decision.
+
+```
+run 18, seed 2: Max frequency for clock 'rx_sclk': 182.38 MHz (FAIL at 200.00 MHz)
+  u_bridge.u_read_gray.q ... read_ptr_rx_LUT4_Z_3 ... read_ptr_rx_LUT4_Z_8   1.84 ns logic, 3.65 ns routing
+```
+
+The deskew then became the worst path on most seeds. Its readiness was the
+AND of ten pointer compares into `all_ready_q`, and the pop of every lane
+FIFO and the beat register enable came from `&pop`. Readiness is now one
+registered flag per lane, and an aligned beat pops from a register set in
+the cycle before. A lane that popped in the cycle the flag describes must
+have held two characters, any other lane one, so it is never empty when it
+pops. Each lane FIFO keeps its fill in a register, so the flags are read
+from register bits instead of a pointer subtraction. The search round takes
+four cycles instead of three, with the pop choice registered. A beat leaves
+the deskew one cycle later, and a lane can hold one more character.
+
+In the decoder the check that all ten bytes of a training beat repeat was
+one 80-bit compare and is now ten registered byte compares. The training
+count compare added one to the last count in the same cycle, and that sum
+is now registered with the count. The compare of `remaining` with the beat
+length was taken by synthesis from the carry chain of the subtraction that
+computes `act_remaining`, because both had the same operands. The length
+is now added from a register of its negative, and the compare maps to LUTs.
+
+After run 25 the lane trim sequencer was the worst path on the routed
+seeds, from the registered character flags into the step register. Its step
+decision combined the act, the character verdict and the counter end flags
+of each transition. Run 26 judges each end flag with its character, where
+the counters are already current, and the flag carries the act, so each
+transition reads one register.
+
+The worst paths of run 26 are listed in the following table. Each has 1.3
+to 1.7 ns of logic and 3.3 to 3.8 ns of routing. The lane paths start at a
+flip-flop that has no source line in the netlist and drives a counter carry
+chain, and end in the sequencer registers. That flip-flop was not traced
+back to an RTL signal.
+
+| Seed | Worst rx_sclk path | Delay |
+|---|---|---|
+| 1 | lane trim sequencer of lane 2, 7 LUTs | 5.06 ns |
+| 2 | speed bridge repacker, join stage into the write word register, 5 LUTs | 5.06 ns |
+| 3 | lane trim sequencer of lane 2, 7 LUTs | 4.99 ns |
+
+The relock times printed by the ingress bench and the top-level link cases
+are the same as with run 18, and the slipped tail is declared lost after
+0.20 us instead of 0.18 us. Simulation checks were added for a lane FIFO
+popped while empty, beats in two cycles running and an eye width that moved
+in the cycle before an act. Each was seen to fire on the ingress bench with
+a planted fault (readiness of one character after a pop, a pop register
+that may set in two cycles running, a width that moves outside the acts).
+The synthesized unit goes from 4,125 to 4,098 LUT4s, 495 to 606 CCU2Cs and
+3,052 to 3,317 flip-flops.
+
+With run 26 the link lint, `make lint`, `pins-check`, `link-smoke`,
+`link-replay`, `link-replay-selftest`, `link-crc-terms`, `top-test`,
+`top-link-loss`, `top-late-slip` and `top-retrain-nonempty` pass.
+`top-resets-ci` passes with its listed miss on the rx reset, whose slot 1
+loses one ACK and one DATA record in the same way with run 18.
+
+The following were not done. The whole image was not placed and routed with
+these changes, so the image figure of rx_sclk is not known. The speed bridge
+was not placed alone. Hold time and the cross-domain paths were not read.
+The planted faults of the three simulation checks were run by hand and have
+no make target. The ten words kept in hand by the room flag were counted
+from the pipeline, and no bench fills the FIFO to the flag.
