@@ -341,12 +341,12 @@ image flow uses that option and the out-of-context runs do not.
 
 ## 5. Not Met and Not Checked
 
-* link_rx at 164.2 MHz (run 17, worst of three seeds) and link_tx at
-  186.7 MHz (run 19, worst of three seeds) miss the 200 MHz target.
-  speed_bridge misses it on seed 1 of run 16 (192.1 MHz).
-* The whole image was not placed and routed again after run 14, so the
-  image figures of rx_sclk and tx_sclk are still those of the failing run.
-* link_tx of runs 18 and 19 was not placed and routed in the whole image.
+* link_rx with the speed bridge at 197.6 MHz (run 28, worst of three
+  seeds, section 6) and link_tx at 186.7 MHz (run 19, worst of three seeds)
+  miss the 200 MHz target. speed_bridge alone misses it on seed 1 of run 16
+  (192.1 MHz) and was not placed alone again.
+* The image figures of rx_sclk and tx_sclk are in the run record of the
+  whole image. Runs 19 and 28 were not in its runs 9a to 9d.
 * Runs 1 to 12 were placed with seed 1 only.
 * The I/O cells and the 400 MHz edge clocks are not timed, because of the
   stand-ins of section 1.
@@ -360,30 +360,30 @@ image flow uses that option and the out-of-context runs do not.
   rx_sclk and 2.68 ns from rx_sclk to the core. The other seeds were not
   read for crossings.
 
-## 6. link_rx Toward 200 MHz, Runs 18 to 26
+## 6. link_rx Toward 200 MHz, Runs 20 to 28
 
-Run 18 is the committed RTL before this series, placed with seeds 1 to 3
+Run 20 is the committed RTL before this series, placed with seeds 1 to 3
 like every run after it. Each later run adds the change in its row. The
 routed rx_sclk figures of link_rx are listed in the following table, in MHz.
 
 | Run | Change before the run | Seed 1 | Seed 2 | Seed 3 | Worst |
 |---|---|---|---|---|---|
-| 18 | none (commit 40c1ba0) | 179.7 | 182.4 | 190.0 | 179.7 |
-| 19 | room from a registered fill after a two-stage Gray decode, lane wait and tap counts end on a sign bit | 178.4 | 185.5 | 158.2 | 158.2 |
-| 20 | deskew readiness registered per lane, four-cycle search round | 184.3 | 172.6 | 184.3 | 172.6 |
-| 21 | deskew pops from a register, lane centre offsets registered | 191.8 | 180.4 | 176.7 | 176.7 |
-| 22 | deskew FIFO fill levels in registers | 172.3 | 174.5 | 171.1 | 171.1 |
-| 23 | decoder repeat check per lane | 184.0 | 180.9 | 191.9 | 180.9 |
-| 24 | next training count registered, beat length added as a complement | 196.5 | 198.7 | 190.9 | 190.9 |
-| 25 | beat length added from a negative register, lane reload wait on the sign bit | 195.7 | not routed | 197.0 | not known |
-| 26 | lane count-end flags judged with the character | 197.6 | 197.6 | 200.5 | 197.6 |
+| 20 | none (commit 40c1ba0) | 179.7 | 182.4 | 190.0 | 179.7 |
+| 21 | room from a registered fill after a two-stage Gray decode, lane wait and tap counts end on a sign bit | 178.4 | 185.5 | 158.2 | 158.2 |
+| 22 | deskew readiness registered per lane, four-cycle search round | 184.3 | 172.6 | 184.3 | 172.6 |
+| 23 | deskew pops from a register, lane centre offsets registered | 191.8 | 180.4 | 176.7 | 176.7 |
+| 24 | deskew FIFO fill levels in registers | 172.3 | 174.5 | 171.1 | 171.1 |
+| 25 | decoder repeat check per lane | 184.0 | 180.9 | 191.9 | 180.9 |
+| 26 | next training count registered, beat length added as a complement | 196.5 | 198.7 | 190.9 | 190.9 |
+| 27 | beat length added from a negative register, lane reload wait on the sign bit | 195.7 | not routed | 197.0 | not known |
+| 28 | lane count-end flags judged with the character | 197.6 | 197.6 | 200.5 | 197.6 |
 
-Seed 2 of run 25 did not finish routing. The router was stopped after 511 s
+Seed 2 of run 27 did not finish routing. The router was stopped after 511 s
 at 38,000 iterations with its overuse not falling, where the other runs
 routed in 24 to 35 s. The core clock passes 66.7 MHz on every seed of runs
-18 and 26, with 69.3 to 79.9 MHz in run 18 and 77.0 to 81.3 MHz in run 26.
+20 and 28, with 69.3 to 79.9 MHz in run 20 and 77.0 to 81.3 MHz in run 28.
 
-The worst paths of run 18 were the room check of the speed bridge on seed 1,
+The worst paths of run 20 were the room check of the speed bridge on seed 1,
 the Gray decode of the read pointer on seed 2 and the lane step decision on
 seed 3. The decode was written as one XOR reduction per bit, but synthesis
 shared the reductions and mapped them as a chain of eight LUTs into
@@ -394,7 +394,7 @@ hand instead of eight. The lane wait and tap counters hold one less than
 the count, so their sign bits replace two zero tests in the step decision.
 
 ```
-run 18, seed 2: Max frequency for clock 'rx_sclk': 182.38 MHz (FAIL at 200.00 MHz)
+run 20, seed 2: Max frequency for clock 'rx_sclk': 182.38 MHz (FAIL at 200.00 MHz)
   u_bridge.u_read_gray.q ... read_ptr_rx_LUT4_Z_3 ... read_ptr_rx_LUT4_Z_8   1.84 ns logic, 3.65 ns routing
 ```
 
@@ -417,14 +417,14 @@ length was taken by synthesis from the carry chain of the subtraction that
 computes `act_remaining`, because both had the same operands. The length
 is now added from a register of its negative, and the compare maps to LUTs.
 
-After run 25 the lane trim sequencer was the worst path on the routed
+After run 27 the lane trim sequencer was the worst path on the routed
 seeds, from the registered character flags into the step register. Its step
 decision combined the act, the character verdict and the counter end flags
-of each transition. Run 26 judges each end flag with its character, where
+of each transition. Run 28 judges each end flag with its character, where
 the counters are already current, and the flag carries the act, so each
 transition reads one register.
 
-The worst paths of run 26 are listed in the following table. Each has 1.3
+The worst paths of run 28 are listed in the following table. Each has 1.3
 to 1.7 ns of logic and 3.3 to 3.8 ns of routing. The lane paths start at a
 flip-flop that has no source line in the netlist and drives a counter carry
 chain, and end in the sequencer registers. That flip-flop was not traced
@@ -437,7 +437,7 @@ back to an RTL signal.
 | 3 | lane trim sequencer of lane 2, 7 LUTs | 4.99 ns |
 
 The relock times printed by the ingress bench and the top-level link cases
-are the same as with run 18, and the slipped tail is declared lost after
+are the same as with run 20, and the slipped tail is declared lost after
 0.20 us instead of 0.18 us. Simulation checks were added for a lane FIFO
 popped while empty, beats in two cycles running and an eye width that moved
 in the cycle before an act. Each was seen to fire on the ingress bench with
@@ -446,11 +446,11 @@ that may set in two cycles running, a width that moves outside the acts).
 The synthesized unit goes from 4,125 to 4,098 LUT4s, 495 to 606 CCU2Cs and
 3,052 to 3,317 flip-flops.
 
-With run 26 the link lint, `make lint`, `pins-check`, `link-smoke`,
+With run 28 the link lint, `make lint`, `pins-check`, `link-smoke`,
 `link-replay`, `link-replay-selftest`, `link-crc-terms`, `top-test`,
 `top-link-loss`, `top-late-slip` and `top-retrain-nonempty` pass.
 `top-resets-ci` passes with its listed miss on the rx reset, whose slot 1
-loses one ACK and one DATA record in the same way with run 18.
+loses one ACK and one DATA record in the same way with run 20.
 
 The following were not done. The whole image was not placed and routed with
 these changes, so the image figure of rx_sclk is not known. The speed bridge
