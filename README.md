@@ -125,6 +125,7 @@ Figures name the run and commit that made them.
 | Lost slot before the first control beat after a core reset | not flagged | the speed bridge counts lost slots from the first control beat that the decoder accepts after a core reset, so a slot whose control beat is lost before it has no number to find (Specification 3.6). No scenario covers it |
 | CI time | met on a clean run | `env -i PATH=$PATH HOME= CI=true bash .ci/run` on a clean clone of commit 8738371 took 983 s (43 targets, 22 planted-bug rows caught) while four place-and-route runs shared the machine, and 760 s on 0b44a8d; synthesis of the image, about 12 minutes, sets the length (runs/ci, section 4) |
 | Field-room claim rule | window not reached | no input reaches the window that the in-flight term of the rule guards (review C4). The planner reads 31 descriptor words per plan and starts the next plan only when the last one is taken, so two polar slots are admitted at least 40 cycles apart (2-symbol slots of `field_race`), while a claim is in flight for 19. A copy without the in-flight term therefore passes `subsystem-field-race-selftest`. The directed case runs the ASIC view only |
+| Egress beats at record boundaries | not measured | the B_out arithmetic of condition 2 (Specification 6.1) counts one control beat and the payload beats of each record and no idle beat, but in the twenty-slot run the egress sent 9,371 idle beats with a record open and its stage short and 7,269 with the next record waiting for its control word, against 5,694 records (commit 3a6e7ef, runs/link_ooc, section 3.1; 5,704 and 7,270 before the fetch register after the egress FIFO). That run was not egress-bound, and no bench measures the rate of records waiting back to back, so the cost in an egress-bound slot is not known. Reading a record's first word before its control beat is sent would remove the stage-short beats |
 | Configured-grant field | not built | the class and record encodings keep a spare code |
 | PLL simulation model | weakness | LOCK rises in the same time step as the oscillator edge, so the egress start-up can move by one oscillator period between RTL and netlist runs (records unaffected) |
 | Netlist simulation | partial | zero-delay cell models, two-state simulation; `retrain_nonempty` not run on the netlist because its start condition probes signals that synthesis merged |
