@@ -116,7 +116,7 @@ Figures name the run and commit that made them.
 | Floorplan regions | not used | the regions of flow/floorplan.py (Specification 9.1) were tried three ways on the image with the trace and no placer finished: the static placer's final strict legalisation ran for over half an hour (runs 6a, 7, 8b) and the analytical placer found no place for a carry-chain cell (run 8a). The release runs place without regions (runs/full_pnr, section 5) |
 | Trace capture OOC a third above its clocks | not met | clk_sdram 164.72 and 180.41 MHz on seeds 1 and 2 against 166.7 (seed 2 meets it), clk_core 55.67 and 60.77 MHz against 66.7, all above the image clocks (`make trace-ooc TRACE_OOC_SEEDS="1 2"`, commit 658d6bb, runs/trace_ooc, section 6); the core path runs from the input write flag through the loss ports, 13.6 of its 18.0 ns in routing |
 | LUT estimates | not met | packed logic cells of the whole image on commit 8c482a9 (`make unit-cells`, runs/unit_cells): position engine 9,448 against 8,500; field buffers 2,116 to 2,134 against 1,000; small-block folds about 2,800 each with no line of their own; ingress 5,090 against 2,600; egress 3,489 against 2,000; trace capture, writer, SDRAM controller and trigger buffer 11,575 against 4,500; 69,767 in all against 49,600. The packer names cells after nets, so a few hundred cells move between units from one netlist to the next |
-| Link units OOC at 200 MHz | not met | worst of seeds 1 to 3: link_rx 164.2 MHz after the CRC term change of commit b0c985d (168.04 MHz on seed 1 of c7f1272, limited by a deskew read pointer), speed bridge 192.1 MHz (seeds 2 and 3 above 213), link_tx 152.0 MHz at fccaadd and not rerun since (runs/link_ooc, runs 14 to 17) |
+| Link units OOC at 200 MHz | not met | worst of seeds 1 to 3: link_rx with the speed bridge 197.6 MHz (197.6, 197.6 and 200.5, commit c608cd7, run 28, limited by a lane trim sequencer and the repacker join), link_tx 186.7 MHz (191.7, 194.1 and 186.7, commit 3a6e7ef, run 19, limited by the 4.26 ns block RAM output without its output register, which synth_ecp5 does not infer, and by the insert shifter), speed bridge alone 192.1 MHz on seed 1 of run 16 and not placed alone since (runs/link_ooc, sections 3.1 and 6) |
 | Hold timing | weak check | nextpnr reports hold only as violations and models no skew on ECP5 global clocks |
 | I/O timing of the pins | assumed | the budgets of Specification 6.6 (links, SDRAM, USB bridge) carry assumed figures; the USB input slack is 0.5 ns, and the SDRAM read setup margin is 0.1 ns at the slow clock-to-pad end |
 | Twenty-slot run at the size of the product | not met | 661.3 M LLR/s against 666.6 over 6,404,452 LLRs (five 273-PRB 256QAM four-layer slots, UCI at the share in every slot, trace on); records exact, worst UCI latency 2,756 core cycles, TRACE_DROPPED all 0. The sender is held because a third polar slot of one field waits for a buffer half while a 2 x 8192 field is folded, which condition 4 of the full-rate envelope (Specification 6.1) excludes; the bench checks conditions 1 and 2 only, so the miss stays listed against the 666.6 M LLR/s of the requirements. A trial with block-coded fields in the 20-PRB slots reaches 666.3 (`make twenty-slot`, commit 9d55348, and the same figures on fb14d94 and on 8738371, runs/twenty_slot, section 9) |
