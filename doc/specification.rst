@@ -723,12 +723,14 @@ Fields              0-104, 0-95      the three field buffers, field units and sm
 ==================  ===============  ======================================================
 
 The SDRAM address and command pins are in banks 4 and 8 on the bottom edge.
-They are driven from registers in their I/O cells, and two fabric stages
-stand between the command decision and those registers, the second one
+They are driven from registers in their I/O cells, and three fabric stages
+stand between the command decision and those registers, the last two
 driving only the pins. The data pins are on the top edge, so the controller
-cannot sit near every pin, and one route across the device took 8.36 ns
-(seed 2 of run 9d in the run record of the whole image, section 6). The
-second stage splits that route in two. The reset of
+cannot sit near every pin. One route across the device took 8.36 ns with
+one stage (seed 2 of run 9d in the run record of the whole image, section
+6) and 7.82 ns with two, where the placer put the second stage beside the
+controller (seed 1 of run 10b, section 7). The two pin stages split the
+route in three. The reset of
 those registers and of the data pins is released from five local copies of
 a last reset stage, one for the command and address pins and one per data
 byte.

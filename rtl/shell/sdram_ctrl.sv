@@ -426,16 +426,25 @@ module sdram_ctrl #(
   // --------------------------------------------------------------------------
   // Command stages in the fabric
   // --------------------------------------------------------------------------
-  // Two fabric registers stand in front of the pin registers. The first
-  // (issued_*) also starts the timers and updates the bank table. The second
-  // (stage_*) drives only the pins, so the placer can put it between the
-  // controller and pins that lie on two sides of the device: the data pins
-  // are on the top bank, and the command and address pins on both ends of
-  // the bottom banks. Every command, its write data and the read capture
-  // move by the same cycle, so the command timing is unchanged.
+  // Three fabric registers stand in front of the pin registers. The first
+  // (issued_*) also starts the timers and updates the bank table. The other
+  // two (relay_*, stage_*) drive only the pins, so the placer can spread
+  // them between the controller and pins that lie on three sides of the
+  // device: the data pins are on the top bank, and the command and address
+  // pins on both ends of the bottom banks. Every command, its write data and
+  // the read capture move by the same cycles, so the command timing is
+  // unchanged.
   logic [3:0]  issued_cmd;
   logic [31:0] issued_wdata;
   logic        issued_cke;
+
+  logic [3:0]  relay_cmd;
+  logic [1:0]  relay_bank;
+  logic [12:0] relay_addr;
+  logic        relay_cke;
+  logic        relay_write;
+  logic        relay_read;
+  logic [31:0] relay_wdata;
 
   logic [3:0]  stage_cmd;
   logic [1:0]  stage_bank;
@@ -476,6 +485,12 @@ module sdram_ctrl #(
 
   always_ff @(posedge clk_sdram or negedge rst_sdram_n) begin
     if (!rst_sdram_n) begin
+      relay_cmd   <= CMD_NOP;
+      relay_bank  <= '0;
+      relay_addr  <= '0;
+      relay_cke   <= 1'b0;
+      relay_write <= 1'b0;
+      relay_read  <= 1'b0;
       stage_cmd   <= CMD_NOP;
       stage_bank  <= '0;
       stage_addr  <= '0;
@@ -483,17 +498,25 @@ module sdram_ctrl #(
       stage_write <= 1'b0;
       stage_read  <= 1'b0;
     end else begin
-      stage_cmd   <= issued_cmd;
-      stage_bank  <= issued_bank;
-      stage_addr  <= issued_addr;
-      stage_cke   <= issued_cke;
-      stage_write <= issued_write;
-      stage_read  <= issued_read;
+      relay_cmd   <= issued_cmd;
+      relay_bank  <= issued_bank;
+      relay_addr  <= issued_addr;
+      relay_cke   <= issued_cke;
+      relay_write <= issued_write;
+      relay_read  <= issued_read;
+      stage_cmd   <= relay_cmd;
+      stage_bank  <= relay_bank;
+      stage_addr  <= relay_addr;
+      stage_cke   <= relay_cke;
+      stage_write <= relay_write;
+      stage_read  <= relay_read;
     end
   end
 
-  always_ff @(posedge clk_sdram)
-    stage_wdata <= issued_wdata;
+  always_ff @(posedge clk_sdram) begin
+    relay_wdata <= issued_wdata;
+    stage_wdata <= relay_wdata;
+  end
 
   // --------------------------------------------------------------------------
   // Pin registers

@@ -171,10 +171,10 @@ module tb_sdram_smoke;
   // table allows after the previous command. Cycles count rising edges of
   // clk, and a command is dated by the edge that put it on the pins.
   //
-  // The decision is three edges ahead of the pins, so a request taken five
+  // The decision is four edges ahead of the pins, so a request taken six
   // edges before the previous command was in the queue when that command
   // was chosen. Commands of a request taken later are not timed.
-  localparam int QUEUE_SLACK = 5;
+  localparam int QUEUE_SLACK = 6;
 
   typedef struct {
     longint      taken;
