@@ -119,7 +119,7 @@ Figures name the run and commit that made them.
 | Link units OOC at 200 MHz | not met | worst of seeds 1 to 3: link_rx with the speed bridge 197.6 MHz (197.6, 197.6 and 200.5, commit c608cd7, run 28, limited by a lane trim sequencer and the repacker join), link_tx 186.7 MHz (191.7, 194.1 and 186.7, commit 3a6e7ef, run 19, limited by the 4.26 ns block RAM output without its output register, which synth_ecp5 does not infer, and by the insert shifter), speed bridge alone 192.1 MHz on seed 1 of run 16 and not placed alone since (runs/link_ooc, sections 3.1 and 6) |
 | Hold timing | weak check | nextpnr reports hold only as violations and models no skew on ECP5 global clocks |
 | I/O timing of the pins | assumed | the budgets of Specification 6.6 (links, SDRAM, USB bridge) carry assumed figures; the USB input slack is 0.5 ns, and the SDRAM read setup margin is 0.1 ns at the slow clock-to-pad end |
-| Twenty-slot run at the size of the product | not met | 661.3 M LLR/s against 666.6 over 6,404,452 LLRs (five 273-PRB 256QAM four-layer slots, UCI at the share in every slot, trace on); records exact, worst UCI latency 2,756 core cycles, TRACE_DROPPED all 0. The sender is held because a third polar slot of one field waits for a buffer half while a 2 x 8192 field is folded, which condition 4 of the full-rate envelope (Specification 6.1) excludes; the bench checks conditions 1 and 2 only, so the miss stays listed against the 666.6 M LLR/s of the requirements. A trial with block-coded fields in the 20-PRB slots reaches 666.3 (`make twenty-slot`, commit 9d55348, and the same figures on fb14d94 and on 8738371, runs/twenty_slot, section 9) |
+| Twenty-slot run at the size of the product | not met | 661.3 M LLR/s against 666.6 over 6,404,452 LLRs (five 273-PRB 256QAM four-layer slots, UCI at the share in every slot, trace on); records exact, worst UCI latency 2,756 core cycles, TRACE_DROPPED all 0. The sender is held because a third polar slot of one field waits for a buffer half while a 2 x 8192 field is folded, which condition 4 of the full-rate envelope (Specification 6.1) excludes; the bench checks conditions 1 and 2 only, so the miss stays listed against the 666.6 M LLR/s of the requirements. A trial with block-coded fields in the 20-PRB slots reaches 666.3 (`make twenty-slot`, commit 9d55348, and the same figures on fb14d94, on 8738371 and on 5fb2149 with a worst latency of 2,758, runs/twenty_slot, sections 9 and 10) |
 | rx reset alone | 1 of 6 domains fails | a slot that ended within the 2 us release hold before the reset is aborted (LINK) instead of kept, because an rx reset is handled as a link loss and the tail younger than the hold is discarded. The reset table and the hold disagree, and the table wording is the likely fix. `make top-resets-ci` holds it as a listed miss (runs/domain_resets) |
 | Descriptor valid bit after a core reset | open | the bit of a slot flushed by a core reset stays set, so a host that waits for it before reusing the entry waits forever; the reset table says nothing about it (runs/domain_resets) |
 | Lost slot before the first control beat after a core reset | not flagged | the speed bridge counts lost slots from the first control beat that the decoder accepts after a core reset, so a slot whose control beat is lost before it has no number to find (Specification 3.6). No scenario covers it |

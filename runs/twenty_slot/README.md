@@ -260,7 +260,28 @@ a new entry at most every other cycle and the FIFO one entry in three
 cycles, which can leave the writer's second entry of a group late more
 often, and a group of one entry costs a header word more per entry.
 
-## 10. Not Checked
+## 10. Rerun After the Link Timing Work
+
+`make twenty-slot` was run again on the tree of commit 5fb2149, which adds
+the egress fetch register and flags (runs/link_ooc, section 3.1), the
+ingress depth changes (runs/link_ooc, section 6) and the first SDRAM pin
+stage. The run failed on the listed miss alone, with every record and
+trace entry exact:
+
+```
+ERROR 9940.400 us: long: the sender was held back 3771 beats in slots inside the envelope
+ERROR 9940.400 us: long: ingress rate 661.3 M LLR/s, below the bound of 666.5
+  worst net latency 2758 core cycles over 20 slots (limit 6000)
+  input FIFO peak               3560 of 4096 entries
+  output FIFO peak               198 of 512 entries
+  TRACE_DROPPED         0 0 0 0 0 0 0 0
+```
+
+The fetch register adds two core cycles to the worst latency (2,758
+against 2,756). The second SDRAM pin stage of commit 98f6b18 came after
+this run and was not run in this case.
+
+## 11. Not Checked
 
 The following items were not run or not covered by this case.
 
