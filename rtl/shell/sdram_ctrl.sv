@@ -57,6 +57,9 @@ module sdram_ctrl #(
   localparam int T_REFI         = 960;
   localparam int INIT_REFRESHES = 8;
 
+  // Fabric stages that drive only the pins
+  localparam int PIN_STAGES     = 2;
+
   // DQM is tied low, so the data of a READ always reaches the bus. The
   // SDRAM drives DQ until tHZ (5.4 ns) after the edge CL cycles after the
   // READ, and that edge lies half a cycle into a controller cycle, so a
@@ -311,8 +314,9 @@ module sdram_ctrl #(
               wait_count     <= 15'(T_RFC - 1);
               refreshes_left <= refreshes_left - 1'b1;
             end else begin
+              // ready waits for the MODE command to reach the pins
               state      <= ST_MODE;
-              wait_count <= 15'(T_MRD - 1);
+              wait_count <= 15'(T_MRD - 1 + PIN_STAGES);
             end
           end
         ST_MODE:
