@@ -60,5 +60,16 @@ hierarchy -top canoas_top
 synth_ecp5 -nowidelut -top canoas_top -run begin:map_gates
 techmap -map +/techmap.v {t:$alu} {r:Y_WIDTH<=6} %i
 synth_ecp5 -nowidelut -top canoas_top -run map_gates:
+
+# ----------------------------------------------------------------------------
+# Block RAM output registers
+# ----------------------------------------------------------------------------
+# A DP16KD read without its output register has about 4.1 ns clock-to-out
+# against 0.7 ns with it, and the placer can put the fabric register behind
+# it far away, so that register is moved into the block RAM.
+plugin -i flow/ebr_outreg.py
+ebr_outreg
+opt_clean
+
 tee -o $build/utilization.txt stat
 write_json $build/canoas_top.json

@@ -16,7 +16,7 @@ FLOORPLAN   ?=
 FPGA_SOURCES = rtl/pkg/uci_pkg.sv rtl/subsystem/files.f rtl/shell/files.f \
                $(shell cat rtl/subsystem/files.f rtl/shell/files.f) \
                $(wildcard rtl/wrappers/fpga/*.sv) \
-               flow/synth.tcl flow/gated_clock_to_enable.py
+               flow/synth.tcl flow/gated_clock_to_enable.py flow/ebr_outreg.py
 
 .PHONY: synth pack pnr gated-clock-test
 
@@ -28,6 +28,7 @@ $(FPGA_JSON): $(FPGA_SOURCES)
 	FPGA_BUILD=$(FPGA_BUILD) yosys -y flow/gated_clock_to_enable.py -p "tcl flow/synth.tcl" \
 	  > $(FPGA_BUILD)/synth.log 2>&1 || { grep -m5 "ERROR\|error:" $(FPGA_BUILD)/synth.log; exit 1; }
 	grep "Moved .* clock loads" $(FPGA_BUILD)/synth.log
+	grep -A12 "^Absorbed .* DP16KD read port" $(FPGA_BUILD)/synth.log
 
 synth: $(FPGA_JSON)
 

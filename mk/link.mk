@@ -90,7 +90,8 @@ link-ooc:
 	  yosys -q -l $(LINK_OOC)/synth_$$unit.log -p "read_slang -v $(LINK_CELLS) $(LINK_RTL) \
 	    --top $$unit; hierarchy -top $$unit; proc; setattr -set keep 1 a:replica %ci1:+[Q] a:replica %d; setattr -unset syn_useioff; \
 	    techmap -autoproc -map flow/ooc/link/io_stub.v; \
-	    synth_ecp5 -top $$unit -json $(LINK_OOC)/$$unit.json; stat" > /dev/null \
+	    synth_ecp5 -top $$unit; plugin -i flow/ebr_outreg.py; ebr_outreg; opt_clean; \
+	    write_json $(LINK_OOC)/$$unit.json; stat" > /dev/null \
 	    || { tail -20 $(LINK_OOC)/synth_$$unit.log; exit 1; }; \
 	done
 	@echo $(LINK_OOC_UNITS) | tr ' ' '\n' | xargs -P 2 -I UNIT \
