@@ -114,6 +114,7 @@ netlist-selftest: $(NETLIST_BUILD)/obj/Vtb_top
 	@echo "netlist-selftest: bad_record caught"
 
 # The block RAM model against a reference, then with a planted write fault
+# and with a reference that ignores OCE
 dp16kd-test:
 	@mkdir -p $(NETLIST_BUILD)/dp16kd
 	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps -j 2 \
@@ -125,7 +126,11 @@ dp16kd-test:
 	$(NETLIST_BUILD)/dp16kd/Vtb_dp16kd +plant > $(NETLIST_BUILD)/dp16kd/plant.log
 	! grep -q "^PASS" $(NETLIST_BUILD)/dp16kd/plant.log
 	grep -q "^FAIL tb_dp16kd" $(NETLIST_BUILD)/dp16kd/plant.log
-	@echo "dp16kd-test: PASS, planted write fault caught"
+	$(NETLIST_BUILD)/dp16kd/Vtb_dp16kd +oce_ignored > $(NETLIST_BUILD)/dp16kd/plant_oce.log
+	grep "^tb_dp16kd" $(NETLIST_BUILD)/dp16kd/plant_oce.log
+	! grep -q "^PASS" $(NETLIST_BUILD)/dp16kd/plant_oce.log
+	grep -q "^FAIL tb_dp16kd" $(NETLIST_BUILD)/dp16kd/plant_oce.log
+	@echo "dp16kd-test: PASS, planted write fault and ignored OCE caught"
 
 # ----------------------------------------------------------------------------
 # Cell models against RTL

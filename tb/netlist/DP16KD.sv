@@ -87,19 +87,31 @@ module DP16KD #(
   reg  [17:0] data_out_a;
   reg  [17:0] data_out_b;
   reg  [35:0] data_out_wide;
+  reg  [17:0] register_a;
+  reg  [17:0] register_b;
+  reg  [35:0] register_wide;
+
+  wire [35:0] read_wide = OUTREG_B ? register_wide : data_out_wide;
 
   assign {DOA17, DOA16, DOA15, DOA14, DOA13, DOA12, DOA11, DOA10, DOA9,
           DOA8, DOA7, DOA6, DOA5, DOA4, DOA3, DOA2, DOA1, DOA0} =
-    WIDE_READ ? data_out_wide[17:0] : data_out_a;
+    WIDE_READ ? read_wide[17:0] : OUTREG_A ? register_a : data_out_a;
   assign {DOB17, DOB16, DOB15, DOB14, DOB13, DOB12, DOB11, DOB10, DOB9,
           DOB8, DOB7, DOB6, DOB5, DOB4, DOB3, DOB2, DOB1, DOB0} =
-    WIDE_READ ? data_out_wide[35:18] : data_out_b;
+    WIDE_READ ? read_wide[35:18] : OUTREG_B ? register_b : data_out_b;
 
   // Width 36 is the pseudo dual-port mode. Port A writes DIB:DIA with byte
   // enables on ADA3:0, port B reads DOB:DOA, so only one clock of each
   // direction is used.
   localparam bit WIDE_WRITE = (DATA_WIDTH_A == 36);
   localparam bit WIDE_READ  = (DATA_WIDTH_B == 36);
+
+  // With REGMODE OUTREG the read latch feeds an output register, which
+  // loads on OCE and clears with RST in the port's RESETMODE. The 36-bit
+  // read takes REGMODE_B and OCEB for the whole word, as nextpnr lowers
+  // PDPW16KD with one REGMODE into both and with OCER on OCEB.
+  localparam bit OUTREG_A = (REGMODE_A == "OUTREG");
+  localparam bit OUTREG_B = (REGMODE_B == "OUTREG");
 
   // --------------------------------------------------------------------------
   // Array of 2,048 nine-bit bytes
@@ -140,6 +152,9 @@ module DP16KD #(
     data_out_a    = 18'd0;
     data_out_b    = 18'd0;
     data_out_wide = 36'd0;
+    register_a    = 18'd0;
+    register_b    = 18'd0;
+    register_wide = 36'd0;
 
     // Refuse what the model does not cover
     if (!legal_width(DATA_WIDTH_A) || !legal_width(DATA_WIDTH_B) || DATA_WIDTH_B == 36 && !WIDE_WRITE)
@@ -149,8 +164,10 @@ module DP16KD #(
              DATA_WIDTH_B);
     if (nonzero && DATA_WIDTH_A < 9)
       $fatal(1, "%m: INITVAL at width %0d is not modelled", DATA_WIDTH_A);
-    if (REGMODE_A != "NOREG" || REGMODE_B != "NOREG")
-      $fatal(1, "%m: only REGMODE NOREG is modelled");
+    if (REGMODE_A != "NOREG" && REGMODE_A != "OUTREG" || REGMODE_B != "NOREG" && REGMODE_B != "OUTREG")
+      $fatal(1, "%m: REGMODE %s and %s", REGMODE_A, REGMODE_B);
+    if (WIDE_READ && REGMODE_A != REGMODE_B)
+      $fatal(1, "%m: 36-bit read with REGMODE %s and %s", REGMODE_A, REGMODE_B);
     if (RESETMODE != "SYNC" && RESETMODE != "ASYNC")
       $fatal(1, "%m: RESETMODE %s", RESETMODE);
   end
@@ -222,10 +239,6 @@ module DP16KD #(
   // --------------------------------------------------------------------------
   wire clock_a  = (CLKAMUX == "INV") ? ~CLKA : CLKA;
   wire clock_b  = (CLKBMUX == "INV") ? ~CLKB : CLKB;
-  /* verilator lint_off UNUSEDSIGNAL */
-  wire unused_output_enables = OCEA ^ OCEB;
-  /* verilator lint_on UNUSEDSIGNAL */
-
   wire active_a = {CSA2, CSA1, CSA0} == decode_select(CSDECODE_A);
   wire active_b = {CSB2, CSB1, CSB0} == decode_select(CSDECODE_B);
   wire clear_a  = RESETMODE == "ASYNC" && RSTA;
@@ -264,6 +277,24 @@ module DP16KD #(
     end else if (CEB && active_b) begin
       if (WIDE_READ) data_out_wide <= read_word(36, address_b);
       else           data_out_b    <= read_narrow(DATA_WIDTH_B, address_b);
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Output registers
+  // --------------------------------------------------------------------------
+  always @(posedge clock_a or posedge clear_a) begin
+    if (clear_a || RESETMODE == "SYNC" && RSTA) register_a <= 18'd0;
+    else if (OCEA)                              register_a <= data_out_a;
+  end
+
+  always @(posedge clock_b or posedge clear_b) begin
+    if (clear_b || RESETMODE == "SYNC" && RSTB) begin
+      register_b    <= 18'd0;
+      register_wide <= 36'd0;
+    end else if (OCEB) begin
+      register_b    <= data_out_b;
+      register_wide <= data_out_wide;
     end
   end
 

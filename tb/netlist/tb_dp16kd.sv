@@ -8,15 +8,18 @@ module dp16kd_case #(
   parameter string MODE_A    = "NORMAL",
   parameter string MODE_B    = "NORMAL",
   parameter string RESET     = "SYNC",
+  parameter string REGMODE   = "NOREG",
   parameter int    OPERATIONS = 20000
 ) (
   input  logic clock,
   input  bit   plant,
+  input  bit   plant_oce,
   output int   errors,
   output bit   done
 );
 
-  localparam bit WIDE = (WIDTH_A == 36);
+  localparam bit WIDE   = (WIDTH_A == 36);
+  localparam bit OUTREG = (REGMODE == "OUTREG");
 
   // Initial contents only where the model reads INITVAL, at 9 bits and up
   localparam bit         LOADED     = (WIDTH_A >= 9);
@@ -29,6 +32,7 @@ module dp16kd_case #(
   logic [17:0] data_in_a, data_in_b;
   logic [13:0] address_a, address_b;
   logic        enable_a, enable_b, write_a, write_b, reset_a, reset_b;
+  logic        output_enable_a, output_enable_b;
   wire  [17:0] data_out_a, data_out_b;
 
   DP16KD #(
@@ -37,6 +41,8 @@ module dp16kd_case #(
     .WRITEMODE_A  (MODE_A),
     .WRITEMODE_B  (MODE_B),
     .RESETMODE    (RESET),
+    .REGMODE_A    (REGMODE),
+    .REGMODE_B    (REGMODE),
     .INITVAL_00   (FIRST_ROWS),
     .INITVAL_3F   (LAST_ROWS)
   ) dut (
@@ -49,7 +55,7 @@ module dp16kd_case #(
     .ADA9(address_a[9]), .ADA8(address_a[8]), .ADA7(address_a[7]), .ADA6(address_a[6]),
     .ADA5(address_a[5]), .ADA4(address_a[4]), .ADA3(address_a[3]), .ADA2(address_a[2]),
     .ADA1(address_a[1]), .ADA0(address_a[0]),
-    .CEA(enable_a), .OCEA(1'b1), .CLKA(clock), .WEA(write_a), .RSTA(reset_a),
+    .CEA(enable_a), .OCEA(output_enable_a), .CLKA(clock), .WEA(write_a), .RSTA(reset_a),
     .CSA2(1'b0), .CSA1(1'b0), .CSA0(1'b0),
     .DOA17(data_out_a[17]), .DOA16(data_out_a[16]), .DOA15(data_out_a[15]), .DOA14(data_out_a[14]),
     .DOA13(data_out_a[13]), .DOA12(data_out_a[12]), .DOA11(data_out_a[11]), .DOA10(data_out_a[10]),
@@ -65,7 +71,7 @@ module dp16kd_case #(
     .ADB9(address_b[9]), .ADB8(address_b[8]), .ADB7(address_b[7]), .ADB6(address_b[6]),
     .ADB5(address_b[5]), .ADB4(address_b[4]), .ADB3(address_b[3]), .ADB2(address_b[2]),
     .ADB1(address_b[1]), .ADB0(address_b[0]),
-    .CEB(enable_b), .OCEB(1'b1), .CLKB(clock), .WEB(write_b), .RSTB(reset_b),
+    .CEB(enable_b), .OCEB(output_enable_b), .CLKB(clock), .WEB(write_b), .RSTB(reset_b),
     .CSB2(1'b0), .CSB1(1'b0), .CSB0(1'b0),
     .DOB17(data_out_b[17]), .DOB16(data_out_b[16]), .DOB15(data_out_b[15]), .DOB14(data_out_b[14]),
     .DOB13(data_out_b[13]), .DOB12(data_out_b[12]), .DOB11(data_out_b[11]), .DOB10(data_out_b[10]),
@@ -81,6 +87,7 @@ module dp16kd_case #(
   // or 4 is a run of data bits, which skip every ninth bit.
   bit [18431:0] memory;
   bit [35:0]    expect_a, expect_b;
+  bit [35:0]    register_a, register_b;
 
   function automatic int physical(input int width, input int index);
     return (width < 9) ? (index / 8) * 9 + index % 8 : index;
@@ -131,6 +138,9 @@ module dp16kd_case #(
     errors = 0;
     done   = 1'b0;
     {enable_a, enable_b, write_a, write_b, reset_a, reset_b} = '0;
+    {output_enable_a, output_enable_b} = '0;
+    register_a = '0;
+    register_b = '0;
     {data_in_a, data_in_b, address_a, address_b} = '0;
     expect_a = '0;
     expect_b = '0;
@@ -139,6 +149,7 @@ module dp16kd_case #(
       bit [35:0] word_a, word_b;
       bit [35:0] read_a, read_b;
       bit        writing_a, writing_b;
+      bit [35:0] seen_a, seen_b;
 
       // Stimulus in the low clock phase
       @(negedge clock);
@@ -148,6 +159,8 @@ module dp16kd_case #(
       write_b   = WIDE ? 1'b0 : ($urandom_range(2) == 0);
       reset_a   = ($urandom_range(63) == 0);
       reset_b   = ($urandom_range(63) == 0);
+      output_enable_a = ($urandom_range(3) != 0);
+      output_enable_b = ($urandom_range(3) != 0);
       address_a = 14'($urandom);
       address_b = 14'($urandom);
       word_a    = 36'({$urandom, $urandom});
@@ -169,6 +182,13 @@ module dp16kd_case #(
       read_a = reference_read(WIDTH_A, address_a);
       read_b = reference_read(WIDTH_B, address_b);
       @(posedge clock);
+
+      // Output registers take the latch contents from before this edge
+      if (reset_a)                              register_a = '0;
+      else if (output_enable_a || plant_oce)    register_a = expect_a;
+      if (reset_b)                              register_b = '0;
+      else if (output_enable_b || plant_oce)    register_b = expect_b;
+
       if (reset_a) begin
         expect_a = '0;
       end else if (enable_a && !WIDE) begin
@@ -188,25 +208,27 @@ module dp16kd_case #(
 
       // Outputs after the edge
       #1;
+      seen_a = OUTREG ? register_a : expect_a;
+      seen_b = OUTREG ? register_b : expect_b;
       if (WIDTH_B == 36) begin
-        if ({data_out_b, data_out_a} !== expect_b) begin
+        if ({data_out_b, data_out_a} !== seen_b) begin
           errors++;
           if (errors <= 5)
             $display("ERROR %m: operation %0d, read %09h, expected %09h", operation,
-                     {data_out_b, data_out_a}, expect_b);
+                     {data_out_b, data_out_a}, seen_b);
         end
       end else begin
-        if (!WIDE && data_out_a !== expect_a[17:0]) begin
+        if (!WIDE && data_out_a !== seen_a[17:0]) begin
           errors++;
           if (errors <= 5)
             $display("ERROR %m: operation %0d, port A read %05h, expected %05h", operation,
-                     data_out_a, expect_a[17:0]);
+                     data_out_a, seen_a[17:0]);
         end
-        if (data_out_b !== expect_b[17:0]) begin
+        if (data_out_b !== seen_b[17:0]) begin
           errors++;
           if (errors <= 5)
             $display("ERROR %m: operation %0d, port B read %05h, expected %05h", operation,
-                     data_out_b, expect_b[17:0]);
+                     data_out_b, seen_b[17:0]);
         end
       end
     end
@@ -220,43 +242,59 @@ module tb_dp16kd;
   timeunit 1ns;
   timeprecision 1ps;
 
+  localparam int CASES = 9;
+
   logic clock = 1'b0;
   bit   plant;
-  int   errors [6];
-  bit   done   [6];
+  bit   plant_oce;
+  int   errors [CASES];
+  bit   done   [CASES];
 
   always #5 clock = ~clock;
 
-  initial plant = $test$plusargs("plant");
+  initial begin
+    plant     = $test$plusargs("plant");
+    plant_oce = $test$plusargs("oce_ignored");
+  end
 
   // --------------------------------------------------------------------------
   // Modes
   // --------------------------------------------------------------------------
   dp16kd_case #(.WIDTH_A(36), .WIDTH_B(36)) pdp_36 (
-    .clock(clock), .plant(plant), .errors(errors[0]), .done(done[0]));
+    .clock(clock), .plant(plant), .plant_oce(plant_oce), .errors(errors[0]), .done(done[0]));
   dp16kd_case #(.WIDTH_A(36), .WIDTH_B(18), .RESET("ASYNC")) pdp_36_18 (
-    .clock(clock), .plant(plant), .errors(errors[1]), .done(done[1]));
+    .clock(clock), .plant(plant), .plant_oce(plant_oce), .errors(errors[1]), .done(done[1]));
   dp16kd_case #(.WIDTH_A(18), .WIDTH_B(18), .MODE_A("READBEFOREWRITE"), .MODE_B("READBEFOREWRITE"))
     tdp_18 (
-    .clock(clock), .plant(plant), .errors(errors[2]), .done(done[2]));
+    .clock(clock), .plant(plant), .plant_oce(plant_oce), .errors(errors[2]), .done(done[2]));
   dp16kd_case #(.WIDTH_A(9), .WIDTH_B(18), .MODE_A("READBEFOREWRITE"), .MODE_B("WRITETHROUGH"))
     tdp_9_18 (
-    .clock(clock), .plant(plant), .errors(errors[3]), .done(done[3]));
+    .clock(clock), .plant(plant), .plant_oce(plant_oce), .errors(errors[3]), .done(done[3]));
   dp16kd_case #(.WIDTH_A(4), .WIDTH_B(4), .MODE_A("WRITETHROUGH")) tdp_4 (
-    .clock(clock), .plant(plant), .errors(errors[4]), .done(done[4]));
+    .clock(clock), .plant(plant), .plant_oce(plant_oce), .errors(errors[4]), .done(done[4]));
   dp16kd_case #(.WIDTH_A(1), .WIDTH_B(1), .MODE_B("READBEFOREWRITE")) tdp_1 (
-    .clock(clock), .plant(plant), .errors(errors[5]), .done(done[5]));
+    .clock(clock), .plant(plant), .plant_oce(plant_oce), .errors(errors[5]), .done(done[5]));
+
+  // Output registers
+  dp16kd_case #(.WIDTH_A(36), .WIDTH_B(36), .RESET("ASYNC"), .REGMODE("OUTREG")) pdp_36_outreg (
+    .clock(clock), .plant(plant), .plant_oce(plant_oce), .errors(errors[6]), .done(done[6]));
+  dp16kd_case #(.WIDTH_A(36), .WIDTH_B(18), .REGMODE("OUTREG")) pdp_36_18_outreg (
+    .clock(clock), .plant(plant), .plant_oce(plant_oce), .errors(errors[7]), .done(done[7]));
+  dp16kd_case #(.WIDTH_A(9), .WIDTH_B(18), .MODE_A("WRITETHROUGH"), .MODE_B("READBEFOREWRITE"),
+                .REGMODE("OUTREG"))
+    tdp_9_18_outreg (
+    .clock(clock), .plant(plant), .plant_oce(plant_oce), .errors(errors[8]), .done(done[8]));
 
   // --------------------------------------------------------------------------
   // Verdict
   // --------------------------------------------------------------------------
   initial begin
     int total;
-    wait (done[0] && done[1] && done[2] && done[3] && done[4] && done[5]);
-    total = 0;
-    for (int i = 0; i < 6; i++) total += errors[i];
-    $display("tb_dp16kd: mismatches by mode %0d %0d %0d %0d %0d %0d, total %0d", errors[0],
-             errors[1], errors[2], errors[3], errors[4], errors[5], total);
+    wait (done.and());
+    total = errors.sum();
+    $write("tb_dp16kd: mismatches by mode");
+    foreach (errors[i]) $write(" %0d", errors[i]);
+    $display(", total %0d", total);
     if (total == 0) $display("PASS tb_dp16kd");
     else            $display("FAIL tb_dp16kd");
     $finish;
