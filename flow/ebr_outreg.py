@@ -14,6 +14,7 @@ FLOP_DEFAULTS = {
     "\\CEMUX":  "1",
     "\\LSRMUX": "LSR",
     "\\REGSET": "RESET",
+    "\\SRMODE": "LSR_OVER_CE",
 }
 
 RAM_DEFAULTS = {
@@ -116,7 +117,8 @@ class EbrOutreg(ys.Pass):
         ys.log("the port clock and edge, one clock enable (or none), an unused LSR,\n")
         ys.log("REGSET RESET and no keep attribute. The port reset must be tied\n")
         ys.log("inactive. OCE is driven from the flop enable, each DO bit takes over\n")
-        ys.log("the Q net of its flop, and the flops are removed. In the 36-bit mode\n")
+        ys.log("the Q net of its flop, and the flops are removed. An enable that\n")
+        ys.log("CEMUX inverts goes to OCE through a LUT4 inverter. In the 36-bit mode\n")
         ys.log("DOA and DOB form one read port on CLKB, and both REGMODE and both OCE\n")
         ys.log("are set. Other ports are left alone and counted by reason. A cell or\n")
         ys.log("parameter value the pass does not know stops it with an error before\n")
@@ -321,13 +323,13 @@ class EbrOutreg(ys.Pass):
                 level = constant_of(nets.of(reset))
                 active = 0 if param_text(flop, "\\LSRMUX", FLOP_DEFAULTS) == "INV" else 1
                 if level is None or level == active:
-                    return "flop reset in use"
+                    if param_text(flop, "\\SRMODE", FLOP_DEFAULTS) == "ASYNC":
+                        return "flop asynchronous reset in use"
+                    return "flop synchronous reset in use"
             if param_text(flop, "\\REGSET", FLOP_DEFAULTS) != "RESET":
                 return "flop initial value 1"
 
             own = self.flop_enable(flop, nets)
-            if own == "inverted":
-                return "flop enable inverted"
             if own == "never":
                 return "flop never enabled"
             if enable is None:
@@ -336,31 +338,39 @@ class EbrOutreg(ys.Pass):
                 return "flops on different enables"
             flops.append((output, flop))
 
-        return {"module": module, "ram": ram, "port": port, "flops": flops, "enable": enable[1]}
+        return {"module": module, "ram": ram, "port": port, "flops": flops,
+                "enable": enable[1], "inverted": enable[2]}
 
     def flop_enable(self, flop, nets):
-        """(net class, signal) of the enable, with None for always enabled."""
+        """(key, signal, inverted) of the enable, with signal None for
+        always enabled, or "never"."""
         mux = param_text(flop, "\\CEMUX", FLOP_DEFAULTS)
         signal = self.pin(flop, "\\CE")
+        always = (("const", "1"), None, False)
         if mux == "1" or signal is None:
-            return (("const", "1"), None)
+            return always
         if mux == "0":
             return "never"
+        inverted = mux == "INV"
         level = constant_of(nets.of(signal))
-        if mux == "INV":
-            return "inverted" if level is None else (("const", "1"), None) if level == 0 else "never"
-        if level == 1:
-            return (("const", "1"), None)
-        if level == 0:
-            return "never"
-        return (nets.of(signal), signal)
+        if level is not None:
+            return always if level != inverted else "never"
+        return ((nets.of(signal), inverted), signal, inverted)
 
     # ------------------------------------------------------------------------
     # Rewrite
     # ------------------------------------------------------------------------
     def apply(self, plan):
         module, ram, port, flops = plan["module"], plan["ram"], plan["port"], plan["flops"]
-        enable = ys.SigSpec(ys.Const(1, 1)) if plan["enable"] is None else ys.SigSpec(plan["enable"])
+        if plan["enable"] is None:
+            enable = ys.SigSpec(ys.Const(1, 1))
+            label = "1"
+        elif plan["inverted"]:
+            enable = self.inverter(module, ram, port["enables"][-1], ys.SigSpec(plan["enable"], 1))
+            label = "not %s" % plan["enable"].wire.name.str()
+        else:
+            enable = ys.SigSpec(plan["enable"], 1)
+            label = plan["enable"].wire.name.str()
 
         for mode in port["modes"]:
             ram.setParam(ident(mode), ys.Const("OUTREG"))
@@ -372,9 +382,20 @@ class EbrOutreg(ys.Pass):
             module.remove(flop)
 
         ys.log("%s port %s: OUTREG, %d flop(s), OCE %s\n"
-               % (ram.name.str(), port["name"], len(flops),
-                  "1" if plan["enable"] is None else bit_key(plan["enable"])))
+               % (ram.name.str(), port["name"], len(flops), label))
         return len(flops)
+
+    def inverter(self, module, ram, pin, signal):
+        """A LUT4 for a flop enable that CEMUX inverted."""
+        base = "%s$ebr_outreg_%s" % (ram.name.str(), pin[1:])
+        output = module.addWire(ident(base), 1)
+        lut = module.addCell(ident(base + "_lut"), ident("\\LUT4"))
+        lut.setParam(ident("\\INIT"), ys.Const(0x5555, 16))
+        lut.setPort(ident("\\A"), signal)
+        for pin in ("\\B", "\\C", "\\D"):
+            lut.setPort(ident(pin), ys.SigSpec(ys.Const(0, 1)))
+        lut.setPort(ident("\\Z"), ys.SigSpec(output))
+        return ys.SigSpec(output)
 
 
 # The instance must stay referenced, or yosys calls a deleted pass.
