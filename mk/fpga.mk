@@ -18,7 +18,7 @@ FPGA_SOURCES = rtl/pkg/uci_pkg.sv rtl/subsystem/files.f rtl/shell/files.f \
                $(wildcard rtl/wrappers/fpga/*.sv) \
                flow/synth.tcl flow/gated_clock_to_enable.py flow/ebr_outreg.py
 
-.PHONY: synth pack pnr gated-clock-test
+.PHONY: synth pack pnr gated-clock-test ebr-outreg-test
 
 # ----------------------------------------------------------------------------
 # Synthesis
@@ -66,6 +66,10 @@ pnr: $(FPGA_JSON)
 # ----------------------------------------------------------------------------
 gated-clock-test:
 	BUILD=$(BUILD) $(PYTHON) -m pytest -q tests/flow
+
+# The block RAM output register pass alone, also part of the run above
+ebr-outreg-test:
+	BUILD=$(BUILD) $(PYTHON) -m pytest -q tests/flow/test_ebr_outreg.py
 
 # ----------------------------------------------------------------------------
 # Registers and bridge alone, out of context
