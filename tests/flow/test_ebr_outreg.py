@@ -94,7 +94,7 @@ def write_testbench(work, inputs, outputs):
     inputs_map = ", ".join(".%s(%s)" % (n, n) for n, _ in inputs)
     for side in ("before", "after"):
         outputs_map = ", ".join(".%s(%s_%s)" % (n, side, n) for n, _ in outputs)
-        lines.append("  net_%s %s (%s, %s);" % (side, side, inputs_map, outputs_map))
+        lines.append("  net_%s dut_%s (%s, %s);" % (side, side, inputs_map, outputs_map))
     lines.append("  int mismatches = 0;")
     lines.append("  task automatic drive(input int cycle);")
     for name, width in inputs:

@@ -6,6 +6,7 @@
 
 module case_top (
   input  logic        clk,
+  input  logic        write_clock,
   input  logic        write,
   input  logic [8:0]  write_address,
   input  logic [35:0] write_data,
@@ -22,8 +23,7 @@ module case_top (
   logic [17:0] plain_read;
 
   always_ff @(posedge clk) begin
-    if (write) plain_memory[{1'b0, write_address}] <= write_data[17:0];
-    if (read) plain_read <= plain_memory[{1'b1, read_address}];
+    if (read) plain_read <= plain_memory[{1'b0, read_address}];
     plain_out <= plain_read;
   end
 
@@ -32,8 +32,7 @@ module case_top (
   logic [17:0] enabled_read;
 
   always_ff @(posedge clk) begin
-    if (write) enabled_memory[{1'b0, write_address}] <= write_data[35:18];
-    if (read) enabled_read <= enabled_memory[{1'b1, read_address}];
+    if (read) enabled_read <= enabled_memory[{1'b0, read_address}];
     if (!hold) enabled_out <= enabled_read;
   end
 
@@ -42,9 +41,15 @@ module case_top (
   logic [35:0] wide_read;
 
   always_ff @(posedge clk) begin
-    if (write) wide_memory[{1'b0, write_address[7:0]}] <= write_data;
-    if (read) wide_read <= wide_memory[{1'b1, read_address[7:0]}];
+    if (read) wide_read <= wide_memory[{1'b0, read_address[7:0]}];
     if (hold) wide_out <= wide_read;
+  end
+
+  // Writes on their own clock, so that no read-during-write logic is added
+  always_ff @(posedge write_clock) begin
+    if (write) plain_memory[{1'b0, write_address}] <= write_data[17:0];
+    if (write) enabled_memory[{1'b0, write_address}] <= write_data[35:18];
+    if (write) wide_memory[{1'b0, write_address[7:0]}] <= write_data;
   end
 
 endmodule

@@ -9,6 +9,7 @@
 
 module case_top (
   input  logic        clk,
+  input  logic        write_clock,
   input  logic        rst,
   input  logic        rst_n,
   input  logic        write,
@@ -27,8 +28,7 @@ module case_top (
   logic [17:0] reset_read;
 
   always_ff @(posedge clk) begin
-    if (write) reset_memory[{1'b0, write_address}] <= write_data;
-    if (read) reset_read <= reset_memory[{1'b1, read_address}];
+    if (read) reset_read <= reset_memory[{1'b0, read_address}];
     if (rst) reset_out <= '0;
     else     reset_out <= reset_read;
   end
@@ -38,8 +38,7 @@ module case_top (
   logic [17:0] clear_read;
 
   always_ff @(posedge clk) begin
-    if (write) clear_memory[{1'b0, write_address}] <= write_data;
-    if (read) clear_read <= clear_memory[{1'b1, read_address}];
+    if (read) clear_read <= clear_memory[{1'b0, read_address}];
   end
 
   always_ff @(posedge clk or negedge rst_n)
@@ -51,11 +50,17 @@ module case_top (
   logic [17:0] shared_read;
 
   always_ff @(posedge clk) begin
-    if (write) shared_memory[{1'b0, write_address}] <= write_data;
-    if (read) shared_read <= shared_memory[{1'b1, read_address}];
+    if (read) shared_read <= shared_memory[{1'b0, read_address}];
     shared_out <= shared_read;
   end
 
   assign shared_raw = shared_read[5];
+
+  // Writes on their own clock, so that no read-during-write logic is added
+  always_ff @(posedge write_clock) begin
+    if (write) reset_memory[{1'b0, write_address}] <= write_data;
+    if (write) clear_memory[{1'b0, write_address}] <= write_data;
+    if (write) shared_memory[{1'b0, write_address}] <= write_data;
+  end
 
 endmodule
