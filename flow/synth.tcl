@@ -67,8 +67,9 @@ synth_ecp5 -nowidelut -top canoas_top -run map_gates:
 # A DP16KD read without its output register has about 4.1 ns clock-to-out
 # against 0.7 ns with it, and the placer can put the fabric register behind
 # it far away, so that register is moved into the block RAM.
+# The pass is loaded after `yosys -import`, so it is called through yosys.
 plugin -i flow/ebr_outreg.py
-ebr_outreg
+yosys ebr_outreg
 opt_clean
 
 tee -o $build/utilization.txt stat
