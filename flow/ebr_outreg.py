@@ -299,7 +299,7 @@ class EbrOutreg(ys.Pass):
             if flop is None:
                 return "DO bit drives a module port"
             if flop.type.str() != "\\TRELLIS_FF":
-                return "DO bit drives a %s" % flop.type.str()
+                return "DO bit drives a %s" % flop.type.str().lstrip("\\")
             if pin != "\\DI":
                 return "DO bit drives the %s pin of a flop" % pin[1:]
             if flop.get_bool_attribute(ident("\\keep")):
