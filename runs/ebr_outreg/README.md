@@ -89,6 +89,6 @@ The pytest synthesizes each case in tests/cases/flow/ebr_outreg, checks the abso
 - The whole-image place and route and the netlist smoke test were not run.
 - The OUTREG, OCE and RST behaviour of the model follows the port names and the nextpnr PDPW16KD lowering. No vendor simulation model or hardware was available to compare against. The pass never absorbs a port with RST in use, so the reset branch of the model is not reached by any netlist.
 - Which OCE pin gates DOA in the 36-bit mode is not documented. The pass drives both pins alike, and the model uses OCEB.
-- The Trellis timing database lists the DOA arcs from CLKA only. In the 36-bit mode DOA belongs to the read port on CLKB, and the clock that nextpnr uses for those 18 bits was not checked. In the trace capture output FIFO the two clocks differ.
+- The Trellis timing database lists the DOA arcs from CLKA only. In the 36-bit mode DOA belongs to the read port on CLKB. A 36-bit test design with the write on a second clock, placed before and after the pass, reported no path from that clock into the read clock, but the clock that nextpnr assigns to the DOA bits was not determined. In the trace capture output FIFO the two clocks differ.
 - The out-of-context flows of the host bridge and the SDRAM controller do not run the pass.
 - Seed 3 of the trace capture was not run.
