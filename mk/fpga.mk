@@ -28,7 +28,8 @@ $(FPGA_JSON): $(FPGA_SOURCES)
 	FPGA_BUILD=$(FPGA_BUILD) yosys -y flow/gated_clock_to_enable.py -p "tcl flow/synth.tcl" \
 	  > $(FPGA_BUILD)/synth.log 2>&1 || { grep -m5 "ERROR\|error:" $(FPGA_BUILD)/synth.log; exit 1; }
 	grep "Moved .* clock loads" $(FPGA_BUILD)/synth.log
-	grep -A12 "^Absorbed .* DP16KD read port" $(FPGA_BUILD)/synth.log
+	grep -q "^Absorbed .* DP16KD read port" $(FPGA_BUILD)/synth.log
+	sed -n '/^Absorbed .* DP16KD read port/,/^$$/p' $(FPGA_BUILD)/synth.log
 
 synth: $(FPGA_JSON)
 

@@ -32,7 +32,7 @@ The counts reported by the pass are given in the following table.
 |-----------|----------------|---------------|---------------|--------|
 | trace_capture out of context | 40 (36 input FIFO, 4 output FIFO in 36-bit mode) | 287 | 0 | none |
 | link_tx out of context | 0 | 0 | 8 | flop asynchronous reset in use |
-| whole image | see section 3.3 | | | |
+| whole image | 88 (48 field units, 36 trace input FIFO, 4 trace output FIFO) | 719 | 102 | see section 3.3 |
 
 ### 3.1 Trace capture
 
@@ -58,7 +58,26 @@ The figures are identical because nothing was absorbed. The register behind the 
 
 ### 3.3 Whole image
 
-(Figures of `make pack` are added below when the run completes.)
+`make pack` was run on the parent a7c64b7 and on this tree. Both images pack, and only the flop count changes, as the following lines from the two pack logs show.
+
+```
+parent           DP16KD:     190/    208    91%   TRELLIS_FF:   38901/  83640    46%   TRELLIS_COMB:   70453/  83640    84%
+with ebr_outreg  DP16KD:     190/    208    91%   TRELLIS_FF:   38182/  83640    45%   TRELLIS_COMB:   70453/  83640    84%
+```
+
+The skipped read ports of the image are listed in the following table.
+
+| Block RAMs | Ports | Reason |
+|------------|-------|--------|
+| u_subsystem.g_field | 24 | DO bit drives a LUT4 |
+| u_subsystem.g_field | 24 | DO bit with 2 loads |
+| u_subsystem.data_ring | 16 | DO bit drives a LUT4 |
+| u_link_rx.u_bridge | 16 | DO bit drives a TRELLIS_DPR16X4 |
+| u_trigger_buffer.g_bank | 12 | DO bit drives a LUT4 |
+| u_link_tx.memory | 8 | flop asynchronous reset in use |
+| u_subsystem.registers | 2 | DO bit drives a LUT4 |
+
+The trigger buffer reads on clk_sdram go into logic before any register, so they keep the NOREG clock-to-out. Whether one of them is on a worst clk_sdram path of the placed image was not checked, because the image was not placed.
 
 ### 3.4 Packing and OUTREG timing
 
