@@ -77,7 +77,7 @@ The skipped read ports of the image are listed in the following table.
 | u_link_tx.memory | 8 | flop asynchronous reset in use |
 | u_subsystem.registers | 2 | DO bit drives a LUT4 |
 
-The trigger buffer reads on clk_sdram go into logic before any register, so they keep the NOREG clock-to-out. Whether one of them is on a worst clk_sdram path of the placed image was not checked, because the image was not placed.
+The reads of these blocks go into logic or into more than one load before any register, so they keep the NOREG clock-to-out. Which of them lie on worst paths of the placed image was not checked, because the image was not placed.
 
 ### 3.4 Packing and OUTREG timing
 
