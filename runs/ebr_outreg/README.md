@@ -2,7 +2,7 @@
 
 ## 1. Cause
 
-A DP16KD read in REGMODE NOREG has a clock-to-out of 4.07 ns on port A and 4.26 ns on port B in the Trellis timing database for speed grade 8, against 0.70 ns to 0.72 ns with REGMODE OUTREG. The RTL already places a register straight behind most block RAM reads, but `synth_ecp5` leaves it in the fabric, and the placer can put it several nanoseconds of routing away from the block RAM. In the trace capture out-of-context runs of the parent tree, the worst clk_sdram path of seed 2 is such a read:
+A DP16KD read in REGMODE NOREG has a clock-to-out of 4.07 ns on port A and 4.26 ns on port B in the Trellis timing database for speed grade 8, against 0.68 ns to 0.74 ns with REGMODE OUTREG. The RTL already places a register straight behind most block RAM reads, but `synth_ecp5` leaves it in the fabric, and the placer can put it several nanoseconds of routing away from the block RAM. In the trace capture out-of-context runs of the parent tree, the worst clk_sdram path of seed 2 is such a read:
 
 ```
 Info:   clk-to-q  4.26  4.26 Source input_fifo.g_block.g_slice[23].storage.0.0.DOB2
