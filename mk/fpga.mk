@@ -16,9 +16,9 @@ FLOORPLAN   ?=
 FPGA_SOURCES = rtl/pkg/uci_pkg.sv rtl/subsystem/files.f rtl/shell/files.f \
                $(shell cat rtl/subsystem/files.f rtl/shell/files.f) \
                $(wildcard rtl/wrappers/fpga/*.sv) \
-               flow/synth.tcl flow/gated_clock_to_enable.py
+               flow/synth.tcl flow/gated_clock_to_enable.py flow/ebr_outreg.py
 
-.PHONY: synth pack pnr gated-clock-test
+.PHONY: synth pack pnr gated-clock-test ebr-outreg-test
 
 # ----------------------------------------------------------------------------
 # Synthesis
@@ -28,6 +28,8 @@ $(FPGA_JSON): $(FPGA_SOURCES)
 	FPGA_BUILD=$(FPGA_BUILD) yosys -y flow/gated_clock_to_enable.py -p "tcl flow/synth.tcl" \
 	  > $(FPGA_BUILD)/synth.log 2>&1 || { grep -m5 "ERROR\|error:" $(FPGA_BUILD)/synth.log; exit 1; }
 	grep "Moved .* clock loads" $(FPGA_BUILD)/synth.log
+	grep -q "^Absorbed .* DP16KD read port" $(FPGA_BUILD)/synth.log
+	sed -n '/^Absorbed .* DP16KD read port/,/^$$/p' $(FPGA_BUILD)/synth.log
 
 synth: $(FPGA_JSON)
 
@@ -65,6 +67,10 @@ pnr: $(FPGA_JSON)
 # ----------------------------------------------------------------------------
 gated-clock-test:
 	BUILD=$(BUILD) $(PYTHON) -m pytest -q tests/flow
+
+# The block RAM output register pass alone, also part of the run above
+ebr-outreg-test:
+	BUILD=$(BUILD) $(PYTHON) -m pytest -q tests/flow/test_ebr_outreg.py
 
 # ----------------------------------------------------------------------------
 # Registers and bridge alone, out of context
