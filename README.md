@@ -123,7 +123,7 @@ Figures name the run and commit that made them.
 | rx reset alone | 1 of 6 domains fails | a slot that ended within the 2 us release hold before the reset is aborted (LINK) instead of kept, because an rx reset is handled as a link loss and the tail younger than the hold is discarded. The reset table and the hold disagree, and the table wording is the likely fix. `make top-resets-ci` holds it as a listed miss (runs/domain_resets) |
 | Descriptor valid bit after a core reset | open | the bit of a slot flushed by a core reset stays set, so a host that waits for it before reusing the entry waits forever; the reset table says nothing about it (runs/domain_resets) |
 | Lost slot before the first control beat after a core reset | not flagged | the speed bridge counts lost slots from the first control beat that the decoder accepts after a core reset, so a slot whose control beat is lost before it has no number to find (Specification 3.6). No scenario covers it |
-| CI time | met on a clean run | `env -i PATH=$PATH HOME= CI=true bash .ci/run` on a clean clone of commit 8738371 took 983 s (43 targets, 22 planted-bug rows caught) while four place-and-route runs shared the machine, and 760 s on 0b44a8d; synthesis of the image, about 12 minutes, sets the length (runs/ci, section 4) |
+| CI time | met on a clean run | `env -i PATH=$PATH HOME= CI=true bash .ci/run` on a clean clone of commit 28da9da took 820 s (43 targets, 22 planted-bug rows caught) while a synthesis, a placement and a netlist build shared the machine, and 983 s on 8738371; synthesis of the image, about 12 minutes, sets the length (runs/ci, section 5) |
 | Field-room claim rule | window not reached | no input reaches the window that the in-flight term of the rule guards (review C4). The planner reads 31 descriptor words per plan and starts the next plan only when the last one is taken, so two polar slots are admitted at least 40 cycles apart (2-symbol slots of `field_race`), while a claim is in flight for 19. A copy without the in-flight term therefore passes `subsystem-field-race-selftest`. The directed case runs the ASIC view only |
 | Egress beats at record boundaries | not measured | the B_out arithmetic of condition 2 (Specification 6.1) counts one control beat and the payload beats of each record and no idle beat, but in the twenty-slot run the egress sent 9,371 idle beats with a record open and its stage short and 7,269 with the next record waiting for its control word, against 5,694 records (commit 3a6e7ef, runs/link_ooc, section 3.1; 5,704 and 7,270 before the fetch register after the egress FIFO). That run was not egress-bound, and no bench measures the rate of records waiting back to back, so the cost in an egress-bound slot is not known. Reading a record's first word before its control beat is sent would remove the stage-short beats |
 | Configured-grant field | not built | the class and record encodings keep a spare code |

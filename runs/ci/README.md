@@ -103,7 +103,21 @@ ci: 43 passed, 0 failed
 real	16m23.887s
 ```
 
-## 5. Not Checked
+## 5. Clean Run with the Block RAM Output Registers
+
+The same command on a fresh clone of commit 28da9da, which adds the block
+RAM output register pass to the image synthesis and its test to
+`gated-clock-test`, passed in 820 s with the default of six lanes while the
+synthesis and placement of place and route run 10c and a netlist build
+shared the machine. All 43 targets passed and the 22 planted-bug rows that
+are not equivalent were caught.
+
+```
+ci: 43 passed, 0 failed
+real	13m39.887s
+```
+
+## 6. Not Checked
 
 - No run had the machine to itself. With six lanes a Verilator build in
   each lane and synthesis take 13 of the 15 cores.

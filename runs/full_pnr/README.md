@@ -463,3 +463,70 @@ met every clock on no run.
 - Regions were not tried again (section 5).
 - Seeds of run 9a that were stopped (1, 2 and 6), of run 9c (3 and 4) and
   seeds 1, 3 and 4 of run 9d give no figures.
+
+## 7. Runs 10a to 10c, Link Depth and SDRAM Pin Stages
+
+The runs of this section place the netlists of the commits named with
+`make pnr-seeds` (seeds 1 to 4 side by side, static placer, router1, no
+regions) in a worktree of each commit.
+
+| Run | Commit | Change | Logic cells | DP16KD |
+|---|---|---|---|---|
+| 10a | ab16cbe (not on main) | 9d, one pin-only SDRAM stage, the first link_tx and link_rx depth changes | 70,423 (84%) | 190 |
+| 10b | 5fb2149 | 10a and the rest of the link depth changes (runs/link_ooc, sections 3.1 and 6) | 70,453 (84%) | 190 |
+
+### 7.1 Run 10a
+
+All four seeds stalled in router1. After 40 to 45 minutes of routing the
+arcs left were no longer falling (84,413, 85,684, 126,200 and 277,669 on
+seeds 1 to 4), and the runs were stopped for run 10b. Run 10a gives no
+routed figures.
+
+### 7.2 Run 10b
+
+Every seed routed with router1, in 2,135 s, 2,013 s, 3,360 s and 1,249 s.
+Seeds 2 and 3 meet every clock. The committed seed 1 misses clk_sdram
+alone and seed 4 misses tx_sclk and clk_sdram. nextpnr reported no hold
+violation on any seed, the crossings of seed 1 pass (`tools/crossings.py`,
+0 failing) and every pin is registered in its I/O cell
+(`tools/io_registers.py` on seed 1: 121 pins, 0 failed).
+
+| Clock | Constraint (MHz) | Seed 1 | Seed 2 | Seed 3 | Seed 4 |
+|---|---|---|---|---|---|
+| clk_core | 50.00 | 55.51 | 56.72 | 55.62 | 55.80 |
+| rx_sclk | 150.01 | 166.39 | 158.18 | 170.97 | 158.68 |
+| tx_sclk | 150.01 | 176.37 | 175.47 | 169.49 | 138.06 |
+| clk_sdram | 125.00 | 120.29 | 126.33 | 128.44 | 108.11 |
+| clk_bridge | 100.00 | 146.61 | 167.53 | 156.01 | 142.25 |
+
+```
+Info:   clk-to-q  0.40  0.40 Source u_sdram_ctrl.stage_addr_TRELLIS_FF_Q_8.Q
+Info:    routing  7.82  8.21 Net u_sdram_ctrl.stage_addr[5] (30,5) -> (121,95)
+Info:      setup  0.10  8.31 Source SDRAM_A[5]$tr_io$IOL.TXDATA0      (seed 1, clk_sdram)
+Info:   clk-to-q  4.26  4.26 Source u_trace_capture.output_fifo.g_block.g_slice[0].storage.0.0.DOB9
+Info: 4.26 ns logic, 4.99 ns routing                                (seed 4, clk_sdram)
+Info: 1.48 ns logic, 5.77 ns routing                                (seed 4, tx_sclk, egress cut decision)
+```
+
+On seed 1 the placer kept the pin-only stage beside the controller under
+the data pins in the top left, so the route to SDRAM_A[5] in the bottom
+right corner still crossed the device in one cycle. Commit 98f6b18 adds a
+second pin-only stage. On seed 4 the clk_sdram path is a block RAM read of
+the trace output FIFO without its output register (4.26 ns) into a
+register five nanoseconds of routing away. The pass of runs/ebr_outreg now
+moves such registers into the block RAM. The tx_sclk miss of seed 4 is
+routing (5.77 of 7.25 ns) around the egress cut decision, along bank 6.
+
+### 7.3 Router2 on the Netlist of Run 10b
+
+Seeds 1 to 4 of the 10b netlist were also placed and routed with
+`--router router2` beside the router1 runs, and seed 5 with its congestion
+heat map. Router2 finished seeds 2 and 4 in 785 s and 721 s, but with every
+clock but clk_bridge failing (core 44.94 and 44.17 MHz, tx_sclk 138.70 and
+121.94 MHz, clk_sdram 114.32 and 96.24 MHz), so the release flow keeps
+router1. Seeds 1, 3 and 5 were stopped. The heat map of seed 5 names the
+nets that stayed overused. At its 59th iteration 30% of the overuse was on
+nets of field unit 1, 15% on the trigger buffer, 14% on the trace capture
+and 13% on the position engine. No region of the device held more than 3%
+of the overuse at its sixth iteration.
+
