@@ -691,6 +691,15 @@ the gate enable into its enable. It stops with an error on a gated clock that
 reaches anything else, so the core stays one clock net and no gated clock is
 left in the netlist.
 
+``synth_ecp5`` never uses the output register of a block RAM, whose read
+then has 4.26 ns of clock-to-out against 0.72 ns with the register. A second
+pass after ``synth_ecp5`` moves a flop into its block RAM when it takes one
+read bit and nothing else, on the read clock, with no set or reset and a
+common enable, which becomes the output clock enable. It absorbs the read
+registers of the trace FIFOs and of most field unit reads and reports every
+port it leaves, such as the egress FIFO, whose next register has an
+asynchronous reset (runs/ebr_outreg).
+
 9.1 Floorplan
 -------------
 

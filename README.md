@@ -114,7 +114,7 @@ Figures name the run and commit that made them.
 | --- | --- | --- |
 | Whole image timing | not met | no seed meets every clock. clk_sdram misses on every seed after three fixes by cause, best 119.27 MHz (run 9c seed 1, commit 8c482a9) against 125: each fix removed its path (FIFO read enable, block RAM output select, writer handshake), and the next was one register hop across the device from the EBR rows of the trace FIFOs to the writer or to the SDRAM pin registers. Run 9c seed 1 also misses rx_sclk (144.53, deskew head compare) and tx_sclk (143.53, egress stage arithmetic); seed 3 of run 9a meets every clock but clk_sdram. Run 9d (commit 8738371: held trace entry moved from a register, deskew on registered heads, local SDRAM pin resets) routed seed 2 only within the session: core 54.14, rx_sclk 152.58, tx_sclk 142.19, clk_sdram 112.91 MHz, the SDRAM path now being the controller's address register in the top right corner driving a pin register in the bottom left (8.4 ns of routing), which needs a region or one more register stage before the pins; seeds 1, 3 and 4 were still routing (runs/full_pnr, section 6) |
 | Floorplan regions | not used | the regions of flow/floorplan.py (Specification 9.1) were tried three ways on the image with the trace and no placer finished: the static placer's final strict legalisation ran for over half an hour (runs 6a, 7, 8b) and the analytical placer found no place for a carry-chain cell (run 8a). The release runs place without regions (runs/full_pnr, section 5) |
-| Trace capture OOC a third above its clocks | not met | clk_sdram 164.72 and 180.41 MHz on seeds 1 and 2 against 166.7 (seed 2 meets it), clk_core 55.67 and 60.77 MHz against 66.7, all above the image clocks (`make trace-ooc TRACE_OOC_SEEDS="1 2"`, commit 658d6bb, runs/trace_ooc, section 6); the core path runs from the input write flag through the loss ports, 13.6 of its 18.0 ns in routing |
+| Trace capture OOC a third above its clocks | not met for clk_core | clk_sdram 193.39 and 204.83 MHz on seeds 1 and 2 against 166.7 with the block RAM output registers absorbed (178.51 and 181.59 without, runs/ebr_outreg, section 3.1, commit a3c3fc5); clk_core 56.18 and 58.66 MHz against 66.7, above the image clock of 50 MHz: the core path runs from the input write flag through the loss ports, most of it routing (`make trace-ooc TRACE_OOC_SEEDS="1 2"`, runs/trace_ooc, section 6). Seed 3 was not run |
 | LUT estimates | not met | packed logic cells of the whole image on commit 8c482a9 (`make unit-cells`, runs/unit_cells): position engine 9,448 against 8,500; field buffers 2,116 to 2,134 against 1,000; small-block folds about 2,800 each with no line of their own; ingress 5,090 against 2,600; egress 3,489 against 2,000; trace capture, writer, SDRAM controller and trigger buffer 11,575 against 4,500; 69,767 in all against 49,600. The packer names cells after nets, so a few hundred cells move between units from one netlist to the next |
 | Link units OOC at 200 MHz | not met | worst of seeds 1 to 3: link_rx with the speed bridge 197.6 MHz (197.6, 197.6 and 200.5, commit c608cd7, run 28, limited by a lane trim sequencer and the repacker join), link_tx 186.7 MHz (191.7, 194.1 and 186.7, commit 3a6e7ef, run 19, limited by the 4.26 ns block RAM output without its output register, which synth_ecp5 does not infer, and by the insert shifter), speed bridge alone 192.1 MHz on seed 1 of run 16 and not placed alone since (runs/link_ooc, sections 3.1 and 6) |
 | Hold timing | weak check | nextpnr reports hold only as violations and models no skew on ECP5 global clocks |
