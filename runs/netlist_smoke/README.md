@@ -136,3 +136,19 @@ netlist-smoke: PASS
 ```
 
 `netlist-directed` and the netlist self-tests were not run again.
+
+## 8. Netlist with the Block RAM Output Registers
+
+`make netlist-smoke` was run on the netlist of commit 28da9da (the image
+of place and route run 10c), in which the output register pass has moved
+the read registers of 88 block RAM ports into the block RAMs
+(runs/ebr_outreg). The simulation uses the project's DP16KD model with
+its output register. The `top-test` case passed with every record exact:
+
+```
+PASS tb_top normal
+3 passed, 0 failed
+netlist-smoke: PASS
+```
+
+`netlist-directed` and the netlist self-tests were not run again.
