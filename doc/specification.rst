@@ -753,10 +753,12 @@ alone, and the analytical placer found no legal place for a carry-chain
 cell. The release runs therefore place the image without regions, and the
 script is run only when ``make pnr`` is given ``FLOORPLAN=flow/floorplan.py``.
 
-The placement of the image without regions, seed 3 of the run record of the
-whole image, is shown in the following picture. The trace capture and writer
-sit top left under the SDRAM data pins, the position engine on the right
-beside the ingress, and the field units and small folds below them.
+The placement of the image without regions, seed 3 of run 10c in the run
+record of the whole image, is shown in the following picture. The trace
+capture and writer sit top left under the SDRAM data pins, the ingress
+along the right edge, the egress on the lower left, and the field units and
+small folds over the middle and lower half, with the position engine in
+patches top centre and lower right.
 
-.. image:: ../runs/full_pnr/placement_fb14d94_seed3.png
-   :alt: placement of the image, seed 3
+.. image:: ../runs/full_pnr/placement_28da9da_seed3.png
+   :alt: placement of the image, seed 3 of run 10c

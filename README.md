@@ -89,8 +89,8 @@ Figures name the run and commit that made them.
 | Retrain with a non-empty FIFO (review A3) | complete slot kept, relock 54.8 us, egress peak exactly W | `make top-retrain-nonempty top-retrain-egress`, CI |
 | Field unit latency | 2,321 cycles for 2 x 8,192 LLRs, against 2,620 budgeted | `make unit-field`, CI |
 | Every port has its pin and I/O standard | 121 port bits on banks 0, 1, 3, 4, 6, 7, 8 | `make pins-check`, CI |
-| Whole image with the trace placed and routed | 69,767 logic cells (83%), 38,211 flip-flops, 190 DP16KD on commit 8c482a9; router1 completed on 9 of the 14 seeds of runs 9a to 9c that were let run (the others were stopped to free the cores) and on all five of run 8c; the core passes on every routed seed of runs 9a to 9c (53.19 to 58.34 MHz, 56.68 on the committed seed 1 of 9c), rx_sclk on 9a seed 3 (155.18), 9b seed 3 (151.93) and 9d seed 2 (152.58, commit 8738371), tx_sclk on 9a seeds 3, 4 and 5 (up to 161.16) and 9b seed 2; clock crossings within their bounds on 9a seed 3, 9b seed 1 and 9c seed 1 (`tools/crossings.py`) | `make pnr-seeds`, commits c7f1272, 658d6bb and 8c482a9 (runs/full_pnr, section 6) |
-| Pins registered in their I/O cells | every output, output enable and data input of the SDRAM, the USB bridge and the link data pins, STATUS and RX_CRD, read from the routed netlist (121 of 121 pins) | `tools/io_registers.py` on run 9a seed 3 (commit c7f1272), run 9b seed 1 (658d6bb) and run 9c seed 1 (8c482a9) (runs/full_pnr, section 6) |
+| Whole image with the trace placed and routed | 70,333 logic cells (84%), 38,456 flip-flops, 190 DP16KD on commit 28da9da (run 10c); every clock met, hold violations none reported, crossings within their bounds and 121 of 121 pins in their I/O cells on seed 3 of run 10c (core 56.94, rx_sclk 152.37, tx_sclk 174.95, clk_sdram 129.45 MHz) and on seeds 2 and 3 of run 10b (commit 5fb2149: core 56.72 and 55.62, rx_sclk 158.18 and 170.97, tx_sclk 175.47 and 169.49, clk_sdram 126.33 and 128.44 MHz); router1 completed all four seeds of run 10b; the core passes on every routed seed since run 9a | `make pnr-seeds`, commits 5fb2149 and 28da9da (runs/full_pnr, section 7) |
+| Pins registered in their I/O cells | every output, output enable and data input of the SDRAM, the USB bridge and the link data pins, STATUS and RX_CRD, read from the routed netlist (121 of 121 pins) | `tools/io_registers.py` on run 10b seed 1 (commit 5fb2149) and run 10c seed 3 (28da9da), and on runs 9a to 9c (runs/full_pnr, sections 6 and 7) |
 | Ingress register slice | words leave in order and exactly once at one word per cycle, aborts in order and never with a word, ready and outputs from registers, source refused in reset and the cycle after; 201,096 and 21,492 random cycles with resets; five planted faults caught | `make unit-ingress-slice` (CI) and `make unit-ingress-slice-negative`, commit c7f1272 |
 | Four-state run | no unknown control output after reset, 30,700 samples of 41 control outputs, with the SDRAM and USB pin modules | `make top-fourstate` (Icarus), commit 929ee47, outside CI |
 | Twenty slots of 20 to 100 PRBs at the link rate (review A4) | 666.6 M LLR/s over 1,208,344 LLRs, UCI up to 9.7%, worst UCI latency 897 core cycles, all records exact | earlier case of `make twenty-slot` (`gen_long.py --preset twenty`), commit 82c4843 and again on fccaadd (runs/twenty_slot, section 7) |
@@ -112,12 +112,13 @@ Figures name the run and commit that made them.
 
 | Item | State | Reason and best figure |
 | --- | --- | --- |
-| Whole image timing | not met | no seed meets every clock. clk_sdram misses on every seed after three fixes by cause, best 119.27 MHz (run 9c seed 1, commit 8c482a9) against 125: each fix removed its path (FIFO read enable, block RAM output select, writer handshake), and the next was one register hop across the device from the EBR rows of the trace FIFOs to the writer or to the SDRAM pin registers. Run 9c seed 1 also misses rx_sclk (144.53, deskew head compare) and tx_sclk (143.53, egress stage arithmetic); seed 3 of run 9a meets every clock but clk_sdram. Run 9d (commit 8738371: held trace entry moved from a register, deskew on registered heads, local SDRAM pin resets) routed seed 2 only within the session: core 54.14, rx_sclk 152.58, tx_sclk 142.19, clk_sdram 112.91 MHz, the SDRAM path now being the controller's address register in the top right corner driving a pin register in the bottom left (8.4 ns of routing), which needs a region or one more register stage before the pins; seeds 1, 3 and 4 were still routing (runs/full_pnr, section 6) |
+| Whole image timing | not met on the committed seed | the release rule (every clock on the committed seed 1 and on one of seeds 2 to 4) is not met. Run 10b (commit 5fb2149) routed all four seeds with router1: seeds 2 and 3 meet every clock, seed 1 misses clk_sdram alone (120.29 MHz, one route from the SDRAM pin stage beside the controller to an address pin in the far corner) and seed 4 misses tx_sclk (138.06) and clk_sdram (108.11). Run 10c (commit 28da9da, a second SDRAM pin stage and the block RAM output registers) meets every clock on seed 3, and router1 stalled on seeds 1, 2 and 4. clk_sdram missed on every seed of runs 8 and 9 after three fixes by cause and first passed in run 10b (runs/full_pnr, section 7) |
+| Routing completion | not met | router1 stalled on seeds 1, 2 and 4 of run 10c (arcs left 239,334, 175,537 and 26,770 after about 40 minutes and no longer falling) and on all four seeds of run 10a, while it completed every seed of run 10b on a netlist of nearly the same size; the image fills 84% of the logic cells. Router2 completes in about 13 minutes but misses every clock but clk_bridge, so the release flow keeps router1. Its heat map puts the last overuse on field unit 1, the trigger buffer, the trace capture and the position engine (runs/full_pnr, sections 7.1 to 7.4) |
 | Floorplan regions | not used | the regions of flow/floorplan.py (Specification 9.1) were tried three ways on the image with the trace and no placer finished: the static placer's final strict legalisation ran for over half an hour (runs 6a, 7, 8b) and the analytical placer found no place for a carry-chain cell (run 8a). The release runs place without regions (runs/full_pnr, section 5) |
 | Trace capture OOC a third above its clocks | not met for clk_core | clk_sdram 193.39 and 204.83 MHz on seeds 1 and 2 against 166.7 with the block RAM output registers absorbed (178.51 and 181.59 without, runs/ebr_outreg, section 3.1, commit a3c3fc5); clk_core 56.18 and 58.66 MHz against 66.7, above the image clock of 50 MHz: the core path runs from the input write flag through the loss ports, most of it routing (`make trace-ooc TRACE_OOC_SEEDS="1 2"`, runs/trace_ooc, section 6). Seed 3 was not run |
 | LUT estimates | not met | packed logic cells of the whole image on commit 8c482a9 (`make unit-cells`, runs/unit_cells): position engine 9,448 against 8,500; field buffers 2,116 to 2,134 against 1,000; small-block folds about 2,800 each with no line of their own; ingress 5,090 against 2,600; egress 3,489 against 2,000; trace capture, writer, SDRAM controller and trigger buffer 11,575 against 4,500; 69,767 in all against 49,600. The packer names cells after nets, so a few hundred cells move between units from one netlist to the next |
 | Link units OOC at 200 MHz | not met | worst of seeds 1 to 3: link_rx with the speed bridge 197.6 MHz (197.6, 197.6 and 200.5, commit c608cd7, run 28, limited by a lane trim sequencer and the repacker join), link_tx 186.7 MHz (191.7, 194.1 and 186.7, commit 3a6e7ef, run 19, limited by the 4.26 ns block RAM output without its output register, which synth_ecp5 does not infer, and by the insert shifter), speed bridge alone 192.1 MHz on seed 1 of run 16 and not placed alone since (runs/link_ooc, sections 3.1 and 6) |
-| Hold timing | weak check | nextpnr reports hold only as violations and models no skew on ECP5 global clocks |
+| Hold timing | weak check | nextpnr reports hold only as violations and models no skew on ECP5 global clocks; it reported none on any routed seed of runs 9 and 10 |
 | I/O timing of the pins | assumed | the budgets of Specification 6.6 (links, SDRAM, USB bridge) carry assumed figures; the USB input slack is 0.5 ns, and the SDRAM read setup margin is 0.1 ns at the slow clock-to-pad end |
 | Twenty-slot run at the size of the product | not met | 661.3 M LLR/s against 666.6 over 6,404,452 LLRs (five 273-PRB 256QAM four-layer slots, UCI at the share in every slot, trace on); records exact, worst UCI latency 2,756 core cycles, TRACE_DROPPED all 0. The sender is held because a third polar slot of one field waits for a buffer half while a 2 x 8192 field is folded, which condition 4 of the full-rate envelope (Specification 6.1) excludes; the bench checks conditions 1 and 2 only, so the miss stays listed against the 666.6 M LLR/s of the requirements. A trial with block-coded fields in the 20-PRB slots reaches 666.3 (`make twenty-slot`, commit 9d55348, and the same figures on fb14d94, on 8738371 and on 5fb2149 with a worst latency of 2,758, runs/twenty_slot, sections 9 and 10) |
 | rx reset alone | 1 of 6 domains fails | a slot that ended within the 2 us release hold before the reset is aborted (LINK) instead of kept, because an rx reset is handled as a link loss and the tail younger than the hold is discarded. The reset table and the hold disagree, and the table wording is the likely fix. `make top-resets-ci` holds it as a listed miss (runs/domain_resets) |

@@ -43,8 +43,8 @@ Info: Max frequency for clock '$glbnet$tx_sclk': 146.50 MHz (FAIL at 150.01 MHz)
 Info: Max delay posedge $glbnet$clk_core -> posedge $glbnet$tx_sclk : 12.15 ns
 ```
 
-The placement of run 3 is shown in `placement_6898b4c_seed2.png`
-(tools/placement_png.py, one pixel block per tile, coloured by the unit with
+The placement of run 3 was drawn with tools/placement_png.py
+(only the picture of section 7.4 is kept; one pixel block per tile, coloured by the unit with
 the most cells in it; the placements of runs 1 and 2 look alike):
 position engine red, crossbar orange, data ring yellow, small-block folds
 purple, field units blue, record multiplexer teal, registers grey, ingress
@@ -256,7 +256,7 @@ register in fabric. Its bits last many core cycles and are sampled eight
 times a bit, so the missing I/O register costs no margin, but it breaks the
 rule of the image and is listed.
 
-The placement of seed 3 is drawn in placement_fb14d94_seed3.png (x from the
+The placement of seed 3 was drawn (picture not kept, see section 7.4; x from the
 left, y from the top): trace capture and writer top left, position engine
 on the right beside the ingress, field units and small folds below.
 
@@ -417,7 +417,7 @@ cycle. rx_sclk passed with the deskew still on its path, and tx_sclk missed
 on the egress stage arithmetic. The crossings pass and every pin is
 registered in its I/O cell on seed 2 (121 pins, 0 failed).
 
-The placement of seed 1 is drawn in placement_8738371_seed1.png (x from
+The placement of seed 1 was drawn (picture not kept, see section 7.4; x from
 the left, y from the top): trace capture and writer across the top left
 under the SDRAM data pins, host bridge top right, ingress along the right
 edge, egress on the left, the field units and small folds in the middle and
@@ -474,6 +474,7 @@ regions) in a worktree of each commit.
 |---|---|---|---|---|
 | 10a | ab16cbe (not on main) | 9d, one pin-only SDRAM stage, the first link_tx and link_rx depth changes | 70,423 (84%) | 190 |
 | 10b | 5fb2149 | 10a and the rest of the link depth changes (runs/link_ooc, sections 3.1 and 6) | 70,453 (84%) | 190 |
+| 10c | 28da9da | 10b, a second pin-only SDRAM stage, and 88 block RAM read registers moved into the block RAMs (runs/ebr_outreg) | 70,333 (84%) | 190 |
 
 ### 7.1 Run 10a
 
@@ -529,4 +530,80 @@ nets that stayed overused. At its 59th iteration 30% of the overuse was on
 nets of field unit 1, 15% on the trigger buffer, 14% on the trace capture
 and 13% on the position engine. No region of the device held more than 3%
 of the overuse at its sixth iteration.
+
+### 7.4 Run 10c
+
+A first run of commit 98f6b18 was stopped during placement, because
+`make unit-sdram` failed on that commit: `ready` rose before the MODE
+command had passed the two pin stages. Commit 5122b0a holds `ready` back by
+those two cycles, and run 10c places the netlist of 28da9da, which adds the
+block RAM output register pass. Seeds 5 to 8 were placed beside seeds 1 to
+4 to learn how often the netlist routes.
+
+Seed 3 routed in 1,709 s and meets every clock, with no hold violation
+reported, the crossings passing (`tools/crossings.py`, 0 failing) and 121
+of 121 pins registered in their I/O cells (`tools/io_registers.py`).
+Seeds 1, 2 and 4 stalled in router1: after about 40 minutes of routing
+their arcs left no longer fell (239,334, 175,537 and 26,770), and a
+thousand iterations took 120 to 240 s against 2 to 5 s while routing
+progressed.
+
+| Clock | Constraint (MHz) | Seed 3 |
+|---|---|---|
+| clk_core | 50.00 | 56.94 |
+| rx_sclk | 150.01 | 152.37 |
+| tx_sclk | 150.01 | 174.95 |
+| clk_sdram | 125.00 | 129.45 |
+| clk_bridge | 100.00 | 154.87 |
+
+```
+Info:   clk-to-q  0.40  0.40 Source u_sdram_ctrl.stage_addr_TRELLIS_FF_Q_2.Q
+Info: 0.50 ns logic, 7.23 ns routing                       (seed 3, clk_sdram, into SDRAM_A[10])
+Info:   clk-to-q  4.26  4.26 Source u_link_tx.memory.0.0.DOB9
+Info: 4.26 ns logic, 1.45 ns routing                       (seed 3, tx_sclk, into the fetch register)
+```
+
+The clk_sdram path of seed 3 is again one route to an address pin, now
+from the last of the two pin stages, which the placer still left near the
+controller, but at 7.23 ns it passes. The egress FIFO reads keep their
+4.26 ns clock-to-out, because the fetch register behind them has an
+asynchronous reset and the pass leaves it in the fabric (runs/ebr_outreg,
+section 3.2).
+
+The placement of seed 3 is drawn in placement_28da9da_seed3.png (x from
+the left, y from the top, colours of tools/placement_png.py): the trace
+capture (pink) and writer across the top left under the SDRAM data pins,
+the host bridge top right, the ingress (green) along the right edge, the
+egress (magenta) on the lower left, the small folds (purple) and field
+units (blue) over the middle and lower half, and the position engine (red)
+in patches top centre and lower right.
+
+### 7.5 Before and After
+
+The following table compares the committed seed of run 9c with the routed
+seeds of runs 10b and 10c.
+
+| Clock | Constraint (MHz) | Run 9c seed 1 (8c482a9) | Run 10b seed 1 (5fb2149) | Run 10b seeds 2 and 3 | Run 10c seed 3 (28da9da) |
+|---|---|---|---|---|---|
+| clk_core | 50.00 | 56.68 | 55.51 | 56.72, 55.62 | 56.94 |
+| rx_sclk | 150.01 | 144.53 | 166.39 | 158.18, 170.97 | 152.37 |
+| tx_sclk | 150.01 | 143.53 | 176.37 | 175.47, 169.49 | 174.95 |
+| clk_sdram | 125.00 | 119.27 | 120.29 | 126.33, 128.44 | 129.45 |
+| Seeds routed of 1 to 4 | | 2 (others stopped) | 4 | | 1 |
+
+The link depth changes moved rx_sclk and tx_sclk from misses on most seeds
+to passes on every seed of run 10b but tx_sclk on seed 4. clk_sdram passes
+for the first time, on three seeds. The committed seed 1 met every clock
+on no run. Router1 completed every seed of run 10b and only one of the
+first four of run 10c, on netlists of nearly the same size (70,453 and
+70,333 logic cells), so completion seems to depend on the placement more
+than on these changes, and the image at 84% of the device has no margin for it.
+
+### 7.6 Not Checked
+
+- Hold: nextpnr printed no hold violation on any routed seed, which is only
+  as strong as its model of the ECP5 global clocks (no skew).
+- The crossings and I/O registers were read on seed 1 of run 10b and seed
+  3 of run 10c only.
+- Regions were not tried again (section 5).
 
