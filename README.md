@@ -89,8 +89,8 @@ Figures name the run and commit that made them.
 | Retrain with a non-empty FIFO (review A3) | complete slot kept, relock 54.8 us, egress peak exactly W | `make top-retrain-nonempty top-retrain-egress`, CI |
 | Field unit latency | 2,321 cycles for 2 x 8,192 LLRs, against 2,620 budgeted | `make unit-field`, CI |
 | Every port has its pin and I/O standard | 121 port bits on banks 0, 1, 3, 4, 6, 7, 8 | `make pins-check`, CI |
-| Whole image with the trace placed and routed | 70,333 logic cells (84%), 38,456 flip-flops, 190 DP16KD on commit 28da9da (run 10c); every clock met, hold violations none reported, crossings within their bounds and 121 of 121 pins in their I/O cells on seed 3 of run 10c (core 56.94, rx_sclk 152.37, tx_sclk 174.95, clk_sdram 129.45 MHz) and on seeds 2 and 3 of run 10b (commit 5fb2149: core 56.72 and 55.62, rx_sclk 158.18 and 170.97, tx_sclk 175.47 and 169.49, clk_sdram 126.33 and 128.44 MHz); router1 completed all four seeds of run 10b; the core passes on every routed seed since run 9a | `make pnr-seeds`, commits 5fb2149 and 28da9da (runs/full_pnr, section 7) |
-| Pins registered in their I/O cells | every output, output enable and data input of the SDRAM, the USB bridge and the link data pins, STATUS and RX_CRD, read from the routed netlist (121 of 121 pins) | `tools/io_registers.py` on run 10b seed 1 (commit 5fb2149) and run 10c seed 3 (28da9da), and on runs 9a to 9c (runs/full_pnr, sections 6 and 7) |
+| Whole image with the trace placed and routed | 70,333 logic cells (84%), 38,456 flip-flops, 190 DP16KD on commit 28da9da (run 10c); every clock met, hold violations none reported, crossings within their bounds and 121 of 121 pins in their I/O cells on seeds 3 and 6 of run 10c (core 56.94 and 57.95, rx_sclk 152.37 and 162.00, tx_sclk 174.95 and 167.08, clk_sdram 129.45 and 129.05 MHz) and on seeds 2 and 3 of run 10b (commit 5fb2149: core 56.72 and 55.62, rx_sclk 158.18 and 170.97, tx_sclk 175.47 and 169.49, clk_sdram 126.33 and 128.44 MHz); router1 completed all four seeds of run 10b; the core passes on every routed seed since run 9a | `make pnr-seeds`, commits 5fb2149 and 28da9da (runs/full_pnr, section 7) |
+| Pins registered in their I/O cells | every output, output enable and data input of the SDRAM, the USB bridge and the link data pins, STATUS and RX_CRD, read from the routed netlist (121 of 121 pins) | `tools/io_registers.py` on run 10b seed 1 (commit 5fb2149) and run 10c seeds 3 and 6 (28da9da), and on runs 9a to 9c (runs/full_pnr, sections 6 and 7) |
 | Ingress register slice | words leave in order and exactly once at one word per cycle, aborts in order and never with a word, ready and outputs from registers, source refused in reset and the cycle after; 201,096 and 21,492 random cycles with resets; five planted faults caught | `make unit-ingress-slice` (CI) and `make unit-ingress-slice-negative`, commit c7f1272 |
 | Four-state run | no unknown control output after reset, 30,700 samples of 41 control outputs, with the SDRAM and USB pin modules | `make top-fourstate` (Icarus), commit 929ee47, outside CI |
 | Twenty slots of 20 to 100 PRBs at the link rate (review A4) | 666.6 M LLR/s over 1,208,344 LLRs, UCI up to 9.7%, worst UCI latency 897 core cycles, all records exact | earlier case of `make twenty-slot` (`gen_long.py --preset twenty`), commit 82c4843 and again on fccaadd (runs/twenty_slot, section 7) |
@@ -112,8 +112,8 @@ Figures name the run and commit that made them.
 
 | Item | State | Reason and best figure |
 | --- | --- | --- |
-| Whole image timing | not met on the committed seed | the release rule (every clock on the committed seed 1 and on one of seeds 2 to 4) is not met. Run 10b (commit 5fb2149) routed all four seeds with router1: seeds 2 and 3 meet every clock, seed 1 misses clk_sdram alone (120.29 MHz, one route from the SDRAM pin stage beside the controller to an address pin in the far corner) and seed 4 misses tx_sclk (138.06) and clk_sdram (108.11). Run 10c (commit 28da9da, a second SDRAM pin stage and the block RAM output registers) meets every clock on seed 3, and router1 stalled on seeds 1, 2 and 4. clk_sdram missed on every seed of runs 8 and 9 after three fixes by cause and first passed in run 10b (runs/full_pnr, section 7) |
-| Routing completion | not met | router1 stalled on seeds 1, 2 and 4 of run 10c (arcs left 239,334, 175,537 and 26,770 after about 40 minutes and no longer falling) and on all four seeds of run 10a, while it completed every seed of run 10b on a netlist of nearly the same size; the image fills 84% of the logic cells. Router2 completes in about 13 minutes but misses every clock but clk_bridge, so the release flow keeps router1. Its heat map puts the last overuse on field unit 1, the trigger buffer, the trace capture and the position engine (runs/full_pnr, sections 7.1 to 7.4) |
+| Whole image timing | not met on the committed seed | the release rule (every clock on the committed seed 1 and on one of seeds 2 to 4) is not met. Run 10b (commit 5fb2149) routed all four seeds with router1: seeds 2 and 3 meet every clock, seed 1 misses clk_sdram alone (120.29 MHz, one route from the SDRAM pin stage beside the controller to an address pin in the far corner) and seed 4 misses tx_sclk (138.06) and clk_sdram (108.11). Run 10c (commit 28da9da, a second SDRAM pin stage and the block RAM output registers) meets every clock on seeds 3 and 6; seed 4 misses rx_sclk (144.78) and tx_sclk (146.52), seed 5 clk_sdram (112.16), seed 7 rx_sclk, tx_sclk and clk_sdram, and seeds 1, 2 and 8 were stopped in routing. The misses left are long routes: the SDRAM pin-stage reset and a trace writer handshake across the device, and the egress cut decision and the lane judge registers in congested routing. clk_sdram missed on every seed of runs 8 and 9 after three fixes by cause and first passed in run 10b (runs/full_pnr, section 7) |
+| Routing completion | not met | router1 did not finish seeds 1, 2 and 8 of run 10c within 59 to 94 minutes of routing (228,216, 117,287 and 23,938 arcs left) nor any seed of run 10a, while it completed every seed of run 10b and seeds 3 to 7 of run 10c (up to 83 minutes) on netlists of nearly the same size; the image fills 84% of the logic cells. Router2 completes in about 13 minutes but misses every clock but clk_bridge, so the release flow keeps router1. Its heat map puts the last overuse on field unit 1, the trigger buffer, the trace capture and the position engine (runs/full_pnr, sections 7.1 to 7.4) |
 | Floorplan regions | not used | the regions of flow/floorplan.py (Specification 9.1) were tried three ways on the image with the trace and no placer finished: the static placer's final strict legalisation ran for over half an hour (runs 6a, 7, 8b) and the analytical placer found no place for a carry-chain cell (run 8a). The release runs place without regions (runs/full_pnr, section 5) |
 | Trace capture OOC a third above its clocks | not met for clk_core | clk_sdram 193.39 and 204.83 MHz on seeds 1 and 2 against 166.7 with the block RAM output registers absorbed (178.51 and 181.59 without, runs/ebr_outreg, section 3.1, commit a3c3fc5); clk_core 56.18 and 58.66 MHz against 66.7, above the image clock of 50 MHz: the core path runs from the input write flag through the loss ports, most of it routing (`make trace-ooc TRACE_OOC_SEEDS="1 2"`, runs/trace_ooc, section 6). Seed 3 was not run |
 | LUT estimates | not met | packed logic cells of the whole image on commit 8c482a9 (`make unit-cells`, runs/unit_cells): position engine 9,448 against 8,500; field buffers 2,116 to 2,134 against 1,000; small-block folds about 2,800 each with no line of their own; ingress 5,090 against 2,600; egress 3,489 against 2,000; trace capture, writer, SDRAM controller and trigger buffer 11,575 against 4,500; 69,767 in all against 49,600. The packer names cells after nets, so a few hundred cells move between units from one netlist to the next |

@@ -538,29 +538,33 @@ A first run of commit 98f6b18 was stopped during placement, because
 command had passed the two pin stages. Commit 5122b0a holds `ready` back by
 those two cycles, and run 10c places the netlist of 28da9da, which adds the
 block RAM output register pass. Seeds 5 to 8 were placed beside seeds 1 to
-4 to learn how often the netlist routes.
+4 to learn how often the netlist routes and closes.
 
-Seed 3 routed in 1,709 s and meets every clock, with no hold violation
-reported, the crossings passing (`tools/crossings.py`, 0 failing) and 121
-of 121 pins registered in their I/O cells (`tools/io_registers.py`).
-Seeds 1, 2 and 4 stalled in router1: after about 40 minutes of routing
-their arcs left no longer fell (239,334, 175,537 and 26,770), and a
-thousand iterations took 120 to 240 s against 2 to 5 s while routing
-progressed.
+Seeds 3 and 6 meet every clock, with no hold violation reported, the
+crossings passing (`tools/crossings.py`, 0 failing) and 121 of 121 pins
+registered in their I/O cells (`tools/io_registers.py`) on both. Seeds 3, 4,
+5, 6 and 7 routed, in 1,709 s, 4,997 s, 3,299 s, 1,905 s and 1,296 s.
+Seeds 1, 2 and 8 were stopped after 94, 93 and 59 minutes of routing with
+228,216, 117,287 and 23,938 arcs left, when a thousand iterations took 37
+to 183 s against 2 to 8 s while routing progressed. Seed 4 had looked
+stalled at 27,000 arcs for 30 minutes before it finished.
 
-| Clock | Constraint (MHz) | Seed 3 |
-|---|---|---|
-| clk_core | 50.00 | 56.94 |
-| rx_sclk | 150.01 | 152.37 |
-| tx_sclk | 150.01 | 174.95 |
-| clk_sdram | 125.00 | 129.45 |
-| clk_bridge | 100.00 | 154.87 |
+| Clock | Constraint (MHz) | Seed 3 | Seed 4 | Seed 5 | Seed 6 | Seed 7 |
+|---|---|---|---|---|---|---|
+| clk_core | 50.00 | 56.94 | 56.56 | 53.40 | 57.95 | 57.58 |
+| rx_sclk | 150.01 | 152.37 | 144.78 | 167.70 | 162.00 | 147.04 |
+| tx_sclk | 150.01 | 174.95 | 146.52 | 182.08 | 167.08 | 138.60 |
+| clk_sdram | 125.00 | 129.45 | 143.62 | 112.16 | 129.05 | 119.92 |
+| clk_bridge | 100.00 | 154.87 | 155.64 | 167.00 | 164.45 | 138.85 |
 
 ```
 Info:   clk-to-q  0.40  0.40 Source u_sdram_ctrl.stage_addr_TRELLIS_FF_Q_2.Q
 Info: 0.50 ns logic, 7.23 ns routing                       (seed 3, clk_sdram, into SDRAM_A[10])
 Info:   clk-to-q  4.26  4.26 Source u_link_tx.memory.0.0.DOB9
 Info: 4.26 ns logic, 1.45 ns routing                       (seed 3, tx_sclk, into the fetch register)
+Info: 0.86 ns logic, 7.48 ns routing                       (seed 7, clk_sdram, SDRAM reset into the stage_addr LSR)
+Info: 0.94 ns logic, 7.98 ns routing                       (seed 5, clk_sdram, trace_writer slot_free into the trace capture)
+Info: 1.48 ns logic, 5.35 ns routing                       (seed 4, tx_sclk, egress load_word into the cut decision)
 ```
 
 The clk_sdram path of seed 3 is again one route to an address pin, now
@@ -568,7 +572,11 @@ from the last of the two pin stages, which the placer still left near the
 controller, but at 7.23 ns it passes. The egress FIFO reads keep their
 4.26 ns clock-to-out, because the fetch register behind them has an
 asynchronous reset and the pass leaves it in the fabric (runs/ebr_outreg,
-section 3.2).
+section 3.2). On seed 7 the reset of the pin stages, which has no need of
+one, crosses the device to their LSR inputs, and on seed 5 a handshake
+between the trace writer and the trace capture does. The tx_sclk misses of
+seeds 4 and 7 and the rx_sclk misses of seeds 4 and 7 are routing around
+the egress cut decision and the lane judge registers.
 
 The placement of seed 3 is drawn in placement_28da9da_seed3.png (x from
 the left, y from the top, colours of tools/placement_png.py): the trace
@@ -583,27 +591,29 @@ in patches top centre and lower right.
 The following table compares the committed seed of run 9c with the routed
 seeds of runs 10b and 10c.
 
-| Clock | Constraint (MHz) | Run 9c seed 1 (8c482a9) | Run 10b seed 1 (5fb2149) | Run 10b seeds 2 and 3 | Run 10c seed 3 (28da9da) |
+| Clock | Constraint (MHz) | Run 9c seed 1 (8c482a9) | Run 10b seed 1 (5fb2149) | Run 10b seeds 2 and 3 | Run 10c seeds 3 and 6 (28da9da) |
 |---|---|---|---|---|---|
-| clk_core | 50.00 | 56.68 | 55.51 | 56.72, 55.62 | 56.94 |
-| rx_sclk | 150.01 | 144.53 | 166.39 | 158.18, 170.97 | 152.37 |
-| tx_sclk | 150.01 | 143.53 | 176.37 | 175.47, 169.49 | 174.95 |
-| clk_sdram | 125.00 | 119.27 | 120.29 | 126.33, 128.44 | 129.45 |
-| Seeds routed of 1 to 4 | | 2 (others stopped) | 4 | | 1 |
+| clk_core | 50.00 | 56.68 | 55.51 | 56.72, 55.62 | 56.94, 57.95 |
+| rx_sclk | 150.01 | 144.53 | 166.39 | 158.18, 170.97 | 152.37, 162.00 |
+| tx_sclk | 150.01 | 143.53 | 176.37 | 175.47, 169.49 | 174.95, 167.08 |
+| clk_sdram | 125.00 | 119.27 | 120.29 | 126.33, 128.44 | 129.45, 129.05 |
+| Seeds routed of 1 to 4 | | 2 (others stopped) | 4 | | 2 (and 3 of 5 to 8) |
 
 The link depth changes moved rx_sclk and tx_sclk from misses on most seeds
-to passes on every seed of run 10b but tx_sclk on seed 4. clk_sdram passes
-for the first time, on three seeds. The committed seed 1 met every clock
-on no run. Router1 completed every seed of run 10b and only one of the
-first four of run 10c, on netlists of nearly the same size (70,453 and
-70,333 logic cells), so completion seems to depend on the placement more
-than on these changes, and the image at 84% of the device has no margin for it.
+to passes on most seeds. clk_sdram passes for the first time, on five of
+the nine routed seeds of runs 10b and 10c. Four seeds meet every clock
+(10b seeds 2 and 3, 10c seeds 3 and 6), but the committed seed 1 met every
+clock on no run. Router1 completed every seed of run 10b and five of the
+eight seeds of run 10c, seed 1 not among them, on netlists of nearly the
+same size (70,453 and 70,333 logic cells), so completion seems to depend
+on the placement more than on these changes, and the image at 84% of the
+device has no margin for it.
 
 ### 7.6 Not Checked
 
 - Hold: nextpnr printed no hold violation on any routed seed, which is only
   as strong as its model of the ECP5 global clocks (no skew).
-- The crossings and I/O registers were read on seed 1 of run 10b and seed
-  3 of run 10c only.
+- The crossings and I/O registers were read on seed 1 of run 10b and seeds
+  3 and 6 of run 10c only.
 - Regions were not tried again (section 5).
 
