@@ -27,7 +27,7 @@ bit-exact Python model that writes the vectors of every testbench.
 | model | bit-exact model (ucimodel), vector generator, Murphi models |
 | tb | unit, subsystem and top-level testbenches, ECP5 simulation models |
 | tests | model and flow tests, generated cases (tests/cases), planted-bug table |
-| flow, tools, mk | synthesis flow and conversion pass, generators and checkers, make fragments |
+| flow, tools, mk | synthesis flow, gated-clock and block RAM output register passes, generators and checkers, make fragments |
 
 ## Test command
 
