@@ -100,7 +100,10 @@ module link_rx_lane #(
   // --------------------------------------------------------------------------
   // Training character check
   // --------------------------------------------------------------------------
-  logic [8:0] last_char;
+  // The expected byte is the last byte plus one, added as it is stored, so
+  // the check is a plain compare.
+  logic       last_frame;
+  logic [7:0] expected_byte;
   logic       char_good;
   logic       frame_good;
 
@@ -108,9 +111,9 @@ module link_rx_lane #(
     case (FRAME_MODE)
       0:       frame_good = !char_data[8];
       1:       frame_good = char_data[8];
-      default: frame_good = char_data[8] != last_char[8];
+      default: frame_good = char_data[8] != last_frame;
     endcase
-    char_good = frame_good && (char_data[7:0] == last_char[7:0] + 8'd1);
+    char_good = frame_good && (char_data[7:0] == expected_byte);
   end
 
   // The sequencer sees each judged character one cycle late, which keeps
@@ -120,13 +123,17 @@ module link_rx_lane #(
 
   always_ff @(posedge rx_sclk or negedge rst_n) begin
     if (!rst_n) begin
-      last_char   <= '0;
-      judge_valid <= 1'b0;
-      judge_good  <= 1'b0;
+      last_frame    <= 1'b0;
+      expected_byte <= 8'd1;
+      judge_valid   <= 1'b0;
+      judge_good    <= 1'b0;
     end else begin
-      if (char_valid) last_char <= char_data;
-      judge_valid <= char_valid;
-      judge_good  <= char_good;
+      if (char_valid) begin
+        last_frame    <= char_data[8];
+        expected_byte <= char_data[7:0] + 8'd1;
+      end
+      judge_valid   <= char_valid;
+      judge_good    <= char_good;
     end
   end
 

@@ -647,6 +647,13 @@ module link_tx #(
     end
   end
 
+  // Fetch data
+  // No reset, so that synthesis can take this register into the block RAM
+  // output register. Its value is read only behind fetch_valid.
+  always_ff @(posedge tx_sclk) begin
+    if (take_fetch) fetched <= read_data;
+  end
+
   always_ff @(posedge tx_sclk or negedge rst_frame_n) begin
     if (!rst_frame_n) begin
       fill          <= '0;
@@ -661,7 +668,6 @@ module link_tx #(
       stage_count   <= '0;
       word_valid    <= 1'b0;
       word          <= '0;
-      fetched       <= '0;
       fetch_valid   <= 1'b0;
       read_pending  <= 1'b0;
       data_held     <= 1'b0;
@@ -691,7 +697,6 @@ module link_tx #(
       // Fetch and word registers
       data_held <= data_held_next;
       if (take_fetch) begin
-        fetched     <= read_data;
         fetch_valid <= 1'b1;
       end else if (load_word || !mid_record) begin
         fetch_valid <= 1'b0;

@@ -487,35 +487,26 @@ module sdram_ctrl #(
   always_ff @(posedge clk_sdram)
     issued_wdata <= read_ptr ? slot_wdata[1] : slot_wdata[0];
 
-  always_ff @(posedge clk_sdram or negedge rst_sdram_n) begin
-    if (!rst_sdram_n) begin
-      relay_cmd   <= CMD_NOP;
-      relay_bank  <= '0;
-      relay_addr  <= '0;
-      relay_cke   <= 1'b0;
-      relay_write <= 1'b0;
-      relay_read  <= 1'b0;
-      stage_cmd   <= CMD_NOP;
-      stage_bank  <= '0;
-      stage_addr  <= '0;
-      stage_cke   <= 1'b0;
-      stage_write <= 1'b0;
-      stage_read  <= 1'b0;
-    end else begin
-      relay_cmd   <= issued_cmd;
-      relay_bank  <= issued_bank;
-      relay_addr  <= issued_addr;
-      relay_cke   <= issued_cke;
-      relay_write <= issued_write;
-      relay_read  <= issued_read;
-      stage_cmd   <= relay_cmd;
-      stage_bank  <= relay_bank;
-      stage_addr  <= relay_addr;
-      stage_cke   <= relay_cke;
-      stage_write <= relay_write;
-      stage_read  <= relay_read;
-    end
+  // The relay and pin stages have no reset, so that the reset need not
+  // reach them near the pins. The reset synchronizer holds rst_sdram_n low
+  // for two edges after its release, and those edges fill both stages with
+  // the NOP and low CKE of the issued stage. The pins leave reset a cycle
+  // later still.
+  always_ff @(posedge clk_sdram) begin
+    relay_cmd   <= issued_cmd;
+    relay_bank  <= issued_bank;
+    relay_addr  <= issued_addr;
+    relay_cke   <= issued_cke;
+    relay_write <= issued_write;
+    relay_read  <= issued_read;
+    stage_cmd   <= relay_cmd;
+    stage_bank  <= relay_bank;
+    stage_addr  <= relay_addr;
+    stage_cke   <= relay_cke;
+    stage_write <= relay_write;
+    stage_read  <= relay_read;
   end
+
 
   always_ff @(posedge clk_sdram) begin
     relay_wdata <= issued_wdata;
@@ -558,6 +549,22 @@ module sdram_ctrl #(
       sdram_cke <= stage_cke;
     end
   end
+
+`ifndef SYNTHESIS
+  // Idle stages as the pins leave reset
+  logic [1:0] pin_loads;
+
+  always_ff @(posedge clk_sdram or negedge pin_rst_n[0]) begin
+    if (!pin_rst_n[0]) begin
+      pin_loads <= '0;
+    end else if (pin_loads != 2'(PIN_STAGES)) begin
+      pin_loads <= pin_loads + 2'd1;
+      if (stage_cmd != CMD_NOP || stage_cke || stage_write || stage_read)
+        $error("%m: pin stage not idle as the pins leave reset, command %h CKE %b",
+               stage_cmd, stage_cke);
+    end
+  end
+`endif
 
   for (genvar i = 0; i < 32; i++) begin : g_dq
     sdram_dq_pin u_pin (

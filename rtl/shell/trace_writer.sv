@@ -102,6 +102,15 @@ module trace_writer #(
   logic                    restart_sdram;
   logic                    writer_idle;
   logic [5:0]              pair_wait;
+  logic                    grant_valid;
+  logic                    grant_write;
+  logic [23:0]             grant_addr;
+  logic [31:0]             grant_wdata;
+  logic                    slice_ready;
+  logic                    spare_valid;
+  logic                    spare_write;
+  logic [23:0]             spare_addr;
+  logic [31:0]             spare_wdata;
 
   // The controller's ready rises once after its power-up sequence and falls
   // only with the SDRAM reset, which resets the writer too. A copy next to
@@ -150,7 +159,8 @@ module trace_writer #(
     endcase
   end
 
-  assign writer_idle = write_state == WRITE_IDLE && !(req_valid && req_write);
+  assign writer_idle = write_state == WRITE_IDLE && !(grant_valid && grant_write)
+                     && !(spare_valid && spare_write) && !(req_valid && req_write);
 
   link_pulse_sync u_restart (
     .src_clk   (clk_core),
@@ -321,33 +331,65 @@ module trace_writer #(
   // ==========================================================================
   // The writer goes first while the input FIFO of the trace capture is more
   // than half full, and the two alternate by request otherwise.
-  logic slot_free;
-  logic last_read;
+  logic        slot_free;
+  logic        last_read;
 
-  assign slot_free   = !req_valid || req_ready;
+  assign slot_free   = !grant_valid || slice_ready;
   assign write_grant = slot_free && ctrl_up && write_offer
                      && (fifo_urgent || !read_offer || last_read);
   assign read_grant  = slot_free && ctrl_up && read_offer && !write_grant;
 
   always_ff @(posedge clk_sdram or negedge rst_sdram_n) begin
     if (!rst_sdram_n) begin
-      req_valid <= 1'b0;
-      req_write <= 1'b0;
-      req_addr  <= '0;
-      req_wdata <= '0;
-      last_read <= 1'b0;
+      grant_valid <= 1'b0;
+      grant_write <= 1'b0;
+      grant_addr  <= '0;
+      grant_wdata <= '0;
+      last_read   <= 1'b0;
     end else if (slot_free) begin
-      req_valid <= write_grant || read_grant;
+      grant_valid <= write_grant || read_grant;
       if (write_grant) begin
-        req_write <= 1'b1;
-        req_addr  <= 24'(pointer);
-        req_wdata <= write_word;
-        last_read <= 1'b0;
+        grant_write <= 1'b1;
+        grant_addr  <= 24'(pointer);
+        grant_wdata <= write_word;
+        last_read   <= 1'b0;
       end else if (read_grant) begin
-        req_write <= 1'b0;
-        req_addr  <= 24'(read_pointer);
-        last_read <= 1'b1;
+        grant_write <= 1'b0;
+        grant_addr  <= 24'(read_pointer);
+        last_read   <= 1'b1;
       end
+    end
+  end
+
+  // Request register slice
+  // The controller's ready comes from the far side of the device, so the
+  // grant takes its ready from the slice's own spare register instead. The
+  // slice passes a request a cycle.
+  assign slice_ready = !spare_valid;
+
+  always_ff @(posedge clk_sdram or negedge rst_sdram_n) begin
+    if (!rst_sdram_n) begin
+      req_valid   <= 1'b0;
+      req_write   <= 1'b0;
+      req_addr    <= '0;
+      req_wdata   <= '0;
+      spare_valid <= 1'b0;
+    end else if (!req_valid || req_ready) begin
+      req_valid   <= spare_valid || grant_valid;
+      req_write   <= spare_valid ? spare_write : grant_write;
+      req_addr    <= spare_valid ? spare_addr  : grant_addr;
+      req_wdata   <= spare_valid ? spare_wdata : grant_wdata;
+      spare_valid <= 1'b0;
+    end else if (grant_valid && slice_ready) begin
+      spare_valid <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk_sdram) begin
+    if (slice_ready) begin
+      spare_write <= grant_write;
+      spare_addr  <= grant_addr;
+      spare_wdata <= grant_wdata;
     end
   end
 
