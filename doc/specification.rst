@@ -739,10 +739,13 @@ cannot sit near every pin. One route across the device took 8.36 ns with
 one stage (seed 2 of run 9d in the run record of the whole image, section
 6) and 7.82 ns with two, where the placer put the second stage beside the
 controller (seed 1 of run 10b, section 7). The two pin stages split the
-route in three. The reset of
-those registers and of the data pins is released from five local copies of
-a last reset stage, one for the command and address pins and one per data
-byte.
+route in three. They have no reset, because the reset route to them
+crossed the device in one cycle (seed 7 of run 10c). The reset synchronizer
+holds the controller in reset for two edges after its release, which fill
+both stages with the idle command, and a simulation check stops a bench in
+which the pins leave reset with any other command. The pin registers
+themselves are reset from five local copies of a last reset stage, one for
+the command and address pins and one per data byte.
 
 Block RAMs and the cells of carry chains are left out of the regions,
 because the packer places a chain as one cluster with its feed cells. With

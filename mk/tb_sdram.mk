@@ -119,7 +119,8 @@ unit-sdram: $(SDRAM_TB_BUILD)/ctrl_fast/Vtb_sdram_ctrl $(SDRAM_TB_BUILD)/ctrl_sl
 # failure of the clean build, and a capture one edge early at the slow
 # corner or one edge late at the fast corner must fail the read-back. An
 # input setup of 0.5 ns at the slow corner, 0.4 ns past the margin, must
-# fail as well.
+# fail as well, and so must a power-up reset of one clock period, which
+# leaves the unreset pin stages short of the idle command.
 unit-sdram-negative: $(SDRAM_TB_BUILD)/ctrl_fast/Vtb_sdram_ctrl $(SDRAM_TB_BUILD)/ctrl_early/Vtb_sdram_ctrl \
                      $(SDRAM_TB_BUILD)/ctrl_late/Vtb_sdram_ctrl $(SDRAM_TB_BUILD)/ctrl_setup/Vtb_sdram_ctrl
 	@log=$(SDRAM_TB_BUILD)/ctrl_corrupt.log; \
@@ -132,4 +133,8 @@ unit-sdram-negative: $(SDRAM_TB_BUILD)/ctrl_fast/Vtb_sdram_ctrl $(SDRAM_TB_BUILD
 	  grep -E '^(board|FAIL read-back)' $$log | sed "s/^/capture $$run: /"; \
 	  grep -q '^FAIL read-back' $$log || { echo "unit-sdram-negative: FAIL, capture $$run not caught"; exit 1; }; \
 	done; \
-	echo "unit-sdram-negative: PASS, the corrupted word, both wrong capture edges and the 0.5 ns setup are caught"
+	log=$(SDRAM_TB_BUILD)/ctrl_short_reset.log; \
+	timeout $(SDRAM_TIMEOUT) $(SDRAM_TB_BUILD)/ctrl_fast/Vtb_sdram_ctrl +reset_periods=1 > $$log 2>&1; \
+	grep -m1 'pin stage not idle' $$log | sed 's/^.*pin stage/reset of one period: pin stage/'; \
+	grep -q 'pin stage not idle' $$log || { echo "unit-sdram-negative: FAIL, reset of one period not caught"; exit 1; }; \
+	echo "unit-sdram-negative: PASS, the corrupted word, both wrong capture edges, the 0.5 ns setup and a reset of one period are caught"

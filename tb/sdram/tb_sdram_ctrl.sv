@@ -180,6 +180,7 @@ module tb_sdram_ctrl #(
   int          ready_high_in_reset = 0;
   int          offered_in_reset = 0;
   int          corrupt_read = -1;
+  int          reset_periods = 3;
   int          lost_reads = 0;
   int          errors_at_ready = 0;
   bit          four_state;
@@ -371,9 +372,11 @@ module tb_sdram_ctrl #(
       mirror_page[page] = -1;
     if ($value$plusargs("corrupt_read=%d", corrupt_read))
       $display("corrupting the expected data of read %0d", corrupt_read);
+    if ($value$plusargs("reset_periods=%d", reset_periods))
+      $display("releasing the power-up reset after %0d clock periods", reset_periods);
 
     // Power-up
-    #(3 * PERIOD + 1.0);
+    #(reset_periods * PERIOD + 1.0);
     rst_sdram_n = 1'b1;
     wait_ready(ready_cycles);
     check("power-up", ready && model_errors() == 0 && u_model.init_count == 1,
