@@ -398,29 +398,30 @@ module uci_field_buffer
   end
 
   // Stage R3: segment extraction
-  data_word_t          even_word, odd_word, first_word, second_word;
-  logic [LLR_BITS-1:0] pair    [2*WORD_LLRS];
-  logic [LLR_BITS-1:0] shifted_out [4][2*WORD_LLRS];
+  // The segment takes lanes offset up of the first word and the lanes below
+  // offset of the second, so each lane is picked from one of the two words
+  // and a rotation by offset then puts the first LLR in lane 0.
+  data_word_t          even_word, odd_word;
+  logic [LLR_BITS-1:0] picked  [WORD_LLRS];
+  logic [LLR_BITS-1:0] rotated [WORD_LLRS];
 
   // The tail word of a half is read here, two cycles after its segment was
   // issued. It is written only at the end of a fill, and a half is filled
   // only after its reads have drained, so the late read sees the same word.
-  assign even_word   = r2_tail[0] ? tail_word[r2_half] : decoded[0];
-  assign odd_word    = r2_tail[1] ? tail_word[r2_half] : decoded[1];
-  assign first_word  = r2_odd_first ? odd_word : even_word;
-  assign second_word = r2_odd_first ? even_word : odd_word;
+  assign even_word = r2_tail[0] ? tail_word[r2_half] : decoded[0];
+  assign odd_word  = r2_tail[1] ? tail_word[r2_half] : decoded[1];
 
   always_comb begin
-    for (int lane = 0; lane < WORD_LLRS; lane++) begin
-      pair[lane]             = first_word[lane*LLR_BITS +: LLR_BITS];
-      pair[WORD_LLRS + lane] = second_word[lane*LLR_BITS +: LLR_BITS];
+    for (int lane = 0; lane < WORD_LLRS; lane++)
+      picked[lane] = ((3'(lane) < r2_offset) != r2_odd_first) ? odd_word[lane*LLR_BITS +: LLR_BITS]
+                                                             : even_word[lane*LLR_BITS +: LLR_BITS];
+    rotated = picked;
+    for (int stage = 0; stage < 3; stage++) begin
+      logic [LLR_BITS-1:0] moved [WORD_LLRS];
+      for (int lane = 0; lane < WORD_LLRS; lane++)
+        moved[lane] = r2_offset[stage] ? rotated[(lane + (1 << stage)) % WORD_LLRS] : rotated[lane];
+      rotated = moved;
     end
-    shifted_out[0] = pair;
-    for (int stage = 0; stage < 3; stage++)
-      for (int lane = 0; lane < 2 * WORD_LLRS; lane++)
-        shifted_out[stage+1][lane] = (r2_offset[stage] && lane + (1 << stage) < 2 * WORD_LLRS)
-                                     ? shifted_out[stage][(lane + (1 << stage)) % (2*WORD_LLRS)]
-                                     : shifted_out[stage][lane];
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -437,7 +438,7 @@ module uci_field_buffer
 
   always_ff @(posedge clk) begin
     for (int lane = 0; lane < WORD_LLRS; lane++)
-      seg_llr[lane*LLR_BITS +: LLR_BITS] <= shifted_out[3][lane];
+      seg_llr[lane*LLR_BITS +: LLR_BITS] <= rotated[lane];
     seg_tag <= r2_tag;
   end
 
