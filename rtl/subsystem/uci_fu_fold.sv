@@ -92,15 +92,16 @@ module uci_fu_fold
   // --------------------------------------------------------------------------
   // Stage B writes its sum in the cycle that stage A would read the same row,
   // so A skips that read and takes the word from the forward register. The
-  // forward register keeps the gated write data, which equals the sum
-  // whenever it is used, so one level of logic serves both.
+  // LLR enters stage B as two addends, one per half of the word and the other
+  // one held at zero, so both halves pass through an adder and no half is
+  // selected. The addends are zero outside a fold, and the word is gated
+  // with them, so a clear writes zero through the same adders.
   logic [BANKS-1:0]      b_valid;
   logic [BANKS-1:0]      b_forward;
-  logic [BANKS-1:0]      b_high;
   logic [6:0]            b_row      [BANKS];
-  logic [LLR_BITS-1:0]   b_llr      [BANKS];
+  acc_t                  b_low_llr  [BANKS];
+  acc_t                  b_high_llr [BANKS];
   logic [2*ACC_BITS-1:0] forward    [BANKS];
-  logic [2*ACC_BITS-1:0] updated    [BANKS];
   logic [2*ACC_BITS-1:0] read_data  [BANKS];
   logic [2*ACC_BITS-1:0] write_data [BANKS];
   logic [BANKS-1:0]      hazard;
@@ -108,13 +109,10 @@ module uci_fu_fold
   always_comb begin
     for (int bank = 0; bank < BANKS; bank++) begin
       logic [2*ACC_BITS-1:0] word;
-      acc_t                  sum;
       hazard[bank]     = a_valid[bank] && b_valid[bank] && a_row[bank] == b_row[bank];
-      word             = b_forward[bank] ? forward[bank] : read_data[bank];
-      sum              = acc_t'(b_high[bank] ? word[ACC_BITS +: ACC_BITS] : word[0 +: ACC_BITS]) +
-                         acc_t'(signed'(b_llr[bank]));
-      updated[bank]    = b_high[bank] ? {sum, word[0 +: ACC_BITS]} : {word[ACC_BITS +: ACC_BITS], sum};
-      write_data[bank] = b_valid[bank] ? updated[bank] : '0;
+      word             = b_valid[bank] ? (b_forward[bank] ? forward[bank] : read_data[bank]) : '0;
+      write_data[bank] = {acc_t'(word[ACC_BITS +: ACC_BITS]) + b_high_llr[bank],
+                          acc_t'(word[0 +: ACC_BITS]) + b_low_llr[bank]};
     end
   end
 
@@ -130,10 +128,10 @@ module uci_fu_fold
 
   always_ff @(posedge clk) begin
     for (int bank = 0; bank < BANKS; bank++) begin
-      b_row[bank]   <= a_row[bank];
-      b_high[bank]  <= a_high[bank];
-      b_llr[bank]   <= a_llr[bank];
-      forward[bank] <= write_data[bank];
+      b_row[bank]      <= a_row[bank];
+      b_low_llr[bank]  <= (a_valid[bank] && !a_high[bank]) ? acc_t'(signed'(a_llr[bank])) : '0;
+      b_high_llr[bank] <= (a_valid[bank] && a_high[bank]) ? acc_t'(signed'(a_llr[bank])) : '0;
+      forward[bank]    <= write_data[bank];
     end
   end
 
