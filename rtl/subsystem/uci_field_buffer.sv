@@ -39,6 +39,7 @@ module uci_field_buffer
   input  logic [13:0]           rd_addr,
   input  logic [3:0]            rd_count,
   input  logic [TAG_BITS-1:0]   rd_tag,
+  input  logic [2:0]            rd_lane,
   output logic                  seg_valid,
   output logic [8*LLR_BITS-1:0] seg_llr,
   output logic [TAG_BITS-1:0]   seg_tag,
@@ -330,6 +331,7 @@ module uci_field_buffer
   logic [1:0]          r1_used;
   logic                r1_odd_first;
   logic [2:0]          r1_offset;
+  logic [2:0]          r1_rotation;
   logic                r1_half;
   logic [1:0]          r1_tail;
   logic [TAG_BITS-1:0] r1_tag;
@@ -347,6 +349,7 @@ module uci_field_buffer
   always_ff @(posedge clk) begin
     r1_odd_first <= first_index[0];
     r1_offset    <= rd_addr[2:0];
+    r1_rotation  <= rd_addr[2:0] - rd_lane;
     r1_half      <= rd_half;
     r1_tag       <= rd_tag;
     r1_tail[0]   <= tail_valid[rd_half] && tail_index[rd_half] == even_index;
@@ -359,6 +362,7 @@ module uci_field_buffer
   logic [1:0]          r2_used;
   logic                r2_odd_first;
   logic [2:0]          r2_offset;
+  logic [2:0]          r2_rotation;
   logic                r2_half;
   logic [1:0]          r2_tail;
   logic [TAG_BITS-1:0] r2_tag;
@@ -378,6 +382,7 @@ module uci_field_buffer
     r2_raw[1]    <= bank_data[1];
     r2_odd_first <= r1_odd_first;
     r2_offset    <= r1_offset;
+    r2_rotation  <= r1_rotation;
     r2_half      <= r1_half;
     r2_tail      <= r1_tail;
     r2_tag       <= r1_tag;
@@ -399,8 +404,8 @@ module uci_field_buffer
 
   // Stage R3: segment extraction
   // The segment takes lanes offset up of the first word and the lanes below
-  // offset of the second, so each lane is picked from one of the two words
-  // and a rotation by offset then puts the first LLR in lane 0.
+  // offset of the second, so each lane is picked from one of the two words.
+  // One rotation then puts the first LLR of the segment in lane rd_lane.
   data_word_t          even_word, odd_word;
   logic [LLR_BITS-1:0] picked  [WORD_LLRS];
   logic [LLR_BITS-1:0] rotated [WORD_LLRS];
@@ -419,7 +424,7 @@ module uci_field_buffer
     for (int stage = 0; stage < 3; stage++) begin
       logic [LLR_BITS-1:0] moved [WORD_LLRS];
       for (int lane = 0; lane < WORD_LLRS; lane++)
-        moved[lane] = r2_offset[stage] ? rotated[(lane + (1 << stage)) % WORD_LLRS] : rotated[lane];
+        moved[lane] = r2_rotation[stage] ? rotated[(lane + (1 << stage)) % WORD_LLRS] : rotated[lane];
       rotated = moved;
     end
   end

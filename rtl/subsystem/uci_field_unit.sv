@@ -50,6 +50,7 @@ module uci_field_unit
   logic [13:0]           rd_addr;
   logic [3:0]            rd_count;
   logic [TAG_BITS-1:0]   rd_tag;
+  logic [2:0]            rd_lane;
   logic                  seg_valid;
   logic [8*LLR_BITS-1:0] seg_llr;
   logic [TAG_BITS-1:0]   seg_tag;
@@ -80,6 +81,7 @@ module uci_field_unit
     .rd_addr       (rd_addr),
     .rd_count      (rd_count),
     .rd_tag        (rd_tag),
+    .rd_lane       (rd_lane),
     .seg_valid     (seg_valid),
     .seg_llr       (seg_llr),
     .seg_tag       (seg_tag),
@@ -106,6 +108,7 @@ module uci_field_unit
     .rd_addr          (rd_addr),
     .rd_count         (rd_count),
     .rd_tag           (rd_tag),
+    .rd_lane          (rd_lane),
     .seg_valid        (seg_valid),
     .seg_llr          (seg_llr),
     .seg_tag          (seg_tag),

@@ -29,6 +29,7 @@ module uci_fu_core
   output logic [13:0]           rd_addr,
   output logic [3:0]            rd_count,
   output logic [TAG_BITS-1:0]   rd_tag,
+  output logic [2:0]            rd_lane,
   input  logic                  seg_valid,
   input  logic [8*LLR_BITS-1:0] seg_llr,
   input  logic [TAG_BITS-1:0]   seg_tag,
@@ -251,6 +252,7 @@ module uci_fu_core
   assign rd_addr  = (issue_block ? e_block : 14'd0) + column_start + 14'(band_row);
   assign rd_count = rows_here;
   assign rd_tag   = {group_end, column[2:0], fill_array};
+  assign rd_lane  = column[2:0];
 
   // Group records, kept until the group is read out
   logic [7:0]  group_band_row [ARRAYS];
@@ -306,7 +308,8 @@ module uci_fu_core
   // arrays cover the read latency of the buffer. The arrays are skewed over
   // eight small memories: row r of column c sits in memory (r + c) mod 8 at
   // address {array, c}, so a column is one write and a row one read in every
-  // memory.
+  // memory. The buffer delivers row r of the segment in lane (r + c) mod 8
+  // (rd_lane), so lane m goes straight to memory m.
   logic [1:0]          seg_array;
   logic [2:0]          seg_column;
   logic                seg_last;
@@ -320,10 +323,8 @@ module uci_fu_core
   assign accept_seg = seg_valid && (state == S_FOLD || state == S_DRAIN);
 
   for (genvar memory = 0; memory < 8; memory++) begin : g_diagonal
-    logic [2:0] write_row;
     logic [2:0] read_column;
 
-    assign write_row   = 3'(memory) - seg_column;
     assign read_column = 3'(memory) - read_row;
 
     uci_sram_1r1w #(
@@ -333,7 +334,7 @@ module uci_fu_core
       .wr_clk  (gated_clk),
       .wr_en   (accept_seg),
       .wr_addr ({seg_array, seg_column}),
-      .wr_data (seg_llr[write_row*LLR_BITS +: LLR_BITS]),
+      .wr_data (seg_llr[memory*LLR_BITS +: LLR_BITS]),
       .rd_clk  (gated_clk),
       .rd_en   (read_go),
       .rd_addr ({read_array, read_column}),
