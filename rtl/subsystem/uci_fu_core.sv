@@ -235,7 +235,8 @@ module uci_fu_core
   logic       can_issue;
   logic       band_last;
 
-  assign length_here  = column_length(column, size, row_full, column_split);
+  // The length of the current column is a flop, loaded from length_next as
+  // the column advances, so the column counter feeds one length only.
   assign length_next  = column_length(column + 8'd1, size, row_full, column_split);
   assign length_first = column_length(8'd0, size, row_full, column_split);
   assign rows_left    = length_here - band_row;
@@ -266,6 +267,7 @@ module uci_fu_core
       issue_block  <= 1'b0;
       band_row     <= '0;
       column       <= '0;
+      length_here  <= length_first;
       column_start <= '0;
       band_start   <= '0;
       issue_done   <= e_block == '0;
@@ -283,9 +285,11 @@ module uci_fu_core
 
       if (next_active) begin
         column       <= column + 8'd1;
+        length_here  <= length_next;
         column_start <= column_start + 14'(length_here);
       end else begin
         column       <= '0;
+        length_here  <= length_first;
         column_start <= '0;
         if (!band_last) begin
           band_row   <= band_row + 8'd8;
