@@ -50,7 +50,6 @@ package uci_pe_pkg;
     logic [1:0][3:0]                     csi_start;
     logic [MAX_SYMBOLS-1:0]              dmrs;
     logic [MAX_SYMBOLS-1:0]              nonempty;
-    logic [MAX_SYMBOLS-1:0][SYM_LLR_BITS-1:0] sym_llrs;
     logic [3:0]                          first_symbol;
     logic [SYM_LLR_BITS-1:0]             first_llrs;
     logic [3:0]                          last_symbol;

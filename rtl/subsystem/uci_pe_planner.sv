@@ -26,7 +26,12 @@ module uci_pe_planner
   input  logic                    build_free,
   output logic                    plan_ready,
   output logic [3:0]              plan_entry,
-  output slot_plan_t [1:0]        plans
+  output slot_plan_t [1:0]        plans,
+
+  // LLRs per symbol of either plan
+  input  logic                    llrs_gen,
+  input  logic [3:0]              llrs_symbol,
+  output logic [SYM_LLR_BITS-1:0] llrs_value
 );
 
   typedef enum logic [3:0] {
@@ -520,7 +525,6 @@ module uci_pe_planner
         plans[g].csi_start    <= '0;
         plans[g].dmrs         <= '0;
         plans[g].nonempty     <= '0;
-        plans[g].sym_llrs     <= '0;
         plans[g].first_symbol <= '0;
         plans[g].first_llrs   <= '0;
         plans[g].last_symbol  <= '0;
@@ -619,7 +623,6 @@ module uci_pe_planner
           dmrs[read_symbol]                   <= tbl_rd_data[12] && symbol_in_slot;
           nonempty[read_symbol]               <= symbol_res_read != '0;
           `PLAN_WRITE(dmrs[read_symbol], tbl_rd_data[12] && symbol_in_slot)
-          `PLAN_WRITE(sym_llrs[read_symbol], symbol_llrs_read)
           `PLAN_WRITE(nonempty[read_symbol], symbol_res_read != '0)
           total_llrs <= total_llrs + (G_BITS+4)'(symbol_llrs_read);
         end else if (capture_item < 5'(READ_SCRAMBLE)) begin
@@ -839,6 +842,22 @@ module uci_pe_planner
       end
     end
   end
+
+  // --------------------------------------------------------------------------
+  // LLRs per symbol
+  // --------------------------------------------------------------------------
+  // Kept in LUT RAM, which replaces a 28-word register file and its read
+  // select. Every symbol word writes its entry, so a plan never reads an
+  // entry of an older slot.
+  logic [SYM_LLR_BITS-1:0] llrs_table [32];
+
+  always_ff @(posedge clk) begin
+    if (capture_valid[1] && state != IDLE && capture_item >= 5'(READ_SYMBOL) &&
+        capture_item < 5'(READ_CODE))
+      llrs_table[{gen, read_symbol}] <= symbol_llrs_read;
+  end
+
+  assign llrs_value = llrs_table[{llrs_gen, llrs_symbol}];
 
   // Values of the next symbol
   task automatic load_symbol();

@@ -105,6 +105,11 @@ module uci_position_engine
   logic [1:0] store_busy;
   logic       alloc_gen;
 
+  // LLR count of the symbol after the one in progress
+  logic                    check_gen;
+  logic [3:0]              next_symbol;
+  logic [SYM_LLR_BITS-1:0] next_llrs;
+
   uci_pe_planner u_planner (
     .clk          (clk),
     .rst_n        (rst_n),
@@ -120,7 +125,10 @@ module uci_position_engine
     .build_free   (!store_busy[alloc_gen]),
     .plan_ready   (plan_ready),
     .plan_entry   (plan_entry),
-    .plans        (store)
+    .plans        (store),
+    .llrs_gen     (check_gen),
+    .llrs_symbol  (next_symbol),
+    .llrs_value   (next_llrs)
   );
 
   assign plan = store[alloc_gen];
@@ -225,8 +233,6 @@ module uci_position_engine
   logic [SYM_LLR_BITS-1:0] check_remaining;
   logic                    check_first;
   logic [4:0]              word_phase;
-  logic [3:0]              next_symbol;
-  logic [SYM_LLR_BITS-1:0] next_llrs;
   logic                    length_error;
   logic                    symbol_end;
   logic                    slot_end;
@@ -238,8 +244,10 @@ module uci_position_engine
   // spends 14 cycles in this pipeline before the crossbar sees it.
   assign field_claim = start_slot ? plan.polar : '0;
 
+  assign check_gen = open ? cur_gen : alloc_gen;
+
   always_comb begin
-    check_plan = store[open ? cur_gen : alloc_gen];
+    check_plan = store[check_gen];
     if (open) begin
       check_symbol    = cur_symbol;
       check_remaining = cur_remaining;
@@ -256,7 +264,6 @@ module uci_position_engine
     for (int index = MAX_SYMBOLS - 1; index >= 0; index--) begin
       if (check_plan.nonempty[index] && ABOVE_TABLE[check_symbol][index]) next_symbol = 4'(index);
     end
-    next_llrs = check_plan.sym_llrs[next_symbol];
   end
 
   always_comb begin
