@@ -90,13 +90,23 @@ module uci_pe_expander
 
   // --------------------------------------------------------------------------
   // Input register
-
   // --------------------------------------------------------------------------
+  // A class takes three bits. Only HARQ-ACK on reserved REs punctures, so a
+  // punctured RE always goes to HARQ-ACK and its dest bits carry punct_csi2.
+`ifndef SYNTHESIS
+  always_ff @(posedge clk or negedge rst_n) begin
+    for (int position = 0; position < 16; position++) begin
+      if (rst_n && in_valid && in_re_punct[position] && in_re_dest[position] != DEST_ACK)
+        $error("%m: punctured RE %0d outside HARQ-ACK", position);
+    end
+  end
+`endif
+
   logic                  valid;
   logic [4:0]            count;
   logic [15:0]           starts, zero, one;
   logic [2:0][2:0]       codes;
-  logic [15:0][3:0]      re_class;   // {punct_csi2, punct, dest}
+  logic [15:0][2:0]      re_class;   // {punct, dest}, or {punct, 0, punct_csi2}
   logic [WORD_BITS-1:0]  llr;
   logic [15:0]           bits, bits_before;
   logic [PAYLOAD-1:0]    payload;
@@ -122,8 +132,8 @@ module uci_pe_expander
       one         <= one_now;
       codes       <= in_codes;
       for (int position = 0; position < 16; position++)
-        re_class[position] <= {in_re_punct_csi2[position], in_re_punct[position],
-                               in_re_dest[position]};
+        re_class[position] <= in_re_punct[position] ? {2'b10, in_re_punct_csi2[position]}
+                                                    : {1'b0, in_re_dest[position]};
       llr         <= in_llr;
       bits        <= in_bits;
       bits_before <= in_bits_before;
@@ -149,7 +159,7 @@ module uci_pe_expander
   logic [15:0][4:0]      m_start_count;
   logic [15:0]           m_zero, m_one;
   logic [2:0][2:0]       m_codes;
-  logic [15:0][3:0]      m_re_class;
+  logic [15:0][2:0]      m_re_class;
   logic [WORD_BITS-1:0]  m_llr;
   logic [15:0]           m_bits, m_bits_before;
   logic [PAYLOAD-1:0]    m_payload;
@@ -209,8 +219,9 @@ module uci_pe_expander
 
   localparam logic [31:0][15:0] LANE_TABLE = build_lane_table();
 
-  logic [3:0]            carry_class;
-  logic [15:0][3:0]      lane_class;
+  logic [2:0]            carry_class;
+  logic [15:0][2:0]      lane_class;
+  logic [15:0][1:0]      lane_dest;
   logic [15:0][1:0]      lane_ph;
   logic [15:0][7:0]      lane_llr;
   logic [15:0]           lane_on;
@@ -219,7 +230,7 @@ module uci_pe_expander
   // selects among the carried class and the classes of REs up to its own.
   for (genvar lane = 0; lane < 16; lane++) begin : g_class
     localparam int SELECT_BITS = $clog2(lane + 2);
-    logic [lane+1:0][3:0]   reachable;
+    logic [lane+1:0][2:0]   reachable;
     logic [SELECT_BITS-1:0] select;
 
     always_comb begin
@@ -228,6 +239,7 @@ module uci_pe_expander
     end
     assign select = SELECT_BITS'(m_start_count[lane]);
     assign lane_class[lane] = lane_on[lane] ? reachable[select] : '0;
+    assign lane_dest[lane]  = {lane_class[lane][1], lane_class[lane][0] | lane_class[lane][2]};
   end
 
   assign lane_on = m_valid ? LANE_TABLE[m_count] : '0;
@@ -235,7 +247,7 @@ module uci_pe_expander
   always_comb begin
     logic [2:0] code;
     for (int lane = 0; lane < 16; lane++) begin
-      case (lane_class[lane][1:0])
+      case (lane_dest[lane])
         DEST_ACK:  code = m_codes[0];
         DEST_CSI1: code = m_codes[1];
         DEST_CSI2: code = m_codes[2];
@@ -276,10 +288,10 @@ module uci_pe_expander
       out_payload <= m_payload;
       for (int lane = 0; lane < 16; lane++) begin
         out_llr[lane * 8 +: 8]        <= lane_llr[lane];
-        out_dest[lane * 2 +: 2]       <= lane_class[lane][1:0];
+        out_dest[lane * 2 +: 2]       <= lane_dest[lane];
         out_punct[lane]               <= lane_class[lane][2];
-        out_punct_dest[lane * 2 +: 2] <= !lane_class[lane][2] ? DEST_DATA
-                                       : lane_class[lane][3] ? DEST_CSI2 : DEST_DATA;
+        out_punct_dest[lane * 2 +: 2] <= (lane_class[lane][2] && lane_class[lane][0]) ? DEST_CSI2
+                                                                                  : DEST_DATA;
         out_ph[lane * 2 +: 2]         <= lane_ph[lane];
       end
     end
