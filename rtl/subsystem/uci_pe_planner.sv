@@ -389,44 +389,45 @@ module uci_pe_planner
   // --------------------------------------------------------------------------
   // Stage table write port
   // --------------------------------------------------------------------------
-  // Every write to a stage entry goes through one read-modify-write port, so
-  // the eight entries share their input logic. The table is built here and
-  // copied into the plan in FINISH.
+  // Each field of a stage entry has its own write enable and one data bus
+  // shared by the eight entries, so the table is never read back. The table
+  // is built here and copied into the plan in FINISH.
   stage_hop_t [STAGES-1:0][1:0] build_stage;
-  stage_hop_t                   entry_now, entry_next;
-  logic                         entry_write;
-
-  assign entry_now = build_stage[stage_index][hop];
+  stage_hop_t                   entry_data;
+  logic                         clear_table;
+  logic                         write_present, write_last, write_hits, write_step;
 
   always_comb begin
-    entry_next  = entry_now;
-    entry_write = 1'b0;
+    clear_table   = state == SCAN_START && !restart;
+    write_present = 1'b0;
+    write_last    = 1'b0;
+    write_hits    = 1'b0;
+    write_step    = 1'b0;
+    entry_data    = '{present: 1'b1, last: symbol, hits: step_avail, step: 12'd1};
     case (state)
       SCAN: begin
-        entry_next.present = hop_g != '0;
-        entry_write        = hop_entry;
+        entry_data.present = hop_g != '0;
+        write_present      = hop_entry;
       end
       DECIDE: begin
-        entry_write = !fits || exact;
-        if (fits) begin
-          entry_next = '{present: 1'b1, last: symbol, hits: step_avail, step: 12'd1};
-        end else begin
-          entry_next.last = symbol;
-          entry_next.step = 12'd1;
-          if (re_triple == 2'd0) entry_next.hits = RE_BITS'(step_hits);
-        end
+        write_present = fits && exact;
+        write_last    = !fits || exact;
+        write_step    = !fits || exact;
+        write_hits    = exact || (!fits && re_triple == 2'd0);
+        if (!fits) entry_data.hits = RE_BITS'(step_hits);
       end
       DIVIDE_HITS: begin
-        entry_next.hits = RE_BITS'(divide_quotient);
-        entry_write     = divide_done;
+        entry_data.hits = RE_BITS'(divide_quotient);
+        write_hits      = divide_done;
       end
       DIVIDE_STEP: begin
-        entry_next.step = (divide_quotient > 18'(HITS_ALL)) ? HITS_ALL : RE_BITS'(divide_quotient);
-        entry_write     = divide_done;
+        entry_data.step = (divide_quotient > 18'(HITS_ALL)) ? HITS_ALL : RE_BITS'(divide_quotient);
+        write_step      = divide_done;
       end
       default: ;
     endcase
-    if (restart) entry_write = 1'b0;
+    if (clear_table)
+      entry_data = '{present: 1'b0, last: 4'hF, hits: HITS_ALL, step: 12'd1};
   end
 
   // --------------------------------------------------------------------------
@@ -834,11 +835,16 @@ module uci_pe_planner
   always_ff @(posedge clk) begin
     for (int index = 0; index < STAGES; index++) begin
       for (int hop_index = 0; hop_index < 2; hop_index++) begin
-        if (state == SCAN_START && !restart)
-          build_stage[index][hop_index] <= '{present: 1'b0, last: 4'hF, hits: HITS_ALL,
-                                             step: 12'd1};
-        else if (entry_write && stage_index == 2'(index) && hop == 1'(hop_index))
-          build_stage[index][hop_index] <= entry_next;
+        logic selected;
+        selected = !restart && stage_index == 2'(index) && hop == 1'(hop_index);
+        if (clear_table || (selected && write_present))
+          build_stage[index][hop_index].present <= entry_data.present;
+        if (clear_table || (selected && write_last))
+          build_stage[index][hop_index].last <= entry_data.last;
+        if (clear_table || (selected && write_hits))
+          build_stage[index][hop_index].hits <= entry_data.hits;
+        if (clear_table || (selected && write_step))
+          build_stage[index][hop_index].step <= entry_data.step;
       end
     end
   end
