@@ -71,7 +71,6 @@ module uci_pe_planner
   logic [1:0][3:0]                     ack_start;
   logic [1:0][3:0]                     csi_start;
   logic [1:0]                          ack_mode;
-  logic [MAX_SYMBOLS-1:0][RE_BITS-1:0] re_count;
   logic [MAX_SYMBOLS-1:0]              dmrs;
   logic [3:0][1:0][G_BITS-1:0]         g_value;     // reserved, ACK, CSI1, CSI2 per hop
   logic [2:0][11:0]                    code_word;
@@ -377,13 +376,23 @@ module uci_pe_planner
     end
   end
 
-  // The scan and VERIFY share one RE count lookup and one LLR product
+  // The scan and VERIFY share one RE count lookup and one LLR product. The
+  // RE counts are kept in LUT RAM, and the scan reads only entries that this
+  // slot has written.
+  logic [RE_BITS-1:0] re_table [16];
+
+  always_ff @(posedge clk) begin
+    if (capture_valid[1] && state != IDLE && capture_item >= 5'(READ_SYMBOL) &&
+        capture_item < 5'(READ_CODE))
+      re_table[read_symbol] <= symbol_res_read;
+  end
+
   logic [3:0]              lookup_symbol;
   logic [RE_BITS-1:0]      lookup_res;
   logic [SYM_LLR_BITS-1:0] lookup_llrs;
 
   assign lookup_symbol = (state == VERIFY) ? first_symbol : next_symbol;
-  assign lookup_res    = re_count[lookup_symbol];
+  assign lookup_res    = re_table[lookup_symbol];
   assign lookup_llrs   = times_re(lookup_res, re_shift, re_triple);
 
   // --------------------------------------------------------------------------
@@ -546,7 +555,6 @@ module uci_pe_planner
       ack_start       <= '0;
       csi_start       <= '0;
       ack_mode        <= '0;
-      re_count        <= '0;
       dmrs            <= '0;
       nonempty        <= '0;
       field_length    <= '0;
@@ -620,7 +628,6 @@ module uci_pe_planner
             uci_llrs <= uci_llrs + (G_BITS+4)'(tbl_rd_data[G_BITS-1:0]);
         end else if (capture_item < 5'(READ_CODE)) begin
           // Symbols past SYMBOLS are kept out of every count
-          re_count[read_symbol]               <= symbol_res_read;
           dmrs[read_symbol]                   <= tbl_rd_data[12] && symbol_in_slot;
           nonempty[read_symbol]               <= symbol_res_read != '0;
           `PLAN_WRITE(dmrs[read_symbol], tbl_rd_data[12] && symbol_in_slot)
