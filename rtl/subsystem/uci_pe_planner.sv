@@ -26,7 +26,12 @@ module uci_pe_planner
   input  logic                    build_free,
   output logic                    plan_ready,
   output logic [3:0]              plan_entry,
-  output slot_plan_t [1:0]        plans
+  output slot_plan_t [1:0]        plans,
+
+  // LLRs per symbol of either plan
+  input  logic                    llrs_gen,
+  input  logic [3:0]              llrs_symbol,
+  output logic [SYM_LLR_BITS-1:0] llrs_value
 );
 
   typedef enum logic [3:0] {
@@ -66,7 +71,6 @@ module uci_pe_planner
   logic [1:0][3:0]                     ack_start;
   logic [1:0][3:0]                     csi_start;
   logic [1:0]                          ack_mode;
-  logic [MAX_SYMBOLS-1:0][RE_BITS-1:0] re_count;
   logic [MAX_SYMBOLS-1:0]              dmrs;
   logic [3:0][1:0][G_BITS-1:0]         g_value;     // reserved, ACK, CSI1, CSI2 per hop
   logic [2:0][11:0]                    code_word;
@@ -372,56 +376,67 @@ module uci_pe_planner
     end
   end
 
-  // The scan and VERIFY share one RE count lookup and one LLR product
+  // The scan and VERIFY share one RE count lookup and one LLR product. The
+  // RE counts are kept in LUT RAM, and the scan reads only entries that this
+  // slot has written.
+  logic [RE_BITS-1:0] re_table [16];
+
+  always_ff @(posedge clk) begin
+    if (capture_valid[1] && state != IDLE && capture_item >= 5'(READ_SYMBOL) &&
+        capture_item < 5'(READ_CODE))
+      re_table[read_symbol] <= symbol_res_read;
+  end
+
   logic [3:0]              lookup_symbol;
   logic [RE_BITS-1:0]      lookup_res;
   logic [SYM_LLR_BITS-1:0] lookup_llrs;
 
   assign lookup_symbol = (state == VERIFY) ? first_symbol : next_symbol;
-  assign lookup_res    = re_count[lookup_symbol];
+  assign lookup_res    = re_table[lookup_symbol];
   assign lookup_llrs   = times_re(lookup_res, re_shift, re_triple);
 
   // --------------------------------------------------------------------------
   // Stage table write port
   // --------------------------------------------------------------------------
-  // Every write to a stage entry goes through one read-modify-write port, so
-  // the eight entries share their input logic. The table is built here and
-  // copied into the plan in FINISH.
+  // Each field of a stage entry has its own write enable and one data bus
+  // shared by the eight entries, so the table is never read back. The table
+  // is built here and copied into the plan in FINISH.
   stage_hop_t [STAGES-1:0][1:0] build_stage;
-  stage_hop_t                   entry_now, entry_next;
-  logic                         entry_write;
-
-  assign entry_now = build_stage[stage_index][hop];
+  stage_hop_t                   entry_data;
+  logic                         clear_table;
+  logic                         write_present, write_last, write_hits, write_step;
 
   always_comb begin
-    entry_next  = entry_now;
-    entry_write = 1'b0;
+    clear_table   = state == SCAN_START && !restart;
+    write_present = 1'b0;
+    write_last    = 1'b0;
+    write_hits    = 1'b0;
+    write_step    = 1'b0;
+    entry_data    = '{present: 1'b1, last: symbol, hits: step_avail, step: 12'd1};
     case (state)
       SCAN: begin
-        entry_next.present = hop_g != '0;
-        entry_write        = hop_entry;
+        entry_data.present = hop_g != '0;
+        write_present      = hop_entry;
       end
       DECIDE: begin
-        entry_write = !fits || exact;
-        if (fits) begin
-          entry_next = '{present: 1'b1, last: symbol, hits: step_avail, step: 12'd1};
-        end else begin
-          entry_next.last = symbol;
-          entry_next.step = 12'd1;
-          if (re_triple == 2'd0) entry_next.hits = RE_BITS'(step_hits);
-        end
+        write_present = fits && exact;
+        write_last    = !fits || exact;
+        write_step    = !fits || exact;
+        write_hits    = exact || (!fits && re_triple == 2'd0);
+        if (!fits) entry_data.hits = RE_BITS'(step_hits);
       end
       DIVIDE_HITS: begin
-        entry_next.hits = RE_BITS'(divide_quotient);
-        entry_write     = divide_done;
+        entry_data.hits = RE_BITS'(divide_quotient);
+        write_hits      = divide_done;
       end
       DIVIDE_STEP: begin
-        entry_next.step = (divide_quotient > 18'(HITS_ALL)) ? HITS_ALL : RE_BITS'(divide_quotient);
-        entry_write     = divide_done;
+        entry_data.step = (divide_quotient > 18'(HITS_ALL)) ? HITS_ALL : RE_BITS'(divide_quotient);
+        write_step      = divide_done;
       end
       default: ;
     endcase
-    if (restart) entry_write = 1'b0;
+    if (clear_table)
+      entry_data = '{present: 1'b0, last: 4'hF, hits: HITS_ALL, step: 12'd1};
   end
 
   // --------------------------------------------------------------------------
@@ -520,7 +535,6 @@ module uci_pe_planner
         plans[g].csi_start    <= '0;
         plans[g].dmrs         <= '0;
         plans[g].nonempty     <= '0;
-        plans[g].sym_llrs     <= '0;
         plans[g].first_symbol <= '0;
         plans[g].first_llrs   <= '0;
         plans[g].last_symbol  <= '0;
@@ -541,7 +555,6 @@ module uci_pe_planner
       ack_start       <= '0;
       csi_start       <= '0;
       ack_mode        <= '0;
-      re_count        <= '0;
       dmrs            <= '0;
       nonempty        <= '0;
       field_length    <= '0;
@@ -615,11 +628,9 @@ module uci_pe_planner
             uci_llrs <= uci_llrs + (G_BITS+4)'(tbl_rd_data[G_BITS-1:0]);
         end else if (capture_item < 5'(READ_CODE)) begin
           // Symbols past SYMBOLS are kept out of every count
-          re_count[read_symbol]               <= symbol_res_read;
           dmrs[read_symbol]                   <= tbl_rd_data[12] && symbol_in_slot;
           nonempty[read_symbol]               <= symbol_res_read != '0;
           `PLAN_WRITE(dmrs[read_symbol], tbl_rd_data[12] && symbol_in_slot)
-          `PLAN_WRITE(sym_llrs[read_symbol], symbol_llrs_read)
           `PLAN_WRITE(nonempty[read_symbol], symbol_res_read != '0)
           total_llrs <= total_llrs + (G_BITS+4)'(symbol_llrs_read);
         end else if (capture_item < 5'(READ_SCRAMBLE)) begin
@@ -831,14 +842,35 @@ module uci_pe_planner
   always_ff @(posedge clk) begin
     for (int index = 0; index < STAGES; index++) begin
       for (int hop_index = 0; hop_index < 2; hop_index++) begin
-        if (state == SCAN_START && !restart)
-          build_stage[index][hop_index] <= '{present: 1'b0, last: 4'hF, hits: HITS_ALL,
-                                             step: 12'd1};
-        else if (entry_write && stage_index == 2'(index) && hop == 1'(hop_index))
-          build_stage[index][hop_index] <= entry_next;
+        logic selected;
+        selected = !restart && stage_index == 2'(index) && hop == 1'(hop_index);
+        if (clear_table || (selected && write_present))
+          build_stage[index][hop_index].present <= entry_data.present;
+        if (clear_table || (selected && write_last))
+          build_stage[index][hop_index].last <= entry_data.last;
+        if (clear_table || (selected && write_hits))
+          build_stage[index][hop_index].hits <= entry_data.hits;
+        if (clear_table || (selected && write_step))
+          build_stage[index][hop_index].step <= entry_data.step;
       end
     end
   end
+
+  // --------------------------------------------------------------------------
+  // LLRs per symbol
+  // --------------------------------------------------------------------------
+  // Kept in LUT RAM, which replaces a 28-word register file and its read
+  // select. Every symbol word writes its entry, so a plan never reads an
+  // entry of an older slot.
+  logic [SYM_LLR_BITS-1:0] llrs_table [32];
+
+  always_ff @(posedge clk) begin
+    if (capture_valid[1] && state != IDLE && capture_item >= 5'(READ_SYMBOL) &&
+        capture_item < 5'(READ_CODE))
+      llrs_table[{gen, read_symbol}] <= symbol_llrs_read;
+  end
+
+  assign llrs_value = llrs_table[{llrs_gen, llrs_symbol}];
 
   // Values of the next symbol
   task automatic load_symbol();
