@@ -269,53 +269,77 @@ module trace_capture #(
   // Field input packers
   // ==========================================================================
   // New LLRs are rotated up by the fill, so lanes at and above the fill
-  // complete the open entry and the lanes that wrap start the next one.
+  // complete the open entry and the lanes that wrap start the next one. The
+  // first push carries the full entry, or the tail when no entry fills up,
+  // and the second push carries the tail behind a full entry.
   logic [FIELDS-1:0]        full_push;
-  entry_t [FIELDS-1:0]      full_entry;
   logic [FIELDS-1:0]        tail_push;
+  entry_t [FIELDS-1:0]      first_entry;
   entry_t [FIELDS-1:0]      tail_entry;
 
   for (genvar field = 0; field < FIELDS; field++) begin : g_pack
     logic [15:0][7:0] open_llr;
     logic [3:0]       fill;
     logic [15:0][7:0] rotated;
-    logic [15:0][7:0] merged;
-    logic [5:0]       total;
-    logic [4:0]       rest;
-    logic [15:0][7:0] next_llr;
+    logic [4:0]       total;
+    logic [3:0]       rest;
+    logic [15:0]      open_lane;
+    logic [15:0]      first_keep;
+    logic [15:0]      tail_keep;
 
+    // Rotate in four levels
     always_comb begin
-      logic [3:0] source;
-      for (int lane = 0; lane < 16; lane++) begin
-        source        = 4'(lane) - fill;
-        rotated[lane] = pack_llr[field][8*source +: 8];
-        merged[lane]  = (4'(lane) < fill) ? open_llr[lane] : rotated[lane];
+      logic [15:0][7:0] level_in;
+      rotated = pack_llr[field];
+      for (int level = 0; level < 4; level++) begin
+        level_in = rotated;
+        if (fill[level])
+          for (int lane = 0; lane < 16; lane++)
+            rotated[lane] = level_in[4'(lane - (1 << level))];
       end
-      total = 6'(fill) + 6'(pack_count[field]);
-      if (total >= 6'd16) begin
-        rest     = 5'(total - 6'd16);
-        next_llr = rotated;
-      end else begin
-        rest     = 5'(total);
-        next_llr = merged;
-      end
-
-      full_push[field]           = total >= 6'd16;
-      full_entry[field].tag      = make_tag(3'(field + 1), 5'd16, pack_slot);
-      full_entry[field].llr      = merged;
-      tail_push[field]           = pack_end && rest != 5'd0;
-      tail_entry[field].tag      = make_tag(3'(field + 1), rest, pack_slot);
-      tail_entry[field].llr      = next_llr & lane_mask(rest);
     end
 
+    // Lane selects
+    always_comb begin
+      total = 5'(fill) + pack_count[field];
+      rest  = total[3:0];
+      for (int lane = 0; lane < 16; lane++) begin
+        open_lane[lane]  = 4'(lane) < fill;
+        first_keep[lane] = total[4] || 5'(lane) < total;
+        tail_keep[lane]  = 4'(lane) < rest;
+      end
+    end
+
+    always_comb begin
+      full_push[field] = total[4];
+      tail_push[field] = pack_end && rest != 4'd0;
+      first_entry[field].tag = make_tag(3'(field + 1), total[4] ? 5'd16 : 5'(rest), pack_slot);
+      tail_entry[field].tag  = make_tag(3'(field + 1), 5'(rest), pack_slot);
+      for (int lane = 0; lane < 16; lane++) begin
+        first_entry[field].llr[8*lane +: 8] = open_lane[lane] ? open_llr[lane] :
+                                              rotated[lane] & {8{first_keep[lane]}};
+        tail_entry[field].llr[8*lane +: 8]  = rotated[lane] & {8{tail_keep[lane]}};
+      end
+    end
+
+    // Lanes below the fill keep the open LLRs unless an entry fills up
     always_ff @(posedge clk_core or negedge rst_core_n) begin
       if (!rst_core_n) fill <= '0;
-      else             fill <= pack_end ? 4'd0 : 4'(rest);
+      else             fill <= pack_end ? 4'd0 : rest;
     end
 
     always_ff @(posedge clk_core) begin
-      open_llr <= next_llr;
+      for (int lane = 0; lane < 16; lane++)
+        if (total[4] || !open_lane[lane]) open_llr[lane] <= rotated[lane];
     end
+
+`ifndef SYNTHESIS
+    // The five-bit sum needs the lane count of the interface
+    always_ff @(posedge clk_core) begin
+      if (pack_count[field] > 5'd16)
+        $error("%m: %0d LLRs in one cycle, more than 16 lanes", pack_count[field]);
+    end
+`endif
   end
 
   // ==========================================================================
@@ -354,7 +378,7 @@ module trace_capture #(
       .clk        (clk_core),
       .rst_n      (rst_core_n),
       .push_a     (full_push[field] || tail_push[field]),
-      .data_a     (full_push[field] ? full_entry[field] : tail_entry[field]),
+      .data_a     (first_entry[field]),
       .push_b     (full_push[field] && tail_push[field]),
       .data_b     (tail_entry[field]),
       .lost_a     (stage_lost_first[field]),
