@@ -271,11 +271,14 @@ module trace_capture #(
   // New LLRs are rotated up by the fill, so lanes at and above the fill
   // complete the open entry and the lanes that wrap start the next one. The
   // first push carries the full entry, or the tail when no entry fills up,
-  // and the second push carries the tail behind a full entry.
+  // and the second push carries the tail behind a full entry. The two pushes
+  // go to neighbouring staging places, so each word is built for the place
+  // parity that it is written to.
   logic [FIELDS-1:0]        full_push;
   logic [FIELDS-1:0]        tail_push;
-  entry_t [FIELDS-1:0]      first_entry;
-  entry_t [FIELDS-1:0]      tail_entry;
+  logic [FIELDS-1:0]        first_odd;
+  tag_t [FIELDS-1:0]        tail_tag;
+  entry_t [FIELDS-1:0][1:0] parity_entry;
 
   for (genvar field = 0; field < FIELDS; field++) begin : g_pack
     logic [15:0][7:0] open_llr;
@@ -311,14 +314,19 @@ module trace_capture #(
     end
 
     always_comb begin
+      tag_t first_tag;
       full_push[field] = total[4];
       tail_push[field] = pack_end && rest != 4'd0;
-      first_entry[field].tag = make_tag(3'(field + 1), total[4] ? 5'd16 : 5'(rest), pack_slot);
-      tail_entry[field].tag  = make_tag(3'(field + 1), 5'(rest), pack_slot);
-      for (int lane = 0; lane < 16; lane++) begin
-        first_entry[field].llr[8*lane +: 8] = open_lane[lane] ? open_llr[lane] :
-                                              rotated[lane] & {8{first_keep[lane]}};
-        tail_entry[field].llr[8*lane +: 8]  = rotated[lane] & {8{tail_keep[lane]}};
+      first_tag        = make_tag(3'(field + 1), total[4] ? 5'd16 : 5'(rest), pack_slot);
+      tail_tag[field]  = make_tag(3'(field + 1), 5'(rest), pack_slot);
+      for (int parity = 0; parity < 2; parity++) begin
+        logic first;
+        first = first_odd[field] == 1'(parity);
+        parity_entry[field][parity].tag = first ? first_tag : tail_tag[field];
+        for (int lane = 0; lane < 16; lane++)
+          parity_entry[field][parity].llr[8*lane +: 8] =
+            (first && open_lane[lane]) ? open_llr[lane] :
+            rotated[lane] & {8{first ? first_keep[lane] : tail_keep[lane]}};
       end
     end
 
@@ -366,7 +374,7 @@ module trace_capture #(
 
   // A tail that comes alone takes the first push
   for (genvar field = 0; field < FIELDS; field++) begin : g_count
-    assign tail_count[field]  = 6'(tail_entry[field].tag.count_m1) + 6'd1;
+    assign tail_count[field]  = 6'(tail_tag[field].count_m1) + 6'd1;
     assign first_count[field] = full_push[field] ? 6'd16 : tail_count[field];
   end
 
@@ -378,9 +386,10 @@ module trace_capture #(
       .clk        (clk_core),
       .rst_n      (rst_core_n),
       .push_a     (full_push[field] || tail_push[field]),
-      .data_a     (first_entry[field]),
       .push_b     (full_push[field] && tail_push[field]),
-      .data_b     (tail_entry[field]),
+      .data_even  (parity_entry[field][0]),
+      .data_odd   (parity_entry[field][1]),
+      .odd_a      (first_odd[field]),
       .lost_a     (stage_lost_first[field]),
       .lost_b     (stage_lost_tail[field]),
       .pop        (head_pop[field + 1]),
@@ -535,9 +544,12 @@ module trace_capture #(
     .clk        (clk_core),
     .rst_n      (rst_core_n),
     .push_a     (group_push),
-    .data_a     ({mark_slot, lost_in_slot[2], lost_in_slot[1], lost_in_slot[0]}),
     .push_b     (1'b0),
-    .data_b     ('0),
+    .data_even  ({mark_slot, lost_in_slot[2], lost_in_slot[1], lost_in_slot[0]}),
+    .data_odd   ({mark_slot, lost_in_slot[2], lost_in_slot[1], lost_in_slot[0]}),
+    /* verilator lint_off PINCONNECTEMPTY */
+    .odd_a      (),
+    /* verilator lint_on PINCONNECTEMPTY */
     .lost_a     (group_lost),
     /* verilator lint_off PINCONNECTEMPTY */
     .lost_b     (),
@@ -1048,9 +1060,10 @@ module trace_stage #(
   input  logic             clk,
   input  logic             rst_n,
   input  logic             push_a,
-  input  logic [WIDTH-1:0] data_a,
   input  logic             push_b,
-  input  logic [WIDTH-1:0] data_b,
+  input  logic [WIDTH-1:0] data_even,
+  input  logic [WIDTH-1:0] data_odd,
+  output logic             odd_a,
   output logic             lost_a,
   output logic             lost_b,
   input  logic             pop,
@@ -1079,6 +1092,7 @@ module trace_stage #(
   assign lost_b = push_b && !take_b;
   assign slot_a = head + INDEX_BITS'(used);
   assign slot_b = slot_a + 1'b1;
+  assign odd_a  = slot_a[0];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -1091,10 +1105,12 @@ module trace_stage #(
     end
   end
 
+  // The two pushes fill neighbouring places, so every place takes the word
+  // of its own parity and needs no select of its own.
   always_ff @(posedge clk) begin
     for (int index = 0; index < DEPTH; index++) begin
-      if (take_a && slot_a == INDEX_BITS'(index))      storage[index] <= data_a;
-      else if (take_b && slot_b == INDEX_BITS'(index)) storage[index] <= data_b;
+      if ((take_a && slot_a == INDEX_BITS'(index)) || (take_b && slot_b == INDEX_BITS'(index)))
+        storage[index] <= (index % 2 == 1) ? data_odd : data_even;
     end
   end
 
