@@ -589,6 +589,8 @@ module link_tx #(
       $error("%m: a read overwrote a word that the fetch register had not taken");
     if (control_build && control_word[79:64] != control_crc(control_word[63:0]))
       $error("%m: control word CRC differs from the serial CRC");
+    if (silent != (silence != 0))
+      $error("%m: silent flag differs from the silence count");
   end
 
   // Flag registers against the compares they replace
@@ -746,7 +748,7 @@ module link_tx #(
       // An UP sent before the far end saw our silence can still arrive for
       // two message times after it, so UP is ignored until then.
       silence <= silence_next;
-      silent  <= (silence_next != 0);
+      silent  <= retrain_held || (silence > 9'd1);
       if (up_guard != 0) up_guard <= up_guard - 12'd1;
       if (message_up) begin
         if (!link_up_tx && !silent && up_guard == 0) begin

@@ -97,6 +97,7 @@ module trace_writer #(
   logic                    fits_two;
   logic                    write_offer;
   logic [31:0]             write_word;
+  logic                    write_push;
   logic                    write_grant;
   logic                    pair_b;
   logic                    restart_sdram;
@@ -111,6 +112,13 @@ module trace_writer #(
   logic                    spare_write;
   logic [23:0]             spare_addr;
   logic [31:0]             spare_wdata;
+  logic [55:0]             queue_entry [2];
+  logic [1:0]              queue_count;
+  logic                    queue_room;
+  logic                    queue_valid;
+  logic                    queue_write;
+  logic                    queue_read;
+  logic [55:0]             queue_head;
 
   // The controller's ready rises once after its power-up sequence and falls
   // only with the SDRAM reset, which resets the writer too. A copy next to
@@ -147,7 +155,7 @@ module trace_writer #(
       WRITE_HEADER: begin
         write_offer = 1'b1;
         write_word  = {pair_b ? ent_tag : 16'd0, tag_a};
-        ent_ready   = write_grant && pair_b;
+        ent_ready   = write_push && pair_b;
       end
       WRITE_PAYLOAD: begin
         write_offer = 1'b1;
@@ -159,8 +167,49 @@ module trace_writer #(
     endcase
   end
 
-  assign writer_idle = write_state == WRITE_IDLE && !(grant_valid && grant_write)
+  assign writer_idle = write_state == WRITE_IDLE && queue_count == 0 && !(grant_valid && grant_write)
                      && !(spare_valid && spare_write) && !(req_valid && req_write);
+
+  // ==========================================================================
+  // Word queue
+  // ==========================================================================
+  // Words and their ring addresses wait in a two-entry queue between the
+  // group assembly and the request arbitration. The assembly moves on its
+  // own push and the queue's registered room, so the grant, which waits on
+  // the controller side, never reaches the 256 payload enables next to the
+  // trace capture.
+
+  assign write_push  = write_offer && ctrl_up && queue_room;
+  assign queue_head  = queue_entry[queue_read];
+
+  always_ff @(posedge clk_sdram) begin
+    if (write_push) queue_entry[queue_write] <= {24'(pointer), write_word};
+  end
+
+  always_ff @(posedge clk_sdram or negedge rst_sdram_n) begin
+    if (!rst_sdram_n) begin
+      queue_count <= '0;
+      queue_room  <= 1'b1;
+      queue_valid <= 1'b0;
+      queue_write <= 1'b0;
+      queue_read  <= 1'b0;
+    end else begin
+      queue_count <= queue_count + 2'(write_push) - 2'(write_grant);
+      queue_room  <= (queue_count + 2'(write_push) - 2'(write_grant)) <= 2'd1;
+      queue_valid <= (queue_count + 2'(write_push) - 2'(write_grant)) != 2'd0;
+      if (write_push)  queue_write <= !queue_write;
+      if (write_grant) queue_read  <= !queue_read;
+    end
+  end
+
+`ifndef SYNTHESIS
+  always_ff @(posedge clk_sdram) begin
+    if (write_grant && queue_count == 0)
+      $error("%m: write granted from an empty word queue");
+    if (write_push && queue_count == 2'd2 && !write_grant)
+      $error("%m: word pushed into a full queue");
+  end
+`endif
 
   link_pulse_sync u_restart (
     .src_clk   (clk_core),
@@ -203,7 +252,7 @@ module trace_writer #(
         end
 
         WRITE_HEADER: begin
-          if (write_grant) begin
+          if (write_push) begin
             if (pair_b) payload[255:128] <= ent_data;
             payload_left <= pair_b ? 4'd8 : 4'd4;
             write_state  <= WRITE_PAYLOAD;
@@ -211,7 +260,7 @@ module trace_writer #(
         end
 
         WRITE_PAYLOAD: begin
-          if (write_grant) begin
+          if (write_push) begin
             payload      <= {32'd0, payload[255:32]};
             payload_left <= payload_left - 4'd1;
             if (payload_left == 4'd1) write_state <= WRITE_IDLE;
@@ -219,30 +268,30 @@ module trace_writer #(
         end
 
         WRITE_FILL: begin
-          if (write_grant && pointer[8:0] == 9'h1FF) write_state <= WRITE_IDLE;
+          if (write_push && pointer[8:0] == 9'h1FF) write_state <= WRITE_IDLE;
         end
 
         default: write_state <= WRITE_IDLE;
       endcase
 
       // Ring pointer
-      if (write_grant) begin
+      if (write_push) begin
         pointer <= pointer + 1'b1;
         if (&pointer) wrapped <= 1'b1;
       end
 
       // RESTART is checked for ENABLE 0 on the core side and for an idle
       // writer here, and is otherwise dropped
-      if (restart_sdram && fifo_idle && writer_idle && !write_grant) begin
+      if (restart_sdram && fifo_idle && writer_idle && !write_push) begin
         pointer <= '0;
         wrapped <= 1'b0;
       end
 
       // Page room of the pointer's next value
-      if (restart_sdram && fifo_idle && writer_idle && !write_grant) begin
+      if (restart_sdram && fifo_idle && writer_idle && !write_push) begin
         fits_one <= 1'b1;
         fits_two <= 1'b1;
-      end else if (write_grant) begin
+      end else if (write_push) begin
         fits_one <= fits_one_step;
         fits_two <= fits_two_step;
       end
@@ -333,10 +382,18 @@ module trace_writer #(
   // than half full, and the two alternate by request otherwise.
   logic        slot_free;
   logic        last_read;
+  logic        urgent;
+
+  // The urgency flag comes from the far side of the trace capture, so the
+  // grant takes a copy a cycle late, which only delays the priority change
+  always_ff @(posedge clk_sdram or negedge rst_sdram_n) begin
+    if (!rst_sdram_n) urgent <= 1'b0;
+    else              urgent <= fifo_urgent;
+  end
 
   assign slot_free   = !grant_valid || slice_ready;
-  assign write_grant = slot_free && ctrl_up && write_offer
-                     && (fifo_urgent || !read_offer || last_read);
+  assign write_grant = slot_free && ctrl_up && queue_valid
+                     && (urgent || !read_offer || last_read);
   assign read_grant  = slot_free && ctrl_up && read_offer && !write_grant;
 
   always_ff @(posedge clk_sdram or negedge rst_sdram_n) begin
@@ -350,8 +407,8 @@ module trace_writer #(
       grant_valid <= write_grant || read_grant;
       if (write_grant) begin
         grant_write <= 1'b1;
-        grant_addr  <= 24'(pointer);
-        grant_wdata <= write_word;
+        grant_addr  <= queue_head[55:32];
+        grant_wdata <= queue_head[31:0];
         last_read   <= 1'b0;
       end else if (read_grant) begin
         grant_write <= 1'b0;

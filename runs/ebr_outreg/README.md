@@ -92,6 +92,29 @@ after   Info:   clk-to-q  0.72  0.72 Source memory.0.0.DOB0
 
 The 36-bit case of the pass tests (tests/cases/flow/ebr_outreg/absorb.sv) was also placed and routed after the pass, and it packed without error.
 
+### 3.5 Egress fetch register without reset
+
+Run 10c placed the image of commit 28da9da, and its seed 3 still started the
+worst tx_sclk path at a NOREG read of the egress FIFO (runs/full_pnr,
+section 7.4). Commit a4b372f moves the fetch register of link_tx
+(`fetched`) into a clocked block of its own without reset. Its value is read
+only when `fetch_valid` is set, and `fetch_valid` is cleared by the frame
+reset, so the cleared value was never used; the link benches (link-smoke,
+link-replay, top-retrain-egress, top-link-loss, top-test) pass on that
+commit. The synthesis of the image of commit ed4012e (run 11) reports:
+
+```
+Absorbed 96 DP16KD read port(s), 863 flop(s) removed.
+Skipped 94 read port(s), 110 write-only port(s) not counted.
+    54  DO bit drives a LUT4
+    16  DO bit drives a TRELLIS_DPR16X4
+    24  DO bit with 2 loads
+```
+
+The eight egress read ports are now absorbed, and the row of u_link_tx.memory
+in the table above no longer applies to the image. The link_tx out-of-context
+runs of section 3.2 were not repeated.
+
 ## 4. Tests
 
 The tests that were run are listed in the following table.
@@ -105,7 +128,7 @@ The pytest synthesizes each case in tests/cases/flow/ebr_outreg, checks the abso
 
 ## 5. Not Checked
 
-- The whole-image place and route and the netlist smoke test were not run.
+- The whole-image place and route and the netlist smoke test were not run with this change alone. Runs 10c and 11 of runs/full_pnr place images that contain it.
 - The OUTREG, OCE and RST behaviour of the model follows the port names and the nextpnr PDPW16KD lowering. No vendor simulation model or hardware was available to compare against. The pass never absorbs a port with RST in use, so the reset branch of the model is not reached by any netlist.
 - Which OCE pin gates DOA in the 36-bit mode is not documented. The pass drives both pins alike, and the model uses OCEB.
 - The Trellis timing database lists the DOA arcs from CLKA only. In the 36-bit mode DOA belongs to the read port on CLKB. A 36-bit test design with the write on a second clock, placed before and after the pass, reported no path from that clock into the read clock, but the clock that nextpnr assigns to the DOA bits was not determined. In the trace capture output FIFO the two clocks differ.

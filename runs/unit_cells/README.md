@@ -14,6 +14,7 @@ tables in this folder are written by that target and kept as it printed them.
 | unit_cells_5fb7190.txt | commit 5fb7190, field path area work, short adders and compares in LUTs |
 | unit_cells_fb14d94.txt | commit fb14d94, with the engine and record path area work, used by the place and route runs 8 |
 | unit_cells_8c482a9.txt | commit 8c482a9, with the timing fixes of place and route runs 9a to 9c |
+| unit_cells_ed4012e.txt | commit ed4012e, with the area work on the trace capture packers, the field units and the position engine planner, placed in run 11 |
 
 The TRELLIS_COMB cells of the two ends are compared in the following table.
 
@@ -68,3 +69,21 @@ between units from one netlist to the next without a change of their logic
 the ingress register slice has no line of its own. The position engine
 shows 9,448 cells against 10,358 for that reason too, and its RTL did not
 change.
+
+The netlist of commit ed4012e holds 65,128 logic cells (78% of the device),
+4,639 fewer than 8c482a9 and 5,205 fewer than 28da9da of run 10c (70,333).
+The units whose RTL changed are compared in the following table.
+
+| Unit | 8c482a9 | ed4012e | Change |
+|---|---|---|---|
+| trace capture | 9,370 | 6,590 | packers rotate each lane in four levels and form the first and tail push in one select per lane, staging places load the word of their parity |
+| position engine | 9,448 | 8,781 | three-bit RE class, planner stage table with a write enable per field, RE and LLR counts per symbol in LUT RAM |
+| field unit cores 0 to 2 | 11,637 | 10,646 | both halves of a bank word pass their own adder in the fold, segments arrive skewed for the transposer, column length kept in a flop |
+| field buffers 0 to 2 | 6,380 | 6,027 | segment extraction picks each lane from one word and rotates by the offset |
+
+The link units, the SDRAM controller and the trace writer changed too
+between the two netlists (runs/full_pnr, sections 7 and 8). The trace tap,
+whose RTL did not change, shows 901 more cells and the trace writer 721
+more. Part of that is the packer's naming across the trace capture boundary,
+which the trace capture's 2,780 fewer cells include. Which share is new logic
+was not separated.
