@@ -9,11 +9,11 @@ FPGA_LPF     = constraints/canoas_top.lpf
 FPGA_DEVICE  = --85k --package CABGA554 --speed 8
 PNR_SEED    ?= 1
 PNR_OPTIONS ?= --placer static
-# Placement regions (Specification, section 9.1), used only when named,
-# because no placer finished with them on the image (runs/full_pnr, run 8).
-# Otherwise only the SDRAM pin stages are placed along their route.
+# Placement regions (Specification, section 9.1) and the SDRAM pin-stage
+# regions, used only when named, because the static placer's legalisation
+# did not finish with either on some seeds (runs/full_pnr, runs 8 and 12)
 FLOORPLAN   ?=
-PIN_STAGES  ?= flow/pin_stages.py
+PIN_STAGES  ?=
 
 FPGA_SOURCES = rtl/pkg/uci_pkg.sv rtl/subsystem/files.f rtl/shell/files.f \
                $(shell cat rtl/subsystem/files.f rtl/shell/files.f) \
@@ -55,7 +55,7 @@ pnr: $(FPGA_JSON)
 	PLACEMENT_DUMP=$(PNR_BUILD)/placement_seed$(PNR_SEED).json \
 	FLOORPLAN_REPORT=$(PNR_BUILD)/floorplan_seed$(PNR_SEED).txt \
 	nextpnr-ecp5 $(FPGA_DEVICE) --lpf $(FPGA_LPF) --json $(FPGA_JSON) \
-	  $(PNR_OPTIONS) --seed $(PNR_SEED) --pre-place $(if $(FLOORPLAN),$(FLOORPLAN),$(PIN_STAGES)) \
+	  $(PNR_OPTIONS) --seed $(PNR_SEED) $(foreach script,$(FLOORPLAN) $(PIN_STAGES),--pre-place $(script)) \
 	  --pre-route flow/dump_placement.py \
 	  --report $(PNR_BUILD)/report_seed$(PNR_SEED).json \
 	  --write $(PNR_BUILD)/routed_seed$(PNR_SEED).json \
