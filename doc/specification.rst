@@ -747,6 +747,18 @@ which the pins leave reset with any other command. The pin registers
 themselves are reset from five local copies of a last reset stage, one for
 the command and address pins and one per data byte.
 
+The placer leaves both pin stages near the controller. On the eight seeds
+of run 11 in the run record of the whole image (section 8) their mean row
+was 14 to 30 against the pins on row 95, and the route from the relay to
+the last stage took 7.82 ns on seed 6. A second pre-place script,
+flow/pin_stages.py, places the last stage of each of the 19 bottom-edge
+pins within 8 tiles of its pad and its relay within 10 tiles of the point
+halfway between the pad and the controller's row. With it the worst
+clk_sdram route of seed 6 of run 12 was 6.23 ns, but the static placer's
+legalisation did not finish on seed 1 and five other seeds routed slowly
+or stalled, so the release runs leave it out and ``make pnr`` runs it only
+when given ``PIN_STAGES=flow/pin_stages.py``.
+
 Block RAMs and the cells of carry chains are left out of the regions,
 because the packer places a chain as one cluster with its feed cells. With
 the regions set, neither placer of nextpnr 0.11.1 finished on the image with

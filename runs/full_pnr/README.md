@@ -617,3 +617,139 @@ device has no margin for it.
   3 and 6 of run 10c only.
 - Regions were not tried again (section 5).
 
+
+## 8. Runs 11 and 12, Area Work and Fixes by Cause
+
+The runs of this section place the netlists of the commits named with
+`make pnr-seeds` (static placer, router1, no allow-fail option) in a
+worktree of each commit, with seeds 5 to 8 beside the release seeds 1 to 4
+to learn how often the netlist routes and closes.
+
+| Run | Commit | Change | Logic cells | DP16KD |
+|---|---|---|---|---|
+| 11 | ed4012e | 10c, the fixes by cause of run 10c (a4b372f) and the area work on the trace capture, field units and position engine (runs/unit_cells) | 65,128 (78%) | 190 |
+| 12 | fb5d5ec | 11, the fixes by cause of run 11 (83ef931) and the SDRAM pin-stage regions of flow/pin_stages.py | 65,273 (78%) | 190 |
+| 12b | 94ed8a5 | the netlist of run 12 placed without regions | 65,273 (78%) | 190 |
+
+### 8.1 Causes Taken from Run 10c
+
+Commit a4b372f acts on the misses of run 10c. The egress fetch register
+lost its reset, so the block RAM output register pass absorbs the eight
+egress read ports (96 ports in all, runs/ebr_outreg, section 3.5). The
+SDRAM relay and pin stages lost their reset, whose route crossed the device
+on seed 7 (Specification, section 9.1). The trace writer's request port got
+a register slice, because the controller's ready reached the writer's
+grant and its payload enables on seed 5. The lane training check compares
+the received byte with a registered expected byte instead of adding one to
+the last byte in the same cycle (rx_sclk misses of seeds 4 and 7).
+
+### 8.2 Run 11
+
+Seeds 2, 3, 4, 6 and 8 routed, in 1,297 s, 1,111 s, 1,040 s, 1,739 s and
+1,532 s, after 10 to 11 minutes of placement. Seed 4 meets every clock.
+nextpnr reported no hold violation on any routed seed, the crossings pass
+(`tools/crossings.py`, 0 failing) and 121 of 121 pins are registered in
+their I/O cells (`tools/io_registers.py`) on all five. Seed 1 was stopped
+after 53 minutes of routing with 47,686 arcs left, when a thousand
+iterations took 614 s, and seed 5 after 74 minutes with 18,863 arcs left
+(225 s a thousand iterations).
+
+| Clock | Constraint (MHz) | Seed 2 | Seed 3 | Seed 4 | Seed 6 | Seed 8 |
+|---|---|---|---|---|---|---|
+| clk_core | 50.00 | 53.99 | 53.66 | 58.69 | 56.09 | 54.72 |
+| rx_sclk | 150.01 | 167.20 | 165.67 | 179.63 | 182.28 | 169.09 |
+| tx_sclk | 150.01 | 144.11 | 148.02 | 165.48 | 159.39 | 158.65 |
+| clk_sdram | 125.00 | 127.84 | 116.97 | 134.44 | 121.73 | 112.25 |
+| clk_bridge | 100.00 | 151.45 | 149.28 | 167.76 | 174.40 | 148.57 |
+
+```
+Info:   clk-to-q  0.40  0.40 Source u_link_tx.silence_next_LUT4_Z_7_C_TRELLIS_FF_Q.Q
+Info: 1.84 ns logic, 4.92 ns routing                       (seed 3, tx_sclk, silence count to the silent flag)
+Info:    routing  3.06  3.45 Net u_trace_capture.pick_output_LUT4_Z_A[3] (16,25) -> (71,12)
+Info:                          Sink u_trace_writer.write_grant_LUT4_Z.B
+Info: 0.94 ns logic, 7.61 ns routing                       (seed 3, clk_sdram, urgency into the write grant)
+Info:    routing  2.98  6.44 Net u_trace_writer.ctrl_up_LUT4_C_Z_TRELLIS_FF_Q_DI_LUT4_Z_D_LUT4_D_Z_TRELLIS_FF_DI_Q_LUT4_B_1_Z_LUT4_Z_1_D[2] (79,21) -> (20,24)
+Info: 1.29 ns logic, 7.61 ns routing                       (seed 8, clk_sdram, write grant to the payload enables)
+Info:   clk-to-q  0.40  0.40 Source u_sdram_ctrl.relay_addr_TRELLIS_FF_Q_11.Q
+Info: 0.40 ns logic, 7.82 ns routing                       (seed 6, clk_sdram, relay to the last pin stage)
+Info: 1.12 ns logic, 5.82 ns routing                       (seed 2, tx_sclk, payload beat into the sent counter)
+```
+
+Three causes stand behind the misses. The egress silence counter fed its
+silent flag through eight LUT levels. The trace writer's write grant, placed
+near the SDRAM controller, took the trace capture's urgency flag from the far
+side of the device and drove the enables of the writer's 256 payload
+flip-flops beside the trace capture, so one grant path crossed the device
+twice. The two SDRAM pin stages stayed near the controller on every seed
+(mean row 14 to 30 against the address pins on row 95), so one of the
+three hops to a bottom-edge pin crossed most of the device. The tx_sclk
+miss of seed 2 is the payload beat decision into the 24-bit sent counter
+along bank 6 (2.21 ns for one route).
+
+Commit 83ef931 takes the silent flag from the count registers
+(`retrain_held || silence > 1`, equal to the old flag, with a simulation
+check), registers the urgency flag in the writer, and puts a two-entry word
+queue between the writer's group assembly and its request arbitration. The
+assembly pushes on the queue's registered room, and the grant pops the
+queue, so the grant no longer reaches the payload enables. Both new
+simulation checks were seen to fail: `silent > 2` in place of `> 1` stops
+link-smoke and the top-level benches with "silent flag differs from the
+silence count", and a queue whose room is always set stops top-trace-smoke
+with "word pushed into a full queue". The trace writer alone
+(`make hb-ooc HB_OOC_UNITS=writer`) reaches 195.08 MHz on clk_sdram against
+166.7. The payload beat path of seed 2 was not changed.
+
+Router1's stalls were examined on the placement of seed 1 with router2 and
+its heat map (`--router router2 --router2-heatmap`, same netlist and seed,
+stopped at iteration 42). The overuse falls on wide buses and shifter
+stages rather than on one region. At iteration 7 (7,837 overused wires) it
+lay on the trace capture (19.7%), the data ring (14.0%), field unit 0
+(10.2%), the trigger buffer (10.1%), the position engine (9.6%) and the
+crossbar (8.7%). At iteration 42 (3,130 overused wires) it lay on the
+crossbar's rotate stages (28.0%), the data ring's bank read and write data
+(24.2%) and the trace capture (21.1%, mostly the twelve-port loss
+accounting and the registered input LLRs), around x 21 to 41, y 63 to 73
+and x 50 to 55, y 21 to 25.
+
+### 8.3 Run 12
+
+Run 12 placed the netlist of 83ef931 with flow/pin_stages.py as a pre-place
+script. The script finds the 19 pin stages that drive command and address
+pins on the bottom edge, and constrains each to a region within 8 tiles of
+its pad and its relay to a region within 10 tiles of the point halfway
+between the pad and row 8. On the routed seeds the stages sat on mean rows
+88 and 89 and the relays on rows 45 and 48, as intended.
+
+Seed 6 meets every clock (clk_core 56.12, rx_sclk 173.46, tx_sclk 166.83,
+clk_sdram 140.98 and clk_bridge 152.51 MHz), with no hold violation
+reported, the crossings passing and 121 of 121 pins in their I/O cells. Its
+worst clk_sdram path has 6.23 ns of routing. Seed 4 misses clk_sdram alone
+(118.75 MHz, the other clocks at 55.46, 173.37, 174.61 and 183.99 MHz), on
+the entry handshake between the trace capture and the writer:
+
+```
+Info:   clk-to-q  0.40  0.40 Source u_trace_capture.hold_take_TRELLIS_FF_DI.Q
+Info:    routing  2.68  4.17 Net u_trace_capture.hold_take_TRELLIS_FF_DI_Q_LUT4_D_Z (9,31) -> (57,25)
+Info:    routing  2.21  7.07 Net u_trace_writer.ctrl_up_LUT4_C_Z_LUT4_D_Z[2] (57,25) -> (28,36)
+Info: 1.12 ns logic, 7.31 ns routing
+```
+
+The regions hurt the rest of the flow. The static placer's strict
+legalisation of seed 1 ran 18 minutes without end and was stopped. Seeds 3,
+5 and 8 routed at 62 to 224 s a thousand iterations from the start, with
+over 227,000 arcs left after 12 to 15 minutes, and were stopped, and seeds
+2 and 7 were stopped after 29 and 32 minutes of routing with 36,854 and
+19,808 arcs left. A trial of the script on seed 6 of the run 11 netlist
+routed in 2,734 s, but nextpnr then exited with status 1 without writing
+its timing report, and the cause was not found. The release flow therefore
+places without the script, which `make pnr PIN_STAGES=flow/pin_stages.py`
+still applies (commit 94ed8a5).
+
+Commit 6d08644 takes the capture's entry into a register of the writer on a
+ready that is the writer's own entry flag, so neither side's enables wait
+on the other. Entries arrive at most every second cycle, so the register
+costs no rate (`long-trace-short` 62.52 M words/s). The merge 5f3a0b4 also
+brings the loss accounting of the trace capture cut to the streams each
+port can reach (190 LUT4 fewer in the unit alone), proven equal to the
+former logic by a yosys equivalence check (12,137 of 12,137 points) that
+fails with a port moved to another stream.

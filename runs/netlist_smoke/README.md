@@ -152,3 +152,21 @@ netlist-smoke: PASS
 ```
 
 `netlist-directed` and the netlist self-tests were not run again.
+
+## 9. Netlist with the Trace Writer Word Queue
+
+`make netlist-smoke` was run on the netlist of commit 83ef931 (the image of
+place and route runs 12 and 12b), which adds the area work of runs/unit_cells
+and the timing fixes of place and route runs 11 and 12 (runs/full_pnr,
+section 8). The build and run took 25 minutes while eight place-and-route
+runs shared the machine. The `top-test` case passed with every record
+exact:
+
+```
+  worst net latency 151 core cycles over 3 slots (limit 6000)
+PASS tb_top normal
+3 passed, 0 failed
+netlist-smoke: PASS
+```
+
+`netlist-directed` and the netlist self-tests were not run again.
