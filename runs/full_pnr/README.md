@@ -651,8 +651,11 @@ nextpnr reported no hold violation on any routed seed, the crossings pass
 (`tools/crossings.py`, 0 failing) and 121 of 121 pins are registered in
 their I/O cells (`tools/io_registers.py`) on all five. Seed 1 was stopped
 after 53 minutes of routing with 47,686 arcs left, when a thousand
-iterations took 614 s, and seed 5 after 74 minutes with 18,863 arcs left
-(225 s a thousand iterations).
+iterations took 614 s, seed 5 after 74 minutes with 18,863 arcs left (225 s
+a thousand iterations) and seed 7 after 87 minutes with 12,938 arcs left
+(646 s a thousand iterations). Router1 thus stalled on three of eight
+seeds with 5,205 fewer logic cells than run 10c, where it stalled on three
+of eight as well.
 
 | Clock | Constraint (MHz) | Seed 2 | Seed 3 | Seed 4 | Seed 6 | Seed 8 |
 |---|---|---|---|---|---|---|
