@@ -768,12 +768,13 @@ alone, and the analytical placer found no legal place for a carry-chain
 cell. The release runs therefore place the image without regions, and the
 script is run only when ``make pnr`` is given ``FLOORPLAN=flow/floorplan.py``.
 
-The placement of the image without regions, seed 3 of run 10c in the run
-record of the whole image, is shown in the following picture. The trace
-capture and writer sit top left under the SDRAM data pins, the ingress
-along the right edge, the egress on the lower left, and the field units and
-small folds over the middle and lower half, with the position engine in
-patches top centre and lower right.
+The placement of the image without regions, the committed seed 1 of run
+12b in the run record of the whole image (section 8.4), is shown in the
+following picture. The trace capture sits top left under the SDRAM data
+pins, the host bridge along the top, the ingress along the right edge and
+the egress on the lower left. The position engine takes the right side and
+the lower right corner, the data ring and crossbar the centre, and the
+small folds and field units lie around them.
 
-.. image:: ../runs/full_pnr/placement_28da9da_seed3.png
-   :alt: placement of the image, seed 3 of run 10c
+.. image:: ../runs/full_pnr/placement_94ed8a5_seed1.png
+   :alt: placement of the image, seed 1 of run 12b

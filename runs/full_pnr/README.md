@@ -44,7 +44,7 @@ Info: Max delay posedge $glbnet$clk_core -> posedge $glbnet$tx_sclk : 12.15 ns
 ```
 
 The placement of run 3 was drawn with tools/placement_png.py
-(only the picture of section 7.4 is kept; one pixel block per tile, coloured by the unit with
+(only the picture of section 8.4 is kept; one pixel block per tile, coloured by the unit with
 the most cells in it; the placements of runs 1 and 2 look alike):
 position engine red, crossbar orange, data ring yellow, small-block folds
 purple, field units blue, record multiplexer teal, registers grey, ingress
@@ -578,8 +578,8 @@ between the trace writer and the trace capture does. The tx_sclk misses of
 seeds 4 and 7 and the rx_sclk misses of seeds 4 and 7 are routing around
 the egress cut decision and the lane judge registers.
 
-The placement of seed 3 is drawn in placement_28da9da_seed3.png (x from
-the left, y from the top, colours of tools/placement_png.py): the trace
+The placement of seed 3 was drawn in placement_28da9da_seed3.png, which the
+picture of section 8.4 has replaced (x from the left, y from the top, colours of tools/placement_png.py): the trace
 capture (pink) and writer across the top left under the SDRAM data pins,
 the host bridge top right, the ingress (green) along the right edge, the
 egress (magenta) on the lower left, the small folds (purple) and field
@@ -737,16 +737,20 @@ Info:    routing  2.21  7.07 Net u_trace_writer.ctrl_up_LUT4_C_Z_LUT4_D_Z[2] (57
 Info: 1.12 ns logic, 7.31 ns routing
 ```
 
-The regions hurt the rest of the flow. The static placer's strict
-legalisation of seed 1 ran 18 minutes without end and was stopped. Seeds 3,
-5 and 8 routed at 62 to 224 s a thousand iterations from the start, with
+The static placer's strict legalisation of seed 1 ran 18 minutes without
+end and was stopped, as with the unit regions of runs 6a, 7 and 8b. Seeds
+3, 5 and 8 routed at 62 to 224 s a thousand iterations from the start, with
 over 227,000 arcs left after 12 to 15 minutes, and were stopped, and seeds
 2 and 7 were stopped after 29 and 32 minutes of routing with 36,854 and
-19,808 arcs left. A trial of the script on seed 6 of the run 11 netlist
+19,808 arcs left. Seed 2 of run 12b, without regions, routed as slowly
+from the start, so the slow routing is not shown to come from the regions.
+Eight place-and-route runs and the netlist smoke build shared the 15 cores
+while these seeds routed. A trial of the script on seed 6 of the run 11 netlist
 routed in 2,734 s, but nextpnr then exited with status 1 without writing
 its timing report, and the cause was not found. The release flow therefore
 places without the script, which `make pnr PIN_STAGES=flow/pin_stages.py`
-still applies (commit 94ed8a5).
+still applies (commit 94ed8a5). Run 12b places the netlist of run 12
+without the script.
 
 Commit 6d08644 takes the capture's entry into a register of the writer on a
 ready that is the writer's own entry flag, so neither side's enables wait
@@ -756,3 +760,49 @@ brings the loss accounting of the trace capture cut to the streams each
 port can reach (190 LUT4 fewer in the unit alone), proven equal to the
 former logic by a yosys equivalence check (12,137 of 12,137 points) that
 fails with a port moved to another stream.
+
+### 8.4 Run 12b
+
+Run 12b placed the netlist of run 12 (RTL of 83ef931) without regions, as
+`make pnr-seeds` on commit 94ed8a5 does. Seeds 1, 3 and 4 routed, in
+1,703 s, 2,140 s and 1,692 s after 7 to 9 minutes of placement, and each
+meets every clock, with no hold violation reported, the crossings passing
+(`tools/crossings.py`, 0 failing) and 121 of 121 pins registered in their
+I/O cells (`tools/io_registers.py`). The committed seed 1 meets every clock
+for the first time on the image with the trace capture.
+`tools/timing_summary.py --release` on the four logs prints "3 passed, 1
+failed" (seed 2, no routed clock report) and "release timing: met
+(committed seed and one other)".
+
+| Clock | Constraint (MHz) | Seed 1 | Seed 3 | Seed 4 |
+|---|---|---|---|---|
+| clk_core | 50.00 | 56.27 | 55.40 | 55.19 |
+| rx_sclk | 150.01 | 163.35 | 162.52 | 163.08 |
+| tx_sclk | 150.01 | 186.46 | 163.69 | 158.40 |
+| clk_sdram | 125.00 | 126.65 | 126.04 | 130.04 |
+| clk_bridge | 100.00 | 174.22 | 168.15 | 147.65 |
+| CLK25 | 25.00 | 237.87 | 223.31 | 249.75 |
+
+```
+Info: Max frequency for clock            '$glbnet$clk_core': 56.27 MHz (PASS at 50.00 MHz)
+Info: 3.99 ns logic, 13.78 ns routing                      (seed 1, clk_core, trace capture input write flag)
+Info: 1.94 ns logic, 5.95 ns routing                       (seed 1, clk_sdram, core-up flag through the read grant into the read FIFO count)
+Info: 1.84 ns logic, 4.29 ns routing                       (seed 1, rx_sclk, lane slip step)
+Info: 1.48 ns logic, 4.84 ns routing                       (seed 4, tx_sclk, payload beat)
+```
+
+Seed 2 routed at 42 to 204 s a thousand iterations from its 25th minute
+of routing and still had 199,958 arcs left after 36 minutes. It gives no
+routed figures (see section 8.6).
+
+The clk_sdram margin is small on all three seeds (1.3% to 4.0%). The worst
+path of seed 1 runs from the writer's core-up flag through the read offer
+and the write and read grants into the read FIFO's outstanding count. The
+placement of seed 1 is drawn in placement_94ed8a5_seed1.png (x from the
+left, y from the top, colours of tools/placement_png.py): the trace capture
+(pink) top left under the SDRAM data pins, the host bridge (brown) along
+the top, the trigger buffer (dark blue) in the top centre, the ingress
+(green) along the right edge, the egress (magenta) on the lower left, the
+position engine (red) on the right and lower right, the data ring (yellow)
+and crossbar (orange) in the centre, and the small folds (purple) and field
+units (blue) around them.
