@@ -67,6 +67,7 @@ module trace_capture #(
   typedef struct packed {
     logic       valid;
     logic [2:0] stream;
+    logic       full;       // 0 quota, 1 full FIFO or SDRAM reset
     logic [7:0] slot;
     logic [5:0] count;
   } loss_t;
@@ -860,58 +861,43 @@ module trace_capture #(
   // ==========================================================================
   // Losses
   // ==========================================================================
-  // Every loss is a port of stream, slot and LLR count. Ports 0 to 2 are
-  // quota cuts, and the others lose words to a full FIFO or an SDRAM reset,
-  // which TRACE_OVERFLOW also counts. The ports are registered, summed per
-  // stream in the next stage, and counted in the stage after, so the
-  // counters lag the loss by three cycles. The port order picks the slot of
-  // TRACE_DROP_LAST when several slots lose words in one cycle.
+  // Every loss is a port of stream, slot, LLR count and cause. The ports are
+  // registered, summed per stream in the next stage, and counted in the
+  // stage after, so the counters lag the loss by three cycles. The port
+  // order picks the slot of TRACE_DROP_LAST when several slots lose words
+  // in one cycle.
   localparam int PORTS = 12;
-  localparam int SLOTS = 8;
 
-  /* verilator lint_off UNUSEDSIGNAL */
   loss_t [PORTS-1:0] loss;
+  logic  [PORTS-1:0] loss_valid_q;
+  /* verilator lint_off UNUSEDSIGNAL */
+  loss_t [PORTS-1:0] loss_q;
   /* verilator lint_on UNUSEDSIGNAL */
 
   always_comb begin
     for (int field = 0; field < FIELDS; field++) begin
-      loss[field] = '{valid: lost[field] != '0, stream: 3'(field + 1), slot: cut_slot,
-                      count: 6'(lost[field])};
+      loss[field] = '{valid: lost[field] != '0, stream: 3'(field + 1), full: 1'b0,
+                      slot: cut_slot, count: 6'(lost[field])};
       loss[field + 3] = '{valid: stage_lost_first[field] || stage_lost_tail[field],
-                          stream: 3'(field + 1), slot: pack_slot,
+                          stream: 3'(field + 1), full: 1'b1, slot: pack_slot,
                           count: (stage_lost_first[field] ? first_count[field] : 6'd0) +
                                  (stage_lost_tail[field] ? tail_count[field] : 6'd0)};
     end
-    loss[6] = '{valid: pos_lost_now, stream: STREAM_POS, slot: pos_q[7:0], count: 6'd16};
+    loss[6] = '{valid: pos_lost_now, stream: STREAM_POS, full: 1'b1, slot: pos_q[7:0],
+                count: 6'd16};
     loss[7] = '{valid: grant_any && !ready_core, stream: head_entry[grant].tag.stream,
-                slot: head_entry[grant].tag.slot,
+                full: 1'b1, slot: head_entry[grant].tag.slot,
                 count: 6'(head_entry[grant].tag.count_m1) + 6'd1};
-    loss[8] = '{valid: out_lost, stream: rec_type_q + 3'd2, slot: rec_slot_q,
+    loss[8] = '{valid: out_lost, stream: rec_type_q + 3'd2, full: 1'b1, slot: rec_slot_q,
                 count: 6'(rec_count_q)};
-    loss[9] = '{valid: return_valid, stream: return_tag.stream, slot: return_tag.slot,
-                count: 6'(return_tag.count_m1) + 6'd1};
-    loss[10] = '{valid: group_lost, stream: STREAM_MARK, slot: mark_slot,
+    loss[9] = '{valid: return_valid, stream: return_tag.stream, full: 1'b1,
+                slot: return_tag.slot, count: 6'(return_tag.count_m1) + 6'd1};
+    loss[10] = '{valid: group_lost, stream: STREAM_MARK, full: 1'b1, slot: mark_slot,
                  count: 6'(16 * (32'(lost_in_slot[0] != '0) + 32'(lost_in_slot[1] != '0) +
                                  32'(lost_in_slot[2] != '0)))};
-    loss[11] = '{valid: lost_wait_count_it, stream: STREAM_POS, slot: lost_wait_slot,
-                 count: lost_wait_count};
+    loss[11] = '{valid: lost_wait_count_it, stream: STREAM_POS, full: 1'b1,
+                 slot: lost_wait_slot, count: lost_wait_count};
   end
-
-  // Registered ports
-  // Only ports 7 to 9 keep a stream. Ports 0 to 2 share the cut slot and
-  // ports 3 to 5 the packer slot, so eight slots are kept for twelve ports.
-  // Port 8 is valid only for record types 2 to 4 and keeps just the offset
-  // of its stream from stream 4.
-  logic [PORTS-1:0]      loss_valid_q;
-  logic [PORTS-1:0][5:0] loss_count_q;
-  logic [SLOTS-1:0][7:0] loss_slot_q;
-  logic [2:0]            grant_stream_q;
-  logic [1:0]            record_stream_q;
-  logic [2:0]            return_stream_q;
-
-  function automatic int slot_of(input int port);
-    return port < 3 ? 0 : port < 6 ? 1 : port - 4;
-  endfunction
 
   always_ff @(posedge clk_core or negedge rst_core_n) begin
     if (!rst_core_n) begin
@@ -922,43 +908,18 @@ module trace_capture #(
   end
 
   always_ff @(posedge clk_core) begin
-    for (int port = 0; port < PORTS; port++)
-      loss_count_q[port] <= loss[port].valid ? loss[port].count : 6'd0;
-    for (int port = 0; port < PORTS; port++)
-      loss_slot_q[slot_of(port)] <= loss[port].slot;
-    grant_stream_q  <= loss[7].stream;
-    record_stream_q <= 2'(loss[8].stream);
-    return_stream_q <= loss[9].stream;
-  end
-
-  // Streams each port reaches
-  logic [7:0][PORTS-1:0] reach;
-
-  always_comb begin
-    reach = '0;
-    for (int field = 0; field < FIELDS; field++) begin
-      reach[field + 1][field]     = 1'b1;
-      reach[field + 1][field + 3] = 1'b1;
+    for (int port = 0; port < PORTS; port++) begin
+      loss_q[port]       <= loss[port];
+      loss_q[port].count <= loss[port].valid ? loss[port].count : 6'd0;
     end
-    reach[STREAM_POS][6]   = 1'b1;
-    reach[STREAM_POS][11]  = 1'b1;
-    reach[STREAM_MARK][10] = 1'b1;
-    for (int stream = 0; stream < 8; stream++) begin
-      reach[stream][7] = grant_stream_q == 3'(stream);
-      reach[stream][9] = return_stream_q == 3'(stream);
-    end
-    for (int stream = 4; stream < 7; stream++)
-      reach[stream][8] = record_stream_q == 2'(stream);
   end
 
   // Sums per stream
-  // At most 111 LLRs reach one stream in a cycle (POS) and 286 reach
-  // TRACE_OVERFLOW, which sets the widths of the sums.
-  logic [7:0][6:0] stream_add;
-  logic [6:0]      full_seen;
-  logic [6:0][7:0] full_slot;
-  logic [6:0][6:0] full_add;
-  logic [8:0]      overflow_add;
+  logic [7:0][7:0] stream_add;
+  logic [7:0]      full_seen;
+  logic [7:0][7:0] full_slot;
+  logic [7:0][7:0] full_add;
+  logic [9:0]      overflow_add;
   logic            last_any;
   logic [7:0]      last_slot;
   logic [6:0]      last_streams;
@@ -976,62 +937,59 @@ module trace_capture #(
       last_streams <= '0;
       last_full    <= 1'b0;
     end else begin
-      logic [7:0]       slot;
-      logic             any;
-      logic [8:0]       total_full;
-      logic [SLOTS-1:0] same_slot;
+      logic [7:0] slot;
+      logic       any;
+      logic [9:0] total_full;
       for (int stream = 0; stream < 8; stream++) begin
-        logic [6:0] add_full;
+        logic [7:0] add, add_full;
         logic       seen;
         logic [7:0] seen_slot;
+        add       = '0;
         add_full  = '0;
         seen      = 1'b0;
         seen_slot = '0;
-        for (int port = PORTS - 1; port >= 3; port--) begin
-          add_full = add_full + 7'(reach[stream][port] ? loss_count_q[port] : 6'd0);
-          if (loss_valid_q[port] && reach[stream][port]) begin
-            seen      = 1'b1;
-            seen_slot = loss_slot_q[slot_of(port)];
+        for (int port = PORTS - 1; port >= 0; port--) begin
+          if (loss_q[port].stream == 3'(stream)) begin
+            add = add + 8'(loss_q[port].count);
+            if (loss_q[port].full) add_full = add_full + 8'(loss_q[port].count);
+            if (loss_valid_q[port] && loss_q[port].full) begin
+              seen      = 1'b1;
+              seen_slot = loss_q[port].slot;
+            end
           end
         end
-        if (stream >= 1 && stream <= FIELDS)
-          stream_add[stream] <= add_full + 7'(loss_count_q[stream - 1]);
-        else
-          stream_add[stream] <= add_full;
-        if (stream < 7) begin
-          full_add[stream]  <= add_full;
-          full_seen[stream] <= seen;
-          full_slot[stream] <= seen_slot;
-        end
+        stream_add[stream] <= add;
+        full_add[stream]   <= add_full;
+        full_seen[stream]  <= seen;
+        full_slot[stream]  <= seen_slot;
       end
       total_full = '0;
-      for (int port = 3; port < PORTS; port++)
-        total_full = total_full + 9'(loss_count_q[port]);
+      for (int port = 0; port < PORTS; port++)
+        if (loss_q[port].full) total_full = total_full + 10'(loss_q[port].count);
       overflow_add <= total_full;
 
-      // Slot of TRACE_DROP_LAST
       any  = 1'b0;
       slot = '0;
       for (int port = PORTS - 1; port >= 0; port--)
         if (loss_valid_q[port]) begin
           any  = 1'b1;
-          slot = loss_slot_q[slot_of(port)];
+          slot = loss_q[port].slot;
         end
       last_any  <= any;
       last_slot <= slot;
-      for (int index = 0; index < SLOTS; index++)
-        same_slot[index] = loss_slot_q[index] == slot;
       for (int stream = 0; stream < 7; stream++) begin
         logic hit;
         hit = 1'b0;
         for (int port = 0; port < PORTS; port++)
-          if (loss_valid_q[port] && reach[stream][port] && same_slot[slot_of(port)])
+          if (loss_valid_q[port] && loss_q[port].slot == slot &&
+              loss_q[port].stream == 3'(stream))
             hit = 1'b1;
         last_streams[stream] <= hit;
       end
       last_full <= 1'b0;
-      for (int port = 3; port < PORTS; port++)
-        if (loss_valid_q[port] && same_slot[slot_of(port)]) last_full <= 1'b1;
+      for (int port = 0; port < PORTS; port++)
+        if (loss_valid_q[port] && loss_q[port].slot == slot && loss_q[port].full)
+          last_full <= 1'b1;
     end
   end
 
