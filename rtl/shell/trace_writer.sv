@@ -119,10 +119,6 @@ module trace_writer #(
   logic                    queue_write;
   logic                    queue_read;
   logic [55:0]             queue_head;
-  logic                    entry_valid;
-  logic                    entry_take;
-  logic [15:0]             entry_tag;
-  logic [127:0]            entry_data;
 
   // The controller's ready rises once after its power-up sequence and falls
   // only with the SDRAM reset, which resets the writer too. A copy next to
@@ -144,41 +140,22 @@ module trace_writer #(
   assign fits_one_step = pointer[8:0] <= 9'(PAGE_WORDS - 6) || &pointer[8:0];
   assign fits_two_step = pointer[8:0] <= 9'(PAGE_WORDS - 10) || &pointer[8:0];
 
-  // Entry register
-  // The trace capture's entry is taken into a register of the writer on a
-  // ready that is itself a register, so neither side's enables wait on the
-  // other, which is placed up to half the device away.
-  assign ent_ready = !entry_valid;
-
-  always_ff @(posedge clk_sdram or negedge rst_sdram_n) begin
-    if (!rst_sdram_n)                 entry_valid <= 1'b0;
-    else if (ent_valid && ent_ready)  entry_valid <= 1'b1;
-    else if (entry_take)              entry_valid <= 1'b0;
-  end
-
-  always_ff @(posedge clk_sdram) begin
-    if (ent_ready) begin
-      entry_tag  <= ent_tag;
-      entry_data <= ent_data;
-    end
-  end
-
   // B joins the group if it waits as the header is issued and both entries
   // fit in the page. The header waits up to 64 cycles for a B that has not
   // come yet.
-  assign pair_b = entry_valid && fits_two;
+  assign pair_b = ent_valid && fits_two;
 
   always_comb begin
     write_offer = 1'b0;
     write_word  = '0;
-    entry_take  = 1'b0;
+    ent_ready   = 1'b0;
     unique case (write_state)
       WRITE_IDLE:
-        entry_take = entry_valid && ctrl_up && fits_one;
+        ent_ready = ent_valid && ctrl_up && fits_one;
       WRITE_HEADER: begin
         write_offer = 1'b1;
-        write_word  = {pair_b ? entry_tag : 16'd0, tag_a};
-        entry_take  = write_push && pair_b;
+        write_word  = {pair_b ? ent_tag : 16'd0, tag_a};
+        ent_ready   = write_push && pair_b;
       end
       WRITE_PAYLOAD: begin
         write_offer = 1'b1;
@@ -190,7 +167,7 @@ module trace_writer #(
     endcase
   end
 
-  assign writer_idle = write_state == WRITE_IDLE && !entry_valid && queue_count == 0 && !(grant_valid && grant_write)
+  assign writer_idle = write_state == WRITE_IDLE && queue_count == 0 && !(grant_valid && grant_write)
                      && !(spare_valid && spare_write) && !(req_valid && req_write);
 
   // ==========================================================================
@@ -257,10 +234,10 @@ module trace_writer #(
     end else begin
       unique case (write_state)
         WRITE_IDLE: begin
-          if (entry_valid && ctrl_up) begin
+          if (ent_valid && ctrl_up) begin
             if (fits_one) begin
-              tag_a          <= entry_tag;
-              payload[127:0] <= entry_data;
+              tag_a          <= ent_tag;
+              payload[127:0] <= ent_data;
               pair_wait      <= '0;
               write_state    <= fits_two ? WRITE_PAIR : WRITE_HEADER;
             end else begin
@@ -271,12 +248,12 @@ module trace_writer #(
 
         WRITE_PAIR: begin
           pair_wait <= pair_wait + 6'd1;
-          if (entry_valid || &pair_wait) write_state <= WRITE_HEADER;
+          if (ent_valid || &pair_wait) write_state <= WRITE_HEADER;
         end
 
         WRITE_HEADER: begin
           if (write_push) begin
-            if (pair_b) payload[255:128] <= entry_data;
+            if (pair_b) payload[255:128] <= ent_data;
             payload_left <= pair_b ? 4'd8 : 4'd4;
             write_state  <= WRITE_PAYLOAD;
           end
