@@ -89,8 +89,8 @@ Figures name the run and commit that made them.
 | Retrain with a non-empty FIFO (review A3) | complete slot kept, relock 54.8 us, egress peak exactly W | `make top-retrain-nonempty top-retrain-egress`, CI |
 | Field unit latency | 2,321 cycles for 2 x 8,192 LLRs, against 2,620 budgeted | `make unit-field`, CI |
 | Every port has its pin and I/O standard | 121 port bits on banks 0, 1, 3, 4, 6, 7, 8 | `make pins-check`, CI |
-| Whole image with the trace placed and routed | 70,333 logic cells (84%), 38,456 flip-flops, 190 DP16KD on commit 28da9da (run 10c); every clock met, hold violations none reported, crossings within their bounds and 121 of 121 pins in their I/O cells on seeds 3 and 6 of run 10c (core 56.94 and 57.95, rx_sclk 152.37 and 162.00, tx_sclk 174.95 and 167.08, clk_sdram 129.45 and 129.05 MHz) and on seeds 2 and 3 of run 10b (commit 5fb2149: core 56.72 and 55.62, rx_sclk 158.18 and 170.97, tx_sclk 175.47 and 169.49, clk_sdram 126.33 and 128.44 MHz); router1 completed all four seeds of run 10b; the core passes on every routed seed since run 9a | `make pnr-seeds`, commits 5fb2149 and 28da9da (runs/full_pnr, section 7) |
-| Pins registered in their I/O cells | every output, output enable and data input of the SDRAM, the USB bridge and the link data pins, STATUS and RX_CRD, read from the routed netlist (121 of 121 pins) | `tools/io_registers.py` on run 10b seed 1 (commit 5fb2149) and run 10c seeds 3 and 6 (28da9da), and on runs 9a to 9c (runs/full_pnr, sections 6 and 7) |
+| Whole image with the trace placed and routed | 65,273 logic cells (78%), 37,747 flip-flops, 190 DP16KD; the committed seed 1 and seeds 3 and 4 of run 12b meet every clock, hold violations none reported, crossings within their bounds and 121 of 121 pins in their I/O cells (core 56.27, 55.40 and 55.19, rx_sclk 163.35, 162.52 and 163.08, tx_sclk 186.46, 163.69 and 158.40, clk_sdram 126.65, 126.04 and 130.04 MHz); `tools/timing_summary.py --release` on seeds 1 to 4: met (committed seed and one other), seed 2 without a routed report; earlier every clock also on run 11 seed 4 (ed4012e), run 10c seeds 3 and 6 (28da9da) and run 10b seeds 2 and 3 (5fb2149) | `make pnr-seeds`, commit 94ed8a5 with the netlist of 83ef931 (runs/full_pnr, section 8.4) |
+| Pins registered in their I/O cells | every output, output enable and data input of the SDRAM, the USB bridge and the link data pins, STATUS and RX_CRD, read from the routed netlist (121 of 121 pins) | `tools/io_registers.py` on run 12b seeds 1, 3 and 4 (commit 94ed8a5), run 11 seeds 2, 3, 4, 6 and 8 (ed4012e), and on runs 9 and 10 (runs/full_pnr, sections 6 to 8) |
 | Ingress register slice | words leave in order and exactly once at one word per cycle, aborts in order and never with a word, ready and outputs from registers, source refused in reset and the cycle after; 201,096 and 21,492 random cycles with resets; five planted faults caught | `make unit-ingress-slice` (CI) and `make unit-ingress-slice-negative`, commit c7f1272 |
 | Four-state run | no unknown control output after reset, 30,700 samples of 41 control outputs, with the SDRAM and USB pin modules | `make top-fourstate` (Icarus), commit 929ee47, outside CI |
 | Twenty slots of 20 to 100 PRBs at the link rate (review A4) | 666.6 M LLR/s over 1,208,344 LLRs, UCI up to 9.7%, worst UCI latency 897 core cycles, all records exact | earlier case of `make twenty-slot` (`gen_long.py --preset twenty`), commit 82c4843 and again on fccaadd (runs/twenty_slot, section 7) |
@@ -112,9 +112,9 @@ Figures name the run and commit that made them.
 
 | Item | State | Reason and best figure |
 | --- | --- | --- |
-| Whole image timing | not met on the committed seed | the release rule (every clock on the committed seed 1 and on one of seeds 2 to 4) is not met. Run 10b (commit 5fb2149) routed all four seeds with router1: seeds 2 and 3 meet every clock, seed 1 misses clk_sdram alone (120.29 MHz, one route from the SDRAM pin stage beside the controller to an address pin in the far corner) and seed 4 misses tx_sclk (138.06) and clk_sdram (108.11). Run 10c (commit 28da9da, a second SDRAM pin stage and the block RAM output registers) meets every clock on seeds 3 and 6; seed 4 misses rx_sclk (144.78) and tx_sclk (146.52), seed 5 clk_sdram (112.16), seed 7 rx_sclk, tx_sclk and clk_sdram, and seeds 1, 2 and 8 were stopped in routing. The misses left are long routes: the SDRAM pin-stage reset and a trace writer handshake across the device, and the egress cut decision and the lane judge registers in congested routing. clk_sdram missed on every seed of runs 8 and 9 after three fixes by cause and first passed in run 10b (runs/full_pnr, section 7) |
-| Routing completion | not met | router1 did not finish seeds 1, 2 and 8 of run 10c within 59 to 94 minutes of routing (228,216, 117,287 and 23,938 arcs left) nor any seed of run 10a, while it completed every seed of run 10b and seeds 3 to 7 of run 10c (up to 83 minutes) on netlists of nearly the same size; the image fills 84% of the logic cells. Router2 completes in about 13 minutes but misses every clock but clk_bridge, so the release flow keeps router1. Its heat map puts the last overuse on field unit 1, the trigger buffer, the trace capture and the position engine (runs/full_pnr, sections 7.1 to 7.4) |
-| Floorplan regions | not used | the regions of flow/floorplan.py (Specification 9.1) were tried three ways on the image with the trace and no placer finished: the static placer's final strict legalisation ran for over half an hour (runs 6a, 7, 8b) and the analytical placer found no place for a carry-chain cell (run 8a). The release runs place without regions (runs/full_pnr, section 5) |
+| Whole image timing on other seeds | thin margins, misses on other seeds | the release rule is met on run 12b (above), with clk_sdram only 1.3% to 4.0% above 125 MHz. Other runs of the same image missed clk_sdram on some seeds: run 11 (ed4012e) met every clock on seed 4 only, with tx_sclk 144.11 and 148.02 MHz on seeds 2 and 3 and clk_sdram 116.97, 121.73 and 112.25 MHz on seeds 3, 6 and 8; run 12 (pin-stage regions) missed clk_sdram (118.75) on seed 4; run 13 (5f3a0b4, reverted) met every clock on seeds 2 and 4 and missed clk_sdram on seeds 1, 3, 5 and 6 (106.59 to 124.44 MHz). The paths left are the SDRAM controller's ready into the writer's request slice (about eight LUT levels) and its refresh count through the command choice (ten levels), which miss when the placer spreads the controller over 30 to 40 rows, the trace capture's entry handshake into the writer (run 12 seed 4), and the tx_sclk payload beat into the sent counter (run 11 seed 2). Registering the controller's ready and refresh decision is the next step (runs/full_pnr, section 8) |
+| Routing completion | not met | router1 stalled on seeds 1, 5 and 7 of run 11 (47,686, 18,863 and 12,938 arcs left after 53 to 87 minutes of routing), on seed 2 of run 12b (200,348 arcs left after 55 minutes) and on seed 7 of run 13, while it completed the other seeds in 17 to 36 minutes; taking the image from 84% to 78% of the logic cells (run 10c to run 11) left three of eight seeds stalled as before. A router2 heat map on the placement of run 11 seed 1 puts the last overuse on the crossbar rotate stages (28%), the data ring bank read and write buses (24%) and the trace capture (21%), not on one region. Router2 completes but misses clocks, so the release flow keeps router1 (runs/full_pnr, sections 7.3 and 8) |
+| Floorplan regions | not used | the regions of flow/floorplan.py (Specification 9.1) were tried three ways on the image with the trace and no placer finished: the static placer's final strict legalisation ran for over half an hour (runs 6a, 7, 8b) and the analytical placer found no place for a carry-chain cell (run 8a). The SDRAM pin-stage regions of flow/pin_stages.py met every clock on run 12 seed 6, but the legalisation of seed 1 ran 18 minutes without end. The release runs place without regions; `FLOORPLAN=` and `PIN_STAGES=` name the scripts (runs/full_pnr, sections 5 and 8.3) |
 | Trace capture OOC a third above its clocks | not met for clk_core | clk_sdram 193.39 and 204.83 MHz on seeds 1 and 2 against 166.7 with the block RAM output registers absorbed (178.51 and 181.59 without, runs/ebr_outreg, section 3.1, commit a3c3fc5); clk_core 56.18 and 58.66 MHz against 66.7, above the image clock of 50 MHz: the core path runs from the input write flag through the loss ports, most of it routing (`make trace-ooc TRACE_OOC_SEEDS="1 2"`, runs/trace_ooc, section 6). Seed 3 was not run |
 | LUT estimates | not met | packed logic cells of the whole image on commit ed4012e (`make unit-cells`, runs/unit_cells): position engine 8,781 against 8,500; field buffers 1,994 to 2,018 against 1,000; small-block folds about 2,800 each with no line of their own; ingress 5,376 against 2,600; egress 2,694 against 2,000; trace capture, writer, SDRAM controller and trigger buffer 9,535 against 4,500; 65,128 in all (78% of the device) against 49,600. The packer names cells after nets, so a few hundred cells move between units from one netlist to the next |
 | Link units OOC at 200 MHz | not met | worst of seeds 1 to 3: link_rx with the speed bridge 197.6 MHz (197.6, 197.6 and 200.5, commit c608cd7, run 28, limited by a lane trim sequencer and the repacker join), link_tx 186.7 MHz (191.7, 194.1 and 186.7, commit 3a6e7ef, run 19, limited by the 4.26 ns block RAM output without its output register, which synth_ecp5 does not infer, and by the insert shifter), speed bridge alone 192.1 MHz on seed 1 of run 16 and not placed alone since (runs/link_ooc, sections 3.1 and 6) |

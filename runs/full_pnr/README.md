@@ -630,6 +630,7 @@ to learn how often the netlist routes and closes.
 | 11 | ed4012e | 10c, the fixes by cause of run 10c (a4b372f) and the area work on the trace capture, field units and position engine (runs/unit_cells) | 65,128 (78%) | 190 |
 | 12 | fb5d5ec | 11, the fixes by cause of run 11 (83ef931) and the SDRAM pin-stage regions of flow/pin_stages.py | 65,273 (78%) | 190 |
 | 12b | 94ed8a5 | the netlist of run 12 placed without regions | 65,273 (78%) | 190 |
+| 13 | 5f3a0b4 | 12b, the writer's entry register and the smaller loss accounting of the trace capture, both reverted after the run | not counted | 190 |
 
 ### 8.1 Causes Taken from Run 10c
 
@@ -792,8 +793,8 @@ Info: 1.48 ns logic, 4.84 ns routing                       (seed 4, tx_sclk, pay
 ```
 
 Seed 2 routed at 42 to 204 s a thousand iterations from its 25th minute
-of routing and still had 199,958 arcs left after 36 minutes. It gives no
-routed figures (see section 8.6).
+of routing and was stopped after 55 minutes with 200,348 arcs left. It
+gives no routed figures.
 
 The clk_sdram margin is small on all three seeds (1.3% to 4.0%). The worst
 path of seed 1 runs from the writer's core-up flag through the read offer
@@ -806,3 +807,83 @@ the top, the trigger buffer (dark blue) in the top centre, the ingress
 position engine (red) on the right and lower right, the data ring (yellow)
 and crossbar (orange) in the centre, and the small folds (purple) and field
 units (blue) around them.
+
+### 8.5 Run 13
+
+Run 13 placed commit 5f3a0b4, which adds to the RTL of run 12b the writer's
+entry register (6d08644, for the clk_sdram miss of run 12 seed 4) and the
+trace capture's smaller loss accounting. The netlist routed on seeds 1 to
+6 in 1,214 s to 1,908 s after 6 to 8 minutes of placement. Seed 7 was
+stopped after 24 minutes of routing with 203,945 arcs left, routing at 110
+to 172 s a thousand iterations, and seed 8 had 133,932 arcs left after 30
+minutes when this record was written. Seeds 2 and 4 meet every clock, and
+clk_sdram misses on seeds 1, 3, 5 and 6, on the committed seed by 15%.
+Hold, crossings and I/O registers pass on all six routed seeds.
+
+| Clock | Constraint (MHz) | Seed 1 | Seed 2 | Seed 3 | Seed 4 | Seed 5 | Seed 6 |
+|---|---|---|---|---|---|---|---|
+| clk_core | 50.00 | 57.35 | 52.82 | 53.60 | 56.35 | 56.13 | 56.97 |
+| rx_sclk | 150.01 | 168.01 | 176.34 | 170.68 | 178.32 | 151.72 | 173.49 |
+| tx_sclk | 150.01 | 176.68 | 168.95 | 155.23 | 181.23 | 182.82 | 163.24 |
+| clk_sdram | 125.00 | 106.59 | 131.04 | 124.44 | 129.15 | 110.45 | 124.35 |
+| clk_bridge | 100.00 | 160.05 | 177.71 | 193.35 | 170.01 | 177.21 | 173.76 |
+
+```
+Info:   clk-to-q  0.40  0.40 Source u_sdram_ctrl.queue_next_LUT4_D_Z_TRELLIS_FF_DI.Q
+Info:    routing  2.27  5.96 Net u_sdram_ctrl.cmd_addr_LUT4_Z_1_A_LUT4_Z_D[0] (69,13) -> (95,29)
+Info:      setup  0.00  9.38 Source u_trace_writer.req_write_TRELLIS_FF_DI_Q_LUT4_C_Z_LUT4_Z_D_TRELLIS_FF_Q.DI
+Info: 2.02 ns logic, 7.37 ns routing                       (seed 1, controller queue to its ready and the writer's request slice)
+Info:    routing  2.54  6.58 Net u_sdram_ctrl.issue_refresh_LUT4_C_D[1] (92,53) -> (87,21)
+Info: 1.84 ns logic, 6.20 ns routing                       (seed 3, refresh count through the command choice)
+```
+
+None of the misses is on the changed logic. Two paths of the SDRAM
+controller remain. Its ready to the writer's request slice is formed from
+the controller's queue state through about eight LUT levels, and its
+command choice takes the refresh count through ten LUT levels into the
+issued command register. Both are short in a compact placement (run 12b)
+and miss when the placer spreads the controller over 30 to 40 rows, as on
+seeds 1, 3, 5 and 6 of this run. Registering the controller's ready and
+taking the refresh decision from a register are the next fixes, and were
+not made in this record's time.
+
+Because the committed seed of run 13 misses, the tree keeps the RTL placed
+in run 12b. Commits 777bbce and b33f3da revert the loss accounting merge
+and the writer's entry register, so the RTL, the synthesis flow and the
+constraints of the tree equal those of 83ef931 (`git diff 83ef931 --
+rtl flow/synth.tcl flow/gated_clock_to_enable.py flow/ebr_outreg.py
+constraints` is empty).
+
+### 8.6 Before and After
+
+The following table compares the committed seed of run 10c, which stopped
+in routing, with the release seeds of run 12b.
+
+| Clock | Constraint (MHz) | Run 10c seed 1 (28da9da) | Run 12b seed 1 (94ed8a5) | Run 12b seeds 3 and 4 |
+|---|---|---|---|---|
+| clk_core | 50.00 | stopped in routing | 56.27 | 55.40, 55.19 |
+| rx_sclk | 150.01 | stopped in routing | 163.35 | 162.52, 163.08 |
+| tx_sclk | 150.01 | stopped in routing | 186.46 | 163.69, 158.40 |
+| clk_sdram | 125.00 | stopped in routing | 126.65 | 126.04, 130.04 |
+| Logic cells | | 70,333 (84%) | 65,273 (78%) | |
+| Seeds routed of 1 to 4 | | 2 | 3 | |
+| Seeds meeting every clock of 1 to 4 | | 1 (seed 3) | 3 (seeds 1, 3 and 4) | |
+
+Of the 28 seeds placed in the runs of this section, 16 routed by the time
+of this record and 7 met every clock (run 11 seed 4, run 12 seed 6, run 12b
+seeds 1, 3 and 4, run 13 seeds 2 and 4). clk_core, rx_sclk and tx_sclk pass
+on every routed seed of runs 12b and 13, and clk_sdram decides the rest.
+
+### 8.7 Not Checked
+
+- Hold: nextpnr printed no hold violation on any routed seed, which is only
+  as strong as its model of the ECP5 global clocks (no skew).
+- Routing completion: router1 stalled on at least one seed of every run of
+  this section. The heat map of section 8.2 names the congested buses, but
+  no change was made against them.
+- The tx_sclk path of run 11 seed 2 (payload beat into the sent counter)
+  and the two SDRAM controller paths of run 13 were not changed.
+- Run 12 and run 13 shared the machine with up to 13 other place-and-route
+  runs, so their routing times are not comparable with earlier runs.
+- The netlist smoke test was run on the netlist of 83ef931, not on those of
+  runs 11 and 13.
