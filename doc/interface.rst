@@ -900,7 +900,8 @@ cycles after the cycle of ``rd_en``, one word per cycle.
 The SDRAM controller (``sdram_ctrl``, 125 MHz) serves 32-bit word requests
 in order. The trace writer and the bridge's memory reads share it, the
 writer first while its FIFO is more than half full and the two alternating
-by request otherwise. Its request port is listed in the following table.
+by request otherwise. The writer registers the FIFO's half-full flag, so
+the priority follows the flag one cycle late. Its request port is listed in the following table.
 
 ============  =====  ========================================================
 Signal        Bits   Description

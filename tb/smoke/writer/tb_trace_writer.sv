@@ -223,18 +223,20 @@ module tb_trace_writer;
   int   urgent_checked = 0;
   int   alternations = 0;
 
+  // The writer takes the urgency flag a cycle late and offers the words of
+  // its queue, so the rules are checked on its registered flag and queue.
   always @(posedge clk_sdram) begin
     if (rst_sdram_n && dut.slot_free && dut.ctrl_ready) begin
-      if (fifo_urgent && dut.write_offer && !dut.write_grant)
+      if (dut.urgent && dut.queue_valid && !dut.write_grant)
         fail("write not granted while the FIFO is urgent");
-      if (fifo_urgent && dut.write_offer) urgent_checked++;
-      if (!fifo_urgent && dut.write_offer && dut.read_offer) begin
+      if (dut.urgent && dut.queue_valid) urgent_checked++;
+      if (!dut.urgent && dut.queue_valid && dut.read_offer) begin
         if (last_both && (dut.read_grant == last_grant_read))
           fail("two requests of one kind in a row while both were waiting");
         alternations++;
       end
       if (dut.write_grant || dut.read_grant) begin
-        last_both       = !fifo_urgent && dut.write_offer && dut.read_offer;
+        last_both       = !dut.urgent && dut.queue_valid && dut.read_offer;
         last_grant_read = dut.read_grant;
       end
     end
