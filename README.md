@@ -113,7 +113,7 @@ Figures name the run and commit that made them.
 | Item | State | Reason and best figure |
 | --- | --- | --- |
 | Whole image timing on other seeds | thin margins, misses on other seeds | the release rule is met on run 12b (above), with clk_sdram only 1.3% to 4.0% above 125 MHz. Other runs of the same image missed clk_sdram on some seeds: run 11 (ed4012e) met every clock on seed 4 only, with tx_sclk 144.11 and 148.02 MHz on seeds 2 and 3 and clk_sdram 116.97, 121.73 and 112.25 MHz on seeds 3, 6 and 8; run 12 (pin-stage regions) missed clk_sdram (118.75) on seed 4; run 13 (5f3a0b4, reverted) met every clock on seeds 2 and 4 and missed clk_sdram on seeds 1, 3, 5 and 6 (106.59 to 124.44 MHz). The paths left are the SDRAM controller's ready into the writer's request slice (about eight LUT levels) and its refresh count through the command choice (ten levels), which miss when the placer spreads the controller over 30 to 40 rows, the trace capture's entry handshake into the writer (run 12 seed 4), and the tx_sclk payload beat into the sent counter (run 11 seed 2). Registering the controller's ready and refresh decision is the next step (runs/full_pnr, section 8) |
-| Routing completion | not met | router1 stalled on seeds 1, 5 and 7 of run 11 (47,686, 18,863 and 12,938 arcs left after 53 to 87 minutes of routing), on seed 2 of run 12b (200,348 arcs left after 55 minutes) and on seed 7 of run 13, while it completed the other seeds in 17 to 36 minutes; taking the image from 84% to 78% of the logic cells (run 10c to run 11) left three of eight seeds stalled as before. A router2 heat map on the placement of run 11 seed 1 puts the last overuse on the crossbar rotate stages (28%), the data ring bank read and write buses (24%) and the trace capture (21%), not on one region. Router2 completes but misses clocks, so the release flow keeps router1 (runs/full_pnr, sections 7.3 and 8) |
+| Routing completion | not met | router1 stalled on seeds 1, 5 and 7 of run 11 (47,686, 18,863 and 12,938 arcs left after 53 to 87 minutes of routing), on seed 2 of run 12b (200,348 arcs left after 55 minutes) and on seeds 7 and 8 of run 13, while it completed the other seeds in 17 to 36 minutes; taking the image from 84% to 78% of the logic cells (run 10c to run 11) left three of eight seeds stalled as before. A router2 heat map on the placement of run 11 seed 1 puts the last overuse on the crossbar rotate stages (28%), the data ring bank read and write buses (24%) and the trace capture (21%), not on one region. Router2 completes but misses clocks, so the release flow keeps router1 (runs/full_pnr, sections 7.3 and 8) |
 | Floorplan regions | not used | the regions of flow/floorplan.py (Specification 9.1) were tried three ways on the image with the trace and no placer finished: the static placer's final strict legalisation ran for over half an hour (runs 6a, 7, 8b) and the analytical placer found no place for a carry-chain cell (run 8a). The SDRAM pin-stage regions of flow/pin_stages.py met every clock on run 12 seed 6, but the legalisation of seed 1 ran 18 minutes without end. The release runs place without regions; `FLOORPLAN=` and `PIN_STAGES=` name the scripts (runs/full_pnr, sections 5 and 8.3) |
 | Trace capture OOC a third above its clocks | not met for clk_core | clk_sdram 193.39 and 204.83 MHz on seeds 1 and 2 against 166.7 with the block RAM output registers absorbed (178.51 and 181.59 without, runs/ebr_outreg, section 3.1, commit a3c3fc5); clk_core 56.18 and 58.66 MHz against 66.7, above the image clock of 50 MHz: the core path runs from the input write flag through the loss ports, most of it routing (`make trace-ooc TRACE_OOC_SEEDS="1 2"`, runs/trace_ooc, section 6). Seed 3 was not run |
 | LUT estimates | not met | packed logic cells of the whole image on commit ed4012e (`make unit-cells`, runs/unit_cells): position engine 8,781 against 8,500; field buffers 1,994 to 2,018 against 1,000; small-block folds about 2,800 each with no line of their own; ingress 5,376 against 2,600; egress 2,694 against 2,000; trace capture, writer, SDRAM controller and trigger buffer 9,535 against 4,500; 65,128 in all (78% of the device) against 49,600. The packer names cells after nets, so a few hundred cells move between units from one netlist to the next |
@@ -124,7 +124,7 @@ Figures name the run and commit that made them.
 | rx reset alone | 1 of 6 domains fails | a slot that ended within the 2 us release hold before the reset is aborted (LINK) instead of kept, because an rx reset is handled as a link loss and the tail younger than the hold is discarded. The reset table and the hold disagree, and the table wording is the likely fix. `make top-resets-ci` holds it as a listed miss (runs/domain_resets) |
 | Descriptor valid bit after a core reset | open | the bit of a slot flushed by a core reset stays set, so a host that waits for it before reusing the entry waits forever; the reset table says nothing about it (runs/domain_resets) |
 | Lost slot before the first control beat after a core reset | not flagged | the speed bridge counts lost slots from the first control beat that the decoder accepts after a core reset, so a slot whose control beat is lost before it has no number to find (Specification 3.6). No scenario covers it |
-| CI time | met on a clean run | `env -i PATH=$PATH HOME= CI=true bash .ci/run` on a clean clone of commit 28da9da took 820 s (43 targets, 22 planted-bug rows caught) while a synthesis, a placement and a netlist build shared the machine, and 983 s on 8738371; synthesis of the image, about 12 minutes, sets the length (runs/ci, section 5) |
+| CI time | met on a clean run | `env -i PATH=$PATH HOME= CI=true bash .ci/run` on a clean clone of commit d0d5e63 took 595 s (43 targets, 22 planted-bug rows caught) while one place-and-route run shared the machine, against the 20-minute aim; synthesis of the image, about 10 minutes, sets the length (runs/ci, section 6) |
 | Field-room claim rule | window not reached | no input reaches the window that the in-flight term of the rule guards (review C4). The planner reads 31 descriptor words per plan and starts the next plan only when the last one is taken, so two polar slots are admitted at least 40 cycles apart (2-symbol slots of `field_race`), while a claim is in flight for 19. A copy without the in-flight term therefore passes `subsystem-field-race-selftest`. The directed case runs the ASIC view only |
 | Egress beats at record boundaries | not measured | the B_out arithmetic of condition 2 (Specification 6.1) counts one control beat and the payload beats of each record and no idle beat, but in the twenty-slot run the egress sent 9,371 idle beats with a record open and its stage short and 7,269 with the next record waiting for its control word, against 5,694 records (commit 3a6e7ef, runs/link_ooc, section 3.1; 5,704 and 7,270 before the fetch register after the egress FIFO). That run was not egress-bound, and no bench measures the rate of records waiting back to back, so the cost in an egress-bound slot is not known. Reading a record's first word before its control beat is sent would remove the stage-short beats |
 | Configured-grant field | not built | the class and record encodings keep a spare code |

@@ -117,7 +117,31 @@ ci: 43 passed, 0 failed
 real	13m39.887s
 ```
 
-## 6. Not Checked
+## 6. Clean Runs of the Tree of Place and Route Run 12b
+
+`env -i PATH=$PATH HOME= CI=true TERM=dumb bash .ci/run` on a fresh clone of
+commit b33f3da failed after 570 s. Every simulation target passed, but the
+planted-bug run stopped at its baseline, because the trace writer's unit
+bench still checked the arbitration on the writer's request offer and the
+unregistered urgency flag, which the word queue of commit 83ef931 changed:
+
+```
+baseline writer-smoke: FAIL on the unchanged tree, see .../baseline-writer-smoke/mutant.log
+ERROR 22.228 us: write not granted while the FIFO is urgent
+```
+
+Commit d0d5e63 checks the rules on the writer's registered flag and queue,
+and the interface specification now states the lag. The same command on a
+fresh clone of d0d5e63 passed in 595 s while one place-and-route run shared
+the machine. All 43 targets passed and the 22 planted-bug rows that are not
+equivalent were caught.
+
+```
+ci: 43 passed, 0 failed
+rc=0 seconds=595
+```
+
+## 7. Not Checked
 
 - No run had the machine to itself. With six lanes a Verilator build in
   each lane and synthesis take 13 of the 15 cores.

@@ -618,7 +618,7 @@ device has no margin for it.
 - Regions were not tried again (section 5).
 
 
-## 8. Runs 11 and 12, Area Work and Fixes by Cause
+## 8. Runs 11 to 13, Area Work and Fixes by Cause
 
 The runs of this section place the netlists of the commits named with
 `make pnr-seeds` (static placer, router1, no allow-fail option) in a
@@ -711,9 +711,9 @@ lay on the trace capture (19.7%), the data ring (14.0%), field unit 0
 (10.2%), the trigger buffer (10.1%), the position engine (9.6%) and the
 crossbar (8.7%). At iteration 42 (3,130 overused wires) it lay on the
 crossbar's rotate stages (28.0%), the data ring's bank read and write data
-(24.2%) and the trace capture (21.1%, mostly the twelve-port loss
-accounting and the registered input LLRs), around x 21 to 41, y 63 to 73
-and x 50 to 55, y 21 to 25.
+(24.2%) and the trace capture (21.1%, of which the twelve-port loss
+accounting held 378 and the registered input LLRs 202 of 1,326 overuse
+counts), around x 21 to 41, y 63 to 73 and x 50 to 55, y 21 to 25.
 
 ### 8.3 Run 12
 
@@ -722,7 +722,9 @@ script. The script finds the 19 pin stages that drive command and address
 pins on the bottom edge, and constrains each to a region within 8 tiles of
 its pad and its relay to a region within 10 tiles of the point halfway
 between the pad and row 8. On the routed seeds the stages sat on mean rows
-88 and 89 and the relays on rows 45 and 48, as intended.
+88 and 89 and the relays on rows 45 and 48, as intended. The script stops
+nextpnr when no stage or relay matches, as it did on the trace writer's
+out-of-context netlist.
 
 Seed 6 meets every clock (clk_core 56.12, rx_sclk 173.46, tx_sclk 166.83,
 clk_sdram 140.98 and clk_bridge 152.51 MHz), with no hold violation
@@ -815,8 +817,8 @@ entry register (6d08644, for the clk_sdram miss of run 12 seed 4) and the
 trace capture's smaller loss accounting. The netlist routed on seeds 1 to
 6 in 1,214 s to 1,908 s after 6 to 8 minutes of placement. Seed 7 was
 stopped after 24 minutes of routing with 203,945 arcs left, routing at 110
-to 172 s a thousand iterations, and seed 8 had 133,932 arcs left after 30
-minutes when this record was written. Seeds 2 and 4 meet every clock, and
+to 172 s a thousand iterations, and seed 8 after 50 minutes with 48,363
+arcs left, routing at 122 s a thousand iterations. Seeds 2 and 4 meet every clock, and
 clk_sdram misses on seeds 1, 3, 5 and 6, on the committed seed by 15%.
 Hold, crossings and I/O registers pass on all six routed seeds.
 
@@ -869,8 +871,8 @@ in routing, with the release seeds of run 12b.
 | Seeds routed of 1 to 4 | | 2 | 3 | |
 | Seeds meeting every clock of 1 to 4 | | 1 (seed 3) | 3 (seeds 1, 3 and 4) | |
 
-Of the 28 seeds placed in the runs of this section, 16 routed by the time
-of this record and 7 met every clock (run 11 seed 4, run 12 seed 6, run 12b
+Of the 28 seeds placed in the runs of this section, 16 routed and 7 met
+every clock (run 11 seed 4, run 12 seed 6, run 12b
 seeds 1, 3 and 4, run 13 seeds 2 and 4). clk_core, rx_sclk and tx_sclk pass
 on every routed seed of runs 12b and 13, and clk_sdram decides the rest.
 
