@@ -212,8 +212,8 @@ layout is listed in the following table.
 Bits     Contents
 =======  ==============================================================
 7:0      slot
-11:8     first symbol of the record
-15:12    last symbol of the record
+11:8     first symbol of the record that carries LLRs
+15:12    last symbol of the record that carries LLRs
 35:16    DATA lanes
 55:36    ACK lanes, those on reserved REs included
 75:56    CSI1 lanes
@@ -461,11 +461,12 @@ Offset  Name            Type  Contents
 0x008   STATUS          RO    bit 0 BUSY (slot in flight), bit 1 TABLES_VALID, bit 2 INPUT_OPEN
 0x00C   ERR             W1C   bit 0 DESC_BUSY, bit 1 TABLE_LOCKED, bit 2 DOORBELL_BUSY,
                               bit 3 ECC_FAILED, bit 4 SLOT_ABORTED, bit 31 DONE (a slot
-                              completed)
+                              completed without abort)
 0x010   IRQ_ENABLE      RW    mask of ERR bits that raise irq, bit 31 DONE
 0x014   DOORBELL        WO    bits 3:0 entry, sets the entry valid
 0x018   DESC_VALID      RO    bits 15:0 valid bit of each descriptor entry
-0x020   SLOTS_DONE      RO    slots whose last record entered the output register, wraps
+0x020   SLOTS_DONE      RO    slots completed without abort, counted when the last record
+                              entered the output register, wraps
 0x024   SLOTS_ABORTED   RO    slots whose ABORT record entered the output register, wraps
 0x028   ABORT_IDLE      RO    in_abort with no slot open
 0x02C   DROP_WORDS      RO    input words outside a slot
@@ -479,7 +480,8 @@ Counters are 32 bits, wrap, and clear only on a divided-domain reset. A
 counter can rise by more than one in a cycle (ECC events of several buffers).
 Writes to RO registers are ignored without ``apb_pslverr``. The
 addresses from 0x040 to 0x0FF belong to the shell, whose bridge decodes them
-and never forwards them to the subsystem (section 6.2).
+and never forwards them to the subsystem (section 6.2). At the subsystem's own
+port these addresses are unmapped.
 
 3.3 Table Space
 ---------------
@@ -494,7 +496,8 @@ Offset         Table                        Contents
 0x1000-0x1FFC  DESCRIPTOR[0..15]            64 words per entry, entry e at 0x1000 + 256e
 =============  ===========================  =====================================
 
-The table read port (section 2.4) uses the same offsets divided by four.
+The tables are write-only, and a read returns 0 with ``apb_pslverr`` set. The
+table read port (section 2.4) uses the same offsets divided by four.
 
 The lock rules are as follows.
 
@@ -533,7 +536,7 @@ Word    Bits    Field
 1       11:8    ACK_START2, l(2), the same in hop 2
 1       15:12   CSI_START1, first symbol without DMRS, hop 1
 1       19:16   CSI_START2, first symbol without DMRS, hop 2
-1       21:20   ACK_MODE, 0 none, 1 reserved REs (1 or 2 bits), 2 normal
+1       21:20   ACK_MODE, 0 none, 1 reserved REs (1 or 2 bits), 2 normal, 3 not allowed
 2-15    11:0    RE_COUNT of symbol l = word - 2, REs that carry LLRs
 2-15    12      DMRS, the symbol carries DMRS, so no UCI is placed in it
 16      20:0    G_RVD1, reserved LLRs in hop 1 (ACK_MODE 1)
@@ -546,7 +549,7 @@ Word    Bits    Field
 23      20:0    G_CSI2_2
 24+4f   2:0     CODE of field f (0 ACK, 1 CSI1, 2 CSI2), code_t
 24+4f   3       TWO_BLOCKS, polar with C = 2
-24+4f   5:4     MODE, polar_mode_t
+24+4f   5:4     MODE, 0 repetition, 1 puncturing, 2 shortening, 3 not allowed
 24+4f   11:8    LOG2_N, 5 to 10 for polar
 25+4f   13:0    E_BLOCK, LLRs per polar code block, floor(E / C)
 ======  ======  ===============================================================
@@ -614,7 +617,8 @@ Bytes   Contents
 2-4     length in LLRs of the slot (ingress) or record (egress)
 5       symbols of the slot that carry LLRs (ingress) or record type (egress)
 6-7     0
-8-9     CRC-16/CCITT (polynomial 0x1021, initial 0xFFFF) of bytes 0 to 7
+8-9     CRC-16/CCITT-FALSE of bytes 0 to 7 (polynomial 0x1021, initial
+        0xFFFF, most significant bit first, not reflected, no final XOR)
 ======  ===========================================================
 
 On the egress, byte 10 is 0. A control word with a bad CRC, or a slot whose
@@ -645,7 +649,8 @@ Byte   Contents
 0      0xA5
 1      bits 1:0 state (0 DOWN, 1 ALIGNING, 2 UP), bits 7:2 0
 2-4    CONSUMED, cumulative beats read from the receive FIFO, mod 2^24
-5      CRC-8 (polynomial 0x07, initial 0x00) of bytes 0 to 4
+5      CRC-8 of bytes 0 to 4 (polynomial 0x07, initial 0x00, most
+       significant bit first, not reflected, no final XOR)
 =====  ==============================================================
 
 Credit messages are sent back to back in every state, whether or not their
@@ -684,7 +689,9 @@ Pin           Use
 ============  ======================================================================
 A0            0 selects the host-to-FPGA FIFO, 1 the FPGA-to-host FIFO
 FLAGA         host-to-FPGA FIFO not empty (A0 = 0), valid 3 PCLK cycles after A0
+              changes and after each read or write strobe
 FLAGB         FPGA-to-host FIFO not full (A0 = 1), valid 3 PCLK cycles after A0
+              changes and after each read or write strobe
 SLRD_N        read strobe, data on DQ 2 PCLK cycles later
 SLOE_N        the USB chip drives DQ while low
 SLWR_N        write strobe, DQ driven by the FPGA in the same cycle
@@ -722,8 +729,9 @@ opcode 14 and no data. The bridge takes the next packet only after the last
 word of a response has entered its output FIFO.
 
 An unknown opcode is answered with a response header of opcode
-15 and the packet's header in the next word, and the bridge drops words until
-the next packet header sent after a PKTEND.
+15 and the packet's header in the next word, and the bridge drops words up to
+the first word that it reads after the host-to-FPGA FIFO has run empty, and
+takes that word as the next packet header.
 
 6. Shell Registers and Pins
 ===========================
@@ -745,8 +753,8 @@ window read 0 and ignore writes.
 ======  ===============  ====  ====================================================
 Offset  Name             Type  Contents
 ======  ===============  ====  ====================================================
-0x040   SHELL_CTRL       RW    bit 0 STIMULUS (input from the bridge), bit 1 RX_RETRAIN,
-                               bit 2 TX_RETRAIN (self-clearing)
+0x040   SHELL_CTRL       RW    bit 0 STIMULUS (input from the bridge), bit 1 RX_RETRAIN
+                               (self-clearing), bit 2 TX_RETRAIN (self-clearing)
 0x044   LINK_STATUS      RO    bits 1:0 rx state, bits 3:2 tx state, bit 4 rx clock active
 0x048   RX_LOSSES        RO    link losses seen by the ingress
 0x04C   RX_FRAME_ERR     RO    framing errors

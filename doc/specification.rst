@@ -186,8 +186,8 @@ character boundary by slipping one bit per bad training character, and a
 trim sequencer sweeps the DELAYF up from tap 64 until a tap fails, then down
 while it counts the passing taps, and parks the lane in the middle. A sweep
 never passes more than one failing tap, so the bit alignment holds through
-it. Lane FIFOs of 16 characters deskew the lanes on the training counter, and
-the decoder checks toggle, parity, the control word CRC and every slot's
+it. Lane FIFOs of 16 characters deskew up to 7 characters of lane-to-lane
+skew on the training counter, and the decoder checks toggle, parity, the control word CRC and every slot's
 length against its boundaries. Payload beats go to the speed bridge, and a
 credit sender on the core clock returns the state and CONSUMED.
 
@@ -210,7 +210,8 @@ handshake. The core reads on to the cut, asserts ``in_abort`` if the slot
 there is open, and marks the first word written after the rewind, so that a
 later cut is found the same way. A slot that never reached the core shows as
 a gap in slot numbers at the next slot start and is flagged by a start word
-of one zero LLR followed by ``in_abort``, at most 16 slots per gap.
+of one zero LLR followed by ``in_abort``, at most 16 slots per gap (the 16
+numbers just before the new slot).
 
 The selected LLR input, from the speed bridge or from the host stimulus
 port, reaches the subsystem and the trigger buffer through a register slice

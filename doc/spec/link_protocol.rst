@@ -73,8 +73,14 @@ tx TRAIN      message UP                          UP          SENT = 0, CONSUMED
 tx TRAIN      message DOWN or ALIGNING            TRAIN       none
 tx UP         message UP                          UP          take CONSUMED
 tx UP         message DOWN                        TRAIN       abandon the slot being sent
+                                                              (ingress) or cut the record whose
+                                                              control beat has left, which is not
+                                                              sent again (egress)
 tx UP         tx reset or TX_RETRAIN              TRAIN       hold the link silent for over 2 us,
                                                               abandon the slot being sent
+                                                              (ingress) or cut the record whose
+                                                              control beat has left, which is not
+                                                              sent again (egress)
 tx UP         message ALIGNING                    (error)     none, the state cannot occur
 ============  ==================================  ==========  =================================
 
@@ -106,8 +112,8 @@ most one range.
 The RTL keeps no ranges. A slot still open at the core when the read side
 reaches the cut is aborted there. The slots after it never reached the core,
 and the core side of the speed bridge finds them as a gap in slot numbers at
-the next slot start and flags them there, in order and at most 16 per gap
-(section 3.6). These flags therefore wait for the next slot to start. After
+the next slot start and flags them there, in order and at most 16 per gap (the
+16 numbers just before the new slot, section 3.6). These flags therefore wait for the next slot to start. After
 a core reset the gap is counted from the first control beat that the decoder
 accepts, so a slot lost before the first slot that reaches the core is
 flagged too. A slot whose control beat is lost before that first control
@@ -133,30 +139,14 @@ the sender loses one credit for good at each relock.
 5.5 Window and Timing
 ---------------------
 
-The speed bridge FIFO is eight EBRs as two banks of four PDPW16KD blocks in
-512 x 36 mode, which is 1,024 words of 144 bits. Each word holds 16 LLRs
-(128 bits) and 16 bits of boundary and slot flags, so it holds 16,384 LLRs,
-which is 1,638.4 payload beats of 10 LLRs. The repacker can hold one partial
-word, so the window is W = 1,636 beats.
-
-The credit round trip at the ingress is derived in the following table. One
-beat takes 15 ns (600 Mb/s, 9-bit characters), and a credit message takes
-9.6 us (six 10-bit characters at 6.25 Mb/s).
-
-========================================================  ========  =======
-Term                                                      Time      Beats
-========================================================  ========  =======
-hold stage                                                2.0 us    133
-age of CONSUMED at the sender, two messages at worst      19.2 us   1,280
-deframer, speed bridge crossing and sampler (40 cycles    1.0 us    67
-plus synchronizers)
-oversampled start-bit recovery                            0.16 us   11
-Total                                                     22.4 us   1,491
-========================================================  ========  =======
-
-W exceeds the round trip by 145 beats (2.2 us), so the sender is never held
-back while the core keeps up. A window of 1,024 beats would hold the link to
-458 M LLR/s, which is below the link rate of 666.7 M LLR/s.
+The speed bridge FIFO holds 2,048 words of 144 bits in 16 EBRs. Each word
+holds up to 16 LLRs of one symbol and 16 bits of boundary and slot flags.
+The window is W = 1,636 beats of 10 LLRs. Section 3.6 derives the credit
+round trip (18.7 us, 1,249 beats, with one beat in 15 ns and a credit message
+in 9.6 us) and shows that W fits the FIFO for every symbol size. W exceeds
+the round trip by 387 beats, so the sender is never held back while the core
+keeps up. A window of 1,024 beats would hold the link to 548 M LLR/s, which
+is below the link rate of 666.7 M LLR/s.
 
 The relock time from a loss to the sender's first payload beat is derived in
 the following table. Training is budgeted at 40 us, below the 50 us of the
