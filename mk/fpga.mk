@@ -63,6 +63,21 @@ pnr: $(FPGA_JSON)
 	  --log $(PNR_BUILD)/pnr_seed$(PNR_SEED).log > /dev/null 2>&1 \
 	  || { tail -30 $(PNR_BUILD)/pnr_seed$(PNR_SEED).log; exit 1; }
 	grep "Max frequency for clock" $(PNR_BUILD)/pnr_seed$(PNR_SEED).log | tail -20
+	$(MAKE) --no-print-directory bitstream PNR_SEED=$(PNR_SEED)
+
+# ----------------------------------------------------------------------------
+# Bitstream of one routed seed, outside CI
+# ----------------------------------------------------------------------------
+# Bank 8 holds dual-purpose configuration pins that the SDRAM uses, so the
+# packing of every release seed must pass, not only the committed one.
+.PHONY: bitstream
+bitstream:
+	test -s $(PNR_BUILD)/canoas_top_seed$(PNR_SEED).config \
+	  || { echo "bitstream: no routed configuration for seed $(PNR_SEED)"; exit 1; }
+	ecppack --compress $(PNR_BUILD)/canoas_top_seed$(PNR_SEED).config $(PNR_BUILD)/canoas_top_seed$(PNR_SEED).bit \
+	  > $(PNR_BUILD)/ecppack_seed$(PNR_SEED).log 2>&1 || { tail -20 $(PNR_BUILD)/ecppack_seed$(PNR_SEED).log; exit 1; }
+	test -s $(PNR_BUILD)/canoas_top_seed$(PNR_SEED).bit
+	@echo "bitstream: seed $(PNR_SEED) packed, `stat -c %s $(PNR_BUILD)/canoas_top_seed$(PNR_SEED).bit` bytes"
 
 # ----------------------------------------------------------------------------
 # Conversion pass tests
