@@ -215,7 +215,7 @@ class SlotMap:
     # Per-LLR tags in codeword order
     # ------------------------------------------------------------------------
     def llr_tags(self):
-        """dest, index, punct, punct_dest, punct_index and ph of every LLR."""
+        """dest, index, punct, punct_dest, punct_index, ph and punct_ph of every LLR."""
         if self._llr_tags is not None:
             return self._llr_tags
         cfg = self.cfg
@@ -241,7 +241,9 @@ class SlotMap:
         tags["punct_index"] = np.where(tags["punct"],
                                        np.repeat(punct_index, llrs_per_re) + offset, -1)
 
+        # A punctured position keeps the placeholder type of its own field
         ph = np.zeros(len(tags["dest"]), dtype=np.uint8)
+        punct_ph = np.zeros(len(tags["dest"]), dtype=np.uint8)
         for name in FIELD_NAMES:
             code = cfg.field(name).code
             if code not in (CODE_ONE, CODE_TWO):
@@ -249,7 +251,10 @@ class SlotMap:
             pattern = placeholder_pattern(code, cfg.qm)
             lanes = tags["dest"] == DEST_OF_FIELD[name]
             ph[lanes] = pattern[tags["index"][lanes] % len(pattern)]
+            lanes = tags["punct"] & (tags["punct_dest"] == DEST_OF_FIELD[name])
+            punct_ph[lanes] = pattern[tags["punct_index"][lanes] % len(pattern)]
         tags["ph"] = ph
+        tags["punct_ph"] = punct_ph
 
         self._llr_tags = tags
         return tags

@@ -124,6 +124,7 @@ def receive(cfg, llr, pattern=SUBBLOCK_PATTERN, slot_map=None):
         ph[tags["index"][lanes]] = tags["ph"][lanes]
         punct = tags["punct"] & (tags["punct_dest"] == dest)
         values[tags["punct_index"][punct]] = 0
+        ph[tags["punct_index"][punct]] = tags["punct_ph"][punct]
         rx.streams[name] = values
         rx.stream_ph[name] = ph
 

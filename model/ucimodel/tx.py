@@ -234,6 +234,7 @@ def transmit(cfg, rng, amplitude=None, noise=0.0, bits=None, magnitude_max=127):
     slot.outputs = {}
     slot.mother = {}
     slot.sums = {}
+    slot.ph = {name: stream.ph for name, stream in streams.items()}
     for name, stream in streams.items():
         field = cfg.field(name)
         e_values = np.zeros(len(stream.bits), dtype=np.int64)

@@ -32,4 +32,6 @@ def round_trip_errors(cfg, tx, rx):
             errors.append(name)
         if name in rx.accumulators and not np.array_equal(rx.accumulators[name], tx.sums[name]):
             errors.append(name + " accumulators")
+        if not np.array_equal(rx.stream_ph[name], tx.ph[name]):
+            errors.append(name + " placeholders")
     return errors

@@ -88,6 +88,30 @@ def test_random_slots_round_trip():
     assert not missing, f"cases never drawn: {sorted(missing)}"
 
 
+def test_two_bit_csi2_under_reserved_ack():
+    # The zero that HARQ-ACK puts at a CSI part 2 position keeps that
+    # position's place in the c0 c1 x c2 c0 x c1 c2 x pattern
+    rng = np.random.default_rng(4)
+    drawn, failures = Counter(), []
+    for qm in (4, 6):
+        for layers in (1, 2, 3, 4):
+            for index in range(24):
+                cfg = random_slot(rng, index, max_prb=8, qm=qm, layers=layers,
+                                  ack_mode=ACK_RESERVED, ack_bits=1 + index % 2,
+                                  csi1_bits=int(rng.choice([1, 2, 6, 40])), csi2_bits=2)
+                slot_map = classify(cfg)
+                classes = np.concatenate([s.re_class for s in slot_map.symbols])
+                if not np.any(classes == RE_ACK_ON_CSI2):
+                    continue
+                tx = transmit(cfg, rng, magnitude_max=127 if index % 2 else 3)
+                errors = round_trip_errors(cfg, tx, receive(cfg, tx.llr, slot_map=slot_map))
+                if errors:
+                    failures.append((qm, layers, index, errors))
+                drawn[(qm, layers)] += 1
+    assert not failures, failures[:10]
+    assert all(drawn[(qm, layers)] >= 4 for qm in (4, 6) for layers in (1, 2, 3, 4)), drawn
+
+
 def test_round_trip_detects_one_changed_llr():
     rng = np.random.default_rng(7)
     cfg = random_slot(rng, 0, max_prb=4, ack_bits=1, qm=2, ack_mode=ACK_RESERVED,
