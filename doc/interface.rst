@@ -255,6 +255,7 @@ pe_dest            32     lane i in bits 2i+1:2i, dest_t
 pe_punct           16     lane i also sends a zero LLR to CSI2 or DATA
 pe_punct_dest      32     lane i in bits 2i+1:2i, DEST_CSI2 or DEST_DATA
 pe_ph              32     lane i in bits 2i+1:2i, placeholder_t
+pe_punct_ph        32     lane i in bits 2i+1:2i, placeholder_t of the zero it sends
 pe_sos             1      first word of a slot, with pe_params
 pe_eos             1      last word of a slot
 pe_abort           1      the slot ends here, aborted (may come without pe_valid)
@@ -284,11 +285,13 @@ last_abort_*        out    slot and cause of each abort, with a valid pulse
 
 A lane that HARQ-ACK takes from a reserved RE has ``pe_dest`` ACK and
 ``pe_punct`` set with ``pe_punct_dest`` naming the CSI part 2 or data position
-that it punctures. That position receives a zero LLR in lane order. A slot
-aborted at its start (NODESC, BADDESC, or LENGTH for an ``in_sos`` word that is
-itself out of place) has ``pe_sos`` and ``pe_abort`` in the same cycle and no
-``pe_valid``. ``pe_sos`` and ``pe_abort`` of one slot never
-share a cycle with words of another slot.
+that it punctures. That position receives a zero LLR in lane order. The zero
+carries ``pe_punct_ph``, the placeholder type that the punctured field's code
+and Qm give the position's field index (none for data), while ``pe_ph`` holds
+the type of the HARQ-ACK LLR. A slot aborted at its start (NODESC, BADDESC, or
+LENGTH for an ``in_sos`` word that is itself out of place) has ``pe_sos`` and
+``pe_abort`` in the same cycle and no ``pe_valid``. ``pe_sos`` and
+``pe_abort`` of one slot never share a cycle with words of another slot.
 
 2.2 Crossbar to Field Paths
 ---------------------------
@@ -1056,10 +1059,10 @@ trace.hex          ``stream slot count llr``: one trace entry (section 6.3), llr
 trace_dropped.hex  ``stream dropped``: TRACE_DROPPED of each stream, 0 to 7 in order,
                    8 hex digits, from the core reset up to the last slot of the folder
                    (a later batch adds the drops of the earlier ones)
-pe_out.hex         ``flags count llr dest punct punct_dest ph cause``: one engine output
-                   word or event, flags bit 0 sos, bit 1 eos, bit 2 abort, bit 3 valid;
-                   dest, punct, punct_dest, ph and cause as 8, 4, 8, 8 and 2 hex digits
-                   of the packed buses
+pe_out.hex         ``flags count llr dest punct punct_dest ph punct_ph cause``: one engine
+                   output word or event, flags bit 0 sos, bit 1 eos, bit 2 abort, bit 3
+                   valid; dest, punct, punct_dest, ph, punct_ph and cause as 8, 4, 8, 8, 8
+                   and 2 hex digits of the packed buses
 SDRAM dump         ``address word``: one SDRAM word read back by a bench, 6 and 8 hex
                    digits, at consecutive word addresses that wrap at the end of the ring
 =================  =======================================================================

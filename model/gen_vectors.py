@@ -116,6 +116,16 @@ def preset_slots(name):
             dict(qm=4, layers=2, prb=2, symbols=14, hopping=False, ack_bits=6, ack_mode=2,
                  csi1_bits=30, csi2_bits=40, uci_share=0.1, accept=[share_between(0.06, 0.1)]),
         ]
+    if name == "pe_csi2_punct":
+        common = dict(symbols=14, hopping=False, ack_mode=1, csi1_bits=6, uci_share=1.0,
+                      accept=[ack_punctures_csi2])
+        return [
+            dict(qm=4, layers=1, prb=3, ack_bits=2, csi2_bits=2, **common),
+            dict(qm=6, layers=1, prb=3, ack_bits=1, csi2_bits=2, **common),
+            dict(qm=4, layers=2, prb=2, ack_bits=1, csi2_bits=2, **common),
+            dict(qm=6, layers=3, prb=2, ack_bits=2, csi2_bits=2, **common),
+            dict(qm=4, layers=1, prb=3, ack_bits=2, csi2_bits=1, **common),
+        ]
     raise SystemExit(f"gen_vectors: unknown preset '{name}'")
 
 

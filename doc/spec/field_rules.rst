@@ -116,6 +116,10 @@ two-bit   2     6       c0, c1, c2, c0, c1, c2
 two-bit   >= 4  3 Qm    c0, c1, Qm - 2 x, c2, c0, Qm - 2 x, c1, c2, Qm - 2 x
 ========  ====  ======  ============================================
 
+A CSI part 2 position that HARQ-ACK punctures keeps its index m and the
+placeholder type of that index, so its zero LLR is dropped at an x position
+and takes its turn in the c0, c1, c2 order elsewhere.
+
 The data stream leaves descrambled as well. No other field carries
 placeholders.
 
@@ -253,7 +257,11 @@ Test                                   Content
 =====================================  =====================================================
 Round trip                             1,000 slots up to 8 PRBs, every Qm, layer count, code,
                                        polar mode, C = 1 and 2, hopping and puncture class,
-                                       each checked to have been drawn
+                                       each checked to have been drawn, with the placeholder
+                                       type of every field position
+Punctured two-bit CSI part 2           two-bit CSI part 2 at Qm 4 and 6 on one to four layers,
+                                       1- and 2-bit HARQ-ACK (ACK_MODE 1) on reserved REs
+                                       that CSI part 2 takes
 Hand-derived positions                 reserved REs with 2-bit HARQ-ACK on 1 PRB, a hopping
                                        slot, d > 1 in the last symbol after PT-RS
 Full-scale folds                       +127 and -128 at E = 78,624 and 340,704 (one-bit),

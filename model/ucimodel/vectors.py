@@ -66,6 +66,7 @@ class EngineWord:
     punct: int = 0
     punct_dest: int = 0
     ph: int = 0
+    punct_ph: int = 0
     cause: int = 0
 
 
@@ -131,13 +132,14 @@ def engine_words(rx, spans, aborted=False, cause=ABORT_LINK):
         dest = _pack(_gather(tags["dest"], spans)[0], 2)
         punct_dest = _pack(np.where(punct, _gather(tags["punct_dest"], spans)[0], 0), 2)
         ph = _pack(_gather(tags["ph"], spans)[0], 2)
+        punct_ph = _pack(np.where(punct, _gather(tags["punct_ph"], spans)[0], 0), 2)
         punct = _pack(punct, 1)
         for number in range(len(spans)):
             words.append(EngineWord(
                 flags=PE_VALID | (PE_SOS if number == 0 else 0), count=int(count[number]),
                 lanes=lanes[number].astype(np.uint8), dest=int(dest[number]),
                 punct=int(punct[number]), punct_dest=int(punct_dest[number]),
-                ph=int(ph[number])))
+                ph=int(ph[number]), punct_ph=int(punct_ph[number])))
     if aborted:
         words.append(EngineWord(flags=PE_ABORT, count=0, lanes=np.zeros(LANES, np.uint8),
                                 cause=cause))
@@ -195,7 +197,8 @@ def write_records(path, words, header=()):
 
 def write_pe_out(path, words, header=()):
     _write(path, header, (f"{w.flags:x} {w.count:02x} {_lanes_hex(w.lanes)} {w.dest:08x} "
-                          f"{w.punct:04x} {w.punct_dest:08x} {w.ph:08x} {w.cause:02x}"
+                          f"{w.punct:04x} {w.punct_dest:08x} {w.ph:08x} {w.punct_ph:08x} "
+                          f"{w.cause:02x}"
                           for w in words))
 
 
@@ -275,15 +278,16 @@ def read_records(path):
 def read_pe_out(path):
     def parse(parts):
         if len(parts[3]) != 8 or len(parts[4]) != 4 or len(parts[5]) != 8 \
-                or len(parts[6]) != 8 or len(parts[7]) != 2:
+                or len(parts[6]) != 8 or len(parts[7]) != 8 or len(parts[8]) != 2:
             raise ValueError("bus field width")
         return EngineWord(_number(parts[0], 0xF, "flags"), _number(parts[1], LANES, "count"),
                           _hex_lanes(parts[2]), _number(parts[3], 0xFFFFFFFF, "dest"),
                           _number(parts[4], 0xFFFF, "punct"),
                           _number(parts[5], 0xFFFFFFFF, "punct_dest"),
                           _number(parts[6], 0xFFFFFFFF, "ph"),
-                          _number(parts[7], 0xFF, "cause"))
-    return _read(path, (8,), parse)
+                          _number(parts[7], 0xFFFFFFFF, "punct_ph"),
+                          _number(parts[8], 0xFF, "cause"))
+    return _read(path, (9,), parse)
 
 
 def read_trace(path):

@@ -16,6 +16,7 @@ module uci_crossbar
   input  logic [LANES-1:0]      pe_punct,
   input  logic [2*LANES-1:0]    pe_punct_dest,
   input  logic [2*LANES-1:0]    pe_ph,
+  input  logic [2*LANES-1:0]    pe_punct_ph,
   input  logic                  pe_sos,
   input  logic                  pe_eos,
   input  logic                  pe_abort,
@@ -58,6 +59,7 @@ module uci_crossbar
   logic [LANES-1:0]     in_punct;
   logic [2*LANES-1:0]   in_punct_dest;
   logic [2*LANES-1:0]   in_ph;
+  logic [2*LANES-1:0]   in_punct_ph;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -76,13 +78,15 @@ module uci_crossbar
     in_punct      <= pe_punct;
     in_punct_dest <= pe_punct_dest;
     in_ph         <= pe_ph;
+    in_punct_ph   <= pe_punct_ph;
   end
 
   // --------------------------------------------------------------------------
   // Lane selection
   // --------------------------------------------------------------------------
   // A punctured lane sends a zero LLR to the position that it punctures, in
-  // lane order with the LLRs of that destination.
+  // lane order with the LLRs of that destination and with the placeholder
+  // type of that position.
   row_t [DESTS-1:0]       sel_row;
   logic [DESTS-1:0][LANES-1:0] sel_mask;
 
@@ -95,7 +99,8 @@ module uci_crossbar
         punct = in_lane_on[lane] && in_punct[lane] && (in_punct_dest[2*lane +: 2] == 2'(dest));
         sel_mask[dest][lane]      = own || punct;
         sel_row[dest][lane].shift = '0;
-        sel_row[dest][lane].ph    = own ? in_ph[2*lane +: 2] : 2'(PH_NONE);
+        sel_row[dest][lane].ph    = own   ? in_ph[2*lane +: 2] :
+                                    punct ? in_punct_ph[2*lane +: 2] : 2'(PH_NONE);
         sel_row[dest][lane].llr   = own ? in_llr[8*lane +: 8] : 8'd0;
       end
     end

@@ -33,6 +33,7 @@ module uci_pe_expander
   output logic [15:0]           out_punct,
   output logic [31:0]           out_punct_dest,
   output logic [31:0]           out_ph,
+  output logic [31:0]           out_punct_ph,
   output logic [PAYLOAD-1:0]    out_payload
 );
 
@@ -223,6 +224,7 @@ module uci_pe_expander
   logic [15:0][2:0]      lane_class;
   logic [15:0][1:0]      lane_dest;
   logic [15:0][1:0]      lane_ph;
+  logic [15:0][1:0]      lane_punct_ph;
   logic [15:0][7:0]      lane_llr;
   logic [15:0]           lane_on;
 
@@ -244,8 +246,21 @@ module uci_pe_expander
 
   assign lane_on = m_valid ? LANE_TABLE[m_count] : '0;
 
+  function automatic logic [1:0] placeholder(input logic [2:0] code, input logic first,
+                                             input logic second);
+    if (code == CODE_ONE)
+      return first ? PH_NONE : second ? PH_Y : PH_X;
+    else if (code == CODE_TWO)
+      return (first || second) ? PH_NONE : PH_X;
+    else
+      return PH_NONE;
+  endfunction
+
+  // The zero that a punctured lane sends to CSI part 2 takes the placeholder
+  // type of CSI part 2 at that position, not the one of the HARQ-ACK LLR.
   always_comb begin
     logic [2:0] code;
+    logic [2:0] punct_code;
     for (int lane = 0; lane < 16; lane++) begin
       case (lane_dest[lane])
         DEST_ACK:  code = m_codes[0];
@@ -253,14 +268,11 @@ module uci_pe_expander
         DEST_CSI2: code = m_codes[2];
         default:   code = CODE_NONE;
       endcase
-      if (!lane_on[lane])
-        lane_ph[lane] = PH_NONE;
-      else if (code == CODE_ONE)
-        lane_ph[lane] = m_zero[lane] ? PH_NONE : m_one[lane] ? PH_Y : PH_X;
-      else if (code == CODE_TWO)
-        lane_ph[lane] = (m_zero[lane] || m_one[lane]) ? PH_NONE : PH_X;
-      else
-        lane_ph[lane] = PH_NONE;
+      punct_code = (lane_class[lane][2] && lane_class[lane][0]) ? m_codes[2] : CODE_NONE;
+      lane_ph[lane]       = lane_on[lane] ? placeholder(code, m_zero[lane], m_one[lane])
+                                          : PH_NONE;
+      lane_punct_ph[lane] = lane_on[lane] ? placeholder(punct_code, m_zero[lane], m_one[lane])
+                                          : PH_NONE;
 
       // x placeholders are flipped like coded bits and dropped later by the fold
       lane_llr[lane] = lane_on[lane] ? flip_llr(m_llr[lane * 8 +: 8],
@@ -280,6 +292,7 @@ module uci_pe_expander
       out_punct      <= '0;
       out_punct_dest <= '0;
       out_ph         <= '0;
+      out_punct_ph   <= '0;
       out_payload    <= '0;
     end else begin
       if (m_valid) carry_class <= lane_class[4'(m_count - 5'd1)];
@@ -293,6 +306,7 @@ module uci_pe_expander
         out_punct_dest[lane * 2 +: 2] <= (lane_class[lane][2] && lane_class[lane][0]) ? DEST_CSI2
                                                                                   : DEST_DATA;
         out_ph[lane * 2 +: 2]         <= lane_ph[lane];
+        out_punct_ph[lane * 2 +: 2]   <= lane_punct_ph[lane];
       end
     end
   end

@@ -27,6 +27,7 @@ module uci_position_engine
   output logic [15:0]             pe_punct,
   output logic [31:0]             pe_punct_dest,
   output logic [31:0]             pe_ph,
+  output logic [31:0]             pe_punct_ph,
   output logic                    pe_sos,
   output logic                    pe_eos,
   output logic                    pe_abort,
@@ -653,6 +654,7 @@ module uci_position_engine
     .out_punct        (pe_punct),
     .out_punct_dest   (pe_punct_dest),
     .out_ph           (pe_ph),
+    .out_punct_ph     (pe_punct_ph),
     .out_payload      (out_word)
   );
 

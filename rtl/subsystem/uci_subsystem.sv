@@ -193,6 +193,7 @@ module uci_subsystem
   logic [LANES-1:0]     pe_punct;
   logic [2*LANES-1:0]   pe_punct_dest;
   logic [2*LANES-1:0]   pe_ph;
+  logic [2*LANES-1:0]   pe_punct_ph;
   logic                 pe_sos;
   logic                 pe_eos;
   logic                 pe_abort;
@@ -230,6 +231,7 @@ module uci_subsystem
     .pe_punct           (pe_punct),
     .pe_punct_dest      (pe_punct_dest),
     .pe_ph              (pe_ph),
+    .pe_punct_ph        (pe_punct_ph),
     .pe_sos             (pe_sos),
     .pe_eos             (pe_eos),
     .pe_abort           (pe_abort),
@@ -282,6 +284,7 @@ module uci_subsystem
     .pe_punct       (pe_punct),
     .pe_punct_dest  (pe_punct_dest),
     .pe_ph          (pe_ph),
+    .pe_punct_ph    (pe_punct_ph),
     .pe_sos         (pe_sos),
     .pe_eos         (pe_eos),
     .pe_abort       (pe_abort),

@@ -30,7 +30,7 @@ module tb_pe_smoke;
   logic                 pe_valid, pe_sos, pe_eos, pe_abort;
   logic [4:0]           pe_count;
   logic [WORD_BITS-1:0] pe_llr;
-  logic [31:0]          pe_dest, pe_punct_dest, pe_ph;
+  logic [31:0]          pe_dest, pe_punct_dest, pe_ph, pe_punct_ph;
   logic [15:0]          pe_punct;
   abort_cause_t         pe_abort_cause;
   slot_params_t         pe_params;
@@ -68,6 +68,7 @@ module tb_pe_smoke;
     .pe_punct           (pe_punct),
     .pe_punct_dest      (pe_punct_dest),
     .pe_ph              (pe_ph),
+    .pe_punct_ph        (pe_punct_ph),
     .pe_sos             (pe_sos),
     .pe_eos             (pe_eos),
     .pe_abort           (pe_abort),
@@ -116,6 +117,7 @@ module tb_pe_smoke;
     logic [15:0]          punct;
     logic [31:0]          punct_dest;
     logic [31:0]          ph;
+    logic [31:0]          punct_ph;
     logic [7:0]           cause;
     logic [7:0]           slot;
   } item_t;
@@ -176,10 +178,10 @@ module tb_pe_smoke;
       if (line.len() > 0 && line[line.len() - 1] == "\n") line = line.substr(0, line.len() - 2);
       if (line.len() > 0 && line[0] == "#") continue;
       item = '{default: '0};
-      if ($sscanf(line, "%h %h %h %h %h %h %h %h", item.flags, item.count, item.llr, item.dest,
-                  item.punct, item.punct_dest, item.ph, item.cause) != 8 ||
-          $sformatf("%0h %02h %032h %08h %04h %08h %08h %02h", item.flags, item.count,
-                    item.llr, item.dest, item.punct, item.punct_dest, item.ph,
+      if ($sscanf(line, "%h %h %h %h %h %h %h %h %h", item.flags, item.count, item.llr, item.dest,
+                  item.punct, item.punct_dest, item.ph, item.punct_ph, item.cause) != 9 ||
+          $sformatf("%0h %02h %032h %08h %04h %08h %08h %08h %02h", item.flags, item.count,
+                    item.llr, item.dest, item.punct, item.punct_dest, item.ph, item.punct_ph,
                     item.cause) != line)
         $fatal(1, "pe_out.hex:%0d: cannot parse '%s'", number, line);
       expected.push_back(item);
@@ -361,13 +363,16 @@ module tb_pe_smoke;
         if (flags != want.flags || pe_count != want.count || pe_llr != want.llr ||
             pe_dest != want.dest || pe_punct != want.punct ||
             pe_punct_dest != want.punct_dest || pe_ph != want.ph ||
+            pe_punct_ph != want.punct_ph ||
             (pe_abort && pe_abort_cause != want.cause)) begin
           if (errors < 10) begin
             $display("FAIL output %0d at %0t", checked, $time);
-            $display("  got  %0h %02h %032h %08h %04h %08h %08h %02h", flags, pe_count, pe_llr,
-                     pe_dest, pe_punct, pe_punct_dest, pe_ph, pe_abort ? pe_abort_cause : 8'd0);
-            $display("  want %0h %02h %032h %08h %04h %08h %08h %02h", want.flags, want.count,
-                     want.llr, want.dest, want.punct, want.punct_dest, want.ph, want.cause);
+            $display("  got  %0h %02h %032h %08h %04h %08h %08h %08h %02h", flags, pe_count, pe_llr,
+                     pe_dest, pe_punct, pe_punct_dest, pe_ph, pe_punct_ph,
+                     pe_abort ? pe_abort_cause : 8'd0);
+            $display("  want %0h %02h %032h %08h %04h %08h %08h %08h %02h", want.flags, want.count,
+                     want.llr, want.dest, want.punct, want.punct_dest, want.ph, want.punct_ph,
+                     want.cause);
           end
           errors++;
         end

@@ -10,6 +10,7 @@ module tb_xb_smoke
   // Settings
   // ==========================================================================
   int unsigned seed       = 1;
+  int unsigned punct_draw = 1;
   int          slots      = 200;
   int          max_words  = 160;
   int          abort_pct  = 10;
@@ -39,6 +40,7 @@ module tb_xb_smoke
   logic [LANES-1:0]     pe_punct = '0;
   logic [2*LANES-1:0]   pe_punct_dest = '0;
   logic [2*LANES-1:0]   pe_ph = '0;
+  logic [2*LANES-1:0]   pe_punct_ph = '0;
   logic                 pe_sos = 1'b0;
   logic                 pe_eos = 1'b0;
   logic                 pe_abort = 1'b0;
@@ -287,6 +289,7 @@ module tb_xb_smoke
     logic [LANES-1:0]     punct;
     logic [2*LANES-1:0]   punct_dest;
     logic [2*LANES-1:0]   ph;
+    logic [2*LANES-1:0]   punct_ph;
     int                   data_after;
   } word_t;
 
@@ -323,7 +326,7 @@ module tb_xb_smoke
     for (int word = 0; word < words; word++) begin
       word_t w;
       w.count = data_only ? 5'd16 : 5'($urandom_range(1, 16));
-      w.llr = '0; w.dest = '0; w.punct = '0; w.punct_dest = '0; w.ph = '0;
+      w.llr = '0; w.dest = '0; w.punct = '0; w.punct_dest = '0; w.ph = '0; w.punct_ph = '0;
       for (int lane = 0; lane < int'(w.count); lane++) begin
         int d;
         logic signed [7:0] value;
@@ -348,8 +351,16 @@ module tb_xb_smoke
             w.punct_dest[2*lane +: 2] = to_data ? 2'(DEST_DATA) : 2'(DEST_CSI2);
             if (to_data) data.push_back(8'sd0);
             else begin
+              // Drawn from a generator of its own, because another call of the
+              // simulator's generator would change the rest of the stimulus of
+              // each +seed
+              punct_draw = punct_draw * 1103515245 + 12345;
+              p = 2'(PH_NONE);
+              if (codes[2] == CODE_ONE) p = 2'((punct_draw >> 16) % 3);
+              if (codes[2] == CODE_TWO) p = ((punct_draw >> 16) % 4 == 0) ? 2'(PH_X) : 2'(PH_NONE);
+              w.punct_ph[2*lane +: 2] = p;
               streams[2].push_back(8'sd0);
-              placeholders[2].push_back(2'(PH_NONE));
+              placeholders[2].push_back(p);
             end
           end
         end
@@ -448,6 +459,7 @@ module tb_xb_smoke
       pe_punct       = plan[word].punct;
       pe_punct_dest  = plan[word].punct_dest;
       pe_ph          = plan[word].ph;
+      pe_punct_ph    = plan[word].punct_ph;
       pe_sos         = (word == 0);
       pe_eos         = last && !abort_here;
       pe_abort       = abort_here;
@@ -731,6 +743,7 @@ module tb_xb_smoke
     void'($value$plusargs("ecc=%d", ecc_rate));
     void'($value$plusargs("data_only=%d", data_only));
     void'($urandom(seed));
+    punct_draw = seed;
     $display("tb_xb_smoke: seed %0d, %0d slots, up to %0d words", seed, slots, max_words);
 
     repeat (5) @(negedge clk);

@@ -22,6 +22,7 @@ CASE_LIST = [
     ("pe_random_a", ["--seed", "101", "--slots", "32", "--max-prb", "1"]),
     ("pe_random_b", ["--seed", "102", "--slots", "12", "--max-prb", "4"]),
     ("pe_abort_last", ["--seed", "104", "--slots", "3", "--max-prb", "2"]),
+    ("pe_csi2_punct", ["--seed", "105", "--preset", "pe_csi2_punct"]),
 ]
 
 

@@ -47,7 +47,7 @@ module tb_position_engine;
   logic                 pe_valid, pe_sos, pe_eos, pe_abort;
   logic [4:0]           pe_count;
   logic [WORD_BITS-1:0] pe_llr;
-  logic [31:0]          pe_dest, pe_punct_dest, pe_ph;
+  logic [31:0]          pe_dest, pe_punct_dest, pe_ph, pe_punct_ph;
   logic [15:0]          pe_punct;
   abort_cause_t         pe_abort_cause;
   slot_params_t         pe_params;
@@ -86,6 +86,7 @@ module tb_position_engine;
     .pe_punct           (pe_punct),
     .pe_punct_dest      (pe_punct_dest),
     .pe_ph              (pe_ph),
+    .pe_punct_ph        (pe_punct_ph),
     .pe_sos             (pe_sos),
     .pe_eos             (pe_eos),
     .pe_abort           (pe_abort),
@@ -142,6 +143,7 @@ module tb_position_engine;
     logic [15:0]          punct;
     logic [31:0]          punct_dest;
     logic [31:0]          ph;
+    logic [31:0]          punct_ph;
     logic [7:0]           cause;
     bit                   optional;
     bit                   has_params;
@@ -247,10 +249,10 @@ module tb_position_engine;
       line = strip(line);
       if (line.len() > 0 && line[0] == "#") continue;
       word = '{default: 0};
-      if ($sscanf(line, "%h %h %h %h %h %h %h %h", word.flags, word.count, word.llr, word.dest,
-                  word.punct, word.punct_dest, word.ph, word.cause) != 8 ||
-          $sformatf("%0h %02h %032h %08h %04h %08h %08h %02h", word.flags, word.count,
-                    word.llr, word.dest, word.punct, word.punct_dest, word.ph,
+      if ($sscanf(line, "%h %h %h %h %h %h %h %h %h", word.flags, word.count, word.llr, word.dest,
+                  word.punct, word.punct_dest, word.ph, word.punct_ph, word.cause) != 9 ||
+          $sformatf("%0h %02h %032h %08h %04h %08h %08h %08h %02h", word.flags, word.count,
+                    word.llr, word.dest, word.punct, word.punct_dest, word.ph, word.punct_ph,
                     word.cause) != line)
         $fatal(1, "%s/pe_out.hex:%0d: cannot parse '%s'", folder, number, line);
       if (word.flags[0]) begin
@@ -1023,7 +1025,8 @@ module tb_position_engine;
   function automatic bit output_matches(input output_word_t want, input logic [3:0] flags);
     return flags == want.flags && (!pe_valid || (pe_count == want.count && pe_llr == want.llr &&
            pe_dest == want.dest && pe_punct == want.punct &&
-           pe_punct_dest == want.punct_dest && pe_ph == want.ph)) &&
+           pe_punct_dest == want.punct_dest && pe_ph == want.ph &&
+           pe_punct_ph == want.punct_ph)) &&
            (!pe_abort || pe_abort_cause == want.cause);
   endfunction
 
@@ -1050,10 +1053,12 @@ module tb_position_engine;
           fail($sformatf("output %0d of slot %02h", checked,
                          want.slot_index >= 0 ? slots[want.slot_index].slot : 8'hFF));
           if (errors <= 10) begin
-            $display("  got  %0h %02h %032h %08h %04h %08h %08h %02h", flags, pe_count, pe_llr,
-                     pe_dest, pe_punct, pe_punct_dest, pe_ph, pe_abort ? pe_abort_cause : 8'd0);
-            $display("  want %0h %02h %032h %08h %04h %08h %08h %02h", want.flags, want.count,
-                     want.llr, want.dest, want.punct, want.punct_dest, want.ph, want.cause);
+            $display("  got  %0h %02h %032h %08h %04h %08h %08h %08h %02h", flags, pe_count, pe_llr,
+                     pe_dest, pe_punct, pe_punct_dest, pe_ph, pe_punct_ph,
+                     pe_abort ? pe_abort_cause : 8'd0);
+            $display("  want %0h %02h %032h %08h %04h %08h %08h %08h %02h", want.flags, want.count,
+                     want.llr, want.dest, want.punct, want.punct_dest, want.ph, want.punct_ph,
+                     want.cause);
           end
         end else if (want.has_params) begin
           text = params_mismatch(pe_params, want.params);
