@@ -76,7 +76,7 @@ Figures name the run and commit that made them.
 
 | Item | Figure | Run |
 | --- | --- | --- |
-| Model round trip | 1,000 random slots, every rate-matching case, hopping, both puncture classes | `make model-test`, CI |
+| Model round trip | 1,000 random slots, every rate-matching case, hopping, both puncture classes, the placeholder type of every field position; two-bit CSI part 2 under 1- and 2-bit HARQ-ACK on reserved REs at Qm 4 and 6 on one to four layers | `make model-test`, CI |
 | Small-block fold at full scale (review A2, B2) | E = 78,624 at +127 gives +127; 27-bit accumulators hold 43.6 million | model and unit benches, CI |
 | Credit and relock protocol | message model 10,141,468 states in 183 s, pipeline model 353,319 states in 15 s, clean; 10 broken variants fail (`make model-broken`) | `make model`, rerun on commit 27edbc3 |
 | Both wrapper views identical | four model cases, identical record files | `make subsystem-test`, CI |
