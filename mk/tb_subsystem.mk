@@ -146,3 +146,123 @@ subsystem-field-race-selftest: $(foreach fault,$(FIELD_RACE_FAULTS),$(FIELD_RACE
 	done; \
 	if [ $$status = 0 ]; then echo "PASS subsystem-field-race-selftest"; \
 	else echo "FAIL subsystem-field-race-selftest"; exit 1; fi
+
+# ----------------------------------------------------------------------------
+# Directed cases
+# ----------------------------------------------------------------------------
+DIRECTED_CASES = tests/cases/model
+DIRECTED       = $(BUILD)/subsystem_directed
+MAKE_CASES     = PYTHONDONTWRITEBYTECODE=1 $(PYTHON) tb/subsystem/make_cases.py
+
+.PHONY: subsystem-cases
+subsystem-cases:
+	$(MAKE_CASES) csi2_two_bit_punct --out $(DIRECTED_CASES)/csi2_two_bit_punct
+	$(MAKE_CASES) flush_wait --out $(DIRECTED_CASES)/flush_wait
+	$(MAKE_CASES) desc_release --out $(DIRECTED_CASES)/desc_release
+	$(MAKE_CASES) drop_words --out $(DIRECTED_CASES)/drop_words
+	$(MAKE_CASES) done_early --out $(DIRECTED_CASES)/done_early
+
+# One run in one view. Arguments: run name, view, case folder, model records,
+# checker options, bench arguments, awk filter of the records compared. A
+# failed bench or record check sets status and prints its first lines.
+define directed_run
+  run=$(DIRECTED)/$(1).$(2); mkdir -p $(DIRECTED); \
+  $(TB_SUBSYSTEM)/$(2)/Vtb_subsystem +case=$(3) +out=$$run.hex +seed=7 \
+    +verilator+rand+reset+2 +verilator+seed+7 $(6) > $$run.log 2>&1; rc=$$?; \
+  awk '$(7)' $(4) > $$run.expect.hex; awk '$(7)' $$run.hex > $$run.got.hex; \
+  $(PYTHON) tools/check_records.py $$run.expect.hex $$run.got.hex $(5) > $$run.check 2>&1; \
+  check=$$?; \
+  if [ $$rc = 0 ] && [ $$check = 0 ]; then echo "$(1) $(2): pass, `tail -1 $$run.check`"; \
+  else echo "$(1) $(2): fail"; status=1; \
+    grep -h '^FAIL\|%Error\|FLUSH written\|divided reset' $$run.log | head -4 | sed 's/^/  /'; \
+    [ $$check = 0 ] || head -4 $$run.check | sed 's/^/  records: /'; fi
+endef
+
+VIEWS = asic fpga
+SUBSYSTEM_BENCHES = $(TB_SUBSYSTEM)/asic/Vtb_subsystem $(TB_SUBSYSTEM)/fpga/Vtb_subsystem
+
+# Two-bit CSI part 2 with HARQ-ACK on reserved REs at Qm 4 and 6
+.PHONY: subsystem-csi2-punct
+subsystem-csi2-punct: $(SUBSYSTEM_BENCHES)
+	@status=0; \
+	for view in $(VIEWS); do \
+	  $(call directed_run,csi2_punct,$$view,$(DIRECTED_CASES)/csi2_two_bit_punct,\
+	    $(DIRECTED_CASES)/csi2_two_bit_punct/records.hex,,+stall_in=20 +stall_out=30,1); \
+	done; \
+	if [ $$status = 0 ]; then echo "PASS subsystem-csi2-punct"; \
+	else echo "FAIL subsystem-csi2-punct"; exit 1; fi
+
+# CTRL.FLUSH, then a divided reset, while slot 00 waits for its polar field
+# record. The bench starts the CTRL write 5 cycles before it completes.
+FLUSH_DELAYS   = 6 30 60
+DIV_DELAYS     = 10 35 65
+FLUSH_WAIT     = $(DIRECTED_CASES)/flush_wait
+FLUSH_ARGS     = +stall_in=0 +stall_out=0 +event_slot=1 +wait_slot=00 +check_counters
+
+.PHONY: subsystem-flush-wait
+subsystem-flush-wait: $(SUBSYSTEM_BENCHES)
+	@status=0; \
+	for view in $(VIEWS); do \
+	  for delay in $(FLUSH_DELAYS); do \
+	    $(call directed_run,flush_wait_$$delay,$$view,$(FLUSH_WAIT),$(FLUSH_WAIT)/records.hex,\
+	      --allow-abort 6 --require-abort 1,$(FLUSH_ARGS) +event=flush +event_delay=$$delay,1); \
+	  done; \
+	  for delay in $(DIV_DELAYS); do \
+	    $(call directed_run,div_wait_$$delay,$$view,$(FLUSH_WAIT),$(FLUSH_WAIT)/records.hex,\
+	      --allow-abort 5 --require-abort 1,$(FLUSH_ARGS) +event=div_reset +event_delay=$$delay,1); \
+	  done; \
+	done; \
+	if [ $$status = 0 ]; then echo "PASS subsystem-flush-wait"; \
+	else echo "FAIL subsystem-flush-wait"; exit 1; fi
+
+# Core reset with slot 05 open at the input, then slot 15 in entry 5
+RESET_LENGTHS  = 1 7 30
+DESC_RELEASE   = $(DIRECTED_CASES)/desc_release
+
+.PHONY: subsystem-desc-release
+subsystem-desc-release: $(SUBSYSTEM_BENCHES)
+	@status=0; \
+	for view in $(VIEWS); do \
+	  for length in $(RESET_LENGTHS); do \
+	    $(call directed_run,desc_release_$$length,$$view,$(DESC_RELEASE)/open,\
+	      $(DESC_RELEASE)/next/records.hex,,+stall_in=0 +stall_out=30 +reset_at_word=5 \
+	      +reset_cycles=$$length +case_after_reset=$(DESC_RELEASE)/next +check_counters,1); \
+	  done; \
+	done; \
+	if [ $$status = 0 ]; then echo "PASS subsystem-desc-release"; \
+	else echo "FAIL subsystem-desc-release"; exit 1; fi
+
+# DROP_WORDS after three LENGTH aborts
+.PHONY: subsystem-drop-words
+subsystem-drop-words: $(SUBSYSTEM_BENCHES)
+	@status=0; \
+	for view in $(VIEWS); do \
+	  $(call directed_run,drop_words,$$view,$(DIRECTED_CASES)/drop_words,\
+	    $(DIRECTED_CASES)/drop_words/records.hex,,+stall_in=20 +stall_out=30 \
+	    +check=$(DIRECTED_CASES)/drop_words/check.hex +check_counters,1); \
+	done; \
+	if [ $$status = 0 ]; then echo "PASS subsystem-drop-words"; \
+	else echo "FAIL subsystem-drop-words"; exit 1; fi
+
+# Slot 01 completes while slot 00 folds two polar blocks. Slot 00 is cut by
+# the core reset without records, so only slot 01 is compared.
+.PHONY: subsystem-done-early
+subsystem-done-early: $(SUBSYSTEM_BENCHES)
+	@status=0; \
+	for view in $(VIEWS); do \
+	  $(call directed_run,done_early,$$view,$(DIRECTED_CASES)/done_early,\
+	    $(DIRECTED_CASES)/done_early/records.hex,,+stall_in=0 +stall_out=0 +watch_slot=01 \
+	    +check_counters,$$2 == "01"); \
+	done; \
+	if [ $$status = 0 ]; then echo "PASS subsystem-done-early"; \
+	else echo "FAIL subsystem-done-early"; exit 1; fi
+
+# Two-bit CSI part 2 fold and placeholder types in the model, against a
+# reference written from TS 38.212 in the test
+.PHONY: unit-csi2-punct-fold
+unit-csi2-punct-fold:
+	@if PYTHONDONTWRITEBYTECODE=1 $(PYTHON) -m pytest -p no:cacheprovider -q \
+	    tests/model/test_csi2_punct_fold.py > $(BUILD)/csi2_punct_fold.log 2>&1; then \
+	  tail -1 $(BUILD)/csi2_punct_fold.log; echo "PASS unit-csi2-punct-fold"; \
+	else grep '^FAILED\|^ERROR' $(BUILD)/csi2_punct_fold.log | head -8; \
+	  tail -1 $(BUILD)/csi2_punct_fold.log; echo "FAIL unit-csi2-punct-fold"; exit 1; fi

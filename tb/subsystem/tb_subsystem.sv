@@ -19,6 +19,20 @@ module tb_subsystem;
   int    div_reset_at_slot = -1;
   int    max_cycles        = 5_000_000;
 
+  // Directed events
+  string event_kind        = "";
+  int    event_slot        = -1;
+  int    event_delay       = 0;
+  int    wait_slot         = -1;
+  int    reset_at_word     = -1;
+  int    reset_cycles      = 1;
+  string case_after_reset  = "";
+  int    watch_slot        = -1;
+  int    watch_reset_delay = 50;
+  string check_file        = "";
+  bit    check_counters    = 1'b0;
+  int    failures          = 0;
+
   // ==========================================================================
   // Clock and resets
   // ==========================================================================
@@ -126,9 +140,13 @@ module tb_subsystem;
 
   int apb_errors = 0;
 
+  bit apb_locked = 1'b0;
+
   task automatic apb_access(input bit write, input logic [15:0] address,
                             input logic [31:0] data, output logic [31:0] read_data);
     int guard;
+    while (apb_locked) @(posedge clk);
+    apb_locked = 1'b1;
     wait_div_edge();
     apb_psel    <= 1'b1;
     apb_penable <= 1'b0;
@@ -149,6 +167,7 @@ module tb_subsystem;
     read_data   = apb_prdata_seen;
     apb_psel    <= 1'b0;
     apb_penable <= 1'b0;
+    apb_locked  = 1'b0;
   endtask
 
   // Completion as sampled on the divided edge that ended the access
@@ -242,7 +261,24 @@ module tb_subsystem;
     $fclose(file);
   endtask
 
-  int slot_index = 0;
+  // Expected record words per slot and type
+  int expected_words[int];
+  int expected_type_words[int];
+  bit expected_abort[int];
+  int seen_words[int];
+  int seen_type_words[int];
+  bit seen_abort[int];
+  int slots_complete = 0;
+  int slots_aborted  = 0;
+
+  function automatic int type_words(input int slot, input int kind, ref int counts[int]);
+    return counts.exists(slot * 8 + kind) ? counts[slot * 8 + kind] : 0;
+  endfunction
+
+  int     slot_index    = 0;
+  longint words_in      = 0;
+  longint event_base    = 0;
+  int     open_slot     = 0;
 
   task automatic drive_input();
     input_word_t word;
@@ -250,7 +286,10 @@ module tb_subsystem;
     while (words.size() > 0) begin
       word = words.pop_front();
       if (word.flags[0]) begin
-        if (slot_index == div_reset_at_slot) pulse_div_reset();
+        if (slot_index == div_reset_at_slot) begin
+          $display("tb: divided-domain reset before slot %0d", slot_index);
+          pulse_div_reset();
+        end
         slot_index++;
         last_slot = word.slot;
       end
@@ -270,6 +309,7 @@ module tb_subsystem;
       end
       @(posedge clk);
       slot_last_cycle[last_slot] = cycle;
+      words_in++;
       #1;
       in_valid = 1'b0;
       in_sos   = 1'b0;
@@ -281,8 +321,154 @@ module tb_subsystem;
         #1;
         in_abort = 1'b0;
       end
+
+      // Event after the last word of a slot
+      if (slot_index - 1 == event_slot && (words.size() == 0 || words[0].flags[0])) begin
+        event_base = cycle;
+        fork run_event(); join_none
+      end
+
+      // Core reset with the slot open
+      if (words_in == reset_at_word) begin
+        open_slot = last_slot;
+        words.delete();
+        core_reset_with_slot_open();
+      end
     end
     input_done = 1'b1;
+  endtask
+
+  // ==========================================================================
+  // Directed events
+  // ==========================================================================
+  longint counters_cleared = 0;
+
+  task automatic pulse_core_reset(input int length);
+    @(negedge clk);
+    rst_core_n = 1'b0;
+    repeat (length) @(posedge clk);
+    #1;
+    rst_core_n = 1'b1;
+  endtask
+
+  task automatic check_waiting_slot();
+    int header_data, fields;
+    if (wait_slot < 0) return;
+    header_data = type_words(wait_slot, REC_HEADER, seen_type_words)
+                + type_words(wait_slot, REC_DATA, seen_type_words);
+    fields = type_words(wait_slot, REC_ACK, seen_type_words)
+           + type_words(wait_slot, REC_CSI1, seen_type_words)
+           + type_words(wait_slot, REC_CSI2, seen_type_words);
+    if (header_data == type_words(wait_slot, REC_HEADER, expected_type_words)
+                     + type_words(wait_slot, REC_DATA, expected_type_words) && fields == 0)
+      $display("tb: slot %02h has sent its HEADER and DATA records and waits for its field records",
+               wait_slot);
+    else begin
+      $display("FAIL: slot %02h is not waiting for its field records at the event (%0d HEADER and DATA words, %0d field words out)",
+               wait_slot, header_data, fields);
+      failures++;
+    end
+  endtask
+
+  task automatic run_event();
+    logic [31:0] unused;
+    repeat (event_delay) @(posedge clk);
+    check_waiting_slot();
+    if (event_kind == "flush") begin
+      apb_access(1'b1, 16'h0004, 32'h0000_0007, unused);
+      $display("tb: CTRL.FLUSH written %0d cycles after the last input word of slot index %0d",
+               cycle - event_base, event_slot);
+    end else if (event_kind == "div_reset") begin
+      $display("tb: divided reset %0d cycles after the last input word of slot index %0d",
+               cycle - event_base, event_slot);
+      pulse_div_reset();
+    end else begin
+      $display("FAIL: unknown event '%s'", event_kind);
+      $fatal(1);
+    end
+  endtask
+
+  // The entry of the open slot must be free after the core reset, and the
+  // slot that takes the entry next must run exact.
+  task automatic core_reset_with_slot_open();
+    logic [31:0] status, valid;
+    repeat (20) @(posedge clk);
+    apb_access(1'b0, 16'h0008, 32'h0, status);
+    if (!status[2]) begin
+      $display("FAIL: STATUS.INPUT_OPEN clear before the core reset (%08h)", status);
+      failures++;
+    end
+    $display("tb: core reset of %0d cycles with slot %02h open after %0d words",
+             reset_cycles, open_slot, words_in);
+    pulse_core_reset(reset_cycles);
+    repeat (10) @(posedge clk);
+    apb_access(1'b0, 16'h0018, 32'h0, valid);
+    if (valid[open_slot % 16]) begin
+      $display("FAIL: DESC_VALID %04h, bit %0d still set after the core reset",
+               valid[15:0], open_slot % 16);
+      failures++;
+    end else
+      $display("tb: DESC_VALID %04h after the core reset", valid[15:0]);
+
+    // Records before the reset are not compared
+    $fclose(out_file_handle);
+    out_file_handle = $fopen(out_file, "w");
+    run_apb_file({case_after_reset, "/apb.hex"});
+    load_expected({case_after_reset, "/records.hex"});
+    load_input({case_after_reset, "/llr_in.hex"});
+  endtask
+
+  // Counters must count the watched slot once its last record is out, with
+  // an older slot still in flight, and keep the count over a core reset.
+  task automatic check_done_count(input string when);
+    logic [31:0] status, done, error;
+    apb_access(1'b0, 16'h0008, 32'h0, status);
+    apb_access(1'b0, 16'h0020, 32'h0, done);
+    apb_access(1'b0, 16'h000C, 32'h0, error);
+    $display("tb: %s: STATUS %08h SLOTS_DONE %0d ERR %08h, %0d slots complete at the output",
+             when, status, done, error, slots_complete);
+    if (done != slots_complete || !error[31]) begin
+      $display("FAIL: %s: SLOTS_DONE %0d and ERR.DONE %0d, expected %0d and 1",
+               when, done, error[31], slots_complete);
+      failures++;
+    end
+  endtask
+
+  task automatic watch_sequence();
+    logic [31:0] status;
+    bit reset_done = 1'b0;
+    fork
+      begin
+        repeat (watch_reset_delay) @(posedge clk);
+        $display("tb: core reset %0d cycles after the last record of slot %02h",
+                 watch_reset_delay, watch_slot);
+        pulse_core_reset(4);
+        reset_done = 1'b1;
+      end
+    join_none
+    apb_access(1'b0, 16'h0008, 32'h0, status);
+    if (!status[0]) begin
+      $display("FAIL: no slot in flight when slot %02h ended, the case misses its window",
+               watch_slot);
+      failures++;
+    end
+    check_done_count("slot in flight");
+    wait (reset_done);
+    repeat (20) @(posedge clk);
+    check_done_count("after the core reset");
+  endtask
+
+  task automatic check_counter_totals();
+    logic [31:0] status, done, aborted;
+    apb_access(1'b0, 16'h0008, 32'h0, status);
+    apb_access(1'b0, 16'h0020, 32'h0, done);
+    apb_access(1'b0, 16'h0024, 32'h0, aborted);
+    $display("tb: STATUS %08h SLOTS_DONE %0d SLOTS_ABORTED %0d, the output ended %0d slots complete and %0d aborted",
+             status, done, aborted, slots_complete, slots_aborted);
+    if (status[0] || done != slots_complete || aborted != slots_aborted) begin
+      $display("FAIL: STATUS.BUSY or the slot counters disagree with the records");
+      failures++;
+    end
   endtask
 
   // Tables accept writes only with no slot in flight, so the host waits for
@@ -311,8 +497,10 @@ module tb_subsystem;
 
   task automatic pulse_div_reset();
     logic [31:0] unused;
-    $display("tb: divided-domain reset before slot %0d", slot_index);
     rst_div_n <= 1'b0;
+    counters_cleared = cycle;
+    slots_complete = 0;
+    slots_aborted  = 0;
     repeat (8) @(posedge clk);
     rst_div_n <= 1'b1;
     repeat (8) @(posedge clk);
@@ -349,6 +537,44 @@ module tb_subsystem;
     end
   end
 
+  task automatic load_expected(input string path);
+    int    file;
+    string line;
+    logic [7:0] kind, slot, last, count;
+    logic [WORD_BITS-1:0] llr;
+    file = $fopen(path, "r");
+    if (file == 0) begin
+      $display("FAIL: cannot open %s", path);
+      $fatal(1);
+    end
+    while (!$feof(file)) begin
+      if ($fgets(line, file) == 0) break;
+      if (line.len() == 0 || line.substr(0, 0) == "#" || line == "\n") continue;
+      if ($sscanf(line, "%h %h %h %h %h", kind, slot, last, count, llr) != 5) begin
+        $display("FAIL: unparsed line in %s: %s", path, line);
+        $fatal(1);
+      end
+      expected_words[slot] = (expected_words.exists(slot) ? expected_words[slot] : 0) + 1;
+      expected_type_words[slot * 8 + kind] = type_words(slot, kind, expected_type_words) + 1;
+      if (kind == REC_ABORT) expected_abort[slot] = 1'b1;
+    end
+    $fclose(file);
+  endtask
+
+  always @(posedge clk) if (out_valid && out_ready) begin
+    seen_words[out_slot] = (seen_words.exists(out_slot) ? seen_words[out_slot] : 0) + 1;
+    seen_type_words[out_slot * 8 + out_type] = type_words(out_slot, out_type, seen_type_words) + 1;
+    if (out_type == REC_ABORT && out_last) begin
+      seen_abort[out_slot] = 1'b1;
+      slots_aborted++;
+    end else if (expected_words.exists(out_slot) && !expected_abort.exists(out_slot)
+                 && !seen_abort.exists(out_slot)
+                 && seen_words[out_slot] == expected_words[out_slot]) begin
+      slots_complete++;
+      if (out_slot == watch_slot) fork watch_sequence(); join_none
+    end
+  end
+
   // Unknown values on control outputs after reset
   always @(posedge clk) if (rst_core_n && cycle > 4) begin
     if ($isunknown({in_ready, out_valid, irq, div_phase})) begin
@@ -371,9 +597,21 @@ module tb_subsystem;
     void'($value$plusargs("stall_out=%d", stall_out_percent));
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("div_reset_at_slot=%d", div_reset_at_slot));
+    void'($value$plusargs("event=%s", event_kind));
+    void'($value$plusargs("event_slot=%d", event_slot));
+    void'($value$plusargs("event_delay=%d", event_delay));
+    void'($value$plusargs("wait_slot=%h", wait_slot));
+    void'($value$plusargs("reset_at_word=%d", reset_at_word));
+    void'($value$plusargs("reset_cycles=%d", reset_cycles));
+    void'($value$plusargs("case_after_reset=%s", case_after_reset));
+    void'($value$plusargs("watch_slot=%h", watch_slot));
+    void'($value$plusargs("watch_reset_delay=%d", watch_reset_delay));
+    void'($value$plusargs("check=%s", check_file));
+    check_counters = $test$plusargs("check_counters");
     void'($urandom(seed));
     out_file_handle = $fopen(out_file, "w");
     load_input({case_dir, "/llr_in.hex"});
+    load_expected({case_dir, "/records.hex"});
 
     // Both resets fall before the first clock edge, so every asynchronous
     // reset sees an edge whatever its random initial value.
@@ -392,13 +630,18 @@ module tb_subsystem;
     while (cycle - last_output_cycle < drain_cycles && cycle < max_cycles) @(posedge clk);
     $fclose(out_file_handle);
 
+    // Register checks after the run
+    defer_ctrl = 1'b0;
+    if (check_file != "") run_apb_file(check_file);
+    if (check_counters) check_counter_totals();
+
     foreach (uci_last_cycle[slot])
       if (slot_last_cycle.exists(slot))
         $display("latency: slot %02h last UCI word %0d cycles after its last input word",
                  slot, uci_last_cycle[slot] - slot_last_cycle[slot]);
-    $display("tb: %0d output words, %0d APB read mismatches, %0d cycles",
-             words_out, apb_errors, cycle);
-    if (apb_errors != 0) $fatal(1);
+    $display("tb: %0d output words, %0d APB read mismatches, %0d failed checks, %0d cycles",
+             words_out, apb_errors, failures, cycle);
+    if (apb_errors != 0 || failures != 0) $fatal(1);
     $finish;
   end
 
