@@ -150,7 +150,7 @@ subsystem-field-race-selftest: $(foreach fault,$(FIELD_RACE_FAULTS),$(FIELD_RACE
 # ----------------------------------------------------------------------------
 # Directed cases
 # ----------------------------------------------------------------------------
-DIRECTED_CASES = tests/cases/model
+DIRECTED_CASES = tests/cases/subsystem
 DIRECTED       = $(BUILD)/subsystem_directed
 MAKE_CASES     = PYTHONDONTWRITEBYTECODE=1 $(PYTHON) tb/subsystem/make_cases.py
 
