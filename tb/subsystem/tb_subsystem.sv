@@ -32,6 +32,9 @@ module tb_subsystem;
   string check_file        = "";
   bit    check_counters    = 1'b0;
   int    failures          = 0;
+  bit    event_ran         = 1'b0;
+  bit    reset_ran         = 1'b0;
+  bit    watch_ran         = 1'b0;
 
   // ==========================================================================
   // Clock and resets
@@ -341,8 +344,6 @@ module tb_subsystem;
   // ==========================================================================
   // Directed events
   // ==========================================================================
-  longint counters_cleared = 0;
-
   task automatic pulse_core_reset(input int length);
     @(negedge clk);
     rst_core_n = 1'b0;
@@ -386,6 +387,7 @@ module tb_subsystem;
       $display("FAIL: unknown event '%s'", event_kind);
       $fatal(1);
     end
+    event_ran = 1'b1;
   endtask
 
   // The entry of the open slot must be free after the core reset, and the
@@ -416,6 +418,7 @@ module tb_subsystem;
     run_apb_file({case_after_reset, "/apb.hex"});
     load_expected({case_after_reset, "/records.hex"});
     load_input({case_after_reset, "/llr_in.hex"});
+    reset_ran = 1'b1;
   endtask
 
   // Counters must count the watched slot once its last record is out, with
@@ -456,6 +459,7 @@ module tb_subsystem;
     wait (reset_done);
     repeat (20) @(posedge clk);
     check_done_count("after the core reset");
+    watch_ran = 1'b1;
   endtask
 
   task automatic check_counter_totals();
@@ -498,7 +502,6 @@ module tb_subsystem;
   task automatic pulse_div_reset();
     logic [31:0] unused;
     rst_div_n <= 1'b0;
-    counters_cleared = cycle;
     slots_complete = 0;
     slots_aborted  = 0;
     repeat (8) @(posedge clk);
@@ -629,6 +632,14 @@ module tb_subsystem;
 
     while (cycle - last_output_cycle < drain_cycles && cycle < max_cycles) @(posedge clk);
     $fclose(out_file_handle);
+
+    // Every directed event must have run
+    if ((event_slot >= 0 && !event_ran) || (reset_at_word >= 0 && !reset_ran)
+        || (watch_slot >= 0 && !watch_ran)) begin
+      $display("FAIL: a directed event never ran (event %0d, core reset %0d, watch %0d)",
+               event_ran, reset_ran, watch_ran);
+      failures++;
+    end
 
     // Register checks after the run
     defer_ctrl = 1'b0;
