@@ -49,6 +49,10 @@ $(TRACE_BUILD)/obj/Vtb_trace_capture: $(TRACE_SOURCES)
 	  --top-module tb_trace_capture -Mdir $(TRACE_BUILD)/obj $(TRACE_SOURCES) \
 	  > $(TRACE_BUILD)/build.log 2>&1 || { tail -40 $(TRACE_BUILD)/build.log; exit 1; }
 
+# The dense runs fill all 16 lanes with UCI, half of their slots with
+# HARQ-ACK on reserved REs over CSI part 2 (32 field input LLRs a cycle),
+# and start slots at least 32 cycles apart, as the planner does. Their input
+# FIFO never fills, so any lost entry fails them.
 trace-smoke: $(TRACE_BUILD)/obj/Vtb_trace_capture
 	@set -e; run() { \
 	  name=$$1; shift; \
@@ -60,6 +64,8 @@ trace-smoke: $(TRACE_BUILD)/obj/Vtb_trace_capture
 	run slow +seed=5 +read=3 +heavy=1 +slots=200; \
 	run outage +seed=6 +outage=300 +outage_len=3000 +slots=100; \
 	run fill $(TRACE_FILL_ARGS); \
+	run dense_long +seed=7 +dense=448 +slots=300 +read=25; \
+	run dense_short +seed=8 +dense=40 +slots=600 +read=25; \
 	if $(TRACE_BUILD)/obj/Vtb_trace_capture +seed=1 +quota_skew=1 > $(TRACE_BUILD)/skew.log; \
 	  then :; fi; \
 	grep -q '^FAIL' $(TRACE_BUILD)/skew.log || { echo "trace-smoke: skewed quota not caught"; exit 1; }; \

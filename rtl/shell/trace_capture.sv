@@ -618,49 +618,56 @@ module trace_capture #(
   // ==========================================================================
   // Input FIFO arbiter
   // ==========================================================================
-  // Marks go first, and the other four sources take turns. While the SDRAM
-  // is not ready, the granted entry is dropped and counted, and marks wait.
+  // Two entries a cycle go to the first two requests in the order MARK, CSI2,
+  // ACK, CSI1, POS. CSI2 ranks above the other fields because it is the only
+  // stream that can take a full entry a cycle beside another one, from the
+  // zero LLRs of HARQ-ACK on reserved REs. While the SDRAM is not ready, only
+  // the first request is granted, and its entry is dropped and counted.
   logic                        in_space;
-  logic                        grant_any;
-  logic [2:0]                  grant;
-  logic [2:0]                  last_grant;   // never the MARK source
-  logic                        in_write;
-  entry_t                      in_write_entry;
+  logic                        first_any;
+  logic [2:0]                  first_grant;
+  logic                        second_any;
+  logic [2:0]                  second_grant;
+  logic                        in_write_first;
+  logic                        in_write_second;
+  entry_t                      in_first_entry;
+  entry_t                      in_second_entry;
+
+  localparam logic [SOURCES-1:0][2:0] ORDER = {3'd0, 3'd2, 3'd1, 3'd3, 3'd4};
 
   always_comb begin
-    grant_any = 1'b0;
-    grant     = '0;
-    for (int step = SOURCES; step >= 1; step--) begin
-      logic [3:0] sum;
-      logic [2:0] source;
-      sum    = 4'(last_grant) + 4'(step);
-      source = 3'((sum >= 4'(SOURCES)) ? sum - 4'(SOURCES) : sum);
-      if (head_valid[source]) begin
-        grant_any = 1'b1;
-        grant     = source;
+    first_any    = 1'b0;
+    first_grant  = '0;
+    second_any   = 1'b0;
+    second_grant = '0;
+    for (int rank = SOURCES - 1; rank >= 0; rank--) begin
+      if (head_valid[ORDER[rank]]) begin
+        second_any   = first_any;
+        second_grant = first_grant;
+        first_any    = 1'b1;
+        first_grant  = ORDER[rank];
       end
     end
-    if (mark_request) begin
-      grant_any = 1'b1;
-      grant     = 3'd4;
-    end
-    if (ready_core && !in_space) grant_any = 1'b0;
+    if (ready_core && !in_space) first_any = 1'b0;
+    if (!ready_core || !in_space) second_any = 1'b0;
     for (int source = 0; source < SOURCES; source++)
-      head_pop[source] = grant_any && grant == 3'(source);
+      head_pop[source] = (first_any && first_grant == 3'(source)) ||
+                         (second_any && second_grant == 3'(source));
   end
 
   always_ff @(posedge clk_core or negedge rst_core_n) begin
     if (!rst_core_n) begin
-      last_grant <= 3'(SOURCES - 2);
-      in_write   <= 1'b0;
+      in_write_first  <= 1'b0;
+      in_write_second <= 1'b0;
     end else begin
-      if (grant_any && grant != 3'd4) last_grant <= grant;
-      in_write <= grant_any && ready_core;
+      in_write_first  <= first_any && ready_core;
+      in_write_second <= second_any;
     end
   end
 
   always_ff @(posedge clk_core) begin
-    in_write_entry <= head_entry[grant];
+    in_first_entry  <= head_entry[first_grant];
+    in_second_entry <= head_entry[second_grant];
   end
 
   // ==========================================================================
@@ -714,23 +721,62 @@ module trace_capture #(
   logic         in_busy;
   logic         in_stored, out_stored;
 
-  trace_fifo #(
-    .WIDTH     (ENTRY_BITS),
-    .ADDR_BITS (INPUT_ADDR_BITS)
-  ) input_fifo (
-    .wr_clk         (clk_core),
-    .wr_rst_n       (rst_core_n),
-    .wr_en          (in_write),
-    .wr_data        (in_write_entry),
-    .wr_space       (in_space),
-    .rd_clk         (clk_sdram),
-    .rd_rst_n       (fifo_rst_n),
-    .rd_pop         (in_pop),
-    .rd_valid       (in_head_valid),
-    .rd_data        (in_head),
-    .rd_half        (in_busy),
-    .rd_stored      (in_stored)
-  );
+  // Entries alternate between the two banks of the input FIFO, so each bank
+  // takes at most one write a cycle and its Gray pointer steps by one. The
+  // write and read sides each keep the parity of their next entry.
+  logic             write_odd;
+  logic             read_odd;
+  logic [1:0]       bank_write;
+  entry_t [1:0]     bank_entry;
+  logic [1:0]       bank_space;
+  logic [1:0]       bank_pop;
+  logic [1:0]       bank_valid;
+  entry_t [1:0]     bank_head;
+  logic [1:0]       bank_half;
+  logic [1:0]       bank_stored;
+
+  assign bank_write[0] = in_write_second || (in_write_first && !write_odd);
+  assign bank_write[1] = in_write_second || (in_write_first && write_odd);
+  assign bank_entry[0] = write_odd ? in_second_entry : in_first_entry;
+  assign bank_entry[1] = write_odd ? in_first_entry : in_second_entry;
+
+  always_ff @(posedge clk_core or negedge rst_core_n) begin
+    if (!rst_core_n) write_odd <= 1'b0;
+    else             write_odd <= write_odd ^ (in_write_first && !in_write_second);
+  end
+
+  assign in_space      = bank_space[0] && bank_space[1];
+  assign in_head_valid = bank_valid[read_odd];
+  assign in_head       = bank_head[read_odd];
+  assign in_busy       = bank_half[0] || bank_half[1];
+  assign in_stored     = bank_stored[0] || bank_stored[1];
+  assign bank_pop[0]   = in_pop && !read_odd;
+  assign bank_pop[1]   = in_pop && read_odd;
+
+  always_ff @(posedge clk_sdram or negedge fifo_rst_n) begin
+    if (!fifo_rst_n)  read_odd <= 1'b0;
+    else if (in_pop)  read_odd <= !read_odd;
+  end
+
+  for (genvar bank = 0; bank < 2; bank++) begin : g_input_bank
+    trace_fifo #(
+      .WIDTH     (ENTRY_BITS),
+      .ADDR_BITS (INPUT_ADDR_BITS - 1)
+    ) input_fifo (
+      .wr_clk         (clk_core),
+      .wr_rst_n       (rst_core_n),
+      .wr_en          (bank_write[bank]),
+      .wr_data        (bank_entry[bank]),
+      .wr_space       (bank_space[bank]),
+      .rd_clk         (clk_sdram),
+      .rd_rst_n       (fifo_rst_n),
+      .rd_pop         (bank_pop[bank]),
+      .rd_valid       (bank_valid[bank]),
+      .rd_data        (bank_head[bank]),
+      .rd_half        (bank_half[bank]),
+      .rd_stored      (bank_stored[bank])
+    );
+  end
 
   /* verilator lint_off PINCONNECTEMPTY */
   trace_fifo #(
@@ -885,9 +931,9 @@ module trace_capture #(
     end
     loss[6] = '{valid: pos_lost_now, stream: STREAM_POS, full: 1'b1, slot: pos_q[7:0],
                 count: 6'd16};
-    loss[7] = '{valid: grant_any && !ready_core, stream: head_entry[grant].tag.stream,
-                full: 1'b1, slot: head_entry[grant].tag.slot,
-                count: 6'(head_entry[grant].tag.count_m1) + 6'd1};
+    loss[7] = '{valid: first_any && !ready_core, stream: head_entry[first_grant].tag.stream,
+                full: 1'b1, slot: head_entry[first_grant].tag.slot,
+                count: 6'(head_entry[first_grant].tag.count_m1) + 6'd1};
     loss[8] = '{valid: out_lost, stream: rec_type_q + 3'd2, full: 1'b1, slot: rec_slot_q,
                 count: 6'(rec_count_q)};
     loss[9] = '{valid: return_valid, stream: return_tag.stream, full: 1'b1,

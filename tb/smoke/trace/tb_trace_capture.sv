@@ -17,6 +17,7 @@ module tb_trace_capture;
   int outage_len = 400;     // in SDRAM cycles
   int heavy      = 0;       // dense field inputs
   int stall      = 0;       // core cycles with the reader stopped
+  int dense      = 0;       // longest slot in words of 16 UCI lanes, 0 for off
 
   // ==========================================================================
   // Clocks and resets
@@ -123,16 +124,19 @@ module tb_trace_capture;
 
   task automatic build_timeline();
     int cycle = 4;
+    int previous_first = 0;
     logic current_enable = 1'b1;
     for (int slot = 0; slot < slots; slot++) begin
-      int words = $urandom_range(heavy ? 40 : 12, 1);
+      int words = $urandom_range(heavy ? 40 : dense != 0 ? dense : 12, 1);
       int first, last, records;
       bit aborted_at_start = $urandom_range(9, 0) == 0;
       bit aborted = $urandom_range(5, 0) == 0;
       int total = 0;
       int quota;
       cycle += $urandom_range(4, 1);
-      first = cycle;
+      if (dense != 0 && slot != 0 && cycle < previous_first + 32) cycle = previous_first + 32;
+      first          = cycle;
+      previous_first = first;
       if (aborted_at_start) words = 0;
       last = first + (words == 0 ? 0 : words - 1) + (aborted && words > 0 ? 1 : 0);
       while (timeline.size() <= last + 8) timeline.push_back('{default: '0});
@@ -143,31 +147,72 @@ module tb_trace_capture;
       timeline[first].enable     = current_enable;
 
       // At most 16 LLRs a cycle as from the crossbar, except in heavy runs
-      for (int word = 0; word < words; word++) begin
-        int share = $urandom_range(16, 0);
-        for (int field = 0; field < 3; field++) begin
-          int count;
-          if (heavy)           count = $urandom_range(3, 0) == 0 ? 0 : $urandom_range(16, 1);
-          else if (field == 2) count = share;
-          else                 count = $urandom_range(share, 0);
-          share -= heavy ? 0 : count;
-          timeline[first + word].count[field] = 5'(count);
-          for (int lane = 0; lane < 16; lane++)
-            timeline[first + word].llr[field][8*lane +: 8] = 8'($urandom);
-          total += count;
+      if (dense == 0) begin
+        for (int word = 0; word < words; word++) begin
+          int share = $urandom_range(16, 0);
+          for (int field = 0; field < 3; field++) begin
+            int count;
+            if (heavy)           count = $urandom_range(3, 0) == 0 ? 0 : $urandom_range(16, 1);
+            else if (field == 2) count = share;
+            else                 count = $urandom_range(share, 0);
+            share -= heavy ? 0 : count;
+            timeline[first + word].count[field] = 5'(count);
+            for (int lane = 0; lane < 16; lane++)
+              timeline[first + word].llr[field][8*lane +: 8] = 8'($urandom);
+            total += count;
+          end
+        end
+        case ($urandom_range(3, 0))
+          0:       quota = 0;
+          1:       quota = total;
+          2:       quota = $urandom_range(total, 0);
+          default: quota = total + 100;
+        endcase
+      end else begin
+        // Dense slots have every lane of 16 taken and a quota of a tenth of
+        // their lanes. A slot within the share carries its UCI in its first
+        // words and data after it, and a slot beyond the share is UCI
+        // throughout. A HARQ-ACK lane on a reserved RE also sends a zero LLR
+        // to CSI part 2, and half of the slots do so on every lane.
+        bit in_share  = $urandom_range(1, 0) == 1;
+        bit punctured = $urandom_range(1, 0) == 1;
+        quota = words * 16 / 10;
+        for (int word = 0; word < words; word++) begin
+          int count [3];
+          if (punctured) begin
+            count = '{16, 0, 16};
+          end else begin
+            int zeros;
+            count[0] = $urandom_range(16, 0);
+            count[1] = $urandom_range(16 - count[0], 0);
+            zeros    = $urandom_range(count[0], 0);
+            count[2] = 16 - count[0] - count[1] + zeros;
+          end
+          if (in_share && total + count[0] + count[1] + count[2] > quota) count = '{0, 0, 0};
+          for (int field = 0; field < 3; field++) begin
+            timeline[first + word].count[field] = 5'(count[field]);
+            for (int lane = 0; lane < 16; lane++)
+              timeline[first + word].llr[field][8*lane +: 8] = 8'($urandom);
+            total += count[field];
+          end
         end
       end
-      case ($urandom_range(3, 0))
-        0:       quota = 0;
-        1:       quota = total;
-        2:       quota = $urandom_range(total, 0);
-        default: quota = total + 100;
-      endcase
       timeline[first].sos   = 1'b1;
       timeline[first].quota = 21'(quota);
       if (words == 0 || aborted) timeline[last].abort = 1'b1;
       else                       timeline[last].eos   = 1'b1;
       for (int index = first; index <= last; index++) timeline[index].slot = 8'(slot);
+
+      // Dense runs close a record every 512 lanes, as small symbols do
+      if (dense != 0) begin
+        for (int at = first + 32; at < last - 3; at += 32) begin
+          logic [127:0] value = {$urandom, $urandom, $urandom, $urandom};
+          value[7:0]   = 8'(slot);
+          value[117:116] = 2'b00;
+          timeline[at].pos_valid = 1'b1;
+          timeline[at].pos       = value;
+        end
+      end
 
       records = $urandom_range(last - first + 1, 1);
       if (records > 3) records = 3;
@@ -337,24 +382,45 @@ module tb_trace_capture;
     ent_ready <= $urandom_range(99, 0) < read_pct && cycle_count >= stall;
   end
 
-  // Input FIFO fill. The space flag may fall only with three places or fewer
-  // left, and the writes already on their way behind it must still leave
-  // one place free. The flag is compared with the count of the cycle before,
-  // from which it is registered.
+  // Input FIFO fill, per bank. A bank's space flag may fall only with three
+  // places or fewer left, and the writes already on their way behind it
+  // must still leave one place free. The flag is compared with the count of
+  // the cycle before, from which it is registered.
   int input_peak = 0;
-  int input_used_before = 0;
+  int bank_peak [2] = '{0, 0};
+  int bank_used_before [2] = '{0, 0};
   int input_settled = 0;
+  int stage_peak [3] = '{0, 0, 0};
+  int pos_peak = 0;
+  int group_peak = 0;
+
+  int BANK_DEPTH = 1 << (dut.INPUT_ADDR_BITS - 1);
 
   always @(negedge clk_core) begin
-    int used;
-    int depth;
-    used  = int'(dut.input_fifo.wr_used);
-    depth = 1 << dut.INPUT_ADDR_BITS;
-    if (used > input_peak) input_peak = used;
-    if (input_settled >= 2 && !dut.input_fifo.wr_space && input_used_before < depth - 3)
-      fail($sformatf("input FIFO space withheld at %0d entries", input_used_before));
-    input_used_before = used;
-    input_settled     = rst_core_n ? input_settled + 1 : 0;
+    int used [2];
+    used[0] = int'(dut.g_input_bank[0].input_fifo.wr_used);
+    used[1] = int'(dut.g_input_bank[1].input_fifo.wr_used);
+    if (used[0] + used[1] > input_peak) input_peak = used[0] + used[1];
+    for (int bank = 0; bank < 2; bank++) begin
+      if (used[bank] > bank_peak[bank]) bank_peak[bank] = used[bank];
+      if (input_settled >= 2 && !dut.bank_space[bank] && bank_used_before[bank] < BANK_DEPTH - 3)
+        fail($sformatf("input FIFO bank %0d space withheld at %0d entries", bank,
+                       bank_used_before[bank]));
+      bank_used_before[bank] = used[bank];
+    end
+    input_settled = rst_core_n ? input_settled + 1 : 0;
+  end
+
+  // Staging fill of the field inputs
+  always @(negedge clk_core) begin
+    int used [3];
+    used[0] = int'(dut.g_stage[0].stage.used);
+    used[1] = int'(dut.g_stage[1].stage.used);
+    used[2] = int'(dut.g_stage[2].stage.used);
+    for (int field = 0; field < 3; field++)
+      if (used[field] > stage_peak[field]) stage_peak[field] = used[field];
+    if (int'(dut.pos_stage.used) > pos_peak) pos_peak = int'(dut.pos_stage.used);
+    if (int'(dut.quota_marks.used) > group_peak) group_peak = int'(dut.quota_marks.used);
   end
 
   initial begin
@@ -422,6 +488,7 @@ module tb_trace_capture;
     void'($value$plusargs("outage_len=%d", outage_len));
     void'($value$plusargs("heavy=%d", heavy));
     void'($value$plusargs("stall=%d", stall));
+    void'($value$plusargs("dense=%d", dense));
     void'($urandom(seed));
 
     build_timeline();
@@ -484,12 +551,17 @@ module tb_trace_capture;
       fail($sformatf("TRACE_DROP_LAST %08h, want slot %02h by quota", drop_last,
                      last_quota_slot));
 
-    $display("input FIFO peak %0d entries", input_peak);
-    if (input_peak > (1 << dut.INPUT_ADDR_BITS) - 1)
-      fail($sformatf("input FIFO peak %0d entries, above %0d", input_peak,
-                     (1 << dut.INPUT_ADDR_BITS) - 1));
-    if (stall != 0 && input_peak < (1 << dut.INPUT_ADDR_BITS) - 4)
-      fail($sformatf("input FIFO peak %0d entries, the stall never filled it", input_peak));
+    $display("input FIFO peak %0d entries (banks %0d and %0d), staging peak %0d %0d %0d %0d %0d",
+             input_peak, bank_peak[0], bank_peak[1], pos_peak, stage_peak[0], stage_peak[1],
+             stage_peak[2], group_peak);
+    for (int bank = 0; bank < 2; bank++) begin
+      if (bank_peak[bank] > BANK_DEPTH - 1)
+        fail($sformatf("input FIFO bank %0d peak %0d entries, above %0d", bank, bank_peak[bank],
+                       BANK_DEPTH - 1));
+      if (stall != 0 && bank_peak[bank] < BANK_DEPTH - 4)
+        fail($sformatf("input FIFO bank %0d peak %0d entries, the stall never filled it", bank,
+                       bank_peak[bank]));
+    end
 
     $display("entries %0d, quota lost %0d/%0d/%0d, dropped %0d %0d %0d %0d %0d %0d %0d %0d, overflow %0d",
              received, quota_lost[1], quota_lost[2], quota_lost[3], dropped[0], dropped[1],
