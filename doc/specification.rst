@@ -105,10 +105,10 @@ Total                                                        49,600      136
 ==================================  ========  =============  ==========  ========
 
 The total is 59% of the 83,640 LUTs and 65% of the 208 EBRs of the device.
-The trace FIFOs and the trigger buffer take 52 EBRs, 36 more than the
+The trace FIFOs and the trigger buffer take 48 EBRs, 32 more than the
 requirement's estimate for the trace, because the input FIFO is sized for
 the densest burst inside the UCI share (section 6.4). With them and the
-result queues of the small-block folds the image needs 194 of the 208 EBRs
+result queues of the small-block folds the image needs 190 of the 208 EBRs
 (section 6.5).
 
 Measured alone (``synth_ecp5 -nowidelut``, then a ``nextpnr-ecp5``
@@ -443,19 +443,50 @@ of a slot of 273 PRBs, 256QAM, four layers and twelve data symbols is 1.2
 symbols of 104,832 LLRs. A symbol and a half of UCI at the link rate is
 9,173 entries in 220 us, of which the writer drains 5,926 while the output
 FIFO takes at most 384 entries of the writer's time, so 3,631 entries must
-be held. The input FIFO holds 4,096 entries of 144 bits in 36 EBRs. At
+be held. The input FIFO holds 4,096 entries of 144 bits in 32 EBRs. At
 273 PRBs, 64QAM and one layer (157 kb in 29.5 us) it fills to 590 entries.
 The output FIFO holds 512 entries in 4 EBRs, one whole slot of polar outputs
 (3 x 2 x 1,024 LLRs, 384 entries). The quota of a tenth of each slot's LLRs
 keeps a slot beyond the share from filling the input FIFO beyond this.
 
-Both FIFOs read their block RAMs at the head address in every clk_sdram
+The input FIFO takes up to two entries in each core cycle. Each field gets
+at most 16 LLRs a cycle from the crossbar, and HARQ-ACK and CSI part 1
+together at most 16, because only CSI part 2 takes a second LLR from a lane
+(the zero LLR of a position that HARQ-ACK on a reserved RE punctures).
+Field inputs therefore fill up to two entries a cycle, one of CSI part 2 and
+one of HARQ-ACK or CSI part 1, and position records and marks come on top.
+One write a cycle falls behind on such a stretch, and even without
+puncturing a field at 16 LLRs a cycle leaves no cycle for the position
+records. The FIFO is therefore built as two banks of 2,048
+entries that take the entries in turn, each bank with one write a cycle.
+
+Each source waits in a staging queue of 4 entries, and the two writes of a
+cycle go to the first two sources that hold an entry, in the order CSI2_IN,
+ACK_IN, MARK, CSI1_IN, POS. CSI2_IN and ACK_IN are therefore written in the
+cycle after each push. Each of them takes at most one entry a cycle, and two
+at the end of its slot (the last full entry and the remainder), so it holds
+at most 3 entries provided that it has emptied since the previous slot end.
+It has, because a slot keeps at most a tenth of its LLRs and the planner
+starts slots at least 32 cycles apart (section 3.3). CSI part 1 shares its
+16 lanes with HARQ-ACK, so the three fields fill at most two entries a cycle
+apart from the remainders of a slot end, and CSI1_IN falls behind only by
+those remainders and the marks of a slot end. POS also
+waits through a stretch in which HARQ-ACK and CSI part 2 both fill an entry
+every cycle. Such a stretch keeps at most the quota, so it lasts at most
+quota / 32 cycles, which is 0.7 of the slot's longest symbol because L is at
+most 14 times its length. It therefore spans at most two position records
+when the slot's symbols differ in length by less than a factor of two. With
+these depths an entry is lost only when the input FIFO is full or the SDRAM
+is not ready.
+
+The FIFOs read their block RAMs at the head address in every clk_sdram
 cycle and register the RAM outputs, so taking an entry moves only the read
-pointer, and the next entry can be taken three cycles later. No enable of
-the block RAMs then depends on the writer's handshake. One entry in three
-cycles (41.7 M entries/s) is above the writer's pace of one entry in 4.5
-words. Each block RAM of the input FIFO holds 4 bits of all 4,096 entries
-(36 EBRs), so the outputs need no depth select.
+pointer, and the next entry of that FIFO can be taken three cycles later.
+No enable of the block RAMs then depends on the writer's handshake. One
+entry in three cycles (41.7 M entries/s) is above the writer's pace of one
+entry in 4.5 words. The read side takes the two input banks in turn. Each
+block RAM of an input bank holds 9 bits of all 2,048 entries of its bank
+(16 EBRs a bank), so the outputs need no depth select.
 
 6.5 Memories
 ------------
@@ -472,7 +503,7 @@ Data ring                       16      8 banks of 512 x 72, SECDED
 Field buffers, 3                48      8 banks of 512 x 72 each, two halves
 Field unit fold memory, 3       24      8 banks of 128 x 32 (positions p and p+8 per word)
 Small-block fold queues, 3      24      16 entries of 266 bits each (slot, code, 32 LLRs)
-Trace input FIFO                36      4,096 entries of a 16-bit tag and 16 LLRs
+Trace input FIFO                32      two banks of 2,048 entries of a 16-bit tag and 16 LLRs
 Trace output FIFO               4       512 entries of the same width
 Trigger buffer                  12      1,536 input words of 144 bits
 Host tables                     2       descriptor ring, 16 x 64 words

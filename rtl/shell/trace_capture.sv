@@ -618,11 +618,11 @@ module trace_capture #(
   // ==========================================================================
   // Input FIFO arbiter
   // ==========================================================================
-  // Two entries a cycle go to the first two requests in the order MARK, CSI2,
-  // ACK, CSI1, POS. CSI2 ranks above the other fields because it is the only
-  // stream that can take a full entry a cycle beside another one, from the
-  // zero LLRs of HARQ-ACK on reserved REs. While the SDRAM is not ready, only
-  // the first request is granted, and its entry is dropped and counted.
+  // Two entries a cycle go to the first two requests in the order CSI2, ACK,
+  // MARK, CSI1, POS. CSI2 and ACK rank first because with HARQ-ACK on
+  // reserved REs both can fill an entry in every cycle, and they then never
+  // wait. While the SDRAM is not ready, only the first request is granted,
+  // and its entry is dropped and counted.
   logic                        in_space;
   logic                        first_any;
   logic [2:0]                  first_grant;
@@ -633,7 +633,7 @@ module trace_capture #(
   entry_t                      in_first_entry;
   entry_t                      in_second_entry;
 
-  localparam logic [SOURCES-1:0][2:0] ORDER = {3'd0, 3'd2, 3'd1, 3'd3, 3'd4};
+  localparam logic [SOURCES-1:0][2:0] ORDER = {3'd0, 3'd2, 3'd4, 3'd1, 3'd3};
 
   always_comb begin
     first_any    = 1'b0;
