@@ -628,10 +628,11 @@ module trace_capture #(
   logic [2:0]                  first_grant;
   logic                        second_any;
   logic [2:0]                  second_grant;
-  logic                        in_write_first;
-  logic                        in_write_second;
-  entry_t                      in_first_entry;
-  entry_t                      in_second_entry;
+  logic                        grant_odd;
+  logic [1:0]                  bank_take;
+  logic [1:0][2:0]             bank_source;
+  logic [1:0]                  bank_write;
+  entry_t [1:0]                bank_entry;
 
   localparam logic [SOURCES-1:0][2:0] ORDER = {3'd0, 3'd2, 3'd4, 3'd1, 3'd3};
 
@@ -655,19 +656,28 @@ module trace_capture #(
                          (second_any && second_grant == 3'(source));
   end
 
+  // Entries alternate between the two banks of the input FIFO, so each bank
+  // takes at most one write a cycle and its Gray pointer steps by one. The
+  // first grant goes to the bank of the next entry, and the write and read
+  // sides each keep the parity of their next entry.
+  assign bank_take[0]   = second_any || (first_any && ready_core && !grant_odd);
+  assign bank_take[1]   = second_any || (first_any && ready_core && grant_odd);
+  assign bank_source[0] = grant_odd ? second_grant : first_grant;
+  assign bank_source[1] = grant_odd ? first_grant : second_grant;
+
   always_ff @(posedge clk_core or negedge rst_core_n) begin
     if (!rst_core_n) begin
-      in_write_first  <= 1'b0;
-      in_write_second <= 1'b0;
+      grant_odd  <= 1'b0;
+      bank_write <= '0;
     end else begin
-      in_write_first  <= first_any && ready_core;
-      in_write_second <= second_any;
+      grant_odd  <= grant_odd ^ (first_any && ready_core && !second_any);
+      bank_write <= bank_take;
     end
   end
 
   always_ff @(posedge clk_core) begin
-    in_first_entry  <= head_entry[first_grant];
-    in_second_entry <= head_entry[second_grant];
+    bank_entry[0] <= head_entry[bank_source[0]];
+    bank_entry[1] <= head_entry[bank_source[1]];
   end
 
   // ==========================================================================
@@ -721,29 +731,13 @@ module trace_capture #(
   logic         in_busy;
   logic         in_stored, out_stored;
 
-  // Entries alternate between the two banks of the input FIFO, so each bank
-  // takes at most one write a cycle and its Gray pointer steps by one. The
-  // write and read sides each keep the parity of their next entry.
-  logic             write_odd;
   logic             read_odd;
-  logic [1:0]       bank_write;
-  entry_t [1:0]     bank_entry;
   logic [1:0]       bank_space;
   logic [1:0]       bank_pop;
   logic [1:0]       bank_valid;
   entry_t [1:0]     bank_head;
   logic [1:0]       bank_half;
   logic [1:0]       bank_stored;
-
-  assign bank_write[0] = in_write_second || (in_write_first && !write_odd);
-  assign bank_write[1] = in_write_second || (in_write_first && write_odd);
-  assign bank_entry[0] = write_odd ? in_second_entry : in_first_entry;
-  assign bank_entry[1] = write_odd ? in_first_entry : in_second_entry;
-
-  always_ff @(posedge clk_core or negedge rst_core_n) begin
-    if (!rst_core_n) write_odd <= 1'b0;
-    else             write_odd <= write_odd ^ (in_write_first && !in_write_second);
-  end
 
   assign in_space      = bank_space[0] && bank_space[1];
   assign in_head_valid = bank_valid[read_odd];
