@@ -97,3 +97,36 @@ own register 29 tiles away, and seed 2 passes the target a third above
 125 MHz. clk_core is unchanged in kind, 55.67 and 60.77 MHz against 66.7:
 the path runs from the input write flag through the loss ports into the
 loss registers, 13.6 ns of its 18.0 ns in routing. Seed 3 was not run.
+
+## 7. After the Two-Bank Input FIFO
+
+Commit ed792f3 builds the input FIFO as two banks of 2,048 entries that take
+two entries a cycle (runs/trace_staging), and the block RAM check now
+expects 32 + 4. `make trace-ooc TRACE_OOC_SEEDS=1` was run on it, and the
+parent 029c8f4 was placed from a copy of its trace_capture.sv with the same
+synthesis script and nextpnr command. The figures are listed in the
+following table.
+
+| Tree | clk_core (MHz) | clk_sdram (MHz) | LUT4 | TRELLIS_FF | CCU2C | DP16KD |
+|------|----------------|-----------------|------|------------|-------|--------|
+| parent 029c8f4 | 57.22 | 220.17 | 6,561 | 6,134 | 585 | 40 |
+| a9688ae (bank select after the entry registers) | 60.09 | 168.32 | 7,624 | 6,388 | 607 | 36 |
+| ed792f3 | 61.26 | 194.89 | 7,417 | 6,401 | 611 | 36 |
+
+```
+seed 1 clk_core: Max frequency for clock  'clk_core': 61.26 MHz (FAIL at 66.70 MHz)
+seed 1 clk_sdram: Max frequency for clock 'clk_sdram': 194.89 MHz (PASS at 166.72 MHz)
+Info:   clk-to-q  0.40  0.40 Source in_room_q_TRELLIS_FF_Q_2.Q
+Info: 6.46 ns logic, 9.87 ns routing
+```
+
+The clk_core path of the parent runs from the input write flag through the
+loss port of the granted entry into `loss_q` (17.48 ns, 12.92 ns of it
+routing). With the fix it runs from the quota cut into `last_slot`
+(16.33 ns), the path of section 5, so the arbiter is no longer the longest
+path on this seed. The clk_sdram path of both trees runs from an input FIFO
+read pointer into the registered idle flag (4.54 and 5.13 ns). The fix
+costs 856 LUT4 and 267 flops, mostly the second 144-bit source multiplexer
+and the bank multiplexer on the read side, and saves 4 block RAMs. Seeds 2
+and 3 were not run, and clk_core still misses the target a third above
+50 MHz.
