@@ -4,7 +4,7 @@
 
 Field input entries of slots below their quota were counted as lost to a full FIFO (MARK entries of cause 1, TRACE_OVERFLOW rising) while the input FIFO held a few dozen entries. `trace_capture` gave each source a staging queue of 4 entries ahead of an arbiter that wrote one entry per core cycle and took the sources in turn. A field at 16 LLRs a cycle fills an entry every cycle, so every cycle granted to another source left one more entry in its queue. With HARQ-ACK on reserved REs, CSI part 2 also receives a zero LLR from each punctured lane, and the field inputs fill two entries a cycle, which one write a cycle can never follow.
 
-The dense runs of the unit bench show it. They fill all 16 lanes of every slot word with UCI, put every lane of half of the slots on a HARQ-ACK RE that punctures CSI part 2, give each slot a quota of a tenth of its lanes, close a position record every 512 lanes and start slots at least 32 cycles apart. On the previous RTL (main, with the bench's FIFO fill monitor pointed at the single FIFO):
+The dense runs of the unit bench show it. They fill all 16 lanes of every slot word with UCI, put every lane of half of the slots on a HARQ-ACK RE that punctures CSI part 2, give each slot a quota of a tenth of its lanes, close a position record every 512 lanes and start slots at least 32 cycles apart. On the parent commit 029c8f4, with the FIFO fill monitor of the bench pointed at its single FIFO:
 
 ```
 ERROR 8925000: full-FIFO mark 00000000000000000000010900000010 in a run that fills no FIFO
