@@ -382,10 +382,10 @@ module tb_trace_capture;
     ent_ready <= $urandom_range(99, 0) < read_pct && cycle_count >= stall;
   end
 
-  // Input FIFO fill, per bank. A bank's space flag may fall only with three
-  // places or fewer left, and the writes already on their way behind it
-  // must still leave one place free. The flag is compared with the count of
-  // the cycle before, from which it is registered.
+  // Input FIFO fill, per bank. A bank's space flag must be low exactly when
+  // three places or fewer were left, so that the writes already on their
+  // way behind it still leave one place free. The flag is compared with the
+  // count of the cycle before, from which it is registered.
   int input_peak = 0;
   int bank_peak [2] = '{0, 0};
   int bank_used_before [2] = '{0, 0};
@@ -405,6 +405,9 @@ module tb_trace_capture;
       if (used[bank] > bank_peak[bank]) bank_peak[bank] = used[bank];
       if (input_settled >= 2 && !dut.bank_space[bank] && bank_used_before[bank] < BANK_DEPTH - 3)
         fail($sformatf("input FIFO bank %0d space withheld at %0d entries", bank,
+                       bank_used_before[bank]));
+      if (input_settled >= 2 && dut.bank_space[bank] && bank_used_before[bank] >= BANK_DEPTH - 3)
+        fail($sformatf("input FIFO bank %0d space given at %0d entries", bank,
                        bank_used_before[bank]));
       bank_used_before[bank] = used[bank];
     end
