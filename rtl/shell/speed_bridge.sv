@@ -492,11 +492,19 @@ module speed_bridge #(
   logic                resume_abort;
   logic                cut_reached;
 
+  logic                at_cut;
+  logic                cut_passed;
+
+  // The cut is reached either with nothing read beyond it, or at the resume
+  // mark of the word read from the cut pointer. The pending loss ends with
+  // that read whatever the read queue holds, because the pointer comes back
+  // to the same value every 4,096 words and would otherwise cut a later slot.
   assign head         = queue[queue_head];
   assign head_valid   = (queue_count != 0);
   assign resume_abort = head_valid && head[META_RESUME] && slot_open;
-  assign cut_reached  = loss_pending && (read_ptr == loss_ptr) && (queue_count == 0) &&
-                        !read_pending;
+  assign at_cut       = loss_pending && (read_ptr == loss_ptr);
+  assign cut_reached  = at_cut && (queue_count == 0) && !read_pending;
+  assign cut_passed   = at_cut && read_enable;
 
   // Slots that never reached the core (their words were held at a loss, or
   // their control beat was lost) show as a gap in slot numbers at the next
@@ -602,7 +610,7 @@ module speed_bridge #(
       if (loss && flush_state == RUN) begin
         loss_pending <= 1'b1;
         loss_ptr     <= released;
-      end else if (cut_reached && read_allowed) begin
+      end else if ((cut_reached && read_allowed) || cut_passed) begin
         loss_pending <= 1'b0;
       end
     end

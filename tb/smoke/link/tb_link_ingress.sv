@@ -110,9 +110,10 @@ module tb_link_ingress;
   int        next_expected = 0;
   link_slot  open_slot;
   bit        stall = 1'b0;
+  int        ready_percent = 80;
   bit        ready_random;
 
-  always @(posedge clk) ready_random <= ($urandom_range(99) < 80);
+  always @(posedge clk) ready_random <= ($urandom_range(99) < ready_percent);
   assign in_ready = rst_core_n && !stall && ready_random;
 
   task automatic fail(input string message);
@@ -179,6 +180,14 @@ module tb_link_ingress;
 
   // No overflow of the speed bridge ever
   always @(posedge rx_sclk) if (u_dut.rx_overflow) fail("speed bridge overflow");
+
+  // Read side passing a pending cut with words still in its read queue
+  bit cut_passed_queued = 1'b0;
+
+  always @(posedge clk)
+    if (u_dut.u_bridge.loss_pending && u_dut.u_bridge.read_enable &&
+        u_dut.u_bridge.read_ptr == u_dut.u_bridge.loss_ptr && u_dut.u_bridge.queue_count != 0)
+      cut_passed_queued = 1'b1;
 
   // --------------------------------------------------------------------------
   // Scenario helpers
@@ -345,11 +354,39 @@ module tb_link_ingress;
     repeat (3) void'(new_slot($urandom_range(14, 4), 10, 200));
     drain();
 
+    // Clock loss with the window used up. The core then reads slowly, so
+    // words written after the relock are released before it reaches the
+    // cut, and it passes the cut with words in its read queue. Two turns
+    // of the FIFO follow, in which no slot may be cut.
+    stall = 1'b1;
+    repeat (4) void'(new_slot(14, 200, 300));
+    loss_time = $realtime;
+    while ((u_sender.sent - u_sender.consumed) < 24'(WINDOW) && $realtime - loss_time < 200_000_000.0)
+      @(posedge clk);
+    if ((u_sender.sent - u_sender.consumed) < 24'(WINDOW)) fail("window never used up");
+    repeat (200) @(posedge clk);
+    loss_time = $realtime;
+    u_sender.clock_enable = 1'b0;
+    check_loss(loss_time, "loss with the window used up");
+    repeat (100) @(posedge clk);
+    u_sender.clock_enable = 1'b1;
+    ready_percent = 5;
+    stall         = 1'b0;
+    check_relock(loss_time, "loss with the window used up");
+    loss_times.push_back(loss_time);
+    repeat (4) void'(new_slot(14, 200, 300));
+    while (u_dut.u_bridge.loss_pending && $realtime - loss_time < 2_000_000_000.0) @(posedge clk);
+    ready_percent = 80;
+    if (!cut_passed_queued) fail("read side never passed the cut with words queued");
+    repeat (40) void'(new_slot(14, 200, 300));
+    drain();
+    if (u_dut.u_bridge.loss_pending) fail("loss still pending two FIFO turns after the cut");
+
     // Credits must all come back once the bridge is empty
     repeat (2000) @(posedge clk);
     if (u_sender.sent != u_sender.consumed)
       fail($sformatf("credit leak: sent %0d consumed %0d", u_sender.sent, u_sender.consumed));
-    if (losses != 4) fail($sformatf("RX_LOSSES %0d, expected 4", losses));
+    if (losses != 5) fail($sformatf("RX_LOSSES %0d, expected 5", losses));
 
     // Core reset in the middle of a slot: everything in flight is flushed
     // without records, the port refuses while in reset and is empty in the
