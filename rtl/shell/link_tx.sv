@@ -100,29 +100,32 @@ module link_tx #(
   logic [PTR_BITS-1:0]  write_gray_tx;
   logic [PTR_BITS-1:0]  read_ptr;
   logic [PTR_BITS-1:0]  read_gray;
-  logic [PTR_BITS-1:0]  read_gray_core;
+  logic [PTR_BITS-1:0]  freed_ptr;
+  logic [PTR_BITS-1:0]  freed_gray;
+  logic [PTR_BITS-1:0]  freed_gray_core;
 
   logic [22:0]          length_memory [16];
   logic [4:0]           length_write;
   logic [4:0]           length_read;
+  logic [4:0]           length_freed;
   logic [4:0]           length_write_tx;
-  logic [4:0]           length_read_core;
+  logic [4:0]           length_freed_core;
   logic [4:0]           length_write_gray;
-  logic [4:0]           length_read_gray;
+  logic [4:0]           length_freed_gray;
   logic [4:0]           length_write_gray_tx;
-  logic [4:0]           length_read_gray_core;
+  logic [4:0]           length_freed_gray_core;
 
   link_sync #(.WIDTH(PTR_BITS)) u_write_gray (
     .clk(tx_sclk), .rst_n(rst_fifo_tx_n), .d(write_gray), .q(write_gray_tx));
   link_sync #(.WIDTH(PTR_BITS)) u_read_gray (
-    .clk(clk), .rst_n(rst_core_n), .d(read_gray), .q(read_gray_core));
+    .clk(clk), .rst_n(rst_core_n), .d(freed_gray), .q(freed_gray_core));
   link_sync #(.WIDTH(5)) u_length_write (
     .clk(tx_sclk), .rst_n(rst_fifo_tx_n), .d(length_write_gray), .q(length_write_gray_tx));
   link_sync #(.WIDTH(5)) u_length_read (
-    .clk(clk), .rst_n(rst_core_n), .d(length_read_gray), .q(length_read_gray_core));
+    .clk(clk), .rst_n(rst_core_n), .d(length_freed_gray), .q(length_freed_gray_core));
 
-  assign length_write_tx  = binary5(length_write_gray_tx);
-  assign length_read_core = binary5(length_read_gray_core);
+  assign length_write_tx   = binary5(length_write_gray_tx);
+  assign length_freed_core = binary5(length_freed_gray_core);
 
   // --------------------------------------------------------------------------
   // Core side: word writes and record lengths
@@ -132,8 +135,8 @@ module link_tx #(
   logic [11:0]         record_length;
   logic                write_word;
 
-  assign used_core    = write_ptr - from_gray(read_gray_core);
-  assign lengths_core = length_write - length_read_core;
+  assign used_core    = write_ptr - from_gray(freed_gray_core);
+  assign lengths_core = length_write - length_freed_core;
   assign rec_ready    = tx_alive_core && (used_core < PTR_BITS'(DEPTH)) &&
                         (lengths_core < 5'd16);
   assign write_word   = rec_valid && rec_ready;
@@ -285,6 +288,7 @@ module link_tx #(
   logic         read_pending;
   logic [7:0]   words_left;
   logic         words_done;
+  logic         mute;
 
   assign take  = (fill < 4'd4);
   assign build = !beat_ready;
@@ -309,6 +313,8 @@ module link_tx #(
 
   send_t        send;
   logic         control_build;
+  logic         control_held;
+  logic [3:0]   control_leaving;
 
   // --------------------------------------------------------------------------
   // Next record's control word
@@ -393,7 +399,9 @@ module link_tx #(
     end else begin
       // The length queue is read into a register first, and the CRC is
       // taken over two stages of four bytes, so a control word is ready
-      // three cycles after its length arrives.
+      // three cycles after its length arrives. It is also held until the
+      // record before it has left the pins, because a cut can put back only
+      // one record.
       head_q            <= length_head;
       record_waiting_q  <= record_waiting && !control_build;
       head_q2           <= head_q;
@@ -406,7 +414,8 @@ module link_tx #(
       control_length    <= head_q2[11:0];
       control_words     <= 8'((head_q2[11:0] + 12'd15) >> 4);
       control_empty     <= (8'((head_q2[11:0] + 12'd15) >> 4) == 8'd0);
-      control_ready     <= record_waiting_q2 && !control_build;
+      control_ready     <= record_waiting_q2 && !control_build && !control_held &&
+                           (control_leaving[2:0] == 3'd0);
     end
   end
 
@@ -591,6 +600,8 @@ module link_tx #(
       $error("%m: control word CRC differs from the serial CRC");
     if (silent != (silence != 0))
       $error("%m: silent flag differs from the silence count");
+    if (control_build && (record_unsent || read_enable))
+      $error("%m: control beat built with a record unsent or a read in flight");
   end
 
   // Flag registers against the compares they replace
@@ -619,6 +630,70 @@ module link_tx #(
   end
 `endif
 
+  // --------------------------------------------------------------------------
+  // Record not yet begun on the pins
+  // --------------------------------------------------------------------------
+  // A record counts as begun once the last bit of its control beat has left
+  // the pins, three cycles after the gearbox takes the beat, and a cycle more
+  // under a tx reset, which clears the output cells at once. Until then the
+  // record keeps its length entry and words, and a cut or a tx reset puts the
+  // framer back to its first word. After a DOWN message the link runs on, so
+  // only an untaken beat is held back.
+  logic                control_taken;
+  logic                record_unsent;
+  logic                record_undo;
+  logic                record_commit;
+  logic [PTR_BITS-1:0] record_start;
+  logic [PTR_BITS-1:0] undo_ptr;
+
+  assign control_taken = control_held && take && beat_ready;
+  assign record_unsent = control_held || (control_leaving != 4'd0);
+  assign record_undo   = (cut && (control_build ||
+                                  (control_held && (retrain_held || !take)) ||
+                                  (retrain_held && control_leaving[1:0] != 2'd0))) ||
+                         (!tx_alive && record_unsent);
+  assign record_commit = control_leaving[3] && !record_undo;
+  assign undo_ptr      = record_unsent ? record_start : read_ptr;
+
+  always_ff @(posedge tx_sclk or negedge rst_fifo_tx_n) begin
+    if (!rst_fifo_tx_n) begin
+      control_held    <= 1'b0;
+      control_leaving <= '0;
+      record_start    <= '0;
+    end else if (record_undo) begin
+      control_held    <= 1'b0;
+      control_leaving <= '0;
+    end else begin
+      control_leaving <= {control_leaving[2:0], control_taken};
+      if (control_build) begin
+        control_held <= 1'b1;
+        record_start <= read_ptr;
+      end else if (control_taken) begin
+        control_held <= 1'b0;
+      end
+    end
+  end
+
+  // Words and length entries go back to the core only once their record has
+  // begun, one pointer step per cycle, so the Gray codes stay valid.
+  always_ff @(posedge tx_sclk or negedge rst_fifo_tx_n) begin
+    if (!rst_fifo_tx_n) begin
+      freed_ptr         <= '0;
+      freed_gray        <= '0;
+      length_freed      <= '0;
+      length_freed_gray <= '0;
+    end else begin
+      if (freed_ptr != read_ptr && !record_unsent) begin
+        freed_ptr  <= freed_ptr + 1'b1;
+        freed_gray <= to_gray(freed_ptr + 1'b1);
+      end
+      if (record_commit) begin
+        length_freed      <= length_freed + 5'd1;
+        length_freed_gray <= gray5(length_freed + 5'd1);
+      end
+    end
+  end
+
   always_ff @(posedge tx_sclk or negedge rst_fifo_tx_n) begin
     if (!rst_fifo_tx_n) begin
       backlog          <= 1'b0;
@@ -629,7 +704,15 @@ module link_tx #(
       words_left       <= '0;
       words_done       <= 1'b1;
       length_read      <= '0;
-      length_read_gray <= '0;
+    end else if (record_undo) begin
+      backlog          <= write_gray_tx != to_gray(undo_ptr);
+      read_enable      <= 1'b0;
+      read_ptr         <= undo_ptr;
+      read_gray        <= to_gray(undo_ptr);
+      read_gray_ahead  <= to_gray(undo_ptr + 1'b1);
+      words_left       <= '0;
+      words_done       <= 1'b1;
+      length_read      <= length_freed;
     end else begin
       backlog      <= write_gray_tx != (read_enable ? read_gray_ahead : read_gray);
       read_enable  <= read_next;
@@ -641,10 +724,9 @@ module link_tx #(
         words_done <= (words_left == 8'd1);
       end
       if (control_build) begin
-        words_left       <= control_words;
-        words_done       <= control_empty;
-        length_read      <= length_read + 5'd1;
-        length_read_gray <= gray5(length_read + 5'd1);
+        words_left  <= control_words;
+        words_done  <= control_empty;
+        length_read <= length_read + 5'd1;
       end
     end
   end
@@ -673,6 +755,7 @@ module link_tx #(
       fetch_valid   <= 1'b0;
       read_pending  <= 1'b0;
       data_held     <= 1'b0;
+      mute          <= 1'b0;
       link_up_tx    <= 1'b0;
       silence       <= 9'(SILENCE);
       silent        <= 1'b1;
@@ -695,6 +778,10 @@ module link_tx #(
       beat_counted  <= payload_beat;
       credit_ready  <= beat_counted ? (outstanding < 24'(WINDOW - 1)) : (outstanding < 24'(WINDOW));
       if (take) beat_ready <= 1'b0;
+
+      // A beat left untaken at a cut goes out blank
+      if (cut)       mute <= !(beat_ready && take);
+      else if (take) mute <= 1'b0;
 
       // Fetch and word registers
       data_held <= data_held_next;
@@ -781,7 +868,7 @@ module link_tx #(
       .tx_sclk   (tx_sclk),
       .rst_n     (rst_frame_n),
       .fill      (fill),
-      .char_data (silent ? 9'd0 : {beat_header[lane], beat_payload[8*lane +: 8]}),
+      .char_data ((silent || mute) ? 9'd0 : {beat_header[lane], beat_payload[8*lane +: 8]}),
       .pad       (tx_data[lane])
     );
   end

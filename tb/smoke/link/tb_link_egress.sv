@@ -74,7 +74,7 @@ module tb_link_egress;
   );
 
   // --------------------------------------------------------------------------
-  // Beat-level decoder, fed from the framer's beat register
+  // Beat-level decoder, fed with the beats that leave the pins
   // --------------------------------------------------------------------------
   logic        remote_run = 1'b0;
   logic        remote_restart = 1'b1;
@@ -91,10 +91,24 @@ module tb_link_egress;
   logic [3:0]  out_offset;
   logic        out_end;
 
+  // A beat is what the gearbox takes, blank when the framer blanks it. It
+  // counts only once its last bit has left: the forwarded clock must still
+  // run three cycles after the take, and the output cells must stay out of
+  // reset for a cycle more.
+  logic [98:0] leaving_data [5];
+  logic [4:0]  leaving_valid = '0;
+
   always_ff @(posedge tx_sclk) begin
-    beat_valid <= u_dut.take && rst_tx_n && !u_dut.silent;
     for (int lane = 0; lane < 11; lane++)
-      beat_data[9*lane +: 9] <= {u_dut.beat_header[lane], u_dut.beat_payload[8*lane +: 8]};
+      leaving_data[0][9*lane +: 9] <= (u_dut.silent || u_dut.mute) ? 9'd0 :
+                                      {u_dut.beat_header[lane], u_dut.beat_payload[8*lane +: 8]};
+    for (int stage = 1; stage < 5; stage++) leaving_data[stage] <= leaving_data[stage-1];
+    leaving_valid <= {leaving_valid[3] && rst_tx_n,
+                      leaving_valid[2] && rst_tx_n && !u_dut.silent,
+                      leaving_valid[1:0] & {2{rst_tx_n}},
+                      u_dut.take && rst_tx_n};
+    beat_valid <= leaving_valid[4];
+    beat_data  <= leaving_data[4];
   end
 
   link_rx_decode #(.LANES(11)) u_beats (
@@ -238,9 +252,30 @@ module tb_link_egress;
     end
   end
 
+  // A record whose control beat the decoder board saw counts as begun, even
+  // when the link is lost before its first payload beat.
+  link_slot announced;
+
+  function automatic link_slot find_record(input int number, input int record_type,
+                                           input int length);
+    for (int i = next_record; i < sent_records.size(); i++)
+      if (sent_records[i].number == number && sent_records[i].record_type == record_type &&
+          sent_records[i].total() == length)
+        return sent_records[i];
+    return null;
+  endfunction
+
   // Checker on the decoded beats
   always @(posedge tx_sclk) begin
-    if (frame_error && open_record != null) begin
+    if (remote_state == STATE_UP && beat_valid && beat_data[9*2 + 8] && !beat_data[9*1 + 8])
+      announced = find_record(int'(beat_data[9*1 +: 8]), int'(beat_data[9*5 +: 8]),
+                              int'({beat_data[9*4 +: 8], beat_data[9*3 +: 8], beat_data[9*2 +: 8]}));
+    if (out_valid && out_first) announced = null;
+    if (remote_state == STATE_DOWN && announced != null) begin
+      announced.aborted = 1'b1;
+      announced         = null;
+    end
+    if ((frame_error || remote_state == STATE_DOWN) && open_record != null) begin
       open_record.aborted = 1'b1;
       open_record         = null;
     end
@@ -422,6 +457,73 @@ module tb_link_egress;
 
   localparam int REC_HEADER_TYPE = 0;
 
+  // Cut around the control beat of one record, by a retrain of our own or
+  // by a tx reset, offset cycles after the beat is built. The record must
+  // either be cut after its control beat has left, or be sent whole later.
+  int resent_whole = 0;
+  int cut_after_control = 0;
+
+  task automatic cut_at_control(input int offset, input bit by_reset);
+    link_slot target;
+    int       length;
+    int       build_cycle;
+    int       cycle;
+    bit       built;
+    bit       cut_seen;
+    string    what;
+
+    what = $sformatf("%0d cycles after the control beat", offset);
+    what = by_reset ? {"tx reset ", what} : {"retrain ", what};
+    length = 400 + 10 * offset + (by_reset ? 5 : 0);
+    // A long record ahead, so the target's control word waits ready
+    void'(new_record(slot, REC_HEADER_TYPE, 16));
+    void'(new_record(slot, 1, 1024));
+    target = new_record(slot, 1, length);
+    void'(new_record(slot, 3, 32));
+    slot++;
+
+    // The control beat is built in the cycle after the gearbox takes the
+    // beat before it, so the build cycle is known a cycle ahead.
+    do begin
+      @(posedge tx_sclk);
+      #1;
+    end while (!(u_dut.take && u_dut.beat_ready && u_dut.send_control &&
+                 u_dut.control_word[15:8] == 8'(target.number) &&
+                 u_dut.control_word[27:16] == 12'(length)));
+
+    built    = 1'b0;
+    cut_seen = 1'b0;
+    for (cycle = -1; cycle <= offset; cycle++) begin
+      if (cycle == offset - 1 && !by_reset) force u_dut.retrain_tx = 1'b1;
+      if (cycle == offset && by_reset) begin
+        rst_tx_pin_n = 1'b0;
+        built        = built || (offset == 0 && u_dut.control_build);
+        break;
+      end
+      if (cycle >= 0) begin
+        if (cycle == 0) built = u_dut.control_build;
+        if (cycle == offset) cut_seen = u_dut.cut && u_dut.retrain_held;
+      end
+      @(posedge tx_sclk);
+      #1;
+      if (cycle == offset - 1 && !by_reset) release u_dut.retrain_tx;
+    end
+    if (!built) fail({what, ": control beat not built in the cycle expected"});
+    if (!by_reset && !cut_seen) fail({what, ": cut not in the cycle expected"});
+
+    if (by_reset) begin
+      #20000;
+      rst_tx_pin_n = 1'b1;
+    end
+    wait_up(what);
+    drain();
+    if (target.delivered && !target.aborted) resent_whole++;
+    if (target.aborted && !target.delivered) cut_after_control++;
+    if (target.delivered)    $display("%s: record sent whole", what);
+    else if (target.aborted) $display("%s: record cut after its control beat", what);
+    else                     $display("%s: record lost", what);
+  endtask
+
   initial begin
     link_slot cut_record;
 
@@ -476,9 +578,17 @@ module tb_link_egress;
     wait_up("decoder retrain");
     drain();
 
-    // Every record other than the two cut ones arrives whole and in order
+    // Cuts swept across the control beat of a record
+    for (int offset = 0; offset <= 6; offset++) cut_at_control(offset, 1'b0);
+    for (int offset = 0; offset <= 8; offset++) cut_at_control(offset, 1'b1);
+    if (resent_whole == 0 || cut_after_control == 0)
+      fail($sformatf("control beat sweep one-sided: %0d sent whole, %0d cut", resent_whole,
+                     cut_after_control));
+
+    // Every record arrives whole and in order, or was cut after the
+    // decoder board saw it begin
     foreach (sent_records[i])
-      if (!sent_records[i].delivered && sent_records[i].total() != 1024)
+      if (!sent_records[i].delivered && !sent_records[i].aborted)
         fail($sformatf("record %0d/%0d (%0d LLRs) lost", sent_records[i].number,
                        sent_records[i].record_type, sent_records[i].total()));
 
