@@ -953,8 +953,9 @@ Domain     Effect of its reset alone
 =========  ===================================================================
 rx         Behaves as a link loss. The open slot is aborted (LINK), complete
            slots in the speed bridge are kept, and the link retrains.
-tx         The record in flight on the egress is cut and the link retrains.
-           Records not yet framed are kept and sent after retraining.
+tx         The record whose control beat has left the pins is cut and the link
+           retrains. Every later record is kept and sent whole after
+           retraining (Specification, section 3.6).
 core       Every slot in flight is flushed without records, and both links
            retrain. The ingress counts lost slots from the first control
            beat accepted after the reset.

@@ -199,6 +199,20 @@ register in the cycle after the gearbox takes one, and the gearbox feeds an
 ODDRX2F per lane and the forwarded clock from tx_eclk90. A credit receiver
 oversamples the decoder board's credit line eight times on the core clock.
 
+A record has begun once the last bit of its control beat has left the pins.
+The bit reaches the output cells three tx_sclk cycles after the gearbox takes
+the beat. A retrain of our own stops the data and the forwarded clock
+together from the cycle after the cut, so a control beat taken up to two
+cycles before the cut has not left. A tx reset clears the output cells at
+once, so a control beat taken up to four cycles before it has not left. A
+beat still in the beat register at a cut is sent blank (all characters 0),
+which keeps it off the pins after a DOWN message, when the link is not
+silenced. Until its record has begun, the record's length entry and words
+are not returned to the core side, and a cut or a tx reset sets the read
+pointer and the length index back to the record, so it is framed again whole
+after the retrain. A control word is held until the record before it has
+begun, so at most one record is ever set back.
+
 The speed bridge is one FIFO of 2,048 words of 144 bits in 16 EBRs. A word
 holds up to 16 LLRs of one symbol and 16 bits of flags (count, slot start,
 symbol end, slot end, resume, slot number). Words are released to the core
@@ -206,9 +220,13 @@ symbol end, slot end, resume, slot number). Words are released to the core
 write-pointer samples taken every 8 cycles. A loss declaration freezes the
 line, so words younger than 2 us are never released, and the rx side rewinds
 its write pointer to the last released word in a request and acknowledge
-handshake. The core reads on to the cut, asserts ``in_abort`` if the slot
-there is open, and marks the first word written after the rewind, so that a
-later cut is found the same way. A slot that never reached the core shows as
+handshake. The first word written after the rewind carries the resume flag.
+The core reads on to the cut and asserts ``in_abort`` if the slot there is
+open, either at that word or, when nothing has been released after the cut,
+as soon as the read side reaches the cut pointer with no word left to take.
+The loss is no longer pending once the word at the cut pointer is read,
+whatever the read queue still holds, so a later pass of the same pointer
+value (every 4,096 words) is not taken for the cut. A slot that never reached the core shows as
 a gap in slot numbers at the next slot start and is flagged by a start word
 of one zero LLR followed by ``in_abort``, at most 16 slots per gap.
 

@@ -82,6 +82,11 @@ Q is the number of beats the FIFO still holds at link-up, held and readable.
 A sender retrain keeps the link silent so that the receiver declares a loss
 in every state, because a receiver in UP drops training beats.
 
+The slot being sent is the one whose control beat has left the pins. A slot
+whose control beat has not left when the sender enters TRAIN is kept and
+sent whole after the retrain, because the receiver can account only for a
+slot that it saw begin.
+
 5.4 Loss in the Speed Bridge
 ----------------------------
 
