@@ -289,6 +289,7 @@ module link_tx #(
   logic [7:0]   words_left;
   logic         words_done;
   logic         mute;
+  logic         blank;
 
   assign take  = (fill < 4'd4);
   assign build = !beat_ready;
@@ -622,6 +623,8 @@ module link_tx #(
       $error("%m: cut register differs from its message terms");
     if (rst_frame_n && beat_ready_copy != beat_ready)
       $error("%m: beat flag copy differs from the beat flag");
+    if (rst_frame_n && blank != (silent || mute))
+      $error("%m: blank flag differs from silence and mute");
     if (rst_frame_n && stage_count <= 5'd10 &&
         full_after_insert != (({1'b0, stage_count} + {1'b0, word_count}) >= 6'd11))
       $error("%m: count marks differ from the word count");
@@ -638,13 +641,15 @@ module link_tx #(
   // under a tx reset, which clears the output cells at once. Until then the
   // record keeps its length entry and words, and a cut or a tx reset puts the
   // framer back to its first word. After a DOWN message the link runs on, so
-  // only an untaken beat is held back.
+  // only an untaken beat is held back. The pointers are set back a cycle
+  // after the decision, because the decision would otherwise drive some
+  // fifty enables, and no record is framed in that cycle.
   logic                control_taken;
   logic                record_unsent;
   logic                record_undo;
   logic                record_commit;
+  logic                restore;
   logic [PTR_BITS-1:0] record_start;
-  logic [PTR_BITS-1:0] undo_ptr;
 
   assign control_taken = control_held && take && beat_ready;
   assign record_unsent = control_held || (control_leaving != 4'd0);
@@ -653,25 +658,27 @@ module link_tx #(
                                   (retrain_held && control_leaving[1:0] != 2'd0))) ||
                          (!tx_alive && record_unsent);
   assign record_commit = control_leaving[3] && !record_undo;
-  assign undo_ptr      = record_unsent ? record_start : read_ptr;
 
   always_ff @(posedge tx_sclk or negedge rst_fifo_tx_n) begin
     if (!rst_fifo_tx_n) begin
       control_held    <= 1'b0;
       control_leaving <= '0;
-      record_start    <= '0;
-    end else if (record_undo) begin
-      control_held    <= 1'b0;
-      control_leaving <= '0;
+      restore         <= 1'b0;
     end else begin
-      control_leaving <= {control_leaving[2:0], control_taken};
-      if (control_build) begin
-        control_held <= 1'b1;
-        record_start <= read_ptr;
-      end else if (control_taken) begin
-        control_held <= 1'b0;
+      restore <= record_undo;
+      if (record_undo) begin
+        control_held    <= 1'b0;
+        control_leaving <= '0;
+      end else begin
+        control_leaving <= {control_leaving[2:0], control_taken};
+        if (control_build)      control_held <= 1'b1;
+        else if (control_taken) control_held <= 1'b0;
       end
     end
+  end
+
+  always_ff @(posedge tx_sclk) begin
+    if (control_build) record_start <= read_ptr;
   end
 
   // Words and length entries go back to the core only once their record has
@@ -683,7 +690,7 @@ module link_tx #(
       length_freed      <= '0;
       length_freed_gray <= '0;
     end else begin
-      if (freed_ptr != read_ptr && !record_unsent) begin
+      if (freed_ptr != read_ptr && !record_unsent && !restore) begin
         freed_ptr  <= freed_ptr + 1'b1;
         freed_gray <= to_gray(freed_ptr + 1'b1);
       end
@@ -704,12 +711,12 @@ module link_tx #(
       words_left       <= '0;
       words_done       <= 1'b1;
       length_read      <= '0;
-    end else if (record_undo) begin
-      backlog          <= write_gray_tx != to_gray(undo_ptr);
+    end else if (restore) begin
+      backlog          <= write_gray_tx != to_gray(record_start);
       read_enable      <= 1'b0;
-      read_ptr         <= undo_ptr;
-      read_gray        <= to_gray(undo_ptr);
-      read_gray_ahead  <= to_gray(undo_ptr + 1'b1);
+      read_ptr         <= record_start;
+      read_gray        <= to_gray(record_start);
+      read_gray_ahead  <= to_gray(record_start + 1'b1);
       words_left       <= '0;
       words_done       <= 1'b1;
       length_read      <= length_freed;
@@ -756,6 +763,7 @@ module link_tx #(
       read_pending  <= 1'b0;
       data_held     <= 1'b0;
       mute          <= 1'b0;
+      blank         <= 1'b1;
       link_up_tx    <= 1'b0;
       silence       <= 9'(SILENCE);
       silent        <= 1'b1;
@@ -779,9 +787,13 @@ module link_tx #(
       credit_ready  <= beat_counted ? (outstanding < 24'(WINDOW - 1)) : (outstanding < 24'(WINDOW));
       if (take) beat_ready <= 1'b0;
 
-      // A beat left untaken at a cut goes out blank
+      // A beat left untaken at a cut goes out blank. The lanes take one
+      // registered flag for silence and mute together, so the character
+      // select stays one LUT deep.
       if (cut)       mute <= !(beat_ready && take);
       else if (take) mute <= 1'b0;
+      blank <= retrain_held || (silence > 9'd1) ||
+               (cut ? !(beat_ready && take) : (mute && !take));
 
       // Fetch and word registers
       data_held <= data_held_next;
@@ -868,7 +880,7 @@ module link_tx #(
       .tx_sclk   (tx_sclk),
       .rst_n     (rst_frame_n),
       .fill      (fill),
-      .char_data ((silent || mute) ? 9'd0 : {beat_header[lane], beat_payload[8*lane +: 8]}),
+      .char_data (blank ? 9'd0 : {beat_header[lane], beat_payload[8*lane +: 8]}),
       .pad       (tx_data[lane])
     );
   end
