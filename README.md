@@ -117,7 +117,7 @@ Figures name the run and commit that made them.
 | Floorplan regions | not used | the regions of flow/floorplan.py (Specification 9.1) were tried three ways on the image with the trace and no placer finished: the static placer's final strict legalisation ran for over half an hour (runs 6a, 7, 8b) and the analytical placer found no place for a carry-chain cell (run 8a). The SDRAM pin-stage regions of flow/pin_stages.py met every clock on run 12 seed 6, but the legalisation of seed 1 ran 18 minutes without end. The release runs place without regions; `FLOORPLAN=` and `PIN_STAGES=` name the scripts (runs/full_pnr, sections 5 and 8.3) |
 | Trace capture OOC a third above its clocks | not met for clk_core | clk_sdram 193.39 and 204.83 MHz on seeds 1 and 2 against 166.7 with the block RAM output registers absorbed (178.51 and 181.59 without, runs/ebr_outreg, section 3.1, commit a3c3fc5); clk_core 56.18 and 58.66 MHz against 66.7, above the image clock of 50 MHz: the core path runs from the input write flag through the loss ports, most of it routing (`make trace-ooc TRACE_OOC_SEEDS="1 2"`, runs/trace_ooc, section 6). Seed 3 was not run |
 | LUT estimates | not met | packed logic cells of the whole image on commit ed4012e (`make unit-cells`, runs/unit_cells): position engine 8,781 against 8,500; field buffers 1,994 to 2,018 against 1,000; small-block folds about 2,800 each with no line of their own; ingress 5,376 against 2,600; egress 2,694 against 2,000; trace capture, writer, SDRAM controller and trigger buffer 9,535 against 4,500; 65,128 in all (78% of the device) against 49,600. The packer names cells after nets, so a few hundred cells move between units from one netlist to the next |
-| Link units OOC at 200 MHz | not met | worst of seeds 1 to 3: link_rx with the speed bridge 197.6 MHz (197.6, 197.6 and 200.5, commit c608cd7, run 28, limited by a lane trim sequencer and the repacker join), link_tx 186.7 MHz (191.7, 194.1 and 186.7, commit 3a6e7ef, run 19, limited by the 4.26 ns block RAM output without its output register, which synth_ecp5 does not infer, and by the insert shifter), speed bridge alone 192.1 MHz on seed 1 of run 16 and not placed alone since (runs/link_ooc, sections 3.1 and 6) |
+| Link units OOC at 200 MHz | not met | worst of seeds 1 to 3: link_rx with the speed bridge 197.6 MHz (197.6, 197.6 and 200.5, commit c608cd7, run 28, limited by a lane trim sequencer and the repacker join; 208.3 on seed 1 of run 29), link_tx 181.2 MHz (181.2, 190.0 and 191.6, run 29, commit 64456ee, limited by a lane gearbox path on seed 1 and by the insert shifter on seeds 2 and 3; the tree before it gives 188.5 and 191.9 on seeds 1 and 3), speed bridge alone 204.7 MHz on seed 1 of run 29 (runs/link_ooc, sections 3.1, 6 and 7) |
 | Hold timing | weak check | nextpnr reports hold only as violations and models no skew on ECP5 global clocks; it reported none on any routed seed of runs 9 and 10 |
 | I/O timing of the pins | assumed | the budgets of Specification 6.6 (links, SDRAM, USB bridge) carry assumed figures; the USB input slack is 0.5 ns, and the SDRAM read setup margin is 0.1 ns at the slow clock-to-pad end |
 | Twenty-slot run at the size of the product | not met | 661.3 M LLR/s against 666.6 over 6,404,452 LLRs (five 273-PRB 256QAM four-layer slots, UCI at the share in every slot, trace on); records exact, worst UCI latency 2,756 core cycles, TRACE_DROPPED all 0. The sender is held because a third polar slot of one field waits for a buffer half while a 2 x 8192 field is folded, which condition 4 of the full-rate envelope (Specification 6.1) excludes; the bench checks conditions 1 and 2 only, so the miss stays listed against the 666.6 M LLR/s of the requirements. A trial with block-coded fields in the 20-PRB slots reaches 666.3 (`make twenty-slot`, commit 9d55348, and the same figures on fb14d94, on 8738371 and on 5fb2149 with a worst latency of 2,758, runs/twenty_slot, sections 9 and 10) |

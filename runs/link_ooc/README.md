@@ -342,9 +342,9 @@ image flow uses that option and the out-of-context runs do not.
 ## 5. Not Met and Not Checked
 
 * link_rx with the speed bridge at 197.6 MHz (run 28, worst of three
-  seeds, section 6) and link_tx at 186.7 MHz (run 19, worst of three seeds)
-  miss the 200 MHz target. speed_bridge alone misses it on seed 1 of run 16
-  (192.1 MHz) and was not placed alone again.
+  seeds, section 6) and link_tx at 181.2 MHz (run 29, worst of three seeds,
+  section 7) miss the 200 MHz target. speed_bridge alone missed it on seed 1
+  of run 16 (192.1 MHz) and meets it on seed 1 of run 29 (204.7 MHz).
 * The image figures of rx_sclk and tx_sclk are in the run record of the
   whole image. Runs 19 and 28 were not in its runs 9a to 9d.
 * Runs 1 to 12 were placed with seed 1 only.
@@ -458,3 +458,66 @@ was not placed alone. Hold time and the cross-domain paths were not read.
 The planted faults of the three simulation checks were run by hand and have
 no make target. The ten words kept in hand by the room flag were counted
 from the pipeline, and no bench fills the FIFO to the flag.
+
+## 7. Run 29, Speed Bridge Cut and Egress Put-Back
+
+Two link defects were mended before this run. The speed bridge ended a
+pending loss only when its read pointer met the cut pointer with the read
+queue empty, so a read side that passed the cut with words queued left the
+loss pending, and a meeting 4,096 words later with the queue empty aborted
+the slot open then. It now also ends the loss when the word at the cut pointer is read.
+The egress framer took a record's length entry and words when the control
+beat was built, so a cut in the few cycles before that beat left the pins
+lost the record. link_tx now returns the words and the entry to the core
+side only once the control beat has left, and a cut or a tx reset sets the
+read pointer, word count and length index back to the record.
+
+The first form of the put-back drove the pointer enables straight from the
+undo decision and gated the lane characters with two flags, and link_tx
+reached 158.6 MHz on seed 1. The worst path passed nets named after the
+commit term and the read pointer into a clock enable, six LUTs with 1.48 ns
+logic and 4.83 ns routing. The
+pointers are now set back from a registered copy of the decision, and the
+lanes take one registered blank flag as they took the silent flag before.
+The figures of `make link-ooc` are listed in the following table, in MHz.
+Run 29 is seed 1 for every unit, with `LINK_OOC_SEED=2` and `3` for link_tx.
+The rows of 029c8f4 are the tree before the mends, placed again on the same
+tools.
+
+| Unit | Clock | Tree | Seed 1 | Seed 2 | Seed 3 |
+|---|---|---|---|---|---|
+| link_tx | tx_sclk | 029c8f4 | 188.47 | not run | 191.90 |
+| link_tx | tx_sclk | run 29 | 181.19 | 189.97 | 191.57 |
+| link_tx | core | 029c8f4 | 122.13 | not run | 136.56 |
+| link_tx | core | run 29 | 130.26 | 129.48 | 136.15 |
+| speed_bridge | rx_sclk | run 16 | 192.1 | not run | not run |
+| speed_bridge | rx_sclk | run 29 | 204.67 | not run | not run |
+| speed_bridge | core | run 29 | 81.17 | not run | not run |
+| link_rx | rx_sclk | run 28 | 197.6 | 197.6 | 200.5 |
+| link_rx | rx_sclk | run 29 | 208.25 | not run | not run |
+| link_rx | core | run 29 | 78.08 | not run | not run |
+
+The intermediate link_tx forms gave 158.63 MHz (undo decision driving the
+pointers) and 183.02 MHz (pointers registered, lanes gated by silent or
+mute) on seed 1. On seeds 2 and 3 the worst tx_sclk path is the insert
+shifter into the payload select, as on the tree before (1.29 ns logic,
+about 4.0 ns routing). On seed 1 it is a gearbox path of lane 10 into its
+nibble register, six LUTs with 1.49 ns logic and 4.03 ns routing. The speed
+bridge's worst rx_sclk path is the repacker join into the write word
+register, which the mend does not touch.
+
+```
+speed_bridge: 1657 LUT4  134 CCU2C  39 TRELLIS_DPR16X4  950 TRELLIS_FF  16 DP16KD
+link_tx: 2369 LUT4  222 CCU2C  6 TRELLIS_DPR16X4  1469 TRELLIS_FF  8 DP16KD
+```
+
+link_tx grows from 2,256 to 2,369 LUT4s and from 1,424 to 1,469
+flip-flops. With these changes `make lint`, `link-smoke` (with the new
+cases of both link benches), `link-replay`, `link-replay-selftest`,
+`top-test`, `top-selftest`, `top-link-loss`, `top-late-slip`,
+`top-retrain-nonempty`, `top-retrain-egress` and `top-resets-ci` (its
+listed rx miss only) pass. The whole image was not placed and routed, the
+speed bridge and link_rx were placed on seed 1 only, the crossings and hold
+were not read, and the twenty-slot run, which would show any change in the
+egress rate at record boundaries, was not run.
+
