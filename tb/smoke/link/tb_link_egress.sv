@@ -524,6 +524,51 @@ module tb_link_egress;
     else                     $display("%s: record lost", what);
   endtask
 
+  // A DOWN message in the cycle before a control beat is built, with the
+  // decoder board gone down. The link is not silenced, so the beat must go
+  // out blank, and the record must be sent whole after the retrain.
+  task automatic down_at_control();
+    link_slot target;
+    string    what;
+    bit       cut_seen;
+
+    what = "DOWN message as the control beat is built";
+    void'(new_record(slot, REC_HEADER_TYPE, 16));
+    void'(new_record(slot, 1, 1024));
+    target = new_record(slot, 1, 395);
+    void'(new_record(slot, 3, 32));
+    slot++;
+
+    do begin
+      @(posedge tx_sclk);
+      #1;
+    end while (!(u_dut.take && u_dut.beat_ready && u_dut.send_control &&
+                 u_dut.control_word[15:8] == 8'(target.number) &&
+                 u_dut.control_word[27:16] == 12'd395));
+    force u_dut.message_valid_tx = 1'b1;
+    force u_dut.message_tx       = {STATE_DOWN, 24'd0};
+    remote_state <= STATE_DOWN;
+    down_sent     = 1'b0;
+    down_time     = $realtime;
+    @(posedge tx_sclk);
+    #1;
+    release u_dut.message_valid_tx;
+    release u_dut.message_tx;
+    cut_seen = u_dut.control_build && u_dut.cut && !u_dut.retrain_held;
+    if (!cut_seen) fail({what, ": cut not in the cycle of the build"});
+    do begin
+      @(posedge tx_sclk);
+      #1;
+    end while (!u_dut.take);
+    if (u_dut.g_lane[1].u_lane.char_data != 9'd0 || u_dut.g_lane[5].u_lane.char_data != 9'd0)
+      fail({what, ": the beat built at the cut left the gearbox unblanked"});
+
+    wait_up(what);
+    drain();
+    if (target.delivered && !target.aborted) $display("%s: record sent whole", what);
+    else fail({what, ": record not sent whole"});
+  endtask
+
   initial begin
     link_slot cut_record;
 
@@ -581,6 +626,7 @@ module tb_link_egress;
     // Cuts swept across the control beat of a record
     for (int offset = 0; offset <= 6; offset++) cut_at_control(offset, 1'b0);
     for (int offset = 0; offset <= 8; offset++) cut_at_control(offset, 1'b1);
+    down_at_control();
     if (resent_whole == 0 || cut_after_control == 0)
       fail($sformatf("control beat sweep one-sided: %0d sent whole, %0d cut", resent_whole,
                      cut_after_control));
