@@ -118,10 +118,10 @@ The RTL keeps no ranges. A slot still open at the core when the read side
 reaches the cut is aborted there. The slots after it never reached the core,
 and the core side of the speed bridge finds them as a gap in slot numbers at
 the next slot start and flags them there, in order and at most 16 per gap (the
-16 numbers just before the new slot, section 3.6). These flags therefore wait for the next slot to start. After
-a core reset the gap is counted from the first control beat that the decoder
-accepts, so a slot lost before the first slot that reaches the core is
-flagged too. A slot whose control beat is lost before that first control
+16 numbers just before the new slot, section 3.6). These flags therefore wait
+for the next slot to start. After a core reset the gap is counted from the
+first control beat that the decoder accepts, so a slot lost before the first
+slot that reaches the core is flagged too. A slot whose control beat is lost before that first control
 beat cannot be found.
 
 After a declaration the receiver stays DOWN for a hold-down of 20 us, which
