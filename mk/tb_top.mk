@@ -413,3 +413,85 @@ top-resets-selftest: top-build | top-resets-ci
 	! grep -q "^PASS tb_top" $(TOP_BUILD)/runs/reset_late.log
 	grep "a read packet at the USB chip missing in the first cycle" $(TOP_BUILD)/runs/reset_late.log
 	@echo "top-resets-selftest: PASS, every planted fault caught"
+
+# ============================================================================
+# Link windows: relock behind a full speed bridge, egress retrain cuts
+# ============================================================================
+# The cases are generated into the build folder, because their vectors are
+# too large to keep in the repository. Each run writes the rules of the
+# slots that the disruption may end, and every other slot must be exact.
+LINK_CASES := $(TOP_BUILD)/cases
+LINK_GEN   := PYTHONDONTWRITEBYTECODE=1 $(PYTHON) model/gen_vectors.py
+LINK_CHECK := $(PYTHON) tools/check_reset_records.py
+
+$(TOP_BUILD)/fpga/Vtb_top $(TOP_BUILD)/asic/Vtb_top $(TOP_BUILD)/ring/Vtb_top: tb/top/link_scenarios.svh
+
+$(LINK_CASES)/relock_full/records.hex: model/gen_vectors.py $(wildcard model/ucimodel/*.py)
+	$(LINK_GEN) --seed 81 --preset relock_full --out $(LINK_CASES)/relock_full
+
+$(LINK_CASES)/retrain_window/records.hex: model/gen_vectors.py $(wildcard model/ucimodel/*.py)
+	$(LINK_GEN) --seed 81 --preset retrain_window --out $(LINK_CASES)/retrain_window
+
+# $(1) case, $(2) plusargs
+define link_run
+	mkdir -p $(TOP_BUILD)/runs
+	rm -f $(TOP_BUILD)/runs/$(1).hex.rules
+	$(TOP_BUILD)/fpga/Vtb_top +case=$(LINK_CASES)/$(1) +out=$(TOP_BUILD)/runs/$(1).hex $(2) \
+	  > $(TOP_BUILD)/runs/$(1).log 2>&1 || true
+	grep -E "^(ERROR|NOTE  .*(relock_full|retrain_window|link: rule|decoder: [0-9]+ slots))" \
+	  $(TOP_BUILD)/runs/$(1).log | head -60
+	if grep -q "^PASS tb_top" $(TOP_BUILD)/runs/$(1).log && $(LINK_CHECK) \
+	  $(LINK_CASES)/$(1)/records.hex $(TOP_BUILD)/runs/$(1).hex $(TOP_BUILD)/runs/$(1).hex.rules; \
+	  then echo "PASS top-$(subst _,-,$(1))"; else echo "FAIL top-$(subst _,-,$(1))"; exit 1; fi
+endef
+
+.PHONY: top-relock-full top-retrain-window top-trace-share
+
+top-relock-full: top-build $(LINK_CASES)/relock_full/records.hex
+	$(call link_run,relock_full,+seed=41 +scenario=relock_full +timeout_us=1500)
+
+# Each retrain holds the egress for about 20 us, so the latency limit is
+# lifted for this run.
+top-retrain-window: top-build $(LINK_CASES)/retrain_window/records.hex
+	$(call link_run,retrain_window,+seed=42 +scenario=retrain_window +timeout_us=1500 \
+	  +latency_limit=1000000)
+
+# ----------------------------------------------------------------------------
+# Trace inside and beyond the UCI share
+# ----------------------------------------------------------------------------
+# Dense HARQ-ACK, CSI part 1 and CSI part 2 at 10 to 30 PRBs. The trace
+# FIFOs must never fill, so the only loss is the quota cut of the slots
+# beyond the share.
+TRACE_SHARE_RUNS := trace_dense_share trace_beyond_share
+
+.PHONY: $(addprefix top-trace-share-,$(TRACE_SHARE_RUNS))
+
+# The trace and the records are checked also when the bench fails, so that
+# a loss shows in every stream that it touched.
+$(addprefix top-trace-share-,$(TRACE_SHARE_RUNS)): top-trace-share-%: top-build
+	mkdir -p $(TRACE_RUNS)
+	rm -f $(TRACE_RUNS)/$*_dump.hex $(TRACE_RUNS)/$*_dropped.hex $(TRACE_RUNS)/$*_drop_last.txt
+	$(TOP_BUILD)/fpga/Vtb_top +case=$(TOP_CASES)/$* +out=$(TRACE_RUNS)/$*.hex +trace_dump=$(TRACE_RUNS)/$* \
+	  +seed=24 +trace_fifo_room +timeout_us=2000 > $(TRACE_RUNS)/$*.log 2>&1 || true
+	grep -E "^(ERROR|(PASS|FAIL) tb_top)" $(TRACE_RUNS)/$*.log | head -40
+	sed -n '/^Trace ring read back/,/^sdram_model/p' $(TRACE_RUNS)/$*.log
+	status=0; grep -q "^PASS tb_top" $(TRACE_RUNS)/$*.log || status=1; \
+	  $(TRACE_CHECK) $(TOP_CASES)/$* $(TRACE_RUNS)/$*_dump.hex --dropped $(TRACE_RUNS)/$*_dropped.hex \
+	    --drop-last $$(cat $(TRACE_RUNS)/$*_drop_last.txt 2>/dev/null || echo missing) \
+	    --records $(TRACE_RUNS)/$*.hex > $(TRACE_RUNS)/$*_check.log || status=1; \
+	  grep -v "^check_trace: .* entry [0-9]*: " $(TRACE_RUNS)/$*_check.log | head -30; \
+	  $(TOP_CHECK) $(TOP_CASES)/$*/records.hex $(TRACE_RUNS)/$*.hex | tail -5 || status=1; \
+	  exit $$status
+
+top-trace-share: top-build
+	status=0; for run in $(TRACE_SHARE_RUNS); do \
+	  if $(MAKE) --no-print-directory top-trace-share-$$run; then echo "PASS $$run"; \
+	  else echo "FAIL $$run"; status=1; fi; done; \
+	  if [ $$status = 0 ]; then echo "PASS top-trace-share"; else echo "FAIL top-trace-share"; fi; \
+	  exit $$status
+
+# The cases are written by the model, which is the reference of both runs
+top-trace-share-cases:
+	rm -rf $(addprefix $(TOP_CASES)/,$(TRACE_SHARE_RUNS))
+	for run in $(TRACE_SHARE_RUNS); do \
+	  $(TOP_TRIGGER_GEN) --seed 77 --preset $$run --trace on --out $(TOP_CASES)/$$run || exit 1; done

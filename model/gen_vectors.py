@@ -14,6 +14,7 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 from ucimodel.descriptor import (REG_ID, ID_VALUE, descriptor_writes, enable_writes,
                                  table_writes)
+from ucimodel.config import ACK_RESERVED, CODE_TWO
 from ucimodel.mux import RE_ACK_ON_CSI2, classify
 from ucimodel.polar import SUBBLOCK_PATTERN
 from ucimodel.records import (ABORT_LENGTH, ABORT_LINK, ABORT_NODESC, abort_record,
@@ -116,11 +117,35 @@ def preset_slots(name):
             dict(qm=4, layers=2, prb=2, symbols=14, hopping=False, ack_bits=6, ack_mode=2,
                  csi1_bits=30, csi2_bits=40, uci_share=0.1, accept=[share_between(0.06, 0.1)]),
         ]
+    if name in ("trace_beyond_share", "trace_dense_share"):
+        beyond = name == "trace_beyond_share"
+        sizes = ((10, 2, 1, 9), (18, 4, 2, 5), (30, 6, 2, 11), (24, 4, 1, 7), (14, 6, 2, 3),
+                 (30, 2, 1, 10))
+        return [dict(qm=qm, layers=1, prb=prb, symbols=14, hopping=False, ack_bits=ack,
+                     ack_mode=1 if ack <= 2 else 2, csi1_bits=(11 if beyond else 40) - ack,
+                     csi2_bits=csi2, uci_share=1.0 if beyond else 0.1,
+                     accept=[share_between(1 / 3, 2 / 3) if beyond
+                             else share_between(0.095, 0.1)])
+                for prb, qm, ack, csi2 in sizes]
+    # Link cases keep two-bit CSI part 2 away from HARQ-ACK on reserved REs,
+    # whose fold is not what these cases test
+    if name == "relock_full":
+        return [dict(qm=qm, layers=1, prb=prb, symbols=14, hopping=False, uci_share=0.1,
+                     accept=[no_two_bit_csi2_punctured])
+                for qm, prb in ((4, 36), (6, 26), (4, 40), (6, 24), (4, 32), (6, 28)) * 2]
+    if name == "retrain_window":
+        return [dict(qm=4, layers=1, prb=prb, symbols=14, hopping=False, uci_share=0.05,
+                     accept=[no_two_bit_csi2_punctured])
+                for prb in (24, 26, 28, 30) * 4]
     raise SystemExit(f"gen_vectors: unknown preset '{name}'")
 
 
 def ack_punctures_csi2(cfg):
     return any((symbol.re_class == RE_ACK_ON_CSI2).any() for symbol in classify(cfg).symbols)
+
+
+def no_two_bit_csi2_punctured(cfg):
+    return not (cfg.ack_mode == ACK_RESERVED and cfg.field("csi2").code == CODE_TWO)
 
 
 def share_between(low, high):

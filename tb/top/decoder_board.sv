@@ -32,6 +32,9 @@ module decoder_board #(
   string out_path     = "";
   bit    debug        = 1'b0;
   int    corrupt_record = -1;    // flips one LLR bit of this record in the file
+  bit    down_request = 1'b0;    // next message reports DOWN, its CRC byte waits for down_go
+  bit    down_go      = 1'b0;
+  bit    down_drop    = 1'b0;    // or sends a wrong CRC, so that the message is dropped
 
   // --------------------------------------------------------------------------
   // Board traces, a fixed skew per lane, well inside half a bit
@@ -86,6 +89,21 @@ module decoder_board #(
   logic [7:0]  record_bytes [$];
   int          records_cut;
   int          payload_beats;
+  int          controls_seen;
+  bit          down_reported;
+  bit          down_waiting;
+  real         down_crc_start;
+
+  // Records begun per slot, in the order of Interface Specification 1.3
+  bit          order_header  [SLOTS];
+  bit          order_abort   [SLOTS];
+  int          order_offset  [SLOTS];
+  int          order_length  [SLOTS];
+  bit [2:0]    order_present [SLOTS];
+  bit [2:0]    order_begun   [SLOTS];
+  int          order_field   [SLOTS][3];
+  bit          order_exempt  [SLOTS];   // set by the bench for a flushed slot
+  int          order_errors;
 
   // The FIFO drains at one beat per beat time unless credits are withheld
   initial begin
@@ -130,6 +148,14 @@ module decoder_board #(
     message = new[6];
     #(2 * bit_ps);
     forever begin
+      bit down;
+      down = down_request;
+      if (down) begin
+        state         = STATE_DOWN;
+        training_seen = 0;
+        down_reported = 1'b1;
+        note("decoder: DOWN message started");
+      end
       message[0] = 8'hA5;
       message[1] = 8'(state);
       message[2] = consumed[7:0];
@@ -137,6 +163,26 @@ module decoder_board #(
       message[4] = consumed[23:16];
       message[5] = crc8_07(message, 5);
       for (int i = 0; i < 6; i++) begin
+        // The credit receiver drops a message whose next byte ends more
+        // than two byte times after the last, so the hold is kept to 9 bits
+        if (down && i == 5) begin
+          real start;
+          down_waiting = 1'b1;
+          start = $realtime;
+          while (!down_go && !down_drop && $realtime - start < 9.0 * bit_ps) #(1000);
+          if (!down_go && !down_drop) fail("decoder: DOWN message CRC byte not released in time");
+          if (down_drop) begin
+            message[5]    = ~message[5];
+            state         = STATE_UP;
+            down_reported = 1'b0;
+            note("decoder: DOWN message dropped by a wrong CRC");
+          end
+          down_waiting   = 1'b0;
+          down_go        = 1'b0;
+          down_drop      = 1'b0;
+          down_request   = 1'b0;
+          down_crc_start = $realtime;
+        end
         credit_line = 1'b0;
         #(bit_ps);
         for (int b = 0; b < 8; b++) begin
@@ -280,7 +326,89 @@ module decoder_board #(
       slot_last_uci[record_slot] = $realtime;
     end
     if (record_type == REC_ABORT) slot_aborted[record_slot] = 1'b1;
+    if (record_type == REC_HEADER && record_length == 16) begin
+      order_length[record_slot] = slot_data_length[record_slot];
+      for (int field = 0; field < 3; field++) begin
+        int count;
+        count = int'(record_bytes[6 + 3 * field][4:3]);
+        order_present[record_slot][field] = record_bytes[6 + 3 * field][2:0] != 0;
+        order_field[record_slot][field]   = (count == 0 ? 1 : count)
+                                          * int'({record_bytes[5 + 3 * field], record_bytes[4 + 3 * field]});
+      end
+    end
   endtask
+
+  // --------------------------------------------------------------------------
+  // Record order per slot
+  // --------------------------------------------------------------------------
+  // DATA records carry no offset, so each is placed by counting the records
+  // that began on the pins, a cut one included. A short DATA record that is
+  // not the last of the data stream is allowed only ahead of an ABORT, which
+  // the end check finds.
+  function automatic void order_fail(input string message);
+    order_errors++;
+    fail($sformatf("decoder: slot %02x: %s", record_slot, message));
+  endfunction
+
+  function automatic void order_begin();
+    int slot;
+    slot = record_slot;
+    if (order_abort[slot]) begin
+      order_fail($sformatf("record type %0d after ABORT", record_type));
+      return;
+    end
+    case (record_type)
+      REC_HEADER: begin
+        if (order_header[slot]) order_fail("second HEADER");
+        order_header[slot] = 1'b1;
+      end
+      REC_ABORT: order_abort[slot] = 1'b1;
+      default: begin
+        if (!order_header[slot]) begin
+          order_fail($sformatf("record type %0d before the HEADER", record_type));
+        end else if (record_type == REC_DATA) begin
+          if (order_offset[slot] + record_length > order_length[slot])
+            order_fail($sformatf("DATA record of %0d LLRs at offset %0d, data length %0d",
+                                 record_length, order_offset[slot], order_length[slot]));
+          else if (order_offset[slot] % 1024 != 0)
+            order_fail($sformatf("DATA record at offset %0d, after a short one",
+                                 order_offset[slot]));
+          order_offset[slot] += record_length;
+        end else begin
+          int field;
+          field = record_type - REC_ACK;
+          if (!order_present[slot][field])
+            order_fail($sformatf("record type %0d, which the HEADER does not announce",
+                                 record_type));
+          else if (order_begun[slot][field])
+            order_fail($sformatf("second record of type %0d", record_type));
+          else if (record_length != order_field[slot][field])
+            order_fail($sformatf("record type %0d of %0d LLRs, the HEADER gives %0d",
+                                 record_type, record_length, order_field[slot][field]));
+          order_begun[slot][field] = 1'b1;
+        end
+      end
+    endcase
+  endfunction
+
+  // Every slot with a HEADER and no ABORT has begun all its records
+  function automatic void order_report();
+    int complete;
+    complete = 0;
+    for (int slot = 0; slot < SLOTS; slot++) begin
+      if (!order_header[slot] || order_abort[slot] || order_exempt[slot]) continue;
+      if (order_offset[slot] != order_length[slot] || order_begun[slot] != order_present[slot]) begin
+        order_errors++;
+        fail($sformatf("decoder: slot %02x incomplete, DATA to offset %0d of %0d, fields %03b of %03b",
+                       slot, order_offset[slot], order_length[slot], order_begun[slot],
+                       order_present[slot]));
+      end else begin
+        complete++;
+      end
+    end
+    note($sformatf("decoder: %0d slots with every record begun in order, %0d order errors",
+                   complete, order_errors));
+  endfunction
 
   task automatic declare_loss(input string reason);
     losses++;
@@ -349,7 +477,12 @@ module decoder_board #(
         end
         have_counter = 1'b1;
         last_counter = payload[7:0];
-        if (in_record) begin
+        if (in_record && down_reported) begin
+          note($sformatf("decoder: record type %0d, slot %02x cut by the DOWN message",
+                         record_type, record_slot));
+          records_cut++;
+          in_record = 1'b0;
+        end else if (in_record) begin
           fail($sformatf("decoder: training inside record type %0d, slot %02x",
                          record_type, record_slot));
           records_cut++;
@@ -363,6 +496,7 @@ module decoder_board #(
           full_at_up = 1'b0;
           consumed = 24'(0 - fifo_beats);
           state    = STATE_UP;
+          down_reported = 1'b0;
           last_up_time = $realtime;
           if (link_ups == 0) first_up_time = $realtime;
           link_ups++;
@@ -396,6 +530,8 @@ module decoder_board #(
         record_length = int'({word[4], word[3], word[2]});
         record_type   = int'(word[5]);
         record_bytes  = {};
+        controls_seen++;
+        order_begin();
       end
 
       default: begin
@@ -450,6 +586,10 @@ module decoder_board #(
     overflows       = 0;
     records_cut     = 0;
     payload_beats   = 0;
+    controls_seen   = 0;
+    order_errors    = 0;
+    down_reported   = 1'b0;
+    down_waiting    = 1'b0;
     in_record       = 1'b0;
     for (int lane = 0; lane < 11; lane++) begin
       lane_head[lane] = 0;

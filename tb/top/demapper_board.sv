@@ -37,6 +37,10 @@ module demapper_board #(
   bit  hold_after_mark  = 1'b0;
   real hold_timeout_ps  = 60.0e6;
 
+  // Bench hold: idle beats only, except payload_steps single payload beats
+  bit  payload_hold     = 1'b0;
+  int  payload_steps    = 0;
+
   // --------------------------------------------------------------------------
   // Slots of the case
   // --------------------------------------------------------------------------
@@ -287,6 +291,8 @@ module demapper_board #(
     end else if (gap_left > 0) begin
       gap_left--;
       idle_beats++;
+    end else if (payload_hold && payload_steps == 0) begin
+      idle_beats++;
     end else if (current < 0) begin
       if (may_start()) begin
         logic [7:0] word [];
@@ -353,6 +359,7 @@ module demapper_board #(
         sent = sent + 24'd1;
         slot_beat++;
         payload_beats++;
+        if (payload_hold) payload_steps--;
         if (header[8]) begin
           ends_slot = slot_number[current];
           if (slot_marked[current] != 0) begin

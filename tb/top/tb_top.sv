@@ -195,9 +195,10 @@ module tb_top #(
 
 `ifndef NETLIST
   `include "reset_scenarios.svh"
+  `include "link_scenarios.svh"
 `else
-  // The reset scenarios force nets inside the design that the netlist does
-  // not keep, so the netlist bench has none.
+  // The reset and link scenarios probe nets inside the design that the
+  // netlist does not keep, so the netlist bench has none.
   bit slot_flushed [SLOTS];
 
   task automatic setup_reset();
@@ -205,6 +206,17 @@ module tb_top #(
   endtask
 
   task automatic reset_finish();
+  endtask
+
+  task automatic setup_relock_full();
+    fail("the link scenarios run on the RTL only");
+  endtask
+
+  task automatic setup_retrain_window();
+    fail("the link scenarios run on the RTL only");
+  endtask
+
+  task automatic link_finish();
   endtask
 `endif
 
@@ -675,6 +687,8 @@ module tb_top #(
       "late_slip":        setup_late_slip();
       "retrain_nonempty": setup_retrain_nonempty();
       "retrain_egress":   setup_retrain_egress();
+      "relock_full":      setup_relock_full();
+      "retrain_window":   setup_retrain_window();
       "reset_rx", "reset_tx", "reset_core", "reset_div", "reset_sdram", "reset_bridge":
                           setup_reset();
       default:            fail($sformatf("unknown scenario %s", scenario));
@@ -700,6 +714,7 @@ module tb_top #(
     while (!all_complete() && $realtime < timeout_ps) #(1.0e6);
     if (!all_complete()) fail("time-out with slots incomplete");
     reset_finish();
+    link_finish();
     done_time = $realtime;
     #(20.0e6);
     if (!STATUS) fail("STATUS is low at the end");
@@ -709,10 +724,11 @@ module tb_top #(
 
     // An overflow of the speed bridge counts as a framing error. Losses and
     // framing errors are expected only where the case makes them.
-    if (scenario == "normal" || scenario == "retrain_egress") begin
+    if (scenario == "normal" || scenario == "retrain_egress" || scenario == "retrain_window") begin
       u_host.read_compare(16'h0048, 32'h0000_0000, 32'hFFFF_FFFF, "RX_LOSSES");
       u_host.read_compare(16'h004C, 32'h0000_0000, 32'hFFFF_FFFF, "RX_FRAME_ERR");
-    end else if (scenario == "retrain_nonempty" || scenario == "link_loss") begin
+    end else if (scenario == "retrain_nonempty" || scenario == "link_loss"
+                 || scenario == "relock_full") begin
       u_host.read_compare(16'h004C, 32'h0000_0000, 32'hFFFF_FFFF, "RX_FRAME_ERR");
     end
     u_host.wait_idle(50.0e6, "final reads");
@@ -723,6 +739,8 @@ module tb_top #(
       fail($sformatf("SDRAM model reported %0d errors", u_sdram.error_count));
 
     report();
+    foreach (slot_flushed[slot]) u_decoder.order_exempt[slot] = slot_flushed[slot];
+    u_decoder.order_report();
     for (int slot = 0; slot < SLOTS; slot++)
       if (slot_cut[slot] && !slot_aborted[slot] && !slot_flushed[slot])
         fail($sformatf("slot %02x was cut at the board but has no ABORT record", slot));

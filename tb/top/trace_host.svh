@@ -41,6 +41,24 @@
   end
 
   // --------------------------------------------------------------------------
+  // Trace FIFO room, probed
+  // --------------------------------------------------------------------------
+  // +trace_fifo_room marks a case whose trace FIFOs must never fill, so that
+  // every loss outside the quota is an error of the capture.
+  bit trace_fifo_room;
+  int trace_fifo_full_cycles = 0;
+
+  initial trace_fifo_room = $test$plusargs("trace_fifo_room");
+
+`ifndef NETLIST
+  always @(posedge dut.clk_core) begin
+    if (u_demapper.release_slots && (!dut.u_trace_capture.input_fifo.wr_space
+                                     || !dut.u_trace_capture.output_fifo.wr_space))
+      trace_fifo_full_cycles++;
+  end
+`endif
+
+  // --------------------------------------------------------------------------
   // Ingress credit log
   // --------------------------------------------------------------------------
   // Every credit message that the demapper board takes and every word that
@@ -258,5 +276,8 @@
     $display("Trace ring read back");
     $display("  ring                %8d words, %s", RING_WORDS, status[1] ? "wrapped" : "not wrapped");
     $display("  read                %8d words from %06x", words.size(), first);
+    $display("  FIFO without room   %8d core cycles", trace_fifo_full_cycles);
+    if (trace_fifo_room && trace_fifo_full_cycles != 0)
+      fail("trace: a trace FIFO filled, so the case cannot tell a capture loss from a full FIFO");
     if (refresh_check) refresh_report();
   endtask
