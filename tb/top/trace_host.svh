@@ -52,8 +52,8 @@
 
 `ifndef NETLIST
   always @(posedge dut.clk_core) begin
-    if (u_demapper.release_slots && (!dut.u_trace_capture.input_fifo.wr_space
-                                     || !dut.u_trace_capture.output_fifo.wr_space))
+    if (u_demapper.release_slots && (!dut.u_trace_capture.in_space
+                                     || !dut.u_trace_capture.out_space))
       trace_fifo_full_cycles++;
   end
 `endif
