@@ -136,7 +136,7 @@ def preset_slots(name):
     if name == "retrain_window":
         return [dict(qm=4, layers=1, prb=prb, symbols=14, hopping=False, uci_share=0.05,
                      accept=[no_two_bit_csi2_punctured])
-                for prb in (24, 26, 28, 30) * 4]
+                for prb in (34, 36, 38, 40) * 4]
     raise SystemExit(f"gen_vectors: unknown preset '{name}'")
 
 

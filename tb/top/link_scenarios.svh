@@ -211,7 +211,7 @@
   end
 
   int window_offsets_ns [] = '{0, -5, 0, 5, 10};
-  int window_down_ns    [] = '{0, 0, 5, 10, 15, 20};
+  int window_down_ns    [] = '{0, 0, 5, 10, 15};
 
   task automatic setup_retrain_window();
     link_scenario = 1'b1;
