@@ -445,7 +445,7 @@ define link_run
 	  then echo "PASS top-$(subst _,-,$(1))"; else echo "FAIL top-$(subst _,-,$(1))"; exit 1; fi
 endef
 
-.PHONY: top-relock-full top-retrain-window top-trace-share
+.PHONY: top-relock-full top-retrain-window top-trace-share top-link-selftest
 
 top-relock-full: top-build $(LINK_CASES)/relock_full/records.hex
 	$(call link_run,relock_full,+seed=41 +scenario=relock_full +timeout_us=1500)
@@ -455,6 +455,25 @@ top-relock-full: top-build $(LINK_CASES)/relock_full/records.hex
 top-retrain-window: top-build $(LINK_CASES)/retrain_window/records.hex
 	$(call link_run,retrain_window,+seed=42 +scenario=retrain_window +timeout_us=1500 \
 	  +latency_limit=1000000)
+
+# Each setup check must refuse a run that misses its window: a pause six
+# words short of two FIFO turns, and retrains aimed 300 ns after the build.
+# $(1) case, $(2) run name, $(3) plusargs, $(4) line the log must hold
+define link_must_fail
+	$(TOP_BUILD)/fpga/Vtb_top +case=$(LINK_CASES)/$(1) +out=$(TOP_BUILD)/runs/$(2).hex $(3) \
+	  > $(TOP_BUILD)/runs/$(2).log 2>&1 || true
+	! grep -q "^PASS tb_top" $(TOP_BUILD)/runs/$(2).log
+	grep "$(4)" $(TOP_BUILD)/runs/$(2).log
+	@echo "top-link-selftest: $(2) caught"
+endef
+
+top-link-selftest: top-build $(LINK_CASES)/relock_full/records.hex $(LINK_CASES)/retrain_window/records.hex
+	mkdir -p $(TOP_BUILD)/runs
+	$(call link_must_fail,relock_full,bad_pause,+seed=41 +scenario=relock_full +timeout_us=1500 \
+	  +relock_pause_words=4090,not inside a slot exactly two FIFO turns past the cut)
+	$(call link_must_fail,retrain_window,bad_aim,+seed=42 +scenario=retrain_window +timeout_us=1500 \
+	  +latency_limit=1000000 +window_shift_ns=300,did not reach the window of each kind)
+	@echo "PASS top-link-selftest"
 
 # ----------------------------------------------------------------------------
 # Trace inside and beyond the UCI share

@@ -49,11 +49,16 @@
   // words. The sender later pauses mid-slot with the write pointer exactly
   // two FIFO turns past the cut, so the read side waits at the cut with its
   // queue empty.
+  // Self-test: the sender pauses this many words past the cut instead
+  int relock_pause_words = 2 * 2048;
+
   task automatic setup_relock_full();
     if (u_demapper.slot_number.size() < 8) begin
       fail("relock_full: the case needs eight slots");
       return;
     end
+    if ($value$plusargs("relock_pause_words=%d", relock_pause_words))
+      note($sformatf("relock_full: pause set to %0d words past the cut", relock_pause_words));
     link_scenario          = 1'b1;
     u_decoder.hold_credits = 1'b1;
     u_decoder.stall_min_ps = 1.0e6;
@@ -118,7 +123,7 @@
     // Words written since the rewind, polled faster than the link can wrap
     written  = pointer_distance(relock_cut, bridge_write());
     previous = bridge_write();
-    while (written < 2 * 2048 - 48 && $realtime - start < 3.0e9) begin
+    while (written < relock_pause_words - 48 && $realtime - start < 3.0e9) begin
       #(100000);
       written  += pointer_distance(previous, bridge_write());
       previous  = bridge_write();
@@ -127,7 +132,7 @@
     #(1.0e6);
     written  += pointer_distance(previous, bridge_write());
     previous  = bridge_write();
-    while (written < 2 * 2048 && $realtime - start < 3.0e9) begin
+    while (written < relock_pause_words && $realtime - start < 3.0e9) begin
       u_demapper.payload_steps = 1;
       #(400000);
       written  += pointer_distance(previous, bridge_write());
@@ -213,7 +218,12 @@
   int window_offsets_ns [] = '{0, -5, 0, 5, 10};
   int window_down_ns    [] = '{0, 0, 5, 10, 15};
 
+  // Self-test: every aim moves this far off the build
+  int window_shift_ns = 0;
+
   task automatic setup_retrain_window();
+    if ($value$plusargs("window_shift_ns=%d", window_shift_ns))
+      note($sformatf("retrain_window: every aim moved by %0d ns", window_shift_ns));
     link_scenario = 1'b1;
     fork
       retrain_window_thread();
@@ -274,9 +284,12 @@
       int  gap;
       int  steps;
       real after_build;
+      string kind;
+      string outcome;
 
       down   = attempt >= window_offsets_ns.size();
       offset = down ? window_down_ns[attempt - window_offsets_ns.size()] : window_offsets_ns[attempt];
+      offset += window_shift_ns;
       ups    = u_decoder.link_ups;
 
       // Records flowing again, which needs the sender to have taken UP
@@ -350,11 +363,13 @@
       while (u_decoder.state == STATE_UP && $realtime - cut_time < 20.0e6) #(100000);
       #(1.0e6);
       gap = builds_at_cut - u_decoder.controls_seen;
+      if (down) kind = "DOWN message";
+      else      kind = "TX_RETRAIN";
+      if (builds_at_cut - cut_seen <= gap_before) outcome = "no control beat held";
+      else if (gap > gap_before)                  outcome = "in the window, the beat never reached the pins";
+      else                                        outcome = "in the window, the beat left after the cut";
       note($sformatf("retrain_window: %s %0d, aimed %0d ns after a build of slot %02x, cut %0.1f tx cycles after the last build, %s",
-                     down ? "DOWN message" : "TX_RETRAIN", attempt, offset, slot, after_build,
-                     builds_at_cut - cut_seen <= gap_before ? "no control beat held"
-                     : gap > gap_before ? "in the window, the beat never reached the pins"
-                                        : "in the window, the beat left after the cut"));
+                     kind, attempt, offset, slot, after_build, outcome));
       if (builds_at_cut - cut_seen > gap_before) begin
         if (down) hits_down++;
         else      hits_write++;
