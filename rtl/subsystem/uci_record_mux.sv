@@ -78,12 +78,14 @@ module uci_record_mux
   logic [SLOTS-1:0]                 entry_aborted;
   logic [SLOTS-1:0]                 entry_flushed;
   logic [SLOTS-1:0]                 entry_ring_done;
+  logic [SLOTS-1:0]                 entry_closed;
   logic [SLOT_BITS-1:0]             entry_slot [SLOTS];
 
   logic [INDEX_BITS-1:0]            head;
   logic [INDEX_BITS-1:0]            tail;
   logic [INDEX_BITS-1:0]            ring_index;
   logic [INDEX_BITS:0]              in_flight;
+  logic [INDEX_BITS:0]              allocated;
   logic [2:0]                       flush_hold;
 
   // --------------------------------------------------------------------------
@@ -111,6 +113,26 @@ module uci_record_mux
       if (mask[index]) return {1'b1, INDEX_BITS'(index)};
     return '0;
   endfunction
+
+  // --------------------------------------------------------------------------
+  // Closing and owed ABORT records
+  // --------------------------------------------------------------------------
+  // A flushed slot whose END token was taken without an ABORT record, before
+  // the flush or in its first cycle, still owes one. A slot closes for the
+  // counters and busy as soon as its last record is in the output queue,
+  // whatever the older slots do, and its entry is freed later from the head.
+  logic [SLOTS-1:0] abort_owed;
+  logic [SLOTS-1:0] complete;
+
+  always_comb begin
+    for (int index = 0; index < SLOTS; index++) begin
+      abort_owed[index] = entry_valid[index] && entry_flushed[index] && entry_ring_done[index] &&
+                          !entry_aborted[index] && !entry_closed[index];
+      complete[index]   = entry_valid[index] && entry_ring_done[index] &&
+                          !entry_closed[index] && !abort_owed[index] &&
+                          entry_pending[index] == '0;
+    end
+  end
 
   // ==========================================================================
   // Header queue
@@ -245,6 +267,26 @@ module uci_record_mux
   logic       token_start;
   logic [2:0] start_source;
 
+  // Owed ABORT records go out between records once no header waits, so the
+  // header of their own slot is never overtaken. The choice is a cycle old,
+  // which is safe because the queue is not empty in the cycle after a take.
+  logic                  abort_ready;
+  logic [INDEX_BITS-1:0] abort_index;
+  logic                  abort_take;
+  logic [INDEX_BITS:0]   abort_lowest;
+
+  assign abort_lowest = lowest_set(abort_owed);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      abort_ready <= 1'b0;
+      abort_index <= '0;
+    end else begin
+      abort_ready <= abort_lowest[INDEX_BITS];
+      abort_index <= abort_lowest[INDEX_BITS-1:0];
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       valid_seen     <= '0;
@@ -280,10 +322,11 @@ module uci_record_mux
   assign end_seen     = valid_seen[SOURCE_RING] && ring_kind_seen == KIND_END;
   assign between      = open == '0 && !cap_valid && queue_fill == '0;
   assign header_take  = between && header_loaded;
+  assign abort_take   = between && abort_ready && !header_loaded && header_write == header_read;
   assign room         = queue_fill + 3'(cap_valid) + 3'(grant != '0) < 3'(QUEUE_DEPTH);
   assign token_start  = open == '0 && end_seen && room && !header_take &&
                         !(cap_valid && cap_source == SOURCE_RING);
-  assign start        = token_start || (between && !header_loaded && chosen_any);
+  assign start        = token_start || (between && !header_loaded && !abort_take && chosen_any);
   assign start_source = token_start ? SOURCE_RING : chosen;
 
   // A granted source ends its record with a last word. A source that shows
@@ -426,6 +469,11 @@ module uci_record_mux
       load      = 1'b1;
       load_llr  = {24'd0, header_read_data[HEADER_BITS-1:0]};
       load_slot = header_read_data[HEADER_BITS +: SLOT_BITS];
+    end else if (abort_take) begin
+      load      = 1'b1;
+      load_llr  = {120'd0, flush_cause};
+      load_type = REC_ABORT;
+      load_slot = entry_slot[abort_index];
     end else if (cap_valid) begin
       if (cap_source == SOURCE_RING) begin
         // Slot end tokens carry no word unless the slot was flushed.
@@ -555,10 +603,10 @@ module uci_record_mux
   // ==========================================================================
   // Tracker updates
   // ==========================================================================
-  logic retire;
+  logic free;
   logic flush_start;
 
-  assign retire = entry_valid[head] && entry_ring_done[head] && entry_pending[head] == '0;
+  assign free        = entry_valid[head] && entry_closed[head];
   assign flush_start = flush_request && !flushing;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -568,10 +616,12 @@ module uci_record_mux
       entry_aborted   <= '0;
       entry_flushed   <= '0;
       entry_ring_done <= '0;
+      entry_closed    <= '0;
       head            <= '0;
       tail            <= '0;
       ring_index      <= '0;
       in_flight       <= '0;
+      allocated       <= '0;
       flushing        <= 1'b0;
       flush_cause     <= '0;
       flush_hold      <= '0;
@@ -601,6 +651,9 @@ module uci_record_mux
         ring_index <= ring_index + 1'b1;
       end
 
+      // Owed ABORT records
+      if (abort_take) entry_aborted[abort_index] <= 1'b1;
+
       // Aborts seen at the crossbar clear the field records of the open slot
       if (xb_abort && !xb_sos)
         entry_pending[tail - 1'b1] <= '0;
@@ -613,6 +666,16 @@ module uci_record_mux
         end
       end
 
+      // Close and free
+      entry_closed <= entry_closed | complete;
+      slot_done    <= (complete & ~entry_aborted) != '0;
+      slot_aborted <= (complete & entry_aborted) != '0;
+
+      if (free) begin
+        entry_valid[head] <= 1'b0;
+        head              <= head + 1'b1;
+      end
+
       // New slot
       if (xb_sos) begin
         entry_valid[tail]     <= 1'b1;
@@ -620,20 +683,13 @@ module uci_record_mux
         entry_aborted[tail]   <= 1'b0;
         entry_flushed[tail]   <= flushing || flush_start;
         entry_ring_done[tail] <= 1'b0;
+        entry_closed[tail]    <= 1'b0;
         tail                  <= tail + 1'b1;
       end
 
-      // Retire
-      slot_done    <= 1'b0;
-      slot_aborted <= 1'b0;
-      if (retire) begin
-        entry_valid[head] <= 1'b0;
-        head              <= head + 1'b1;
-        slot_done         <= !entry_aborted[head];
-        slot_aborted      <= entry_aborted[head];
-      end
-
-      in_flight <= in_flight + (INDEX_BITS+1)'(slot_admit) - (INDEX_BITS+1)'(retire);
+      in_flight <= in_flight + (INDEX_BITS+1)'(slot_admit)
+                             - (INDEX_BITS+1)'(slot_done || slot_aborted);
+      allocated <= allocated + (INDEX_BITS+1)'(slot_admit) - (INDEX_BITS+1)'(free);
     end
   end
 
@@ -643,12 +699,14 @@ module uci_record_mux
 
 `ifndef SYNTHESIS
   always_ff @(posedge clk) begin
-    if (xb_sos && entry_valid[tail] && !(retire && head == tail))
+    if (xb_sos && entry_valid[tail] && !(free && head == tail))
       $error("%m: slot tracker overrun, a slot started without admission");
+    if (!$onehot0(complete))
+      $error("%m: two slots closed in one cycle");
   end
 `endif
 
-  assign slot_room = !flushing && !flush_request && in_flight < (INDEX_BITS+1)'(SLOTS);
+  assign slot_room = !flushing && !flush_request && allocated < (INDEX_BITS+1)'(SLOTS);
   assign busy      = in_flight != '0;
 
   // --------------------------------------------------------------------------
