@@ -100,7 +100,38 @@ following table.
 | uci_record_mux | indexed search | 2,793 | 9 | 465 | 26 | 0 |
 | uci_record_mux | priority encoders | 2,068 | 16 | 465 | 26 | 0 |
 
-## 5. Open Points
+## 5. Record Multiplexer Slot Closing
+
+The record multiplexer retired slots only from the head of its tracker, so a
+slot that completed before an older one was counted late, and a core reset in
+between lost the count. A flush also let a slot whose END token had already
+left retire as done without any record. Each slot now closes in the cycle
+after its last record enters the output queue, in any order, and a flushed
+slot with its END token gone owes an ABORT record that is sent between
+records. The entry is still freed in order from the head, so admission counts
+allocated entries and STATUS.BUSY counts slots not yet closed.
+
+The unit was placed and routed with `make build/xb/ooc/uci_record_mux_pnr.log`
+on seed 1, before and after the change. The critical path still starts at the
+captured source and runs through the tracker search into the output queue
+fill count.
+
+```
+Info: 2.38 ns logic, 7.48 ns routing
+Info: Max frequency for clock 'clk': 101.48 MHz (PASS at 66.67 MHz)
+```
+
+The two runs are compared in the following table.
+
+| Version | Fmax (MHz) | LUT4 | CCU2C | FF | DPR16X4 |
+|---|---|---|---|---|---|
+| retire from the head | 101.83 | 1,665 | 16 | 925 | 63 |
+| close in any order, owed ABORT | 101.48 | 1,770 | 19 | 951 | 63 |
+
+Only seed 1 was run, and the change was not timed in context on the full
+image.
+
+## 6. Open Points
 
 Only seed 1 was run for each unit. The fold still takes about 3,500 LUT4
 equivalents when each CCU2C is counted as two, so the three folds need about
