@@ -118,9 +118,10 @@ module uci_record_mux
   // Closing and owed ABORT records
   // --------------------------------------------------------------------------
   // A flushed slot whose END token was taken without an ABORT record, before
-  // the flush or in its first cycle, still owes one. A slot closes for the
-  // counters and busy as soon as its last record is in the output queue,
-  // whatever the older slots do, and its entry is freed later from the head.
+  // the flush or in its first cycle while a field record was still pending,
+  // owes one. A slot closes for the counters and busy as soon as its last
+  // record is in the output queue, whatever the older slots do, and its entry
+  // is freed later from the head.
   logic [SLOTS-1:0] abort_owed;
   logic [SLOTS-1:0] complete;
 
@@ -161,8 +162,12 @@ module uci_record_mux
   logic [INDEX_BITS:0]              header_read;
   logic                             header_push;
   logic                             header_fetch;
-  logic                             header_loaded;
-  logic                             header_take;
+  logic                             abort_fetch;
+  logic [INDEX_BITS:0]              abort_lowest;
+  logic [INDEX_BITS-1:0]            abort_index;
+  logic                             stage_loaded;
+  logic                             stage_abort;
+  logic                             stage_take;
 
   // A slot refused at its start carries no word and gets no header.
   assign header_push = xb_sos && !(xb_abort && !xb_word);
@@ -189,18 +194,33 @@ module uci_record_mux
 
   // A header is fetched one cycle after its write at the earliest, so the
   // queue never reads the row that it writes.
-  assign header_fetch = (header_write != header_read) && (!header_loaded || header_take);
+  assign header_fetch = (header_write != header_read) && (!stage_loaded || stage_take);
+
+  // --------------------------------------------------------------------------
+  // Stage register
+  // --------------------------------------------------------------------------
+  // The stage holds a header, or an owed ABORT record while no header waits,
+  // so the header of its own slot always goes first. Both leave through one
+  // flag, which keeps the ABORT out of the output queue control.
+  assign abort_lowest = lowest_set(abort_owed);
+  assign abort_fetch  = header_write == header_read && !stage_loaded && abort_lowest[INDEX_BITS];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      header_write  <= '0;
-      header_read   <= '0;
-      header_loaded <= 1'b0;
+      header_write <= '0;
+      header_read  <= '0;
+      stage_loaded <= 1'b0;
+      stage_abort  <= 1'b0;
+      abort_index  <= '0;
     end else begin
       if (header_push)  header_write <= header_write + 1'b1;
       if (header_fetch) header_read  <= header_read + 1'b1;
-      if (header_fetch)     header_loaded <= 1'b1;
-      else if (header_take) header_loaded <= 1'b0;
+
+      if (header_fetch || abort_fetch) stage_loaded <= 1'b1;
+      else if (stage_take)             stage_loaded <= 1'b0;
+
+      if (header_fetch || abort_fetch) stage_abort <= abort_fetch;
+      if (abort_fetch)                 abort_index <= abort_lowest[INDEX_BITS-1:0];
     end
   end
 
@@ -267,26 +287,6 @@ module uci_record_mux
   logic       token_start;
   logic [2:0] start_source;
 
-  // Owed ABORT records go out between records once no header waits, so the
-  // header of their own slot is never overtaken. The choice is a cycle old,
-  // which is safe because the queue is not empty in the cycle after a take.
-  logic                  abort_ready;
-  logic [INDEX_BITS-1:0] abort_index;
-  logic                  abort_take;
-  logic [INDEX_BITS:0]   abort_lowest;
-
-  assign abort_lowest = lowest_set(abort_owed);
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      abort_ready <= 1'b0;
-      abort_index <= '0;
-    end else begin
-      abort_ready <= abort_lowest[INDEX_BITS];
-      abort_index <= abort_lowest[INDEX_BITS-1:0];
-    end
-  end
-
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       valid_seen     <= '0;
@@ -321,12 +321,11 @@ module uci_record_mux
   // token seen, and then no token is started.
   assign end_seen     = valid_seen[SOURCE_RING] && ring_kind_seen == KIND_END;
   assign between      = open == '0 && !cap_valid && queue_fill == '0;
-  assign header_take  = between && header_loaded;
-  assign abort_take   = between && abort_ready && !header_loaded && header_write == header_read;
+  assign stage_take   = between && stage_loaded;
   assign room         = queue_fill + 3'(cap_valid) + 3'(grant != '0) < 3'(QUEUE_DEPTH);
-  assign token_start  = open == '0 && end_seen && room && !header_take &&
+  assign token_start  = open == '0 && end_seen && room && !stage_take &&
                         !(cap_valid && cap_source == SOURCE_RING);
-  assign start        = token_start || (between && !header_loaded && !abort_take && chosen_any);
+  assign start        = token_start || (between && !stage_loaded && chosen_any);
   assign start_source = token_start ? SOURCE_RING : chosen;
 
   // A granted source ends its record with a last word. A source that shows
@@ -465,15 +464,16 @@ module uci_record_mux
     ring_token        = 1'b0;
     ring_token_abort  = 1'b0;
 
-    if (header_take) begin
-      load      = 1'b1;
-      load_llr  = {24'd0, header_read_data[HEADER_BITS-1:0]};
-      load_slot = header_read_data[HEADER_BITS +: SLOT_BITS];
-    end else if (abort_take) begin
-      load      = 1'b1;
-      load_llr  = {120'd0, flush_cause};
-      load_type = REC_ABORT;
-      load_slot = entry_slot[abort_index];
+    if (stage_take) begin
+      load = 1'b1;
+      if (stage_abort) begin
+        load_llr  = {120'd0, flush_cause};
+        load_type = REC_ABORT;
+        load_slot = entry_slot[abort_index];
+      end else begin
+        load_llr  = {24'd0, header_read_data[HEADER_BITS-1:0]};
+        load_slot = header_read_data[HEADER_BITS +: SLOT_BITS];
+      end
     end else if (cap_valid) begin
       if (cap_source == SOURCE_RING) begin
         // Slot end tokens carry no word unless the slot was flushed.
@@ -605,9 +605,11 @@ module uci_record_mux
   // ==========================================================================
   logic free;
   logic flush_start;
+  logic end_taken;
 
   assign free        = entry_valid[head] && entry_closed[head];
   assign flush_start = flush_request && !flushing;
+  assign end_taken   = ring_token && !ring_token_abort;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -652,17 +654,21 @@ module uci_record_mux
       end
 
       // Owed ABORT records
-      if (abort_take) entry_aborted[abort_index] <= 1'b1;
+      if (stage_take && stage_abort) entry_aborted[abort_index] <= 1'b1;
 
       // Aborts seen at the crossbar clear the field records of the open slot
       if (xb_abort && !xb_sos)
         entry_pending[tail - 1'b1] <= '0;
 
-      // Flush marks every slot in flight
+      // Flush marks every slot in flight. A slot whose END token is taken in
+      // the first cycle with no field record left has ended, so it is skipped
+      // and closes as done.
       if (flushing || flush_start) begin
         for (int index = 0; index < SLOTS; index++) begin
           entry_pending[index] <= '0;
-          if (entry_valid[index]) entry_flushed[index] <= 1'b1;
+          if (entry_valid[index] &&
+              !(end_taken && ring_index == INDEX_BITS'(index) && entry_pending[index] == '0))
+            entry_flushed[index] <= 1'b1;
         end
       end
 
