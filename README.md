@@ -105,7 +105,7 @@ Figures name the run and commit that made them.
 | Back-to-back 1-PRB slots (review A4) | 32 slots exact with the sender held back | `make back-to-back`, outside CI |
 | Smoke test on the synthesized netlist | `top-test` case exact on the netlist of the image with the trace (3 passed, 0 failed) | `make netlist-smoke`, netlist of commit 83ef931, and of 28da9da with the block RAM output registers absorbed (runs/netlist_smoke, section 8), of 8738371 and of fb14d94; netlist-directed last on 16f9464 |
 | Position engine OOC | 76.81 and 80.46 MHz on seeds 1 and 2 against 66.7, after the area work | `make pe-ooc` run 14, commit 8de8d2e (runs/pe_ooc) |
-| Other units OOC at a third above their clock | crossbar 173.9, record multiplexer 101.5, data ring 73.1, small fold 83.5, field core 80.7, field buffer 96.7, registers 168.5 MHz against 66.7; host bridge 168.6 and trace writer 192.7 against 133.3 and 166.7; SDRAM controller 184.1, 186.9 and 189.1 against 166.7 (seeds 1 to 3); speed bridge 212.1 against 200 | runs/*_ooc, runs/field_area, runs/pe_ooc, runs/sdram_ooc |
+| Other units OOC at a third above their clock | crossbar 173.9, record multiplexer 96.7, data ring 73.1, small fold 83.5, field core 80.7, field buffer 96.7, registers 168.5 MHz against 66.7; host bridge 168.6 and trace writer 192.7 against 133.3 and 166.7; SDRAM controller 184.1, 186.9 and 189.1 against 166.7 (seeds 1 to 3); speed bridge 212.1 against 200 | runs/*_ooc, runs/field_area, runs/pe_ooc, runs/sdram_ooc |
 | Murphi counterexample scenarios on the ingress | 12 of 12 pass on link_rx at its pins; a missing first slot, two speed bridge faults and an unreadable step are caught | `make link-replay link-replay-selftest`, commit 27edbc3 |
 
 ### Known issues

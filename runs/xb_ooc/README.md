@@ -106,30 +106,35 @@ The record multiplexer retired slots only from the head of its tracker, so a
 slot that completed before an older one was counted late, and a core reset in
 between lost the count. A flush also let a slot whose END token had already
 left retire as done without any record. Each slot now closes in the cycle
-after its last record enters the output queue, in any order, and a flushed
-slot with its END token gone owes an ABORT record that is sent between
-records. The entry is still freed in order from the head, so admission counts
-allocated entries and STATUS.BUSY counts slots not yet closed.
+after its last record enters the output queue, in any order, and its entry is
+still freed in order from the head. A flushed slot with its END token gone
+owes an ABORT record, which waits in the header stage register while no
+header is queued and leaves through the same take as a header.
 
 The unit was placed and routed with `make build/xb/ooc/uci_record_mux_pnr.log`
-on seed 1, before and after the change. The critical path still starts at the
-captured source and runs through the tracker search into the output queue
-fill count.
+on seed 1 before and after the change, and with nextpnr alone on the same
+netlists for seeds 2 and 3. The critical path after the change starts at the
+captured source register and runs through the tracker search into a tracker
+flop, the same search that limited the unit before.
 
 ```
-Info: 2.38 ns logic, 7.48 ns routing
-Info: Max frequency for clock 'clk': 101.48 MHz (PASS at 66.67 MHz)
+Info: 2.56 ns logic, 7.79 ns routing
+Info: Max frequency for clock 'clk': 96.67 MHz (PASS at 66.67 MHz)
 ```
 
-The two runs are compared in the following table.
+The synthesis figures and the seed 1 result are compared in the following
+table.
 
 | Version | Fmax (MHz) | LUT4 | CCU2C | FF | DPR16X4 |
 |---|---|---|---|---|---|
 | retire from the head | 101.83 | 1,665 | 16 | 925 | 63 |
-| close in any order, owed ABORT | 101.48 | 1,770 | 19 | 951 | 63 |
+| close in any order, owed ABORT | 96.67 | 1,919 | 19 | 951 | 63 |
 
-Only seed 1 was run, and the change was not timed in context on the full
-image.
+Seeds 2 and 3 gave 98.27 and 100.23 MHz before the change and 96.15 and
+97.16 MHz after it. An intermediate version that read the slot number of the
+owed ABORT into a register of its own gave 86.95 MHz on seed 1, because the
+slot table then took a second LUT RAM read port, so it was dropped. The
+change was not timed in context on the full image.
 
 ## 6. Open Points
 
