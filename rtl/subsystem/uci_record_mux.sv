@@ -78,12 +78,14 @@ module uci_record_mux
   logic [SLOTS-1:0]                 entry_aborted;
   logic [SLOTS-1:0]                 entry_flushed;
   logic [SLOTS-1:0]                 entry_ring_done;
+  logic [SLOTS-1:0]                 entry_closed;
   logic [SLOT_BITS-1:0]             entry_slot [SLOTS];
 
   logic [INDEX_BITS-1:0]            head;
   logic [INDEX_BITS-1:0]            tail;
   logic [INDEX_BITS-1:0]            ring_index;
   logic [INDEX_BITS:0]              in_flight;
+  logic [INDEX_BITS:0]              allocated;
   logic [2:0]                       flush_hold;
 
   // --------------------------------------------------------------------------
@@ -112,6 +114,27 @@ module uci_record_mux
     return '0;
   endfunction
 
+  // --------------------------------------------------------------------------
+  // Closing and owed ABORT records
+  // --------------------------------------------------------------------------
+  // A flushed slot whose END token was taken without an ABORT record, before
+  // the flush or in its first cycle while a field record was still pending,
+  // owes one. A slot closes for the counters and busy as soon as its last
+  // record is in the output queue, whatever the older slots do, and its entry
+  // is freed later from the head.
+  logic [SLOTS-1:0] abort_owed;
+  logic [SLOTS-1:0] complete;
+
+  always_comb begin
+    for (int index = 0; index < SLOTS; index++) begin
+      abort_owed[index] = entry_valid[index] && entry_flushed[index] && entry_ring_done[index] &&
+                          !entry_aborted[index] && !entry_closed[index];
+      complete[index]   = entry_valid[index] && entry_ring_done[index] &&
+                          !entry_closed[index] && !abort_owed[index] &&
+                          entry_pending[index] == '0;
+    end
+  end
+
   // ==========================================================================
   // Header queue
   // ==========================================================================
@@ -139,8 +162,12 @@ module uci_record_mux
   logic [INDEX_BITS:0]              header_read;
   logic                             header_push;
   logic                             header_fetch;
-  logic                             header_loaded;
-  logic                             header_take;
+  logic                             abort_fetch;
+  logic [INDEX_BITS:0]              abort_lowest;
+  logic [INDEX_BITS-1:0]            abort_index;
+  logic                             stage_loaded;
+  logic                             stage_abort;
+  logic                             stage_take;
 
   // A slot refused at its start carries no word and gets no header.
   assign header_push = xb_sos && !(xb_abort && !xb_word);
@@ -167,18 +194,33 @@ module uci_record_mux
 
   // A header is fetched one cycle after its write at the earliest, so the
   // queue never reads the row that it writes.
-  assign header_fetch = (header_write != header_read) && (!header_loaded || header_take);
+  assign header_fetch = (header_write != header_read) && (!stage_loaded || stage_take);
+
+  // --------------------------------------------------------------------------
+  // Stage register
+  // --------------------------------------------------------------------------
+  // The stage holds a header, or an owed ABORT record while no header waits,
+  // so the header of its own slot always goes first. Both leave through one
+  // flag, which keeps the ABORT out of the output queue control.
+  assign abort_lowest = lowest_set(abort_owed);
+  assign abort_fetch  = header_write == header_read && !stage_loaded && abort_lowest[INDEX_BITS];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      header_write  <= '0;
-      header_read   <= '0;
-      header_loaded <= 1'b0;
+      header_write <= '0;
+      header_read  <= '0;
+      stage_loaded <= 1'b0;
+      stage_abort  <= 1'b0;
+      abort_index  <= '0;
     end else begin
       if (header_push)  header_write <= header_write + 1'b1;
       if (header_fetch) header_read  <= header_read + 1'b1;
-      if (header_fetch)     header_loaded <= 1'b1;
-      else if (header_take) header_loaded <= 1'b0;
+
+      if (header_fetch || abort_fetch) stage_loaded <= 1'b1;
+      else if (stage_take)             stage_loaded <= 1'b0;
+
+      if (header_fetch || abort_fetch) stage_abort <= abort_fetch;
+      if (abort_fetch)                 abort_index <= abort_lowest[INDEX_BITS-1:0];
     end
   end
 
@@ -279,11 +321,11 @@ module uci_record_mux
   // token seen, and then no token is started.
   assign end_seen     = valid_seen[SOURCE_RING] && ring_kind_seen == KIND_END;
   assign between      = open == '0 && !cap_valid && queue_fill == '0;
-  assign header_take  = between && header_loaded;
+  assign stage_take   = between && stage_loaded;
   assign room         = queue_fill + 3'(cap_valid) + 3'(grant != '0) < 3'(QUEUE_DEPTH);
-  assign token_start  = open == '0 && end_seen && room && !header_take &&
+  assign token_start  = open == '0 && end_seen && room && !stage_take &&
                         !(cap_valid && cap_source == SOURCE_RING);
-  assign start        = token_start || (between && !header_loaded && chosen_any);
+  assign start        = token_start || (between && !stage_loaded && chosen_any);
   assign start_source = token_start ? SOURCE_RING : chosen;
 
   // A granted source ends its record with a last word. A source that shows
@@ -422,10 +464,16 @@ module uci_record_mux
     ring_token        = 1'b0;
     ring_token_abort  = 1'b0;
 
-    if (header_take) begin
-      load      = 1'b1;
-      load_llr  = {24'd0, header_read_data[HEADER_BITS-1:0]};
-      load_slot = header_read_data[HEADER_BITS +: SLOT_BITS];
+    if (stage_take) begin
+      load = 1'b1;
+      if (stage_abort) begin
+        load_llr  = {120'd0, flush_cause};
+        load_type = REC_ABORT;
+        load_slot = entry_slot[abort_index];
+      end else begin
+        load_llr  = {24'd0, header_read_data[HEADER_BITS-1:0]};
+        load_slot = header_read_data[HEADER_BITS +: SLOT_BITS];
+      end
     end else if (cap_valid) begin
       if (cap_source == SOURCE_RING) begin
         // Slot end tokens carry no word unless the slot was flushed.
@@ -555,11 +603,13 @@ module uci_record_mux
   // ==========================================================================
   // Tracker updates
   // ==========================================================================
-  logic retire;
+  logic free;
   logic flush_start;
+  logic end_taken;
 
-  assign retire = entry_valid[head] && entry_ring_done[head] && entry_pending[head] == '0;
+  assign free        = entry_valid[head] && entry_closed[head];
   assign flush_start = flush_request && !flushing;
+  assign end_taken   = ring_token && !ring_token_abort;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -568,10 +618,12 @@ module uci_record_mux
       entry_aborted   <= '0;
       entry_flushed   <= '0;
       entry_ring_done <= '0;
+      entry_closed    <= '0;
       head            <= '0;
       tail            <= '0;
       ring_index      <= '0;
       in_flight       <= '0;
+      allocated       <= '0;
       flushing        <= 1'b0;
       flush_cause     <= '0;
       flush_hold      <= '0;
@@ -601,16 +653,33 @@ module uci_record_mux
         ring_index <= ring_index + 1'b1;
       end
 
+      // Owed ABORT records
+      if (stage_take && stage_abort) entry_aborted[abort_index] <= 1'b1;
+
       // Aborts seen at the crossbar clear the field records of the open slot
       if (xb_abort && !xb_sos)
         entry_pending[tail - 1'b1] <= '0;
 
-      // Flush marks every slot in flight
+      // Flush marks every slot in flight. A slot whose END token is taken in
+      // the first cycle with no field record left has ended, so it is skipped
+      // and closes as done.
       if (flushing || flush_start) begin
         for (int index = 0; index < SLOTS; index++) begin
           entry_pending[index] <= '0;
-          if (entry_valid[index]) entry_flushed[index] <= 1'b1;
+          if (entry_valid[index] &&
+              !(end_taken && ring_index == INDEX_BITS'(index) && entry_pending[index] == '0))
+            entry_flushed[index] <= 1'b1;
         end
+      end
+
+      // Close and free
+      entry_closed <= entry_closed | complete;
+      slot_done    <= (complete & ~entry_aborted) != '0;
+      slot_aborted <= (complete & entry_aborted) != '0;
+
+      if (free) begin
+        entry_valid[head] <= 1'b0;
+        head              <= head + 1'b1;
       end
 
       // New slot
@@ -620,20 +689,13 @@ module uci_record_mux
         entry_aborted[tail]   <= 1'b0;
         entry_flushed[tail]   <= flushing || flush_start;
         entry_ring_done[tail] <= 1'b0;
+        entry_closed[tail]    <= 1'b0;
         tail                  <= tail + 1'b1;
       end
 
-      // Retire
-      slot_done    <= 1'b0;
-      slot_aborted <= 1'b0;
-      if (retire) begin
-        entry_valid[head] <= 1'b0;
-        head              <= head + 1'b1;
-        slot_done         <= !entry_aborted[head];
-        slot_aborted      <= entry_aborted[head];
-      end
-
-      in_flight <= in_flight + (INDEX_BITS+1)'(slot_admit) - (INDEX_BITS+1)'(retire);
+      in_flight <= in_flight + (INDEX_BITS+1)'(slot_admit)
+                             - (INDEX_BITS+1)'(slot_done || slot_aborted);
+      allocated <= allocated + (INDEX_BITS+1)'(slot_admit) - (INDEX_BITS+1)'(free);
     end
   end
 
@@ -643,12 +705,14 @@ module uci_record_mux
 
 `ifndef SYNTHESIS
   always_ff @(posedge clk) begin
-    if (xb_sos && entry_valid[tail] && !(retire && head == tail))
+    if (xb_sos && entry_valid[tail] && !(free && head == tail))
       $error("%m: slot tracker overrun, a slot started without admission");
+    if (!$onehot0(complete))
+      $error("%m: two slots closed in one cycle");
   end
 `endif
 
-  assign slot_room = !flushing && !flush_request && in_flight < (INDEX_BITS+1)'(SLOTS);
+  assign slot_room = !flushing && !flush_request && allocated < (INDEX_BITS+1)'(SLOTS);
   assign busy      = in_flight != '0;
 
   // --------------------------------------------------------------------------
