@@ -27,13 +27,16 @@ docs-check:
 # Longest chains first, because make -j starts the builds of its goals in
 # this order and the top-level bench build is the longest.
 CI_SIM_TARGETS ?= top-trigger top-trace-selftest top-resets-ci top-resets-selftest top-trace-content \
+              top-relock-full top-retrain-window top-link-selftest top-trace-share \
               subsystem-field-race-selftest top-trigger-selftest top-selftest top-trace-overflow \
               top-link-loss top-retrain-nonempty top-stimulus top-retrain-egress top-test \
               top-late-slip top-trace-smoke top-sdram-wrap link-replay link-replay-selftest \
               subsystem-field-race subsystem-test subsystem-div-reset unit-sdram unit-registers \
               link-smoke subsystem-smoke unit-field unit-pe long-trace-short unit-record-mux \
               ecp5-models-test model-test lint clock-reset-test unit-small-fold gated-clock-test \
-              sdram-model-selftest link-crc-terms docs-check pins-check unit-ingress-slice
+              sdram-model-selftest link-crc-terms docs-check pins-check unit-ingress-slice \
+              subsystem-csi2-punct subsystem-flush-wait subsystem-desc-release subsystem-drop-words \
+              subsystem-done-early unit-csi2-punct-fold trace-smoke reset-domains
 CI_TARGETS := $(CI_SIM_TARGETS) pack mutants
 
 # Synthesis holds one job slot for over 20 minutes. The simulations share
