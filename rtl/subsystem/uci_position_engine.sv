@@ -348,6 +348,7 @@ module uci_position_engine
       end else if (accept && length_error) begin
         event_word.aborted = 1'b1;
         event_word.cause = ABORT_LENGTH;
+        drop_word_now    = 1'b1;
       end else if (accept) begin
         word_emitted   = 1'b1;
         event_word.eos = slot_end;
@@ -362,6 +363,7 @@ module uci_position_engine
           if (length_error) begin
             event_word.aborted = 1'b1;
             event_word.cause = in_abort ? ABORT_LINK : ABORT_LENGTH;
+            drop_word_now    = !in_abort;
           end else if (in_abort) begin
             word_emitted = 1'b1;
             defer_abort  = 1'b1;
