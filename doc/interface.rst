@@ -396,9 +396,41 @@ The register block (``uci_registers``) gives the core a table read port with
 a latency of exactly two core cycles: ``tbl_rd_en``, ``tbl_rd_addr`` (12-bit
 word address within the table space of section 3.3, byte address divided by
 four), ``tbl_rd_data`` (32). It also drives ``desc_valid`` (16),
-``tables_valid``, ``core_enable``, ``subblock_pattern`` (32 x 5 bits, entry 0
-in bits 4:0), and takes ``desc_release`` with ``desc_release_entry`` from the
-engine, which clears an entry's valid bit when its slot ends or aborts.
+``tables_valid``, ``core_enable`` and ``subblock_pattern`` (32 x 5 bits,
+entry 0 in bits 4:0). The first three are core-side copies of DESC_VALID and
+CTRL, taken through two-flop synchronizers (section 7.1).
+
+The engine drives ``desc_held`` (16), one bit per descriptor entry from its
+slot start until the slot ends or aborts. An entry released without being
+held shows for one cycle. The register block clears the valid bit of an
+entry whose ``desc_held`` bit falls. The engine also gives ``desc_release``
+with ``desc_release_entry`` for one cycle at each release, which hides the
+entry from ``desc_valid`` until the clear arrives through the synchronizer.
+A core reset drops every ``desc_held`` bit, which releases the entry of the
+slot open at the input.
+
+The delays of the paths between the two domains are listed in the following
+table. Each is the number of core clock edges from the edge that takes the
+event to the edge after which the change shows. An access edge is the
+divided edge that completes an APB write, and an input is taken by the edge
+that ends a cycle in which it is high.
+
+================================================  ==========================  =====
+Event                                             Seen at                     Edges
+================================================  ==========================  =====
+access edge of a DOORBELL                         DESC_VALID                  1
+access edge of a DOORBELL                         ``desc_valid``              4
+access edge of a CTRL write that sets ENABLE or   ``core_enable``,            3
+TABLES_VALID                                      ``tables_valid``
+access edge of a CTRL write that clears ENABLE    ``core_enable``,            0
+or TABLES_VALID                                   ``tables_valid``
+access edge of a CTRL write with FLUSH            ``ctrl_flush``              3
+edge at which a ``desc_held`` bit falls           DESC_VALID                  3
+``desc_release``                                  ``desc_valid``              0
+``status_busy``, ``status_input_open``            STATUS                      2
+``slot_done``, ``slot_aborted``, ``abort_idle``,  counters, LAST_ABORT, ERR   3
+``drop_word``, ECC events, ``abort_valid``
+================================================  ==========================  =====
 
 2.5 Wrappers
 ------------
@@ -945,8 +977,11 @@ tied low and the read data always reaches the bus.
 
 Every domain has its own reset, asserted asynchronously and released through
 a two-flop synchronizer on its own clock. No port accepts a transfer while
-the logic behind it is in reset. The effect of a reset of one domain alone is
-listed in the following table.
+the logic behind it is in reset. The logic of one domain takes a signal of
+another domain only through a two-flop synchronizer on its own clock, so the
+assertion of a reset never reaches another domain's flops in the cycle in
+which it happens. The effect of a reset of one domain alone is listed in the
+following table.
 
 =========  ===================================================================
 Domain     Effect of its reset alone
@@ -956,8 +991,11 @@ rx         Behaves as a link loss. The open slot is aborted (LINK), complete
 tx         The record in flight on the egress is cut and the link retrains.
            Records not yet framed are kept and sent after retraining.
 core       Every slot in flight is flushed without records, and both links
-           retrain. The ingress counts lost slots from the first control
-           beat accepted after the reset.
+           retrain. The descriptor valid bit of the slot open at the input
+           clears, so the host can load slot n + 16 into the entry. The other
+           valid bits, the registers and the tables keep their values. The
+           ingress counts lost slots from the first control beat accepted
+           after the reset.
 divided    Registers, valid bits and tables clear. Every slot in flight is
            aborted with cause TABLES, and new slots are refused until the host
            reloads the tables and sets CTRL.TABLES_VALID. The host waits for
@@ -987,9 +1025,8 @@ Case                                   Outcome
 Descriptor written while the engine    The write is refused (ERR.DESC_BUSY), because the
 reads it                               entry is valid from DOORBELL until its slot ends.
 DOORBELL and valid-bit release of the  The release takes effect first. The DOORBELL then
-same entry in the same cycle (the      finds the entry free and sets it.
-core cycle that completes the APB
-access)
+same entry reaching the valid bits in  finds the entry free and sets it.
+the same core cycle (section 2.4)
 Sub-block pattern or scrambling        Refused (ERR.TABLE_LOCKED) unless TABLES_VALID is 0
 identity written with slots in flight  and no slot is in flight, so a slot never sees a
                                        mixed table.

@@ -44,6 +44,7 @@ module uci_position_engine
   input  logic                    core_enable,
   output logic                    desc_release,
   output logic [3:0]              desc_release_entry,
+  output logic [DESC_ENTRIES-1:0] desc_held,
 
   // Flow control and flush
   input  logic                    ring_room,
@@ -465,6 +466,29 @@ module uci_position_engine
           cur_first     <= 1'b0;
         end
       end
+    end
+  end
+
+  // Descriptor entries in use
+  // An entry is held from its slot start to its release, and an entry
+  // released without being held shows for one cycle, so the register block
+  // sees every release as a falling bit. A core reset drops every bit.
+  logic [DESC_ENTRIES-1:0] holding;
+  logic [DESC_ENTRIES-1:0] take_mask;
+  logic [DESC_ENTRIES-1:0] release_mask;
+  logic [DESC_ENTRIES-1:0] holding_next;
+
+  assign take_mask    = start_slot ? DESC_ENTRIES'(1) << sos_entry : '0;
+  assign release_mask = release_now ? DESC_ENTRIES'(1) << release_entry : '0;
+  assign holding_next = (holding | take_mask) & ~release_mask;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      holding   <= '0;
+      desc_held <= '0;
+    end else begin
+      holding   <= holding_next;
+      desc_held <= holding_next | (release_mask & ~holding);
     end
   end
 

@@ -30,6 +30,7 @@ module uci_registers
   output logic [DESC_ENTRIES-1:0]   desc_valid,
   input  logic                      desc_release,
   input  logic [3:0]                desc_release_entry,
+  input  logic [DESC_ENTRIES-1:0]   desc_held,
   output logic                      tables_valid,
   output logic                      core_enable,
   output logic [32*5-1:0]           subblock_pattern,
@@ -94,6 +95,17 @@ module uci_registers
 
   assign div_running = div_reset_sync[1];
 
+  // The tables have no asynchronous reset, so they change only on clock
+  // edges and the core reads them without a synchronizer. They clear from
+  // this retimed copy of the divided reset instead.
+  logic [1:0] table_clear_sync;
+  logic       table_clear;
+
+  always_ff @(posedge clk_div)
+    table_clear_sync <= {table_clear_sync[0], div_running};
+
+  assign table_clear = !table_clear_sync[1];
+
   // The counters, ERR and the valid bits live on the core clock but clear
   // only with the divided domain, so that reset gets its own synchronizer.
   logic [1:0] core_div_reset_sync;
@@ -131,29 +143,127 @@ module uci_registers
   assign mapped      = hit_register | (hit_table & apb_pwrite);
   assign write_entry = apb_paddr[11:8];
 
+  // Divided-domain copies of the control bits
+  logic                    core_enable_host;
+  logic                    tables_valid_host;
+  logic [DESC_ENTRIES-1:0] desc_valid_host;
+
   // ==========================================================================
-  // Write strobes
+  // Core events into the divided domain
   // ==========================================================================
-  // Divided-domain registers take a write at the divided edge that ends the
-  // access phase. Core-domain state takes the same write in the core cycle
-  // that ends on that edge, so both sides see one event.
-  logic                    write_access;
-  logic                    core_write;
+  // Every core signal that divided-domain state takes is registered on the
+  // core side and passes a two-flop synchronizer, so a core reset asserted
+  // near a clock edge cannot leave a counter or valid bit half-updated.
+  localparam int EVENT_BITS = 4 + 4 + 4 + 1 + SLOT_BITS + 8 + 2;
+
+  logic [EVENT_BITS-1:0]        event_core;
+  logic [1:0][EVENT_BITS-1:0]   event_sync;
+  logic [1:0][DESC_ENTRIES-1:0] held_sync;
+  logic [DESC_ENTRIES-1:0]      held_last;
+
+  always_ff @(posedge clk or negedge rst_core_n) begin
+    if (!rst_core_n)
+      event_core <= '0;
+    else
+      event_core <= {slot_done, slot_aborted, abort_idle, drop_word, ecc_corrected, ecc_failed,
+                     abort_valid, abort_slot, abort_cause, status_busy, status_input_open};
+  end
+
+  always_ff @(posedge clk or negedge rst_div_core_n) begin
+    if (!rst_div_core_n) begin
+      event_sync[0] <= '0;
+      event_sync[1] <= '0;
+      held_sync[0]  <= '0;
+      held_sync[1]  <= '0;
+      held_last     <= '0;
+    end else begin
+      event_sync[0] <= event_core;
+      event_sync[1] <= event_sync[0];
+      held_sync[0]  <= desc_held;
+      held_sync[1]  <= held_sync[0];
+      held_last     <= held_sync[1];
+    end
+  end
+
+  logic                 seen_slot_done;
+  logic                 seen_slot_aborted;
+  logic                 seen_abort_idle;
+  logic                 seen_drop_word;
+  logic [3:0]           seen_ecc_corrected;
+  logic [3:0]           seen_ecc_failed;
+  logic                 seen_abort_valid;
+  logic [SLOT_BITS-1:0] seen_abort_slot;
+  logic [7:0]           seen_abort_cause;
+  logic                 seen_busy;
+  logic                 seen_input_open;
+
+  assign {seen_slot_done, seen_slot_aborted, seen_abort_idle, seen_drop_word, seen_ecc_corrected,
+          seen_ecc_failed, seen_abort_valid, seen_abort_slot, seen_abort_cause, seen_busy,
+          seen_input_open} = event_sync[1];
+
+  // An entry is released when the engine stops holding it, which also
+  // covers the open slot's entry at a core reset.
   logic [DESC_ENTRIES-1:0] release_mask;
   logic [DESC_ENTRIES-1:0] valid_after_release;
-  logic                    tables_writable;
-  logic                    table_write_ok;
-  logic                    descriptor_write_ok;
 
-  assign write_access = apb_psel & apb_penable & apb_pwrite & apb_pready;
-  assign core_write   = write_access & div_phase;
+  assign release_mask        = held_last & ~held_sync[1];
+  assign valid_after_release = desc_valid_host & ~release_mask;
 
-  assign release_mask        = desc_release ? (DESC_ENTRIES'(1) << desc_release_entry) : '0;
-  assign valid_after_release = desc_valid & ~release_mask;
+  // ==========================================================================
+  // Bus writes
+  // ==========================================================================
+  // Divided-domain registers take a write at the divided edge that ends the
+  // access phase. The lock and refusal decisions are made there too, and the
+  // core-clock registers of the divided domain apply them in the next core
+  // cycle, so that no divided-domain flop depends on div_phase.
+  logic tables_writable;
+  logic write_access;
+  logic table_write_ok;
+  logic descriptor_write_ok;
 
-  assign tables_writable     = ~tables_valid & ~status_busy;
+  assign tables_writable     = ~tables_valid_host & ~seen_busy;
+  assign write_access        = apb_psel & apb_penable & apb_pwrite & apb_pready;
   assign table_write_ok      = write_access & (hit_pattern | hit_scrambling) & tables_writable;
   assign descriptor_write_ok = write_access & hit_descriptor & ~valid_after_release[write_entry];
+
+  logic        host_write;
+  logic        host_doorbell;
+  logic [3:0]  host_entry;
+  logic [31:0] host_err_clear;
+  logic        host_desc_refused;
+  logic        host_table_refused;
+  logic        host_flush;
+
+  always_ff @(posedge clk_div or negedge rst_div_n) begin
+    if (!rst_div_n) begin
+      host_write         <= 1'b0;
+      host_doorbell      <= 1'b0;
+      host_entry         <= '0;
+      host_err_clear     <= '0;
+      host_desc_refused  <= 1'b0;
+      host_table_refused <= 1'b0;
+      host_flush         <= 1'b0;
+    end else begin
+      host_write         <= write_access;
+      host_doorbell      <= write_access & hit_doorbell;
+      host_entry         <= apb_pwdata[3:0];
+      host_err_clear     <= (write_access && hit_err) ? (apb_pwdata & ERR_MASK) : '0;
+      host_desc_refused  <= write_access & hit_descriptor & valid_after_release[write_entry];
+      host_table_refused <= write_access & (hit_pattern | hit_scrambling) & ~tables_writable;
+      host_flush         <= write_access & hit_ctrl & apb_pwdata[2];
+    end
+  end
+
+  // One core cycle per bus write
+  logic host_write_taken;
+  logic host_apply;
+
+  always_ff @(posedge clk or negedge rst_div_core_n) begin
+    if (!rst_div_core_n) host_write_taken <= 1'b0;
+    else                 host_write_taken <= host_write;
+  end
+
+  assign host_apply = host_write & ~host_write_taken;
 
   // ==========================================================================
   // Divided-domain registers
@@ -164,26 +274,28 @@ module uci_registers
 
   always_ff @(posedge clk_div or negedge rst_div_n) begin
     if (!rst_div_n) begin
-      core_enable  <= 1'b0;
-      tables_valid <= 1'b0;
-      irq_enable   <= '0;
+      core_enable_host  <= 1'b0;
+      tables_valid_host <= 1'b0;
+      irq_enable        <= '0;
     end else if (write_access) begin
       if (hit_ctrl) begin
-        core_enable  <= apb_pwdata[0];
-        tables_valid <= apb_pwdata[1];
+        core_enable_host  <= apb_pwdata[0];
+        tables_valid_host <= apb_pwdata[1];
       end
       if (hit_irq_enable)
         irq_enable <= apb_pwdata & ERR_MASK;
     end
   end
 
-  always_ff @(posedge clk_div or negedge rst_div_n) begin
-    if (!rst_div_n) begin
+  // A write accepted in the last cycles of the clear still lands.
+  always_ff @(posedge clk_div) begin
+    if (table_clear) begin
       for (int i = 0; i < 32; i++)
         pattern[i] <= '0;
       for (int i = 0; i < 16; i++)
         scrambling_id[i] <= '0;
-    end else if (table_write_ok) begin
+    end
+    if (table_write_ok) begin
       if (hit_pattern)
         pattern[apb_paddr[6:2]] <= apb_pwdata[4:0];
       if (hit_scrambling)
@@ -252,17 +364,19 @@ module uci_registers
   // Descriptor valid bits
   // ==========================================================================
   // A release and a DOORBELL of one entry in one cycle: the release acts first.
+  logic doorbell_apply;
   logic doorbell_refused;
 
-  assign doorbell_refused = core_write & hit_doorbell & valid_after_release[apb_pwdata[3:0]];
+  assign doorbell_apply   = host_apply & host_doorbell;
+  assign doorbell_refused = doorbell_apply & valid_after_release[host_entry];
 
   always_ff @(posedge clk or negedge rst_div_core_n) begin
     if (!rst_div_core_n)
-      desc_valid <= '0;
-    else if (core_write && hit_doorbell)
-      desc_valid <= valid_after_release | (DESC_ENTRIES'(1) << apb_pwdata[3:0]);
+      desc_valid_host <= '0;
+    else if (doorbell_apply)
+      desc_valid_host <= valid_after_release | (DESC_ENTRIES'(1) << host_entry);
     else
-      desc_valid <= valid_after_release;
+      desc_valid_host <= valid_after_release;
   end
 
   // ==========================================================================
@@ -274,15 +388,15 @@ module uci_registers
 
   always_comb begin
     err_set = '0;
-    err_set[ERR_DESC_BUSY]     = core_write & hit_descriptor & valid_after_release[write_entry];
-    err_set[ERR_TABLE_LOCKED]  = core_write & (hit_pattern | hit_scrambling) & ~tables_writable;
+    err_set[ERR_DESC_BUSY]     = host_apply & host_desc_refused;
+    err_set[ERR_TABLE_LOCKED]  = host_apply & host_table_refused;
     err_set[ERR_DOORBELL_BUSY] = doorbell_refused;
-    err_set[ERR_ECC_FAILED]    = |ecc_failed;
-    err_set[ERR_SLOT_ABORTED]  = slot_aborted;
-    err_set[ERR_DONE]          = slot_done;
+    err_set[ERR_ECC_FAILED]    = |seen_ecc_failed;
+    err_set[ERR_SLOT_ABORTED]  = seen_slot_aborted;
+    err_set[ERR_DONE]          = seen_slot_done;
   end
 
-  assign err_clear = (core_write && hit_err) ? (apb_pwdata & ERR_MASK) : '0;
+  assign err_clear = host_apply ? host_err_clear : '0;
 
   // Set wins over a clear in the same cycle, so no event is lost.
   always_ff @(posedge clk or negedge rst_div_core_n) begin
@@ -315,30 +429,94 @@ module uci_registers
       drop_words_count    <= '0;
       ecc_corrected_count <= '0;
       ecc_failed_count    <= '0;
-      last_abort_slot    <= '0;
-      last_abort_cause   <= '0;
+      last_abort_slot     <= '0;
+      last_abort_cause    <= '0;
     end else begin
-      slots_done_count    <= slots_done_count    + 32'(slot_done);
-      slots_aborted_count <= slots_aborted_count + 32'(slot_aborted);
-      abort_idle_count    <= abort_idle_count    + 32'(abort_idle);
-      drop_words_count    <= drop_words_count    + 32'(drop_word);
-      ecc_corrected_count <= ecc_corrected_count + 32'(ecc_corrected);
-      ecc_failed_count    <= ecc_failed_count    + 32'(ecc_failed);
-      if (abort_valid) begin
-        last_abort_slot  <= abort_slot;
-        last_abort_cause <= abort_cause;
+      slots_done_count    <= slots_done_count    + 32'(seen_slot_done);
+      slots_aborted_count <= slots_aborted_count + 32'(seen_slot_aborted);
+      abort_idle_count    <= abort_idle_count    + 32'(seen_abort_idle);
+      drop_words_count    <= drop_words_count    + 32'(seen_drop_word);
+      ecc_corrected_count <= ecc_corrected_count + 32'(seen_ecc_corrected);
+      ecc_failed_count    <= ecc_failed_count    + 32'(seen_ecc_failed);
+      if (seen_abort_valid) begin
+        last_abort_slot  <= seen_abort_slot;
+        last_abort_cause <= seen_abort_cause;
       end
     end
   end
 
   // ==========================================================================
-  // Flush request
+  // Core view of the control bits
   // ==========================================================================
+  // The core never reads a divided-domain flop directly. CTRL, DESC_VALID
+  // and FLUSH reach it through two-flop synchronizers on the core clock.
+  logic [1:0][1:0]              control_sync;
+  logic [1:0][DESC_ENTRIES-1:0] valid_sync;
+  logic [1:0]                   flush_sync;
+  logic                         flush_last;
+
   always_ff @(posedge clk or negedge rst_core_n) begin
-    if (!rst_core_n)
-      ctrl_flush <= 1'b0;
-    else
-      ctrl_flush <= core_write & hit_ctrl & apb_pwdata[2];
+    if (!rst_core_n) begin
+      control_sync[0] <= '0;
+      control_sync[1] <= '0;
+      valid_sync[0]   <= '0;
+      valid_sync[1]   <= '0;
+      flush_sync      <= '0;
+      flush_last      <= 1'b0;
+      ctrl_flush      <= 1'b0;
+    end else begin
+      control_sync[0] <= {tables_valid_host, core_enable_host};
+      control_sync[1] <= control_sync[0];
+      valid_sync[0]   <= desc_valid_host;
+      valid_sync[1]   <= valid_sync[0];
+      flush_sync      <= {flush_sync[0], host_flush};
+      flush_last      <= flush_sync[1];
+      ctrl_flush      <= flush_sync[1] & ~flush_last;
+    end
+  end
+
+  // A CTRL write that clears ENABLE or TABLES_VALID is decoded from the bus
+  // pins and masks the bit for the three cycles that the synchronizer still
+  // shows it. The core thus stops admitting in the cycle after the write, as
+  // the lock of the tables assumes. A set bit arrives three cycles late.
+  logic [1:0]      control_clear;
+  logic [1:0][1:0] control_clear_last;
+
+  assign control_clear = (apb_psel && apb_penable && apb_pwrite && hit_ctrl && div_phase)
+                       ? ~apb_pwdata[1:0] : 2'b00;
+
+  // Entries released by the engine stay masked until the divided side has
+  // cleared them and the synchronizer shows it, six cycles at most.
+  localparam int RELEASE_DELAY = 5;
+
+  logic [RELEASE_DELAY-1:0]      release_recent;
+  logic [RELEASE_DELAY-1:0][3:0] release_recent_entry;
+  logic [DESC_ENTRIES-1:0]       release_hidden;
+
+  always_comb begin
+    release_hidden = desc_release ? (DESC_ENTRIES'(1) << desc_release_entry) : '0;
+    for (int stage = 0; stage < RELEASE_DELAY; stage++)
+      if (release_recent[stage])
+        release_hidden |= DESC_ENTRIES'(1) << release_recent_entry[stage];
+  end
+
+  always_ff @(posedge clk or negedge rst_core_n) begin
+    if (!rst_core_n) begin
+      control_clear_last   <= '0;
+      release_recent       <= '0;
+      release_recent_entry <= '0;
+      tables_valid         <= 1'b0;
+      core_enable          <= 1'b0;
+      desc_valid           <= '0;
+    end else begin
+      control_clear_last   <= {control_clear_last[0], control_clear};
+      release_recent       <= {release_recent[RELEASE_DELAY-2:0], desc_release};
+      release_recent_entry <= {release_recent_entry[RELEASE_DELAY-2:0], desc_release_entry};
+      desc_valid           <= valid_sync[1] & ~release_hidden;
+
+      {tables_valid, core_enable} <= control_sync[1] & ~control_clear
+                                   & ~control_clear_last[0] & ~control_clear_last[1];
+    end
   end
 
   // ==========================================================================
@@ -349,12 +527,12 @@ module uci_registers
     read_value   = '0;
     case (apb_paddr)
       ADDR_ID:            read_value = ID_VALUE;
-      ADDR_CTRL:          read_value = {30'd0, tables_valid, core_enable};
-      ADDR_STATUS:        read_value = {29'd0, status_input_open, tables_valid, status_busy};
+      ADDR_CTRL:          read_value = {30'd0, tables_valid_host, core_enable_host};
+      ADDR_STATUS:        read_value = {29'd0, seen_input_open, tables_valid_host, seen_busy};
       ADDR_ERR:           read_value = err;
       ADDR_IRQ_ENABLE:    read_value = irq_enable;
       ADDR_DOORBELL:      read_value = '0;
-      ADDR_DESC_VALID:    read_value = {{(32 - DESC_ENTRIES){1'b0}}, desc_valid};
+      ADDR_DESC_VALID:    read_value = {{(32 - DESC_ENTRIES){1'b0}}, desc_valid_host};
       ADDR_SLOTS_DONE:    read_value = slots_done_count;
       ADDR_SLOTS_ABORTED: read_value = slots_aborted_count;
       ADDR_ABORT_IDLE:    read_value = abort_idle_count;

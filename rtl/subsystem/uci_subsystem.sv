@@ -107,6 +107,7 @@ module uci_subsystem
   logic [32*5-1:0]            subblock_pattern;
   logic                       desc_release;
   logic [3:0]                 desc_release_entry;
+  logic [DESC_ENTRIES-1:0]    desc_held;
   logic                       ctrl_flush;
 
   logic                       slots_busy;
@@ -144,6 +145,7 @@ module uci_subsystem
     .subblock_pattern   (subblock_pattern),
     .desc_release       (desc_release),
     .desc_release_entry (desc_release_entry),
+    .desc_held          (desc_held),
     .ctrl_flush         (ctrl_flush),
     .status_busy        (slots_busy),
     .status_input_open  (input_open),
@@ -245,6 +247,7 @@ module uci_subsystem
     .core_enable        (core_enable),
     .desc_release       (desc_release),
     .desc_release_entry (desc_release_entry),
+    .desc_held          (desc_held),
     .ring_room          (ring_room),
     .field_room         (field_room),
     .field_claim        (field_claim),

@@ -122,6 +122,17 @@ module tb_registers;
 
   localparam int APB_TIMEOUT = 32;
 
+  // Core events and the engine's releases reach the divided side through a
+  // core register and a two-flop synchronizer. A bit set over the bus shows
+  // at the core outputs four core cycles after the access edge.
+  localparam int EVENT_CYCLES   = 3;
+  localparam int VIEW_CYCLES    = 4;
+
+  // A release at the port meets a DOORBELL of the same entry when it comes
+  // this many cycles before the access edge, because the release passes the
+  // synchronizer while the DOORBELL is applied in the cycle after the edge.
+  localparam int RELEASE_LEAD   = 2;
+
   // ==========================================================================
   // Clocks, resets and device under test
   // ==========================================================================
@@ -156,6 +167,7 @@ module tb_registers;
   logic [DESC_ENTRIES-1:0] desc_valid;
   logic                    desc_release = 1'b0;
   logic [3:0]              desc_release_entry = '0;
+  logic [DESC_ENTRIES-1:0] desc_held = '0;
   logic                    tables_valid;
   logic                    core_enable;
   logic [32*5-1:0]         subblock_pattern;
@@ -194,6 +206,7 @@ module tb_registers;
     .desc_valid         (desc_valid),
     .desc_release       (desc_release),
     .desc_release_entry (desc_release_entry),
+    .desc_held          (desc_held),
     .tables_valid       (tables_valid),
     .core_enable        (core_enable),
     .subblock_pattern   (subblock_pattern),
@@ -395,8 +408,10 @@ module tb_registers;
   task automatic release_entry(input int entry);
     desc_release       = 1'b1;
     desc_release_entry = 4'(entry);
+    desc_held[entry]   = 1'b1;
     core_cycles(1);
     desc_release       = 1'b0;
+    desc_held[entry]   = 1'b0;
   endtask
 
   task automatic pulse(ref logic event_signal, input int count);
@@ -413,7 +428,7 @@ module tb_registers;
   // ==========================================================================
   task automatic reset_all();
     master.idle();
-    tbl_rd_en = 1'b0; desc_release = 1'b0;
+    tbl_rd_en = 1'b0; desc_release = 1'b0; desc_held = '0;
     status_busy = 1'b0; status_input_open = 1'b0;
     slot_done = 1'b0; slot_aborted = 1'b0; abort_idle = 1'b0; drop_word = 1'b0;
     ecc_corrected = '0; ecc_failed = '0; abort_valid = 1'b0;
@@ -514,6 +529,7 @@ module tb_registers;
 
     // DOORBELL is write-only, DESC_VALID read-only
     apb_write(REG_DOORBELL, 32'h5);
+    core_cycles(VIEW_CYCLES);
     expect_read(REG_DOORBELL, 32'h0);
     expect_read(REG_DESC_VALID, 32'h0020);
     check("desc_valid", 32'(desc_valid), 32'h0020);
@@ -598,7 +614,7 @@ module tb_registers;
     core_cycles(2);
     check("irq before DONE", 32'(irq), 32'h0);
     pulse(slot_done, 1);
-    core_cycles(2);
+    core_cycles(2 + EVENT_CYCLES);
     check("irq on DONE", 32'(irq), 32'h1);
     expect_read(REG_ERR, 32'h1 << ERR_DONE, 32'h1 << ERR_DONE);
     apb_write(REG_ERR, 32'h1 << ERR_DONE);
@@ -683,6 +699,7 @@ module tb_registers;
 
   task automatic test_release_phases();
     for (int entry = 0; entry < 16; entry++) apb_write(REG_DOORBELL, 32'(entry));
+    core_cycles(VIEW_CYCLES);
     check("desc_valid all set", 32'(desc_valid), 32'hFFFF);
 
     // One release in each core phase, then two in consecutive cycles
@@ -696,6 +713,7 @@ module tb_registers;
     release_entry(9);
     core_cycles(2);
     check("desc_valid after a release in the other phase", 32'(desc_valid), 32'hFDF1);
+    core_cycles(EVENT_CYCLES);
     expect_read(REG_DESC_VALID, 32'hFDF1);
   endtask
 
@@ -722,14 +740,16 @@ module tb_registers;
         release_cycle      = cycle_number;
         desc_release       = 1'b1;
         desc_release_entry = 4'(entry);
+        desc_held[entry]   = 1'b1;
         core_cycles(1);
         desc_release       = 1'b0;
+        desc_held[entry]   = 1'b0;
       end
     join
   endtask
 
-  // A release in the core cycle that completes the DOORBELL, or earlier, is
-  // applied first and the DOORBELL then sets the entry. A later release
+  // A release that meets the DOORBELL in the same cycle, or comes earlier,
+  // is applied first and the DOORBELL then sets the entry. A later release
   // clears the entry that the DOORBELL found busy.
   task automatic test_doorbell_release();
     logic [31:0] err_value, valid_value;
@@ -745,9 +765,10 @@ module tb_registers;
       core_cycles(4);
       apb_read(REG_ERR, err_value);
       apb_read(REG_DESC_VALID, valid_value);
+      release_cycle += RELEASE_LEAD;
       when = release_cycle < doorbell_cycle  ? "before" :
              release_cycle == doorbell_cycle ? "same" : "after";
-      $display("  release %0d cycles from the DOORBELL access edge (%s): DESC_VALID %0d DOORBELL_BUSY %0d",
+      $display("  release meets the DOORBELL %0d cycles from its access edge (%s): DESC_VALID %0d DOORBELL_BUSY %0d",
                release_cycle - doorbell_cycle, when, valid_value[4], err_value[ERR_DOORBELL_BUSY]);
       if (release_cycle <= doorbell_cycle) begin
         check($sformatf("DESC_VALID, release %s", when), 32'(valid_value[4]), 32'h1);
