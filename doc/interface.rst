@@ -398,7 +398,9 @@ word address within the table space of section 3.3, byte address divided by
 four), ``tbl_rd_data`` (32). It also drives ``desc_valid`` (16),
 ``tables_valid``, ``core_enable`` and ``subblock_pattern`` (32 x 5 bits,
 entry 0 in bits 4:0). The first three are core-side copies of DESC_VALID and
-CTRL, taken through two-flop synchronizers (section 7.1).
+CTRL, taken through two-flop synchronizers (section 7.1). A DOORBELL and a
+CTRL write that clears a bit are also decoded from the bus pins, so they
+reach the copies in the cycle after the access edge.
 
 The engine drives ``desc_held`` (16), one bit per descriptor entry from its
 slot start until the slot ends or aborts. An entry released without being
@@ -419,7 +421,7 @@ that ends a cycle in which it is high.
 Event                                             Seen at                     Edges
 ================================================  ==========================  =====
 access edge of a DOORBELL                         DESC_VALID                  1
-access edge of a DOORBELL                         ``desc_valid``              4
+access edge of a DOORBELL                         ``desc_valid``              0
 access edge of a CTRL write that sets ENABLE or   ``core_enable``,            3
 TABLES_VALID                                      ``tables_valid``
 access edge of a CTRL write that clears ENABLE    ``core_enable``,            0

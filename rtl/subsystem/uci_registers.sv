@@ -479,11 +479,22 @@ module uci_registers
   // pins and masks the bit for the three cycles that the synchronizer still
   // shows it. The core thus stops admitting in the cycle after the write, as
   // the lock of the tables assumes. A set bit arrives three cycles late.
+  logic            bus_write_edge;
   logic [1:0]      control_clear;
   logic [1:0][1:0] control_clear_last;
 
-  assign control_clear = (apb_psel && apb_penable && apb_pwrite && hit_ctrl && div_phase)
-                       ? ~apb_pwdata[1:0] : 2'b00;
+  assign bus_write_edge = apb_psel & apb_penable & apb_pwrite & div_phase;
+  assign control_clear  = (bus_write_edge && hit_ctrl) ? ~apb_pwdata[1:0] : 2'b00;
+
+  // A DOORBELL shows at once in the same way, so that a slot sent right after
+  // it is not taken for NODESC. A refused DOORBELL finds the bit already set.
+  localparam int DOORBELL_DELAY = 3;
+
+  logic [DESC_ENTRIES-1:0]                     doorbell_now;
+  logic [DOORBELL_DELAY-1:0][DESC_ENTRIES-1:0] doorbell_recent;
+  logic [DESC_ENTRIES-1:0]                     doorbell_shown;
+
+  assign doorbell_now = (bus_write_edge && hit_doorbell) ? DESC_ENTRIES'(1) << apb_pwdata[3:0] : '0;
 
   // Entries released by the engine stay masked until the divided side has
   // cleared them and the synchronizer shows it, six cycles at most.
@@ -494,6 +505,10 @@ module uci_registers
   logic [DESC_ENTRIES-1:0]       release_hidden;
 
   always_comb begin
+    doorbell_shown = doorbell_now;
+    for (int stage = 0; stage < DOORBELL_DELAY; stage++)
+      doorbell_shown |= doorbell_recent[stage];
+
     release_hidden = desc_release ? (DESC_ENTRIES'(1) << desc_release_entry) : '0;
     for (int stage = 0; stage < RELEASE_DELAY; stage++)
       if (release_recent[stage])
@@ -503,6 +518,7 @@ module uci_registers
   always_ff @(posedge clk or negedge rst_core_n) begin
     if (!rst_core_n) begin
       control_clear_last   <= '0;
+      doorbell_recent      <= '0;
       release_recent       <= '0;
       release_recent_entry <= '0;
       tables_valid         <= 1'b0;
@@ -510,9 +526,10 @@ module uci_registers
       desc_valid           <= '0;
     end else begin
       control_clear_last   <= {control_clear_last[0], control_clear};
+      doorbell_recent      <= {doorbell_recent[DOORBELL_DELAY-2:0], doorbell_now};
       release_recent       <= {release_recent[RELEASE_DELAY-2:0], desc_release};
       release_recent_entry <= {release_recent_entry[RELEASE_DELAY-2:0], desc_release_entry};
-      desc_valid           <= valid_sync[1] & ~release_hidden;
+      desc_valid           <= (valid_sync[1] & ~release_hidden) | doorbell_shown;
 
       {tables_valid, core_enable} <= control_sync[1] & ~control_clear
                                    & ~control_clear_last[0] & ~control_clear_last[1];
