@@ -23,6 +23,7 @@ module hb_registers_ooc
   output logic [DESC_ENTRIES-1:0] desc_valid,
   input  logic                    desc_release,
   input  logic [3:0]              desc_release_entry,
+  input  logic [DESC_ENTRIES-1:0] desc_held,
   output logic                    tables_valid,
   output logic                    core_enable,
   output logic [32*5-1:0]         subblock_pattern,
