@@ -979,11 +979,13 @@ tied low and the read data always reaches the bus.
 
 Every domain has its own reset, asserted asynchronously and released through
 a two-flop synchronizer on its own clock. No port accepts a transfer while
-the logic behind it is in reset. The logic of one domain takes a signal of
-another domain only through a two-flop synchronizer on its own clock, so the
-assertion of a reset never reaches another domain's flops in the cycle in
-which it happens. The effect of a reset of one domain alone is listed in the
-following table.
+the logic behind it is in reset. A flop of one domain takes another domain's
+reset, or a flop that this reset clears asynchronously, only through a
+two-flop synchronizer on its own clock, so the assertion of a reset never
+reaches another domain's flops in the cycle in which it happens. The tables
+of section 3.3 therefore have no asynchronous reset, and they clear on the
+divided clock by the third divided edge after the reset asserts. The effect
+of a reset of one domain alone is listed in the following table.
 
 =========  ===================================================================
 Domain     Effect of its reset alone
@@ -993,11 +995,12 @@ rx         Behaves as a link loss. The open slot is aborted (LINK), complete
 tx         The record in flight on the egress is cut and the link retrains.
            Records not yet framed are kept and sent after retraining.
 core       Every slot in flight is flushed without records, and both links
-           retrain. The descriptor valid bit of the slot open at the input
-           clears, so the host can load slot n + 16 into the entry. The other
-           valid bits, the registers and the tables keep their values. The
-           ingress counts lost slots from the first control beat accepted
-           after the reset.
+           retrain. The descriptor valid bit of every flushed slot is clear
+           afterwards, that of a slot open at the input (slot n) included,
+           so the host can load slot n + 16 into the entry. The other valid
+           bits, the registers and the tables keep their values. The ingress
+           counts lost slots from the first control beat accepted after the
+           reset.
 divided    Registers, valid bits and tables clear. Every slot in flight is
            aborted with cause TABLES, and new slots are refused until the host
            reloads the tables and sets CTRL.TABLES_VALID. The host waits for
