@@ -59,6 +59,7 @@ pnr: $(FPGA_JSON)
 	  --pre-route flow/dump_placement.py \
 	  --report $(PNR_BUILD)/report_seed$(PNR_SEED).json \
 	  --write $(PNR_BUILD)/routed_seed$(PNR_SEED).json \
+	  --sdf $(PNR_BUILD)/routed_seed$(PNR_SEED).sdf \
 	  --textcfg $(PNR_BUILD)/canoas_top_seed$(PNR_SEED).config \
 	  --log $(PNR_BUILD)/pnr_seed$(PNR_SEED).log > /dev/null 2>&1 \
 	  || { tail -30 $(PNR_BUILD)/pnr_seed$(PNR_SEED).log; exit 1; }
