@@ -269,31 +269,31 @@ trip of 1,249 beats by 387 beats. A write that finds fewer than 8 free words
 is refused and treated as a framing error, so the slot is aborted and the
 link retrains, and data is never overwritten.
 
-The clock crossings of both links are listed in the following table. Bounds
-are in destination cycles.
+The clock crossings of both links are listed in the following table, with
+bounds of the kinds given in section 6.7.
 
-===========================  ===========  ===========  ======================  =====
+===========================  ===========  ===========  ======================  =============
 Signal                       Source       Destination  Method                  Bound
-===========================  ===========  ===========  ======================  =====
-ingress write pointer        rx_sclk      core         Gray, two flops         3
-ingress read pointer         core         rx_sclk      Gray, two flops, reg.   4
-flush request, cut pointer   core         rx_sclk      level, bundled data     3
-reset flush mark             core         rx_sclk      level, two flops        3
-flush acknowledge            rx_sclk      core         level, two flops        3
-first opened slot            rx_sclk      core         two flops, bundled      3
-rx alive, rx up              rx_sclk      core         level, two flops        3
-aligning (rx enable)         core         rx_sclk      level, two flops        3
-rx error, framing error      rx_sclk      core         toggle pulse            3
-forwarded clock heartbeat    rx_sclk      core         level, two flops        3
-egress write pointer         core         tx_sclk      Gray, two flops, reg.   4
-egress read pointer          tx_sclk      core         Gray, two flops         3
-length queue pointers        core, tx     tx, core     Gray, two flops         3
-credit message (26 bits)     core         tx_sclk      toggle handshake        6
-TX_RETRAIN, retrain count    core, tx     tx, core     toggle pulse            3
-tx alive, tx state           tx_sclk      core         level, two flops        3
-core reset into tx_sclk      core         tx_sclk      reset synchronizer      2
-credit lines                 far board    core         two flops, 8x sample    3
-===========================  ===========  ===========  ======================  =====
+===========================  ===========  ===========  ======================  =============
+ingress write pointer        rx_sclk      core         Gray, two flops         skew 6.67 ns
+ingress read pointer         core         rx_sclk      Gray, two flops, reg.   skew 6.67 ns
+flush request, cut pointer   core         rx_sclk      level, bundled data     data 2 cycles
+reset flush mark             core         rx_sclk      level, two flops        3 cycles
+flush acknowledge            rx_sclk      core         level, two flops        3 cycles
+first opened slot            rx_sclk      core         two flops, bundled      data 2 cycles
+rx alive, rx up              rx_sclk      core         level, two flops        3 cycles
+aligning (rx enable)         core         rx_sclk      level, two flops        3 cycles
+rx error, framing error      rx_sclk      core         toggle pulse            3 cycles
+forwarded clock heartbeat    rx_sclk      core         level, two flops        3 cycles
+egress write pointer         core         tx_sclk      Gray, two flops, reg.   skew 6.67 ns
+egress read pointer          tx_sclk      core         Gray, two flops         skew 6.67 ns
+length queue pointers        core, tx     tx, core     Gray, two flops         skew 6.67 ns
+credit message (26 bits)     core         tx_sclk      toggle handshake        data 2 cycles
+TX_RETRAIN, retrain count    core, tx     tx, core     toggle pulse            3 cycles
+tx alive, tx state           tx_sclk      core         level, two flops        3 cycles
+core reset into tx_sclk      core         tx_sclk      reset synchronizer      2 cycles
+credit lines                 far board    core         two flops, 8x sample    3 cycles
+===========================  ===========  ===========  ======================  =============
 
 A source and destination of "core, tx" and "tx, core" are the two
 directions of one crossing, tx standing for tx_sclk. Pulses closer than three destination cycles merge into one, which only the
@@ -627,18 +627,19 @@ The input slack is thin and rests entirely on assumed figures.
 6.7 Clock Crossings
 -------------------
 
-Every crossing between clock domains is synchronized and bounded. The
-crossings of the links are listed in section 3.6, and the others in the
-following table. Bounds are in destination cycles. nextpnr does not apply
-false-path constraints, so every crossing path is timed as a normal path,
-and the full-size run reports the routed delays.
+Every crossing between clock domains is synchronized, and the routed delays
+of its own nets are bounded. The crossings of the links are listed in
+section 3.6, and the others in the following table.
 
-==================================  ===============  ==================================  ==========
+==================================  ===============  ==================================  =============================
 Signal                              From, to         Method                              Bound
-==================================  ===============  ==================================  ==========
-Bridge to APB request               bridge, core     toggle handshake                    4 cycles
-APB completion and read data        core, bridge     toggle handshake, held data         4 cycles
-Stimulus words                      bridge, core     asynchronous FIFO, Gray pointers    3 cycles
+==================================  ===============  ==================================  =============================
+Host words and stimulus             bridge, core     asynchronous FIFO, Gray pointers    skew 10.0 ns, data 2 cycles
+Host words read pointer             core, bridge     Gray, two flops                     skew 10.0 ns
+Replies and read data               core, bridge     asynchronous FIFO, Gray pointers    skew 10.0 ns, data 2 cycles
+Replies read pointer                bridge, core     Gray, two flops                     skew 10.0 ns
+Core reset into the host FIFOs      core, bridge     reset synchronizer                  2 cycles
+Bridge reset into the host FIFOs    bridge, core     reset synchronizer                  2 cycles
 Reset release, core domain          board, core      two-flop synchronizer               2 cycles
 Reset release, bridge domain        board, bridge    two-flop synchronizer               2 cycles
 Reset release, sdram domain         board, sdram     two-flop synchronizer               2 cycles
@@ -646,17 +647,47 @@ Reset release, oscillator           board, osc       two-flop synchronizer      
 rx ready into the rx reset          osc, rx_sclk     two-flop synchronizer               2 cycles
 tx ready into the tx reset          osc, tx_sclk     two-flop synchronizer               2 cycles
 Divided domain                      core, divided    same clock with enable (FPGA)       0
-Trace entries, two FIFOs            core, sdram      asynchronous FIFO, Gray pointers    3 cycles
-Trace FIFO read pointers            sdram, core      Gray, two flops                     3 cycles
-Tags of dropped entries             sdram, core      asynchronous FIFO, Gray pointers    3 cycles
+Trace entries, two FIFOs            core, sdram      asynchronous FIFO, Gray pointers    skew 8.00 ns
+Trace FIFO read pointers            sdram, core      Gray, two flops                     skew 8.00 ns
+Core reset into the trace FIFOs     core, sdram      reset synchronizer                  2 cycles
+Tags of dropped entries             sdram, core      asynchronous FIFO, Gray pointers    skew 8.00 ns, data 3 cycles
+Tag FIFO read pointer               core, sdram      Gray, two flops                     skew 8.00 ns
 SDRAM ready to the trace capture    sdram, core      level, two flops                    3 cycles
 TRACE_CTRL.RESTART                  core, sdram      toggle pulse                        3 cycles
-Memory read request                 core, sdram      toggle handshake, held data         3 cycles
-Memory read data                    sdram, core      asynchronous FIFO, Gray pointers    3 cycles
-Memory read FIFO read pointer       core, sdram      Gray, two flops                     3 cycles
+Memory read request                 core, sdram      toggle handshake, held data         data 2 cycles
+Memory read data                    sdram, core      asynchronous FIFO, Gray pointers    skew 8.00 ns, data 2 cycles
+Memory read FIFO read pointer       core, sdram      Gray, two flops                     skew 8.00 ns
 Core or bridge reset, read path     core, sdram      reset synchronizer and two flops    4 cycles
-Trace status and write pointer      sdram, core      toggle handshake, held data         8 cycles
-==================================  ===============  ==================================  ==========
+SDRAM reset into the read path      sdram, core      reset synchronizer                  2 cycles
+Trace status and write pointer      sdram, core      toggle handshake, held data         data 2 cycles
+==================================  ===============  ==================================  =============================
+
+A bound has one of three kinds, and ``make crossings`` applies them to the
+routed netlist and SDF of a run.
+
+1. A Gray-coded pointer is bounded by the skew between its bits, from the
+   clock-to-out of the source flops to the data input of the first
+   synchronizer stage. The bound is the shorter of the source and
+   destination periods, so that at most one bit is in transition when the
+   destination samples.
+2. Bundled data is held in source flops or in LUT RAM while a request,
+   toggle or write pointer is synchronized. Its latest arrival at the
+   destination flops, plus their setup time, must come within the given
+   number of destination cycles, counted from the edge at which the
+   request's first stage can take it to the edge that takes the data. The
+   request's own routed delay would widen this window and is not credited,
+   so it stays as margin. Words in block RAM are read on the destination
+   clock and do not cross in the routing.
+3. A level, pulse or reset is bounded by its routed delay in destination
+   cycles.
+
+The first stage of a synchronizer must take its bit from exactly one flop of
+the source domain (or one pin), with no other logic in its cone. A crossing
+that the tables do not list fails the check, as does a row whose registers
+are not found in the netlist. The SDF of nextpnr holds no clock network
+delay and no write-to-read arc of LUT RAM, so both are left out of the
+figures. nextpnr does not apply false-path constraints, so every crossing
+path is also timed as a normal path.
 
 The trace writer sends TRACE_STATUS and TRACE_POINTER as one 27-bit value.
 A new value is taken only after the core side has acknowledged the last

@@ -23,8 +23,8 @@ pnr-seeds: $(FPGA_JSON)
 	$(PYTHON) tools/timing_summary.py --release \
 	  $(foreach seed,$(PNR_SEEDS),$(PNR_BUILD)/pnr_seed$(seed).log) | tee $(PNR_BUILD)/timing_summary.txt; \
 	  status=$${PIPESTATUS[0]}; \
-	  $(PYTHON) tools/crossings.py doc/specification.rst $(PNR_BUILD)/pnr_seed$(firstword $(PNR_SEEDS)).log \
-	    | tee $(PNR_BUILD)/crossings.txt; \
+	  $(PYTHON) tools/crossings.py doc/specification.rst $(PNR_BUILD)/routed_seed$(firstword $(PNR_SEEDS)).json \
+	    $(PNR_BUILD)/routed_seed$(firstword $(PNR_SEEDS)).sdf | tee $(PNR_BUILD)/crossings.txt; \
 	  status=$$(( status | $${PIPESTATUS[0]} )); \
 	  $(PYTHON) tools/io_registers.py $(PNR_BUILD)/routed_seed$(firstword $(PNR_SEEDS)).json \
 	    | tee $(PNR_BUILD)/io_registers.txt; \
@@ -41,6 +41,11 @@ io-registers:
 # ----------------------------------------------------------------------------
 # Clock crossings of one routed run against the specification's bounds
 # ----------------------------------------------------------------------------
-.PHONY: crossings
+.PHONY: crossings crossings-test
 crossings:
-	$(PYTHON) tools/crossings.py doc/specification.rst $(PNR_BUILD)/pnr_seed$(PNR_SEED).log
+	$(PYTHON) tools/crossings.py doc/specification.rst $(PNR_BUILD)/routed_seed$(PNR_SEED).json \
+	  $(PNR_BUILD)/routed_seed$(PNR_SEED).sdf | tee $(PNR_BUILD)/crossings.txt; exit $${PIPESTATUS[0]}
+
+# The check on a small routed design, also part of gated-clock-test in CI
+crossings-test:
+	BUILD=$(BUILD) $(PYTHON) -m pytest -q tests/flow/test_crossings.py

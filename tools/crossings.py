@@ -1,54 +1,148 @@
 #!/usr/bin/env python3
 # ============================================================================
-# crossings.py : routed clock-crossing delays against their bounds
+# crossings.py : routed delays of every clock crossing
 # ============================================================================
-"""Check every clock crossing of the specification against a nextpnr log.
+"""Check the clock crossings of the specification on a routed design.
 
-The crossing tables of the specification give each crossing's clocks and its
-bound in destination cycles. nextpnr reports one worst routed delay per pair
-of clocks ("Max delay posedge A -> posedge B : d ns"), so each crossing is
-listed with the worst delay of its clock pair, which bounds its own delay
-from above. The check fails on a crossing whose pair is missing from the
-log, on a delay above the bound, and on any line of the delay block or of a
-crossing table that it cannot parse.
+Reads the crossing tables of the specification, the routed netlist that
+nextpnr writes with --write and the SDF that it writes with --sdf.
 """
 
 import argparse
+import json
 import re
 import sys
+from collections import defaultdict
 
-# Specification clock names and the nets that nextpnr reports for them
+# ----------------------------------------------------------------------------
+# Clocks
+# ----------------------------------------------------------------------------
+# Clock nets of the image by specification name, with their frequency in MHz
 CLOCK_NETS = {
-    "core":     "clk_core",
-    "divided":  "clk_core",
-    "rx_sclk":  "rx_sclk",
-    "tx_sclk":  "tx_sclk",
-    "bridge":   "clk_bridge",
-    "sdram":    "clk_sdram",
-    "board":    "<async>",
-    "far board": "<async>",
-    "tx":       "tx_sclk",
-    "osc":      "CLK25",
+    "clk_core":   "core",
+    "rx_sclk":    "rx_sclk",
+    "tx_sclk":    "tx_sclk",
+    "clk_bridge": "bridge",
+    "clk_sdram":  "sdram",
+    "CLK25":      "osc",
 }
 
-DELAY_LINE = re.compile(
-    r"^Info: Max delay (<async>|posedge \S+|negedge \S+)\s+->\s+(<async>|posedge \S+|negedge \S+)\s*:\s*([0-9.]+) ns$")
-FREQ_LINE = re.compile(
-    r"^(?:Info|ERROR|Warning): Max frequency for clock\s+'([^']+)': ([0-9.]+) MHz \((PASS|FAIL) at ([0-9.]+) MHz\)$")
+FREQUENCY = {
+    "core":    50.0,
+    "rx_sclk": 150.0,
+    "tx_sclk": 150.0,
+    "bridge":  100.0,
+    "sdram":   125.0,
+    "osc":     25.0,
+}
+
+# Table spellings of the same clocks
+ALIASES = {
+    "divided":   "core",
+    "tx":        "tx_sclk",
+    "board":     "pin",
+    "far board": "pin",
+}
+
+# ----------------------------------------------------------------------------
+# Registers of every crossing in the image
+# ----------------------------------------------------------------------------
+# Roles: "gray", "request", "ack" and "bit" name the first synchronizer stage,
+# "reset" the flops of a reset synchronizer, and "data" the source registers
+# or LUT RAM of bundled data, whose destination flops are found from them.
+# A pattern matches a register name from its start.
+SB = "u_speed_bridge"
+TX = "u_link_tx"
+RX = "u_link_rx"
+HB = "u_usb_bridge"
+TW = "u_trace_writer"
+TC = "u_trace_capture"
+CR = "u_clock_reset"
+
+REGISTERS = {
+    # Links
+    "ingress write pointer":      [("gray", rf"{SB}\.u_write_gray\.meta\b")],
+    "ingress read pointer":       [("gray", rf"{SB}\.u_read_gray\.meta\b")],
+    "flush request, cut pointer": [("request", rf"{SB}\.u_flush_rx\.meta\b"),
+                                   ("data", rf"{SB}\.cut_ptr\b")],
+    "reset flush mark":           [("bit", rf"{SB}\.u_reset_flush_rx\.meta\b")],
+    "flush acknowledge":          [("bit", rf"{SB}\.u_flush_ack\.meta\b")],
+    "first opened slot":          [("request", rf"{SB}\.u_first_open\.meta\b"),
+                                   ("data", rf"{SB}\.first_open_slot\b")],
+    "rx alive, rx up":            [("bit", rf"{RX}\.u_rx_alive\.meta\b"),
+                                   ("bit", rf"{RX}\.u_rx_up\.meta\b")],
+    "aligning (rx enable)":       [("bit", rf"{RX}\.u_enable\.meta\b")],
+    "rx error, framing error":    [("bit", rf"{RX}\.u_rx_error\.u_sync\.meta\b"),
+                                   ("bit", rf"{RX}\.u_frame_error\.u_sync\.meta\b")],
+    "forwarded clock heartbeat":  [("bit", rf"{RX}\.u_beat\.meta\b")],
+    "egress write pointer":       [("gray", rf"{TX}\.u_write_gray\.meta\b")],
+    "egress read pointer":        [("gray", rf"{TX}\.u_read_gray\.meta\b")],
+    "length queue pointers":      [("gray", rf"{TX}\.u_length_write\.meta\b"),
+                                   ("gray", rf"{TX}\.u_length_read\.meta\b")],
+    "credit message (26 bits)":   [("request", rf"{TX}\.u_message\.u_request\.meta\b"),
+                                   ("ack", rf"{TX}\.u_message\.u_ack\.meta\b"),
+                                   ("data", rf"{TX}\.u_message\.held_data\b")],
+    "TX_RETRAIN, retrain count":  [("bit", rf"{TX}\.u_retrain\.u_sync\.meta\b"),
+                                   ("bit", rf"{TX}\.u_retrain_count\.u_sync\.meta\b")],
+    "tx alive, tx state":         [("bit", rf"{TX}\.u_tx_alive\.meta\b"),
+                                   ("bit", rf"{TX}\.u_state\.meta\b")],
+    "core reset into tx_sclk":    [("reset", rf"{TX}\.u_fifo_reset\.meta\b")],
+    "credit lines":               [("bit", r"(\S+\.)?u_credit_rx\.u_line\.meta\b")],
+
+    # Host bridge, resets and trace
+    "Host words and stimulus":    [("gray", rf"{HB}\.host_words\.wr_gray_meta\b"),
+                                   ("data", rf"{HB}\.host_words\.storage\b")],
+    "Host words read pointer":    [("gray", rf"{HB}\.host_words\.rd_gray_meta\b")],
+    "Replies and read data":      [("gray", rf"{HB}\.reply_words\.wr_gray_meta\b"),
+                                   ("data", rf"{HB}\.reply_words\.storage\b")],
+    "Replies read pointer":       [("gray", rf"{HB}\.reply_words\.rd_gray_meta\b")],
+    "Core reset into the host FIFOs":   [("reset", rf"{HB}\.bridge_reset_sync\b")],
+    "Bridge reset into the host FIFOs": [("reset", rf"{HB}\.core_reset_sync\b")],
+    "Reset release, core domain":   [("reset", rf"{CR}\.u_sync_core\.")],
+    "Reset release, bridge domain": [("reset", rf"{CR}\.u_sync_bridge\.")],
+    "Reset release, sdram domain":  [("reset", rf"{CR}\.u_sync_sdram\.")],
+    "Reset release, oscillator":    [("reset", rf"{CR}\.u_sync_osc\.")],
+    "rx ready into the rx reset":   [("reset", rf"{CR}\.u_sync_rx\.")],
+    "tx ready into the tx reset":   [("reset", rf"{CR}\.u_sync_tx\.")],
+    "Trace entries, two FIFOs":     [("gray", rf"{TC}\.(input|output)_fifo\.wr_gray_meta\b")],
+    "Trace FIFO read pointers":     [("gray", rf"{TC}\.(input|output)_fifo\.rd_gray_meta\b")],
+    "Core reset into the trace FIFOs": [("reset", rf"{TC}\.fifo_reset_sync\b")],
+    "Tags of dropped entries":      [("gray", rf"{TC}\.return_fifo\.wr_gray_meta\b"),
+                                     ("data", rf"{TC}\.return_fifo\.")],
+    "Tag FIFO read pointer":        [("gray", rf"{TC}\.return_fifo\.rd_gray_meta\b")],
+    "SDRAM ready to the trace capture": [("bit", rf"{TC}\.ready_sync\b")],
+    "TRACE_CTRL.RESTART":           [("bit", rf"{TW}\.u_restart\.u_sync\.meta\b")],
+    "Memory read request":          [("request", rf"{TW}\.u_read_request\.u_request\.meta\b"),
+                                     ("ack", rf"{TW}\.u_read_request\.u_ack\.meta\b"),
+                                     ("data", rf"{TW}\.u_read_request\.held_data\b")],
+    "Memory read data":             [("gray", rf"{TW}\.u_read_fifo\.u_wr_gray\.meta\b"),
+                                     ("data", rf"{TW}\.u_read_fifo\.storage\b")],
+    "Memory read FIFO read pointer": [("gray", rf"{TW}\.u_read_fifo\.u_rd_gray\.meta\b")],
+    "Core or bridge reset, read path": [("reset", rf"{TW}\.u_(link_reset_sdram|core_up_async)\.meta\b")],
+    "SDRAM reset into the read path": [("reset", rf"{TW}\.u_link_reset_core\.meta\b")],
+    "Trace status and write pointer": [("request", rf"{TW}\.u_status\.u_request\.meta\b"),
+                                       ("ack", rf"{TW}\.u_status\.u_ack\.meta\b"),
+                                       ("data", rf"{TW}\.u_status\.held_data\b")],
+}
+
+SYNCHRONIZER_ROLES = ("gray", "request", "ack", "bit")
 
 
 class CheckError(Exception):
     pass
 
 
-def net_name(endpoint):
-    """Clock net of a log endpoint, without edge and global-net decoration."""
-    if endpoint == "<async>":
-        return endpoint
-    name = endpoint.split(" ", 1)[1]
+def clock_of_net(name):
+    """Specification clock of a clock net, without global-net decoration."""
     name = name.replace("$glbnet$", "")
     name = re.sub(r"\$TRELLIS_IO_IN$", "", name)
-    return name
+    return CLOCK_NETS.get(name, "net " + name)
+
+
+def period(clock):
+    if clock not in FREQUENCY:
+        raise CheckError(f"no frequency for clock '{clock}'")
+    return 1000.0 / FREQUENCY[clock]
 
 
 # ----------------------------------------------------------------------------
@@ -71,7 +165,7 @@ def simple_tables(lines):
                     borders_seen += 1
                 elif line.strip():
                     cells = []
-                    for number, (left, right) in enumerate(spans):
+                    for number, (left, _) in enumerate(spans):
                         end = spans[number + 1][0] if number + 1 < len(spans) else len(line)
                         cells.append(line[left:end].strip())
                     if cells[0] == "" and rows:
@@ -84,21 +178,28 @@ def simple_tables(lines):
             index += 1
 
 
-def clock_list(text, line_number):
-    names = []
-    for part in re.split(r",\s*", text.strip()):
-        if part in CLOCK_NETS or part == "each":
-            names.append(part)
-        else:
-            raise CheckError(f"specification line {line_number}: unknown clock '{part}'")
-    return names
+def clock_name(text, line_number):
+    text = text.strip()
+    text = ALIASES.get(text, text)
+    if text != "pin" and text not in FREQUENCY:
+        raise CheckError(f"specification line {line_number}: unknown clock '{text}'")
+    return text
 
 
 def parse_bound(text, line_number):
-    match = re.match(r"^(\d+)(?: cycles?)?$", text.strip())
-    if not match:
-        raise CheckError(f"specification line {line_number}: bound '{text}' is not a cycle count")
-    return int(match.group(1))
+    """Bound cell as a dictionary of its parts."""
+    text = text.strip()
+    patterns = (
+        (r"^(\d+) cycles?$",                         ("cycles",)),
+        (r"^skew ([0-9.]+) ns$",                     ("skew",)),
+        (r"^skew ([0-9.]+) ns, data (\d+) cycles?$", ("skew", "data")),
+        (r"^data (\d+) cycles?$",                    ("data",)),
+    )
+    for pattern, names in patterns:
+        match = re.match(pattern, text)
+        if match:
+            return {name: float(value) for name, value in zip(names, match.groups())}
+    raise CheckError(f"specification line {line_number}: cannot read the bound '{text}'")
 
 
 def crossing_rows(spec_path):
@@ -110,23 +211,27 @@ def crossing_rows(spec_path):
             continue
         for row in rows[1:]:
             record = dict(zip(header, row))
-            signal = record.get("signal", "")
             if "from, to" in record:
-                parts = [p.strip() for p in record["from, to"].split(",")]
+                parts = record["from, to"].split(",")
                 if len(parts) != 2:
                     raise CheckError(f"specification line {line_number}: cannot read '{record['from, to']}'")
-                sources, destinations = [parts[0]], [parts[1]]
+                pairs = [(clock_name(parts[0], line_number), clock_name(parts[1], line_number))]
             elif "source" in record and "destination" in record:
-                sources = clock_list(record["source"], line_number)
-                destinations = clock_list(record["destination"], line_number)
+                sources = [clock_name(p, line_number) for p in record["source"].split(",")]
+                destinations = [clock_name(p, line_number) for p in record["destination"].split(",")]
+                if len(sources) != len(destinations):
+                    raise CheckError(f"specification line {line_number}: clock columns differ in length")
+                pairs = list(zip(sources, destinations))
             else:
                 raise CheckError(f"specification line {line_number}: crossing table without clock columns")
+            same_clock = "same clock" in record["method"]
             crossings.append({
-                "signal": signal,
-                "sources": sources,
-                "destinations": destinations,
+                "signal": record.get("signal", ""),
+                "line": line_number,
+                "pairs": pairs,
                 "method": record["method"],
-                "bound": parse_bound(record["bound"], line_number),
+                "same clock": same_clock,
+                "bound": None if same_clock else parse_bound(record["bound"], line_number),
             })
     if not crossings:
         raise CheckError("no crossing table found in the specification")
@@ -134,94 +239,451 @@ def crossing_rows(spec_path):
 
 
 # ----------------------------------------------------------------------------
-# nextpnr log
+# Routed netlist and SDF
 # ----------------------------------------------------------------------------
-def routed_delays(log_path):
-    """Clock constraints and the last (routed) block of Max delay lines."""
-    periods = {}
-    blocks = []
-    current = None
-    for number, line in enumerate(open(log_path, encoding="utf-8", errors="replace"), 1):
-        line = line.rstrip("\n")
-        frequency = FREQ_LINE.match(line)
-        if frequency:
-            periods[net_name("posedge " + frequency.group(1))] = 1000.0 / float(frequency.group(4))
-        if line.startswith("Info: Max delay"):
-            match = DELAY_LINE.match(line)
-            if not match:
-                raise CheckError(f"log line {number}: cannot parse '{line}'")
-            if current is None:
-                current = {}
-                blocks.append(current)
-            current[(net_name(match.group(1)), net_name(match.group(2)))] = float(match.group(3))
-        else:
-            current = None
-    if not blocks:
-        raise CheckError("the log has no Max delay lines (no routed timing report)")
-    if not periods:
-        raise CheckError("the log has no Max frequency lines")
-    return periods, blocks[-1]
+def unescape(text):
+    return re.sub(r"\\(.)", r"\1", text)
 
 
-# ----------------------------------------------------------------------------
-# Check
-# ----------------------------------------------------------------------------
-def pairs_of(crossing, all_clocks):
-    sources, destinations = crossing["sources"], crossing["destinations"]
-    if len(sources) == len(destinations) and len(sources) > 1:
-        pairs = list(zip(sources, destinations))
+def split_pin(text):
+    """Instance and pin of an SDF pin path, split at the last unescaped slash."""
+    match = re.match(r"^(.*[^\\])/([^/]+)$", text)
+    if not match:
+        raise CheckError(f"SDF: cannot read the pin '{text}'")
+    return unescape(match.group(1)), match.group(2)
+
+
+def delay_pair(texts):
+    """(min, max) in ns over the rise and fall triples of an SDF delay."""
+    values = []
+    for text in texts:
+        for number in text.split(":"):
+            if number:
+                values.append(float(number) / 1000.0)
+    if not values:
+        raise CheckError(f"SDF: empty delay {texts}")
+    return min(values), max(values)
+
+
+def read_sdf(path):
+    text = open(path, encoding="utf-8").read()
+    if "(DELAYFILE" not in text:
+        raise CheckError(f"{path} is not an SDF file")
+    timescale = re.search(r"\(TIMESCALE\s+(\S+)\)", text)
+    if not timescale or timescale.group(1) != "1ps":
+        raise CheckError(f"{path}: expected TIMESCALE 1ps")
+
+    interconnect = {}
+    for match in re.finditer(r"\(INTERCONNECT\s+(\S+)\s+(\S+)((?:\s+\([0-9.:]*\))+)\)", text):
+        driver = split_pin(match.group(1))
+        sink = split_pin(match.group(2))
+        interconnect[(driver, sink)] = delay_pair(re.findall(r"\(([0-9.:]*)\)", match.group(3)))
+
+    arcs = defaultdict(list)
+    setup = {}
+    for block in re.split(r"\n\s*\(CELL\b", text)[1:]:
+        match = re.match(r"\s*\(CELLTYPE\s+\"[^\"]+\"\)\s+\(INSTANCE\s*((?:\\.|[^)\\])*)\)", block)
+        if not match:
+            raise CheckError(f"SDF: cannot read the cell header '{block[:80].strip()}'")
+        instance = unescape(match.group(1).strip())
+        body = block[match.end():]
+        for arc in re.finditer(r"\(IOPATH\s+(\S+)\s+(\S+)((?:\s+\([0-9.:]*\))+)\)", body):
+            delays = delay_pair(re.findall(r"\(([0-9.:]*)\)", arc.group(3)))
+            arcs[instance].append((arc.group(1), arc.group(2), delays))
+        # nextpnr 0.11 writes the flop's data check in the hold field, so the
+        # larger of the two is taken as the setup time
+        for check in re.finditer(r"\(SETUPHOLD\s+\((?:posedge|negedge)\s+([^)\s]+)\)\s+"
+                                 r"\((?:posedge|negedge)\s+[^)\s]+\)\s+\(([0-9.:]*)\)\s+\(([0-9.:]*)\)", body):
+            key = (instance, check.group(1))
+            value = delay_pair([check.group(2), check.group(3)])[1]
+            setup[key] = max(setup.get(key, 0.0), value)
+    if not interconnect or not arcs:
+        raise CheckError(f"{path}: no INTERCONNECT or IOPATH entries")
+    return interconnect, arcs, setup
+
+
+class Design:
+    """Routed netlist with SDF delays, timed from each crossing's source flops."""
+
+    LAUNCH_PINS = {"CLK", "CLKA", "CLKB", "WCK", "SCLK", "ECLK"}
+    IO_TYPES = {"TRELLIS_IO", "IOLOGIC", "SIOLOGIC", "DELAYF", "DELAYG"}
+
+    def __init__(self, netlist_path, sdf_path):
+        data = json.load(open(netlist_path, encoding="utf-8"))
+        modules = data.get("modules", {})
+        if len(modules) != 1:
+            raise CheckError(f"{netlist_path}: expected one flattened module, found {len(modules)}")
+        top = next(iter(modules.values()))
+        self.cells = top["cells"]
+        self.interconnect, self.arcs, self.setup = read_sdf(sdf_path)
+
+        self.net_name = {}
+        for name, net in top["netnames"].items():
+            for bit in net["bits"]:
+                if isinstance(bit, int) and (bit not in self.net_name or net.get("hide_name", 0) == 0
+                                             and len(name) < len(self.net_name[bit])):
+                    self.net_name[bit] = name
+        self.driver = {}
+        for name, cell in self.cells.items():
+            for port, bits in cell["connections"].items():
+                if cell["port_directions"].get(port) == "output":
+                    for bit in bits:
+                        if isinstance(bit, int):
+                            self.driver[bit] = (name, port)
+
+        self.arcs_into = defaultdict(list)
+        self.launch = {}
+        for instance, arcs in self.arcs.items():
+            for source_pin, output, delays in arcs:
+                if source_pin in self.LAUNCH_PINS:
+                    self.launch[(instance, output)] = (source_pin, delays)
+                else:
+                    self.arcs_into[(instance, output)].append((source_pin, delays))
+
+        self.flops = {name: cell for name, cell in self.cells.items() if cell["type"] == "TRELLIS_FF"}
+        if not self.flops:
+            raise CheckError(f"{netlist_path}: no TRELLIS_FF cells (not a packed ECP5 netlist)")
+        missing = [name for name in self.flops if (name, "Q") not in self.launch]
+        if missing:
+            raise CheckError(f"SDF has no clock-to-out for {len(missing)} flops, first {missing[0]}")
+        self.untimed = set()
+        self.domain_memo = {}
+        self.arrival_memo = {}
+
+    # Names
+    def bit_of(self, cell, port):
+        bits = self.cells[cell]["connections"].get(port, [])
+        return bits[0] if bits and isinstance(bits[0], int) else None
+
+    def clock(self, cell):
+        port = "WCK" if "WCK" in self.cells[cell]["connections"] else "CLK"
+        bit = self.bit_of(cell, port)
+        if bit is None:
+            return None
+        return clock_of_net(self.net_name.get(bit, f"${bit}"))
+
+    def register_names(self, cell):
+        """Names of a register: its output net, and its cell name when that
+        was taken from the register itself. Synthesis names other cells
+        after any net nearby, so those names are not used."""
+        if self.cells[cell]["type"] != "TRELLIS_FF":
+            return [cell]
+        names = []
+        bit = self.bit_of(cell, "Q")
+        if bit is not None and bit in self.net_name:
+            names.append(self.net_name[bit])
+        own = re.match(r"^(.*)_TRELLIS_FF_Q(_\d+)?$", cell)
+        if own:
+            names.append(own.group(1))
+        return names or [cell]
+
+    # Sources
+    def source_of(self, cell, port):
+        """(source id, domain, launch delay) when an output pin starts a path."""
+        kind = self.cells[cell]["type"]
+        if (cell, port) in self.launch:
+            clock_pin, delays = self.launch[(cell, port)]
+            bit = self.bit_of(cell, clock_pin)
+            clock = clock_of_net(self.net_name.get(bit, f"${bit}")) if bit is not None else None
+            return cell, clock, delays
+        if kind in self.IO_TYPES:
+            return cell, "pin", (0.0, 0.0)
+        return None
+
+    def data_port(self, flop):
+        """A flop takes its data on DI from its own slice's LUT, or on M."""
+        return "M" if self.bit_of(flop, "M") is not None else "DI"
+
+    def sink_delay(self, driver, sink):
+        key = (driver, sink)
+        if key in self.interconnect:
+            return self.interconnect[key]
+        raise CheckError(f"SDF has no interconnect delay {driver[0]}/{driver[1]} -> {sink[0]}/{sink[1]}")
+
+    def fanin(self, cell, port):
+        """Driver pin and wire delay of an input pin, None for a constant."""
+        bit = self.bit_of(cell, port)
+        if bit is None or bit not in self.driver:
+            return None
+        driver = self.driver[bit]
+        return driver, self.sink_delay(driver, (cell, port))
+
+    def output_sources(self, cell, port):
+        """Launches and combinational inputs behind one output pin."""
+        launches = []
+        source = self.source_of(cell, port)
+        if source:
+            launches.append(source)
+        inputs = self.arcs_into.get((cell, port), [])
+        # LUT RAM is written on WCK and read through its address inputs, and
+        # the SDF gives no write-to-read arc, so its word launches with zero
+        # delay at the write clock edge
+        if self.cells[cell]["parameters"].get("MODE") == "DPRAM" and port == "F":
+            launches.append((cell, self.clock(cell), (0.0, 0.0)))
+        connected = any(self.bit_of(cell, name) is not None
+                        for name, direction in self.cells[cell]["port_directions"].items()
+                        if direction == "input")
+        if not launches and not inputs and connected:
+            self.untimed.add(self.cells[cell]["type"])
+        return launches, inputs
+
+    # Domains reaching a pin
+    def domains(self, cell, port):
+        key = (cell, port)
+        if key in self.domain_memo:
+            return self.domain_memo[key]
+        self.domain_memo[key] = frozenset()
+        found = set()
+        entry = self.fanin(cell, port)
+        if entry:
+            (driver_cell, driver_port), _ = entry
+            launches, inputs = self.output_sources(driver_cell, driver_port)
+            for _, domain, _ in launches:
+                found.add(domain)
+            for input_port, _ in inputs:
+                found |= self.domains(driver_cell, input_port)
+        result = frozenset(found)
+        self.domain_memo[key] = result
+        return result
+
+    # Arrival at a pin from each foreign source: (max, min, cells on the path)
+    def arrivals(self, cell, port, own):
+        key = (cell, port, own)
+        if key in self.arrival_memo:
+            return self.arrival_memo[key]
+        self.arrival_memo[key] = {}
+        result = {}
+        entry = self.fanin(cell, port)
+        if entry:
+            (driver_cell, driver_port), (wire_min, wire_max) = entry
+            launches, inputs = self.output_sources(driver_cell, driver_port)
+            for source, domain, (launch_min, launch_max) in launches:
+                if domain != own:
+                    merge(result, source, domain, launch_max + wire_max, launch_min + wire_min, 0)
+            for input_port, (arc_min, arc_max) in inputs:
+                if not self.domains(driver_cell, input_port) - {own}:
+                    continue
+                for source, (domain, late, early, depth) in self.arrivals(driver_cell, input_port, own).items():
+                    merge(result, source, domain, late + arc_max + wire_max, early + arc_min + wire_min, depth + 1)
+        self.arrival_memo[key] = result
+        return result
+
+
+def merge(table, source, domain, late, early, depth):
+    if source in table:
+        old = table[source]
+        table[source] = (domain, max(old[1], late), min(old[2], early), max(old[3], depth))
     else:
-        pairs = [(s, d) for s in sources for d in destinations]
-    expanded = []
-    for source, destination in pairs:
-        if destination == "each":
-            for clock in sorted(all_clocks):
-                expanded.append((CLOCK_NETS[source], clock))
-        else:
-            expanded.append((CLOCK_NETS[source], CLOCK_NETS[destination]))
-    return expanded
+        table[source] = (domain, late, early, depth)
+
+
+# ----------------------------------------------------------------------------
+# Crossing endpoints
+# ----------------------------------------------------------------------------
+class Endpoint:
+    def __init__(self, design, flop, port):
+        self.flop = flop
+        self.port = port
+        self.names = design.register_names(flop)
+        self.clock = design.clock(flop)
+        self.sources = design.arrivals(flop, port, self.clock)
+        self.setup = design.setup.get((flop, port), 0.0)
+
+    @property
+    def name(self):
+        return self.names[0]
+
+    def late(self):
+        return max(value[1] for value in self.sources.values())
+
+    def early(self):
+        return min(value[2] for value in self.sources.values())
+
+    def domains(self):
+        return {value[0] for value in self.sources.values()}
+
+
+def crossing_endpoints(design):
+    """Every flop input reached from a flop or RAM of another clock."""
+    endpoints = []
+    for flop in design.flops:
+        own = design.clock(flop)
+        for port in (design.data_port(flop), "CE", "LSR"):
+            if design.bit_of(flop, port) is None:
+                continue
+            foreign = design.domains(flop, port) - {own, "pin", None}
+            if foreign:
+                endpoints.append(Endpoint(design, flop, port))
+    return endpoints
+
+
+def matches(pattern, names):
+    return any(re.match(pattern, name) for name in names)
+
+
+# ----------------------------------------------------------------------------
+# Checks of one row
+# ----------------------------------------------------------------------------
+class Report:
+    def __init__(self):
+        self.failures = 0
+        self.lines = []
+
+    def add(self, signal, part, source, destination, figure, bound, result):
+        self.failures += result.startswith("FAIL")
+        self.lines.append(f"{signal[:34]:<34} {part:<10} {source:<8} {destination:<8} "
+                          f"{figure:>9} {bound:>9}  {result}")
+
+
+def endpoints_for(design, endpoints, role, pattern):
+    """Endpoints of one role, with the flops that match but cross nothing."""
+    if role == "data":
+        found = [e for e in endpoints
+                 if e.port != "LSR" and all(matches(pattern, design.register_names(source))
+                                            for source in e.sources)]
+        return found, []
+    data = role != "reset"
+    found = [e for e in endpoints if (e.port != "LSR") == data and matches(pattern, e.names)]
+    seen = {e.flop for e in found}
+    idle = []
+    for flop in design.flops:
+        if flop not in seen and matches(pattern, design.register_names(flop)):
+            endpoint = Endpoint(design, flop, design.data_port(flop) if data else "LSR")
+            if endpoint.sources:
+                found.append(endpoint)
+            else:
+                idle.append(flop)
+
+    # Later stages of a reset synchronizer, which synthesis may rename
+    if role == "reset":
+        stages = {design.bit_of(e.flop, "Q"): design.bit_of(e.flop, "LSR") for e in found}
+        for flop in design.flops:
+            data = design.bit_of(flop, design.data_port(flop))
+            if flop not in seen and data in stages and design.bit_of(flop, "LSR") == stages[data] \
+                    and flop not in {e.flop for e in found}:
+                found.append(Endpoint(design, flop, "LSR"))
+    return found, idle
+
+
+def check_row(design, endpoints, crossing, report, claimed):
+    signal = crossing["signal"]
+    pairs = crossing["pairs"]
+    if crossing["same clock"]:
+        report.add(signal, "", "", "", "", "", "not a crossing in the image (same clock with enable)")
+        return
+    if signal not in REGISTERS:
+        report.add(signal, "", "", "", "", "", "FAIL: no registers known for this row")
+        return
+    roles = REGISTERS[signal]
+    bound = crossing["bound"]
+    if not roles:
+        report.add(signal, "", "", "", "", "", "FAIL: no registers known for this row")
+        return
+    kinds = {role for role, _ in roles}
+    if "skew" in bound and "gray" not in kinds or "data" in bound and "data" not in kinds \
+            or "cycles" in bound and kinds & {"gray", "data"}:
+        report.add(signal, "", "", "", "", "", f"FAIL: bound does not suit its registers ({', '.join(sorted(kinds))})")
+        return
+
+    for role, pattern in roles:
+        found, idle = endpoints_for(design, endpoints, role, pattern)
+        for flop in idle:
+            report.add(signal, role, "", "", "", "", f"FAIL: {flop} is fed by no flop of another clock")
+        if not found:
+            report.add(signal, role, "", "", "missing", "", f"FAIL: no crossing register matches {pattern}")
+            continue
+        for endpoint in found:
+            claimed.add((endpoint.flop, endpoint.port))
+
+        # Clock pairs
+        wrong = False
+        for endpoint in found:
+            for source, (domain, *_) in endpoint.sources.items():
+                pair = (endpoint.clock, domain) if role == "ack" else (domain, endpoint.clock)
+                if pair not in pairs:
+                    report.add(signal, role, str(domain), str(endpoint.clock), "", "",
+                               f"FAIL: {endpoint.name} is fed from {source} on a clock that the row does not list")
+                    wrong = True
+        if wrong:
+            continue
+
+        # Synchronizer first stages take exactly one foreign flop
+        if role in SYNCHRONIZER_ROLES:
+            for endpoint in found:
+                if len(endpoint.sources) != 1:
+                    report.add(signal, role, "", endpoint.clock, "", "",
+                               f"FAIL: {endpoint.name} takes {len(endpoint.sources)} foreign sources through logic")
+                    wrong = True
+            if wrong:
+                continue
+
+        groups = defaultdict(list)
+        for endpoint in found:
+            domain = next(iter(endpoint.sources.values()))[0]
+            groups[(domain, endpoint.clock)].append(endpoint)
+        for (source, destination), members in sorted(groups.items(), key=str):
+            late = max(e.late() for e in members)
+            if role == "gray":
+                limit = min(period(c) for c in (source, destination) if c != "pin")
+                skew = late - min(e.early() for e in members)
+                if bound["skew"] > limit + 0.005:
+                    report.add(signal, "gray", source, destination, f"{skew:.2f}", f"{bound['skew']:.2f}",
+                               f"FAIL: the table bound exceeds the shorter period {limit:.2f} ns")
+                    continue
+                result = "pass" if skew <= bound["skew"] else "FAIL"
+                report.add(signal, f"gray/{len(members)}", source, destination, f"{skew:.2f}",
+                           f"{bound['skew']:.2f}", result)
+            elif role == "data":
+                setup = max(e.setup for e in members)
+                limit = bound["data"] * period(destination) - setup
+                result = "pass" if late <= limit else "FAIL"
+                report.add(signal, f"data/{len(members)}", source, destination, f"{late:.2f}",
+                           f"{limit:.2f}", result)
+            elif role in ("request", "ack"):
+                report.add(signal, f"{role}/{len(members)}", source, destination, f"{late:.2f}", "",
+                           "found, delay not credited")
+            else:
+                limit = bound["cycles"] * period(destination)
+                result = "pass" if late <= limit else "FAIL"
+                report.add(signal, f"{role}/{len(members)}", source, destination, f"{late:.2f}", f"{limit:.2f}", result)
 
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("spec", help="specification with the crossing tables")
-    parser.add_argument("log", help="nextpnr log of a routed run")
+    parser.add_argument("netlist", help="routed netlist written by nextpnr --write")
+    parser.add_argument("sdf", help="routed delays written by nextpnr --sdf")
     args = parser.parse_args()
 
+    sys.setrecursionlimit(200000)
+    report = Report()
     try:
         crossings = crossing_rows(args.spec)
-        periods, delays = routed_delays(args.log)
-    except (OSError, CheckError) as error:
+        design = Design(args.netlist, args.sdf)
+        endpoints = crossing_endpoints(design)
+        claimed = set()
+        for crossing in crossings:
+            check_row(design, endpoints, crossing, report, claimed)
+    except (OSError, ValueError, KeyError, CheckError) as error:
         print(f"crossings: FAIL: {error}")
         return 1
 
-    failures = 0
-    print(f"{'Signal':<32} {'From':<10} {'To':<10} {'Delay ns':>9} {'Bound ns':>9}  Result")
-    for crossing in crossings:
-        if "same clock" in crossing["method"]:
-            print(f"{crossing['signal']:<32} {'':<10} {'':<10} {'':>9} {'':>9}  "
-                  "not a crossing in the image (same clock with enable)")
-            continue
-        pairs = pairs_of(crossing, [c for c in periods if c != "<async>"])
-        for source, destination in pairs:
-            if destination not in periods:
-                print(f"{crossing['signal']:<32} {source:<10} {destination:<10} {'':>9} {'':>9}  "
-                      "FAIL: destination clock not in the log")
-                failures += 1
-                continue
-            bound = crossing["bound"] * periods[destination]
-            delay = delays.get((source, destination))
-            if delay is None:
-                print(f"{crossing['signal']:<32} {source:<10} {destination:<10} {'missing':>9} "
-                      f"{bound:9.2f}  FAIL: no routed path between these clocks in the log")
-                failures += 1
-                continue
-            result = "pass" if delay <= bound else "FAIL"
-            failures += result == "FAIL"
-            print(f"{crossing['signal']:<32} {source:<10} {destination:<10} {delay:9.2f} {bound:9.2f}  {result}")
+    # Crossings that no row lists
+    unlisted = defaultdict(set)
+    for endpoint in endpoints:
+        if (endpoint.flop, endpoint.port) not in claimed:
+            register = re.sub(r"\[\d+\]$", "", endpoint.name)
+            unlisted[(register, endpoint.port)] |= endpoint.domains()
+    for (register, port), domains in sorted(unlisted.items()):
+        report.add("not in the tables", port, ",".join(sorted(map(str, domains))), "", "", "",
+                   f"FAIL: {register} crosses clocks")
 
-    print(f"crossings: {'PASS' if failures == 0 else 'FAIL'} ({failures} failing)")
-    return 1 if failures else 0
+    print(f"{'Signal':<34} {'Part':<10} {'From':<8} {'To':<8} {'Figure ns':>9} {'Bound ns':>9}  Result")
+    print("\n".join(report.lines))
+    if design.untimed:
+        print(f"cells without timing arcs, not followed: {', '.join(sorted(design.untimed))}")
+    print(f"crossings: {'PASS' if report.failures == 0 else 'FAIL'} ({report.failures} failing)")
+    return 1 if report.failures else 0
 
 
 if __name__ == "__main__":
