@@ -287,7 +287,7 @@ rx error, framing error      rx_sclk      core         toggle pulse            3
 forwarded clock heartbeat    rx_sclk      core         level, two flops        3 cycles
 egress write pointer         core         tx_sclk      Gray, two flops, reg.   skew 6.67 ns
 egress read pointer          tx_sclk      core         Gray, two flops         skew 6.67 ns
-length queue pointers        core, tx     tx, core     Gray, two flops         skew 6.67 ns
+length queue                 core, tx     tx, core     LUT RAM, Gray pointers  skew 6.67 ns, data 2 cycles
 credit message (26 bits)     core         tx_sclk      toggle handshake        data 2 cycles
 TX_RETRAIN, retrain count    core, tx     tx, core     toggle pulse            3 cycles
 tx alive, tx state           tx_sclk      core         level, two flops        3 cycles
@@ -640,6 +640,7 @@ Replies and read data               core, bridge     asynchronous FIFO, Gray poi
 Replies read pointer                bridge, core     Gray, two flops                     skew 10.0 ns
 Core reset into the host FIFOs      core, bridge     reset synchronizer                  2 cycles
 Bridge reset into the host FIFOs    bridge, core     reset synchronizer                  2 cycles
+Ingress clock activity              rx_sclk, osc     level, two flops and edge detect    3 cycles
 Reset release, core domain          board, core      two-flop synchronizer               2 cycles
 Reset release, bridge domain        board, bridge    two-flop synchronizer               2 cycles
 Reset release, sdram domain         board, sdram     two-flop synchronizer               2 cycles
@@ -657,8 +658,10 @@ TRACE_CTRL.RESTART                  core, sdram      toggle pulse               
 Memory read request                 core, sdram      toggle handshake, held data         data 2 cycles
 Memory read data                    sdram, core      asynchronous FIFO, Gray pointers    skew 8.00 ns, data 2 cycles
 Memory read FIFO read pointer       core, sdram      Gray, two flops                     skew 8.00 ns
-Core or bridge reset, read path     core, sdram      reset synchronizer and two flops    4 cycles
-SDRAM reset into the read path      sdram, core      reset synchronizer                  2 cycles
+Core or bridge reset, read path     core or bridge,  reset synchronizer and two flops    4 cycles
+                                    sdram
+SDRAM or bridge reset, read path    sdram or         reset synchronizer                  2 cycles
+                                    bridge, core
 Trace status and write pointer      sdram, core      toggle handshake, held data         data 2 cycles
 ==================================  ===============  ==================================  =============================
 
@@ -682,7 +685,8 @@ routed netlist and SDF of a run.
    cycles.
 
 The first stage of a synchronizer must take its bit from exactly one flop of
-the source domain (or one pin), with no other logic in its cone. A crossing
+the source domain (or one pin or PLL lock output), through at most one LUT.
+A clock cell written as "core or bridge" takes either clock. A crossing
 that the tables do not list fails the check, as does a row whose registers
 are not found in the netlist. The SDF of nextpnr holds no clock network
 delay and no write-to-read arc of LUT RAM, so both are left out of the

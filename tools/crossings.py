@@ -2,11 +2,7 @@
 # ============================================================================
 # crossings.py : routed delays of every clock crossing
 # ============================================================================
-"""Check the clock crossings of the specification on a routed design.
-
-Reads the crossing tables of the specification, the routed netlist that
-nextpnr writes with --write and the SDF that it writes with --sdf.
-"""
+"""Check the clock crossings of the specification on a routed design."""
 
 import argparse
 import json
@@ -48,10 +44,10 @@ ALIASES = {
 # Registers of every crossing in the image
 # ----------------------------------------------------------------------------
 # Roles: "gray", "request", "ack" and "bit" name the first synchronizer stage,
-# "reset" the flops of a reset synchronizer, and "data" the source registers
-# or LUT RAM of bundled data, whose destination flops are found from them.
+# "reset" the flops of a reset synchronizer, and "data" the source registers,
+# LUT RAM or destination flops of bundled data.
 # A pattern matches a register name from its start.
-SB = "u_speed_bridge"
+SB = "u_link_rx.u_bridge"
 TX = "u_link_tx"
 RX = "u_link_rx"
 HB = "u_usb_bridge"
@@ -64,7 +60,7 @@ REGISTERS = {
     "ingress write pointer":      [("gray", rf"{SB}\.u_write_gray\.meta\b")],
     "ingress read pointer":       [("gray", rf"{SB}\.u_read_gray\.meta\b")],
     "flush request, cut pointer": [("request", rf"{SB}\.u_flush_rx\.meta\b"),
-                                   ("data", rf"{SB}\.cut_ptr\b")],
+                                   ("data", rf"{SB}\.(cut_ptr|write_ptr|write_gray|write_address)\b")],
     "reset flush mark":           [("bit", rf"{SB}\.u_reset_flush_rx\.meta\b")],
     "flush acknowledge":          [("bit", rf"{SB}\.u_flush_ack\.meta\b")],
     "first opened slot":          [("request", rf"{SB}\.u_first_open\.meta\b"),
@@ -77,8 +73,9 @@ REGISTERS = {
     "forwarded clock heartbeat":  [("bit", rf"{RX}\.u_beat\.meta\b")],
     "egress write pointer":       [("gray", rf"{TX}\.u_write_gray\.meta\b")],
     "egress read pointer":        [("gray", rf"{TX}\.u_read_gray\.meta\b")],
-    "length queue pointers":      [("gray", rf"{TX}\.u_length_write\.meta\b"),
-                                   ("gray", rf"{TX}\.u_length_read\.meta\b")],
+    "length queue":               [("gray", rf"{TX}\.u_length_write\.meta\b"),
+                                   ("gray", rf"{TX}\.u_length_read\.meta\b"),
+                                   ("data", rf"{TX}\.length_memory\b")],
     "credit message (26 bits)":   [("request", rf"{TX}\.u_message\.u_request\.meta\b"),
                                    ("ack", rf"{TX}\.u_message\.u_ack\.meta\b"),
                                    ("data", rf"{TX}\.u_message\.held_data\b")],
@@ -87,7 +84,7 @@ REGISTERS = {
     "tx alive, tx state":         [("bit", rf"{TX}\.u_tx_alive\.meta\b"),
                                    ("bit", rf"{TX}\.u_state\.meta\b")],
     "core reset into tx_sclk":    [("reset", rf"{TX}\.u_fifo_reset\.meta\b")],
-    "credit lines":               [("bit", r"(\S+\.)?u_credit_rx\.u_line\.meta\b")],
+    "credit lines":               [("bit", rf"{TX}\.u_credit\.u_line\.meta\b")],
 
     # Host bridge, resets and trace
     "Host words and stimulus":    [("gray", rf"{HB}\.host_words\.wr_gray_meta\b"),
@@ -96,21 +93,22 @@ REGISTERS = {
     "Replies and read data":      [("gray", rf"{HB}\.reply_words\.wr_gray_meta\b"),
                                    ("data", rf"{HB}\.reply_words\.storage\b")],
     "Replies read pointer":       [("gray", rf"{HB}\.reply_words\.rd_gray_meta\b")],
-    "Core reset into the host FIFOs":   [("reset", rf"{HB}\.bridge_reset_sync\b")],
-    "Bridge reset into the host FIFOs": [("reset", rf"{HB}\.core_reset_sync\b")],
-    "Reset release, core domain":   [("reset", rf"{CR}\.u_sync_core\.")],
-    "Reset release, bridge domain": [("reset", rf"{CR}\.u_sync_bridge\.")],
-    "Reset release, sdram domain":  [("reset", rf"{CR}\.u_sync_sdram\.")],
-    "Reset release, oscillator":    [("reset", rf"{CR}\.u_sync_osc\.")],
-    "rx ready into the rx reset":   [("reset", rf"{CR}\.u_sync_rx\.")],
-    "tx ready into the tx reset":   [("reset", rf"{CR}\.u_sync_tx\.")],
+    "Core reset into the host FIFOs":   [("reset", rf"{HB}\.bridge_reset_sync\[0\]")],
+    "Bridge reset into the host FIFOs": [("reset", rf"{HB}\.core_reset_sync\[0\]")],
+    "Ingress clock activity":       [("bit", rf"{CR}\.rx_tick_sync\[0\]")],
+    "Reset release, core domain":   [("reset", rf"{CR}\.u_sync_(core|div)\.stages\[0\]")],
+    "Reset release, bridge domain": [("reset", rf"{CR}\.u_sync_bridge\.stages\[0\]")],
+    "Reset release, sdram domain":  [("reset", rf"{CR}\.u_sync_sdram\.stages\[0\]")],
+    "Reset release, oscillator":    [("reset", rf"{CR}\.u_sync_(osc|tx_osc)\.stages\[0\]")],
+    "rx ready into the rx reset":   [("reset", rf"{CR}\.u_sync_rx\.stages\[0\]")],
+    "tx ready into the tx reset":   [("reset", rf"{CR}\.u_sync_tx\.stages\[0\]")],
     "Trace entries, two FIFOs":     [("gray", rf"{TC}\.(input|output)_fifo\.wr_gray_meta\b")],
     "Trace FIFO read pointers":     [("gray", rf"{TC}\.(input|output)_fifo\.rd_gray_meta\b")],
-    "Core reset into the trace FIFOs": [("reset", rf"{TC}\.fifo_reset_sync\b")],
+    "Core reset into the trace FIFOs": [("reset", rf"{TC}\.fifo_reset_sync\[0\]")],
     "Tags of dropped entries":      [("gray", rf"{TC}\.return_fifo\.wr_gray_meta\b"),
-                                     ("data", rf"{TC}\.return_fifo\.")],
+                                     ("data", rf"{TC}\.return_fifo\.g_lut\.storage\b")],
     "Tag FIFO read pointer":        [("gray", rf"{TC}\.return_fifo\.rd_gray_meta\b")],
-    "SDRAM ready to the trace capture": [("bit", rf"{TC}\.ready_sync\b")],
+    "SDRAM ready to the trace capture": [("bit", rf"{TC}\.ready_sync\[0\]")],
     "TRACE_CTRL.RESTART":           [("bit", rf"{TW}\.u_restart\.u_sync\.meta\b")],
     "Memory read request":          [("request", rf"{TW}\.u_read_request\.u_request\.meta\b"),
                                      ("ack", rf"{TW}\.u_read_request\.u_ack\.meta\b"),
@@ -119,7 +117,7 @@ REGISTERS = {
                                      ("data", rf"{TW}\.u_read_fifo\.storage\b")],
     "Memory read FIFO read pointer": [("gray", rf"{TW}\.u_read_fifo\.u_rd_gray\.meta\b")],
     "Core or bridge reset, read path": [("reset", rf"{TW}\.u_(link_reset_sdram|core_up_async)\.meta\b")],
-    "SDRAM reset into the read path": [("reset", rf"{TW}\.u_link_reset_core\.meta\b")],
+    "SDRAM or bridge reset, read path": [("reset", rf"{TW}\.u_link_reset_core\.meta\b")],
     "Trace status and write pointer": [("request", rf"{TW}\.u_status\.u_request\.meta\b"),
                                        ("ack", rf"{TW}\.u_status\.u_ack\.meta\b"),
                                        ("data", rf"{TW}\.u_status\.held_data\b")],
@@ -178,12 +176,15 @@ def simple_tables(lines):
             index += 1
 
 
-def clock_name(text, line_number):
-    text = text.strip()
-    text = ALIASES.get(text, text)
-    if text != "pin" and text not in FREQUENCY:
-        raise CheckError(f"specification line {line_number}: unknown clock '{text}'")
-    return text
+def clock_names(text, line_number):
+    """Clocks of one table cell, where "core or bridge" names either."""
+    names = []
+    for part in text.split(" or "):
+        name = ALIASES.get(part.strip(), part.strip())
+        if name != "pin" and name not in FREQUENCY:
+            raise CheckError(f"specification line {line_number}: unknown clock '{part.strip()}'")
+        names.append(name)
+    return names
 
 
 def parse_bound(text, line_number):
@@ -215,13 +216,15 @@ def crossing_rows(spec_path):
                 parts = record["from, to"].split(",")
                 if len(parts) != 2:
                     raise CheckError(f"specification line {line_number}: cannot read '{record['from, to']}'")
-                pairs = [(clock_name(parts[0], line_number), clock_name(parts[1], line_number))]
+                pairs = [(source, destination) for source in clock_names(parts[0], line_number)
+                         for destination in clock_names(parts[1], line_number)]
             elif "source" in record and "destination" in record:
-                sources = [clock_name(p, line_number) for p in record["source"].split(",")]
-                destinations = [clock_name(p, line_number) for p in record["destination"].split(",")]
+                sources = [clock_names(p, line_number) for p in record["source"].split(",")]
+                destinations = [clock_names(p, line_number) for p in record["destination"].split(",")]
                 if len(sources) != len(destinations):
                     raise CheckError(f"specification line {line_number}: clock columns differ in length")
-                pairs = list(zip(sources, destinations))
+                pairs = [(source, destination) for column_sources, column_destinations in zip(sources, destinations)
+                         for source in column_sources for destination in column_destinations]
             else:
                 raise CheckError(f"specification line {line_number}: crossing table without clock columns")
             same_clock = "same clock" in record["method"]
@@ -293,10 +296,10 @@ def read_sdf(path):
         # nextpnr 0.11 writes the flop's data check in the hold field, so the
         # larger of the two is taken as the setup time
         for check in re.finditer(r"\(SETUPHOLD\s+\((?:posedge|negedge)\s+([^)\s]+)\)\s+"
-                                 r"\((?:posedge|negedge)\s+[^)\s]+\)\s+\(([0-9.:]*)\)\s+\(([0-9.:]*)\)", body):
+                                 r"\((?:posedge|negedge)\s+([^)\s]+)\)\s+\(([0-9.:]*)\)\s+\(([0-9.:]*)\)", body):
             key = (instance, check.group(1))
-            value = delay_pair([check.group(2), check.group(3)])[1]
-            setup[key] = max(setup.get(key, 0.0), value)
+            value = delay_pair([check.group(3), check.group(4)])[1]
+            setup[key] = (max(setup.get(key, (0.0,))[0], value), check.group(2))
     if not interconnect or not arcs:
         raise CheckError(f"{path}: no INTERCONNECT or IOPATH entries")
     return interconnect, arcs, setup
@@ -306,7 +309,8 @@ class Design:
     """Routed netlist with SDF delays, timed from each crossing's source flops."""
 
     LAUNCH_PINS = {"CLK", "CLKA", "CLKB", "WCK", "SCLK", "ECLK"}
-    IO_TYPES = {"TRELLIS_IO", "IOLOGIC", "SIOLOGIC", "DELAYF", "DELAYG"}
+    CAPTURE_TYPES = {"TRELLIS_FF", "TRELLIS_COMB", "DP16KD"}
+    ASYNC_TYPES = {"TRELLIS_IO", "IOLOGIC", "SIOLOGIC", "DELAYF", "DELAYG", "EHXPLLL"}
 
     def __init__(self, netlist_path, sdf_path):
         data = json.load(open(netlist_path, encoding="utf-8"))
@@ -340,6 +344,10 @@ class Design:
                 else:
                     self.arcs_into[(instance, output)].append((source_pin, delays))
 
+        self.checked = defaultdict(list)
+        for instance, pin in self.setup:
+            self.checked[instance].append(pin)
+
         self.flops = {name: cell for name, cell in self.cells.items() if cell["type"] == "TRELLIS_FF"}
         if not self.flops:
             raise CheckError(f"{netlist_path}: no TRELLIS_FF cells (not a packed ECP5 netlist)")
@@ -355,12 +363,21 @@ class Design:
         bits = self.cells[cell]["connections"].get(port, [])
         return bits[0] if bits and isinstance(bits[0], int) else None
 
-    def clock(self, cell):
-        port = "WCK" if "WCK" in self.cells[cell]["connections"] else "CLK"
-        bit = self.bit_of(cell, port)
+    def clock(self, cell, port=None):
+        """Clock of a flop or LUT RAM, or the clock that checks one input."""
+        pin = "WCK" if "WCK" in self.cells[cell]["connections"] else "CLK"
+        if port is not None and (cell, port) in self.setup:
+            pin = self.setup[(cell, port)][1]
+        bit = self.bit_of(cell, pin)
         if bit is None:
             return None
         return clock_of_net(self.net_name.get(bit, f"${bit}"))
+
+    def capture_pins(self, cell):
+        """Inputs of a flop, LUT RAM or block RAM that a clock checks."""
+        if self.cells[cell]["type"] not in self.CAPTURE_TYPES:
+            return []
+        return [pin for pin in self.checked.get(cell, []) if self.bit_of(cell, pin) is not None]
 
     def register_names(self, cell):
         """Names of a register: its output net, and its cell name when that
@@ -386,7 +403,7 @@ class Design:
             bit = self.bit_of(cell, clock_pin)
             clock = clock_of_net(self.net_name.get(bit, f"${bit}")) if bit is not None else None
             return cell, clock, delays
-        if kind in self.IO_TYPES:
+        if kind in self.ASYNC_TYPES:
             return cell, "pin", (0.0, 0.0)
         return None
 
@@ -485,35 +502,23 @@ class Endpoint:
         self.flop = flop
         self.port = port
         self.names = design.register_names(flop)
-        self.clock = design.clock(flop)
+        self.clock = design.clock(flop, port)
         self.sources = design.arrivals(flop, port, self.clock)
-        self.setup = design.setup.get((flop, port), 0.0)
+        self.setup = design.setup.get((flop, port), (0.0, None))[0]
 
     @property
     def name(self):
         return self.names[0]
 
-    def late(self):
-        return max(value[1] for value in self.sources.values())
-
-    def early(self):
-        return min(value[2] for value in self.sources.values())
-
-    def domains(self):
-        return {value[0] for value in self.sources.values()}
-
 
 def crossing_endpoints(design):
-    """Every flop input reached from a flop or RAM of another clock."""
+    """Every captured input reached from a flop or RAM of another clock."""
     endpoints = []
-    for flop in design.flops:
-        own = design.clock(flop)
-        for port in (design.data_port(flop), "CE", "LSR"):
-            if design.bit_of(flop, port) is None:
-                continue
-            foreign = design.domains(flop, port) - {own, "pin", None}
-            if foreign:
-                endpoints.append(Endpoint(design, flop, port))
+    for cell in design.cells:
+        for port in design.capture_pins(cell):
+            own = design.clock(cell, port)
+            if design.domains(cell, port) - {own, "pin", None}:
+                endpoints.append(Endpoint(design, cell, port))
     return endpoints
 
 
@@ -536,12 +541,23 @@ class Report:
 
 
 def endpoints_for(design, endpoints, role, pattern):
-    """Endpoints of one role, with the flops that match but cross nothing."""
+    """(endpoint, sources) of one role, with the flops that match but cross
+    nothing. Bundled data takes the sources that match, or every source of a
+    destination that matches, on the row's own clock pairs."""
     if role == "data":
-        found = [e for e in endpoints
-                 if e.port != "LSR" and all(matches(pattern, design.register_names(source))
-                                            for source in e.sources)]
+        found = []
+        for endpoint in endpoints:
+            if endpoint.port == "LSR":
+                continue
+            if matches(pattern, endpoint.names):
+                found.append((endpoint, list(endpoint.sources)))
+            else:
+                taken = [source for source in endpoint.sources
+                         if matches(pattern, design.register_names(source))]
+                if taken:
+                    found.append((endpoint, taken))
         return found, []
+
     data = role != "reset"
     found = [e for e in endpoints if (e.port != "LSR") == data and matches(pattern, e.names)]
     seen = {e.flop for e in found}
@@ -557,12 +573,12 @@ def endpoints_for(design, endpoints, role, pattern):
     # Later stages of a reset synchronizer, which synthesis may rename
     if role == "reset":
         stages = {design.bit_of(e.flop, "Q"): design.bit_of(e.flop, "LSR") for e in found}
+        taken = {e.flop for e in found}
         for flop in design.flops:
-            data = design.bit_of(flop, design.data_port(flop))
-            if flop not in seen and data in stages and design.bit_of(flop, "LSR") == stages[data] \
-                    and flop not in {e.flop for e in found}:
+            data_bit = design.bit_of(flop, design.data_port(flop))
+            if flop not in taken and data_bit in stages and design.bit_of(flop, "LSR") == stages[data_bit]:
                 found.append(Endpoint(design, flop, "LSR"))
-    return found, idle
+    return [(e, list(e.sources)) for e in found], idle
 
 
 def check_row(design, endpoints, crossing, report, claimed):
@@ -571,14 +587,11 @@ def check_row(design, endpoints, crossing, report, claimed):
     if crossing["same clock"]:
         report.add(signal, "", "", "", "", "", "not a crossing in the image (same clock with enable)")
         return
-    if signal not in REGISTERS:
-        report.add(signal, "", "", "", "", "", "FAIL: no registers known for this row")
-        return
-    roles = REGISTERS[signal]
-    bound = crossing["bound"]
+    roles = REGISTERS.get(signal)
     if not roles:
         report.add(signal, "", "", "", "", "", "FAIL: no registers known for this row")
         return
+    bound = crossing["bound"]
     kinds = {role for role, _ in roles}
     if "skew" in bound and "gray" not in kinds or "data" in bound and "data" not in kinds \
             or "cycles" in bound and kinds & {"gray", "data"}:
@@ -592,60 +605,56 @@ def check_row(design, endpoints, crossing, report, claimed):
         if not found:
             report.add(signal, role, "", "", "missing", "", f"FAIL: no crossing register matches {pattern}")
             continue
-        for endpoint in found:
-            claimed.add((endpoint.flop, endpoint.port))
 
-        # Clock pairs
-        wrong = False
-        for endpoint in found:
-            for source, (domain, *_) in endpoint.sources.items():
-                pair = (endpoint.clock, domain) if role == "ack" else (domain, endpoint.clock)
-                if pair not in pairs:
-                    report.add(signal, role, str(domain), str(endpoint.clock), "", "",
-                               f"FAIL: {endpoint.name} is fed from {source} on a clock that the row does not list")
-                    wrong = True
-        if wrong:
-            continue
-
-        # Synchronizer first stages take exactly one foreign flop
-        if role in SYNCHRONIZER_ROLES:
-            for endpoint in found:
-                if len(endpoint.sources) != 1:
-                    report.add(signal, role, "", endpoint.clock, "", "",
-                               f"FAIL: {endpoint.name} takes {len(endpoint.sources)} foreign sources through logic")
-                    wrong = True
-            if wrong:
-                continue
-
+        # Clock pairs and first stages
         groups = defaultdict(list)
-        for endpoint in found:
-            domain = next(iter(endpoint.sources.values()))[0]
-            groups[(domain, endpoint.clock)].append(endpoint)
+        wrong = defaultdict(list)
+        for endpoint, sources in found:
+            for source in sources:
+                domain = endpoint.sources[source][0]
+                pair = (endpoint.clock, domain) if role == "ack" else (domain, endpoint.clock)
+                if role == "data" and pair not in pairs:
+                    continue
+                claimed.add((endpoint.flop, endpoint.port, source))
+                if pair in pairs:
+                    groups[(domain, endpoint.clock)].append((endpoint, source))
+                else:
+                    wrong[(domain, endpoint.clock)].append(endpoint.name)
+        for (source, destination), names in sorted(wrong.items(), key=str):
+            report.add(signal, f"{role}/{len(names)}", str(source), str(destination), "", "",
+                       f"FAIL: clocks not listed for this row, first {names[0]}")
+        if role in SYNCHRONIZER_ROLES:
+            logic = [endpoint.name for endpoint, _ in found if len(endpoint.sources) != 1
+                     or max(value[3] for value in endpoint.sources.values()) > 1]
+            if logic:
+                report.add(signal, f"{role}/{len(logic)}", "", "", "", "",
+                           f"FAIL: first stage behind logic, first {logic[0]}")
+
         for (source, destination), members in sorted(groups.items(), key=str):
-            late = max(e.late() for e in members)
+            late = max(endpoint.sources[name][1] for endpoint, name in members)
+            count = len({endpoint.flop + endpoint.port for endpoint, _ in members})
+            part = f"{role}/{count}"
             if role == "gray":
+                early = min(endpoint.sources[name][2] for endpoint, name in members)
                 limit = min(period(c) for c in (source, destination) if c != "pin")
-                skew = late - min(e.early() for e in members)
+                skew = late - early
                 if bound["skew"] > limit + 0.005:
-                    report.add(signal, "gray", source, destination, f"{skew:.2f}", f"{bound['skew']:.2f}",
-                               f"FAIL: the table bound exceeds the shorter period {limit:.2f} ns")
+                    report.add(signal, part, source, destination, f"{skew:.2f}", f"{bound['skew']:.2f}",
+                               f"FAIL: bound above the shorter period {limit:.2f} ns")
                     continue
                 result = "pass" if skew <= bound["skew"] else "FAIL"
-                report.add(signal, f"gray/{len(members)}", source, destination, f"{skew:.2f}",
-                           f"{bound['skew']:.2f}", result)
+                report.add(signal, part, source, destination, f"{skew:.2f}", f"{bound['skew']:.2f}", result)
             elif role == "data":
-                setup = max(e.setup for e in members)
+                setup = max(endpoint.setup for endpoint, _ in members)
                 limit = bound["data"] * period(destination) - setup
                 result = "pass" if late <= limit else "FAIL"
-                report.add(signal, f"data/{len(members)}", source, destination, f"{late:.2f}",
-                           f"{limit:.2f}", result)
+                report.add(signal, part, source, destination, f"{late:.2f}", f"{limit:.2f}", result)
             elif role in ("request", "ack"):
-                report.add(signal, f"{role}/{len(members)}", source, destination, f"{late:.2f}", "",
-                           "found, delay not credited")
+                report.add(signal, part, source, destination, f"{late:.2f}", "", "found, delay not credited")
             else:
                 limit = bound["cycles"] * period(destination)
                 result = "pass" if late <= limit else "FAIL"
-                report.add(signal, f"{role}/{len(members)}", source, destination, f"{late:.2f}", f"{limit:.2f}", result)
+                report.add(signal, part, source, destination, f"{late:.2f}", f"{limit:.2f}", result)
 
 
 def main():
@@ -668,14 +677,15 @@ def main():
         print(f"crossings: FAIL: {error}")
         return 1
 
-    # Crossings that no row lists
-    unlisted = defaultdict(set)
+    # Crossings that no row lists, one line per register and clock pair
+    unlisted = defaultdict(int)
     for endpoint in endpoints:
-        if (endpoint.flop, endpoint.port) not in claimed:
-            register = re.sub(r"\[\d+\]$", "", endpoint.name)
-            unlisted[(register, endpoint.port)] |= endpoint.domains()
-    for (register, port), domains in sorted(unlisted.items()):
-        report.add("not in the tables", port, ",".join(sorted(map(str, domains))), "", "", "",
+        for source, (domain, *_) in endpoint.sources.items():
+            if domain != "pin" and (endpoint.flop, endpoint.port, source) not in claimed:
+                register = re.sub(r"\[\d+\]$", "", endpoint.name)
+                unlisted[(register, str(domain), str(endpoint.clock))] += 1
+    for (register, source, destination), count in sorted(unlisted.items()):
+        report.add("not in the tables", f"paths/{count}", source, destination, "", "",
                    f"FAIL: {register} crosses clocks")
 
     print(f"{'Signal':<34} {'Part':<10} {'From':<8} {'To':<8} {'Figure ns':>9} {'Bound ns':>9}  Result")

@@ -25,7 +25,7 @@ SOURCES = ["rtl/shell/link_sync.sv", "rtl/shell/link_reset_sync.sv", "rtl/shell/
 # Rows of Specification 6.7 that the trace writer holds
 WRITER_ROWS = ["TRACE_CTRL.RESTART", "Memory read request", "Memory read data",
                "Memory read FIFO read pointer", "Core or bridge reset, read path",
-               "SDRAM reset into the read path", "Trace status and write pointer"]
+               "SDRAM or bridge reset, read path", "Trace status and write pointer"]
 
 sys.path.insert(0, str(ROOT / "tools"))
 import crossings  # noqa: E402
@@ -64,8 +64,9 @@ def writer_spec(path, drop=None, bound=None):
     header = next(i for i, line in enumerate(lines) if line.startswith("Signal") and "From, to" in line)
     kept = lines[header - 1:header + 2]
     index = header + 2
+    signal = None
     while not lines[index].startswith("="):
-        signal = lines[index][:36].strip()
+        signal = lines[index][:36].strip() or signal
         if signal in WRITER_ROWS and signal != drop:
             line = lines[index]
             if bound and signal == bound[0]:
@@ -133,7 +134,7 @@ def test_slow_bundled_data_fails(routed, tmp_path):
     design = crossings.Design(str(netlist), str(sdf))
     endpoints = crossings.crossing_endpoints(design)
     taken, _ = crossings.endpoints_for(design, endpoints, "data", r"u_trace_writer\.u_read_request\.held_data\b")
-    register = re.escape(taken[0].name) + "$"
+    register = re.escape(taken[0][0].name) + "$"
     slow = tmp_path / "slow.sdf"
     slow_wire(sdf, slow, netlist, register, 16.0)
     code, output = run(writer_spec(tmp_path / "spec.rst"), netlist, slow)
@@ -173,3 +174,11 @@ def test_truncated_sdf_fails(routed, tmp_path):
     code, output = run(writer_spec(tmp_path / "spec.rst"), netlist, cut)
     assert code == 1
     assert "crossings: FAIL" in output
+
+
+def test_bound_above_shorter_period_fails(routed, tmp_path):
+    spec = writer_spec(tmp_path / "spec.rst", bound=("Memory read FIFO read pointer", "skew 12.0 ns"))
+    code, output = run(spec, *routed)
+    assert code == 1
+    assert re.search(r"^Memory read FIFO read pointer .*FAIL: bound above the shorter period 8\.00 ns$",
+                     output, re.M), output
