@@ -675,12 +675,12 @@ routed netlist and SDF of a run.
    destination samples.
 2. Bundled data is held in source flops or in LUT RAM while a request,
    toggle or write pointer is synchronized. Its latest arrival at the
-   destination flops, plus their setup time, must come within the given
-   number of destination cycles, counted from the edge at which the
-   request's first stage can take it to the edge that takes the data. The
-   request's own routed delay would widen this window and is not credited,
-   so it stays as margin. Words in block RAM are read on the destination
-   clock and do not cross in the routing.
+   destination flops or RAM write ports, plus their setup time, must come
+   within the given number of destination cycles, counted from the edge at
+   which the request's first stage can take it to the edge that takes the
+   data. The request's own routed delay would widen this window and is not
+   credited, so it stays as margin. Words in block RAM are read on the
+   destination clock and do not cross in the routing.
 3. A level, pulse or reset is bounded by its routed delay in destination
    cycles.
 
