@@ -281,9 +281,12 @@ def read_sdf(path):
         driver = split_pin(match.group(1))
         sink = split_pin(match.group(2))
         interconnect[(driver, sink)] = delay_pair(re.findall(r"\(([0-9.:]*)\)", match.group(3)))
+    if len(interconnect) != text.count("(INTERCONNECT "):
+        raise CheckError(f"{path}: {text.count('(INTERCONNECT ') - len(interconnect)} INTERCONNECT entries not read")
 
     arcs = defaultdict(list)
     setup = {}
+    read_entries = 0
     for block in re.split(r"\n\s*\(CELL\b", text)[1:]:
         match = re.match(r"\s*\(CELLTYPE\s+\"[^\"]+\"\)\s+\(INSTANCE\s*((?:\\.|[^)\\])*)\)", block)
         if not match:
@@ -293,6 +296,7 @@ def read_sdf(path):
         for arc in re.finditer(r"\(IOPATH\s+(\S+)\s+(\S+)((?:\s+\([0-9.:]*\))+)\)", body):
             delays = delay_pair(re.findall(r"\(([0-9.:]*)\)", arc.group(3)))
             arcs[instance].append((arc.group(1), arc.group(2), delays))
+            read_entries += 1
         # nextpnr 0.11 writes the flop's data check in the hold field, so the
         # larger of the two is taken as the setup time
         for check in re.finditer(r"\(SETUPHOLD\s+\((?:posedge|negedge)\s+([^)\s]+)\)\s+"
@@ -300,6 +304,10 @@ def read_sdf(path):
             key = (instance, check.group(1))
             value = delay_pair([check.group(3), check.group(4)])[1]
             setup[key] = (max(setup.get(key, (0.0,))[0], value), check.group(2))
+            read_entries += 1
+    unread = text.count("(IOPATH ") + text.count("(SETUPHOLD ") - read_entries
+    if unread:
+        raise CheckError(f"{path}: {unread} IOPATH or SETUPHOLD entries not read")
     if not interconnect or not arcs:
         raise CheckError(f"{path}: no INTERCONNECT or IOPATH entries")
     return interconnect, arcs, setup
