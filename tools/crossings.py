@@ -13,7 +13,7 @@ from collections import defaultdict
 # ----------------------------------------------------------------------------
 # Clocks
 # ----------------------------------------------------------------------------
-# Clock nets of the image by specification name, with their frequency in MHz
+# Clock nets of the image and their names in the specification
 CLOCK_NETS = {
     "clk_core":   "core",
     "rx_sclk":    "rx_sclk",
@@ -23,6 +23,7 @@ CLOCK_NETS = {
     "CLK25":      "osc",
 }
 
+# Frequencies in MHz
 FREQUENCY = {
     "core":    50.0,
     "rx_sclk": 150.0,
