@@ -51,6 +51,19 @@
   initial trace_fifo_room = $test$plusargs("trace_fifo_room");
 
 `ifndef NETLIST
+  // +trace_writer_hold_us=T holds the writer's entry take until T us, so
+  // that the FIFOs fill and the room check can be seen to fail
+  real trace_writer_hold_us = -1.0;
+
+  initial begin
+    if ($value$plusargs("trace_writer_hold_us=%f", trace_writer_hold_us)) begin
+      note($sformatf("trace writer held until %0.1f us", trace_writer_hold_us));
+      force dut.ent_ready = 1'b0;
+      #(trace_writer_hold_us * 1.0e6);
+      release dut.ent_ready;
+    end
+  end
+
   always @(posedge dut.clk_core) begin
     if (u_demapper.release_slots && (!dut.u_trace_capture.in_space
                                      || !dut.u_trace_capture.out_space))
