@@ -27,7 +27,7 @@ docs-check:
 # Longest chains first, because make -j starts the builds of its goals in
 # this order and the top-level bench build is the longest.
 CI_SIM_TARGETS ?= top-trigger top-trace-selftest top-resets-ci top-resets-selftest top-trace-content \
-              top-relock-full top-retrain-window top-link-selftest top-trace-share \
+              top-relock-full top-retrain-window top-link-selftest top-trace-share top-trace-share-selftest \
               subsystem-field-race-selftest top-trigger-selftest top-selftest top-trace-overflow \
               top-link-loss top-retrain-nonempty top-stimulus top-retrain-egress top-test \
               top-late-slip top-trace-smoke top-sdram-wrap link-replay link-replay-selftest \
