@@ -129,6 +129,52 @@ C13  An rx reset alone is handled as a link      low       Open. The hold is wha
      instead of kept.
 ===  ==========================================  ========  ==============================================  ================================================
 
+1.4 Findings at the Ports
+-------------------------
+
+Runs of the subsystem and of the whole image at their ports, against the
+Interface Specification, the Specification and TS 38.211 and 38.212, found
+the following faults in the design and in its release checks.
+
+===  ==========================================  ========  ==============================================  ================================================
+No.  Failing case                                Severity  Fix                                             Test or run
+===  ==========================================  ========  ==============================================  ================================================
+D1   Two-bit CSI part 2 at Qm 4 under a 1- or    high      The zero at a punctured CSI part 2 position     ``subsystem-csi2-punct`` (5 of 9 slots failed),
+     2-bit HARQ-ACK on reserved REs folds to               carries the placeholder type of CSI part 2's    ``unit-csi2-punct-fold``, ``unit-pe`` case
+     127 127 -128 instead of -128 127 127.                 own code and index, in the RTL and the model.   ``csi2_punct``, model round trip.
+D2   CTRL.FLUSH or a divided reset while a slot  high      A flushed slot that waits only for its field    ``subsystem-flush-wait`` (flush and divided
+     waits only for its polar field record:                record owes an ABORT record, sent after its     reset at 10 to 65 cycles), which failed with
+     the slot retires as done with no record.              other records.                                  no record for the slot.
+D3   A relock that found the speed bridge        high      The pending loss ends when the word at the      ``top-relock-full`` (slot aborted two FIFO
+     holding words leaves the loss pending, and            cut pointer is read, whatever the read queue    turns after the cut before), ``link-smoke``
+     a complete slot two FIFO turns later is               holds.                                          ingress case.
+     aborted.
+D4   An egress retrain after the next record's   high      A record counts as begun only once its control  ``top-retrain-window`` (TX_RETRAIN and DOWN
+     control beat is built, before it reaches              beat has left the pins, and a cut or tx reset   aimed at the build of a control beat),
+     the pins, drops that record.                          sets the framer back to a record not begun.     ``link-smoke`` egress sweep.
+D5   The divided reset clears CTRL and the       medium    The core reads CTRL, DESC_VALID and FLUSH       ``reset-domains`` (3,171 bits in 86 elements
+     valid bits asynchronously, and they drive             through synchronizers, core events reach the    before, none after).
+     the core's admission in the same cycle;               divided side through core registers and
+     the core reset reaches divided counters               synchronizers, and the tables have no
+     the same way.                                         asynchronous reset.
+D6   A core reset with a slot open leaves its    medium    The engine reports the entries it holds, and    ``subsystem-desc-release`` (resets of 1, 7 and
+     descriptor valid bit set for good.                    the divided side releases an entry when the     30 cycles).
+                                                           engine lets it go or a core reset drops it.
+D7   DROP_WORDS misses the word at which a       low       The engine counts that word in each of the      ``subsystem-drop-words``.
+     LENGTH abort is found.                                three cases of a LENGTH abort.
+D8   SLOTS_DONE and ERR.DONE wait for older      low       Each slot is counted in the cycle after its     ``subsystem-done-early`` (before and after a
+     slots, and a core reset loses the count.              last record enters the output queue.            core reset).
+D9   Field inputs of dense UCI lose entries      medium    The trace input FIFO takes two entries a cycle  ``trace-smoke`` runs ``dense_long`` and
+     below the quota while the trace FIFO is               in two alternating banks.                       ``dense_short``, ``top-trace-share`` and its
+     nearly empty, counted as full-FIFO loss.                                                              self-test.
+D10  The crossing check took the worst delay of  medium    The check reads each crossing's own routed      ``crossings-test`` (skewed Gray bus, slow
+     each clock pair, so a skewed Gray bus or              nets from the SDF and bounds Gray skew and      bundled data and a missing crossing fail), run
+     slow bundled data could pass.                         bundled-data settling.                          on the routed image.
+D11  20-PRB slots at the link rate fill the      medium    Open. Specification, section 6.4.               None. The 0.268 s of ``long-trace`` is for
+     64 MB trace ring in 0.24 s, below a                                                                   another stream mix.
+     quarter second.
+===  ==========================================  ========  ==============================================  ================================================
+
 2. Test State
 =============
 
@@ -168,4 +214,15 @@ C10  ``long-trace`` (one entry at a time)                passes, outside CI; ``l
 C11  ``unit-sdram``, ``sdram-model-selftest``            pass in CI
 C12  ``twenty-slot``                                     fails, 661.3 M LLR/s, outside CI
 C13  ``top-resets-ci``                                   rx run a listed miss in CI
+D1   ``subsystem-csi2-punct``, ``unit-csi2-punct-fold``  pass in CI
+D2   ``subsystem-flush-wait``                            passes in CI
+D3   ``top-relock-full``, ``link-smoke``                 pass in CI
+D4   ``top-retrain-window``, ``link-smoke``              pass in CI
+D5   ``reset-domains``                                   passes in CI (ASIC view)
+D6   ``subsystem-desc-release``                          passes in CI
+D7   ``subsystem-drop-words``                            passes in CI
+D8   ``subsystem-done-early``                            passes in CI
+D9   ``trace-smoke``, ``top-trace-share``                pass in CI
+D10  ``crossings-test``, ``make crossings``              test in CI, check on the routed image outside CI
+D11  none                                                open
 ===  ==================================================  ==========================================
