@@ -509,17 +509,17 @@ top-trace-share: top-build
 	  if [ $$status = 0 ]; then echo "PASS top-trace-share"; else echo "FAIL top-trace-share"; fi; \
 	  exit $$status
 
-# The room check must fail when the writer is held and the FIFOs fill
+# The room check must fail when the input FIFO shows no room
 .PHONY: top-trace-share-selftest
 top-trace-share-selftest: top-build
 	mkdir -p $(TRACE_RUNS)
 	$(TOP_BUILD)/fpga/Vtb_top +case=$(TOP_CASES)/trace_beyond_share +out=$(TRACE_RUNS)/room_selftest.hex \
-	  +trace_dump=$(TRACE_RUNS)/room_selftest +seed=24 +trace_fifo_room +trace_writer_hold_us=400 \
+	  +trace_dump=$(TRACE_RUNS)/room_selftest +seed=24 +trace_fifo_room +trace_full_us=50 \
 	  +timeout_us=2000 > $(TRACE_RUNS)/room_selftest.log 2>&1 || true
-	grep -E "FIFO without room|trace writer held" $(TRACE_RUNS)/room_selftest.log
+	grep -E "FIFO without room|shown full" $(TRACE_RUNS)/room_selftest.log
 	grep -q "a trace FIFO filled" $(TRACE_RUNS)/room_selftest.log \
-	  || { echo "FAIL top-trace-share-selftest: held writer not caught"; exit 1; }
-	@echo "PASS top-trace-share-selftest: held writer caught"
+	  || { echo "FAIL top-trace-share-selftest: full input FIFO not caught"; exit 1; }
+	@echo "PASS top-trace-share-selftest: full input FIFO caught"
 
 # The cases are written by the model, which is the reference of both runs
 top-trace-share-cases:

@@ -51,16 +51,17 @@
   initial trace_fifo_room = $test$plusargs("trace_fifo_room");
 
 `ifndef NETLIST
-  // +trace_writer_hold_us=T holds the writer's entry take until T us, so
-  // that the FIFOs fill and the room check can be seen to fail
-  real trace_writer_hold_us = -1.0;
+  // +trace_full_us=T forces the input FIFO's space flag low for 20 us from
+  // T us, as a full FIFO would, so that the room check can be seen to fail
+  real trace_full_us = -1.0;
 
   initial begin
-    if ($value$plusargs("trace_writer_hold_us=%f", trace_writer_hold_us)) begin
-      note($sformatf("trace writer held until %0.1f us", trace_writer_hold_us));
-      force dut.ent_ready = 1'b0;
-      #(trace_writer_hold_us * 1.0e6);
-      release dut.ent_ready;
+    if ($value$plusargs("trace_full_us=%f", trace_full_us)) begin
+      note($sformatf("trace input FIFO shown full from %0.1f us for 20 us", trace_full_us));
+      #(trace_full_us * 1.0e6);
+      force dut.u_trace_capture.in_space = 1'b0;
+      #(20.0e6);
+      release dut.u_trace_capture.in_space;
     end
   end
 
