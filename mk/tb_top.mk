@@ -514,7 +514,7 @@ top-trace-share: top-build
 top-trace-share-selftest: top-build
 	mkdir -p $(TRACE_RUNS)
 	$(TOP_BUILD)/fpga/Vtb_top +case=$(TOP_CASES)/trace_beyond_share +out=$(TRACE_RUNS)/room_selftest.hex \
-	  +trace_dump=$(TRACE_RUNS)/room_selftest +seed=24 +trace_fifo_room +trace_full_us=50 \
+	  +trace_dump=$(TRACE_RUNS)/room_selftest +seed=24 +trace_fifo_room +trace_full_us=250 \
 	  +timeout_us=2000 > $(TRACE_RUNS)/room_selftest.log 2>&1 || true
 	grep -E "FIFO without room|shown full" $(TRACE_RUNS)/room_selftest.log
 	grep -q "a trace FIFO filled" $(TRACE_RUNS)/room_selftest.log \
