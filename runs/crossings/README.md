@@ -43,7 +43,7 @@ The tool tests of `tests/flow/test_crossings.py` route the trace writer out of c
 | Memory read FIFO read pointer | Gray skew, 6 bits | 0.33 | 8.00 |
 | Trace status and write pointer | data, 19 flops | 1.22 | 39.77 |
 
-The same tests fail, as they should, with 9 ns added to one bit of the read pointer (skew 9.33 ns against 8.00 ns), with 16 ns added to one bit of the read request data, with the RESTART row taken out of the table, with its synchronizer renamed in the netlist, with an unreadable bound, with a bound above the shorter period and with a truncated SDF.
+The same tests fail, as they should, with 9 ns added to one bit of the read pointer (skew 9.28 ns against 8.00 ns), with 16 ns added to one bit of the read request data, with the RESTART row taken out of the table, with its synchronizer renamed in the netlist, with an unreadable bound, with a bound above the shorter period and with a truncated SDF.
 
 ## 4. Not Checked
 
