@@ -449,7 +449,9 @@ class Design:
         connected = any(self.bit_of(cell, name) is not None
                         for name, direction in self.cells[cell]["port_directions"].items()
                         if direction == "input")
-        if not launches and not inputs and connected:
+        # An output with no arc on a cell that has arcs is driven by a
+        # constant input, as the unused write data of LUT RAM is
+        if not launches and not inputs and connected and cell not in self.arcs:
             self.untimed.add(self.cells[cell]["type"])
         return launches, inputs
 

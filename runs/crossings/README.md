@@ -45,6 +45,24 @@ The tool tests of `tests/flow/test_crossings.py` route the trace writer out of c
 
 The same tests fail, as they should, with 9 ns added to one bit of the read pointer (skew 9.28 ns against 8.00 ns), with 16 ns added to one bit of the read request data, with the RESTART row taken out of the table, with its synchronizer renamed in the netlist, with an unreadable bound, with a bound above the shorter period and with a truncated SDF.
 
+The whole image of this tree was then placed and routed on seed 1 with `make pnr PNR_SEED=1` (the netlist of this tree, whose RTL is that of the parent 029c8f4, so the clocks match run 12b seed 1: core 56.27, rx_sclk 163.35, tx_sclk 186.46, clk_sdram 126.65 MHz). `make crossings PNR_SEED=1` passed with every row found and no unlisted crossing. The closest figures to their bounds are listed in the following table.
+
+| Row | Part | Figure ns | Bound ns |
+|-----|------|-----------|----------|
+| core reset into tx_sclk | reset, 2 flops | 7.32 | 13.33 |
+| Core reset into the trace FIFOs | reset, 2 flops | 7.13 | 16.00 |
+| Reset release, sdram domain | reset, 2 flops | 5.41 | 16.00 |
+| Host words and stimulus | data, 601 paths | 15.00 | 39.73 |
+| flush request, cut pointer | data, 23 paths | 2.01 | 13.10 |
+| egress write pointer | Gray skew, 11 bits | 0.95 | 6.67 |
+| Trace entries, two FIFOs | Gray skew, 23 bits | 0.76 | 8.00 |
+
+```
+credit message (26 bits)           data/26    core     tx_sclk       1.55     13.10  pass
+Memory read data                   data/32    sdram    core          5.78     39.78  pass
+crossings: PASS (0 failing)
+```
+
 ## 4. Not Checked
 
-The check has not yet been run on a routed whole image. The SDF of nextpnr has no clock network delay, so clock skew between the flops of one Gray bus is not in the figures, and it has one delay corner. LUT RAM has no write-to-read arc in the SDF, so a LUT RAM word is taken to launch at its write clock edge with no delay. Registers are matched by the names that synthesis leaves, so a later change of naming shows as a missing row or an unlisted crossing, never as a pass.
+The check was run on seed 1 only, and not on the layout of this round's RTL changes. The SDF of nextpnr has no clock network delay, so clock skew between the flops of one Gray bus is not in the figures, and it has one delay corner. LUT RAM has no write-to-read arc in the SDF, so a LUT RAM word is taken to launch at its write clock edge with no delay. Registers are matched by the names that synthesis leaves, so a later change of naming shows as a missing row or an unlisted crossing, never as a pass.
