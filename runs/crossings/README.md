@@ -37,11 +37,11 @@ The tool tests of `tests/flow/test_crossings.py` route the trace writer out of c
 | Row | Part | Figure ns | Bound ns |
 |-----|------|-----------|----------|
 | TRACE_CTRL.RESTART | bit | 0.97 | 24.00 |
-| Memory read request | data, 28 flops | 1.23 | 15.77 |
+| Memory read request | data, 28 inputs | 1.23 | 15.77 |
 | Memory read data | Gray skew, 6 bits | 0.35 | 8.00 |
-| Memory read data | data, 32 flops | 1.23 | 39.77 |
+| Memory read data | data, 32 inputs | 1.23 | 39.77 |
 | Memory read FIFO read pointer | Gray skew, 6 bits | 0.33 | 8.00 |
-| Trace status and write pointer | data, 19 flops | 1.22 | 39.77 |
+| Trace status and write pointer | data, 19 inputs | 1.22 | 39.77 |
 
 The same tests fail, as they should, with 9 ns added to one bit of the read pointer (skew 9.28 ns against 8.00 ns), with 16 ns added to one bit of the read request data, with the RESTART row taken out of the table, with its synchronizer renamed in the netlist, with an unreadable bound, with a bound above the shorter period and with a truncated SDF.
 
@@ -52,8 +52,8 @@ The whole image of this tree was then placed and routed on seed 1 with `make pnr
 | core reset into tx_sclk | reset, 2 flops | 7.32 | 13.33 |
 | Core reset into the trace FIFOs | reset, 2 flops | 7.13 | 16.00 |
 | Reset release, sdram domain | reset, 2 flops | 5.41 | 16.00 |
-| Host words and stimulus | data, 601 paths | 15.00 | 39.73 |
-| flush request, cut pointer | data, 23 paths | 2.01 | 13.10 |
+| Host words and stimulus | data, 601 inputs | 15.00 | 39.73 |
+| flush request, cut pointer | data, 23 inputs | 2.01 | 13.10 |
 | egress write pointer | Gray skew, 11 bits | 0.95 | 6.67 |
 | Trace entries, two FIFOs | Gray skew, 23 bits | 0.76 | 8.00 |
 
