@@ -92,6 +92,7 @@ The following rules apply at the input.
   descriptor fails the range check, opens a slot that is aborted at once with
   cause NODESC or BADDESC. Its words are accepted and dropped until the next
   ``in_sos``, and every word after its ``in_sos`` word counts in DROP_WORDS.
+  Its ``in_sos`` word itself is never counted.
 * An ``in_eosym`` that does not fall on the descriptor's symbol end, a missing
   ``in_eosym``, or an ``in_sos`` while a slot is open aborts the open slot with
   cause LENGTH. In the last case the new slot starts normally.
