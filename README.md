@@ -94,7 +94,7 @@ Figures name the run and commit that made them.
 | Ingress register slice | words leave in order and exactly once at one word per cycle, aborts in order and never with a word, ready and outputs from registers, source refused in reset and the cycle after; 201,096 and 21,492 random cycles with resets; five planted faults caught | `make unit-ingress-slice` (CI) and `make unit-ingress-slice-negative`, commit c7f1272 |
 | Four-state run | no unknown control output after reset, 30,700 samples of 41 control outputs, with the SDRAM and USB pin modules | `make top-fourstate` (Icarus), commit 929ee47, outside CI |
 | Twenty slots of 20 to 100 PRBs at the link rate (review A4) | 666.6 M LLR/s over 1,208,344 LLRs, UCI up to 9.7%, worst UCI latency 897 core cycles, all records exact | earlier case of `make twenty-slot` (`gen_long.py --preset twenty`), commit 82c4843 and again on fccaadd (runs/twenty_slot, section 7) |
-| Trace into the 64 MB ring at the trace budget's rate | 4.07 M entries at 13.8 M entries/s, 62.53 M words/s, 98.2% of groups paired in bursts of 16 and one entry at a time alike, ring depth 0.268 s, every stream in the wrapped ring exact, 4,096 words read through the port exact | `make long-trace` and `make long-trace LONG_TRACE_BURST=1` (220 s each), commit b7d276b, outside CI; `make long-trace-short` in CI (runs/long_trace) |
+| Trace into the 64 MB ring | 4.07 M entries at 13.8 M entries/s, 62.53 M words/s, 98.2% of groups paired in bursts of 16 and one entry at a time alike, every stream in the wrapped ring exact, 4,096 words read through the port exact; the case mixes 8% position records, 71% field inputs and 21% field outputs, not the 9%, 30% and 60% of the trace budget, so its ring depth of 0.268 s is not the depth of the budget (see Known issues) | `make long-trace` and `make long-trace LONG_TRACE_BURST=1` (220 s each), commit b7d276b, outside CI; `make long-trace-short` in CI (runs/long_trace) |
 | SDRAM controller against the part model | read-back, random, ring and reset checks exact at both clock-to-pad ends and in four-state Icarus, write bandwidth 97.9%, longest refresh gap 965 cycles | `make unit-sdram unit-sdram-negative`, outside CI (runs/sdram_unit) |
 | Trace content at the pins | trace_content (LENGTH and NODESC aborts, HARQ-ACK on CSI part 2) and trace_reorder (decoder stalls, polar records overtaking) read back over the bridge and exact against the model, TRACE_DROPPED and TRACE_DROP_LAST 0 | `make top-trace-content`, CI |
 | Slot beyond the UCI share (review A5) | 39 LLRs cut and counted as the model (TRACE_DROPPED 8 and 31, TRACE_DROP_LAST 80000c00), next slot traced whole, ingress credits, input words and records identical to the run with the trace off | `make top-trace-overflow`, CI |
@@ -104,8 +104,8 @@ Figures name the run and commit that made them.
 | Line coverage of rtl/ under the top-level bench | 93.4% of 5,049 lines against the release bar of 90%; least covered trigger_buffer 57.1%, usb_bridge 71.8%, trace_writer 80.4% | `make coverage`, RTL of commit fb14d94 with the benches of 4ebdfd9 (runs/coverage, section 3); 93.1% of 5,092 with the subsystem bench on 9d55348 |
 | Back-to-back 1-PRB slots (review A4) | 32 slots exact with the sender held back | `make back-to-back`, outside CI |
 | Smoke test on the synthesized netlist | `top-test` case exact on the netlist of the image with the trace (3 passed, 0 failed) | `make netlist-smoke`, netlist of commit 83ef931, and of 28da9da with the block RAM output registers absorbed (runs/netlist_smoke, section 8), of 8738371 and of fb14d94; netlist-directed last on 16f9464 |
-| Position engine OOC | 76.81 and 80.46 MHz on seeds 1 and 2 against 66.7, after the area work | `make pe-ooc` run 14, commit 8de8d2e (runs/pe_ooc) |
-| Other units OOC at a third above their clock | crossbar 173.9, record multiplexer 96.7, data ring 73.1, small fold 83.5, field core 80.7, field buffer 96.7, registers 168.5 MHz against 66.7; host bridge 168.6 and trace writer 192.7 against 133.3 and 166.7; SDRAM controller 184.1, 186.9 and 189.1 against 166.7 (seeds 1 to 3); speed bridge 212.1 against 200 | runs/*_ooc, runs/field_area, runs/pe_ooc, runs/sdram_ooc |
+| Position engine OOC | 79.26 and 73.31 MHz on seeds 1 and 2 against 66.7, after the punctured placeholder tag and the reset crossings | `make pe-ooc`, commit 3738cf3 (runs/pe_ooc, section 15) |
+| Other units OOC at a third above their clock | crossbar 173.9, record multiplexer 96.7, 96.2 and 97.2 (seeds 1 to 3, commit 503b888, runs/xb_ooc, section 5), data ring 73.1, small fold 83.5, field core 80.7, field buffer 96.7, registers 139.1 MHz against 66.7 (seed 1, commit 3738cf3, runs/hb_ooc, section 6; 179.9 before the reset crossings); host bridge 168.6 and trace writer 192.7 against 133.3 and 166.7; SDRAM controller 184.1, 186.9 and 189.1 against 166.7 (seeds 1 to 3); speed bridge 204.7 against 200 (seed 1, run 29, runs/link_ooc, section 7) | runs/*_ooc, runs/field_area, runs/pe_ooc, runs/sdram_ooc |
 | Murphi counterexample scenarios on the ingress | 12 of 12 pass on link_rx at its pins; a missing first slot, two speed bridge faults and an unreadable step are caught | `make link-replay link-replay-selftest`, commit 27edbc3 |
 
 ### Known issues
@@ -115,7 +115,7 @@ Figures name the run and commit that made them.
 | Whole image timing on other seeds | thin margins, misses on other seeds | the release rule is met on run 12b (above), with clk_sdram only 1.3% to 4.0% above 125 MHz. Other runs of the same image missed clk_sdram on some seeds: run 11 (ed4012e) met every clock on seed 4 only, with tx_sclk 144.11 and 148.02 MHz on seeds 2 and 3 and clk_sdram 116.97, 121.73 and 112.25 MHz on seeds 3, 6 and 8; run 12 (pin-stage regions) missed clk_sdram (118.75) on seed 4; run 13 (5f3a0b4, reverted) met every clock on seeds 2 and 4 and missed clk_sdram on seeds 1, 3, 5 and 6 (106.59 to 124.44 MHz). The paths left are the SDRAM controller's ready into the writer's request slice (about eight LUT levels) and its refresh count through the command choice (ten levels), which miss when the placer spreads the controller over 30 to 40 rows, the trace capture's entry handshake into the writer (run 12 seed 4), and the tx_sclk payload beat into the sent counter (run 11 seed 2). Registering the controller's ready and refresh decision is the next step (runs/full_pnr, section 8) |
 | Routing completion | not met | router1 stalled on seeds 1, 5 and 7 of run 11 (47,686, 18,863 and 12,938 arcs left after 53 to 87 minutes of routing), on seed 2 of run 12b (200,348 arcs left after 55 minutes) and on seeds 7 and 8 of run 13, while it completed the other seeds in 17 to 36 minutes; taking the image from 84% to 78% of the logic cells (run 10c to run 11) left three of eight seeds stalled as before. A router2 heat map on the placement of run 11 seed 1 puts the last overuse on the crossbar rotate stages (28%), the data ring bank read and write buses (24%) and the trace capture (21%), not on one region. Router2 completes but misses clocks, so the release flow keeps router1 (runs/full_pnr, sections 7.3 and 8) |
 | Floorplan regions | not used | the regions of flow/floorplan.py (Specification 9.1) were tried three ways on the image with the trace and no placer finished: the static placer's final strict legalisation ran for over half an hour (runs 6a, 7, 8b) and the analytical placer found no place for a carry-chain cell (run 8a). The SDRAM pin-stage regions of flow/pin_stages.py met every clock on run 12 seed 6, but the legalisation of seed 1 ran 18 minutes without end. The release runs place without regions; `FLOORPLAN=` and `PIN_STAGES=` name the scripts (runs/full_pnr, sections 5 and 8.3) |
-| Trace capture OOC a third above its clocks | not met for clk_core | clk_sdram 193.39 and 204.83 MHz on seeds 1 and 2 against 166.7 with the block RAM output registers absorbed (178.51 and 181.59 without, runs/ebr_outreg, section 3.1, commit a3c3fc5); clk_core 56.18 and 58.66 MHz against 66.7, above the image clock of 50 MHz: the core path runs from the input write flag through the loss ports, most of it routing (`make trace-ooc TRACE_OOC_SEEDS="1 2"`, runs/trace_ooc, section 6). Seed 3 was not run |
+| Trace capture OOC a third above its clocks | not met for clk_core | clk_core 61.26 MHz and clk_sdram 194.89 MHz on seed 1 against 66.7 and 166.7, with the two-bank input FIFO (commit ed792f3, runs/trace_ooc, section 7; 57.22 and 220.17 on its parent, placed the same way). The core path runs from the quota cut to the last-slot register, 16.33 ns. Seeds 2 and 3 were not run |
 | LUT estimates | not met | packed logic cells of the whole image on commit ed4012e (`make unit-cells`, runs/unit_cells): position engine 8,781 against 8,500; field buffers 1,994 to 2,018 against 1,000; small-block folds about 2,800 each with no line of their own; ingress 5,376 against 2,600; egress 2,694 against 2,000; trace capture, writer, SDRAM controller and trigger buffer 9,535 against 4,500; 65,128 in all (78% of the device) against 49,600. The packer names cells after nets, so a few hundred cells move between units from one netlist to the next |
 | Link units OOC at 200 MHz | not met | worst of seeds 1 to 3: link_rx with the speed bridge 197.6 MHz (197.6, 197.6 and 200.5, commit c608cd7, run 28, limited by a lane trim sequencer and the repacker join; 208.3 on seed 1 of run 29), link_tx 181.2 MHz (181.2, 190.0 and 191.6, run 29, commit 64456ee, limited by a lane gearbox path on seed 1 and by the insert shifter on seeds 2 and 3; the tree before it gives 188.5 and 191.9 on seeds 1 and 3), speed bridge alone 204.7 MHz on seed 1 of run 29 (runs/link_ooc, sections 3.1, 6 and 7) |
 | Hold timing | weak check | nextpnr reports hold only as violations and models no skew on ECP5 global clocks; it reported none on any routed seed of runs 9 and 10 |
@@ -123,6 +123,12 @@ Figures name the run and commit that made them.
 | Twenty-slot run at the size of the product | not met | 661.3 M LLR/s against 666.6 over 6,404,452 LLRs (five 273-PRB 256QAM four-layer slots, UCI at the share in every slot, trace on); records exact, worst UCI latency 2,756 core cycles, TRACE_DROPPED all 0. The sender is held because a third polar slot of one field waits for a buffer half while a 2 x 8192 field is folded, which condition 4 of the full-rate envelope (Specification 6.1) excludes; the bench checks conditions 1 and 2 only, so the miss stays listed against the 666.6 M LLR/s of the requirements. A trial with block-coded fields in the 20-PRB slots reaches 666.3 (`make twenty-slot`, commit 9d55348, and the same figures on fb14d94, on 8738371 and on 5fb2149 with a worst latency of 2,758, runs/twenty_slot, sections 9 and 10) |
 | rx reset alone | 1 of 6 domains fails | a slot that ended within the 2 us release hold before the reset is aborted (LINK) instead of kept, because an rx reset is handled as a link loss and the tail younger than the hold is discarded. The reset table and the hold disagree, and the table wording is the likely fix. `make top-resets-ci` holds it as a listed miss (runs/domain_resets) |
 | Lost slot before the first control beat after a core reset | not flagged | the speed bridge counts lost slots from the first control beat that the decoder accepts after a core reset, so a slot whose control beat is lost before it has no number to find (Specification 3.6). No scenario covers it |
+| Trace ring depth for 20-PRB slots | not met | 0.24 s against the quarter second of the requirements, by the derivation of Specification 6.4: at 20 PRBs (231,000 slots per second at the link rate) the partial entries of each slot add 1.6 M entries per second to the 13.8 M of the budget. No long-trace case of 20-PRB slots at the budget's stream mix was run; the 0.268 s of `make long-trace` is for another mix |
+| Trace input FIFO for a dense 273-PRB slot | weakness | by reasoning, not run: when HARQ-ACK on reserved REs punctures CSI part 2, a 273-PRB slot within the UCI share can put about 7,860 entries into the input FIFO in about 94 us while the writer drains about 2,530, so about 5,300 would wait against 4,096 places and the overflow would be counted as full-FIFO loss. Specification 6.4 sizes the FIFO without the doubling, and about 64 EBRs would be needed |
+| ABORT before the HEADER of a flushed slot | open | a CTRL.FLUSH with the output stalled and the output queue partly full can send a slot's ABORT record before that slot's HEADER when its END token is taken while the header still waits, against the record order of Interface Specification 1.3. Seen on a unit case of the record multiplexer that is not committed, on this tree and on the one before; no committed test covers it |
+| Reset domain check | partial | `make reset-domains` checks the subsystem in the ASIC view only. In the FPGA view the divider's phase, which enables every divided flop, includes `rst_core_n`, so a core reset reaches the divided flops through their enable. The shell's domains (rx, tx, sdram, bridge) are not checked by it. A core reset that asserts at a sampling edge can count or lose one event, and multi-bit values (ECC counts, LAST_ABORT) can mix old and new bits; the synchronizers only prevent metastability |
+| Crossing check | limits | nextpnr's SDF has no clock-network delay and one corner, so the skew of a Gray bus leaves out the skew between its source flops' clocks; a LUT RAM word is taken to launch at its write clock edge; registers are matched by the names synthesis leaves (runs/crossings) |
+| Top-level link and trace cases | weaknesses | `top-relock-full`, `top-retrain-window` and the trace room probe read internal signals by name, so a rename breaks the build; the DOWN half of `top-retrain-window` does not fail on the tree before the egress mend (only TX_RETRAIN does); the decoder board's rules cannot book a cut HEADER or ABORT record; the window aim depends on timing, so an RTL change can make the run fail with "did not reach the window" |
 | CI time | met on a clean run | `env -i PATH=$PATH HOME= CI=true bash .ci/run` on a clean clone of commit d0d5e63 took 595 s (43 targets, 22 planted-bug rows caught) while one place-and-route run shared the machine, against the 20-minute aim; synthesis of the image, about 10 minutes, sets the length (runs/ci, section 6) |
 | Field-room claim rule | window not reached | no input reaches the window that the in-flight term of the rule guards (review C4). The planner reads 31 descriptor words per plan and starts the next plan only when the last one is taken, so two polar slots are admitted at least 40 cycles apart (2-symbol slots of `field_race`), while a claim is in flight for 19. A copy without the in-flight term therefore passes `subsystem-field-race-selftest`. The directed case runs the ASIC view only |
 | Egress beats at record boundaries | not measured | the B_out arithmetic of condition 2 (Specification 6.1) counts one control beat and the payload beats of each record and no idle beat, but in the twenty-slot run the egress sent 9,371 idle beats with a record open and its stage short and 7,269 with the next record waiting for its control word, against 5,694 records (commit 3a6e7ef, runs/link_ooc, section 3.1; 5,704 and 7,270 before the fetch register after the egress FIFO). That run was not egress-bound, and no bench measures the rate of records waiting back to back, so the cost in an egress-bound slot is not known. Reading a record's first word before its control beat is sent would remove the stage-short beats |

@@ -64,3 +64,21 @@ Info: Max frequency for clock          '$glbnet$clk_bridge': 150.53 MHz (PASS at
 ## 5. Not Checked
 
 Only seed 1 was run. The bridge runs with a fabric flop in place of the ODDRX1F that forwards PCLK, with the DQ tristate turned into logic (`tribuf -formal`) and with the `syn_useioff` marks removed, because an out-of-context run has no I/O cells, so the I/O timing of the slave FIFO pins is not covered here. A separate placement of the bridge alone on its real pins (`--lpf-allow-unconstrained` for the other pins) puts PCLK, the five strobes, both flags and the input and output flops of all 32 DQ pins into I/O cells. The cross-domain paths of the bridge are the Gray-coded FIFO pointers and are reported but not constrained. The core-to-divided paths of the register block are timed as single-cycle core paths, which is pessimistic.
+
+## 6. Registers after the Reset Crossings
+
+The register block was placed alone again (`make hb-ooc HB_OOC_UNITS=registers`,
+seed 1) after the core copies of CTRL and DESC_VALID, the synchronized core
+events and the held-entry release (commits 0f2e03c, ebe21d3 and f5be854).
+It passes 66.7 MHz with a smaller margin than before. The worst path runs
+from the held-entry synchronizer through the release mask into the
+descriptor RAM write enable.
+
+```
+Info: Max frequency for clock 'clk': 120.89 MHz (PASS at 66.70 MHz)   (placement estimate)
+Info: Max frequency for clock 'clk': 139.06 MHz (PASS at 66.70 MHz)   (routed)
+Info: 1.68 ns logic, 5.51 ns routing
+```
+
+The tree before these commits gave 179.89 MHz routed with the same flow.
+Seeds 2 and 3 were not run.

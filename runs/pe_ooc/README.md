@@ -315,3 +315,19 @@ The following items are not met or were not checked.
 | 4 EBRs | none used, the plans are held in flip-flops |
 | Worst planner time | not measured for the slot shape that maximizes it (every stage active in every symbol and two divisions per stage and hop) |
 | Full image | the unit was timed out of context only, with no port timing |
+
+## 15. After the Punctured Placeholder Tag and the Reset Crossings
+
+The engine was placed alone again (`make pe-ooc PE_OOC_SEEDS="1 2"`) on the
+tree that adds the placeholder tag of a punctured CSI part 2 position
+(commit fe7be5c), the synchronized copies of CTRL and DESC_VALID, the held
+entries and the dropped-word pulse at a LENGTH abort (commits 5e1e2a3 and
+0f2e03c). Both seeds pass 66.7 MHz.
+
+| Figure             | Run 14        | This run       |
+|--------------------|---------------|----------------|
+| LUT4 (synthesis)   | 8,355         | 7,639          |
+| TRELLIS_FF         | 7,313         | 6,700          |
+| Fmax seeds 1, 2    | 76.81, 80.46  | 79.26, 73.31   |
+
+Seed 3 was not run.
