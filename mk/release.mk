@@ -11,7 +11,9 @@ RELEASE_TARGETS += pnr-seeds unit-cells top-fourstate unit-coverage unit-field-c
 # Place and route on four seeds side by side
 # ----------------------------------------------------------------------------
 # Seed 1 is the committed seed. Every clock must meet its FREQUENCY
-# constraint on seed 1 and on at least one of the other three.
+# constraint on seed 1 and on at least one of the other three. Every seed
+# that wrote a routed configuration is packed into a bitstream, whatever
+# its timing.
 .PHONY: pnr-seeds
 pnr-seeds: $(FPGA_JSON)
 	@mkdir -p $(PNR_BUILD)
@@ -28,7 +30,13 @@ pnr-seeds: $(FPGA_JSON)
 	  status=$$(( status | $${PIPESTATUS[0]} )); \
 	  $(PYTHON) tools/io_registers.py $(PNR_BUILD)/routed_seed$(firstword $(PNR_SEEDS)).json \
 	    | tee $(PNR_BUILD)/io_registers.txt; \
-	  exit $$(( status | $${PIPESTATUS[0]} ))
+	  status=$$(( status | $${PIPESTATUS[0]} )); \
+	  for seed in $(PNR_SEEDS); do \
+	    if [ $$seed = $(firstword $(PNR_SEEDS)) ] || [ -s $(PNR_BUILD)/canoas_top_seed$$seed.config ]; then \
+	      $(MAKE) --no-print-directory bitstream PNR_SEED=$$seed || status=1; \
+	    else echo "bitstream: seed $$seed has no routed configuration"; fi; \
+	  done; \
+	  exit $$status
 
 # ----------------------------------------------------------------------------
 # I/O-cell registers of every pin in one routed run
