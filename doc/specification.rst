@@ -854,12 +854,13 @@ cell. The release runs therefore place the image without regions, and the
 script is run only when ``make pnr`` is given ``FLOORPLAN=flow/floorplan.py``.
 
 The placement of the image without regions, the committed seed 1 of run
-12b in the run record of the whole image (section 8.4), is shown in the
-following picture. The trace capture sits top left under the SDRAM data
-pins, the host bridge along the top, the ingress along the right edge and
-the egress on the lower left. The position engine takes the right side and
-the lower right corner, the data ring and crossbar the centre, and the
-small folds and field units lie around them.
+14 in the run record of the whole image (section 9), is shown in the
+following picture. The position engine takes the top rows, the trace
+capture the left edge under the SDRAM data pins, and the host bridge,
+registers and trigger buffer the top right beside the ingress, which runs
+down the right edge. The data ring and crossbar sit in the centre, the
+small folds on the left and lower left, and the field units on the right
+and along the bottom.
 
-.. image:: ../runs/full_pnr/placement_94ed8a5_seed1.png
-   :alt: placement of the image, seed 1 of run 12b
+.. image:: ../runs/full_pnr/placement_9936ddc_seed1.png
+   :alt: placement of the image, seed 1 of run 14

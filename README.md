@@ -90,9 +90,10 @@ Figures name the run and commit that made them.
 | Field unit latency | 2,321 cycles for 2 x 8,192 LLRs, against 2,620 budgeted | `make unit-field`, CI |
 | Every port has its pin and I/O standard | 121 port bits on banks 0, 1, 3, 4, 6, 7, 8 | `make pins-check`, CI |
 | Whole image with the trace placed and routed | 65,273 logic cells (78%), 37,747 flip-flops, 190 DP16KD; the committed seed 1 and seeds 3 and 4 of run 12b meet every clock, hold violations none reported, crossings within their bounds and 121 of 121 pins in their I/O cells (core 56.27, 55.40 and 55.19, rx_sclk 163.35, 162.52 and 163.08, tx_sclk 186.46, 163.69 and 158.40, clk_sdram 126.65, 126.04 and 130.04 MHz); `tools/timing_summary.py --release` on seeds 1 to 4: met (committed seed and one other), seed 2 without a routed report; earlier every clock also on run 11 seed 4 (ed4012e), run 10c seeds 3 and 6 (28da9da) and run 10b seeds 2 and 3 (5fb2149) | `make pnr-seeds`, commit 94ed8a5 with the netlist of 83ef931 (runs/full_pnr, section 8.4) |
-| Pins registered in their I/O cells | every output, output enable and data input of the SDRAM, the USB bridge and the link data pins, STATUS and RX_CRD, read from the routed netlist (121 of 121 pins) | `tools/io_registers.py` on run 12b seeds 1, 3 and 4 (commit 94ed8a5), run 11 seeds 2, 3, 4, 6 and 8 (ed4012e), and on runs 9 and 10 (runs/full_pnr, sections 6 to 8) |
+| Bitstream | ecppack packs the routed configuration of run 14 seeds 1, 2 and 4 (1,766,758, 1,764,447 and 1,763,659 bytes) with bank 8 pins in use by the SDRAM; `make pnr` packs every seed that meets timing and `make pnr-seeds` every seed that routed | `make bitstream`, run 14, commit 9936ddc (runs/full_pnr, section 9) |
+| Pins registered in their I/O cells | every output, output enable and data input of the SDRAM, the USB bridge and the link data pins, STATUS and RX_CRD, read from the routed netlist (121 of 121 pins) | `tools/io_registers.py` on run 14 seed 1 (commit 9936ddc), run 12b seeds 1, 3 and 4 (commit 94ed8a5), run 11 seeds 2, 3, 4, 6 and 8 (ed4012e), and on runs 9 and 10 (runs/full_pnr, sections 6 to 9) |
 | Ingress register slice | words leave in order and exactly once at one word per cycle, aborts in order and never with a word, ready and outputs from registers, source refused in reset and the cycle after; 201,096 and 21,492 random cycles with resets; five planted faults caught | `make unit-ingress-slice` (CI) and `make unit-ingress-slice-negative`, commit c7f1272 |
-| Four-state run | no unknown control output after reset, 30,700 samples of 41 control outputs, with the SDRAM and USB pin modules | `make top-fourstate` (Icarus), commit 929ee47, outside CI |
+| Four-state run | no unknown control output after reset, 30,100 samples of 41 control outputs, with the SDRAM and USB pin modules; a planted unknown is caught | `make top-fourstate` (Icarus), RTL of commit 9936ddc, outside CI |
 | Twenty slots of 20 to 100 PRBs at the link rate (review A4) | 666.6 M LLR/s over 1,208,344 LLRs, UCI up to 9.7%, worst UCI latency 897 core cycles, all records exact | earlier case of `make twenty-slot` (`gen_long.py --preset twenty`), commit 82c4843 and again on fccaadd (runs/twenty_slot, section 7) |
 | Trace into the 64 MB ring | 4.07 M entries at 13.8 M entries/s, 62.53 M words/s, 98.2% of groups paired in bursts of 16 and one entry at a time alike, every stream in the wrapped ring exact, 4,096 words read through the port exact; the case mixes 8% position records, 71% field inputs and 21% field outputs, not the 9%, 30% and 60% of the trace budget, so its ring depth of 0.268 s is not the depth of the budget (see Known issues) | `make long-trace` and `make long-trace LONG_TRACE_BURST=1` (220 s each), commit b7d276b, outside CI; `make long-trace-short` in CI (runs/long_trace) |
 | SDRAM controller against the part model | read-back, random, ring and reset checks exact at both clock-to-pad ends and in four-state Icarus, write bandwidth 97.9%, longest refresh gap 965 cycles | `make unit-sdram unit-sdram-negative`, outside CI (runs/sdram_unit) |
@@ -103,7 +104,7 @@ Figures name the run and commit that made them.
 | Host stimulus | three slots sent with SHELL_CTRL.STIMULUS give records exact (3 passed, 0 failed) | `make top-stimulus`, CI |
 | Line coverage of rtl/ under the top-level bench | 93.4% of 5,049 lines against the release bar of 90%; least covered trigger_buffer 57.1%, usb_bridge 71.8%, trace_writer 80.4% | `make coverage`, RTL of commit fb14d94 with the benches of 4ebdfd9 (runs/coverage, section 3); 93.1% of 5,092 with the subsystem bench on 9d55348 |
 | Back-to-back 1-PRB slots (review A4) | 32 slots exact with the sender held back | `make back-to-back`, outside CI |
-| Smoke test on the synthesized netlist | `top-test` case exact on the netlist of the image with the trace (3 passed, 0 failed) | `make netlist-smoke`, netlist of commit 83ef931, and of 28da9da with the block RAM output registers absorbed (runs/netlist_smoke, section 8), of 8738371 and of fb14d94; netlist-directed last on 16f9464 |
+| Smoke test on the synthesized netlist | `top-test` case exact on the netlist of the image with the trace (3 passed, 0 failed) | `make netlist-smoke`, netlist of run 14 (commit 9936ddc), earlier of 83ef931, of 28da9da with the block RAM output registers absorbed (runs/netlist_smoke, section 8), of 8738371 and of fb14d94; netlist-directed last on 16f9464 |
 | Position engine OOC | 79.26 and 73.31 MHz on seeds 1 and 2 against 66.7, after the punctured placeholder tag and the reset crossings | `make pe-ooc`, commit 3738cf3 (runs/pe_ooc, section 15) |
 | Other units OOC at a third above their clock | crossbar 173.9, record multiplexer 96.7, 96.2 and 97.2 (seeds 1 to 3, commit 503b888, runs/xb_ooc, section 5), data ring 73.1, small fold 83.5, field core 80.7, field buffer 96.7, registers 139.1 MHz against 66.7 (seed 1, commit 3738cf3, runs/hb_ooc, section 6; 179.9 before the reset crossings); host bridge 168.6 and trace writer 192.7 against 133.3 and 166.7; SDRAM controller 184.1, 186.9 and 189.1 against 166.7 (seeds 1 to 3); speed bridge 204.7 against 200 (seed 1, run 29, runs/link_ooc, section 7) | runs/*_ooc, runs/field_area, runs/pe_ooc, runs/sdram_ooc |
 | Murphi counterexample scenarios on the ingress | 12 of 12 pass on link_rx at its pins; a missing first slot, two speed bridge faults and an unreadable step are caught | `make link-replay link-replay-selftest`, commit 27edbc3 |

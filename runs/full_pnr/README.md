@@ -801,7 +801,7 @@ gives no routed figures.
 The clk_sdram margin is small on all three seeds (1.3% to 4.0%). The worst
 path of seed 1 runs from the writer's core-up flag through the read offer
 and the write and read grants into the read FIFO's outstanding count. The
-placement of seed 1 is drawn in placement_94ed8a5_seed1.png (x from the
+placement of seed 1 was drawn in placement_94ed8a5_seed1.png, replaced by the picture of section 9 (x from the
 left, y from the top, colours of tools/placement_png.py): the trace capture
 (pink) top left under the SDRAM data pins, the host bridge (brown) along
 the top, the trigger buffer (dark blue) in the top centre, the ingress
