@@ -223,6 +223,7 @@ D6   ``subsystem-desc-release``                          passes in CI
 D7   ``subsystem-drop-words``                            passes in CI
 D8   ``subsystem-done-early``                            passes in CI
 D9   ``trace-smoke``, ``top-trace-share``                pass in CI
-D10  ``crossings-test``, ``make crossings``              test in CI, check on the routed image outside CI
+D10  ``crossings-test``, ``make crossings``              test in CI; the check passes on run 14 seeds 1,
+                                                         2, 4, 6 and 9, outside CI
 D11  none                                                open
 ===  ==================================================  ==========================================

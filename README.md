@@ -41,18 +41,21 @@ document check, the model tests, the conversion-pass and flow-tool tests,
 the pin check, the unit benches (the SDRAM controller against its part
 model among them), the subsystem bench in both wrapper views, the link
 benches and the replay of every Murphi counterexample, the top-level benches
-at the pins (trace content and overflow, SDRAM wrap, trigger windows, host
-stimulus, each domain's reset alone), a short trace run into the SDRAM,
-synthesis of the whole image and packing for the device, and the planted-bug
-table. Synthesis of the whole image takes about 12 minutes on one core and
+at the pins (trace content and overflow, trace inside and beyond the UCI
+share, SDRAM wrap, trigger windows, host stimulus, each domain's reset
+alone, a relock behind a full speed bridge, egress retrains aimed at a
+control beat), a short trace run into the SDRAM, the reset domain check of
+the subsystem netlist, synthesis of the whole image and packing for the
+device, and the planted-bug table. Synthesis of the whole image takes about 12 minutes on one core and
 sets the length of the run. The simulations run beside it in
 `CI_LANES` make lanes (6 by default, two cores each), and the planted-bug
 rows follow them, `CI_LANES` rows at a time (runs/ci).
 
 The full-size runs are outside CI: `make model` (Murphi models, needs the
-Debian package rumur), `make pnr` (the whole image on the committed seed),
-`make release` (CI, the Murphi models, four seeds of place and route with the
-crossing and I/O-register checks, the unit cell table, every out-of-context
+Debian package rumur), `make pnr` (the whole image on the committed seed,
+and its bitstream when every clock is met), `make release` (CI, the Murphi
+models, four seeds of place and route with the crossing and I/O-register
+checks and a bitstream of every routed seed, the unit cell table, every out-of-context
 run, the Icarus four-state run, coverage, the twenty-slot run, the long
 trace run into the whole 64 MB and the netlist smoke test). `build/` may be a link to a folder outside the checkout.
 
@@ -89,7 +92,7 @@ Figures name the run and commit that made them.
 | Retrain with a non-empty FIFO (review A3) | complete slot kept, relock 54.8 us, egress peak exactly W | `make top-retrain-nonempty top-retrain-egress`, CI |
 | Field unit latency | 2,321 cycles for 2 x 8,192 LLRs, against 2,620 budgeted | `make unit-field`, CI |
 | Every port has its pin and I/O standard | 121 port bits on banks 0, 1, 3, 4, 6, 7, 8 | `make pins-check`, CI |
-| Whole image with the trace placed and routed | 65,273 logic cells (78%), 37,747 flip-flops, 190 DP16KD; the committed seed 1 and seeds 3 and 4 of run 12b meet every clock, hold violations none reported, crossings within their bounds and 121 of 121 pins in their I/O cells (core 56.27, 55.40 and 55.19, rx_sclk 163.35, 162.52 and 163.08, tx_sclk 186.46, 163.69 and 158.40, clk_sdram 126.65, 126.04 and 130.04 MHz); `tools/timing_summary.py --release` on seeds 1 to 4: met (committed seed and one other), seed 2 without a routed report; earlier every clock also on run 11 seed 4 (ed4012e), run 10c seeds 3 and 6 (28da9da) and run 10b seeds 2 and 3 (5fb2149) | `make pnr-seeds`, commit 94ed8a5 with the netlist of 83ef931 (runs/full_pnr, section 8.4) |
+| Whole image with the trace placed and routed | 67,128 logic cells (80%), 38,474 flip-flops, 186 DP16KD; the committed seed 1 and seed 9 of run 14 meet every clock (core 57.40 and 56.43, rx_sclk 165.45 and 169.43, tx_sclk 157.83 and 176.62, clk_sdram 125.72 and 128.53, clk_bridge 180.93 and 179.73 MHz), hold violations none reported, 121 of 121 pins in their I/O cells, and the crossing check on each crossing's own routed nets passes on seeds 1, 2, 4, 6 and 9; `tools/timing_summary.py --release` on seeds 1 and 9: met (committed seed and one other). Of the default release seeds 1 to 4 only seed 1 meets every clock (see Known issues). Earlier every clock also on run 12b seeds 1, 3 and 4 (94ed8a5, with the crossing check of that time, which compared clock pairs only) | `make pnr-seeds PNR_SEEDS="1 2 3 4 5 6"` and `make pnr PNR_SEED=9`, run 14, commit 9936ddc (runs/full_pnr, section 9) |
 | Bitstream | ecppack packs the routed configuration of run 14 seeds 1, 2 and 4 (1,766,758, 1,764,447 and 1,763,659 bytes) with bank 8 pins in use by the SDRAM; `make pnr` packs every seed that meets timing and `make pnr-seeds` every seed that routed | `make bitstream`, run 14, commit 9936ddc (runs/full_pnr, section 9) |
 | Pins registered in their I/O cells | every output, output enable and data input of the SDRAM, the USB bridge and the link data pins, STATUS and RX_CRD, read from the routed netlist (121 of 121 pins) | `tools/io_registers.py` on run 14 seed 1 (commit 9936ddc), run 12b seeds 1, 3 and 4 (commit 94ed8a5), run 11 seeds 2, 3, 4, 6 and 8 (ed4012e), and on runs 9 and 10 (runs/full_pnr, sections 6 to 9) |
 | Ingress register slice | words leave in order and exactly once at one word per cycle, aborts in order and never with a word, ready and outputs from registers, source refused in reset and the cycle after; 201,096 and 21,492 random cycles with resets; five planted faults caught | `make unit-ingress-slice` (CI) and `make unit-ingress-slice-negative`, commit c7f1272 |
@@ -113,8 +116,8 @@ Figures name the run and commit that made them.
 
 | Item | State | Reason and best figure |
 | --- | --- | --- |
-| Whole image timing on other seeds | thin margins, misses on other seeds | the release rule is met on run 12b (above), with clk_sdram only 1.3% to 4.0% above 125 MHz. Other runs of the same image missed clk_sdram on some seeds: run 11 (ed4012e) met every clock on seed 4 only, with tx_sclk 144.11 and 148.02 MHz on seeds 2 and 3 and clk_sdram 116.97, 121.73 and 112.25 MHz on seeds 3, 6 and 8; run 12 (pin-stage regions) missed clk_sdram (118.75) on seed 4; run 13 (5f3a0b4, reverted) met every clock on seeds 2 and 4 and missed clk_sdram on seeds 1, 3, 5 and 6 (106.59 to 124.44 MHz). The paths left are the SDRAM controller's ready into the writer's request slice (about eight LUT levels) and its refresh count through the command choice (ten levels), which miss when the placer spreads the controller over 30 to 40 rows, the trace capture's entry handshake into the writer (run 12 seed 4), and the tx_sclk payload beat into the sent counter (run 11 seed 2). Registering the controller's ready and refresh decision is the next step (runs/full_pnr, section 8) |
-| Routing completion | not met | router1 stalled on seeds 1, 5 and 7 of run 11 (47,686, 18,863 and 12,938 arcs left after 53 to 87 minutes of routing), on seed 2 of run 12b (200,348 arcs left after 55 minutes) and on seeds 7 and 8 of run 13, while it completed the other seeds in 17 to 36 minutes; taking the image from 84% to 78% of the logic cells (run 10c to run 11) left three of eight seeds stalled as before. A router2 heat map on the placement of run 11 seed 1 puts the last overuse on the crossbar rotate stages (28%), the data ring bank read and write buses (24%) and the trace capture (21%), not on one region. Router2 completes but misses clocks, so the release flow keeps router1 (runs/full_pnr, sections 7.3 and 8) |
+| Whole image timing on other seeds | thin margins, misses on other seeds | run 14 (commit 9936ddc) meets every clock on seeds 1 and 9 only: clk_sdram 124.41 MHz on seed 2 and 118.86 on seed 6, tx_sclk 144.65 on seed 4, and clk_sdram passes seed 1 by 0.6%. The four-seed rule of `make pnr-seeds` (seed 1 and one of seeds 2 to 4) is therefore not met on this tree. The paths are those of the earlier runs: the trace writer's read offer and grants into its read count, the SDRAM controller's queue through its command choice (about eight LUT levels, spread over 30 to 40 rows) and the tx_sclk payload beat into the sent count; none was changed. Earlier: run 12b met every clock on seeds 1, 3 and 4, run 13 (reverted) on seeds 2 and 4, run 11 on seed 4. Registering the controller's ready and refresh decision and the writer's read grant is the next step (runs/full_pnr, sections 8 and 9) |
+| Routing completion | not met | router1 stalled on seeds 1, 5 and 7 of run 11 (47,686, 18,863 and 12,938 arcs left after 53 to 87 minutes of routing), on seed 2 of run 12b (200,348 arcs left after 55 minutes) on seeds 7 and 8 of run 13, and on seeds 3, 5 and 10 of run 14 (24,120, 270,581 and 201,270 arcs left after 84, 40 and 21 minutes), while it completed the other seeds in 17 to 36 minutes; taking the image from 84% to 78% of the logic cells (run 10c to run 11) left three of eight seeds stalled as before. A router2 heat map on the placement of run 11 seed 1 puts the last overuse on the crossbar rotate stages (28%), the data ring bank read and write buses (24%) and the trace capture (21%), not on one region. Router2 completes but misses clocks, so the release flow keeps router1 (runs/full_pnr, sections 7.3 and 8) |
 | Floorplan regions | not used | the regions of flow/floorplan.py (Specification 9.1) were tried three ways on the image with the trace and no placer finished: the static placer's final strict legalisation ran for over half an hour (runs 6a, 7, 8b) and the analytical placer found no place for a carry-chain cell (run 8a). The SDRAM pin-stage regions of flow/pin_stages.py met every clock on run 12 seed 6, but the legalisation of seed 1 ran 18 minutes without end. The release runs place without regions; `FLOORPLAN=` and `PIN_STAGES=` name the scripts (runs/full_pnr, sections 5 and 8.3) |
 | Trace capture OOC a third above its clocks | not met for clk_core | clk_core 61.26 MHz and clk_sdram 194.89 MHz on seed 1 against 66.7 and 166.7, with the two-bank input FIFO (commit ed792f3, runs/trace_ooc, section 7; 57.22 and 220.17 on its parent, placed the same way). The core path runs from the quota cut to the last-slot register, 16.33 ns. Seeds 2 and 3 were not run |
 | LUT estimates | not met | packed logic cells of the whole image on commit ed4012e (`make unit-cells`, runs/unit_cells): position engine 8,781 against 8,500; field buffers 1,994 to 2,018 against 1,000; small-block folds about 2,800 each with no line of their own; ingress 5,376 against 2,600; egress 2,694 against 2,000; trace capture, writer, SDRAM controller and trigger buffer 9,535 against 4,500; 65,128 in all (78% of the device) against 49,600. The packer names cells after nets, so a few hundred cells move between units from one netlist to the next |
@@ -130,7 +133,7 @@ Figures name the run and commit that made them.
 | Reset domain check | partial | `make reset-domains` checks the subsystem in the ASIC view only. In the FPGA view the divider's phase, which enables every divided flop, includes `rst_core_n`, so a core reset reaches the divided flops through their enable. The shell's domains (rx, tx, sdram, bridge) are not checked by it. A core reset that asserts at a sampling edge can count or lose one event, and multi-bit values (ECC counts, LAST_ABORT) can mix old and new bits; the synchronizers only prevent metastability |
 | Crossing check | limits | nextpnr's SDF has no clock-network delay and one corner, so the skew of a Gray bus leaves out the skew between its source flops' clocks; a LUT RAM word is taken to launch at its write clock edge; registers are matched by the names synthesis leaves (runs/crossings) |
 | Top-level link and trace cases | weaknesses | `top-relock-full`, `top-retrain-window` and the trace room probe read internal signals by name, so a rename breaks the build; the DOWN half of `top-retrain-window` does not fail on the tree before the egress mend (only TX_RETRAIN does); the decoder board's rules cannot book a cut HEADER or ABORT record; the window aim depends on timing, so an RTL change can make the run fail with "did not reach the window" |
-| CI time | met on a clean run | `env -i PATH=$PATH HOME= CI=true bash .ci/run` on a clean clone of commit d0d5e63 took 595 s (43 targets, 22 planted-bug rows caught) while one place-and-route run shared the machine, against the 20-minute aim; synthesis of the image, about 10 minutes, sets the length (runs/ci, section 6) |
+| CI time | met on a clean run | `env -i PATH=$PATH HOME= CI=true bash .ci/run` on a clean clone of commit 2bd346c took 1,080 s (56 targets, 22 planted-bug rows caught) while seven place-and-route runs shared the machine, against the 20-minute aim, so the margin is small on a loaded machine; synthesis of the image, about 10 minutes, and the top-level bench builds set the length (runs/ci, section 7) |
 | Field-room claim rule | window not reached | no input reaches the window that the in-flight term of the rule guards (review C4). The planner reads 31 descriptor words per plan and starts the next plan only when the last one is taken, so two polar slots are admitted at least 40 cycles apart (2-symbol slots of `field_race`), while a claim is in flight for 19. A copy without the in-flight term therefore passes `subsystem-field-race-selftest`. The directed case runs the ASIC view only |
 | Egress beats at record boundaries | not measured | the B_out arithmetic of condition 2 (Specification 6.1) counts one control beat and the payload beats of each record and no idle beat, but in the twenty-slot run the egress sent 9,371 idle beats with a record open and its stage short and 7,269 with the next record waiting for its control word, against 5,694 records (commit 3a6e7ef, runs/link_ooc, section 3.1; 5,704 and 7,270 before the fetch register after the egress FIFO). That run was not egress-bound, and no bench measures the rate of records waiting back to back, so the cost in an egress-bound slot is not known. Reading a record's first word before its control beat is sent would remove the stage-short beats |
 | Configured-grant field | not built | the class and record encodings keep a spare code |

@@ -141,7 +141,30 @@ ci: 43 passed, 0 failed
 rc=0 seconds=595
 ```
 
-## 7. Not Checked
+## 7. Clean Run of the Tree of Place and Route Run 14
+
+The tree of run 14 adds 13 targets to CI: the relock behind a full speed
+bridge, the egress retrain windows and their self-test, trace inside and
+beyond the UCI share and its room self-test, five directed subsystem cases,
+the CSI part 2 fold check, the trace capture bench and the reset domain
+check. `env -i PATH="$PATH" HOME= CI=true TERM=dumb bash .ci/run` on a
+fresh clone of commit 2bd346c passed in 1,080 s while seven place-and-route
+runs of run 14 shared the machine. All 56 targets passed and the 22
+planted-bug rows that are not equivalent were caught.
+
+```
+ci: 56 passed, 0 failed
+rc=0 seconds=1080
+```
+
+An earlier run of the merged tree (commit 195184a, not a clean clone)
+failed in two targets, both fixed before the clean run: `model-test`
+found the committed trace share cases older than the placeholder column of
+pe_out.hex, and `top-trace-share-selftest` held the trace writer at a time
+when the case's slots had not started, so no FIFO filled and the room
+check was not seen to fail.
+
+## 8. Not Checked
 
 - No run had the machine to itself. With six lanes a Verilator build in
   each lane and synthesis take 13 of the 15 cores.

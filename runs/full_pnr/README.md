@@ -889,3 +889,87 @@ on every routed seed of runs 12b and 13, and clk_sdram decides the rest.
   runs, so their routing times are not comparable with earlier runs.
 - The netlist smoke test was run on the netlist of 83ef931, not on those of
   runs 11 and 13.
+
+## 9. Run 14, the Mends at the Ports
+
+Run 14 placed commit 9936ddc. Against the RTL of run 12b it carries the
+placeholder tag of a punctured CSI part 2 position (engine and crossbar),
+the owed ABORT and the early slot count of the record multiplexer, the
+synchronized copies of CTRL and DESC_VALID with the synchronized core
+events and the held-entry release, the DROP_WORDS pulse at a LENGTH abort,
+the end of a pending loss at the cut in the speed bridge, the set-back of
+an egress record whose control beat has not left the pins, and the trace
+input FIFO in two banks taking two entries a cycle. The netlist packs to
+67,128 logic cells (80%), 38,474 flip-flops and 186 DP16KD, against 65,273,
+37,747 and 190 in run 12b.
+
+`make pnr-seeds PNR_SEEDS="1 2 3 4 5 6"` placed seeds 1 to 6, and seeds 7
+to 14 were started later with `make pnr PNR_SEED=n` while the first ones
+routed, up to 14 runs sharing the 15 cores. Placement took 35 to 40 minutes
+on the loaded machine and routing 38 to 76 minutes where it completed.
+
+| Clock | Constraint (MHz) | Seed 1 | Seed 2 | Seed 4 | Seed 6 | Seed 9 |
+|---|---|---|---|---|---|---|
+| clk_core | 50.00 | 57.40 | 58.45 | 58.34 | 54.33 | 56.43 |
+| rx_sclk | 150.01 | 165.45 | 169.92 | 169.64 | 162.13 | 169.43 |
+| tx_sclk | 150.01 | 157.83 | 188.22 | 144.65 | 173.28 | 176.62 |
+| clk_sdram | 125.00 | 125.72 | 124.41 | 134.16 | 118.86 | 128.53 |
+| clk_bridge | 100.00 | 180.93 | 153.37 | 186.12 | 180.18 | 179.73 |
+| CLK25 | 25.00 | 241.49 | 214.78 | 246.97 | 270.05 | 268.82 |
+| Routing (s) | | 3,450 | 2,883 | 2,796 | 4,559 | 2,305 |
+
+The committed seed 1 and seed 9 meet every clock, and
+`tools/timing_summary.py --release` on their two logs prints "release
+timing: met (committed seed and one other)". Of the default release seeds
+1 to 4, only seed 1 meets every clock, so `make pnr-seeds` with its default
+seeds reports the release timing as not met. clk_sdram passes seed 1 by
+0.6%.
+
+```
+Info: Max frequency for clock           '$glbnet$clk_sdram': 125.72 MHz (PASS at 125.00 MHz)
+Info: 1.88 ns logic, 6.08 ns routing      (seed 1, clk_sdram, writer read offer and grants into the read count)
+Info: 3.99 ns logic, 13.43 ns routing     (seed 1, clk_core, trace capture input start flag)
+Info: 2.06 ns logic, 5.98 ns routing      (seed 2, clk_sdram 124.41, writer core-up flag through the grants)
+Info: 1.29 ns logic, 5.62 ns routing      (seed 4, tx_sclk 144.65, payload beat into the sent count)
+Info: 1.65 ns logic, 6.76 ns routing      (seed 6, clk_sdram 118.86, controller queue through the command choice)
+```
+
+The misses are the paths that the known issues already name: the trace
+writer's read offer and grants, the SDRAM controller's queue into its
+command choice, and the egress payload beat. None of them was changed in
+this round. Seed 3 was stopped after 84 minutes of routing with 24,120 arcs
+left, seed 5 after 40 minutes with 270,581 and seed 10 after 21 minutes
+with 201,270.
+
+On seeds 1 and 9 nextpnr reported no hold violation, and 121 of 121 pins
+are registered in their I/O cells (`tools/io_registers.py`). The crossing
+check on each crossing's own routed nets (`tools/crossings.py` on the
+routed netlist and SDF, runs/crossings) passes on seeds 1, 2, 4, 6 and 9
+with 0 failing rows. Its first run on seed 1 failed with the four Gray
+pointers of the two input FIFO banks of the trace capture, which no row
+named, and the row patterns now name the banks.
+
+```
+Trace entries, two FIFOs           gray/34    core     sdram         0.95      8.00  pass
+Trace FIFO read pointers           gray/34    sdram    core          0.78      8.00  pass
+core reset into tx_sclk            reset/2    core     tx_sclk       6.48     13.33  pass
+crossings: PASS (0 failing)
+```
+
+ecppack packed the routed configuration of seeds 1, 2, 4 and 9 (1,766,758,
+1,764,447, 1,763,659 and 1,775,869 bytes) with the bank 8 pins in use. The
+netlist smoke test (`make netlist-smoke`, 3 passed) and the four-state run
+(`make top-fourstate`, 30,100 samples of 41 control outputs, none unknown)
+ran on the netlist and RTL of the same commit.
+
+The placement of seed 1 is drawn in placement_9936ddc_seed1.png (x from the
+left, y from the top, colours of tools/placement_png.py).
+
+### 9.1 Not Checked
+
+- Seeds 7, 8 and 11 to 14 were still routing when this record was written.
+- Hold is only as strong as nextpnr's violation report.
+- The crossing check ran on five seeds, not on every routed one, and the
+  I/O-register check on seeds 1 and 9.
+- No seed was run with the machine to itself, so the routing times are not
+  comparable with runs 12b and 13.
