@@ -93,7 +93,7 @@ Figures name the run and commit that made them.
 | Field unit latency | 2,321 cycles for 2 x 8,192 LLRs, against 2,620 budgeted | `make unit-field`, CI |
 | Every port has its pin and I/O standard | 121 port bits on banks 0, 1, 3, 4, 6, 7, 8 | `make pins-check`, CI |
 | Whole image with the trace placed and routed | 67,128 logic cells (80%), 38,474 flip-flops, 186 DP16KD; the committed seed 1 and seed 9 of run 14 meet every clock (core 57.40 and 56.43, rx_sclk 165.45 and 169.43, tx_sclk 157.83 and 176.62, clk_sdram 125.72 and 128.53, clk_bridge 180.93 and 179.73 MHz), hold violations none reported, 121 of 121 pins in their I/O cells, and the crossing check on each crossing's own routed nets passes on seeds 1, 2, 4, 6 and 9; `tools/timing_summary.py --release` on seeds 1 and 9: met (committed seed and one other). Of the default release seeds 1 to 4 only seed 1 meets every clock (see Known issues). Earlier every clock also on run 12b seeds 1, 3 and 4 (94ed8a5, with the crossing check of that time, which compared clock pairs only) | `make pnr-seeds PNR_SEEDS="1 2 3 4 5 6"` and `make pnr PNR_SEED=9`, run 14, commit 9936ddc (runs/full_pnr, section 9) |
-| Bitstream | ecppack packs the routed configuration of run 14 seeds 1, 2 and 4 (1,766,758, 1,764,447 and 1,763,659 bytes) with bank 8 pins in use by the SDRAM; `make pnr` packs every seed that meets timing and `make pnr-seeds` every seed that routed | `make bitstream`, run 14, commit 9936ddc (runs/full_pnr, section 9) |
+| Bitstream | ecppack packs the routed configuration of every routed seed of run 14 (seeds 1, 2, 4, 6, 7, 8, 9 and 12, 1,759,699 to 1,775,869 bytes) with bank 8 pins in use by the SDRAM; `make pnr` packs every seed that meets timing and `make pnr-seeds` every seed that routed | `make bitstream`, run 14, commit 9936ddc (runs/full_pnr, section 9) |
 | Pins registered in their I/O cells | every output, output enable and data input of the SDRAM, the USB bridge and the link data pins, STATUS and RX_CRD, read from the routed netlist (121 of 121 pins) | `tools/io_registers.py` on run 14 seed 1 (commit 9936ddc), run 12b seeds 1, 3 and 4 (commit 94ed8a5), run 11 seeds 2, 3, 4, 6 and 8 (ed4012e), and on runs 9 and 10 (runs/full_pnr, sections 6 to 9) |
 | Ingress register slice | words leave in order and exactly once at one word per cycle, aborts in order and never with a word, ready and outputs from registers, source refused in reset and the cycle after; 201,096 and 21,492 random cycles with resets; five planted faults caught | `make unit-ingress-slice` (CI) and `make unit-ingress-slice-negative`, commit c7f1272 |
 | Four-state run | no unknown control output after reset, 30,100 samples of 41 control outputs, with the SDRAM and USB pin modules; a planted unknown is caught | `make top-fourstate` (Icarus), RTL of commit 9936ddc, outside CI |
@@ -116,15 +116,15 @@ Figures name the run and commit that made them.
 
 | Item | State | Reason and best figure |
 | --- | --- | --- |
-| Whole image timing on other seeds | thin margins, misses on other seeds | run 14 (commit 9936ddc) meets every clock on seeds 1 and 9 only: clk_sdram 124.41 MHz on seed 2 and 118.86 on seed 6, tx_sclk 144.65 on seed 4, and clk_sdram passes seed 1 by 0.6%. The four-seed rule of `make pnr-seeds` (seed 1 and one of seeds 2 to 4) is therefore not met on this tree. The paths are those of the earlier runs: the trace writer's read offer and grants into its read count, the SDRAM controller's queue through its command choice (about eight LUT levels, spread over 30 to 40 rows) and the tx_sclk payload beat into the sent count; none was changed. Earlier: run 12b met every clock on seeds 1, 3 and 4, run 13 (reverted) on seeds 2 and 4, run 11 on seed 4. Registering the controller's ready and refresh decision and the writer's read grant is the next step (runs/full_pnr, sections 8 and 9) |
-| Routing completion | not met | router1 stalled on seeds 1, 5 and 7 of run 11 (47,686, 18,863 and 12,938 arcs left after 53 to 87 minutes of routing), on seed 2 of run 12b (200,348 arcs left after 55 minutes) on seeds 7 and 8 of run 13, and on seeds 3, 5 and 10 of run 14 (24,120, 270,581 and 201,270 arcs left after 84, 40 and 21 minutes), while it completed the other seeds in 17 to 36 minutes; taking the image from 84% to 78% of the logic cells (run 10c to run 11) left three of eight seeds stalled as before. A router2 heat map on the placement of run 11 seed 1 puts the last overuse on the crossbar rotate stages (28%), the data ring bank read and write buses (24%) and the trace capture (21%), not on one region. Router2 completes but misses clocks, so the release flow keeps router1 (runs/full_pnr, sections 7.3 and 8) |
+| Whole image timing on other seeds | thin margins, misses on other seeds | run 14 (commit 9936ddc) routed 8 of 14 seeds and meets every clock on seeds 1 and 9 only: clk_sdram 124.41, 118.86, 121.34 and 105.90 MHz on seeds 2, 6, 7 and 8, tx_sclk 144.65, 127.49 and 148.46 on seeds 4, 8 and 12, and clk_sdram passes seed 1 by 0.6%. The four-seed rule of `make pnr-seeds` (seed 1 and one of seeds 2 to 4) is therefore not met on this tree. The paths are those of the earlier runs: the trace writer's read offer and grants into its read count, the SDRAM controller's queue through its command choice (about eight LUT levels, spread over 30 to 40 rows) and the tx_sclk payload beat into the sent count; none was changed. Earlier: run 12b met every clock on seeds 1, 3 and 4, run 13 (reverted) on seeds 2 and 4, run 11 on seed 4. Registering the controller's ready and refresh decision and the writer's read grant is the next step (runs/full_pnr, sections 8 and 9) |
+| Routing completion | not met | router1 stalled on seeds 1, 5 and 7 of run 11 (47,686, 18,863 and 12,938 arcs left after 53 to 87 minutes of routing), on seed 2 of run 12b (200,348 arcs left after 55 minutes) on seeds 7 and 8 of run 13, and on seeds 3, 5, 10 and 11 of run 14 (24,120, 270,581, 201,270 and 155,494 arcs left after 84, 40, 21 and 19 minutes; seeds 13 and 14 were stopped still routing), while it completed the other seeds in 17 to 36 minutes; taking the image from 84% to 78% of the logic cells (run 10c to run 11) left three of eight seeds stalled as before. A router2 heat map on the placement of run 11 seed 1 puts the last overuse on the crossbar rotate stages (28%), the data ring bank read and write buses (24%) and the trace capture (21%), not on one region. Router2 completes but misses clocks, so the release flow keeps router1 (runs/full_pnr, sections 7.3 and 8) |
 | Floorplan regions | not used | the regions of flow/floorplan.py (Specification 9.1) were tried three ways on the image with the trace and no placer finished: the static placer's final strict legalisation ran for over half an hour (runs 6a, 7, 8b) and the analytical placer found no place for a carry-chain cell (run 8a). The SDRAM pin-stage regions of flow/pin_stages.py met every clock on run 12 seed 6, but the legalisation of seed 1 ran 18 minutes without end. The release runs place without regions; `FLOORPLAN=` and `PIN_STAGES=` name the scripts (runs/full_pnr, sections 5 and 8.3) |
 | Trace capture OOC a third above its clocks | not met for clk_core | clk_core 61.26 MHz and clk_sdram 194.89 MHz on seed 1 against 66.7 and 166.7, with the two-bank input FIFO (commit ed792f3, runs/trace_ooc, section 7; 57.22 and 220.17 on its parent, placed the same way). The core path runs from the quota cut to the last-slot register, 16.33 ns. Seeds 2 and 3 were not run |
 | LUT estimates | not met | packed logic cells of the whole image on commit ed4012e (`make unit-cells`, runs/unit_cells): position engine 8,781 against 8,500; field buffers 1,994 to 2,018 against 1,000; small-block folds about 2,800 each with no line of their own; ingress 5,376 against 2,600; egress 2,694 against 2,000; trace capture, writer, SDRAM controller and trigger buffer 9,535 against 4,500; 65,128 in all (78% of the device) against 49,600. The packer names cells after nets, so a few hundred cells move between units from one netlist to the next |
 | Link units OOC at 200 MHz | not met | worst of seeds 1 to 3: link_rx with the speed bridge 197.6 MHz (197.6, 197.6 and 200.5, commit c608cd7, run 28, limited by a lane trim sequencer and the repacker join; 208.3 on seed 1 of run 29), link_tx 181.2 MHz (181.2, 190.0 and 191.6, run 29, commit 64456ee, limited by a lane gearbox path on seed 1 and by the insert shifter on seeds 2 and 3; the tree before it gives 188.5 and 191.9 on seeds 1 and 3), speed bridge alone 204.7 MHz on seed 1 of run 29 (runs/link_ooc, sections 3.1, 6 and 7) |
 | Hold timing | weak check | nextpnr reports hold only as violations and models no skew on ECP5 global clocks; it reported none on any routed seed of runs 9 and 10 |
 | I/O timing of the pins | assumed | the budgets of Specification 6.6 (links, SDRAM, USB bridge) carry assumed figures; the USB input slack is 0.5 ns, and the SDRAM read setup margin is 0.1 ns at the slow clock-to-pad end |
-| Twenty-slot run at the size of the product | not met | 661.3 M LLR/s against 666.6 over 6,404,452 LLRs (five 273-PRB 256QAM four-layer slots, UCI at the share in every slot, trace on); records exact, worst UCI latency 2,756 core cycles, TRACE_DROPPED all 0. The sender is held because a third polar slot of one field waits for a buffer half while a 2 x 8192 field is folded, which condition 4 of the full-rate envelope (Specification 6.1) excludes; the bench checks conditions 1 and 2 only, so the miss stays listed against the 666.6 M LLR/s of the requirements. A trial with block-coded fields in the 20-PRB slots reaches 666.3 (`make twenty-slot`, commit 9d55348, and the same figures on fb14d94, on 8738371 and on 5fb2149 with a worst latency of 2,758, runs/twenty_slot, sections 9 and 10) |
+| Twenty-slot run at the size of the product | not met | 661.3 M LLR/s against 666.6 over 6,404,452 LLRs (five 273-PRB 256QAM four-layer slots, UCI at the share in every slot, trace on); records exact, worst UCI latency 2,756 core cycles, TRACE_DROPPED all 0. The sender is held because a third polar slot of one field waits for a buffer half while a 2 x 8192 field is folded, which condition 4 of the full-rate envelope (Specification 6.1) excludes; the bench checks conditions 1 and 2 only, so the miss stays listed against the 666.6 M LLR/s of the requirements. A trial with block-coded fields in the 20-PRB slots reaches 666.3 (`make twenty-slot`, commit 9d55348, and the same figures on fb14d94, on 8738371, on 5fb2149 and on the RTL of run 14, commit 9936ddc, with a worst latency of 2,758, runs/twenty_slot, sections 9 to 11) |
 | rx reset alone | 1 of 6 domains fails | a slot that ended within the 2 us release hold before the reset is aborted (LINK) instead of kept, because an rx reset is handled as a link loss and the tail younger than the hold is discarded. The reset table and the hold disagree, and the table wording is the likely fix. `make top-resets-ci` holds it as a listed miss (runs/domain_resets) |
 | Lost slot before the first control beat after a core reset | not flagged | the speed bridge counts lost slots from the first control beat that the decoder accepts after a core reset, so a slot whose control beat is lost before it has no number to find (Specification 3.6). No scenario covers it |
 | Trace ring depth for 20-PRB slots | not met | 0.24 s against the quarter second of the requirements, by the derivation of Specification 6.4: at 20 PRBs (231,000 slots per second at the link rate) the partial entries of each slot add 1.6 M entries per second to the 13.8 M of the budget. No long-trace case of 20-PRB slots at the budget's stream mix was run; the 0.268 s of `make long-trace` is for another mix |

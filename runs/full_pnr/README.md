@@ -908,15 +908,15 @@ to 14 were started later with `make pnr PNR_SEED=n` while the first ones
 routed, up to 14 runs sharing the 15 cores. Placement took 35 to 40 minutes
 on the loaded machine and routing 38 to 76 minutes where it completed.
 
-| Clock | Constraint (MHz) | Seed 1 | Seed 2 | Seed 4 | Seed 6 | Seed 9 |
-|---|---|---|---|---|---|---|
-| clk_core | 50.00 | 57.40 | 58.45 | 58.34 | 54.33 | 56.43 |
-| rx_sclk | 150.01 | 165.45 | 169.92 | 169.64 | 162.13 | 169.43 |
-| tx_sclk | 150.01 | 157.83 | 188.22 | 144.65 | 173.28 | 176.62 |
-| clk_sdram | 125.00 | 125.72 | 124.41 | 134.16 | 118.86 | 128.53 |
-| clk_bridge | 100.00 | 180.93 | 153.37 | 186.12 | 180.18 | 179.73 |
-| CLK25 | 25.00 | 241.49 | 214.78 | 246.97 | 270.05 | 268.82 |
-| Routing (s) | | 3,450 | 2,883 | 2,796 | 4,559 | 2,305 |
+| Clock | Constraint (MHz) | Seed 1 | Seed 2 | Seed 4 | Seed 6 | Seed 7 | Seed 8 | Seed 9 | Seed 12 |
+|---|---|---|---|---|---|---|---|---|---|
+| clk_core | 50.00 | 57.40 | 58.45 | 58.34 | 54.33 | 55.56 | 59.91 | 56.43 | 58.51 |
+| rx_sclk | 150.01 | 165.45 | 169.92 | 169.64 | 162.13 | 173.13 | 163.08 | 169.43 | 171.73 |
+| tx_sclk | 150.01 | 157.83 | 188.22 | 144.65 | 173.28 | 175.28 | 127.49 | 176.62 | 148.46 |
+| clk_sdram | 125.00 | 125.72 | 124.41 | 134.16 | 118.86 | 121.34 | 105.90 | 128.53 | 127.60 |
+| clk_bridge | 100.00 | 180.93 | 153.37 | 186.12 | 180.18 | 155.52 | 183.39 | 179.73 | 163.72 |
+| CLK25 | 25.00 | 241.49 | 214.78 | 246.97 | 270.05 | 233.05 | 249.19 | 268.82 | 249.56 |
+| Routing (s) | | 3,450 | 2,883 | 2,796 | 4,559 | 2,382 | 3,448 | 2,305 | 2,368 |
 
 The committed seed 1 and seed 9 meet every clock, and
 `tools/timing_summary.py --release` on their two logs prints "release
@@ -937,9 +937,11 @@ Info: 1.65 ns logic, 6.76 ns routing      (seed 6, clk_sdram 118.86, controller 
 The misses are the paths that the known issues already name: the trace
 writer's read offer and grants, the SDRAM controller's queue into its
 command choice, and the egress payload beat. None of them was changed in
-this round. Seed 3 was stopped after 84 minutes of routing with 24,120 arcs
-left, seed 5 after 40 minutes with 270,581 and seed 10 after 21 minutes
-with 201,270.
+this round. Of 14 seeds, 8 routed and 2 met every clock. Seed 3 was
+stopped after 84 minutes of routing with 24,120 arcs left, seed 5 after 40
+minutes with 270,581, seed 10 after 21 minutes with 201,270, seed 11 after
+19 minutes with 155,494, and seeds 13 and 14 after 44 and 43 minutes with
+25,625 and 14,715, to free the machine for the records.
 
 On seeds 1 and 9 nextpnr reported no hold violation, and 121 of 121 pins
 are registered in their I/O cells (`tools/io_registers.py`). The crossing
@@ -956,8 +958,9 @@ core reset into tx_sclk            reset/2    core     tx_sclk       6.48     13
 crossings: PASS (0 failing)
 ```
 
-ecppack packed the routed configuration of seeds 1, 2, 4 and 9 (1,766,758,
-1,764,447, 1,763,659 and 1,775,869 bytes) with the bank 8 pins in use. The
+ecppack packed the routed configuration of every routed seed (1, 2, 4, 6,
+7, 8, 9 and 12, from 1,759,699 to 1,775,869 bytes) with the bank 8 pins in
+use. The
 netlist smoke test (`make netlist-smoke`, 3 passed) and the four-state run
 (`make top-fourstate`, 30,100 samples of 41 control outputs, none unknown)
 ran on the netlist and RTL of the same commit.
@@ -967,7 +970,6 @@ left, y from the top, colours of tools/placement_png.py).
 
 ### 9.1 Not Checked
 
-- Seeds 7, 8 and 11 to 14 were still routing when this record was written.
 - Hold is only as strong as nextpnr's violation report.
 - The crossing check ran on five seeds, not on every routed one, and the
   I/O-register check on seeds 1 and 9.

@@ -281,7 +281,25 @@ The fetch register adds two core cycles to the worst latency (2,758
 against 2,756). The second SDRAM pin stage of commit 98f6b18 came after
 this run and was not run in this case.
 
-## 11. Not Checked
+## 11. Rerun on the Tree of Place and Route Run 14
+
+`make twenty-slot` was run again on the RTL of commit 9936ddc, whose egress
+holds the next control word until the record before it has left the pins
+and whose trace input FIFO takes two entries a cycle. It failed on the
+listed miss alone, with the same rate and latency as before, every record
+exact (20 passed, 0 failed), every trace stream exact and the decoder
+board's order check clean. The run took 984 s.
+
+```
+ERROR 9940.400 us: long: the sender was held back 3771 beats in slots inside the envelope
+ERROR 9940.400 us: long: ingress rate 661.3 M LLR/s, below the bound of 666.5
+  worst net latency 2758 core cycles over 20 slots (limit 6000)
+NOTE  9940.400 us: decoder: 20 slots with every record begun in order, 0 order errors
+  input FIFO peak               3557 of 4096 entries
+  TRACE_DROPPED         0 0 0 0 0 0 0 0
+```
+
+## 12. Not Checked
 
 The following items were not run or not covered by this case.
 
