@@ -157,6 +157,18 @@ ci: 56 passed, 0 failed
 rc=0 seconds=1080
 ```
 
+The same command on a fresh clone of commit 18744ad, which changes only
+README.md, runs/ and the documents after 2bd346c, passed in 1,137 s with
+no other run on the machine: 56 targets passed and the 22 rows were
+caught. The run is near the 20-minute aim either way, and the time did not
+fall with the machine to itself, so the length is set by the run's own
+lanes (synthesis and the top-level bench builds) more than by other load.
+
+```
+ci: 56 passed, 0 failed
+rc=0 seconds=1137
+```
+
 An earlier run of the merged tree (commit 195184a, not a clean clone)
 failed in two targets, both fixed before the clean run: `model-test`
 found the committed trace share cases older than the placeholder column of
