@@ -102,7 +102,7 @@ The following rules apply at the input.
   NODESC or BADDESC, is counted in ABORT_IDLE and has no other effect.
 * A word without ``in_sos`` while no slot is open is dropped and counted in
   DROP_WORDS. This includes the words after a NODESC, BADDESC or LENGTH abort
-  and the word at which a LENGTH abort is found.
+  and the word at which a LENGTH abort is found, an ``in_sos`` word included.
 
 1.3 Record Output
 -----------------
