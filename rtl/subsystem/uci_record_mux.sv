@@ -78,6 +78,8 @@ module uci_record_mux
   logic [SLOTS-1:0]                 entry_aborted;
   logic [SLOTS-1:0]                 entry_flushed;
   logic [SLOTS-1:0]                 entry_ring_done;
+  logic [SLOTS-1:0]                 entry_no_data;
+  logic [SLOTS-1:0]                 entry_header_out;
   logic [SLOTS-1:0]                 entry_closed;
   logic [SLOT_BITS-1:0]             entry_slot [SLOTS];
 
@@ -117,19 +119,26 @@ module uci_record_mux
   // --------------------------------------------------------------------------
   // Closing and owed ABORT records
   // --------------------------------------------------------------------------
-  // A flushed slot whose END token was taken without an ABORT record, before
-  // the flush or in its first cycle while a field record was still pending,
-  // owes one. A slot closes for the counters and busy as soon as its last
+  // A slot without data has no record in the ring, so it does not wait for
+  // its END token, which comes only after every older slot's DATA words. It
+  // closes once its header and its last field record are in the queue, and
+  // gets no ABORT from its END token.
+  // A flushed slot that is past the ring, and got no ABORT from its END
+  // token, owes one. The owed ABORT leaves through the header stage, behind
+  // every header. A slot closes for the counters and busy as soon as its last
   // record is in the output queue, whatever the older slots do, and its entry
-  // is freed later from the head.
+  // is freed from the head once its END token has also been taken.
+  logic [SLOTS-1:0] past_ring;
   logic [SLOTS-1:0] abort_owed;
   logic [SLOTS-1:0] complete;
 
   always_comb begin
     for (int index = 0; index < SLOTS; index++) begin
-      abort_owed[index] = entry_valid[index] && entry_flushed[index] && entry_ring_done[index] &&
+      past_ring[index]  = entry_ring_done[index] ||
+                          (entry_no_data[index] && entry_header_out[index]);
+      abort_owed[index] = entry_valid[index] && entry_flushed[index] && past_ring[index] &&
                           !entry_aborted[index] && !entry_closed[index];
-      complete[index]   = entry_valid[index] && entry_ring_done[index] &&
+      complete[index]   = entry_valid[index] && past_ring[index] &&
                           !entry_closed[index] && !abort_owed[index] &&
                           entry_pending[index] == '0;
     end
@@ -156,8 +165,8 @@ module uci_record_mux
     return {3'd0, blocks, code};
   endfunction
 
-  logic [HEADER_BITS+SLOT_BITS-1:0] header_write_data;
-  logic [HEADER_BITS+SLOT_BITS-1:0] header_read_data;
+  logic [HEADER_BITS+SLOT_BITS+INDEX_BITS-1:0] header_write_data;
+  logic [HEADER_BITS+SLOT_BITS+INDEX_BITS-1:0] header_read_data;
   logic [INDEX_BITS:0]              header_write;
   logic [INDEX_BITS:0]              header_read;
   logic                             header_push;
@@ -172,7 +181,7 @@ module uci_record_mux
   // A slot refused at its start carries no word and gets no header.
   assign header_push = xb_sos && !(xb_abort && !xb_word);
 
-  assign header_write_data = {xb_params.slot,
+  assign header_write_data = {tail, xb_params.slot,
                               code_byte(xb_params.csi2.code, xb_params.csi2.two_blocks), mother_length(xb_params.csi2.code, xb_params.csi2.log2_n),
                               code_byte(xb_params.csi1.code, xb_params.csi1.two_blocks), mother_length(xb_params.csi1.code, xb_params.csi1.log2_n),
                               code_byte(xb_params.ack.code, xb_params.ack.two_blocks),  mother_length(xb_params.ack.code, xb_params.ack.log2_n),
@@ -180,7 +189,7 @@ module uci_record_mux
 
   uci_sram_1r1w #(
     .DEPTH (SLOTS),
-    .WIDTH (HEADER_BITS + SLOT_BITS)
+    .WIDTH (HEADER_BITS + SLOT_BITS + INDEX_BITS)
   ) header_queue (
     .wr_clk  (clk),
     .wr_en   (header_push),
@@ -476,11 +485,13 @@ module uci_record_mux
       end
     end else if (cap_valid) begin
       if (cap_source == SOURCE_RING) begin
-        // Slot end tokens carry no word unless the slot was flushed.
+        // Slot end tokens carry no word unless the slot was flushed and
+        // still open. A slot without data takes its ABORT from the stage.
         if (!in_record && cap_word.kind == KIND_END) begin
           ring_token       = 1'b1;
-          ring_token_abort = entry_flushed[ring_index];
-          load             = entry_flushed[ring_index];
+          ring_token_abort = entry_flushed[ring_index] && !entry_closed[ring_index] &&
+                             !entry_aborted[ring_index] && !entry_no_data[ring_index];
+          load             = ring_token_abort;
           load_llr         = {120'd0, flush_cause};
           load_type        = REC_ABORT;
           load_slot        = entry_slot[ring_index];
@@ -607,9 +618,23 @@ module uci_record_mux
   logic flush_start;
   logic end_taken;
 
-  assign free        = entry_valid[head] && entry_closed[head];
+  assign free        = entry_valid[head] && entry_closed[head] && entry_ring_done[head];
   assign flush_start = flush_request && !flushing;
   assign end_taken   = ring_token && !ring_token_abort;
+
+  logic [SLOTS-1:0] ending;
+
+  always_comb begin
+    for (int index = 0; index < SLOTS; index++) begin
+      logic [SOURCES-1:0] left;
+      left = entry_pending[index];
+      if (field_done && cap_entry == INDEX_BITS'(index))
+        left[field_done_source] = 1'b0;
+      ending[index] = left == '0 &&
+                      (end_taken && ring_index == INDEX_BITS'(index) ||
+                       entry_no_data[index] && field_done && cap_entry == INDEX_BITS'(index));
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -618,6 +643,8 @@ module uci_record_mux
       entry_aborted   <= '0;
       entry_flushed   <= '0;
       entry_ring_done <= '0;
+      entry_no_data   <= '0;
+      entry_header_out <= '0;
       entry_closed    <= '0;
       head            <= '0;
       tail            <= '0;
@@ -653,21 +680,26 @@ module uci_record_mux
         ring_index <= ring_index + 1'b1;
       end
 
-      // Owed ABORT records
+      // Owed ABORT records and headers sent
       if (stage_take && stage_abort) entry_aborted[abort_index] <= 1'b1;
+      if (stage_take && !stage_abort)
+        entry_header_out[header_read_data[HEADER_BITS + SLOT_BITS +: INDEX_BITS]] <= 1'b1;
 
-      // Aborts seen at the crossbar clear the field records of the open slot
-      if (xb_abort && !xb_sos)
+      // Aborts seen at the crossbar clear the field records of the open slot,
+      // whose ABORT word then comes through the ring
+      if (xb_abort && !xb_sos) begin
         entry_pending[tail - 1'b1] <= '0;
+        entry_no_data[tail - 1'b1] <= 1'b0;
+      end
 
-      // Flush marks every slot in flight. A slot whose END token is taken in
-      // the first cycle with no field record left has ended, so it is skipped
-      // and closes as done.
+      // Flush marks every slot in flight. A slot whose last record enters the
+      // queue in the first cycle (its END token with no field record left, or
+      // its last field record with no data) has ended, so it is skipped and
+      // closes as done.
       if (flushing || flush_start) begin
         for (int index = 0; index < SLOTS; index++) begin
           entry_pending[index] <= '0;
-          if (entry_valid[index] &&
-              !(end_taken && ring_index == INDEX_BITS'(index) && entry_pending[index] == '0))
+          if (entry_valid[index] && !entry_closed[index] && !ending[index])
             entry_flushed[index] <= 1'b1;
         end
       end
@@ -689,6 +721,8 @@ module uci_record_mux
         entry_aborted[tail]   <= 1'b0;
         entry_flushed[tail]   <= flushing || flush_start;
         entry_ring_done[tail] <= 1'b0;
+        entry_no_data[tail]   <= xb_params.data_count == '0 && !xb_abort;
+        entry_header_out[tail] <= 1'b0;
         entry_closed[tail]    <= 1'b0;
         tail                  <= tail + 1'b1;
       end

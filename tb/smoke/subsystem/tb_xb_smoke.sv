@@ -490,41 +490,59 @@ module tb_xb_smoke
     if (errors <= 20) $display("ERROR %0t: %s", $time, message);
   endtask
 
-  // Slots retire in the order they started, one per done or aborted pulse.
-  // The pulse can come while the last word of the slot still waits in the
-  // output register, so the check waits until that word has left.
+  // A slot retires once its last record has entered the output queue, and a
+  // slot that completes before an older one retires first. Each done or
+  // aborted pulse is therefore given to the oldest slot in flight whose
+  // records have ended that way, which must happen before RETIRE_WORDS more
+  // words have left the output (the queue depth and the output register).
+  localparam int RETIRE_WORDS = 5;
+
   typedef struct {
-    logic [7:0] slot;
-    logic       aborted;
+    logic aborted;
+    int   words_left;
   } retire_t;
 
   retire_t retire_pending [$];
 
-  task automatic check_retire(input retire_t retire);
-    logic [7:0] slot;
-    slot = retire.slot;
-    if (retire.aborted && !seen_end[slot])
-      fail($sformatf("slot %0d retired as aborted without an ABORT record", slot));
-    if (!retire.aborted && (seen_end[slot] || !seen_header[slot] ||
-                            seen_data[slot] != expect_data[slot].size() ||
-                            seen_fields[slot] != expect_fields[slot]))
-      fail($sformatf("slot %0d retired as done with records missing", slot));
-    slot_open[slot] = 1'b0;
-    slots_finished++;
-  endtask
+  function automatic bit slot_ended(input logic [7:0] slot, input logic aborted);
+    if (aborted) return seen_end[slot];
+    return !seen_end[slot] && seen_header[slot] && seen_fields[slot] == expect_fields[slot] &&
+           seen_data[slot] == expect_data[slot].size();
+  endfunction
 
   task automatic track_retire();
+    int found;
     if (flushing)
       foreach (in_flight_queue[i]) flush_marked[in_flight_queue[i]] = 1'b1;
     if (slot_done || slot_aborted) begin
-      if (in_flight_queue.size() == 0)
+      if (in_flight_queue.size() <= retire_pending.size())
         fail("retire pulse with no slot in flight");
       else
-        retire_pending.push_back('{slot: in_flight_queue.pop_front(), aborted: slot_aborted});
+        retire_pending.push_back('{aborted: slot_aborted, words_left: RETIRE_WORDS});
     end
-    while (retire_pending.size() != 0 &&
-           !(out_valid && !(out_ready && out_last) && out_slot == retire_pending[0].slot))
-      check_retire(retire_pending.pop_front());
+
+    while (retire_pending.size() != 0) begin
+      found = -1;
+      foreach (in_flight_queue[i])
+        if (found < 0 && slot_ended(in_flight_queue[i], retire_pending[0].aborted)) found = i;
+      if (found >= 0) begin
+        slot_open[in_flight_queue[found]] = 1'b0;
+        in_flight_queue.delete(found);
+        slots_finished++;
+        void'(retire_pending.pop_front());
+      end else if (retire_pending[0].words_left <= 0) begin
+        fail($sformatf("slot %0d retired as %s with records missing", in_flight_queue[0],
+                       retire_pending[0].aborted ? "aborted" : "done"));
+        slot_open[in_flight_queue[0]] = 1'b0;
+        void'(in_flight_queue.pop_front());
+        slots_finished++;
+        void'(retire_pending.pop_front());
+      end else begin
+        break;
+      end
+    end
+    if (out_valid && out_ready)
+      foreach (retire_pending[i]) retire_pending[i].words_left--;
   endtask
 
   task automatic check_record(input logic [2:0] kind, input logic [7:0] slot);
