@@ -15,6 +15,7 @@ ROOT = os.path.dirname(os.path.dirname(os.path.dirname(os.path.abspath(__file__)
 sys.path.insert(0, os.path.join(ROOT, "model"))
 
 from gen_vectors import ack_punctures_csi2, describe, draw_slot  # noqa: E402
+from ucimodel.config import (ACK_NORMAL, CODE_RM, FieldConfig, SlotConfig)  # noqa: E402
 from ucimodel.descriptor import (REG_ID, ID_VALUE, descriptor_writes, enable_writes,  # noqa: E402
                                  table_writes)
 from ucimodel.polar import SUBBLOCK_PATTERN  # noqa: E402
@@ -51,6 +52,19 @@ class Case:
 
     def add_slot(self, slot, spec):
         cfg, tx, rx = self.draw(slot, spec)
+        self.llr += input_words(cfg, tx.llr)[0]
+        self.records += record_words(slot_records(cfg, rx))
+        return cfg
+
+    def add_config(self, cfg):
+        cfg.scrambling = int(self.rng.integers(0, 16))
+        cfg.c_init = self.table[cfg.scrambling]
+        tx = transmit(cfg, self.rng)
+        rx = receive(cfg, tx.llr)
+        self.apb += [ApbOp("W", a, d) for a, d in descriptor_writes(cfg)]
+        field = f"Reed-Muller HARQ-ACK E {cfg.field_length('ack')}" if cfg.ack.code else "no UCI"
+        self.notes.append(f"slot {cfg.slot:02x}: Qm {cfg.qm} layers {cfg.layers} RE counts "
+                          f"{cfg.re_count[:cfg.symbols]}, {field}, data length {cfg.data_length}")
         self.llr += input_words(cfg, tx.llr)[0]
         self.records += record_words(slot_records(cfg, rx))
         return cfg
@@ -165,12 +179,41 @@ def done_early(out, command):
     case.write(out, command)
 
 
+def fixed_slot(slot, layers, re_count, ack_llrs=0):
+    """QPSK slot of the given RE counts without DMRS. A slot with ack_llrs
+    has a Reed-Muller HARQ-ACK from symbol 0 on every RE, so no data."""
+    cfg = SlotConfig(slot=slot, qm=2, layers=layers, symbols=len(re_count))
+    cfg.re_count = list(re_count) + [0] * (14 - len(re_count))
+    if ack_llrs:
+        cfg.ack_mode = ACK_NORMAL
+        cfg.ack = FieldConfig(code=CODE_RM, payload_bits=6)
+        cfg.g_ack = [ack_llrs, 0]
+        assert cfg.data_length == 0
+    return cfg
+
+
+def empty_slot(out, command):
+    # Slot B has no data and starts right after slot A, whose DATA records
+    # are still leaving when B's records are done.
+    inputs = {
+        "count": ((4, [1100] * 3), 16),
+        "flush_done": ((2, [830] * 2), 19),
+        "flush_header": ((2, [119] * 2), 18),
+    }
+    for number, (name, ((layers, re_count), b_res)) in enumerate(inputs.items()):
+        case = Case(36 + number)
+        case.add_config(fixed_slot(0, layers, re_count))
+        case.add_config(fixed_slot(1, 1, [b_res], ack_llrs=2 * b_res))
+        case.write(os.path.join(out, name), command)
+
+
 CASES = {
     "csi2_two_bit_punct": csi2_two_bit_punct,
     "flush_wait": flush_wait,
     "desc_release": lambda out, command: desc_release(out, command, 5),
     "drop_words": drop_words,
     "done_early": done_early,
+    "empty_slot": empty_slot,
 }
 
 

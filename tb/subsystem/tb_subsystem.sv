@@ -31,10 +31,23 @@ module tb_subsystem;
   int    watch_reset_delay = 50;
   string check_file        = "";
   bit    check_counters    = 1'b0;
+  int    gap_slot          = -1;
+  int    gap_cycles        = 0;
+  int    ready_high        = 0;
+  int    ready_low         = 0;
+  int    event_after_slot  = -1;
+  int    header_wait_slot  = -1;
+  int    count_slot        = -1;
+  int    count_delay       = 0;
+  int    count_limit       = 0;
+  string count_first       = "done";
+  string rules_file        = "";
   int    failures          = 0;
   bit    event_ran         = 1'b0;
   bit    reset_ran         = 1'b0;
   bit    watch_ran         = 1'b0;
+  bit    count_ran         = 1'b0;
+  bit    flush_ran         = 1'b0;
 
   // ==========================================================================
   // Clock and resets
@@ -181,6 +194,11 @@ module tb_subsystem;
     apb_prdata_seen <= apb_prdata;
   end
 
+  // A read returns the register value that the divided edge of its setup
+  // phase samples.
+  longint apb_setup_cycle = 0;
+  always @(posedge clk) if (div_phase && apb_psel && !apb_penable) apb_setup_cycle = cycle;
+
   bit defer_ctrl = 1'b0;
 
   task automatic run_apb_file(input string path);
@@ -289,6 +307,7 @@ module tb_subsystem;
     while (words.size() > 0) begin
       word = words.pop_front();
       if (word.flags[0]) begin
+        if (slot_index == gap_slot) repeat (gap_cycles) @(posedge clk);
         if (slot_index == div_reset_at_slot) begin
           $display("tb: divided-domain reset before slot %0d", slot_index);
           pulse_div_reset();
@@ -371,14 +390,58 @@ module tb_subsystem;
     end
   endtask
 
+  // Slots whose every record word had left the record output when the CTRL
+  // write started. They had entered the output register earlier still, so
+  // the flush must leave them complete.
+  bit done_before_flush[int];
+
+  function automatic string event_origin();
+    if (event_after_slot >= 0)
+      return $sformatf("the last record word of slot %02h left", event_after_slot);
+    return $sformatf("the last input word of slot index %0d", event_slot);
+  endfunction
+
+  function automatic bit slot_whole(input int slot);
+    return seen_words.exists(slot) && expected_words.exists(slot) && !expected_abort.exists(slot)
+           && !seen_abort.exists(slot) && seen_words[slot] == expected_words[slot];
+  endfunction
+
+  task automatic note_done_slots();
+    string names = "";
+    foreach (expected_words[slot])
+      if (slot_whole(slot)) begin
+        done_before_flush[slot] = 1'b1;
+        names = {names, $sformatf(" %02h", slot)};
+      end
+    $display("tb: slots whose records had all left at the CTRL write:%s",
+             names == "" ? " none" : names);
+  endtask
+
+  // The flush reaches the core 3 edges after the access edge, and the slot's
+  // HEADER must still be on its way then.
+  task automatic check_header_waiting();
+    if (header_wait_slot < 0) return;
+    repeat (3) @(posedge clk);
+    if (type_words(header_wait_slot, REC_HEADER, seen_type_words) == 0)
+      $display("tb: HEADER of slot %02h had not left the record output when the flush reached the core",
+               header_wait_slot);
+    else begin
+      $display("FAIL: HEADER of slot %02h left before the flush, the case misses its window",
+               header_wait_slot);
+      failures++;
+    end
+  endtask
+
   task automatic run_event();
     logic [31:0] unused;
     repeat (event_delay) @(posedge clk);
     check_waiting_slot();
     if (event_kind == "flush") begin
+      note_done_slots();
       apb_access(1'b1, 16'h0004, 32'h0000_0007, unused);
-      $display("tb: CTRL.FLUSH written %0d cycles after the last input word of slot index %0d",
-               cycle - event_base, event_slot);
+      $display("tb: CTRL.FLUSH written %0d cycles after %s", cycle - event_base, event_origin());
+      flush_ran = 1'b1;
+      check_header_waiting();
     end else if (event_kind == "div_reset") begin
       $display("tb: divided reset %0d cycles after the last input word of slot index %0d",
                cycle - event_base, event_slot);
@@ -462,6 +525,95 @@ module tb_subsystem;
     watch_ran = 1'b1;
   endtask
 
+  // A slot that completes while an older slot is still in flight must count
+  // within the delays of the register table. Its last word entered the
+  // output register one edge before it left, the slot retires in the next
+  // cycle, and the counters and ERR show it 3 edges after that. The first
+  // read must therefore return it when sampled 5 edges after the word left,
+  // and count_limit bounds the sample edge of that read.
+  task automatic check_count_in_time(input longint left, input int done);
+    string       names [2];
+    logic [31:0] value [2];
+    longint      sampled [2];
+    logic [31:0] status, reading;
+    bit          good [2];
+    longint      counted;
+    if (count_first == "err") names = '{"ERR", "SLOTS_DONE"};
+    else                      names = '{"SLOTS_DONE", "ERR"};
+    repeat (count_delay) @(posedge clk);
+    for (int read = 0; read < 2; read++) begin
+      apb_access(1'b0, names[read] == "ERR" ? 16'h000C : 16'h0020, 32'h0, value[read]);
+      sampled[read] = apb_setup_cycle - left;
+      good[read]    = names[read] == "ERR" ? value[read][31] : value[read] == done;
+      $display("tb: %s %08h sampled %0d edges after the last word of slot %02h left",
+               names[read], value[read], sampled[read], count_slot);
+    end
+    apb_access(1'b0, 16'h0008, 32'h0, status);
+    if (!status[0]) begin
+      $display("FAIL: STATUS %08h shows no slot in flight after slot %02h, the case misses its window",
+               status, count_slot);
+      failures++;
+    end
+    if (sampled[0] > count_limit || sampled[0] < 5) begin
+      $display("FAIL: the first read sampled %0d edges after the word left, outside 5 to %0d",
+               sampled[0], count_limit);
+      failures++;
+    end
+    for (int read = 0; read < 2; read++)
+      if (!good[read]) begin
+        $display("FAIL: %s %08h %0d edges after slot %02h left whole, expected %s",
+                 names[read], value[read], sampled[read], count_slot,
+                 names[read] == "ERR" ? "DONE set" : $sformatf("SLOTS_DONE %0d", done));
+        failures++;
+      end
+
+    // How late the count came, for the log
+    if (!good[0] || !good[1]) begin
+      counted = -1;
+      while (counted < 0 && cycle - left < 100000) begin
+        apb_access(1'b0, 16'h0020, 32'h0, reading);
+        if (reading >= done) counted = apb_setup_cycle - left;
+      end
+      $display("tb: SLOTS_DONE reached %0d or more %0d edges after the last word of slot %02h left",
+               done, counted, count_slot);
+    end
+    count_ran = 1'b1;
+  endtask
+
+  // With a flush, a slot counts as done when its records end without ABORT
+  // or had all left before the flush, and as aborted otherwise.
+  task automatic check_slot_counters();
+    logic [31:0] status, done, aborted;
+    int expected_done = 0;
+    int expected_aborted = 0;
+    foreach (seen_words[slot])
+      if (seen_abort.exists(slot) && !done_before_flush.exists(slot)) expected_aborted++;
+      else expected_done++;
+    apb_access(1'b0, 16'h0008, 32'h0, status);
+    apb_access(1'b0, 16'h0020, 32'h0, done);
+    apb_access(1'b0, 16'h0024, 32'h0, aborted);
+    $display("tb: STATUS %08h SLOTS_DONE %0d SLOTS_ABORTED %0d, expected %0d done and %0d aborted",
+             status, done, aborted, expected_done, expected_aborted);
+    if (status[0] || done != expected_done || aborted != expected_aborted) begin
+      $display("FAIL: STATUS.BUSY or the slot counters disagree with the slots that had left");
+      failures++;
+    end
+  endtask
+
+  task automatic write_rules();
+    int file;
+    file = $fopen(rules_file, "w");
+    if (file == 0) begin
+      $display("FAIL: cannot write %s", rules_file);
+      $fatal(1);
+    end
+    $fdisplay(file, "# slot rules of a subsystem run, written by tb/subsystem/tb_subsystem.sv");
+    foreach (expected_words[slot])
+      if (!flush_ran || done_before_flush.exists(slot)) $fdisplay(file, "exact %02h", slot);
+      else $fdisplay(file, "abort_or_exact %02h 6", slot);
+    $fclose(file);
+  endtask
+
   task automatic check_counter_totals();
     logic [31:0] status, done, aborted;
     apb_access(1'b0, 16'h0008, 32'h0, status);
@@ -529,7 +681,8 @@ module tb_subsystem;
   longint  words_out = 0;
 
   always @(posedge clk) begin
-    out_ready <= ($urandom_range(99) >= stall_out_percent);
+    if (ready_low > 0) out_ready <= cycle % (ready_high + ready_low) < ready_high;
+    else               out_ready <= ($urandom_range(99) >= stall_out_percent);
     if (out_valid && out_ready) begin
       $fdisplay(out_file_handle, "%0h %02h %0h %02h %032h",
                 out_type, out_slot, out_last, out_count, out_llr);
@@ -564,7 +717,16 @@ module tb_subsystem;
     $fclose(file);
   endtask
 
+  longint record_first_cycle = -1;
+  string  type_names [8] = '{"HEADER", "DATA", "ACK", "CSI1", "CSI2", "ABORT", "SPARE", "?"};
+
   always @(posedge clk) if (out_valid && out_ready) begin
+    if (record_first_cycle < 0) record_first_cycle = cycle;
+    if (out_last) begin
+      $display("tb: %s record of slot %02h left at edges %0d to %0d",
+               type_names[out_type], out_slot, record_first_cycle, cycle);
+      record_first_cycle = -1;
+    end
     seen_words[out_slot] = (seen_words.exists(out_slot) ? seen_words[out_slot] : 0) + 1;
     seen_type_words[out_slot * 8 + out_type] = type_words(out_slot, out_type, seen_type_words) + 1;
     if (out_type == REC_ABORT && out_last) begin
@@ -575,6 +737,11 @@ module tb_subsystem;
                  && seen_words[out_slot] == expected_words[out_slot]) begin
       slots_complete++;
       if (out_slot == watch_slot) fork watch_sequence(); join_none
+      if (out_slot == count_slot) fork check_count_in_time(cycle, slots_complete); join_none
+      if (out_slot == event_after_slot) begin
+        event_base = cycle;
+        fork run_event(); join_none
+      end
     end
   end
 
@@ -611,6 +778,17 @@ module tb_subsystem;
     void'($value$plusargs("watch_reset_delay=%d", watch_reset_delay));
     void'($value$plusargs("check=%s", check_file));
     check_counters = $test$plusargs("check_counters");
+    void'($value$plusargs("gap_slot=%d", gap_slot));
+    void'($value$plusargs("gap_cycles=%d", gap_cycles));
+    void'($value$plusargs("ready_high=%d", ready_high));
+    void'($value$plusargs("ready_low=%d", ready_low));
+    void'($value$plusargs("event_after_slot=%h", event_after_slot));
+    void'($value$plusargs("header_wait_slot=%h", header_wait_slot));
+    void'($value$plusargs("count_slot=%h", count_slot));
+    void'($value$plusargs("count_delay=%d", count_delay));
+    void'($value$plusargs("count_limit=%d", count_limit));
+    void'($value$plusargs("count_first=%s", count_first));
+    void'($value$plusargs("rules=%s", rules_file));
     void'($urandom(seed));
     out_file_handle = $fopen(out_file, "w");
     load_input({case_dir, "/llr_in.hex"});
@@ -634,10 +812,11 @@ module tb_subsystem;
     $fclose(out_file_handle);
 
     // Every directed event must have run
-    if ((event_slot >= 0 && !event_ran) || (reset_at_word >= 0 && !reset_ran)
-        || (watch_slot >= 0 && !watch_ran)) begin
-      $display("FAIL: a directed event never ran (event %0d, core reset %0d, watch %0d)",
-               event_ran, reset_ran, watch_ran);
+    if (((event_slot >= 0 || event_after_slot >= 0) && !event_ran)
+        || (reset_at_word >= 0 && !reset_ran) || (watch_slot >= 0 && !watch_ran)
+        || (count_slot >= 0 && !count_ran)) begin
+      $display("FAIL: a directed event never ran (event %0d, core reset %0d, watch %0d, count %0d)",
+               event_ran, reset_ran, watch_ran, count_ran);
       failures++;
     end
 
@@ -645,6 +824,10 @@ module tb_subsystem;
     defer_ctrl = 1'b0;
     if (check_file != "") run_apb_file(check_file);
     if (check_counters) check_counter_totals();
+    if (rules_file != "") begin
+      write_rules();
+      check_slot_counters();
+    end
 
     foreach (uci_last_cycle[slot])
       if (slot_last_cycle.exists(slot))
