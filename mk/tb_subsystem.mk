@@ -161,6 +161,7 @@ subsystem-cases:
 	$(MAKE_CASES) desc_release --out $(DIRECTED_CASES)/desc_release
 	$(MAKE_CASES) drop_words --out $(DIRECTED_CASES)/drop_words
 	$(MAKE_CASES) done_early --out $(DIRECTED_CASES)/done_early
+	$(MAKE_CASES) empty_slot --out $(DIRECTED_CASES)/empty_slot
 
 # One run in one view. Arguments: run name, view, case folder, model records,
 # checker options, bench arguments, awk filter of the records compared. A
@@ -256,6 +257,62 @@ subsystem-done-early: $(SUBSYSTEM_BENCHES)
 	done; \
 	if [ $$status = 0 ]; then echo "PASS subsystem-done-early"; \
 	else echo "FAIL subsystem-done-early"; exit 1; fi
+
+# Slot 01 has no data and completes while slot 00's DATA records leave.
+# Input 1 reads SLOTS_DONE and ERR 5 and 23 edges after slot 01's last word
+# left, with out_ready high. Input 2 writes CTRL.FLUSH 6 to 30 edges after
+# that word left, while slot 00's last DATA record (to edge 34) still leaves.
+# Input 3 holds out_ready high 2 cycles in 8, so slot 01's HEADER waits
+# behind slot 00's DATA record until about 104 edges after slot 01's last
+# input word, and the flush access edge is swept from 4 to 104 edges after it.
+EMPTY_SLOT        = $(DIRECTED_CASES)/empty_slot
+EMPTY_COUNT_READS = 2:done 2:err 20:done
+EMPTY_DONE_DELAYS = 0 4 12 24
+EMPTY_WAIT_DELAYS = 0 14 50 100
+EMPTY_COUNT_ARGS  = +stall_in=0 +stall_out=0 +count_slot=01 +count_limit=30
+EMPTY_DONE_ARGS   = +stall_in=0 +stall_out=0 +event=flush +event_after_slot=01
+EMPTY_WAIT_ARGS   = +stall_in=0 +gap_slot=1 +gap_cycles=156 +ready_high=2 +ready_low=6 \
+                    +event=flush +event_slot=1 +header_wait_slot=01
+
+# One run in one view, checked against the rules the bench writes. Arguments:
+# run name, view, input folder, bench arguments.
+define empty_slot_run
+  run=$(DIRECTED)/$(1).$(2); mkdir -p $(DIRECTED); \
+  $(TB_SUBSYSTEM)/$(2)/Vtb_subsystem +case=$(3) +out=$$run.hex +seed=7 +rules=$$run.rules \
+    +verilator+rand+reset+2 +verilator+seed+7 $(4) > $$run.log 2>&1; rc=$$?; \
+  if [ -f $$run.rules ]; then \
+    $(PYTHON) tb/subsystem/check_slot_rules.py $(3)/records.hex $$run.hex --rules $$run.rules \
+      > $$run.check 2>&1; check=$$?; \
+  else echo "no rule file" > $$run.check; check=1; fi; \
+  if [ $$rc = 0 ] && [ $$check = 0 ]; then echo "$(1) $(2): pass, `tail -1 $$run.check`"; \
+  else echo "$(1) $(2): fail"; status=1; \
+    grep -h '^FAIL\|%Error' $$run.log | head -4 | sed 's/^/  /'; \
+    [ $$check = 0 ] || grep -v 'passed,' $$run.check | head -4 | sed 's/^/  records: /'; fi
+endef
+
+.PHONY: subsystem-empty-slot
+subsystem-empty-slot: $(SUBSYSTEM_BENCHES)
+	@status=0; mkdir -p $(DIRECTED); rm -f $(DIRECTED)/empty_*.rules; \
+	$(PYTHON) tb/subsystem/check_slot_rules.py $(EMPTY_SLOT)/flush_done/records.hex --selftest \
+	  > $(DIRECTED)/empty_selftest.log 2>&1 || status=1; \
+	echo "rule selftest: `grep -c caught$$ $(DIRECTED)/empty_selftest.log` of 5 caught, \
+	`grep 'good stream' $(DIRECTED)/empty_selftest.log | cut -d: -f2`"; \
+	for view in $(VIEWS); do \
+	  for read in $(EMPTY_COUNT_READS); do \
+	    $(call empty_slot_run,empty_count_$${read%:*}_$${read#*:},$$view,$(EMPTY_SLOT)/count,\
+	      $(EMPTY_COUNT_ARGS) +count_delay=$${read%:*} +count_first=$${read#*:}); \
+	  done; \
+	  for delay in $(EMPTY_DONE_DELAYS); do \
+	    $(call empty_slot_run,empty_flush_done_$$delay,$$view,$(EMPTY_SLOT)/flush_done,\
+	      $(EMPTY_DONE_ARGS) +event_delay=$$delay); \
+	  done; \
+	  for delay in $(EMPTY_WAIT_DELAYS); do \
+	    $(call empty_slot_run,empty_flush_header_$$delay,$$view,$(EMPTY_SLOT)/flush_header,\
+	      $(EMPTY_WAIT_ARGS) +event_delay=$$delay); \
+	  done; \
+	done; \
+	if [ $$status = 0 ]; then echo "PASS subsystem-empty-slot"; \
+	else echo "FAIL subsystem-empty-slot"; exit 1; fi
 
 # Two-bit CSI part 2 fold and placeholder types in the model, against a
 # reference written from TS 38.212 in the test
