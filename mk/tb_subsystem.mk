@@ -295,8 +295,8 @@ subsystem-empty-slot: $(SUBSYSTEM_BENCHES)
 	@status=0; mkdir -p $(DIRECTED); rm -f $(DIRECTED)/empty_*.rules; \
 	$(PYTHON) tb/subsystem/check_slot_rules.py $(EMPTY_SLOT)/flush_done/records.hex --selftest \
 	  > $(DIRECTED)/empty_selftest.log 2>&1 || status=1; \
-	echo "rule selftest: `grep -c caught$$ $(DIRECTED)/empty_selftest.log` of 5 caught, \
-	`grep 'good stream' $(DIRECTED)/empty_selftest.log | cut -d: -f2`"; \
+	echo "rule selftest: `grep -c ' caught$$' $(DIRECTED)/empty_selftest.log` of 5 bad streams caught,\
+	 good stream`grep 'good stream' $(DIRECTED)/empty_selftest.log | cut -d: -f2`"; \
 	for view in $(VIEWS); do \
 	  for read in $(EMPTY_COUNT_READS); do \
 	    $(call empty_slot_run,empty_count_$${read%:*}_$${read#*:},$$view,$(EMPTY_SLOT)/count,\
