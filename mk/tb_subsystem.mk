@@ -281,7 +281,7 @@ define empty_slot_run
   $(TB_SUBSYSTEM)/$(2)/Vtb_subsystem +case=$(3) +out=$$run.hex +seed=7 +rules=$$run.rules \
     +verilator+rand+reset+2 +verilator+seed+7 $(4) > $$run.log 2>&1; rc=$$?; \
   if [ -f $$run.rules ]; then \
-    $(PYTHON) tb/subsystem/check_slot_rules.py $(3)/records.hex $$run.hex --rules $$run.rules \
+    PYTHONDONTWRITEBYTECODE=1 $(PYTHON) tb/subsystem/check_slot_rules.py $(3)/records.hex $$run.hex --rules $$run.rules \
       > $$run.check 2>&1; check=$$?; \
   else echo "no rule file" > $$run.check; check=1; fi; \
   if [ $$rc = 0 ] && [ $$check = 0 ]; then echo "$(1) $(2): pass, `tail -1 $$run.check`"; \
@@ -293,7 +293,7 @@ endef
 .PHONY: subsystem-empty-slot
 subsystem-empty-slot: $(SUBSYSTEM_BENCHES)
 	@status=0; mkdir -p $(DIRECTED); rm -f $(DIRECTED)/empty_*.rules; \
-	$(PYTHON) tb/subsystem/check_slot_rules.py $(EMPTY_SLOT)/flush_done/records.hex --selftest \
+	PYTHONDONTWRITEBYTECODE=1 $(PYTHON) tb/subsystem/check_slot_rules.py $(EMPTY_SLOT)/flush_done/records.hex --selftest \
 	  > $(DIRECTED)/empty_selftest.log 2>&1 || status=1; \
 	echo "rule selftest: `grep -c ' caught$$' $(DIRECTED)/empty_selftest.log` of 5 bad streams caught,\
 	 good stream`grep 'good stream' $(DIRECTED)/empty_selftest.log | cut -d: -f2`"; \
