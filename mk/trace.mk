@@ -34,7 +34,7 @@ trace-ooc:
 # without its remainder step, and the bench with its model's quota one LLR
 # too high.
 TRACE_SOURCES   = rtl/shell/trace_capture.sv tb/smoke/trace/tb_trace_capture.sv
-TRACE_FILL_ARGS = +seed=9 +heavy=1 +slots=600 +stall=15000
+TRACE_FILL_ARGS = +seed=9 +heavy=1 +slots=900 +stall=25000
 
 .PHONY: trace-quota trace-smoke trace-fill
 
@@ -71,7 +71,7 @@ trace-smoke: $(TRACE_BUILD)/obj/Vtb_trace_capture
 	grep -q '^FAIL' $(TRACE_BUILD)/skew.log || { echo "trace-smoke: skewed quota not caught"; exit 1; }; \
 	echo "trace-smoke: PASS, skewed quota caught"
 
-# Dense inputs with the reader stopped for the first 15,000 core cycles, so
+# Dense inputs with the reader stopped for the first 25,000 core cycles, so
 # the input FIFO fills and its space flag decides. trace-smoke runs it too.
 trace-fill: $(TRACE_BUILD)/obj/Vtb_trace_capture
 	$(TRACE_BUILD)/obj/Vtb_trace_capture $(TRACE_FILL_ARGS) > $(TRACE_BUILD)/fill.log

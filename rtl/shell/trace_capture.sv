@@ -3,7 +3,8 @@
 // ============================================================================
 
 module trace_capture #(
-  parameter int INPUT_ADDR_BITS  = 12,   // 4,096 entries in 32 EBRs
+  parameter int INPUT_BANKS      = 3,    // 6,144 entries in 48 EBRs
+  parameter int BANK_ADDR_BITS   = 11,   // 2,048 entries a bank
   parameter int OUTPUT_ADDR_BITS = 9,    // 512 entries in 4 EBRs
   parameter int STAGE_DEPTH      = 4     // staging entries per source
 ) (
@@ -51,6 +52,7 @@ module trace_capture #(
   localparam int         FIELDS      = 3;
   localparam int         SOURCES     = 5;      // POS, three field inputs, MARK
   localparam int         ENTRY_BITS  = 144;
+  localparam int         DEEP_LEVEL  = 64;     // input FIFO first above this, per bank
 
   typedef struct packed {
     logic       present;
@@ -628,11 +630,12 @@ module trace_capture #(
   logic [2:0]                  first_grant;
   logic                        second_any;
   logic [2:0]                  second_grant;
-  logic                        grant_odd;
-  logic [1:0]                  bank_take;
-  logic [1:0][2:0]             bank_source;
-  logic [1:0]                  bank_write;
-  entry_t [1:0]                bank_entry;
+  logic [1:0]                  write_bank;
+  logic [1:0]                  second_bank;
+  logic [INPUT_BANKS-1:0]      bank_take;
+  logic [INPUT_BANKS-1:0][2:0] bank_source;
+  logic [INPUT_BANKS-1:0]      bank_write;
+  entry_t [INPUT_BANKS-1:0]    bank_entry;
 
   localparam logic [SOURCES-1:0][2:0] ORDER = {3'd0, 3'd2, 3'd4, 3'd1, 3'd3};
 
@@ -656,28 +659,36 @@ module trace_capture #(
                          (second_any && second_grant == 3'(source));
   end
 
-  // Entries alternate between the two banks of the input FIFO, so each bank
-  // takes at most one write a cycle and its Gray pointer steps by one. The
-  // first grant goes to the bank of the next entry, and the write and read
-  // sides each keep the parity of their next entry.
-  assign bank_take[0]   = second_any || (first_any && ready_core && !grant_odd);
-  assign bank_take[1]   = second_any || (first_any && ready_core && grant_odd);
-  assign bank_source[0] = grant_odd ? second_grant : first_grant;
-  assign bank_source[1] = grant_odd ? first_grant : second_grant;
+  // Entries go to the banks of the input FIFO in turn, so each bank takes
+  // at most one write a cycle and its Gray pointer steps by one. The first
+  // grant goes to the bank of the next entry, and the write and read sides
+  // each keep the bank of their next entry.
+  assign second_bank = (write_bank == 2'(INPUT_BANKS - 1)) ? 2'd0 : write_bank + 2'd1;
+
+  always_comb begin
+    for (int bank = 0; bank < INPUT_BANKS; bank++) begin
+      bank_take[bank]   = (first_any && ready_core && write_bank == 2'(bank)) ||
+                          (second_any && second_bank == 2'(bank));
+      bank_source[bank] = (write_bank == 2'(bank)) ? first_grant : second_grant;
+    end
+  end
 
   always_ff @(posedge clk_core or negedge rst_core_n) begin
     if (!rst_core_n) begin
-      grant_odd  <= 1'b0;
+      write_bank <= '0;
       bank_write <= '0;
     end else begin
-      grant_odd  <= grant_odd ^ (first_any && ready_core && !second_any);
+      if (second_any)
+        write_bank <= (second_bank == 2'(INPUT_BANKS - 1)) ? 2'd0 : second_bank + 2'd1;
+      else if (first_any && ready_core)
+        write_bank <= second_bank;
       bank_write <= bank_take;
     end
   end
 
   always_ff @(posedge clk_core) begin
-    bank_entry[0] <= head_entry[bank_source[0]];
-    bank_entry[1] <= head_entry[bank_source[1]];
+    for (int bank = 0; bank < INPUT_BANKS; bank++)
+      bank_entry[bank] <= head_entry[bank_source[bank]];
   end
 
   // ==========================================================================
@@ -731,31 +742,37 @@ module trace_capture #(
   logic         in_busy;
   logic         in_stored, out_stored;
 
-  logic             read_odd;
-  logic [1:0]       bank_space;
-  logic [1:0]       bank_pop;
-  logic [1:0]       bank_valid;
-  entry_t [1:0]     bank_head;
-  logic [1:0]       bank_half;
-  logic [1:0]       bank_stored;
+  logic [1:0]               read_bank;
+  logic [INPUT_BANKS-1:0]   bank_space;
+  logic [INPUT_BANKS-1:0]   bank_pop;
+  logic [INPUT_BANKS-1:0]   bank_valid;
+  entry_t [INPUT_BANKS-1:0] bank_head;
+  logic [INPUT_BANKS-1:0]   bank_deep;
+  logic [INPUT_BANKS-1:0]   bank_stored;
 
-  assign in_space      = bank_space[0] && bank_space[1];
-  assign in_head_valid = bank_valid[read_odd];
-  assign in_head       = bank_head[read_odd];
-  assign in_busy       = bank_half[0] || bank_half[1];
-  assign in_stored     = bank_stored[0] || bank_stored[1];
-  assign bank_pop[0]   = in_pop && !read_odd;
-  assign bank_pop[1]   = in_pop && read_odd;
+  assign in_space      = &bank_space;
+  assign in_head_valid = bank_valid[read_bank];
+  assign in_head       = bank_head[read_bank];
+  assign in_busy       = |bank_deep;
+  assign in_stored     = |bank_stored;
 
-  always_ff @(posedge clk_sdram or negedge fifo_rst_n) begin
-    if (!fifo_rst_n)  read_odd <= 1'b0;
-    else if (in_pop)  read_odd <= !read_odd;
+  always_comb begin
+    for (int bank = 0; bank < INPUT_BANKS; bank++)
+      bank_pop[bank] = in_pop && read_bank == 2'(bank);
   end
 
-  for (genvar bank = 0; bank < 2; bank++) begin : g_input_bank
+  always_ff @(posedge clk_sdram or negedge fifo_rst_n) begin
+    if (!fifo_rst_n)
+      read_bank <= '0;
+    else if (in_pop)
+      read_bank <= (read_bank == 2'(INPUT_BANKS - 1)) ? 2'd0 : read_bank + 2'd1;
+  end
+
+  for (genvar bank = 0; bank < INPUT_BANKS; bank++) begin : g_input_bank
     trace_fifo #(
-      .WIDTH     (ENTRY_BITS),
-      .ADDR_BITS (INPUT_ADDR_BITS - 1)
+      .WIDTH      (ENTRY_BITS),
+      .ADDR_BITS  (BANK_ADDR_BITS),
+      .DEEP_LEVEL (DEEP_LEVEL)
     ) input_fifo (
       .wr_clk         (clk_core),
       .wr_rst_n       (rst_core_n),
@@ -767,7 +784,7 @@ module trace_capture #(
       .rd_pop         (bank_pop[bank]),
       .rd_valid       (bank_valid[bank]),
       .rd_data        (bank_head[bank]),
-      .rd_half        (bank_half[bank]),
+      .rd_deep        (bank_deep[bank]),
       .rd_stored      (bank_stored[bank])
     );
   end
@@ -787,7 +804,7 @@ module trace_capture #(
     .rd_pop         (out_pop),
     .rd_valid       (out_head_valid),
     .rd_data        (out_head),
-    .rd_half        (),
+    .rd_deep        (),
     .rd_stored      (out_stored)
   );
   /* verilator lint_on PINCONNECTEMPTY */
@@ -795,8 +812,9 @@ module trace_capture #(
   // ==========================================================================
   // Read port
   // ==========================================================================
-  // The input FIFO goes first while it is more than half full, and the two
-  // alternate otherwise. While the SDRAM is not ready the held entry is
+  // The input FIFO goes first while a bank holds more than DEEP_LEVEL
+  // entries, and the two alternate otherwise. The low level keeps the output
+  // FIFO's share of the writer small during a dense burst of field inputs. While the SDRAM is not ready the held entry is
   // dropped and its tag is sent back to the core to be counted. A spare
   // place behind the held entry takes an entry from a FIFO whenever it is
   // empty, so the FIFO pops start from registers and not from the writer's
@@ -893,7 +911,7 @@ module trace_capture #(
     .rd_pop         (1'b1),
     .rd_valid       (return_valid),
     .rd_data        (return_tag),
-    .rd_half        (),
+    .rd_deep        (),
     .rd_stored      ()
   );
   /* verilator lint_on PINCONNECTEMPTY */
@@ -1246,7 +1264,8 @@ endmodule
 module trace_fifo #(
   parameter int WIDTH       = 144,
   parameter int ADDR_BITS   = 11,
-  parameter bit DISTRIBUTED = 0
+  parameter bit DISTRIBUTED = 0,
+  parameter int DEEP_LEVEL  = 1 << (ADDR_BITS - 1)
 ) (
 /* verilator lint_on DECLFILENAME */
   input  logic             wr_clk,
@@ -1259,7 +1278,7 @@ module trace_fifo #(
   input  logic             rd_pop,
   output logic             rd_valid,
   output logic [WIDTH-1:0] rd_data,
-  output logic             rd_half,
+  output logic             rd_deep,
   output logic             rd_stored
 );
 
@@ -1403,13 +1422,13 @@ module trace_fifo #(
 
   always_ff @(posedge rd_clk or negedge rd_rst_n) begin
     if (!rd_rst_n) begin
-      rd_half       <= 1'b0;
+      rd_deep       <= 1'b0;
       wr_gray_meta  <= '0;
       wr_gray_at_rd <= '0;
       wr_ptr_at_rd  <= '0;
     end else begin
       wr_ptr_at_rd  <= from_gray(wr_gray_at_rd);
-      rd_half       <= rd_used > (ADDR_BITS + 1)'(DEPTH / 2);
+      rd_deep       <= rd_used > (ADDR_BITS + 1)'(DEEP_LEVEL);
       wr_gray_meta  <= wr_gray;
       wr_gray_at_rd <= wr_gray_meta;
     end

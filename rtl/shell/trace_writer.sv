@@ -326,33 +326,43 @@ module trace_writer #(
 
   // A read is issued only while its word is sure of a place in the FIFO,
   // counting words in the request register, in the controller and in the
-  // FIFO as its write side last saw it. The count is registered, so the
-  // limit leaves room for the grants of the two cycles it lags.
-  logic read_room;
+  // FIFO as its write side last saw it. The offer is a register, so the
+  // grants start from flags and no counter waits on core_up or on the room
+  // sum. It leaves room for the grants of the two cycles that the count
+  // lags, and it stays up for one cycle after core_up falls, which is
+  // harmless because that grant is counted as stale.
+  logic read_active_next;
+  logic read_last;
 
-  always_ff @(posedge clk_sdram or negedge rst_sdram_n) begin
-    if (!rst_sdram_n) read_room <= 1'b0;
-    else              read_room <= (outstanding + fifo_used) < (READ_FIFO_BITS + 1)'(READ_DEPTH - 3);
+  always_comb begin
+    read_active_next = read_active;
+    if (read_request && core_up)           read_active_next = read_request_data[35:24] != 12'd0;
+    else if (!core_up)                     read_active_next = 1'b0;
+    else if (read_grant && read_last)      read_active_next = 1'b0;
   end
 
-  assign read_offer = read_active && core_up && read_room;
+  always_ff @(posedge clk_sdram or negedge rst_sdram_n) begin
+    if (!rst_sdram_n) read_offer <= 1'b0;
+    else              read_offer <= read_active_next && core_up &&
+                                    (outstanding + fifo_used) < (READ_FIFO_BITS + 1)'(READ_DEPTH - 3);
+  end
 
   always_ff @(posedge clk_sdram or negedge rst_sdram_n) begin
     if (!rst_sdram_n) begin
       read_active  <= 1'b0;
       read_pointer <= '0;
       read_left    <= '0;
+      read_last    <= 1'b0;
     end else begin
+      read_active <= read_active_next;
       if (read_request && core_up) begin
-        read_active  <= read_request_data[35:24] != 12'd0;
         read_pointer <= read_request_data[RING_BITS-1:0];
         read_left    <= read_request_data[35:24];
-      end else if (!core_up) begin
-        read_active <= 1'b0;
-      end else if (read_grant) begin
+        read_last    <= read_request_data[35:24] == 12'd1;
+      end else if (core_up && read_grant) begin
         read_pointer <= read_pointer + 1'b1;
         read_left    <= read_left - 12'd1;
-        if (read_left == 12'd1) read_active <= 1'b0;
+        read_last    <= read_left == 12'd2;
       end
     end
   end

@@ -225,9 +225,11 @@ module tb_long;
 
   always @(posedge u_top.dut.clk_core) begin
     if (int'(u_top.dut.u_trace_capture.g_input_bank[0].input_fifo.wr_used) +
-        int'(u_top.dut.u_trace_capture.g_input_bank[1].input_fifo.wr_used) > trace_input_peak)
+        int'(u_top.dut.u_trace_capture.g_input_bank[1].input_fifo.wr_used) +
+        int'(u_top.dut.u_trace_capture.g_input_bank[2].input_fifo.wr_used) > trace_input_peak)
       trace_input_peak = int'(u_top.dut.u_trace_capture.g_input_bank[0].input_fifo.wr_used) +
-                         int'(u_top.dut.u_trace_capture.g_input_bank[1].input_fifo.wr_used);
+                         int'(u_top.dut.u_trace_capture.g_input_bank[1].input_fifo.wr_used) +
+                         int'(u_top.dut.u_trace_capture.g_input_bank[2].input_fifo.wr_used);
     if (int'(u_top.dut.u_trace_capture.output_fifo.wr_used) > trace_output_peak)
       trace_output_peak = int'(u_top.dut.u_trace_capture.output_fifo.wr_used);
   end

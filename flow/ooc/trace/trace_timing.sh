@@ -12,10 +12,10 @@ if ! grep -E "^\s+[0-9]+\s+(LUT4|CCU2C|TRELLIS_FF|DP16KD|TRELLIS_DPR16X4)" "$run
   status=1
 fi
 
-# The input FIFO banks and the output FIFO must sit in exactly 32 + 4 blocks
+# The input FIFO banks and the output FIFO must sit in exactly 48 + 4 blocks
 blocks=$(awk '$2 == "DP16KD" { print $1 }' "$run/utilization.txt" | tail -n 1)
-if [[ $blocks != 36 ]]; then
-  echo "DP16KD: ${blocks:-none}, want 36"
+if [[ $blocks != 52 ]]; then
+  echo "DP16KD: ${blocks:-none}, want 52"
   status=1
 fi
 

@@ -387,21 +387,22 @@ module tb_trace_capture;
   // way behind it still leave one place free. The flag is compared with the
   // count of the cycle before, from which it is registered.
   int input_peak = 0;
-  int bank_peak [2] = '{0, 0};
-  int bank_used_before [2] = '{0, 0};
+  int bank_peak [3] = '{0, 0, 0};
+  int bank_used_before [3] = '{0, 0, 0};
   int input_settled = 0;
   int stage_peak [3] = '{0, 0, 0};
   int pos_peak = 0;
   int group_peak = 0;
 
-  int BANK_DEPTH = 1 << (dut.INPUT_ADDR_BITS - 1);
+  int BANK_DEPTH = 1 << dut.BANK_ADDR_BITS;
 
   always @(negedge clk_core) begin
-    int used [2];
+    int used [3];
     used[0] = int'(dut.g_input_bank[0].input_fifo.wr_used);
     used[1] = int'(dut.g_input_bank[1].input_fifo.wr_used);
-    if (used[0] + used[1] > input_peak) input_peak = used[0] + used[1];
-    for (int bank = 0; bank < 2; bank++) begin
+    used[2] = int'(dut.g_input_bank[2].input_fifo.wr_used);
+    if (used[0] + used[1] + used[2] > input_peak) input_peak = used[0] + used[1] + used[2];
+    for (int bank = 0; bank < 3; bank++) begin
       if (used[bank] > bank_peak[bank]) bank_peak[bank] = used[bank];
       if (input_settled >= 2 && !dut.bank_space[bank] && bank_used_before[bank] < BANK_DEPTH - 3)
         fail($sformatf("input FIFO bank %0d space withheld at %0d entries", bank,
@@ -554,10 +555,10 @@ module tb_trace_capture;
       fail($sformatf("TRACE_DROP_LAST %08h, want slot %02h by quota", drop_last,
                      last_quota_slot));
 
-    $display("input FIFO peak %0d entries (banks %0d and %0d), staging peak %0d %0d %0d %0d %0d",
-             input_peak, bank_peak[0], bank_peak[1], pos_peak, stage_peak[0], stage_peak[1],
-             stage_peak[2], group_peak);
-    for (int bank = 0; bank < 2; bank++) begin
+    $display("input FIFO peak %0d entries (banks %0d, %0d and %0d), staging peak %0d %0d %0d %0d %0d",
+             input_peak, bank_peak[0], bank_peak[1], bank_peak[2], pos_peak, stage_peak[0],
+             stage_peak[1], stage_peak[2], group_peak);
+    for (int bank = 0; bank < 3; bank++) begin
       if (bank_peak[bank] > BANK_DEPTH - 1)
         fail($sformatf("input FIFO bank %0d peak %0d entries, above %0d", bank, bank_peak[bank],
                        BANK_DEPTH - 1));
