@@ -478,10 +478,15 @@ top-link-selftest: top-build $(LINK_CASES)/relock_full/records.hex $(LINK_CASES)
 # ----------------------------------------------------------------------------
 # Trace inside and beyond the UCI share
 # ----------------------------------------------------------------------------
-# Dense HARQ-ACK, CSI part 1 and CSI part 2 at 10 to 30 PRBs. The trace
-# FIFOs must never fill, so the only loss is the quota cut of the slots
-# beyond the share.
-TRACE_SHARE_RUNS := trace_dense_share trace_beyond_share
+# Dense HARQ-ACK, CSI part 1 and CSI part 2 at 10 to 30 PRBs, and the
+# densest slot inside the share at 273 PRBs. The trace FIFOs must never
+# fill, so the only loss is the quota cut of the slots beyond the share.
+TRACE_SHARE_RUNS := trace_dense_share trace_beyond_share trace_densest_share
+
+# The 273-PRB slot takes 2 ms at the link rate, and reading its ring back
+# over the bridge takes about 3 ms more
+trace_share_timeout                     := 2000
+trace_share_timeout_trace_densest_share := 7000
 
 .PHONY: $(addprefix top-trace-share-,$(TRACE_SHARE_RUNS))
 
@@ -491,7 +496,8 @@ $(addprefix top-trace-share-,$(TRACE_SHARE_RUNS)): top-trace-share-%: top-build
 	mkdir -p $(TRACE_RUNS)
 	rm -f $(TRACE_RUNS)/$*_dump.hex $(TRACE_RUNS)/$*_dropped.hex $(TRACE_RUNS)/$*_drop_last.txt
 	$(TOP_BUILD)/fpga/Vtb_top +case=$(TOP_CASES)/$* +out=$(TRACE_RUNS)/$*.hex +trace_dump=$(TRACE_RUNS)/$* \
-	  +seed=24 +trace_fifo_room +timeout_us=2000 > $(TRACE_RUNS)/$*.log 2>&1 || true
+	  +seed=24 +trace_fifo_room +timeout_us=$(or $(trace_share_timeout_$*),$(trace_share_timeout)) \
+	  > $(TRACE_RUNS)/$*.log 2>&1 || true
 	grep -E "^(ERROR|(PASS|FAIL) tb_top)" $(TRACE_RUNS)/$*.log | head -40
 	sed -n '/^Trace ring read back/,/^sdram_model/p' $(TRACE_RUNS)/$*.log
 	status=0; grep -q "^PASS tb_top" $(TRACE_RUNS)/$*.log || status=1; \

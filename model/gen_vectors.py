@@ -14,7 +14,7 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 from ucimodel.descriptor import (REG_ID, ID_VALUE, descriptor_writes, enable_writes,
                                  table_writes)
-from ucimodel.config import ACK_RESERVED, CODE_TWO
+from ucimodel.config import ACK_RESERVED, CODE_RM, CODE_TWO, FieldConfig, SlotConfig
 from ucimodel.mux import RE_ACK_ON_CSI2, classify
 from ucimodel.polar import SUBBLOCK_PATTERN
 from ucimodel.records import (ABORT_LENGTH, ABORT_LINK, ABORT_NODESC, abort_record,
@@ -137,6 +137,8 @@ def preset_slots(name):
                      accept=[share_between(1 / 3, 2 / 3) if beyond
                              else share_between(0.095, 0.1)])
                 for prb, qm, ack, csi2 in sizes]
+    if name == "trace_densest_share":
+        return [dict(build=densest_share_slot)]
     # Link cases keep two-bit CSI part 2 away from HARQ-ACK on reserved REs,
     # whose fold is not what these cases test
     if name == "relock_full":
@@ -148,6 +150,30 @@ def preset_slots(name):
                      accept=[no_two_bit_csi2_punctured])
                 for prb in (34, 36, 38, 40) * 4]
     raise SystemExit(f"gen_vectors: unknown preset '{name}'")
+
+
+def densest_share_slot(rng, slot, table):
+    """273 PRBs, 256QAM and four layers with DMRS alone in symbol 0. The
+    reserved REs, CSI part 2 and two-bit HARQ-ACK all take the first 2,129 REs
+    of symbol 1, so every HARQ-ACK LLR also sends a zero to CSI part 2."""
+    cfg = SlotConfig(slot=slot & 0xFF, qm=8, layers=4, symbols=14, prb=273,
+                     ack_mode=ACK_RESERVED)
+    cfg.dmrs = [symbol == 0 for symbol in range(14)]
+    cfg.re_count = [0] + [12 * cfg.prb] * 13
+    cfg.ack_start = [1, 0]
+    cfg.csi_start = [1, 0]
+    cfg.scrambling = int(rng.integers(0, 16))
+    cfg.c_init = table[cfg.scrambling]
+
+    length = 2129 * cfg.llrs_per_re
+    cfg.g_rvd = [length, 0]
+    cfg.g_ack = [length, 0]
+    cfg.g_csi2 = [length, 0]
+    cfg.ack = FieldConfig(code=CODE_TWO, payload_bits=2)
+    cfg.csi2 = FieldConfig(code=CODE_RM, payload_bits=7)
+    if 2 * length > cfg.total_llrs // 10 or not ack_punctures_csi2(cfg):
+        raise SystemExit("gen_vectors: the densest slot left the UCI share")
+    return cfg
 
 
 def ack_punctures_csi2(cfg):
@@ -166,6 +192,8 @@ def share_between(low, high):
 
 
 def draw_slot(rng, slot, table, args, spec):
+    if "build" in spec:
+        return spec["build"](rng, slot, table)
     choices = {k: v for k, v in spec.items()
                if k not in ("tx_bits", "amplitude", "uci_share", "want", "accept")}
     share = spec.get("uci_share", args.uci_share)

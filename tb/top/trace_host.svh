@@ -48,6 +48,13 @@
   bit trace_fifo_room;
   int trace_fifo_full_cycles = 0;
 
+  // Input FIFO fill, counted as entries written on the core side less
+  // entries taken on the SDRAM side, so it does not depend on the banking
+  longint trace_in_written = 0;
+  longint trace_in_taken   = 0;
+  longint trace_in_peak    = 0;
+  int     trace_in_depth   = 0;
+
   initial trace_fifo_room = $test$plusargs("trace_fifo_room");
 
 `ifndef NETLIST
@@ -69,6 +76,18 @@
     if (u_demapper.release_slots && (!dut.u_trace_capture.in_space
                                      || !dut.u_trace_capture.out_space))
       trace_fifo_full_cycles++;
+  end
+
+  initial trace_in_depth = 1 << dut.u_trace_capture.INPUT_ADDR_BITS;
+
+  always @(posedge dut.clk_core) begin
+    trace_in_written += $countones(dut.u_trace_capture.bank_write);
+    if (trace_in_written - trace_in_taken > trace_in_peak)
+      trace_in_peak = trace_in_written - trace_in_taken;
+  end
+
+  always @(posedge dut.clk_sdram) begin
+    if (dut.u_trace_capture.in_pop) trace_in_taken++;
   end
 `endif
 
@@ -291,6 +310,12 @@
     $display("  ring                %8d words, %s", RING_WORDS, status[1] ? "wrapped" : "not wrapped");
     $display("  read                %8d words from %06x", words.size(), first);
     $display("  FIFO without room   %8d core cycles", trace_fifo_full_cycles);
+    $display("  input FIFO peak     %8d of %0d entries, %0d written", trace_in_peak,
+             trace_in_depth, trace_in_written);
+`ifndef NETLIST
+    if (trace_in_written == 0 && pointer != 0)
+      fail("trace: the input FIFO probe saw no entry written");
+`endif
     if (trace_fifo_room && trace_fifo_full_cycles != 0)
       fail("trace: a trace FIFO filled, so the case cannot tell a capture loss from a full FIFO");
     if (refresh_check) refresh_report();
