@@ -99,16 +99,16 @@ Position engine, 16 lanes           subsys    core           8,500       4
 LLR crossbar, compaction            subsys    core           5,500       0
 Field and data buffers, ECC, 4      subsys    core           4 x 1,000   4 x 16
 Field unit, 3                       subsys    core           3 x 6,500   3 x 6
-Trace capture, SDRAM controller     shell     core, sdram    4,500       32
+Trace capture, SDRAM controller     shell     core, sdram    4,500       48
 Host bridge, registers, wrappers    both      bridge, div    3,000       2
-Total                                                        49,600      136
+Total                                                        49,600      152
 ==================================  ========  =============  ==========  ========
 
-The total is 59% of the 83,640 LUTs and 65% of the 208 EBRs of the device.
-The trace FIFOs and the trigger buffer take 48 EBRs, 32 more than the
+The total is 59% of the 83,640 LUTs and 73% of the 208 EBRs of the device.
+The trace FIFOs and the trigger buffer take 64 EBRs, 48 more than the
 requirement's estimate for the trace, because the input FIFO is sized for
 the densest burst inside the UCI share (section 6.4). With them and the
-result queues of the small-block folds the image needs 190 of the 208 EBRs
+result queues of the small-block folds the image needs 206 of the 208 EBRs
 (section 6.5).
 
 Measured alone (``synth_ecp5 -nowidelut``, then a ``nextpnr-ecp5``
@@ -457,16 +457,54 @@ costs 15 more, so the controller writes at 96.9% of 125 MHz x 32 bits, or
 3.88 Gb/s, above the 2.8 Gb/s (70%) that the requirements ask. Of that,
 3.45 Gb/s is payload at 4.5 words per entry.
 
-The input FIFO is sized for the densest burst inside the UCI share. A tenth
-of a slot of 273 PRBs, 256QAM, four layers and twelve data symbols is 1.2
-symbols of 104,832 LLRs. A symbol and a half of UCI at the link rate is
-9,173 entries in 220 us, of which the writer drains 5,926 while the output
-FIFO takes at most 384 entries of the writer's time, so 3,631 entries must
-be held. The input FIFO holds 4,096 entries of 144 bits in 32 EBRs. At
-273 PRBs, 64QAM and one layer (157 kb in 29.5 us) it fills to 590 entries.
+The input FIFO is sized for the densest burst inside the UCI share. It
+comes when HARQ-ACK on reserved REs punctures CSI part 2, because each
+HARQ-ACK LLR then also sends a zero LLR to CSI part 2 and the field inputs
+take two entries for every 16 LLRs at the pins. The densest such slot has
+273 PRBs, 256QAM, four layers and 13 data symbols of 3,276 REs behind a
+DMRS symbol without data (1,362,816 LLRs, quota 136,281). HARQ-ACK, CSI
+part 2 and the reserved REs take the first 2,129 REs of symbol 1, which
+gives 2 x 68,128 = 136,256 field input LLRs inside the quota. The burst
+lasts as long as the 68,128 LLRs of these REs at the link rate, 102 us or
+5,110 core cycles, when the speed bridge holds no backlog as the slot
+starts.
+
+The writer drains 26.5 M entries/s during the burst, which is 96.9% of
+125 M words/s with 504 of every 512 page words spent on groups of 4.5 words
+an entry. The input FIFO goes first at the read side while one of its banks
+holds more than 64 entries, and the two FIFOs alternate below that. The
+input FIFO passes that level within 3 us of the burst start, so the output
+FIFO takes fewer than 40 entries of the writer's time. The entries of the
+burst are listed in the following table.
+
+==========================================  ==========
+Entries during the burst                    Entries
+==========================================  ==========
+HARQ-ACK and CSI part 2 inputs              8,516
+Position records, one per 512 LLRs          133
+Marks of a slot end                         3
+Output FIFO share of the writer             40
+Drained by the writer in 102 us             -2,708
+Held at the burst end                       5,984
+==========================================  ==========
+
+The input FIFO holds 6,144 entries of 144 bits in 48 EBRs, as three banks
+of 2,048. Each bank keeps 3 places free for its registered space flag, so
+6,135 entries can be held and the margin is 151 entries. A fourth bank
+would need 16 EBRs more than the device has left. At 273 PRBs, 64QAM and
+one layer (157 kb in 29.5 us) the FIFO fills to 590 entries. The quota of a
+tenth of each slot's LLRs keeps a slot beyond the share from filling the
+input FIFO beyond this.
+
 The output FIFO holds 512 entries in 4 EBRs, one whole slot of polar outputs
-(3 x 2 x 1,024 LLRs, 384 entries). The quota of a tenth of each slot's LLRs
-keeps a slot beyond the share from filling the input FIFO beyond this.
+(3 x 2 x 1,024 LLRs, 384 entries) and 128 entries more. It waits while the
+input FIFO is deep, which after the densest burst lasts the 102 us of the
+burst and 237 us of drain at 25.2 M entries/s (the writer's rate less the
+position records). HARQ-ACK and CSI are mapped from the first data symbols
+of a slot, so a burst of this size starts a slot of 2.04 ms, and the
+outputs written while the input FIFO is deep are those of this slot and the
+last outputs of the slot before it, which fit in 512 places. The output
+FIFO therefore loses nothing inside the share.
 
 The input FIFO takes up to two entries in each core cycle. Each field gets
 at most 16 LLRs a cycle from the crossbar, and HARQ-ACK and CSI part 1
@@ -476,8 +514,9 @@ Field inputs therefore fill up to two entries a cycle, one of CSI part 2 and
 one of HARQ-ACK or CSI part 1, and position records and marks come on top.
 One write a cycle falls behind on such a stretch, and even without
 puncturing a field at 16 LLRs a cycle leaves no cycle for the position
-records. The FIFO is therefore built as two banks of 2,048
-entries that take the entries in turn, each bank with one write a cycle.
+records. The FIFO is therefore built as three banks of 2,048 entries that
+take the entries in turn, each bank with one write a cycle, so the two
+writes of a cycle go to neighbouring banks.
 
 Each source waits in a staging queue of 4 entries, and the two writes of a
 cycle go to the first two sources that hold an entry, in the order CSI2_IN,
@@ -503,9 +542,9 @@ cycle and register the RAM outputs, so taking an entry moves only the read
 pointer, and the next entry of that FIFO can be taken three cycles later.
 No enable of the block RAMs then depends on the writer's handshake. One
 entry in three cycles (41.7 M entries/s) is above the writer's pace of one
-entry in 4.5 words. The read side takes the two input banks in turn. Each
-block RAM of an input bank holds 9 bits of all 2,048 entries of its bank
-(16 EBRs a bank), so the outputs need no depth select.
+entry in 4.5 words. The read side takes the three input banks in turn.
+Each block RAM of an input bank holds 9 bits of all 2,048 entries of its
+bank (16 EBRs a bank), so the outputs need no depth select.
 
 6.5 Memories
 ------------
@@ -522,7 +561,7 @@ Data ring                       16      8 banks of 512 x 72, SECDED
 Field buffers, 3                48      8 banks of 512 x 72 each, two halves
 Field unit fold memory, 3       24      8 banks of 128 x 32 (positions p and p+8 per word)
 Small-block fold queues, 3      24      16 entries of 266 bits each (slot, code, 32 LLRs)
-Trace input FIFO                32      two banks of 2,048 entries of a 16-bit tag and 16 LLRs
+Trace input FIFO                48      three banks of 2,048 entries of a 16-bit tag and 16 LLRs
 Trace output FIFO               4       512 entries of the same width
 Trigger buffer                  12      1,536 input words of 144 bits
 Host tables                     2       descriptor ring, 16 x 64 words

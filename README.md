@@ -128,7 +128,7 @@ Figures name the run and commit that made them.
 | rx reset alone | 1 of 6 domains fails | a slot that ended within the 2 us release hold before the reset is aborted (LINK) instead of kept, because an rx reset is handled as a link loss and the tail younger than the hold is discarded. The reset table and the hold disagree, and the table wording is the likely fix. `make top-resets-ci` holds it as a listed miss (runs/domain_resets) |
 | Lost slot before the first control beat after a core reset | not flagged | the speed bridge counts lost slots from the first control beat that the decoder accepts after a core reset, so a slot whose control beat is lost before it has no number to find (Specification 3.6). No scenario covers it |
 | Trace ring depth for 20-PRB slots | not met | 0.24 s against the quarter second of the requirements, by the derivation of Specification 6.4: at 20 PRBs (231,000 slots per second at the link rate) the partial entries of each slot add 1.6 M entries per second to the 13.8 M of the budget. No long-trace case of 20-PRB slots at the budget's stream mix was run; the 0.268 s of `make long-trace` is for another mix |
-| Trace input FIFO for a dense 273-PRB slot | weakness | by reasoning, not run: when HARQ-ACK on reserved REs punctures CSI part 2, a 273-PRB slot within the UCI share can put about 7,860 entries into the input FIFO in about 94 us while the writer drains about 2,530, so about 5,300 would wait against 4,096 places and the overflow would be counted as full-FIFO loss. Specification 6.4 sizes the FIFO without the doubling, and about 64 EBRs would be needed |
+| Trace input FIFO for a dense 273-PRB slot | open | the input FIFO is now three banks of 2,048 entries (48 EBRs), derived in Specification 6.4 for the densest slot inside the UCI share with a margin of 151 entries; no top-level case of that slot has been run yet, the whole image was not built again with the extra 16 EBRs, and the out-of-context timing of the change was not run |
 | ABORT before the HEADER of a flushed slot | open | a CTRL.FLUSH with the output stalled and the output queue partly full can send a slot's ABORT record before that slot's HEADER when its END token is taken while the header still waits, against the record order of Interface Specification 1.3. Seen on a unit case of the record multiplexer that is not committed, on this tree and on the one before; no committed test covers it |
 | Reset domain check | partial | `make reset-domains` checks the subsystem in the ASIC view only. In the FPGA view the divider's phase, which enables every divided flop, includes `rst_core_n`, so a core reset reaches the divided flops through their enable. The shell's domains (rx, tx, sdram, bridge) are not checked by it. A core reset that asserts at a sampling edge can count or lose one event, and multi-bit values (ECC counts, LAST_ABORT) can mix old and new bits; the synchronizers only prevent metastability |
 | Crossing check | limits | nextpnr's SDF has no clock-network delay and one corner, so the skew of a Gray bus leaves out the skew between its source flops' clocks; a LUT RAM word is taken to launch at its write clock edge; registers are matched by the names synthesis leaves (runs/crossings) |
