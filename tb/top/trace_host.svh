@@ -78,7 +78,7 @@
       trace_fifo_full_cycles++;
   end
 
-  initial trace_in_depth = 1 << dut.u_trace_capture.INPUT_ADDR_BITS;
+  initial trace_in_depth = dut.u_trace_capture.INPUT_BANKS << dut.u_trace_capture.BANK_ADDR_BITS;
 
   always @(posedge dut.clk_core) begin
     trace_in_written += $countones(dut.u_trace_capture.bank_write);
