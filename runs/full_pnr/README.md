@@ -975,3 +975,40 @@ left, y from the top, colours of tools/placement_png.py).
   I/O-register check on seeds 1 and 9.
 - No seed was run with the machine to itself, so the routing times are not
   comparable with runs 12b and 13.
+
+## 10. Run 15, Slots Without Data and the Three-Bank Trace FIFO
+
+Run 15 placed and routed commit d60c37b: the record multiplexer mend for
+slots without data, the trace input FIFO in three banks of 2,048 entries
+(6,144) and the registered read offer of the trace writer. The release
+seeds were named before the run: seed 1 (committed) and seeds 2, 3 and 4,
+started with `make pnr-seeds PNR_SEEDS="1 2 3 4"`. The netlist packs to
+67,770 logic cells (81%), 38,780 flip-flops and 202 of 208 DP16KD.
+
+| Clock | Constraint (MHz) | Seed 1 | Seed 2 | Seed 3 |
+|---|---|---|---|---|
+| clk_core | 50.00 | 58.00 | 52.42 | 58.55 |
+| rx_sclk | 150.01 | 175.47 | 151.52 | 175.62 |
+| tx_sclk | 150.01 | 189.11 | 184.54 | 171.20 |
+| clk_sdram | 125.00 | 131.23 | 120.08 | 132.52 |
+| clk_bridge | 100.00 | 174.92 | 150.20 | 145.94 |
+| CLK25 | 25.00 | 215.01 | 234.47 | 264.48 |
+
+`tools/timing_summary.py --release` on seeds 1 to 3 prints "release timing:
+met (committed seed and one other)", with no hold violation reported on any
+of them. Seed 2 misses clk_sdram. Seed 4 was still routing when the record
+was written and is not reported. The crossing check (`tools/crossings.py`)
+passes on seeds 1 and 3 with 0 failing rows, `tools/io_registers.py` finds
+121 of 121 pins in I/O cells on both, and ecppack packed seeds 1 and 3.
+The placement of seed 1 is drawn in placement_d60c37b_seed1.png.
+
+### 10.1 Not Checked
+
+- Seed 4 did not finish routing in the session, so only three of the four
+  named seeds are reported.
+- The netlist smoke test, the four-state run and the twenty-slot run were
+  not run on this commit.
+- The SDRAM controller's command choice and the egress payload beat were not
+  changed; seed 2 still misses clk_sdram.
+- The trace and record multiplexer units were not timed out of context after
+  their changes.
