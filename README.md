@@ -116,7 +116,7 @@ Figures name the run and commit that made them.
 
 | Item | State | Reason and best figure |
 | --- | --- | --- |
-| Whole image timing on other seeds | thin margins, misses on other seeds | run 14 (commit 9936ddc) routed 8 of 14 seeds and meets every clock on seeds 1 and 9 only: clk_sdram 124.41, 118.86, 121.34 and 105.90 MHz on seeds 2, 6, 7 and 8, tx_sclk 144.65, 127.49 and 148.46 on seeds 4, 8 and 12, and clk_sdram passes seed 1 by 0.6%. The four-seed rule of `make pnr-seeds` (seed 1 and one of seeds 2 to 4) is therefore not met on this tree. The paths are those of the earlier runs: the trace writer's read offer and grants into its read count, the SDRAM controller's queue through its command choice (about eight LUT levels, spread over 30 to 40 rows) and the tx_sclk payload beat into the sent count; none was changed. Earlier: run 12b met every clock on seeds 1, 3 and 4, run 13 (reverted) on seeds 2 and 4, run 11 on seed 4. Registering the controller's ready and refresh decision and the writer's read grant is the next step (runs/full_pnr, sections 8 and 9) |
+| Whole image timing on other seeds | thin margins | run 15 (commit d60c37b, runs/full_pnr section 10) names seeds 1 to 4 before the run: seeds 1 and 3 meet every clock (clk_sdram 131.23 and 132.52 MHz, clk_core 58.00 and 58.55), seed 2 misses clk_sdram at 120.08 MHz, seed 4 did not finish routing in the session. The SDRAM controller command choice and the egress payload beat are unchanged |
 | Routing completion | not met | router1 stalled on seeds 1, 5 and 7 of run 11 (47,686, 18,863 and 12,938 arcs left after 53 to 87 minutes of routing), on seed 2 of run 12b (200,348 arcs left after 55 minutes) on seeds 7 and 8 of run 13, and on seeds 3, 5, 10 and 11 of run 14 (24,120, 270,581, 201,270 and 155,494 arcs left after 84, 40, 21 and 19 minutes; seeds 13 and 14 were stopped still routing), while it completed the other seeds in 17 to 36 minutes; taking the image from 84% to 78% of the logic cells (run 10c to run 11) left three of eight seeds stalled as before. A router2 heat map on the placement of run 11 seed 1 puts the last overuse on the crossbar rotate stages (28%), the data ring bank read and write buses (24%) and the trace capture (21%), not on one region. Router2 completes but misses clocks, so the release flow keeps router1 (runs/full_pnr, sections 7.3 and 8) |
 | Floorplan regions | not used | the regions of flow/floorplan.py (Specification 9.1) were tried three ways on the image with the trace and no placer finished: the static placer's final strict legalisation ran for over half an hour (runs 6a, 7, 8b) and the analytical placer found no place for a carry-chain cell (run 8a). The SDRAM pin-stage regions of flow/pin_stages.py met every clock on run 12 seed 6, but the legalisation of seed 1 ran 18 minutes without end. The release runs place without regions; `FLOORPLAN=` and `PIN_STAGES=` name the scripts (runs/full_pnr, sections 5 and 8.3) |
 | Trace capture OOC a third above its clocks | not met for clk_core | clk_core 61.26 MHz and clk_sdram 194.89 MHz on seed 1 against 66.7 and 166.7, with the two-bank input FIFO (commit ed792f3, runs/trace_ooc, section 7; 57.22 and 220.17 on its parent, placed the same way). The core path runs from the quota cut to the last-slot register, 16.33 ns. Seeds 2 and 3 were not run |
@@ -128,8 +128,7 @@ Figures name the run and commit that made them.
 | rx reset alone | 1 of 6 domains fails | a slot that ended within the 2 us release hold before the reset is aborted (LINK) instead of kept, because an rx reset is handled as a link loss and the tail younger than the hold is discarded. The reset table and the hold disagree, and the table wording is the likely fix. `make top-resets-ci` holds it as a listed miss (runs/domain_resets) |
 | Lost slot before the first control beat after a core reset | not flagged | the speed bridge counts lost slots from the first control beat that the decoder accepts after a core reset, so a slot whose control beat is lost before it has no number to find (Specification 3.6). No scenario covers it |
 | Trace ring depth for 20-PRB slots | not met | 0.24 s against the quarter second of the requirements, by the derivation of Specification 6.4: at 20 PRBs (231,000 slots per second at the link rate) the partial entries of each slot add 1.6 M entries per second to the 13.8 M of the budget. No long-trace case of 20-PRB slots at the budget's stream mix was run; the 0.268 s of `make long-trace` is for another mix |
-| Trace input FIFO for a dense 273-PRB slot | open | the input FIFO is now three banks of 2,048 entries (48 EBRs), derived in Specification 6.4 for the densest slot inside the UCI share with a margin of 151 entries; no top-level case of that slot has been run yet, the whole image was not built again with the extra 16 EBRs, and the out-of-context timing of the change was not run |
-| ABORT before the HEADER of a flushed slot | open | a CTRL.FLUSH with the output stalled and the output queue partly full can send a slot's ABORT record before that slot's HEADER when its END token is taken while the header still waits, against the record order of Interface Specification 1.3. Seen on a unit case of the record multiplexer that is not committed, on this tree and on the one before; no committed test covers it |
+| Trace input FIFO for a dense 273-PRB slot | not met (listed miss) | with the three-bank input FIFO (6,144 entries, 48 EBRs) the densest slot inside the UCI share (273 PRBs, 256QAM, four layers, HARQ-ACK puncturing CSI part 2 in 2,129 REs of symbol 1) still loses 2,336 LLRs each of ACK_IN and CSI2_IN (four MARK entries of cause 1) in `top-trace-share-trace_densest_share` on commit bb01e4a, against 18,688 each on the two-bank FIFO. A scratch run with a larger FIFO peaked at 6,435 entries, above the 5,984 that Specification 6.4 derives, so the derivation misses a term. The case runs outside CI and `top-trace-share` until it passes |
 | Reset domain check | partial | `make reset-domains` checks the subsystem in the ASIC view only. In the FPGA view the divider's phase, which enables every divided flop, includes `rst_core_n`, so a core reset reaches the divided flops through their enable. The shell's domains (rx, tx, sdram, bridge) are not checked by it. A core reset that asserts at a sampling edge can count or lose one event, and multi-bit values (ECC counts, LAST_ABORT) can mix old and new bits; the synchronizers only prevent metastability |
 | Crossing check | limits | nextpnr's SDF has no clock-network delay and one corner, so the skew of a Gray bus leaves out the skew between its source flops' clocks; a LUT RAM word is taken to launch at its write clock edge; registers are matched by the names synthesis leaves (runs/crossings) |
 | Top-level link and trace cases | weaknesses | `top-relock-full`, `top-retrain-window` and the trace room probe read internal signals by name, so a rename breaks the build; the DOWN half of `top-retrain-window` does not fail on the tree before the egress mend (only TX_RETRAIN does); the decoder board's rules cannot book a cut HEADER or ABORT record; the window aim depends on timing, so an RTL change can make the run fail with "did not reach the window" |
