@@ -46,4 +46,4 @@ def test_committed_case_is_current(tmp_path, folder):
 
 
 def test_every_case_is_found():
-    assert len(case_folders()) == 6
+    assert len(case_folders()) == 9
