@@ -371,17 +371,21 @@ The multiplexer follows these rules.
 * It starts a record only while its four-word output queue is empty and no
   word is on its way into it. It then takes the header of the oldest slot if
   one is waiting. With no header waiting, it sends the ABORT record of a
-  flushed slot whose END token had been taken before the flush. Otherwise it
-  chooses a source from the valid flags of the cycle before, in the order
-  polar ACK, small-block ACK, polar CSI1, small-block CSI1, polar CSI2,
-  small-block CSI2, data ring. Ready of the chosen source rises in the next
-  cycle.
+  flushed slot whose END token had been taken before the flush, or of a
+  flushed slot without data whose HEADER has entered the output queue.
+  Otherwise it chooses a source from the valid flags of the cycle before, in
+  the order polar ACK, small-block ACK, polar CSI1, small-block CSI1, polar
+  CSI2, small-block CSI2, data ring. Ready of the chosen source rises in the
+  next cycle.
 * A slot end token of the ring is taken as soon as no record is open, even
   with words in the output queue, because it writes nothing unless its slot
-  was flushed.
+  was flushed, still has records owed and has data.
 * A slot retires (STATUS.BUSY, the slot counters) once its last word has
   entered the output queue, up to four words before that word leaves the
-  record output. A slot that completes before an older one retires first.
+  record output. A slot that completes before an older one retires first,
+  and a slot without data does not wait for its END token behind the DATA
+  words of older slots. A retired slot gets no ABORT record from a later
+  flush.
 * If the chosen source shows no word in the first cycle of its ready, the
   choice is dropped and made again.
 * Inside a record, ready of its source stays high while the output queue
