@@ -451,11 +451,13 @@ matters only for short slots. At 20 PRBs (2,880 LLRs, 231,000 slots per
 second at the link rate) they add 1.6 M entries per second, and the depth
 falls to 0.24 s.
 
-The writer sends one word per cycle to an open row. A page costs 512 cycles
-and a row change of 8 (tWR, tRP and tRCD), and a refresh every 960 cycles
-costs 15 more, so the controller writes at 96.9% of 125 MHz x 32 bits, or
-3.88 Gb/s, above the 2.8 Gb/s (70%) that the requirements ask. Of that,
-3.45 Gb/s is payload at 4.5 words per entry.
+The writer sends one word per cycle to an open row. Entry A of the next
+group waits in a stage register while the words of the group before go out,
+so a group follows the one before without a gap. A page costs 512 cycles and
+a row change of 8 (tWR, tRP and tRCD), and a refresh every 960 cycles costs
+15 more, so the controller writes at 96.9% of 125 MHz x 32 bits, or 3.88
+Gb/s, above the 2.8 Gb/s (70%) that the requirements ask. Of that, 3.45 Gb/s
+is payload at 4.5 words per entry.
 
 The input FIFO is sized for the densest burst inside the UCI share. It
 comes when HARQ-ACK on reserved REs punctures CSI part 2, because each

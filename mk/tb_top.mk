@@ -483,10 +483,6 @@ top-link-selftest: top-build $(LINK_CASES)/relock_full/records.hex $(LINK_CASES)
 # fill, so the only loss is the quota cut of the slots beyond the share.
 TRACE_SHARE_RUNS := trace_dense_share trace_beyond_share trace_densest_share
 
-# The densest slot still loses trace with the three-bank input FIFO, so it
-# is a listed miss and runs alone, outside top-trace-share and CI
-TRACE_SHARE_PASSING := trace_dense_share trace_beyond_share
-
 # The 273-PRB slot takes 2 ms at the link rate, and reading its ring back
 # over the bridge takes about 3 ms more
 trace_share_timeout                     := 2000
@@ -513,7 +509,7 @@ $(addprefix top-trace-share-,$(TRACE_SHARE_RUNS)): top-trace-share-%: top-build
 	  exit $$status
 
 top-trace-share: top-build
-	status=0; for run in $(TRACE_SHARE_PASSING); do \
+	status=0; for run in $(TRACE_SHARE_RUNS); do \
 	  if $(MAKE) --no-print-directory top-trace-share-$$run; then echo "PASS $$run"; \
 	  else echo "FAIL $$run"; status=1; fi; done; \
 	  if [ $$status = 0 ]; then echo "PASS top-trace-share"; else echo "FAIL top-trace-share"; fi; \

@@ -119,6 +119,14 @@ module trace_writer #(
   logic                    queue_write;
   logic                    queue_read;
   logic [55:0]             queue_head;
+  logic                    stage_valid;
+  logic                    stage_take;
+  logic [15:0]             stage_tag;
+  logic [127:0]            stage_data;
+  logic                    fits_one_next;
+  logic                    fits_two_next;
+  logic                    start_now;
+  logic                    start_next;
 
   // The controller's ready rises once after its power-up sequence and falls
   // only with the SDRAM reset, which resets the writer too. A copy next to
@@ -130,15 +138,37 @@ module trace_writer #(
     else              ctrl_up <= ctrl_ready;
   end
 
-  // Room left in the page for a group of one or two entries. The flags are
-  // registers that follow the pointer, so the entry handshake of the trace
-  // capture starts from a register: a write moves the pointer by one, and a
-  // pointer at the page end wraps to a page start.
+  // Room left in the page for a group of one or two entries, at the pointer
+  // (fits_one, fits_two) and at the word after it (fits_one_next,
+  // fits_two_next). The flags are registers that follow the pointer, so the
+  // entry handshake of the trace capture and the start of a group behind
+  // the last word of the one before start from registers: a write moves
+  // the pointer by one, and a pointer at the page end wraps to a page start.
   logic fits_one_step;
   logic fits_two_step;
+  logic fits_one_next_step;
+  logic fits_two_next_step;
 
-  assign fits_one_step = pointer[8:0] <= 9'(PAGE_WORDS - 6) || &pointer[8:0];
-  assign fits_two_step = pointer[8:0] <= 9'(PAGE_WORDS - 10) || &pointer[8:0];
+  assign fits_one_step      = pointer[8:0] <= 9'(PAGE_WORDS - 6) || &pointer[8:0];
+  assign fits_two_step      = pointer[8:0] <= 9'(PAGE_WORDS - 10) || &pointer[8:0];
+  assign fits_one_next_step = pointer[8:0] <= 9'(PAGE_WORDS - 7) || pointer[8:1] == 8'hFF;
+  assign fits_two_next_step = pointer[8:0] <= 9'(PAGE_WORDS - 11) || pointer[8:1] == 8'hFF;
+
+  // Entry A of the next group waits in a stage register, taken while the
+  // writer is idle or writes the words of the group before. A group then
+  // starts from the stage in the cycle after the last word of the one
+  // before, or after an idle cycle, so a dense stream keeps the writer at
+  // one word a cycle. An entry is taken into the stage only while no group
+  // waits for its entry B.
+  assign stage_take = ent_valid && ctrl_up && !stage_valid
+                   && (write_state == WRITE_IDLE || write_state == WRITE_PAYLOAD
+                       || write_state == WRITE_FILL);
+
+  // Start of a group from the stage: from idle with room at the pointer,
+  // or behind the last payload word with room at the word after it
+  assign start_now  = write_state == WRITE_IDLE && stage_valid && ctrl_up && fits_one;
+  assign start_next = write_state == WRITE_PAYLOAD && write_push && payload_left == 4'd1
+                   && stage_valid && fits_one_next;
 
   // B joins the group if it waits as the header is issued and both entries
   // fit in the page. The header waits up to 64 cycles for a B that has not
@@ -148,10 +178,8 @@ module trace_writer #(
   always_comb begin
     write_offer = 1'b0;
     write_word  = '0;
-    ent_ready   = 1'b0;
+    ent_ready   = stage_take;
     unique case (write_state)
-      WRITE_IDLE:
-        ent_ready = ent_valid && ctrl_up && fits_one;
       WRITE_HEADER: begin
         write_offer = 1'b1;
         write_word  = {pair_b ? ent_tag : 16'd0, tag_a};
@@ -167,7 +195,7 @@ module trace_writer #(
     endcase
   end
 
-  assign writer_idle = write_state == WRITE_IDLE && queue_count == 0 && !(grant_valid && grant_write)
+  assign writer_idle = write_state == WRITE_IDLE && !stage_valid && queue_count == 0 && !(grant_valid && grant_write)
                      && !(spare_valid && spare_write) && !(req_valid && req_write);
 
   // ==========================================================================
@@ -231,19 +259,20 @@ module trace_writer #(
       pair_wait    <= '0;
       fits_one     <= 1'b1;
       fits_two     <= 1'b1;
+      fits_one_next <= 1'b1;
+      fits_two_next <= 1'b1;
+      stage_valid  <= 1'b0;
     end else begin
+      if (stage_take)
+        stage_valid <= 1'b1;
+      else if (start_now || start_next)
+        stage_valid <= 1'b0;
+
       unique case (write_state)
         WRITE_IDLE: begin
-          if (ent_valid && ctrl_up) begin
-            if (fits_one) begin
-              tag_a          <= ent_tag;
-              payload[127:0] <= ent_data;
-              pair_wait      <= '0;
-              write_state    <= fits_two ? WRITE_PAIR : WRITE_HEADER;
-            end else begin
-              write_state <= WRITE_FILL;
-            end
-          end
+          if (stage_valid && ctrl_up)
+            write_state <= fits_one ? (fits_two && !ent_valid ? WRITE_PAIR : WRITE_HEADER)
+                                    : WRITE_FILL;
         end
 
         WRITE_PAIR: begin
@@ -263,7 +292,14 @@ module trace_writer #(
           if (write_push) begin
             payload      <= {32'd0, payload[255:32]};
             payload_left <= payload_left - 4'd1;
-            if (payload_left == 4'd1) write_state <= WRITE_IDLE;
+            if (payload_left == 4'd1) begin
+              if (!stage_valid)
+                write_state <= WRITE_IDLE;
+              else if (fits_one_next)
+                write_state <= fits_two_next && !ent_valid ? WRITE_PAIR : WRITE_HEADER;
+              else
+                write_state <= WRITE_FILL;
+            end
           end
         end
 
@@ -273,6 +309,13 @@ module trace_writer #(
 
         default: write_state <= WRITE_IDLE;
       endcase
+
+      // A group starts with entry A from the stage
+      if (start_now || start_next) begin
+        tag_a          <= stage_tag;
+        payload[127:0] <= stage_data;
+        pair_wait      <= '0;
+      end
 
       // Ring pointer
       if (write_push) begin
@@ -289,12 +332,23 @@ module trace_writer #(
 
       // Page room of the pointer's next value
       if (restart_sdram && fifo_idle && writer_idle && !write_push) begin
-        fits_one <= 1'b1;
-        fits_two <= 1'b1;
+        fits_one      <= 1'b1;
+        fits_two      <= 1'b1;
+        fits_one_next <= 1'b1;
+        fits_two_next <= 1'b1;
       end else if (write_push) begin
-        fits_one <= fits_one_step;
-        fits_two <= fits_two_step;
+        fits_one      <= fits_one_step;
+        fits_two      <= fits_two_step;
+        fits_one_next <= fits_one_next_step;
+        fits_two_next <= fits_two_next_step;
       end
+    end
+  end
+
+  always_ff @(posedge clk_sdram) begin
+    if (stage_take) begin
+      stage_tag  <= ent_tag;
+      stage_data <= ent_data;
     end
   end
 

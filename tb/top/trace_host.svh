@@ -89,6 +89,38 @@
   always @(posedge dut.clk_sdram) begin
     if (dut.u_trace_capture.in_pop) trace_in_taken++;
   end
+
+  // +trace_fill_us=W prints, every W us, the entries written to and taken
+  // from the input FIFO, the output FIFO entries taken and the SDRAM write
+  // requests accepted in that window, with the input FIFO fill at its end
+  real     trace_fill_us = 0.0;
+  longint  fill_out_taken = 0;
+  longint  fill_words     = 0;
+  longint  fill_sdram_cycles = 0;
+
+  always @(posedge dut.clk_sdram) begin
+    if (dut.u_trace_capture.out_pop) fill_out_taken++;
+    if (dut.u_trace_writer.req_valid && dut.u_trace_writer.req_ready
+        && dut.u_trace_writer.req_write) fill_words++;
+    fill_sdram_cycles++;
+  end
+
+  initial begin
+    longint last_written, last_taken, last_out, last_words, last_cycles;
+    if ($value$plusargs("trace_fill_us=%f", trace_fill_us) && trace_fill_us > 0.0) begin
+      last_written = 0; last_taken = 0; last_out = 0; last_words = 0; last_cycles = 0;
+      forever begin
+        #(trace_fill_us * 1.0e6);
+        if (trace_in_written != last_written || trace_in_taken != last_taken)
+          $display("FILL %9.2f us: in +%0d -%0d, out -%0d, words %0d of %0d cycles, fill %0d",
+                   $realtime / 1.0e6, trace_in_written - last_written, trace_in_taken - last_taken,
+                   fill_out_taken - last_out, fill_words - last_words,
+                   fill_sdram_cycles - last_cycles, trace_in_written - trace_in_taken);
+        last_written = trace_in_written; last_taken = trace_in_taken; last_out = fill_out_taken;
+        last_words = fill_words; last_cycles = fill_sdram_cycles;
+      end
+    end
+  end
 `endif
 
   // --------------------------------------------------------------------------
