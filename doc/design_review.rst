@@ -173,6 +173,18 @@ D10  The crossing check took the worst delay of  medium    The check reads each 
 D11  20-PRB slots at the link rate fill the      medium    Open. Specification, section 6.4.               None. The 0.268 s of ``long-trace`` is for
      64 MB trace ring in 0.24 s, below a                                                                   another stream mix.
      quarter second.
+D12  A slot without data waits for its END       medium    A slot without data closes once its HEADER and  ``subsystem-empty-slot`` (three inputs, flush
+     token behind an older slot's DATA words.              last field record are in the output queue. A    swept), which failed with the count late, an
+     It is counted late, and a flush sends its             closed slot gets no ABORT, and the ABORT of a   ABORT after a done slot and an ABORT before a
+     ABORT before its HEADER or after its last             flushed slot without data leaves from the       HEADER.
+     record.                                               header stage after its HEADER.
+D13  The densest slot inside the UCI share       medium    The trace writer starts a group in the cycle    ``top-trace-share`` case
+     loses field input entries to a full trace             after the last word of the one before, from a   ``trace_densest_share``, which lost 2,336 LLRs
+     input FIFO.                                           stage register, so it drains at the rate of     each of ACK_IN and CSI2_IN.
+                                                           Specification 6.4.
+D14  Release timing was reported as met on a     medium    The release seeds are named before the run and  ``make pnr-seeds PNR_SEEDS="1 2 3 4"``, run 16.
+     seed chosen after thirteen others had been            all four are reported.
+     tried.
 ===  ==========================================  ========  ==============================================  ================================================
 
 2. Test State
@@ -191,8 +203,9 @@ A2   model tests in ``test_fullscale.py``,               passes in CI
 A3   Murphi message model, ``top-retrain-nonempty``,     model clean (``make model``), both
      ``top-retrain-egress``                              benches pass in CI
 A4   ``twenty-slot`` and ``back-to-back``                written, outside CI, see the README
-A5   ``top-trace-overflow`` (12% share, drop counted,    passes in CI; the 273-PRB in-share burst
-     credits and records as with the trace off)          is not run
+A5   ``top-trace-overflow`` (12% share, drop counted,    passes in CI, and the 273-PRB in-share
+     credits and records as with the trace off),         burst loses no entry
+     ``top-trace-share``
 A6   ``unit-record-mux`` and the decoder board checks    passes in CI
      of ``top-test`` (no padding, lengths)
 B1   Murphi models (corrupted tail never delivered),     model clean, bench passes in CI
@@ -226,4 +239,7 @@ D9   ``trace-smoke``, ``top-trace-share``                pass in CI
 D10  ``crossings-test``, ``make crossings``              test in CI; the check passes on run 14 seeds 1,
                                                          2, 4, 6 and 9, outside CI
 D11  none                                                open
+D12  ``subsystem-empty-slot``                            passes in CI
+D13  ``top-trace-share``                                 passes in CI
+D14  run 16                                              see the README
 ===  ==================================================  ==========================================

@@ -84,9 +84,59 @@ mutant 20: caught by sdram-smoke (rtl/shell/sdram_ctrl.sv:51 constant-bump, 19 s
 3 passed, 0 failed
 ```
 
-## 5. Not Checked
+## 5. Writer Pace in the Densest Slot inside the UCI Share
+
+The top-level case `trace_densest_share` (273 PRBs, 256QAM, four layers,
+HARQ-ACK puncturing CSI part 2 in the first 2,129 REs of symbol 1) lost four
+MARK entries of cause 1 on commit bb01e4a with the three-bank input FIFO of
+6,144 entries. The top-level bench was given a fill probe
+(`+trace_fill_us=5`), which prints, every 5 us, the entries written to and
+taken from the input FIFO and the write requests that the SDRAM controller
+accepted. During the burst the writer took 101 entries and wrote 457 words
+in each 625 SDRAM cycles (73%), against the 96.9% of the Specification,
+section 6.4.
+
+```
+FILL    300.00 us: in +418 -103, out -0, words 467 of 625 cycles, fill 5651
+FILL    305.00 us: in +416 -100, out -0, words 457 of 625 cycles, fill 5967
+FILL    310.00 us: in +266 -102, out -0, words 459 of 625 cycles, fill 6131
+```
+
+Each group of two entries cost 12 cycles for its 9 words. The writer spent
+one idle cycle taking entry A and then waited two cycles for entry B,
+because the trace capture shows its held entry as not valid in the cycle
+after a take. Commit 13354e7 takes entry A of the next group into a stage
+register while the words of the group before go out, and starts the group
+in the cycle after the last word of the one before.
+
+```
+FILL    305.00 us: in +416 -134, out -0, words 605 of 625 cycles, fill 5340
+FILL    310.00 us: in +416 -134, out -0, words 605 of 625 cycles, fill 5622
+FILL    315.00 us: in +204 -137, out -0, words 621 of 625 cycles, fill 5689
+```
+
+The case before and after the change is compared in the following table.
+
+| Figure | bb01e4a | 13354e7 |
+|---|---|---|
+| SDRAM words per 625 cycles in the burst | 452 to 467 | 601 to 621 |
+| Entries drained per 5 us | 99 to 103 | 132 to 137 |
+| Input FIFO peak (entries of 6,144) | 6,131 | 5,761 |
+| MARK entries of cause 1 | 4 | 0 |
+| LLRs lost, ACK_IN and CSI2_IN each | 2,336 | 0 |
+| `top-trace-share-trace_densest_share` | FAIL | PASS |
+
+The peak of 5,761 entries lies below the 5,984 that Specification 6.4
+derives, because the burst of this case spreads over about 105 us. The trace
+writer placed alone (`make hb-ooc HB_OOC_UNITS=writer`, seed 1) reaches
+clk_sdram 186.57 MHz against 166.7 (192.7 MHz before the change), with the
+worst path from the read FIFO's write pointer into the read offer.
+
+## 6. Not Checked
 
 - Planted-bug row 14 set the single `lost_wait` flag out of reset. That line is gone, and the row now fails the planted-bug run as `line gone`. The same fault on the new four-bit `lost_wait` is caught by trace-smoke (section 3), but the table row was not redrawn.
 - A position record that arrives more than three slot starts ahead of its start would be taken as known with a stale decision. The bench sends records of at most two slots ahead of the starts seen, and no assertion covers this case.
 - The fill scenario is one seed in trace-smoke. Seeds 1 to 11 were run by hand.
 - Commands of a request taken late are not timed (5,631 of 11,758 accesses in sdram-smoke).
+- The densest case was run on seed 24 of the bench only, in the FPGA view.
+- The trace writer was placed alone on seed 1 only.

@@ -136,7 +136,28 @@ owed ABORT into a register of its own gave 86.95 MHz on seed 1, because the
 slot table then took a second LUT RAM read port, so it was dropped. The
 change was not timed in context on the full image.
 
-## 6. Open Points
+## 6. Record Multiplexer with Slots without Data
+
+Commit 8ac17ce closes a slot without data once its header and last field
+record are in the output queue, and sends the ABORT of such a flushed slot
+from the header stage. The unit was placed and routed again on commit
+13354e7 with `make build/xb/ooc/uci_record_mux.json` and nextpnr on seeds 1
+to 3 with the flow of section 5.
+
+| Seed | Fmax (MHz) | Logic (ns) | Routing (ns) |
+|---|---|---|---|
+| 1 | 84.09 | 3.37 | 8.52 |
+| 2 | 88.49 | 2.56 | 8.75 |
+| 3 | 85.84 | 2.91 | 8.73 |
+
+Every seed passes 66.67 MHz, a third above the core clock, with less margin
+than the 96.2 to 97.2 MHz of section 5. The netlist has 1,957 LUT4, 19
+CCU2C, 987 flip-flops and 64 DPR16X4 (1,919, 19, 951 and 63 before). On
+seed 1 the worst path starts at the flop of the head's free flag and runs
+through the carry chain of the oldest-first mask (`at_or_above_head`) into a
+tracker flop, the same search as in section 5.
+
+## 7. Open Points
 
 Only seed 1 was run for each unit. The fold still takes about 3,500 LUT4
 equivalents when each CCU2C is counted as two, so the three folds need about
