@@ -102,6 +102,8 @@ Figures name the run and commit that made them.
 | SDRAM controller against the part model | read-back, random, ring and reset checks exact at both clock-to-pad ends and in four-state Icarus, write bandwidth 97.9%, longest refresh gap 965 cycles | `make unit-sdram unit-sdram-negative`, outside CI (runs/sdram_unit) |
 | Trace content at the pins | trace_content (LENGTH and NODESC aborts, HARQ-ACK on CSI part 2) and trace_reorder (decoder stalls, polar records overtaking) read back over the bridge and exact against the model, TRACE_DROPPED and TRACE_DROP_LAST 0 | `make top-trace-content`, CI |
 | Slot beyond the UCI share (review A5) | 39 LLRs cut and counted as the model (TRACE_DROPPED 8 and 31, TRACE_DROP_LAST 80000c00), next slot traced whole, ingress credits, input words and records identical to the run with the trace off | `make top-trace-overflow`, CI |
+| Densest slot inside the UCI share, traced whole | 273 PRBs, 256QAM, four layers, HARQ-ACK puncturing CSI part 2 in 2,129 REs of symbol 1 (8,529 field input entries in about 105 us): every entry exact, TRACE_OVERFLOW and TRACE_DROPPED 0, input FIFO peak 5,761 of 6,144 entries, the writer at 601 to 621 SDRAM words in 625 cycles | `make top-trace-share` (case trace_densest_share), CI, commit 13354e7 (runs/trace_fill, section 5) |
+| Slots without data in the record multiplexer (Interface Specification 1.3 and 2.3) | a slot whose REs all carry UCI reads in SLOTS_DONE and ERR.DONE within 30 core cycles of its last record while an older slot's DATA records still leave, a flush 6 to 30 cycles after its records left sends it no ABORT, and a flush swept over the 104 cycles in which its header waits sends its HEADER before any ABORT, in both wrapper views | `make subsystem-empty-slot`, CI, RTL of commit 8ac17ce |
 | SDRAM refresh and ring wrap | 2,048-word ring wrapped (4,055 words written), last ring's worth exact, 49 refreshes 957 to 972 cycles apart (8 inside write runs), no SDRAM model error | `make top-sdram-wrap`, CI; `make top-trace-selftest` plants 11 faults, each caught |
 | Trigger buffer windows at the pins | five windows read over the bridge equal the case word for word: NODESC abort (64 entries), slot start with 200 entries kept and a wrapped window, window ending at entry 1,535, host FORCE between slots after a second ARM (55), uncorrectable-read pulse right after ARM (1); the pulse is forced on the subsystem's trace_ecc_failed port, and flag bit 16 (in_abort) is 0 throughout, so neither a real ECC failure nor that bit is checked here | `make top-trigger top-trigger-selftest`, CI |
 | Host stimulus | three slots sent with SHELL_CTRL.STIMULUS give records exact (3 passed, 0 failed) | `make top-stimulus`, CI |
@@ -109,7 +111,7 @@ Figures name the run and commit that made them.
 | Back-to-back 1-PRB slots (review A4) | 32 slots exact with the sender held back | `make back-to-back`, outside CI |
 | Smoke test on the synthesized netlist | `top-test` case exact on the netlist of the image with the trace (3 passed, 0 failed) | `make netlist-smoke`, netlist of run 14 (commit 9936ddc), earlier of 83ef931, of 28da9da with the block RAM output registers absorbed (runs/netlist_smoke, section 8), of 8738371 and of fb14d94; netlist-directed last on 16f9464 |
 | Position engine OOC | 79.26 and 73.31 MHz on seeds 1 and 2 against 66.7, after the punctured placeholder tag and the reset crossings | `make pe-ooc`, commit 3738cf3 (runs/pe_ooc, section 15) |
-| Other units OOC at a third above their clock | crossbar 173.9, record multiplexer 96.7, 96.2 and 97.2 (seeds 1 to 3, commit 503b888, runs/xb_ooc, section 5), data ring 73.1, small fold 83.5, field core 80.7, field buffer 96.7, registers 139.1 MHz against 66.7 (seed 1, commit 3738cf3, runs/hb_ooc, section 6; 179.9 before the reset crossings); host bridge 168.6 and trace writer 192.7 against 133.3 and 166.7; SDRAM controller 184.1, 186.9 and 189.1 against 166.7 (seeds 1 to 3); speed bridge 204.7 against 200 (seed 1, run 29, runs/link_ooc, section 7) | runs/*_ooc, runs/field_area, runs/pe_ooc, runs/sdram_ooc |
+| Other units OOC at a third above their clock | crossbar 173.9, record multiplexer 84.09, 88.49 and 85.84 (seeds 1 to 3, commit 13354e7, runs/xb_ooc, section 6), data ring 73.1, small fold 83.5, field core 80.7, field buffer 96.7, registers 139.1 MHz against 66.7 (seed 1, commit 3738cf3, runs/hb_ooc, section 6; 179.9 before the reset crossings); host bridge 168.6 against 133.3; trace writer 186.57 against 166.7 (seed 1, commit 13354e7, runs/trace_fill, section 5); SDRAM controller 184.1, 186.9 and 189.1 against 166.7 (seeds 1 to 3); speed bridge 204.7 against 200 (seed 1, run 29, runs/link_ooc, section 7) | runs/*_ooc, runs/field_area, runs/pe_ooc, runs/sdram_ooc |
 | Murphi counterexample scenarios on the ingress | 12 of 12 pass on link_rx at its pins; a missing first slot, two speed bridge faults and an unreadable step are caught | `make link-replay link-replay-selftest`, commit 27edbc3 |
 
 ### Known issues
@@ -128,7 +130,6 @@ Figures name the run and commit that made them.
 | rx reset alone | 1 of 6 domains fails | a slot that ended within the 2 us release hold before the reset is aborted (LINK) instead of kept, because an rx reset is handled as a link loss and the tail younger than the hold is discarded. The reset table and the hold disagree, and the table wording is the likely fix. `make top-resets-ci` holds it as a listed miss (runs/domain_resets) |
 | Lost slot before the first control beat after a core reset | not flagged | the speed bridge counts lost slots from the first control beat that the decoder accepts after a core reset, so a slot whose control beat is lost before it has no number to find (Specification 3.6). No scenario covers it |
 | Trace ring depth for 20-PRB slots | not met | 0.24 s against the quarter second of the requirements, by the derivation of Specification 6.4: at 20 PRBs (231,000 slots per second at the link rate) the partial entries of each slot add 1.6 M entries per second to the 13.8 M of the budget. No long-trace case of 20-PRB slots at the budget's stream mix was run; the 0.268 s of `make long-trace` is for another mix |
-| Trace input FIFO for a dense 273-PRB slot | not met (listed miss) | with the three-bank input FIFO (6,144 entries, 48 EBRs) the densest slot inside the UCI share (273 PRBs, 256QAM, four layers, HARQ-ACK puncturing CSI part 2 in 2,129 REs of symbol 1) still loses 2,336 LLRs each of ACK_IN and CSI2_IN (four MARK entries of cause 1) in `top-trace-share-trace_densest_share` on commit bb01e4a, against 18,688 each on the two-bank FIFO. A scratch run with a larger FIFO peaked at 6,435 entries, above the 5,984 that Specification 6.4 derives, so the derivation misses a term. The case runs outside CI and `top-trace-share` until it passes |
 | Reset domain check | partial | `make reset-domains` checks the subsystem in the ASIC view only. In the FPGA view the divider's phase, which enables every divided flop, includes `rst_core_n`, so a core reset reaches the divided flops through their enable. The shell's domains (rx, tx, sdram, bridge) are not checked by it. A core reset that asserts at a sampling edge can count or lose one event, and multi-bit values (ECC counts, LAST_ABORT) can mix old and new bits; the synchronizers only prevent metastability |
 | Crossing check | limits | nextpnr's SDF has no clock-network delay and one corner, so the skew of a Gray bus leaves out the skew between its source flops' clocks; a LUT RAM word is taken to launch at its write clock edge; registers are matched by the names synthesis leaves (runs/crossings) |
 | Top-level link and trace cases | weaknesses | `top-relock-full`, `top-retrain-window` and the trace room probe read internal signals by name, so a rename breaks the build; the DOWN half of `top-retrain-window` does not fail on the tree before the egress mend (only TX_RETRAIN does); the decoder board's rules cannot book a cut HEADER or ABORT record; the window aim depends on timing, so an RTL change can make the run fail with "did not reach the window" |
