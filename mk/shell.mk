@@ -113,10 +113,14 @@ clock-reset-test:
 # Trace writer against a request-port model
 # ----------------------------------------------------------------------------
 # The second and third runs corrupt one written word and one read word, and
-# must fail.
-WRITER_BUILD := $(SHELL_BUILD)/writer
-WRITER_FILES := rtl/shell/link_sync.sv rtl/shell/link_reset_sync.sv rtl/shell/link_pulse_sync.sv \
-                rtl/shell/link_handshake.sv rtl/shell/trace_writer.sv tb/smoke/writer/tb_trace_writer.sv
+# must fail. The fourth runs a copy of the writer whose stage register takes
+# entry A only while the writer is idle or filling, so every group waits
+# behind the one before, and must fail the pace check alone.
+WRITER_BUILD    := $(SHELL_BUILD)/writer
+WRITER_LINKS    := rtl/shell/link_sync.sv rtl/shell/link_reset_sync.sv rtl/shell/link_pulse_sync.sv \
+                   rtl/shell/link_handshake.sv
+WRITER_FILES    := $(WRITER_LINKS) rtl/shell/trace_writer.sv tb/smoke/writer/tb_trace_writer.sv
+WRITER_UNSTAGED := $(WRITER_BUILD)/unstaged
 
 .PHONY: writer-smoke
 
@@ -126,14 +130,29 @@ $(WRITER_BUILD)/obj/Vtb_trace_writer: $(WRITER_FILES)
 	  --Mdir $(WRITER_BUILD)/obj --top-module tb_trace_writer $(WRITER_FILES) \
 	  > $(WRITER_BUILD)/build.log 2>&1 || { tail -30 $(WRITER_BUILD)/build.log; exit 1; }
 
-writer-smoke: $(WRITER_BUILD)/obj/Vtb_trace_writer
+$(WRITER_UNSTAGED)/obj/Vtb_trace_writer: $(WRITER_FILES)
+	mkdir -p $(WRITER_UNSTAGED)
+	sed 's/ || write_state == WRITE_PAYLOAD$$//' rtl/shell/trace_writer.sv > $(WRITER_UNSTAGED)/trace_writer.sv
+	! cmp -s rtl/shell/trace_writer.sv $(WRITER_UNSTAGED)/trace_writer.sv
+	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps -j 2 \
+	  --Mdir $(WRITER_UNSTAGED)/obj --top-module tb_trace_writer $(WRITER_LINKS) \
+	  $(WRITER_UNSTAGED)/trace_writer.sv tb/smoke/writer/tb_trace_writer.sv \
+	  > $(WRITER_UNSTAGED)/build.log 2>&1 || { tail -30 $(WRITER_UNSTAGED)/build.log; exit 1; }
+
+writer-smoke: $(WRITER_BUILD)/obj/Vtb_trace_writer $(WRITER_UNSTAGED)/obj/Vtb_trace_writer
 	$(WRITER_BUILD)/obj/Vtb_trace_writer +verilator+seed+1 > $(WRITER_BUILD)/run.log 2>&1 || true
-	grep -E "^(ERROR|NOTE|entries|read words)" $(WRITER_BUILD)/run.log | head -40
+	grep -E "^(ERROR|NOTE|pace|entries|read words)" $(WRITER_BUILD)/run.log | head -40
 	grep -q "^PASS tb_trace_writer" $(WRITER_BUILD)/run.log
+	grep -q "^pace: " $(WRITER_BUILD)/run.log
 	$(WRITER_BUILD)/obj/Vtb_trace_writer +corrupt_write=100 > $(WRITER_BUILD)/bad_write.log 2>&1 || true
 	! grep -q "^PASS" $(WRITER_BUILD)/bad_write.log
 	grep -q "payload word" $(WRITER_BUILD)/bad_write.log
 	$(WRITER_BUILD)/obj/Vtb_trace_writer +corrupt_read=5 > $(WRITER_BUILD)/bad_read.log 2>&1 || true
 	! grep -q "^PASS" $(WRITER_BUILD)/bad_read.log
 	grep -q "^ERROR.*read word 5 " $(WRITER_BUILD)/bad_read.log
-	@echo "writer-smoke: PASS, corrupted write and read caught"
+	$(WRITER_UNSTAGED)/obj/Vtb_trace_writer +verilator+seed+1 > $(WRITER_UNSTAGED)/run.log 2>&1 || true
+	grep -E "^(ERROR|pace)" $(WRITER_UNSTAGED)/run.log
+	! grep -q "^PASS" $(WRITER_UNSTAGED)/run.log
+	grep -q "^ERROR.* pace: .* header and payload words" $(WRITER_UNSTAGED)/run.log
+	! grep "^ERROR" $(WRITER_UNSTAGED)/run.log | grep -v " pace: "
+	@echo "writer-smoke: PASS, corrupted write and read and the unstaged writer caught"

@@ -72,16 +72,20 @@ module tb_trace_writer;
   logic [143:0] source [$];
   logic [143:0] expected [$];
   int           entries_made = 0;
+  bit           gap_after_take = 1'b0;
 
   // The port is driven from registers, so the writer never sees the queue
-  // change within a clock edge.
+  // change within a clock edge. With gap_after_take the entry is shown as
+  // not valid in the cycle after a take, as the trace capture does.
   always @(posedge clk_sdram) begin
+    bit taken;
+    taken = ent_valid && ent_ready;
     if (!rst_sdram_n) begin
       source.delete();
-    end else if (ent_valid && ent_ready) begin
+    end else if (taken) begin
       void'(source.pop_front());
     end
-    ent_valid <= source.size() != 0;
+    ent_valid <= source.size() != 0 && !(gap_after_take && taken);
     ent_tag   <= source.size() != 0 ? source[0][143:128] : 16'd0;
     ent_data  <= source.size() != 0 ? source[0][127:0] : 128'd0;
     fifo_idle <= source.size() == 0;
@@ -214,6 +218,37 @@ module tb_trace_writer;
       if (group_left == 0) entries_seen += group_entries;
     end
   endtask
+
+  // --------------------------------------------------------------------------
+  // Write pace
+  // --------------------------------------------------------------------------
+  localparam int PACE_CYCLES = 2560;
+  localparam int PACE_FILL   = 8;
+
+  bit pace_window   = 1'b0;
+  int pace_cycles   = 0;
+  int pace_writes   = 0;
+  int pace_fill     = 0;
+  int pace_dry      = 0;
+  int pace_misses   = 0;
+
+  // Sampled at the falling edge, where the handshake and the format check
+  // state of the coming rising edge are settled
+  always @(negedge clk_sdram) begin
+    if (pace_window) begin
+      pace_cycles++;
+      if (req_valid && req_ready && req_write) begin
+        pace_writes++;
+        if (group_left == 0 && req_wdata == 32'd0) pace_fill++;
+      end else begin
+        pace_misses++;
+        if (pace_misses <= 3)
+          note($sformatf("pace: no write in cycle %0d, next word at page offset %0d", pace_cycles,
+                         next_address % PAGE));
+      end
+      if (source.size() == 0) pace_dry++;
+    end
+  end
 
   // --------------------------------------------------------------------------
   // Arbitration rules, from the writer's own grant signals
@@ -435,6 +470,38 @@ module tb_trace_writer;
     repeat (40) @(posedge clk_core);
     if (read_valid) fail("read data left over after the core reset");
     memory_read(10, 150, 20, received);
+
+    // Pace under a full FIFO and an always-ready controller
+    ready_percent  = 100;
+    gap_after_take = 1'b1;
+    for (int i = 0; i < 700; i++) begin
+      logic [15:0] tag;
+      logic [127:0] data;
+      tag  = {1'b1, 3'($urandom), 4'($urandom), 8'(entries_made)};
+      data = {$urandom, $urandom, $urandom, $urandom};
+      source.push_back({tag, data});
+      expected.push_back({tag, data});
+      entries_made++;
+    end
+    wait_sdram(200);
+    pace_window = 1'b1;
+    wait_sdram(PACE_CYCLES);
+    pace_window = 1'b0;
+    $display("pace: %0d words in %0d cycles (%0d filler, %0d cycles without a write)", pace_writes,
+             pace_cycles, pace_fill, pace_misses);
+    if (pace_dry != 0) fail($sformatf("pace: entry source ran dry for %0d cycles", pace_dry));
+
+    // At one word a cycle only the filler of a page end, at most 8 words a
+    // page, leaves a cycle without a header or payload word. The window
+    // writes at most PACE_CYCLES words, so it meets at most 6 page ends and
+    // needs 2,512 such words.
+    if (pace_writes - pace_fill < pace_cycles - PACE_FILL * (PACE_CYCLES / PAGE + 1))
+      fail($sformatf("pace: %0d header and payload words in %0d cycles, fewer than %0d",
+                     pace_writes - pace_fill, pace_cycles,
+                     pace_cycles - PACE_FILL * (PACE_CYCLES / PAGE + 1)));
+    wait_drained();
+    gap_after_take = 1'b0;
+    ready_percent  = 70;
 
     wait_sdram(50);
     if (expected.size() != 0) fail($sformatf("%0d entries never written", expected.size()));
