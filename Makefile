@@ -36,7 +36,8 @@ CI_SIM_TARGETS ?= top-trigger top-trace-selftest top-resets-ci top-resets-selfte
               ecp5-models-test model-test lint clock-reset-test unit-small-fold gated-clock-test \
               sdram-model-selftest link-crc-terms docs-check pins-check unit-ingress-slice \
               subsystem-csi2-punct subsystem-flush-wait subsystem-desc-release subsystem-drop-words \
-              subsystem-done-early subsystem-empty-slot unit-csi2-punct-fold trace-smoke reset-domains
+              subsystem-done-early subsystem-empty-slot unit-csi2-punct-fold trace-smoke reset-domains \
+              writer-smoke
 CI_TARGETS := $(CI_SIM_TARGETS) pack mutants
 
 # Synthesis holds one job slot for over 20 minutes. The simulations share
