@@ -475,7 +475,8 @@ module tb_long;
       string dump_path;
       $display("");
       $display("Trace capture");
-      $display("  input FIFO peak       %12d of 4096 entries", trace_input_peak);
+      $display("  input FIFO peak       %12d of %0d entries", trace_input_peak,
+               u_top.dut.u_trace_capture.INPUT_BANKS << u_top.dut.u_trace_capture.BANK_ADDR_BITS);
       $display("  output FIFO peak      %12d of 512 entries", trace_output_peak);
       if (u_top.trace_counted) begin
         $display("  TRACE_POINTER         %12d words", u_top.trace_pointer[23:0]);
