@@ -851,7 +851,9 @@ module trace_capture #(
 
   assign in_pop  = !spare_valid && in_head_valid && !pick_output;
   assign out_pop = !spare_valid && out_head_valid && pick_output;
-  assign fetch   = in_pop || out_pop;
+  // Equal to in_pop || out_pop, written so that the enables of the spare
+  // do not wait on the choice between the two FIFOs
+  assign fetch   = !spare_valid && (in_head_valid || out_head_valid);
   assign fetched = pick_output ? out_head : in_head;
 
   always_ff @(posedge clk_sdram or negedge fifo_rst_n) begin

@@ -127,6 +127,7 @@ module trace_writer #(
   logic                    fits_two_next;
   logic                    start_now;
   logic                    start_next;
+  logic                    start_page;
 
   // The controller's ready rises once after its power-up sequence and falls
   // only with the SDRAM reset, which resets the writer too. A copy next to
@@ -165,10 +166,13 @@ module trace_writer #(
                        || write_state == WRITE_FILL);
 
   // Start of a group from the stage: from idle with room at the pointer,
-  // or behind the last payload word with room at the word after it
+  // behind the last payload word with room at the word after it, or behind
+  // the last filler word of a page
   assign start_now  = write_state == WRITE_IDLE && stage_valid && ctrl_up && fits_one;
   assign start_next = write_state == WRITE_PAYLOAD && write_push && payload_left == 4'd1
                    && stage_valid && fits_one_next;
+  assign start_page = write_state == WRITE_FILL && write_push && pointer[8:0] == 9'h1FF
+                   && stage_valid;
 
   // B joins the group if it waits as the header is issued and both entries
   // fit in the page. The header waits up to 64 cycles for a B that has not
@@ -265,7 +269,7 @@ module trace_writer #(
     end else begin
       if (stage_take)
         stage_valid <= 1'b1;
-      else if (start_now || start_next)
+      else if (start_now || start_next || start_page)
         stage_valid <= 1'b0;
 
       unique case (write_state)
@@ -304,14 +308,15 @@ module trace_writer #(
         end
 
         WRITE_FILL: begin
-          if (write_push && pointer[8:0] == 9'h1FF) write_state <= WRITE_IDLE;
+          if (write_push && pointer[8:0] == 9'h1FF)
+            write_state <= !stage_valid ? WRITE_IDLE : !ent_valid ? WRITE_PAIR : WRITE_HEADER;
         end
 
         default: write_state <= WRITE_IDLE;
       endcase
 
       // A group starts with entry A from the stage
-      if (start_now || start_next) begin
+      if (start_now || start_next || start_page) begin
         tag_a          <= stage_tag;
         payload[127:0] <= stage_data;
         pair_wait      <= '0;
