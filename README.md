@@ -121,7 +121,7 @@ Figures name the run and commit that made them.
 | Whole image timing on other seeds | thin margins | run 15 (commit d60c37b, runs/full_pnr section 10) names seeds 1 to 4 before the run: seeds 1 and 3 meet every clock (clk_sdram 131.23 and 132.52 MHz, clk_core 58.00 and 58.55), seed 2 misses clk_sdram at 120.08 MHz, seed 4 did not finish routing in the session. The SDRAM controller command choice and the egress payload beat are unchanged |
 | Routing completion | not met | router1 stalled on seeds 1, 5 and 7 of run 11 (47,686, 18,863 and 12,938 arcs left after 53 to 87 minutes of routing), on seed 2 of run 12b (200,348 arcs left after 55 minutes) on seeds 7 and 8 of run 13, and on seeds 3, 5, 10 and 11 of run 14 (24,120, 270,581, 201,270 and 155,494 arcs left after 84, 40, 21 and 19 minutes; seeds 13 and 14 were stopped still routing), while it completed the other seeds in 17 to 36 minutes; taking the image from 84% to 78% of the logic cells (run 10c to run 11) left three of eight seeds stalled as before. A router2 heat map on the placement of run 11 seed 1 puts the last overuse on the crossbar rotate stages (28%), the data ring bank read and write buses (24%) and the trace capture (21%), not on one region. Router2 completes but misses clocks, so the release flow keeps router1 (runs/full_pnr, sections 7.3 and 8) |
 | Floorplan regions | not used | the regions of flow/floorplan.py (Specification 9.1) were tried three ways on the image with the trace and no placer finished: the static placer's final strict legalisation ran for over half an hour (runs 6a, 7, 8b) and the analytical placer found no place for a carry-chain cell (run 8a). The SDRAM pin-stage regions of flow/pin_stages.py met every clock on run 12 seed 6, but the legalisation of seed 1 ran 18 minutes without end. The release runs place without regions; `FLOORPLAN=` and `PIN_STAGES=` name the scripts (runs/full_pnr, sections 5 and 8.3) |
-| Trace capture OOC a third above its clocks | not met for clk_core | clk_core 61.26 MHz and clk_sdram 194.89 MHz on seed 1 against 66.7 and 166.7, with the two-bank input FIFO (commit ed792f3, runs/trace_ooc, section 7; 57.22 and 220.17 on its parent, placed the same way). The core path runs from the quota cut to the last-slot register, 16.33 ns. Seeds 2 and 3 were not run |
+| Trace capture OOC a third above its clocks | not met | with the three-bank input FIFO, clk_core 62.00, 59.16 and 61.06 MHz and clk_sdram 165.70, 178.41 and 161.24 MHz on seeds 1 to 3 against 66.7 and 166.7 (commit 0bfd4a6, runs/trace_ooc, section 8). The core paths run from the quota cut and the slot-start flag into the loss ports, 16.1 to 16.9 ns with 10 to 12.5 ns of routing; the sdram path runs from the choice between the input and output FIFOs into the 144-bit held register. Two read-port changes were placed: the committed one raised clk_sdram from 161.16, 169.81 and 147.97, and loading the spare whenever it is empty lowered it to 125.77 to 140.88 |
 | LUT estimates | not met | packed logic cells of the whole image on commit ed4012e (`make unit-cells`, runs/unit_cells): position engine 8,781 against 8,500; field buffers 1,994 to 2,018 against 1,000; small-block folds about 2,800 each with no line of their own; ingress 5,376 against 2,600; egress 2,694 against 2,000; trace capture, writer, SDRAM controller and trigger buffer 9,535 against 4,500; 65,128 in all (78% of the device) against 49,600. The packer names cells after nets, so a few hundred cells move between units from one netlist to the next |
 | Link units OOC at 200 MHz | not met | worst of seeds 1 to 3: link_rx with the speed bridge 197.6 MHz (197.6, 197.6 and 200.5, commit c608cd7, run 28, limited by a lane trim sequencer and the repacker join; 208.3 on seed 1 of run 29), link_tx 181.2 MHz (181.2, 190.0 and 191.6, run 29, commit 64456ee, limited by a lane gearbox path on seed 1 and by the insert shifter on seeds 2 and 3; the tree before it gives 188.5 and 191.9 on seeds 1 and 3), speed bridge alone 204.7 MHz on seed 1 of run 29 (runs/link_ooc, sections 3.1, 6 and 7) |
 | Hold timing | weak check | nextpnr reports hold only as violations and models no skew on ECP5 global clocks; it reported none on any routed seed of runs 9 and 10 |

@@ -130,3 +130,38 @@ costs 856 LUT4 and 267 flops, mostly the second 144-bit source multiplexer
 and the bank multiplexer on the read side, and saves 4 block RAMs. Seeds 2
 and 3 were not run, and clk_core still misses the target a third above
 50 MHz.
+
+## 8. After the Three-Bank Input FIFO
+
+The input FIFO of three banks of 2,048 entries (commit d60c37b) was first
+placed alone on commit 13354e7, on seeds 1 to 3 (`make trace-ooc`). The
+clk_sdram path then ran from the pop flags of the banks through the choice
+between the input and output FIFOs (`pick_output`) and `in_pop` into the
+enables of the 144-bit spare register (6.20 ns on seed 1, 2.16 ns of it the
+last net). Two changes of the read port were placed the same way.
+
+| Tree | Seed 1 core / sdram (MHz) | Seed 2 | Seed 3 |
+|------|---------------------------|--------|--------|
+| 13354e7, three banks | 59.96 / 161.16 | 60.80 / 169.81 | 60.89 / 147.97 |
+| spare loaded in every cycle it is empty (not committed) | 62.28 / 125.77 | 60.49 / 140.11 | 62.12 / 140.88 |
+| 0bfd4a6, fetch flag from the valid flags | 62.00 / 165.70 | 59.16 / 178.41 | 61.06 / 161.24 |
+
+Loading the spare whenever it is empty took the choice off the enables but
+put it on the spare's data, 7.95 ns on seed 1, so it was dropped. Commit
+0bfd4a6 writes the fetch flag as the spare's empty flag and the two FIFOs'
+valid flags, which is the same function as `in_pop || out_pop`. Its clk_sdram
+path now runs through `pick_output` into the data of the held register
+(6.03 ns on seed 1, of which 2.19 ns is the net that fans the choice out to
+144 multiplexers).
+
+```
+seed 1 clk_sdram: Max frequency for clock 'clk_sdram': 165.70 MHz (FAIL at 166.72 MHz)
+seed 2 clk_sdram: Max frequency for clock 'clk_sdram': 178.41 MHz (PASS at 166.72 MHz)
+seed 3 clk_sdram: Max frequency for clock 'clk_sdram': 161.24 MHz (FAIL at 166.72 MHz)
+```
+
+clk_sdram misses the target a third above 125 MHz on seeds 1 and 3, by 0.6%
+and 3.3%. clk_core misses it on every seed: the paths run from the quota cut
+and the slot-start flag into the loss ports and the mark decision (16.13 to
+16.90 ns, 10.0 to 12.5 ns of it routing). The netlist of 0bfd4a6 has 8,097
+LUT4, 6,670 flip-flops, 646 CCU2C and 52 DP16KD.
