@@ -43,6 +43,20 @@ module sdram_ctrl #(
 );
 
   // --------------------------------------------------------------------------
+  // Local reset stage
+  // --------------------------------------------------------------------------
+  // The controller logic is reset from a stage of its own, so that the
+  // release leaves a nearby register and not the shell's synchronizer on the
+  // far side of the device. It releases a cycle after rst_sdram_n, with the
+  // pin registers.
+  (* replica *) logic rst_n;
+
+  always_ff @(posedge clk_sdram or negedge rst_sdram_n) begin
+    if (!rst_sdram_n) rst_n <= 1'b0;
+    else              rst_n <= 1'b1;
+  end
+
+  // --------------------------------------------------------------------------
   // Timing in 8 ns cycles
   // --------------------------------------------------------------------------
   localparam int CL             = 3;
@@ -172,23 +186,23 @@ module sdram_ctrl #(
     assign issued_write_bank[b]     = issued_write && issued_bank == 2'(b);
 
     sdram_timer #(.CYCLES(T_RCD - 1)) u_rcd (
-      .clk (clk_sdram), .rst_n (rst_sdram_n), .start (issued_activate_bank[b]), .done (rcd_done[b]));
+      .clk (clk_sdram), .rst_n (rst_n), .start (issued_activate_bank[b]), .done (rcd_done[b]));
     sdram_timer #(.CYCLES(T_RAS - 1)) u_ras (
-      .clk (clk_sdram), .rst_n (rst_sdram_n), .start (issued_activate_bank[b]), .done (ras_done[b]));
+      .clk (clk_sdram), .rst_n (rst_n), .start (issued_activate_bank[b]), .done (ras_done[b]));
     sdram_timer #(.CYCLES(T_RC - 1)) u_rc (
-      .clk (clk_sdram), .rst_n (rst_sdram_n), .start (issued_activate_bank[b]), .done (rc_done[b]));
+      .clk (clk_sdram), .rst_n (rst_n), .start (issued_activate_bank[b]), .done (rc_done[b]));
     sdram_timer #(.CYCLES(T_RP - 1)) u_rp (
-      .clk (clk_sdram), .rst_n (rst_sdram_n), .start (issued_precharge_bank[b]), .done (rp_done[b]));
+      .clk (clk_sdram), .rst_n (rst_n), .start (issued_precharge_bank[b]), .done (rp_done[b]));
     sdram_timer #(.CYCLES(T_WR - 1)) u_wr (
-      .clk (clk_sdram), .rst_n (rst_sdram_n), .start (issued_write_bank[b]), .done (wr_done[b]));
+      .clk (clk_sdram), .rst_n (rst_n), .start (issued_write_bank[b]), .done (wr_done[b]));
   end
 
   sdram_timer #(.CYCLES(T_RRD - 1)) u_rrd (
-    .clk (clk_sdram), .rst_n (rst_sdram_n), .start (issued_activate), .done (rrd_done));
+    .clk (clk_sdram), .rst_n (rst_n), .start (issued_activate), .done (rrd_done));
   sdram_timer #(.CYCLES(T_RFC - 1)) u_rfc (
-    .clk (clk_sdram), .rst_n (rst_sdram_n), .start (issued_refresh), .done (rfc_done));
+    .clk (clk_sdram), .rst_n (rst_n), .start (issued_refresh), .done (rfc_done));
   sdram_timer #(.CYCLES(READ_TO_WRITE - 1)) u_read_to_write (
-    .clk (clk_sdram), .rst_n (rst_sdram_n), .start (issued_read), .done (read_to_write_done));
+    .clk (clk_sdram), .rst_n (rst_n), .start (issued_read), .done (read_to_write_done));
 
   // --------------------------------------------------------------------------
   // Command decision
@@ -284,8 +298,8 @@ module sdram_ctrl #(
   // --------------------------------------------------------------------------
   // Power-up sequence and refresh interval
   // --------------------------------------------------------------------------
-  always_ff @(posedge clk_sdram or negedge rst_sdram_n) begin
-    if (!rst_sdram_n) begin
+  always_ff @(posedge clk_sdram or negedge rst_n) begin
+    if (!rst_n) begin
       state           <= ST_POWER_UP;
       wait_count      <= 15'(INIT_CYCLES);
       refreshes_left  <= '0;
@@ -354,8 +368,8 @@ module sdram_ctrl #(
 
   assign queue_next = queue_count + 2'(push) - 2'(pop);
 
-  always_ff @(posedge clk_sdram or negedge rst_sdram_n) begin
-    if (!rst_sdram_n) begin
+  always_ff @(posedge clk_sdram or negedge rst_n) begin
+    if (!rst_n) begin
       bank_open   <= '0;
       table_stale <= '0;
       read_ptr    <= 1'b0;
@@ -393,13 +407,40 @@ module sdram_ctrl #(
     return bank_open[page[10:9]] && open_row[page[10:9]] == page[23:11];
   endfunction
 
+  // The write data slots take their enables from copies of the ready flag
+  // and the write pointer, so that the data slots, which feed the data pins
+  // on the top bank, and the address slots, which feed the command pins on
+  // the bottom banks, need not share one enable.
+  (* replica *) logic req_ready_data;
+  (* replica *) logic write_ptr_data;
+
+  always_ff @(posedge clk_sdram or negedge rst_n) begin
+    if (!rst_n) begin
+      req_ready_data <= 1'b0;
+      write_ptr_data <= 1'b0;
+    end else begin
+      req_ready_data <= ready && queue_next != 2'd2;
+      if (req_valid && req_ready_data)
+        write_ptr_data <= !write_ptr_data;
+    end
+  end
+
+`ifndef SYNTHESIS
+  always_ff @(posedge clk_sdram) begin
+    if (req_ready_data != req_ready || write_ptr_data != write_ptr)
+      $error("%m: write data copies differ from the queue's ready flag or write pointer");
+  end
+`endif
+
   for (genvar s = 0; s < 2; s++) begin : g_slot
     logic arrive;
+    logic arrive_data;
 
-    assign arrive = push && write_ptr == 1'(s);
+    assign arrive      = push && write_ptr == 1'(s);
+    assign arrive_data = req_valid && req_ready_data && write_ptr_data == 1'(s);
 
-    always_ff @(posedge clk_sdram or negedge rst_sdram_n) begin
-      if (!rst_sdram_n) begin
+    always_ff @(posedge clk_sdram or negedge rst_n) begin
+      if (!rst_n) begin
         slot_hit[s]  <= 1'b0;
         slot_open[s] <= 1'b0;
       end else if (arrive) begin
@@ -412,8 +453,8 @@ module sdram_ctrl #(
     end
 
     // The address resets so that no unknown reaches the address pins
-    always_ff @(posedge clk_sdram or negedge rst_sdram_n) begin
-      if (!rst_sdram_n) begin
+    always_ff @(posedge clk_sdram or negedge rst_n) begin
+      if (!rst_n) begin
         slot_write[s] <= 1'b0;
         slot_addr[s]  <= '0;
       end else if (arrive) begin
@@ -423,9 +464,10 @@ module sdram_ctrl #(
     end
 
     always_ff @(posedge clk_sdram)
-      if (arrive)
+      if (arrive_data)
         slot_wdata[s] <= req_wdata;
   end
+
 
   // --------------------------------------------------------------------------
   // Command stages in the fabric
@@ -458,8 +500,8 @@ module sdram_ctrl #(
   logic        stage_read;
   logic [31:0] stage_wdata;
 
-  always_ff @(posedge clk_sdram or negedge rst_sdram_n) begin
-    if (!rst_sdram_n) begin
+  always_ff @(posedge clk_sdram or negedge rst_n) begin
+    if (!rst_n) begin
       issued_cmd       <= CMD_NOP;
       issued_bank      <= '0;
       issued_addr      <= '0;
@@ -489,9 +531,9 @@ module sdram_ctrl #(
 
   // The relay and pin stages have no reset, so that the reset need not
   // reach them near the pins. The reset synchronizer holds rst_sdram_n low
-  // for two edges after its release, and those edges fill both stages with
-  // the NOP and low CKE of the issued stage. The pins leave reset a cycle
-  // later still.
+  // for two edges after its release, and the local stage holds the issued
+  // stage a cycle longer, so both stages are filled with its NOP and low
+  // CKE before the pins leave reset.
   always_ff @(posedge clk_sdram) begin
     relay_cmd   <= issued_cmd;
     relay_bank  <= issued_bank;
@@ -520,8 +562,8 @@ module sdram_ctrl #(
   // pad. The DQ registers are in sdram_dq_pin. The pins are reset from five
   // copies of a last reset stage, one for the command and address pins and
   // one per data byte, so that the release reaches the I/O cells of both
-  // banks from nearby registers. The pins leave reset a cycle after the
-  // controller, which is then still in its power-up wait.
+  // banks from nearby registers. The pins leave reset with the controller,
+  // which is then in its power-up wait.
   logic [31:0] dq_in;
   logic [4:0]  pin_rst_n;
 
@@ -593,8 +635,8 @@ module sdram_ctrl #(
   // read_pipe[k] is high in the cycle k edges after a READ reached the pins
   logic [CAPTURE_EDGES:0] read_pipe;
 
-  always_ff @(posedge clk_sdram or negedge rst_sdram_n) begin
-    if (!rst_sdram_n) begin
+  always_ff @(posedge clk_sdram or negedge rst_n) begin
+    if (!rst_n) begin
       read_pipe <= '0;
       rsp_valid <= 1'b0;
     end else begin

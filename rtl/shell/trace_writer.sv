@@ -121,6 +121,8 @@ module trace_writer #(
   logic [55:0]             queue_head;
   logic                    stage_valid;
   logic                    stage_take;
+  logic                    stage_open;
+  logic                    page_end;
   logic [15:0]             stage_tag;
   logic [127:0]            stage_data;
   logic                    fits_one_next;
@@ -141,7 +143,8 @@ module trace_writer #(
 
   // Room left in the page for a group of one or two entries, at the pointer
   // (fits_one, fits_two) and at the word after it (fits_one_next,
-  // fits_two_next). The flags are registers that follow the pointer, so the
+  // fits_two_next), and the last word of a page (page_end). The flags are
+  // registers that follow the pointer, so the
   // entry handshake of the trace capture and the start of a group behind
   // the last word of the one before start from registers: a write moves
   // the pointer by one, and a pointer at the page end wraps to a page start.
@@ -161,9 +164,12 @@ module trace_writer #(
   // before, or after an idle cycle, so a dense stream keeps the writer at
   // one word a cycle. An entry is taken into the stage only while no group
   // waits for its entry B.
-  assign stage_take = ent_valid && ctrl_up && !stage_valid
+  // The stage loads the offered entry in every cycle in which it may take
+  // one, so its enables do not wait on the entry's valid flag.
+  assign stage_open = ctrl_up && !stage_valid
                    && (write_state == WRITE_IDLE || write_state == WRITE_PAYLOAD
                        || write_state == WRITE_FILL);
+  assign stage_take = stage_open && ent_valid;
 
   // Start of a group from the stage: from idle with room at the pointer,
   // behind the last payload word with room at the word after it, or behind
@@ -171,8 +177,7 @@ module trace_writer #(
   assign start_now  = write_state == WRITE_IDLE && stage_valid && ctrl_up && fits_one;
   assign start_next = write_state == WRITE_PAYLOAD && write_push && payload_left == 4'd1
                    && stage_valid && fits_one_next;
-  assign start_page = write_state == WRITE_FILL && write_push && pointer[8:0] == 9'h1FF
-                   && stage_valid;
+  assign start_page = write_state == WRITE_FILL && write_push && page_end && stage_valid;
 
   // B joins the group if it waits as the header is issued and both entries
   // fit in the page. The header waits up to 64 cycles for a B that has not
@@ -265,6 +270,7 @@ module trace_writer #(
       fits_two     <= 1'b1;
       fits_one_next <= 1'b1;
       fits_two_next <= 1'b1;
+      page_end     <= 1'b0;
       stage_valid  <= 1'b0;
     end else begin
       if (stage_take)
@@ -308,7 +314,7 @@ module trace_writer #(
         end
 
         WRITE_FILL: begin
-          if (write_push && pointer[8:0] == 9'h1FF)
+          if (write_push && page_end)
             write_state <= !stage_valid ? WRITE_IDLE : !ent_valid ? WRITE_PAIR : WRITE_HEADER;
         end
 
@@ -341,17 +347,19 @@ module trace_writer #(
         fits_two      <= 1'b1;
         fits_one_next <= 1'b1;
         fits_two_next <= 1'b1;
+        page_end      <= 1'b0;
       end else if (write_push) begin
         fits_one      <= fits_one_step;
         fits_two      <= fits_two_step;
         fits_one_next <= fits_one_next_step;
         fits_two_next <= fits_two_next_step;
+        page_end      <= pointer[8:0] == 9'h1FE;
       end
     end
   end
 
   always_ff @(posedge clk_sdram) begin
-    if (stage_take) begin
+    if (stage_open) begin
       stage_tag  <= ent_tag;
       stage_data <= ent_data;
     end
