@@ -65,8 +65,10 @@ receive lane has a DELAYF trimmed during training.
 ----------
 
 Every domain has its own reset, asserted asynchronously and released through
-a two-flop synchronizer on its own clock. The board reset pin and the lock of
-the PLL that feeds a domain assert its reset. The effect of a reset of one
+a two-flop synchronizer on its own clock. The SDRAM controller and its pin
+registers are released through one more stage of their own, a cycle later,
+so that the release leaves registers next to them. The board reset pin and
+the lock of the PLL that feeds a domain assert its reset. The effect of a reset of one
 domain alone, and the rule that no port accepts a transfer while the logic
 behind it is in reset, are given in the Interface Specification, section 7.1.
 
