@@ -111,7 +111,7 @@ Figures name the run and commit that made them.
 | Back-to-back 1-PRB slots (review A4) | 32 slots exact with the sender held back | `make back-to-back`, outside CI |
 | Smoke test on the synthesized netlist | `top-test` case exact on the netlist of the image with the trace (3 passed, 0 failed) | `make netlist-smoke`, netlist of run 14 (commit 9936ddc), earlier of 83ef931, of 28da9da with the block RAM output registers absorbed (runs/netlist_smoke, section 8), of 8738371 and of fb14d94; netlist-directed last on 16f9464 |
 | Position engine OOC | 79.26 and 73.31 MHz on seeds 1 and 2 against 66.7, after the punctured placeholder tag and the reset crossings | `make pe-ooc`, commit 3738cf3 (runs/pe_ooc, section 15) |
-| Other units OOC at a third above their clock | crossbar 173.9, record multiplexer 84.09, 88.49 and 85.84 (seeds 1 to 3, commit 13354e7, runs/xb_ooc, section 6), data ring 73.1, small fold 83.5, field core 80.7, field buffer 96.7, registers 139.1 MHz against 66.7 (seed 1, commit 3738cf3, runs/hb_ooc, section 6; 179.9 before the reset crossings); host bridge 168.6 against 133.3; trace writer 186.57 against 166.7 (seed 1, commit 13354e7, runs/trace_fill, section 5); SDRAM controller 184.1, 186.9 and 189.1 against 166.7 (seeds 1 to 3); speed bridge 204.7 against 200 (seed 1, run 29, runs/link_ooc, section 7) | runs/*_ooc, runs/field_area, runs/pe_ooc, runs/sdram_ooc |
+| Other units OOC at a third above their clock | crossbar 173.9, record multiplexer 84.09, 88.49 and 85.84 (seeds 1 to 3, commit 13354e7, runs/xb_ooc, section 6), data ring 73.1, small fold 83.5, field core 80.7, field buffer 96.7, registers 139.1 MHz against 66.7 (seed 1, commit 3738cf3, runs/hb_ooc, section 6; 179.9 before the reset crossings); host bridge 168.6 against 133.3; trace writer 180.21 against 166.7 (seed 1, commit e4e7a42; 186.57 on 13354e7, runs/trace_fill, section 5); SDRAM controller 199.76, 195.43 and 201.17 against 166.7 (seeds 1 to 3, commit e4e7a42, runs/sdram_ooc, section 5); speed bridge 204.7 against 200 (seed 1, run 29, runs/link_ooc, section 7) | runs/*_ooc, runs/field_area, runs/pe_ooc, runs/sdram_ooc |
 | Murphi counterexample scenarios on the ingress | 12 of 12 pass on link_rx at its pins; a missing first slot, two speed bridge faults and an unreadable step are caught | `make link-replay link-replay-selftest`, commit 27edbc3 |
 
 ### Known issues

@@ -65,7 +65,25 @@ Two things were needed for the data pins. An inferred tristate gets an inverter 
 ERROR: Failed to pack flipflop 'g_dq[26].u_pin.release_q_TRELLIS_FF_Q' with 'syn_useioff' set into IOLOGIC.
 ```
 
-## 5. Not Met and Not Checked
+## 5. Local Reset Stage and Write Data Replicas
+
+Commit e4e7a42 resets the controller logic from a local stage and enables
+the write data slots from replica copies of the ready flag and the write
+pointer, after whole-image runs 16 and 17 (runs/full_pnr, section 11). The
+controller was placed alone again with `make sdram-ooc
+SDRAM_OOC_UNITS=sdram_ctrl` on seeds 1 to 3.
+
+| Seed | Before (MHz) | e4e7a42 (MHz) |
+|---|---|---|
+| 1 | 184.1 | 199.76 |
+| 2 | 186.9 | 195.43 |
+| 3 | 189.1 | 201.17 |
+
+The netlist has 446 LUT4, 565 flip-flops and 13 CCU2C. Out of context the
+pins are stand-ins, so the distance between the data and command pins that
+the replicas address is not part of these runs.
+
+## 6. Not Met and Not Checked
 
 * The I/O cells, the SDRAM pin timing and the clk_sdram_ext clock are not timed out of context. The clock stand-in has a constant input and is removed, so clk_sdram_ext has no load in these runs.
 * The whole image, which now instantiates the controller, was not placed in these runs.

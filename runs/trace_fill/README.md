@@ -130,7 +130,9 @@ The peak of 5,761 entries lies below the 5,984 that Specification 6.4
 derives, because the burst of this case spreads over about 105 us. The trace
 writer placed alone (`make hb-ooc HB_OOC_UNITS=writer`, seed 1) reaches
 clk_sdram 186.57 MHz against 166.7 (192.7 MHz before the change), with the
-worst path from the read FIFO's write pointer into the read offer.
+worst path from the read FIFO's write pointer into the read offer. On
+commit e4e7a42, which takes the page end from a register and loads the stage
+without the entry's valid flag, the same run gives 180.21 MHz.
 
 ## 6. Not Checked
 
