@@ -563,23 +563,25 @@ module sdram_ctrl #(
   // copies of a last reset stage, one for the command and address pins and
   // one per data byte, so that the release reaches the I/O cells of both
   // banks from nearby registers. The pins leave reset with the controller,
-  // which is then in its power-up wait.
+  // which is then in its power-up wait. The pin reset is active high, the
+  // polarity of the I/O cell's set/reset line, so no inverter sits between
+  // a stage and its pins.
   logic [31:0] dq_in;
-  logic [4:0]  pin_rst_n;
+  logic [4:0]  pin_reset;
 
   for (genvar group = 0; group < 5; group++) begin : g_pin_reset
-    (* replica *) logic released;
+    (* replica *) logic held;
 
     always_ff @(posedge clk_sdram or negedge rst_sdram_n) begin
-      if (!rst_sdram_n) released <= 1'b0;
-      else              released <= 1'b1;
+      if (!rst_sdram_n) held <= 1'b1;
+      else              held <= 1'b0;
     end
 
-    assign pin_rst_n[group] = released;
+    assign pin_reset[group] = held;
   end
 
-  always_ff @(posedge clk_sdram or negedge pin_rst_n[0]) begin
-    if (!pin_rst_n[0]) begin
+  always_ff @(posedge clk_sdram or posedge pin_reset[0]) begin
+    if (pin_reset[0]) begin
       {sdram_cs_n, sdram_ras_n, sdram_cas_n, sdram_we_n} <= CMD_NOP | 4'b1000;
       sdram_ba  <= '0;
       sdram_a   <= '0;
@@ -596,8 +598,8 @@ module sdram_ctrl #(
   // Idle stages as the pins leave reset
   logic [1:0] pin_loads;
 
-  always_ff @(posedge clk_sdram or negedge pin_rst_n[0]) begin
-    if (!pin_rst_n[0]) begin
+  always_ff @(posedge clk_sdram or posedge pin_reset[0]) begin
+    if (pin_reset[0]) begin
       pin_loads <= '0;
     end else if (pin_loads != 2'(PIN_STAGES)) begin
       pin_loads <= pin_loads + 2'd1;
@@ -611,7 +613,7 @@ module sdram_ctrl #(
   for (genvar i = 0; i < 32; i++) begin : g_dq
     sdram_dq_pin u_pin (
       .clk          (clk_sdram),
-      .rst_n        (pin_rst_n[1 + i / 8]),
+      .reset        (pin_reset[1 + i / 8]),
       .release_next (!stage_write),
       .out_next     (stage_wdata[i]),
       .in_data      (dq_in[i]),

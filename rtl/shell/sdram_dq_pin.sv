@@ -10,7 +10,7 @@
 (* keep_hierarchy *)
 module sdram_dq_pin (
   input  logic clk,
-  input  logic rst_n,
+  input  logic reset,
   input  logic release_next,
   input  logic out_next,
   output logic in_data,
@@ -22,8 +22,8 @@ module sdram_dq_pin (
   (* syn_useioff *) logic in_q;
   logic pad_in;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge clk or posedge reset) begin
+    if (reset) begin
       release_q <= 1'b1;
       out_q     <= 1'b0;
       in_q      <= 1'b0;

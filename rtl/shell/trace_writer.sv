@@ -335,14 +335,15 @@ module trace_writer #(
       end
 
       // RESTART is checked for ENABLE 0 on the core side and for an idle
-      // writer here, and is otherwise dropped
-      if (restart_sdram && fifo_idle && writer_idle && !write_push) begin
+      // writer here, and is otherwise dropped. An idle writer offers no
+      // word, so no write moves the pointer then.
+      if (restart_sdram && fifo_idle && writer_idle) begin
         pointer <= '0;
         wrapped <= 1'b0;
       end
 
       // Page room of the pointer's next value
-      if (restart_sdram && fifo_idle && writer_idle && !write_push) begin
+      if (restart_sdram && fifo_idle && writer_idle) begin
         fits_one      <= 1'b1;
         fits_two      <= 1'b1;
         fits_one_next <= 1'b1;
