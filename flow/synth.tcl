@@ -40,9 +40,9 @@ opt_clean
 # Registers whose output wire carries the replica attribute are copies of
 # one register for far-apart loads, so they are kept apart from each other
 # (link_rx: one restart register per lane, ten lanes; sdram_ctrl: five pin
-# reset stages, its own reset stage, and the ready flag and write pointer of
-# the write data slots).
-select -assert-count 18 a:replica {%ci1:+[Q]} a:replica %d
+# reset stages, its own reset stage, the ready flag and write pointer of the
+# write data slots, and one write stage per data byte).
+select -assert-count 22 a:replica {%ci1:+[Q]} a:replica %d
 setattr -set keep 1 a:replica {%ci1:+[Q]} a:replica %d
 
 # ----------------------------------------------------------------------------

@@ -555,6 +555,21 @@ module sdram_ctrl #(
     stage_wdata <= relay_wdata;
   end
 
+  // The data pins of each byte take their output enable from a copy of the
+  // write stage of their own, because one register cannot reach all 32 I/O
+  // cells of the top bank in a cycle. The copies hold the release, so that
+  // no inverter sits between a copy and its pins.
+  logic [3:0] stage_release;
+
+  for (genvar byte_lane = 0; byte_lane < 4; byte_lane++) begin : g_release
+    (* replica *) logic release_copy;
+
+    always_ff @(posedge clk_sdram)
+      release_copy <= !relay_write;
+
+    assign stage_release[byte_lane] = release_copy;
+  end
+
   // --------------------------------------------------------------------------
   // Pin registers
   // --------------------------------------------------------------------------
@@ -569,8 +584,10 @@ module sdram_ctrl #(
   logic [31:0] dq_in;
   logic [4:0]  pin_reset;
 
+  // The copies start in reset, so the pins are also held in simulation
+  // before the first clock edge of a reset that is low from time zero.
   for (genvar group = 0; group < 5; group++) begin : g_pin_reset
-    (* replica *) logic held;
+    (* replica *) logic held = 1'b1;
 
     always_ff @(posedge clk_sdram or negedge rst_sdram_n) begin
       if (!rst_sdram_n) held <= 1'b1;
@@ -614,7 +631,7 @@ module sdram_ctrl #(
     sdram_dq_pin u_pin (
       .clk          (clk_sdram),
       .reset        (pin_reset[1 + i / 8]),
-      .release_next (!stage_write),
+      .release_next (stage_release[i / 8]),
       .out_next     (stage_wdata[i]),
       .in_data      (dq_in[i]),
       .pad          (sdram_dq[i])
