@@ -1012,3 +1012,83 @@ The placement of seed 1 is drawn in placement_d60c37b_seed1.png.
   changed; seed 2 still misses clk_sdram.
 - The trace and record multiplexer units were not timed out of context after
   their changes.
+
+## 11. Runs 16 and 17, the Trace Writer Stage
+
+Run 16 placed and routed commit 13354e7, which adds the stage register of
+the trace writer to the netlist of run 15, and run 17 commit 0bfd4a6, which
+adds the group start behind the last filler word and the fetch flag of the
+trace capture. Both were started with `make pnr-seeds PNR_SEEDS="1 2 3 4"`,
+seeds named before the run. Run 16 packs to 67,913 logic cells, 38,927
+flip-flops and 202 DP16KD, and run 17 to 67,759 logic cells, 38,927
+flip-flops and 202 DP16KD.
+
+| Clock | Constraint (MHz) | Run 16 seed 1 | Run 16 seed 3 | Run 16 seed 4 | Run 17 seed 3 |
+|---|---|---|---|---|---|
+| clk_core | 50.00 | 58.14 | 56.83 | 56.49 | 59.99 |
+| rx_sclk | 150.01 | 145.07 | 164.99 | 169.95 | 165.40 |
+| tx_sclk | 150.01 | 154.01 | 161.68 | 176.83 | 178.19 |
+| clk_sdram | 125.00 | 113.48 | 122.93 | 120.22 | 123.47 |
+| clk_bridge | 100.00 | 169.35 | 145.37 | 144.61 | 157.04 |
+| CLK25 | 25.00 | 226.65 | 267.31 | 243.90 | 251.38 |
+
+Seed 2 of run 16 was still routing with about 270,000 overused wires after
+132 minutes and was stopped. Seeds 1 and 4 of run 17 still had 12,000
+and 64,000 overused wires after 98 and 100 minutes of routing and were
+stopped. Seed 2 of run 17 finished after 74 minutes of routing with clk_sdram at
+107.65 MHz, tx_sclk at 136.46 MHz and every other clock met. No finished seed
+meets clk_sdram. The worst clk_sdram path is
+a different one on each seed, and routing takes 6 to 7.5 ns of each.
+
+```
+Info: 0.86 ns logic, 7.46 ns routing      (run 16 seed 4, clk_sdram 120.22)
+```
+
+| Seed | Worst clk_sdram path | Change for run 18 |
+|---|---|---|
+| run 16 seed 1 | SDRAM controller queue push through the slot write enable into the row hit flags, from row 65 to row 18 and back to row 69 | write data slots enabled from replica flags |
+| run 16 seed 3 | trace capture pop choice into the spare register enables | fetch flag from the valid flags (commit 0bfd4a6, run 17) |
+| run 16 seed 4 | shell reset synchronizer through an inverter into the controller's reset, 3.02 and 4.44 ns of routing | controller reset from a local stage |
+| run 17 seed 3 | trace writer pointer compare at the page end into the enables of the group registers | page end as a register, stage loaded without the entry's valid flag |
+| run 17 seed 2 | single write stage register through an inverter into the output enables of the 32 data pins, 9.29 ns | one write stage copy per data byte, holding the release (run 19) |
+| run 16 seed 1 | rx_sclk 145.07: lane 5 delay trim judgement, seven levels | none |
+
+## 12. Run 18, the SDRAM Domain Changes
+
+Run 18 placed and routed commit e4e7a42 with the changes of the table
+above, seeds 1 to 4 named before the run (`make pnr-seeds PNR_SEEDS="1 2 3
+4"`). The netlist packs to 67,860 logic cells, 38,931 flip-flops and 202
+DP16KD. Every seed routed, in 18 to 32 minutes of router time.
+
+| Clock | Constraint (MHz) | Seed 1 | Seed 2 | Seed 3 | Seed 4 |
+|---|---|---|---|---|---|
+| clk_core | 50.00 | 56.27 | 56.52 | 57.51 | 55.19 |
+| rx_sclk | 150.01 | 184.91 | 158.70 | 172.83 | 151.31 |
+| tx_sclk | 150.01 | 172.32 | 163.27 | 181.36 | 180.64 |
+| clk_sdram | 125.00 | 118.48 | 123.14 | 119.98 | 130.02 |
+| clk_bridge | 100.00 | 158.40 | 172.86 | 160.26 | 167.64 |
+| CLK25 | 25.00 | 268.38 | 261.92 | 268.02 | 242.60 |
+
+Seed 4 meets every clock with no hold violation reported, and the committed
+seed 1 misses clk_sdram, so `tools/timing_summary.py --release` prints
+"release timing: not met (committed seed and one other)". On seed 1 the
+crossing check passes with 0 failing rows and `tools/io_registers.py` finds
+121 of 121 pins in I/O cells, and ecppack packed all four seeds. None of the paths of runs 16 and 17 is the worst
+path of a seed in run 18. Two seeds now fail on the reset of the command
+pins: the stage register of the pin reset drove the set/reset line of the
+I/O cells through a LUT inverter, and the placer put stage and inverter far
+from the pins.
+
+```
+Info:   clk-to-q  0.40  0.40 Source SDRAM_A_TRELLIS_FF_Q_LSR_LUT4_Z_D_TRELLIS_FF_Q.Q
+Info:    routing  4.95  5.34 Net SDRAM_A_TRELLIS_FF_Q_LSR_LUT4_Z_D (17,26) -> (62,93)
+Info:    routing  2.71  8.23 Net SDRAM_A_TRELLIS_FF_Q_LSR (62,93) -> (121,95)
+Info:      setup  0.10  8.34 Source SDRAM_A[4]$tr_io$IOL.LSR          (seed 3)
+```
+
+| Seed | Worst clk_sdram path | Change for run 19 |
+|---|---|---|
+| 1 | trace writer controller-ready copy through the write flag and the restart check into the ring pointer, 8.44 ns | restart check without the write flag, which an idle writer never raises |
+| 2 | command pin reset stage through an inverter into the I/O cells, 8.12 ns | pin reset active high from its stages |
+| 3 | the same, 8.34 ns | the same |
+| 4 | the path of seed 1, 7.69 ns (met) | |
