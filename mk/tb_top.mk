@@ -378,12 +378,15 @@ top-resets-asic: top-build-asic
 RESET_MISSES := rx
 
 top-resets-ci: top-build
+	mkdir -p $(TOP_BUILD)/runs
+	rm -f $(addprefix $(TOP_BUILD)/runs/reset_,$(addsuffix .status,$(RESET_DOMAINS)))
 	for domain in $(RESET_DOMAINS); do \
 	  $(MAKE) --no-print-directory top-reset-$$domain > $(TOP_BUILD)/runs/reset_$$domain.make.log 2>&1 || true; \
 	  grep -E "^(PASS|FAIL) reset-|^slot .*: [A-Z]+:" $(TOP_BUILD)/runs/reset_$$domain.make.log; done
 	@status=0; for domain in $(RESET_DOMAINS); do \
-	  result=$$(cat $(TOP_BUILD)/runs/reset_$$domain.status); \
-	  if echo " $(RESET_MISSES) " | grep -q " $$domain "; then \
+	  result=$$(cat $(TOP_BUILD)/runs/reset_$$domain.status 2>/dev/null || echo none); \
+	  if [ $$result != 0 ] && [ $$result != 1 ]; then echo "  $$domain did not run"; status=1; \
+	  elif echo " $(RESET_MISSES) " | grep -q " $$domain "; then \
 	    if [ $$result = 1 ]; then echo "  $$domain listed miss, fails as known"; \
 	    else echo "  $$domain listed miss now passes, update RESET_MISSES"; status=1; fi; \
 	  elif [ $$result = 1 ]; then echo "  $$domain FAIL"; status=1; \
