@@ -587,7 +587,9 @@ module sdram_ctrl #(
   // The copies start in reset, so the pins are also held in simulation
   // before the first clock edge of a reset that is low from time zero.
   for (genvar group = 0; group < 5; group++) begin : g_pin_reset
+    /* verilator lint_off PROCASSINIT */
     (* replica *) logic held = 1'b1;
+    /* verilator lint_on PROCASSINIT */
 
     always_ff @(posedge clk_sdram or negedge rst_sdram_n) begin
       if (!rst_sdram_n) held <= 1'b1;
