@@ -182,9 +182,9 @@ D13  The densest slot inside the UCI share       medium    The trace writer star
      loses field input entries to a full trace             after the last word of the one before, from a   ``trace_densest_share``, which lost 2,336 LLRs
      input FIFO.                                           stage register, so it drains at the rate of     each of ACK_IN and CSI2_IN.
                                                            Specification 6.4.
-D14  Release timing was reported as met on a     medium    The release seeds are named before the run and  ``make pnr-seeds PNR_SEEDS="1 2 3 4"``, run 16.
-     seed chosen after thirteen others had been            all four are reported.
-     tried.
+D14  Release timing was reported as met on a     medium    The release seeds are named before the run and  ``make pnr-seeds PNR_SEEDS="1 2 3 4"``, runs
+     seed chosen after thirteen others had been            all four are reported. The rule is listed as    16 to 19.
+     tried.                                                not met.
 ===  ==========================================  ========  ==============================================  ================================================
 
 2. Test State
@@ -241,5 +241,5 @@ D10  ``crossings-test``, ``make crossings``              test in CI; the check p
 D11  none                                                open
 D12  ``subsystem-empty-slot``                            passes in CI
 D13  ``top-trace-share``                                 passes in CI
-D14  run 16                                              see the README
+D14  runs 16 to 19                                       not met, committed seed misses clk_sdram
 ===  ==================================================  ==========================================

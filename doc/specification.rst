@@ -869,11 +869,14 @@ one stage (seed 2 of run 9d in the run record of the whole image, section
 controller (seed 1 of run 10b, section 7). The two pin stages split the
 route in three. They have no reset, because the reset route to them
 crossed the device in one cycle (seed 7 of run 10c). The reset synchronizer
-holds the controller in reset for two edges after its release, which fill
-both stages with the idle command, and a simulation check stops a bench in
-which the pins leave reset with any other command. The pin registers
-themselves are reset from five local copies of a last reset stage, one for
-the command and address pins and one per data byte.
+and the controller's local stage hold the controller in reset for three
+edges after the release of the board reset, which fill both stages with the
+idle command, and a simulation check stops a bench in which the pins leave
+reset with any other command. The pin registers themselves are reset, active
+high as the set/reset line of the I/O cell, from five local copies of a last
+reset stage, one for the command and address pins and one per data byte. The
+output enables of the data pins come from one copy of the write stage per
+byte.
 
 The placer leaves both pin stages near the controller. On the eight seeds
 of run 11 in the run record of the whole image (section 8) their mean row

@@ -50,8 +50,12 @@ pack: $(FPGA_JSON)
 # ----------------------------------------------------------------------------
 # Place and route on one seed, outside CI
 # ----------------------------------------------------------------------------
+# The configuration is written under a temporary name and kept only when
+# nextpnr finished, with or without timing errors, because a stopped run can
+# leave a partial one.
 pnr: $(FPGA_JSON)
 	@mkdir -p $(PNR_BUILD)
+	rm -f $(PNR_BUILD)/canoas_top_seed$(PNR_SEED).config $(PNR_BUILD)/canoas_top_seed$(PNR_SEED).config.part
 	PLACEMENT_DUMP=$(PNR_BUILD)/placement_seed$(PNR_SEED).json \
 	FLOORPLAN_REPORT=$(PNR_BUILD)/floorplan_seed$(PNR_SEED).txt \
 	nextpnr-ecp5 $(FPGA_DEVICE) --lpf $(FPGA_LPF) --json $(FPGA_JSON) \
@@ -60,9 +64,11 @@ pnr: $(FPGA_JSON)
 	  --report $(PNR_BUILD)/report_seed$(PNR_SEED).json \
 	  --write $(PNR_BUILD)/routed_seed$(PNR_SEED).json \
 	  --sdf $(PNR_BUILD)/routed_seed$(PNR_SEED).sdf \
-	  --textcfg $(PNR_BUILD)/canoas_top_seed$(PNR_SEED).config \
-	  --log $(PNR_BUILD)/pnr_seed$(PNR_SEED).log > /dev/null 2>&1 \
-	  || { tail -30 $(PNR_BUILD)/pnr_seed$(PNR_SEED).log; exit 1; }
+	  --textcfg $(PNR_BUILD)/canoas_top_seed$(PNR_SEED).config.part \
+	  --log $(PNR_BUILD)/pnr_seed$(PNR_SEED).log > /dev/null 2>&1; status=$$?; \
+	  if grep -q "Program finished normally" $(PNR_BUILD)/pnr_seed$(PNR_SEED).log; then \
+	    mv $(PNR_BUILD)/canoas_top_seed$(PNR_SEED).config.part $(PNR_BUILD)/canoas_top_seed$(PNR_SEED).config; fi; \
+	  if [ $$status != 0 ]; then tail -30 $(PNR_BUILD)/pnr_seed$(PNR_SEED).log; exit 1; fi
 	grep "Max frequency for clock" $(PNR_BUILD)/pnr_seed$(PNR_SEED).log | tail -20
 	$(MAKE) --no-print-directory bitstream PNR_SEED=$(PNR_SEED)
 

@@ -92,11 +92,11 @@ Figures name the run and commit that made them.
 | Retrain with a non-empty FIFO (review A3) | complete slot kept, relock 54.8 us, egress peak exactly W | `make top-retrain-nonempty top-retrain-egress`, CI |
 | Field unit latency | 2,321 cycles for 2 x 8,192 LLRs, against 2,620 budgeted | `make unit-field`, CI |
 | Every port has its pin and I/O standard | 121 port bits on banks 0, 1, 3, 4, 6, 7, 8 | `make pins-check`, CI |
-| Whole image with the trace placed and routed | 67,128 logic cells (80%), 38,474 flip-flops, 186 DP16KD; the committed seed 1 and seed 9 of run 14 meet every clock (core 57.40 and 56.43, rx_sclk 165.45 and 169.43, tx_sclk 157.83 and 176.62, clk_sdram 125.72 and 128.53, clk_bridge 180.93 and 179.73 MHz), hold violations none reported, 121 of 121 pins in their I/O cells, and the crossing check on each crossing's own routed nets passes on seeds 1, 2, 4, 6 and 9; `tools/timing_summary.py --release` on seeds 1 and 9: met (committed seed and one other). Of the default release seeds 1 to 4 only seed 1 meets every clock (see Known issues). Earlier every clock also on run 12b seeds 1, 3 and 4 (94ed8a5, with the crossing check of that time, which compared clock pairs only) | `make pnr-seeds PNR_SEEDS="1 2 3 4 5 6"` and `make pnr PNR_SEED=9`, run 14, commit 9936ddc (runs/full_pnr, section 9) |
-| Bitstream | ecppack packs the routed configuration of every routed seed of run 14 (seeds 1, 2, 4, 6, 7, 8, 9 and 12, 1,759,699 to 1,775,869 bytes) with bank 8 pins in use by the SDRAM; `make pnr` packs every seed that meets timing and `make pnr-seeds` every seed that routed | `make bitstream`, run 14, commit 9936ddc (runs/full_pnr, section 9) |
-| Pins registered in their I/O cells | every output, output enable and data input of the SDRAM, the USB bridge and the link data pins, STATUS and RX_CRD, read from the routed netlist (121 of 121 pins) | `tools/io_registers.py` on run 14 seed 1 (commit 9936ddc), run 12b seeds 1, 3 and 4 (commit 94ed8a5), run 11 seeds 2, 3, 4, 6 and 8 (ed4012e), and on runs 9 and 10 (runs/full_pnr, sections 6 to 9) |
+| Whole image with the trace placed and routed | run 18 (commit e4e7a42): 67,860 logic cells (81%), 38,931 flip-flops and 202 of 208 DP16KD, all four seeds named before the run routed in 18 to 32 minutes; seed 4 meets every clock (core 55.19, rx_sclk 151.31, tx_sclk 180.64, clk_sdram 130.02, clk_bridge 167.64 MHz) with no hold violation reported, and on seed 1 the crossing check on each crossing's own routed nets passes. The release rule on the committed seed is not met (see Known issues) | `make pnr-seeds PNR_SEEDS="1 2 3 4"`, run 18 (runs/full_pnr, section 12) |
+| Bitstream | ecppack packs the routed configuration of every seed of run 18 (seeds 1 to 4, 1,816,009 bytes for seed 4) with bank 8 pins in use by the SDRAM; `make pnr` packs every seed that meets timing and `make pnr-seeds` every seed that routed | `make bitstream`, run 18, commit e4e7a42 (runs/full_pnr, section 12); earlier run 14, commit 9936ddc |
+| Pins registered in their I/O cells | every output, output enable and data input of the SDRAM, the USB bridge and the link data pins, STATUS and RX_CRD, read from the routed netlist (121 of 121 pins) | `tools/io_registers.py` on run 18 seed 1 (commit e4e7a42), run 14 seed 1 (commit 9936ddc), run 12b seeds 1, 3 and 4 (commit 94ed8a5), run 11 seeds 2, 3, 4, 6 and 8 (ed4012e), and on runs 9 and 10 (runs/full_pnr, sections 6 to 9) |
 | Ingress register slice | words leave in order and exactly once at one word per cycle, aborts in order and never with a word, ready and outputs from registers, source refused in reset and the cycle after; 201,096 and 21,492 random cycles with resets; five planted faults caught | `make unit-ingress-slice` (CI) and `make unit-ingress-slice-negative`, commit c7f1272 |
-| Four-state run | no unknown control output after reset, 30,100 samples of 41 control outputs, with the SDRAM and USB pin modules; a planted unknown is caught | `make top-fourstate` (Icarus), RTL of commit e4e7a42 (run 18) and 13354e7, outside CI |
+| Four-state run | no unknown control output after reset, 30,100 samples of 41 control outputs, with the SDRAM and USB pin modules; a planted unknown is caught | `make top-fourstate` (Icarus), RTL of commits 20e9e2a (run 19), e4e7a42 (run 18) and 13354e7, outside CI |
 | Twenty slots of 20 to 100 PRBs at the link rate (review A4) | 666.6 M LLR/s over 1,208,344 LLRs, UCI up to 9.7%, worst UCI latency 897 core cycles, all records exact | earlier case of `make twenty-slot` (`gen_long.py --preset twenty`), commit 82c4843 and again on fccaadd (runs/twenty_slot, section 7) |
 | Trace into the 64 MB ring | 4.07 M entries at 13.8 M entries/s, 62.53 M words/s, 98.2% of groups paired in bursts of 16 and one entry at a time alike, every stream in the wrapped ring exact, 4,096 words read through the port exact; the case mixes 8% position records, 71% field inputs and 21% field outputs, not the 9%, 30% and 60% of the trace budget, so its ring depth of 0.268 s is not the depth of the budget (see Known issues) | `make long-trace` and `make long-trace LONG_TRACE_BURST=1` (220 s each), commit b7d276b, outside CI; `make long-trace-short` in CI (runs/long_trace) |
 | SDRAM controller against the part model | read-back, random, ring and reset checks exact at both clock-to-pad ends and in four-state Icarus, write bandwidth 97.9%, longest refresh gap 965 cycles | `make unit-sdram unit-sdram-negative`, outside CI (runs/sdram_unit) |
@@ -109,7 +109,7 @@ Figures name the run and commit that made them.
 | Host stimulus | three slots sent with SHELL_CTRL.STIMULUS give records exact (3 passed, 0 failed) | `make top-stimulus`, CI |
 | Line coverage of rtl/ under the top-level bench | 93.4% of 5,049 lines against the release bar of 90%; least covered trigger_buffer 57.1%, usb_bridge 71.8%, trace_writer 80.4% | `make coverage`, RTL of commit fb14d94 with the benches of 4ebdfd9 (runs/coverage, section 3); 93.1% of 5,092 with the subsystem bench on 9d55348 |
 | Back-to-back 1-PRB slots (review A4) | 32 slots exact with the sender held back | `make back-to-back`, outside CI |
-| Smoke test on the synthesized netlist | `top-test` case exact on the netlist of the image with the trace (3 passed, 0 failed) | `make netlist-smoke`, netlist of run 18 (commit e4e7a42) and of run 16 (13354e7), earlier of run 14 (9936ddc), of 83ef931, of 28da9da with the block RAM output registers absorbed (runs/netlist_smoke, section 8), of 8738371 and of fb14d94; netlist-directed last on 16f9464 |
+| Smoke test on the synthesized netlist | `top-test` case exact on the netlist of the image with the trace (3 passed, 0 failed) | `make netlist-smoke`, netlist of run 19 (commit 20e9e2a), of run 18 (e4e7a42) and of run 16 (13354e7), earlier of run 14 (9936ddc), of 83ef931, of 28da9da with the block RAM output registers absorbed (runs/netlist_smoke, section 8), of 8738371 and of fb14d94; netlist-directed last on 16f9464 |
 | Position engine OOC | 79.26 and 73.31 MHz on seeds 1 and 2 against 66.7, after the punctured placeholder tag and the reset crossings | `make pe-ooc`, commit 3738cf3 (runs/pe_ooc, section 15) |
 | Other units OOC at a third above their clock | crossbar 173.9, record multiplexer 84.09, 88.49 and 85.84 (seeds 1 to 3, commit 13354e7, runs/xb_ooc, section 6), data ring 73.1, small fold 83.5, field core 80.7, field buffer 96.7, registers 139.1 MHz against 66.7 (seed 1, commit 3738cf3, runs/hb_ooc, section 6; 179.9 before the reset crossings); host bridge 168.6 against 133.3; trace writer 180.21 against 166.7 (seed 1, commit e4e7a42; 186.57 on 13354e7, runs/trace_fill, section 5); SDRAM controller 199.76, 195.43 and 201.17 against 166.7 (seeds 1 to 3, commit e4e7a42, runs/sdram_ooc, section 5); speed bridge 204.7 against 200 (seed 1, run 29, runs/link_ooc, section 7) | runs/*_ooc, runs/field_area, runs/pe_ooc, runs/sdram_ooc |
 | Murphi counterexample scenarios on the ingress | 12 of 12 pass on link_rx at its pins; a missing first slot, two speed bridge faults and an unreadable step are caught | `make link-replay link-replay-selftest`, commit 27edbc3 |
@@ -118,15 +118,15 @@ Figures name the run and commit that made them.
 
 | Item | State | Reason and best figure |
 | --- | --- | --- |
-| Whole image timing on other seeds | thin margins | run 15 (commit d60c37b, runs/full_pnr section 10) names seeds 1 to 4 before the run: seeds 1 and 3 meet every clock (clk_sdram 131.23 and 132.52 MHz, clk_core 58.00 and 58.55), seed 2 misses clk_sdram at 120.08 MHz, seed 4 did not finish routing in the session. The SDRAM controller command choice and the egress payload beat are unchanged |
-| Routing completion | not met | router1 stalled on seeds 1, 5 and 7 of run 11 (47,686, 18,863 and 12,938 arcs left after 53 to 87 minutes of routing), on seed 2 of run 12b (200,348 arcs left after 55 minutes) on seeds 7 and 8 of run 13, and on seeds 3, 5, 10 and 11 of run 14 (24,120, 270,581, 201,270 and 155,494 arcs left after 84, 40, 21 and 19 minutes; seeds 13 and 14 were stopped still routing), while it completed the other seeds in 17 to 36 minutes; taking the image from 84% to 78% of the logic cells (run 10c to run 11) left three of eight seeds stalled as before. A router2 heat map on the placement of run 11 seed 1 puts the last overuse on the crossbar rotate stages (28%), the data ring bank read and write buses (24%) and the trace capture (21%), not on one region. Router2 completes but misses clocks, so the release flow keeps router1 (runs/full_pnr, sections 7.3 and 8) |
+| Release timing (every clock on the committed seed and on one of three others) | not met | four runs with fixes by cause, seeds 1 to 4 named before each: run 16 (13354e7) clk_sdram 113.48, 122.93 and 120.22 MHz on seeds 1, 3 and 4, seed 2 stopped still routing; run 17 (0bfd4a6) 123.47 and 107.65 on seeds 3 and 2, seeds 1 and 4 stopped still routing; run 18 (e4e7a42) 118.48, 123.14, 119.98 and 130.02 on seeds 1 to 4, so seed 4 meets every clock and the committed seed 1 does not; run 19 (20e9e2a) 101.54, 117.62 and 110.14 on seeds 1 to 3 (tx_sclk 124.04 on seed 3), seed 4 stopped still routing. Every failing path is in the SDRAM domain, a different one on each seed, with 6 to 9 ns of routing in 8 ns: the domain spans the trace capture's read side, the trace writer, the SDRAM controller and pins on the top bank and both ends of the bottom banks. Best figures: run 18 seed 4, and run 15 (d60c37b, before the trace writer stage) with seeds 1 and 3 meeting every clock. Every other clock meets on the committed seed of runs 18 and 19 (runs/full_pnr, sections 11 to 14) |
+| Routing completion | not met | router1 stalled on seeds 1, 5 and 7 of run 11 (47,686, 18,863 and 12,938 arcs left after 53 to 87 minutes of routing), on seed 2 of run 12b (200,348 arcs left after 55 minutes) on seeds 7 and 8 of run 13, on seeds 3, 5, 10 and 11 of run 14 (24,120, 270,581, 201,270 and 155,494 arcs left after 84, 40, 21 and 19 minutes; seeds 13 and 14 were stopped still routing), on seed 2 of run 16 (about 270,000 overused wires after 132 minutes) on seeds 1 and 4 of run 17 (12,000 and 64,000 after 98 and 100 minutes) and on seed 4 of run 19 (2,583 after 65 minutes), while it completed the other seeds in 17 to 36 minutes; taking the image from 84% to 78% of the logic cells (run 10c to run 11) left three of eight seeds stalled as before. A router2 heat map on the placement of run 11 seed 1 puts the last overuse on the crossbar rotate stages (28%), the data ring bank read and write buses (24%) and the trace capture (21%), not on one region. Router2 completes but misses clocks, so the release flow keeps router1 (runs/full_pnr, sections 7.3 and 8) |
 | Floorplan regions | not used | the regions of flow/floorplan.py (Specification 9.1) were tried three ways on the image with the trace and no placer finished: the static placer's final strict legalisation ran for over half an hour (runs 6a, 7, 8b) and the analytical placer found no place for a carry-chain cell (run 8a). The SDRAM pin-stage regions of flow/pin_stages.py met every clock on run 12 seed 6, but the legalisation of seed 1 ran 18 minutes without end. The release runs place without regions; `FLOORPLAN=` and `PIN_STAGES=` name the scripts (runs/full_pnr, sections 5 and 8.3) |
 | Trace capture OOC a third above its clocks | not met | with the three-bank input FIFO, clk_core 62.00, 59.16 and 61.06 MHz and clk_sdram 165.70, 178.41 and 161.24 MHz on seeds 1 to 3 against 66.7 and 166.7 (commit 0bfd4a6, runs/trace_ooc, section 8). The core paths run from the quota cut and the slot-start flag into the loss ports, 16.1 to 16.9 ns with 10 to 12.5 ns of routing; the sdram path runs from the choice between the input and output FIFOs into the 144-bit held register. Two read-port changes were placed: the committed one raised clk_sdram from 161.16, 169.81 and 147.97, and loading the spare whenever it is empty lowered it to 125.77 to 140.88 |
 | LUT estimates | not met | packed logic cells of the whole image on commit ed4012e (`make unit-cells`, runs/unit_cells): position engine 8,781 against 8,500; field buffers 1,994 to 2,018 against 1,000; small-block folds about 2,800 each with no line of their own; ingress 5,376 against 2,600; egress 2,694 against 2,000; trace capture, writer, SDRAM controller and trigger buffer 9,535 against 4,500; 65,128 in all (78% of the device) against 49,600. The packer names cells after nets, so a few hundred cells move between units from one netlist to the next |
 | Link units OOC at 200 MHz | not met | worst of seeds 1 to 3: link_rx with the speed bridge 197.6 MHz (197.6, 197.6 and 200.5, commit c608cd7, run 28, limited by a lane trim sequencer and the repacker join; 208.3 on seed 1 of run 29), link_tx 181.2 MHz (181.2, 190.0 and 191.6, run 29, commit 64456ee, limited by a lane gearbox path on seed 1 and by the insert shifter on seeds 2 and 3; the tree before it gives 188.5 and 191.9 on seeds 1 and 3), speed bridge alone 204.7 MHz on seed 1 of run 29 (runs/link_ooc, sections 3.1, 6 and 7) |
 | Hold timing | weak check | nextpnr reports hold only as violations and models no skew on ECP5 global clocks; it reported none on any routed seed of runs 9 and 10 |
 | I/O timing of the pins | assumed | the budgets of Specification 6.6 (links, SDRAM, USB bridge) carry assumed figures; the USB input slack is 0.5 ns, and the SDRAM read setup margin is 0.1 ns at the slow clock-to-pad end |
-| Twenty-slot run at the size of the product | not met | 661.3 M LLR/s against 666.6 over 6,404,452 LLRs (five 273-PRB 256QAM four-layer slots, UCI at the share in every slot, trace on); records exact, worst UCI latency 2,756 core cycles, TRACE_DROPPED all 0. The sender is held because a third polar slot of one field waits for a buffer half while a 2 x 8192 field is folded, which condition 4 of the full-rate envelope (Specification 6.1) excludes; the bench checks conditions 1 and 2 only, so the miss stays listed against the 666.6 M LLR/s of the requirements. A trial with block-coded fields in the 20-PRB slots reaches 666.3 (`make twenty-slot`, commit 9d55348, and the same figures on fb14d94, on 8738371, on 5fb2149, on the RTL of run 14, commit 9936ddc, and on the RTL of runs 16 and 18, commits 13354e7 and e4e7a42, with a worst latency of 2,758, runs/twenty_slot, sections 9 to 11) |
+| Twenty-slot run at the size of the product | not met | 661.3 M LLR/s against 666.6 over 6,404,452 LLRs (five 273-PRB 256QAM four-layer slots, UCI at the share in every slot, trace on); records exact, worst UCI latency 2,756 core cycles, TRACE_DROPPED all 0. The sender is held because a third polar slot of one field waits for a buffer half while a 2 x 8192 field is folded, which condition 4 of the full-rate envelope (Specification 6.1) excludes; the bench checks conditions 1 and 2 only, so the miss stays listed against the 666.6 M LLR/s of the requirements. A trial with block-coded fields in the 20-PRB slots reaches 666.3 (`make twenty-slot`, commit 9d55348, and the same figures on fb14d94, on 8738371, on 5fb2149, on the RTL of run 14, commit 9936ddc, and on the RTL of runs 16, 18 and 19, commits 13354e7, e4e7a42 and 20e9e2a, with a worst latency of 2,758, runs/twenty_slot, sections 9 to 11) |
 | rx reset alone | 1 of 6 domains fails | a slot that ended within the 2 us release hold before the reset is aborted (LINK) instead of kept, because an rx reset is handled as a link loss and the tail younger than the hold is discarded. The reset table and the hold disagree, and the table wording is the likely fix. `make top-resets-ci` holds it as a listed miss (runs/domain_resets) |
 | Lost slot before the first control beat after a core reset | not flagged | the speed bridge counts lost slots from the first control beat that the decoder accepts after a core reset, so a slot whose control beat is lost before it has no number to find (Specification 3.6). No scenario covers it |
 | Trace ring depth for 20-PRB slots | not met | 0.24 s against the quarter second of the requirements, by the derivation of Specification 6.4: at 20 PRBs (231,000 slots per second at the link rate) the partial entries of each slot add 1.6 M entries per second to the 13.8 M of the budget. No long-trace case of 20-PRB slots at the budget's stream mix was run; the 0.268 s of `make long-trace` is for another mix |

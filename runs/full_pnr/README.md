@@ -1073,7 +1073,8 @@ Seed 4 meets every clock with no hold violation reported, and the committed
 seed 1 misses clk_sdram, so `tools/timing_summary.py --release` prints
 "release timing: not met (committed seed and one other)". On seed 1 the
 crossing check passes with 0 failing rows and `tools/io_registers.py` finds
-121 of 121 pins in I/O cells, and ecppack packed all four seeds. None of the paths of runs 16 and 17 is the worst
+121 of 121 pins in I/O cells, and ecppack packed all four seeds. The
+placement of seed 1 is drawn in placement_e4e7a42_seed1.png. None of the paths of runs 16 and 17 is the worst
 path of a seed in run 18. Two seeds now fail on the reset of the command
 pins: the stage register of the pin reset drove the set/reset line of the
 I/O cells through a LUT inverter, and the placer put stage and inverter far
@@ -1092,3 +1093,67 @@ Info:      setup  0.10  8.34 Source SDRAM_A[4]$tr_io$IOL.LSR          (seed 3)
 | 2 | command pin reset stage through an inverter into the I/O cells, 8.12 ns | pin reset active high from its stages |
 | 3 | the same, 8.34 ns | the same |
 | 4 | the path of seed 1, 7.69 ns (met) | |
+
+## 13. Run 19, the SDRAM Pin Reset and Write Stage Copies
+
+Run 19 placed and routed commit 20e9e2a: the pin reset of the SDRAM driven
+active high from its stages, so that no inverter sits between a stage and
+the I/O cells, one write stage copy per data byte for the output enables
+(run 17 seed 2), and the writer's restart check without the write flag. The
+seeds were named before the run (`make pnr-seeds PNR_SEEDS="1 2 3 4"`). The
+netlist packs to 67,827 logic cells, 38,934 flip-flops and 202 DP16KD.
+
+Seed 1 routed in 20 minutes and misses clk_sdram at 101.54 MHz (core 54.08,
+rx_sclk 164.42, tx_sclk 172.86, clk_bridge 162.63, CLK25 217.44 MHz). Its
+worst path runs from the writer's request slice through the trace capture's
+choice of FIFO into the held register, with two nets of 3.94 and 3.53 ns,
+because the placer put one LUT of the 144-bit multiplexer at (83,45), far
+from the rest of the capture's read side.
+
+```
+Info:    routing  3.94  5.50 Net u_trace_capture.fetched_LUT4_Z_100_C_LUT4_Z_C[2] (15,24) -> (83,45)
+Info:    routing  3.53  9.21 Net u_trace_capture.fetched_LUT4_Z_82_C[1] (83,45) -> (24,28)
+Info:      setup  0.00  9.85 Source u_trace_capture.hold_TRELLIS_FF_Q_108.DI
+```
+
+Seed 2 routed in 44 minutes and misses clk_sdram at 117.62 MHz (core 55.19,
+rx_sclk 175.35, tx_sclk 165.18, clk_bridge 166.64 MHz), on a path from the
+writer's controller-ready copy through the write flag and the group state
+into the enables of the payload register (8.50 ns). Seed 3 routed in 58
+minutes and misses clk_sdram at 110.14 MHz and tx_sclk at 124.04 MHz (core
+54.39, rx_sclk 179.47, clk_bridge 176.52 MHz). Seed 4 still had 2,583
+overused wires after 65 minutes of routing and was stopped. On seed 1 the
+crossing check passes with 0 failing rows and `tools/io_registers.py` finds
+121 of 121 pins in I/O cells. The stopped seed 4 left a partial
+configuration, which the flow of that commit packed into a bitstream of
+1,211,645 bytes as if it had routed. `make pnr` now keeps the configuration
+only when nextpnr printed its finish line, and a copy of the step with a
+stand-in nextpnr that stops early leaves no configuration, so `make
+bitstream` fails on it with "no routed configuration".
+
+The netlist smoke test (3 passed, 0 failed), the four-state run and the
+twenty-slot run (the listed rate miss of 661.3 M LLR/s alone, every record
+and trace stream exact) pass on commit 20e9e2a.
+
+## 14. Release Timing After Runs 16 to 19
+
+Runs 16 to 19 each took the worst clk_sdram paths of the run before and
+changed their cause, and each time other paths of the SDRAM domain took
+their place, at 101.54 to 123.47 MHz on the committed seed. The domain
+spans the trace capture's read side and the trace writer next to the block
+RAMs, the SDRAM controller, and pins on the top bank and both ends of the
+bottom banks, and routing is 6 to 9 ns of every failing 8 ns path. Of the
+12 seeds that finished in runs 16 to 19, only seed 4 of run 18 meets every
+clock. The release rule (every clock on the committed seed and on one of
+three others) is therefore not met after four attempts, and the best
+figures are those of run 18 seed 4 and of run 15 (commit d60c37b, before the
+trace writer stage), whose seeds 1 and 3 met every clock.
+
+### 14.1 Not Checked
+
+- The bitstream of run 19 seed 4 comes from a partial configuration and is
+  not a routed image.
+- The crossing check reads each run's committed seed only; seeds 2 to 4 of
+  runs 18 and 19 were not checked.
+- A floorplan region for the SDRAM domain was not tried on runs 16 to 19
+  (the regions of section 5 did not finish placing).

@@ -171,8 +171,9 @@ netlist-smoke: PASS
 
 `netlist-directed` and the netlist self-tests were not run again.
 
-## 10. Netlists of Runs 16 and 18
+## 10. Netlists of Runs 16, 18 and 19
 
 `make netlist-smoke` passed on the synthesized netlists of run 16 (commit
-13354e7) and run 18 (commit e4e7a42), 3 passed and 0 failed on each.
+13354e7), run 18 (commit e4e7a42) and run 19 (commit 20e9e2a), 3 passed and
+0 failed on each.
 `netlist-directed` was not run on them.

@@ -299,13 +299,15 @@ NOTE  9940.400 us: decoder: 20 slots with every record begun in order, 0 order e
   TRACE_DROPPED         0 0 0 0 0 0 0 0
 ```
 
-## 12. Rerun on the Trees of Runs 16 and 18
+## 12. Rerun on the Trees of Runs 16, 18 and 19
 
 `make twenty-slot` was run on the RTL of commits 13354e7 (run 16, the trace
-writer stage) and e4e7a42 (run 18, the SDRAM domain changes). Both failed
+writer stage), e4e7a42 (run 18, the SDRAM domain changes) and 20e9e2a (run
+19, the SDRAM pin reset). All three failed
 on the listed miss alone with the figures of section 11, every record exact
 (20 passed, 0 failed), every trace stream exact and TRACE_DROPPED 0. On
-e4e7a42 the three-bank input FIFO peaked at 2,408 of 6,144 entries.
+e4e7a42 and 20e9e2a the three-bank input FIFO peaked at 2,408 of 6,144
+entries.
 
 ```
 ERROR 9940.400 us: long: ingress rate 661.3 M LLR/s, below the bound of 666.5
