@@ -133,7 +133,7 @@ Figures name the run and commit that made them.
 | Reset domain check | partial | `make reset-domains` checks the subsystem in the ASIC view only. In the FPGA view the divider's phase, which enables every divided flop, includes `rst_core_n`, so a core reset reaches the divided flops through their enable. The shell's domains (rx, tx, sdram, bridge) are not checked by it. A core reset that asserts at a sampling edge can count or lose one event, and multi-bit values (ECC counts, LAST_ABORT) can mix old and new bits; the synchronizers only prevent metastability |
 | Crossing check | limits | nextpnr's SDF has no clock-network delay and one corner, so the skew of a Gray bus leaves out the skew between its source flops' clocks; a LUT RAM word is taken to launch at its write clock edge; registers are matched by the names synthesis leaves (runs/crossings) |
 | Top-level link and trace cases | weaknesses | `top-relock-full`, `top-retrain-window` and the trace room probe read internal signals by name, so a rename breaks the build; the DOWN half of `top-retrain-window` does not fail on the tree before the egress mend (only TX_RETRAIN does); the decoder board's rules cannot book a cut HEADER or ABORT record; the window aim depends on timing, so an RTL change can make the run fail with "did not reach the window" |
-| CI time | met on a clean run, small margin | `env -i PATH=$PATH HOME= CI=true bash .ci/run` on clean clones took 1,080 s on commit 2bd346c with seven place-and-route runs sharing the machine and 1,137 s on commit 18744ad with the machine otherwise idle (56 targets, 22 planted-bug rows caught), against the 20-minute aim; synthesis of the image, about 10 minutes, and the top-level bench builds set the length (runs/ci, section 7) |
+| CI time | met on a clean run | `env -i PATH=$PATH HOME= CI=true bash .ci/run` on a clean clone took 585 s on commit 84ba91c with the machine otherwise idle (58 targets, 22 planted-bug rows caught), and earlier 1,080 s on commit 2bd346c with seven place-and-route runs sharing the machine, against the 20-minute aim; synthesis of the image, about 10 minutes, and the top-level bench builds set the length (runs/ci, section 7) |
 | Field-room claim rule | window not reached | no input reaches the window that the in-flight term of the rule guards (review C4). The planner reads 31 descriptor words per plan and starts the next plan only when the last one is taken, so two polar slots are admitted at least 40 cycles apart (2-symbol slots of `field_race`), while a claim is in flight for 19. A copy without the in-flight term therefore passes `subsystem-field-race-selftest`. The directed case runs the ASIC view only |
 | Egress beats at record boundaries | not measured | the B_out arithmetic of condition 2 (Specification 6.1) counts one control beat and the payload beats of each record and no idle beat, but in the twenty-slot run the egress sent 9,371 idle beats with a record open and its stage short and 7,269 with the next record waiting for its control word, against 5,694 records (commit 3a6e7ef, runs/link_ooc, section 3.1; 5,704 and 7,270 before the fetch register after the egress FIFO). That run was not egress-bound, and no bench measures the rate of records waiting back to back, so the cost in an egress-bound slot is not known. Reading a record's first word before its control beat is sent would remove the stage-short beats |
 | Configured-grant field | not built | the class and record encodings keep a spare code |
